@@ -1,0 +1,86 @@
+{
+ "top": "eq_channel",
+ "files": [
+  "rtl/eq_sync.v",
+  "rtl/eq_reset_sync.v",
+  "rtl/eq_clock_gate.v",
+  "rtl/eq_sram.v",
+  "rtl/eq_unpacker.v",
+  "rtl/eq_correction.v",
+  "rtl/eq_fir.v",
+  "rtl/eq_round.v",
+  "rtl/eq_channel.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 7.142,
+   "target_ns": 7.142
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "func_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "urial_eq_tb",
+  "files": [
+   "rtl/eq_scheduler.v",
+   "rtl/eq_merge.v",
+   "rtl/eq_apb_regs.v",
+   "rtl/eq_mbist.v",
+   "rtl/urial_eq.v",
+   "tb/urial_eq_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_chan0",
+  "plusargs": [
+   "+test=workload",
+   "+test=one_channel",
+   "+test=idle",
+   "+test=latency",
+   "+test=backpressure",
+   "+test=registers",
+   "+test=resets",
+   "+test=bist",
+   "+test=whole_segments",
+   "+test=vectors",
+   "+test=random +seed=1"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/urial_eq_model.py",
+ "macros": [
+  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+  "RM_IHPSG13_1P_256x48_c2_bm_bist",
+  "RM_IHPSG13_1P_256x64_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/eq_channel/settings.mk",
+  "sdc": [
+   "constraints/eq_channel.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_msps",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,90 @@
+{
+ "top": "urial_eq",
+ "files": [
+  "rtl/eq_sync.v",
+  "rtl/eq_reset_sync.v",
+  "rtl/eq_clock_gate.v",
+  "rtl/eq_sram.v",
+  "rtl/eq_unpacker.v",
+  "rtl/eq_correction.v",
+  "rtl/eq_fir.v",
+  "rtl/eq_round.v",
+  "rtl/eq_channel.v",
+  "rtl/eq_scheduler.v",
+  "rtl/eq_merge.v",
+  "rtl/eq_apb_regs.v",
+  "rtl/eq_mbist.v",
+  "rtl/urial_eq.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 7.142,
+   "target_ns": 7.142
+  },
+  {
+   "port": "apb_clk",
+   "period_ns": 20.0,
+   "target_ns": 20.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "apb_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "urial_eq_tb",
+  "files": [
+   "tb/urial_eq_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=one_channel",
+   "+test=idle",
+   "+test=latency",
+   "+test=backpressure",
+   "+test=registers",
+   "+test=resets",
+   "+test=bist",
+   "+test=whole_segments",
+   "+test=vectors",
+   "+test=random +seed=1"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/urial_eq_model.py",
+ "macros": [
+  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+  "RM_IHPSG13_1P_256x48_c2_bm_bist",
+  "RM_IHPSG13_1P_256x64_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/urial_eq/settings.mk",
+  "sdc": [
+   "constraints/urial_eq.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_msps",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,455 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and behaviour seen at the boundary
+.. ============================================================================
+
+============================
+Urial-EQ interface datasheet
+============================
+
+1 Design
+========
+
+Urial-EQ corrects stored waveform records of a four-channel oscilloscope
+acquisition ASIC. Segments arrive on a 64-bit AXI4-Stream (``s_axis``), eight
+signed 8-bit samples a beat, and are steered by TDEST to one of four channel
+partitions (``u_chan0`` to ``u_chan3``). Each partition removes interleave
+mismatch (offset, gain and a four-tap skew filter chosen by sub-ADC phase and
+range) and applies a channel-response FIR. Corrected signed 16-bit samples leave
+on a 64-bit AXI4-Stream (``m_axis``), four samples of one channel a beat.
+Registers and coefficient memories are reached over APB4.
+
+Everything a verification engineer needs stands in this document. The plan,
+floorplan and budgets are in the Urial-EQ specification.
+
+2 Clocks and resets
+===================
+
+The block has two asynchronous clocks. Every other input is synchronous to one
+of them, except ``mbist_en``, which is synchronized inside the block.
+
+.. table:: Clocks
+
+   =========== ============== ============ ===========================================
+   Port        Period (func)  Period (shift) Logic clocked
+   =========== ============== ============ ===========================================
+   core_clk    7.142 ns       50 ns        scheduler, merge, BIST, partitions, core side of the registers
+   apb_clk     20 ns          50 ns        APB side of the registers
+   =========== ============== ============ ===========================================
+
+``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own domain,
+so logic leaves reset on the second rising edge of its clock after the port
+rises. With ``test_mode`` high both synchronizers are bypassed and the ports
+drive the resets directly.
+
+2.1 Core reset alone
+--------------------
+
+While the core domain is in reset:
+
+* ``s_axis_tready`` and ``m_axis_tvalid`` are low, and no input beat is taken.
+* Beats held in the block, open packets, credits and sticky error bits are
+  cleared. Channel enables, range codes and drop counters return to 0.
+* Every APB access to a core register (Section 7) completes with PSLVERR and
+  changes nothing. APB-side registers are unaffected.
+* An access that was already handed to the core when the reset arrived either
+  completes before the reset or is never carried out. It is never carried out
+  after the reset ends.
+* The contents of all 14 memories are undefined afterwards. A core reset can
+  arrive during an access, inside the memory's input hold window. Coefficients
+  must be written again before a channel is enabled.
+
+The first input beat can be accepted in the cycle after ``s_axis_tready``
+rises, which is at most 8 core cycles after the synchronized reset ends.
+
+2.2 APB reset alone
+-------------------
+
+While the APB domain is in reset, ``apb_pready`` is low and APB-side registers
+(the coefficient address and data registers) return to 0. Streaming continues
+undisturbed. Core registers keep their values. An APB access in progress when
+the reset arrives is abandoned. If the core had already taken it, the core
+still completes it exactly once. The first access after the APB reset ends
+waits until the core has finished any abandoned access, then proceeds
+normally.
+
+3 Top-level ports
+=================
+
+Ports are listed by interface. Directions are seen from Urial-EQ.
+
+.. table:: Input stream (core_clk)
+
+   ===================== ===== ===== ==================================================
+   Port                  Dir   Width Function
+   ===================== ===== ===== ==================================================
+   s_axis_tvalid         in    1     beat valid
+   s_axis_tready         out   1     beat accepted when high with tvalid
+   s_axis_tdata          in    64    eight signed samples, sample 0 in bits 7:0
+   s_axis_tlast          in    1     last beat of the segment
+   s_axis_tdest          in    2     channel, read on every beat
+   s_axis_tuser          in    14    segment fields, read on a channel's first beat
+   ===================== ===== ===== ==================================================
+
+.. table:: Output stream (core_clk)
+
+   ===================== ===== ===== ==================================================
+   Port                  Dir   Width Function
+   ===================== ===== ===== ==================================================
+   m_axis_tvalid         out   1     beat valid
+   m_axis_tready         in    1     beat taken when high with tvalid
+   m_axis_tdata          out   64    four signed 16-bit samples, sample 0 in bits 15:0
+   m_axis_tlast          out   1     beat holds the segment's last payload sample
+   m_axis_tdest          out   2     channel
+   ===================== ===== ===== ==================================================
+
+.. table:: APB4 slave (apb_clk)
+
+   ===================== ===== ===== ==================================================
+   Port                  Dir   Width Function
+   ===================== ===== ===== ==================================================
+   apb_psel              in    1     select
+   apb_penable           in    1     access phase
+   apb_pwrite            in    1     write
+   apb_paddr             in    12    byte address, bits 1:0 ignored
+   apb_pwdata            in    32    write data
+   apb_pstrb             in    4     byte strobes of a write
+   apb_prdata            out   32    read data
+   apb_pready            out   1     transfer ends
+   apb_pslverr           out   1     transfer failed, valid with pready
+   ===================== ===== ===== ==================================================
+
+.. table:: Clocks, resets and test
+
+   ===================== ===== ===== ==================================================
+   Port                  Dir   Width Function
+   ===================== ===== ===== ==================================================
+   core_clk              in    1     core clock
+   core_rst_n            in    1     core reset, active low
+   apb_clk               in    1     APB clock
+   apb_rst_n             in    1     APB reset, active low
+   test_mode             in    1     scan test; bypasses reset synchronizers
+   scan_en               in    1     scan shift enable; opens every clock gate
+   scan_in               in    20    chain inputs
+   scan_out              out   20    chain outputs
+   mbist_en              in    1     memory BIST request, asynchronous
+   mbist_done            out   1     BIST sequence finished
+   mbist_fail            out   1     some memory failed, valid with mbist_done
+   ===================== ===== ===== ==================================================
+
+4 Input stream
+==============
+
+4.1 Segments
+------------
+
+A segment is one AXI4-Stream packet for one channel. TDEST is read on every
+beat, and beats of different channels may be interleaved one by one. Full rate
+needs this: a source that sends each segment whole feeds one partition at a
+time and limits the block to about 3 samples a cycle.
+
+A channel's first beat is the first beat for that channel after reset or after
+that channel's last TLAST. On it the block samples TUSER, the channel's enable
+(CTRL) and the channel's range code (RANGEn). All three apply to the whole
+segment, whatever is written to CTRL or RANGEn before its TLAST. TUSER on other
+beats is ignored.
+
+.. table:: TUSER fields
+
+   ====== ========= ==========================================================
+   Bits   Field     Meaning
+   ====== ========= ==========================================================
+   2:0    phase     interleave phase of the segment's first sample
+   7:3    discard   D, leading samples that only warm the filters
+   13:8   set       FIR coefficient set
+   ====== ========= ==========================================================
+
+The warm-up W is TAPS + 2 samples (14 for the 12-tap FIR). D must be a
+multiple of 4 and at least W, so the valid values are 16, 20, 24 and 28. Any
+other value is raised to the next valid one (0 to 16 give 16, 17 to 20 give 20,
+29 to 31 give 32) and sets ERROR.discard for the channel. The raised value D'
+is used from then on.
+
+A segment of N beats holds 8N samples, of which the last 8N - D' are payload.
+Payload is a multiple of 4, so every output beat is full. A segment with no
+payload (8N <= D') warms the filters, produces no output and sets ERROR.empty
+for the channel.
+
+4.2 Disabled channels
+---------------------
+
+A segment whose first beat finds its channel disabled is accepted and dropped
+to its TLAST, and DROPSn counts it. Enabling the channel during the segment
+does not revive it. Disabling a channel during a segment does not cut the
+segment short: it completes with its TLAST.
+
+4.3 Flow control
+----------------
+
+Each channel holds one beat at the top and a 1,024-sample segment buffer with
+descriptors for 8 segments in its partition. A beat for a channel whose buffer
+or descriptor queue is full waits at the input register and blocks
+``s_axis_tready`` for all channels, in order. No beat is ever lost or
+reordered within a channel.
+
+5 Processing
+============
+
+Every sample of a segment passes through the filters, payload or not. The
+filters are never flushed: the first W outputs of a segment depend on the
+previous segment of that channel and are discarded with the D' leading samples.
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
+(floor), ``sat16`` clips to [-32768, 32767].
+
+5.1 Phase
+---------
+
+Sample i of a segment (i from 0, discarded samples included) has phase
+p(i) = (phase + i) mod 8.
+
+5.2 Interleave-mismatch correction
+----------------------------------
+
+The correction memory of the channel is read at address {range[4:0], p(i)}
+for every sample, with the range code sampled at the segment's first beat. Its
+word holds:
+
+.. table:: Correction word (64 bits)
+
+   ====== ======= ======== ==========================================
+   Bits   Field   Format   Meaning
+   ====== ======= ======== ==========================================
+   9:0    offset  s10      added in quarter input LSBs
+   23:10  gain    u14      8192 is a gain of 1
+   33:24  h0      s10      skew tap of the current sample, 256 is 1
+   43:34  h1      s10      tap of the previous sample
+   53:44  h2      s10      tap of the sample before
+   63:54  h3      s10      tap of the oldest sample
+   ====== ======= ======== ==========================================
+
+For input sample x[n] (s8), with the coefficients of sample n:
+
+* s[n] = 4·x[n] + offset (11 bits)
+* g[n] = (s[n] · gain) >>> 11 (14 bits)
+* z[n] = sat16((h0·g[n] + h1·g[n-1] + h2·g[n-2] + h3·g[n-3]) >>> 8)
+
+5.3 Channel-response FIR
+------------------------
+
+The FIR has TAPS = 12 taps b0 to b11 (s12, 1024 is 1). Set k of the FIR memory
+occupies addresses 4k to 4k + 3, and word w holds taps 4w to 4w + 3, tap 4w in
+bits 11:0, 4w + 1 in 23:12, 4w + 2 in 35:24 and 4w + 3 in 47:36. Word 3 of each
+set is not read with 12 taps. The taps of a segment's set are loaded before the
+segment's first sample reaches the FIR and take effect with that sample.
+
+* y[n] = b0·z[n] + b1·z[n-1] + ... + b11·z[n-11] (32 bits, exact)
+
+5.4 Rounding
+------------
+
+* out[n] = sat16(rhe(y[n] / 1024))
+
+where rhe rounds to the nearest integer, ties to even. With unit coefficients
+(offset 0, gain 8192, h0 256, b0 1024, others 0) out[n] = 16·x[n].
+
+6 Output stream, latency and throughput
+=======================================
+
+Payload samples leave in order within each channel, four a beat, sample 0 the
+oldest, with TDEST naming the channel. Beats of different channels are
+interleaved in any order. TLAST marks the beat holding the segment's last
+sample. ``m_axis_tvalid`` stays high and the beat stable until taken.
+
+The latency of an input beat is counted in core cycles from the edge that
+accepts it on ``s_axis`` to the edge that transfers, on ``m_axis``, the beat
+holding the corrected output of its last sample. With no other traffic and
+``m_axis_tready`` high it is at most 48 cycles, including the wake of an idle
+partition. The display processor aligns channels by it.
+
+Each partition takes one sample into its filters every core cycle while its
+segment buffer holds samples and it holds a credit for the next payload beat:
+560 MS/s for the block with four channels interleaved. Warm-up samples need no
+credit. Credits count output beats, 128 a channel. With ``m_axis_tready`` low
+the output buffer (512 beats) fills, the partitions stop issuing, their segment
+buffers fill and ``s_axis_tready`` falls. Nothing is lost.
+
+7 Registers
+===========
+
+The registers are 32 bits wide at word addresses. Unused bits read 0, and
+writes honour PSTRB. An access to an unlisted address completes with PSLVERR,
+reads 0 and changes nothing. A write to a read-only register is ignored
+without error.
+
+APB registers answer with no wait state. A core register is reached through a
+request and acknowledge handshake across the clock boundary, so its transfer
+holds ``apb_pready`` low for about 4 APB cycles. While the core is in reset
+such an access completes with PSLVERR.
+
+.. table:: Register map
+
+   ====== ========== ====== ====== ========================================================
+   Offset Name       Access Domain Fields
+   ====== ========== ====== ====== ========================================================
+   0x000  ID         RO     APB    0x4551_0100
+   0x004  CTRL       RW     core   3:0 channel enable
+   0x008  STATUS     RO     core   3:0 channel busy; 8 BIST done; 9 BIST fail
+   0x00C  ERROR      W1C    core   3:0 discard raised; 7:4 empty segment
+   0x010  RANGE0     RW     core   4:0 range code of channel 0 (RANGE1 to 3 at 0x014 to 0x01C)
+   0x020  DROPS0     RC     core   15:0 dropped segments of channel 0, saturating (DROPS1 to 3 at 0x024 to 0x02C)
+   0x030  BIST_FAIL  RO     core   13:0 fail flag of each memory (Section 9)
+   0x040  COEF_ADDR  RW     APB    7:0 word address; 8 memory (0 correction, 1 FIR); 13:12 channel
+   0x044  COEF_WLO   RW     APB    write data 31:0
+   0x048  COEF_WHI   RW     APB    write data 63:32
+   0x04C  COEF_CMD   WO     core   0 write (1) or read (0); a write to COEF_CMD performs the access
+   0x050  COEF_RLO   RO     APB    read data 31:0 of the last read
+   0x054  COEF_RHI   RO     APB    read data 63:32 of the last read
+   ====== ========== ====== ====== ========================================================
+
+A channel is busy (STATUS) while its partition holds any beat, sample, credit
+or access in flight, or while the scheduler holds a beat or an open packet for
+it. DROPSn clears when read (RC). All core registers reset to 0.
+
+8 Coefficient memories
+======================
+
+A write to COEF_CMD reads or writes one word of the memory that COEF_ADDR
+names, with the data of COEF_WLO and COEF_WHI. The transfer ends when the
+word is written or read, and a read leaves the word in COEF_RLO and COEF_RHI.
+The access is carried out only while the channel is disabled and not busy.
+Otherwise, or while the core is in reset, the transfer completes with PSLVERR
+and nothing changes. The partition's clock is started for the access, so a
+channel whose clock has stopped can be loaded.
+
+Coefficients are undefined after a core reset and after a BIST run, and must
+be written before a channel is enabled.
+
+9 Memory BIST
+=============
+
+Raising ``mbist_en`` runs March SS (22N) on all 14 memories in lock step:
+up/down (w0); up (r0, r0, w0, r0, w1); up (r1, r1, w1, r1, w0); down (r0, r0,
+w0, r0, w1); down (r1, r1, w1, r1, w0); up/down (r0), with solid backgrounds.
+On the synchronized rise of ``mbist_en`` the block stops accepting input,
+discards all traffic in flight, holds its functional logic in reset and starts
+every partition's clock. The run takes about 5,700 core cycles, then
+``mbist_done`` rises, with ``mbist_fail`` high if any memory failed. Both hold
+until ``mbist_en`` falls. The block then leaves BIST in its reset state with
+CTRL, RANGEn and the coefficients cleared or undefined. BIST_FAIL and the
+STATUS BIST bits keep the result until the next run or core reset.
+
+.. table:: BIST_FAIL bits
+
+   ========= ======================================
+   Bits      Memory
+   ========= ======================================
+   3c + 0    segment buffer of channel c
+   3c + 1    correction memory of channel c
+   3c + 2    FIR memory of channel c
+   12, 13    output buffer, even and odd beats
+   ========= ======================================
+
+Register accesses to the core during BIST complete with PSLVERR, except reads
+of STATUS and BIST_FAIL.
+
+10 Contention
+=============
+
+These are the outcomes wherever two requests can meet on one register,
+memory or port.
+
+.. table:: Outcomes of contention
+
+   ========================================== ===============================================================
+   Case                                       Outcome
+   ========================================== ===============================================================
+   coefficient access and streaming           PSLVERR while the channel is enabled, busy, or has an open
+                                              packet or held beat; a segment whose first beat arrives during
+                                              an allowed access finds the channel disabled and is dropped
+   CTRL write during a segment                the segment keeps the enable seen at its first beat
+   RANGEn write with segments queued          queued segments keep the range seen at their first beat
+   APB access and core reset                  PSLVERR; the access is never carried out after the reset
+   APB reset during a core access             the core completes it once; the next access waits for it
+   wake and sleep of a partition              a beat or an access is handed over only after the partition's
+                                              clock runs; the partition stops its clock only when nothing is
+                                              in flight and every credit has returned
+   BIST entry during traffic                  input stops, traffic in flight is discarded without output
+   output buffer full                         cannot overflow: credits stop issue at the partitions
+   segment buffer or descriptor queue full    the beat waits and ``s_axis_tready`` falls
+   two channels ready for the output          round-robin over the channels
+   ========================================== ===============================================================
+
+11 Scan
+=======
+
+With ``test_mode`` high and ``scan_en`` high every clock gate is open and the
+20 chains shift at up to 20 MHz. Chain c of partition p runs from
+``scan_in[4p + c]`` to ``scan_out[4p + c]``. Chains 16 to 18 are the top's
+core chains and chain 19 its APB chain. Before scan insertion ``scan_out``
+is held low.
+
+12 Partition boundary
+=====================
+
+Each channel partition (``eq_channel``) is hardened once and placed four times.
+All its ports are in the core domain.
+
+.. table:: eq_channel ports
+
+   ============= ===== ===== ==============================================================
+   Port          Dir   Width Function
+   ============= ===== ===== ==============================================================
+   core_clk      in    1     root clock, before the partition's clock gate
+   core_rst_n    in    1     synchronized core reset (clock gate enable, BIST flags)
+   func_rst_n    in    1     functional reset: core reset, or held during BIST
+   test_mode     in    1     scan test
+   scan_en       in    1     scan shift; opens the clock gate
+   scan_in       in    4     chain inputs
+   scan_out      out   4     chain outputs
+   seg_valid     in    1     beat valid
+   seg_ready     out   1     beat taken when high with seg_valid
+   seg_data      in    64    eight samples
+   seg_first     in    1     first beat of a segment
+   seg_last      in    1     last beat of a segment
+   seg_phase     in    3     phase of the first sample, with seg_first
+   seg_discard   in    6     raised discard count D', with seg_first
+   seg_set       in    6     FIR coefficient set, with seg_first
+   seg_range     in    5     range code, with seg_first
+   wake          in    1     start the clock
+   busy          out   1     anything in flight, or a credit out
+   smp_valid     out   1     one payload sample
+   smp_data      out   16    corrected sample
+   smp_last      out   1     last sample of the segment
+   smp_credit    in    1     one beat credit returned (one-cycle pulse)
+   cfg_req       in    1     coefficient access request (level)
+   cfg_write     in    1     write (1) or read (0)
+   cfg_mem       in    1     0 correction memory, 1 FIR memory
+   cfg_addr      in    8     word address
+   cfg_wdata     in    64    write data (FIR memory: bits 47:0)
+   cfg_ack       out   1     access done (level)
+   cfg_rdata     out   64    read data, valid with cfg_ack
+   bist_mode     in    1     memories in BIST mode (A_BIST_EN)
+   bist_men      in    1     BIST memory enable
+   bist_wen      in    1     BIST write
+   bist_ren      in    1     BIST read
+   bist_addr     in    8     BIST address
+   bist_data     in    1     background written, and expected on reads
+   bist_clear    in    1     clears the fail flags
+   bist_fail     out   3     sticky fail flags: segment buffer, correction, FIR
+   ============= ===== ===== ==============================================================
+
+The handshakes on the boundary follow these rules.
+
+* ``seg_ready`` is high only while the partition's clock runs. The top raises
+  ``wake`` at least three cycles before it asserts ``seg_valid`` or
+  ``cfg_req``, and holds it until the beat is taken or the access is
+  acknowledged.
+* ``cfg_req`` rises with the command stable, ``cfg_ack`` rises when the access
+  is done, ``cfg_req`` then falls and ``cfg_ack`` follows it down one cycle
+  later.
+* The partition takes one credit when it issues the first sample of each group
+  of four payload samples, and starts with 128. ``busy`` is high while any
+  credit is out.
+* BIST operations are registered once inside the partition before the memory
+  pins. A read's fail flag is set four cycles after the read is presented.
