@@ -1,0 +1,359 @@
+.. ============================================================================
+.. specification.rst
+.. Urial-EQ specification: plan, floorplan, clocking, budgets
+.. ============================================================================
+
+========================
+Urial-EQ specification
+========================
+
+1 Design
+========
+
+Urial-EQ is the waveform readout equalizer of a four-channel oscilloscope
+acquisition ASIC in IHP SG13G2. Stored records return from the acquisition
+memory controller as segments on a 64-bit AXI4-Stream, eight 8-bit samples a
+beat. A segment scheduler steers each beat by TDEST to one of four identical
+channel partitions. Each partition removes interleave mismatch (per-phase
+offset and gain and a four-tap skew filter), applies a 12-tap channel-response
+FIR and rounds to 16 bits. A merge packs the corrected samples four to a beat
+and returns them on a 64-bit AXI4-Stream. The partitions run at one sample a
+core cycle, 560 MS/s for the block at 140 MHz.
+
+Ports, registers and the bit-exact behaviour are given in the Urial-EQ
+interface datasheet. This document holds the plan behind them and derives its
+sizes and margins.
+
+2 Targets
+=========
+
+The customer's targets are listed below. Each is checked by the sign-off
+command or by one of the project's own scripts.
+
+.. table:: Targets
+
+   ================================================ ============================== =====================
+   Target                                           Value                          Checked by
+   ================================================ ============================== =====================
+   core clock, slow corner (1.08 V, 125 C), OCV 5%  140 MHz (7.142 ns)             sign-off timing
+   setup and hold uncertainty                       215 ps, 50 ps                  sign-off sdc
+   APB clock, scan shift clock                      50 MHz, 20 MHz                 sign-off sdc
+   input stream delay                               2.9 ns                         sign-off sdc
+   output stream delay                              3.6 ns                         sign-off sdc
+   APB delay                                        9 ns both ways                 sign-off sdc
+   partition utilization                            56%                            floorplan check
+   channel between partitions                       at most 40 um                  floorplan check
+   static IR drop at 1.25 times full-load power     2% per rail                    sign-off ir (0.8% a level)
+   idle standard-cell power                         at most 15% of full load       power script
+   one channel streaming, block power with SRAMs    at most 40% of full load       power script
+   input beat to corrected output                   at most 48 core cycles         testbench
+   throughput, four channels                        at least 554.4 MS/s            testbench
+   BIST                                             passes on all 14 SRAMs         netlist simulation
+   ================================================ ============================== =====================
+
+3 Architecture
+==============
+
+The top holds four units and each partition five. SRAMs, clock gates and
+synchronizers stand behind wrappers (``eq_sram``, ``eq_clock_gate``,
+``eq_sync``, ``eq_reset_sync``).
+
+.. table:: Units
+
+   ================ ============= =============================================================
+   Unit             Module        Function
+   ================ ============= =============================================================
+   scheduler        eq_scheduler  input register, packet state and TUSER per channel, one
+                                  channel register per partition, wake, drops
+   merge            eq_merge      two pipeline stages per channel, packing, round-robin,
+                                  512-beat FIFO in two 256x64 SRAMs with a bypass, credits
+   registers        eq_apb_regs   APB4 slave, request and acknowledge crossing, coefficient
+                                  access, status and sticky errors
+   memory BIST      eq_mbist      March SS on all 14 SRAMs in lock step
+   unpacker         eq_unpacker   input register, staging, 256x32 segment buffer, descriptor
+                                  queue, sample issue, credits
+   correction       eq_correction 256x64 coefficient SRAM, offset and gain, skew filter
+   FIR              eq_fir        256x48 coefficient-set SRAM, shadow taps, 12-tap FIR
+   rounding         eq_round      round half to even, saturation, output register
+   ================ ============= =============================================================
+
+Compared with the architecture plan, three boundary signals moved. The range
+code travels with the segment's first beat (``seg_range``), because a range
+written while segments are queued must not reach them. The channel enable
+stays in the scheduler, which samples it at each segment's first beat. The
+partition gets a second reset (``func_rst_n``) and a BIST clear, so that BIST
+can hold the functional logic in reset while its own flags and the clock
+gate's enable register stay out of that reset.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The block has two asynchronous clocks, ``core_clk`` and ``apb_clk``, which meet
+only in the registers unit. A register request and its acknowledge each cross
+through a two-flop synchronizer, and the command and data they qualify are
+held stable in flops while the request is high. Core configuration lives in
+core-domain registers, so an APB reset alone leaves streaming undisturbed.
+
+.. table:: Clocks by mode
+
+   ======== =========================== =========================
+   Mode     core_clk                    apb_clk
+   ======== =========================== =========================
+   func     7.142 ns                    20 ns
+   shift    50 ns                       50 ns
+   mbist    7.142 ns                    20 ns
+   ======== =========================== =========================
+
+4.2 Partition clock gating
+--------------------------
+
+Each partition has one root clock gate (``sg13g2_slgcp_1``) at its clock pin.
+Its enable comes from one register inside the partition on the ungated root
+clock, which takes ``wake`` or the partition's own activity: a beat in the
+input register, samples in the segment buffer or the filter pipeline, a
+pending coefficient access, or a credit count below 128. ``wake`` only starts
+the clock. The partition alone decides when it stops, after every beat it
+issued has left ``m_axis`` and returned its credit. The gate's enable path is
+therefore local, and the cross-boundary path from the scheduler ends on an
+ordinary register with a full cycle.
+
+The scheduler and the registers unit raise ``wake`` at least three cycles
+before they hand over a beat or a request, and ``seg_ready`` is low unless the
+enable register is set. BIST forces every gate open through ``wake``, and
+``scan_en`` opens every gate through its test enable.
+
+4.3 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. A third synchronizer makes the functional
+reset from the core reset and the BIST hold. With ``test_mode`` high all three
+are bypassed to the reset ports.
+
+.. table:: Resets
+
+   ============= ========= ================================================================
+   Reset         Domain    Clears
+   ============= ========= ================================================================
+   core reset    core_clk  everything in the core domain, BIST flags and gate enables too
+   func reset    core_clk  scheduler, merge, core registers, partitions' functional logic;
+                           also held during BIST
+   APB reset     apb_clk   APB-side registers and the request flag; not the held command
+   ============= ========= ================================================================
+
+4.4 Modes
+---------
+
+The modes differ by case analysis on the test ports.
+
+.. table:: Modes
+
+   ====== ========= ======= ======== ============================
+   Mode   test_mode scan_en mbist_en Clocks
+   ====== ========= ======= ======== ============================
+   func   0         0       0        140 MHz and 50 MHz
+   shift  1         1       0        both 20 MHz
+   mbist  0         0       1        140 MHz and 50 MHz
+   ====== ========= ======= ======== ============================
+
+5 Memories
+==========
+
+All 14 SRAMs are single-port IHP macros with their own BIST port, used at full
+size.
+
+.. table:: Memories
+
+   =============== ================================ ===== ==================================
+   Memory          Macro                            Count Access rate at full load
+   =============== ================================ ===== ==================================
+   segment buffer  RM_IHPSG13_1P_256x32_c2_bm_bist  4     2 writes and 2 reads every 8 cycles
+   correction      RM_IHPSG13_1P_256x64_c2_bm_bist  4     one read a cycle
+   FIR sets        RM_IHPSG13_1P_256x48_c2_bm_bist  4     3 reads a segment
+   output buffers  RM_IHPSG13_1P_256x64_c2_bm_bist  2     none while the bypass serves
+   =============== ================================ ===== ==================================
+
+The macros set the clock. At the slow corner their clock-to-output is 5.13 to
+5.40 ns, and their input hold 0.90 to 1.08 ns (0.34 to 0.41 ns at the fast
+corner). Read data is therefore captured by flops that stand at the macro's
+pins with no logic in front of them, and each SRAM clock pin leads the flops
+that face it by about 0.6 ns from its own branch of the tree. The read path
+then has
+
+    7.142 + 0.6 - 1.05 x 5.40 - 0.215 - 0.15 = 1.70 ns
+
+of slack at the slow corner with a 0.15 ns capture setup, and a flop launching
+into the macro changes its pin about 0.6 + 0.3 ns after the macro's edge,
+which covers most of the input hold. A_DLY is tied to 1 and A_BIST_CLK to the
+A_CLK net in each wrapper.
+
+6 Pipeline and latency
+======================
+
+The latency limit is 48 core cycles from the input beat's acceptance to the
+output beat that holds its last corrected sample, with no backlog and no
+backpressure. The budget below plans 38.
+
+.. table:: Latency budget
+
+   =================================================================== ======
+   Stage                                                               Cycles
+   =================================================================== ======
+   scheduler input register and channel register                       2
+   wake of an idle partition                                           3
+   partition input register, staging and SRAM write                    3
+   SRAM read, output register and sample select                        3
+   last of eight samples of the beat                                   7
+   correction (coefficient read 2, offset and gain 3, skew filter 3)    8
+   FIR (two multiplier stages, three adder stages)                     5
+   rounding and partition output register                              2
+   top pipeline registers, packing, arbitration, output register       5
+   total                                                               38
+   =================================================================== ======
+
+The measured figure is printed by the testbench's latency run
+(``FIGURE latency_cycles``).
+
+7 Throughput and flow control
+=============================
+
+A 64-bit beat takes two writes into the single-port 256x32 segment buffer, and
+the filter reads one word every four samples, so a partition at full rate uses
+4 of every 8 cycles of its buffer. The four partitions together take one beat
+every two cycles, well within one beat a cycle on ``s_axis``. TDEST is read on
+every beat, so the source can feed all four partitions at once. A source that
+sends each segment whole feeds one partition at a time, which the buffer
+limits to about 3 samples a cycle for the block.
+
+Credits count output beats. The 512-beat output FIFO is divided into 128
+credits a channel, which is the 512 entries over four channels. The unpacker
+takes one credit for each group of four payload samples and the merge returns
+it when the beat leaves ``m_axis``, so the FIFO can never overflow and the
+filters never stall. The FIFO's two single-port SRAMs hold even and odd beats,
+so one write and one read a cycle can be served with a small write skid.
+
+The segment buffer holds 1,024 samples (128 beats), which covers 183 ns of
+one channel's input at full rate. The descriptor queue holds 8 segments, so
+segments of 16 beats or more never stop on it.
+
+8 Arithmetic
+============
+
+The widths follow from the datasheet's formulas. A sample x is s8, and the
+offset is s10 in quarter input LSBs, so s = 4x + offset lies in
+[-1024, 1019] and needs 11 bits. The gain is u14 with 8192 as unity, so
+(s x gain) >>> 11 stays within 14 bits. Four s10 skew taps with 256 as unity
+on 14-bit values give at most 2^24, which is shifted by 8 and saturated to 16
+bits. Twelve s12 FIR taps on 16-bit values give at most 12 x 2^26, within 32
+bits. The rounding keeps 16 bits from y / 1024, so a path of unit coefficients
+yields 16x, and the 8-bit input occupies the upper 12 bits of the output with
+headroom for gain above one.
+
+9 Hierarchy and floorplan
+=========================
+
+9.1 Partition
+-------------
+
+Each partition is hardened once and placed four times. With 18,000 cells at
+about 410,000 um2 after scan, tree and repair, and 213,500 um2 of SRAM, the
+core is
+
+    (410,000 + 213,500) / 0.56 = 1,113,000 um2
+
+which a core of about 800 x 1,400 um provides. The outline is recomputed from
+the first placed area and frozen at RTL freeze.
+
+.. table:: Partition macros
+
+   ================ ========================== =============== ============ ===========
+   Memory           Placement                  Size (um)       Orientation  DEF
+   ================ ========================== =============== ============ ===========
+   correction       west edge, full strip      118.78 x 784.48 R90          W
+   segment buffer   east edge, north           118.78 x 416.64 R270         E
+   FIR sets         east edge, south           118.78 x 596.48 R270         E
+   ================ ========================== =============== ============ ===========
+
+Every signal pin of these macros lies on the macro's south edge, so R90 faces
+the west strip's pins east and R270 the east strips' pins west, toward the
+logic. No signal crosses an SRAM, and Metal5 stays free for the grid and long
+logic wires. The segment buffer stands near the input pins and the unpacker,
+the FIR memory beside the FIR's adder tree at the south, and the correction
+memory beside the correction datapath. Port pins are spread along the north
+edge in interface groups, above the logic that uses them.
+
+9.2 Top
+-------
+
+The top is about 3,360 x 1,680 um (2:1). The four partitions stand in a row
+along the south edge, 4 x 800 um with three channels of at most 40 um, and a
+240 um band above them holds the top's units: the scheduler at the west end by
+the input pins, the merge and its two output buffers (unrotated, pins facing
+south) at the east end by the output pins, and the registers and BIST
+controller in the middle under their north-edge pins. A channel register of
+the scheduler and a pipeline register of the merge stand above each
+partition, so a boundary path runs about 100 um, and the west-to-east runs of
+up to 3.3 mm have a register stage every 1.5 mm.
+
+10 Power grid and IR budget
+===========================
+
+The partition's grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
+vertical straps, which are its supply pins. Over the turned SRAM strips the
+TopMetal1 straps cross the macros' Metal4 supply pins and join them by via
+stacks. The top adds TopMetal2 horizontal straps over the whole die, joined to
+every partition's TopMetal1 pins, and its own Metal5 and TopMetal1 grid in the
+band. Power enters at five feed points per rail on TopMetal2, spread along the
+width over the partition row.
+
+The static drop limit is 2% of the supply at 1.25 times full-load power. Drop
+scales with current, so the limit is 2 / 1.25 = 1.6% at full-load power. The
+drops of the two levels add, and each level is given half, 0.8% at full-load
+power, which is the limit that the sign-off command measures on the full-load
+workload at the typical corner.
+
+11 Power budgets
+================
+
+The testbench has a full-load run (four channels streaming), a one-channel run
+and an idle run. Power for each comes from gate-level activity on the final
+netlists with extracted parasitics, summed over the top and its four
+partitions. Idle standard-cell power must be at most 15% of full-load
+standard-cell power, and one-channel block power, SRAMs included, at most 40%
+of full-load block power. In idle the partitions' root gates are closed and
+every SRAM is deselected, and the scheduler and merge drive no data toward an
+idle partition, so an idle partition draws leakage only.
+
+12 Test
+=======
+
+12.1 Scan
+---------
+
+Full scan uses scan flops with reset and clock gates with a test enable. There
+are 20 chains: four in each partition and four at the top (three core, one
+APB), with no chain mixing clocks and none ending on a synchronizer's first
+stage. At 20 MHz a chain of about 1,000 flops shifts in 50 us. The chains are
+flushed in simulation by the project's own script.
+
+12.2 Memory BIST
+----------------
+
+The BIST controller runs March SS (22N) on all 14 memories in lock step. It
+is the test that "Power / Capacity Scaling: Energy Savings With Simple
+Fault-Tolerant Caches" (Section 1) applied to its SRAMs. Every memory has 256 words, so one
+run takes 22 x 256 = 5,632 operation cycles plus entry and exit, about 5,700
+core cycles. Solid backgrounds are used, and none of that document's voltage
+scaling. One controller broadcasts each operation, and each SRAM wrapper
+compares its own read data and keeps a sticky fail flag.
+
+The macro allows no operation in the cycle before and the cycle after
+A_BIST_EN changes, with A_MEN and A_BIST_MEN low, and it switches its clock by
+A_BIST_EN. On the synchronized rise of ``mbist_en`` the block drops
+``s_axis_tready``, holds the functional logic in reset with every A_MEN low,
+starts every partition clock, raises A_BIST_EN after one idle cycle and starts
+the March one cycle later. Exit mirrors this and leaves the block in its reset
+state.
