@@ -180,7 +180,8 @@ for the channel.
 ---------------------
 
 A segment whose first beat finds its channel disabled is accepted and dropped
-to its TLAST, and DROPSn counts it. Enabling the channel during the segment
+to its TLAST, and DROPSn counts it at its first beat. A dropped segment
+sets no ERROR bit. Enabling the channel during the segment
 does not revive it. Disabling a channel during a segment does not cut the
 segment short: it completes with its TLAST.
 
