@@ -138,9 +138,9 @@ module eq_merge (
         grant_index  = 2'd0;
         for (k = 1; k <= 4; k = k + 1) begin
             if (~grant_found & beat_valid[last_grant + k[1:0]]) begin
-                grant_found                            = 1'b1;
-                grant_index                            = last_grant + k[1:0];
-                grant_onehot[last_grant + k[1:0]]      = 1'b1;
+                grant_found                       = 1'b1;
+                grant_index                       = last_grant + k[1:0];
+                grant_onehot[last_grant + k[1:0]] = 1'b1;
             end
         end
     end
@@ -339,7 +339,7 @@ module eq_merge (
     // ----------------------------------------------------------------------
     // Credit return
     // ----------------------------------------------------------------------
-    // Two stages on the way back west, like the sample run.
+    // Two stages on the 3 mm run back west
     reg [3:0] credit_near;
     reg [3:0] credit_far;
 

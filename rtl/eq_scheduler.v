@@ -139,7 +139,7 @@ module eq_scheduler (
                 end
             end
 
-            // Two slots per channel: transit and channel registers
+            // Credits for the transit and channel registers
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     credit[c] <= 2'd2;
