@@ -1,0 +1,98 @@
+# ==========================================================================
+# settings.mk
+# Layout settings of eq_channel by flow stage
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Design and inputs
+# --------------------------------------------------------------------------
+export CHANNEL_DESIGN              = eq_channel
+export EQ_CHANNEL_BUILD            = build/eq_channel
+export CHANNEL_NETLIST            ?= build/synth/eq_channel/eq_channel.v
+export CHANNEL_SDC_FILE           ?= constraints/eq_channel.sdc
+
+export CHANNEL_PLATFORM_DIR        = $(FLOW_HOME)/platforms/ihp-sg13g2
+export CHANNEL_SRAM_DIR            = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export CHANNEL_SRAM_MASTERS        = RM_IHPSG13_1P_256x32_c2_bm_bist \
+                                     RM_IHPSG13_1P_256x48_c2_bm_bist \
+                                     RM_IHPSG13_1P_256x64_c2_bm_bist
+export CHANNEL_TECH_LEF            = $(CHANNEL_PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CHANNEL_CELL_LEF            = $(CHANNEL_PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export CHANNEL_MACRO_LEFS          = $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/lef/$(m).lef)
+export CHANNEL_SLOW_LIBS           = $(CHANNEL_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                                     $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export CHANNEL_RC_SETTINGS         = $(CHANNEL_PLATFORM_DIR)/setRC.tcl
+export CHANNEL_DONT_USE_CELLS      = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+export CHANNEL_DIE_AREA            = 0 0 800.16 1398.60
+export CHANNEL_CORE_AREA           = 2.40 3.78 797.76 1394.82
+export CHANNEL_PLACE_SITE          = CoreSite
+export CHANNEL_CORE_UTILIZATION    = 56
+
+# Macro strips by master: correction on the west, segment buffer north-east,
+# FIR coefficients south-east
+export CHANNEL_MACRO_WEST          = RM_IHPSG13_1P_256x64_c2_bm_bist
+export CHANNEL_MACRO_EAST_NORTH    = RM_IHPSG13_1P_256x32_c2_bm_bist
+export CHANNEL_MACRO_EAST_SOUTH    = RM_IHPSG13_1P_256x48_c2_bm_bist
+export CHANNEL_MACRO_HALO          = 20
+
+# Track pitches in x and y for Metal1 to Metal5
+export CHANNEL_TRACK_PITCH_X       = 0.48
+export CHANNEL_TRACK_PITCH_Y       = 0.42
+
+export CHANNEL_MIN_ROUTING_LAYER   = Metal1
+export CHANNEL_MAX_ROUTING_LAYER   = Metal5
+export CHANNEL_PIN_LAYER_VER       = Metal4
+export CHANNEL_PIN_LAYER_HOR       = Metal3
+
+# North-edge pin groups, west to east, as x ranges in um
+export CHANNEL_PIN_GROUPS          = test bist cfg clock smp seg
+export CHANNEL_PINS_test           = test_mode scan_en scan_in* scan_out*
+export CHANNEL_PINS_bist           = bist_*
+export CHANNEL_PINS_cfg            = cfg_*
+export CHANNEL_PINS_clock          = core_clk core_rst_n func_rst_n
+export CHANNEL_PINS_smp            = smp_* busy
+export CHANNEL_PINS_seg            = seg_* wake
+export CHANNEL_PIN_SPAN_test       = 150 180
+export CHANNEL_PIN_SPAN_bist       = 185 235
+export CHANNEL_PIN_SPAN_cfg        = 240 390
+export CHANNEL_PIN_SPAN_clock      = 395 405
+export CHANNEL_PIN_SPAN_smp        = 410 470
+export CHANNEL_PIN_SPAN_seg        = 480 650
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+export CHANNEL_SCAN_CHAINS         = 4
+export CHANNEL_SCAN_ENABLE         = scan_en
+export CHANNEL_SCAN_IN             = scan_in
+export CHANNEL_SCAN_OUT            = scan_out
+export CHANNEL_SCAN_FLOP_MAP       = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 \
+                                     sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                                     sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 \
+                                     sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export CHANNEL_SCAN_SYNC_FIRST     = *first_stage*
+export CHANNEL_SCAN_ROOT_CLOCK     = core_clk
+export CHANNEL_SCAN_STRIP_HEIGHT   = 30
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+export CHANNEL_PDN_PIN_LAYER       = TopMetal1
+export CHANNEL_PDN_RAIL_WIDTH      = 0.44
+export CHANNEL_PDN_M5_WIDTH        = 2.0
+export CHANNEL_PDN_M5_PITCH        = 45.36
+export CHANNEL_PDN_M5_OFFSET       = 10.0
+export CHANNEL_PDN_TM1_WIDTH       = 3.6
+export CHANNEL_PDN_TM1_PITCH       = 45.6
+export CHANNEL_PDN_TM1_OFFSET      = 12.0
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+export CHANNEL_PLACE_DENSITY       = 0.62
+export CHANNEL_PLACE_SEED          = 1
+export CHANNEL_REPORT_PATHS        = 10

@@ -1,0 +1,419 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_floorplan.py
+# Placed eq_channel held to floorplan and scan targets
+# ==========================================================================
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import tempfile
+
+SUPPLY_USES = {"POWER", "GROUND"}
+BUFFER_PATTERN = re.compile(r"sg13g2_(buf|dlygate)\w*")
+INVERTER_PATTERN = re.compile(r"sg13g2_inv_\w*")
+
+
+# --------------------------------------------------------------------------
+# Readers
+# --------------------------------------------------------------------------
+
+def read_settings(path):
+    settings = {}
+    text = open(path).read().replace("\\\n", " ")
+    for line in text.splitlines():
+        line = line.split("#", 1)[0].strip()
+        match = re.match(r"(?:export\s+)?(\w+)\s*[?:]?=\s*(.*)$", line)
+        if match:
+            settings[match.group(1)] = " ".join(match.group(2).split())
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    section = None
+    statement = []
+    for line in open(path):
+        stripped = line.strip()
+        if section is None:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped)
+            if match:
+                design["dbu"] = int(match.group(1))
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", stripped)
+            if match:
+                design["die"] = tuple(int(value) for value in match.groups())
+            for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                if stripped.startswith(name + " "):
+                    section = name
+            continue
+        if stripped.startswith("END " + section):
+            section = None
+            continue
+        statement.append(stripped)
+        if not stripped.endswith(";"):
+            continue
+        text = " ".join(statement)
+        statement = []
+        if section == "COMPONENTS":
+            match = re.match(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+            if match:
+                name, master, status, x, y, orient = match.groups()
+                design["components"][name] = (master, int(x), int(y), orient, status)
+        elif section == "PINS":
+            name = text.split()[1]
+            use = re.search(r"\+ USE (\w+)", text)
+            layers = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+            placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text)
+            design["pins"][name] = {
+                "use": use.group(1) if use else "SIGNAL",
+                "layers": [(layer, *map(int, box)) for layer, *box in layers],
+                "location": tuple(map(int, placed.groups()[:2])) if placed else None,
+            }
+        elif section == "NETS":
+            name = text.split()[1]
+            design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+        elif section == "SPECIALNETS":
+            design["special_layers"].update(re.findall(r"(?:ROUTED|FIXED|SHIELD|NEW) (\w+) \d+", text))
+    return design
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# --------------------------------------------------------------------------
+# Geometry helpers
+# --------------------------------------------------------------------------
+
+def footprint(component, sizes, dbu):
+    master, x, y, orient, _ = component
+    width, height = sizes[master]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return x, y, x + round(width * dbu), y + round(height * dbu)
+
+
+def core_box(settings, dbu):
+    return tuple(round(float(value) * dbu) for value in settings["CHANNEL_CORE_AREA"].split())
+
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+def check_utilization(design, settings, sizes):
+    dbu = design["dbu"]
+    llx, lly, urx, ury = core_box(settings, dbu)
+    core_area = (urx - llx) * (ury - lly) / dbu ** 2
+    used = 0.0
+    for master, *_ in design["components"].values():
+        if master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        width, height = sizes[master]
+        used += width * height
+    percent = 100.0 * used / core_area
+    target = float(settings["CHANNEL_CORE_UTILIZATION"])
+    # Tree and repair add area after placement, so the placed design must
+    # sit below the target, yet within 20 points of it.
+    if not target - 20.0 <= percent <= target:
+        return [f"utilization {percent:.1f}% outside {target - 20:.0f}% to {target:.0f}%"]
+    print(f"  utilization {percent:.1f}% (target {target:.0f}% after tree and repair)")
+    return []
+
+
+def macros(design):
+    return {name: component for name, component in design["components"].items()
+            if component[0].startswith("RM_IHPSG13")}
+
+
+def check_halo(design, settings, sizes, global_placement):
+    dbu = design["dbu"]
+    halo = round(float(settings["CHANNEL_MACRO_HALO"]) * dbu)
+    keepouts = [footprint(component, sizes, dbu) for component in macros(design).values()]
+    keepouts = [(llx - halo, lly - halo, urx + halo, ury + halo) for llx, lly, urx, ury in keepouts]
+    inside = []
+    cells = 0
+    for name, component in design["components"].items():
+        if component[0].startswith("RM_IHPSG13"):
+            continue
+        cells += 1
+        llx, lly, urx, ury = footprint(component, sizes, dbu)
+        if global_placement:
+            llx = urx = (llx + urx) // 2
+            lly = ury = (lly + ury) // 2
+        for kllx, klly, kurx, kury in keepouts:
+            if llx < kurx and kllx < urx and lly < kury and klly < ury:
+                inside.append(name)
+                break
+    # Global placement overlaps by design and new buffers sit at the macro
+    # pins until legalized, so before detailed placement 1% of the cells may
+    # have their centre in a keep-out.
+    allowed = cells // 100 if global_placement else 0
+    print(f"  {len(inside)} cells in keep-outs, {allowed} allowed")
+    if len(inside) > allowed:
+        return [f"cell {plain(name)} inside a macro keep-out" for name in inside[:10]]
+    return []
+
+
+def check_pins(design, settings):
+    dbu = design["dbu"]
+    die_top = design["die"][3]
+    spans = {}
+    for group in settings["CHANNEL_PIN_GROUPS"].split():
+        begin, end = (round(float(value) * dbu) for value in settings[f"CHANNEL_PIN_SPAN_{group}"].split())
+        for pattern in settings[f"CHANNEL_PINS_{group}"].split():
+            spans[pattern] = (group, begin, end)
+    faults = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in SUPPLY_USES:
+            continue
+        if pin["location"] is None or not pin["layers"]:
+            faults.append(f"pin {name} is not placed")
+            continue
+        x, y = pin["location"]
+        top = y + max(box[4] for box in pin["layers"])
+        if top != die_top:
+            faults.append(f"pin {name} is not on the north edge")
+            continue
+        base = name.split("[")[0]
+        matches = [span for pattern, span in spans.items()
+                   if fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(base, pattern)]
+        if not matches:
+            faults.append(f"pin {name} belongs to no pin group")
+        elif not matches[0][1] <= x <= matches[0][2]:
+            faults.append(f"pin {name} lies outside the {matches[0][0]} span")
+    return faults
+
+
+def check_macros(design, settings, sizes):
+    dbu = design["dbu"]
+    llx, lly, urx, ury = core_box(settings, dbu)
+    wanted = {
+        settings["CHANNEL_MACRO_WEST"]: ("W", "west"),
+        settings["CHANNEL_MACRO_EAST_NORTH"]: ("E", "east"),
+        settings["CHANNEL_MACRO_EAST_SOUTH"]: ("E", "east"),
+    }
+    faults = []
+    placed = {}
+    for name, component in macros(design).items():
+        master, x, y, orient, status = component
+        box = footprint(component, sizes, dbu)
+        placed[master] = box
+        if master not in wanted:
+            faults.append(f"macro {plain(name)} of unexpected master {master}")
+            continue
+        orientation, side = wanted[master]
+        if orient != orientation:
+            faults.append(f"macro {plain(name)} is {orient}, not {orientation}")
+        if side == "west" and box[0] != llx:
+            faults.append(f"macro {plain(name)} is not on the west edge")
+        if side == "east" and box[2] != urx:
+            faults.append(f"macro {plain(name)} is not on the east edge")
+        if status not in ("FIXED", "FIRM"):
+            faults.append(f"macro {plain(name)} is not fixed")
+    if set(placed) != set(wanted):
+        faults.append(f"macros found {sorted(placed)}, expected {sorted(wanted)}")
+    elif placed[settings["CHANNEL_MACRO_EAST_NORTH"]][1] <= placed[settings["CHANNEL_MACRO_EAST_SOUTH"]][1]:
+        faults.append("segment buffer does not stand north of the FIR memory")
+    return faults
+
+
+def check_chains(design, settings):
+    components = design["components"]
+    scan_masters = {pair.split(":")[1] for pair in settings["CHANNEL_SCAN_FLOP_MAP"].split()}
+    plain_masters = {pair.split(":")[0] for pair in settings["CHANNEL_SCAN_FLOP_MAP"].split()}
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+    faults = []
+
+    leftover = [name for name, component in components.items() if component[0] in plain_masters]
+    if leftover:
+        faults.append(f"{len(leftover)} flops without scan, such as {plain(leftover[0])}")
+
+    def loads(net, pin_name):
+        return [(instance, pin) for instance, pin in design["nets"].get(net, [])
+                if instance != "PIN" and pin == pin_name]
+
+    def reach(net):
+        # Buffers and inverter pairs that repair adds on a chain net are
+        # passed through. Returns the nets reached and the scan inputs found,
+        # each with the number of inversions on the way.
+        nets, scan, queue = set(), [], [(net, 0)]
+        while queue:
+            net, inversions = queue.pop()
+            if net is None or net in nets:
+                continue
+            nets.add(net)
+            scan += [(instance, inversions) for instance, _ in loads(net, "SCD")]
+            for instance, pin in design["nets"].get(net, []):
+                if instance not in components or pin != "A":
+                    continue
+                master = components[instance][0]
+                if BUFFER_PATTERN.fullmatch(master):
+                    queue.append((net_of.get((instance, "X")), inversions))
+                elif INVERTER_PATTERN.fullmatch(master):
+                    queue.append((net_of.get((instance, "Y")), inversions + 1))
+        return nets, scan
+
+    seen = set()
+    chains = int(settings["CHANNEL_SCAN_CHAINS"])
+    lengths = []
+    for chain in range(chains):
+        scan_in = f"{settings['CHANNEL_SCAN_IN']}[{chain}]"
+        scan_out = f"{settings['CHANNEL_SCAN_OUT']}[{chain}]"
+        if scan_in not in design["pins"] or scan_out not in design["pins"]:
+            faults.append(f"chain {chain} has no port {scan_in} or {scan_out}")
+            continue
+        net = net_of.get(("PIN", scan_in))
+        flops = []
+        while True:
+            nets, scan = reach(net)
+            if len(scan) > 1:
+                faults.append(f"chain {chain} forks after {plain(flops[-1]) if flops else scan_in}")
+                break
+            if not scan:
+                break
+            flop, inversions = scan[0]
+            if inversions % 2:
+                faults.append(f"chain {chain} inverts ahead of {plain(flop)}")
+            if flop in seen:
+                faults.append(f"chain {chain} loops at {plain(flop)}")
+                break
+            seen.add(flop)
+            flops.append(flop)
+            net = net_of.get((flop, "Q"))
+        lengths.append(len(flops))
+        end_net = net_of.get(("PIN", scan_out))
+        if not flops:
+            faults.append(f"chain {chain} is empty")
+        elif end_net is None or end_net not in reach(net_of.get((flops[-1], "Q")))[0]:
+            faults.append(f"chain {chain} does not end at {scan_out}")
+        elif fnmatch.fnmatchcase(plain(flops[-1]), settings["CHANNEL_SCAN_SYNC_FIRST"]):
+            faults.append(f"chain {chain} ends on synchronizer stage {plain(flops[-1])}")
+    missing = [name for name, component in components.items()
+               if component[0] in scan_masters and name not in seen]
+    if missing:
+        faults.append(f"{len(missing)} scan flops on no chain, such as {plain(missing[0])}")
+    if lengths and min(lengths) and max(lengths) > 1.1 * min(lengths):
+        faults.append(f"chains are unbalanced: {lengths}")
+    if not faults:
+        print(f"  chains {lengths}")
+
+    enable = net_of.get(("PIN", settings["CHANNEL_SCAN_ENABLE"]))
+    if enable is not None and len(design["nets"][enable]) > 64:
+        faults.append(f"{settings['CHANNEL_SCAN_ENABLE']} drives {len(design['nets'][enable]) - 1} pins without buffers")
+    return faults
+
+
+def check_layers(design, settings):
+    faults = []
+    if settings["CHANNEL_MIN_ROUTING_LAYER"] != "Metal1" or settings["CHANNEL_MAX_ROUTING_LAYER"] != "Metal5":
+        faults.append("signal routing is not Metal1 to Metal5")
+    if settings["CHANNEL_PDN_PIN_LAYER"] != "TopMetal1":
+        faults.append("supply pins are not on TopMetal1")
+    signal_layers = {f"Metal{index}" for index in range(1, 6)}
+    for name, pin in design["pins"].items():
+        layers = {box[0] for box in pin["layers"]}
+        if pin["use"] in SUPPLY_USES and layers != {"TopMetal1"}:
+            faults.append(f"supply pin {name} on {sorted(layers)}")
+        if pin["use"] not in SUPPLY_USES and not layers <= signal_layers:
+            faults.append(f"signal pin {name} on {sorted(layers)}")
+    if "TopMetal2" in design["special_layers"]:
+        faults.append("the grid reaches TopMetal2, which belongs to the top")
+    return faults
+
+
+def run_checks(def_path, settings, sizes, global_placement=False):
+    design = read_def(def_path)
+    checks = [
+        ("utilization", lambda: check_utilization(design, settings, sizes)),
+        ("halo", lambda: check_halo(design, settings, sizes, global_placement)),
+        ("pins", lambda: check_pins(design, settings)),
+        ("macros", lambda: check_macros(design, settings, sizes)),
+        ("chains", lambda: check_chains(design, settings)),
+        ("layers", lambda: check_layers(design, settings)),
+    ]
+    failed = []
+    for name, check in checks:
+        faults = check()
+        print(f"{'FAIL' if faults else 'PASS'} {name}")
+        for fault in faults:
+            print(f"  {fault}")
+        if faults:
+            failed.append(name)
+    print(f"floorplan: {len(checks) - len(failed)} passed, {len(failed)} failed")
+    return failed
+
+
+# --------------------------------------------------------------------------
+# Self-test on damaged copies
+# --------------------------------------------------------------------------
+
+def damaged_copies(def_path, settings):
+    text = open(def_path).read()
+    west = settings["CHANNEL_MACRO_WEST"]
+    flipped = re.sub(rf"(- \S+ {west} \+ \w+ \( -?\d+ -?\d+ \)) W ;", r"\1 FW ;", text, count=1)
+    yield "macros", "west SRAM mirrored", flipped
+
+    moved = re.sub(r"(- seg_valid \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) \w+ ;)",
+                   lambda match: f"{match.group(1)}0 700000{match.group(4)}", text, count=1, flags=re.S)
+    yield "pins", "seg_valid moved to the west edge", moved
+
+    broken = re.sub(r"(\( PIN scan_in\[1\] \)) \( \S+ SCD \)", r"\1", text, count=1)
+    yield "chains", "chain 1 cut after scan_in[1]", broken
+
+
+def self_test(def_path, settings, sizes, global_placement):
+    print("-- undamaged layout")
+    clean = not run_checks(def_path, settings, sizes, global_placement)
+    print(f"{'PASS' if clean else 'FAIL'} self-test: undamaged layout {'passes' if clean else 'fails'}")
+    passed, failed = int(clean), int(not clean)
+    with tempfile.TemporaryDirectory() as folder:
+        for expected, description, text in damaged_copies(def_path, settings):
+            path = os.path.join(folder, "damaged.def")
+            open(path, "w").write(text)
+            print(f"-- {description}")
+            caught = expected in run_checks(path, settings, sizes, global_placement)
+            print(f"{'PASS' if caught else 'FAIL'} self-test: {description} {'caught' if caught else 'missed'}")
+            passed += caught
+            failed += not caught
+    print(f"{passed} passed, {failed} failed")
+    return failed == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan checks of eq_channel")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the layout is not yet legalized")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef)
+    if args.self_test:
+        return 0 if self_test(args.def_path, settings, sizes, args.global_placement) else 1
+    return 1 if run_checks(args.def_path, settings, sizes, args.global_placement) else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
