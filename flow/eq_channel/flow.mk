@@ -10,7 +10,7 @@ EQ_CHANNEL_LOGS := $(EQ_CHANNEL_BUILD)/logs
 CHANNEL_VIEWER          ?= openroad
 
 .PHONY: floorplan-eq_channel gpl-eq_channel place-eq_channel picture-eq_channel \
-        check-eq_channel ci-eq_channel FORCE
+        check-eq_channel check-floorplan-eq_channel FORCE
 
 floorplan-eq_channel: $(EQ_CHANNEL_BUILD)/1_floorplan.odb
 gpl-eq_channel: $(EQ_CHANNEL_BUILD)/4_gpl.odb
@@ -95,6 +95,6 @@ check-eq_channel: $(CHANNEL_CHECK_DEF:.def=.odb)
 	$(PYTHON) tests/check_floorplan.py --def $(CHANNEL_CHECK_DEF) $(CHANNEL_CHECK_ARGS)
 
 # Global placement, the checks on it, and the checks' own self-test
-ci-eq_channel: gpl-eq_channel
+check-floorplan-eq_channel: gpl-eq_channel
 	$(PYTHON) tests/check_floorplan.py --def $(EQ_CHANNEL_BUILD)/4_gpl.def $(CHANNEL_CHECK_ARGS) --global-placement
 	$(PYTHON) tests/check_floorplan.py --def $(EQ_CHANNEL_BUILD)/4_gpl.def $(CHANNEL_CHECK_ARGS) --global-placement --self-test
