@@ -126,7 +126,7 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$apb_outside  -max [expr {0.4 * $apb_period}] [get_ports scan_en] -add_delay
 set_input_delay {*}$apb_outside  -min 0.0 [get_ports scan_en] -add_delay
 
-# Scan chains, all on the core clock but chain 19 on the APB clock
+# Scan chains, on the core clock but for chain 19 on the APB clock
 for {set chain 0} {$chain < 20} {incr chain} {
     if {$chain == 19} {
         set chain_outside $apb_outside
@@ -139,6 +139,13 @@ for {set chain 0} {$chain < 20} {incr chain} {
     set_input_delay  {*}$chain_outside -min 0.0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$chain_outside -max [expr {0.4 * $chain_period}] [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
+
+if {$timing_mode in {func mbist}} {
+    # Outside shift nothing reads the scan outputs, and chains 0 to 15 come
+    # straight from partition pins that may settle as late as 60% of the
+    # period, so the outputs are left untimed in func and mbist.
+    set_false_path -to [get_ports {scan_out[*]}]
 }
 
 # --------------------------------------------------------------------------
