@@ -1,0 +1,80 @@
+# ==========================================================================
+# tools.mk
+# Tool commands and rules of the Urial-EQ build
+# ==========================================================================
+
+# ==========================================================================
+# Tools
+# ==========================================================================
+
+SYNTH      ?= gatesyn
+PNR        ?= laypnr
+SIM        ?= poppy
+EQUIV      ?= eqcheck
+PYTHON     ?= python3
+THREADS    ?= 4
+
+PDK_ROOT   ?= /opt/pdk
+KIT_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS := $(foreach width,32 48 64,$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x$(width)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# RTL file list of a level, from its design description
+design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+SYNTH_DIR := build/synth
+
+# Levels that stand as black boxes in another level's netlist
+SYNTH_BOXES_eq_channel :=
+SYNTH_BOXES_urial_eq   := eq_channel
+
+define synth_rule
+$(SYNTH_DIR)/$(1)/$(1).v: tools/synth.tcl constraints/$(1).sdc designs/$(1).json $(call design_files,$(1))
+	rm -rf $(SYNTH_DIR)/$(1)
+	mkdir -p $(SYNTH_DIR)/$(1)
+	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) constraints/$(1).sdc \
+	    $(SYNTH_BOXES_$(1)) -- $(call design_files,$(1)) \
+	    > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/$(1)/synth.log || true
+endef
+
+$(foreach level,eq_channel urial_eq,$(eval $(call synth_rule,$(level))))
+
+# ==========================================================================
+# Equivalence
+# ==========================================================================
+
+# The checker refuses paths through symbolic links and inputs in its
+# working folder, so each job runs in the real build folder with its
+# inputs one level down.
+EQUIV_DIR = $(or $(realpath build),$(CURDIR)/build)/eqcheck
+
+define equiv_rule
+$(EQUIV_DIR)/$(1)/result.txt: $(SYNTH_DIR)/$(1)/$(1).v tools/eqcheck.yaml
+	rm -rf $(EQUIV_DIR)/$(1)
+	mkdir -p $(EQUIV_DIR)/$(1)/inputs
+	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --threads $(THREADS) \
+	    -o $(EQUIV_DIR)/$(1)/inputs/reference.v --findings $(EQUIV_DIR)/$(1)/inputs/findings.txt \
+	    $(call design_files,$(1)) > $(EQUIV_DIR)/$(1)/reference.log 2>&1 \
+	    || { tail -30 $(EQUIV_DIR)/$(1)/reference.log; exit 1; }
+	cp $(SYNTH_DIR)/$(1)/$(1).v $(EQUIV_DIR)/$(1)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/$(1)/stages $(EQUIV_DIR)/$(1)/inputs/stages
+	sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|g" -e 's|@CLOCKS@|$(EQUIV_CLOCKS_$(1))|g' \
+	    -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck.yaml > $(EQUIV_DIR)/$(1)/job.yaml
+	cd $(EQUIV_DIR)/$(1) && $(EQUIV) --config job.yaml > check.log 2>&1 \
+	    || { tail -30 check.log; exit 1; }
+	tail -5 $(EQUIV_DIR)/$(1)/check.log | tee $$@
+endef
+
+EQUIV_CLOCKS_eq_channel := core_clk
+
+# Library list of the job file, quoted and separated by commas
+null  :=
+comma := ,
+EQUIV_LIBS = $(subst $(null) $(null),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))
+
+$(foreach level,eq_channel,$(eval $(call equiv_rule,$(level))))
