@@ -1,0 +1,118 @@
+# ==========================================================================
+# flow.mk
+# Layout targets of urial_eq through detailed placement
+# ==========================================================================
+
+include flow/urial_eq/settings.mk
+
+URIAL_FLOW := flow/urial_eq
+URIAL_LOGS := $(URIAL_BUILD)/logs
+URIAL_VIEWER ?= openroad
+
+.PHONY: floorplan-urial_eq gpl-urial_eq place-urial_eq abstract-eq_channel picture-urial_eq urial-force
+
+floorplan-urial_eq: $(URIAL_BUILD)/1_floorplan.odb
+gpl-urial_eq: $(URIAL_BUILD)/4_gpl.odb
+place-urial_eq: $(URIAL_BUILD)/5_dpl.odb
+abstract-eq_channel: $(URIAL_CHANNEL_LEF) $(foreach c,$(URIAL_CORNERS),$(URIAL_ABSTRACT)/eq_channel_$(c).lib)
+
+# ==========================================================================
+# Content stamps
+# ==========================================================================
+
+# A stamp holds the md5 of a stage's files and settings and is rewritten
+# only when that changes, so a new date alone never redoes a stage.
+define urial_stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(1) | cut -d' ' -f1; printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+URIAL_COMMON_FILES    := $(URIAL_FLOW)/common.tcl $(URIAL_FLOW)/settings.mk $(URIAL_SDC)
+URIAL_COMMON_SETTINGS := URIAL_SLOW_LIBS URIAL_RC_SETTINGS
+
+URIAL_ABSTRACT_SETTINGS  := URIAL_CHANNEL_DB URIAL_CHANNEL_TREE URIAL_RC_SETTINGS
+URIAL_FLOORPLAN_SETTINGS := URIAL_TECH_LEF URIAL_CELL_LEF URIAL_SRAM_LEFS URIAL_TRACK_PITCH_X \
+    URIAL_TRACK_PITCH_Y URIAL_PLACE_SITE URIAL_DIE_MARGIN URIAL_CHANNEL_GAP URIAL_BAND_HEIGHT \
+    URIAL_ROW_CLEARANCE URIAL_BUFFER_MASTER URIAL_BUFFER_OWNER URIAL_BUFFER_HALO URIAL_FENCE_HEIGHT \
+    URIAL_FENCE_CELLS URIAL_GRID_X URIAL_GRID_Y URIAL_PIN_LAYER_VER URIAL_PIN_LAYER_HOR URIAL_PIN_GROUPS \
+    $(foreach g,$(URIAL_PIN_GROUPS),URIAL_PINS_$(g) URIAL_PIN_SIDE_$(g) URIAL_PIN_SPAN_$(g))
+URIAL_SCAN_SETTINGS  := URIAL_SCAN_ENABLE URIAL_SCAN_IN URIAL_SCAN_OUT URIAL_SCAN_FLOP_MAP \
+    URIAL_CLOCK_GATE URIAL_SYNC_FIRST URIAL_SCAN_CHAINS URIAL_CHANNEL_CHAINS URIAL_SCAN_STRIP
+URIAL_PDN_SETTINGS   := URIAL_RAIL_WIDTH URIAL_M5_WIDTH URIAL_M5_PITCH URIAL_M5_OFFSET \
+    URIAL_TM1_WIDTH URIAL_TM1_PITCH URIAL_TM1_OFFSET URIAL_TM2_WIDTH URIAL_TM2_PITCH \
+    URIAL_TM2_OFFSET URIAL_BUFFER_M5_PITCH URIAL_FEED_POINTS
+URIAL_PLACE_SETTINGS := URIAL_MIN_LAYER URIAL_MAX_LAYER URIAL_PLACE_DENSITY URIAL_PLACE_SEED \
+    URIAL_REPORT_PATHS
+
+$(URIAL_ABSTRACT)/abstract.md5: urial-force | $(URIAL_CHANNEL_DB)
+	$(if $(URIAL_CHANNEL_DB),,$(error no partition database among $(URIAL_CHANNEL_STAGES)))
+	$(call urial_stamp,$(URIAL_CHANNEL_DB) $(URIAL_CHANNEL_SDC) $(URIAL_FLOW)/abstract.tcl,$(URIAL_ABSTRACT_SETTINGS))
+
+$(URIAL_BUILD)/1_floorplan.md5: urial-force $(URIAL_CHANNEL_LEF) | $(URIAL_NETLIST)
+	$(call urial_stamp,$(URIAL_NETLIST) $(URIAL_CHANNEL_LEF) $(URIAL_CHANNEL_LIB) $(URIAL_COMMON_FILES) \
+	    $(URIAL_FLOW)/floorplan.tcl,$(URIAL_COMMON_SETTINGS) $(URIAL_FLOORPLAN_SETTINGS))
+
+$(URIAL_BUILD)/2_scan.md5: urial-force $(URIAL_BUILD)/1_floorplan.odb
+	$(call urial_stamp,$(URIAL_BUILD)/1_floorplan.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/scan_swap.tcl,$(URIAL_SCAN_SETTINGS))
+
+$(URIAL_BUILD)/3_pdn.md5: urial-force $(URIAL_BUILD)/2_scan.odb
+	$(call urial_stamp,$(URIAL_BUILD)/2_scan.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/pdn.tcl,$(URIAL_PDN_SETTINGS))
+
+$(URIAL_BUILD)/4_gpl.md5: urial-force $(URIAL_BUILD)/3_pdn.odb
+	$(call urial_stamp,$(URIAL_BUILD)/3_pdn.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/place_global.tcl \
+	    $(URIAL_FLOW)/scan_stitch.tcl,$(URIAL_SCAN_SETTINGS) $(URIAL_PLACE_SETTINGS))
+
+$(URIAL_BUILD)/5_dpl.md5: urial-force $(URIAL_BUILD)/4_gpl.odb
+	$(call urial_stamp,$(URIAL_BUILD)/4_gpl.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/place_detail.tcl,$(URIAL_PLACE_SETTINGS))
+
+urial-force:
+
+# ==========================================================================
+# Partition views
+# ==========================================================================
+
+# Each corner is written in a session of its own: with several corners
+# loaded, every view would take the slow corner's clock-to-output.
+define urial_abstract
+$(URIAL_ABSTRACT)/eq_channel_$(1).lib: $(URIAL_ABSTRACT)/abstract.md5
+	@mkdir -p $(URIAL_LOGS)
+	URIAL_ABSTRACT_CORNER=$(1) URIAL_ABSTRACT_LIBS="$(call urial_corner_libs,$(1))" \
+	    $(PNR) -threads $(THREADS) -no_splash -exit -log $(URIAL_LOGS)/abstract_$(1).log \
+	    $(URIAL_FLOW)/abstract.tcl > /dev/null 2>&1 || { tail -30 $(URIAL_LOGS)/abstract_$(1).log; exit 1; }
+	@test -s $$@ || { echo "abstract $(1): no view written"; exit 1; }
+endef
+
+$(foreach c,$(URIAL_CORNERS),$(eval $(call urial_abstract,$(c))))
+
+$(URIAL_CHANNEL_LEF): $(URIAL_ABSTRACT)/eq_channel_slow.lib
+	@test -s $@ || { echo "abstract: no LEF written"; exit 1; }
+
+# ==========================================================================
+# Stages
+# ==========================================================================
+
+define urial_stage
+$(URIAL_BUILD)/$(1).odb: $(URIAL_BUILD)/$(1).md5
+	@mkdir -p $(URIAL_LOGS)
+	$(PNR) -threads $(THREADS) -no_splash -exit -log $(URIAL_LOGS)/$(1).log $(URIAL_FLOW)/$(2).tcl \
+	    > /dev/null 2>&1 || { tail -30 $(URIAL_LOGS)/$(1).log; exit 1; }
+	@test -s $$@ || { echo "$(1): no checkpoint written"; exit 1; }
+endef
+
+$(eval $(call urial_stage,1_floorplan,floorplan))
+$(eval $(call urial_stage,2_scan,scan_swap))
+$(eval $(call urial_stage,3_pdn,pdn))
+$(eval $(call urial_stage,4_gpl,place_global))
+$(eval $(call urial_stage,5_dpl,place_detail))
+
+# ==========================================================================
+# Picture
+# ==========================================================================
+
+picture-urial_eq: doc/urial_eq_placement.png
+
+doc/urial_eq_placement.png: $(URIAL_BUILD)/5_dpl.odb $(URIAL_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen URIAL_PICTURE_DEF=$(URIAL_BUILD)/5_dpl.def URIAL_PICTURE=$@ \
+	    $(URIAL_VIEWER) -threads $(THREADS) -no_splash -exit $(URIAL_FLOW)/picture.tcl \
+	    > $(URIAL_LOGS)/picture.log 2>&1 || { tail -20 $(URIAL_LOGS)/picture.log; exit 1; }

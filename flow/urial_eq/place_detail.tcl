@@ -1,0 +1,68 @@
+# ==========================================================================
+# place_detail.tcl
+# Repair, legal placement and timing after placement
+# ==========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 4_gpl
+
+set_routing_layers -signal $::env(URIAL_MIN_LAYER)-$::env(URIAL_MAX_LAYER)
+
+# The stitched chains moved no cell, so placement goes on from the first
+# pass and only pulls the chain ends together.
+global_placement -incremental -density $::env(URIAL_PLACE_DENSITY) -random_seed $::env(URIAL_PLACE_SEED)
+
+# Design rules, then setup
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+check_constrained
+
+set reports $build/reports
+report_worst_slack -max > $reports/place_slack.txt
+report_worst_slack -min >> $reports/place_slack.txt
+report_tns >> $reports/place_slack.txt
+report_wns >> $reports/place_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_slack.txt
+report_checks -path_delay max -group_path_count $::env(URIAL_REPORT_PATHS) \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/place_paths.txt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/place_hold.txt
+report_design_area > $reports/place_area.txt
+
+# Standard-cell utilization of the band rows
+set block [ord::get_db_block]
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  incr cells
+}
+set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}]
+set report [open $reports/place_utilization.txt w]
+puts $report [format "standard cells   %d" $cells]
+puts $report [format "cell area        %.0f um2" [expr {$cell_area / $units}]]
+puts $report [format "row area         %.0f um2" [expr {$row_area / $units}]]
+puts $report [format "utilization      %.1f %%" [expr {100 * $cell_area / $row_area}]]
+close $report
+
+save_stage 5_dpl
