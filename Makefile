@@ -36,3 +36,4 @@ early-urial_eq: $(SYNTH_DIR)/urial_eq/urial_eq.v
 # ==========================================================================
 
 include flow/eq_channel/flow.mk
+include flow/urial_eq/flow.mk
