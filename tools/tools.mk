@@ -78,3 +78,15 @@ comma := ,
 EQUIV_LIBS = $(subst $(null) $(null),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))
 
 $(foreach level,eq_channel,$(eval $(call equiv_rule,$(level))))
+
+# ==========================================================================
+# Tool check
+# ==========================================================================
+
+.PHONY: check-tools
+
+check-tools:
+	$(SYNTH) --version
+	$(PNR) --version
+	$(SIM) --version
+	$(EQUIV) --version
