@@ -132,8 +132,8 @@ module eq_sram #(
     // --------------------------------------------------------------------
     // Read capture
     // --------------------------------------------------------------------
-    // Nothing may stand between A_DOUT and these flops: the macro's
-    // clock-to-output leaves under 2 ns of the cycle at the slow corner.
+    // Keep every gate out from between A_DOUT and these flops, because the
+    // macro's clock-to-output leaves under 2 ns of the cycle at the slow corner.
     reg [WIDTH-1:0] read_word;
 
     always @(posedge clk) begin
