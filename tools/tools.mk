@@ -57,27 +57,32 @@ define equiv_rule
 $(EQUIV_DIR)/$(1)/result.txt: $(SYNTH_DIR)/$(1)/$(1).v tools/eqcheck.yaml
 	rm -rf $(EQUIV_DIR)/$(1)
 	mkdir -p $(EQUIV_DIR)/$(1)/inputs
-	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --threads $(THREADS) \
+	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	    $(foreach box,$(SYNTH_BOXES_$(1)),--blackbox $(box)) --threads $(THREADS) \
 	    -o $(EQUIV_DIR)/$(1)/inputs/reference.v --findings $(EQUIV_DIR)/$(1)/inputs/findings.txt \
 	    $(call design_files,$(1)) > $(EQUIV_DIR)/$(1)/reference.log 2>&1 \
 	    || { tail -30 $(EQUIV_DIR)/$(1)/reference.log; exit 1; }
 	cp $(SYNTH_DIR)/$(1)/$(1).v $(EQUIV_DIR)/$(1)/inputs/netlist.v
 	cp -r $(SYNTH_DIR)/$(1)/stages $(EQUIV_DIR)/$(1)/inputs/stages
 	sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|g" -e 's|@CLOCKS@|$(EQUIV_CLOCKS_$(1))|g' \
-	    -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck.yaml > $(EQUIV_DIR)/$(1)/job.yaml
+	    -e 's|@CONTROL_RULE@|$(EQUIV_CONTROL_RULE_$(1))|g' -e 's|@THREADS@|$(THREADS)|g' \
+	    tools/eqcheck.yaml > $(EQUIV_DIR)/$(1)/job.yaml
 	cd $(EQUIV_DIR)/$(1) && $(EQUIV) --config job.yaml > check.log 2>&1 \
 	    || { tail -30 check.log; exit 1; }
 	tail -5 $(EQUIV_DIR)/$(1)/check.log | tee $$@
 endef
 
-EQUIV_CLOCKS_eq_channel := core_clk
+EQUIV_CLOCKS_eq_channel       := core_clk
+EQUIV_CLOCKS_urial_eq         := core_clk, apb_clk
+EQUIV_CONTROL_RULE_eq_channel := on
+EQUIV_CONTROL_RULE_urial_eq   := off
 
 # Library list of the job file, quoted and separated by commas
 null  :=
 comma := ,
 EQUIV_LIBS = $(subst $(null) $(null),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))
 
-$(foreach level,eq_channel,$(eval $(call equiv_rule,$(level))))
+$(foreach level,eq_channel urial_eq,$(eval $(call equiv_rule,$(level))))
 
 # ==========================================================================
 # Tool check
