@@ -5,7 +5,7 @@
 
 include tools/tools.mk
 
-.PHONY: synth-eq_channel synth-urial_eq eqcheck-eq_channel early-eq_channel early-urial_eq
+.PHONY: synth-eq_channel synth-urial_eq eqcheck-eq_channel eqcheck-urial_eq early-eq_channel early-urial_eq
 
 # ==========================================================================
 # Synthesis
@@ -19,6 +19,7 @@ synth-urial_eq: $(SYNTH_DIR)/urial_eq/urial_eq.v
 # ==========================================================================
 
 eqcheck-eq_channel: $(EQUIV_DIR)/eq_channel/result.txt
+eqcheck-urial_eq: $(EQUIV_DIR)/urial_eq/result.txt
 
 # ==========================================================================
 # Constraints
