@@ -165,7 +165,7 @@ beats is ignored.
    13:8   set       FIR coefficient set
    ====== ========= ==========================================================
 
-The warm-up W is TAPS + 2 samples (14 for the 12-tap FIR). D must be a
+The warm-up W is TAPS + 2 samples (13 for the 11-tap FIR). D must be a
 multiple of 4 and at least W, so the valid values are 16, 20, 24 and 28. Any
 other value is raised to the next valid one (0 to 16 give 16, 17 to 20 give 20,
 29 to 31 give 32) and sets ERROR.discard for the channel. The raised value D'
@@ -238,13 +238,14 @@ For input sample x[n] (s8), with the coefficients of sample n:
 5.3 Channel-response FIR
 ------------------------
 
-The FIR has TAPS = 12 taps b0 to b11 (s12, 1024 is 1). Set k of the FIR memory
+The FIR has TAPS = 11 taps b0 to b10 (s12, 1024 is 1). Set k of the FIR memory
 occupies addresses 4k to 4k + 3, and word w holds taps 4w to 4w + 3, tap 4w in
 bits 11:0, 4w + 1 in 23:12, 4w + 2 in 35:24 and 4w + 3 in 47:36. Word 3 of each
-set is not read with 12 taps. The taps of a segment's set are loaded before the
-segment's first sample reaches the FIR and take effect with that sample.
+set and bits 47:36 of word 2 are not used with 11 taps. The taps of a segment's
+set are loaded before the segment's first sample reaches the FIR and take
+effect with that sample.
 
-* y[n] = b0·z[n] + b1·z[n-1] + ... + b11·z[n-11] (32 bits, exact)
+* y[n] = b0·z[n] + b1·z[n-1] + ... + b10·z[n-10] (32 bits, exact)
 
 5.4 Rounding
 ------------

@@ -15,7 +15,7 @@ acquisition ASIC in IHP SG13G2. Stored records return from the acquisition
 memory controller as segments on a 64-bit AXI4-Stream, eight 8-bit samples a
 beat. A segment scheduler steers each beat by TDEST to one of four identical
 channel partitions. Each partition removes interleave mismatch (per-phase
-offset and gain and a four-tap skew filter), applies a 12-tap channel-response
+offset and gain and a four-tap skew filter), applies an 11-tap channel-response
 FIR and rounds to 16 bits. A merge packs the corrected samples four to a beat
 and returns them on a 64-bit AXI4-Stream. The partitions run at one sample a
 core cycle, 560 MS/s for the block at 140 MHz.
@@ -73,7 +73,7 @@ synchronizers stand behind wrappers (``eq_sram``, ``eq_clock_gate``,
    unpacker         eq_unpacker   input register, staging, 256x32 segment buffer, descriptor
                                   queue, sample issue, credits
    correction       eq_correction 256x64 coefficient SRAM, offset and gain, skew filter
-   FIR              eq_fir        256x48 coefficient-set SRAM, shadow taps, 12-tap FIR
+   FIR              eq_fir        256x48 coefficient-set SRAM, shadow taps, 11-tap FIR
    rounding         eq_round      round half to even, saturation, output register
    ================ ============= =============================================================
 
@@ -247,10 +247,27 @@ offset is s10 in quarter input LSBs, so s = 4x + offset lies in
 [-1024, 1019] and needs 11 bits. The gain is u14 with 8192 as unity, so
 (s x gain) >>> 11 stays within 14 bits. Four s10 skew taps with 256 as unity
 on 14-bit values give at most 2^24, which is shifted by 8 and saturated to 16
-bits. Twelve s12 FIR taps on 16-bit values give at most 12 x 2^26, within 32
+bits. Eleven s12 FIR taps on 16-bit values give at most 11 x 2^26, within 32
 bits. The rounding keeps 16 bits from y / 1024, so a path of unit coefficients
 yields 16x, and the 8-bit input occupies the upper 12 bits of the output with
 headroom for gain above one.
+
+The FIR tap count moves the partition's size most. The plan set 12 taps and
+allowed 8 to 16 after trial synthesis, with throughput unchanged. Trial
+synthesis of the partition at the slow corner (run ``eq_channel-synth-taps``)
+gave the counts below, without buffers and ties. Eleven taps come nearest the
+estimate of 18,000 cells, so TAPS is 11. The warm-up W becomes 13, and the
+valid discard counts stay 16 to 28.
+
+.. table:: Partition size by tap count
+
+   ===== ============= ==========
+   TAPS  Logic cells   Registers
+   ===== ============= ==========
+   10    17,218        2,745
+   11    18,282        2,857
+   12    19,385        2,969
+   ===== ============= ==========
 
 9 Hierarchy and floorplan
 =========================

@@ -86,8 +86,11 @@ def configuration(rng):
 
         for coef_set, kind in plan["sets"].items():
             set_words = model.fir_set_words(fir_taps(rng, kind))
-            # Word 3 is not read with 12 taps, so it is filled with noise to catch a stray read.
-            set_words[3] = rng.getrandbits(48)
+            # Words and fields past the last tap are never read, so they are
+            # filled with noise to catch a stray read.
+            for index in range(TAPS // 4, 4):
+                used = max(0, TAPS - 4 * index)
+                set_words[index] |= rng.getrandbits(48 - 12 * used) << (12 * used)
             for index, data in enumerate(set_words):
                 words.append(model.config_word(model.KIND_FIR, channel, 4 * coef_set + index, data))
 

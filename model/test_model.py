@@ -115,9 +115,9 @@ def test_saturation_at_z():
 
 
 def test_saturation_at_output():
-    # z = 16x stays in range, and twelve taps of 2047 give y / 1024 = 48744 and -49128
+    # z = 16x stays in range, and eleven taps of 2047 give y / 1024 = 44682 and -45034
     channel = model.Channel()
-    load_channel(channel, model.UNIT_CORRECTION, fir=[2047] * 12)
+    load_channel(channel, model.UNIT_CORRECTION, fir=[2047] * model.TAPS_DEFAULT)
     check(outputs(run(channel, [127] * 32)), [32767] * 16, "positive")
     check(outputs(run(channel, [-128] * 32)), [-32768] * 16, "negative")
     check(channel.statistics["z_saturated"], 0, "z clips")
@@ -142,7 +142,7 @@ def test_range_selects_correction_words():
 def test_fir_set_and_unused_word():
     channel = model.Channel()
     load_channel(channel, model.UNIT_CORRECTION, fir=(1024,), coef_set=0)
-    load_channel(channel, model.UNIT_CORRECTION, fir=(0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 2047),
+    load_channel(channel, model.UNIT_CORRECTION, fir=(0,) * (model.TAPS_DEFAULT - 1) + (2047,),
                  coef_set=63)
     channel.fir.write(255, 0x7FF_7FF_7FF_7FF)
     check(outputs(run(channel, [2] * 24, coef_set=63)), [64] * 8, "set 63")
@@ -150,7 +150,7 @@ def test_fir_set_and_unused_word():
 
 def test_raise_discard_table():
     expected = [16] * 17 + [20] * 4 + [24] * 4 + [28] * 4 + [32] * 3
-    check([model.raise_discard(d) for d in range(32)], expected, "D' for TAPS 12")
+    check([model.raise_discard(d) for d in range(32)], expected, "D' for TAPS 11")
     check([model.raise_discard(d, 16) for d in (0, 18, 19, 24)], [20, 20, 20, 24], "D' for TAPS 16")
 
 

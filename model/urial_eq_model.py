@@ -9,7 +9,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 CHANNELS = 4
-TAPS_DEFAULT = 12
+TAPS_DEFAULT = 11
 SAMPLES_PER_BEAT = 8
 OUTPUT_SAMPLES_PER_BEAT = 4
 MEMORY_DEPTH = 256

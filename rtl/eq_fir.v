@@ -4,7 +4,7 @@
 // ==========================================================================
 
 module eq_fir #(
-    parameter TAPS = 12
+    parameter TAPS = 11
 ) (
     input  wire        clk,
     input  wire        rst_n,
