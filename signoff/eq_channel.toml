@@ -6,7 +6,7 @@ include = "signoff/eq_channel.limits.toml"
 design = "designs/eq_channel.json"
 
 [files]
-synth = "build/eq_channel/synth/eq_channel.v"
+synth = "build/synth/eq_channel/eq_channel.v"
 def = "build/eq_channel/final/eq_channel.def"
 gds = "build/eq_channel/final/eq_channel.gds"
 
@@ -18,3 +18,86 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eq_channel.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eq_channel.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/eq_channel.sdc"]
+
+[[timing.port]]
+name = "core_clk"              # root clock, from a leaf of the top's tree
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*_rst_n"               # released by the top's reset synchronizers on core_clk, so timed as data
+input_pct = [0.0, 40.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"             # static for a test session, held by case analysis
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"                # tester at 20 MHz in shift; a top register about 100 um away otherwise
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "seg_*"                 # scheduler channel register above the partition, about 100 um
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "wake"                  # registered wake request of the top
+input_pct = [0.0, 40.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "busy"                  # read by the registers unit and the scheduler
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "smp_*"                 # merge pipeline register above the partition, about 100 um
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"                 # registers unit, held command and acknowledge
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "bist_*"                # broadcast from the BIST controller's flops, fail flags back to it
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# --------------------------------------------------------------------------
