@@ -85,7 +85,9 @@ endef
 
 $(foreach c,$(URIAL_CORNERS),$(eval $(call urial_abstract,$(c))))
 
-$(URIAL_CHANNEL_LEF): $(URIAL_ABSTRACT)/eq_channel_slow.lib
+# The LEF waits for every corner, so that no view is left from an older
+# partition database.
+$(URIAL_CHANNEL_LEF): $(foreach c,$(URIAL_CORNERS),$(URIAL_ABSTRACT)/eq_channel_$(c).lib)
 	@test -s $@ || { echo "abstract: no LEF written"; exit 1; }
 
 # ==========================================================================

@@ -12,8 +12,8 @@ export URIAL_SDC         ?= constraints/urial_eq.sdc
 
 export URIAL_PLATFORM     = $(FLOW_HOME)/platforms/ihp-sg13g2
 export URIAL_KIT          = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-export URIAL_TECH_LEF     = $(URIAL_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export URIAL_CELL_LEF     = $(URIAL_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export URIAL_TECH_LEF     = $(URIAL_PLATFORM)/lef/sg13g2_tech.lef
+export URIAL_CELL_LEF     = $(URIAL_PLATFORM)/lef/sg13g2_stdcell.lef
 export URIAL_SRAMS        = RM_IHPSG13_1P_256x32_c2_bm_bist \
                             RM_IHPSG13_1P_256x48_c2_bm_bist \
                             RM_IHPSG13_1P_256x64_c2_bm_bist
