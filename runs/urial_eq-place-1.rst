@@ -24,12 +24,12 @@ ideal clocks. The final figures are listed below.
    die                            3,360.48 x 1,742.58 um
    partitions                     4 x 800.16 x 1,398.60 um, 39.84 um channels
    band above the partitions      301.30 um
-   standard cells                 22,336 (18,569 from synthesis)
-   standard-cell area             422,532 um2
-   band utilization               58.3%
-   setup WNS / TNS                +0.41 ns / 0 ns
-   hold WNS / TNS                 -0.38 ns / -14.03 ns (89 endpoints)
-   flow run time                  about 25 s, netlist to 5_dpl
+   standard cells                 22,390 (18,569 from synthesis)
+   standard-cell area             422,126 um2
+   band utilization               58.2%
+   setup WNS / TNS                +0.76 ns / 0 ns
+   hold WNS / TNS                 -0.47 ns / -13.71 ns (74 endpoints)
+   flow run time                  20 to 30 s, partition views to 5_dpl
    ============================== ===================================
 
 The four top chains hold 1,292, 1,292 and 1,291 flops on ``core_clk``
@@ -64,7 +64,8 @@ timing but took so much of the band from the other cells that a 240 um band
 could no longer be placed (GPL-0301, 108%).
 
 The table below compares the runs. The first two used an earlier netlist of
-the same RTL.
+the same RTL, and the last row holds the final inputs, which also place
+the grid with the platform's technology LEF.
 
 .. table:: Band and fences
 
@@ -74,6 +75,7 @@ the same RTL.
    240 um band, no setup repair         79.5%       -1.65     -610.54    merge write pointer
    300 um band, setup repair            59.1%       -0.41     -1.12      chan3 ready to valid
    300 um band, repair, 20 um fences    58.3%       +0.41     0.00       m_axis_tready
+   the same, final inputs               58.2%       +0.76     0.00       m_axis_tready
    ==================================== =========== ========= ========== ===========
 
 3 Long paths
@@ -81,14 +83,14 @@ the same RTL.
 
 The worst setup path runs from the port ``m_axis_tready`` (3.6 ns input
 budget) through the merge's output-register enable, which fans out to the
-64 bits of ``m_axis_tdata`` and their prefetch multiplexers, with 0.415 ns
-to spare. The merge's read of its 512 entry tags
+64 bits of ``m_axis_tdata`` and their prefetch multiplexers, with 0.765 ns
+to spare. The reads of the two output buffers follow within 0.05 ns. The merge's read of its 512 entry tags
 (``read_pointer`` to ``read_tag_early``) came next in the earlier runs at
 -0.26 ns, because the tags are flops spread along the band.
 
-The worst hold paths end at the data and address pins of the two output
-buffers (``u_merge.g_bank[*].u_buffer.g_macro.u_macro``), whose input hold
-at the slow corner is up to 1.08 ns. They are left to the clock tree, which
+The worst hold paths end at the input pins of the two output buffers
+(``u_merge.g_bank[*].u_buffer.g_macro.u_macro``), whose input hold at the
+slow corner is up to 1.08 ns. They are left to the clock tree, which
 must give each SRAM clock pin its own early branch.
 
 4 Feed points
