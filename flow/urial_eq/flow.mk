@@ -64,7 +64,8 @@ $(URIAL_BUILD)/4_gpl.md5: urial-force $(URIAL_BUILD)/3_pdn.odb
 	    $(URIAL_FLOW)/scan_stitch.tcl,$(URIAL_SCAN_SETTINGS) $(URIAL_PLACE_SETTINGS))
 
 $(URIAL_BUILD)/5_dpl.md5: urial-force $(URIAL_BUILD)/4_gpl.odb
-	$(call urial_stamp,$(URIAL_BUILD)/4_gpl.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/place_detail.tcl,$(URIAL_PLACE_SETTINGS))
+	$(call urial_stamp,$(URIAL_BUILD)/4_gpl.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/place_detail.tcl \
+	    $(URIAL_FLOW)/check_chains.tcl,$(URIAL_PLACE_SETTINGS))
 
 urial-force:
 

@@ -28,6 +28,7 @@ check_placement -verbose
 # --------------------------------------------------------------------------
 estimate_parasitics -placement
 check_constrained
+source [file join [file dirname [info script]] check_chains.tcl]
 
 set reports $build/reports
 report_worst_slack -max > $reports/place_slack.txt

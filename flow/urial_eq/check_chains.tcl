@@ -1,0 +1,76 @@
+# ==========================================================================
+# check_chains.tcl
+# Trace of every scan chain from port to port
+# ==========================================================================
+
+# Next chain element behind a net, looked for through repair buffers
+proc next_in_chain {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[string match "$::env(URIAL_SCAN_OUT)\\\[*" [$bterm getName]]} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      return [list flop [$iterm getInst]]
+    }
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match "$::env(URIAL_SCAN_IN)\\\[*" $pin]} {
+      return [list partition $iterm]
+    }
+  }
+  if {$depth > 40} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set found [next_in_chain [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+    if {$found ne {}} {
+      return $found
+    }
+  }
+  return {}
+}
+
+set block [ord::get_db_block]
+set report [open $build/reports/scan_trace.txt w]
+set broken {}
+foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
+  if {![regexp "^$::env(URIAL_SCAN_IN)\\\[(\\d+)\\\]\$" $bterm -> bit]} {
+    continue
+  }
+  set net [[$block findBTerm $bterm] getNet]
+  set flops 0
+  set partitions 0
+  set end {}
+  while {$net ne "NULL"} {
+    lassign [next_in_chain $net 0] kind element
+    if {$kind eq "port"} {
+      set end $element
+      break
+    } elseif {$kind eq "flop"} {
+      incr flops
+      set net [[$element findITerm Q] getNet]
+    } elseif {$kind eq "partition"} {
+      incr partitions
+      set pin [string map [list $::env(URIAL_SCAN_IN) $::env(URIAL_SCAN_OUT)] [[$element getMTerm] getName]]
+      set net [[[$element getInst] findITerm $pin] getNet]
+    } else {
+      break
+    }
+  }
+  if {$end ne "$::env(URIAL_SCAN_OUT)\[$bit\]"} {
+    lappend broken $bterm
+  }
+  puts $report [format "%-14s %-14s %6d flops %d partitions" $bterm $end $flops $partitions]
+}
+close $report
+if {[llength $broken]} {
+  error "scan chains broken: $broken"
+}
