@@ -49,7 +49,8 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
   set flops 0
   set partitions 0
   set end {}
-  while {$net ne "NULL"} {
+  set steps [llength [$block getInsts]]
+  while {$net ne "NULL" && [incr steps -1] > 0} {
     lassign [next_in_chain $net 0] kind element
     if {$kind eq "port"} {
       set end $element
