@@ -35,7 +35,14 @@ ideal clocks. The final figures are listed below.
 The four top chains hold 1,292, 1,292 and 1,291 flops on ``core_clk``
 (``scan_in[18:16]``) and 276 on ``apb_clk`` (``scan_in[19]``). The sixteen
 partition chains were joined to their scan outputs by the stitch, because
-the netlist ties every ``scan_out`` bit low.
+the netlist ties every ``scan_out`` bit low. A trace from each ``scan_in``
+port through the repair buffers reaches its own ``scan_out`` on all twenty
+chains.
+
+The early sign-off run on ``5_dpl.def`` was made with a copy of the top's
+configuration that gives ``eq_channel`` its LEF and its slow, typical and
+fast views. It ends SIGNOFF PARTIAL with lock, sdc (30 of 30 items),
+constrained (26 of 26) and exceptions (3 of 3) passed.
 
 2 Band height
 =============
