@@ -257,7 +257,7 @@ module eq_scheduler (
             assign credit_return[c] = return_pipe[1];
 
             // Partition boundary
-            assign seg_valid[c]            = channel_valid & wake_count[2] & seg_ready[c];
+            assign seg_valid[c]            = channel_valid & wake_count[2];
             assign seg_data[64*c +: 64]    = channel_data;
             assign seg_first[c]            = channel_first;
             assign seg_last[c]             = channel_last;
