@@ -305,15 +305,23 @@ edge in interface groups, above the logic that uses them.
 9.2 Top
 -------
 
-The top is about 3,360 x 1,680 um (2:1). The four partitions stand in a row
+The top is 3,360 x 1,743 um (about 2:1). The four partitions stand in a row
 along the south edge, 4 x 800 um with three channels of at most 40 um, and a
-240 um band above them holds the top's units: the scheduler at the west end by
+300 um band above them holds the top's units: the scheduler at the west end by
 the input pins, the merge and its two output buffers (unrotated, pins facing
 south) at the east end by the output pins, and the registers and BIST
 controller in the middle under their north-edge pins. A channel register of
 the scheduler and a pipeline register of the merge stand above each
 partition, so a boundary path runs about 100 um, and the west-to-east runs of
 up to 3.3 mm have a register stage every 1.5 mm.
+
+The plan's band of 240 um assumed 12,000 cells for the top's own logic.
+Synthesis gives about 18,600 (run ``urial_eq-place-1``), because the merge keeps
+the channel and TLAST of each of the 512 FIFO entries in 1,536 flops beside
+the two output buffers, whose 64 bits the four samples fill. At 240 um the
+band was 80% full and placement missed setup by 1.65 ns, so the band is 300 um
+and the die 60 um taller. The top's estimate is corrected to 18,600 cells,
+within the ceiling of 24,000.
 
 10 Power grid and IR budget
 ===========================
