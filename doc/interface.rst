@@ -448,8 +448,9 @@ The handshakes on the boundary follow these rules.
   ``cfg_req``, and holds it until the beat is taken or the access is
   acknowledged.
 * ``cfg_req`` rises with the command stable, ``cfg_ack`` rises when the access
-  is done, ``cfg_req`` then falls and ``cfg_ack`` follows it down one cycle
-  later.
+  is done, ``cfg_req`` then falls and ``cfg_ack`` follows it down two cycles
+  later. The partition registers the command before it reaches the memory
+  pins.
 * The partition takes one credit when it issues the first sample of each group
   of four payload samples, and starts with 128. ``busy`` is high while any
   credit is out.

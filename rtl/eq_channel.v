@@ -121,6 +121,7 @@ module eq_channel (
                     | taps_busy
                     | taps_full
                     | cfg_req
+                    | cfg_request
                     | cfg_ack;
 
     always @(posedge clk or negedge func_rst_n) begin
@@ -128,6 +129,34 @@ module eq_channel (
             busy <= 1'b0;
         else
             busy <= activity;
+    end
+
+    // ----------------------------------------------------------------------
+    // Coefficient command register
+    // ----------------------------------------------------------------------
+
+    // The command is registered before it reaches the SRAM pins: straight
+    // from the ports it would need about 1 ns of hold delay per pin.
+    reg        cfg_request;
+    reg        cfg_command_write;
+    reg        cfg_command_memory;
+    reg [7:0]  cfg_command_addr;
+    reg [63:0] cfg_command_wdata;
+
+    always @(posedge clk or negedge func_rst_n) begin
+        if (!func_rst_n)
+            cfg_request <= 1'b0;
+        else
+            cfg_request <= cfg_req;
+    end
+
+    always @(posedge clk) begin
+        if (cfg_req) begin
+            cfg_command_write  <= cfg_write;
+            cfg_command_memory <= cfg_mem;
+            cfg_command_addr   <= cfg_addr;
+            cfg_command_wdata  <= cfg_wdata;
+        end
     end
 
     // ----------------------------------------------------------------------
@@ -192,10 +221,10 @@ module eq_channel (
         .out_first   (corrected_first),
         .out_last    (corrected_last),
         .active      (correction_active),
-        .cfg_req     (cfg_req & ~cfg_mem),
-        .cfg_write   (cfg_write),
-        .cfg_addr    (cfg_addr),
-        .cfg_wdata   (cfg_wdata),
+        .cfg_req     (cfg_request & ~cfg_command_memory),
+        .cfg_write   (cfg_command_write),
+        .cfg_addr    (cfg_command_addr),
+        .cfg_wdata   (cfg_command_wdata),
         .cfg_ack     (correction_ack),
         .cfg_rdata   (correction_rdata),
         .bist_mode   (bist_mode),
@@ -232,10 +261,10 @@ module eq_channel (
         .taps_set    (taps_set),
         .taps_full   (taps_full),
         .taps_busy   (taps_busy),
-        .cfg_req     (cfg_req & cfg_mem),
-        .cfg_write   (cfg_write),
-        .cfg_addr    (cfg_addr),
-        .cfg_wdata   (cfg_wdata[47:0]),
+        .cfg_req     (cfg_request & cfg_command_memory),
+        .cfg_write   (cfg_command_write),
+        .cfg_addr    (cfg_command_addr),
+        .cfg_wdata   (cfg_command_wdata[47:0]),
         .cfg_ack     (fir_ack),
         .cfg_rdata   (fir_rdata),
         .bist_mode   (bist_mode),
@@ -270,7 +299,7 @@ module eq_channel (
     // ----------------------------------------------------------------------
 
     // Only the selected memory ever acknowledges, so the acks are merged
-    // without cfg_mem, which the top may change while cfg_ack falls.
+    // without a select.
     assign cfg_ack   = correction_ack | fir_ack;
     assign cfg_rdata = fir_ack ? {16'd0, fir_rdata} : correction_rdata;
 
