@@ -37,7 +37,8 @@ module eq_mbist (
     localparam [2:0] STATE_DONE   = 3'd4;
     localparam [2:0] STATE_EXIT   = 3'd5;
 
-    // entry, from the rise of func_hold
+    // The wrappers register the BIST bus on each partition's gated clock, so
+    // bist_mode waits four cycles for the clocks that bist_wake starts.
     localparam [3:0] MODE_ON      = 4'd4;
     localparam [3:0] MARCH_START  = 4'd5;
 
