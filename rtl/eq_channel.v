@@ -111,27 +111,6 @@ module eq_channel (
     );
 
     // ----------------------------------------------------------------------
-    // Activity and busy
-    // ----------------------------------------------------------------------
-
-    assign activity = unpacker_active
-                    | correction_active
-                    | fir_active
-                    | round_active
-                    | taps_busy
-                    | taps_full
-                    | cfg_req
-                    | cfg_request
-                    | cfg_ack;
-
-    always @(posedge clk or negedge func_rst_n) begin
-        if (!func_rst_n)
-            busy <= 1'b0;
-        else
-            busy <= activity;
-    end
-
-    // ----------------------------------------------------------------------
     // Coefficient command register
     // ----------------------------------------------------------------------
 
@@ -157,6 +136,27 @@ module eq_channel (
             cfg_command_addr   <= cfg_addr;
             cfg_command_wdata  <= cfg_wdata;
         end
+    end
+
+    // ----------------------------------------------------------------------
+    // Activity and busy
+    // ----------------------------------------------------------------------
+
+    assign activity = unpacker_active
+                    | correction_active
+                    | fir_active
+                    | round_active
+                    | taps_busy
+                    | taps_full
+                    | cfg_req
+                    | cfg_request
+                    | cfg_ack;
+
+    always @(posedge clk or negedge func_rst_n) begin
+        if (!func_rst_n)
+            busy <= 1'b0;
+        else
+            busy <= activity;
     end
 
     // ----------------------------------------------------------------------
