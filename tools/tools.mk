@@ -95,3 +95,29 @@ check-tools:
 	$(PNR) --version
 	$(SIM) --version
 	$(EQUIV) --version
+
+# ==========================================================================
+# Equivalence of the placed partition
+# ==========================================================================
+
+# The netlist after global placement holds scan flops and stitched chains,
+# so scan_en is held at 0 and the scan outputs, tied low in the RTL, are
+# taken off both sides.
+EQUIV_GPL_DIR = $(EQUIV_DIR)/eq_channel_gpl
+
+$(EQUIV_GPL_DIR)/result.txt: build/eq_channel/4_gpl.v tools/eqcheck.yaml tools/drop_ports.py
+	rm -rf $(EQUIV_GPL_DIR)
+	mkdir -p $(EQUIV_GPL_DIR)/inputs
+	$(SYNTH) ref --top eq_channel $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --threads $(THREADS) \
+	    -o $(EQUIV_GPL_DIR)/inputs/reference.v --findings $(EQUIV_GPL_DIR)/inputs/findings.txt \
+	    $(call design_files,eq_channel) > $(EQUIV_GPL_DIR)/reference.log 2>&1 \
+	    || { tail -30 $(EQUIV_GPL_DIR)/reference.log; exit 1; }
+	$(PYTHON) tools/drop_ports.py build/eq_channel/4_gpl.v $(EQUIV_GPL_DIR)/inputs/netlist.v eq_channel scan_out
+	cp -r $(SYNTH_DIR)/eq_channel/stages $(EQUIV_GPL_DIR)/inputs/stages
+	sed -e 's|@TOP@|eq_channel|g' -e "s|@LIBS@|$(EQUIV_LIBS)|g" -e 's|@CLOCKS@|$(EQUIV_CLOCKS_eq_channel)|g' \
+	    -e 's|@CONTROL_RULE@|$(EQUIV_CONTROL_RULE_eq_channel)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	    tools/eqcheck.yaml > $(EQUIV_GPL_DIR)/job.yaml
+	cd $(EQUIV_GPL_DIR) && $(EQUIV) --config job.yaml > check.log 2>&1 \
+	    || { tail -30 check.log; exit 1; }
+	tail -5 $(EQUIV_GPL_DIR)/check.log | tee $@
