@@ -51,3 +51,12 @@ early-gpl-eq_channel: build/eq_channel/4_gpl.odb
 
 include flow/eq_channel/flow.mk
 include flow/urial_eq/flow.mk
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+
+.PHONY: ci
+
+ci:
+	bash tests/ci.sh

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Checks of every landing, in order
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+export THREADS=${THREADS:-4}
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@" >"build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+        tail -n 3 "build/ci/$name.log"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -n 40 "build/ci/$name.log"
+    fi
+}
+
+# Tools the checks need
+step tools make check-tools
+
+# Reference model
+step model python3 model/test_model.py
+
+# Lock, design and testbench, mutants
+step function_eq_channel signoff run signoff/eq_channel.toml --only lock,design,bench --out build/ci/function_eq_channel
+step function_urial_eq signoff run signoff/urial_eq.toml --only lock,design,bench,mutants --out build/ci/function_urial_eq
+
+# Partition through global placement, then equivalence
+step gpl_eq_channel make gpl-eq_channel
+step eqcheck_eq_channel make eqcheck-gpl-eq_channel
+step floorplan_check make check-floorplan-eq_channel
+
+# Constraints at both levels: the placed partition, the synthesized top
+step early_eq_channel make early-gpl-eq_channel
+step early_urial_eq make early-urial_eq
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
