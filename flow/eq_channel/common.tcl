@@ -6,14 +6,23 @@
 set build $::env(EQ_CHANNEL_BUILD)
 file mkdir $build/reports
 
-proc read_libraries {} {
+proc read_libraries {{corners slow}} {
   read_lef $::env(CHANNEL_TECH_LEF)
   read_lef $::env(CHANNEL_CELL_LEF)
   foreach lef $::env(CHANNEL_MACRO_LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(CHANNEL_SLOW_LIBS) {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib $::env(CHANNEL_[string toupper $corners]_LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(CHANNEL_[string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -34,10 +43,18 @@ proc read_constraints {} {
   source $::env(CHANNEL_RC_SETTINGS)
 }
 
-proc load_stage {name} {
-  read_libraries
+proc load_stage {name {corners slow}} {
+  read_libraries $corners
   read_db $::env(EQ_CHANNEL_BUILD)/$name.odb
   read_constraints
+}
+
+# Stages after the tree time the merged mode with propagated clocks, so
+# that shift paths get hold repair and port budgets follow the tree.
+proc load_built_stage {name} {
+  set ::SIGNOFF_MODE $::env(CHANNEL_REPAIR_MODE)
+  set ::clock_tree_built 1
+  load_stage $name $::env(CHANNEL_CORNERS)
 }
 
 proc save_stage {name} {
@@ -145,4 +162,130 @@ proc report_timing_summary {stage} {
   report_design_area >> $file
   report_tns
   report_wns
+}
+
+# --------------------------------------------------------------------------
+# Figures by corner
+# --------------------------------------------------------------------------
+proc report_corner_summary {stage} {
+  set file $::env(EQ_CHANNEL_BUILD)/reports/$stage.corners.rpt
+  set channel [open $file w]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]
+  set cell_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match sg13g2_fill* [$master getName]]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+    incr cells
+  }
+  puts $channel [format "%-12s %10.0f um2" "cell area" $cell_area]
+  puts $channel [format "%-12s %10d" "cells" $cells]
+  puts $channel [format "%-12s %10.1f %%" "utilization" [expr {100.0 * $cell_area / $core_area}]]
+  foreach corner $::env(CHANNEL_CORNERS) {
+    foreach min_max {max min} check {setup hold} {
+      set worst [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $min_max]}]
+      set total [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $min_max]}]
+      puts $channel [format "%-12s %-5s WNS %8.3f ns  TNS %10.3f ns" $corner $check $worst $total]
+    }
+  }
+  close $channel
+  set channel [open $file]
+  puts -nonewline [read $channel]
+  close $channel
+}
+
+# --------------------------------------------------------------------------
+# SRAM clock lead
+# --------------------------------------------------------------------------
+proc sram_clock_pins {inst} {
+  set pins {}
+  foreach name $::env(CHANNEL_SRAM_CLOCK_PINS) {
+    lappend pins [$inst findITerm $name]
+  }
+  return $pins
+}
+
+# Registers that face a macro: those that capture its read data and those
+# that launch into its inputs, as their clock pins.
+proc facing_clock_pins {inst} {
+  set name [$inst getName]
+  set outputs {}
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"
+        || $pin in $::env(CHANNEL_SRAM_CLOCK_PINS)} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [get_pins $name/$pin]
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs [get_pins $name/$pin]
+    }
+  }
+  set clock_pins {}
+  foreach end [get_fanout -from $outputs -endpoints_only] {
+    set capture [get_pins -quiet [get_full_name [get_property $end instance]]/CLK]
+    if {[llength $capture]} {
+      lappend clock_pins [get_full_name $capture]
+    }
+  }
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $start is_register_clock]} {
+      lappend clock_pins [get_full_name $start]
+    }
+  }
+  return [lsort -unique $clock_pins]
+}
+
+# Lead of the macro clock over each facing register at the slow corner, as
+# {count minimum mean maximum} in ns.
+proc sram_lead {inst} {
+  set macro_arrival 0.0
+  foreach iterm [sram_clock_pins $inst] {
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set macro_arrival [expr {max($macro_arrival, [get_property $pin arrival_max_rise])}]
+  }
+  set leads {}
+  foreach name [facing_clock_pins $inst] {
+    lappend leads [expr {[get_property [get_pins $name] arrival_max_rise] - $macro_arrival}]
+  }
+  if {![llength $leads]} {
+    error "no register faces [$inst getName]"
+  }
+  set sum 0.0
+  foreach lead $leads {
+    set sum [expr {$sum + $lead}]
+  }
+  set leads [lsort -real $leads]
+  return [list [llength $leads] [lindex $leads 0] [expr {$sum / [llength $leads]}] [lindex $leads end]]
+}
+
+proc sram_macros {} {
+  set found {}
+  foreach master $::env(CHANNEL_SRAM_MASTERS) {
+    lappend found {*}[sram_instances $master]
+  }
+  return $found
+}
+
+# Prints the lead table and returns the macros outside the window.
+proc check_sram_leads {} {
+  set low $::env(CHANNEL_SRAM_LEAD_MIN)
+  set high $::env(CHANNEL_SRAM_LEAD_MAX)
+  set misses {}
+  puts [format "%-40s %6s %8s %8s %8s" macro flops min mean max]
+  foreach inst [sram_macros] {
+    lassign [sram_lead $inst] count least mean most
+    puts [format "%-40s %6d %8.3f %8.3f %8.3f" [$inst getName] $count $least $mean $most]
+    if {$least < $low || $most > $high} {
+      lappend misses [$inst getName]
+    }
+  }
+  return $misses
 }

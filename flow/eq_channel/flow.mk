@@ -9,12 +9,13 @@ EQ_CHANNEL_FLOW := flow/eq_channel
 EQ_CHANNEL_LOGS := $(EQ_CHANNEL_BUILD)/logs
 CHANNEL_VIEWER          ?= openroad
 
-.PHONY: floorplan-eq_channel gpl-eq_channel place-eq_channel picture-eq_channel \
+.PHONY: floorplan-eq_channel gpl-eq_channel place-eq_channel cts-eq_channel picture-eq_channel \
         check-eq_channel check-floorplan-eq_channel FORCE
 
 floorplan-eq_channel: $(EQ_CHANNEL_BUILD)/1_floorplan.odb
 gpl-eq_channel: $(EQ_CHANNEL_BUILD)/4_gpl.odb
 place-eq_channel: $(EQ_CHANNEL_BUILD)/5_dpl.odb
+cts-eq_channel: $(EQ_CHANNEL_BUILD)/6_cts.odb
 
 # ==========================================================================
 # Content stamps
@@ -40,6 +41,9 @@ CHANNEL_SCAN_SETTINGS := CHANNEL_SCAN_CHAINS CHANNEL_SCAN_ENABLE CHANNEL_SCAN_IN
 CHANNEL_PDN_SETTINGS  := CHANNEL_PDN_PIN_LAYER CHANNEL_PDN_RAIL_WIDTH CHANNEL_PDN_M5_WIDTH CHANNEL_PDN_M5_PITCH CHANNEL_PDN_M5_OFFSET \
     CHANNEL_PDN_TM1_WIDTH CHANNEL_PDN_TM1_PITCH CHANNEL_PDN_TM1_OFFSET
 CHANNEL_PLACE_SETTINGS := CHANNEL_PLACE_DENSITY CHANNEL_PLACE_SEED CHANNEL_REPORT_PATHS
+CHANNEL_CTS_SETTINGS   := CHANNEL_FAST_LIBS CHANNEL_CORNERS CHANNEL_REPAIR_MODE CHANNEL_ROOT_GATE CHANNEL_CTS_CLUSTER_SIZE \
+    CHANNEL_CTS_MAX_SKEW CHANNEL_SRAM_CLOCK_PINS CHANNEL_SRAM_BRANCHES CHANNEL_SRAM_LEAD CHANNEL_SRAM_LEAD_MIN \
+    CHANNEL_SRAM_LEAD_MAX CHANNEL_PORT_BUFFER CHANNEL_SETUP_MARGIN CHANNEL_HOLD_MARGIN
 
 $(EQ_CHANNEL_BUILD)/1_floorplan.md5: FORCE | $(CHANNEL_NETLIST)
 	$(call content_stamp,$(CHANNEL_NETLIST) $(CHANNEL_COMMON_FILES) $(EQ_CHANNEL_FLOW)/floorplan.tcl,$(CHANNEL_COMMON_SETTINGS) $(CHANNEL_FLOORPLAN_SETTINGS))
@@ -56,6 +60,9 @@ $(EQ_CHANNEL_BUILD)/4_gpl.md5: FORCE $(EQ_CHANNEL_BUILD)/3_pdn.odb
 
 $(EQ_CHANNEL_BUILD)/5_dpl.md5: FORCE $(EQ_CHANNEL_BUILD)/4_gpl.odb
 	$(call content_stamp,$(EQ_CHANNEL_BUILD)/4_gpl.md5 $(CHANNEL_COMMON_FILES) $(EQ_CHANNEL_FLOW)/place_detail.tcl,$(CHANNEL_PLACE_SETTINGS))
+
+$(EQ_CHANNEL_BUILD)/6_cts.md5: FORCE $(EQ_CHANNEL_BUILD)/5_dpl.odb
+	$(call content_stamp,$(EQ_CHANNEL_BUILD)/5_dpl.md5 $(CHANNEL_COMMON_FILES) $(EQ_CHANNEL_FLOW)/cts.tcl,$(CHANNEL_CTS_SETTINGS))
 
 FORCE:
 
@@ -76,6 +83,7 @@ $(eval $(call layout_stage,2_scan,scan_swap))
 $(eval $(call layout_stage,3_pdn,pdn))
 $(eval $(call layout_stage,4_gpl,place_global))
 $(eval $(call layout_stage,5_dpl,place_detail))
+$(eval $(call layout_stage,6_cts,cts))
 
 # ==========================================================================
 # Picture and checks
