@@ -21,14 +21,18 @@ export CHANNEL_CELL_LEF            = $(CHANNEL_PLATFORM_DIR)/lef/sg13g2_stdcell.
 export CHANNEL_MACRO_LEFS          = $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/lef/$(m).lef)
 export CHANNEL_SLOW_LIBS           = $(CHANNEL_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                                      $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export CHANNEL_TYP_LIBS            = $(CHANNEL_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                                     $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CHANNEL_FAST_LIBS           = $(CHANNEL_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                     $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export CHANNEL_RC_SETTINGS         = $(CHANNEL_PLATFORM_DIR)/setRC.tcl
 export CHANNEL_DONT_USE_CELLS      = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
-export CHANNEL_DIE_AREA            = 0 0 800.16 1398.60
-export CHANNEL_CORE_AREA           = 2.40 3.78 797.76 1394.82
+export CHANNEL_DIE_AREA            = 0 0 800.16 1330.56
+export CHANNEL_CORE_AREA           = 2.40 3.78 797.76 1326.78
 export CHANNEL_PLACE_SITE          = CoreSite
 export CHANNEL_CORE_UTILIZATION    = 56
 
@@ -96,3 +100,24 @@ export CHANNEL_PDN_TM1_OFFSET      = 12.0
 export CHANNEL_PLACE_DENSITY       = 0.62
 export CHANNEL_PLACE_SEED          = 1
 export CHANNEL_REPORT_PATHS        = 10
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+# Repair runs in the merged mode, so shift paths get hold repair too
+export CHANNEL_CORNERS             = slow fast
+export CHANNEL_REPAIR_MODE         = merged
+export CHANNEL_ROOT_GATE           = u_clock_gate.u_gate
+export CHANNEL_CTS_CLUSTER_SIZE    = 8
+export CHANNEL_CTS_MAX_SKEW        = 0.15
+
+# Macro clock branches as count:buffer, and the lead over the facing flops
+export CHANNEL_SRAM_CLOCK_PINS     = A_CLK A_BIST_CLK
+export CHANNEL_SRAM_BRANCHES       = 1:sg13g2_buf_8 1:sg13g2_buf_16 2:sg13g2_buf_8 2:sg13g2_buf_16 3:sg13g2_buf_8 3:sg13g2_buf_16
+export CHANNEL_SRAM_LEAD           = 0.6
+export CHANNEL_SRAM_LEAD_MIN       = 0.4
+export CHANNEL_SRAM_LEAD_MAX       = 0.8
+
+export CHANNEL_PORT_BUFFER         = sg13g2_buf_4
+export CHANNEL_SETUP_MARGIN        = 0.2
+export CHANNEL_HOLD_MARGIN         = 0.1
