@@ -335,7 +335,8 @@ up/down (w0); up (r0, r0, w0, r0, w1); up (r1, r1, w1, r1, w0); down (r0, r0,
 w0, r0, w1); down (r1, r1, w1, r1, w0); up/down (r0), with solid backgrounds.
 On the synchronized rise of ``mbist_en`` the block stops accepting input,
 discards all traffic in flight, holds its functional logic in reset and starts
-every partition's clock. The run takes about 5,700 core cycles, then
+every partition's clock. As in a core reset, ``s_axis_tready`` and
+``m_axis_tvalid`` fall at once, even while a beat is offered or not yet taken. The run takes about 5,700 core cycles, then
 ``mbist_done`` rises, with ``mbist_fail`` high if any memory failed. Both hold
 until ``mbist_en`` falls. The block then leaves BIST in its reset state with
 CTRL, RANGEn and the coefficients cleared or undefined. BIST_FAIL and the
