@@ -51,6 +51,14 @@ proc instances_of {master {owner *}} {
   return [lsort -command compare_names $found]
 }
 
+# Outline of an instance from its master's size. The database's box of a
+# partition instance ends at the view's obstructions.
+proc outline_of {inst} {
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  return [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+}
+
 proc compare_names {a b} {
   return [string compare [$a getName] [$b getName]]
 }
@@ -63,12 +71,88 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
+# Slow and fast corners, for the stages behind the clock tree
+proc read_corner_views {} {
+  define_corners slow fast
+  foreach lib $::env(URIAL_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  read_liberty -corner slow $::env(URIAL_CHANNEL_LIB)
+  foreach lib $::env(URIAL_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  read_liberty -corner fast $::env(URIAL_CHANNEL_FAST_LIB)
+}
+
+proc load_routed_stage {name} {
+  read_corner_views
+  read_db $::env(URIAL_BUILD)/$name.odb
+  set ::clock_tree_built 1
+  read_constraints
+}
+
+# Worst slack and total negative slack of each corner, one line each
+proc report_corners {file} {
+  set report [open $file w]
+  puts $report [format "%-6s %10s %10s %10s %10s %8s" corner setup_wns setup_tns hold_wns hold_tns failing]
+  foreach corner {slow fast} {
+    set values {}
+    set failing 0
+    foreach delay {max min} {
+      set worst {}
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq {} || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      set total 0.0
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [get_property $path slack]}]
+        incr failing
+      }
+      lappend values $worst $total
+    }
+    puts $report [format "%-6s %10.3f %10.3f %10.3f %10.3f %8d" $corner {*}$values $failing]
+  }
+  close $report
+}
+
+# Standard-cell utilization of the band rows, fill left out
+proc report_utilization {file} {
+  set block [ord::get_db_block]
+  set row_area 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  }
+  set cell_area 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    incr cells
+  }
+  set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}]
+  set report [open $file w]
+  puts $report [format "standard cells   %d" $cells]
+  puts $report [format "cell area        %.0f um2" [expr {$cell_area / $units}]]
+  puts $report [format "row area         %.0f um2" [expr {$row_area / $units}]]
+  puts $report [format "utilization      %.1f %%" [expr {100 * $cell_area / $row_area}]]
+  close $report
+}
+
 # --------------------------------------------------------------------------
 # Checks that stop a stage
 # --------------------------------------------------------------------------
 # An endpoint reached only from an asynchronous port under set_max_delay
 # and a hold false path reads as unconstrained, though its setup is bound.
-# Such endpoints are listed and let through. Any other stops the stage.
+# Such endpoints are listed and let through, as are input ports that
+# drive nothing. Any other stops the stage.
 proc check_constrained {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
@@ -82,6 +166,11 @@ proc check_constrained {} {
     set pins [get_pins -quiet $name]
     if {[llength $pins] == 1 && [llength [find_timing_paths -to $pins -path_delay max]]} {
       puts "setup bound only: $name"
+      continue
+    }
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ![llength [[$port getNet] getITerms]]} {
+      puts "input without a load: $name"
       continue
     }
     lappend open $name

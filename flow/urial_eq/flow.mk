@@ -1,6 +1,6 @@
 # ==========================================================================
 # flow.mk
-# Layout targets of urial_eq through detailed placement
+# Layout targets of urial_eq from floorplan to sign-off
 # ==========================================================================
 
 include flow/urial_eq/settings.mk
@@ -8,13 +8,19 @@ include flow/urial_eq/settings.mk
 URIAL_FLOW := flow/urial_eq
 URIAL_LOGS := $(URIAL_BUILD)/logs
 URIAL_VIEWER ?= openroad
+URIAL_FINAL := $(URIAL_BUILD)/final
 
-.PHONY: floorplan-urial_eq gpl-urial_eq place-urial_eq abstract-eq_channel picture-urial_eq urial-force
+.PHONY: floorplan-urial_eq gpl-urial_eq place-urial_eq cts-urial_eq route-urial_eq final-urial_eq \
+    gds-urial_eq signoff-urial_eq abstract-eq_channel picture-urial_eq urial-force
 
 floorplan-urial_eq: $(URIAL_BUILD)/1_floorplan.odb
 gpl-urial_eq: $(URIAL_BUILD)/4_gpl.odb
 place-urial_eq: $(URIAL_BUILD)/5_dpl.odb
-abstract-eq_channel: $(URIAL_CHANNEL_LEF) $(foreach c,$(URIAL_CORNERS),$(URIAL_ABSTRACT)/eq_channel_$(c).lib)
+cts-urial_eq: $(URIAL_BUILD)/6_cts.odb
+route-urial_eq: $(URIAL_BUILD)/7_route.odb
+final-urial_eq: $(URIAL_FINAL)/urial_eq.def $(URIAL_FINAL)/urial_eq.spef
+gds-urial_eq: $(URIAL_FINAL)/urial_eq.gds
+abstract-eq_channel: $(URIAL_ABSTRACT)/eq_channel.lef $(foreach c,$(URIAL_CORNERS),$(URIAL_ABSTRACT)/eq_channel_$(c).lib)
 
 # ==========================================================================
 # Content stamps
@@ -44,6 +50,14 @@ URIAL_PDN_SETTINGS   := URIAL_RAIL_WIDTH URIAL_M5_WIDTH URIAL_M5_PITCH URIAL_M5_
     URIAL_TM2_OFFSET URIAL_BUFFER_M5_PITCH URIAL_FEED_POINTS
 URIAL_PLACE_SETTINGS := URIAL_MIN_LAYER URIAL_MAX_LAYER URIAL_PLACE_DENSITY URIAL_PLACE_SEED \
     URIAL_REPORT_PATHS
+URIAL_CTS_SETTINGS   := URIAL_FAST_LIBS URIAL_CHANNEL_FAST_LIB URIAL_DONT_USE URIAL_CTS_CLUSTER_SIZE \
+    URIAL_CTS_BUFFERS URIAL_CTS_ROOT_BUFFER URIAL_CTS_LEAF_BUFFER URIAL_CTS_BRANCH_BUFFER \
+    URIAL_CTS_TREE_PATTERN URIAL_CTS_MAX_SKEW URIAL_SRAM_CLOCK_PINS URIAL_SRAM_LEAD \
+    URIAL_SRAM_HOLD_UNCERTAINTY URIAL_SETUP_MARGIN URIAL_HOLD_MARGIN URIAL_DIODE
+URIAL_ROUTE_SETTINGS := URIAL_ROUTE_ADJUSTMENTS URIAL_KEEPOUT_LAYERS URIAL_PIN_EDGE URIAL_ROUTE_SETUP_LIMIT \
+    URIAL_ROUTE_ITERATIONS URIAL_ANTENNA_MARGIN
+URIAL_ECO_SETTINGS   := URIAL_ECO_SETUP_MARGIN URIAL_ECO_HOLD_MARGIN URIAL_RC_RULES
+URIAL_FINAL_SETTINGS := URIAL_FILL_CELLS
 
 $(URIAL_ABSTRACT)/abstract.md5: urial-force | $(URIAL_CHANNEL_DB)
 	$(if $(URIAL_CHANNEL_DB),,$(error no partition database among $(URIAL_CHANNEL_STAGES)))
@@ -67,6 +81,19 @@ $(URIAL_BUILD)/5_dpl.md5: urial-force $(URIAL_BUILD)/4_gpl.odb
 	$(call urial_stamp,$(URIAL_BUILD)/4_gpl.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/place_detail.tcl \
 	    $(URIAL_FLOW)/check_chains.tcl,$(URIAL_PLACE_SETTINGS))
 
+$(URIAL_BUILD)/6_cts.md5: urial-force $(URIAL_BUILD)/5_dpl.odb
+	$(call urial_stamp,$(URIAL_BUILD)/5_dpl.md5 $(URIAL_CHANNEL_FAST_LIB) $(URIAL_COMMON_FILES) $(URIAL_FLOW)/cts.tcl,$(URIAL_CTS_SETTINGS))
+
+$(URIAL_BUILD)/7_route.md5: urial-force $(URIAL_BUILD)/6_cts.odb
+	$(call urial_stamp,$(URIAL_BUILD)/6_cts.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/route.tcl,$(URIAL_ROUTE_SETTINGS))
+
+$(URIAL_BUILD)/8_eco.md5: urial-force $(URIAL_BUILD)/7_route.spef
+	$(call urial_stamp,$(URIAL_BUILD)/7_route.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/eco.tcl \
+	    $(URIAL_FLOW)/extract.tcl,$(URIAL_ECO_SETTINGS) $(URIAL_ROUTE_SETTINGS))
+
+$(URIAL_FINAL)/final.md5: urial-force $(URIAL_BUILD)/8_eco.odb
+	$(call urial_stamp,$(URIAL_BUILD)/8_eco.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/final.tcl,$(URIAL_FINAL_SETTINGS))
+
 urial-force:
 
 # ==========================================================================
@@ -88,7 +115,7 @@ $(foreach c,$(URIAL_CORNERS),$(eval $(call urial_abstract,$(c))))
 
 # The LEF waits for every corner, so that no view is left from an older
 # partition database.
-$(URIAL_CHANNEL_LEF): $(foreach c,$(URIAL_CORNERS),$(URIAL_ABSTRACT)/eq_channel_$(c).lib)
+$(URIAL_ABSTRACT)/eq_channel.lef: $(foreach c,$(URIAL_CORNERS),$(URIAL_ABSTRACT)/eq_channel_$(c).lib)
 	@test -s $@ || { echo "abstract: no LEF written"; exit 1; }
 
 # ==========================================================================
@@ -98,7 +125,7 @@ $(URIAL_CHANNEL_LEF): $(foreach c,$(URIAL_CORNERS),$(URIAL_ABSTRACT)/eq_channel_
 define urial_stage
 $(URIAL_BUILD)/$(1).odb: $(URIAL_BUILD)/$(1).md5
 	@mkdir -p $(URIAL_LOGS)
-	$(PNR) -threads $(THREADS) -no_splash -exit -log $(URIAL_LOGS)/$(1).log $(URIAL_FLOW)/$(2).tcl \
+	$(PNR) -threads $(or $(3),$(THREADS)) -no_splash -exit -log $(URIAL_LOGS)/$(1).log $(URIAL_FLOW)/$(2).tcl \
 	    > /dev/null 2>&1 || { tail -30 $(URIAL_LOGS)/$(1).log; exit 1; }
 	@test -s $$@ || { echo "$(1): no checkpoint written"; exit 1; }
 endef
@@ -108,14 +135,74 @@ $(eval $(call urial_stage,2_scan,scan_swap))
 $(eval $(call urial_stage,3_pdn,pdn))
 $(eval $(call urial_stage,4_gpl,place_global))
 $(eval $(call urial_stage,5_dpl,place_detail))
+$(eval $(call urial_stage,6_cts,cts))
+$(eval $(call urial_stage,7_route,route,$(URIAL_ROUTE_THREADS)))
+$(eval $(call urial_stage,8_eco,eco,$(URIAL_ROUTE_THREADS)))
+
+# Extraction writes no database, so each routed database gets its own
+# parasitics from a session of its own.
+define urial_extract
+$(2:.odb=.spef): $(2) $(URIAL_FLOW)/extract.tcl
+	URIAL_EXTRACT_STAGE=$(1) URIAL_EXTRACT_DB=$(2) URIAL_EXTRACT_SPEF=$$@ \
+	    $(PNR) -threads $(THREADS) -no_splash -exit -log $(URIAL_LOGS)/extract_$(1).log \
+	    $(URIAL_FLOW)/extract.tcl > /dev/null 2>&1 || { tail -30 $(URIAL_LOGS)/extract_$(1).log; exit 1; }
+endef
+
+$(eval $(call urial_extract,7_route,$(URIAL_BUILD)/7_route.odb))
+$(eval $(call urial_extract,final,$(URIAL_FINAL)/urial_eq.odb))
+
+$(URIAL_FINAL)/urial_eq.odb: $(URIAL_FINAL)/final.md5
+	$(PNR) -threads $(THREADS) -no_splash -exit -log $(URIAL_LOGS)/final.log $(URIAL_FLOW)/final.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(URIAL_LOGS)/final.log; exit 1; }
+	@test -s $@ || { echo "final: no database written"; exit 1; }
+
+$(URIAL_FINAL)/urial_eq.def: $(URIAL_FINAL)/urial_eq.odb
+
+# ==========================================================================
+# GDS
+# ==========================================================================
+
+# The partition's GDS is not a prerequisite, since its own rule must not
+# run from here. Its content enters the stamp instead.
+$(URIAL_FINAL)/urial_eq.gds.md5: urial-force $(URIAL_FINAL)/urial_eq.def
+	$(call urial_stamp,$(URIAL_FINAL)/urial_eq.def $(wildcard $(URIAL_CHANNEL_GDS)) $(URIAL_FLOW)/gds.py,URIAL_LAYER_MAP \
+	    URIAL_CELL_GDS URIAL_SRAM_GDS URIAL_CHANNEL_LEF URIAL_CHANNEL_GDS)
+
+$(URIAL_FINAL)/urial_eq.gds: $(URIAL_FINAL)/urial_eq.gds.md5
+	@test -s $(URIAL_CHANNEL_GDS) || { echo "no partition GDS at $(URIAL_CHANNEL_GDS)"; exit 1; }
+	klayout -zz -rd def_file=$(URIAL_FINAL)/urial_eq.def -rd out=$@ -rd layer_map=$(URIAL_LAYER_MAP) \
+	    -rd lefs="$(URIAL_TECH_LEF) $(URIAL_CELL_LEF) $(URIAL_SRAM_LEFS) $(URIAL_CHANNEL_LEF)" \
+	    -rd kit_gds="$(URIAL_CELL_GDS) $(URIAL_SRAM_GDS)" -rd blocks="$(URIAL_CHANNEL_GDS)" \
+	    -r $(URIAL_FLOW)/gds.py > $(URIAL_LOGS)/gds.log 2>&1 || { tail -20 $(URIAL_LOGS)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(URIAL_LOGS)/gds.log
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# One whole sign-off runs at a time, and the levels check needs the
+# partition's run on its present GDS, so this waits for that run.
+signoff-urial_eq: $(URIAL_FINAL)/urial_eq.gds $(URIAL_FINAL)/urial_eq.spef
+	@for minute in $$(seq $(URIAL_SIGNOFF_WAIT)); do \
+	    if [ -f $(URIAL_CHANNEL_REPORT) ] && [ ! $(URIAL_CHANNEL_REPORT) -ot $(URIAL_CHANNEL_GDS) ]; then break; fi; \
+	    sleep 60; \
+	done
+	@test -f $(URIAL_CHANNEL_REPORT) && test ! $(URIAL_CHANNEL_REPORT) -ot $(URIAL_CHANNEL_GDS) \
+	    || { echo "no partition sign-off on its present GDS"; exit 1; }
+	signoff run signoff/urial_eq.toml --out build/signoff_urial_eq
 
 # ==========================================================================
 # Picture
 # ==========================================================================
 
-picture-urial_eq: doc/urial_eq_placement.png
+picture-urial_eq: doc/urial_eq_placement.png doc/urial_eq_layout.png
 
 doc/urial_eq_placement.png: $(URIAL_BUILD)/5_dpl.odb $(URIAL_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen URIAL_PICTURE_DEF=$(URIAL_BUILD)/5_dpl.def URIAL_PICTURE=$@ \
 	    $(URIAL_VIEWER) -threads $(THREADS) -no_splash -exit $(URIAL_FLOW)/picture.tcl \
 	    > $(URIAL_LOGS)/picture.log 2>&1 || { tail -20 $(URIAL_LOGS)/picture.log; exit 1; }
+
+doc/urial_eq_layout.png: $(URIAL_FINAL)/urial_eq.def $(URIAL_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen URIAL_PICTURE_DEF=$< URIAL_PICTURE=$@ \
+	    $(URIAL_VIEWER) -threads $(THREADS) -no_splash -exit $(URIAL_FLOW)/picture.tcl \
+	    > $(URIAL_LOGS)/picture_layout.log 2>&1 || { tail -20 $(URIAL_LOGS)/picture_layout.log; exit 1; }

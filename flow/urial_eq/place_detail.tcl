@@ -41,29 +41,6 @@ report_checks -path_delay max -group_path_count $::env(URIAL_REPORT_PATHS) \
 report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/place_hold.txt
 report_design_area > $reports/place_area.txt
 
-# Standard-cell utilization of the band rows
-set block [ord::get_db_block]
-set row_area 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
-}
-set cell_area 0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-  incr cells
-}
-set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}]
-set report [open $reports/place_utilization.txt w]
-puts $report [format "standard cells   %d" $cells]
-puts $report [format "cell area        %.0f um2" [expr {$cell_area / $units}]]
-puts $report [format "row area         %.0f um2" [expr {$row_area / $units}]]
-puts $report [format "utilization      %.1f %%" [expr {100 * $cell_area / $row_area}]]
-close $report
+report_utilization $reports/place_utilization.txt
 
 save_stage 5_dpl

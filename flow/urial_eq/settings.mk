@@ -31,6 +31,7 @@ urial_corner_libs                =  $(URIAL_KIT)/sg13g2_stdcell/lib/$(URIAL_CELL
                                     $(foreach m,$(URIAL_SRAMS),$(URIAL_KIT)/sg13g2_sram/lib/$(m)_$(URIAL_SRAM_CORNER_$(1)).lib)
 
 export URIAL_SLOW_LIBS           =  $(call urial_corner_libs,slow)
+export URIAL_FAST_LIBS           =  $(call urial_corner_libs,fast)
 
 # --------------------------------------------------------------------------
 # Partition views
@@ -43,9 +44,15 @@ export URIAL_CHANNEL_DB          ?= $(lastword $(wildcard $(URIAL_CHANNEL_STAGES
 export URIAL_CHANNEL_SDC         =  constraints/eq_channel.sdc
 export URIAL_CHANNEL_TREE        =  $(if $(findstring final,$(URIAL_CHANNEL_DB)),1,0)
 export URIAL_ABSTRACT            =  $(URIAL_BUILD)/abstract
-export URIAL_CHANNEL_LEF         =  $(URIAL_ABSTRACT)/eq_channel.lef
-export URIAL_CHANNEL_LIB         =  $(URIAL_ABSTRACT)/eq_channel_slow.lib
 URIAL_CORNERS                    =  slow typ fast
+# The partition's final views replace the top's own once they are marked
+# ready. Until then the top is built on views of the latest database.
+URIAL_FINAL_VIEWS                =  build/eq_channel/abstract
+URIAL_VIEWS                      =  $(if $(wildcard $(URIAL_FINAL_VIEWS)/READY),$(URIAL_FINAL_VIEWS),$(URIAL_ABSTRACT))
+export URIAL_CHANNEL_LEF         =  $(URIAL_VIEWS)/eq_channel.lef
+export URIAL_CHANNEL_LIB         =  $(URIAL_VIEWS)/eq_channel_slow.lib
+export URIAL_CHANNEL_FAST_LIB    =  $(URIAL_VIEWS)/eq_channel_fast.lib
+export URIAL_CHANNEL_GDS         =  build/eq_channel/final/eq_channel.gds
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -71,7 +78,7 @@ export URIAL_TRACK_PITCH_Y       =  0.42
 export URIAL_GRID_X              =  3.36
 export URIAL_GRID_Y              =  3.78
 
-export URIAL_MIN_LAYER           =  Metal1
+export URIAL_MIN_LAYER           =  Metal2
 export URIAL_MAX_LAYER           =  TopMetal1
 export URIAL_PIN_LAYER_VER       =  Metal4
 export URIAL_PIN_LAYER_HOR       =  Metal3
@@ -134,3 +141,53 @@ export URIAL_FEED_POINTS         =  5
 export URIAL_PLACE_DENSITY       =  0.60
 export URIAL_PLACE_SEED          =  1
 export URIAL_REPORT_PATHS        =  10
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+export URIAL_DONT_USE            =  sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+# Liberty's fanout limit of 8 holds on clock nets too.
+export URIAL_CTS_CLUSTER_SIZE    =  8
+export URIAL_CTS_BUFFERS         =  sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export URIAL_CTS_ROOT_BUFFER     =  sg13g2_buf_16
+export URIAL_CTS_LEAF_BUFFER     =  sg13g2_buf_4
+export URIAL_CTS_BRANCH_BUFFER   =  sg13g2_buf_8
+export URIAL_CTS_TREE_PATTERN    =  sg13g2_buf_*
+export URIAL_CTS_MAX_SKEW        =  0.15
+export URIAL_SRAM_CLOCK_PINS     =  A_CLK A_BIST_CLK
+export URIAL_SRAM_LEAD           =  0.6
+# Hold uncertainty at the output buffers' clock pins, 0.1 ns over the
+# clock's own
+export URIAL_SRAM_HOLD_UNCERTAINTY = 0.15
+export URIAL_SETUP_MARGIN        =  0.05
+export URIAL_HOLD_MARGIN         =  0.03
+export URIAL_DIODE               =  sg13g2_antennanp
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+export URIAL_ROUTE_ADJUSTMENTS   =  Metal2 0.3 Metal3 0.05 Metal4 0.15 Metal5 0.05 TopMetal1 0.15
+export URIAL_KEEPOUT_LAYERS      =  Metal2 Metal3 Metal4 Metal5 TopMetal1
+export URIAL_PIN_EDGE            =  2
+export URIAL_ROUTE_SETUP_LIMIT   =  0.1
+export URIAL_ROUTE_ITERATIONS    =  64
+export URIAL_ANTENNA_MARGIN      =  30
+export URIAL_ROUTE_THREADS       =  8
+
+# --------------------------------------------------------------------------
+# ECO and final database
+# --------------------------------------------------------------------------
+export URIAL_RC_RULES            =  $(URIAL_PLATFORM)/rcx_patterns.rules
+export URIAL_ECO_SETUP_MARGIN    =  0.0
+export URIAL_ECO_HOLD_MARGIN     =  0.0
+export URIAL_FILL_CELLS          =  sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# --------------------------------------------------------------------------
+# GDS and sign-off
+# --------------------------------------------------------------------------
+export URIAL_LAYER_MAP           =  $(URIAL_PLATFORM)/sg13g2.map
+export URIAL_CELL_GDS            =  $(URIAL_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export URIAL_SRAM_GDS            =  $(foreach m,$(URIAL_SRAMS),$(URIAL_KIT)/sg13g2_sram/gds/$(m).gds)
+URIAL_CHANNEL_REPORT             =  build/signoff_eq_channel/report.json
+# Minutes to wait for the partition's own sign-off run
+URIAL_SIGNOFF_WAIT               =  240

@@ -1,0 +1,78 @@
+# ==========================================================================
+# eco.tcl
+# Timing ECO on the routed database
+# ==========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_routed_stage 7_route
+set_propagated_clock [all_clocks]
+set_dont_use $::env(URIAL_DONT_USE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/7_route.spef
+}
+
+set reports $build/reports
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Endpoints to mend
+# --------------------------------------------------------------------------
+set setup_ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+  -slack_max $::env(URIAL_ECO_SETUP_MARGIN)]
+set hold_ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+  -slack_max $::env(URIAL_ECO_HOLD_MARGIN)]
+set report [open $reports/eco_summary.txt w]
+puts $report "setup endpoints under $::env(URIAL_ECO_SETUP_MARGIN) ns   [llength $setup_ends]"
+puts $report "hold endpoints under $::env(URIAL_ECO_HOLD_MARGIN) ns    [llength $hold_ends]"
+
+if {[llength $setup_ends] || [llength $hold_ends]} {
+  # Cells that stand keep their places, so only new and resized cells move.
+  set standing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend standing $inst
+    }
+  }
+  set cells_before [llength [$block getInsts]]
+
+  global_route -start_incremental
+  if {[llength $setup_ends]} {
+    repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves
+  }
+  if {[llength $hold_ends]} {
+    repair_timing -hold -hold_margin $::env(URIAL_ECO_HOLD_MARGIN) -skip_cell_moves
+  }
+  foreach inst $standing {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $standing {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+
+  detailed_route -output_drc $reports/eco_drc.rpt \
+    -bottom_routing_layer $::env(URIAL_MIN_LAYER) -top_routing_layer $::env(URIAL_MAX_LAYER) \
+    -droute_end_iter $::env(URIAL_ROUTE_ITERATIONS) -verbose 1
+  set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+  if {$antennas > 0} {
+    repair_antennas $::env(URIAL_DIODE) -ratio_margin $::env(URIAL_ANTENNA_MARGIN)
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt \
+      -bottom_routing_layer $::env(URIAL_MIN_LAYER) -top_routing_layer $::env(URIAL_MAX_LAYER) \
+      -droute_end_iter $::env(URIAL_ROUTE_ITERATIONS) -verbose 1
+    set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+  }
+  puts $report "cells added          [expr {[llength [$block getInsts]] - $cells_before}]"
+  puts $report "antenna violations   $antennas"
+} else {
+  puts $report "nothing to mend"
+}
+close $report
+
+check_placement -verbose
+check_supply_pins
+save_stage 8_eco
