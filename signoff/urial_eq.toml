@@ -5,6 +5,9 @@
 include = "signoff/urial_eq.limits.toml"
 design = "designs/urial_eq.json"
 
+[vars]
+views = "build/eq_channel/abstract"   # the partition's final views
+
 [files]
 synth = "build/synth/urial_eq/urial_eq.v"
 def = "build/urial_eq/final/urial_eq.def"
@@ -18,6 +21,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Five feed points a rail on the TopMetal2 strap nearest the middle of the
+# partition row, spread evenly along the row, as the grid script writes them
+[power]
+sources.VDD = [["TopMetal2", 352.175, 692.680], ["TopMetal2", 1016.210, 692.680], ["TopMetal2", 1680.240, 692.680], ["TopMetal2", 2344.270, 692.680], ["TopMetal2", 3008.305, 692.680]]
+sources.VSS = [["TopMetal2", 352.175, 672.680], ["TopMetal2", 1016.210, 672.680], ["TopMetal2", 1680.240, 672.680], ["TopMetal2", 2344.270, 672.680], ["TopMetal2", 3008.305, 672.680]]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -38,7 +47,10 @@ name = "mbist"
 sdc = ["constraints/urial_eq.sdc"]
 
 [[macro]]
-name = "eq_channel"              # hardened partition; lef and lib once its views exist
+name = "eq_channel"              # hardened partition, placed four times
+lef = "$views/eq_channel.lef"
+gds = "build/eq_channel/final/eq_channel.gds"
+lib = { slow = "$views/eq_channel_slow.lib", typical = "$views/eq_channel_typ.lib", fast = "$views/eq_channel_fast.lib" }
 
 [[timing.port]]
 name = "*_clk"                 # clock pins, driven from the chip's clock buffers
@@ -102,3 +114,40 @@ input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# --------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "core reset is asserted asynchronously and released through its own two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+reason = "APB reset is asserted asynchronously and released through its own two-flop synchronizer on apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_mbist_sync.first_stage"]
+reason = "the tester's BIST request is asynchronous and enters a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req", "u_regs.core_ack", "u_regs.core_busy", "u_regs.core_armed"]
+reason = "single-bit handshake flags of a register access, each through a two-flop synchronizer (request on core_clk, acknowledge, busy and armed on apb_clk)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_write", "u_regs.hold_index", "u_regs.hold_wdata", "u_regs.hold_strb0", "u_regs.hold_coef_addr", "u_regs.hold_coef_mem", "u_regs.hold_coef_channel", "u_regs.hold_coef_data"]
+reason = "the held command is loaded before the request rises and stays until the acknowledge, and the core acts on it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.resp_data", "u_regs.resp_error"]
+reason = "the core's response is held from before the acknowledge rises until the next request, and the APB side loads it only after the synchronized acknowledge"
