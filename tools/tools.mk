@@ -121,3 +121,14 @@ $(EQUIV_GPL_DIR)/result.txt: build/eq_channel/4_gpl.v tools/eqcheck.yaml tools/d
 	cd $(EQUIV_GPL_DIR) && $(EQUIV) --config job.yaml > check.log 2>&1 \
 	    || { tail -30 check.log; exit 1; }
 	tail -5 $(EQUIV_GPL_DIR)/check.log | tee $@
+
+# ==========================================================================
+# Simulator in the check scripts
+# ==========================================================================
+
+# Command templates that scripts/ fill in, with their fields in braces.
+# The activity start counts in the testbench precision, which is 1 ps.
+export CHECK_SIM_RUN      = $(SIM) sim --threads $(THREADS) -f {files} {tops} {args}
+export CHECK_SIM_TOP      = --top {top}
+export CHECK_SIM_NETLIST  = -nospecify
+export CHECK_SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {start_ps}
