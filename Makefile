@@ -60,3 +60,9 @@ include flow/urial_eq/flow.mk
 
 ci:
 	bash tests/ci.sh
+
+# ==========================================================================
+# Project sign-off scripts
+# ==========================================================================
+
+include scripts/checks.mk

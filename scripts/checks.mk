@@ -1,0 +1,147 @@
+# ==========================================================================
+# checks.mk
+# Project sign-off scripts beside the sign-off command
+# ==========================================================================
+
+.PHONY: check-scripts check-scan check-xprop check-flat-timing check-power check-ir check-bist check-floorplan
+
+CHECK_BUILD := build/scripts
+
+# ==========================================================================
+# Final views
+# ==========================================================================
+
+# Whole sign-off runs of both levels, whose layout/ and parasitics/ folders
+# hold the netlists and SPEF written from the final layouts
+CHANNEL_SIGNOFF_OUT   ?= build/signoff_eq_channel
+TOP_SIGNOFF_OUT       ?= build/signoff_urial_eq
+
+CHANNEL_FINAL_NETLIST ?= $(CHANNEL_SIGNOFF_OUT)/layout/final.v
+TOP_FINAL_NETLIST     ?= $(TOP_SIGNOFF_OUT)/layout/final.v
+CHANNEL_PARASITICS    ?= $(CHANNEL_SIGNOFF_OUT)/parasitics
+TOP_PARASITICS        ?= $(TOP_SIGNOFF_OUT)/parasitics
+
+CHANNEL_FINAL_DEF     ?= build/eq_channel/final/eq_channel.def
+TOP_FINAL_DEF         ?= build/urial_eq/final/urial_eq.def
+
+CHECK_ROUTER          ?= $(PNR) -threads $(THREADS) -no_splash -exit
+
+# ==========================================================================
+# Scan shift
+# ==========================================================================
+
+SCAN_TOP_NETLIST     ?= $(TOP_FINAL_NETLIST)
+SCAN_CHANNEL_NETLIST ?= $(CHANNEL_FINAL_NETLIST)
+
+check-scan:
+	$(PYTHON) scripts/check_scan.py --top $(SCAN_TOP_NETLIST) --channel $(SCAN_CHANNEL_NETLIST) \
+	    --bench tests/scan_shift_tb.sv --out $(CHECK_BUILD)/scan
+
+# ==========================================================================
+# Unknown control outputs
+# ==========================================================================
+
+# Netlist runs are added by naming both netlists, for example the
+# synthesized ones.
+XPROP_TOP_NETLIST     ?=
+XPROP_CHANNEL_NETLIST ?=
+XPROP_REPLACE         ?=
+
+check-xprop:
+	$(PYTHON) scripts/check_xprop.py --design designs/urial_eq.json --bench tests/xprop_tb.sv \
+	    --out $(CHECK_BUILD)/xprop $(foreach pair,$(XPROP_REPLACE),--replace $(pair)) \
+	    $(if $(XPROP_TOP_NETLIST),--top-netlist $(XPROP_TOP_NETLIST)) \
+	    $(if $(XPROP_CHANNEL_NETLIST),--channel-netlist $(XPROP_CHANNEL_NETLIST))
+
+# ==========================================================================
+# Flat timing
+# ==========================================================================
+
+TIMING_TOP_NETLIST     ?= $(TOP_FINAL_NETLIST)
+TIMING_CHANNEL_NETLIST ?= $(CHANNEL_FINAL_NETLIST)
+TIMING_TOP_SPEF        ?= $(TOP_PARASITICS)
+TIMING_CHANNEL_SPEF    ?= $(CHANNEL_PARASITICS)
+
+# Set to 1 to look at a netlist without wires; the check then fails.
+TIMING_NO_PARASITICS   ?=
+
+check-flat-timing:
+	$(PYTHON) scripts/check_flat_timing.py --router "$(CHECK_ROUTER)" \
+	    --top $(TIMING_TOP_NETLIST) --channel $(TIMING_CHANNEL_NETLIST) \
+	    --top-spef $(TIMING_TOP_SPEF) --channel-spef $(TIMING_CHANNEL_SPEF) \
+	    --sdc constraints/urial_eq.sdc --out $(CHECK_BUILD)/flat_timing \
+	    $(if $(TIMING_NO_PARASITICS),--no-parasitics)
+
+# ==========================================================================
+# Power ratios
+# ==========================================================================
+
+POWER_TOP_NETLIST     ?= $(TOP_FINAL_NETLIST)
+POWER_CHANNEL_NETLIST ?= $(CHANNEL_FINAL_NETLIST)
+POWER_TOP_SPEF        ?= $(TOP_PARASITICS)
+POWER_CHANNEL_SPEF    ?= $(CHANNEL_PARASITICS)
+POWER_NO_PARASITICS   ?=
+
+# Testbench runs behind the three figures
+POWER_FULL_TEST       ?= workload
+POWER_ONE_TEST        ?= one_channel
+POWER_IDLE_TEST       ?= idle
+
+check-power:
+	$(PYTHON) scripts/check_power.py --router "$(CHECK_ROUTER)" \
+	    --top $(POWER_TOP_NETLIST) --channel $(POWER_CHANNEL_NETLIST) \
+	    --top-spef $(POWER_TOP_SPEF) --channel-spef $(POWER_CHANNEL_SPEF) \
+	    --bench tb/urial_eq_tb.sv --window tests/power_window.sv \
+	    --sdc constraints/urial_eq.sdc --out $(CHECK_BUILD)/power \
+	    --test workload=$(POWER_FULL_TEST) --test one_channel=$(POWER_ONE_TEST) --test idle=$(POWER_IDLE_TEST) \
+	    $(if $(POWER_NO_PARASITICS),--no-parasitics)
+
+# ==========================================================================
+# Combined IR drop
+# ==========================================================================
+
+IR_CHANNEL_REPORT ?= $(CHANNEL_SIGNOFF_OUT)/report.json
+IR_TOP_REPORT     ?= $(TOP_SIGNOFF_OUT)/report.json
+
+check-ir:
+	$(PYTHON) scripts/check_ir.py --channel $(IR_CHANNEL_REPORT) --top $(IR_TOP_REPORT)
+
+# ==========================================================================
+# Memory BIST on the netlists
+# ==========================================================================
+
+BIST_TOP_NETLIST     ?= $(TOP_FINAL_NETLIST)
+BIST_CHANNEL_NETLIST ?= $(CHANNEL_FINAL_NETLIST)
+
+check-bist:
+	$(PYTHON) scripts/check_bist.py --top $(BIST_TOP_NETLIST) --channel $(BIST_CHANNEL_NETLIST) \
+	    --bench tb/urial_eq_tb.sv --monitor tests/bist_monitor.sv --out $(CHECK_BUILD)/bist
+
+# ==========================================================================
+# Utilization and channels
+# ==========================================================================
+
+FLOORPLAN_CHANNEL_DEF ?= $(CHANNEL_FINAL_DEF)
+FLOORPLAN_TOP_DEF     ?= $(TOP_FINAL_DEF)
+
+check-floorplan:
+	$(PYTHON) scripts/check_final_floorplan.py --channel-def $(FLOORPLAN_CHANNEL_DEF) --top-def $(FLOORPLAN_TOP_DEF) \
+	    --channel-settings flow/eq_channel/settings.mk --top-settings flow/urial_eq/settings.mk \
+	    --channel-lef $(URIAL_CHANNEL_LEF) $(foreach lef,$(CHANNEL_CELL_LEF) $(CHANNEL_MACRO_LEFS),--lef $(lef))
+
+# ==========================================================================
+# All scripts
+# ==========================================================================
+
+CHECK_SCRIPTS := check-scan check-xprop check-flat-timing check-power check-ir check-bist check-floorplan
+
+# Every script runs, whatever the others gave, and the summary fails if any
+# of them failed.
+check-scripts:
+	@failed=""; \
+	for target in $(CHECK_SCRIPTS); do \
+	    echo "=== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL check-scripts:$$failed"; exit 1; fi; \
+	echo "PASS check-scripts"

@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# damage.py
+# Damaged copies that each check script must reject
+# ==========================================================================
+
+import argparse
+import json
+import re
+import sys
+
+
+def scan_cut(text):
+    return re.subn(r"\.(\w+)\(scan_in\[1\]\)", r".\1(1'b0)", text, count=1)
+
+
+def scheduler_reset(text):
+    return re.subn(r"\n\s*input_valid <= 1'b0;", "", text, count=1)
+
+
+def bist_din(text):
+    start = text.find("RM_IHPSG13_1P_256x48_c2_bm_bist")
+    begin = text.find(".A_BIST_DIN({", start)
+    end = text.find("})", begin)
+    if start < 0 or begin < 0 or end < 0:
+        return text, 0
+    head, _ = text[begin:end].rsplit(",", 1)
+    return text[:begin] + head + ",\n    1'b0" + text[end:], 1
+
+
+def channel_shift(text):
+    # 20 um east at 1000 database units a micron
+    return re.subn(r"(- u_chan3 eq_channel \+ \w+ \( )(-?\d+)",
+                   lambda match: match.group(1) + str(int(match.group(2)) + 20000), text, count=1)
+
+
+KINDS = {
+    "scan-cut": (scan_cut, "partition netlist: chain 1 cut at its scan input"),
+    "scheduler-reset": (scheduler_reset, "eq_scheduler.v: input_valid loses its reset"),
+    "bist-din": (bist_din, "partition netlist: FIR SRAM BIST write data bit 0 tied low"),
+    "channel-shift": (channel_shift, "top DEF: u_chan3 moved 20 um east"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes a damaged copy of a netlist, RTL file or DEF.")
+    parser.add_argument("kind", choices=sorted(KINDS) + ["ir-over"])
+    parser.add_argument("source", help="file to damage; for ir-over, the output folder")
+    parser.add_argument("target", nargs="?")
+    args = parser.parse_args()
+
+    if args.kind == "ir-over":
+        for level, drop in (("eq_channel", 0.71), ("urial_eq", 0.93)):
+            report = {"verdict": "FAIL", "early": False, "not_run": [], "figures": {"ir_drop_pct": drop}}
+            json.dump(report, open(f"{args.source}/ir_{level}.json", "w"), indent=1)
+        return 0
+    change, description = KINDS[args.kind]
+    text, count = change(open(args.source).read())
+    if count == 0 or args.target is None:
+        print(f"{args.kind}: nothing changed in {args.source}")
+        return 1
+    open(args.target, "w").write(text)
+    print(f"{args.target}: {description}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

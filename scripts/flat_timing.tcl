@@ -1,0 +1,42 @@
+# ==========================================================================
+# flat_timing.tcl
+# One mode and corner of urial_eq timed flat
+# ==========================================================================
+
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_CHANNEL_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design urial_eq
+
+# Constraints of the mode, with clocks propagated through the final trees
+set ::SIGNOFF_MODE $::env(FLAT_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# Parasitics of the top, then of each partition under its instance
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach instance {u_chan0 u_chan1 u_chan2 u_chan3} {
+    read_spef -path $instance $::env(FLAT_CHANNEL_SPEF)
+  }
+}
+
+# Figures
+proc figure {command} {
+  sta::redirect_string_begin
+  {*}$command
+  set text [sta::redirect_string_end]
+  if {![regexp {(-?[0-9.]+(?:e[-+]?[0-9]+)?)\s*$} [string trim $text] -> value]} {
+    error "no figure in: $text"
+  }
+  return $value
+}
+
+puts [format "FLAT %s %s setup_wns %s setup_tns %s hold_wns %s hold_tns %s" $::env(FLAT_MODE) $::env(FLAT_CORNER) \
+  [figure {report_worst_slack -max -digits 3}] [figure {report_tns -max -digits 3}] \
+  [figure {report_worst_slack -min -digits 3}] [figure {report_tns -min -digits 3}]]
+
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
