@@ -1,0 +1,237 @@
+.. ============================================================================
+.. verification.rst
+.. Project sign-off scripts beside the sign-off command
+.. ============================================================================
+
+====================================
+Urial-EQ verification scripts
+====================================
+
+1 Design
+========
+
+The sign-off command judges each level of Urial-EQ on its own. Seven
+scripts of the project check what it does not measure: the scan chains and
+memory BIST on the netlists of both levels, unknown control outputs, timing
+across the hierarchy, the power ratios between the testbench's runs, the
+combined static drop and the floorplan of the final layouts. Each script has
+a make target, prints its figures and ends with a PASS or FAIL line. A script
+that cannot run (a missing netlist, report, parasitics file or tool) fails.
+
+``make check-scripts`` runs all seven, continues past a failure and fails if
+any of them failed.
+
+2 Inputs
+========
+
+The scripts read the final views listed below. Each make variable can be
+given on the command line, for example to point a script at a routed
+database's netlist while the final views are still missing.
+
+.. table:: Final views
+
+   ======================= ============================================== ==========================
+   Variable                Default                                        Content
+   ======================= ============================================== ==========================
+   CHANNEL_SIGNOFF_OUT     build/signoff_eq_channel                       whole sign-off run of
+                                                                          eq_channel
+   TOP_SIGNOFF_OUT         build/signoff_urial_eq                         whole sign-off run of
+                                                                          urial_eq
+   CHANNEL_FINAL_NETLIST   CHANNEL_SIGNOFF_OUT/layout/final.v             partition netlist
+   TOP_FINAL_NETLIST       TOP_SIGNOFF_OUT/layout/final.v                 top netlist, partitions as
+                                                                          instances of eq_channel
+   CHANNEL_PARASITICS      CHANNEL_SIGNOFF_OUT/parasitics                 SPEF of the partition
+   TOP_PARASITICS          TOP_SIGNOFF_OUT/parasitics                     SPEF of the top
+   CHANNEL_FINAL_DEF       build/eq_channel/final/eq_channel.def          partition layout
+   TOP_FINAL_DEF           build/urial_eq/final/urial_eq.def              top layout
+   ======================= ============================================== ==========================
+
+A parasitics variable can name a folder or one SPEF file. In a folder the
+file whose name holds the corner (``slow``, ``fast``, ``typ``) or its RC
+extreme (``max``, ``min``, ``nom``) is taken. A single file serves every
+corner. The partition's SPEF is read once for each of ``u_chan0`` to
+``u_chan3``.
+
+Simulations use the PDK's cell and SRAM models without timing. The
+simulator's command lines are given in the tool folder (see ``tools/``).
+Results and logs are written under ``build/scripts/``.
+
+3 Scripts
+=========
+
+The scripts and their limits are listed below.
+
+.. table:: Scripts
+
+   ================== ================================= ============================================== =====================
+   Target             Script                            Check                                          Limit
+   ================== ================================= ============================================== =====================
+   check-scan         scripts/check_scan.py             a pattern shifted into each of the 20 chains   arrival after exactly
+                                                        arrives at its scan_out                        the traced length
+   check-xprop        scripts/check_xprop.py            control outputs in four-state simulation       never unknown after
+                                                                                                       reset
+   check-flat-timing  scripts/check_flat_timing.py      setup and hold of both levels timed flat, in   WNS at least 0
+                                                        func, shift and mbist at slow and fast
+   check-power        scripts/check_power.py            power of the full-load, one-channel and idle   15% and 40%
+                                                        runs from netlist activity
+   check-ir           scripts/check_ir.py               partition drop plus top drop at full load      1.6%
+   check-bist         scripts/check_bist.py             testbench bist run on the netlists             all 14 SRAMs pass
+   check-floorplan    scripts/check_final_floorplan.py  partition utilization and channels between     56%, 40 um
+                                                        partitions
+   ================== ================================= ============================================== =====================
+
+3.1 Scan shift
+--------------
+
+The chains are traced in both netlists from ``scan_in[k]`` to ``scan_out[k]``
+through scan flops, buffers, inverters and lockup latches. A top chain that
+enters a partition takes the length of the partition's chain. A chain that
+forks, stops, loops or ends at another port fails, as does a scan flop on no
+chain. The testbench ``tests/scan_shift_tb.sv`` then resets the block
+directly with ``test_mode`` at 1, sets ``scan_en`` and runs both clocks at
+50 ns. A pseudo-random bit stream enters every chain, and 96 bits are
+compared at each ``scan_out`` from the traced length on. An odd number of
+inverters on a chain is allowed for in the comparison.
+
+3.2 Unknown control outputs
+---------------------------
+
+``tests/xprop_tb.sv`` holds every input at a known value, releases both resets
+and then makes register reads and writes, a dropped segment on a disabled
+channel and one BIST run. From the release on, the outputs
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tdest``,
+``apb_pready``, ``apb_pslverr``, ``mbist_done``, ``mbist_fail`` and
+``scan_out`` are sampled at every falling core clock edge, and any unknown bit
+fails the run. The RTL always runs. Netlists are added with
+``XPROP_TOP_NETLIST`` and ``XPROP_CHANNEL_NETLIST``.
+
+3.3 Flat timing
+---------------
+
+The top netlist and the partition netlist are linked as one design, and each
+of the six mode and corner pairs is timed in a session of its own, with the
+top's constraints read in that mode and clocks propagated. The slow corner
+uses the 1.08 V, 125 C views with the maximum RC parasitics, and the fast
+corner the 1.32 V views with the minimum RC parasitics. Setup and hold WNS
+and TNS are printed for every pair, and a negative WNS fails.
+
+3.4 Power
+---------
+
+Each of the testbench's runs ``+test=workload``, ``+test=one_channel`` and
+``+test=idle`` is simulated twice on the netlists. The first pass finds the
+start of the window, which is the first CTRL write that enables a channel and
+ends the testbench's set-up. The second pass records activity from there to
+the end of the run. The simulator reports activity by net, so it is copied to
+every cell pin on the net before power is reported at the typical corner
+(1.20 V, 25 C) with the typical parasitics. The figures are summed over the
+top and its four partitions, since the design is linked flat.
+
+Standard-cell power is the total less the SRAM (macro) group. The idle ratio
+compares standard-cell power and the one-channel ratio compares block power,
+SRAMs included. Figures whose SRAM power comes from a view without access
+energy are marked as estimates. The SRAM views of the PDK carry access
+energy and leakage at every corner.
+
+3.5 Combined static drop
+------------------------
+
+The drop limit is 2% at 1.25 times full-load power, which is 1.6% at full
+load. The figure ``ir_drop_pct`` of each level's whole sign-off run
+(``report.json``) is added and compared with 1.6%. A report from an early or
+partial run, or one without the figure, fails.
+
+3.6 Memory BIST
+---------------
+
+The testbench's bist run is simulated on the top netlist with the four
+partitions as their netlists. The script counts 14 SRAMs in the netlists
+before it runs. The monitor ``tests/bist_monitor.sv`` prints ``mbist_fail`` as
+``mbist_done`` rises, and the check passes when that is 0 and the testbench
+ends with BENCH PASS, which also covers its read of BIST_FAIL.
+
+3.7 Floorplan
+-------------
+
+The readers of ``tests/check_floorplan.py`` are reused. Partition utilization
+is the area of the cells and SRAMs in the final partition DEF, fill and decap
+cells left out, over the core area of the partition's settings. It must not
+exceed ``CHANNEL_CORE_UTILIZATION`` (56%). In the final top DEF the four
+instances of ``eq_channel`` must stand in one row, and each channel between
+neighbours must be between 0 and ``URIAL_CHANNEL_GAP`` (40 um) wide.
+
+4 Failure demonstrations
+========================
+
+Each script was seen to fail on a bad input. ``scripts/damage.py`` writes the
+damaged copies into ``build/scripts/bad/``, and the commands below repeat the
+failures.
+
+.. table:: Bad inputs
+
+   ================== ================================================ ===========================================
+   Target             Damaged copy                                     Failure
+   ================== ================================================ ===========================================
+   check-scan         ``damage.py scan-cut`` on a partition netlist,   partition chain 1 stops at its input, so
+                      given as SCAN_CHANNEL_NETLIST                    top chains 1, 5, 9 and 13 hold no flop
+   check-xprop        ``damage.py scheduler-reset`` on                 s_axis_tready unknown after reset
+                      rtl/eq_scheduler.v, given as
+                      XPROP_REPLACE=rtl/eq_scheduler.v=COPY
+   check-flat-timing  TIMING_TOP_SPEF naming a missing file, or        inputs missing, or figures without wires
+                      TIMING_NO_PARASITICS=1                           that never pass
+   check-power        routed netlists without wires                    idle ratio 17.3% over 15%
+                      (POWER_NO_PARASITICS=1)
+   check-ir           ``damage.py ir-over``, given as                  combined drop 1.64% over 1.6%
+                      IR_CHANNEL_REPORT and IR_TOP_REPORT
+   check-bist         ``damage.py bist-din`` on a partition netlist,   mbist_fail high, BIST_FAIL reads 0x924
+                      given as BIST_CHANNEL_NETLIST
+   check-floorplan    ``damage.py channel-shift`` on a top DEF,        channel u_chan2 to u_chan3 of 59.84 um
+                      given as FLOORPLAN_TOP_DEF
+   ================== ================================================ ===========================================
+
+For example, the BIST failure is repeated with the commands below.
+
+::
+
+   python3 scripts/damage.py bist-din NETLIST build/scripts/bad/eq_channel_bist.v
+   make check-bist BIST_TOP_NETLIST=TOP_NETLIST BIST_CHANNEL_NETLIST=build/scripts/bad/eq_channel_bist.v
+
+5 Results before the final views
+================================
+
+The final views did not exist when the scripts were written. They were run on
+netlists written from the routed databases of both levels (the partition's
+``8_route`` and the top's ``7_route``, before its ECO), on the synthesized
+netlists and on the routed DEFs. The results are listed below. None of them
+signs anything off.
+
+.. table:: Results on the routed databases
+
+   ================== ======== ==================================================================
+   Target             Result   Figures
+   ================== ======== ==================================================================
+   check-scan         FAIL     chains 0 to 15 and 17 do not shift (see below)
+   check-xprop        PASS     RTL and synthesized netlists, no unknown control output
+   check-flat-timing  FAIL     without wires: setup WNS +0.180 ns (func, slow), hold WNS
+                               -0.847 ns (func, slow) and -0.437 ns (func, fast)
+   check-power        FAIL     without wires: full load 137.9 mW (107.1 mW cells), one channel
+                               46.1 mW, idle 18.5 mW of cells, ratios 17.3% and 33.5%
+   check-ir           FAIL     no whole sign-off run of either level yet
+   check-bist         PASS     mbist_done after 5,646 core cycles, mbist_fail 0
+   check-floorplan    PASS     partition 55.97%, channels 39.84 um
+   ================== ======== ==================================================================
+
+Two scan faults were found. In the partition, 166 of the 167 clock gates that
+synthesis inferred still have their test enable (SCE) on a tie-low cell,
+through buffers that repair added, so their registers hold during shift and
+the four partition chains carry unknown or stale bits. Only the root gate has
+SCE on ``scan_en``. At the top, the chain that passes through
+``u_func_reset_sync`` breaks there, because that synchronizer's asynchronous
+reset is ``core_reset_n & ~func_hold`` and ``func_hold`` comes from a scan
+flop of the BIST controller. The scanned data then resets the two
+synchronizer flops during shift. Chains 0 to 15 passed once the clock gates'
+SCE pins were tied to ``scan_en`` in a copy of the partition netlist.
+
+The worst hold paths without wires cross from the scheduler's channel
+registers into the partitions, whose clock arrives about 1.5 ns later than
+the top's. They must be judged again with the final parasitics.
