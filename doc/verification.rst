@@ -211,7 +211,8 @@ signs anything off.
    Target             Result   Figures
    ================== ======== ==================================================================
    check-scan         FAIL     chains 0 to 15 and 17 do not shift (see below)
-   check-xprop        PASS     RTL and synthesized netlists, no unknown control output
+   check-xprop        FAIL     RTL and synthesized netlists pass; on the routed netlists 15
+                               scan_out bits stay unknown in functional mode
    check-flat-timing  FAIL     without wires: setup WNS +0.180 ns (func, slow), hold WNS
                                -0.847 ns (func, slow) and -0.437 ns (func, fast)
    check-power        FAIL     without wires: full load 137.9 mW (107.1 mW cells), one channel
@@ -231,6 +232,11 @@ reset is ``core_reset_n & ~func_hold`` and ``func_hold`` comes from a scan
 flop of the BIST controller. The scanned data then resets the two
 synchronizer flops during shift. Chains 0 to 15 passed once the clock gates'
 SCE pins were tied to ``scan_en`` in a copy of the partition netlist.
+
+On the routed netlists most chains end on a register without reset (for
+example ``cfg_command_wdata[58]`` in the partition), so ``scan_out`` is unknown
+after reset until that register is written. A chain must end on a register
+with reset, or ``scan_out`` must be gated outside test mode.
 
 The worst hold paths without wires cross from the scheduler's channel
 registers into the partitions, whose clock arrives about 1.5 ns later than
