@@ -33,23 +33,24 @@ database's netlist while the final views are still missing.
    ======================= ============================================== ==========================
    Variable                Default                                        Content
    ======================= ============================================== ==========================
+   CHANNEL_FINAL_NETLIST   build/eq_channel/final/eq_channel.v            partition netlist
+   TOP_FINAL_NETLIST       build/urial_eq/final/urial_eq.v                top netlist, partitions as
+                                                                          instances of eq_channel
+   CHANNEL_PARASITICS      build/eq_channel/final/eq_channel.spef         SPEF of the partition
+   TOP_PARASITICS          build/urial_eq/final/urial_eq.spef             SPEF of the top
+   CHANNEL_FINAL_DEF       build/eq_channel/final/eq_channel.def          partition layout
+   TOP_FINAL_DEF           build/urial_eq/final/urial_eq.def              top layout
    CHANNEL_SIGNOFF_OUT     build/signoff_eq_channel                       whole sign-off run of
                                                                           eq_channel
    TOP_SIGNOFF_OUT         build/signoff_urial_eq                         whole sign-off run of
                                                                           urial_eq
-   CHANNEL_FINAL_NETLIST   CHANNEL_SIGNOFF_OUT/layout/final.v             partition netlist
-   TOP_FINAL_NETLIST       TOP_SIGNOFF_OUT/layout/final.v                 top netlist, partitions as
-                                                                          instances of eq_channel
-   CHANNEL_PARASITICS      CHANNEL_SIGNOFF_OUT/parasitics                 SPEF of the partition
-   TOP_PARASITICS          TOP_SIGNOFF_OUT/parasitics                     SPEF of the top
-   CHANNEL_FINAL_DEF       build/eq_channel/final/eq_channel.def          partition layout
-   TOP_FINAL_DEF           build/urial_eq/final/urial_eq.def              top layout
    ======================= ============================================== ==========================
 
 A parasitics variable can name a folder or one SPEF file. In a folder the
 file whose name holds the corner (``slow``, ``fast``, ``typ``) or its RC
 extreme (``max``, ``min``, ``nom``) is taken. A single file serves every
-corner. The partition's SPEF is read once for each of ``u_chan0`` to
+corner. Note that each layout flow writes one SPEF from one set of RC rules,
+so until per-corner files are given both timing corners use the same wires. The partition's SPEF is read once for each of ``u_chan0`` to
 ``u_chan3``.
 
 Simulations use the PDK's cell and SRAM models without timing. The
@@ -196,30 +197,32 @@ For example, the BIST failure is repeated with the commands below.
    python3 scripts/damage.py bist-din NETLIST build/scripts/bad/eq_channel_bist.v
    make check-bist BIST_TOP_NETLIST=TOP_NETLIST BIST_CHANNEL_NETLIST=build/scripts/bad/eq_channel_bist.v
 
-5 Results before the final views
+5 Results on the present layouts
 ================================
 
-The final views did not exist when the scripts were written. They were run on
-netlists written from the routed databases of both levels (the partition's
-``8_route`` and the top's ``7_route``, before its ECO), on the synthesized
-netlists and on the routed DEFs. The results are listed below. None of them
-signs anything off.
+The scripts were run on the final netlists, SPEF and DEFs of both layout
+flows. No whole sign-off run of either level existed yet. The power figures
+below come from netlists written from the routed databases (the partition's
+``8_route`` and the top's ``7_route``) without wires. The results are listed
+below.
 
-.. table:: Results on the routed databases
+.. table:: Results
 
    ================== ======== ==================================================================
    Target             Result   Figures
    ================== ======== ==================================================================
    check-scan         FAIL     chains 0 to 15 and 17 do not shift (see below)
-   check-xprop        FAIL     RTL and synthesized netlists pass; on the routed netlists 15
+   check-xprop        FAIL     RTL and synthesized netlists pass; on the final netlists 15
                                scan_out bits stay unknown in functional mode
-   check-flat-timing  FAIL     without wires: setup WNS +0.180 ns (func, slow), hold WNS
-                               -0.847 ns (func, slow) and -0.437 ns (func, fast)
-   check-power        FAIL     without wires: full load 137.9 mW (107.1 mW cells), one channel
-                               46.1 mW, idle 18.5 mW of cells, ratios 17.3% and 33.5%
+   check-flat-timing  FAIL     setup WNS +0.317 ns (slow) and +2.165 ns (fast), hold WNS
+                               -0.021 ns (slow) and -0.044 ns (fast) in every mode, on one
+                               path from scan_in[17] to a scheduler channel register
+   check-power        FAIL     routed netlists without wires: full load 137.9 mW (107.1 mW
+                               cells), one channel 46.1 mW, idle 18.5 mW of cells, ratios
+                               17.3% and 33.5%
    check-ir           FAIL     no whole sign-off run of either level yet
    check-bist         PASS     mbist_done after 5,646 core cycles, mbist_fail 0
-   check-floorplan    PASS     partition 55.97%, channels 39.84 um
+   check-floorplan    PASS     partition 55.82%, channels 39.84 um
    ================== ======== ==================================================================
 
 Two scan faults were found. In the partition, 166 of the 167 clock gates that
@@ -233,11 +236,11 @@ flop of the BIST controller. The scanned data then resets the two
 synchronizer flops during shift. Chains 0 to 15 passed once the clock gates'
 SCE pins were tied to ``scan_en`` in a copy of the partition netlist.
 
-On the routed netlists most chains end on a register without reset (for
+On the final netlists most chains end on a register without reset (for
 example ``cfg_command_wdata[58]`` in the partition), so ``scan_out`` is unknown
 after reset until that register is written. A chain must end on a register
 with reset, or ``scan_out`` must be gated outside test mode.
 
-The worst hold paths without wires cross from the scheduler's channel
-registers into the partitions, whose clock arrives about 1.5 ns later than
-the top's. They must be judged again with the final parasitics.
+The only hold miss is the input path from ``scan_in[17]`` to the scan input
+of ``u_scheduler.g_channel[1].channel_fields[5]``, which the scan data pin's
+hold check times in every mode.

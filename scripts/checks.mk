@@ -11,15 +11,15 @@ CHECK_BUILD := build/scripts
 # Final views
 # ==========================================================================
 
-# Whole sign-off runs of both levels, whose layout/ and parasitics/ folders
-# hold the netlists and SPEF written from the final layouts
+# Final folders of both layout flows, and the whole sign-off runs whose
+# report.json gives the static drop
+CHANNEL_FINAL_NETLIST ?= build/eq_channel/final/eq_channel.v
+TOP_FINAL_NETLIST     ?= build/urial_eq/final/urial_eq.v
+CHANNEL_PARASITICS    ?= build/eq_channel/final/eq_channel.spef
+TOP_PARASITICS        ?= build/urial_eq/final/urial_eq.spef
+
 CHANNEL_SIGNOFF_OUT   ?= build/signoff_eq_channel
 TOP_SIGNOFF_OUT       ?= build/signoff_urial_eq
-
-CHANNEL_FINAL_NETLIST ?= $(CHANNEL_SIGNOFF_OUT)/layout/final.v
-TOP_FINAL_NETLIST     ?= $(TOP_SIGNOFF_OUT)/layout/final.v
-CHANNEL_PARASITICS    ?= $(CHANNEL_SIGNOFF_OUT)/parasitics
-TOP_PARASITICS        ?= $(TOP_SIGNOFF_OUT)/parasitics
 
 CHANNEL_FINAL_DEF     ?= build/eq_channel/final/eq_channel.def
 TOP_FINAL_DEF         ?= build/urial_eq/final/urial_eq.def
