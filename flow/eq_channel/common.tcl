@@ -41,6 +41,20 @@ proc read_constraints {} {
     error "constraints match nothing: [join $misses {; }]"
   }
   source $::env(CHANNEL_RC_SETTINGS)
+  set_via_resistance
+}
+
+# The platform's RC settings give every via 2 ohm a cut, a tenth of the
+# kit's value, which made the estimates and the extraction disagree on the
+# SRAM clock branches by up to 0.15 ns. Both take the kit's values instead.
+proc set_via_resistance {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $::env(CHANNEL_VIA_RESISTANCE) {
+    [$tech findLayer $layer] setResistance $ohms
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
 }
 
 proc load_stage {name {corners slow}} {
@@ -288,4 +302,28 @@ proc check_sram_leads {} {
     }
   }
   return $misses
+}
+
+# --------------------------------------------------------------------------
+# Detailed routing with antenna repair
+# --------------------------------------------------------------------------
+proc route_detail {report args} {
+  set_routing_layers -signal $::env(CHANNEL_MIN_ROUTING_LAYER)-$::env(CHANNEL_MAX_ROUTING_LAYER) \
+    -clock $::env(CHANNEL_MIN_CLOCK_LAYER)-$::env(CHANNEL_MAX_ROUTING_LAYER)
+  detailed_route -output_drc $report -verbose 1 \
+    -bottom_routing_layer $::env(CHANNEL_MIN_ROUTING_LAYER) -top_routing_layer $::env(CHANNEL_MAX_ROUTING_LAYER) {*}$args
+}
+
+# Diodes need free sites, so the fill is taken out around each repair.
+proc route_antennas {report} {
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(CHANNEL_ANTENNA_ROUNDS)} {
+    incr rounds
+    remove_fillers
+    repair_antennas $::env(CHANNEL_DIODE_CELL) -ratio_margin $::env(CHANNEL_ANTENNA_MARGIN)
+    detailed_placement
+    filler_placement $::env(CHANNEL_FILL_CELLS)
+    global_connect
+    route_detail $report
+  }
 }

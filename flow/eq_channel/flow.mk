@@ -7,15 +7,21 @@ include flow/eq_channel/settings.mk
 
 EQ_CHANNEL_FLOW := flow/eq_channel
 EQ_CHANNEL_LOGS := $(EQ_CHANNEL_BUILD)/logs
+CHANNEL_FINAL   := $(EQ_CHANNEL_BUILD)/final
 CHANNEL_VIEWER          ?= openroad
 
-.PHONY: floorplan-eq_channel gpl-eq_channel place-eq_channel cts-eq_channel picture-eq_channel \
-        check-eq_channel check-floorplan-eq_channel FORCE
+.PHONY: floorplan-eq_channel gpl-eq_channel place-eq_channel cts-eq_channel grt-eq_channel route-eq_channel final-eq_channel gds-eq_channel \
+        abstract-eq_channel signoff-eq_channel picture-eq_channel \
+        check-eq_channel check-floorplan-eq_channel check-lead-eq_channel FORCE
 
 floorplan-eq_channel: $(EQ_CHANNEL_BUILD)/1_floorplan.odb
 gpl-eq_channel: $(EQ_CHANNEL_BUILD)/4_gpl.odb
 place-eq_channel: $(EQ_CHANNEL_BUILD)/5_dpl.odb
 cts-eq_channel: $(EQ_CHANNEL_BUILD)/6_cts.odb
+grt-eq_channel: $(EQ_CHANNEL_BUILD)/7_grt.odb
+route-eq_channel: $(EQ_CHANNEL_BUILD)/8_route.odb
+final-eq_channel: $(CHANNEL_FINAL)/eq_channel.def
+gds-eq_channel: $(CHANNEL_FINAL)/eq_channel.gds
 
 # ==========================================================================
 # Content stamps
@@ -29,8 +35,10 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
-CHANNEL_COMMON_FILES    := $(EQ_CHANNEL_FLOW)/common.tcl $(EQ_CHANNEL_FLOW)/settings.mk $(CHANNEL_SDC_FILE)
-CHANNEL_COMMON_SETTINGS := CHANNEL_TECH_LEF CHANNEL_CELL_LEF CHANNEL_MACRO_LEFS CHANNEL_SLOW_LIBS CHANNEL_RC_SETTINGS
+# Settings count by value in each stage's own list, so an edit of
+# settings.mk redoes only the stages whose values changed.
+CHANNEL_COMMON_FILES    := $(EQ_CHANNEL_FLOW)/common.tcl $(CHANNEL_SDC_FILE)
+CHANNEL_COMMON_SETTINGS := CHANNEL_TECH_LEF CHANNEL_CELL_LEF CHANNEL_MACRO_LEFS CHANNEL_SLOW_LIBS CHANNEL_RC_SETTINGS CHANNEL_VIA_RESISTANCE
 
 CHANNEL_FLOORPLAN_SETTINGS := CHANNEL_DIE_AREA CHANNEL_CORE_AREA CHANNEL_PLACE_SITE CHANNEL_MACRO_WEST CHANNEL_MACRO_EAST_NORTH CHANNEL_MACRO_EAST_SOUTH \
     CHANNEL_MACRO_HALO CHANNEL_TRACK_PITCH_X CHANNEL_TRACK_PITCH_Y CHANNEL_MIN_ROUTING_LAYER CHANNEL_MAX_ROUTING_LAYER CHANNEL_PIN_LAYER_VER \
@@ -44,6 +52,11 @@ CHANNEL_PLACE_SETTINGS := CHANNEL_PLACE_DENSITY CHANNEL_PLACE_SEED CHANNEL_REPOR
 CHANNEL_CTS_SETTINGS   := CHANNEL_FAST_LIBS CHANNEL_CORNERS CHANNEL_REPAIR_MODE CHANNEL_ROOT_GATE CHANNEL_CTS_CLUSTER_SIZE \
     CHANNEL_CTS_MAX_SKEW CHANNEL_SRAM_CLOCK_PINS CHANNEL_SRAM_BRANCHES CHANNEL_SRAM_LEAD CHANNEL_SRAM_LEAD_MIN \
     CHANNEL_SRAM_LEAD_MAX CHANNEL_PORT_BUFFER CHANNEL_SETUP_MARGIN CHANNEL_HOLD_MARGIN
+CHANNEL_GRT_SETTINGS   := CHANNEL_MIN_ROUTING_LAYER CHANNEL_MAX_ROUTING_LAYER CHANNEL_MIN_CLOCK_LAYER CHANNEL_LAYER_ADJUSTMENTS \
+    CHANNEL_ROUTED_SETUP_MARGIN CHANNEL_HOLD_MARGIN CHANNEL_DIODE_CELL CHANNEL_ANTENNA_MARGIN \
+    CHANNEL_ROUTE_SETUP_FLOOR
+CHANNEL_ROUTE_SETTINGS := CHANNEL_MIN_ROUTING_LAYER CHANNEL_MAX_ROUTING_LAYER CHANNEL_MIN_CLOCK_LAYER CHANNEL_FILL_CELLS CHANNEL_DIODE_CELL CHANNEL_ANTENNA_MARGIN CHANNEL_ANTENNA_ROUNDS
+CHANNEL_ECO_SETTINGS   := CHANNEL_RC_RULES CHANNEL_ECO_ROUNDS CHANNEL_ECO_HOLD_MARGIN CHANNEL_ECO_HOOK $(CHANNEL_ROUTE_SETTINGS)
 
 $(EQ_CHANNEL_BUILD)/1_floorplan.md5: FORCE | $(CHANNEL_NETLIST)
 	$(call content_stamp,$(CHANNEL_NETLIST) $(CHANNEL_COMMON_FILES) $(EQ_CHANNEL_FLOW)/floorplan.tcl,$(CHANNEL_COMMON_SETTINGS) $(CHANNEL_FLOORPLAN_SETTINGS))
@@ -64,16 +77,29 @@ $(EQ_CHANNEL_BUILD)/5_dpl.md5: FORCE $(EQ_CHANNEL_BUILD)/4_gpl.odb
 $(EQ_CHANNEL_BUILD)/6_cts.md5: FORCE $(EQ_CHANNEL_BUILD)/5_dpl.odb
 	$(call content_stamp,$(EQ_CHANNEL_BUILD)/5_dpl.md5 $(CHANNEL_COMMON_FILES) $(EQ_CHANNEL_FLOW)/cts.tcl,$(CHANNEL_CTS_SETTINGS))
 
+$(EQ_CHANNEL_BUILD)/7_grt.md5: FORCE $(EQ_CHANNEL_BUILD)/6_cts.odb
+	$(call content_stamp,$(EQ_CHANNEL_BUILD)/6_cts.md5 $(CHANNEL_COMMON_FILES) $(EQ_CHANNEL_FLOW)/global_route.tcl,$(CHANNEL_GRT_SETTINGS))
+
+$(EQ_CHANNEL_BUILD)/8_route.md5: FORCE $(EQ_CHANNEL_BUILD)/7_grt.odb
+	$(call content_stamp,$(EQ_CHANNEL_BUILD)/7_grt.md5 $(CHANNEL_COMMON_FILES) $(EQ_CHANNEL_FLOW)/route.tcl,$(CHANNEL_ROUTE_SETTINGS))
+
+$(EQ_CHANNEL_BUILD)/9_eco.md5: FORCE $(EQ_CHANNEL_BUILD)/8_route.odb
+	$(call content_stamp,$(EQ_CHANNEL_BUILD)/8_route.md5 $(CHANNEL_COMMON_FILES) $(EQ_CHANNEL_FLOW)/eco.tcl $(CHANNEL_ECO_HOOK),$(CHANNEL_ECO_SETTINGS))
+
+$(EQ_CHANNEL_BUILD)/final.md5: FORCE $(EQ_CHANNEL_BUILD)/9_eco.odb
+	$(call content_stamp,$(EQ_CHANNEL_BUILD)/9_eco.md5 $(CHANNEL_COMMON_FILES) $(EQ_CHANNEL_FLOW)/final.tcl,CHANNEL_RC_RULES)
+
 FORCE:
 
 # ==========================================================================
 # Stages
 # ==========================================================================
 
+# The third argument pins another thread count for a stage.
 define layout_stage
 $(EQ_CHANNEL_BUILD)/$(1).odb: $(EQ_CHANNEL_BUILD)/$(1).md5
 	@mkdir -p $(EQ_CHANNEL_LOGS)
-	$(PNR) -threads $(THREADS) -no_splash -exit -log $(EQ_CHANNEL_LOGS)/$(1).log $(EQ_CHANNEL_FLOW)/$(2).tcl \
+	$(PNR) -threads $(or $(3),$(THREADS)) -no_splash -exit -log $(EQ_CHANNEL_LOGS)/$(1).log $(EQ_CHANNEL_FLOW)/$(2).tcl \
 	    > /dev/null 2>&1 || { tail -30 $(EQ_CHANNEL_LOGS)/$(1).log; exit 1; }
 	@test -s $$@ || { echo "$(1): no checkpoint written"; exit 1; }
 endef
@@ -84,17 +110,90 @@ $(eval $(call layout_stage,3_pdn,pdn))
 $(eval $(call layout_stage,4_gpl,place_global))
 $(eval $(call layout_stage,5_dpl,place_detail))
 $(eval $(call layout_stage,6_cts,cts))
+$(eval $(call layout_stage,7_grt,global_route))
+$(eval $(call layout_stage,8_route,route,$(CHANNEL_ROUTE_THREADS)))
+$(eval $(call layout_stage,9_eco,eco,$(CHANNEL_ROUTE_THREADS)))
+
+# The final stage writes its files under final/ and no checkpoint of its own.
+$(CHANNEL_FINAL)/eq_channel.def: $(EQ_CHANNEL_BUILD)/final.md5
+	@mkdir -p $(EQ_CHANNEL_LOGS)
+	$(PNR) -threads $(THREADS) -no_splash -exit -log $(EQ_CHANNEL_LOGS)/final.log $(EQ_CHANNEL_FLOW)/final.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(EQ_CHANNEL_LOGS)/final.log; exit 1; }
+	@test -s $@ || { echo "final: no DEF written"; exit 1; }
+
+# ==========================================================================
+# GDS
+# ==========================================================================
+
+$(CHANNEL_FINAL)/eq_channel.gds: $(CHANNEL_FINAL)/eq_channel.def $(EQ_CHANNEL_FLOW)/gds.py
+	$(CHANNEL_GDS_TOOL) -zz -r $(EQ_CHANNEL_FLOW)/gds.py -rd def_file=$< -rd gds_out=$@ \
+	    -rd tech_file=$(CHANNEL_KLAYOUT_TECH) -rd map_file=$(CHANNEL_GDS_MAP) \
+	    -rd lef_files="$(CHANNEL_TECH_LEF) $(CHANNEL_CELL_LEF) $(CHANNEL_MACRO_LEFS)" \
+	    -rd cell_gds="$(CHANNEL_CELL_GDS) $(CHANNEL_MACRO_GDS)" > $(EQ_CHANNEL_LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(EQ_CHANNEL_LOGS)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(EQ_CHANNEL_LOGS)/gds.log
+
+# ==========================================================================
+# Abstract views
+# ==========================================================================
+
+# abstract-eq_channel also has the top's prerequisites, which are kept
+# until the top reads these views.
+export CHANNEL_ABSTRACT    := $(EQ_CHANNEL_BUILD)/abstract
+export CHANNEL_ABSTRACT_DB := $(CHANNEL_FINAL)/eq_channel.odb
+CHANNEL_ABSTRACT_CORNERS   := slow typ fast
+
+abstract-eq_channel: $(CHANNEL_ABSTRACT)/READY
+
+$(CHANNEL_ABSTRACT)/abstract.md5: FORCE $(CHANNEL_FINAL)/eq_channel.def
+	$(call content_stamp,$(EQ_CHANNEL_BUILD)/final.md5 $(CHANNEL_SDC_FILE) $(EQ_CHANNEL_FLOW)/common.tcl \
+	    $(EQ_CHANNEL_FLOW)/abstract.tcl,CHANNEL_RC_RULES CHANNEL_TYP_LIBS)
+
+define channel_abstract
+$(CHANNEL_ABSTRACT)/eq_channel_$(1).lib: $(CHANNEL_ABSTRACT)/abstract.md5
+	@mkdir -p $(EQ_CHANNEL_LOGS)
+	CHANNEL_ABSTRACT_CORNER=$(1) $(PNR) -threads $(THREADS) -no_splash -exit -log $(EQ_CHANNEL_LOGS)/abstract_$(1).log \
+	    $(EQ_CHANNEL_FLOW)/abstract.tcl > /dev/null 2>&1 || { tail -30 $(EQ_CHANNEL_LOGS)/abstract_$(1).log; exit 1; }
+	@test -s $$@ || { echo "abstract $(1): no view written"; exit 1; }
+endef
+
+$(foreach corner,$(CHANNEL_ABSTRACT_CORNERS),$(eval $(call channel_abstract,$(corner))))
+
+# READY carries the date once every view of the final database is there.
+$(CHANNEL_ABSTRACT)/READY: $(foreach corner,$(CHANNEL_ABSTRACT_CORNERS),$(CHANNEL_ABSTRACT)/eq_channel_$(corner).lib)
+	@test -s $(CHANNEL_ABSTRACT)/eq_channel.lef || { echo "abstract: no LEF written"; exit 1; }
+	date -u '+%Y-%m-%d %H:%M UTC' > $@
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+CHANNEL_SIGNOFF_OUT ?= build/signoff_eq_channel
+
+signoff-eq_channel: $(CHANNEL_FINAL)/eq_channel.gds
+	signoff run signoff/eq_channel.toml --out $(CHANNEL_SIGNOFF_OUT)
 
 # ==========================================================================
 # Picture and checks
 # ==========================================================================
 
-picture-eq_channel: doc/eq_channel_placement.png
+picture-eq_channel: doc/eq_channel_layout.png
 
-doc/eq_channel_placement.png: $(EQ_CHANNEL_BUILD)/5_dpl.odb $(EQ_CHANNEL_FLOW)/picture.tcl
-	QT_QPA_PLATFORM=offscreen CHANNEL_PICTURE_DEF=$(EQ_CHANNEL_BUILD)/5_dpl.def CHANNEL_PICTURE_FILE=$@ \
+doc/eq_channel_layout.png: $(CHANNEL_FINAL)/eq_channel.def $(EQ_CHANNEL_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen CHANNEL_PICTURE_DEF=$< CHANNEL_PICTURE_FILE=$@ \
 	    $(CHANNEL_VIEWER) -threads $(THREADS) -no_splash -exit $(EQ_CHANNEL_FLOW)/picture.tcl \
 	    > $(EQ_CHANNEL_LOGS)/picture.log 2>&1 || { tail -20 $(EQ_CHANNEL_LOGS)/picture.log; exit 1; }
+
+# The lead check passes on the given database and, with the self-test,
+# fails on a copy whose macro clocks hang on leaf nets.
+CHANNEL_LEAD_DB        ?= $(CHANNEL_FINAL)/eq_channel.odb
+CHANNEL_LEAD_SELF_TEST ?= 1
+
+check-lead-eq_channel: $(CHANNEL_LEAD_DB)
+	CHANNEL_LEAD_DB=$(CHANNEL_LEAD_DB) CHANNEL_LEAD_SELF_TEST=$(CHANNEL_LEAD_SELF_TEST) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit $(EQ_CHANNEL_FLOW)/check_sram_lead.tcl \
+	    > $(EQ_CHANNEL_LOGS)/check_lead.log 2>&1; status=$$?; \
+	    grep -A4 "^macro\|^PASS\|^FAIL" $(EQ_CHANNEL_LOGS)/check_lead.log; exit $$status
 
 CHANNEL_CHECK_DEF  ?= $(EQ_CHANNEL_BUILD)/5_dpl.def
 CHANNEL_CHECK_ARGS := --settings $(EQ_CHANNEL_FLOW)/settings.mk $(foreach lef,$(CHANNEL_CELL_LEF) $(CHANNEL_MACRO_LEFS),--lef $(lef))

@@ -1,6 +1,6 @@
 # ==========================================================================
 # picture.tcl
-# Picture of the placed eq_channel from its DEF
+# Picture of eq_channel from its DEF
 # ==========================================================================
 
 read_lef $::env(CHANNEL_TECH_LEF)

@@ -1,0 +1,27 @@
+# ==========================================================================
+# abstract.tcl
+# Partition LEF and one corner's timing view
+# ==========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set corner $::env(CHANNEL_ABSTRACT_CORNER)
+set out $::env(CHANNEL_ABSTRACT)
+file mkdir $out
+
+# One corner a session, since a session with several gives every view the
+# slow clock-to-output. The port drivers are left out of the constraints,
+# or each boundary arc would carry a cell of one corner.
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+set ::sdc_port_drivers 0
+read_libraries $corner
+read_db $::env(CHANNEL_ABSTRACT_DB)
+read_constraints
+
+extract_parasitics -ext_model_file $::env(CHANNEL_RC_RULES)
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/eq_channel.lef
+}
+write_timing_model -library_name eq_channel_$corner $out/eq_channel_$corner.lib

@@ -1,0 +1,60 @@
+# ==========================================================================
+# global_route.tcl
+# Global routing, antenna repair and routed timing of eq_channel
+# ==========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_built_stage 6_cts
+set_dont_use $::env(CHANNEL_DONT_USE_CELLS)
+
+# --------------------------------------------------------------------------
+# Routing resources
+# --------------------------------------------------------------------------
+set_routing_layers -signal $::env(CHANNEL_MIN_ROUTING_LAYER)-$::env(CHANNEL_MAX_ROUTING_LAYER) \
+  -clock $::env(CHANNEL_MIN_CLOCK_LAYER)-$::env(CHANNEL_MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(CHANNEL_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# --------------------------------------------------------------------------
+# Routes
+# --------------------------------------------------------------------------
+global_route -congestion_report_file $build/reports/7_grt.congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_summary 7_grt_initial
+
+# --------------------------------------------------------------------------
+# Repair on routed estimates
+# --------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(CHANNEL_ROUTED_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(CHANNEL_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+repair_antennas $::env(CHANNEL_DIODE_CELL) -ratio_margin $::env(CHANNEL_ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $build/reports/7_grt.antenna.rpt
+
+global_connect
+check_constrained
+check_supplies
+
+estimate_parasitics -global_routing
+report_timing_summary 7_grt
+report_corner_summary 7_grt
+
+# Detailed routing starts only from a route with no overflow and timing
+# within reach of an ECO.
+set worst [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+if {$worst < $::env(CHANNEL_ROUTE_SETUP_FLOOR)} {
+  error [format "setup %.3f ns at global route is below %.3f ns" $worst $::env(CHANNEL_ROUTE_SETUP_FLOOR)]
+}
+
+save_stage 7_grt
