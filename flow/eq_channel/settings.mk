@@ -26,6 +26,8 @@ export CHANNEL_TYP_LIBS            = $(CHANNEL_PLATFORM_DIR)/lib/sg13g2_stdcell_
 export CHANNEL_FAST_LIBS           = $(CHANNEL_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                                      $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export CHANNEL_RC_SETTINGS         = $(CHANNEL_PLATFORM_DIR)/setRC.tcl
+# Via resistance in ohm a cut, as the kit's sign-off extraction takes it
+export CHANNEL_VIA_RESISTANCE      = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 export CHANNEL_DONT_USE_CELLS      = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # --------------------------------------------------------------------------
@@ -87,9 +89,9 @@ export CHANNEL_SCAN_STRIP_HEIGHT   = 30
 # --------------------------------------------------------------------------
 export CHANNEL_PDN_PIN_LAYER       = TopMetal1
 export CHANNEL_PDN_RAIL_WIDTH      = 0.44
-export CHANNEL_PDN_M5_WIDTH        = 2.0
+export CHANNEL_PDN_M5_WIDTH        = 1.6
 export CHANNEL_PDN_M5_PITCH        = 45.36
-export CHANNEL_PDN_M5_OFFSET       = 10.0
+export CHANNEL_PDN_M5_OFFSET       = 9.45
 export CHANNEL_PDN_TM1_WIDTH       = 3.6
 export CHANNEL_PDN_TM1_PITCH       = 45.6
 export CHANNEL_PDN_TM1_OFFSET      = 12.0
@@ -121,3 +123,36 @@ export CHANNEL_SRAM_LEAD_MAX       = 0.8
 export CHANNEL_PORT_BUFFER         = sg13g2_buf_4
 export CHANNEL_SETUP_MARGIN        = 0.2
 export CHANNEL_HOLD_MARGIN         = 0.1
+
+# --------------------------------------------------------------------------
+# Global routing
+# --------------------------------------------------------------------------
+export CHANNEL_MIN_CLOCK_LAYER     = Metal2
+export CHANNEL_LAYER_ADJUSTMENTS   = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export CHANNEL_ROUTED_SETUP_MARGIN = 0.05
+export CHANNEL_DIODE_CELL          = sg13g2_antennanp
+export CHANNEL_ANTENNA_MARGIN      = 30
+export CHANNEL_ROUTE_SETUP_FLOOR   = -0.1
+
+# --------------------------------------------------------------------------
+# Detailed routing and fill
+# --------------------------------------------------------------------------
+export CHANNEL_FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export CHANNEL_ROUTE_THREADS       = 8
+export CHANNEL_ANTENNA_ROUNDS      = 3
+
+# --------------------------------------------------------------------------
+# ECO and final
+# --------------------------------------------------------------------------
+export CHANNEL_RC_RULES            = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export CHANNEL_ECO_ROUNDS          = 2
+export CHANNEL_ECO_HOLD_MARGIN     = 0.05
+
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+export CHANNEL_GDS_TOOL            = klayout
+export CHANNEL_KLAYOUT_TECH        = $(CHANNEL_PLATFORM_DIR)/sg13g2.lyt
+export CHANNEL_GDS_MAP             = $(CHANNEL_PLATFORM_DIR)/sg13g2.map
+export CHANNEL_CELL_GDS            = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export CHANNEL_MACRO_GDS           = $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/gds/$(m).gds)
