@@ -281,8 +281,14 @@ core is
 
     (410,000 + 213,500) / 0.56 = 1,113,000 um2
 
-which a core of about 800 x 1,400 um provides. The outline is recomputed from
-the first placed area and frozen at RTL freeze.
+which a core of about 800 x 1,400 um provides. Run ``eq_channel-cts-1``
+measured 586,000 um2 of cells and SRAM after the tree and repair, and with
+0.5% for routing repair and antenna diodes the core is
+
+    586,000 x 1.005 / 0.56 = 1,051,600 um2
+
+which 350 rows of 795.36 um (1,323.00 um) provide. The partition is
+800.16 x 1,330.56 um.
 
 .. table:: Partition macros
 
