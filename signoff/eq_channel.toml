@@ -25,6 +25,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets arrive synchronized from the top, whose synchronizers test_mode bypasses, so nothing inside the partition reads it; the port stays for the boundary of the interface datasheet, Section 12"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eq_channel.sdc"]
@@ -101,3 +106,7 @@ driver = "sg13g2_buf_2"
 load_ff = 10
 
 # --------------------------------------------------------------------------
+# Decks
+# --------------------------------------------------------------------------
+[decks]
+extra_rules = false            # over 10,000 cells the extra rules are left out, as at a release
