@@ -181,8 +181,10 @@ foreach sram $buffers {
   }
 }
 
+# Placement estimates read long nets far below their extracted slew, so
+# design rules are repaired with a margin.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(URIAL_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(URIAL_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(URIAL_HOLD_MARGIN)
 

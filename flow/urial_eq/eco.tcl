@@ -16,61 +16,77 @@ set reports $build/reports
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------------
-# Endpoints to mend
+# Violations on extracted wires
 # --------------------------------------------------------------------------
-set setup_ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-  -slack_max $::env(URIAL_ECO_SETUP_MARGIN)]
-set hold_ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-  -slack_max $::env(URIAL_ECO_HOLD_MARGIN)]
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+
+set setup_ends [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+  -slack_max $::env(URIAL_ECO_SETUP_MARGIN)]]
+set hold_ends [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+  -slack_max $::env(URIAL_ECO_HOLD_MARGIN)]]
 set report [open $reports/eco_summary.txt w]
-puts $report "setup endpoints under $::env(URIAL_ECO_SETUP_MARGIN) ns   [llength $setup_ends]"
-puts $report "hold endpoints under $::env(URIAL_ECO_HOLD_MARGIN) ns    [llength $hold_ends]"
+puts $report [format "%-36s %6s" item before]
+puts $report [format "%-36s %6d" "setup ends under $::env(URIAL_ECO_SETUP_MARGIN) ns" $setup_ends]
+puts $report [format "%-36s %6d" "hold ends under $::env(URIAL_ECO_HOLD_MARGIN) ns" $hold_ends]
+set slew_ends [slew_violators]
+puts $report [format "%-36s %6d" "slew and load violations" $slew_ends]
 
-if {[llength $setup_ends] || [llength $hold_ends]} {
-  # Cells that stand keep their places, so only new and resized cells move.
-  set standing {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend standing $inst
-    }
+# --------------------------------------------------------------------------
+# Edits
+# --------------------------------------------------------------------------
+# Cells that stand keep their places, so only new and resized cells move.
+# Buffers for a design rule can cost setup, so timing is repaired behind
+# them.
+set standing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend standing $inst
   }
-  set cells_before [llength [$block getInsts]]
+}
+set cells_before [llength [$block getInsts]]
 
-  global_route -start_incremental
-  if {[llength $setup_ends]} {
-    repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves
-  }
-  if {[llength $hold_ends]} {
-    repair_timing -hold -hold_margin $::env(URIAL_ECO_HOLD_MARGIN) -skip_cell_moves
-  }
-  foreach inst $standing {
-    $inst setPlacementStatus LOCKED
-  }
+global_route -start_incremental
+if {$slew_ends} {
+  repair_design
+}
+if {$setup_ends || $slew_ends} {
+  repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves
+}
+if {$hold_ends || $slew_ends} {
+  repair_timing -hold -hold_margin $::env(URIAL_ECO_HOLD_MARGIN) -skip_cell_moves
+}
+foreach inst $standing {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $standing {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+global_route -end_incremental
+
+# --------------------------------------------------------------------------
+# Routing of the edits
+# --------------------------------------------------------------------------
+detailed_route -output_drc $reports/eco_drc.rpt \
+  -bottom_routing_layer $::env(URIAL_MIN_LAYER) -top_routing_layer $::env(URIAL_MAX_LAYER) \
+  -droute_end_iter $::env(URIAL_ROUTE_ITERATIONS) -verbose 1
+set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+if {$antennas > 0} {
+  repair_antennas $::env(URIAL_DIODE) -ratio_margin $::env(URIAL_ANTENNA_MARGIN)
   detailed_placement
-  foreach inst $standing {
-    $inst setPlacementStatus PLACED
-  }
   global_connect
-  global_route -end_incremental
-
   detailed_route -output_drc $reports/eco_drc.rpt \
     -bottom_routing_layer $::env(URIAL_MIN_LAYER) -top_routing_layer $::env(URIAL_MAX_LAYER) \
     -droute_end_iter $::env(URIAL_ROUTE_ITERATIONS) -verbose 1
   set antennas [check_antennas -report_file $reports/eco_antennas.txt]
-  if {$antennas > 0} {
-    repair_antennas $::env(URIAL_DIODE) -ratio_margin $::env(URIAL_ANTENNA_MARGIN)
-    detailed_placement
-    global_connect
-    detailed_route -output_drc $reports/eco_drc.rpt \
-      -bottom_routing_layer $::env(URIAL_MIN_LAYER) -top_routing_layer $::env(URIAL_MAX_LAYER) \
-      -droute_end_iter $::env(URIAL_ROUTE_ITERATIONS) -verbose 1
-    set antennas [check_antennas -report_file $reports/eco_antennas.txt]
-  }
-  puts $report "cells added          [expr {[llength [$block getInsts]] - $cells_before}]"
-  puts $report "antenna violations   $antennas"
-} else {
-  puts $report "nothing to mend"
 }
+puts $report [format "%-36s %6d" "cells added" [expr {[llength [$block getInsts]] - $cells_before}]]
+puts $report [format "%-36s %6d" "antenna violations after" $antennas]
 close $report
 
 check_placement -verbose

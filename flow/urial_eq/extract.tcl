@@ -14,6 +14,9 @@ set_propagated_clock [all_clocks]
 
 # The database is not written here, because extraction drops the router's
 # patches from it.
+foreach {layer ohms} $::env(URIAL_CUT_RESISTANCES) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $::env(URIAL_RC_RULES)
 write_spef $::env(URIAL_EXTRACT_SPEF)
 

@@ -13,7 +13,8 @@ set_routing_layers -signal $::env(URIAL_MIN_LAYER)-$::env(URIAL_MAX_LAYER)
 # pass and only pulls the chain ends together.
 global_placement -incremental -density $::env(URIAL_PLACE_DENSITY) -random_seed $::env(URIAL_PLACE_SEED)
 
-# Design rules, then setup
+# Port buffers and design rules, then setup
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

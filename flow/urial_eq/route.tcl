@@ -34,7 +34,18 @@ foreach {layer share} $::env(URIAL_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
 
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+# Total overflow of a full global route, from its congestion table
+proc route_globally {} {
+  utl::teeStringBegin
+  global_route -congestion_report_file $::reports/route_congestion.rpt -verbose
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total(?:\s+\S+){3}\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    error "global route printed no congestion table"
+  }
+  return $overflow
+}
+
+set first_overflow [route_globally]
 
 estimate_parasitics -global_routing
 report_corners $reports/route_global_before.txt
@@ -42,31 +53,24 @@ report_corners $reports/route_global_before.txt
 # Repair on global routes only what the tree stage left or the wires
 # added, then update the routes of the cells that moved.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(URIAL_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(URIAL_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(URIAL_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 
+# The routes are made afresh on the repaired placement, and detailed
+# routing starts only from one without overflow and with setup at the slow
+# corner within the limit.
+set overflow [route_globally]
 estimate_parasitics -global_routing
 report_corners $reports/route_global.txt
 
-# Detailed routing starts only from a global route without overflow and
-# with setup at the slow corner within the limit. The router lists every
-# edge over its adjusted capacity, and only those over the real one count.
-set file [open $reports/route_congestion.rpt]
-set overflow 0
-foreach {- capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]] {
-  if {$usage > $capacity} {
-    incr overflow
-  }
-}
-close $file
 set file [open $reports/route_global.txt]
 regexp -line {^slow\s+(\S+)} [read $file] -> setup_wns
 close $file
 if {$overflow > 0} {
-  error "global route overflows on $overflow gcell edges"
+  error "global route overflows by $overflow tracks"
 }
 if {$setup_wns < -$::env(URIAL_ROUTE_SETUP_LIMIT)} {
   error "setup at global route is $setup_wns ns"
@@ -108,7 +112,8 @@ if {[file exists $reports/route_drc.rpt]} {
   close $file
 }
 set report [open $reports/route_summary.txt w]
-puts $report "global route overflow   $overflow"
+puts $report "overflow, first route   $first_overflow"
+puts $report "overflow, last route    $overflow"
 puts $report "router markers          $markers"
 puts $report "antenna violations      $antennas"
 close $report

@@ -160,6 +160,7 @@ export URIAL_SRAM_LEAD           =  0.6
 # clock's own
 export URIAL_SRAM_HOLD_UNCERTAINTY = 0.15
 export URIAL_SETUP_MARGIN        =  0.05
+export URIAL_SLEW_MARGIN         =  20
 export URIAL_HOLD_MARGIN         =  0.03
 export URIAL_DIODE               =  sg13g2_antennanp
 
@@ -177,8 +178,12 @@ export URIAL_ROUTE_THREADS       =  8
 # --------------------------------------------------------------------------
 # ECO and final database
 # --------------------------------------------------------------------------
-export URIAL_RC_RULES            =  $(URIAL_PLATFORM)/rcx_patterns.rules
-export URIAL_ECO_SETUP_MARGIN    =  0.0
+# Extraction with the kit's rules and resistance per cut, as sign-off
+# extracts. The platform's rules gave 0.38 ns of slew on a 930 um net where
+# sign-off read 1.27 ns.
+export URIAL_RC_RULES            =  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export URIAL_CUT_RESISTANCES     =  Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export URIAL_ECO_SETUP_MARGIN    =  0.05
 export URIAL_ECO_HOLD_MARGIN     =  0.0
 export URIAL_FILL_CELLS          =  sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
