@@ -201,10 +201,8 @@ For example, the BIST failure is repeated with the commands below.
 ================================
 
 The scripts were run on the final netlists, SPEF and DEFs of both layout
-flows. No whole sign-off run of either level existed yet. The power figures
-below come from netlists written from the routed databases (the partition's
-``8_route`` and the top's ``7_route``) without wires. The results are listed
-below.
+flows. No whole sign-off run of either level existed yet. The results are
+listed below.
 
 .. table:: Results
 
@@ -217,9 +215,8 @@ below.
    check-flat-timing  FAIL     setup WNS +0.317 ns (slow) and +2.165 ns (fast), hold WNS
                                -0.021 ns (slow) and -0.044 ns (fast) in every mode, on one
                                path from scan_in[17] to a scheduler channel register
-   check-power        FAIL     routed netlists without wires: full load 137.9 mW (107.1 mW
-                               cells), one channel 46.1 mW, idle 18.5 mW of cells, ratios
-                               17.3% and 33.5%
+   check-power        FAIL     full load 160.5 mW (129.7 mW cells), one channel 54.1 mW,
+                               idle 21.8 mW of cells, ratios 16.8% (over 15%) and 33.7%
    check-ir           FAIL     no whole sign-off run of either level yet
    check-bist         PASS     mbist_done after 5,646 core cycles, mbist_fail 0
    check-floorplan    PASS     partition 55.82%, channels 39.84 um
