@@ -60,4 +60,21 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped to scan flops"
 
+# --------------------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------------------
+# Synthesis ties the test enable of an inferred gate low, which would stop
+# its registers in shift. Every gate takes scan_en instead.
+set gates 0
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SCE]
+  if {[string match *lgcp* [[$inst getMaster] getName]] && $test_enable ne "NULL"
+      && [$test_enable getNet] ne $enable_net} {
+    $test_enable disconnect
+    $test_enable connect $enable_net
+    incr gates
+  }
+}
+puts "scan: $gates clock gates moved to $::env(CHANNEL_SCAN_ENABLE)"
+
 save_stage 2_scan
