@@ -73,9 +73,11 @@ module urial_eq (
         .q     (mbist_request)
     );
 
+    // In test mode the BIST hold is masked: func_hold is a scan flop, and
+    // shifted data would otherwise clear this synchronizer mid-chain.
     eq_reset_sync u_func_reset_sync (
         .clk        (core_clk),
-        .arst_n     (core_reset_n & ~func_hold),
+        .arst_n     (core_reset_n & ~(func_hold & ~test_mode)),
         .test_mode  (test_mode),
         .test_rst_n (core_rst_n),
         .rst_n      (func_reset_n)
