@@ -61,7 +61,10 @@ While the core domain is in reset:
   must be written again before a channel is enabled.
 
 The first input beat can be accepted in the cycle after ``s_axis_tready``
-rises, which is at most 8 core cycles after the synchronized reset ends.
+rises, which is at most 8 core cycles after the synchronized reset ends. The
+APB side learns that the core has left reset through a two-flop synchronizer,
+so an access to a core register that begins within 4 APB cycles after
+``core_rst_n`` rises can still complete with PSLVERR and change nothing.
 
 2.2 APB reset alone
 -------------------
@@ -311,7 +314,9 @@ such an access completes with PSLVERR.
 
 A channel is busy (STATUS) while its partition holds any beat, sample, credit
 or access in flight, or while the scheduler holds a beat or an open packet for
-it. DROPSn clears when read (RC). All core registers reset to 0.
+it. The busy bits read 0 during BIST, which holds that logic in reset. DROPSn
+clears when read (RC). COEF_CMD reads 0, and after a read of the FIR memory
+bits 63:48 of COEF_RHI read 0. All core registers reset to 0.
 
 8 Coefficient memories
 ======================
