@@ -36,7 +36,7 @@ step model python3 model/test_model.py
 
 # Lock, design and testbench, mutants
 step function_eq_channel signoff run signoff/eq_channel.toml --only lock,design,bench --out build/ci/function_eq_channel
-step function_urial_eq signoff run signoff/urial_eq.toml --only lock,design,bench,mutants --out build/ci/function_urial_eq
+step function_urial_eq signoff run signoff/urial_eq.toml --only lock,design,bench,coverage,mutants --out build/ci/function_urial_eq
 
 # Partition through global placement, then equivalence
 step gpl_eq_channel make gpl-eq_channel
