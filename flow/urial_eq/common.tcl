@@ -71,6 +71,15 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
+# Design rule repair that also reaches the nets of the test ports, which
+# case analysis would leave with all their loads. The flow times the
+# functional mode, so the ports return to 0.
+proc repair_design_rules {args} {
+  unset_case_analysis [get_ports $::env(URIAL_CASE_PORTS)]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports $::env(URIAL_CASE_PORTS)]
+}
+
 # Slow and fast corners, for the stages behind the clock tree
 proc read_corner_views {} {
   define_corners slow fast

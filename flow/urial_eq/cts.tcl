@@ -97,7 +97,8 @@ proc tree_taps {} {
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && $fanout < $::env(URIAL_CTS_CLUSTER_SIZE)} {
-        lappend taps [list $net [arrival [pin_name $iterm]]]
+        lassign [[$iterm getInst] getLocation] x y
+        lappend taps [list $net [arrival [pin_name $iterm]] $x $y]
       }
     }
   }
@@ -134,32 +135,66 @@ foreach sram $buffers {
     [$sram findITerm $pin] connect $branch_net
   }
 
-  # Tap chosen by its arrival plus the branch's own delay, which is
-  # measured after each try.
+  # Taps near the macro are tried in the order of their arrival plus the
+  # branch's own delay, which is measured after each try, and the closest
+  # to the target is kept.
+  set reach [dbu $::env(URIAL_BRANCH_REACH)]
+  lassign [list [$pin_box xMin] [$pin_box yMin]] pin_x pin_y
   set branch_delay 0.2
-  set tap_net {}
-  for {set try 0} {$try < 4} {incr try} {
+  set input [$branch findITerm A]
+  set tried {}
+  set kept {}
+  for {set try 0} {$try < 12} {incr try} {
     set best {}
     foreach tap [tree_taps] {
-      lassign $tap net time
+      lassign $tap net time x y
+      if {$net eq $branch_net || $net in $tried || abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        continue
+      }
       set miss [expr {abs($time + $branch_delay - $target)}]
       if {$best eq {} || $miss < [lindex $best 1]} {
         set best [list $net $miss $time]
       }
     }
-    set input [$branch findITerm A]
+    if {$best eq {}} {
+      break
+    }
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
-    set tap_net [lindex $best 0]
-    $input connect $tap_net
+    lappend tried [lindex $best 0]
+    $input connect [lindex $best 0]
     estimate_parasitics -placement
     set reached [arrival [pin_name $clock_iterm]]
     set branch_delay [expr {$reached - [lindex $best 2]}]
-    if {abs($reached - $target) < 0.1} {
+    if {$kept eq {} || abs($reached - $target) < abs([lindex $kept 1] - $target)} {
+      set kept [list [lindex $best 0] $reached]
+    }
+    if {abs($reached - $target) < 0.05} {
       break
     }
   }
+  if {$kept eq {}} {
+    error "no clock tap within reach of [$sram getName]"
+  }
+  $input disconnect
+  $input connect [lindex $kept 0]
+
+  # The branch buffer's size trims what the taps leave.
+  set kept_master $master
+  set kept_miss {}
+  foreach size $::env(URIAL_CTS_BUFFERS) {
+    $branch swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set miss [expr {abs([arrival [pin_name $clock_iterm]] - $target)}]
+    if {$kept_miss eq {} || $miss < $kept_miss} {
+      set kept_miss $miss
+      set kept_master [$branch getMaster]
+    }
+  }
+  $branch swapMaster $kept_master
+  estimate_parasitics -placement
+  set reached [arrival [pin_name $clock_iterm]]
   puts $report [format "%-48s %8.3f %8.3f %8.3f %8.3f" [$sram getName] $mean $target $reached [expr {$mean - $reached}]]
   incr index
 }
@@ -184,16 +219,16 @@ foreach sram $buffers {
 # Placement estimates read long nets far below their extracted slew, so
 # design rules are repaired with a margin.
 estimate_parasitics -placement
-repair_design -slew_margin $::env(URIAL_SLEW_MARGIN)
+repair_design_rules -slew_margin $::env(URIAL_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(URIAL_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(URIAL_HOLD_MARGIN)
 
 # Shift paths are free once the scan enable and test mode lose their
 # case values, so the chains get their own hold repair.
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports $::env(URIAL_CASE_PORTS)]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(URIAL_HOLD_MARGIN)
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports $::env(URIAL_CASE_PORTS)]
 detailed_placement
 
 # --------------------------------------------------------------------------

@@ -51,7 +51,7 @@ set cells_before [llength [$block getInsts]]
 
 global_route -start_incremental
 if {$slew_ends} {
-  repair_design
+  repair_design_rules
 }
 if {$setup_ends || $slew_ends} {
   repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves

@@ -16,7 +16,7 @@ global_placement -incremental -density $::env(URIAL_PLACE_DENSITY) -random_seed 
 # Port buffers and design rules, then setup
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design_rules
 detailed_placement
 
 repair_timing -setup

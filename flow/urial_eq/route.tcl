@@ -53,7 +53,7 @@ report_corners $reports/route_global_before.txt
 # Repair on global routes only what the tree stage left or the wires
 # added, then update the routes of the cells that moved.
 global_route -start_incremental
-repair_design -slew_margin $::env(URIAL_SLEW_MARGIN)
+repair_design_rules -slew_margin $::env(URIAL_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(URIAL_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(URIAL_HOLD_MARGIN)
 detailed_placement

@@ -103,6 +103,7 @@ export URIAL_PIN_SPAN_clock      =  0.49 0.51
 # Scan
 # --------------------------------------------------------------------------
 export URIAL_SCAN_ENABLE         =  scan_en
+export URIAL_CASE_PORTS          =  scan_en test_mode
 export URIAL_SCAN_IN             =  scan_in
 export URIAL_SCAN_OUT            =  scan_out
 export URIAL_SCAN_FLOP_MAP       =  sg13g2_dfrbp_1:sg13g2_sdfrbp_1 \
@@ -156,6 +157,7 @@ export URIAL_CTS_TREE_PATTERN    =  sg13g2_buf_*
 export URIAL_CTS_MAX_SKEW        =  0.15
 export URIAL_SRAM_CLOCK_PINS     =  A_CLK A_BIST_CLK
 export URIAL_SRAM_LEAD           =  0.6
+export URIAL_BRANCH_REACH        =  900
 # Hold uncertainty at the output buffers' clock pins, 0.1 ns over the
 # clock's own
 export URIAL_SRAM_HOLD_UNCERTAINTY = 0.15
