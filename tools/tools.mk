@@ -85,13 +85,6 @@ EQUIV_LIBS = $(subst $(null) $(null),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACR
 $(foreach level,eq_channel urial_eq,$(eval $(call equiv_rule,$(level))))
 
 # ==========================================================================
-# Layout hooks
-# ==========================================================================
-
-# The partition's ECO stage sources this in place of its own repair round.
-export CHANNEL_ECO_HOOK ?= tools/eco_repair.tcl
-
-# ==========================================================================
 # Tool check
 # ==========================================================================
 
