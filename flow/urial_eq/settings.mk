@@ -161,7 +161,7 @@ export URIAL_BRANCH_REACH        =  900
 # Hold uncertainty at the output buffers' clock pins, 0.1 ns over the
 # clock's own
 export URIAL_SRAM_HOLD_UNCERTAINTY = 0.15
-export URIAL_SETUP_MARGIN        =  0.05
+export URIAL_SETUP_MARGIN        =  0.1
 export URIAL_SLEW_MARGIN         =  20
 export URIAL_HOLD_MARGIN         =  0.03
 export URIAL_DIODE               =  sg13g2_antennanp
@@ -185,7 +185,9 @@ export URIAL_ROUTE_THREADS       =  8
 # sign-off read 1.27 ns.
 export URIAL_RC_RULES            =  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export URIAL_CUT_RESISTANCES     =  Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
-export URIAL_ECO_SETUP_MARGIN    =  0.05
+# Sign-off extracts the slow corner about 11% above nominal, which cost the
+# functional reset's path into u_chan3 0.13 ns, so the ECO keeps 0.15 ns.
+export URIAL_ECO_SETUP_MARGIN    =  0.15
 export URIAL_ECO_HOLD_MARGIN     =  0.0
 export URIAL_FILL_CELLS          =  sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
