@@ -1,0 +1,124 @@
+.. ============================================================================
+.. urial_eq_layout.rst
+.. Floorplan, clock tree, routing and grid of the top
+.. ============================================================================
+
+=========================
+Urial-EQ top level layout
+=========================
+
+1 Design
+========
+
+The top ``urial_eq`` holds the four copies of the channel partition in a row
+along the south edge and its own logic in a band above them. The scheduler
+sits at the west end by the input stream pins, the merge and its two output
+buffers at the east end by the output stream pins, and the registers and
+BIST controller in the middle under their pins on the north edge. Signals
+route on Metal2 to TopMetal1, and the supply enters on TopMetal2.
+
+.. figure:: urial_eq_layout.png
+
+   Routed top, north up, supply straps hidden.
+
+2 Outline
+=========
+
+Each partition origin lies on a multiple of 3.36 um in x and of the row
+height (3.78 um) in y, so that the partition pins land on the top's tracks.
+The die follows from the partition LEF, whose size is read when the
+floorplan is made:
+
+    width  = 2 x 20.16 + 3 x 840.00 + 800.16 = 3,360.48 um
+
+    height = 22.68 + 1,330.56 + 300 + 20, rounded up to 3.78 um = 1,674.54 um
+
+The partition pitch is 840.00 um, which leaves channels of 39.84 um. The
+band above the partitions is 301.30 um high, and its first row stands
+10 um above the partitions' pin edge, so that wires can run along the edge
+to the pins.
+
+3 Clock trees
+=============
+
+Both trees are built with buffers of drive 2 to 16 and at most eight loads
+a net, the Liberty fanout limit. The tree of ``core_clk`` is balanced
+against the partitions' insertion delay, so a partition's clock pin is
+reached about 1.7 ns before the top's registers. The two output buffers are
+taken off the tree while it is built and then driven by a buffer of their
+own from the tap whose arrival puts their clock pin 0.6 ns ahead of the
+flops that capture their read data. The gated APB clock keeps its own
+buffer. Port budgets are set after the tree, from the mean clock arrival at
+the registers.
+
+The margins used by timing repair are listed in the following table.
+
+.. table:: Repair margins
+
+   ============================================== ============
+   Margin                                         Value
+   ============================================== ============
+   setup, after the tree and on global routes     0.10 ns
+   setup, ECO on the extracted layout             0.15 ns
+   hold, everywhere                               0.03 ns
+   extra hold uncertainty at the SRAM clock pins  0.10 ns
+   slew, on placement and global routes           20%
+   ============================================== ============
+
+The ECO margin covers sign-off's slow-corner extraction, which is about
+11% above the nominal extraction of the flow.
+
+4 Routing
+=========
+
+Global routing keeps back 0.3 of the Metal2 tracks for pin access, 0.15 on
+Metal4 and TopMetal1 and 0.05 on Metal3 and Metal5. Top signals are kept
+out of the partitions except for a 2 um strip at their pin edge. Detailed
+routing starts only from a global route with no overflow and with setup at
+the slow corner no worse than -0.1 ns. An antenna diode
+(``sg13g2_antennanp``) stands beside every partition input and beside every
+gate that a partition drives, because the partition view carries no antenna
+values. Fill uses plain fill cells only.
+
+5 Power grid and feed points
+============================
+
+Metal1 rails, Metal5 straps between the rails and TopMetal1 straps form the
+band's grid. TopMetal2 straps of 10 um on a 40 um pitch cross the whole die
+and join every partition's TopMetal1 supply pins. Each rail is fed at five
+points on its TopMetal2 strap nearest the middle of the partition row,
+spread evenly over the row's width, as listed below.
+
+.. table:: Feed points on TopMetal2 (um)
+
+   ===== ========== ========== ========== ========== ==========
+   Net   Point 1    Point 2    Point 3    Point 4    Point 5
+   ===== ========== ========== ========== ========== ==========
+   VDD   352.175    1,016.210  1,680.240  2,344.270  3,008.305
+   VSS   352.175    1,016.210  1,680.240  2,344.270  3,008.305
+   ===== ========== ========== ========== ========== ==========
+
+The points lie at y = 692.680 um on VDD and y = 672.680 um on VSS.
+
+6 Build
+=======
+
+The stages are make targets, as the following table shows. A stage runs
+again only when the content of its inputs or settings changes. Routing
+stages use eight threads and the others four.
+
+.. table:: Make targets of the top
+
+   ====================== ========================================================
+   Target                 Result
+   ====================== ========================================================
+   ``place-urial_eq``     placed database ``5_dpl``
+   ``cts-urial_eq``       clock trees, repair at both corners, diodes (``6_cts``)
+   ``route-urial_eq``     global and detailed routing (``7_route``)
+   ``final-urial_eq``     ECO, fill, final database, DEF, netlist and SPEF
+   ``gds-urial_eq``       GDS with the partition's GDS and the PDK's cells
+   ``signoff-urial_eq``   whole sign-off, after the partition's own run
+   ====================== ========================================================
+
+The partition's final views in ``build/eq_channel/abstract`` replace the
+top's own views once the partition marks them ready.
