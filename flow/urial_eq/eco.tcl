@@ -39,8 +39,8 @@ puts $report [format "%-36s %6d" "slew and load violations" $slew_ends]
 # Edits
 # --------------------------------------------------------------------------
 # Cells that stand keep their places, so only new and resized cells move.
-# Buffers for a design rule can cost setup, so timing is repaired behind
-# them.
+# Slew keeps a margin for sign-off's heavier extraction, and its buffers can
+# cost setup, so timing is repaired behind them.
 set standing {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -50,15 +50,9 @@ foreach inst [$block getInsts] {
 set cells_before [llength [$block getInsts]]
 
 global_route -start_incremental
-if {$slew_ends} {
-  repair_design_rules
-}
-if {$setup_ends || $slew_ends} {
-  repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves
-}
-if {$hold_ends || $slew_ends} {
-  repair_timing -hold -hold_margin $::env(URIAL_ECO_HOLD_MARGIN) -skip_cell_moves
-}
+repair_design_rules -slew_margin $::env(URIAL_ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(URIAL_ECO_HOLD_MARGIN) -skip_cell_moves
 foreach inst $standing {
   $inst setPlacementStatus LOCKED
 }

@@ -13,6 +13,15 @@ set_routing_layers -signal $::env(URIAL_MIN_LAYER)-$::env(URIAL_MAX_LAYER)
 # pass and only pulls the chain ends together.
 global_placement -incremental -density $::env(URIAL_PLACE_DENSITY) -random_seed $::env(URIAL_PLACE_SEED)
 
+# The reset synchronizers also feed some 4,000 flops of the band, whose
+# buffer chain arrived too late at the far partitions. Each reset pin of the
+# partitions gets a net of its own from the synchronizer instead.
+foreach pin $::env(URIAL_PARTITION_RESETS) {
+  set loads [lmap partition [instances_of eq_channel] {get_full_name [get_pins [$partition getName]/$pin]}]
+  insert_buffer -buffer_cell $::env(URIAL_RESET_BUFFER) -load_pins [get_pins $loads] \
+    -buffer_name partition_$pin -net_name partition_$pin
+}
+
 # Port buffers and design rules, then setup
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

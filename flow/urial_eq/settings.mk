@@ -140,6 +140,8 @@ export URIAL_FEED_POINTS         =  5
 # Placement
 # --------------------------------------------------------------------------
 export URIAL_PLACE_DENSITY       =  0.60
+export URIAL_PARTITION_RESETS    =  core_rst_n func_rst_n
+export URIAL_RESET_BUFFER        =  sg13g2_buf_16
 export URIAL_PLACE_SEED          =  1
 export URIAL_REPORT_PATHS        =  10
 
@@ -189,6 +191,7 @@ export URIAL_CUT_RESISTANCES     =  Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4
 # functional reset's path into u_chan3 0.13 ns, so the ECO keeps 0.15 ns.
 export URIAL_ECO_SETUP_MARGIN    =  0.15
 export URIAL_ECO_HOLD_MARGIN     =  0.0
+export URIAL_ECO_SLEW_MARGIN     =  10
 export URIAL_FILL_CELLS          =  sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # --------------------------------------------------------------------------
