@@ -92,6 +92,18 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# At the top, the test-mode bypass of the reset synchronizers puts
+# test_mode and core_rst_n on every core reset net. gatesyn infers no clock
+# gate for an enable behind a reset that is untimed (test_mode, cut by its
+# case value) or bounded only by an exception (the one-period bound on
+# core_rst_n), so both ports are timed here as core inputs at the clock
+# edge. That is no looser than the bound it replaces, and the sign-off
+# constraints keep the bound. The APB resets are left as they are.
+if {$top eq "urial_eq"} {
+    unset_path_exceptions -from [get_ports core_rst_n]
+    set_input_delay 0 -clock core_clk [get_ports {core_rst_n test_mode}]
+}
+
 # Build with 5% of delay beyond the sign-off derate. Setup reads worse at
 # global route than after the tree, and a netlist that meets the clock only
 # by the estimate leaves the router no room.
