@@ -223,15 +223,29 @@ module eq_merge (
     // Last and destination of each FIFO entry
     // ----------------------------------------------------------------------
     // The buffers are exactly 64 bits wide, so TLAST and TDEST of an entry
-    // are kept in flops beside them.
-    reg [2:0] entry_tag [0:511];
+    // are kept in flops beside them, eight entries to a row. The tags of an
+    // unfinished row wait in a shift register and are written with the row's
+    // last entry, so every row sits behind one clock gate. The credits hold
+    // the FIFO to 512 entries, so the previous lap's row in that place has
+    // been read out by then.
+    reg [20:0] tag_staging;
+    reg [23:0] tag_row [0:63];
+
+    // Entry k of the unfinished row lies in staging slot k - fill + 7
+    wire        read_staged  = (read_pointer[9:3] == write_pointer[9:3]);
+    wire [2:0]  staged_slot  = read_pointer[2:0] + ~write_pointer[2:0];
+    wire [2:0]  read_slot    = read_staged ? staged_slot : read_pointer[2:0];
+    wire [23:0] read_row     = read_staged ? {3'b000, tag_staging} : tag_row[read_pointer[8:3]];
 
     always @(posedge clk) begin
         if (to_fifo) begin
-            entry_tag[write_pointer[8:0]] <= new_tag;
+            tag_staging <= {new_tag, tag_staging[20:3]};
+        end
+        if (to_fifo & (write_pointer[2:0] == 3'd7)) begin
+            tag_row[write_pointer[8:3]] <= {new_tag, tag_staging};
         end
         if (read_issue) begin
-            read_tag_early <= entry_tag[read_pointer[8:0]];
+            read_tag_early <= read_row[3*read_slot +: 3];
         end
         if (read_pipe_valid[0]) begin
             read_tag_late <= read_tag_early;

@@ -132,12 +132,25 @@ module eq_sram #(
     // --------------------------------------------------------------------
     // Read capture
     // --------------------------------------------------------------------
-    // Keep every gate out from between A_DOUT and these flops, because the
-    // macro's clock-to-output leaves under 2 ns of the cycle at the slow corner.
+    // A_DOUT changes only after a read, so the flops load only in the cycle
+    // after one. The enable is taken from a flop to let synthesis turn it into
+    // a clock gate, because the macro's clock-to-output leaves under 2 ns of
+    // the cycle at the slow corner and no logic may stand before the D pins.
+    reg             read_done;
     reg [WIDTH-1:0] read_word;
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_done <= 1'b0;
+        end else begin
+            read_done <= (men & ren) | (bist_memory_enable & bist_read);
+        end
+    end
+
     always @(posedge clk) begin
-        read_word <= macro_dout;
+        if (read_done) begin
+            read_word <= macro_dout;
+        end
     end
 
     assign rdata = read_word;
