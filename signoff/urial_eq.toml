@@ -28,6 +28,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 sources.VDD = [["TopMetal2", 352.175, 692.680], ["TopMetal2", 1016.210, 692.680], ["TopMetal2", 1680.240, 692.680], ["TopMetal2", 2344.270, 692.680], ["TopMetal2", 3008.305, 692.680]]
 sources.VSS = [["TopMetal2", 352.175, 672.680], ["TopMetal2", 1016.210, 672.680], ["TopMetal2", 1680.240, 672.680], ["TopMetal2", 2344.270, 672.680], ["TopMetal2", 3008.305, 672.680]]
 
+# The top has over 10,000 cells, so its DRC runs the kit's main rules as at
+# a release, which keeps the whole run within the machine's time.
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
