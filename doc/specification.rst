@@ -321,13 +321,14 @@ the scheduler and a pipeline register of the merge stand above each
 partition, so a boundary path runs about 100 um, and the west-to-east runs of
 up to 3.3 mm have a register stage every 1.5 mm.
 
-The plan's band of 240 um assumed 12,000 cells for the top's own logic.
-Synthesis gives about 18,600 (run ``urial_eq-place-1``), because the merge keeps
-the channel and TLAST of each of the 512 FIFO entries in 1,536 flops beside
-the two output buffers, whose 64 bits the four samples fill. At 240 um the
-band was 80% full and placement missed setup by 1.65 ns, so the band is 300 um
-and the die 60 um taller. The top's estimate is corrected to 18,600 cells,
-within the ceiling of 24,000.
+The plan's band of 240 um assumed 12,000 cells for the top's own logic. The
+first synthesis gave about 18,600 (run ``urial_eq-place-1``), mostly the
+merge's per-entry FIFO tags held as single flops, and at 240 um the band was
+80% full and placement missed setup by 1.65 ns, so the band was made 300 um.
+Once the tags were written eight entries to a row and the top's enables were
+timed for clock gating (run ``power-idle-1``), the top's own logic fell to
+about 11,100 cells, near the estimate. The band stays at 300 um, because the
+partitions became shorter (Section 9.1) and the die remains close to 2:1.
 
 10 Power grid and IR budget
 ===========================
