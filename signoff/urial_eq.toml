@@ -156,3 +156,8 @@ reason = "the held command is loaded before the request rises and stays until th
 scheme = "qualified"
 from = ["u_regs.resp_data", "u_regs.resp_error"]
 reason = "the core's response is held from before the acknowledge rises until the next request, and the APB side loads it only after the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB address is a byte address whose bits 1:0 are ignored (Urial-EQ interface datasheet, Section 3)"
