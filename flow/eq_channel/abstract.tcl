@@ -19,7 +19,7 @@ read_libraries $corner
 read_db $::env(CHANNEL_ABSTRACT_DB)
 read_constraints
 
-extract_parasitics -ext_model_file $::env(CHANNEL_RC_RULES)
+read_spef $::env(CHANNEL_ABSTRACT_SPEF)
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/eq_channel.lef

@@ -15,7 +15,7 @@ read_constraints
 proc parasitics {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
-      extract_parasitics -ext_model_file $::env(CHANNEL_RC_RULES)
+      extract_design $::build/check_lead.spef
       return
     }
   }

@@ -4,6 +4,7 @@
 # ==========================================================================
 
 set build $::env(EQ_CHANNEL_BUILD)
+set channel_flow [file dirname [info script]]
 file mkdir $build/reports
 
 proc read_libraries {{corners slow}} {
@@ -326,4 +327,27 @@ proc route_antennas {report} {
     global_connect
     route_detail $report
   }
+}
+
+# --------------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------------
+# The router's own extraction put the SRAM clocks up to 0.6 ns earlier, and
+# their lead over the flops 0.15 ns shorter, than sign-off does on the same
+# layout. The design is therefore extracted from a DEF in a separate
+# OpenROAD session, as sign-off does, and the SPEF read back.
+proc extract_design {spef {def ""}} {
+  set written [expr {$def eq ""}]
+  if {$written} {
+    set def [file rootname $spef].def
+    write_def $def
+  }
+  set ::env(CHANNEL_EXTRACT_DEF) $def
+  set ::env(CHANNEL_EXTRACT_SPEF) $spef
+  exec $::env(CHANNEL_EXTRACT_TOOL) -threads $::env(CHANNEL_EXTRACT_THREADS) -no_splash -exit \
+    [file join $::channel_flow extract.tcl] > [file rootname $spef].log 2>@1
+  if {$written} {
+    file delete $def
+  }
+  read_spef $spef
 }

@@ -12,18 +12,45 @@ set block [ord::get_db_block]
 set report $build/reports/9_eco.drc.rpt
 file copy -force $build/reports/8_route.drc.rpt $report
 
-# Signal nets named by the markers of a router report
-proc marker_nets {report} {
-  set nets {}
+# Boxes of the markers in a router report, in database units
+proc marker_boxes {report} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
   set channel [open $report]
   foreach line [split [read $channel] \n] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS}} {
-        lappend nets $name
-      }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
     }
   }
   close $channel
+  return $boxes
+}
+
+# Signal nets on macro pins within a margin of any of the boxes
+proc nets_near {boxes margin} {
+  set block [ord::get_db_block]
+  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$pin xMax] >= $x0 - $reach && [$pin xMin] <= $x1 + $reach
+            && [$pin yMax] >= $y0 - $reach && [$pin yMin] <= $y1 + $reach} {
+          lappend nets [$net getName]
+          break
+        }
+      }
+    }
+  }
   return [lsort -unique $nets]
 }
 
@@ -38,37 +65,37 @@ proc worst_slack {min_max} {
 # --------------------------------------------------------------------------
 # Router markers
 # --------------------------------------------------------------------------
-# The nets at a marker that the router left lose their wires and are
-# routed first, so that their neighbours give way. The last markers sit at
-# SRAM pins that miss the Metal3 tracks, so wires may leave the tracks here.
-set marked [marker_nets $report]
-if {[llength $marked]} {
-  puts "rerouting [llength $marked] nets at router markers: $marked"
-  foreach name $marked {
+# The markers that the router leaves sit at SRAM pins crowded by their
+# neighbours. Every net on a macro pin near a marker loses its wires and is
+# routed first, so that the other nets give way.
+set boxes [marker_boxes $report]
+if {[llength $boxes]} {
+  set nets [nets_near $boxes $::env(CHANNEL_ECO_RIPUP)]
+  puts "rerouting [llength $nets] nets near [llength $boxes] router markers"
+  foreach name $nets {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  route_detail $report -first_nets $marked -spread_off_track
+  route_detail $report -first_nets $nets
 }
 
-extract_parasitics -ext_model_file $::env(CHANNEL_RC_RULES)
+extract_design $build/9_eco.spef
 report_corner_summary 9_eco_before
 
 # --------------------------------------------------------------------------
 # Timing repair
 # --------------------------------------------------------------------------
-# The tool settings may name a repair of the router's own, which works on
-# extracted values. Otherwise a round of plain repair runs, where the
-# extracted values are written out and read back, since an incremental
-# route drops them. Fill makes way for the new cells either way.
-proc repair_round {} {
-  set spef $::build/9_eco_round.spef
-  write_spef $spef
+# An incremental route drops the parasitics, so the extracted ones are read
+# again inside the session. Fill makes way for the new cells.
+set rounds 0
+while {([worst_slack max] < 0 || [worst_slack min] < 0) && $rounds < $::env(CHANNEL_ECO_ROUNDS)} {
+  incr rounds
+  puts [format "ECO round %d: setup %.3f ns, hold %.3f ns" $rounds [worst_slack max] [worst_slack min]]
   remove_fillers
   global_route -start_incremental
-  read_spef $spef
+  read_spef $build/9_eco.spef
   if {[worst_slack max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap
   }
@@ -77,20 +104,12 @@ proc repair_round {} {
   global_route -end_incremental
   filler_placement $::env(CHANNEL_FILL_CELLS)
   global_connect
-  route_detail $::build/reports/9_eco.drc.rpt
-}
-
-if {[worst_slack max] < 0 || [worst_slack min] < 0} {
-  puts [format "ECO: setup %.3f ns, hold %.3f ns" [worst_slack max] [worst_slack min]]
-  if {[info exists ::env(CHANNEL_ECO_HOOK)] && $::env(CHANNEL_ECO_HOOK) ne ""} {
-    source $::env(CHANNEL_ECO_HOOK)
-  } else {
-    repair_round
-  }
+  route_detail $report
   route_antennas $report
-  extract_parasitics -ext_model_file $::env(CHANNEL_RC_RULES)
-  report_corner_summary 9_eco_after
+  extract_design $build/9_eco.spef
+  report_corner_summary 9_eco_round_$rounds
 }
+puts "ECO rounds: $rounds"
 
 check_placement -verbose
 check_antennas -report_file $build/reports/9_eco.antenna.rpt

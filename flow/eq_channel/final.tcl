@@ -16,8 +16,7 @@ write_def $final/eq_channel.def
 write_verilog $final/eq_channel.v
 write_verilog -include_pwr_gnd $final/eq_channel_supplies.v
 
-extract_parasitics -ext_model_file $::env(CHANNEL_RC_RULES)
-write_spef $final/eq_channel.spef
+extract_design $final/eq_channel.spef $final/eq_channel.def
 
 check_constrained
 report_timing_summary 9_final

@@ -17,6 +17,32 @@ foreach {layer adjustment} $::env(CHANNEL_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The keep-out beside an SRAM holds no cells, so long vertical wires ran
+# through it on Metal2 and left the pins' own exits too few tracks. The
+# Metal2 capacity is cut over a strip along each macro's pin edge.
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+foreach inst [sram_macros] {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set strip [expr {$::env(CHANNEL_PIN_STRIP) * $units}]
+  set x0 [expr {max([tcl::mathfunc::min {*}$xs] - $strip, [$die xMin]) / $units}]
+  set x1 [expr {min([tcl::mathfunc::max {*}$xs] + $strip, [$die xMax]) / $units}]
+  set y0 [expr {[tcl::mathfunc::min {*}$ys] / $units}]
+  set y1 [expr {[tcl::mathfunc::max {*}$ys] / $units}]
+  set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer Metal2 \
+    -adjustment $::env(CHANNEL_PIN_STRIP_CUT)
+}
+
 # --------------------------------------------------------------------------
 # Routes
 # --------------------------------------------------------------------------
