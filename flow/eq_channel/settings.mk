@@ -129,6 +129,9 @@ export CHANNEL_HOLD_MARGIN         = 0.1
 # --------------------------------------------------------------------------
 export CHANNEL_MIN_CLOCK_LAYER     = Metal2
 export CHANNEL_LAYER_ADJUSTMENTS   = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Strip along each SRAM pin edge, um to either side, and its Metal2 cut
+export CHANNEL_PIN_STRIP           = 8
+export CHANNEL_PIN_STRIP_CUT       = 0.9
 export CHANNEL_ROUTED_SETUP_MARGIN = 0.05
 export CHANNEL_DIODE_CELL          = sg13g2_antennanp
 export CHANNEL_ANTENNA_MARGIN      = 30
@@ -145,8 +148,12 @@ export CHANNEL_ANTENNA_ROUNDS      = 3
 # ECO and final
 # --------------------------------------------------------------------------
 export CHANNEL_RC_RULES            = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export CHANNEL_EXTRACT_TOOL        = openroad
+export CHANNEL_EXTRACT_THREADS     = 4
 export CHANNEL_ECO_ROUNDS          = 2
 export CHANNEL_ECO_HOLD_MARGIN     = 0.05
+# Reach around a router marker within which macro pin nets are rerouted, um
+export CHANNEL_ECO_RIPUP           = 6
 
 # --------------------------------------------------------------------------
 # GDS
