@@ -22,13 +22,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 # Band grid and die straps
 # --------------------------------------------------------------------------
+# The TopMetal1 pairs repeat a whole number of times along the partition
+# pitch, so that one pair stands in the middle of every channel. These
+# channel pairs carry the band's current up from the feed points, since
+# the partitions join TopMetal2 only at their own pins.
+set partitions [instances_of eq_channel]
+set channel_pitch [expr {[lindex [[lindex $partitions 1] getLocation] 0] - [lindex [[lindex $partitions 0] getLocation] 0]}]
+set tm1_pitch [microns [expr {$channel_pitch / $::env(URIAL_TM1_PER_CHANNEL)}]]
+set pair_width [expr {2 * $::env(URIAL_TM1_WIDTH) + $::env(URIAL_TM1_SPACING)}]
+set channel_middle [microns [expr {([lindex [outline_of [lindex $partitions 0]] 2] + [lindex [[lindex $partitions 1] getLocation] 0]) / 2}]]
+set core_left [microns [[[ord::get_db_block] getCoreArea] xMin]]
+set tm1_offset [expr {fmod($channel_middle - $pair_width / 2 - $core_left, $tm1_pitch)}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $::env(URIAL_RAIL_WIDTH) -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $::env(URIAL_TM1_WIDTH) \
-  -pitch $::env(URIAL_TM1_PITCH) -offset $::env(URIAL_TM1_OFFSET)
+foreach net {VSS VDD} {
+  add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $::env(URIAL_TM1_WIDTH) \
+    -pitch $tm1_pitch -offset $tm1_offset
+  set tm1_offset [expr {$tm1_offset + $::env(URIAL_TM1_WIDTH) + $::env(URIAL_TM1_SPACING)}]
+}
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(URIAL_TM2_WIDTH) \
   -pitch $::env(URIAL_TM2_PITCH) -offset $::env(URIAL_TM2_OFFSET) -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(URIAL_RAIL_VIA_COLUMNS)
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Metal5 runs parallel to the rails, so its straps form a grid of their

@@ -127,9 +127,17 @@ export URIAL_M5_PITCH            =  37.8
 # Metal5 straps stand midway between two rails, clear of the pads of the
 # rails' via stacks.
 export URIAL_M5_OFFSET           =  9.45
-export URIAL_TM1_WIDTH           =  2.2
-export URIAL_TM1_PITCH           =  75.6
-export URIAL_TM1_OFFSET          =  13.6
+# TopMetal1 pairs of 4 um, ten to a partition pitch (84 um). With straps
+# of 2.2 um on a 75.6 um pitch only one strap a rail stood in a channel,
+# and the band dropped 1.9% on VDD. Pairs of 10 um took so many via stacks
+# that global routing overflowed on Metal2 and Metal4, and their west strap
+# lay within 8 um of the partition, where it got no vias below the band.
+export URIAL_TM1_WIDTH           =  4.0
+export URIAL_TM1_SPACING         =  4.0
+export URIAL_TM1_PER_CHANNEL     =  10
+# Cuts across a rail's via stack to TopMetal1, kept narrow so that the
+# stacks leave Metal2 to Metal4 tracks free under the straps
+export URIAL_RAIL_VIA_COLUMNS    =  2
 export URIAL_TM2_WIDTH           =  10.0
 export URIAL_TM2_PITCH           =  40.0
 export URIAL_TM2_OFFSET          =  10.0
@@ -171,7 +179,7 @@ export URIAL_DIODE               =  sg13g2_antennanp
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
-export URIAL_ROUTE_ADJUSTMENTS   =  Metal2 0.3 Metal3 0.05 Metal4 0.15 Metal5 0.05 TopMetal1 0.15
+export URIAL_ROUTE_ADJUSTMENTS   =  Metal2 0.3 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.15
 export URIAL_KEEPOUT_LAYERS      =  Metal2 Metal3 Metal4 Metal5 TopMetal1
 export URIAL_PIN_EDGE            =  2
 export URIAL_ROUTE_SETUP_LIMIT   =  0.1
