@@ -66,3 +66,30 @@ ci:
 # ==========================================================================
 
 include scripts/checks.mk
+
+# ==========================================================================
+# Sign-off and hand-off
+# ==========================================================================
+
+.PHONY: signoff handoff
+
+# Every level from the sources to GDS, the partition first because the top
+# reads its views and its sign-off report, then the project's own scripts
+signoff:
+	$(MAKE) signoff-eq_channel
+	$(MAKE) signoff-urial_eq
+	$(MAKE) check-scripts
+
+HANDOFF := build/handoff
+
+handoff: gds-eq_channel abstract-eq_channel gds-urial_eq final-urial_eq
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/eq_channel $(HANDOFF)/urial_eq
+	cp build/eq_channel/final/eq_channel.gds build/eq_channel/final/eq_channel.v \
+	    build/eq_channel/final/eq_channel.spef build/eq_channel/final/eq_channel.def \
+	    build/eq_channel/abstract/eq_channel.lef build/eq_channel/abstract/eq_channel_*.lib \
+	    constraints/eq_channel.sdc $(HANDOFF)/eq_channel/
+	cp build/urial_eq/final/urial_eq.gds build/urial_eq/final/urial_eq.v \
+	    build/urial_eq/final/urial_eq.spef build/urial_eq/final/urial_eq.def \
+	    constraints/urial_eq.sdc $(HANDOFF)/urial_eq/
+	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST
