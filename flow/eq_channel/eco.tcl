@@ -12,46 +12,70 @@ set block [ord::get_db_block]
 set report $build/reports/9_eco.drc.rpt
 file copy -force $build/reports/8_route.drc.rpt $report
 
-# Boxes of the markers in a router report, in database units
-proc marker_boxes {report} {
+# Markers as {y nets}, y at the marker center in database units
+proc marker_pairs {report} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set boxes {}
+  set pairs {}
+  set nets {}
   set channel [open $report]
   foreach line [split [read $channel] \n] {
+    if {[regexp {srcs:} $line]} {
+      set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+    }
     if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
-      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+      lappend pairs [list [expr {round(($y0 + $y1) / 2.0 * $units)}] $nets]
     }
   }
   close $channel
-  return $boxes
+  return $pairs
 }
 
-# Signal nets on macro pins within a margin of any of the boxes
-proc nets_near {boxes margin} {
+# Center height of a net's macro pin
+proc macro_pin_y {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  return {}
+}
+
+# The two nets at a marker leave neighbouring macro pins. The cells of the
+# net on the lower pin move below the marker and those of the other above
+# it, so that the two exits turn apart.
+proc spread_marker_pins {report rows} {
   set block [ord::get_db_block]
-  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set shift [expr {$rows * $row}]
+  set moves {}
+  foreach pair [marker_pairs $report] {
+    lassign $pair y names
+    if {[llength $names] != 2} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set pin [$iterm getBBox]
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {[$pin xMax] >= $x0 - $reach && [$pin xMin] <= $x1 + $reach
-            && [$pin yMax] >= $y0 - $reach && [$pin yMin] <= $y1 + $reach} {
-          lappend nets [$net getName]
-          break
+    set nets [lmap name $names {$block findNet $name}]
+    set ys [lmap net $nets {macro_pin_y $net}]
+    if {"" in $ys} {
+      continue
+    }
+    if {[lindex $ys 0] > [lindex $ys 1]} {
+      set nets [lreverse $nets]
+    }
+    foreach net $nets target [list [expr {$y - $shift}] [expr {$y + $shift}]] {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
         }
+        set x [lindex [$inst getLocation] 0]
+        $inst setLocation $x $target
+        $inst setPlacementStatus PLACED
+        lappend moves [$inst getName]
       }
     }
   }
-  return [lsort -unique $nets]
+  return $moves
 }
 
 proc worst_slack {min_max} {
@@ -65,21 +89,23 @@ proc worst_slack {min_max} {
 # --------------------------------------------------------------------------
 # Router markers
 # --------------------------------------------------------------------------
-# The markers that the router leaves sit at SRAM pins crowded by their
-# neighbours. Every net on a macro pin near a marker loses its wires and is
-# routed first, so that the other nets give way.
-set boxes [marker_boxes $report]
-if {[llength $boxes]} {
-  set nets [nets_near $boxes $::env(CHANNEL_ECO_RIPUP)]
-  puts "rerouting [llength $nets] nets near [llength $boxes] router markers"
-  foreach name $nets {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  route_detail $report -first_nets $nets
+# The markers that the router leaves sit between the exits of two
+# neighbouring SRAM pins, which miss the Metal3 tracks. Each round moves
+# the cells of the two nets further apart and routes the changed nets.
+set rounds 0
+while {[llength [marker_pairs $report]] && $rounds < $::env(CHANNEL_ECO_SPREAD_ROUNDS)} {
+  incr rounds
+  remove_fillers
+  global_route -start_incremental
+  set moved [spread_marker_pins $report [expr {$rounds * $::env(CHANNEL_ECO_SPREAD_ROWS)}]]
+  puts "marker round $rounds: moved [llength $moved] cells"
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $::env(CHANNEL_FILL_CELLS)
+  global_connect
+  route_detail $report
 }
+route_antennas $report
 
 extract_design $build/9_eco.spef
 report_corner_summary 9_eco_before
