@@ -152,8 +152,9 @@ export CHANNEL_EXTRACT_TOOL        = openroad
 export CHANNEL_EXTRACT_THREADS     = 4
 export CHANNEL_ECO_ROUNDS          = 2
 export CHANNEL_ECO_HOLD_MARGIN     = 0.05
-# Reach around a router marker within which macro pin nets are rerouted, um
-export CHANNEL_ECO_RIPUP           = 6
+# Rows by which each round moves the cells at a router marker apart
+export CHANNEL_ECO_SPREAD_ROWS     = 2
+export CHANNEL_ECO_SPREAD_ROUNDS   = 3
 
 # --------------------------------------------------------------------------
 # GDS
