@@ -62,17 +62,23 @@ The margins used by timing repair are listed in the following table.
    setup, ECO on the extracted layout             0.15 ns
    hold, everywhere                               0.03 ns
    extra hold uncertainty at the SRAM clock pins  0.10 ns
-   slew, on placement and global routes           20%
+   slew, after the tree and on global routes      20%
+   slew, ECO on the extracted layout              10%
    ============================================== ============
 
-The ECO margin covers sign-off's slow-corner extraction, which is about
-11% above the nominal extraction of the flow.
+The ECO margins cover sign-off's slow-corner extraction, whose capacitance
+is 1.12 times the nominal extraction of the flow. The flow extracts with the
+PDK's rules and resistance per cut, as sign-off does.
+
+Each partition's reset pins (``core_rst_n``, ``func_rst_n``) get a net of
+their own from the reset synchronizers, apart from the buffer tree of the
+band's flops, so that the far partitions are reached within the period.
 
 4 Routing
 =========
 
 Global routing keeps back 0.3 of the Metal2 tracks for pin access, 0.15 on
-Metal4 and TopMetal1 and 0.05 on Metal3 and Metal5. Top signals are kept
+TopMetal1 and 0.05 on Metal3 to Metal5. Top signals are kept
 out of the partitions except for a 2 um strip at their pin edge. Detailed
 routing starts only from a global route with no overflow and with setup at
 the slow corner no worse than -0.1 ns. An antenna diode
@@ -88,6 +94,18 @@ band's grid. TopMetal2 straps of 10 um on a 40 um pitch cross the whole die
 and join every partition's TopMetal1 supply pins. Each rail is fed at five
 points on its TopMetal2 strap nearest the middle of the partition row,
 spread evenly over the row's width, as listed below.
+
+The partitions join TopMetal2 only at their own pins, so the band's current
+climbs from the feed points through TopMetal1 straps in the channels. The
+TopMetal1 straps are pairs (VSS west, VDD east) of 4 um with 4 um between
+them, ten to a partition pitch:
+
+    pitch = 840.00 / 10 = 84.00 um
+
+which places one pair in the middle of each of the three channels, 13.9 um
+from the partitions on either side. The rails join TopMetal1 through via
+stacks two cuts wide, which leave the Metal2 to Metal4 tracks beside them
+free.
 
 .. table:: Feed points on TopMetal2 (um)
 

@@ -2,4 +2,10 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 eq_channel-place-1,2026-12-20,eq_channel,5_dpl,0.00,0.00,-0.88,,,582250,21799,first placement; setup +0.96 ns on the FIR SRAM read; hold from cfg_wdata into the correction SRAM; ideal clocks
 urial_eq-place-1,2026-12-20,urial_eq,5_dpl,0.00,0.00,-0.47,,,422126,22390,setup +0.76 ns after a 300 um band and boundary register fences; hold into the output buffers; ideal clocks
 eq_channel-synth-taps,2026-12-20,eq_channel,synth,,,,,,,18601,TAPS 10/11/12 gave 17218/18282/19385 logic cells; TAPS set to 11
+eq_channel-cts-1,2026-12-20,eq_channel,6_cts,1.21,0.00,0.10,,,585986,21943,tree and repair on the plan's outline at 53.0%; core cut to 350 rows (800.16 x 1330.56 um) for 56%; SRAM leads 0.59 to 0.61 ns by estimate
+eq_channel-route-1,2026-12-20,eq_channel,8_route,,,,0,1,588880,22164,Metal5 straps over rails shorted to the rails' via stacks (743 then 382 markers); straps centred between rails at 1.6 um; 47 antenna nets cured by a 30% margin and a round after routing
+eq_channel-final-1,2026-12-20,eq_channel,final,1.48,0.00,-0.32,0,1,587331,22080,the router's extraction read SRAM hold -0.32 ns and a 0.43 ns lead where sign-off reads +0.25 ns; routed stages now use an OpenROAD extraction with the kit's via resistance
+eq_channel-signoff-1,2026-12-20,eq_channel,signoff,1.13,0.00,0.08,0,1,587331,22077,FAIL on unread test_mode; one Metal2 spacing at the correction SRAM pins (routing and drc); no record row; 25 checks pass
 power-idle-1,2026-12-20,urial_eq,synth,,,,,,461144,11068,idle/full-load cells 31.3% to 6.2% by the power script on synthesized netlists without wires (14.5% to 5.0% with ideal clocks); clock gates at the top 1 to 402 after timing the reset bypass ports in synthesis; tags written in rows of eight; SRAM capture only after reads; routed figures open
+urial_eq-cts-1,2026-12-20,urial_eq,6_cts,0.00,0.00,0.05,,,403717,17191,trees at fanout 8 balanced to the partition views; output buffers lead their flops by 0.56 and 0.57 ns; setup +0.28 ns slow and hold +0.05 ns fast on estimates
+urial_eq-route-1,2026-12-20,urial_eq,7_route,0.00,0.00,0.04,0,0,,,overflow 922 at adjustments 0.65/0.5 fell to 0 at 0.3 on Metal2 with partition keep-outs; extracted with the kit's rules +0.10 ns setup slow and +0.04 ns hold fast
