@@ -98,6 +98,16 @@ proc load_routed_stage {name} {
   read_db $::env(URIAL_BUILD)/$name.odb
   set ::clock_tree_built 1
   read_constraints
+  add_sram_hold_margin
+}
+
+# Extra hold margin at the output buffers' clock pins
+proc add_sram_hold_margin {} {
+  foreach sram [instances_of $::env(URIAL_BUFFER_MASTER) $::env(URIAL_BUFFER_OWNER)] {
+    foreach pin $::env(URIAL_SRAM_CLOCK_PINS) {
+      set_clock_uncertainty -hold $::env(URIAL_SRAM_HOLD_UNCERTAINTY) [get_pins "[$sram getName]/$pin"]
+    }
+  }
 }
 
 # Worst slack and total negative slack of each corner, one line each

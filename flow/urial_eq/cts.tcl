@@ -209,12 +209,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Extra hold margin at the macros' clock pins
-foreach sram $buffers {
-  foreach pin $::env(URIAL_SRAM_CLOCK_PINS) {
-    set_clock_uncertainty -hold $::env(URIAL_SRAM_HOLD_UNCERTAINTY) [get_pins [pin_name [$sram findITerm $pin]]]
-  }
-}
+add_sram_hold_margin
 
 # Placement estimates read long nets far below their extracted slew, so
 # design rules are repaired with a margin.

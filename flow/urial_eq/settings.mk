@@ -179,7 +179,7 @@ export URIAL_DIODE               =  sg13g2_antennanp
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
-export URIAL_ROUTE_ADJUSTMENTS   =  Metal2 0.3 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.15
+export URIAL_ROUTE_ADJUSTMENTS   =  Metal2 0.3 Metal3 0.0 Metal4 0.05 Metal5 0.0 TopMetal1 0.15
 export URIAL_KEEPOUT_LAYERS      =  Metal2 Metal3 Metal4 Metal5 TopMetal1
 export URIAL_PIN_EDGE            =  2
 export URIAL_ROUTE_SETUP_LIMIT   =  0.1
