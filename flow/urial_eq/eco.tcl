@@ -44,7 +44,7 @@ puts $report [format "%-36s %6d" "slew and load violations" $slew_ends]
 set standing {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend standing $inst
+    lappend standing [list [$inst getName] [[$inst getMaster] getName]]
   }
 }
 set cells_before [llength [$block getInsts]]
@@ -53,11 +53,17 @@ global_route -start_incremental
 repair_design_rules -slew_margin $::env(URIAL_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(URIAL_ECO_HOLD_MARGIN) -skip_cell_moves
-foreach inst $standing {
-  $inst setPlacementStatus LOCKED
+set locked {}
+foreach entry $standing {
+  lassign $entry name master
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-foreach inst $standing {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
