@@ -140,3 +140,25 @@ stages use eight threads and the others four.
 
 The partition's final views in ``build/eq_channel/abstract`` replace the
 top's own views once the partition marks them ready.
+
+7 Results
+=========
+
+The routed top on the partition's final views gives the figures below. The
+slack figures are sign-off's, at the slow corner for setup and the fast
+corner for hold. The stage figures are in run ``urial_eq-signoff-1``.
+
+.. table:: Routed top
+
+   ================================= ===================
+   Figure                            Value
+   ================================= ===================
+   standard cells (fill left out)    18,211
+   band utilization                  56.2%
+   setup WNS, slow corner            +0.449 ns
+   hold WNS, fast corner             +0.073 ns
+   clock skew, latency               0.227 ns, 2.62 ns
+   global route overflow             0
+   router markers, antenna faults    0, 0
+   static drop, VDD and VSS          0.47%, 0.44%
+   ================================= ===================
