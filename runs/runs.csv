@@ -9,3 +9,6 @@ eq_channel-signoff-1,2026-12-20,eq_channel,signoff,1.13,0.00,0.08,0,1,587331,220
 power-idle-1,2026-12-20,urial_eq,synth,,,,,,461144,11068,idle/full-load cells 31.3% to 6.2% by the power script on synthesized netlists without wires (14.5% to 5.0% with ideal clocks); clock gates at the top 1 to 402 after timing the reset bypass ports in synthesis; tags written in rows of eight; SRAM capture only after reads; routed figures open
 urial_eq-cts-1,2026-12-20,urial_eq,6_cts,0.00,0.00,0.05,,,403717,17191,trees at fanout 8 balanced to the partition views; output buffers lead their flops by 0.56 and 0.57 ns; setup +0.28 ns slow and hold +0.05 ns fast on estimates
 urial_eq-route-1,2026-12-20,urial_eq,7_route,0.00,0.00,0.04,0,0,,,overflow 922 at adjustments 0.65/0.5 fell to 0 at 0.3 on Metal2 with partition keep-outs; extracted with the kit's rules +0.10 ns setup slow and +0.04 ns hold fast
+eq_channel-route-2,2026-12-20,eq_channel,9_eco,1.24,0.00,0.06,0,0,586757,21909,Metal2 markers between neighbouring SRAM pin exits: a Metal2 strip along the pin edges took 5 to 3 and the ECO moving their cells apart took 3 to 0
+eq_channel-final-2,2026-12-20,eq_channel,final,1.24,0.00,0.06,0,0,586757,21909,final layout on the OpenROAD extraction; leads 0.60/0.59/0.53 ns; 55.8% utilization
+eq_channel-signoff-2,2026-12-20,eq_channel,signoff,1.18,0.00,0.04,0,0,586757,21906,SIGNOFF PASS with 28 checks; figures recorded in runs/signoff.csv

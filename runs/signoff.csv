@@ -1,0 +1,17 @@
+name,figure,value
+eq_channel,bench_latency_cycles,35
+eq_channel,bench_msps,560.1
+eq_channel,bench_out_msps,548.1
+eq_channel,bench_whole_msps,417
+eq_channel,cell_area_um2,373238
+eq_channel,core_area_um2,1.05226e+06
+eq_channel,die_area_um2,1.06466e+06
+eq_channel,excepted_endpoints,0
+eq_channel,exceptions,2
+eq_channel,hold_slack_ns,0.041089
+eq_channel,period_ns,7.142
+eq_channel,power_mw,24.8203
+eq_channel,setup_slack_ns,1.18398
+eq_channel,synth_cells,18731
+eq_channel,timed_endpoints,20979
+eq_channel,wire_length_um,999205
