@@ -44,7 +44,7 @@ to the pins.
 Both trees are built with buffers of drive 2 to 16 and at most eight loads
 a net, the Liberty fanout limit. The tree of ``core_clk`` is balanced
 against the partitions' insertion delay, so a partition's clock pin is
-reached about 1.7 ns before the top's registers. The two output buffers are
+reached about 1.8 ns before the top's registers. The two output buffers are
 taken off the tree while it is built and then driven by a buffer of their
 own from the tap whose arrival puts their clock pin 0.6 ns ahead of the
 flops that capture their read data. The gated APB clock keeps its own
@@ -144,21 +144,22 @@ top's own views once the partition marks them ready.
 7 Results
 =========
 
-The routed top on the partition's final views gives the figures below. The
-slack figures are sign-off's, at the slow corner for setup and the fast
-corner for hold. The stage figures are in run ``urial_eq-signoff-1``.
+The routed top on the partition's final views passes the whole sign-off
+with the figures below, setup at the slow corner and hold at the fast one.
+The figures of each stage are in run ``urial_eq-signoff-1``.
 
 .. table:: Routed top
 
    ================================= ===================
    Figure                            Value
    ================================= ===================
-   standard cells (fill left out)    18,211
-   band utilization                  56.2%
-   setup WNS, slow corner            +0.449 ns
-   hold WNS, fast corner             +0.073 ns
-   clock skew, latency               0.227 ns, 2.62 ns
+   standard cells (fill left out)    17,807
+   band utilization                  57.5%
+   setup WNS                         +0.327 ns
+   hold WNS                          +0.101 ns
+   clock skew, latency               0.303 ns, 2.86 ns
    global route overflow             0
    router markers, antenna faults    0, 0
-   static drop, VDD and VSS          0.47%, 0.44%
+   static drop, VDD and VSS          0.58%, 0.58%
+   power at full load                120.5 mW
    ================================= ===================
