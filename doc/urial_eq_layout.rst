@@ -78,7 +78,7 @@ band's flops, so that the far partitions are reached within the period.
 =========
 
 Global routing keeps back 0.3 of the Metal2 tracks for pin access, 0.15 on
-TopMetal1 and 0.05 on Metal3 to Metal5. Top signals are kept
+TopMetal1 and 0.05 on Metal4, and none on the horizontal Metal3 and Metal5. Top signals are kept
 out of the partitions except for a 2 um strip at their pin edge. Detailed
 routing starts only from a global route with no overflow and with setup at
 the slow corner no worse than -0.1 ns. An antenna diode

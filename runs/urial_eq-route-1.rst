@@ -74,6 +74,11 @@ row uses its routed database.
    the same, routed partition views      0              6              +0.43
    ===================================== ============== ============== ==========
 
+The TopMetal1 pairs of the final grid (run ``urial_eq-signoff-1``) took
+some vertical tracks, and a single track over on Metal2 or Metal3 then
+stopped the stage twice. The final adjustments are 0.3 on Metal2, 0.05 on
+Metal4, 0.15 on TopMetal1 and none on Metal3 and Metal5.
+
 On the routed partition views the slow corner missed setup by 0.55 ns on
 global routes before repair (11 endpoints), and the fast corner missed hold
 by 0.08 ns (17 endpoints). Repair on the global routes left +0.43 ns and
