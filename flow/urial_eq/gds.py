@@ -63,7 +63,7 @@ for path in KIT_GDS:
 # --------------------------------------------------------------------------
 # Partitions
 # --------------------------------------------------------------------------
-# A partition's own via and helper cells can share names with the top's,
+# A partition's own via and generated cells can share names with the top's,
 # so every cell of it that is not the kit's is renamed under its top cell.
 for path in BLOCK_GDS:
     block = pya.Layout()
