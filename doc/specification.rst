@@ -311,7 +311,7 @@ edge in interface groups, above the logic that uses them.
 9.2 Top
 -------
 
-The top is 3,360 x 1,743 um (about 2:1). The four partitions stand in a row
+The top is 3,360 x 1,675 um (2:1). The four partitions stand in a row
 along the south edge, 4 x 800 um with three channels of at most 40 um, and a
 300 um band above them holds the top's units: the scheduler at the west end by
 the input pins, the merge and its two output buffers (unrotated, pins facing
