@@ -30,12 +30,13 @@ of them, except ``mbist_en``, which is synchronized inside the block.
 
 .. table:: Clocks
 
-   =========== ============== ============ ===========================================
-   Port        Period (func)  Period (shift) Logic clocked
-   =========== ============== ============ ===========================================
-   core_clk    7.142 ns       50 ns        scheduler, merge, BIST, partitions, core side of the registers
-   apb_clk     20 ns          50 ns        APB side of the registers
-   =========== ============== ============ ===========================================
+   =========== ============= ============== ===============================================
+   Port        Period (func) Period (shift) Logic clocked
+   =========== ============= ============== ===============================================
+   core_clk    7.142 ns      50 ns          scheduler, merge, BIST, partitions, core side of
+                                            the registers
+   apb_clk     20 ns         50 ns          APB side of the registers
+   =========== ============= ============== ===============================================
 
 ``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-flop synchronizer in its own domain,
