@@ -71,7 +71,7 @@ include scripts/checks.mk
 # Sign-off and hand-off
 # ==========================================================================
 
-.PHONY: signoff handoff
+.PHONY: signoff handoff views-urial_eq
 
 # Every level from the sources to GDS, the partition first because the top
 # reads its views and its sign-off report, then the project's own scripts
@@ -81,8 +81,26 @@ signoff:
 	$(MAKE) check-scripts
 
 HANDOFF := build/handoff
+TOP_VIEWS := build/urial_eq/views
 
-handoff: gds-eq_channel abstract-eq_channel gds-urial_eq final-urial_eq
+# The top's own views, one corner a session as for the partition
+define top_view
+$(TOP_VIEWS)/urial_eq_$(1).lib: build/urial_eq/final/urial_eq.odb build/urial_eq/final/urial_eq.spef \
+        build/eq_channel/abstract/eq_channel_$(1).lib flow/urial_eq/views.tcl constraints/urial_eq.sdc
+	mkdir -p $(TOP_VIEWS)
+	URIAL_VIEW_CORNER=$(1) URIAL_VIEW_DIR=$(TOP_VIEWS) URIAL_VIEW_LIBS="$(call urial_corner_libs,$(1))" \
+	    URIAL_VIEW_CHANNEL_LIB=build/eq_channel/abstract/eq_channel_$(1).lib \
+	    URIAL_VIEW_DB=build/urial_eq/final/urial_eq.odb URIAL_VIEW_SPEF=build/urial_eq/final/urial_eq.spef \
+	    $(PNR) -threads $(THREADS) -no_splash -exit -log $(TOP_VIEWS)/views_$(1).log flow/urial_eq/views.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(TOP_VIEWS)/views_$(1).log; exit 1; }
+	@test -s $$@ || { echo "views $(1): no Liberty written"; exit 1; }
+endef
+
+$(foreach corner,slow typ fast,$(eval $(call top_view,$(corner))))
+
+views-urial_eq: $(foreach corner,slow typ fast,$(TOP_VIEWS)/urial_eq_$(corner).lib)
+
+handoff: gds-eq_channel abstract-eq_channel gds-urial_eq final-urial_eq views-urial_eq
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/eq_channel $(HANDOFF)/urial_eq
 	cp build/eq_channel/final/eq_channel.gds build/eq_channel/final/eq_channel.v \
@@ -91,5 +109,6 @@ handoff: gds-eq_channel abstract-eq_channel gds-urial_eq final-urial_eq
 	    constraints/eq_channel.sdc $(HANDOFF)/eq_channel/
 	cp build/urial_eq/final/urial_eq.gds build/urial_eq/final/urial_eq.v \
 	    build/urial_eq/final/urial_eq.spef build/urial_eq/final/urial_eq.def \
+	    $(TOP_VIEWS)/urial_eq.lef $(TOP_VIEWS)/urial_eq_*.lib \
 	    constraints/urial_eq.sdc $(HANDOFF)/urial_eq/
-	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs md5sum > MANIFEST
