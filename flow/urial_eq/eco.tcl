@@ -49,6 +49,26 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
+# --------------------------------------------------------------------------
+# Hold margin at the stream and scan inputs
+# --------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival. Timed flat with the
+# partitions, that mean takes in their registers too and falls 0.29 ns
+# before the scheduler's input register, so the registers behind these
+# inputs get extra hold uncertainty here, where no placement moves.
+set margin_registers 0
+foreach path [find_timing_paths -from [get_ports $::env(URIAL_PORT_HOLD_PORTS)] -path_delay min \
+                -group_path_count 10000 -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      set_clock_uncertainty -hold $::env(URIAL_PORT_HOLD_UNCERTAINTY) $pin
+      incr margin_registers
+    }
+  }
+}
+puts $report [format "%-36s %6d" "registers with input hold margin" $margin_registers]
+
 global_route -start_incremental
 repair_design_rules -slew_margin $::env(URIAL_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves

@@ -199,6 +199,10 @@ export URIAL_CUT_RESISTANCES     =  Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4
 # functional reset's path into u_chan3 0.13 ns, so the ECO keeps 0.15 ns.
 export URIAL_ECO_SETUP_MARGIN    =  0.15
 export URIAL_ECO_HOLD_MARGIN     =  0.0
+# Hold uncertainty of the registers behind these inputs in the ECO, 0.25 ns
+# over the clock's own, for the flat run of both levels
+export URIAL_PORT_HOLD_PORTS     =  s_axis_* scan_in*
+export URIAL_PORT_HOLD_UNCERTAINTY = 0.3
 export URIAL_ECO_SLEW_MARGIN     =  10
 export URIAL_FILL_CELLS          =  sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
