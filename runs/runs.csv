@@ -15,3 +15,6 @@ eq_channel-signoff-2,2026-12-20,eq_channel,signoff,1.18,0.00,0.04,0,0,586757,219
 urial_eq-signoff-1,2026-12-20,urial_eq,signoff,0.33,0.00,0.10,0,0,417085,17807,whole sign-off PASS on the partition's final views; setup +0.33 ns slow; drop 0.58% after TopMetal1 pairs in the channels (1.88% before); partition reset nets of their own; 14 min
 scripts-1,2026-12-20,both,scripts,0.55,0.00,-0.07,,,,,project scripts on the final views: scan 20 chains, xprop, power 7.9%/27.6%, drop 0.62%, BIST 14 of 14, floorplan pass; flat timing fails hold -0.070 ns fast on s_axis_tdata inputs
 urial_eq-flathold-1,2026-12-20,urial_eq,final,-0.26,-0.49,-0.06,0,,,,0.25 ns hold uncertainty at 84 input registers: flat hold -0.070 to -0.057 ns but flat setup +0.545 to -0.259 ns on cfg_ack across the boundary; taken back, signed-off top restored
+urial_eq-flathold-2,2026-12-20,urial_eq,final,0.61,0.00,0.06,0,0,,,0.3 ns hold uncertainty at 103 input registers in the ECO only: flat hold -0.070 to +0.037 ns with flat setup unchanged at +0.545 ns
+urial_eq-signoff-2,2026-12-20,urial_eq,signoff,0.32,0.00,0.10,0,0,419720,,whole sign-off PASS after the input hold ECO; drop 0.59%; 15 min 47 s; figures recorded in runs/signoff.csv
+scripts-2,2026-12-20,both,scripts,0.55,0.00,0.04,,,,,all seven project scripts pass: flat hold +0.037 ns; power 8.0%/27.6%; drop 0.63%; scan, xprop, BIST, floorplan
