@@ -5,8 +5,8 @@
 
 include tools/tools.mk
 
-.PHONY: synth-eq_channel synth-urial_eq eqcheck-eq_channel eqcheck-urial_eq early-eq_channel early-urial_eq \
-        eqcheck-gpl-eq_channel early-gpl-eq_channel
+.PHONY: synth-eq_channel synth-urial_eq equiv-eq_channel equiv-urial_eq early-eq_channel early-urial_eq \
+        equiv-gpl-eq_channel early-gpl-eq_channel
 
 # ==========================================================================
 # Synthesis
@@ -19,12 +19,12 @@ synth-urial_eq: $(SYNTH_DIR)/urial_eq/urial_eq.v
 # Equivalence
 # ==========================================================================
 
-eqcheck-eq_channel: $(EQUIV_DIR)/eq_channel/result.txt
-eqcheck-urial_eq: $(EQUIV_DIR)/urial_eq/result.txt
+equiv-eq_channel: $(EQUIV_DIR)/eq_channel/result.txt
+equiv-urial_eq: $(EQUIV_DIR)/urial_eq/result.txt
 
 # The partition's netlist after global placement, as continuous integration
 # checks it
-eqcheck-gpl-eq_channel: $(EQUIV_DIR)/eq_channel_gpl/result.txt
+equiv-gpl-eq_channel: $(EQUIV_DIR)/eq_channel_gpl/result.txt
 
 build/eq_channel/4_gpl.v: build/eq_channel/4_gpl.odb flow/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_FILE=$@ $(PNR) -threads $(THREADS) -no_splash -exit flow/write_netlist.tcl \

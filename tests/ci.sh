@@ -40,7 +40,7 @@ step function_urial_eq signoff run signoff/urial_eq.toml --only lock,design,benc
 
 # Partition through global placement, then equivalence
 step gpl_eq_channel make gpl-eq_channel
-step eqcheck_eq_channel make eqcheck-gpl-eq_channel
+step equiv_eq_channel make equiv-gpl-eq_channel
 step floorplan_check make check-floorplan-eq_channel
 
 # Constraints at both levels: the placed partition, the synthesized top
