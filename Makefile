@@ -75,10 +75,13 @@ include scripts/checks.mk
 
 # Every level from the sources to GDS, the partition first because the top
 # reads its views and its sign-off report, then the project's own scripts
+# The top's partition database is found by a wildcard, which this make's
+# directory cache would answer from before the partition was built, so the
+# second make must not inherit it.
 signoff:
 	$(MAKE) signoff-eq_channel
-	$(MAKE) signoff-urial_eq
-	$(MAKE) check-scripts
+	env -u URIAL_CHANNEL_DB $(MAKE) signoff-urial_eq
+	env -u URIAL_CHANNEL_DB $(MAKE) check-scripts
 
 HANDOFF := build/handoff
 TOP_VIEWS := build/urial_eq/views
