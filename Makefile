@@ -74,12 +74,14 @@ include scripts/checks.mk
 .PHONY: signoff handoff views-urial_eq
 
 # Every level from the sources to GDS, the partition first because the top
-# reads its views and its sign-off report, then the project's own scripts
+# reads its final views and its sign-off report, then the project's own
+# scripts
 # The top's partition database is found by a wildcard, which this make's
 # directory cache would answer from before the partition was built, so the
 # second make must not inherit it.
 signoff:
 	$(MAKE) signoff-eq_channel
+	env -u URIAL_CHANNEL_DB $(MAKE) abstract-eq_channel
 	env -u URIAL_CHANNEL_DB $(MAKE) signoff-urial_eq
 	env -u URIAL_CHANNEL_DB $(MAKE) check-scripts
 
