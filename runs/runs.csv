@@ -18,3 +18,4 @@ urial_eq-flathold-1,2026-12-20,urial_eq,final,-0.26,-0.49,-0.06,0,,,,0.25 ns hol
 urial_eq-flathold-2,2026-12-20,urial_eq,final,0.61,0.00,0.06,0,0,,,0.3 ns hold uncertainty at 103 input registers in the ECO only: flat hold -0.070 to +0.037 ns with flat setup unchanged at +0.545 ns
 urial_eq-signoff-2,2026-12-20,urial_eq,signoff,0.32,0.00,0.10,0,0,419720,,whole sign-off PASS after the input hold ECO; drop 0.59%; 15 min 47 s; figures recorded in runs/signoff.csv
 scripts-2,2026-12-20,both,scripts,0.55,0.00,0.04,,,,,all seven project scripts pass: flat hold +0.037 ns; power 8.0%/27.6%; drop 0.63%; scan, xprop, BIST, floorplan
+clean-signoff-1,2026-12-20,both,signoff,0.32,0.00,0.10,0,0,,84247,clean clone: eq_channel PASS (record 18 of 18); two faults of the signoff recipe fixed; urial_eq PASS with record; all seven scripts pass; views and top DEF identical to the working build
