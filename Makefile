@@ -78,7 +78,11 @@ include scripts/checks.mk
 # scripts
 # The top's partition database is found by a wildcard, which this make's
 # directory cache would answer from before the partition was built, so the
-# second make must not inherit it.
+# second make must not inherit it. SIGNOFF_ARGS passes flags such as
+# --release or --record to the sign-off command at both levels.
+SIGNOFF_ARGS ?=
+export SIGNOFF_ARGS
+
 signoff:
 	$(MAKE) signoff-eq_channel
 	env -u URIAL_CHANNEL_DB $(MAKE) abstract-eq_channel

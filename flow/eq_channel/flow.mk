@@ -176,7 +176,7 @@ $(CHANNEL_ABSTRACT)/READY: $(foreach corner,$(CHANNEL_ABSTRACT_CORNERS),$(CHANNE
 CHANNEL_SIGNOFF_OUT ?= build/signoff_eq_channel
 
 signoff-eq_channel: $(CHANNEL_FINAL)/eq_channel.gds
-	signoff run signoff/eq_channel.toml --out $(CHANNEL_SIGNOFF_OUT)
+	signoff run signoff/eq_channel.toml --out $(CHANNEL_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # ==========================================================================
 # Picture and checks

@@ -190,7 +190,7 @@ signoff-urial_eq: $(URIAL_FINAL)/urial_eq.gds $(URIAL_FINAL)/urial_eq.spef
 	done
 	@test -f $(URIAL_CHANNEL_REPORT) && test ! $(URIAL_CHANNEL_REPORT) -ot $(URIAL_CHANNEL_GDS) \
 	    || { echo "no partition sign-off on its present GDS"; exit 1; }
-	signoff run signoff/urial_eq.toml --out build/signoff_urial_eq
+	signoff run signoff/urial_eq.toml --out build/signoff_urial_eq $(SIGNOFF_ARGS)
 
 # ==========================================================================
 # Picture
