@@ -11,7 +11,7 @@ URIAL_VIEWER ?= openroad
 URIAL_FINAL := $(URIAL_BUILD)/final
 
 .PHONY: floorplan-urial_eq gpl-urial_eq place-urial_eq cts-urial_eq route-urial_eq final-urial_eq \
-    gds-urial_eq signoff-urial_eq abstract-eq_channel picture-urial_eq urial-force
+    gds-urial_eq signoff-urial_eq check-antenna-urial_eq abstract-eq_channel picture-urial_eq urial-force
 
 floorplan-urial_eq: $(URIAL_BUILD)/1_floorplan.odb
 gpl-urial_eq: $(URIAL_BUILD)/4_gpl.odb
@@ -191,6 +191,28 @@ signoff-urial_eq: $(URIAL_FINAL)/urial_eq.gds $(URIAL_FINAL)/urial_eq.spef
 	@test -f $(URIAL_CHANNEL_REPORT) && test ! $(URIAL_CHANNEL_REPORT) -ot $(URIAL_CHANNEL_GDS) \
 	    || { echo "no partition sign-off on its present GDS"; exit 1; }
 	signoff run signoff/urial_eq.toml --out build/signoff_urial_eq $(SIGNOFF_ARGS)
+
+# ==========================================================================
+# Stricter antenna check
+# ==========================================================================
+
+# The stricter deck is written from the kit's own into the build folder and
+# never kept in the project. A report left from an earlier run is removed
+# first, so that a deck that stops leaves none to be judged.
+URIAL_ANTENNA_DECK := $(URIAL_BUILD)/antenna_strict.drc
+
+$(URIAL_ANTENNA_DECK): $(URIAL_KIT_DECKS)/antenna.drc $(URIAL_FLOW)/antenna.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(URIAL_FLOW)/antenna.py deck $< $@
+
+check-antenna-urial_eq: $(URIAL_ANTENNA_DECK) $(URIAL_ANTENNA_GDS)
+	@mkdir -p $(URIAL_ANTENNA_OUT)
+	@rm -f $(URIAL_ANTENNA_OUT)/urial_eq.lyrdb $(URIAL_ANTENNA_OUT)/verdict.txt
+	klayout -b -r $(URIAL_ANTENNA_DECK) -rd input=$(abspath $(URIAL_ANTENNA_GDS)) -rd topcell=urial_eq \
+	    -rd report=$(abspath $(URIAL_ANTENNA_OUT))/urial_eq.lyrdb -rd threads=$(THREADS) \
+	    > $(URIAL_ANTENNA_OUT)/deck.log 2>&1 || { tail -20 $(URIAL_ANTENNA_OUT)/deck.log; echo "FAIL antenna: the deck stopped"; exit 1; }
+	@$(PYTHON) $(URIAL_FLOW)/antenna.py judge $(URIAL_ANTENNA_OUT)/urial_eq.lyrdb --limit $(URIAL_ANTENNA_LIMIT) \
+	    > $(URIAL_ANTENNA_OUT)/verdict.txt; status=$$?; cat $(URIAL_ANTENNA_OUT)/verdict.txt; exit $$status
 
 # ==========================================================================
 # Picture

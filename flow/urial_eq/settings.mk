@@ -215,3 +215,13 @@ export URIAL_SRAM_GDS            =  $(foreach m,$(URIAL_SRAMS),$(URIAL_KIT)/sg13
 URIAL_CHANNEL_REPORT             =  build/signoff_eq_channel/report.json
 # Minutes to wait for the partition's own sign-off run
 URIAL_SIGNOFF_WAIT               =  240
+
+# --------------------------------------------------------------------------
+# Stricter antenna check
+# --------------------------------------------------------------------------
+URIAL_KIT_DECKS                  =  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+URIAL_ANTENNA_GDS                ?= $(URIAL_BUILD)/final/urial_eq.gds
+URIAL_ANTENNA_OUT                ?= $(URIAL_BUILD)/antenna
+# Highest metal ratio that may stand. The kit's rule is 200, and the
+# sign-off notes on IHP (signoff help closing) accept up to 220 on this deck.
+URIAL_ANTENNA_LIMIT              ?= 220
