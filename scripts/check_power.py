@@ -22,6 +22,8 @@ ONE_CHANNEL_LIMIT = 0.40
 CORNER = "typ_1p20V_25C"
 SPEF_WORDS = ("typ", "nom")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+LEVELS = ("urial_eq", "u_chan0", "u_chan1", "u_chan2", "u_chan3")
+PARTS = ("logic", "clock", "sram")
 
 
 def libraries():
@@ -67,6 +69,56 @@ def read_report(text):
     return figures if "Total" in figures else None
 
 
+def read_levels(text):
+    block = re.search(r"^POWER levels begin$(.*?)^POWER levels end$", text, re.M | re.S)
+    if block is None:
+        return None
+    levels = {}
+    for line in block.group(1).splitlines():
+        words = line.split()
+        if len(words) == 6 and words[0] in LEVELS and words[1] in PARTS:
+            levels[(words[0], words[1])] = 1000.0 * float(words[5])
+    return levels
+
+
+# --------------------------------------------------------------------------
+# Run reports
+# --------------------------------------------------------------------------
+
+def level_rows(levels):
+    rows = [(level, [levels.get((level, part), 0.0) for part in PARTS]) for level in LEVELS]
+    partitions = [sum(levels.get((level, part), 0.0) for level in LEVELS[1:]) for part in PARTS]
+    block = [sum(levels.get((level, part), 0.0) for level in LEVELS) for part in PARTS]
+    return rows[:1] + [("partitions", partitions)] + rows[1:] + [("block", block)]
+
+
+def write_report(path, run, test, figures, ratios, args, spefs, mark):
+    lines = [f"Power of run {run} (+test={test}) at the typical corner ({CORNER}){mark}", ""]
+    lines.append(f"{'netlists':<12} {args.top}, {args.channel}")
+    lines.append(f"{'parasitics':<12} {spefs[0] or 'none'}, {spefs[1] or 'none'} (read for u_chan0 to u_chan3)")
+    lines.append(f"{'window':<12} {figures['window'] / 1000:.2f} us from {figures['start'] / 1000:.2f} us")
+    lines.append(f"{'activity':<12} {figures['pins']} cell pins given activity, {figures['annotated']} annotated")
+    lines.append("")
+    lines.append(f"{'Level':<12} {'Logic (mW)':>11} {'Clock (mW)':>11} {'SRAM (mW)':>11} {'Total (mW)':>11}")
+    for name, values in level_rows(figures["levels"]):
+        indent = "  " if name.startswith("u_chan") else ""
+        lines.append(f"{indent + name:<12} {values[0]:>11.3f} {values[1]:>11.3f} {values[2]:>11.3f} {sum(values):>11.3f}")
+    lines.append("")
+    lines.append("Logic is the sequential and combinational cells outside the clock network. The clock")
+    lines.append("network holds every cell whose outputs all carry a clock, clock gates included.")
+    summed = sum(figures["levels"].values())
+    lines.append(f"Summed over the cells {summed:.3f} mW, design total {figures['Total']:.3f} mW.")
+    lines.append("")
+    lines.append("Budget ratios of the three runs")
+    for label, value, limit in ratios:
+        shown = f"{100 * value:6.1f}%" if value is not None else "   n/a "
+        lines.append(f"  {label:<50} {shown}  (limit {100 * limit:.0f}%)")
+    if args.no_parasitics:
+        lines += ["", "Wires were left out, so these figures sign nothing off."]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Power of the testbench's workload, one_channel and idle runs on the netlists.",
@@ -93,6 +145,10 @@ def main():
         tests[run] = test
 
     faults = []
+    for run in RUNS:
+        stale = os.path.join(args.out, f"{run}_report.txt")
+        if os.path.isfile(stale):
+            os.remove(stale)
     libs = libraries()
     spefs = ("", "")
     if not args.no_parasitics:
@@ -147,6 +203,10 @@ def main():
             continue
         figures["cells"] = figures["Total"] - figures.get("Macro", 0.0) - figures.get("Pad", 0.0)
         figures["window"] = float(end.group(1)) - float(start.group(1))
+        figures["start"] = float(start.group(1))
+        figures["pins"] = pins
+        figures["annotated"] = annotated.group(1) if annotated else "none"
+        figures["levels"] = read_levels(text)
         results[run] = figures
 
     mark = " (estimate)" if estimate else ""
@@ -157,19 +217,31 @@ def main():
     if estimate:
         print("  SRAM power rests on views without access energy, so block figures are estimates")
 
+    idle_ratio = one_ratio = None
     if "workload" in results:
         full = results["workload"]
         if "idle" in results:
-            ratio = results["idle"]["cells"] / full["cells"]
+            idle_ratio = ratio = results["idle"]["cells"] / full["cells"]
             print(f"idle cells / full-load cells:       {100 * ratio:6.1f}%  (limit {100 * IDLE_LIMIT:.0f}%)")
             if ratio > IDLE_LIMIT:
                 faults.append(f"idle standard-cell power is {100 * ratio:.1f}% of full load")
         if "one_channel" in results:
-            ratio = results["one_channel"]["Total"] / full["Total"]
+            one_ratio = ratio = results["one_channel"]["Total"] / full["Total"]
             print(f"one-channel block / full-load block: {100 * ratio:6.1f}%  (limit {100 * ONE_CHANNEL_LIMIT:.0f}%)"
                   f"{mark}")
             if ratio > ONE_CHANNEL_LIMIT:
                 faults.append(f"one-channel block power is {100 * ratio:.1f}% of full load")
+
+    # One report a run, with the breakdown and both ratios
+    ratios = [("idle logic and clock / full-load logic and clock", idle_ratio, IDLE_LIMIT),
+              ("one-channel block / full-load block", one_ratio, ONE_CHANNEL_LIMIT)]
+    for run, figures in results.items():
+        report = os.path.join(args.out, f"{run}_report.txt")
+        if figures["levels"] is None:
+            print(f"  {run}: no breakdown by level in {args.out}/{run}_power.log, so no {report}")
+            continue
+        write_report(report, run, tests[run], figures, ratios, args, spefs, mark)
+        print(f"  {run}: report {report}")
     if args.no_parasitics:
         faults.append("wires left out, so these figures sign nothing off")
     if faults or len(results) != len(RUNS):
