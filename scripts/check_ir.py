@@ -19,10 +19,26 @@ def read_drop(path, level):
     report = json.load(open(path))
     if report.get("early") or "ir" in report.get("not_run", []):
         raise ValueError(f"{level}: {path} is not from a whole run (ir was not run)")
-    drop = report.get("figures", {}).get("ir_drop_pct")
+    figures = report.get("figures", {})
+    drop = figures.get("ir_drop_pct")
     if drop is None:
         raise ValueError(f"{level}: {path} holds no ir_drop_pct")
-    return float(drop), report.get("verdict", "?")
+    return float(drop), report.get("verdict", "?"), figures.get("ir_drop_mv"), figures.get("power_mw")
+
+
+def write_report(path, rows, total, paths):
+    lines = ["Static drop at full-load power, from each level's whole sign-off run", ""]
+    lines.append(f"{'Level':<12} {'Drop (%)':>9} {'Drop (mV)':>10} {'Power (mW)':>11}  {'Verdict':<8} Report")
+    for level, drop, verdict, millivolts, power in rows:
+        shown_mv = f"{float(millivolts):>10.2f}" if millivolts is not None else f"{'n/a':>10}"
+        shown_mw = f"{float(power):>11.2f}" if power is not None else f"{'n/a':>11}"
+        lines.append(f"{level:<12} {drop:>9.3f} {shown_mv} {shown_mw}  {verdict:<8} {paths[level]}")
+    verdict = "within" if total <= LIMIT_PCT else "over"
+    lines.append(f"{'combined':<12} {total:>9.3f}  {verdict} the limit of {LIMIT_PCT:.2f}% at full load "
+                 f"(2% at 1.25 times)")
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def main():
@@ -32,27 +48,34 @@ def main():
                "(an early run, which has no drop figure).")
     parser.add_argument("--channel", required=True, help="report.json of the partition's whole sign-off run")
     parser.add_argument("--top", required=True, help="report.json of the top's whole sign-off run")
+    parser.add_argument("--out", default="build/scripts/ir", help="folder of the report")
     args = parser.parse_args()
+
+    report = os.path.join(args.out, "report.txt")
+    if os.path.isfile(report):
+        os.remove(report)
 
     faults = []
     rows = []
-    for level, path in (("eq_channel", args.channel), ("urial_eq", args.top)):
+    paths = {"eq_channel": args.channel, "urial_eq": args.top}
+    for level, path in paths.items():
         try:
-            drop, verdict = read_drop(path, level)
-            rows.append((level, drop, verdict))
+            rows.append((level, *read_drop(path, level)))
         except (ValueError, json.JSONDecodeError) as error:
             faults.append(str(error))
 
     print(f"{'Level':<12} {'Drop (%)':>9}  Verdict")
-    for level, drop, verdict in rows:
+    for level, drop, verdict, _, _ in rows:
         print(f"{level:<12} {drop:>9.3f}  {verdict}")
     if faults:
         for fault in faults:
             print(f"  {fault}")
         print("FAIL ir: a level's drop is missing")
         return 1
-    total = sum(drop for _, drop, _ in rows)
+    total = sum(row[1] for row in rows)
     print(f"{'combined':<12} {total:>9.3f}  limit {LIMIT_PCT:.2f}% at full load")
+    write_report(report, rows, total, paths)
+    print(f"  report {report}")
     if total > LIMIT_PCT:
         print(f"FAIL ir: combined drop {total:.3f}% exceeds {LIMIT_PCT:.2f}%")
         return 1
