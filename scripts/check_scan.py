@@ -14,6 +14,33 @@ from gatelevel import CheckError, fail, kit_models, read_netlist, simulate, trac
 
 CHANNEL_CHAINS = 4
 PARTITIONS = [f"u_chan{index}" for index in range(4)]
+SHIFT_MHZ = 20.0
+
+
+def chain_route(index):
+    if index < 16:
+        return f"u_chan{index // 4} chain {index % 4}"
+    return "top, apb_clk" if index == 19 else "top, core_clk"
+
+
+def write_report(path, chains, results, verdict):
+    shifted = {int(row[0]): row for row in results}
+    lines = ["Scan chains traced in the netlists and shifted in simulation", ""]
+    lines.append(f"{'Chain':>5}  {'Length':>6}  Inverted  {'Route':<17} {'Compared':>8}  {'Wrong':>5}")
+    for chain in chains:
+        index = chain["chain"]
+        row = shifted.get(index)
+        compared, wrong = (row[2], row[3]) if row else ("-", "-")
+        lines.append(f"{index:>5}  {chain['length']:>6}  {chain['inverted']:>8}  {chain_route(index):<17} "
+                     f"{compared:>8}  {wrong:>5}")
+    longest = max(chain["length"] for chain in chains)
+    lines.append("")
+    lines.append(f"{sum(chain['length'] for chain in chains)} flops on {len(chains)} chains. The longest holds "
+                 f"{longest}, so a load takes {longest} shift cycles, {longest / SHIFT_MHZ:.1f} us at "
+                 f"{SHIFT_MHZ:.0f} MHz.")
+    lines.append(f"Shift simulation: SCAN {verdict}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def main():
@@ -26,6 +53,10 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    report = os.path.join(args.out, "chains.txt")
+    if os.path.isfile(report):
+        os.remove(report)
 
     # Chain trace
     channel = read_netlist(args.channel).get("eq_channel")
@@ -55,9 +86,7 @@ def main():
 
     print(f"{'Chain':>5}  {'Length':>6}  Inverted  Route")
     for chain in top_chains:
-        index = chain["chain"]
-        route = f"u_chan{index // 4} chain {index % 4}" if index < 16 else "top"
-        print(f"{index:>5}  {chain['length']:>6}  {chain['inverted']:>8}  {route}")
+        print(f"{chain['chain']:>5}  {chain['length']:>6}  {chain['inverted']:>8}  {chain_route(chain['chain'])}")
     if faults:
         for fault in faults:
             print(f"  {fault}")
@@ -74,6 +103,8 @@ def main():
     if status != 0 or verdict is None or len(results) != 20:
         print("\n".join(text.splitlines()[-20:]))
         fail(f"scan: simulation did not complete (exit {status}, log {args.out}/scan_shift.log)")
+    write_report(report, top_chains, results, verdict.group(1))
+    print(f"  report {report}")
     for chain, length, compared, wrong, first in results:
         if int(wrong):
             print(f"  chain {chain}: {wrong} of {compared} bits wrong, first at shift cycle {first}")
