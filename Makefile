@@ -89,7 +89,11 @@ signoff:
 	env -u URIAL_CHANNEL_DB $(MAKE) signoff-urial_eq
 	env -u URIAL_CHANNEL_DB $(MAKE) check-scripts
 
-HANDOFF := build/handoff
+# ==========================================================================
+# Hand-off
+# ==========================================================================
+
+HANDOFF   ?= build/handoff
 TOP_VIEWS := build/urial_eq/views
 
 # The top's own views, one corner a session as for the partition
@@ -109,15 +113,62 @@ $(foreach corner,slow typ fast,$(eval $(call top_view,$(corner))))
 
 views-urial_eq: $(foreach corner,slow typ fast,$(TOP_VIEWS)/urial_eq_$(corner).lib)
 
-handoff: gds-eq_channel abstract-eq_channel gds-urial_eq final-urial_eq views-urial_eq
+# Views of a level as name=source. The nominal SPEF is the typical corner's.
+HANDOFF_VIEWS_eq_channel := build/eq_channel/abstract
+HANDOFF_VIEWS_urial_eq   := $(TOP_VIEWS)
+
+handoff_views = $(1)/$(1).gds=build/$(1)/final/$(1).gds \
+    $(1)/$(1).lef=$(HANDOFF_VIEWS_$(1))/$(1).lef \
+    $(foreach corner,slow typ fast,$(1)/$(1)_$(corner).lib=$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib) \
+    $(1)/$(1).v=build/$(1)/final/$(1).v \
+    $(1)/$(1)_slow.spef=build/$(1)/final/$(1)_slow.spef \
+    $(1)/$(1)_typ.spef=build/$(1)/final/$(1).spef \
+    $(1)/$(1)_fast.spef=build/$(1)/final/$(1)_fast.spef \
+    $(1)/$(1).def=build/$(1)/final/$(1).def \
+    $(1)/$(1).sdc=constraints/$(1).sdc \
+    $(1)/$(1).limits.toml=signoff/$(1).limits.toml
+
+# Reports of the project's scripts on this build
+HANDOFF_REPORTS := $(foreach run,workload one_channel idle,reports/power_$(run).txt=$(CHECK_BUILD)/power/$(run)_report.txt) \
+    reports/ir.txt=$(CHECK_BUILD)/ir/report.txt \
+    reports/bist.txt=$(CHECK_BUILD)/bist/report.txt \
+    reports/bist.log=$(CHECK_BUILD)/bist/bist.log \
+    reports/scan_chains.txt=$(CHECK_BUILD)/scan/chains.txt \
+    reports/scan_shift.log=$(CHECK_BUILD)/scan/scan_shift.log \
+    eq_channel/signoff_report.json=$(CHANNEL_SIGNOFF_OUT)/report.json \
+    urial_eq/signoff_report.json=$(TOP_SIGNOFF_OUT)/report.json
+
+# Tables written from the views
+HANDOFF_TABLES := $(foreach level,eq_channel urial_eq,$(level)/$(level)_pins.txt $(level)/$(level)_latency.txt) \
+    constraint_modes.txt
+
+define handoff_tables
+-$(PYTHON) scripts/handoff_tables.py pins --lef $(HANDOFF_VIEWS_$(1))/$(1).lef --macro $(1) \
+    --out $(HANDOFF)/$(1)/$(1)_pins.txt
+-$(PYTHON) scripts/handoff_tables.py latency $(foreach corner,slow typ fast,--lib $(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib) \
+    --out $(HANDOFF)/$(1)/$(1)_latency.txt
+endef
+
+# The scripts run again here, so that every report comes from the views
+# being handed off and none is left from an older build.
+handoff: gds-eq_channel abstract-eq_channel gds-urial_eq final-urial_eq views-urial_eq spef-eq_channel spef-urial_eq
+	$(MAKE) --no-print-directory check-scan check-power check-ir check-bist
+	$(MAKE) --no-print-directory handoff-files
+
+# Collection alone, from whatever the build folder holds. A table that
+# cannot be written is left out, and the manifest step then fails on it
+# along with every other missing file.
+.PHONY: handoff-files
+
+handoff-files:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/eq_channel $(HANDOFF)/urial_eq
-	cp build/eq_channel/final/eq_channel.gds build/eq_channel/final/eq_channel.v \
-	    build/eq_channel/final/eq_channel.spef build/eq_channel/final/eq_channel.def \
-	    build/eq_channel/abstract/eq_channel.lef build/eq_channel/abstract/eq_channel_*.lib \
-	    constraints/eq_channel.sdc $(HANDOFF)/eq_channel/
-	cp build/urial_eq/final/urial_eq.gds build/urial_eq/final/urial_eq.v \
-	    build/urial_eq/final/urial_eq.spef build/urial_eq/final/urial_eq.def \
-	    $(TOP_VIEWS)/urial_eq.lef $(TOP_VIEWS)/urial_eq_*.lib \
-	    constraints/urial_eq.sdc $(HANDOFF)/urial_eq/
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs md5sum > MANIFEST
+	$(call handoff_tables,eq_channel)
+	$(call handoff_tables,urial_eq)
+	-$(PYTHON) scripts/handoff_tables.py modes --sdc constraints/urial_eq.sdc --sdc constraints/eq_channel.sdc \
+	    --out $(HANDOFF)/constraint_modes.txt
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) \
+	    $(foreach pair,$(call handoff_views,eq_channel) $(call handoff_views,urial_eq) $(HANDOFF_REPORTS),--file $(pair)) \
+	    $(foreach table,$(HANDOFF_TABLES),--made $(table)) \
+	    --signoff eq_channel $(CHANNEL_SIGNOFF_OUT)/report.json build/eq_channel/final/eq_channel.gds \
+	    --signoff urial_eq $(TOP_SIGNOFF_OUT)/report.json build/urial_eq/final/urial_eq.gds
