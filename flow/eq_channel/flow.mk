@@ -11,7 +11,7 @@ CHANNEL_FINAL   := $(EQ_CHANNEL_BUILD)/final
 CHANNEL_VIEWER          ?= openroad
 
 .PHONY: floorplan-eq_channel gpl-eq_channel place-eq_channel cts-eq_channel grt-eq_channel route-eq_channel final-eq_channel gds-eq_channel \
-        abstract-eq_channel signoff-eq_channel picture-eq_channel \
+        spef-eq_channel abstract-eq_channel signoff-eq_channel picture-eq_channel \
         check-eq_channel check-floorplan-eq_channel check-lead-eq_channel FORCE
 
 floorplan-eq_channel: $(EQ_CHANNEL_BUILD)/1_floorplan.odb
@@ -22,6 +22,7 @@ grt-eq_channel: $(EQ_CHANNEL_BUILD)/7_grt.odb
 route-eq_channel: $(EQ_CHANNEL_BUILD)/8_route.odb
 final-eq_channel: $(CHANNEL_FINAL)/eq_channel.def
 gds-eq_channel: $(CHANNEL_FINAL)/eq_channel.gds
+spef-eq_channel: $(foreach corner,$(CHANNEL_RC_CORNERS),$(CHANNEL_FINAL)/eq_channel_$(corner).spef)
 
 # ==========================================================================
 # Content stamps
@@ -136,6 +137,27 @@ $(CHANNEL_FINAL)/eq_channel.gds: $(CHANNEL_FINAL)/eq_channel.def $(EQ_CHANNEL_FL
 	    -rd cell_gds="$(CHANNEL_CELL_GDS) $(CHANNEL_MACRO_GDS)" > $(EQ_CHANNEL_LOGS)/gds.log 2>&1 \
 	    || { tail -20 $(EQ_CHANNEL_LOGS)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(EQ_CHANNEL_LOGS)/gds.log
+
+# ==========================================================================
+# Parasitics by corner
+# ==========================================================================
+
+# The nominal SPEF of the final stage stays as it is. Each corner is
+# extracted again from the final DEF in a session of its own.
+$(EQ_CHANNEL_BUILD)/corners.md5: FORCE $(CHANNEL_FINAL)/eq_channel.def
+	$(call content_stamp,$(CHANNEL_FINAL)/eq_channel.def $(EQ_CHANNEL_FLOW)/extract_corner.tcl,CHANNEL_TECH_LEF CHANNEL_CELL_LEF \
+	    CHANNEL_MACRO_LEFS CHANNEL_RC_RULES CHANNEL_VIA_RESISTANCE CHANNEL_EXTRACT_TOOL $(foreach corner,$(CHANNEL_RC_CORNERS),CHANNEL_CAP_SCALE_$(corner)))
+
+define channel_corner_spef
+$(CHANNEL_FINAL)/eq_channel_$(1).spef: $(EQ_CHANNEL_BUILD)/corners.md5
+	@mkdir -p $(EQ_CHANNEL_LOGS)
+	CHANNEL_EXTRACT_DEF=$(CHANNEL_FINAL)/eq_channel.def CHANNEL_EXTRACT_SPEF=$$@ CHANNEL_CAP_SCALE=$(CHANNEL_CAP_SCALE_$(1)) \
+	    $(CHANNEL_EXTRACT_TOOL) -threads $(CHANNEL_EXTRACT_THREADS) -no_splash -exit $(EQ_CHANNEL_FLOW)/extract_corner.tcl \
+	    > $(EQ_CHANNEL_LOGS)/extract_$(1).log 2>&1 || { tail -20 $(EQ_CHANNEL_LOGS)/extract_$(1).log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "extract $(1): no SPEF written"; exit 1; }
+endef
+
+$(foreach corner,$(CHANNEL_RC_CORNERS),$(eval $(call channel_corner_spef,$(corner))))
 
 # ==========================================================================
 # Abstract views

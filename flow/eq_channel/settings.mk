@@ -157,6 +157,15 @@ export CHANNEL_ECO_SPREAD_ROWS     = 2
 export CHANNEL_ECO_SPREAD_ROUNDS   = 3
 
 # --------------------------------------------------------------------------
+# Parasitics by corner
+# --------------------------------------------------------------------------
+# Capacitance factor over the nominal extraction, resistance kept, as
+# sign-off derives its slow (max RC) and fast (min RC) corners
+export CHANNEL_RC_CORNERS          = slow fast
+export CHANNEL_CAP_SCALE_slow      = 1.12
+export CHANNEL_CAP_SCALE_fast      = 0.88
+
+# --------------------------------------------------------------------------
 # GDS
 # --------------------------------------------------------------------------
 export CHANNEL_GDS_TOOL            = klayout
