@@ -140,7 +140,7 @@ HANDOFF_REPORTS := $(foreach run,workload one_channel idle,reports/power_$(run).
 
 # Tables written from the views
 HANDOFF_TABLES := $(foreach level,eq_channel urial_eq,$(level)/$(level)_pins.txt $(level)/$(level)_latency.txt) \
-    constraint_modes.txt
+    urial_eq/urial_eq_feeds.txt constraint_modes.txt
 
 define handoff_tables
 -$(PYTHON) scripts/handoff_tables.py pins --lef $(HANDOFF_VIEWS_$(1))/$(1).lef --macro $(1) \
@@ -165,6 +165,8 @@ handoff-files:
 	mkdir -p $(HANDOFF)/eq_channel $(HANDOFF)/urial_eq
 	$(call handoff_tables,eq_channel)
 	$(call handoff_tables,urial_eq)
+	-$(PYTHON) scripts/handoff_tables.py feeds --config signoff/urial_eq.toml --ir $(TOP_SIGNOFF_OUT)/ir \
+	    --report $(TOP_SIGNOFF_OUT)/report.json --volts 1.20 --out $(HANDOFF)/urial_eq/urial_eq_feeds.txt
 	-$(PYTHON) scripts/handoff_tables.py modes --sdc constraints/urial_eq.sdc --sdc constraints/eq_channel.sdc \
 	    --out $(HANDOFF)/constraint_modes.txt
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) \

@@ -5,9 +5,12 @@
 # ==========================================================================
 
 import argparse
+import csv
+import json
 import os
 import re
 import sys
+import tomllib
 
 EDGE_TOLERANCE = 0.01
 
@@ -229,6 +232,77 @@ def latency_table(arguments):
 
 
 # --------------------------------------------------------------------------
+# Feed point currents from the sign-off run's drop analysis
+# --------------------------------------------------------------------------
+
+def read_segments(path):
+    need(path)
+    segments = []
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            try:
+                ends = [(row[f"Node{end} Layer"], float(row[f"Node{end} X location"]),
+                         float(row[f"Node{end} Y location"])) for end in (0, 1)]
+                segments.append((ends[0], ends[1], abs(float(row["Current"]))))
+            except (KeyError, ValueError):
+                raise TableError(f"{path} is not a segment current table")
+    if not segments:
+        raise TableError(f"{path} holds no segments")
+    return segments
+
+
+def feed_current(segments, layer, x, y, reach):
+    """Current through the boundary of the grid nodes within reach of a
+    feed point. Every node of a source sits at the rail's own voltage, so no
+    current flows back into it and the boundary sum is what the point feeds."""
+    def near(node):
+        return node[0] == layer and abs(node[1] - x) <= reach and abs(node[2] - y) <= reach
+    nodes = 0
+    current = 0.0
+    for first, second, amperes in segments:
+        inside = (near(first), near(second))
+        nodes += inside.count(True)
+        if inside[0] != inside[1]:
+            current += amperes
+    if not nodes:
+        raise TableError(f"no grid node on {layer} within {reach} um of ({x}, {y})")
+    return current
+
+
+def feed_table(arguments):
+    config = tomllib.loads(need(arguments.config))
+    sources = config.get("power", {}).get("sources", {})
+    if not sources:
+        raise TableError(f"{arguments.config} gives no feed points")
+    report = json.loads(need(arguments.report))
+    power = report.get("figures", {}).get("power_mw")
+    if power is None:
+        raise TableError(f"{arguments.report} holds no power_mw")
+    expected = float(power) / arguments.volts
+
+    lines = ["Current of each feed point at full load, from the static drop analysis of the sign-off run",
+             f"Power {float(power):.2f} mW at {arguments.volts:.2f} V, so {expected:.2f} mA a rail "
+             f"({arguments.report})", ""]
+    lines.append(f"{'Net':<5} {'Layer':<10} {'x (um)':>10} {'y (um)':>10} {'Current (mA)':>13} {'Share':>7}")
+    faults = []
+    for net, points in sources.items():
+        segments = read_segments(os.path.join(arguments.ir, f"{net}.current.csv"))
+        currents = [1000.0 * feed_current(segments, layer, x, y, arguments.reach) for layer, x, y in points]
+        total = sum(currents)
+        for (layer, x, y), current in zip(points, currents):
+            lines.append(f"{net:<5} {layer:<10} {x:>10.3f} {y:>10.3f} {current:>13.3f} "
+                         f"{100 * current / total if total else 0:>6.1f}%")
+        lines.append(f"{net:<5} {'all':<10} {'':>10} {'':>10} {total:>13.3f} {'':>7}")
+        if abs(total - expected) > arguments.tolerance * expected:
+            faults.append(f"{net} feeds {total:.2f} mA in all, not the {expected:.2f} mA of the run's power")
+    if faults:
+        raise TableError("; ".join(faults))
+    lines += ["", f"Each point takes the segments that leave the grid nodes within {arguments.reach} um of it,",
+              "from ir/NET.current.csv of the same run. The static analysis is at the typical corner."]
+    write(arguments.out, lines)
+
+
+# --------------------------------------------------------------------------
 # Constraint modes
 # --------------------------------------------------------------------------
 
@@ -279,6 +353,15 @@ def main():
     latency.add_argument("--slew", type=float, action="append", help="input slew in ns, repeatable")
     latency.add_argument("--out", required=True)
 
+    feeds = commands.add_parser("feeds", help="current of each feed point from the sign-off drop analysis")
+    feeds.add_argument("--config", required=True, help="sign-off configuration with [power] sources")
+    feeds.add_argument("--ir", required=True, help="ir folder of the whole sign-off run")
+    feeds.add_argument("--report", required=True, help="report.json of the same run")
+    feeds.add_argument("--volts", type=float, default=1.2)
+    feeds.add_argument("--reach", type=float, default=5.0, help="um around a point that count as its nodes")
+    feeds.add_argument("--tolerance", type=float, default=0.02, help="share by which the sum may miss")
+    feeds.add_argument("--out", required=True)
+
     modes = commands.add_parser("modes", help="note of the constraint modes and their selection")
     modes.add_argument("--sdc", action="append", required=True)
     modes.add_argument("--out", required=True)
@@ -287,7 +370,8 @@ def main():
     if arguments.command == "latency" and not arguments.slew:
         arguments.slew = [0.05, 0.2]
     try:
-        {"pins": pin_table, "latency": latency_table, "modes": mode_note}[arguments.command](arguments)
+        {"pins": pin_table, "latency": latency_table, "feeds": feed_table,
+         "modes": mode_note}[arguments.command](arguments)
     except TableError as error:
         print(f"FAIL handoff {arguments.command}: {error}")
         if os.path.isfile(arguments.out):
