@@ -49,6 +49,8 @@ level's files are listed in the following table.
    sign-off            signoff_report.json                       whole sign-off run of the level
    pins                LEVEL_pins.txt                            written from the LEF (Section 3)
    clock latency       LEVEL_latency.txt                         written from the Liberty (Section 5)
+   feed points         urial_eq_feeds.txt, top only              written from the sign-off drop analysis
+                                                                 (Section 4)
    =================== ========================================= ==========================================
 
 The corners of the views are given below. The SRAM views of the fast corner
@@ -107,6 +109,13 @@ layer and the supply straps of each net. The same table of the partition is
 ``eq_channel/eq_channel_pins.txt``. The partition's signal pins lie on
 Metal4 along its north edge, and its supply pins are TopMetal1 straps.
 
+In the top's final database of 2026-12-20 (``make final-urial_eq``, its LEF
+written from ``urial_eq.odb`` and tabulated by ``handoff_tables.py pins``)
+there are 134 pins on the north edge, 83 on the west edge between
+y = 1,373.8 and 1,461.2 um, and 69 on the east edge between y = 1,403.2 and
+1,493.1 um. The supply pins are 40 VDD and 41 VSS straps of 10 um on
+TopMetal2, running east to west.
+
 4 Power
 =======
 
@@ -133,10 +142,12 @@ Each rail carries the block's whole current, which is its power over the
 120.7 mW in run ``urial_eq-signoff-2``, or 100.6 mA a rail, and its static
 drop analysis rests on that figure. The project's own full-load run on the
 netlists gave 146.2 mW (run ``scripts-2``), or 121.8 mA a rail. Both are
-estimates at the typical corner. How the current divides among the five
-points follows from the sign-off command's drop analysis of the final top
-and has not been taken from it. The sign-off command does not judge current
-density.
+estimates at the typical corner. ``make handoff`` writes the current of
+each point into ``urial_eq/urial_eq_feeds.txt`` from the segment currents of
+the top's sign-off drop analysis, and stops if a rail's points do not add up
+to the run's power over 1.20 V within 2%. That table needs the top's whole
+sign-off run, which did not exist for this note. The sign-off command does
+not judge current density.
 
 4.2 Static drop
 ---------------
@@ -184,6 +195,23 @@ block power 27.6% (limit 40%). The hand-off reports
 partition ``u_chan0`` to ``u_chan3``) and into logic, clock network and
 SRAMs, with both ratios.
 
+The full-load run on the final netlists of 2026-12-20 splits as shown below
+(``make check-power`` with the top's SPEF of its routed database before the
+ECO, since the final one did not yet exist, so these are estimates). Its
+block total, 146.2 mW, equals that of run ``scripts-2``. Logic counts the
+cells outside the clock network.
+
+.. table:: Full-load power by level, typical corner
+
+   ===================== ============= =========== ========== =============
+   Level                 Logic (mW)    Clock (mW)  SRAM (mW)  Total (mW)
+   ===================== ============= =========== ========== =============
+   top's own logic       12.6          7.2         1.4        21.2
+   each partition        16.6 to 19.9  5.7         7.3        29.6 to 33.0
+   four partitions       72.8          22.8        29.4       125.0
+   block                 85.4          30.0        30.8       146.2
+   ===================== ============= =========== ========== =============
+
 5 Clocks
 ========
 
@@ -198,6 +226,21 @@ corner and clock pin at input slews of 0.05 and 0.2 ns, in
 The top's views are written with the partitions as their abstract views, so
 the top's latency figures are estimates with respect to the partitions'
 insides.
+
+The partition's views of 2026-12-20 (``make abstract-eq_channel``, dated
+10:50 UTC in ``READY``) give ``core_clk`` the insertion delays below, at an
+input slew of 0.05 ns, the earlier of rise and fall for the minimum and the
+later for the maximum.
+
+.. table:: Partition clock latency from its Liberty views
+
+   ====== ========= =========
+   Corner Minimum   Maximum
+   ====== ========= =========
+   slow   0.971 ns  1.688 ns
+   typ    0.632 ns  1.110 ns
+   fast   0.437 ns  0.768 ns
+   ====== ========= =========
 
 The top's sign-off run ``urial_eq-signoff-1`` measured 2.86 ns of clock
 latency at the slow corner over the top's own registers. That figure leaves
@@ -286,22 +329,36 @@ chains run from ``scan_in[n]`` to ``scan_out[n]`` and shift at up to
    19       apb_clk      top
    ======== ============ ==================================================
 
-The chains hold 15,914 flops (run ``scripts-2``). A load takes as many
-shift cycles as the longest chain holds, at 50 ns a cycle. The length of
-every chain and the resulting shift time are given in
-``reports/scan_chains.txt`` of the hand-off. The shift simulation of each
-chain is in ``reports/scan_shift.log``.
+A load takes as many shift cycles as the longest chain holds, at 50 ns a
+cycle. On the final netlists of 2026-12-20 (``make check-scan``) the chains
+hold 15,914 flops, and the longest holds 1,300, so a load takes 1,300 shift
+cycles or 65.0 us at 20 MHz. The chain lengths are given below. The hand-off
+repeats them for its own build in ``reports/scan_chains.txt``, and the shift
+simulation of each chain in ``reports/scan_shift.log``.
+
+.. table:: Chain lengths (make check-scan, 2026-12-20)
+
+   ============================== ========
+   Chains                         Flops
+   ============================== ========
+   4p, 4p + 1, 4p + 3 (p = 0..3)  734
+   4p + 2 (p = 0..3)              733
+   16, 17                         1,300
+   18                             1,298
+   19                             276
+   ============================== ========
 
 8.2 Memory BIST
 ---------------
 
 Raising ``mbist_en`` runs March SS (22 operations a word) on all 14 SRAMs in
 lock step, which is 22 x 256 = 5,632 operations. The block discards traffic
-and holds its functional logic in reset while it runs. On the netlists
-``mbist_done`` rose 5,647 core cycles after ``mbist_en`` (run
-``scripts-1``), 40.3 us at 7.142 ns. ``mbist_done`` and ``mbist_fail`` hold
-until ``mbist_en`` falls. ``reports/bist.txt`` lists each SRAM with its bit
-in BIST_FAIL and the cycle count of the build being handed off.
+and holds its functional logic in reset while it runs. On the final netlists
+of 2026-12-20 ``mbist_done`` rose 5,646 core cycles after ``mbist_en``
+(``make check-bist``), which is 40.3 us at 7.142 ns, with ``mbist_fail``
+low. ``mbist_done`` and ``mbist_fail`` hold until ``mbist_en`` falls.
+``reports/bist.txt`` lists each SRAM with its bit in BIST_FAIL and the cycle
+count of the build being handed off.
 
 9 SRAM timing models
 ====================
@@ -339,10 +396,12 @@ to an enabled or busy channel completes with PSLVERR.
 
 The items below were not checked for the hand-off.
 
-* ``make handoff`` has not yet run on a complete build. The partition was
-  being rebuilt and the top was not yet laid out again, so the hand-off
-  tables and reports were written only in parts on the partition's routed
-  database and on the synthesized netlists.
+* ``make handoff`` has not yet run on a complete build. On 2026-12-20 the
+  partition's final views, corner SPEFs and sign-off run existed, and the
+  top's final database and netlist, but not the top's SPEFs, views or
+  sign-off run. The scan and BIST reports, the power breakdown (with the
+  top's SPEF from before its ECO) and the pin tables of both levels were
+  written on that build.
 * The current of each feed point, and current density in the grid.
 * Power at the slow and fast corners, and SRAM power beyond the typical
   view's access energy.
