@@ -96,14 +96,19 @@ signoff:
 HANDOFF   ?= build/handoff
 TOP_VIEWS := build/urial_eq/views
 
-# The top's own views, one corner a session as for the partition
+# The top's own views, one corner a session as for the partition, each on
+# its corner's parasitics
+TOP_VIEW_SPEF_slow := build/urial_eq/final/urial_eq_slow.spef
+TOP_VIEW_SPEF_typ  := build/urial_eq/final/urial_eq.spef
+TOP_VIEW_SPEF_fast := build/urial_eq/final/urial_eq_fast.spef
+
 define top_view
-$(TOP_VIEWS)/urial_eq_$(1).lib: build/urial_eq/final/urial_eq.odb build/urial_eq/final/urial_eq.spef \
+$(TOP_VIEWS)/urial_eq_$(1).lib: build/urial_eq/final/urial_eq.odb $(TOP_VIEW_SPEF_$(1)) \
         build/eq_channel/abstract/eq_channel_$(1).lib flow/urial_eq/views.tcl constraints/urial_eq.sdc
 	mkdir -p $(TOP_VIEWS)
 	URIAL_VIEW_CORNER=$(1) URIAL_VIEW_DIR=$(TOP_VIEWS) URIAL_VIEW_LIBS="$(call urial_corner_libs,$(1))" \
 	    URIAL_VIEW_CHANNEL_LIB=build/eq_channel/abstract/eq_channel_$(1).lib \
-	    URIAL_VIEW_DB=build/urial_eq/final/urial_eq.odb URIAL_VIEW_SPEF=build/urial_eq/final/urial_eq.spef \
+	    URIAL_VIEW_DB=build/urial_eq/final/urial_eq.odb URIAL_VIEW_SPEF=$(TOP_VIEW_SPEF_$(1)) \
 	    $(PNR) -threads $(THREADS) -no_splash -exit -log $(TOP_VIEWS)/views_$(1).log flow/urial_eq/views.tcl \
 	    > /dev/null 2>&1 || { tail -30 $(TOP_VIEWS)/views_$(1).log; exit 1; }
 	@test -s $$@ || { echo "views $(1): no Liberty written"; exit 1; }
