@@ -290,8 +290,9 @@ without error.
 
 APB registers answer with no wait state. A core register is reached through a
 request and acknowledge handshake across the clock boundary, so its transfer
-holds ``apb_pready`` low for about 4 APB cycles. While the core is in reset
-such an access completes with PSLVERR.
+holds ``apb_pready`` low for about 4 APB cycles, or about 8 for a coefficient
+access. Section 7.1 gives the bounds. While the core is in reset such an
+access completes with PSLVERR.
 
 .. table:: Register map
 
@@ -318,6 +319,34 @@ or access in flight, or while the scheduler holds a beat or an open packet for
 it. The busy bits read 0 during BIST, which holds that logic in reset. DROPSn
 clears when read (RC). COEF_CMD reads 0, and after a read of the FIR memory
 bits 63:48 of COEF_RHI read 0. All core registers reset to 0.
+
+7.1 Access time
+---------------
+
+An access to a core register is handed to the core through a two-flop
+synchronizer, at most 3 core cycles after the APB side raises its request.
+The core acknowledges every access it has been handed within 13 core cycles.
+The longest case is a coefficient read that must first start a stopped
+partition's clock. A BIST entry or a core reset during an access can only
+shorten it, because either one ends the partition's part of the access at
+once (Sections 2.1 and 9).
+
+The bounds at the port follow from these figures and from the synchronizer
+that returns the acknowledge. They are counted from the rising ``apb_clk``
+edge that samples the setup phase to the rising edge that raises
+``apb_pready``, in core cycles (TC) and APB cycles (TA). The first access to a
+core register after an APB reset can also wait for an access that the reset
+abandoned (Section 2.2). The bounds are listed below.
+
+.. table:: Access time
+
+   ============================================= ============= ===================
+   Access                                        Bound         At 7.142 and 20 ns
+   ============================================= ============= ===================
+   APB register or unlisted address              0             0 ns
+   core register                                 19 TC + 4 TA  216 ns
+   first core register access after an APB reset 33 TC + 8 TA  396 ns
+   ============================================= ============= ===================
 
 8 Coefficient memories
 ======================
