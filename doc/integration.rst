@@ -77,9 +77,10 @@ or empty, when a level's sign-off report is older than its GDS or does not
 pass, or when a script fails.
 
 Each Liberty view is written without the port drivers of the constraints,
-so that no boundary arc carries a cell of one corner. Path exceptions given
-with ``-through`` or ``-to`` are left out of the timing models, so a model
-can be tighter than the block.
+so that no boundary arc carries a cell of one corner. The top's slow and
+fast views are written on that corner's SPEF, and the partition's views on
+its nominal SPEF. Path exceptions given with ``-through`` or ``-to`` are
+left out of the timing models, so a model can be tighter than the block.
 
 3 Outline and pins
 ==================
@@ -315,9 +316,14 @@ provide, as ``constraint_modes.txt`` notes.
 8.1 Scan
 --------
 
-With ``test_mode`` high, ``scan_en`` high opens every clock gate. The 20
-chains run from ``scan_in[n]`` to ``scan_out[n]`` and shift at up to
-20 MHz, as the following table lists.
+A scan session holds ``test_mode`` high throughout, which bypasses the reset
+synchronizers, so ``core_rst_n`` and ``apb_rst_n`` drive the resets directly
+and must be high while patterns are shifted and captured. ``scan_en`` high
+opens every clock gate and selects the scan inputs, and both clocks then run
+at up to 20 MHz for the shift. This shift, with the resets released and
+both clocks at 50 ns, is what was simulated on the netlists. The 20
+chains run from ``scan_in[n]`` to ``scan_out[n]``, as the following table
+lists.
 
 .. table:: Scan chains
 
@@ -351,9 +357,13 @@ simulation of each chain in ``reports/scan_shift.log``.
 8.2 Memory BIST
 ---------------
 
+BIST runs in functional mode with both clocks at their functional rates.
 Raising ``mbist_en`` runs March SS (22 operations a word) on all 14 SRAMs in
 lock step, which is 22 x 256 = 5,632 operations. The block discards traffic
-and holds its functional logic in reset while it runs. On the final netlists
+and holds its functional logic in reset while it runs. The tester then waits
+for ``mbist_done``, reads ``mbist_fail`` and lowers ``mbist_en``, after
+which the block is in its reset state and the coefficients must be written
+again. On the final netlists
 of 2026-12-20 ``mbist_done`` rose 5,646 core cycles after ``mbist_en``
 (``make check-bist``), which is 40.3 us at 7.142 ns, with ``mbist_fail``
 low. ``mbist_done`` and ``mbist_fail`` hold until ``mbist_en`` falls.
@@ -403,6 +413,7 @@ The items below were not checked for the hand-off.
   top's SPEF from before its ECO) and the pin tables of both levels were
   written on that build.
 * The current of each feed point, and current density in the grid.
+* Scan capture. Only the shift through every chain was simulated.
 * Power at the slow and fast corners, and SRAM power beyond the typical
   view's access energy.
 * Timing across the partition boundary by the Liberty views against flat
