@@ -110,13 +110,6 @@ layer and the supply straps of each net. The same table of the partition is
 ``eq_channel/eq_channel_pins.txt``. The partition's signal pins lie on
 Metal4 along its north edge, and its supply pins are TopMetal1 straps.
 
-In the top's final database of 2026-12-20 (``make final-urial_eq``, its LEF
-written from ``urial_eq.odb`` and tabulated by ``handoff_tables.py pins``)
-there are 134 pins on the north edge, 83 on the west edge between
-y = 1,373.8 and 1,461.2 um, and 69 on the east edge between y = 1,403.2 and
-1,493.1 um. The supply pins are 40 VDD and 41 VSS straps of 10 um on
-TopMetal2, running east to west.
-
 4 Power
 =======
 
@@ -360,15 +353,15 @@ simulation of each chain in ``reports/scan_shift.log``.
 BIST runs in functional mode with both clocks at their functional rates.
 Raising ``mbist_en`` runs March SS (22 operations a word) on all 14 SRAMs in
 lock step, which is 22 x 256 = 5,632 operations. The block discards traffic
-and holds its functional logic in reset while it runs. The tester then waits
-for ``mbist_done``, reads ``mbist_fail`` and lowers ``mbist_en``, after
-which the block is in its reset state and the coefficients must be written
-again. On the final netlists
-of 2026-12-20 ``mbist_done`` rose 5,646 core cycles after ``mbist_en``
-(``make check-bist``), which is 40.3 us at 7.142 ns, with ``mbist_fail``
-low. ``mbist_done`` and ``mbist_fail`` hold until ``mbist_en`` falls.
-``reports/bist.txt`` lists each SRAM with its bit in BIST_FAIL and the cycle
-count of the build being handed off.
+and holds its functional logic in reset while it runs. The tester waits for
+``mbist_done``, reads ``mbist_fail``, which is valid with it, and lowers
+``mbist_en``. Both outputs hold until then. The block is left in its reset
+state, and the coefficients must be written again.
+
+On the final netlists of 2026-12-20 ``mbist_done`` rose 5,646 core cycles
+after ``mbist_en`` (``make check-bist``), which is 40.3 us at 7.142 ns, with
+``mbist_fail`` low. ``reports/bist.txt`` lists each SRAM with its bit in
+BIST_FAIL and the cycle count of the build being handed off.
 
 9 SRAM timing models
 ====================
