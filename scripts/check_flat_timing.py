@@ -5,7 +5,6 @@
 # ==========================================================================
 
 import argparse
-import glob
 import os
 import re
 import shlex
@@ -16,8 +15,6 @@ KIT_REF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "li
 SRAM_MASTERS = [f"RM_IHPSG13_1P_256x{width}_c2_bm_bist" for width in (32, 48, 64)]
 CELL_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
-# Slow timing takes the maximum RC extraction and fast the minimum
-SPEF_WORDS = {"slow": ("slow", "max"), "fast": ("fast", "min")}
 MODES = ("func", "shift", "mbist")
 
 
@@ -28,29 +25,35 @@ def libraries(corner):
     return files
 
 
-def parasitics(path, corner):
-    """A SPEF file serves every corner; in a folder the file named after the
-    corner or its RC extreme is taken."""
-    if os.path.isfile(path):
-        return path
-    candidates = sorted(glob.glob(os.path.join(path, "*.spef")))
-    for word in SPEF_WORDS[corner]:
-        found = [candidate for candidate in candidates if word in os.path.basename(candidate).lower()]
-        if found:
-            return found[0]
-    return None
+def corner_files(pairs, level, faults):
+    files = {}
+    for pair in pairs:
+        corner, _, path = pair.partition("=")
+        if corner not in CELL_CORNERS or not path:
+            faults.append(f"{level} parasitics {pair}: not CORNER=FILE with a corner of {', '.join(CELL_CORNERS)}")
+            continue
+        files[corner] = path
+    for corner in CELL_CORNERS:
+        if corner not in files:
+            faults.append(f"no {corner} parasitics of the {level}")
+        elif not os.path.isfile(files[corner]):
+            faults.append(f"{files[corner]} is missing")
+    return files
 
 
 def main():
     parser = argparse.ArgumentParser(
         description="Flat timing of both levels' netlists and parasitics in every mode at both corners.",
-        epilog="Seen to fail: make check-flat-timing TIMING_TOP_SPEF=build/scripts/missing.spef "
-               "(missing parasitics), and the routed netlists without parasitics, see the verification datasheet.")
+        epilog="Seen to fail: make check-flat-timing TIMING_TOP_FAST_SPEF=build/scripts/missing.spef "
+               "(a corner's parasitics missing), and the routed netlists without parasitics, see the verification "
+               "datasheet.")
     parser.add_argument("--router", required=True, help="command that runs a Tcl script")
     parser.add_argument("--top", required=True)
     parser.add_argument("--channel", required=True)
-    parser.add_argument("--top-spef", required=True, help="SPEF file or folder of the top")
-    parser.add_argument("--channel-spef", required=True, help="SPEF file or folder of eq_channel")
+    parser.add_argument("--top-spef", action="append", default=[], metavar="CORNER=FILE",
+                        help="SPEF of the top at one corner, given for slow and for fast")
+    parser.add_argument("--channel-spef", action="append", default=[], metavar="CORNER=FILE",
+                        help="SPEF of eq_channel at one corner, given for slow and for fast")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--no-parasitics", action="store_true",
@@ -67,17 +70,18 @@ def main():
                 faults.append(f"{path} is missing")
     spefs = {}
     if not args.no_parasitics:
+        top_files = corner_files(args.top_spef, "top", faults)
+        channel_files = corner_files(args.channel_spef, "partition", faults)
         for corner in CELL_CORNERS:
-            top_spef = parasitics(args.top_spef, corner)
-            channel_spef = parasitics(args.channel_spef, corner)
-            if top_spef is None or channel_spef is None:
-                faults.append(f"no {corner} parasitics in {args.top_spef if top_spef is None else args.channel_spef}")
-            spefs[corner] = (top_spef or "", channel_spef or "")
+            spefs[corner] = (top_files.get(corner, ""), channel_files.get(corner, ""))
     if faults:
         for fault in faults:
             print(f"  {fault}")
         print("FAIL flat timing: inputs missing")
         return 1
+
+    for corner, (top_spef, channel_spef) in spefs.items():
+        print(f"{corner} parasitics: {top_spef} and {channel_spef}")
 
     os.makedirs(args.out, exist_ok=True)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")

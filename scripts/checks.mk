@@ -5,6 +5,8 @@
 
 .PHONY: check-scripts check-scan check-xprop check-flat-timing check-power check-ir check-bist check-floorplan
 
+include flow/urial_eq/final_checks.mk
+
 CHECK_BUILD := build/scripts
 
 # ==========================================================================
@@ -17,6 +19,10 @@ CHANNEL_FINAL_NETLIST ?= build/eq_channel/final/eq_channel.v
 TOP_FINAL_NETLIST     ?= build/urial_eq/final/urial_eq.v
 CHANNEL_PARASITICS    ?= build/eq_channel/final/eq_channel.spef
 TOP_PARASITICS        ?= build/urial_eq/final/urial_eq.spef
+CHANNEL_SLOW_SPEF     ?= build/eq_channel/final/eq_channel_slow.spef
+CHANNEL_FAST_SPEF     ?= build/eq_channel/final/eq_channel_fast.spef
+TOP_SLOW_SPEF         ?= build/urial_eq/final/urial_eq_slow.spef
+TOP_FAST_SPEF         ?= build/urial_eq/final/urial_eq_fast.spef
 
 CHANNEL_SIGNOFF_OUT   ?= build/signoff_eq_channel
 TOP_SIGNOFF_OUT       ?= build/signoff_urial_eq
@@ -57,18 +63,23 @@ check-xprop:
 # Flat timing
 # ==========================================================================
 
-TIMING_TOP_NETLIST     ?= $(TOP_FINAL_NETLIST)
-TIMING_CHANNEL_NETLIST ?= $(CHANNEL_FINAL_NETLIST)
-TIMING_TOP_SPEF        ?= $(TOP_PARASITICS)
-TIMING_CHANNEL_SPEF    ?= $(CHANNEL_PARASITICS)
+TIMING_TOP_NETLIST       ?= $(TOP_FINAL_NETLIST)
+TIMING_CHANNEL_NETLIST   ?= $(CHANNEL_FINAL_NETLIST)
+TIMING_TOP_SLOW_SPEF     ?= $(TOP_SLOW_SPEF)
+TIMING_TOP_FAST_SPEF     ?= $(TOP_FAST_SPEF)
+TIMING_CHANNEL_SLOW_SPEF ?= $(CHANNEL_SLOW_SPEF)
+TIMING_CHANNEL_FAST_SPEF ?= $(CHANNEL_FAST_SPEF)
 
 # Set to 1 to look at a netlist without wires; the check then fails.
-TIMING_NO_PARASITICS   ?=
+TIMING_NO_PARASITICS     ?=
 
-check-flat-timing:
+# The corner files are written first, and a corner file given on the
+# command line that is missing fails the script.
+check-flat-timing: spef-eq_channel spef-urial_eq
 	$(PYTHON) scripts/check_flat_timing.py --router "$(CHECK_ROUTER)" \
 	    --top $(TIMING_TOP_NETLIST) --channel $(TIMING_CHANNEL_NETLIST) \
-	    --top-spef $(TIMING_TOP_SPEF) --channel-spef $(TIMING_CHANNEL_SPEF) \
+	    --top-spef slow=$(TIMING_TOP_SLOW_SPEF) --top-spef fast=$(TIMING_TOP_FAST_SPEF) \
+	    --channel-spef slow=$(TIMING_CHANNEL_SLOW_SPEF) --channel-spef fast=$(TIMING_CHANNEL_FAST_SPEF) \
 	    --sdc constraints/urial_eq.sdc --out $(CHECK_BUILD)/flat_timing \
 	    $(if $(TIMING_NO_PARASITICS),--no-parasitics)
 
@@ -133,7 +144,8 @@ check-floorplan:
 # All scripts
 # ==========================================================================
 
-CHECK_SCRIPTS := check-scan check-xprop check-flat-timing check-power check-ir check-bist check-floorplan
+CHECK_SCRIPTS := check-scan check-xprop check-flat-timing check-power check-ir check-bist check-floorplan \
+                 check-lead-eq_channel check-lead-urial_eq
 
 # Every script runs, whatever the others gave, and the summary fails if any
 # of them failed.
