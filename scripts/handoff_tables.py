@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==========================================================================
 # handoff_tables.py
-# Pin, clock latency and mode tables of the hand-off
+# Pin, latency, feed point and mode tables of the hand-off
 # ==========================================================================
 
 import argparse
@@ -306,18 +306,23 @@ def feed_table(arguments):
 # Constraint modes
 # --------------------------------------------------------------------------
 
+def periods(text):
+    return ", ".join(f"{name.replace('_period', '')} {value} ns"
+                     for name, value in re.findall(r"set\s+(\w+_period)\s+([\d.]+)", text))
+
+
 def mode_note(arguments):
     lines = ["Constraint files and the selection of their modes", ""]
     for path in arguments.sdc:
         text = need(path)
         modes = re.search(r"timing_mode\s+ni\s+\{([^}]*)\}", text)
-        if modes is None:
-            raise TableError(f"{path} lists no modes")
-        names = modes.group(1).split()
-        clocks = re.findall(r"create_clock\s+-name\s+(\S+)", text)
-        lines.append(f"{os.path.basename(path)}: modes {', '.join(names)}; clocks {', '.join(clocks)}")
-        sourced = re.findall(r"^\s*source\s+(\S+)", text, re.M)
-        for name in sourced:
+        branches = re.search(r"if\s+\{\$timing_mode eq \"shift\"\}\s+\{(.*?)\}\s+else\s+\{(.*?)\}", text, re.S)
+        if modes is None or branches is None:
+            raise TableError(f"{path} lists no modes or no shift periods")
+        lines.append(f"{os.path.basename(path)}: modes {', '.join(modes.group(1).split())}")
+        lines.append(f"  shift periods       {periods(branches.group(1))}")
+        lines.append(f"  functional periods  {periods(branches.group(2))}")
+        for name in re.findall(r"^\s*source\s+(\S+)", text, re.M):
             lines.append(f"  sources {name}, which defines at_mean_arrival; the reader needs it or its own")
     lines += [
         "",
@@ -328,10 +333,10 @@ def mode_note(arguments):
         "  set ::clock_tree_built 1",
         "  read_sdc urial_eq.sdc",
         "",
-        "  func    functional clocks (core 7.142 ns, APB 20 ns), test_mode and scan_en held at 0",
-        "  shift   every clock at 50 ns (20 MHz), test_mode and scan_en held at 1",
-        "  mbist   functional clocks and case values, as func",
-        "  merged  functional clocks with test_mode and scan_en left free, for layout repair only",
+        "  func    functional periods, test_mode and scan_en held at 0",
+        "  shift   shift periods, test_mode and scan_en held at 1",
+        "  mbist   functional periods and case values, as func",
+        "  merged  functional periods with test_mode and scan_en left free, for layout repair only",
         "",
         "::clock_tree_built 1 propagates the clocks, as for a routed block. The partition's file",
         "leaves out its port drivers when ::sdc_port_drivers is 0.",
