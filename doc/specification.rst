@@ -321,14 +321,73 @@ the scheduler and a pipeline register of the merge stand above each
 partition, so a boundary path runs about 100 um, and the west-to-east runs of
 up to 3.3 mm have a register stage every 1.5 mm.
 
-The plan's band of 240 um assumed 12,000 cells for the top's own logic. The
-first synthesis gave about 18,600 (run ``urial_eq-place-1``), mostly the
-merge's per-entry FIFO tags held as single flops, and at 240 um the band was
-80% full and placement missed setup by 1.65 ns, so the band was made 300 um.
-Once the tags were written eight entries to a row and the top's enables were
-timed for clock gating (run ``power-idle-1``), the top's own logic fell to
-about 11,100 cells, near the estimate. The band stays at 300 um, because the
-partitions became shorter (Section 9.1) and the die remains close to 2:1.
+9.3 Band height
+---------------
+
+The band is set by the horizontal wiring under the output buffers, not by
+the cell area of the top's own logic. The plan's band of 240 um assumed
+12,000 cells, and the first synthesis gave about 18,600 (run
+``urial_eq-place-1``), so the band was made 300 um. The logic has since
+fallen to about 11,100 cells (run ``power-idle-1``), and both limits were
+derived again. The floorplan rounds the die height up to the 3.78 um row
+grid, so a band of 300 um is built 301.30 um high.
+
+The band's rows are 3,320.16 um wide, less 1,633.28 x 139.86 um beside and
+under the output buffers and their halo, and they start 10 um above the
+partitions. A band of height h therefore holds
+
+    rows = 3,320.16 x (h - 14.02) - 228,430 um2
+
+The top's own cells take about 335,000 um2 when global placement starts,
+and about 417,000 um2 after the clock tree, repair and antenna diodes (run
+``urial_eq-signoff-1``). At the placer's target density of 0.60 they need
+558,000 um2 of rows, which a band of 252 um gives, with 74% utilization at
+the end.
+
+Every net that runs along the band crosses each vertical line through it
+on Metal3 or Metal5, the horizontal signal layers, with 2.38 tracks per um
+on each. The output buffers stand in the top 118.78 um of the band from
+x = 1,727 um to the east end, and they obstruct Metal1 to Metal4. Metal5
+over them is reached only through the few TopMetal1 tracks, so the strip
+between the partitions and the buffers' pin edge must carry the wiring
+there. The buses that cross the line x = 2,100 um, above partition 2 and
+under the west buffer, are counted from the RTL ports in the following
+table.
+
+.. table:: Buses across x = 2,100 um
+
+   ========================== ================================================ =====
+   Bus                        Between                                          Bits
+   ========================== ================================================ =====
+   segment and transit stage  scheduler and partition 3                           88
+   samples                    partitions 0 to 2 and the merge                     57
+   configuration              registers and partition 3, write word shared       140
+   BIST                       BIST controller, partition 3 and output buffers     19
+   buffer words               west output buffer and the merge                   150
+   total                                                                         454
+   ========================== ================================================ =====
+
+The west buffer's 294 pin nets are spread along its width, and about half
+of them cross the line to the merge's logic further east. The placed
+netlist of the 300 um band has 619 nets across the line (run
+``urial_eq-band-1``), because the merge's tags and pointers, the scan
+chains, the clock, reset and enable trees and the repair buffers are spread
+along the band too. Metal5 loses two 2.2 um supply straps in every 37.8 um,
+and at each TopMetal1 pair both layers lose the pads of the rail via stacks,
+so about three quarters of the tracks carry signals. The strip then needs
+
+    620 / (2 x 2.38 x 0.75) = 174 um
+
+and the band 174 + 118.78 um, with up to 3.78 um more where the buffers'
+row rounds down, that is about 295 um. West of the buffers the whole band
+is open, and its worst line (x = 1,260 um, 647 nets) needs 181 um.
+
+The band therefore stays at 300 um, which leaves a strip of 181.44 um under
+the buffers. Global route of lower bands (run ``urial_eq-band-1``) agrees.
+At 260 and 270 um the router took the surplus over the west buffer on
+Metal5 and overflowed on TopMetal1 at the buffer's pin edge, with every
+placement seed tried. At 280 um one of three seeds overflowed, and at 290
+and 300 um none did.
 
 10 Power grid and IR budget
 ===========================
