@@ -19,3 +19,6 @@ urial_eq-flathold-2,2026-12-20,urial_eq,final,0.61,0.00,0.06,0,0,,,0.3 ns hold u
 urial_eq-signoff-2,2026-12-20,urial_eq,signoff,0.32,0.00,0.10,0,0,419720,,whole sign-off PASS after the input hold ECO; drop 0.59%; 15 min 47 s; figures recorded in runs/signoff.csv
 scripts-2,2026-12-20,both,scripts,0.55,0.00,0.04,,,,,all seven project scripts pass: flat hold +0.037 ns; power 8.0%/27.6%; drop 0.63%; scan, xprop, BIST, floorplan
 clean-signoff-1,2026-12-20,both,signoff,0.32,0.00,0.10,0,0,,84247,clean clone: eq_channel PASS (record 18 of 18); two faults of the signoff recipe fixed; urial_eq PASS with record; all seven scripts pass; views and top DEF identical to the working build
+urial_eq-band-1-300,2026-12-20,urial_eq,7_grt,0.52,0.00,0.03,0,,417083,17787,300 um band baseline at global route (die 3360.48 x 1674.54); clean on 3 of 3 placement seeds
+urial_eq-band-1-290,2026-12-20,urial_eq,7_grt,0.35,0.00,0.03,0,,413012,17542,290 um band trial (die 3360.48 x 1666.98; -25405 um2): clean on 3 of 3 seeds; 280 um clean on 2 of 3
+urial_eq-band-1-270,2026-12-20,urial_eq,7_grt,0.18,0.00,0.05,11,,405992,17942,270 um band trial: overflow 11 tracks on TopMetal1 at the west output buffer's pin edge; 260 um overflows 19; band stays 300 um (derived bound about 295 um)
