@@ -11,11 +11,19 @@ read_libraries slow
 read_db $::env(CHANNEL_LEAD_DB)
 read_constraints
 
-# A routed database is extracted, a placed one estimated.
+# A routed database is extracted as the slow corner's SPEF is, a placed one
+# estimated.
 proc parasitics {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
-      extract_design $::build/check_lead.spef
+      set copy $::build/check_lead
+      write_def $copy.def
+      set ::env(CHANNEL_EXTRACT_DEF) $copy.def
+      set ::env(CHANNEL_EXTRACT_SPEF) $copy.spef
+      exec $::env(CHANNEL_EXTRACT_TOOL) -threads $::env(CHANNEL_EXTRACT_THREADS) -no_splash -exit \
+        [file join $::channel_flow extract_corner.tcl] > $copy.log 2>@1
+      file delete $copy.def
+      read_spef $copy.spef
       return
     }
   }

@@ -211,16 +211,21 @@ doc/eq_channel_layout.png: $(CHANNEL_FINAL)/eq_channel.def $(EQ_CHANNEL_FLOW)/pi
 	    $(CHANNEL_VIEWER) -threads $(THREADS) -no_splash -exit $(EQ_CHANNEL_FLOW)/picture.tcl \
 	    > $(EQ_CHANNEL_LOGS)/picture.log 2>&1 || { tail -20 $(EQ_CHANNEL_LOGS)/picture.log; exit 1; }
 
-# The lead check passes on the given database and, with the self-test,
-# fails on a copy whose macro clocks hang on leaf nets.
+# The lead check passes on the given database, extracted at the slow
+# corner, and, with the self-test, fails on a copy whose macro clocks hang
+# on leaf nets.
 CHANNEL_LEAD_DB        ?= $(CHANNEL_FINAL)/eq_channel.odb
 CHANNEL_LEAD_SELF_TEST ?= 1
 
 check-lead-eq_channel: $(CHANNEL_LEAD_DB)
+	@mkdir -p $(EQ_CHANNEL_LOGS)
 	CHANNEL_LEAD_DB=$(CHANNEL_LEAD_DB) CHANNEL_LEAD_SELF_TEST=$(CHANNEL_LEAD_SELF_TEST) \
+	    CHANNEL_CAP_SCALE=$(CHANNEL_CAP_SCALE_slow) \
 	    $(PNR) -threads $(THREADS) -no_splash -exit $(EQ_CHANNEL_FLOW)/check_sram_lead.tcl \
 	    > $(EQ_CHANNEL_LOGS)/check_lead.log 2>&1; status=$$?; \
-	    grep -A4 "^macro\|^PASS\|^FAIL" $(EQ_CHANNEL_LOGS)/check_lead.log; exit $$status
+	    grep -E "^(macro|u_|PASS|FAIL)" $(EQ_CHANNEL_LOGS)/check_lead.log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^PASS: every" $(EQ_CHANNEL_LOGS)/check_lead.log; then \
+	        tail -5 $(EQ_CHANNEL_LOGS)/check_lead.log; echo "FAIL: check-lead-eq_channel"; exit 1; fi
 
 CHANNEL_CHECK_DEF  ?= $(EQ_CHANNEL_BUILD)/5_dpl.def
 CHANNEL_CHECK_ARGS := --settings $(EQ_CHANNEL_FLOW)/settings.mk $(foreach lef,$(CHANNEL_CELL_LEF) $(CHANNEL_MACRO_LEFS),--lef $(lef))
