@@ -163,11 +163,16 @@ as sign-off does. The following table gives the figures that the flow holds.
    branch candidates             1 to 3 cells sg13g2_buf_8 or sg13g2_buf_16
    ============================= ============ ==================================
 
-``make check-lead-eq_channel`` measures the lead on the final database, and
-fails if any facing flop lies outside the window. It then hangs each macro
-clock on the leaf net of one of its capture flops and must fail on every
-macro. ``CHANNEL_LEAD_DB`` names another database, for example
-``build/eq_channel/5_dpl.odb``, which has no tree and fails.
+``make check-lead-eq_channel`` measures the lead on the final database,
+extracted with the slow corner's capacitance (Section 8), and fails if any
+facing flop lies outside the window. It then hangs each macro clock on the
+leaf net of one of its capture flops and must fail on every macro.
+``CHANNEL_LEAD_DB`` names another database, for example
+``build/eq_channel/5_dpl.odb``, which has no tree and fails. The check reads
+leads 12 to 23 ps longer than the nominal figures of Section 10, 0.524 to
+0.649 ns (run ``spef-corners-1``). The top's two output buffers are held to
+the same window by ``make check-lead-urial_eq``, and ``make check-scripts``
+runs both checks.
 
 8 Timing repair
 ===============
@@ -202,7 +207,13 @@ router's own extraction put the SRAM clocks up to 0.6 ns earlier and showed
 hold misses into the SRAMs that sign-off does not see (run
 ``eq_channel-final-1``). The flow's extraction is nominal at both corners,
 while sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at
-the fast one.
+the fast one, coupling included, and keeps the resistance.
+
+``make spef-eq_channel`` writes ``eq_channel_slow.spef`` and
+``eq_channel_fast.spef`` beside the nominal SPEF, extracted from the final
+DEF in the same way and scaled by those factors. They agree with sign-off's
+corner files within 0.001% on every net (run ``spef-corners-1``), and the
+flat timing of both levels reads them.
 
 9 Routing
 =========
@@ -349,6 +360,7 @@ of its own settings changes. The stages are listed in the following table.
    9_eco        eco.tcl            router markers, repair on extracted values
    final/       final.tcl          database, DEF, netlists, SPEF, lead check              final-eq_channel
    final/       gds.py             GDS merge in KLayout                                   gds-eq_channel
+   final/       extract_corner.tcl slow and fast SPEF from the final DEF                  spef-eq_channel
    abstract/    abstract.tcl       LEF and one timing view a corner                       abstract-eq_channel
    ============ ================== ====================================================== ======================
 

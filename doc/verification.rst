@@ -49,9 +49,8 @@ database's netlist while the final views are still missing.
 A parasitics variable can name a folder or one SPEF file. In a folder the
 file whose name holds the corner (``slow``, ``fast``, ``typ``) or its RC
 extreme (``max``, ``min``, ``nom``) is taken. A single file serves every
-corner. Note that each layout flow writes one SPEF from one set of RC rules,
-so until per-corner files are given both timing corners use the same wires. The partition's SPEF is read once for each of ``u_chan0`` to
-``u_chan3``.
+corner. The partition's SPEF is read once for each of ``u_chan0`` to
+``u_chan3``. Flat timing reads one file a corner instead (Section 3.3).
 
 Simulations use the PDK's cell and SRAM models without timing. The
 simulator's command lines are given in the tool folder (see ``tools/``).
@@ -116,6 +115,44 @@ uses the 1.08 V, 125 C views with the maximum RC parasitics, and the fast
 corner the 1.32 V views with the minimum RC parasitics. Setup and hold WNS
 and TNS are printed for every pair, and a negative WNS fails.
 
+Each corner reads its own SPEF of each level, the partition's once for each
+of ``u_chan0`` to ``u_chan3``. The files are given by the variables below.
+The target writes the default files first (``make spef-eq_channel`` and
+``make spef-urial_eq``), and a missing file fails the script.
+
+.. table:: Parasitics of the flat run
+
+   ======================== ============================================ ======
+   Variable                 Default                                      Corner
+   ======================== ============================================ ======
+   TIMING_CHANNEL_SLOW_SPEF build/eq_channel/final/eq_channel_slow.spef  slow
+   TIMING_CHANNEL_FAST_SPEF build/eq_channel/final/eq_channel_fast.spef  fast
+   TIMING_TOP_SLOW_SPEF     build/urial_eq/final/urial_eq_slow.spef      slow
+   TIMING_TOP_FAST_SPEF     build/urial_eq/final/urial_eq_fast.spef      fast
+   ======================== ============================================ ======
+
+Sign-off extracts each level once with the single nominal model of the
+PDK's rules and scales every capacitance, coupling included, by 1.12 for
+the slow corner and 0.88 for the fast corner, with the resistance kept. The
+corner files are written in the same way from the final DEF of each level,
+with the PDK's resistance per cut. Those of the partition agree with
+sign-off's own corner files within 0.001% on every net.
+
+On the same final layouts, the corner files gave the flat figures of the
+following table (run ``spef-corners-1``), worst over the three modes.
+
+.. table:: Flat timing by parasitics
+
+   ========================================== ========== ========== ========== ==========
+   Parasitics                                 Setup slow Setup fast Hold slow  Hold fast
+   ========================================== ========== ========== ========== ==========
+   nominal SPEF of each flow at both corners  +0.542 ns  +2.358 ns  +0.086 ns  +0.037 ns
+   corner SPEF of each level                  +0.183 ns  +2.368 ns  +0.108 ns  +0.019 ns
+   ========================================== ========== ========== ========== ==========
+
+The worst setup path runs from ``u_mbist.bist_mode`` across the band into
+``u_chan0/u_fir.u_sram.bist_write`` with both kinds of parasitics.
+
 3.4 Power
 ---------
 
@@ -178,7 +215,7 @@ failures.
    check-xprop        ``damage.py scheduler-reset`` on                 s_axis_tready unknown after reset
                       rtl/eq_scheduler.v, given as
                       XPROP_REPLACE=rtl/eq_scheduler.v=COPY
-   check-flat-timing  TIMING_TOP_SPEF naming a missing file, or        inputs missing, or figures without wires
+   check-flat-timing  TIMING_TOP_FAST_SPEF naming a missing file, or   inputs missing, or figures without wires
                       TIMING_NO_PARASITICS=1                           that never pass
    check-power        routed netlists without wires                    idle ratio 17.3% over 15%
                       (POWER_NO_PARASITICS=1)
