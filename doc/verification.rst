@@ -278,3 +278,192 @@ with reset, or ``scan_out`` must be gated outside test mode.
 The only hold miss is the input path from ``scan_in[17]`` to the scan input
 of ``u_scheduler.g_channel[1].channel_fields[5]``, which the scan data pin's
 hold check times in every mode.
+
+6 Testbench checks
+==================
+
+The testbench ``tb/urial_eq_tb.sv`` is the sign-off command's bench at both
+levels, with eleven runs named by their ``+test`` plusarg. It drives and
+observes only the ports of ``urial_eq``, as the sign-off requires of a bench,
+so every run also passes on the netlists. The checks below close functions
+that no run reached and mutants that the last mutant run left alive.
+
+.. table:: Added testbench checks
+
+   ==================== ========= ==================================================================
+   Check                Runs      Stimulus and limit
+   ==================== ========= ==================================================================
+   access time          all       every APB transfer ends within its bound of datasheet Section 7.1
+   DROPS saturation     registers 65,540 segments dropped on channel 1, after which DROPS1 reads
+                                  0xFFFF and then 0
+   input register reset resets    a core reset in test mode with a beat in channel 1's input
+                                  register, at four neighbouring cycles of its stream, leaves no
+                                  channel busy, and channel 1 streams correctly once reloaded
+   BIST entry and exit  resets    BIST entry while a coefficient read wakes a stopped partition,
+                                  and an exit in the middle of the March run, after which
+                                  ``s_axis_tready`` rises within 20 cycles, the registers hold
+                                  their reset values and every channel streams once reloaded
+   BIST result          bist      with ``+bist_fail=HEX`` for a design copy with damaged memories,
+                                  mbist_fail, the STATUS fail bit and BIST_FAIL name exactly
+                                  those memories
+   ==================== ========= ==================================================================
+
+The reset in test mode is needed because outside test mode the functional
+reset ends two cycles after the core reset, and the partition's clock runs in
+between. That clock edge empties the input register before the functional
+logic leaves reset, so a missing reset of the register never shows.
+
+6.1 Access time
+---------------
+
+A core register transfer is timed from the rising ``apb_clk`` edge that
+samples its setup phase. Its bound is the sum of the steps below, each at its
+worst clock phase, in core cycles (TC) and APB cycles (TA). A previous
+transfer's request falls with its own ``apb_pready``, at least 2 TA before the
+next setup edge. After an APB reset the first transfer can instead wait for an
+access that the reset abandoned, which the core still finishes, or for the
+three APB cycles that follow the release of the APB reset synchronizer.
+
+.. table:: Steps of a core register transfer
+
+   ============ ================================================ ============ ===============
+   Step         Content                                          Bound        After APB reset
+   ============ ================================================ ============ ===============
+   release      previous or abandoned access released by the     3 TC + 1 TA  17 TC + 5 TA
+                core, and its flags back on the APB side
+   request      request through its synchronizer and taken       3 TC         3 TC
+   access       coefficient read that wakes a stopped            13 TC        13 TC
+                partition (5 wake, 4 read, 4 release)
+   acknowledge  acknowledge through its synchronizer and         3 TA         3 TA
+                ``apb_pready`` raised
+   total                                                         19 TC + 4 TA 33 TC + 8 TA
+   ============ ================================================ ============ ===============
+
+At 7.142 ns and 20 ns the bounds are 215.7 ns and 395.7 ns. In the sign-off
+runs of Section 7 the longest transfer took 160.0 ns (a coefficient read in
+the registers run) and 140.0 ns in each other run. The bound of an ordinary
+transfer can be changed with ``+access_core_cycles=N`` to show the check
+failing.
+
+6.2 Failing BIST
+----------------
+
+No input of the block makes a fault-free memory fail, and the bench may not
+reach inside the design, so no sign-off run sees a failing BIST. The bist run
+therefore takes the expected result of a damaged design copy as
+``+bist_fail=HEX``, in BIST_FAIL bits (datasheet Section 9). It then requires
+``mbist_fail`` high and STATUS and BIST_FAIL to name exactly those memories,
+both before and after leaving BIST. Without the plusarg every memory must
+pass.
+
+The read data of one SRAM (``macro_dout`` of its ``eq_sram``) was forced
+during the March run in a scratch copy of the bench that the project does not
+keep. The results are listed below.
+
+.. table:: Memories failed on purpose (RTL, scratch bench copy)
+
+   ============================== ===== ============= ========== ==========
+   Memory                         Width Forced bit    +bist_fail Result
+   ============================== ===== ============= ========== ==========
+   segment buffer of channel 1    32    5 low         0008       BENCH PASS
+   correction memory of channel 2 64    40 low        0080       BENCH PASS
+   FIR memory of channel 3        48    47 high       0800       BENCH PASS
+   FIR memory of channel 0        48    0 high        0004       BENCH PASS
+   output buffer of odd beats     64    63 low        2000       BENCH PASS
+   ============================== ===== ============= ========== ==========
+
+The damaged partition netlist of Section 4 (``damage.py bist-din`` on the
+synthesized partition) passed the bist run with ``+bist_fail=924`` in the
+simulator, and failed without it.
+
+6.3 Clock stop of an idle partition
+-----------------------------------
+
+The root clock gate of a partition is inside the design and no port shows
+whether it runs. No run checks that the clock of an idle partition stops, and
+the datasheet states no bound for it. The idle power of check-power (Section
+3.4) is the only evidence, on the netlists.
+
+6.4 Failure demonstrations
+--------------------------
+
+Each new check was seen to fail on a bad input, in scratch builds of the bench
+on the RTL or on the copies of RTL files named below. They are listed in the
+following table.
+
+.. table:: Bad inputs of the testbench checks
+
+   ======================= ================================================ ==============================================
+   Check                   Bad input                                        Failure
+   ======================= ================================================ ==============================================
+   access time             ``+access_core_cycles=10`` (bound 151.4 ns) on   access to 04c ended after 160.0 ns, bound
+                           the registers run                                151.4 ns
+   DROPS saturation        ``eq_apb_regs.v`` with the counter's limit       read of 024: expected 0000ffff, got 00000004
+                           removed
+   input register reset    ``eq_unpacker.v`` with no reset of               channels 1111 still busy (STATUS 00000002)
+                           ``input_full``
+   BIST result             forced segment buffer of channel 1 with          read of 030: expected 00000010, got 00000008
+                           ``+bist_fail=0010``
+   BIST result             forced output buffer without ``+bist_fail``      mbist_fail 1, expected 0
+   BIST fail flag          ``eq_sram.v`` with the fail flag stuck at 0,     mbist_fail 0, expected 1
+                           forced segment buffer of channel 1
+   BIST flags kept         mutant 95 of Section 7 in ``eq_mbist.v``,        read of 030 after the exit: expected
+                           forced segment buffer of channel 1               00000008, got 00000000
+   ======================= ================================================ ==============================================
+
+7 Mutants and coverage
+======================
+
+The sign-off command was run on 20 December 2026 with ``--only
+lock,design,bench,coverage,mutants`` on the top and ``--only lock,design,bench``
+on the partition, with four cores. Every check passed. The figures are listed
+below, beside those of the same run before the checks of Section 6.
+
+.. table:: Sign-off figures of the bench
+
+   ============================ ============ ============
+   Figure                       Before       After
+   ============================ ============ ============
+   line coverage                98.82%       99.57%
+   branch coverage              99.32%       99.54%
+   mutants caught, all modules  27 of 30     28 of 30
+   mutants caught, control      17 of 20     17 of 20
+   simulation time of all runs  1.7 s        2.4 s
+   ============================ ============ ============
+
+The uncovered branches are the default state of the BIST controller, which no
+input reaches, and the BIST compare's mismatch, which needs a failing memory
+(Section 6.2). All eleven runs also passed on the synthesized netlists in the
+simulator, and check-bist passed on them. No run on the final netlists was
+made, and gatesim was not run.
+
+Five mutants survive. Mutant 27 (``input_full`` never reset) is caught by the
+resets run. The survivors and the reasons they remain are listed below.
+
+.. table:: Surviving mutants
+
+   ====== =========================================== ===============================================
+   Mutant Change                                      Reason it remains
+   ====== =========================================== ===============================================
+   6      ``bist_mode`` inverted while the BIST        ``bist_mode`` rises for the first two cycles of
+          controller leaves BIST                       the exit, while the functional logic is held in
+                                                       reset and no BIST operation is issued, so no
+                                                       output can change
+   11     clock enable of ``u_chan0`` stuck at 1 at    the partition's clock never stops, which changes
+          its clock gate                               power only, and the gate is not visible at a port
+   95     BIST flags cleared while ``mbist_en`` is     with fault-free memories the flags are always 0,
+          low instead of at its rise                   and the bist run of a damaged design copy catches
+                                                       it (Section 6.4)
+   104    wake counter of channel 3 restarted at 2     a woken partition is offered its first beat two
+          instead of 0                                 cycles early, which breaks the three-cycle wake of
+                                                       datasheet Section 12, but the partition takes it
+                                                       only once its clock runs, so only the latency
+                                                       falls, within its bound of 48 cycles
+   106    FIR tap load of channel 3 done at its first  the two remaining words arrive within two cycles,
+          word instead of its last                     before the first sample of the segment reaches
+                                                       the FIR, so every segment still takes a complete
+                                                       set of taps
+   ====== =========================================== ===============================================
+
+A BIST fail flag stuck at 0, a survivor of an earlier draw, needs a failing
+memory in the same way as mutant 95.
