@@ -167,19 +167,24 @@ $(foreach corner,$(CHANNEL_RC_CORNERS),$(eval $(call channel_corner_spef,$(corne
 # until the top reads these views.
 export CHANNEL_ABSTRACT      := $(EQ_CHANNEL_BUILD)/abstract
 export CHANNEL_ABSTRACT_DB   := $(CHANNEL_FINAL)/eq_channel.odb
-export CHANNEL_ABSTRACT_SPEF := $(CHANNEL_FINAL)/eq_channel.spef
 CHANNEL_ABSTRACT_CORNERS     := slow typ fast
 
 abstract-eq_channel: $(CHANNEL_ABSTRACT)/READY
 
-$(CHANNEL_ABSTRACT)/abstract.md5: FORCE $(CHANNEL_FINAL)/eq_channel.def
-	$(call content_stamp,$(EQ_CHANNEL_BUILD)/final.md5 $(CHANNEL_SDC_FILE) $(EQ_CHANNEL_FLOW)/common.tcl \
+# Each corner's view is timed on that corner's wires, the typical one on the
+# nominal extraction.
+CHANNEL_VIEW_SPEF_slow := $(CHANNEL_FINAL)/eq_channel_slow.spef
+CHANNEL_VIEW_SPEF_typ  := $(CHANNEL_FINAL)/eq_channel.spef
+CHANNEL_VIEW_SPEF_fast := $(CHANNEL_FINAL)/eq_channel_fast.spef
+
+$(CHANNEL_ABSTRACT)/abstract.md5: FORCE $(CHANNEL_FINAL)/eq_channel.def $(EQ_CHANNEL_BUILD)/corners.md5
+	$(call content_stamp,$(EQ_CHANNEL_BUILD)/final.md5 $(EQ_CHANNEL_BUILD)/corners.md5 $(CHANNEL_SDC_FILE) $(EQ_CHANNEL_FLOW)/common.tcl \
 	    $(EQ_CHANNEL_FLOW)/abstract.tcl,CHANNEL_RC_RULES CHANNEL_TYP_LIBS)
 
 define channel_abstract
-$(CHANNEL_ABSTRACT)/eq_channel_$(1).lib: $(CHANNEL_ABSTRACT)/abstract.md5
+$(CHANNEL_ABSTRACT)/eq_channel_$(1).lib: $(CHANNEL_ABSTRACT)/abstract.md5 $(CHANNEL_VIEW_SPEF_$(1))
 	@mkdir -p $(EQ_CHANNEL_LOGS)
-	CHANNEL_ABSTRACT_CORNER=$(1) $(PNR) -threads $(THREADS) -no_splash -exit -log $(EQ_CHANNEL_LOGS)/abstract_$(1).log \
+	CHANNEL_ABSTRACT_CORNER=$(1) CHANNEL_ABSTRACT_SPEF=$(CHANNEL_VIEW_SPEF_$(1)) $(PNR) -threads $(THREADS) -no_splash -exit -log $(EQ_CHANNEL_LOGS)/abstract_$(1).log \
 	    $(EQ_CHANNEL_FLOW)/abstract.tcl > /dev/null 2>&1 || { tail -30 $(EQ_CHANNEL_LOGS)/abstract_$(1).log; exit 1; }
 	@test -s $$@ || { echo "abstract $(1): no view written"; exit 1; }
 endef
