@@ -115,7 +115,7 @@ IR_CHANNEL_REPORT ?= $(CHANNEL_SIGNOFF_OUT)/report.json
 IR_TOP_REPORT     ?= $(TOP_SIGNOFF_OUT)/report.json
 
 check-ir:
-	$(PYTHON) scripts/check_ir.py --channel $(IR_CHANNEL_REPORT) --top $(IR_TOP_REPORT)
+	$(PYTHON) scripts/check_ir.py --channel $(IR_CHANNEL_REPORT) --top $(IR_TOP_REPORT) --out $(CHECK_BUILD)/ir
 
 # ==========================================================================
 # Memory BIST on the netlists
