@@ -144,8 +144,10 @@ check-floorplan:
 # All scripts
 # ==========================================================================
 
+# The stricter antenna deck on the top's GDS comes last, since it takes
+# about a quarter of an hour.
 CHECK_SCRIPTS := check-scan check-xprop check-flat-timing check-power check-ir check-bist check-floorplan \
-                 check-lead-eq_channel check-lead-urial_eq
+                 check-lead-eq_channel check-lead-urial_eq check-antenna-urial_eq
 
 # Every script runs, whatever the others gave, and the summary fails if any
 # of them failed.
