@@ -161,3 +161,25 @@ reason = "the core's response is held from before the acknowledge rises until th
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the APB address is a byte address whose bits 1:0 are ignored (Urial-EQ interface datasheet, Section 3)"
+
+# --------------------------------------------------------------------------
+# Extra bench
+# --------------------------------------------------------------------------
+
+# Binds to the SRAM and clock gate cells: one memory's read data stuck during
+# BIST, and each partition's clock stop timed from the ports
+[[extra_bench]]
+top = "urial_eq_fault_tb"
+files = ["tb/urial_eq_tb.sv", "tests/urial_eq_fault_tb.sv"]
+plusargs = [
+    "+test=bist +fault_memory=3 +bist_fail=0008",
+    "+test=bist +fault_memory=7 +fault_level=1 +bist_fail=0080",
+    "+test=bist +fault_memory=11 +bist_fail=0800",
+    "+test=bist +fault_memory=13 +fault_level=1 +bist_fail=2000",
+    "+test=idle",
+    "+test=one_channel",
+    "+test=latency",
+    "+test=registers",
+    "+test=resets",
+    "+test=backpressure",
+]
