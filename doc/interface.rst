@@ -492,3 +492,34 @@ The handshakes on the boundary follow these rules.
   credit is out.
 * BIST operations are registered once inside the partition before the memory
   pins. A read's fail flag is set four cycles after the read is presented.
+
+12.1 Clock gating
+-----------------
+
+Each partition's clock passes through one clock gate at its ``core_clk`` pin.
+The gate's enable is a register on the ungated clock that samples ``wake``,
+``bist_mode`` and the partition's own activity, and the gate passes each
+sample to the following rising edge. ``busy`` is the same activity, registered
+on the gated clock. Once ``wake`` and ``busy`` are both low, outside BIST and
+the functional reset, the clock gives at most one more rising edge. It starts
+again on the second rising edge after ``wake`` rises.
+
+At the block's ports this gives the bounds below, which hold when no beat of
+the channel is accepted in the meantime. The credit of the last output beat
+returns through two registers in the output merge and is counted on the
+partition's next edge. ``busy`` falls on the edge after that, which is the
+clock's last. At the end of a coefficient access the registers unit lowers
+``wake`` on the edge that raises its acknowledge to the APB side. The
+acknowledge needs at least two APB cycles to reach ``apb_pready``, so the
+clock stops at least 25 ns before ``apb_pready`` rises.
+
+.. table:: Clock stop of an idle partition
+
+   ============================================== ==========================================
+   Partition becomes idle                         Last rising edge of its clock
+   ============================================== ==========================================
+   the beat with its channel's last owed sample   3 core cycles after the edge that
+   is transferred on ``m_axis``                   transfers the beat
+   a coefficient access to it ends                before ``apb_pready`` of the COEF_CMD
+                                                  transfer rises
+   ============================================== ==========================================
