@@ -282,31 +282,67 @@ hold check times in every mode.
 6 Testbench checks
 ==================
 
-The testbench ``tb/urial_eq_tb.sv`` is the sign-off command's bench at both
-levels, with eleven runs named by their ``+test`` plusarg. It drives and
-observes only the ports of ``urial_eq``, as the sign-off requires of a bench,
-so every run also passes on the netlists. The checks below close functions
-that no run reached and mutants that the last mutant run left alive.
+Two benches simulate the top. The testbench ``tb/urial_eq_tb.sv`` is the
+sign-off command's bench at both levels, with eleven runs named by their
+``+test`` plusarg. It drives and observes only the ports of ``urial_eq``, as
+the sign-off requires of a bench, so every run also passes on the netlists.
+The fault bench ``tests/urial_eq_fault_tb.sv`` is an extra bench of the top
+(``[[extra_bench]]`` in ``signoff/urial_eq.toml``). It instantiates the
+testbench whole and adds checks that reach inside the design. Its runs count
+for coverage and mutants, but not at a release (``--release``), where only the
+testbench binds. Its ten runs are listed below.
+
+.. table:: Runs of the fault bench
+
+   ============================================================== =========================================
+   Plusargs                                                       Purpose
+   ============================================================== =========================================
+   ``+test=bist +fault_memory=3 +bist_fail=0008``                 segment buffer of channel 1 (32 bits)
+                                                                  stuck at 0
+   ``+test=bist +fault_memory=7 +fault_level=1 +bist_fail=0080``  correction memory of channel 2 (64 bits)
+                                                                  stuck at 1
+   ``+test=bist +fault_memory=11 +bist_fail=0800``                FIR memory of channel 3 (48 bits)
+                                                                  stuck at 0
+   ``+test=bist +fault_memory=13 +fault_level=1 +bist_fail=2000`` output buffer of odd beats (64 bits)
+                                                                  stuck at 1
+   ``+test=idle``, ``+test=one_channel``, ``+test=latency``,       clock stop, with the testbench's own
+   ``+test=registers``, ``+test=resets``, ``+test=backpressure``   checks
+   ============================================================== =========================================
+
+The mutant check simulates a flattened copy of the design in which only the
+SRAM and clock gate instances keep their names. The fault bench therefore
+binds its probes to the three SRAM cell types and to the clock gate cell, and
+each probe finds its memory or channel from its own instance path. It checks
+that 14 SRAM probes and 4 clock gate probes took part. The clock stop check
+acts on every run of the fault bench, the fault runs included.
+
+The checks below close functions that no run reached and mutants that the
+last mutant run left alive.
 
 .. table:: Added testbench checks
 
-   ==================== ========= ==================================================================
-   Check                Runs      Stimulus and limit
-   ==================== ========= ==================================================================
-   access time          all       every APB transfer ends within its bound of datasheet Section 7.1
-   DROPS saturation     registers 65,540 segments dropped on channel 1, after which DROPS1 reads
-                                  0xFFFF and then 0
-   input register reset resets    a core reset in test mode with a beat in channel 1's input
-                                  register, at four neighbouring cycles of its stream, leaves no
-                                  channel busy, and channel 1 streams correctly once reloaded
-   BIST entry and exit  resets    BIST entry while a coefficient read wakes a stopped partition,
-                                  and an exit in the middle of the March run, after which
-                                  ``s_axis_tready`` rises within 20 cycles, the registers hold
-                                  their reset values and every channel streams once reloaded
-   BIST result          bist      with ``+bist_fail=HEX`` for a design copy with damaged memories,
-                                  mbist_fail, the STATUS fail bit and BIST_FAIL name exactly
-                                  those memories
-   ==================== ========= ==================================================================
+   ==================== ============= ==================================================================
+   Check                Bench and run Stimulus and limit
+   ==================== ============= ==================================================================
+   access time          all           every APB transfer ends within its bound of datasheet Section 7.1
+   DROPS saturation     registers     65,540 segments dropped on channel 1, after which DROPS1 reads
+                                      0xFFFF and then 0
+   input register reset resets        a core reset in test mode with a beat in channel 1's input
+                                      register, at four neighbouring cycles of its stream, leaves no
+                                      channel busy, and channel 1 streams correctly once reloaded
+   BIST entry and exit  resets        BIST entry while a coefficient read wakes a stopped partition,
+                                      and an exit in the middle of the March run, after which
+                                      ``s_axis_tready`` rises within 20 cycles, the registers hold
+                                      their reset values and every channel streams once reloaded
+   BIST result          bist          with ``+bist_fail=HEX`` for a design with damaged memories,
+                                      mbist_fail, the STATUS fail bit and BIST_FAIL name exactly
+                                      those memories
+   memory fault         fault bench,  the top read data bit of one SRAM stuck during the March run,
+                        four bist     and the testbench's BIST result check with that memory's bit
+                        runs
+   clock stop           fault bench,  no rising edge of a partition's clock later than its bound of
+                        all           datasheet Section 12.1 while the partition is idle
+   ==================== ============= ==================================================================
 
 The reset in test mode is needed because outside test mode the functional
 reset ends two cycles after the core reset, and the partition's clock runs in
@@ -348,29 +384,30 @@ failing.
 6.2 Failing BIST
 ----------------
 
-No input of the block makes a fault-free memory fail, and the bench may not
-reach inside the design, so no sign-off run sees a failing BIST. The bist run
-therefore takes the expected result of a damaged design copy as
-``+bist_fail=HEX``, in BIST_FAIL bits (datasheet Section 9). It then requires
-``mbist_fail`` high and STATUS and BIST_FAIL to name exactly those memories,
-both before and after leaving BIST. Without the plusarg every memory must
-pass.
+No input of the block makes a fault-free memory fail. The bist run of the
+testbench therefore takes the expected result as ``+bist_fail=HEX``, in
+BIST_FAIL bits (datasheet Section 9). It then requires ``mbist_fail`` high and
+STATUS and BIST_FAIL to name exactly those memories, both before and after
+leaving BIST. Without the plusarg every memory must pass.
 
-The read data of one SRAM (``macro_dout`` of its ``eq_sram``) was forced
-during the March run in a scratch copy of the bench that the project does not
-keep. The results are listed below.
+The fault bench provides the failing memory. ``+fault_memory=N`` names it by
+its BIST_FAIL bit, and ``+fault_level`` gives the stuck value (0 by default).
+Its probe forces the top bit of the SRAM's read data (``A_DOUT``) while the
+memory's BIST enable pin is high and releases it as that pin falls, so
+functional reads before and after BIST are not disturbed. A run that names a
+memory which is never forced fails. The four runs passed in the sign-off run
+of Section 7, on the RTL and on the flattened copy of the mutant check.
 
-.. table:: Memories failed on purpose (RTL, scratch bench copy)
+.. table:: Memories failed on purpose (fault bench)
 
-   ============================== ===== ============= ========== ==========
-   Memory                         Width Forced bit    +bist_fail Result
-   ============================== ===== ============= ========== ==========
-   segment buffer of channel 1    32    5 low         0008       BENCH PASS
-   correction memory of channel 2 64    40 low        0080       BENCH PASS
-   FIR memory of channel 3        48    47 high       0800       BENCH PASS
-   FIR memory of channel 0        48    0 high        0004       BENCH PASS
-   output buffer of odd beats     64    63 low        2000       BENCH PASS
-   ============================== ===== ============= ========== ==========
+   ============================== ===== ========== ========== ==========
+   Memory                         Width Forced bit +bist_fail Result
+   ============================== ===== ========== ========== ==========
+   segment buffer of channel 1    32    31 low     0008       BENCH PASS
+   correction memory of channel 2 64    63 high    0080       BENCH PASS
+   FIR memory of channel 3        48    47 low     0800       BENCH PASS
+   output buffer of odd beats     64    63 high    2000       BENCH PASS
+   ============================== ===== ========== ========== ==========
 
 The damaged partition netlist of Section 4 (``damage.py bist-din`` on the
 synthesized partition) passed the bist run with ``+bist_fail=924`` in the
@@ -379,17 +416,33 @@ simulator, and failed without it.
 6.3 Clock stop of an idle partition
 -----------------------------------
 
-The root clock gate of a partition is inside the design and no port shows
-whether it runs. No run checks that the clock of an idle partition stops, and
-the datasheet states no bound for it. The idle power of check-power (Section
-3.4) is the only evidence, on the netlists.
+Datasheet Section 12.1 bounds the last rising edge of an idle partition's
+clock at the ports. The fault bench arms a partition when the ports show
+that it has nothing left to do, and any rising edge of the gate's output
+(``GCLK``) past the bound then fails the run. A partition is armed in two
+cases.
+
+* A beat of its channel is transferred on ``m_axis``, after which the
+  testbench's model owes no further beat, no segment is open and the last
+  accepted beat of the channel produced output. The bound is 3 core cycles
+  after the transferring edge, and ``+clock_stop_cycles=N`` changes it.
+* A COEF_CMD write to it completes without PSLVERR. The bound is the rising
+  ``apb_clk`` edge that completes the transfer.
+
+Any beat of the channel accepted on ``s_axis``, the setup phase of a
+COEF_CMD write to it, a core reset and BIST disarm it. An empty or dropped
+segment leaves no output beat to time from, so the partition stays disarmed
+until its next armed event. Every partition must be checked while armed for
+at least one cycle in each run. In the scratch runs the last edge came
+exactly 3 core cycles after the last output beat, and the check fails with a
+bound of 2 (Section 6.4).
 
 6.4 Failure demonstrations
 --------------------------
 
-Each new check was seen to fail on a bad input, in scratch builds of the bench
-on the RTL or on the copies of RTL files named below. They are listed in the
-following table.
+Each new check was seen to fail on a bad input, in scratch builds of the
+benches on the RTL or on the copies of RTL files named below. They are listed
+in the following table.
 
 .. table:: Bad inputs of the testbench checks
 
@@ -409,36 +462,66 @@ following table.
                            forced segment buffer of channel 1
    BIST flags kept         mutant 95 of Section 7 in ``eq_mbist.v``,        read of 030 after the exit: expected
                            forced segment buffer of channel 1               00000008, got 00000000
+   memory fault            fault bench, ``+fault_memory=7`` with            read of 030: expected 00000008, got 00000080
+                           ``+bist_fail=0008``
+   memory fault            fault bench, ``+fault_memory=20``, a memory      memory 20 was never forced, BENCH FAIL as the
+                           that does not exist                              last line
+   probe count             fault bench with the bind of the 64-bit SRAMs    8 SRAM probes and 4 clock gate probes,
+                           removed                                          expected 14 and 4
+   clock stop              fault bench, ``+clock_stop_cycles=2`` on the     u_chan1 clock rose 1 core cycles after it had
+                           one_channel run                                  to stop
+   clock stop              mutant 11 of Section 7 (clock enable of          u_chan0 clock rose 1 core cycles after it had
+                           ``u_chan0`` stuck at 1), latency run             to stop, 521 ns into the run, after the
+                                                                            coefficient writes of the set-up
    ======================= ================================================ ==============================================
+
+The fault bench's bad inputs were run in a scratch build of it, made as the
+sign-off command builds it, and mutant 11 in the sign-off run of Section 7.
 
 7 Mutants and coverage
 ======================
 
 The sign-off command was run on 20 December 2026 with ``--only
-lock,design,bench,coverage,mutants`` on the top and ``--only lock,design,bench``
-on the partition, with four cores. Every check passed. The figures are listed
-below, beside those of the same run before the checks of Section 6.
+lock,design,bench,coverage,mutants -j 6`` on the top, once before the fault
+bench was added (``--out build/h6/base``) and once with it (``--out
+build/h6/top``). Every check passed in both. The figures are listed below.
+The first column repeats those of the earlier run with four cores, made
+before the testbench checks of Section 6 were added.
 
-.. table:: Sign-off figures of the bench
+.. table:: Sign-off figures of the benches
 
-   ============================ ============ ============
-   Figure                       Before       After
-   ============================ ============ ============
-   line coverage                98.82%       99.57%
-   branch coverage              99.32%       99.54%
-   mutants caught, all modules  27 of 30     28 of 30
-   mutants caught, control      17 of 20     17 of 20
-   simulation time of all runs  1.7 s        2.4 s
-   ============================ ============ ============
+   ============================ ============ ============ ================
+   Figure                       Before       Testbench    With the fault
+                                Section 6    alone        bench
+   ============================ ============ ============ ================
+   line coverage                98.82%       99.57%       99.79%
+   branch coverage              99.32%       99.54%       99.77%
+   mutants caught, all modules  27 of 30     28 of 30     29 of 30
+   mutants caught, control      17 of 20     17 of 20     18 of 20
+   ============================ ============ ============ ================
 
-The uncovered branches are the default state of the BIST controller, which no
-input reaches, and the BIST compare's mismatch, which needs a failing memory
-(Section 6.2). All eleven runs also passed on the synthesized netlists in the
-simulator, and check-bist passed on them. No run on the final netlists was
-made, and gatesim was not run.
+At a release the fault bench does not count, so the release figures are
+those of the testbench alone: 99.57% of lines, 99.54% of branches, 28 of 30
+mutants over all modules and 17 of 20 in control logic. Both runs drew the
+same mutants.
 
-Five mutants survive. Mutant 27 (``input_full`` never reset) is caught by the
-resets run. The survivors and the reasons they remain are listed below.
+The testbench's eleven runs took 2.8 s together on the RTL in the bench
+check. The fault bench's ten runs took 2.2 s on the RTL in a scratch build and
+4.2 s on the flattened copy of the mutant check, whose testbench runs took
+3.1 s. Both benches stay well within the limit of 40 s.
+
+The only branch left uncovered is the default state of the BIST controller,
+which no input reaches. The fault runs cover the BIST compare's mismatch,
+which the testbench alone leaves uncovered, so at a release that branch
+stays open. All eleven testbench runs also passed on the synthesized
+netlists in the simulator, and check-bist passed on them. No run on the
+final netlists was made, and gatesim was not run.
+
+With the fault bench, mutant 11 (clock enable of ``u_chan0`` stuck at 1) is
+caught by the clock stop check in the latency run, and mutant 95 (BIST flags
+cleared while ``mbist_en`` is low) by the bist run that fails the FIR memory
+of channel 3, whose BIST_FAIL read after the exit gave 0 instead of 0x800.
+Three mutants survive, listed below with the reasons they remain.
 
 .. table:: Surviving mutants
 
@@ -448,22 +531,20 @@ resets run. The survivors and the reasons they remain are listed below.
    6      ``bist_mode`` inverted while the BIST        ``bist_mode`` rises for the first two cycles of
           controller leaves BIST                       the exit, while the functional logic is held in
                                                        reset and no BIST operation is issued, so no
-                                                       output can change
-   11     clock enable of ``u_chan0`` stuck at 1 at    the partition's clock never stops, which changes
-          its clock gate                               power only, and the gate is not visible at a port
-   95     BIST flags cleared while ``mbist_en`` is     with fault-free memories the flags are always 0,
-          low instead of at its rise                   and the bist run of a damaged design copy catches
-                                                       it (Section 6.4)
+                                                       output can change. The SRAMs' BIST enable pins
+                                                       pulse, but the datasheet states nothing about
+                                                       them after ``mbist_done``
    104    wake counter of channel 3 restarted at 2     a woken partition is offered its first beat two
           instead of 0                                 cycles early, which breaks the three-cycle wake of
-                                                       datasheet Section 12, but the partition takes it
-                                                       only once its clock runs, so only the latency
-                                                       falls, within its bound of 48 cycles
+                                                       datasheet Section 12. The partition takes it on
+                                                       the first edge of its clock, so at the ports only
+                                                       the latency falls, within its bound of 48
+                                                       cycles. The wake and the beat's valid are nets
+                                                       inside the design that the flattened copy does
+                                                       not keep, and the datasheet does not state the
+                                                       latency exactly
    106    FIR tap load of channel 3 done at its first  the two remaining words arrive within two cycles,
           word instead of its last                     before the first sample of the segment reaches
                                                        the FIR, so every segment still takes a complete
                                                        set of taps
    ====== =========================================== ===============================================
-
-A BIST fail flag stuck at 0, a survivor of an earlier draw, needs a failing
-memory in the same way as mutant 95.
