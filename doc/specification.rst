@@ -190,6 +190,13 @@ into the macro changes its pin about 0.6 + 0.3 ns after the macro's edge,
 which covers most of the input hold. A_DLY is tied to 1 and A_BIST_CLK to the
 A_CLK net in each wrapper.
 
+The lead is held between 0.4 and 0.8 ns at the slow corner on the final
+extracted wires of each level, which is the 0.6 ns aim with 0.2 ns either
+side. Below 0.4 ns the read path keeps less than 1.5 ns of slack and the
+input hold loses its cover, and every nanosecond above the aim is taken from
+the paths that launch into the macro. Every SRAM clock pin is measured
+against every flop that faces it.
+
 6 Pipeline and latency
 ======================
 
