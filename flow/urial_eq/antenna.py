@@ -5,6 +5,7 @@
 # ==========================================================================
 
 import argparse
+import json
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -16,11 +17,14 @@ from pathlib import Path
 # The kit's deck counts a diode on the whole net, so a driver that only a
 # higher metal joins protects the lower ones. Here every net is judged by
 # the rules without a diode, and a layer's ratio counts only while its own
-# partial net holds no diode.
+# partial net holds no diode. The metal rule's marker level can be lowered
+# at run time (report_ratio), so that the worst ratio is known when it
+# passes.
 DECK_EDITS = [
     ("area(d) > 0.16 ? 1 : 0", "0"),
     ("{ var =>", '{ "d" => diode, var =>'),
     ("area(#{var})", "area(d) > 0.16 ? 0 : area(#{var})"),
+    ("drc_rules['Ant_b'].to_f", "($report_ratio || drc_rules['Ant_b']).to_f"),
 ]
 SCRIPT_DIR = re.compile(r"^ *script_dir = .*$", re.MULTILINE)
 
@@ -83,35 +87,39 @@ def corner(polygon):
     return f"({min(float(x) for x, _ in points):.2f}, {min(float(y) for _, y in points):.2f})"
 
 
-def judge(report, limit, listed):
+def judge(report, rules, limit, listed):
     try:
+        rule = float(json.load(open(rules))["drc_rules"]["Ant_b"])
         markers = read_markers(report)
-    except (OSError, ElementTree.ParseError, ValueError, AttributeError) as error:
-        print(f"FAIL antenna: no readable report ({error})")
+    except (OSError, KeyError, TypeError, ValueError, ElementTree.ParseError, AttributeError) as error:
+        print(f"FAIL antenna: no readable report or rules ({error})")
         return 1
 
-    # Only the metal rules have a tolerance; a via, gate or diode marker
+    # Only the metal rule has a tolerance. A via, gate or diode marker
     # fails at any ratio.
-    failing = [m for m in markers if not (m[0].startswith("Ant.b_") and m[1] is not None and m[1] <= limit)]
-    standing = [m for m in markers if m not in failing]
-    ratios = [m[1] for m in markers if m[0].startswith("Ant.b_") and m[1] is not None]
-    worst = max(ratios) if ratios else None
+    def metal(marker):
+        return marker[0].startswith("Ant.b_") and marker[1] is not None
 
-    # One row a gate, as a gate fails again at every metal above its first
+    failing = [m for m in markers if not metal(m) or m[1] > limit]
+    over_rule = [m for m in markers if not metal(m) or m[1] >= rule]
+    worst = max((m[1] for m in markers if metal(m)), default=None)
+
+    # One row a gate, which is marked again at every metal above its first
     gates = {}
-    for rule, ratio, polygon in markers:
-        first, highest, count = gates.get(polygon, (rule, ratio, 0))
+    for name, ratio, polygon in markers:
+        first, highest, count = gates.get(polygon, (name, ratio, 0))
         if ratio is not None and (highest is None or ratio > highest):
             highest = ratio
         gates[polygon] = (first, highest, count + 1)
-    print(f"{'First rule':<18} {'Ratio':>9} {'Markers':>8}  Gate corner (um)")
+    print(f"{'First marker':<18} {'Ratio':>9} {'Markers':>8}  Gate corner (um)")
     for polygon, (first, highest, count) in sorted(gates.items(), key=lambda g: -(g[1][1] or 0.0))[:listed]:
         ratio_text = f"{highest:9.1f}" if highest is not None else f"{'-':>9}"
         print(f"{first:<18} {ratio_text} {count:8d}  {corner(polygon)}")
-    failing_gates = len({m[2] for m in failing})
-    print(f"markers {len(markers)} on {len(gates)} gates, over {limit:g} {len(failing)} on {failing_gates} gates")
-    worst_text = f"{worst:.1f}" if worst is not None else "none at or over the rule's 200"
-    print(f"worst metal ratio {worst_text}")
+
+    print(f"gates marked {len(gates)}, markers {len(markers)}")
+    print(f"at or over the rule's {rule:g}: {len(over_rule)} markers on {len({m[2] for m in over_rule})} gates")
+    print(f"over the allowed {limit:g}: {len(failing)} markers on {len({m[2] for m in failing})} gates")
+    print(f"worst metal ratio {worst:.1f}" if worst is not None else "worst metal ratio under the marker level")
     if failing:
         print(f"FAIL antenna: {len(failing)} markers over the allowed ratio {limit:g}")
         return 1
@@ -129,6 +137,7 @@ def main():
     deck.add_argument("out")
     verdict = commands.add_parser("judge", help="judge a marker database")
     verdict.add_argument("report")
+    verdict.add_argument("--rules", required=True, help="the kit's rule values (JSON)")
     verdict.add_argument("--limit", type=float, required=True, help="highest metal ratio that may stand")
     verdict.add_argument("--list", type=int, default=20, help="gates listed, worst first")
     args = parser.parse_args()
@@ -140,7 +149,7 @@ def main():
             print(f"FAIL antenna: {error}")
             return 1
         return 0
-    return judge(args.report, args.limit, args.list)
+    return judge(args.report, args.rules, args.limit, args.list)
 
 
 if __name__ == "__main__":

@@ -200,6 +200,9 @@ signoff-urial_eq: $(URIAL_FINAL)/urial_eq.gds $(URIAL_FINAL)/urial_eq.spef
 # never kept in the project. A report left from an earlier run is removed
 # first, so that a deck that stops leaves none to be judged.
 URIAL_ANTENNA_DECK := $(URIAL_BUILD)/antenna_strict.drc
+# Gates are marked from half the metal rule up, so that the worst ratio is
+# known when the check passes.
+URIAL_ANTENNA_MARKED ?= 100
 
 $(URIAL_ANTENNA_DECK): $(URIAL_KIT_DECKS)/antenna.drc $(URIAL_FLOW)/antenna.py
 	@mkdir -p $(dir $@)
@@ -209,9 +212,11 @@ check-antenna-urial_eq: $(URIAL_ANTENNA_DECK) $(URIAL_ANTENNA_GDS)
 	@mkdir -p $(URIAL_ANTENNA_OUT)
 	@rm -f $(URIAL_ANTENNA_OUT)/urial_eq.lyrdb $(URIAL_ANTENNA_OUT)/verdict.txt
 	klayout -b -r $(URIAL_ANTENNA_DECK) -rd input=$(abspath $(URIAL_ANTENNA_GDS)) -rd topcell=urial_eq \
-	    -rd report=$(abspath $(URIAL_ANTENNA_OUT))/urial_eq.lyrdb -rd threads=$(THREADS) \
+	    -rd report=$(abspath $(URIAL_ANTENNA_OUT))/urial_eq.lyrdb -rd report_ratio=$(URIAL_ANTENNA_MARKED) \
+	    -rd threads=$(THREADS) \
 	    > $(URIAL_ANTENNA_OUT)/deck.log 2>&1 || { tail -20 $(URIAL_ANTENNA_OUT)/deck.log; echo "FAIL antenna: the deck stopped"; exit 1; }
-	@$(PYTHON) $(URIAL_FLOW)/antenna.py judge $(URIAL_ANTENNA_OUT)/urial_eq.lyrdb --limit $(URIAL_ANTENNA_LIMIT) \
+	@$(PYTHON) $(URIAL_FLOW)/antenna.py judge $(URIAL_ANTENNA_OUT)/urial_eq.lyrdb \
+	    --rules $(URIAL_KIT_DECKS)/sg13g2_tech_default.json --limit $(URIAL_ANTENNA_LIMIT) \
 	    > $(URIAL_ANTENNA_OUT)/verdict.txt; status=$$?; cat $(URIAL_ANTENNA_OUT)/verdict.txt; exit $$status
 
 # ==========================================================================
