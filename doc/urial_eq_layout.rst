@@ -83,8 +83,10 @@ out of the partitions except for a 2 um strip at their pin edge. Detailed
 routing starts only from a global route with no overflow and with setup at
 the slow corner no worse than -0.1 ns. An antenna diode
 (``sg13g2_antennanp``) stands beside every partition input and beside every
-gate that a partition drives, because the partition view carries no antenna
-values. Fill uses plain fill cells only.
+gate that a partition drives. Without these diodes the stricter antenna
+check of Section 8 reads ratios of up to 198 on the gates behind the
+partition pins, and with them no more than 120 (run
+``urial_eq-antenna-1``). Fill uses plain fill cells only.
 
 5 Power grid and feed points
 ============================
@@ -127,16 +129,17 @@ stages use eight threads and the others four.
 
 .. table:: Make targets of the top
 
-   ====================== ========================================================
-   Target                 Result
-   ====================== ========================================================
-   ``place-urial_eq``     placed database ``5_dpl``
-   ``cts-urial_eq``       clock trees, repair at both corners, diodes (``6_cts``)
-   ``route-urial_eq``     global and detailed routing (``7_route``)
-   ``final-urial_eq``     ECO, fill, final database, DEF, netlist and SPEF
-   ``gds-urial_eq``       GDS with the partition's GDS and the PDK's cells
-   ``signoff-urial_eq``   whole sign-off, after the partition's own run
-   ====================== ========================================================
+   ============================ ========================================================
+   Target                       Result
+   ============================ ========================================================
+   ``place-urial_eq``           placed database ``5_dpl``
+   ``cts-urial_eq``             clock trees, repair at both corners, diodes (``6_cts``)
+   ``route-urial_eq``           global and detailed routing (``7_route``)
+   ``final-urial_eq``           ECO, fill, final database, DEF, netlist and SPEF
+   ``gds-urial_eq``             GDS with the partition's GDS and the PDK's cells
+   ``signoff-urial_eq``         whole sign-off, after the partition's own run
+   ``check-antenna-urial_eq``   stricter copy of the PDK's antenna deck on the GDS
+   ============================ ========================================================
 
 The partition's final views in ``build/eq_channel/abstract`` replace the
 top's own views once the partition marks them ready.
@@ -163,3 +166,80 @@ The figures of each stage are in run ``urial_eq-signoff-1``.
    static drop, VDD and VSS          0.58%, 0.58%
    power at full load                120.5 mW
    ================================= ===================
+
+8 Stricter antenna check
+========================
+
+The PDK's antenna deck treats a net as protected when a diode or a driver
+joins it on any layer, and sign-off does not see the nets that cross a
+partition's edge. ``make check-antenna-urial_eq`` therefore runs a stricter
+copy of the deck on the top's GDS, in which the partitions and SRAMs are
+read flat. The copy is written from the PDK's ``antenna.drc`` into
+``build/urial_eq`` by ``flow/urial_eq/antenna.py`` at run time and is not
+kept in the repository. Its edits are listed in the following table.
+
+.. table:: Edits of the stricter deck
+
+   ============================================== ==========================================================
+   Edit                                           Effect
+   ============================================== ==========================================================
+   diode flag held at 0                           every net is judged by the rules without a diode, Ant.b
+                                                  (200) on metal and Ant.d (20) on vias
+   diode layer in each layer's net evaluation     a layer's ratio is 0 where the net up to that layer holds
+                                                  over 0.16 um\ :sup:`2` of diode or driver diffusion
+   metal marker level read from ``report_ratio``  gates are marked from a metal ratio of 100
+   rule folder set to the PDK's                   the rule values are the PDK's own
+   ============================================== ==========================================================
+
+The verdict follows the rule below. The metal rule is 200, and the
+sign-off notes on the IHP kit (``signoff help closing``) accept a ratio of
+up to 220 with this deck.
+
+.. table:: Verdict of the antenna check
+
+   ================================================ ============
+   Marker or condition                              Verdict
+   ================================================ ============
+   metal ratio (Ant.b) from 100 to 200              listed only
+   metal ratio from 200 to 220                      stands
+   metal ratio over 220                             fails
+   any other marker (vias, poly, contacts, diodes)  fails
+   deck stopped, report missing or incomplete       fails
+   ================================================ ============
+
+A report is incomplete when it lacks any rule of the deck. The target
+prints the worst gates with their ratio and corner, the markers and gates at
+or over the rule and over 220, and the worst metal ratio. Its settings are
+given in the following table.
+
+.. table:: Settings of the antenna check
+
+   ========================== ================================= ============================
+   Variable                   Meaning                           Default
+   ========================== ================================= ============================
+   ``URIAL_ANTENNA_GDS``      layout checked                    final top GDS
+   ``URIAL_ANTENNA_OUT``      report folder                     ``build/urial_eq/antenna``
+   ``URIAL_ANTENNA_LIMIT``    highest metal ratio that stands   220
+   ``URIAL_ANTENNA_MARKED``   lowest metal ratio marked         100
+   ========================== ================================= ============================
+
+The deck reads the whole top flat and takes about 14 minutes on four
+threads. On the top rebuilt on the partition's corner-timed views, no gate
+reaches the rule, as the table below shows (run ``urial_eq-antenna-1``).
+
+.. table:: Stricter antenna check of the top
+
+   ===================================== ========
+   Figure                                Value
+   ===================================== ========
+   gates at a metal ratio of 100 or more 672
+   markers at or over 200                0
+   markers over 220                      0
+   worst metal ratio                     199.8
+   worst ratio near a partition pin edge 115.2
+   ===================================== ========
+
+The worst gate is the input of a buffer in the band whose net climbs to
+Metal5 before it reaches its driver, so its 207 um Metal3 run reaches no
+diffusion until Metal5 is made. The gates within 30 um of a partition's pin
+edge stay at 115.2 or less with the diodes of Section 4.
