@@ -229,9 +229,10 @@ detailed_placement
 # --------------------------------------------------------------------------
 # Antenna cells at the partitions
 # --------------------------------------------------------------------------
-# The partition view carries no antenna values, so a diode is placed
-# beside every partition input and beside every gate that a partition
-# drives.
+# Nets across the partition edge meet their gates only through the
+# partition's pins, so a diode is placed beside every partition input and
+# beside every gate that a partition drives. Without them the stricter
+# antenna deck read ratios up to 198 at the pin edges.
 set diode_master [[ord::get_db] findMaster $::env(URIAL_DIODE)]
 set diodes 0
 proc add_diode {net x y} {
