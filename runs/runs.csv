@@ -23,3 +23,4 @@ urial_eq-band-1-300,2026-12-20,urial_eq,7_grt,0.52,0.00,0.03,0,,417083,17787,300
 urial_eq-band-1-290,2026-12-20,urial_eq,7_grt,0.35,0.00,0.03,0,,413012,17542,290 um band trial (die 3360.48 x 1666.98; -25405 um2): clean on 3 of 3 seeds; 280 um clean on 2 of 3
 urial_eq-band-1-270,2026-12-20,urial_eq,7_grt,0.18,0.00,0.05,11,,405992,17942,270 um band trial: overflow 11 tracks on TopMetal1 at the west output buffer's pin edge; 260 um overflows 19; band stays 300 um (derived bound about 295 um)
 spef-corners-1,2026-12-20,both,scripts,0.18,0.00,0.02,,,,,corner SPEF at the capacitance factors 1.12/0.88 that sign-off applies: flat setup +0.542 to +0.183 ns slow and hold +0.037 to +0.019 ns fast; leads 0.524-0.649 ns partition and 0.565-0.792 ns output buffers on the slow SPEF
+urial_eq-antenna-1,2026-12-20,urial_eq,antenna,,,,,0,,,stricter antenna deck on the top GDS: no marker at or over 200; worst metal ratio 199.8 (band buffer input); near partition pin edges 115.2 with partition diodes and 198.0 without; 14 min on 4 threads
