@@ -10,15 +10,16 @@ Urial-EQ verification scripts
 1 Design
 ========
 
-The sign-off command judges each level of Urial-EQ on its own. Seven
+The sign-off command judges each level of Urial-EQ on its own. Ten
 scripts of the project check what it does not measure: the scan chains and
 memory BIST on the netlists of both levels, unknown control outputs, timing
 across the hierarchy, the power ratios between the testbench's runs, the
-combined static drop and the floorplan of the final layouts. Each script has
+combined static drop, the floorplan of the final layouts, the SRAM clock
+lead of each level and the antennas of nets that cross the partition edge. Each script has
 a make target, prints its figures and ends with a PASS or FAIL line. A script
 that cannot run (a missing netlist, report, parasitics file or tool) fails.
 
-``make check-scripts`` runs all seven, continues past a failure and fails if
+``make check-scripts`` runs all ten, continues past a failure and fails if
 any of them failed.
 
 2 Inputs
@@ -78,6 +79,12 @@ The scripts and their limits are listed below.
    check-bist         scripts/check_bist.py             testbench bist run on the netlists             all 14 SRAMs pass
    check-floorplan    scripts/check_final_floorplan.py  partition utilization and channels between     56%, 40 um
                                                         partitions
+   check-lead-        flow/eq_channel/                  SRAM clock lead over every facing flop on      0.4 to 0.8 ns
+   eq_channel         check_sram_lead.tcl               the final slow-corner wires
+   check-lead-        flow/urial_eq/                    output buffer clock lead over every facing     0.4 to 0.8 ns
+   urial_eq           check_sram_lead.tcl               flop on the final slow-corner wires
+   check-antenna-     flow/urial_eq/antenna.py          stricter copy of the PDK's antenna deck on     ratio 220 on
+   urial_eq                                             the top's GDS                                  metal, none other
    ================== ================================= ============================================== =====================
 
 3.1 Scan shift
@@ -548,3 +555,29 @@ Three mutants survive, listed below with the reasons they remain.
                                                        the FIR, so every segment still takes a complete
                                                        set of taps
    ====== =========================================== ===============================================
+
+3.8 SRAM clock lead
+-------------------
+
+Each SRAM clock pin must lead every flop that faces it (the flops that
+capture its read data and those that drive its pins) by 0.4 to 0.8 ns at
+the slow corner, as the specification's memory section states. Both checks
+read the final database with the slow-corner parasitics, print the least,
+mean and greatest lead of each macro and fail on any flop outside the
+window. Each then hangs every macro's clock on the leaf net of one of its
+own capture flops in a scratch copy and must fail on every macro, so a
+check that cannot tell a lead from none fails too. The layout documents of
+the two levels describe the branches that make the lead.
+
+3.9 Antennas across the partition edge
+--------------------------------------
+
+The sign-off command reads each partition as a block and does not see the
+antenna ratio of a top-level net at the gates inside a partition, and the
+PDK's antenna deck counts a driver that only a higher metal joins. The
+target ``check-antenna-urial_eq`` therefore writes a stricter copy of the
+PDK's deck at run time under ``build/`` and runs it on the top's GDS, in
+which the partitions stand as their own GDS. A metal marker up to a ratio
+of 220 against the rule's 200 may stand, and any other marker fails. The
+deck runs for about a quarter of an hour. The layout document of the top
+gives its rule, its worst gates and the run that measured them.
