@@ -19,16 +19,16 @@ urial_eq,bench_latency_cycles,35
 urial_eq,bench_msps,560.1
 urial_eq,bench_out_msps,548.1
 urial_eq,bench_whole_msps,417
-urial_eq,cell_area_um2,419718
+urial_eq,cell_area_um2,411807
 urial_eq,core_area_um2,953816
 urial_eq,die_area_um2,5.62726e+06
 urial_eq,excepted_endpoints,5066
 urial_eq,exceptions,13
-urial_eq,hold_slack_ns,0.097505
+urial_eq,hold_slack_ns,0.100202
 urial_eq,max_delays_ns,77.142
 urial_eq,period_ns,7.142
-urial_eq,power_mw,120.69
-urial_eq,setup_slack_ns,0.320937
+urial_eq,power_mw,120.394
+urial_eq,setup_slack_ns,0.408462
 urial_eq,synth_cells,11062
 urial_eq,timed_endpoints,31945
-urial_eq,wire_length_um,2.16001e+06
+urial_eq,wire_length_um,2.16522e+06
