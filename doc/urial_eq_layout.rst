@@ -47,8 +47,11 @@ against the partitions' insertion delay, so a partition's clock pin is
 reached about 1.8 ns before the top's registers. The two output buffers are
 taken off the tree while it is built and then driven by a buffer of their
 own from the tap whose arrival puts their clock pin 0.6 ns ahead of the
-flops that capture their read data. The gated APB clock keeps its own
-buffer. Port budgets are set after the tree, from the mean clock arrival at
+flops that capture their read data. On the final wires at the slow corner
+that lead is 0.405 to 0.546 ns for the first buffer and 0.607 to 0.746 ns
+for the second over every flop that faces them (``make check-lead-urial_eq``,
+run ``urial_eq-signoff-3``), inside the 0.4 to 0.8 ns window of the
+specification. The gated APB clock keeps its own buffer. Port budgets are set after the tree, from the mean clock arrival at
 the registers.
 
 The margins used by timing repair are listed in the following table.
@@ -139,6 +142,9 @@ stages use eight threads and the others four.
    ``gds-urial_eq``             GDS with the partition's GDS and the PDK's cells
    ``signoff-urial_eq``         whole sign-off, after the partition's own run
    ``check-antenna-urial_eq``   stricter copy of the PDK's antenna deck on the GDS
+   ``spef-urial_eq``            slow and fast SPEF from the final DEF, capacitance
+                                scaled by 1.12 and 0.88 as sign-off scales it
+   ``check-lead-urial_eq``      output buffer clock lead on the slow-corner SPEF
    ============================ ========================================================
 
 The partition's final views in ``build/eq_channel/abstract`` replace the
@@ -148,23 +154,24 @@ top's own views once the partition marks them ready.
 =========
 
 The routed top on the partition's final views passes the whole sign-off
-with the figures below, setup at the slow corner and hold at the fast one.
-The figures of each stage are in run ``urial_eq-signoff-1``.
+with the figures below, setup at the slow corner and hold at the fast one
+(run ``urial_eq-signoff-3``). The slow and fast views of the partition are
+timed on its own slow and fast parasitics.
 
 .. table:: Routed top
 
    ================================= ===================
    Figure                            Value
    ================================= ===================
-   standard cells (fill left out)    17,807
-   band utilization                  57.5%
-   setup WNS                         +0.327 ns
-   hold WNS                          +0.101 ns
-   clock skew, latency               0.303 ns, 2.86 ns
+   standard cells, fill left out     18,344
+   band utilization                  56.8%
+   setup WNS                         +0.408 ns
+   hold WNS                          +0.100 ns
+   clock skew, latency               0.291 ns, 2.88 ns
    global route overflow             0
    router markers, antenna faults    0, 0
-   static drop, VDD and VSS          0.58%, 0.58%
-   power at full load                120.5 mW
+   static drop, VDD and VSS          0.57%, 0.58%
+   power at full load                120.4 mW
    ================================= ===================
 
 8 Stricter antenna check

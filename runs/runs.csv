@@ -24,3 +24,6 @@ urial_eq-band-1-290,2026-12-20,urial_eq,7_grt,0.35,0.00,0.03,0,,413012,17542,290
 urial_eq-band-1-270,2026-12-20,urial_eq,7_grt,0.18,0.00,0.05,11,,405992,17942,270 um band trial: overflow 11 tracks on TopMetal1 at the west output buffer's pin edge; 260 um overflows 19; band stays 300 um (derived bound about 295 um)
 spef-corners-1,2026-12-20,both,scripts,0.18,0.00,0.02,,,,,corner SPEF at the capacitance factors 1.12/0.88 that sign-off applies: flat setup +0.542 to +0.183 ns slow and hold +0.037 to +0.019 ns fast; leads 0.524-0.649 ns partition and 0.565-0.792 ns output buffers on the slow SPEF
 urial_eq-antenna-1,2026-12-20,urial_eq,antenna,,,,,0,,,stricter antenna deck on the top GDS: no marker at or over 200; worst metal ratio 199.8 (band buffer input); near partition pin edges 115.2 with partition diodes and 198.0 without; 14 min on 4 threads
+eq_channel-signoff-3,2026-12-20,eq_channel,signoff,1.18,0.00,0.04,0,0,586757,21909,rebuilt from an empty build; whole sign-off PASS with --record; slow and fast views now timed on the partition's own corner parasitics
+urial_eq-signoff-3,2026-12-20,urial_eq,signoff,0.41,0.00,0.10,0,0,411807,18344,top rebuilt on the corner-timed partition views; whole sign-off PASS with --record; drop 0.585%; mutants 29 of 30 and 18 of 20 with the fault bench
+scripts-3,2026-12-20,both,scripts,0.21,0.00,0.02,,,,,all ten project scripts pass: flat setup +0.214 ns slow and hold +0.019 ns fast on corner SPEF; power 8.1%/27.7%; drop 0.623%; leads 0.405-0.746 ns top and 0.524-0.649 ns partition; stricter antenna worst 199.8
