@@ -158,7 +158,10 @@ following table (run ``spef-corners-1``), worst over the three modes.
    ========================================== ========== ========== ========== ==========
 
 The worst setup path runs from ``u_mbist.bist_mode`` across the band into
-``u_chan0/u_fir.u_sram.bist_write`` with both kinds of parasitics.
+``u_chan0/u_fir.u_sram.bist_write`` with both kinds of parasitics. The top
+was later rebuilt on the partition's corner-timed views, and on that layout
+the corner files gave setup +0.214 ns at the slow corner and hold +0.019 ns
+at the fast one (runs ``closure-1`` and ``release-1``).
 
 3.4 Power
 ---------
