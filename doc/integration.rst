@@ -17,19 +17,24 @@ are given in the Urial-EQ interface datasheet. This note gives what the
 chip's floorplan, grid, clock tree, timing, test and software need from the
 block.
 
-Figures taken from a recorded run name it (``runs/``). Figures that only the
-hand-off build can give are written by ``make handoff`` into
-``build/handoff/`` and are cited here by file name. Figures that rest on the
-typical corner alone, or on abstract timing models, are marked as estimates.
+Every figure of this note comes from the hand-off set of run ``release-1``
+unless another source is named. That run took a new clone at commit
+``32bacda`` with an empty build folder and ran ``make signoff`` with the
+sign-off command's release option, then ``make handoff``, on 2026-12-20.
+``make signoff`` took 2,574 s and ``make handoff`` 110 s. Both levels passed
+sign-off and all ten of the project's scripts passed. Figures that rest on
+the typical corner alone, or on abstract timing models, are marked as
+estimates.
 
 2 Views
 =======
 
-``make handoff`` collects the views below, one folder a level. It runs after
-``make signoff``, because it reads both levels' whole sign-off reports, and
-it runs the project's scan, power, static drop and BIST scripts again on the
-views that it collects, so that every report comes from the same build. Each
-level's files are listed in the following table.
+``make handoff`` collects the views below into ``build/handoff/``, one
+folder a level. It runs after ``make signoff``, because it reads both levels'
+whole sign-off reports, and it runs the project's scan, power, static drop
+and BIST scripts again on the views that it collects, so that every report
+comes from the same build. Each level's files are listed in the following
+table.
 
 .. table:: Hand-off views of a level (LEVEL is urial_eq or eq_channel)
 
@@ -39,12 +44,13 @@ level's files are listed in the following table.
    GDS                 LEVEL.gds                                 final layout, the top with the partitions
                                                                  merged
    LEF                 LEVEL.lef                                 abstract of the final layout
-   Liberty             LEVEL_slow.lib, _typ.lib, _fast.lib       timing model, one corner a session
+   Liberty             LEVEL_slow.lib, _typ.lib, _fast.lib       timing model of mode func, one corner a
+                                                                 session, on that corner's SPEF
    netlist             LEVEL.v                                   final netlist, partitions as instances
    parasitics          LEVEL_slow.spef, _typ.spef, _fast.spef    extraction of each corner, the typical
-                                                                 file the flow's nominal one
+                                                                 file the nominal one
    layout              LEVEL.def                                 final layout
-   constraints         LEVEL.sdc                                 modes func, shift and mbist
+   constraints         LEVEL.sdc                                 modes func, shift, mbist and merged
    limits              LEVEL.limits.toml                         the specification's limits of the level
    sign-off            signoff_report.json                       whole sign-off run of the level
    pins                LEVEL_pins.txt                            written from the LEF (Section 3)
@@ -54,7 +60,7 @@ level's files are listed in the following table.
    =================== ========================================= ==========================================
 
 The corners of the views are given below. The SRAM views of the fast corner
-are characterized at -55 C, the standard cells at -40 C.
+are characterized at -55 C and the standard cells at -40 C.
 
 .. table:: Corners
 
@@ -66,49 +72,86 @@ are characterized at -55 C, the standard cells at -40 C.
    fast   1.32 V    -40 C        -55 C
    ====== ========= ============ ============
 
-The folder also holds ``constraint_modes.txt``, which tells how each mode
-of the constraints is selected, and ``reports/`` with the three power
-reports, the static drop report, the BIST log and report and the scan shift
-log and chain report. ``MANIFEST`` lists every file with its MD5, its source
-and the commit of the build, and says whether the tree was clean.
+The folder also holds ``constraint_modes.txt``, which tells how each mode of
+the constraints is selected, and ``reports/`` with the three power reports,
+the static drop report, the BIST log and report and the scan shift log and
+chain report. ``MANIFEST`` lists every file with its MD5, byte count and
+source. In run ``release-1`` it records commit
+``32bacda62d7b27de7fa232d4666f142a4da8df41``, a clean tree and a PASS from
+the sign-off of each level.
 
 The target stops, and writes no ``MANIFEST``, when a listed file is missing
 or empty, when a level's sign-off report is older than its GDS or does not
 pass, or when a script fails.
 
-Each Liberty view is written without the port drivers of the constraints,
-so that no boundary arc carries a cell of one corner. The top's slow and
-fast views are written on that corner's SPEF, and the partition's views on
-its nominal SPEF. Path exceptions given with ``-through`` or ``-to`` are
-left out of the timing models, so a model can be tighter than the block.
+Every Liberty view is written in mode func without the port drivers of the
+constraints, so that no boundary arc carries a cell of one corner. The slow
+and fast views of both levels are written on that corner's SPEF and the
+typical views on the nominal one. The top's views read the partition's
+Liberty views for its four instances. Path exceptions given with
+``-through`` or ``-to`` are left out of the timing models, so a model can be
+tighter than the block.
 
 3 Outline and pins
 ==================
 
+3.1 Block
+---------
+
 The block is 3,360.48 x 1,674.54 um. Its signals route on Metal2 to
-TopMetal1, and TopMetal2 carries only its supply straps. The floorplan
-places the port groups on the edges and layers of the following table, with
-spans given from the west corner.
+TopMetal1, and TopMetal2 carries only its supply straps (run ``release-1``,
+sign-off routing check). The 286 signal pins lie on three edges, as the
+following table gives them from the hand-off LEF. Positions are pin
+centres, measured from the west corner along the north edge and from the
+south corner along the west and east edges.
 
-.. table:: Port groups
+.. table:: Signal pins of urial_eq by edge and layer (run release-1)
 
-   ====== ======== ================================================ ======================
-   Edge   Layer    Ports                                            Span (um)
-   ====== ======== ================================================ ======================
-   west   Metal3   ``s_axis_*``                                     beside the band
-   east   Metal3   ``m_axis_*``                                     beside the band
-   north  Metal4   ``apb_p*``                                       940.9 to 1,377.8
-   north  Metal4   ``test_mode``, ``scan_en``, ``scan_*``,          1,411.4 to 1,613.0
-                   ``mbist_*``
-   north  Metal4   ``core_clk``, ``core_rst_n``, ``apb_clk``,       1,646.6 to 1,713.8
-                   ``apb_rst_n``
-   ====== ======== ================================================ ======================
+   ====== ======== ======================================== ===== ======================
+   Edge   Layer    Ports                                    Pins  Span (um)
+   ====== ======== ======================================== ===== ======================
+   north  Metal4   ``apb_p*``                               85    941.28 to 1,377.12
+   north  Metal4   ``mbist_*``, ``scan_*``, ``test_mode``   45    1,411.68 to 1,612.32
+   north  Metal4   ``apb_clk``, ``apb_rst_n``,              4     1,646.88 to 1,649.76
+                   ``core_rst_n``, ``core_clk``
+   west   Metal3   ``s_axis_*``                             83    1,373.82 to 1,461.18
+   east   Metal3   ``m_axis_*``                             69    1,403.22 to 1,493.10
+   ====== ======== ======================================== ===== ======================
 
-The position and layer of every pin, read from the hand-off LEF, are listed
-in ``urial_eq/urial_eq_pins.txt``, with the count of pins on each edge and
-layer and the supply straps of each net. The same table of the partition is
-``eq_channel/eq_channel_pins.txt``. The partition's signal pins lie on
-Metal4 along its north edge, and its supply pins are TopMetal1 straps.
+The north edge holds 134 pins in all. The position of every pin, port by
+port, is listed in ``urial_eq/urial_eq_pins.txt``.
+
+The supply pins are the TopMetal2 straps given below. Each runs east to west
+across the die and is 10 um wide, and the straps of each net lie on a 40 um
+pitch.
+
+.. table:: Supply pins of urial_eq (run release-1)
+
+   ====== ========== ====== ====================
+   Net    Layer      Straps Span in y (um)
+   ====== ========== ====== ====================
+   VDD    TopMetal2  40     52.68 to 1,612.68
+   VSS    TopMetal2  41     32.68 to 1,632.68
+   ====== ========== ====== ====================
+
+3.2 Partition
+-------------
+
+The partition is 800.16 x 1,330.56 um. Its 279 signal pins all lie on Metal4
+along its north edge, from 150.24 to 643.68 um from its west corner, and
+they are listed in ``eq_channel/eq_channel_pins.txt``. Its supply pins are
+TopMetal1 straps 3.6 um wide, running north to south on a 45.6 um pitch, as
+the following table lists. The chip does not connect to them, because the
+top joins them to its TopMetal2 straps.
+
+.. table:: Supply pins of eq_channel (run release-1)
+
+   ====== ========== ====== ====================
+   Net    Layer      Straps Span in x (um)
+   ====== ========== ====== ====================
+   VDD    TopMetal1  17     37.20 to 766.80
+   VSS    TopMetal1  18     14.40 to 789.60
+   ====== ========== ====== ====================
 
 4 Power
 =======
@@ -116,95 +159,109 @@ Metal4 along its north edge, and its supply pins are TopMetal1 straps.
 4.1 Grid and feed points
 ------------------------
 
-The supplies are VDD and VSS. TopMetal2 straps of 10 um on a 40 um pitch
-cross the whole die and join every partition's TopMetal1 supply pins. The
-block was analysed with five feed points a rail on the TopMetal2 strap
-nearest the middle of the partition row, listed below, and the chip grid
-must reach at least these.
-
-.. table:: Feed points on TopMetal2 (um)
-
-   ===== ========== ========== ========== ========== ========== =========
-   Rail  Point 1    Point 2    Point 3    Point 4    Point 5    y
-   ===== ========== ========== ========== ========== ========== =========
-   VDD   352.175    1,016.210  1,680.240  2,344.270  3,008.305  692.680
-   VSS   352.175    1,016.210  1,680.240  2,344.270  3,008.305  672.680
-   ===== ========== ========== ========== ========== ========== =========
+The supplies are VDD and VSS. The TopMetal2 straps of Section 3.1 cross the
+whole die and join every partition's TopMetal1 supply pins. The block was
+analysed with five feed points a rail on the TopMetal2 strap nearest the
+middle of the partition row, and the chip grid must reach at least these.
 
 Each rail carries the block's whole current, which is its power over the
-1.20 V supply. The sign-off command's full-load power of the top was
-120.7 mW in run ``urial_eq-signoff-2``, or 100.6 mA a rail, and its static
-drop analysis rests on that figure. The project's own full-load run on the
-netlists gave 146.2 mW (run ``scripts-2``), or 121.8 mA a rail. Both are
-estimates at the typical corner. ``make handoff`` writes the current of
-each point into ``urial_eq/urial_eq_feeds.txt`` from the segment currents of
-the top's sign-off drop analysis, and stops if a rail's points do not add up
-to the run's power over 1.20 V within 2%. That table needs the top's whole
-sign-off run, which did not exist for this note. The sign-off command does
-not judge current density.
+1.20 V supply. The sign-off power of the top at full load is 120.39 mW in
+run ``release-1``, or 100.33 mA a rail, and its static drop analysis rests
+on that figure. ``make handoff`` shares this current among the feed points
+by the segment currents of that analysis, taking for each point the
+segments that leave the grid nodes within 5.0 um of it. The currents are
+listed below. They are estimates at the typical corner.
+
+.. table:: Feed points on TopMetal2 and their current at full load (run release-1)
+
+   ===== ========== ========= ============== =======
+   Rail  x (um)     y (um)    Current (mA)   Share
+   ===== ========== ========= ============== =======
+   VDD   352.175    692.680   20.330         20.3%
+   VDD   1,016.210  692.680   19.814         19.8%
+   VDD   1,680.240  692.680   19.936         19.9%
+   VDD   2,344.270  692.680   19.953         19.9%
+   VDD   3,008.305  692.680   20.289         20.2%
+   VDD   all                  100.322
+   VSS   352.175    672.680   19.932         19.9%
+   VSS   1,016.210  672.680   19.767         19.7%
+   VSS   1,680.240  672.680   21.140         21.1%
+   VSS   2,344.270  672.680   19.387         19.3%
+   VSS   3,008.305  672.680   20.109         20.0%
+   VSS   all                  100.335
+   ===== ========== ========= ============== =======
+
+The points of each rail add up to the sign-off current within 0.02%, and the
+target stops if they miss it by more than 2%. The sign-off power counts each
+partition at the 24.82 mW of the partition's own sign-off run. The project's
+full-load run on the whole block gives 145.774 mW (Section 4.3), which is
+121.5 mA a rail. Scaled to that figure the largest point takes about
+25.6 mA. Both figures are estimates.
 
 4.2 Static drop
 ---------------
 
 The drop limit is 2% of the supply at 1.25 times full-load power, which is
 1.6% at full load. The drops of the two levels add, as the following table
-shows (run ``scripts-2``, from both levels' sign-off runs).
+shows for the full-load run of each level's sign-off.
 
-.. table:: Static drop at full load, typical corner
+.. table:: Static drop at full load, typical corner (run release-1)
 
-   ============ ========= ================================
-   Level        Drop      Run
-   ============ ========= ================================
-   eq_channel   0.038%    eq_channel-signoff-2
-   urial_eq     0.592%    urial_eq-signoff-2
-   combined     0.630%    limit 1.6%
-   ============ ========= ================================
+   ============ ========= ========== =========== =================
+   Level        Drop      Drop (mV)  Power (mW)  Verdict
+   ============ ========= ========== =========== =================
+   eq_channel   0.038%    0.46       24.82       PASS
+   urial_eq     0.585%    7.02       120.39      PASS
+   combined     0.623%                           limit 1.6%
+   ============ ========= ========== =========== =================
 
-The drop was analysed at the sign-off command's 120.7 mW. Scaled to the
-project's 146.2 mW it is about 0.76%, still within the limit. The hand-off
-report ``reports/ir.txt`` gives the figures of the build being handed off.
+The top's worst drop is 0.570% on VDD and 0.585% on VSS. Scaled to the
+project's 145.774 mW the combined drop is about 0.75%, still within the
+limit. This is an estimate, because the analysis is static at the typical
+corner and takes the supplies as ideal at the feed points.
 
 4.3 Power at full load and in idle
 ----------------------------------
 
 Power comes from the testbench's full-load (``workload``), one-channel and
-idle runs on the final netlists with extracted parasitics, at the typical
-corner, with SRAM power from the macros' own Liberty. The totals of run
-``scripts-2`` are listed below. They are estimates.
+idle runs on the final netlists with each level's nominal SPEF, at the
+typical corner, with SRAM power from the access energy of the macros'
+typical Liberty views. The totals are listed below. They are estimates, and
+glitch power is left out because the activity comes from a run without cell
+delays.
 
-.. table:: Power by run, typical corner (run scripts-2)
+.. table:: Power by run, typical corner (run release-1)
 
-   ============ ============== ========== ===========
-   Run          Cells (mW)     SRAM (mW)  Block (mW)
-   ============ ============== ========== ===========
-   workload     115.4          30.8       146.2
-   one_channel  34.0           6.4        40.4
-   idle         9.3            0.0        9.3
-   ============ ============== ========== ===========
+   ============ ============== =========== ========== ===========
+   Run          Logic (mW)     Clock (mW)  SRAM (mW)  Block (mW)
+   ============ ============== =========== ========== ===========
+   workload     85.263         29.711      30.800     145.774
+   one_channel  22.138         11.780      6.392      40.310
+   idle         3.220          6.108       0.002      9.330
+   ============ ============== =========== ========== ===========
 
-Idle standard-cell power is 8.0% of full load (limit 15%), and one-channel
-block power 27.6% (limit 40%). The hand-off reports
-``reports/power_workload.txt``, ``power_one_channel.txt`` and
-``power_idle.txt`` break each run down by level (the top's own logic and each
-partition ``u_chan0`` to ``u_chan3``) and into logic, clock network and
-SRAMs, with both ratios.
+Logic counts the cells outside the clock network, and the clock network
+holds every cell whose outputs all carry a clock, clock gates included.
+Idle standard-cell power is 8.1% of that at full load (limit 15%), and
+one-channel block power is 27.7% of that at full load (limit 40%).
 
-The full-load run on the final netlists of 2026-12-20 splits as shown below
-(``make check-power`` with the top's SPEF of its routed database before the
-ECO, since the final one did not yet exist, so these are estimates). Its
-block total, 146.2 mW, equals that of run ``scripts-2``. Logic counts the
-cells outside the clock network.
+The full-load run splits by level as shown below.
 
-.. table:: Full-load power by level, typical corner
+.. table:: Full-load power by level, typical corner (run release-1)
 
    ===================== ============= =========== ========== =============
    Level                 Logic (mW)    Clock (mW)  SRAM (mW)  Total (mW)
    ===================== ============= =========== ========== =============
-   top's own logic       12.6          7.2         1.4        21.2
-   each partition        16.6 to 19.9  5.7         7.3        29.6 to 33.0
-   four partitions       72.8          22.8        29.4       125.0
-   block                 85.4          30.0        30.8       146.2
+   top's own logic       12.473        6.893       1.418      20.784
+   u_chan0               19.112        5.705       7.345      32.162
+   u_chan1               19.944        5.705       7.346      32.994
+   u_chan2               17.172        5.705       7.345      30.222
+   u_chan3               16.562        5.705       7.346      29.613
+   four partitions       72.790        22.818      29.382     124.990
+   block                 85.263        29.711      30.800     145.774
    ===================== ============= =========== ========== =============
+
+In the idle run each partition draws 0.102 mW and the top 8.921 mW.
 
 5 Clocks
 ========
@@ -212,33 +269,54 @@ cells outside the clock network.
 ``core_clk`` (7.142 ns, 140 MHz) and ``apb_clk`` (20 ns) are asynchronous.
 Each is buffered inside the block. In shift mode both run at 50 ns.
 
-The insertion delay that the chip's clock tree must allow for is the one that
-the block's Liberty views give each clock pin, as ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs. ``make handoff`` tabulates them, for every
-corner and clock pin at input slews of 0.05 and 0.2 ns, in
-``urial_eq/urial_eq_latency.txt`` and ``eq_channel/eq_channel_latency.txt``.
-The top's views are written with the partitions as their abstract views, so
-the top's latency figures are estimates with respect to the partitions'
-insides.
+The insertion delay that the chip's clock tree must allow for is the one
+that the block's Liberty views give each clock pin, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. These are linear
+in the input slew and are tabulated in ``urial_eq/urial_eq_latency.txt`` and
+``eq_channel/eq_channel_latency.txt``. The following table gives them at
+input slews of 0.05 and 0.2 ns, with the earlier of rise and fall as the
+minimum and the later as the maximum.
 
-The partition's views of 2026-12-20 (``make abstract-eq_channel``, dated
-10:50 UTC in ``READY``) give ``core_clk`` the insertion delays below, at an
-input slew of 0.05 ns, the earlier of rise and fall for the minimum and the
-later for the maximum.
+.. table:: Clock insertion delay from the Liberty views, ns (run release-1)
 
-.. table:: Partition clock latency from its Liberty views
+   =========== ========== ====== ======= ======= ======= =======
+   Level       Pin        Corner Min     Max     Min     Max
+                                 0.05    0.05    0.2     0.2
+   =========== ========== ====== ======= ======= ======= =======
+   urial_eq    core_clk   slow   1.826   3.024   1.897   3.096
+   urial_eq    core_clk   typ    1.148   1.939   1.204   1.995
+   urial_eq    core_clk   fast   0.765   1.302   0.806   1.345
+   urial_eq    apb_clk    slow   0.725   0.801   0.796   0.873
+   urial_eq    apb_clk    typ    0.481   0.528   0.536   0.584
+   urial_eq    apb_clk    fast   0.327   0.365   0.368   0.407
+   eq_channel  core_clk   slow   0.991   1.729   1.063   1.801
+   eq_channel  core_clk   typ    0.632   1.110   0.689   1.168
+   eq_channel  core_clk   fast   0.428   0.751   0.470   0.795
+   =========== ========== ====== ======= ======= ======= =======
 
-   ====== ========= =========
-   Corner Minimum   Maximum
-   ====== ========= =========
-   slow   0.971 ns  1.688 ns
-   typ    0.632 ns  1.110 ns
-   fast   0.437 ns  0.768 ns
-   ====== ========= =========
+The top's views rest on the partitions' Liberty views rather than on their
+netlists, so the top's figures are estimates. The chip's clock tree meets
+only the top's clock pins, and the partition's figures are given to show
+what the top's views build on.
 
-The top's sign-off run ``urial_eq-signoff-1`` measured 2.86 ns of clock
-latency at the slow corner over the top's own registers. That figure leaves
-out the partitions' registers and the macros' clock pins.
+The port budgets of Section 7 are counted from the mean clock arrival at the
+block's port registers, which the sign-off run measured as listed below,
+together with the spread of those registers about the mean.
+
+.. table:: Clock arrival at the port registers of urial_eq, mode func (run release-1)
+
+   ========== ====== =========== =========== ==========
+   Clock      Corner Mean (ns)   Skew (ns)   Registers
+   ========== ====== =========== =========== ==========
+   core_clk   slow   2.879       0.098       188
+   core_clk   typ    1.835       0.065       188
+   core_clk   fast   1.241       0.052       188
+   apb_clk    slow   0.853       0.009       203
+   apb_clk    typ    0.541       0.005       203
+   apb_clk    fast   0.367       0.006       203
+   ========== ====== =========== =========== ==========
+
+The skew limits are 0.5 ns for ``core_clk`` and 0.6 ns for ``apb_clk``.
 
 6 Resets
 ========
@@ -247,8 +325,9 @@ out the partitions' registers and the macros' clock pins.
 asynchronously, with or without its clock, and released through a two-flop
 synchronizer on its own clock, so the clock must run for the release to take
 effect. A third synchronizer inside the block makes the functional reset
-from the core reset and the BIST hold. The sequence of each domain is given
-below, with ``test_mode`` low.
+from the core reset and the BIST hold. The sequence of each domain with
+``test_mode`` low is given below, after the interface datasheet Sections
+2.1 and 2.2.
 
 .. table:: Reset sequence
 
@@ -267,20 +346,27 @@ below, with ``test_mode`` low.
                            cycles after ``core_rst_n`` rises can end with PSLVERR.
    ====== ================ ============================================================
 
-The two resets can be released in either order. The reset ports are bounded
-to one period of their clock into their synchronizers, and their hold is not
-checked, so they may be driven asynchronously. ``mbist_en`` is synchronized
-inside the block in the same way. With ``test_mode`` high the synchronizers
-are bypassed and the ports drive the resets directly.
+The two resets can be released in either order. In run ``release-1`` the
+testbench's reset run passed on the RTL and on the final netlists of both
+levels, and the sign-off crossing check passed the crossings of both reset
+ports and of ``mbist_en``. The reset ports and ``mbist_en``
+are bounded to one period of their clock into the synchronizers, and their
+hold is not checked, so they may be driven asynchronously. With
+``test_mode`` high the synchronizers are bypassed and the ports drive the
+resets directly.
 
-7 Timing budgets
-================
+7 Timing
+========
+
+7.1 Port budgets
+----------------
 
 The block was closed with the budgets below, counted from the mean clock
-arrival at its registers, with an ``sg13g2_buf_2`` driving each input and
-10 fF on each output. The budget is the delay outside the block.
+arrival of Section 5, with an ``sg13g2_buf_2`` driving each input and 10 fF
+on each output. The budget is the delay outside the block. Every minimum
+delay is 0 ns from the same reference.
 
-.. table:: Port budgets
+.. table:: Port budgets (urial_eq.sdc of run release-1)
 
    ============================== ============== ============ ===============================
    Ports                          Delay outside  Modes        Source
@@ -290,18 +376,67 @@ arrival at its registers, with an ``sg13g2_buf_2`` driving each input and
                                                               die
    ``apb_p*``                     9.0 ns         all          APB at 50 MHz
    ``mbist_done``, ``mbist_fail`` 40% of period  all          tester, against core_clk
-   ``scan_en``, ``scan_in``,      40% of period  shift        tester at 20 MHz
-   ``scan_out``
+   ``scan_in``, ``scan_out``      40% of period  shift        tester at 20 MHz, chain 19
+                                                              against apb_clk
+   ``scan_en``                    40% of period  merged       held by case analysis in the
+                                                              other modes
    ``core_rst_n``, ``apb_rst_n``, one period     all          asynchronous, into
    ``mbist_en``                                               synchronizers
-   ``test_mode``                  static         all          held by case analysis
+   ``test_mode``                  static         all but      held by case analysis
+                                                 merged
    ============================== ============== ============ ===============================
 
-The constraints select their mode by the Tcl variable ``SIGNOFF_MODE`` (or
-the environment variable of that name) before they are read, and func is the
-default. Both files source a procedure file of the sign-off command for the
-mean clock arrival (``at_mean_arrival``), which the chip's timing tools must
-provide, as ``constraint_modes.txt`` notes.
+``scan_out`` is untimed in func and mbist, because nothing reads it there.
+The constraints also set a clock uncertainty of 0.215 ns for setup and
+0.050 ns for hold, a derate of 0.95 early and 1.05 late, a maximum
+transition of 1.0 ns (the SRAM views are characterized to that slew) and a
+maximum fanout of 8.
+
+7.2 Constraint modes
+--------------------
+
+The constraints select their mode by the Tcl variable ``SIGNOFF_MODE``, else
+by the environment variable of that name, else func. It must be set before
+the file is read, one mode a session. The modes are listed below.
+
+.. table:: Constraint modes
+
+   ======= ================= ===============================================
+   Mode    Periods           Case values
+   ======= ================= ===============================================
+   func    7.142 ns, 20 ns   ``test_mode`` and ``scan_en`` held at 0
+   shift   50 ns, 50 ns      ``test_mode`` and ``scan_en`` held at 1
+   mbist   7.142 ns, 20 ns   as func
+   merged  7.142 ns, 20 ns   none, for layout repair only
+   ======= ================= ===============================================
+
+Setting ``::clock_tree_built`` to 1 propagates the clocks, as for a routed
+block. The partition's file leaves out its port drivers when
+``::sdc_port_drivers`` is 0. Both files source a procedure file of the
+sign-off command for the mean clock arrival (``at_mean_arrival``), which the
+chip's timing tools must provide, as ``constraint_modes.txt`` notes.
+
+7.3 Results
+-----------
+
+The block met timing in every signed-off mode and corner. The worst slacks
+are listed below. The sign-off of the top times each partition by its
+Liberty views, and the project's flat run times the netlists of both levels
+together on the SPEF of each corner.
+
+.. table:: Worst slack (run release-1)
+
+   ======================== ============= ============= ==========================
+   Analysis                 Setup, slow   Hold, fast    Source
+   ======================== ============= ============= ==========================
+   eq_channel sign-off      +1.184 ns     +0.041 ns     signoff_report.json
+   urial_eq sign-off        +0.408 ns     +0.100 ns     signoff_report.json
+   flat, both levels        +0.214 ns     +0.019 ns     make check-flat-timing
+   ======================== ============= ============= ==========================
+
+The flat hold figure is the same in all three modes, and the setup figure is
+that of func and mbist. The flat run's logs are not part of the hand-off
+set.
 
 8 Test and BIST
 ===============
@@ -313,39 +448,27 @@ A scan session holds ``test_mode`` high throughout, which bypasses the reset
 synchronizers, so ``core_rst_n`` and ``apb_rst_n`` drive the resets directly
 and must be high while patterns are shifted and captured. ``scan_en`` high
 opens every clock gate and selects the scan inputs, and both clocks then run
-at up to 20 MHz for the shift. This shift, with the resets released and
-both clocks at 50 ns, is what was simulated on the netlists. The 20
-chains run from ``scan_in[n]`` to ``scan_out[n]``, as the following table
-lists.
+at up to 20 MHz for the shift. The 20 chains run from ``scan_in[n]`` to
+``scan_out[n]``. Chain c of partition p is chain 4p + c, chains 16 to 18 are
+the top's core chains and chain 19 its APB chain.
 
-.. table:: Scan chains
-
-   ======== ============ ==================================================
-   Chains   Clock        Placed in
-   ======== ============ ==================================================
-   0 to 15  core_clk     partition p holds chains 4p to 4p + 3
-   16 to 18 core_clk     top
-   19       apb_clk      top
-   ======== ============ ==================================================
-
-A load takes as many shift cycles as the longest chain holds, at 50 ns a
-cycle. On the final netlists of 2026-12-20 (``make check-scan``) the chains
+A load takes as many shift cycles as the longest chain holds. The chains
 hold 15,914 flops, and the longest holds 1,300, so a load takes 1,300 shift
-cycles or 65.0 us at 20 MHz. The chain lengths are given below. The hand-off
-repeats them for its own build in ``reports/scan_chains.txt``, and the shift
-simulation of each chain in ``reports/scan_shift.log``.
+cycles or 65.0 us at 20 MHz. The chain lengths are given below. Each chain
+was shifted in simulation on the final netlists with the resets released
+and both clocks at 50 ns, and each compared 96 bits with none wrong.
 
-.. table:: Chain lengths (make check-scan, 2026-12-20)
+.. table:: Chain lengths (run release-1)
 
-   ============================== ========
-   Chains                         Flops
-   ============================== ========
-   4p, 4p + 1, 4p + 3 (p = 0..3)  734
-   4p + 2 (p = 0..3)              733
-   16, 17                         1,300
-   18                             1,298
-   19                             276
-   ============================== ========
+   ============================== ============= ========
+   Chains                         Clock         Flops
+   ============================== ============= ========
+   4p, 4p + 1, 4p + 3 (p = 0..3)  core_clk      734
+   4p + 2 (p = 0..3)              core_clk      733
+   16, 17                         core_clk      1,300
+   18                             core_clk      1,298
+   19                             apb_clk       276
+   ============================== ============= ========
 
 8.2 Memory BIST
 ---------------
@@ -358,16 +481,34 @@ and holds its functional logic in reset while it runs. The tester waits for
 ``mbist_en``. Both outputs hold until then. The block is left in its reset
 state, and the coefficients must be written again.
 
-On the final netlists of 2026-12-20 ``mbist_done`` rose 5,646 core cycles
-after ``mbist_en`` (``make check-bist``), which is 40.3 us at 7.142 ns, with
-``mbist_fail`` low. ``reports/bist.txt`` lists each SRAM with its bit in
-BIST_FAIL and the cycle count of the build being handed off.
+In run ``release-1`` ``mbist_done`` rose 5,646 core cycles after
+``mbist_en``, which is 40.3 us at 7.142 ns, with ``mbist_fail`` low and
+every bit of BIST_FAIL clear. The testbench's note in ``reports/bist.log``
+counts 5,647 cycles for the same rise, so the tester should wait for
+``mbist_done`` rather than count cycles. The SRAM behind each bit of
+BIST_FAIL is listed below. The instances of bits 0 to 11 lie in partition
+instance ``u_chan0`` to ``u_chan3`` of channel c, and those of bits 12 and
+13 in the top.
+
+.. table:: BIST_FAIL bits (run release-1, c = 0..3)
+
+   ====== ================================ ============================================== ================================
+   Bit    Memory                           Instance                                       Macro
+   ====== ================================ ============================================== ================================
+   3c     segment buffer of channel c      ``u_unpacker.u_sram.g_macro.u_macro``          RM_IHPSG13_1P_256x32_c2_bm_bist
+   3c + 1 correction memory of channel c   ``u_correction.u_sram.g_macro.u_macro``        RM_IHPSG13_1P_256x64_c2_bm_bist
+   3c + 2 FIR memory of channel c          ``u_fir.u_sram.g_macro.u_macro``               RM_IHPSG13_1P_256x48_c2_bm_bist
+   12     output buffer, even beats        ``u_merge.g_bank[0].u_buffer.g_macro.u_macro`` RM_IHPSG13_1P_256x64_c2_bm_bist
+   13     output buffer, odd beats         ``u_merge.g_bank[1].u_buffer.g_macro.u_macro`` RM_IHPSG13_1P_256x64_c2_bm_bist
+   ====== ================================ ============================================== ================================
 
 9 SRAM timing models
 ====================
 
 All 14 SRAMs are macros of the PDK, and every timing and power figure of
-this note rests on the PDK's Liberty views of them, listed below.
+this note rests on the PDK's Liberty views of them, listed below. Their
+clock-to-output and input hold set the block's clock (specification
+Section 5).
 
 .. table:: SRAM views
 
@@ -380,11 +521,22 @@ this note rests on the PDK's Liberty views of them, listed below.
    RM_IHPSG13_1P_256x64_c2_bm_bist 6     as above
    =============================== ===== =================================================
 
-Timing uses the slow and fast views. At the slow corner the macros' clock to
-output is 5.13 to 5.40 ns and their input hold 0.90 to 1.08 ns
-(specification Section 5). Power uses the typical view, whose access energy
-is one value a pin event without dependence on slew or load, so SRAM power
-is an estimate.
+The sign-off of each level found no difference between each macro's
+Liberty view and its LEF. The figures of this note rest on the SRAM models
+as follows.
+
+.. table:: Models behind each figure
+
+   ====================================== =================================== ==========
+   Figure                                 Models                              Marked
+   ====================================== =================================== ==========
+   slack of both levels and flat slack    slow and fast SRAM views            measured
+   partition Liberty views and latency    SRAM views of each corner           measured
+   top Liberty views and latency          partition Liberty views             estimate
+   power, static drop, feed currents      typical SRAM view, one access       estimate
+                                          energy a pin event without
+                                          dependence on slew or load
+   ====================================== =================================== ==========
 
 10 Software
 ===========
@@ -397,19 +549,28 @@ to an enabled or busy channel completes with PSLVERR.
 11 Not checked
 ==============
 
-The items below were not checked for the hand-off.
+The items below were not checked for the hand-off in run ``release-1``.
 
-* ``make handoff`` has not yet run on a complete build. On 2026-12-20 the
-  partition's final views, corner SPEFs and sign-off run existed, and the
-  top's final database and netlist, but not the top's SPEFs, views or
-  sign-off run. The scan and BIST reports, the power breakdown (with the
-  top's SPEF from before its ECO) and the pin tables of both levels were
-  written on that build.
-* The current of each feed point, and current density in the grid.
-* Scan capture. Only the shift through every chain was simulated.
-* Power at the slow and fast corners, and SRAM power beyond the typical
-  view's access energy.
-* Timing across the partition boundary by the Liberty views against flat
-  timing. The flat run (run ``scripts-2``) used the nominal SPEF at both
-  corners.
+* Current density in the grid, and dynamic drop. The drop analysis is
+  static, at the typical corner, with the supplies ideal at the feed points.
+* Power, drop and feed currents at the slow and fast corners, glitch power,
+  and SRAM power beyond the typical view's access energy.
+* Scan capture. Only the shift through every chain was simulated, and the
+  equivalence checks compared the netlists with ``scan_en`` low and left out
+  ``scan_out``. Because ``scan_en`` is held by case analysis in every
+  signed-off mode, its change between shift and capture was not timed.
+* Timing of modes shift and mbist through the Liberty views, which are
+  written in mode func alone. Those modes were timed on the netlists at
+  sign-off.
+* The top's Liberty views against flat timing of both levels, and flat
+  timing at the typical corner, since the flat run covers the slow and fast
+  corners only.
 * The constraints without the sign-off command's procedure file.
+* Density and the PDK's extra DRC rules, which the sign-off command leaves
+  out for a release of over 10,000 cells. The top's DRC and LVS treat each
+  partition and each SRAM as a black box. The partition passed its DRC and
+  LVS at its level, and the SRAMs are the PDK's.
+* Some LEF58_ENCLOSURE rules, which the router's checker skips, and the
+  non-default spacing rules, which were checked against the LEF spacing.
+* A full proof of the partition's netlist against its RTL. 656 of 9,548
+  compare points rest on 64 random runs of 20,000 cycles.
