@@ -14,9 +14,11 @@ if {[info exists ::SIGNOFF_MODE]} {
     set timing_mode $::env(SIGNOFF_MODE)
 }
 
-# merged leaves test_mode and scan_en free at the functional clock, for a
-# layout run that repairs the shift paths along with the functional ones.
-if {$timing_mode ni {func shift mbist merged}} {
+# capture is the scan test's capture cycle: test_mode high, scan_en free
+# and timed as an input, tester clocks. merged leaves test_mode and scan_en
+# free at the functional clock, for a layout run that repairs the shift
+# paths along with the functional ones.
+if {$timing_mode ni {func shift capture mbist merged}} {
     error "eq_channel.sdc: unknown mode $timing_mode"
 }
 
@@ -24,7 +26,7 @@ if {$timing_mode ni {func shift mbist merged}} {
 # Clock
 # --------------------------------------------------------------------------
 
-if {$timing_mode eq "shift"} {
+if {$timing_mode in {shift capture}} {
     set core_period 50.0
 } else {
     set core_period 7.142
@@ -49,15 +51,19 @@ set_timing_derate -late  -net_delay  1.05
 # Test mode selection
 # --------------------------------------------------------------------------
 
-set test_value [expr {$timing_mode eq "shift" ? 1 : 0}]
+set test_value [expr {$timing_mode in {shift capture} ? 1 : 0}]
 
 if {$timing_mode ne "merged"} {
     # test_mode is static for a whole test session, so it is held at its
     # mode value.
     set_case_analysis $test_value [get_ports test_mode]
+}
 
+if {$timing_mode ni {merged capture}} {
     # scan_en holds the scan multiplexers and the root clock gate's test
-    # enable in one state for the mode.
+    # enable in one state for the mode. In capture it is left free, so its
+    # fall before and rise after the capture pulse are timed into every
+    # scan multiplexer and the clock gates.
     set_case_analysis $test_value [get_ports scan_en]
 }
 

@@ -14,9 +14,11 @@ if {[info exists ::SIGNOFF_MODE]} {
     set timing_mode $::env(SIGNOFF_MODE)
 }
 
-# merged leaves test_mode and scan_en free at the functional clocks, for a
-# layout run that repairs the shift paths along with the functional ones.
-if {$timing_mode ni {func shift mbist merged}} {
+# capture is the scan test's capture cycle: test_mode high, scan_en free
+# and timed as an input, tester clocks. merged leaves test_mode and scan_en
+# free at the functional clocks, for a layout run that repairs the shift
+# paths along with the functional ones.
+if {$timing_mode ni {func shift capture mbist merged}} {
     error "urial_eq.sdc: unknown mode $timing_mode"
 }
 
@@ -24,7 +26,7 @@ if {$timing_mode ni {func shift mbist merged}} {
 # Clocks
 # --------------------------------------------------------------------------
 
-if {$timing_mode eq "shift"} {
+if {$timing_mode in {shift capture}} {
     set core_period 50.0
     set apb_period  50.0
 } else {
@@ -52,15 +54,19 @@ set_timing_derate -late  -net_delay  1.05
 # Test mode selection
 # --------------------------------------------------------------------------
 
-set test_value [expr {$timing_mode eq "shift" ? 1 : 0}]
+set test_value [expr {$timing_mode in {shift capture} ? 1 : 0}]
 
 if {$timing_mode ne "merged"} {
     # test_mode is static for a whole test session and selects the reset
     # bypass, so it is held at its mode value.
     set_case_analysis $test_value [get_ports test_mode]
+}
 
+if {$timing_mode ni {merged capture}} {
     # scan_en holds the scan multiplexers and clock gates in one state for
     # the mode: shift paths in shift, functional paths in func and mbist.
+    # In capture it is left free, so its fall before and rise after the
+    # capture pulse are timed into every scan multiplexer and clock gate.
     set_case_analysis $test_value [get_ports scan_en]
 }
 
@@ -170,6 +176,11 @@ set_false_path -hold -from [get_ports mbist_en]
 # --------------------------------------------------------------------------
 # Clock domain crossings
 # --------------------------------------------------------------------------
+
+# The bounds below stand in every mode. In capture they stand because the
+# scan test protocol gives each pattern one capture pulse on one clock
+# only (core_clk or apb_clk, never both; Urial-EQ interface datasheet, Section 11.1),
+# so no path between the two asynchronous clocks is captured.
 
 # The APB request and its held command reach the core through a two-flop
 # synchronizer on the request. Bounding the crossing to one core period

@@ -42,6 +42,12 @@ sdc = ["constraints/eq_channel.sdc"]
 name = "mbist"
 sdc = ["constraints/eq_channel.sdc"]
 
+# Scan capture: test_mode high, scan_en free and timed as an input at 40% of
+# the 50 ns tester period, one capture pulse on one clock
+[[mode]]
+name = "capture"
+sdc = ["constraints/eq_channel.sdc"]
+
 [[timing.port]]
 name = "core_clk"              # root clock, from a leaf of the top's tree
 driver = "sg13g2_buf_2"

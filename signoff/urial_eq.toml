@@ -51,6 +51,12 @@ sdc = ["constraints/urial_eq.sdc"]
 name = "mbist"
 sdc = ["constraints/urial_eq.sdc"]
 
+# Scan capture: test_mode high, scan_en free and timed as an input at 40% of
+# the 50 ns tester period, one capture pulse on one clock
+[[mode]]
+name = "capture"
+sdc = ["constraints/urial_eq.sdc"]
+
 [[macro]]
 name = "eq_channel"              # hardened partition, placed four times
 lef = "$views/eq_channel.lef"
@@ -78,7 +84,7 @@ driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
-name = "scan_*"                # tester at 20 MHz in shift, 40% of the period each way
+name = "scan_*"                # tester at 20 MHz in shift and capture, 40% of the period each way
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_2"
@@ -97,24 +103,24 @@ driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
-name = "s_axis_*"              # functional budget kept in shift, where the stream is idle
-modes = ["shift"]
+name = "s_axis_*"              # functional budget kept in shift and capture, where the stream is idle
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.9]
 output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
-name = "m_axis_*"              # functional budget kept in shift, where the stream is idle
-modes = ["shift"]
+name = "m_axis_*"              # functional budget kept in shift and capture, where the stream is idle
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.6]
 output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
-name = "apb_p*"                # functional budget kept in shift, where the bus is idle
-modes = ["shift"]
+name = "apb_p*"                # functional budget kept in shift and capture, where the bus is idle
+modes = ["shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_2"
@@ -123,6 +129,24 @@ load_ff = 10
 # --------------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # --------------------------------------------------------------------------
+
+# In capture, test_mode bypasses both reset synchronizers, so each reset
+# port reaches its domain's reset pins and the partitions' reset ports
+# directly. The scan test protocol holds both resets low while test_mode
+# rises and falls, and high through every load, capture and unload
+# (interface datasheet, Section 11.1), so no reset edge meets a clock edge.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n"]
+to = ["u_chan*.core_rst_n", "u_chan*.func_rst_n"]
+reason = "scan test: the synchronizer is bypassed and the protocol keeps core_rst_n high from before the first shift to after the last unload (Urial-EQ interface datasheet, Section 11.1)"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["apb_rst_n", "core_rst_n"]
+reason = "scan test: both synchronizers are bypassed and the protocol changes a reset only while test_mode changes and no clock pulses (Urial-EQ interface datasheet, Section 11.1)"
 
 [[crossing]]
 scheme = "reset"
