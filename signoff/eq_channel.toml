@@ -19,6 +19,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Power and static drop over the steady full-load window of the workload
+# run, the same window as the top's
+[power]
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

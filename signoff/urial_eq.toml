@@ -25,6 +25,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Five feed points a rail on the TopMetal2 strap nearest the middle of the
 # partition row, spread evenly along the row, as the grid script writes them
 [power]
+from_ns = "full_load_from_ns"   # steady full-load window of the workload run
+to_ns = "full_load_to_ns"
 sources.VDD = [["TopMetal2", 352.175, 692.680], ["TopMetal2", 1016.210, 692.680], ["TopMetal2", 1680.240, 692.680], ["TopMetal2", 2344.270, 692.680], ["TopMetal2", 3008.305, 692.680]]
 sources.VSS = [["TopMetal2", 352.175, 672.680], ["TopMetal2", 1016.210, 672.680], ["TopMetal2", 1680.240, 672.680], ["TopMetal2", 2344.270, 672.680], ["TopMetal2", 3008.305, 672.680]]
 
