@@ -15,7 +15,7 @@ KIT_REF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "li
 SRAM_MASTERS = [f"RM_IHPSG13_1P_256x{width}_c2_bm_bist" for width in (32, 48, 64)]
 CELL_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
-MODES = ("func", "shift", "mbist")
+MODES = ("func", "shift", "capture", "mbist")
 
 
 def libraries(corner):
@@ -86,6 +86,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
     rows = []
+    scan_rows = []
     for mode in MODES:
         for corner in CELL_CORNERS:
             top_spef, channel_spef = spefs.get(corner, ("", ""))
@@ -103,12 +104,25 @@ def main():
                 faults.append(f"{mode} {corner}: no figures, see {log}")
                 continue
             rows.append((mode, corner, *(float(value) for value in match.groups())))
+            if mode == "capture":
+                match = re.search(r"^FLAT_SCAN_EN \S+ \S+ setup_wns (\S+) hold_wns (\S+)", text, re.M)
+                if match is None:
+                    faults.append(f"{mode} {corner}: no scan_en figures, see {log}")
+                    continue
+                scan_rows.append((mode, corner, *(float(value) for value in match.groups())))
 
-    print(f"{'Mode':<6} {'Corner':<6} {'Setup WNS':>10} {'Setup TNS':>10} {'Hold WNS':>10} {'Hold TNS':>10}  (ns)")
+    print(f"{'Mode':<8} {'Corner':<6} {'Setup WNS':>10} {'Setup TNS':>10} {'Hold WNS':>10} {'Hold TNS':>10}  (ns)")
     for mode, corner, setup_wns, setup_tns, hold_wns, hold_tns in rows:
-        print(f"{mode:<6} {corner:<6} {setup_wns:>10.3f} {setup_tns:>10.3f} {hold_wns:>10.3f} {hold_tns:>10.3f}")
+        print(f"{mode:<8} {corner:<6} {setup_wns:>10.3f} {setup_tns:>10.3f} {hold_wns:>10.3f} {hold_tns:>10.3f}")
         if setup_wns < 0 or hold_wns < 0:
             faults.append(f"{mode} {corner}: negative slack")
+    if scan_rows:
+        print("scan_en into the partitions (capture)")
+        print(f"{'Mode':<8} {'Corner':<6} {'Setup WNS':>10} {'Hold WNS':>10}  (ns)")
+    for mode, corner, setup_wns, hold_wns in scan_rows:
+        print(f"{mode:<8} {corner:<6} {setup_wns:>10.3f} {hold_wns:>10.3f}")
+        if setup_wns < 0 or hold_wns < 0:
+            faults.append(f"{mode} {corner}: negative slack from scan_en into a partition")
     if args.no_parasitics:
         faults.append("timed without parasitics, so these figures sign nothing off")
     if faults:

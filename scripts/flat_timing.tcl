@@ -24,6 +24,14 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
 }
 
 # Figures
+proc worst_scan_en_slack {side pins} {
+  set path [lindex [find_timing_paths -path_delay $side -from [get_ports scan_en] -through $pins] 0]
+  if {$path eq ""} {
+    error "no $side path from scan_en through the partition pins"
+  }
+  return [format "%.3f" [get_property $path slack]]
+}
+
 proc figure {command} {
   sta::redirect_string_begin
   {*}$command
@@ -40,3 +48,15 @@ puts [format "FLAT %s %s setup_wns %s setup_tns %s hold_wns %s hold_tns %s" $::e
 
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
+
+# scan_en into the partitions
+# The top's sign-off times the partitions by views without scan arcs, so
+# in capture, where scan_en is free, its paths into them are timed here.
+if {$::env(FLAT_MODE) eq "capture"} {
+  set partition_pins [get_pins {u_chan*/scan_en}]
+  puts [format "FLAT_SCAN_EN %s %s setup_wns %s hold_wns %s" $::env(FLAT_MODE) $::env(FLAT_CORNER) \
+    [worst_scan_en_slack max $partition_pins] \
+    [worst_scan_en_slack min $partition_pins]]
+  report_checks -path_delay max -from [get_ports scan_en] -through $partition_pins -fields {fanout cap slew} -digits 3
+  report_checks -path_delay min -from [get_ports scan_en] -through $partition_pins -fields {fanout cap slew} -digits 3
+}
