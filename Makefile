@@ -147,6 +147,22 @@ HANDOFF_REPORTS := $(foreach run,workload one_channel idle,reports/power_$(run).
 HANDOFF_TABLES := $(foreach level,eq_channel urial_eq,$(level)/$(level)_pins.txt $(level)/$(level)_latency.txt) \
     urial_eq/urial_eq_feeds.txt constraint_modes.txt
 
+# Plain constraints of each level, mode and corner, which need no procedure
+# file. The reference pin that the committed SDC picks differs between
+# corners, so each corner has its own file.
+HANDOFF_SDC_MODES   := func shift capture mbist
+HANDOFF_SDC_CORNERS := slow typ fast
+HANDOFF_SDCS        := $(foreach level,eq_channel urial_eq,$(foreach mode,$(HANDOFF_SDC_MODES), \
+    $(foreach corner,$(HANDOFF_SDC_CORNERS),$(level)/$(level)_$(mode)_$(corner).sdc)))
+
+# Each corner on the kit's libraries and its own parasitics, the typical
+# one on the nominal extraction, and the top with the partition's view
+handoff_spef = build/$(1)/final/$(1)$(if $(filter typ,$(2)),,_$(2)).spef
+handoff_libs = $(call urial_corner_libs,$(2)) $(if $(filter urial_eq,$(1)),$(HANDOFF_VIEWS_eq_channel)/eq_channel_$(2).lib)
+handoff_sdc_levels = $(foreach level,eq_channel urial_eq,--level $(level) constraints/$(level).sdc build/$(level)/final/$(level).odb \
+    $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(level) $(corner) $(call handoff_spef,$(level),$(corner)) \
+    $(call handoff_libs,$(level),$(corner)))) $(foreach mode,$(HANDOFF_SDC_MODES),--mode $(mode))
+
 define handoff_tables
 -$(PYTHON) scripts/handoff_tables.py pins --lef $(HANDOFF_VIEWS_$(1))/$(1).lef --macro $(1) \
     --out $(HANDOFF)/$(1)/$(1)_pins.txt
@@ -174,8 +190,27 @@ handoff-files:
 	    --report $(TOP_SIGNOFF_OUT)/report.json --volts 1.20 --out $(HANDOFF)/urial_eq/urial_eq_feeds.txt
 	-$(PYTHON) scripts/handoff_tables.py modes --sdc constraints/urial_eq.sdc --sdc constraints/eq_channel.sdc \
 	    --out $(HANDOFF)/constraint_modes.txt
+	-$(MAKE) --no-print-directory handoff-sdc
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) \
 	    $(foreach pair,$(call handoff_views,eq_channel) $(call handoff_views,urial_eq) $(HANDOFF_REPORTS),--file $(pair)) \
-	    $(foreach table,$(HANDOFF_TABLES),--made $(table)) \
+	    $(foreach table,$(HANDOFF_TABLES) $(HANDOFF_SDCS),--made $(table)) \
 	    --signoff eq_channel $(CHANNEL_SIGNOFF_OUT)/report.json build/eq_channel/final/eq_channel.gds \
 	    --signoff urial_eq $(TOP_SIGNOFF_OUT)/report.json build/urial_eq/final/urial_eq.gds
+
+# --------------------------------------------------------------------------
+# Hand-off constraints
+# --------------------------------------------------------------------------
+
+.PHONY: handoff-sdc check-handoff-sdc
+
+handoff-sdc:
+	$(PYTHON) scripts/handoff_sdc.py --router "$(CHECK_ROUTER)" $(handoff_sdc_levels) \
+	    --out $(HANDOFF) --work $(CHECK_BUILD)/handoff_sdc/written
+
+# Every port of both levels timed with the committed SDC and with the
+# hand-off SDC in HANDOFF_SDC_FILES, which must be written first
+HANDOFF_SDC_FILES ?= $(HANDOFF)
+
+check-handoff-sdc:
+	$(PYTHON) scripts/check_handoff_sdc.py --router "$(CHECK_ROUTER)" $(handoff_sdc_levels) \
+	    --handoff $(HANDOFF_SDC_FILES) --out $(CHECK_BUILD)/handoff_sdc

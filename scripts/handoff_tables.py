@@ -316,11 +316,12 @@ def mode_note(arguments):
     for path in arguments.sdc:
         text = need(path)
         modes = re.search(r"timing_mode\s+ni\s+\{([^}]*)\}", text)
-        branches = re.search(r"if\s+\{\$timing_mode eq \"shift\"\}\s+\{(.*?)\}\s+else\s+\{(.*?)\}", text, re.S)
+        branches = re.search(r"if\s+\{\$timing_mode in \{shift capture\}\}\s+\{(.*?)\}\s+else\s+\{(.*?)\}",
+                             text, re.S)
         if modes is None or branches is None:
-            raise TableError(f"{path} lists no modes or no shift periods")
+            raise TableError(f"{path} lists no modes or no test periods")
         lines.append(f"{os.path.basename(path)}: modes {', '.join(modes.group(1).split())}")
-        lines.append(f"  shift periods       {periods(branches.group(1))}")
+        lines.append(f"  test periods        {periods(branches.group(1))}")
         lines.append(f"  functional periods  {periods(branches.group(2))}")
         for name in re.findall(r"^\s*source\s+(\S+)", text, re.M):
             lines.append(f"  sources {name}, which defines at_mean_arrival; the reader needs it or its own")
@@ -334,12 +335,14 @@ def mode_note(arguments):
         "  read_sdc urial_eq.sdc",
         "",
         "  func    functional periods, test_mode and scan_en held at 0",
-        "  shift   shift periods, test_mode and scan_en held at 1",
+        "  shift   test periods, test_mode and scan_en held at 1",
+        "  capture test periods, test_mode held at 1, scan_en free and timed as an input",
         "  mbist   functional periods and case values, as func",
         "  merged  functional periods with test_mode and scan_en left free, for layout repair only",
         "",
         "::clock_tree_built 1 propagates the clocks, as for a routed block. The partition's file",
-        "leaves out its port drivers when ::sdc_port_drivers is 0.",
+        "leaves out its port drivers when ::sdc_port_drivers is 0. The files LEVEL_MODE_CORNER.sdc",
+        "beside the levels' views hold each mode and corner resolved, with no procedure file.",
     ]
     write(arguments.out, lines)
 
