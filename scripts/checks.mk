@@ -3,7 +3,7 @@
 # Project sign-off scripts beside the sign-off command
 # ==========================================================================
 
-.PHONY: check-scripts check-scan check-xprop check-flat-timing check-power check-ir check-bist check-floorplan
+.PHONY: check-scripts check-scan check-capture check-xprop check-flat-timing check-power check-ir check-bist check-floorplan
 
 include flow/urial_eq/final_checks.mk
 
@@ -42,6 +42,27 @@ SCAN_CHANNEL_NETLIST ?= $(CHANNEL_FINAL_NETLIST)
 check-scan:
 	$(PYTHON) scripts/check_scan.py --top $(SCAN_TOP_NETLIST) --channel $(SCAN_CHANNEL_NETLIST) \
 	    --bench tests/scan_shift_tb.sv --out $(CHECK_BUILD)/scan
+
+# ==========================================================================
+# Scan capture
+# ==========================================================================
+
+.PHONY: check-capture
+
+CAPTURE_TOP_NETLIST     ?= $(TOP_FINAL_NETLIST)
+CAPTURE_CHANNEL_NETLIST ?= $(CHANNEL_FINAL_NETLIST)
+CAPTURE_PATTERNS        ?= 32
+CAPTURE_SEED            ?= 1
+
+# An order file named here takes the place of the traced one in the
+# simulation, to show that a wrong order fails.
+CAPTURE_ORDER           ?=
+
+check-capture:
+	$(PYTHON) scripts/check_capture.py --top $(CAPTURE_TOP_NETLIST) --channel $(CAPTURE_CHANNEL_NETLIST) \
+	    --bench tests/scan_capture_tb.sv --liberty $(firstword $(SLOW_LIBS)) \
+	    --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --out $(CHECK_BUILD)/capture \
+	    $(if $(CAPTURE_ORDER),--order $(CAPTURE_ORDER))
 
 # ==========================================================================
 # Unknown control outputs
@@ -146,7 +167,7 @@ check-floorplan:
 
 # The stricter antenna deck on the top's GDS comes last, since it takes
 # about a quarter of an hour.
-CHECK_SCRIPTS := check-scan check-xprop check-flat-timing check-power check-ir check-bist check-floorplan \
+CHECK_SCRIPTS := check-scan check-capture check-xprop check-flat-timing check-power check-ir check-bist check-floorplan \
                  check-lead-eq_channel check-lead-urial_eq check-antenna-urial_eq
 
 # Every script runs, whatever the others gave, and the summary fails if any

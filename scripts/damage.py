@@ -34,16 +34,37 @@ def channel_shift(text):
                    lambda match: match.group(1) + str(int(match.group(2)) + 20000), text, count=1)
 
 
+def order_swap(text):
+    lines = text.split("\n")
+    head = next((index for index, line in enumerate(lines) if line.startswith("chain 16 ")), None)
+    if head is None or head + 2 >= len(lines) or not lines[head + 2].strip():
+        return text, 0
+    lines[head + 1], lines[head + 2] = lines[head + 2], lines[head + 1]
+    return "\n".join(lines), 1
+
+
+def scan_select(text):
+    flop = re.search(r"\bsg13g2_sdfrbpq_\d+\s+\S+\s*\(", text)
+    if flop is None:
+        return text, 0
+    end = text.find(");", flop.end())
+    body, count = re.subn(r"\.SCE\([^)]*\)", ".SCE(1'b0)", text[flop.end():end], count=1)
+    return text[:flop.end()] + body + text[end:], count
+
+
 KINDS = {
     "scan-cut": (scan_cut, "partition netlist: chain 1 cut at its scan input"),
     "scheduler-reset": (scheduler_reset, "eq_scheduler.v: input_valid loses its reset"),
     "bist-din": (bist_din, "partition netlist: FIR SRAM BIST write data bit 0 tied low"),
     "channel-shift": (channel_shift, "top DEF: u_chan3 moved 20 um east"),
+    "order-swap": (order_swap, "chain order file: first two flops of chain 16 swapped"),
+    "scan-select": (scan_select, "partition netlist: scan select of the first scan flop tied low"),
 }
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes a damaged copy of a netlist, RTL file or DEF.")
+    parser = argparse.ArgumentParser(description="Writes a damaged copy of a netlist, RTL file, DEF or "
+                                                 "chain order file.")
     parser.add_argument("kind", choices=sorted(KINDS) + ["ir-over"])
     parser.add_argument("source", help="file to damage; for ir-over, the output folder")
     parser.add_argument("target", nargs="?")

@@ -36,6 +36,7 @@ class Module:
         self.ranges = {}
         self.instances = []
         self.assigns = []
+        self.escaped = set()
 
 
 def constant_width(token):
@@ -122,6 +123,8 @@ def read_netlist(path):
                         break
                 index += 1
             name = tokens[index].lstrip("\\")
+            if tokens[index].startswith("\\"):
+                module.escaped.add(name)
             index += 2
             pins = {}
             while tokens[index] != ")":
@@ -156,11 +159,15 @@ def port_bits(module, port):
     return [f"{port}[{bit}]" for bit in range(high, low + step, step)]
 
 
-def trace_chains(module, chain_count, blocks=None):
+def trace_chains(module, chain_count, blocks=None, block_orders=None):
     """Follows scan_in[k] to scan_out[k] through scan flops, buffers,
     inverters, lockup latches and hardened blocks whose chains are known.
-    blocks maps a master to the lengths of its chains."""
+    blocks maps a master to the lengths of its chains. Each chain also gets
+    its flops from scan_in on, as (name, inversions mod 2) pairs; a block's
+    flops come from block_orders, which maps a master to those lists, and
+    stand as INSTANCE/FLOP. Without them the chain's flops are None."""
     blocks = blocks or {}
+    block_orders = block_orders or {}
     loads = {}
     for master, name, pins in module.instances:
         for pin, bits in pins.items():
@@ -202,6 +209,7 @@ def trace_chains(module, chain_count, blocks=None):
         start = f"scan_in[{chain}]"
         expected_end = f"scan_out[{chain}]"
         net, length, inversions, fault, end = start, 0, 0, None, None
+        flops = []
         while fault is None and end is None:
             found = next_elements(net)
             if len(found) != 1:
@@ -217,22 +225,231 @@ def trace_chains(module, chain_count, blocks=None):
                     break
                 on_chain.add(name)
                 length += 1
+                if flops is not None:
+                    flops.append((name, inversions % 2))
                 net = detail["Q"][0] if detail.get("Q") else None
                 if net is None:
                     fault = f"flop {name} has no Q net"
             else:
                 master, bit, pins = detail
                 block_length, block_inversions = blocks[master][bit]
+                if flops is not None and master in block_orders:
+                    flops += [(f"{name}/{flop}", (inversions + parity) % 2)
+                              for flop, parity in block_orders[master][bit]]
+                else:
+                    flops = None
                 length += block_length
                 inversions += block_inversions
                 outputs_of_block = pins.get("scan_out", [])
                 net = outputs_of_block[len(outputs_of_block) - 1 - bit]
         if end is not None and end != expected_end:
             fault = f"ends at {end}"
-        chains.append({"chain": chain, "length": length, "inverted": inversions % 2, "fault": fault})
+        chains.append({"chain": chain, "length": length, "inverted": inversions % 2, "fault": fault,
+                       "flops": flops})
     scan_flops = [name for master, name, _ in module.instances if SCAN_FLOP.fullmatch(master)]
     unchained = [name for name in scan_flops if name not in on_chain]
     return chains, unchained
+
+
+# --------------------------------------------------------------------------
+# Flat view of a hierarchy
+# --------------------------------------------------------------------------
+
+PLAIN_NAME = re.compile(r"[A-Za-z_][\w$]*")
+
+
+def path_speller(modules, top):
+    """Function that writes an instance path joined by '/' as the netlists
+    write each name, with the backslash of an escaped name."""
+    masters = {name: {instance: master for master, instance, _ in module.instances}
+               for name, module in modules.items()}
+
+    def spelled(path):
+        module = top
+        words = []
+        for part in path.split("/"):
+            escaped = not PLAIN_NAME.fullmatch(part) or (module in modules and part in modules[module].escaped)
+            words.append(f"\\{part}" if escaped else part)
+            module = masters.get(module, {}).get(part)
+        return "/".join(words)
+
+    return spelled
+
+
+def flatten(modules, top):
+    """Leaf instances of top through every level found in modules, as
+    (master, path, pins) with paths and nets joined by '/'. Nets joined by
+    ports and assigns share one name, that of the highest level."""
+    parent = {}
+    tied = set()
+
+    def find(net):
+        root = net
+        while parent.get(root, root) != root:
+            root = parent[root]
+        while net != root:
+            parent[net], net = root, parent.get(net, net)
+        return root
+
+    def union(upper, lower):
+        upper, lower = find(upper), find(lower)
+        if upper != lower:
+            parent[lower] = upper
+
+    leaves = []
+
+    def walk(module, prefix):
+        def scoped(net):
+            return net if net == "'const" else prefix + net
+
+        for target, source in module.assigns:
+            if source == "'const":
+                tied.add(scoped(target))
+            else:
+                union(scoped(source), scoped(target))
+        for master, name, pins in module.instances:
+            path = prefix + name
+            if master not in modules:
+                leaves.append((master, path, {pin: [scoped(bit) for bit in bits] for pin, bits in pins.items()}))
+                continue
+            child = modules[master]
+            for pin, bits in pins.items():
+                if pin not in child.ports:
+                    raise CheckError(f"{path} has pin {pin}, which {master} lacks")
+                ports = port_bits(child, pin)
+                if len(ports) != len(bits):
+                    raise CheckError(f"{path} pin {pin} has {len(bits)} bits, {master} port {len(ports)}")
+                for port, bit in zip(ports, bits):
+                    if bit == "'const":
+                        tied.add(f"{path}/{port}")
+                    else:
+                        union(scoped(bit), f"{path}/{port}")
+            walk(child, path + "/")
+
+    walk(modules[top], "")
+    tied_roots = {find(net) for net in tied}
+
+    def canonical(net):
+        if net == "'const":
+            return net
+        root = find(net)
+        return "'const" if root in tied_roots else root
+
+    return [(master, path, {pin: [canonical(bit) for bit in bits] for pin, bits in pins.items()})
+            for master, path, pins in leaves], canonical
+
+
+# --------------------------------------------------------------------------
+# Cell functions
+# --------------------------------------------------------------------------
+
+def kit_liberty(corner="slow_1p08V_125C"):
+    path = os.path.join(KIT_REF, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{corner}.lib")
+    if not os.path.isfile(path):
+        raise CheckError(f"cell library {path} is missing")
+    return path
+
+
+BRACE = re.compile(r"[{}]")
+
+
+def group_body(text, start):
+    depth = 1
+    index = start
+    while depth:
+        brace = BRACE.search(text, index)
+        if brace is None:
+            raise CheckError("unbalanced braces in a Liberty file")
+        depth += 1 if brace.group() == "{" else -1
+        index = brace.end()
+    return text[start:index - 1]
+
+
+LIBERTY_TOKEN = re.compile(r"\s*([A-Za-z_][\w\[\]]*|[01]|[!'*&+|^()])")
+
+
+def compile_function(expression):
+    """Liberty function text as a Python function of a dict of 0/1 values."""
+    tokens = []
+    position = 0
+    expression = expression.strip()
+    while position < len(expression):
+        match = LIBERTY_TOKEN.match(expression, position)
+        if match is None:
+            raise CheckError(f"cannot read the cell function {expression!r}")
+        tokens.append(match.group(1))
+        position = match.end()
+        while position < len(expression) and expression[position].isspace():
+            position += 1
+    index = [0]
+
+    def peek():
+        return tokens[index[0]] if index[0] < len(tokens) else None
+
+    def take():
+        index[0] += 1
+        return tokens[index[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            result = f"(1 - {primary()})"
+        elif token == "(":
+            result = either()
+            if take() != ")":
+                raise CheckError(f"unbalanced cell function {expression!r}")
+        elif token in ("0", "1"):
+            result = token
+        else:
+            result = f"v[{token!r}]"
+        while peek() == "'":
+            take()
+            result = f"(1 - {result})"
+        return result
+
+    def exclusive():
+        result = primary()
+        while peek() == "^":
+            take()
+            result = f"({result} ^ {primary()})"
+        return result
+
+    def both():
+        result = exclusive()
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            result = f"({result} & {exclusive()})"
+        return result
+
+    def either():
+        result = both()
+        while peek() in ("+", "|"):
+            take()
+            result = f"({result} | {both()})"
+        return result
+
+    code = either()
+    if index[0] != len(tokens):
+        raise CheckError(f"cannot read the cell function {expression!r}")
+    return eval(f"lambda v: {code}")
+
+
+def read_liberty(path):
+    """Pins of each cell as {pin: (direction, function text or None)}."""
+    text = COMMENT.sub(" ", open(path).read())
+    cells = {}
+    for cell in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+        body = group_body(text, cell.end())
+        pins = {}
+        for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+            pin_body = group_body(body, pin.end())
+            direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", pin_body)
+            function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+            pins[pin.group(1)] = (direction.group(1) if direction else None,
+                                  function.group(1) if function else None)
+        cells[cell.group(1)] = pins
+    return cells
 
 
 # --------------------------------------------------------------------------
@@ -259,9 +476,9 @@ def template(name):
     return value
 
 
-def simulate(folder, name, sources, tops, args=(), netlist=False, activity=None):
+def simulate(folder, name, sources, tops, args=(), netlist=False, activity=None, timeout=None):
     """Runs one simulation and returns its log text. activity is a tuple of
-    (SAIF file, scope, start time in ns) or None."""
+    (SAIF file, scope, start time in ns) or None. timeout is in seconds."""
     for path in sources:
         if not os.path.isfile(path):
             raise CheckError(f"source {path} is missing")
@@ -281,7 +498,11 @@ def simulate(folder, name, sources, tops, args=(), netlist=False, activity=None)
     with open(os.path.join(folder, f"{name}.cmd"), "w") as handle:
         handle.write(command + "\n")
     with open(log, "w") as handle:
-        status = subprocess.run(shlex.split(command), stdout=handle, stderr=subprocess.STDOUT).returncode
+        try:
+            status = subprocess.run(shlex.split(command), stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"simulation {name} still running after {timeout} s, log {log}")
     text = open(log).read()
     return status, text
 
