@@ -140,12 +140,17 @@ HANDOFF_REPORTS := $(foreach run,workload one_channel idle,reports/power_$(run).
     reports/bist.log=$(CHECK_BUILD)/bist/bist.log \
     reports/scan_chains.txt=$(CHECK_BUILD)/scan/chains.txt \
     reports/scan_shift.log=$(CHECK_BUILD)/scan/scan_shift.log \
+    reports/scan_capture.txt=$(CHECK_BUILD)/capture/report.txt \
+    reports/scan_capture.log=$(CHECK_BUILD)/capture/scan_capture.log \
+    reports/handoff_sdc.txt=$(CHECK_BUILD)/handoff_sdc/report.txt \
+    test/urial_eq_chain_order.txt=$(CHECK_BUILD)/capture/chain_order.txt \
+    test/urial_eq_masked_flops.txt=$(CHECK_BUILD)/capture/masked_flops.txt \
     eq_channel/signoff_report.json=$(CHANNEL_SIGNOFF_OUT)/report.json \
     urial_eq/signoff_report.json=$(TOP_SIGNOFF_OUT)/report.json
 
 # Tables written from the views
 HANDOFF_TABLES := $(foreach level,eq_channel urial_eq,$(level)/$(level)_pins.txt $(level)/$(level)_latency.txt) \
-    urial_eq/urial_eq_feeds.txt constraint_modes.txt
+    urial_eq/urial_eq_feeds.txt constraint_modes.txt test/urial_eq_test_protocol.rst
 
 # Plain constraints of each level, mode and corner, which need no procedure
 # file. The reference pin that the committed SDC picks differs between
@@ -173,7 +178,7 @@ endef
 # The scripts run again here, so that every report comes from the views
 # being handed off and none is left from an older build.
 handoff: gds-eq_channel abstract-eq_channel gds-urial_eq final-urial_eq views-urial_eq spef-eq_channel spef-urial_eq
-	$(MAKE) --no-print-directory check-scan check-power check-ir check-bist
+	$(MAKE) --no-print-directory check-scan check-capture check-power check-ir check-bist
 	$(MAKE) --no-print-directory handoff-files
 
 # Collection alone, from whatever the build folder holds. A table that
@@ -183,14 +188,17 @@ handoff: gds-eq_channel abstract-eq_channel gds-urial_eq final-urial_eq views-ur
 
 handoff-files:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/eq_channel $(HANDOFF)/urial_eq
+	mkdir -p $(HANDOFF)/eq_channel $(HANDOFF)/urial_eq $(HANDOFF)/test
 	$(call handoff_tables,eq_channel)
 	$(call handoff_tables,urial_eq)
 	-$(PYTHON) scripts/handoff_tables.py feeds --config signoff/urial_eq.toml --ir $(TOP_SIGNOFF_OUT)/ir \
 	    --report $(TOP_SIGNOFF_OUT)/report.json --volts 1.20 --out $(HANDOFF)/urial_eq/urial_eq_feeds.txt
 	-$(PYTHON) scripts/handoff_tables.py modes --sdc constraints/urial_eq.sdc --sdc constraints/eq_channel.sdc \
 	    --out $(HANDOFF)/constraint_modes.txt
+	-$(PYTHON) scripts/handoff_tables.py protocol --datasheet doc/interface.rst \
+	    --out $(HANDOFF)/test/urial_eq_test_protocol.rst
 	-$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_SDC_FILES=$(HANDOFF)
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) \
 	    $(foreach pair,$(call handoff_views,eq_channel) $(call handoff_views,urial_eq) $(HANDOFF_REPORTS),--file $(pair)) \
 	    $(foreach table,$(HANDOFF_TABLES) $(HANDOFF_SDCS),--made $(table)) \

@@ -347,6 +347,26 @@ def mode_note(arguments):
     write(arguments.out, lines)
 
 
+# --------------------------------------------------------------------------
+# Test protocol
+# --------------------------------------------------------------------------
+
+def protocol_note(arguments):
+    text = need(arguments.datasheet)
+    start = re.search(r"^11 Scan\n=+\n", text, re.M)
+    end = re.search(r"^12 Partition boundary\n=+\n", text, re.M)
+    title = re.search(r"^=+\n(.+)\n=+\n", text, re.M)
+    if start is None or end is None or title is None or end.start() < start.end():
+        raise TableError(f"{arguments.datasheet} has no section 11 Scan ahead of section 12")
+    section = text[start.start():end.start()].rstrip()
+    for phrase in ("11.1 Test protocol", "11.2 Masked flops", "11.3 Test time"):
+        if phrase not in section:
+            raise TableError(f"{arguments.datasheet} section 11 lacks {phrase}")
+    lines = [f".. Scan test protocol, copied from {title.group(1).strip()}, Section 11", ""]
+    lines += section.splitlines()
+    write(arguments.out, lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tables that the hand-off writes from its views.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -374,12 +394,16 @@ def main():
     modes.add_argument("--sdc", action="append", required=True)
     modes.add_argument("--out", required=True)
 
+    protocol = commands.add_parser("protocol", help="scan test protocol from the interface datasheet")
+    protocol.add_argument("--datasheet", required=True)
+    protocol.add_argument("--out", required=True)
+
     arguments = parser.parse_args()
     if arguments.command == "latency" and not arguments.slew:
         arguments.slew = [0.05, 0.2]
     try:
         {"pins": pin_table, "latency": latency_table, "feeds": feed_table,
-         "modes": mode_note}[arguments.command](arguments)
+         "modes": mode_note, "protocol": protocol_note}[arguments.command](arguments)
     except TableError as error:
         print(f"FAIL handoff {arguments.command}: {error}")
         if os.path.isfile(arguments.out):
