@@ -65,3 +65,35 @@ interface datasheet before the units concerned were written.
         access disturbs stored coefficients, and            the coefficients undefined and that they must
         nothing flags it                                    be reloaded; the testbench reloads them
    ==== ========================================== ======== ============================================== ==========================
+
+3 Release 1.1 review
+====================
+
+The plan for release 1.1, which adds scan capture and the test hand-off, was
+read in the same way. Four serious cases were shown, and each is covered by a
+sign-off run or a project check as listed below. The one case of lesser weight
+is listed last.
+
+.. table:: Release 1.1 review
+
+   ==== ========================================== ======== ============================================== ==============================
+   No.  Failing case                               Severity Fix                                            Covered by
+   ==== ========================================== ======== ============================================== ==============================
+   R8   the full-load power window named at the    serious  both levels' configurations name the steady    sign-off power and ir at both
+        top alone leaves each partition copy at             full-load window from two FIGURE lines of the  levels, before and after in
+        its whole-run power, so the top stays near          workload run                                   run closure-2
+        120 mW and no full-load drop is analysed
+   R9   the top's capture timing through func-only serious  the flat run times capture at both corners     check-flat-timing (capture,
+        partition views times no path from scan_en          and reports the worst scan_en path through     slow and fast, scan_en into
+        into the partitions' 11,700 scan                    the partitions' scan_en pins; the views stay   the partitions)
+        multiplexers and root gates                         as they are
+   R10  port budgets resolved to one number a      serious  hand-off constraints written with              check-handoff-sdc (every port
+        corner move each port's slack by about              ``-clock CLK -reference_pin PIN``, compared    group, mode and corner)
+        0.14 ns while the worst slack still passes          per port group, mode and corner
+   R11  leaving test mode with the resets high     serious  the protocol holds both resets low while       check-capture (exit by the
+        keeps the scanned state, so BIST can                ``test_mode`` rises and falls, then releases   protocol, ``mbist_done`` low,
+        report done with no March run                       them normally                                  then a BIST to a pass)
+   L1   the scanned BIST controls toggle           minor    SRAM read data is masked in capture, and the   check-capture (masked flops);
+        A_BIST_EN next to operations during shift           hand-off says so; a BIST after the test        interface datasheet,
+        and capture, which the macro forbids                rewrites every memory                          Section 11.2
+   ==== ========================================== ======== ============================================== ==============================

@@ -31,7 +31,7 @@ of them, except ``mbist_en``, which is synchronized inside the block.
 .. table:: Clocks
 
    =========== ============= ============== ===============================================
-   Port        Period (func) Period (shift) Logic clocked
+   Port        Period (func) Period (scan)  Logic clocked
    =========== ============= ============== ===============================================
    core_clk    7.142 ns      50 ns          scheduler, merge, BIST, partitions, core side of
                                             the registers
@@ -421,11 +421,83 @@ memory or port.
 11 Scan
 =======
 
-With ``test_mode`` high and ``scan_en`` high every clock gate is open and the
-20 chains shift at up to 20 MHz. Chain c of partition p runs from
-``scan_in[4p + c]`` to ``scan_out[4p + c]``. Chains 16 to 18 are the top's
-core chains and chain 19 its APB chain. Before scan insertion ``scan_out``
-is held low.
+The block has full scan. With ``test_mode`` high and ``scan_en`` high every
+clock gate is open and the 20 chains shift at up to 20 MHz. Chain c of
+partition p runs from ``scan_in[4p + c]`` to ``scan_out[4p + c]``. Chains 16 to
+18 are the top's core chains and chain 19 its APB chain. No chain inverts, and
+none mixes clocks. Before scan insertion ``scan_out`` is held low.
+
+.. table:: Scan chains
+
+   ======== ======== ============== ==========================================
+   Chains   Clock    Flops a chain  Logic
+   ======== ======== ============== ==========================================
+   0 to 15  core_clk 733 to 734     partition p = chain / 4
+   16 to 18 core_clk 1,298 to 1,300 scheduler, merge, output buffers, BIST
+                                    controller, core side of the registers
+   19       apb_clk  276            APB side of the registers
+   ======== ======== ============== ==========================================
+
+11.1 Test protocol
+------------------
+
+A scan test starts and ends in reset, and each pattern captures on one clock
+only. The table below gives the port values by phase. Ports not named hold
+any steady value, and ``mbist_en`` stays low throughout.
+
+.. table:: Scan test phases
+
+   ========== =========== ========= ========= ========================= ======================================
+   Phase      core_rst_n, test_mode scan_en   Clocks                    Notes
+              apb_rst_n
+   ========== =========== ========= ========= ========================= ======================================
+   entry      0           0 to 1    any       stopped                   reset synchronizers bypassed from here
+   set-up     0 to 1      1         any       stopped                   both resets held high until exit
+   load       1           1         1         both, at most 20 MHz      all 20 chains, the longest 1,300 cycles
+   settle     1           1         1 to 0    stopped                   ``scan_en`` low for one shift period
+   capture    1           1         0         one pulse on ``core_clk`` never both clocks in one pattern
+                                              or on ``apb_clk``
+   release    1           1         0 to 1    stopped                   one shift period before the unload
+   unload     1           1         1         both, at most 20 MHz      overlaps the next pattern's load
+   exit       0           1 to 0    any       stopped                   resets low before ``test_mode`` falls
+   restart    0 to 1      0         0         running                   normal reset release (Section 2)
+   ========== =========== ========= ========= ========================= ======================================
+
+With ``test_mode`` high the reset ports drive every reset directly, so the
+resets must be low while ``test_mode`` changes. When ``test_mode`` falls the
+resets return to the synchronizers, whose flops hold the last unloaded bits
+along with the BIST controller and the functional hold. A block that leaves
+test mode with its resets high can report ``mbist_done`` with no March run,
+so the exit must be followed by a normal reset release before any other use.
+
+A capture on one clock keeps the other clock's flops at their loaded values,
+and no path between the two asynchronous clocks is captured. The capture
+pulse has the shift period's width, and the clock that does not capture
+stays low.
+
+11.2 Masked flops and memories
+------------------------------
+
+During shift and capture the 14 SRAMs carry out whatever their functional
+pins and the scanned BIST controls ask, A_BIST_EN among them. A_BIST_EN can
+therefore change next to an operation, which the macro does not allow. The
+memories' read data is unknown to the test, so every flop whose captured value
+depends on SRAM read data is masked. These are the 704 registers that take
+the read words directly: 144 in each partition (32 of the segment buffer, 64
+of the correction memory and 48 of the FIR memory) and 128 at the top (the
+two output buffers). The hand-off lists them by name.
+
+The memory contents are undefined after a scan test, as after a core reset,
+and the coefficients must be written again. A BIST run after the test's exit
+passes.
+
+11.3 Test time
+--------------
+
+A pattern takes 1,300 shift cycles for its load and unload, which overlap,
+and three shift periods for the settle, capture and release phases, so at
+20 MHz a set of N patterns takes (1,303 N + 1,300) x 50 ns, about 65.2 us a
+pattern. No pattern set is delivered with the block.
 
 12 Partition boundary
 =====================
