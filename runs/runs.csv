@@ -28,3 +28,6 @@ eq_channel-signoff-3,2026-12-20,eq_channel,signoff,1.18,0.00,0.04,0,0,586757,219
 urial_eq-signoff-3,2026-12-20,urial_eq,signoff,0.41,0.00,0.10,0,0,411807,18344,top rebuilt on the corner-timed partition views; whole sign-off PASS with --record; drop 0.585%; mutants 29 of 30 and 18 of 20 with the fault bench
 scripts-3,2026-12-20,both,scripts,0.21,0.00,0.02,,,,,all ten project scripts pass: flat setup +0.214 ns slow and hold +0.019 ns fast on corner SPEF; power 8.1%/27.7%; drop 0.623%; leads 0.405-0.746 ns top and 0.524-0.649 ns partition; stricter antenna worst 199.8
 release-1,2026-12-20,both,release,0.41,0.00,0.02,0,0,,,new clone at 32bacda with an empty build: make signoff --release in 2574 s, SIGNOFF PASS at both levels, all ten scripts pass; make handoff 110 s, 40 files; DEFs and netlists equal to closure-1, GDS equal with dates zeroed
+eq_channel-signoff-4,2026-12-20,eq_channel,signoff,1.18,0.00,0.04,0,0,586757,21909,capture mode and full-load power window; rebuilt from an empty build with the same DEF and netlist; whole sign-off PASS with --record; capture +26.981/+0.041 ns; 38.68 mW and drop 0.050%
+urial_eq-signoff-4,2026-12-20,urial_eq,signoff,0.41,0.00,0.10,0,0,411807,18344,capture mode and full-load power window; same DEF and netlist as release-1; whole sign-off PASS with --record; capture +24.263/+0.100 ns; 180.08 mW and drop 0.755%
+scripts-4,2026-12-20,both,scripts,0.21,0.00,0.02,,,,,ten scripts pass; flat capture +24.177/+0.019 ns and scan_en into the partitions +24.177/+0.674 ns; combined drop 0.805%; capture simulation 973440 bits with no mismatch; hand-off constraints equal on every port
