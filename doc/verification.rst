@@ -10,17 +10,18 @@ Urial-EQ verification scripts
 1 Design
 ========
 
-The sign-off command judges each level of Urial-EQ on its own. Ten
-scripts of the project check what it does not measure: the scan chains and
-memory BIST on the netlists of both levels, unknown control outputs, timing
+The sign-off command judges each level of Urial-EQ on its own. Eleven
+scripts of the project check what it does not measure: the scan chains, the
+scan capture and memory BIST on the netlists of both levels, unknown control outputs, timing
 across the hierarchy, the power ratios between the testbench's runs, the
 combined static drop, the floorplan of the final layouts, the SRAM clock
 lead of each level and the antennas of nets that cross the partition edge. Each script has
 a make target, prints its figures and ends with a PASS or FAIL line. A script
 that cannot run (a missing netlist, report, parasitics file or tool) fails.
 
-``make check-scripts`` runs all ten, continues past a failure and fails if
-any of them failed.
+``make check-scripts`` runs all eleven, continues past a failure and fails
+if any of them failed. A twelfth check, the timing comparison of the plain
+hand-off constraints, runs inside ``make handoff`` (Section 3.11).
 
 2 Inputs
 ========
@@ -69,10 +70,14 @@ The scripts and their limits are listed below.
    ================== ================================= ============================================== =====================
    check-scan         scripts/check_scan.py             a pattern shifted into each of the 20 chains   arrival after exactly
                                                         arrives at its scan_out                        the traced length
+   check-capture      scripts/check_capture.py          random patterns loaded, captured on one clock  no mismatch on an
+                                                        and unloaded by the test protocol              unmasked flop, BIST
+                                                                                                       passes after exit
    check-xprop        scripts/check_xprop.py            control outputs in four-state simulation       never unknown after
                                                                                                        reset
    check-flat-timing  scripts/check_flat_timing.py      setup and hold of both levels timed flat, in   WNS at least 0
-                                                        func, shift and mbist at slow and fast
+                                                        func, shift, capture and mbist at slow and
+                                                        fast, and scan_en into the partitions
    check-power        scripts/check_power.py            power of the full-load, one-channel and idle   15% and 40%
                                                         runs from netlist activity
    check-ir           scripts/check_ir.py               partition drop plus top drop at full load      1.6%
@@ -85,6 +90,9 @@ The scripts and their limits are listed below.
    urial_eq           check_sram_lead.tcl               flop on the final slow-corner wires
    check-antenna-     flow/urial_eq/antenna.py          stricter copy of the PDK's antenna deck on     ratio 220 on
    urial_eq                                             the top's GDS                                  metal, none other
+   check-handoff-sdc  scripts/check_handoff_sdc.py      every port timed with the committed and the    equal within 0.5 ps
+   (make handoff)                                       plain hand-off constraints, each level, mode
+                                                        and corner
    ================== ================================= ============================================== =====================
 
 3.1 Scan shift
@@ -116,11 +124,15 @@ fails the run. The RTL always runs. Netlists are added with
 ---------------
 
 The top netlist and the partition netlist are linked as one design, and each
-of the six mode and corner pairs is timed in a session of its own, with the
+of the eight mode and corner pairs is timed in a session of its own, with the
 top's constraints read in that mode and clocks propagated. The slow corner
 uses the 1.08 V, 125 C views with the maximum RC parasitics, and the fast
 corner the 1.32 V views with the minimum RC parasitics. Setup and hold WNS
-and TNS are printed for every pair, and a negative WNS fails.
+and TNS are printed for every pair, and a negative WNS fails. In capture the
+script also reports the worst setup and hold from ``scan_en`` through the
+partitions' ``scan_en`` pins and prints those paths, since the partitions'
+timing views carry no scan arc and the top's sign-off cannot time them. A
+capture session without these figures fails.
 
 Each corner reads its own SPEF of each level, the partition's once for each
 of ``u_chan0`` to ``u_chan3``. The files are given by the variables below.
@@ -235,6 +247,13 @@ failures.
                       given as BIST_CHANNEL_NETLIST
    check-floorplan    ``damage.py channel-shift`` on a top DEF,        channel u_chan2 to u_chan3 of 59.84 um
                       given as FLOORPLAN_TOP_DEF
+   check-capture      ``damage.py order-swap`` on the chain order,     16 mismatches on chain 16
+                      given as CAPTURE_ORDER
+   check-capture      ``damage.py scan-select`` on a partition         107,438 mismatches
+                      netlist, given as CAPTURE_CHANNEL_NETLIST
+   check-handoff-sdc  the top's func slow file with the fast corner's  348 faults, such as a hold slack of
+                      ``core_clk`` register, given as                  0.547 ns against 0.566 ns on
+                      HANDOFF_SDC_FILES                                ``m_axis_tdata[0]``
    ================== ================================================ ===========================================
 
 For example, the BIST failure is repeated with the commands below.
@@ -584,3 +603,51 @@ which the partitions stand as their own GDS. A metal marker up to a ratio
 of 220 against the rule's 200 may stand, and any other marker fails. The
 deck runs for about a quarter of an hour. The layout document of the top
 gives its rule, its worst gates and the run that measured them.
+
+3.10 Scan capture
+-----------------
+
+The chains of both final netlists are traced as for the shift check, and
+the script writes the chain order (each chain's scan input, scan output,
+clock and flops in shift order) and the flops whose capture depends on SRAM
+read data. That list is found by tracing forward from every SRAM output
+through the combinational cells and clock gates of both levels, with
+``test_mode`` at 1, ``scan_en`` at 0, both resets at 1 and ``mbist_en`` at 0,
+to the D, clock and reset pins of scan flops. On the present netlists it
+holds the 704 read-word register bits.
+
+``tests/scan_capture_tb.sv`` then runs twice on the netlists. The first run
+draws 32 random states a clock (``CAPTURE_PATTERNS``, seed
+``CAPTURE_SEED``) with random values on the functional inputs, sets each
+state directly by forcing every scan flop's multiplexer output through one
+clock pulse with ``scan_en`` high, then gives the pattern's capture pulse by
+the protocol and reads every flop. The second run, built without the force
+statements because they slow the whole simulation about twentyfold, enters
+test mode by the protocol, loads the same states through all 20 chains,
+captures on the same clock, unloads while the next pattern loads and maps
+each unloaded bit to its flop through the chain order file. Every unmasked
+flop must match, and an unknown value on either side is a mismatch. The run
+ends by leaving test mode with both resets low, requires ``mbist_done`` low
+after the reset release, and runs a BIST that must end with ``mbist_fail``
+low. An order file given as ``CAPTURE_ORDER`` takes the traced one's place.
+
+Two limits follow from the method. A swap of two flops that hold their
+value in every pattern and feed nothing that is compared would pass. On
+``apb_clk`` the APB registers mostly hold their values, so about seven flops
+change in each capture.
+
+3.11 Hand-off constraints
+-------------------------
+
+``make handoff-sdc`` reads each level's committed constraints on its final
+database in one router session a mode and corner, takes the reference
+register that each port budget was resolved to, and replays the file with
+its case values, loops and exceptions resolved into a plain SDC a level,
+mode and corner. ``make check-handoff-sdc`` times both levels in the four
+modes at the slow, typical and fast corners, once with the committed file
+and the procedure file and once with the plain file, and compares the worst
+setup and hold slack of every port, by port group, and of the whole design.
+A difference of 0.5 ps or more, a port missing from either side, a session
+that fails, an unparsed line or a message that only the plain file gives
+fails the check. ``HANDOFF_SDC_FILES`` names another folder of plain files
+to time.
