@@ -104,6 +104,7 @@ core-domain registers, so an APB reset alone leaves streaming undisturbed.
    ======== =========================== =========================
    func     7.142 ns                    20 ns
    shift    50 ns                       50 ns
+   capture  50 ns                       50 ns
    mbist    7.142 ns                    20 ns
    ======== =========================== =========================
 
@@ -147,17 +148,25 @@ are bypassed to the reset ports.
 4.4 Modes
 ---------
 
-The modes differ by case analysis on the test ports.
+The modes differ by case analysis on the test ports. In capture ``scan_en``
+is left free and timed as an input at 40% of the 50 ns period against both
+clocks, so its fall before and its rise after the capture pulse reach every
+scan multiplexer and clock gate test enable.
 
 .. table:: Modes
 
-   ====== ========= ======= ======== ============================
-   Mode   test_mode scan_en mbist_en Clocks
-   ====== ========= ======= ======== ============================
-   func   0         0       0        140 MHz and 50 MHz
-   shift  1         1       0        both 20 MHz
-   mbist  0         0       1        140 MHz and 50 MHz
-   ====== ========= ======= ======== ============================
+   ======= ========= ======= ======== ============================
+   Mode    test_mode scan_en mbist_en Clocks
+   ======= ========= ======= ======== ============================
+   func    0         0       0        140 MHz and 50 MHz
+   shift   1         1       0        both 20 MHz
+   capture 1         free    0        both 20 MHz
+   mbist   0         0       1        140 MHz and 50 MHz
+   ======= ========= ======= ======== ============================
+
+The crossing bounds between the two clocks stand in capture too, because
+the scan test protocol gives each pattern one capture pulse on one clock
+(Urial-EQ interface datasheet, Section 11.1).
 
 5 Memories
 ==========
@@ -411,7 +420,9 @@ The static drop limit is 2% of the supply at 1.25 times full-load power. Drop
 scales with current, so the limit is 2 / 1.25 = 1.6% at full-load power. The
 drops of the two levels add, and each level is given half, 0.8% at full-load
 power, which is the limit that the sign-off command measures on the full-load
-workload at the typical corner.
+workload at the typical corner. Both levels' sign-off take power and drop over
+the steady window of the workload run, in which all four channels stream at
+the full rate, so each partition copy counts at its full-load draw.
 
 11 Power budgets
 ================
@@ -436,6 +447,15 @@ are 20 chains: four in each partition and four at the top (three core, one
 APB), with no chain mixing clocks and none ending on a synchronizer's first
 stage. At 20 MHz a chain of about 1,000 flops shifts in 50 us. The chains are
 flushed in simulation by the project's own script.
+
+Capture follows the protocol of the interface datasheet, Section 11.1: both
+resets low while ``test_mode`` changes, one capture pulse on one clock a
+pattern, and a normal reset release after the test. The flops that capture
+SRAM read data are masked, since the memories take arbitrary operations
+during shift and capture. A project script loads random patterns through
+every chain of the final netlists, captures on each clock and compares every
+unmasked flop with the netlist's own next state. No ATPG tool is installed,
+so no pattern set or stuck-at coverage figure is planned.
 
 12.2 Memory BIST
 ----------------
