@@ -31,3 +31,4 @@ release-1,2026-12-20,both,release,0.41,0.00,0.02,0,0,,,new clone at 32bacda with
 eq_channel-signoff-4,2026-12-20,eq_channel,signoff,1.18,0.00,0.04,0,0,586757,21909,capture mode and full-load power window; rebuilt from an empty build with the same DEF and netlist; whole sign-off PASS with --record; capture +26.981/+0.041 ns; 38.68 mW and drop 0.050%
 urial_eq-signoff-4,2026-12-20,urial_eq,signoff,0.41,0.00,0.10,0,0,411807,18344,capture mode and full-load power window; same DEF and netlist as release-1; whole sign-off PASS with --record; capture +24.263/+0.100 ns; 180.08 mW and drop 0.755%
 scripts-4,2026-12-20,both,scripts,0.21,0.00,0.02,,,,,ten scripts pass; flat capture +24.177/+0.019 ns and scan_en into the partitions +24.177/+0.674 ns; combined drop 0.805%; capture simulation 973440 bits with no mismatch; hand-off constraints equal on every port
+release-1.1,2026-12-20,both,release,0.41,0.00,0.02,0,0,,,new clone at a764467 with an empty build: make signoff --release in 2566 s, SIGNOFF PASS at both levels with the capture mode and full-load power, all eleven scripts pass; make handoff 248 s, 70 files, plain constraints equal; DEFs and netlists equal to release-1 and closure-2
