@@ -17,14 +17,16 @@ are given in the Urial-EQ interface datasheet. This note gives what the
 chip's floorplan, grid, clock tree, timing, test and software need from the
 block.
 
-Every figure of this note comes from the hand-off set of run ``release-1``
-unless another source is named. That run took a new clone at commit
-``32bacda`` with an empty build folder and ran ``make signoff`` with the
-sign-off command's release option, then ``make handoff``, on 2026-12-20.
-``make signoff`` took 2,574 s and ``make handoff`` 110 s. Both levels passed
-sign-off and all ten of the project's scripts passed. Figures that rest on
-the typical corner alone, or on abstract timing models, are marked as
-estimates.
+Every figure of this note comes from the hand-off set of run
+``release-1.1`` unless another source is named. That run took a new clone
+at commit ``a764467`` with an empty build folder and ran ``make signoff``
+with the sign-off command's release option, then ``make handoff``, on
+2026-12-20. ``make signoff`` took 2,566 s and ``make handoff`` 248 s. Both
+levels passed sign-off and all eleven of the project's scripts passed.
+Figures that rest on the typical corner alone, or on abstract timing
+models, are marked as estimates. The layout is that of release 1.0 (run
+``release-1``): the final DEFs and netlists are the same, and the GDS
+differ only in their date records.
 
 2 Views
 =======
@@ -50,7 +52,10 @@ table.
    parasitics          LEVEL_slow.spef, _typ.spef, _fast.spef    extraction of each corner, the typical
                                                                  file the nominal one
    layout              LEVEL.def                                 final layout
-   constraints         LEVEL.sdc                                 modes func, shift, mbist and merged
+   constraints         LEVEL.sdc                                 modes func, shift, capture, mbist and
+                                                                 merged, with the sign-off procedure file
+   plain constraints   LEVEL_MODE_CORNER.sdc                     each mode and corner resolved, read with
+                                                                 no procedure file (Section 7.2)
    limits              LEVEL.limits.toml                         the specification's limits of the level
    sign-off            signoff_report.json                       whole sign-off run of the level
    pins                LEVEL_pins.txt                            written from the LEF (Section 3)
@@ -73,12 +78,14 @@ are characterized at -55 C and the standard cells at -40 C.
    ====== ========= ============ ============
 
 The folder also holds ``constraint_modes.txt``, which tells how each mode of
-the constraints is selected, and ``reports/`` with the three power reports,
-the static drop report, the BIST log and report and the scan shift log and
-chain report. ``MANIFEST`` lists every file with its MD5, byte count and
-source. In run ``release-1`` it records commit
-``32bacda62d7b27de7fa232d4666f142a4da8df41``, a clean tree and a PASS from
-the sign-off of each level.
+the constraints is selected, ``test/`` with the files of Section 8.1 (test
+protocol, chain order and masked flops), and ``reports/`` with the three
+power reports, the static drop report, the BIST log and report, the scan
+shift log and chain report, the capture simulation's report and log, and the
+timing comparison of the plain constraints. ``MANIFEST`` lists every file
+with its MD5, byte count and source. In run ``release-1.1`` it records
+commit ``a764467b2d01972fd5d1d75754892ae00742e6b6``, a clean tree and a PASS
+from the sign-off of each level, for 70 files.
 
 The target stops, and writes no ``MANIFEST``, when a listed file is missing
 or empty, when a level's sign-off report is older than its GDS or does not
@@ -99,13 +106,13 @@ tighter than the block.
 ---------
 
 The block is 3,360.48 x 1,674.54 um. Its signals route on Metal2 to
-TopMetal1, and TopMetal2 carries only its supply straps (run ``release-1``,
+TopMetal1, and TopMetal2 carries only its supply straps (run ``release-1.1``,
 sign-off routing check). The 286 signal pins lie on three edges, as the
 following table gives them from the hand-off LEF. Positions are pin
 centres, measured from the west corner along the north edge and from the
 south corner along the west and east edges.
 
-.. table:: Signal pins of urial_eq by edge and layer (run release-1)
+.. table:: Signal pins of urial_eq by edge and layer (run release-1.1)
 
    ====== ======== ======================================== ===== ======================
    Edge   Layer    Ports                                    Pins  Span (um)
@@ -125,7 +132,7 @@ The supply pins are the TopMetal2 straps given below. Each runs east to west
 across the die and is 10 um wide, and the straps of each net lie on a 40 um
 pitch.
 
-.. table:: Supply pins of urial_eq (run release-1)
+.. table:: Supply pins of urial_eq (run release-1.1)
 
    ====== ========== ====== ====================
    Net    Layer      Straps Span in y (um)
@@ -144,7 +151,7 @@ TopMetal1 straps 3.6 um wide, running north to south on a 45.6 um pitch, as
 the following table lists. The chip does not connect to them, because the
 top joins them to its TopMetal2 straps.
 
-.. table:: Supply pins of eq_channel (run release-1)
+.. table:: Supply pins of eq_channel (run release-1.1)
 
    ====== ========== ====== ====================
    Net    Layer      Straps Span in x (um)
@@ -165,72 +172,72 @@ analysed with five feed points a rail on the TopMetal2 strap nearest the
 middle of the partition row, and the chip grid must reach at least these.
 
 Each rail carries the block's whole current, which is its power over the
-1.20 V supply. The sign-off power of the top at full load is 120.39 mW in
-run ``release-1``, or 100.33 mA a rail, and its static drop analysis rests
-on that figure. ``make handoff`` shares this current among the feed points
+1.20 V supply. The sign-off power of the top at full load is 180.08 mW in
+run ``release-1.1``, or 150.06 mA a rail, and its static drop analysis rests
+on that figure. It is taken over the steady full-load window of the
+testbench's workload run (40.41 to 92.69 us), in which all four channels
+stream at the full rate. ``make handoff`` shares this current among the feed points
 by the segment currents of that analysis, taking for each point the
 segments that leave the grid nodes within 5.0 um of it. The currents are
 listed below. They are estimates at the typical corner.
 
-.. table:: Feed points on TopMetal2 and their current at full load (run release-1)
+.. table:: Feed points on TopMetal2 and their current at full load (run release-1.1)
 
    ===== ========== ========= ============== =======
    Rail  x (um)     y (um)    Current (mA)   Share
    ===== ========== ========= ============== =======
-   VDD   352.175    692.680   20.330         20.3%
-   VDD   1,016.210  692.680   19.814         19.8%
-   VDD   1,680.240  692.680   19.936         19.9%
-   VDD   2,344.270  692.680   19.953         19.9%
-   VDD   3,008.305  692.680   20.289         20.2%
-   VDD   all                  100.322
-   VSS   352.175    672.680   19.932         19.9%
-   VSS   1,016.210  672.680   19.767         19.7%
-   VSS   1,680.240  672.680   21.140         21.1%
-   VSS   2,344.270  672.680   19.387         19.3%
-   VSS   3,008.305  672.680   20.109         20.0%
-   VSS   all                  100.335
+   VDD   352.175    692.680   30.460         20.3%
+   VDD   1,016.210  692.680   29.600         19.7%
+   VDD   1,680.240  692.680   29.760         19.8%
+   VDD   2,344.270  692.680   29.820         19.9%
+   VDD   3,008.305  692.680   30.440         20.3%
+   VDD   all                  150.080
+   VSS   352.175    672.680   29.841         19.9%
+   VSS   1,016.210  672.680   29.508         19.7%
+   VSS   1,680.240  672.680   31.560         21.0%
+   VSS   2,344.270  672.680   28.970         19.3%
+   VSS   3,008.305  672.680   30.177         20.1%
+   VSS   all                  150.056
    ===== ========== ========= ============== =======
 
 The points of each rail add up to the sign-off current within 0.02%, and the
 target stops if they miss it by more than 2%. The sign-off power counts each
-partition at the 24.82 mW of the partition's own sign-off run. The project's
-full-load run on the whole block gives 145.774 mW (Section 4.3), which is
-121.5 mA a rail. Scaled to that figure the largest point takes about
-25.6 mA. Both figures are estimates.
+partition at the 38.68 mW of the partition's own sign-off run over the same
+window. These currents are estimates at the typical corner.
 
 4.2 Static drop
 ---------------
 
 The drop limit is 2% of the supply at 1.25 times full-load power, which is
 1.6% at full load. The drops of the two levels add, as the following table
-shows for the full-load run of each level's sign-off.
+shows for the full-load window of each level's sign-off.
 
-.. table:: Static drop at full load, typical corner (run release-1)
+.. table:: Static drop at full load, typical corner (run release-1.1)
 
    ============ ========= ========== =========== =================
    Level        Drop      Drop (mV)  Power (mW)  Verdict
    ============ ========= ========== =========== =================
-   eq_channel   0.038%    0.46       24.82       PASS
-   urial_eq     0.585%    7.02       120.39      PASS
-   combined     0.623%                           limit 1.6%
+   eq_channel   0.050%    0.60       38.68       PASS (limit 0.8%)
+   urial_eq     0.755%    9.06       180.08      PASS (limit 0.8%)
+   combined     0.805%                           limit 1.6%
    ============ ========= ========== =========== =================
 
-The top's worst drop is 0.570% on VDD and 0.585% on VSS. Scaled to the
-project's 145.774 mW the combined drop is about 0.75%, still within the
-limit. This is an estimate, because the analysis is static at the typical
+The top's worst drop is 0.722% on VDD and 0.755% on VSS, at cells in the
+band near the middle of the die. The analysis is static at the typical
 corner and takes the supplies as ideal at the feed points.
 
 4.3 Power at full load and in idle
 ----------------------------------
 
-Power comes from the testbench's full-load (``workload``), one-channel and
-idle runs on the final netlists with each level's nominal SPEF, at the
-typical corner, with SRAM power from the access energy of the macros'
+The project's power check takes the testbench's full-load (``workload``),
+one-channel and idle runs on the final netlists with each level's nominal
+SPEF, at the typical corner, from the enabling register write to the end of
+each run, with SRAM power from the access energy of the macros'
 typical Liberty views. The totals are listed below. They are estimates, and
 glitch power is left out because the activity comes from a run without cell
 delays.
 
-.. table:: Power by run, typical corner (run release-1)
+.. table:: Power by run, typical corner (run release-1.1)
 
    ============ ============== =========== ========== ===========
    Run          Logic (mW)     Clock (mW)  SRAM (mW)  Block (mW)
@@ -243,11 +250,14 @@ delays.
 Logic counts the cells outside the clock network, and the clock network
 holds every cell whose outputs all carry a clock, clock gates included.
 Idle standard-cell power is 8.1% of that at full load (limit 15%), and
-one-channel block power is 27.7% of that at full load (limit 40%).
+one-channel block power is 27.7% of that at full load (limit 40%). The
+full-load run's window includes its ramp and drain, so its 145.774 mW lies
+below the sign-off's steady-window figure of Section 4.1, and the two ratios
+are larger than they would be against the steady window.
 
 The full-load run splits by level as shown below.
 
-.. table:: Full-load power by level, typical corner (run release-1)
+.. table:: Full-load power by level, typical corner (run release-1.1)
 
    ===================== ============= =========== ========== =============
    Level                 Logic (mW)    Clock (mW)  SRAM (mW)  Total (mW)
@@ -267,7 +277,7 @@ In the idle run each partition draws 0.102 mW and the top 8.921 mW.
 ========
 
 ``core_clk`` (7.142 ns, 140 MHz) and ``apb_clk`` (20 ns) are asynchronous.
-Each is buffered inside the block. In shift mode both run at 50 ns.
+Each is buffered inside the block. In shift and capture both run at 50 ns.
 
 The insertion delay that the chip's clock tree must allow for is the one
 that the block's Liberty views give each clock pin, as
@@ -277,7 +287,7 @@ in the input slew and are tabulated in ``urial_eq/urial_eq_latency.txt`` and
 input slews of 0.05 and 0.2 ns, with the earlier of rise and fall as the
 minimum and the later as the maximum.
 
-.. table:: Clock insertion delay from the Liberty views, ns (run release-1)
+.. table:: Clock insertion delay from the Liberty views, ns (run release-1.1)
 
    =========== ========== ====== ======= ======= ======= =======
    Level       Pin        Corner Min     Max     Min     Max
@@ -303,7 +313,7 @@ The port budgets of Section 7 are counted from the mean clock arrival at the
 block's port registers, which the sign-off run measured as listed below,
 together with the spread of those registers about the mean.
 
-.. table:: Clock arrival at the port registers of urial_eq, mode func (run release-1)
+.. table:: Clock arrival at the port registers of urial_eq, mode func (run release-1.1)
 
    ========== ====== =========== =========== ==========
    Clock      Corner Mean (ns)   Skew (ns)   Registers
@@ -346,7 +356,7 @@ from the core reset and the BIST hold. The sequence of each domain with
                            cycles after ``core_rst_n`` rises can end with PSLVERR.
    ====== ================ ============================================================
 
-The two resets can be released in either order. In run ``release-1`` the
+The two resets can be released in either order. In run ``release-1.1`` the
 testbench's reset run passed on the RTL and on the final netlists of both
 levels, and the sign-off crossing check passed the crossings of both reset
 ports and of ``mbist_en``. The reset ports and ``mbist_en``
@@ -366,7 +376,7 @@ arrival of Section 5, with an ``sg13g2_buf_2`` driving each input and 10 fF
 on each output. The budget is the delay outside the block. Every minimum
 delay is 0 ns from the same reference.
 
-.. table:: Port budgets (urial_eq.sdc of run release-1)
+.. table:: Port budgets (urial_eq.sdc of run release-1.1)
 
    ============================== ============== ============ ===============================
    Ports                          Delay outside  Modes        Source
@@ -376,10 +386,10 @@ delay is 0 ns from the same reference.
                                                               die
    ``apb_p*``                     9.0 ns         all          APB at 50 MHz
    ``mbist_done``, ``mbist_fail`` 40% of period  all          tester, against core_clk
-   ``scan_in``, ``scan_out``      40% of period  shift        tester at 20 MHz, chain 19
-                                                              against apb_clk
-   ``scan_en``                    40% of period  merged       held by case analysis in the
-                                                              other modes
+   ``scan_in``, ``scan_out``      40% of period  shift,       tester at 20 MHz, chain 19
+                                                 capture      against apb_clk
+   ``scan_en``                    40% of period  capture,     against both clocks; held by
+                                                 merged       case analysis in the others
    ``core_rst_n``, ``apb_rst_n``, one period     all          asynchronous, into
    ``mbist_en``                                               synchronizers
    ``test_mode``                  static         all but      held by case analysis
@@ -406,6 +416,7 @@ the file is read, one mode a session. The modes are listed below.
    ======= ================= ===============================================
    func    7.142 ns, 20 ns   ``test_mode`` and ``scan_en`` held at 0
    shift   50 ns, 50 ns      ``test_mode`` and ``scan_en`` held at 1
+   capture 50 ns, 50 ns      ``test_mode`` held at 1, ``scan_en`` free
    mbist   7.142 ns, 20 ns   as func
    merged  7.142 ns, 20 ns   none, for layout repair only
    ======= ================= ===============================================
@@ -413,8 +424,22 @@ the file is read, one mode a session. The modes are listed below.
 Setting ``::clock_tree_built`` to 1 propagates the clocks, as for a routed
 block. The partition's file leaves out its port drivers when
 ``::sdc_port_drivers`` is 0. Both files source a procedure file of the
-sign-off command for the mean clock arrival (``at_mean_arrival``), which the
-chip's timing tools must provide, as ``constraint_modes.txt`` notes.
+sign-off command for the mean clock arrival (``at_mean_arrival``), which
+resolves each port budget to ``-clock CLK -reference_pin PIN`` with PIN a
+register clock pin at the mean arrival of the session's corner.
+
+The plain files ``LEVEL_MODE_CORNER.sdc`` need no procedure file. Each holds
+one mode at one corner with its case values and exceptions resolved and
+every port budget written as ``-clock CLK -reference_pin PIN``, the pin that
+the committed file picks on the final layout. The pick differs between the
+corners, and one pin for all corners moved port slacks by up to 60 ps
+through the clock reconvergence credit of the tree branch that the pin
+shares with the port registers, so each corner has its own file. The
+project's comparison (``reports/handoff_sdc.txt``) times every port of both
+levels in all four modes at the slow, typical and fast corners with the
+committed and with the plain constraints. In run ``release-1.1`` every port
+group, and the worst slack of each level, came out equal, with a largest
+difference of 0.000 ns.
 
 7.3 Results
 -----------
@@ -424,7 +449,7 @@ are listed below. The sign-off of the top times each partition by its
 Liberty views, and the project's flat run times the netlists of both levels
 together on the SPEF of each corner.
 
-.. table:: Worst slack (run release-1)
+.. table:: Worst slack (run release-1.1)
 
    ======================== ============= ============= ==========================
    Analysis                 Setup, slow   Hold, fast    Source
@@ -432,11 +457,18 @@ together on the SPEF of each corner.
    eq_channel sign-off      +1.184 ns     +0.041 ns     signoff_report.json
    urial_eq sign-off        +0.408 ns     +0.100 ns     signoff_report.json
    flat, both levels        +0.214 ns     +0.019 ns     make check-flat-timing
+   eq_channel, capture      +26.981 ns    +0.041 ns     signoff_report.json
+   urial_eq, capture        +24.263 ns    +0.100 ns     signoff_report.json
+   flat, capture            +24.177 ns    +0.019 ns     make check-flat-timing
+   flat, ``scan_en`` into   +24.177 ns    +0.674 ns     make check-flat-timing
+   the partitions
    ======================== ============= ============= ==========================
 
-The flat hold figure is the same in all three modes, and the setup figure is
-that of func and mbist. The flat run's logs are not part of the hand-off
-set.
+The flat hold figure is the same in all four modes, and the setup figure of
+the first row is that of func and mbist. The partitions' Liberty views are
+written in func with ``scan_en`` at 0 and carry no scan arc, so the top's
+timing of shift and capture through the partitions rests on the flat run.
+The flat run's logs are not part of the hand-off set.
 
 8 Test and BIST
 ===============
@@ -444,21 +476,27 @@ set.
 8.1 Scan
 --------
 
-A scan session holds ``test_mode`` high throughout, which bypasses the reset
-synchronizers, so ``core_rst_n`` and ``apb_rst_n`` drive the resets directly
-and must be high while patterns are shifted and captured. ``scan_en`` high
-opens every clock gate and selects the scan inputs, and both clocks then run
-at up to 20 MHz for the shift. The 20 chains run from ``scan_in[n]`` to
-``scan_out[n]``. Chain c of partition p is chain 4p + c, chains 16 to 18 are
-the top's core chains and chain 19 its APB chain.
+The scan test follows the protocol of the interface datasheet, Section
+11.1, which ``test/urial_eq_test_protocol.rst`` repeats. Both resets are
+held low while ``test_mode`` rises and while it falls, and high from the
+first load to the last unload. ``scan_en`` high opens every clock gate and
+selects the scan inputs, and both clocks then run at up to 20 MHz for the
+shift. Each pattern lowers ``scan_en`` for one shift period, gives one
+capture pulse on ``core_clk`` or on ``apb_clk`` but never on both, and
+raises ``scan_en`` a period before the unload. After the test the block
+must leave reset by the normal sequence, because the synchronizers, the
+BIST controller and the functional hold keep the last unloaded bits.
 
-A load takes as many shift cycles as the longest chain holds. The chains
-hold 15,914 flops, and the longest holds 1,300, so a load takes 1,300 shift
-cycles or 65.0 us at 20 MHz. The chain lengths are given below. Each chain
-was shifted in simulation on the final netlists with the resets released
-and both clocks at 50 ns, and each compared 96 bits with none wrong.
+The 20 chains run from ``scan_in[n]`` to ``scan_out[n]``. Chain c of
+partition p is chain 4p + c, chains 16 to 18 are the top's core chains and
+chain 19 its APB chain. ``test/urial_eq_chain_order.txt`` gives each chain's
+scan input, scan output, clock and flops in shift order, the first flop
+being the one next to ``scan_in``. A load takes as many shift cycles as the
+longest chain holds. The chains hold 15,914 flops, and the longest holds
+1,300, so a load takes 65.0 us at 20 MHz and a set of N patterns about
+(1,303 N + 1,300) x 50 ns. The chain lengths are given below.
 
-.. table:: Chain lengths (run release-1)
+.. table:: Chain lengths (run release-1.1)
 
    ============================== ============= ========
    Chains                         Clock         Flops
@@ -469,6 +507,30 @@ and both clocks at 50 ns, and each compared 96 bits with none wrong.
    18                             core_clk      1,298
    19                             apb_clk       276
    ============================== ============= ========
+
+The SRAMs carry out whatever their pins and the scanned BIST controls ask
+during shift and capture, so their read data is unknown to the test. The
+704 flops that capture it, the read-word register bits of the 14 SRAMs, are
+listed in ``test/urial_eq_masked_flops.txt`` with the SRAM behind each, and
+an ATPG run must treat their captured values as unknown. The memory
+contents are undefined after a scan test, and the coefficients must be
+written again.
+
+Each chain was shifted in simulation on the final netlists with both
+clocks at 50 ns, and each compared 96 bits with none wrong
+(``reports/scan_shift.log``). The capture was simulated on the same
+netlists by the protocol, with 32 random patterns on each clock: every
+unmasked flop of every chain was unloaded and compared with the value that
+the netlist computes in one cycle from the same state set directly, 973,440
+bits in all with no mismatch (``reports/scan_capture.txt``). The run then
+left test mode by the protocol and passed a BIST. The capture mode is
+signed off at the slow, typical and fast corners at both levels, and the
+flat run times ``scan_en`` into the partitions (Section 7.3).
+
+No ATPG tool is installed, so release 1.1 delivers no pattern set and no
+stuck-at coverage figure. The protocol, the chain order, the capture
+constraints (``LEVEL_capture_CORNER.sdc``) and the masked flops are what an
+ATPG run needs from the block.
 
 8.2 Memory BIST
 ---------------
@@ -481,7 +543,7 @@ and holds its functional logic in reset while it runs. The tester waits for
 ``mbist_en``. Both outputs hold until then. The block is left in its reset
 state, and the coefficients must be written again.
 
-In run ``release-1`` ``mbist_done`` rose 5,646 core cycles after
+In run ``release-1.1`` ``mbist_done`` rose 5,646 core cycles after
 ``mbist_en``, which is 40.3 us at 7.142 ns, with ``mbist_fail`` low and
 every bit of BIST_FAIL clear. The testbench's note in ``reports/bist.log``
 counts 5,647 cycles for the same rise, so the tester should wait for
@@ -490,7 +552,7 @@ BIST_FAIL is listed below. The instances of bits 0 to 11 lie in partition
 instance ``u_chan0`` to ``u_chan3`` of channel c, and those of bits 12 and
 13 in the top.
 
-.. table:: BIST_FAIL bits (run release-1, c = 0..3)
+.. table:: BIST_FAIL bits (run release-1.1, c = 0..3)
 
    ====== ================================ ============================================== ================================
    Bit    Memory                           Instance                                       Macro
@@ -549,23 +611,29 @@ to an enabled or busy channel completes with PSLVERR.
 11 Not checked
 ==============
 
-The items below were not checked for the hand-off in run ``release-1``.
+The items below were not checked for the hand-off in run ``release-1.1``.
 
 * Current density in the grid, and dynamic drop. The drop analysis is
   static, at the typical corner, with the supplies ideal at the feed points.
 * Power, drop and feed currents at the slow and fast corners, glitch power,
   and SRAM power beyond the typical view's access energy.
-* Scan capture. Only the shift through every chain was simulated, and the
-  equivalence checks compared the netlists with ``scan_en`` low and left out
-  ``scan_out``. Because ``scan_en`` is held by case analysis in every
-  signed-off mode, its change between shift and capture was not timed.
-* Timing of modes shift and mbist through the Liberty views, which are
-  written in mode func alone. Those modes were timed on the netlists at
-  sign-off.
+* ATPG patterns and stuck-at fault coverage, since no ATPG tool is
+  installed. The capture simulation uses random patterns, and on
+  ``apb_clk`` they change few flops, because the APB registers mostly hold
+  their values.
+* Timing of modes shift, capture and mbist through the Liberty views, which
+  are written in mode func alone. Those modes were timed on the netlists at
+  sign-off, and shift and capture across the partitions by the flat run.
 * The top's Liberty views against flat timing of both levels, and flat
   timing at the typical corner, since the flat run covers the slow and fast
   corners only.
-* The constraints without the sign-off command's procedure file.
+* The plain constraints in any timer but the router, with which the
+  comparison was made. The router's slack differs from the sign-off's by up
+  to 92 ps on some partition ports with either file.
+* The reference register of each port budget lies inside the block's clock
+  tree, so port paths that share its branch earn a clock reconvergence
+  credit of up to about 0.1 ns that a register outside the block would not
+  give.
 * Density and the PDK's extra DRC rules, which the sign-off command leaves
   out for a release of over 10,000 cells. The top's DRC and LVS treat each
   partition and each SRAM as a black box. The partition passed its DRC and
