@@ -10,6 +10,21 @@ synth = "build/synth/eq_channel/eq_channel.v"
 def = "build/eq_channel/final/eq_channel.def"
 gds = "build/eq_channel/final/eq_channel.gds"
 
+# Standard-cell Liberty of the PDK (revision 0.1.4), the one that synthesis,
+# every layout stage, the views and the project's scripts read. The kit's
+# default here is the layout flow's copy (revision 0.1.3).
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -120,5 +135,8 @@ load_ff = 10
 # --------------------------------------------------------------------------
 # Decks
 # --------------------------------------------------------------------------
+# The PDK's extra rules run in every whole run. A release run of over 10,000
+# cells leaves them out whatever this says, so they are signed off by the
+# whole runs recorded, and the release's GDS must equal the recorded one.
 [decks]
-extra_rules = false            # over 10,000 cells the extra rules are left out, as at a release
+extra_rules = true

@@ -13,6 +13,21 @@ synth = "build/synth/urial_eq/urial_eq.v"
 def = "build/urial_eq/final/urial_eq.def"
 gds = "build/urial_eq/final/urial_eq.gds"
 
+# Standard-cell Liberty of the PDK (revision 0.1.4), the one that synthesis,
+# every layout stage, the views and the project's scripts read. The kit's
+# default here is the layout flow's copy (revision 0.1.3).
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -30,10 +45,12 @@ to_ns = "full_load_to_ns"
 sources.VDD = [["TopMetal2", 352.175, 692.680], ["TopMetal2", 1016.210, 692.680], ["TopMetal2", 1680.240, 692.680], ["TopMetal2", 2344.270, 692.680], ["TopMetal2", 3008.305, 692.680]]
 sources.VSS = [["TopMetal2", 352.175, 672.680], ["TopMetal2", 1016.210, 672.680], ["TopMetal2", 1680.240, 672.680], ["TopMetal2", 2344.270, 672.680], ["TopMetal2", 3008.305, 672.680]]
 
-# The top has over 10,000 cells, so its DRC runs the kit's main rules as at
-# a release, which keeps the whole run within the machine's time.
+# The PDK's extra rules run in every whole run (about an hour more at the
+# top). A release run of over 10,000 cells leaves them out whatever this
+# says, so they are signed off by the whole runs recorded, and the
+# release's GDS must equal the recorded one.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[inserted]]
 hold = { scan_en = 0 }
