@@ -49,6 +49,7 @@ early-gpl-eq_channel: build/eq_channel/4_gpl.odb
 # Layout
 # ==========================================================================
 
+include flow/spares.mk
 include flow/eq_channel/flow.mk
 include flow/urial_eq/flow.mk
 

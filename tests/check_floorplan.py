@@ -15,14 +15,23 @@ SUPPLY_USES = {"POWER", "GROUND"}
 BUFFER_PATTERN = re.compile(r"sg13g2_(buf|dlygate)\w*")
 INVERTER_PATTERN = re.compile(r"sg13g2_inv_\w*")
 
+# Flops that stand on no chain by design, as name pattern and reason
+OFF_CHAIN_FLOPS = [
+    ("spare_g[0-9][0-9]_*", "spare flops, kept for a metal-only ECO with their scan pins tied low"),
+]
+
+SPARE_NAME = re.compile(r"spare_g(\d{2})_(.+)")
+SPARE_TIE_NET = re.compile(r"spare_g(\d{2})_lo_\d+")
+SPARE_CLOCK_PIN = "CLK"
+
 
 # --------------------------------------------------------------------------
 # Readers
 # --------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    text = open(path).read().replace("\\\n", " ")
+    text = "\n".join(open(path).read() for path in paths).replace("\\\n", " ")
     for line in text.splitlines():
         line = line.split("#", 1)[0].strip()
         match = re.match(r"(?:export\s+)?(\w+)\s*[?:]?=\s*(.*)$", line)
@@ -42,6 +51,28 @@ def read_lef_sizes(paths):
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {}
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+                pins[macro][pin] = {"direction": None, "use": "SIGNAL"}
+            elif pin and len(words) >= 2 and words[0] in ("DIRECTION", "USE"):
+                pins[macro][pin][words[0].lower()] = words[1]
+            elif words[:2] == ["END", pin] or words[:1] == ["OBS"]:
+                pin = None
+    return {macro: {direction: [name for name, pin in macro_pins.items()
+                                if pin["direction"] == direction.upper() and pin["use"] not in SUPPLY_USES]
+                    for direction in ("input", "output")}
+            for macro, macro_pins in pins.items()}
 
 
 def read_def(path):
@@ -86,7 +117,8 @@ def read_def(path):
             }
         elif section == "NETS":
             name = text.split()[1]
-            design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+            # Routing points follow the first option and look like pins
+            design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ", 1)[0])
         elif section == "SPECIALNETS":
             design["special_layers"].update(re.findall(r"(?:ROUTED|FIXED|SHIELD|NEW) (\w+) \d+", text))
     return design
@@ -110,6 +142,22 @@ def footprint(component, sizes, dbu):
 
 def core_box(settings, dbu):
     return tuple(round(float(value) * dbu) for value in settings["CHANNEL_CORE_AREA"].split())
+
+
+def logic_box(design, settings, sizes):
+    # Core between the west and the east SRAM strips, each halo left out
+    dbu = design["dbu"]
+    llx, lly, urx, ury = core_box(settings, dbu)
+    halo = round(float(settings["CHANNEL_MACRO_HALO"]) * dbu)
+    middle = (llx + urx) // 2
+    left, right = llx, urx
+    for component in macros(design).values():
+        box = footprint(component, sizes, dbu)
+        if box[2] < middle:
+            left = max(left, box[2] + halo)
+        else:
+            right = min(right, box[0] - halo)
+    return left, lly, right, ury
 
 
 # --------------------------------------------------------------------------
@@ -307,8 +355,19 @@ def check_chains(design, settings):
             faults.append(f"chain {chain} does not end at {scan_out}")
         elif fnmatch.fnmatchcase(plain(flops[-1]), settings["CHANNEL_SCAN_SYNC_FIRST"]):
             faults.append(f"chain {chain} ends on synchronizer stage {plain(flops[-1])}")
+    exempt = {}
+    for name, component in components.items():
+        rule = next((rule for rule in OFF_CHAIN_FLOPS if fnmatch.fnmatchcase(plain(name), rule[0])), None)
+        if component[0] in scan_masters and rule:
+            exempt[name] = rule
+    for pattern, reason in OFF_CHAIN_FLOPS:
+        count = sum(rule[0] == pattern for rule in exempt.values())
+        print(f"  {count} flops {pattern} left out of the chains: {reason}")
+    chained = [name for name in exempt if name in seen]
+    if chained:
+        faults.append(f"{len(chained)} flops meant to be on no chain are on one, such as {plain(chained[0])}")
     missing = [name for name, component in components.items()
-               if component[0] in scan_masters and name not in seen]
+               if component[0] in scan_masters and name not in seen and name not in exempt]
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {plain(missing[0])}")
     if lengths and min(lengths) and max(lengths) > 1.1 * min(lengths):
@@ -320,6 +379,117 @@ def check_chains(design, settings):
     if enable is not None and len(design["nets"][enable]) > 64:
         faults.append(f"{settings['CHANNEL_SCAN_ENABLE']} drives {len(design['nets'][enable]) - 1} pins without buffers")
     return faults
+
+
+def spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pins):
+    components = design["components"]
+    dbu = design["dbu"]
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+    tie_master = settings["SPARE_TIE_CELL"]
+
+    # Group content from the settings
+    cells = {}
+    for entry in settings["SPARE_GROUP_CELLS"].split():
+        master, count = entry.split(":")
+        cells.update({f"{master}_{index}": master for index in range(int(count))})
+    missing = sorted({tie_master, *cells.values()} - set(pins))
+    if missing:
+        return 0, [f"no LEF pins for {', '.join(missing)}"]
+    inputs = {master: [pin for pin in pins[master]["input"] if pin != SPARE_CLOCK_PIN] for master in set(cells.values())}
+    ties = -(-sum(len(inputs[master]) for master in cells.values()) // fanout)
+    wanted = dict(cells, **{f"tie_{index}": tie_master for index in range(ties)})
+    tie_outputs = set(pins[tie_master]["output"])
+
+    groups = {}
+    for name in components:
+        match = SPARE_NAME.fullmatch(plain(name))
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = name
+    tie_nets = {}
+    for net in design["nets"]:
+        match = SPARE_TIE_NET.fullmatch(plain(net))
+        if match:
+            tie_nets.setdefault(match.group(1), set()).add(net)
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+
+    def drives_tie(instance, pin):
+        return instance in components and components[instance][0] == tie_master and pin in tie_outputs
+
+    faults = []
+    if not minimum <= len(groups) <= maximum:
+        wanted_count = str(minimum) if minimum == maximum else f"{minimum} to {maximum}"
+        faults.append(f"{len(groups)} spare groups, {wanted_count} wanted")
+    llx, lly, urx, ury = area
+    for number, members in sorted(groups.items()):
+        prefix = f"spare_g{number}"
+        own_nets = tie_nets.get(number, set())
+
+        # Content
+        for suffix, master in wanted.items():
+            if suffix not in members:
+                faults.append(f"{prefix} lacks {prefix}_{suffix}")
+            elif components[members[suffix]][0] != master:
+                faults.append(f"{plain(members[suffix])} is a {components[members[suffix]][0]}, not a {master}")
+        for suffix, name in members.items():
+            if suffix not in wanted:
+                faults.append(f"{plain(name)} is not in the cell list of a group")
+
+        # Area
+        for name in members.values():
+            box = footprint(components[name], sizes, dbu)
+            if box[0] < llx or box[1] < lly or box[2] > urx or box[3] > ury:
+                faults.append(f"{plain(name)} at ({box[0] / dbu:.2f}, {box[1] / dbu:.2f}) lies outside the spare area")
+
+        # Tie nets
+        for net in sorted(own_nets):
+            drivers = [instance for instance, pin in design["nets"][net] if drives_tie(instance, pin)]
+            loads = [instance for instance, pin in design["nets"][net]
+                     if instance in components and not drives_tie(instance, pin)]
+            if len(drivers) != 1 or drivers[0] not in members.values():
+                faults.append(f"{plain(net)} is not driven by exactly one tie cell of {prefix}")
+            if len(loads) > fanout:
+                faults.append(f"{plain(net)} drives {len(loads)} inputs, over {fanout}")
+
+        # Inputs and clock
+        for suffix, name in members.items():
+            master = wanted.get(suffix)
+            if master not in inputs or components[name][0] != master:
+                continue
+            for pin in inputs[master]:
+                if net_of.get((name, pin)) not in own_nets:
+                    faults.append(f"{plain(name)} {pin} is not on a tie net of {prefix}")
+            if SPARE_CLOCK_PIN not in pins[master]["input"]:
+                continue
+            clock = net_of.get((name, SPARE_CLOCK_PIN))
+            if clock is None:
+                faults.append(f"{plain(name)} {SPARE_CLOCK_PIN} is open")
+            elif SPARE_TIE_NET.fullmatch(plain(clock)) or any(drives_tie(*pair) for pair in design["nets"][clock]):
+                faults.append(f"{plain(name)} {SPARE_CLOCK_PIN} is on the tie net {plain(clock)}")
+            elif not any(instance in components and pin in clock_pins and not SPARE_NAME.fullmatch(plain(instance))
+                         for instance, pin in design["nets"][clock]):
+                faults.append(f"{plain(name)} {SPARE_CLOCK_PIN} is on {plain(clock)}, which clocks nothing else")
+    return len(groups), faults
+
+
+def first_faults(faults, count=10):
+    if len(faults) > count:
+        return faults[:count] + [f"and {len(faults) - count} more"]
+    return faults
+
+
+def check_spares(design, settings, sizes, pins, global_placement):
+    # Groups may be taken out for area only after the last ECO stage
+    maximum = int(settings["CHANNEL_SPARE_GROUPS"])
+    minimum = maximum if global_placement else int(settings["CHANNEL_SPARE_GROUPS_MIN"])
+    area = logic_box(design, settings, sizes)
+    clock_pins = {SPARE_CLOCK_PIN, *settings["CHANNEL_SRAM_CLOCK_PINS"].split()}
+    count, faults = spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pins)
+    dbu = design["dbu"]
+    print(f"  {count} spare groups ({minimum} to {maximum} wanted) in x {area[0] / dbu:.2f} to {area[2] / dbu:.2f} um")
+    return first_faults(faults)
 
 
 def check_layers(design, settings):
@@ -340,7 +510,7 @@ def check_layers(design, settings):
     return faults
 
 
-def run_checks(def_path, settings, sizes, global_placement=False):
+def run_checks(def_path, settings, sizes, pins, global_placement=False):
     design = read_def(def_path)
     checks = [
         ("utilization", lambda: check_utilization(design, settings, sizes)),
@@ -348,16 +518,17 @@ def run_checks(def_path, settings, sizes, global_placement=False):
         ("pins", lambda: check_pins(design, settings)),
         ("macros", lambda: check_macros(design, settings, sizes)),
         ("chains", lambda: check_chains(design, settings)),
+        ("spares", lambda: check_spares(design, settings, sizes, pins, global_placement)),
         ("layers", lambda: check_layers(design, settings)),
     ]
-    failed = []
+    failed = {}
     for name, check in checks:
         faults = check()
         print(f"{'FAIL' if faults else 'PASS'} {name}")
         for fault in faults:
             print(f"  {fault}")
         if faults:
-            failed.append(name)
+            failed[name] = faults
     print(f"floorplan: {len(checks) - len(failed)} passed, {len(failed)} failed")
     return failed
 
@@ -365,6 +536,23 @@ def run_checks(def_path, settings, sizes, global_placement=False):
 # --------------------------------------------------------------------------
 # Self-test on damaged copies
 # --------------------------------------------------------------------------
+
+def remove_pin(text, instance, pin):
+    return text.replace(f" ( {instance} {pin} )", "", 1)
+
+
+def add_pin(text, net, instance, pin):
+    return re.sub(rf"(- {re.escape(net)} )", lambda match: f"{match.group(1)}( {instance} {pin} ) ", text, count=1)
+
+
+def remove_instances(text, pattern):
+    text = re.sub(rf"^[ \t]*- {pattern} \S+ \+[^;]*;\n", "", text, flags=re.M)
+    return re.sub(rf" \( {pattern} \S+ \)", "", text)
+
+
+def first_load(text, net):
+    return re.search(rf"- {net} \( \S+ \S+ \) \( (\S+) (\S+) \)", text).groups()
+
 
 def damaged_copies(def_path, settings):
     text = open(def_path).read()
@@ -379,10 +567,47 @@ def damaged_copies(def_path, settings):
     broken = re.sub(r"(\( PIN scan_in\[1\] \)) \( \S+ SCD \)", r"\1", text, count=1)
     yield "chains", "chain 1 cut after scan_in[1]", broken
 
+    flop = re.search(r"^[ \t]*- (?!spare_)\S+ (sg13g2_sdfrbpq?_\d) (\+[^;]*;)$", text, flags=re.M)
+    added = text.replace(flop.group(0), f"{flop.group(0)}\n    - extra_scan_flop {flop.group(1)} {flop.group(2)}", 1)
+    yield "chains", "functional scan flop added off every chain", added
 
-def self_test(def_path, settings, sizes, global_placement):
+    # Spare groups
+    llx = core_box(settings, int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)))[0]
+    instance, _ = first_load(text, "spare_g05_lo_2")
+    moved = re.sub(rf"(- {instance} \S+ \+ PLACED \( )-?\d+", rf"\g<1>{llx}", text, count=1)
+    yield "spares", f"{instance} moved onto the west SRAM", moved
+
+    flop = re.search(r"\( (spare_g07_\S+) CLK \)", text).group(1)
+    tied = add_pin(remove_pin(text, flop, "CLK"), "spare_g07_lo_3", flop, "CLK")
+    yield "spares", "spare_g07 flop clocked from its tie net", tied
+
+    flop = re.search(r"\( (spare_g06_\S+) CLK \)", text).group(1)
+    yield "spares", "spare_g06 flop clock left open", remove_pin(text, flop, "CLK")
+
+    flop = re.search(r"\( (spare_g08_\S+) CLK \)", text).group(1)
+    net = f"    - lone_clock ( {flop} CLK ) + USE CLOCK ;\n"
+    alone = remove_pin(text, flop, "CLK").replace("END NETS", f"{net}END NETS", 1)
+    yield "spares", "spare_g08 flop clocked from a net of its own", alone
+
+    last = max(re.findall(r"- spare_g(\d\d)_tie_0 ", text))
+    deleted = re.sub(rf"^[ \t]*- spare_g{last}_lo_\d+ [^;]*;\n", "", text, flags=re.M)
+    yield "spares", f"group spare_g{last} deleted", remove_instances(deleted, rf"spare_g{last}_\S+")
+
+    instance, pin = first_load(text, "spare_g02_lo_3")
+    overloaded = add_pin(remove_pin(text, instance, pin), "spare_g02_lo_0", instance, pin)
+    yield "spares", "spare_g02_lo_0 given one load too many", overloaded
+
+    instance, pin = first_load(text, "spare_g03_lo_1")
+    yield "spares", f"{instance} {pin} left open", remove_pin(text, instance, pin)
+
+    instance, _ = first_load(text, "spare_g04_lo_3")
+    yield "spares", f"{instance} deleted", remove_instances(text, re.escape(instance))
+
+
+def self_test(def_path, settings, sizes, pins, global_placement):
     print("-- undamaged layout")
-    clean = not run_checks(def_path, settings, sizes, global_placement)
+    known = run_checks(def_path, settings, sizes, pins, global_placement)
+    clean = not known
     print(f"{'PASS' if clean else 'FAIL'} self-test: undamaged layout {'passes' if clean else 'fails'}")
     passed, failed = int(clean), int(not clean)
     with tempfile.TemporaryDirectory() as folder:
@@ -390,7 +615,10 @@ def self_test(def_path, settings, sizes, global_placement):
             path = os.path.join(folder, "damaged.def")
             open(path, "w").write(text)
             print(f"-- {description}")
-            caught = expected in run_checks(path, settings, sizes, global_placement)
+            # Where the undamaged layout fails the same check, only a new
+            # fault counts as caught.
+            faults = run_checks(path, settings, sizes, pins, global_placement).get(expected, [])
+            caught = bool(set(faults) - set(known.get(expected, [])))
             print(f"{'PASS' if caught else 'FAIL'} self-test: {description} {'caught' if caught else 'missed'}")
             passed += caught
             failed += not caught
@@ -401,7 +629,8 @@ def self_test(def_path, settings, sizes, global_placement):
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan checks of eq_channel")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="layout settings of eq_channel, then the spare group settings")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--global-placement", action="store_true",
@@ -410,9 +639,10 @@ def main():
 
     settings = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef)
+    pins = read_lef_pins(args.lef)
     if args.self_test:
-        return 0 if self_test(args.def_path, settings, sizes, args.global_placement) else 1
-    return 1 if run_checks(args.def_path, settings, sizes, args.global_placement) else 0
+        return 0 if self_test(args.def_path, settings, sizes, pins, args.global_placement) else 1
+    return 1 if run_checks(args.def_path, settings, sizes, pins, args.global_placement) else 0
 
 
 if __name__ == "__main__":

@@ -25,6 +25,34 @@ global_placement -incremental -timing_driven -density $::env(CHANNEL_PLACE_DENSI
 estimate_parasitics -placement
 repair_design
 
+# --------------------------------------------------------------------------
+# Spare groups
+# --------------------------------------------------------------------------
+# Spread evenly over the logic between the west and east SRAM strips, each
+# strip's halo left out, before the tree is built
+source [file join [file dirname [info script]] .. spares.tcl]
+
+proc logic_box {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set halo [expr {round($::env(CHANNEL_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  set left [$core xMin]
+  set right [$core xMax]
+  foreach inst [sram_macros] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $middle} {
+      set left [expr {max($left, [$box xMax] + $halo)}]
+    } else {
+      set right [expr {min($right, [$box xMin] - $halo)}]
+    }
+  }
+  return [list $left [$core yMin] $right [$core yMax]]
+}
+
+set targets [spare_grid_targets [logic_box] $::env(CHANNEL_SPARE_GROUPS)]
+spare_place_groups $targets [logic_box] $::env(CHANNEL_SPARE_CLOCK_STOP) $build/reports/spares.txt
+
 check_constrained
 check_supplies -floorplanning
 report_timing_summary 4_gpl

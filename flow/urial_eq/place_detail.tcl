@@ -13,6 +13,34 @@ set_routing_layers -signal $::env(URIAL_MIN_LAYER)-$::env(URIAL_MAX_LAYER)
 # pass and only pulls the chain ends together.
 global_placement -incremental -density $::env(URIAL_PLACE_DENSITY) -random_seed $::env(URIAL_PLACE_SEED)
 
+# --------------------------------------------------------------------------
+# Spare groups
+# --------------------------------------------------------------------------
+# Most groups stand beside the registers of the APB registers unit, the
+# scheduler and the merge, the rest spread along the band above the
+# partitions. Each flop's clock is the port clock of its nearest
+# register's domain.
+source [file join [file dirname [info script]] .. spares.tcl]
+
+proc band_box {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set top 0
+  foreach partition [instances_of eq_channel] {
+    set top [expr {max($top, [[$partition getBBox] yMax])}]
+  }
+  set clearance [dbu $::env(URIAL_SPARE_BAND_CLEARANCE)]
+  return [list [$core xMin] [expr {$top + $clearance}] [$core xMax] [$core yMax]]
+}
+
+set targets {}
+foreach entry $::env(URIAL_SPARE_UNITS) {
+  lassign [split $entry :] unit count
+  lappend targets {*}[spare_unit_targets $unit $count]
+}
+lappend targets {*}[spare_grid_targets [band_box] $::env(URIAL_SPARE_EVEN)]
+spare_place_groups $targets [band_box] {} $build/reports/spares.txt
+
 # The reset synchronizers also feed some 4,000 flops of the band, whose
 # buffer chain arrived too late at the far partitions. Each reset pin of the
 # partitions gets a net of its own from the synchronizer instead.
