@@ -351,3 +351,315 @@ proc extract_design {spef {def ""}} {
   }
   read_spef $spef
 }
+
+# --------------------------------------------------------------------------
+# Area recovery
+# --------------------------------------------------------------------------
+# Cell area of the core as the utilization counts it: every placed cell but
+# fill, macros included, in um2
+proc placed_cell_area {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match sg13g2_fill* [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+  return $area
+}
+
+proc core_area {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  return [expr {double([$core dx]) * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]
+}
+
+# The next smaller drive of a cell's family (sg13g2_buf_8 to sg13g2_buf_4),
+# or {} where there is none or it may not be used
+proc smaller_master {name dont_use} {
+  if {![regexp {^(.*_)(\d+)$} $name -> family drive]} {
+    return {}
+  }
+  set db [ord::get_db]
+  set master [$db findMaster $name]
+  for {set smaller [expr {$drive - 1}]} {$smaller >= 1} {incr smaller -1} {
+    set candidate $family$smaller
+    if {$candidate in $dont_use} {
+      continue
+    }
+    set other [$db findMaster $candidate]
+    if {$other ne "NULL" && [$other getHeight] == [$master getHeight] && [$other getWidth] < [$master getWidth]} {
+      return $other
+    }
+  }
+  return {}
+}
+
+# Worst setup slack at the slow corner over a cell's pins, in ns
+proc cell_setup_slack {name} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] eq "output"} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Slew, capacitance and fanout limits broken anywhere, as one count
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                + [sta::max_fanout_violation_count]}]
+}
+
+# Candidates for one step down in drive: no macro, clock cell, cell that
+# may not be touched or spare, as {instance smaller_master saving_um2}
+proc downsizing_candidates {dont_use} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch] || [string match spare_* $name]
+        || [string match sg13g2_fill* [$master getName]]} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock || [llength [get_pins -quiet $name/GCLK]]} {
+      continue
+    }
+    set smaller [smaller_master [$master getName] $dont_use]
+    if {$smaller eq {}} {
+      continue
+    }
+    set saving [expr {double([$master getWidth] - [$smaller getWidth]) * [$master getHeight] / $units / $units}]
+    lappend candidates [list $inst $smaller $saving]
+  }
+  return [lsort -real -decreasing -index 2 $candidates]
+}
+
+# Downsizes cells whose setup slack at the slow corner stays at least the
+# given floor, largest saving first, one drive step a pass, until the cell
+# area reaches the target or a pass changes nothing. A swap is taken back
+# when it costs the floor, worsens hold below zero or breaks a slew,
+# capacitance or fanout limit. Returns {area_before area_after swaps}.
+proc recover_area {target_area floor dont_use report_file} {
+  set before [placed_cell_area]
+  set area $before
+  set report [open $report_file w]
+  puts $report [format "cell area before %.1f um2, target %.1f um2, setup slack floor %.3f ns" \
+    $before $target_area $floor]
+  set ::recovered_cells {}
+  set swaps 0
+  set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+  set limit_floor [limit_violations]
+  for {set pass 1} {$area > $target_area} {incr pass} {
+    set candidates [downsizing_candidates $dont_use]
+    set pass_swaps 0
+    set kept 0
+    foreach candidate $candidates {
+      if {$area <= $target_area} {
+        break
+      }
+      lassign $candidate inst smaller saving
+      set name [$inst getName]
+      if {[cell_setup_slack $name] < $floor} {
+        continue
+      }
+      set old [$inst getMaster]
+      replace_cell [get_cells $name] [$smaller getName]
+      if {[cell_setup_slack $name] < $floor || [sta::worst_slack_cmd min] < $hold_floor
+          || [limit_violations] > $limit_floor} {
+        replace_cell [get_cells $name] [$old getName]
+        incr kept
+        continue
+      }
+      set area [expr {$area - $saving}]
+      lappend ::recovered_cells $inst
+      incr pass_swaps
+      puts $report [format "%-60s %-18s -> %-18s %6.2f um2" $name [$old getName] [$smaller getName] $saving]
+    }
+    puts $report [format "pass %d: %d candidates, %d downsized, %d taken back, cell area %.1f um2" \
+      $pass [llength $candidates] $pass_swaps $kept $area]
+    incr swaps $pass_swaps
+    if {!$pass_swaps} {
+      break
+    }
+  }
+  set ::recovered_cells [lsort -unique $::recovered_cells]
+  puts $report [format "cell area after %.1f um2, %d swaps on %d cells" $area $swaps [llength $::recovered_cells]]
+  close $report
+  return [list $before $area $swaps]
+}
+
+# --------------------------------------------------------------------------
+# Spare groups
+# --------------------------------------------------------------------------
+proc spare_groups {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    }
+  }
+  return $groups
+}
+
+# Centre of a group's cells in database units
+proc spare_group_centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Removes whole spare groups until the cell area reaches the target, each
+# time the group nearest another, so that those left stay spread. Returns
+# the nets whose wires must be routed again.
+proc remove_spare_groups {target_area minimum} {
+  set nets {}
+  set groups [spare_groups]
+  while {[placed_cell_area] > $target_area} {
+    if {[dict size $groups] <= $minimum} {
+      error "spares: [dict size $groups] groups left and the cell area still above the target"
+    }
+    set crowded {}
+    dict for {group insts} $groups {
+      lassign [spare_group_centre $insts] x y
+      set nearest {}
+      dict for {other others} $groups {
+        if {$other eq $group} {
+          continue
+        }
+        lassign [spare_group_centre $others] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$crowded eq {} || $nearest < [lindex $crowded 1]} {
+        set crowded [list $group $nearest]
+      }
+    }
+    set group [lindex $crowded 0]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[string match "${group}_*" [$net getName]]} {
+        $net setDoNotTouch 0
+      }
+    }
+    foreach inst [dict get $groups $group] {
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![string match "${group}_*" [$net getName]]} {
+          lappend nets $net
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    foreach net [[ord::get_db_block] getNets] {
+      if {[string match "${group}_*" [$net getName]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    dict unset groups $group
+    puts "spares: removed $group, [dict size $groups] groups left"
+  }
+  return [lsort -unique $nets]
+}
+
+# --------------------------------------------------------------------------
+# Tie cells
+# --------------------------------------------------------------------------
+# Placement gives almost every constant pin a tie cell of its own (292 tie
+# cells for some 300 pins). Ties of one kind within the reach of each other
+# are merged into one of them, up to the fanout, so that the spares can
+# take their place. Returns {removed nets}, the nets to route again.
+proc merge_tie_cells {masters fanout reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set removed 0
+  set nets {}
+  foreach name $masters {
+    set ties {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $name && ![string match spare_* [$inst getName]]
+          && ![$inst isDoNotTouch]} {
+        lassign [$inst getLocation] x y
+        lappend ties [list $inst $x $y]
+      }
+    }
+    set ties [lsort -integer -index 1 $ties]
+    set gone {}
+    foreach keeper $ties {
+      lassign $keeper keep kx ky
+      if {[dict exists $gone $keep]} {
+        continue
+      }
+      set keep_net [tie_output_net $keep]
+      if {$keep_net eq "NULL"} {
+        continue
+      }
+      foreach other $ties {
+        lassign $other inst x y
+        if {$inst eq $keep || [dict exists $gone $inst] || abs($x - $kx) + abs($y - $ky) > $reach} {
+          continue
+        }
+        set net [tie_output_net $inst]
+        if {$net eq "NULL"} {
+          continue
+        }
+        set loads [tie_loads $net]
+        if {[llength [tie_loads $keep_net]] + [llength $loads] > $fanout || [$net getBTerms] ne ""} {
+          continue
+        }
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $keep_net
+        }
+        lappend nets $keep_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        dict set gone $inst 1
+        incr removed
+      }
+    }
+  }
+  return [list $removed [lsort -unique $nets]]
+}
+
+proc tie_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc tie_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}

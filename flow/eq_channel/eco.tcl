@@ -137,6 +137,57 @@ while {([worst_slack max] < 0 || [worst_slack min] < 0) && $rounds < $::env(CHAN
 }
 puts "ECO rounds: $rounds"
 
+# --------------------------------------------------------------------------
+# Area for the spares
+# --------------------------------------------------------------------------
+# Sized last, on the database after antenna and hold repair: cells that
+# keep the setup slack floor at the slow corner are downsized until the
+# utilization, spares included, reaches its target. Downsizing alone held
+# no more than 18 groups, so nearby tie cells are merged first. Where that
+# is not enough, whole spare groups are taken out, down to the least count.
+# The nets of every changed cell are routed again.
+set target_area [expr {$::env(CHANNEL_UTILIZATION_TARGET) / 100.0 * [core_area]}]
+remove_fillers
+global_route -start_incremental
+read_spef $build/9_eco.spef
+set tie_before [placed_cell_area]
+lassign [merge_tie_cells $::env(CHANNEL_TIE_CELLS) $::env(CHANNEL_TIE_FANOUT) $::env(CHANNEL_TIE_REACH)] \
+  ties_removed rerouted
+set tie_after [placed_cell_area]
+lassign [recover_area $target_area $::env(CHANNEL_DOWNSIZE_SLACK) $::env(CHANNEL_DONT_USE_CELLS) \
+  $build/reports/9_eco.area.txt] area_before area_after swaps
+set channel [open $build/reports/9_eco.area.txt a]
+puts $channel [format "tie cells merged: %d removed, cell area %.1f to %.1f um2" $ties_removed $tie_before $tie_after]
+close $channel
+lappend rerouted {*}[remove_spare_groups $target_area $::env(CHANNEL_SPARE_GROUPS_MIN)]
+foreach inst $::recovered_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend rerouted $net
+    }
+  }
+}
+foreach net [lsort -unique $rerouted] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+detailed_placement
+global_route -end_incremental
+filler_placement $::env(CHANNEL_FILL_CELLS)
+global_connect
+route_detail $report
+route_antennas $report
+extract_design $build/9_eco.spef
+set channel [open $build/reports/9_eco.area.txt a]
+puts $channel [format "utilization %.3f%% of %.1f um2 core, target %.3f%%; spare groups %d; nets routed again %d" \
+  [expr {100.0 * [placed_cell_area] / [core_area]}] [core_area] $::env(CHANNEL_UTILIZATION_TARGET) \
+  [dict size [spare_groups]] [llength [lsort -unique $rerouted]]]
+close $channel
+report_corner_summary 9_eco_area
+
 check_placement -verbose
 check_antennas -report_file $build/reports/9_eco.antenna.rpt
 global_connect

@@ -54,9 +54,17 @@ report_corner_summary 7_grt_initial
 # --------------------------------------------------------------------------
 # Repair on routed estimates
 # --------------------------------------------------------------------------
+# Setup is repaired only where it misses the margin. Run on met timing, the
+# repair still sized 467 cells and added 289 buffers, 0.3% of the area that
+# the spare groups need.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(CHANNEL_ROUTED_SETUP_MARGIN)
+set worst [expr {1e9 * [sta::worst_slack_cmd max]}]
+if {$worst < $::env(CHANNEL_ROUTED_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(CHANNEL_ROUTED_SETUP_MARGIN)
+} else {
+  puts [format "setup %.3f ns meets the margin of %.3f ns: no setup repair" $worst $::env(CHANNEL_ROUTED_SETUP_MARGIN)]
+}
 repair_timing -hold -hold_margin $::env(CHANNEL_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -16,14 +16,19 @@ export CHANNEL_SRAM_DIR            = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export CHANNEL_SRAM_MASTERS        = RM_IHPSG13_1P_256x32_c2_bm_bist \
                                      RM_IHPSG13_1P_256x48_c2_bm_bist \
                                      RM_IHPSG13_1P_256x64_c2_bm_bist
+# Standard-cell Liberty of the PDK (revision 0.1.4), which every step of
+# both levels and sign-off read. The layout flow's own copy is 0.1.3. The
+# technology and cell LEF stay the flow's, which sign-off's routing check
+# reads.
+export CHANNEL_CELL_LIB_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export CHANNEL_TECH_LEF            = $(CHANNEL_PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CHANNEL_CELL_LEF            = $(CHANNEL_PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export CHANNEL_MACRO_LEFS          = $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/lef/$(m).lef)
-export CHANNEL_SLOW_LIBS           = $(CHANNEL_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export CHANNEL_SLOW_LIBS           = $(CHANNEL_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                                      $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-export CHANNEL_TYP_LIBS            = $(CHANNEL_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+export CHANNEL_TYP_LIBS            = $(CHANNEL_CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
                                      $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-export CHANNEL_FAST_LIBS           = $(CHANNEL_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export CHANNEL_FAST_LIBS           = $(CHANNEL_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                                      $(foreach m,$(CHANNEL_SRAM_MASTERS),$(CHANNEL_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export CHANNEL_RC_SETTINGS         = $(CHANNEL_PLATFORM_DIR)/setRC.tcl
 # Via resistance in ohm a cut, as the kit's sign-off extraction takes it
@@ -103,6 +108,11 @@ export CHANNEL_PLACE_DENSITY       = 0.62
 export CHANNEL_PLACE_SEED          = 1
 export CHANNEL_REPORT_PATHS        = 10
 
+# Spare groups, one for each 150 x 150 um of logic between the SRAM strips,
+# spread evenly over that area, clocked from the root gate's output
+export CHANNEL_SPARE_GROUPS        = 32
+export CHANNEL_SPARE_CLOCK_STOP    = $(CHANNEL_ROOT_GATE)
+
 # --------------------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------------------
@@ -117,8 +127,9 @@ export CHANNEL_CTS_MAX_SKEW        = 0.15
 export CHANNEL_SRAM_CLOCK_PINS     = A_CLK A_BIST_CLK
 export CHANNEL_SRAM_BRANCHES       = 1:sg13g2_buf_8 1:sg13g2_buf_16 2:sg13g2_buf_8 2:sg13g2_buf_16 3:sg13g2_buf_8 3:sg13g2_buf_16
 export CHANNEL_SRAM_LEAD           = 0.6
-export CHANNEL_SRAM_LEAD_MIN       = 0.4
-export CHANNEL_SRAM_LEAD_MAX       = 0.8
+# The specification's window is 0.4 to 0.8 ns; a tenth of it is kept in hand
+export CHANNEL_SRAM_LEAD_MIN       = 0.44
+export CHANNEL_SRAM_LEAD_MAX       = 0.76
 
 export CHANNEL_PORT_BUFFER         = sg13g2_buf_4
 export CHANNEL_SETUP_MARGIN        = 0.2
@@ -155,6 +166,16 @@ export CHANNEL_ECO_HOLD_MARGIN     = 0.05
 # Rows by which each round moves the cells at a router marker apart
 export CHANNEL_ECO_SPREAD_ROWS     = 2
 export CHANNEL_ECO_SPREAD_ROUNDS   = 3
+# Area for the spares: the utilization, spares included, stays 0.05% below
+# the 56% that fixed the outline. Cells are downsized only where they keep
+# 0.5 ns of setup slack, and at least 24 spare groups stay.
+export CHANNEL_UTILIZATION_TARGET  = 55.95
+export CHANNEL_DOWNSIZE_SLACK      = 0.5
+export CHANNEL_SPARE_GROUPS_MIN    = 24
+# Tie cells of one kind within 30 um share one, up to seven pins
+export CHANNEL_TIE_CELLS           = sg13g2_tiehi sg13g2_tielo
+export CHANNEL_TIE_FANOUT          = 7
+export CHANNEL_TIE_REACH           = 30
 
 # --------------------------------------------------------------------------
 # Parasitics by corner
