@@ -144,7 +144,7 @@ foreach sram $buffers {
   set input [$branch findITerm A]
   set tried {}
   set kept {}
-  for {set try 0} {$try < 12} {incr try} {
+  for {set try 0} {$try < $::env(URIAL_BRANCH_TRIES)} {incr try} {
     set best {}
     foreach tap [tree_taps] {
       lassign $tap net time x y
@@ -167,10 +167,11 @@ foreach sram $buffers {
     estimate_parasitics -placement
     set reached [arrival [pin_name $clock_iterm]]
     set branch_delay [expr {$reached - [lindex $best 2]}]
+    puts [format "branch %d try %d: tap at %.3f ns reaches %.3f ns against %.3f" $index $try [lindex $best 2] $reached $target]
     if {$kept eq {} || abs($reached - $target) < abs([lindex $kept 1] - $target)} {
       set kept [list [lindex $best 0] $reached]
     }
-    if {abs($reached - $target) < 0.05} {
+    if {abs($reached - $target) < $::env(URIAL_BRANCH_TOLERANCE)} {
       break
     }
   }

@@ -95,9 +95,14 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt \
   -bottom_routing_layer $::env(URIAL_MIN_LAYER) -top_routing_layer $::env(URIAL_MAX_LAYER) \
   -droute_end_iter $::env(URIAL_ROUTE_ITERATIONS) -verbose 1
+# The repair runs on the routed wires whatever the check without margin
+# says, and inserts diodes only on nets above the ratio less the margin.
+# Release 1.1 repaired only when that check found a violation, which left
+# routed nets at ratios up to 199.
+set cells_routed [llength [[ord::get_db_block] getInsts]]
+repair_antennas $::env(URIAL_DIODE) -ratio_margin $::env(URIAL_ANTENNA_MARGIN)
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
-if {$antennas > 0} {
-  repair_antennas $::env(URIAL_DIODE) -ratio_margin $::env(URIAL_ANTENNA_MARGIN)
+if {$antennas > 0 || [llength [[ord::get_db_block] getInsts]] > $cells_routed} {
   detailed_placement
   global_connect
   detailed_route -output_drc $reports/eco_drc.rpt \

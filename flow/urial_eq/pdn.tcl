@@ -22,17 +22,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 # Band grid and die straps
 # --------------------------------------------------------------------------
-# The TopMetal1 pairs repeat a whole number of times along the partition
-# pitch, so that one pair stands in the middle of every channel. These
-# channel pairs carry the band's current up from the feed points, since
-# the partitions join TopMetal2 only at their own pins.
+# The TopMetal1 pairs of the band repeat a whole number of times along the
+# partition pitch, placed half a pitch away from the middle of each
+# channel, so that none stands in a channel. Each channel holds one wide
+# pair of its own instead. The channel pairs carry the band's current up
+# from the feed points, since the partitions join TopMetal2 only at their
+# own pins and no TopMetal2 strap reaches both a partition's straps and the
+# band's. With 4 um channel straps the band dropped 0.755% at full load,
+# almost all of it along these straps.
 set partitions [instances_of eq_channel]
 set channel_pitch [expr {[lindex [[lindex $partitions 1] getLocation] 0] - [lindex [[lindex $partitions 0] getLocation] 0]}]
 set tm1_pitch [microns [expr {$channel_pitch / $::env(URIAL_TM1_PER_CHANNEL)}]]
 set pair_width [expr {2 * $::env(URIAL_TM1_WIDTH) + $::env(URIAL_TM1_SPACING)}]
 set channel_middle [microns [expr {([lindex [outline_of [lindex $partitions 0]] 2] + [lindex [[lindex $partitions 1] getLocation] 0]) / 2}]]
 set core_left [microns [[[ord::get_db_block] getCoreArea] xMin]]
-set tm1_offset [expr {fmod($channel_middle - $pair_width / 2 - $core_left, $tm1_pitch)}]
+set tm1_offset [expr {fmod($channel_middle + $tm1_pitch / 2 - $pair_width / 2 - $core_left, $tm1_pitch)}]
+set channel_pair [expr {2 * $::env(URIAL_CHANNEL_TM1_WIDTH) + $::env(URIAL_TM1_SPACING)}]
+# A stripe's offset places its centre line
+set channel_offset [expr {fmod($channel_middle - $channel_pair / 2 + $::env(URIAL_CHANNEL_TM1_WIDTH) / 2.0 - $core_left, [microns $channel_pitch])}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $::env(URIAL_RAIL_WIDTH) -followpins
@@ -40,6 +47,9 @@ foreach net {VSS VDD} {
   add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $::env(URIAL_TM1_WIDTH) \
     -pitch $tm1_pitch -offset $tm1_offset
   set tm1_offset [expr {$tm1_offset + $::env(URIAL_TM1_WIDTH) + $::env(URIAL_TM1_SPACING)}]
+  add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $::env(URIAL_CHANNEL_TM1_WIDTH) \
+    -pitch [microns $channel_pitch] -offset $channel_offset
+  set channel_offset [expr {$channel_offset + $::env(URIAL_CHANNEL_TM1_WIDTH) + $::env(URIAL_TM1_SPACING)}]
 }
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(URIAL_TM2_WIDTH) \
   -pitch $::env(URIAL_TM2_PITCH) -offset $::env(URIAL_TM2_OFFSET) -extend_to_boundary

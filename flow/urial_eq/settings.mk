@@ -135,6 +135,11 @@ export URIAL_M5_OFFSET           =  9.45
 export URIAL_TM1_WIDTH           =  4.0
 export URIAL_TM1_SPACING         =  4.0
 export URIAL_TM1_PER_CHANNEL     =  10
+# Each channel between partitions holds one pair of its own, 12 um a
+# strap, three times the band's, which leaves about 6 um to either
+# partition in the 40 um channel. At 15 um (3 um left) the grid builder
+# cut the straps off below the band.
+export URIAL_CHANNEL_TM1_WIDTH   =  12.0
 # Cuts across a rail's via stack to TopMetal1, kept narrow so that the
 # stacks leave Metal2 to Metal4 tracks free under the straps
 export URIAL_RAIL_VIA_COLUMNS    =  2
@@ -151,6 +156,11 @@ export URIAL_PLACE_DENSITY       =  0.60
 export URIAL_PARTITION_RESETS    =  core_rst_n func_rst_n
 export URIAL_RESET_BUFFER        =  sg13g2_buf_16
 export URIAL_PLACE_SEED          =  1
+# Spare groups: by unit as register prefix:groups, then some spread evenly
+# along the band, which starts this far above the partitions
+export URIAL_SPARE_UNITS         =  u_regs:4 u_scheduler:4 u_merge:4
+export URIAL_SPARE_EVEN          =  4
+export URIAL_SPARE_BAND_CLEARANCE = 30
 export URIAL_REPORT_PATHS        =  10
 
 # --------------------------------------------------------------------------
@@ -166,8 +176,16 @@ export URIAL_CTS_BRANCH_BUFFER   =  sg13g2_buf_8
 export URIAL_CTS_TREE_PATTERN    =  sg13g2_buf_*
 export URIAL_CTS_MAX_SKEW        =  0.15
 export URIAL_SRAM_CLOCK_PINS     =  A_CLK A_BIST_CLK
-export URIAL_SRAM_LEAD           =  0.6
-export URIAL_BRANCH_REACH        =  900
+# Aimed above the middle of the 0.44 to 0.76 ns window kept in hand, since
+# a buffer's facing flops spread over about 0.14 ns below the mean
+export URIAL_SRAM_LEAD           =  0.62
+# Taps within 900 um of the buffers arrive too late for a lead above
+# 0.56 ns, so the branch may start up to 1,500 um away, nearer the root.
+export URIAL_BRANCH_REACH        =  1500
+# Taps tried for a branch, and the miss of the target that ends the search.
+# Release 1.1 tried 12 within 0.05 ns and kept a lead 0.09 ns short.
+export URIAL_BRANCH_TRIES        =  30
+export URIAL_BRANCH_TOLERANCE    =  0.02
 # Hold uncertainty at the output buffers' clock pins, 0.1 ns over the
 # clock's own
 export URIAL_SRAM_HOLD_UNCERTAINTY = 0.15
@@ -184,7 +202,10 @@ export URIAL_KEEPOUT_LAYERS      =  Metal2 Metal3 Metal4 Metal5 TopMetal1
 export URIAL_PIN_EDGE            =  2
 export URIAL_ROUTE_SETUP_LIMIT   =  0.1
 export URIAL_ROUTE_ITERATIONS    =  64
-export URIAL_ANTENNA_MARGIN      =  30
+# Margin of the router's antenna repair below the kit's ratio of 200. On
+# release 1.1's worst net the router read 199.1 where the stricter deck read
+# 199.8, so 25% (150) keeps the stricter ratio under 180.
+export URIAL_ANTENNA_MARGIN      =  25
 export URIAL_ROUTE_THREADS       =  8
 
 # --------------------------------------------------------------------------
@@ -196,14 +217,18 @@ export URIAL_ROUTE_THREADS       =  8
 export URIAL_RC_RULES            =  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export URIAL_CUT_RESISTANCES     =  Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 # Sign-off extracts the slow corner about 11% above nominal, which cost the
-# functional reset's path into u_chan3 0.13 ns, so the ECO keeps 0.15 ns.
-export URIAL_ECO_SETUP_MARGIN    =  0.15
+# functional reset's path into u_chan3 0.13 ns. With the slower cells of
+# revision 0.1.4, a merge path that kept 0.15 ns here missed by 0.014 ns
+# at sign-off, so the ECO keeps 0.3 ns.
+export URIAL_ECO_SETUP_MARGIN    =  0.3
 export URIAL_ECO_HOLD_MARGIN     =  0.0
 # Hold uncertainty of the registers behind these inputs in the ECO, 0.25 ns
 # over the clock's own, for the flat run of both levels
 export URIAL_PORT_HOLD_PORTS     =  s_axis_* scan_in*
 export URIAL_PORT_HOLD_UNCERTAINTY = 0.3
-export URIAL_ECO_SLEW_MARGIN     =  10
+# Two slew buffers behind the new antenna diodes read 1.043 and 1.034 ns
+# at sign-off against 1 ns with a margin of 10%.
+export URIAL_ECO_SLEW_MARGIN     =  20
 export URIAL_FILL_CELLS          =  sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # --------------------------------------------------------------------------
@@ -222,6 +247,6 @@ URIAL_SIGNOFF_WAIT               =  240
 URIAL_KIT_DECKS                  =  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 URIAL_ANTENNA_GDS                ?= $(URIAL_BUILD)/final/urial_eq.gds
 URIAL_ANTENNA_OUT                ?= $(URIAL_BUILD)/antenna
-# Highest metal ratio that may stand. The kit's rule is 200, and the
-# sign-off notes on IHP (signoff help closing) accept up to 220 on this deck.
-URIAL_ANTENNA_LIMIT              ?= 220
+# Highest metal ratio that may stand: the kit's rule of 200 with a tenth of
+# it in hand
+URIAL_ANTENNA_LIMIT              ?= 180
