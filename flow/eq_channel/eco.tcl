@@ -92,19 +92,44 @@ proc worst_slack {min_max} {
 # The markers that the router leaves sit between the exits of two
 # neighbouring SRAM pins, which miss the Metal3 tracks. Each round moves
 # the cells of the two nets further apart and routes the changed nets.
-set rounds 0
-while {[llength [marker_pairs $report]] && $rounds < $::env(CHANNEL_ECO_SPREAD_ROUNDS)} {
-  incr rounds
-  remove_fillers
-  global_route -start_incremental
-  set moved [spread_marker_pins $report [expr {$rounds * $::env(CHANNEL_ECO_SPREAD_ROWS)}]]
-  puts "marker round $rounds: moved [llength $moved] cells"
-  detailed_placement
-  global_route -end_incremental
-  filler_placement $::env(CHANNEL_FILL_CELLS)
-  global_connect
-  route_detail $report
+proc clear_markers {report} {
+  set rounds 0
+  while {[llength [marker_pairs $report]] && $rounds < $::env(CHANNEL_ECO_SPREAD_ROUNDS)} {
+    incr rounds
+    remove_fillers
+    global_route -start_incremental
+    set moved [spread_marker_pins $report [expr {$rounds * $::env(CHANNEL_ECO_SPREAD_ROWS)}]]
+    puts "marker round $rounds: moved [llength $moved] cells"
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $::env(CHANNEL_FILL_CELLS)
+    global_connect
+    route_detail $report
+  }
+  reroute_marker_nets $report
 }
+
+# Markers that moving cells left in place go once the wires of their nets
+# are taken out and routed again with more iterations.
+proc reroute_marker_nets {report} {
+  if {![llength [marker_pairs $report]]} {
+    return
+  }
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach pair [marker_pairs $report] {
+    foreach name [lindex $pair 1] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  route_detail $report -droute_end_iter $::env(CHANNEL_ECO_ROUTE_ITERATIONS)
+}
+
+clear_markers $report
 route_antennas $report
 
 extract_design $build/9_eco.spef
@@ -154,6 +179,10 @@ set tie_before [placed_cell_area]
 lassign [merge_tie_cells $::env(CHANNEL_TIE_CELLS) $::env(CHANNEL_TIE_FANOUT) $::env(CHANNEL_TIE_REACH)] \
   ties_removed rerouted
 set tie_after [placed_cell_area]
+# Sign-off allows 1 ns of slew on its slow wires, 12% heavier than these,
+# and downsized cells read up to 1.054 ns there, so the swaps keep under a
+# tighter limit.
+set_max_transition $::env(CHANNEL_DOWNSIZE_MAX_SLEW) [current_design]
 lassign [recover_area $target_area $::env(CHANNEL_DOWNSIZE_SLACK) $::env(CHANNEL_DONT_USE_CELLS) \
   $build/reports/9_eco.area.txt] area_before area_after swaps
 set channel [open $build/reports/9_eco.area.txt a]
@@ -179,6 +208,16 @@ global_route -end_incremental
 filler_placement $::env(CHANNEL_FILL_CELLS)
 global_connect
 route_detail $report
+route_antennas $report
+
+# The router's repair above runs only on nets over the kit's ratio of 200,
+# and the stricter deck read up to 199.8 on partition nets. Nets above the
+# ratio less the margin get metal bridges, which add no cell.
+repair_antennas $::env(CHANNEL_DIODE_CELL) -ratio_margin $::env(CHANNEL_ANTENNA_MARGIN) -jumper_only
+route_detail $report
+clear_markers $report
+route_antennas $report
+reroute_marker_nets $report
 route_antennas $report
 extract_design $build/9_eco.spef
 set channel [open $build/reports/9_eco.area.txt a]

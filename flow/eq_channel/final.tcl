@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_built_stage 9_eco
+load_built_stage 9_markers
 
 set final $build/final
 file mkdir $final

@@ -166,11 +166,13 @@ export CHANNEL_ECO_HOLD_MARGIN     = 0.05
 # Rows by which each round moves the cells at a router marker apart
 export CHANNEL_ECO_SPREAD_ROWS     = 2
 export CHANNEL_ECO_SPREAD_ROUNDS   = 3
+export CHANNEL_ECO_ROUTE_ITERATIONS = 64
 # Area for the spares: the utilization, spares included, stays 0.05% below
 # the 56% that fixed the outline. Cells are downsized only where they keep
 # 0.5 ns of setup slack, and at least 24 spare groups stay.
 export CHANNEL_UTILIZATION_TARGET  = 55.95
 export CHANNEL_DOWNSIZE_SLACK      = 0.5
+export CHANNEL_DOWNSIZE_MAX_SLEW   = 0.85
 export CHANNEL_SPARE_GROUPS_MIN    = 24
 # Tie cells of one kind within 30 um share one, up to seven pins
 export CHANNEL_TIE_CELLS           = sg13g2_tiehi sg13g2_tielo
