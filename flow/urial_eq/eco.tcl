@@ -9,7 +9,7 @@ load_routed_stage 7_route
 set_propagated_clock [all_clocks]
 set_dont_use $::env(URIAL_DONT_USE)
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/7_route.spef
+  read_spef -corner $corner $build/7_route_$corner.spef
 }
 
 set reports $build/reports
@@ -73,6 +73,28 @@ global_route -start_incremental
 repair_design_rules -slew_margin $::env(URIAL_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(URIAL_ECO_HOLD_MARGIN) -skip_cell_moves
+
+# Capture hold from scan_en
+# In capture scan_en is free, with a minimum input delay of 0 against both
+# clocks, and two of its paths to scan selects missed hold by up to 9 ps
+# at sign-off. This session times mode func, where scan_en is held at 0,
+# so the capture case is set up here for the hold repair alone. No
+# maximum delay is given, so no setup path from scan_en is added.
+unset_case_analysis [get_ports $::env(URIAL_SCAN_ENABLE)]
+set_input_delay -min 0 -clock core_clk [get_ports $::env(URIAL_SCAN_ENABLE)]
+set_input_delay -min 0 -clock apb_clk -add_delay [get_ports $::env(URIAL_SCAN_ENABLE)]
+repair_timing -hold -hold_margin $::env(URIAL_ECO_HOLD_MARGIN) -skip_cell_moves
+set_case_analysis 0 [get_ports $::env(URIAL_SCAN_ENABLE)]
+# Output buffer branches
+# The branch was tuned on placement estimates, and on the extracted wires
+# the lead of one buffer ran 0.15 ns short and the other's 0.04 ns long,
+# where sizing the branch cell moved it by 0.04 ns at most. The branch is
+# therefore aimed long, and a delay cell at the clock pins brings the lead
+# back into the window here.
+source [file join [file dirname [info script]] lead.tcl]
+set trimmed [trim_branches $::env(CHANNEL_SRAM_LEAD_MIN) $::env(CHANNEL_SRAM_LEAD_MAX) $::env(URIAL_BRANCH_TRIM_CELLS)]
+puts $report [format "%-36s %s" "branch delay cells" $trimmed]
+
 set locked {}
 foreach entry $standing {
   lassign $entry name master

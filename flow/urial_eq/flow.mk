@@ -89,9 +89,24 @@ $(URIAL_BUILD)/6_cts.md5: urial-force $(URIAL_BUILD)/5_dpl.odb
 $(URIAL_BUILD)/7_route.md5: urial-force $(URIAL_BUILD)/6_cts.odb
 	$(call urial_stamp,$(URIAL_BUILD)/6_cts.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/route.tcl,$(URIAL_ROUTE_SETTINGS))
 
-$(URIAL_BUILD)/8_eco.md5: urial-force $(URIAL_BUILD)/7_route.spef
+$(URIAL_BUILD)/8_eco.md5: urial-force $(URIAL_BUILD)/7_route.spef $(foreach corner,slow fast,$(URIAL_BUILD)/7_route_$(corner).spef)
 	$(call urial_stamp,$(URIAL_BUILD)/7_route.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/eco.tcl \
-	    $(URIAL_FLOW)/extract.tcl,$(URIAL_ECO_SETTINGS) $(URIAL_ROUTE_SETTINGS))
+	    $(URIAL_FLOW)/extract.tcl $(URIAL_FLOW)/extract_corner.tcl $(URIAL_FLOW)/lead.tcl,$(URIAL_ECO_SETTINGS) \
+	    $(URIAL_ROUTE_SETTINGS) CHANNEL_CAP_SCALE_slow CHANNEL_CAP_SCALE_fast CHANNEL_SRAM_LEAD_MIN CHANNEL_SRAM_LEAD_MAX \
+	    URIAL_BRANCH_TRIM_CELLS)
+
+# The ECO times each corner on the routed DEF extracted as sign-off does,
+# every capacitance scaled from the nominal rules. On the nominal wires a
+# merge path that kept 0.26 ns missed by 0.006 ns at sign-off.
+define urial_route_corner
+$(URIAL_BUILD)/7_route_$(1).spef: $(URIAL_BUILD)/7_route.odb $(URIAL_FLOW)/extract_corner.tcl
+	URIAL_EXTRACT_DEF=$(URIAL_BUILD)/7_route.def URIAL_EXTRACT_SPEF=$$@ URIAL_CAP_SCALE=$(CHANNEL_CAP_SCALE_$(1)) \
+	    $(CHANNEL_EXTRACT_TOOL) -threads $(CHANNEL_EXTRACT_THREADS) -no_splash -exit $(URIAL_FLOW)/extract_corner.tcl \
+	    > $(URIAL_LOGS)/extract_7_route_$(1).log 2>&1 || { tail -20 $(URIAL_LOGS)/extract_7_route_$(1).log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "extract 7_route $(1): no SPEF written"; exit 1; }
+endef
+
+$(foreach corner,slow fast,$(eval $(call urial_route_corner,$(corner))))
 
 $(URIAL_FINAL)/final.md5: urial-force $(URIAL_BUILD)/8_eco.odb
 	$(call urial_stamp,$(URIAL_BUILD)/8_eco.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/final.tcl,$(URIAL_FINAL_SETTINGS))

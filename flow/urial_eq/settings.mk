@@ -176,9 +176,12 @@ export URIAL_CTS_BRANCH_BUFFER   =  sg13g2_buf_8
 export URIAL_CTS_TREE_PATTERN    =  sg13g2_buf_*
 export URIAL_CTS_MAX_SKEW        =  0.15
 export URIAL_SRAM_CLOCK_PINS     =  A_CLK A_BIST_CLK
-# Aimed above the middle of the 0.44 to 0.76 ns window kept in hand, since
-# a buffer's facing flops spread over about 0.14 ns below the mean
-export URIAL_SRAM_LEAD           =  0.62
+# Aimed long: placement estimates put a branch's lead up to 0.15 ns above
+# the extracted one, and the ECO adds a delay cell at the clock pins that
+# centres the lead in the 0.44 to 0.76 ns window on extracted wires.
+export URIAL_SRAM_LEAD           =  0.78
+export URIAL_BRANCH_TRIM_CELLS   =  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 \
+                                    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # Taps within 900 um of the buffers arrive too late for a lead above
 # 0.56 ns, so the branch may start up to 1,500 um away, nearer the root.
 export URIAL_BRANCH_REACH        =  1500
