@@ -139,6 +139,49 @@ check-ir:
 	$(PYTHON) scripts/check_ir.py --channel $(IR_CHANNEL_REPORT) --top $(IR_TOP_REPORT) --out $(CHECK_BUILD)/ir
 
 # ==========================================================================
+# Drop map of the top
+# ==========================================================================
+
+.PHONY: drop-map
+
+DROP_MAP_VDD   ?= $(TOP_SIGNOFF_OUT)/ir/VDD.voltage.csv
+DROP_MAP_VSS   ?= $(TOP_SIGNOFF_OUT)/ir/VSS.voltage.csv
+DROP_MAP_DEF   ?= $(TOP_FINAL_DEF)
+DROP_MAP_LEF   ?= $(URIAL_CHANNEL_LEF)
+DROP_MAP_SCALE ?= 10
+DROP_MAP_TITLE ?= URIAL_EQ STATIC DROP
+DROP_MAP_OUT   ?= doc/urial_eq_drop_map.png
+
+# The scale stays fixed, so that maps of two runs compare.
+drop-map:
+	$(PYTHON) scripts/drop_map.py --vdd $(DROP_MAP_VDD) --vss $(DROP_MAP_VSS) \
+	    --def $(DROP_MAP_DEF) --master eq_channel --lef $(DROP_MAP_LEF) --sources signoff/urial_eq.toml \
+	    --scale-mv $(DROP_MAP_SCALE) --title "$(DROP_MAP_TITLE)" --out $(DROP_MAP_OUT)
+
+# ==========================================================================
+# Spare group pictures and tables
+# ==========================================================================
+
+.PHONY: spare-maps spare-table
+
+SPARE_CHANNEL_DEF  ?= $(CHANNEL_FINAL_DEF)
+SPARE_TOP_DEF      ?= $(TOP_FINAL_DEF)
+SPARE_CHANNEL_LEFS ?= $(CHANNEL_CELL_LEF) $(CHANNEL_MACRO_LEFS)
+SPARE_TOP_LEFS     ?= $(URIAL_CELL_LEF) $(URIAL_SRAM_LEFS) $(URIAL_CHANNEL_LEF)
+SPARE_DOC          ?= doc
+
+spare-maps:
+	$(PYTHON) scripts/spare_map.py --def $(SPARE_CHANNEL_DEF) $(foreach lef,$(SPARE_CHANNEL_LEFS),--lef $(lef)) \
+	    --title "EQ_CHANNEL SPARE GROUPS" --out $(SPARE_DOC)/eq_channel_spares.png
+	$(PYTHON) scripts/spare_map.py --def $(SPARE_TOP_DEF) $(foreach lef,$(SPARE_TOP_LEFS),--lef $(lef)) \
+	    --title "URIAL_EQ SPARE GROUPS" --out $(SPARE_DOC)/urial_eq_spares.png
+
+# The top's DEF also gives the placement of the partition's copies.
+spare-table:
+	$(PYTHON) scripts/spare_table.py --channel-def $(SPARE_CHANNEL_DEF) --top-def $(SPARE_TOP_DEF) \
+	    $(foreach lef,$(sort $(SPARE_CHANNEL_LEFS) $(SPARE_TOP_LEFS)),--lef $(lef)) --out $(SPARE_DOC)/spare_cells.rst
+
+# ==========================================================================
 # Memory BIST on the netlists
 # ==========================================================================
 
@@ -150,25 +193,48 @@ check-bist:
 	    --bench tb/urial_eq_tb.sv --monitor tests/bist_monitor.sv --out $(CHECK_BUILD)/bist
 
 # ==========================================================================
-# Utilization and channels
+# Utilization, channels and spare groups
 # ==========================================================================
 
 FLOORPLAN_CHANNEL_DEF ?= $(CHANNEL_FINAL_DEF)
 FLOORPLAN_TOP_DEF     ?= $(TOP_FINAL_DEF)
 
+# Set to 1 to run the checks on damaged copies of both DEFs instead
+FLOORPLAN_SELF_TEST   ?=
+
 check-floorplan:
 	$(PYTHON) scripts/check_final_floorplan.py --channel-def $(FLOORPLAN_CHANNEL_DEF) --top-def $(FLOORPLAN_TOP_DEF) \
 	    --channel-settings flow/eq_channel/settings.mk --top-settings flow/urial_eq/settings.mk \
-	    --channel-lef $(URIAL_CHANNEL_LEF) $(foreach lef,$(CHANNEL_CELL_LEF) $(CHANNEL_MACRO_LEFS),--lef $(lef))
+	    --spare-settings flow/spares.mk \
+	    --channel-lef $(URIAL_CHANNEL_LEF) $(foreach lef,$(CHANNEL_CELL_LEF) $(CHANNEL_MACRO_LEFS),--lef $(lef)) \
+	    $(if $(FLOORPLAN_SELF_TEST),--self-test)
 
 # ==========================================================================
 # All scripts
 # ==========================================================================
 
+# ==========================================================================
+# Drawing grid outside the kit's macros
+# ==========================================================================
+
+# Stands in for the extra rules' off-grid checks at the top, which the
+# sign-off command runs inside the partitions' SRAMs: the kit's SRAM
+# layouts hold pin shapes off the 5 nm grid. Shown to fail with
+# OFFGRID_MACROS empty, which counts those shapes too.
+.PHONY: check-offgrid
+
+OFFGRID_GDS    ?= build/urial_eq/final/urial_eq.gds
+OFFGRID_MACROS ?= RM_IHPSG13_1P_*
+
+check-offgrid: $(OFFGRID_GDS)
+	@mkdir -p $(CHECK_BUILD)/offgrid
+	klayout -b -r scripts/check_offgrid.py -rd gds=$(OFFGRID_GDS) -rd macros="$(OFFGRID_MACROS)" \
+	    -rd report=$(CHECK_BUILD)/offgrid/report.txt
+
 # The stricter antenna deck on the top's GDS comes last, since it takes
 # about a quarter of an hour.
 CHECK_SCRIPTS := check-scan check-capture check-xprop check-flat-timing check-power check-ir check-bist check-floorplan \
-                 check-lead-eq_channel check-lead-urial_eq check-antenna-urial_eq
+                 check-lead-eq_channel check-lead-urial_eq check-offgrid check-antenna-urial_eq
 
 # Every script runs, whatever the others gave, and the summary fails if any
 # of them failed.
