@@ -21,6 +21,7 @@ OFF_CHAIN_FLOPS = [
 ]
 
 SPARE_NAME = re.compile(r"spare_g(\d{2})_(.+)")
+CLOCK_TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate)\w*|sg13g2_s?lgcp\w*")
 SPARE_TIE_NET = re.compile(r"spare_g(\d{2})_lo_\d+")
 SPARE_CLOCK_PIN = "CLK"
 
@@ -415,6 +416,16 @@ def spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pi
         for instance, pin in connections:
             net_of[(instance, pin)] = net
 
+    # A leaf of the clock tree: after the tree is built a spare flop may
+    # stand alone on a leaf net, which a buffer of the tree drives.
+    def tree_driven(net):
+        for instance, pin in design["nets"][net]:
+            master = components.get(instance, (None,))[0]
+            if (master in pins and pin in pins[master]["output"] and CLOCK_TREE_CELL.fullmatch(master)
+                    and not SPARE_NAME.fullmatch(plain(instance))):
+                return True
+        return False
+
     def drives_tie(instance, pin):
         return instance in components and components[instance][0] == tie_master and pin in tie_outputs
 
@@ -469,8 +480,9 @@ def spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pi
             elif SPARE_TIE_NET.fullmatch(plain(clock)) or any(drives_tie(*pair) for pair in design["nets"][clock]):
                 faults.append(f"{plain(name)} {SPARE_CLOCK_PIN} is on the tie net {plain(clock)}")
             elif not any(instance in components and pin in clock_pins and not SPARE_NAME.fullmatch(plain(instance))
-                         for instance, pin in design["nets"][clock]):
-                faults.append(f"{plain(name)} {SPARE_CLOCK_PIN} is on {plain(clock)}, which clocks nothing else")
+                         for instance, pin in design["nets"][clock]) and not tree_driven(clock):
+                faults.append(f"{plain(name)} {SPARE_CLOCK_PIN} is on {plain(clock)}, which clocks nothing else"
+                              " and no clock tree cell drives")
     return len(groups), faults
 
 
