@@ -97,3 +97,29 @@ is listed last.
         A_BIST_EN next to operations during shift           hand-off says so; a BIST after the test        interface datasheet,
         and capture, which the macro forbids                rewrites every memory                          Section 11.2
    ==== ========================================== ======== ============================================== ==============================
+
+4 Release 1.2 review
+====================
+
+The plan for release 1.2, which moves every step to one Liberty revision,
+runs the PDK's extra DRC rules, adds spare cells for a metal-only ECO and
+keeps a tenth of three limits in hand, was read in the same way. Two
+serious cases and one minor case were shown, each covered as listed below.
+
+.. table:: Release 1.2 review
+
+   ==== ========================================== ======== ============================================== ==============================
+   No.  Failing case                               Severity Fix                                            Covered by
+   ==== ========================================== ======== ============================================== ==============================
+   R12  a spare flop with its clock pin on a tie   serious  each spare flop's clock joins the net of its   sign-off constrained and slack
+        cell is an unclocked register, which fails          domain's gated clock nearest to it before the  in every mode at both levels,
+        the constrained check in every mode and             tree is built; data, scan and reset pins stay  the flat run, and the
+        corner                                              tied low                                       floorplan checks
+   R13  the partition's utilization headroom is    serious  area is recovered last, on the final           floorplan check on the final
+        spent before antenna diodes and hold                database after antenna and hold repair, and    partition (spares included)
+        buffers are added, so the spares push the           whole spare groups are taken out where it is   and the area table of run
+        partition past 56%                                  not enough, down to 24                         closure-3
+   R14  a release run of a level over 10,000       minor    the extra rules run in the whole runs          whole runs of closure-3, and
+        cells leaves out the PDK's extra DRC                recorded with ``--record``, and the release's  the GDS checksums of run
+        rules whatever the configuration says               GDS must equal the recorded one                release-1.2
+   ==== ========================================== ======== ============================================== ==============================

@@ -600,7 +600,57 @@ as follows.
                                           dependence on slew or load
    ====================================== =================================== ==========
 
-10 Software
+10 Spare cells
+==============
+
+Both levels carry groups of spare cells for a metal-only ECO. Each group
+holds the cells below, placed together in free row space, with its inputs
+tied low by ``sg13g2_tielo`` cells of at most seven loads each.
+
+.. table:: Cells of one spare group
+
+   ======================== ===== ============
+   Cell                     Count Area (um2)
+   ======================== ===== ============
+   ``sg13g2_inv_1``         2     10.9
+   ``sg13g2_nand2_1``       2     14.5
+   ``sg13g2_nor2_1``        2     14.5
+   ``sg13g2_a21oi_1``       1     9.1
+   ``sg13g2_o21ai_1``       1     9.1
+   ``sg13g2_xor2_1``        1     14.5
+   ``sg13g2_mux2_1``        1     18.1
+   ``sg13g2_sdfrbpq_1``     1     63.5
+   ``sg13g2_tielo``         4     29.0
+   group                    15    183.3
+   ======================== ===== ============
+
+The partition carries @CHANNEL_GROUPS@ groups, spread evenly over the logic between its
+SRAM strips, and each of the four copies carries them alike. The top carries
+16 groups in its band, four beside the registers of each of ``u_regs``,
+``u_scheduler`` and ``u_merge`` and four spread along the band. The
+instances of group NN are named ``spare_gNN_MASTER_K`` and its tie cells
+``spare_gNN_tie_K``. The places, cells and clock of every group are listed
+in the generated document *Urial-EQ spare cell placement*.
+
+Every gate output is left open. The flop's data, scan enable, scan input
+and reset pins are tied low, so it is held in reset, and its clock pin is a
+sink of the nearest leaf of its domain's gated clock: the root gate's output
+in the partition, and ``core_clk`` or ``apb_clk`` at the top. An ECO that
+uses a spare flop proceeds as follows.
+
+#. Connect the flop's reset pin to the reset of its domain (or to a
+   ``sg13g2_tiehi``), since the tied-low reset holds Q at 0.
+#. Move its data pin from the tie net to the new logic.
+#. Leave the scan enable and scan input tied low. The flop stays outside
+   the scan chains, so its logic is not reached by the scan capture test.
+#. Keep the clock pin as it is. It is already balanced as a leaf sink, so
+   the clock tree needs no change.
+
+A spare gate is used by moving its inputs from the tie nets and connecting
+its output. Every change is made in the metal layers, with only the
+changed nets routed again, and both levels are signed off again.
+
+11 Software
 ===========
 
 The coefficient memories are undefined after a core reset and after a BIST
@@ -608,7 +658,7 @@ run. Software must write every correction word and FIR set that the
 channel's segments use before it enables the channel. A coefficient access
 to an enabled or busy channel completes with PSLVERR.
 
-11 Not checked
+12 Not checked
 ==============
 
 The items below were not checked for the hand-off in run ``release-1.1``.

@@ -204,7 +204,8 @@ extracted wires of each level, which is the 0.6 ns aim with 0.2 ns either
 side. Below 0.4 ns the read path keeps less than 1.5 ns of slack and the
 input hold loses its cover, and every nanosecond above the aim is taken from
 the paths that launch into the macro. Every SRAM clock pin is measured
-against every flop that faces it.
+against every flop that faces it. From release 1.2 a tenth of the window is
+kept in hand, so every lead must lie between 0.44 and 0.76 ns.
 
 6 Pipeline and latency
 ======================
@@ -422,7 +423,15 @@ drops of the two levels add, and each level is given half, 0.8% at full-load
 power, which is the limit that the sign-off command measures on the full-load
 workload at the typical corner. Both levels' sign-off take power and drop over
 the steady window of the workload run, in which all four channels stream at
-the full rate, so each partition copy counts at its full-load draw.
+the full rate, so each partition copy counts at its full-load draw. From
+release 1.2 the top keeps a tenth of its share in hand, a drop of at most
+0.72%.
+
+The band draws its current from the feed points over the partition row
+through the TopMetal1 straps in the channels between partitions, since no
+TopMetal2 strap reaches both a partition's TopMetal1 pins and the band's own
+straps. Each channel holds one pair of 12 um straps for that, three times
+the band's 4 um, with about 6 um left to either partition.
 
 11 Power budgets
 ================
@@ -475,3 +484,26 @@ A_BIST_EN. On the synchronized rise of ``mbist_en`` the block drops
 starts every partition clock, raises A_BIST_EN after one idle cycle and starts
 the March one cycle later. Exit mirrors this and leaves the block in its reset
 state.
+
+13 Spare cells and libraries
+============================
+
+Both levels carry spare groups for a metal-only ECO, each of 2 ``inv_1``,
+2 ``nand2_1``, 2 ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``,
+``mux2_1`` and one ``sdfrbpq_1``, with one ``tielo`` for every seven tied
+inputs, 183.3 um2 a group. The partition's plan is one group for each
+150 x 150 um of logic between its SRAM strips, 32 groups, and the top's
+16 in its band. Every input is tied low and every output left open. The
+flop's clock joins the nearest leaf of its domain's gated clock before the
+tree is built, since a flop with a tied clock is an unclocked register.
+
+The partition's outline is fixed, so its utilization with the spares must
+stay at least 0.05% below the 56% that sized the core, at most 55.95%, or
+588,740 um2 of its 1,052,261 um2. The area is recovered last, on the
+routed database after antenna and hold repair: tie cells of one kind
+within 30 um are merged up to seven loads, cells that keep 0.5 ns of setup
+slack at the slow corner are downsized, and where that is not enough whole
+spare groups are left out, down to 24.
+
+Every step reads the PDK's standard-cell Liberty (revision 0.1.4), and the
+technology and cell LEF that sign-off's routing check reads.

@@ -82,13 +82,14 @@ The scripts and their limits are listed below.
                                                         runs from netlist activity
    check-ir           scripts/check_ir.py               partition drop plus top drop at full load      1.6%
    check-bist         scripts/check_bist.py             testbench bist run on the netlists             all 14 SRAMs pass
-   check-floorplan    scripts/check_final_floorplan.py  partition utilization and channels between     56%, 40 um
-                                                        partitions
-   check-lead-        flow/eq_channel/                  SRAM clock lead over every facing flop on      0.4 to 0.8 ns
+   check-floorplan    scripts/check_final_floorplan.py  partition utilization with the spares,         55.95%, 40 um,
+                                                        channels between partitions, spare groups      24 to 32 and 16
+                                                        of both levels inside their areas              groups
+   check-lead-        flow/eq_channel/                  SRAM clock lead over every facing flop on      0.44 to 0.76 ns
    eq_channel         check_sram_lead.tcl               the final slow-corner wires
-   check-lead-        flow/urial_eq/                    output buffer clock lead over every facing     0.4 to 0.8 ns
+   check-lead-        flow/urial_eq/                    output buffer clock lead over every facing     0.44 to 0.76 ns
    urial_eq           check_sram_lead.tcl               flop on the final slow-corner wires
-   check-antenna-     flow/urial_eq/antenna.py          stricter copy of the PDK's antenna deck on     ratio 220 on
+   check-antenna-     flow/urial_eq/antenna.py          stricter copy of the PDK's antenna deck on     ratio 180 on
    urial_eq                                             the top's GDS                                  metal, none other
    check-handoff-sdc  scripts/check_handoff_sdc.py      every port timed with the committed and the    equal within 0.5 ps
    (make handoff)                                       plain hand-off constraints, each level, mode
@@ -215,10 +216,22 @@ ends with BENCH PASS, which also covers its read of BIST_FAIL.
 
 The readers of ``tests/check_floorplan.py`` are reused. Partition utilization
 is the area of the cells and SRAMs in the final partition DEF, fill and decap
-cells left out, over the core area of the partition's settings. It must not
-exceed ``CHANNEL_CORE_UTILIZATION`` (56%). In the final top DEF the four
-instances of ``eq_channel`` must stand in one row, and each channel between
-neighbours must be between 0 and ``URIAL_CHANNEL_GAP`` (40 um) wide.
+cells left out, spare cells counted, over the core area of the partition's
+settings. It must not exceed ``CHANNEL_UTILIZATION_TARGET`` (55.95%, which
+keeps 0.05% below the 56% that fixed the outline). In the final top DEF the
+four instances of ``eq_channel`` must stand in one row, and each channel
+between neighbours must be between 0 and ``URIAL_CHANNEL_GAP`` (40 um)
+wide.
+
+The spare groups are counted at both levels: 24 to 32 in the partition,
+inside the logic between its SRAM strips, and 16 at the top, above the
+partitions. Each group must be complete, with every input on a tie net of
+its own group driving at most seven pins, and its flop's clock on a net
+with other clock sinks. The same spare check runs in continuous
+integration on the partition after global placement, where it must find
+all 32 groups. The chain check of that target leaves spare flops out by a
+listed rule, since they are in no chain by design, and the scan shift and
+capture scripts leave them out by the same rule.
 
 4 Failure demonstrations
 ========================
@@ -247,6 +260,11 @@ failures.
                       given as BIST_CHANNEL_NETLIST
    check-floorplan    ``damage.py channel-shift`` on a top DEF,        channel u_chan2 to u_chan3 of 59.84 um
                       given as FLOORPLAN_TOP_DEF
+   check-floorplan    the final DEFs of release 1.1, which hold no     0 spare groups at each level, against
+                      spares, given as FLOORPLAN_CHANNEL_DEF and       24 to 32 and 16
+                      FLOORPLAN_TOP_DEF
+   check-antenna-     a top GDS of release 1.2 before the partition's  80 markers on 18 gates over 180, worst
+   urial_eq           routed nets got bridges                          199.8
    check-capture      ``damage.py order-swap`` on the chain order,     16 mismatches on chain 16
                       given as CAPTURE_ORDER
    check-capture      ``damage.py scan-select`` on a partition         107,438 mismatches
@@ -582,8 +600,9 @@ Three mutants survive, listed below with the reasons they remain.
 -------------------
 
 Each SRAM clock pin must lead every flop that faces it (the flops that
-capture its read data and those that drive its pins) by 0.4 to 0.8 ns at
-the slow corner, as the specification's memory section states. Both checks
+capture its read data and those that drive its pins) by 0.44 to 0.76 ns at
+the slow corner, the specification's window of 0.4 to 0.8 ns with a tenth
+of it kept in hand. Both checks
 read the final database with the slow-corner parasitics, print the least,
 mean and greatest lead of each macro and fail on any flop outside the
 window. Each then hangs every macro's clock on the leaf net of one of its
@@ -599,9 +618,9 @@ antenna ratio of a top-level net at the gates inside a partition, and the
 PDK's antenna deck counts a driver that only a higher metal joins. The
 target ``check-antenna-urial_eq`` therefore writes a stricter copy of the
 PDK's deck at run time under ``build/`` and runs it on the top's GDS, in
-which the partitions stand as their own GDS. A metal marker up to a ratio
-of 220 against the rule's 200 may stand, and any other marker fails. The
-deck runs for about a quarter of an hour. The layout document of the top
+which the partitions stand as their own GDS. A metal marker above a ratio
+of 180, a tenth below the rule's 200, fails, and so does any other marker.
+The deck runs for about a quarter of an hour. The layout document of the top
 gives its rule, its worst gates and the run that measured them.
 
 3.10 Scan capture
