@@ -69,6 +69,13 @@ foreach path [find_timing_paths -from [get_ports $::env(URIAL_PORT_HOLD_PORTS)] 
 }
 puts $report [format "%-36s %6d" "registers with input hold margin" $margin_registers]
 
+# Output budgets of the flat run
+set outside [at_mean_arrival core_clk]
+foreach entry $::env(URIAL_FLAT_OUTPUTS) {
+  lassign [split $entry :] port budget
+  set_output_delay {*}$outside -max [expr {$budget + $::env(URIAL_FLAT_OUTPUT_MARGIN)}] [get_ports $port]
+}
+
 global_route -start_incremental
 repair_design_rules -slew_margin $::env(URIAL_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves

@@ -93,7 +93,7 @@ $(URIAL_BUILD)/8_eco.md5: urial-force $(URIAL_BUILD)/7_route.spef $(foreach corn
 	$(call urial_stamp,$(URIAL_BUILD)/7_route.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/eco.tcl \
 	    $(URIAL_FLOW)/extract.tcl $(URIAL_FLOW)/extract_corner.tcl $(URIAL_FLOW)/lead.tcl,$(URIAL_ECO_SETTINGS) \
 	    $(URIAL_ROUTE_SETTINGS) CHANNEL_CAP_SCALE_slow CHANNEL_CAP_SCALE_fast CHANNEL_SRAM_LEAD_MIN CHANNEL_SRAM_LEAD_MAX \
-	    URIAL_BRANCH_TRIM_CELLS)
+	    URIAL_BRANCH_TRIM_CELLS URIAL_FLAT_OUTPUTS URIAL_FLAT_OUTPUT_MARGIN)
 
 # The ECO times each corner on the routed DEF extracted as sign-off does,
 # every capacitance scaled from the nominal rules. On the nominal wires a

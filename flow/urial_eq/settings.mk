@@ -224,6 +224,13 @@ export URIAL_CUT_RESISTANCES     =  Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4
 # revision 0.1.4, a merge path that kept 0.15 ns here missed by 0.014 ns
 # at sign-off, so the ECO keeps 0.3 ns.
 export URIAL_ECO_SETUP_MARGIN    =  0.3
+# Timed flat with the partitions, the mean clock arrival that the port
+# budgets count from falls among the partitions' registers, 0.52 ns before
+# the top's own, and s_axis_tready, which kept 0.51 ns here, missed by
+# 0.012 ns in the flat run. The ECO repairs these outputs against their
+# budgets made this much tighter.
+export URIAL_FLAT_OUTPUTS        =  s_axis_tready:2.9
+export URIAL_FLAT_OUTPUT_MARGIN  =  0.6
 export URIAL_ECO_HOLD_MARGIN     =  0.0
 # Hold uncertainty of the registers behind these inputs in the ECO, 0.25 ns
 # over the clock's own, for the flat run of both levels
