@@ -624,13 +624,16 @@ tied low by ``sg13g2_tielo`` cells of at most seven loads each.
    group                    15    183.3
    ======================== ===== ============
 
-The partition carries @CHANNEL_GROUPS@ groups, spread evenly over the logic between its
-SRAM strips, and each of the four copies carries them alike. The top carries
+The partition carries 27 groups, spread over the logic between its SRAM
+strips, and each of the four copies carries them alike. Its plan was 32
+groups on an even grid, one for each 150 x 150 um; five were left out,
+each where the groups stood closest, to keep the utilization at 55.94%
+(run ``closure-3``). The top carries
 16 groups in its band, four beside the registers of each of ``u_regs``,
 ``u_scheduler`` and ``u_merge`` and four spread along the band. The
 instances of group NN are named ``spare_gNN_MASTER_K`` and its tie cells
 ``spare_gNN_tie_K``. The places, cells and clock of every group are listed
-in the generated document *Urial-EQ spare cell placement*.
+in the generated document *Urial-EQ spare cells*.
 
 Every gate output is left open. The flop's data, scan enable, scan input
 and reset pins are tied low, so it is held in reset, and its clock pin is a
