@@ -118,6 +118,19 @@ foreach inst $locked {
 global_connect
 global_route -end_incremental
 
+# Diodes go in on the global routes of the edits, since on detailed routes
+# the repair only bridges: after the ECO one new net of a slew buffer stayed
+# at a ratio of 183, which no bridge could lower.
+repair_antennas $::env(URIAL_DIODE) -ratio_margin $::env(URIAL_ANTENNA_MARGIN)
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
 # --------------------------------------------------------------------------
 # Routing of the edits
 # --------------------------------------------------------------------------
