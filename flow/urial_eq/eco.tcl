@@ -119,9 +119,11 @@ global_connect
 global_route -end_incremental
 
 # Diodes go in on the global routes of the edits, since on detailed routes
-# the repair only bridges: after the ECO one new net of a slew buffer stayed
-# at a ratio of 183, which no bridge could lower.
-repair_antennas $::env(URIAL_DIODE) -ratio_margin $::env(URIAL_ANTENNA_MARGIN)
+# the repair only bridges: after the ECO one net of a slew buffer stayed at
+# a ratio of 183, which no bridge could lower and where no diode went in.
+# The global routes read lower than the detailed ones, so the margin here
+# is wider.
+repair_antennas $::env(URIAL_DIODE) -ratio_margin $::env(URIAL_GRT_ANTENNA_MARGIN)
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }

@@ -79,7 +79,10 @@ if {$setup_wns < -$::env(URIAL_ROUTE_SETUP_LIMIT)} {
 # --------------------------------------------------------------------------
 # Antennas
 # --------------------------------------------------------------------------
-repair_antennas $::env(URIAL_DIODE) -ratio_margin $::env(URIAL_ANTENNA_MARGIN)
+# Diodes can go in only on global routes, which read lower ratios than the
+# detailed ones, so the margin here is wider: one net left at 25% read 183
+# on its detailed route, where no bridge could lower it.
+repair_antennas $::env(URIAL_DIODE) -ratio_margin $::env(URIAL_GRT_ANTENNA_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

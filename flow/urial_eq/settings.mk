@@ -209,6 +209,7 @@ export URIAL_ROUTE_ITERATIONS    =  64
 # release 1.1's worst net the router read 199.1 where the stricter deck read
 # 199.8, so 25% (150) keeps the stricter ratio under 180.
 export URIAL_ANTENNA_MARGIN      =  25
+export URIAL_GRT_ANTENNA_MARGIN  =  40
 export URIAL_ROUTE_THREADS       =  8
 
 # --------------------------------------------------------------------------
