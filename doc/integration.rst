@@ -17,16 +17,24 @@ are given in the Urial-EQ interface datasheet. This note gives what the
 chip's floorplan, grid, clock tree, timing, test and software need from the
 block.
 
-Every figure of this note comes from the hand-off set of run
-``release-1.1`` unless another source is named. That run took a new clone
-at commit ``a764467`` with an empty build folder and ran ``make signoff``
-with the sign-off command's release option, then ``make handoff``, on
-2026-12-20. ``make signoff`` took 2,566 s and ``make handoff`` 248 s. Both
-levels passed sign-off and all eleven of the project's scripts passed.
-Figures that rest on the typical corner alone, or on abstract timing
-models, are marked as estimates. The layout is that of release 1.0 (run
-``release-1``): the final DEFs and netlists are the same, and the GDS
-differ only in their date records.
+Every figure of this note comes from run ``closure-3`` unless another
+source is named. That run laid out both levels of release 1.2 and ran the
+whole sign-off run of each level with ``--record``, every check at the
+partition and every check but DRC at the top, and then the project's
+scripts on the same final databases. Every check that ran passed at both
+levels. Release 1.2 reads the PDK's standard-cell Liberty, revision 0.1.4,
+in every step, adds spare cells at both levels (Section 10), recovers area
+in the partition, widens the top's TopMetal1 straps in the channels between
+the partitions, trims the SRAM clock leads and repairs antennas, so the
+layouts of both levels differ from those of release 1.1.
+
+Figures that only ``make handoff`` writes were not written again for
+release 1.2. Where this note gives them, it names the hand-off set of run
+``release-1.1`` as their source. That run took a new clone at commit
+``a764467`` with an empty build folder and ran ``make signoff`` with the
+sign-off command's release option, then ``make handoff``, on 2026-12-20, on
+the layout of release 1.0. Figures that rest on the typical corner alone,
+or on abstract timing models, are marked as estimates.
 
 2 Views
 =======
@@ -106,13 +114,13 @@ tighter than the block.
 ---------
 
 The block is 3,360.48 x 1,674.54 um. Its signals route on Metal2 to
-TopMetal1, and TopMetal2 carries only its supply straps (run ``release-1.1``,
+TopMetal1, and TopMetal2 carries only its supply straps (run ``closure-3``,
 sign-off routing check). The 286 signal pins lie on three edges, as the
-following table gives them from the hand-off LEF. Positions are pin
-centres, measured from the west corner along the north edge and from the
-south corner along the west and east edges.
+following table gives them from the final DEF. Positions are pin centres,
+measured from the west corner along the north edge and from the south
+corner along the west and east edges.
 
-.. table:: Signal pins of urial_eq by edge and layer (run release-1.1)
+.. table:: Signal pins of urial_eq by edge and layer (run closure-3)
 
    ====== ======== ======================================== ===== ======================
    Edge   Layer    Ports                                    Pins  Span (um)
@@ -132,7 +140,7 @@ The supply pins are the TopMetal2 straps given below. Each runs east to west
 across the die and is 10 um wide, and the straps of each net lie on a 40 um
 pitch.
 
-.. table:: Supply pins of urial_eq (run release-1.1)
+.. table:: Supply pins of urial_eq (run closure-3)
 
    ====== ========== ====== ====================
    Net    Layer      Straps Span in y (um)
@@ -151,7 +159,7 @@ TopMetal1 straps 3.6 um wide, running north to south on a 45.6 um pitch, as
 the following table lists. The chip does not connect to them, because the
 top joins them to its TopMetal2 straps.
 
-.. table:: Supply pins of eq_channel (run release-1.1)
+.. table:: Supply pins of eq_channel (run closure-3)
 
    ====== ========== ====== ====================
    Net    Layer      Straps Span in x (um)
@@ -172,8 +180,8 @@ analysed with five feed points a rail on the TopMetal2 strap nearest the
 middle of the partition row, and the chip grid must reach at least these.
 
 Each rail carries the block's whole current, which is its power over the
-1.20 V supply. The sign-off power of the top at full load is 180.08 mW in
-run ``release-1.1``, or 150.06 mA a rail, and its static drop analysis rests
+1.20 V supply. The sign-off power of the top at full load is 187.46 mW in
+run ``closure-3``, or 156.21 mA a rail, and its static drop analysis rests
 on that figure. It is taken over the steady full-load window of the
 testbench's workload run (40.41 to 92.69 us), in which all four channels
 stream at the full rate. ``make handoff`` shares this current among the feed points
@@ -181,29 +189,30 @@ by the segment currents of that analysis, taking for each point the
 segments that leave the grid nodes within 5.0 um of it. The currents are
 listed below. They are estimates at the typical corner.
 
-.. table:: Feed points on TopMetal2 and their current at full load (run release-1.1)
+.. table:: Feed points on TopMetal2 and their current at full load (run closure-3)
 
    ===== ========== ========= ============== =======
    Rail  x (um)     y (um)    Current (mA)   Share
    ===== ========== ========= ============== =======
-   VDD   352.175    692.680   30.460         20.3%
-   VDD   1,016.210  692.680   29.600         19.7%
-   VDD   1,680.240  692.680   29.760         19.8%
-   VDD   2,344.270  692.680   29.820         19.9%
-   VDD   3,008.305  692.680   30.440         20.3%
-   VDD   all                  150.080
-   VSS   352.175    672.680   29.841         19.9%
-   VSS   1,016.210  672.680   29.508         19.7%
-   VSS   1,680.240  672.680   31.560         21.0%
-   VSS   2,344.270  672.680   28.970         19.3%
-   VSS   3,008.305  672.680   30.177         20.1%
-   VSS   all                  150.056
+   VDD   352.175    692.680   30.090         19.3%
+   VDD   1,016.210  692.680   29.240         18.7%
+   VDD   1,680.240  692.680   37.281         23.9%
+   VDD   2,344.270  692.680   29.410         18.8%
+   VDD   3,008.305  692.680   30.180         19.3%
+   VDD   all                  156.201
+   VSS   352.175    672.680   29.334         18.8%
+   VSS   1,016.210  672.680   28.864         18.5%
+   VSS   1,680.240  672.680   39.920         25.6%
+   VSS   2,344.270  672.680   28.450         18.2%
+   VSS   3,008.305  672.680   29.661         19.0%
+   VSS   all                  156.229
    ===== ========== ========= ============== =======
 
-The points of each rail add up to the sign-off current within 0.02%, and the
-target stops if they miss it by more than 2%. The sign-off power counts each
-partition at the 38.68 mW of the partition's own sign-off run over the same
-window. These currents are estimates at the typical corner.
+The points of each rail add up to the sign-off current within 0.01%, and the
+target stops if they miss it by more than 2%. The middle point of each rail
+feeds the most, about a quarter of the current. The sign-off power counts
+each partition at the 40.24 mW of the partition's own sign-off run over the
+same window. These currents are estimates at the typical corner.
 
 4.2 Static drop
 ---------------
@@ -212,19 +221,19 @@ The drop limit is 2% of the supply at 1.25 times full-load power, which is
 1.6% at full load. The drops of the two levels add, as the following table
 shows for the full-load window of each level's sign-off.
 
-.. table:: Static drop at full load, typical corner (run release-1.1)
+.. table:: Static drop at full load, typical corner (run closure-3)
 
    ============ ========= ========== =========== =================
    Level        Drop      Drop (mV)  Power (mW)  Verdict
    ============ ========= ========== =========== =================
-   eq_channel   0.050%    0.60       38.68       PASS (limit 0.8%)
-   urial_eq     0.755%    9.06       180.08      PASS (limit 0.8%)
-   combined     0.805%                           limit 1.6%
+   eq_channel   0.035%    0.42       40.24       PASS (limit 0.8%)
+   urial_eq     0.581%    6.97       187.46      PASS (limit 0.8%)
+   combined     0.616%                           limit 1.6%
    ============ ========= ========== =========== =================
 
-The top's worst drop is 0.722% on VDD and 0.755% on VSS, at cells in the
-band near the middle of the die. The analysis is static at the typical
-corner and takes the supplies as ideal at the feed points.
+The top's worst drop is 0.581% on VDD and 0.567% on VSS, at cells in the
+band above ``u_chan0``, near the west end of the die. The analysis is static
+at the typical corner and takes the supplies as ideal at the feed points.
 
 4.3 Power at full load and in idle
 ----------------------------------
@@ -237,41 +246,41 @@ typical Liberty views. The totals are listed below. They are estimates, and
 glitch power is left out because the activity comes from a run without cell
 delays.
 
-.. table:: Power by run, typical corner (run release-1.1)
+.. table:: Power by run, typical corner (run closure-3)
 
    ============ ============== =========== ========== ===========
    Run          Logic (mW)     Clock (mW)  SRAM (mW)  Block (mW)
    ============ ============== =========== ========== ===========
-   workload     85.263         29.711      30.800     145.774
-   one_channel  22.138         11.780      6.392      40.310
-   idle         3.220          6.108       0.002      9.330
+   workload     85.447         33.804      30.800     150.051
+   one_channel  22.265         13.151      6.392      41.809
+   idle         3.305          6.643       0.002      9.950
    ============ ============== =========== ========== ===========
 
 Logic counts the cells outside the clock network, and the clock network
 holds every cell whose outputs all carry a clock, clock gates included.
-Idle standard-cell power is 8.1% of that at full load (limit 15%), and
-one-channel block power is 27.7% of that at full load (limit 40%). The
-full-load run's window includes its ramp and drain, so its 145.774 mW lies
+Idle standard-cell power is 8.3% of that at full load (limit 15%), and
+one-channel block power is 27.9% of that at full load (limit 40%). The
+full-load run's window includes its ramp and drain, so its 150.051 mW lies
 below the sign-off's steady-window figure of Section 4.1, and the two ratios
 are larger than they would be against the steady window.
 
 The full-load run splits by level as shown below.
 
-.. table:: Full-load power by level, typical corner (run release-1.1)
+.. table:: Full-load power by level, typical corner (run closure-3)
 
    ===================== ============= =========== ========== =============
    Level                 Logic (mW)    Clock (mW)  SRAM (mW)  Total (mW)
    ===================== ============= =========== ========== =============
-   top's own logic       12.473        6.893       1.418      20.784
-   u_chan0               19.112        5.705       7.345      32.162
-   u_chan1               19.944        5.705       7.346      32.994
-   u_chan2               17.172        5.705       7.345      30.222
-   u_chan3               16.562        5.705       7.346      29.613
-   four partitions       72.790        22.818      29.382     124.990
-   block                 85.263        29.711      30.800     145.774
+   top's own logic       12.367        7.869       1.418      21.655
+   u_chan0               19.191        6.484       7.345      33.020
+   u_chan1               20.007        6.484       7.346      33.836
+   u_chan2               17.236        6.484       7.345      31.065
+   u_chan3               16.645        6.484       7.346      30.475
+   four partitions       73.079        25.935      29.382     128.396
+   block                 85.447        33.804      30.800     150.051
    ===================== ============= =========== ========== =============
 
-In the idle run each partition draws 0.102 mW and the top 8.921 mW.
+In the idle run each partition draws 0.101 mW and the top 9.546 mW.
 
 5 Clocks
 ========
@@ -285,9 +294,11 @@ that the block's Liberty views give each clock pin, as
 in the input slew and are tabulated in ``urial_eq/urial_eq_latency.txt`` and
 ``eq_channel/eq_channel_latency.txt``. The following table gives them at
 input slews of 0.05 and 0.2 ns, with the earlier of rise and fall as the
-minimum and the later as the maximum.
+minimum and the later as the maximum. The top's views are written only by
+``make handoff``, so its rows are those of run ``release-1.1``, and the
+partition's rows come from its views of run ``closure-3``.
 
-.. table:: Clock insertion delay from the Liberty views, ns (run release-1.1)
+.. table:: Clock insertion delay from the Liberty views, ns (urial_eq run release-1.1, eq_channel run closure-3)
 
    =========== ========== ====== ======= ======= ======= =======
    Level       Pin        Corner Min     Max     Min     Max
@@ -299,13 +310,15 @@ minimum and the later as the maximum.
    urial_eq    apb_clk    slow   0.725   0.801   0.796   0.873
    urial_eq    apb_clk    typ    0.481   0.528   0.536   0.584
    urial_eq    apb_clk    fast   0.327   0.365   0.368   0.407
-   eq_channel  core_clk   slow   0.991   1.729   1.063   1.801
-   eq_channel  core_clk   typ    0.632   1.110   0.689   1.168
-   eq_channel  core_clk   fast   0.428   0.751   0.470   0.795
+   eq_channel  core_clk   slow   0.975   1.702   1.047   1.775
+   eq_channel  core_clk   typ    0.623   1.088   0.681   1.146
+   eq_channel  core_clk   fast   0.420   0.735   0.463   0.780
    =========== ========== ====== ======= ======= ======= =======
 
 The top's views rest on the partitions' Liberty views rather than on their
-netlists, so the top's figures are estimates. The chip's clock tree meets
+netlists, so the top's figures are estimates. The top's rows come from the
+release 1.0 layout, whose clock arrival at the port registers lies within
+0.09 ns of the release 1.2 figures below. The chip's clock tree meets
 only the top's clock pins, and the partition's figures are given to show
 what the top's views build on.
 
@@ -313,17 +326,17 @@ The port budgets of Section 7 are counted from the mean clock arrival at the
 block's port registers, which the sign-off run measured as listed below,
 together with the spread of those registers about the mean.
 
-.. table:: Clock arrival at the port registers of urial_eq, mode func (run release-1.1)
+.. table:: Clock arrival at the port registers of urial_eq, mode func (run closure-3)
 
    ========== ====== =========== =========== ==========
    Clock      Corner Mean (ns)   Skew (ns)   Registers
    ========== ====== =========== =========== ==========
-   core_clk   slow   2.879       0.098       188
-   core_clk   typ    1.835       0.065       188
-   core_clk   fast   1.241       0.052       188
-   apb_clk    slow   0.853       0.009       203
-   apb_clk    typ    0.541       0.005       203
-   apb_clk    fast   0.367       0.006       203
+   core_clk   slow   2.904       0.054       188
+   core_clk   typ    1.839       0.044       188
+   core_clk   fast   1.229       0.032       188
+   apb_clk    slow   0.941       0.016       203
+   apb_clk    typ    0.599       0.008       203
+   apb_clk    fast   0.408       0.005       203
    ========== ====== =========== =========== ==========
 
 The skew limits are 0.5 ns for ``core_clk`` and 0.6 ns for ``apb_clk``.
@@ -356,7 +369,7 @@ from the core reset and the BIST hold. The sequence of each domain with
                            cycles after ``core_rst_n`` rises can end with PSLVERR.
    ====== ================ ============================================================
 
-The two resets can be released in either order. In run ``release-1.1`` the
+The two resets can be released in either order. In run ``closure-3`` the
 testbench's reset run passed on the RTL and on the final netlists of both
 levels, and the sign-off crossing check passed the crossings of both reset
 ports and of ``mbist_en``. The reset ports and ``mbist_en``
@@ -376,7 +389,7 @@ arrival of Section 5, with an ``sg13g2_buf_2`` driving each input and 10 fF
 on each output. The budget is the delay outside the block. Every minimum
 delay is 0 ns from the same reference.
 
-.. table:: Port budgets (urial_eq.sdc of run release-1.1)
+.. table:: Port budgets (urial_eq.sdc of run closure-3)
 
    ============================== ============== ============ ===============================
    Ports                          Delay outside  Modes        Source
@@ -449,18 +462,18 @@ are listed below. The sign-off of the top times each partition by its
 Liberty views, and the project's flat run times the netlists of both levels
 together on the SPEF of each corner.
 
-.. table:: Worst slack (run release-1.1)
+.. table:: Worst slack (run closure-3)
 
    ======================== ============= ============= ==========================
    Analysis                 Setup, slow   Hold, fast    Source
    ======================== ============= ============= ==========================
-   eq_channel sign-off      +1.184 ns     +0.041 ns     signoff_report.json
-   urial_eq sign-off        +0.408 ns     +0.100 ns     signoff_report.json
-   flat, both levels        +0.214 ns     +0.019 ns     make check-flat-timing
-   eq_channel, capture      +26.981 ns    +0.041 ns     signoff_report.json
-   urial_eq, capture        +24.263 ns    +0.100 ns     signoff_report.json
-   flat, capture            +24.177 ns    +0.019 ns     make check-flat-timing
-   flat, ``scan_en`` into   +24.177 ns    +0.674 ns     make check-flat-timing
+   eq_channel sign-off      +0.395 ns     +0.020 ns     signoff_report.json
+   urial_eq sign-off        +0.130 ns     +0.045 ns     signoff_report.json
+   flat, both levels        +0.128 ns     +0.021 ns     make check-flat-timing
+   eq_channel, capture      +26.141 ns    +0.020 ns     signoff_report.json
+   urial_eq, capture        +24.135 ns    +0.045 ns     signoff_report.json
+   flat, capture            +21.252 ns    +0.021 ns     make check-flat-timing
+   flat, ``scan_en`` into   +21.252 ns    +1.443 ns     make check-flat-timing
    the partitions
    ======================== ============= ============= ==========================
 
@@ -496,7 +509,7 @@ longest chain holds. The chains hold 15,914 flops, and the longest holds
 1,300, so a load takes 65.0 us at 20 MHz and a set of N patterns about
 (1,303 N + 1,300) x 50 ns. The chain lengths are given below.
 
-.. table:: Chain lengths (run release-1.1)
+.. table:: Chain lengths (run closure-3)
 
    ============================== ============= ========
    Chains                         Clock         Flops
@@ -527,8 +540,8 @@ left test mode by the protocol and passed a BIST. The capture mode is
 signed off at the slow, typical and fast corners at both levels, and the
 flat run times ``scan_en`` into the partitions (Section 7.3).
 
-No ATPG tool is installed, so release 1.1 delivers no pattern set and no
-stuck-at coverage figure. The protocol, the chain order, the capture
+No ATPG tool is installed, so no pattern set and no stuck-at coverage
+figure is delivered. The protocol, the chain order, the capture
 constraints (``LEVEL_capture_CORNER.sdc``) and the masked flops are what an
 ATPG run needs from the block.
 
@@ -543,7 +556,7 @@ and holds its functional logic in reset while it runs. The tester waits for
 ``mbist_en``. Both outputs hold until then. The block is left in its reset
 state, and the coefficients must be written again.
 
-In run ``release-1.1`` ``mbist_done`` rose 5,646 core cycles after
+In run ``closure-3`` ``mbist_done`` rose 5,646 core cycles after
 ``mbist_en``, which is 40.3 us at 7.142 ns, with ``mbist_fail`` low and
 every bit of BIST_FAIL clear. The testbench's note in ``reports/bist.log``
 counts 5,647 cycles for the same rise, so the tester should wait for
@@ -552,7 +565,7 @@ BIST_FAIL is listed below. The instances of bits 0 to 11 lie in partition
 instance ``u_chan0`` to ``u_chan3`` of channel c, and those of bits 12 and
 13 in the top.
 
-.. table:: BIST_FAIL bits (run release-1.1, c = 0..3)
+.. table:: BIST_FAIL bits (run closure-3, c = 0..3)
 
    ====== ================================ ============================================== ================================
    Bit    Memory                           Instance                                       Macro
@@ -664,7 +677,7 @@ to an enabled or busy channel completes with PSLVERR.
 12 Not checked
 ==============
 
-The items below were not checked for the hand-off in run ``release-1.1``.
+The items below were not checked in run ``closure-3``.
 
 * Current density in the grid, and dynamic drop. The drop analysis is
   static, at the typical corner, with the supplies ideal at the feed points.
@@ -682,15 +695,26 @@ The items below were not checked for the hand-off in run ``release-1.1``.
   corners only.
 * The plain constraints in any timer but the router, with which the
   comparison was made. The router's slack differs from the sign-off's by up
-  to 92 ps on some partition ports with either file.
+  to 92 ps on some partition ports with either file (run ``release-1.1``).
 * The reference register of each port budget lies inside the block's clock
   tree, so port paths that share its branch earn a clock reconvergence
   credit of up to about 0.1 ns that a register outside the block would not
   give.
-* Density and the PDK's extra DRC rules, which the sign-off command leaves
-  out for a release of over 10,000 cells. The top's DRC and LVS treat each
-  partition and each SRAM as a black box. The partition passed its DRC and
-  LVS at its level, and the SRAMs are the PDK's.
+* Density, which the sign-off command does not check. The PDK's extra DRC
+  rules, which a release run leaves out for a level of over 10,000 cells,
+  now run in the whole sign-off runs. The partition's whole run passed with
+  them. The top's whole run is in progress, and its one known failure is
+  the extra rules' off-grid check inside the kit's SRAMs within the
+  partitions, whose layouts hold Metal1 pin shapes off the 5 nm grid. The
+  sign-off command takes the kit's SRAMs as black boxes only where the
+  checked level places them itself, so this is a limit of the tool.
+  ``make check-offgrid`` stands in, and it found every vertex of the top's
+  GDS outside the kit's SRAMs on the grid.
+* The top's LVS inside the partitions and the SRAMs, which it treats as
+  black boxes. The partition passed its LVS at its level, and the SRAMs are
+  the PDK's.
+* The partition's GDS alone through the stricter antenna deck, which runs
+  on the top's GDS, in which the partitions stand.
 * Some LEF58_ENCLOSURE rules, which the router's checker skips, and the
   non-default spacing rules, which were checked against the LEF spacing.
 * A full proof of the partition's netlist against its RTL. 656 of 9,548
