@@ -10,16 +10,17 @@ Urial-EQ verification scripts
 1 Design
 ========
 
-The sign-off command judges each level of Urial-EQ on its own. Eleven
+The sign-off command judges each level of Urial-EQ on its own. Twelve
 scripts of the project check what it does not measure: the scan chains, the
 scan capture and memory BIST on the netlists of both levels, unknown control outputs, timing
 across the hierarchy, the power ratios between the testbench's runs, the
 combined static drop, the floorplan of the final layouts, the SRAM clock
-lead of each level and the antennas of nets that cross the partition edge. Each script has
+lead of each level, the drawing grid of the top's GDS outside the kit's
+SRAMs and the antennas of nets that cross the partition edge. Each script has
 a make target, prints its figures and ends with a PASS or FAIL line. A script
 that cannot run (a missing netlist, report, parasitics file or tool) fails.
 
-``make check-scripts`` runs all eleven, continues past a failure and fails
+``make check-scripts`` runs all twelve, continues past a failure and fails
 if any of them failed. A twelfth check, the timing comparison of the plain
 hand-off constraints, runs inside ``make handoff`` (Section 3.11).
 
@@ -89,6 +90,8 @@ The scripts and their limits are listed below.
    eq_channel         check_sram_lead.tcl               the final slow-corner wires
    check-lead-        flow/urial_eq/                    output buffer clock lead over every facing     0.44 to 0.76 ns
    urial_eq           check_sram_lead.tcl               flop on the final slow-corner wires
+   check-offgrid      scripts/check_offgrid.py          every vertex of the top's GDS against the      no vertex off the
+                                                        drawing grid, the kit's SRAMs set apart        grid
    check-antenna-     flow/urial_eq/antenna.py          stricter copy of the PDK's antenna deck on     ratio 180 on
    urial_eq                                             the top's GDS                                  metal, none other
    check-handoff-sdc  scripts/check_handoff_sdc.py      every port timed with the committed and the    equal within 0.5 ps
@@ -263,6 +266,8 @@ failures.
    check-floorplan    the final DEFs of release 1.1, which hold no     0 spare groups at each level, against
                       spares, given as FLOORPLAN_CHANNEL_DEF and       24 to 32 and 16
                       FLOORPLAN_TOP_DEF
+   check-offgrid      the top's GDS with nothing set apart             11,264 vertices off the 5 nm grid, all in
+                      (OFFGRID_MACROS empty)                           the kit's SRAM layouts
    check-antenna-     a top GDS of release 1.2 before the partition's  80 markers on 18 gates over 180, worst
    urial_eq           routed nets got bridges                          199.8
    check-capture      ``damage.py order-swap`` on the chain order,     16 mismatches on chain 16
@@ -622,6 +627,19 @@ which the partitions stand as their own GDS. A metal marker above a ratio
 of 180, a tenth below the rule's 200, fails, and so does any other marker.
 The deck runs for about a quarter of an hour. The layout document of the top
 gives its rule, its worst gates and the run that measured them.
+
+3.9.1 Drawing grid
+------------------
+
+The PDK's extra rules hold every shape on a 5 nm grid. At the top the
+sign-off command runs them inside the partitions' SRAMs, whose kit layouts
+hold Metal1 pin shapes off that grid (512, 768 and 1,024 vertices in the
+256x32, 256x48 and 256x64 macros), while the partition's own run takes
+the same SRAMs as black boxes. ``scripts/check_offgrid.py`` stands in for
+that item. KLayout reads the top's GDS, takes every layer through the
+whole hierarchy with the cells of the kit's SRAMs set apart, and fails on
+any vertex off the grid. It also prints the count inside each SRAM's own
+layout. It runs in about a minute.
 
 3.10 Scan capture
 -----------------
