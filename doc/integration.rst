@@ -702,14 +702,12 @@ The items below were not checked in run ``closure-3``.
   give.
 * Density, which the sign-off command does not check. The PDK's extra DRC
   rules, which a release run leaves out for a level of over 10,000 cells,
-  now run in the whole sign-off runs. The partition's whole run passed with
-  them. The top's whole run is in progress, and its one known failure is
-  the extra rules' off-grid check inside the kit's SRAMs within the
-  partitions, whose layouts hold Metal1 pin shapes off the 5 nm grid. The
-  sign-off command takes the kit's SRAMs as black boxes only where the
-  checked level places them itself, so this is a limit of the tool.
-  ``make check-offgrid`` stands in, and it found every vertex of the top's
-  GDS outside the kit's SRAMs on the grid.
+  ran in the whole sign-off runs of both levels and passed (run
+  ``closure-3``). The top's run took each partition as a black box, since
+  the partition's own run had passed the same rules on the same GDS, and
+  the SRAMs inside it are the PDK's, whose layouts hold Metal1 pin shapes
+  off the 5 nm grid. ``make check-offgrid`` found every vertex of the top's
+  merged GDS outside the kit's SRAMs on the grid.
 * The top's LVS inside the partitions and the SRAMs, which it treats as
   black boxes. The partition passed its LVS at its level, and the SRAMs are
   the PDK's.

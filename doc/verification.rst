@@ -631,15 +631,17 @@ gives its rule, its worst gates and the run that measured them.
 3.9.1 Drawing grid
 ------------------
 
-The PDK's extra rules hold every shape on a 5 nm grid. At the top the
-sign-off command runs them inside the partitions' SRAMs, whose kit layouts
-hold Metal1 pin shapes off that grid (512, 768 and 1,024 vertices in the
-256x32, 256x48 and 256x64 macros), while the partition's own run takes
-the same SRAMs as black boxes. ``scripts/check_offgrid.py`` stands in for
-that item. KLayout reads the top's GDS, takes every layer through the
-whole hierarchy with the cells of the kit's SRAMs set apart, and fails on
-any vertex off the grid. It also prints the count inside each SRAM's own
-layout. It runs in about a minute.
+The PDK's extra rules hold every shape on a 5 nm grid, and the kit's SRAM
+layouts hold Metal1 pin shapes off it (512, 768 and 1,024 vertices in the
+256x32, 256x48 and 256x64 macros). The sign-off command takes the kit's
+SRAMs as black boxes, and a partition too once its own run passed on the
+same GDS. With only a partition run of the main rules at hand, a top run
+with the extra rules checked inside the partitions and failed on those
+SRAM shapes (run ``closure-3``). ``scripts/check_offgrid.py`` reads the
+merged top GDS whatever the sign-off runs took as black boxes. KLayout
+takes every layer through the whole hierarchy with the cells of the kit's
+SRAMs set apart and fails on any vertex off the grid. It also prints the
+count inside each SRAM's own layout. It runs in about a minute.
 
 3.10 Scan capture
 -----------------

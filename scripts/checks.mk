@@ -217,10 +217,11 @@ check-floorplan:
 # Drawing grid outside the kit's macros
 # ==========================================================================
 
-# Stands in for the extra rules' off-grid checks at the top, which the
-# sign-off command runs inside the partitions' SRAMs: the kit's SRAM
-# layouts hold pin shapes off the 5 nm grid. Shown to fail with
-# OFFGRID_MACROS empty, which counts those shapes too.
+# The kit's SRAM layouts hold pin shapes off the 5 nm grid, and the sign-off
+# command checks inside a partition at the top unless the partition's own
+# run passed the same rules on the same GDS. This check reads the merged
+# top GDS whatever the sign-off runs took as black boxes. Shown to fail
+# with OFFGRID_MACROS empty, which counts the SRAMs' shapes too.
 .PHONY: check-offgrid
 
 OFFGRID_GDS    ?= build/urial_eq/final/urial_eq.gds
