@@ -28,13 +28,14 @@ in the partition, widens the top's TopMetal1 straps in the channels between
 the partitions, trims the SRAM clock leads and repairs antennas, so the
 layouts of both levels differ from those of release 1.1.
 
-Figures that only ``make handoff`` writes were not written again for
-release 1.2. Where this note gives them, it names the hand-off set of run
-``release-1.1`` as their source. That run took a new clone at commit
-``a764467`` with an empty build folder and ran ``make signoff`` with the
-sign-off command's release option, then ``make handoff``, on 2026-12-20, on
-the layout of release 1.0. Figures that rest on the typical corner alone,
-or on abstract timing models, are marked as estimates.
+Figures that only ``make handoff`` writes (the top's timing views, the
+MANIFEST and the comparison of the plain constraints) come from run
+``release-1.2``. That run took a new clone at commit ``5bcf9cf`` with an
+empty build folder and ran ``make signoff`` with the sign-off command's
+release option, then ``make handoff``, on 2026-12-20. Its final DEFs,
+netlists and GDS equal those of run ``closure-3``. Figures that rest on the
+typical corner alone, or on abstract timing models, are marked as
+estimates.
 
 2 Views
 =======
@@ -91,8 +92,8 @@ protocol, chain order and masked flops), and ``reports/`` with the three
 power reports, the static drop report, the BIST log and report, the scan
 shift log and chain report, the capture simulation's report and log, and the
 timing comparison of the plain constraints. ``MANIFEST`` lists every file
-with its MD5, byte count and source. In run ``release-1.1`` it records
-commit ``a764467b2d01972fd5d1d75754892ae00742e6b6``, a clean tree and a PASS
+with its MD5, byte count and source. In run ``release-1.2`` it records
+commit ``5bcf9cfba29637e8c526dd946d5271cd08c1252e``, a clean tree and a PASS
 from the sign-off of each level, for 70 files.
 
 The target stops, and writes no ``MANIFEST``, when a listed file is missing
@@ -295,30 +296,28 @@ in the input slew and are tabulated in ``urial_eq/urial_eq_latency.txt`` and
 ``eq_channel/eq_channel_latency.txt``. The following table gives them at
 input slews of 0.05 and 0.2 ns, with the earlier of rise and fall as the
 minimum and the later as the maximum. The top's views are written only by
-``make handoff``, so its rows are those of run ``release-1.1``, and the
-partition's rows come from its views of run ``closure-3``.
+``make handoff``, so its rows come from run ``release-1.2``, and the
+partition's from its views of run ``closure-3``, which are the same.
 
-.. table:: Clock insertion delay from the Liberty views, ns (urial_eq run release-1.1, eq_channel run closure-3)
+.. table:: Clock insertion delay from the Liberty views, ns (urial_eq run release-1.2, eq_channel run closure-3)
 
    =========== ========== ====== ======= ======= ======= =======
    Level       Pin        Corner Min     Max     Min     Max
                                  0.05    0.05    0.2     0.2
    =========== ========== ====== ======= ======= ======= =======
-   urial_eq    core_clk   slow   1.826   3.024   1.897   3.096
-   urial_eq    core_clk   typ    1.148   1.939   1.204   1.995
-   urial_eq    core_clk   fast   0.765   1.302   0.806   1.345
-   urial_eq    apb_clk    slow   0.725   0.801   0.796   0.873
-   urial_eq    apb_clk    typ    0.481   0.528   0.536   0.584
-   urial_eq    apb_clk    fast   0.327   0.365   0.368   0.407
+   urial_eq    core_clk   slow   1.816   2.917   1.886   2.988
+   urial_eq    core_clk   typ    1.148   1.901   1.203   1.957
+   urial_eq    core_clk   fast   0.765   1.255   0.805   1.297
+   urial_eq    apb_clk    slow   0.801   0.903   0.872   0.975
+   urial_eq    apb_clk    typ    0.532   0.589   0.588   0.645
+   urial_eq    apb_clk    fast   0.364   0.406   0.405   0.449
    eq_channel  core_clk   slow   0.975   1.702   1.047   1.775
    eq_channel  core_clk   typ    0.623   1.088   0.681   1.146
    eq_channel  core_clk   fast   0.420   0.735   0.463   0.780
    =========== ========== ====== ======= ======= ======= =======
 
 The top's views rest on the partitions' Liberty views rather than on their
-netlists, so the top's figures are estimates. The top's rows come from the
-release 1.0 layout, whose clock arrival at the port registers lies within
-0.09 ns of the release 1.2 figures below. The chip's clock tree meets
+netlists, so the top's figures are estimates. The chip's clock tree meets
 only the top's clock pins, and the partition's figures are given to show
 what the top's views build on.
 
@@ -450,7 +449,7 @@ through the clock reconvergence credit of the tree branch that the pin
 shares with the port registers, so each corner has its own file. The
 project's comparison (``reports/handoff_sdc.txt``) times every port of both
 levels in all four modes at the slow, typical and fast corners with the
-committed and with the plain constraints. In run ``release-1.1`` every port
+committed and with the plain constraints. In run ``release-1.2`` every port
 group, and the worst slack of each level, came out equal, with a largest
 difference of 0.000 ns.
 

@@ -36,3 +36,4 @@ library-1,2026-12-20,both,signoff,0.86,0.00,0.02,,,,,release 1.1 layouts timed b
 eq_channel-signoff-5,2026-12-20,eq_channel,signoff,0.39,0.00,0.02,0,0,588672,22356,release 1.2 layout: PDK Liberty; 27 spare groups; tie merging and downsizing to 55.94%; whole sign-off PASS with --record and the extra DRC rules; 40.24 mW and drop 0.035%
 urial_eq-signoff-5,2026-12-20,urial_eq,signoff,0.13,0.00,0.05,0,0,431836,18686,release 1.2 layout: 16 spare groups; 12 um channel straps; ECO on scaled wires; --record over every check but drc, 29 passed; whole run with the extra DRC rules SIGNOFF PASS (31); drop 0.581% at 187.46 mW
 scripts-5,2026-12-20,both,scripts,0.13,0.00,0.02,,,,,twelve scripts on the closure-3 databases; flat +0.128/+0.021 ns; combined drop 0.616%; leads 0.594-0.684 and 0.520-0.680 ns; stricter antenna worst 149.9; no vertex off the grid outside the kit's SRAMs
+release-1.2,2026-12-20,both,release,0.13,0.00,0.02,0,0,,,new clone at 5bcf9cf with an empty build: make signoff --release in 4037 s, SIGNOFF PASS at both levels, all twelve scripts pass; make handoff 280 s, 70 files, plain constraints equal; DEFs and netlists equal to closure-3, GDS equal with dates zeroed
