@@ -25,10 +25,12 @@ func, shift, capture and mbist, and ran the project's twelve scripts.
 ``make handoff`` then took 280 s. It ran the scan shift, scan capture, power, static drop and
 BIST scripts again, wrote the plain constraints and timed them against
 the committed ones, and wrote the set of 70 files with its MANIFEST
-(commit 5bcf9cfba296, tree clean). A first clone, at commit
-e8fdb75, had stopped in the partition's sign-off on its record check,
-because the figures of the whole runs had not yet been committed to
-``runs/signoff.csv``; the clone of this run was made after they were.
+(commit 5bcf9cfba296, tree clean). A first clone, made at commit
+e8fdb75 and brought to 239a9e3 while its partition was laid out, had
+stopped in the partition's sign-off on its record check, because the
+figures of the whole runs had not yet been committed to
+``runs/signoff.csv``. It was discarded, and the clone of this run was made
+after they were.
 
 .. table:: Verdicts
 
