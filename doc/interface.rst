@@ -20,7 +20,9 @@ on a 64-bit AXI4-Stream (``m_axis``), four samples of one channel a beat.
 Registers and coefficient memories are reached over APB4.
 
 Everything a verification engineer needs stands in this document. The plan,
-floorplan and budgets are in the Urial-EQ specification.
+floorplan and budgets are in the Urial-EQ specification. The datasheet
+describes release 1.3. Release 1.2 differs only in its output range and ID
+(Section 13).
 
 2 Clocks and resets
 ===================
@@ -205,7 +207,8 @@ Every sample of a segment passes through the filters, payload or not. The
 filters are never flushed: the first W outputs of a segment depend on the
 previous segment of that channel and are discarded with the D' leading samples.
 All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
-(floor), ``sat16`` clips to [-32768, 32767].
+(floor), ``sat16`` clips to [-32768, 32767] and ``clip16`` to the symmetric
+range [-32767, 32767].
 
 5.1 Phase
 ---------
@@ -254,9 +257,13 @@ effect with that sample.
 5.4 Rounding
 ------------
 
-* out[n] = sat16(rhe(y[n] / 1024))
+* out[n] = clip16(rhe(y[n] / 1024))
 
-where rhe rounds to the nearest integer, ties to even. With unit coefficients
+where rhe rounds to the nearest integer, ties to even. A rounded value of
+-32768 or below gives -32767 (0x8001), and one of 32768 or above gives 32767
+(0x7FFF). The range is symmetric because the display processor inverts a
+channel by negating its samples, and -32768 has no 16-bit negation. A tie at
+-32767.5 rounds to -32768 and so also gives -32767. With unit coefficients
 (offset 0, gain 8192, h0 256, b0 1024, others 0) out[n] = 16·x[n].
 
 6 Output stream, latency and throughput
@@ -299,7 +306,7 @@ access completes with PSLVERR.
    ====== ========== ====== ====== ========================================================
    Offset Name       Access Domain Fields
    ====== ========== ====== ====== ========================================================
-   0x000  ID         RO     APB    0x4551_0100
+   0x000  ID         RO     APB    0x4551_0101; 7:0 metal revision (Section 13)
    0x004  CTRL       RW     core   3:0 channel enable
    0x008  STATUS     RO     core   3:0 channel busy; 8 BIST done; 9 BIST fail
    0x00C  ERROR      W1C    core   3:0 discard raised; 7:4 empty segment
@@ -595,3 +602,29 @@ clock stops at least 25 ns before ``apb_pready`` rises.
    a coefficient access to it ends                before ``apb_pready`` of the COEF_CMD
                                                   transfer rises
    ============================================== ==========================================
+
+13 Revisions
+============
+
+Release 1.3 is a metal-only change of release 1.2. It makes the output range
+symmetric (Section 5.4) and counts the metal revision in bits 7:0 of ID.
+Rounding, positive saturation, latency, throughput, flow control and every
+other register are the same in both releases. In release 1.2 a rounded value
+of -32768 or below gave -32768 (0x8000), out[n] = sat16(rhe(y[n] / 1024)).
+
+The repository keeps the RTL, reference model and testbench of release 1.2
+unchanged. Those of release 1.3 are made from them by the patches in
+``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src/``. A
+bench or an equivalence check must take the RTL of the netlist's own
+release, as listed below.
+
+.. table:: Revisions
+
+   ======= =========== =============== ================================ ===============================
+   Release ID          Output range    RTL, model and testbench         Netlists
+   ======= =========== =============== ================================ ===============================
+   1.2     0x4551_0100 -32768 to 32767 the repository's frozen files    release 1.2 layouts of both
+                                                                        levels
+   1.3     0x4551_0101 -32767 to 32767 the frozen files with the        ECO layouts of both levels,
+                                       ``eco/`` patches applied         made on the 1.2 databases
+   ======= =========== =============== ================================ ===============================
