@@ -69,22 +69,41 @@ ci:
 include scripts/checks.mk
 
 # ==========================================================================
+# Release 1.3 ECO
+# ==========================================================================
+
+include eco/eco.mk
+include flow/eco/layout.mk
+
+# ==========================================================================
 # Sign-off and hand-off
 # ==========================================================================
 
 .PHONY: signoff handoff views-urial_eq
 
-# Every level from the sources to GDS, the partition first because the top
-# reads its final views and its sign-off report, then the project's own
-# scripts
+# Release 1.3: both levels of the frozen release 1.2 from the sources to
+# GDS, the metal-only ECO on those databases, both ECO configurations signed
+# off, and the project's scripts on the ECO databases. The partition comes
+# first at each step, because the top reads its views and its report.
 # The top's partition database is found by a wildcard, which this make's
 # directory cache would answer from before the partition was built, so the
-# second make must not inherit it. SIGNOFF_ARGS passes flags such as
+# next make must not inherit it. SIGNOFF_ARGS passes flags such as
 # --release or --record to the sign-off command at both levels.
 SIGNOFF_ARGS ?=
 export SIGNOFF_ARGS
 
 signoff:
+	$(MAKE) gds-eq_channel spef-eq_channel
+	env -u URIAL_CHANNEL_DB $(MAKE) abstract-eq_channel
+	env -u URIAL_CHANNEL_DB $(MAKE) gds-urial_eq
+	env -u URIAL_CHANNEL_DB $(MAKE) signoff-eq_channel_eco
+	env -u URIAL_CHANNEL_DB $(MAKE) signoff-urial_eq_eco
+	env -u URIAL_CHANNEL_DB $(MAKE) check-scripts-eco
+
+# Release 1.2 as it was signed off, on the frozen databases
+.PHONY: signoff-1.2
+
+signoff-1.2:
 	$(MAKE) signoff-eq_channel
 	env -u URIAL_CHANNEL_DB $(MAKE) abstract-eq_channel
 	env -u URIAL_CHANNEL_DB $(MAKE) signoff-urial_eq
