@@ -74,6 +74,7 @@ include scripts/checks.mk
 
 include eco/eco.mk
 include flow/eco/layout.mk
+include scripts/masks.mk
 
 # ==========================================================================
 # Sign-off and hand-off

@@ -123,3 +123,45 @@ serious cases and one minor case were shown, each covered as listed below.
         cells leaves out the PDK's extra DRC                recorded with ``--record``, and the release's  the GDS checksums of run
         rules whatever the configuration says               GDS must equal the recorded one                release-1.2
    ==== ========================================== ======== ============================================== ==============================
+
+5 Release 1.3 review
+====================
+
+The plan for release 1.3, which makes the output range symmetric and counts
+the metal revision in ID by a metal-only ECO on the release 1.2 databases,
+was read in the same way. Three serious cases and one minor case were shown,
+each covered as listed below. Every boundary of the new clip was also worked
+through: -32769, -32768, the widest negative overflow and the tie at
+-32767.5, which rounds to -32768, all give 0x8001.
+
+.. table:: Release 1.3 review
+
+   ==== ========================================== ======== ============================================== ==============================
+   No.  Failing case                               Severity Fix                                            Covered by
+   ==== ========================================== ======== ============================================== ==============================
+   R15  a tapped net is routed again as a whole,   serious  before the patch is fixed, the 1.2 database is the touched nets table of run
+        so a net with Metal5 in release 1.2 loses           queried for Metal5 and Via4 on every net it    ``eco-1``, and the frozen
+        its Metal5 and Via4 shapes and the held             touches, and taps avoid such nets. The net of  check of both ECO
+        layers fail the frozen check, whatever the          bit 14 has Metal5, so its terms are tapped     configurations with the held
+        record says                                         instead. A net that cannot be avoided goes     layers unchanged
+                                                            under the frozen check's exceptions with its
+                                                            reason
+   R16  routing a routed database again moves      serious  every net that the patch does not edit,        the ``nets_rerouted`` goal
+        neighbouring nets and clock trunks. The             clocks included, is held as special wiring in  (43 and 7 nets), the clock
+        clock tree keep item compares cells,                a scratch session read from the DEF, only the  wiring comparison (920 and
+        places and sinks only and passes, while a           edited nets are routed, and their wiring is    1,125 clock nets unchanged),
+        fast-corner hold miss or an SRAM lead               spliced back. Nets rerouted may not exceed the fast-corner hold and the SRAM
+        outside 0.44 to 0.76 ns can no longer be            nets that the patch edits, tie nets included   lead checks on the ECO
+        repaired, since no cell may be added or                                                            databases, run ``eco-1``
+        resized
+   R17  a chip bench built from the repository's   serious  ``make handoff`` applies the patches and ships the hand-off manifest of run
+        frozen RTL reads ID 0x4551_0100 and 0x8000          the patched RTL, model and testbench with the  ``release-1.3``, and the ECO's
+        below -32768, while the 1.3 netlist gives           views. The interface datasheet and the         bench on the handed-off RTL
+        0x4551_0101 and 0x8001, so an RTL against           integration notes give both revisions' ID and
+        gate comparison fails at the first                  range and which RTL matches which netlist
+        negative clip
+   R18  rounded values of -32767, +32767 and       minor    the -32768, below-range and ID cases must fail the ECO's bench run once on
+        +32768 give 0x8001, 0x7FFF and 0x7FFF in            on 1.2 and pass on 1.3. The -32767, +32767     the frozen 1.2 netlists,
+        both releases, so no rule can require               and above-range cases pass on both, as guards  failing on exactly those
+        every directed case to fail on 1.2                  against a clip that is too wide                cases (run ``eco-1``)
+   ==== ========================================== ======== ============================================== ==============================

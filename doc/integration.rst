@@ -37,6 +37,11 @@ netlists and GDS equal those of run ``closure-3``. Figures that rest on the
 typical corner alone, or on abstract timing models, are marked as
 estimates.
 
+Release 1.3 changes two functions of release 1.2 by a metal-only ECO on
+its layouts. Section 11 describes the ECO with figures from the ECO runs
+(run ``eco-1``), and the figures of the other sections are those of
+release 1.2.
+
 2 Views
 =======
 
@@ -665,7 +670,155 @@ A spare gate is used by moving its inputs from the tie nets and connecting
 its output. Every change is made in the metal layers, with only the
 changed nets routed again, and both levels are signed off again.
 
-11 Software
+11 Release 1.3 ECO
+==================
+
+11.1 Revisions
+--------------
+
+Release 1.3 changes two functions of release 1.2 by rewiring spare cells of
+both levels in the metal layers of the release 1.2 layouts. The output range
+becomes symmetric, so that every sample can be negated in 16 bits, and ID
+counts the metal revision in its bits 7:0. No cell is added, removed,
+resized or moved, and the ports, pins, clock tree and outline of both levels
+are those of release 1.2. The two revisions are compared below.
+
+.. table:: Revisions of the block
+
+   ======= =========== ================== ===================================== ================================
+   Release ID          Output range       RTL, model and testbench              Netlists
+   ======= =========== ================== ===================================== ================================
+   1.2     0x4551_0100 -32768 to +32767   ``rtl/``, ``model/`` and ``tb/`` of   release 1.2 layouts of both
+                                          the repository, frozen                levels
+   1.3     0x4551_0101 -32767 to +32767   the patched copies that ``make        ECO layouts of both levels, and
+                                          handoff`` ships with the views        the hand-off's ``LEVEL.v``
+   ======= =========== ================== ===================================== ================================
+
+A chip-level bench or equivalence check of the delivered netlists must read
+the patched RTL of the hand-off. The repository's RTL matches the release
+1.2 netlists only, and against the 1.3 netlists it differs in the ID read
+and on every sample that rounds to -32768 or below, which 1.3 gives as
+0x8001. The interface datasheet, Section 13, gives both functions.
+
+11.2 Spare cells used
+---------------------
+
+The partition's change is made once and stands in all four copies. Bit 0 of
+the output register ``u_round.smp_data`` loads the value below in place of
+d0, where dN is the data input of bit N in release 1.2, sign is bit 22 of
+the rounded value and r14 its bit 14.
+
+::
+
+   d0 | (sign & ~d1 & ... & ~d13 & ~(not_overflow & r14))
+
+A rounded -32768 or below therefore loads 0x8001. The net of d14 carries
+Metal5 in release 1.2, so it is not tapped. With the sign set, ~d14 equals
+the negative overflow or ~r14, which the last term gives. At the top, bit 0
+of the APB read data register ``u_regs.apb_prdata`` loads d0 | (id_word &
+read_strobe), so a read of ID returns 0x4551_0101. The cells used are listed
+below.
+
+.. table:: Spare cells used by release 1.3 (run eco-1)
+
+   ========== ============= ==================================== ============================================
+   Level      Group         Cells used                           Function
+   ========== ============= ==================================== ============================================
+   eq_channel ``spare_g18`` 2 nor2_1, 2 nand2_1, a21oi_1,        zero tests of d1 to d6, the bit 13 and bit
+                            mux2_1, o21ai_1                      14 terms, beside the saturation gates
+   eq_channel ``spare_g22`` 2 nor2_1, 2 nand2_1, a21oi_1,        zero tests of d7 to d12, d0 inverted and
+                            inv_1, o21ai_1                       the clip of bits 1 to 8, beside the output
+                                                                 register
+   eq_channel ``spare_g23`` o21ai_1, mux2_1                      clip of bits 9 to 14 and the new data input
+                                                                 of ``smp_data[0]``
+   urial_eq   ``spare_g09`` a21oi_1, inv_1                       the new data input of ``apb_prdata[0]``
+   ========== ============= ==================================== ============================================
+
+The partition uses 16 gates and the top 2, and no spare flop is used. The
+partition's ECO edits 43 nets (27 nets of release 1.2, tie nets included,
+and 16 new ones) and the top's 7 (5 and 2). The generated document
+*Urial-EQ spare cells*, Section 4, lists every pin of the used cells with
+its net. The figure below shows the partition's ECO.
+
+.. figure:: eq_channel_eco.png
+   :width: 480
+
+   Spare groups 18, 22 and 23 of ``eq_channel`` and the wires of the 43
+   edited nets by layer, from the partition's ECO DEF.
+
+11.3 Changed masks
+------------------
+
+``make check-masks`` compares each level's release 1.2 GDS with its ECO
+GDS, layer by layer, and fails if any layer outside Metal1 to Metal4 and
+Via1 to Via3 differs. The layers that differ are listed below, with the
+polygons and area of the exclusive OR of the two layouts. The top's figures
+include the four copies of the partition.
+
+.. table:: GDS layers changed by release 1.3 (make check-masks)
+
+   ========= ================ ========== ============ ========== ============
+   GDS layer Kit layer        eq_channel eq_channel   urial_eq   urial_eq
+                              polygons   area (um2)   polygons   area (um2)
+   ========= ================ ========== ============ ========== ============
+   8/0       Metal1.drawing   55         2.347        228        10.767
+   19/0      Via1.drawing     79         2.180        328        9.090
+   10/0      Metal2.drawing   166        152.900      702        669.589
+   29/0      Via2.drawing     202        6.977        846        29.279
+   30/0      Metal3.drawing   135        300.266      559        1,286.340
+   49/0      Via3.drawing     99         3.574        402        14.512
+   50/0      Metal4.drawing   49         439.626      199        1,760.526
+   ========= ================ ========== ============ ========== ============
+
+Every other layer of both GDS is equal, the pin and text layers of Metal1 to
+Metal4 included, so the chip needs seven new masks: Metal1 to Metal4 and
+Via1 to Via3. The sign-off command's frozen check of both ECO
+configurations (run ``eco-1``) found the base layers, ports, pins, pin
+order, outline and clock tree unchanged, and the held layers Metal5, Via4,
+TopVia1 and TopMetal1, with TopVia2 and TopMetal2 at the top, unchanged
+with no exception listed. It counted no cell added, removed, resized or
+moved, and 43 nets rerouted in the partition and 7 at the top, the goals
+fixed before the first ECO run.
+
+11.4 Abstract and wiring
+------------------------
+
+The partition's LEF written from the ECO database equals that of release 1.2
+in every pin and obstruction (281 pins and 14 obstruction lines compared by
+``flow/eco/compare_lef.py``), so the top places the ECO partition without
+change. The top's ports, pins, pin order and outline are held by the frozen
+check, and its LEF was not compared with that of release 1.2 file against
+file.
+
+The ECO routed only the edited nets and held every other net. The comparison
+of each ECO DEF with its release 1.2 DEF (``flow/eco/compare_wiring.py``)
+found every cell, pin and supply net unchanged, and every net but the edited
+ones, among them every clock net (920 in the partition and 1,125 at the
+top). The sign-off's equivalence check proved each level's ECO netlist
+against the patched RTL synthesized again.
+
+11.5 A later ECO
+----------------
+
+A later metal-only ECO starts from the release 1.3 databases in the same
+way and counts its revision in ID bits 7:0, so the next reads 0x4551_0102.
+The spare cells left free are counted below.
+
+.. table:: Spare cells left free after release 1.3
+
+   ========== =============== ============ =============
+   Level      Groups unused   Free gates   Free flops
+   ========== =============== ============ =============
+   eq_channel 24 of 27        254 of 270   27 of 27
+   urial_eq   15 of 16        158 of 160   16 of 16
+   ========== =============== ============ =============
+
+Groups 18, 22 and 23 of the partition keep 3, 3 and 8 free gates, and group
+09 of the top keeps 8. A new patch must again query the held layers on every
+net it touches before it is fixed, and set the goal on nets rerouted to the
+nets it edits.
+
+12 Software
 ===========
 
 The coefficient memories are undefined after a core reset and after a BIST
@@ -673,7 +826,7 @@ run. Software must write every correction word and FIR set that the
 channel's segments use before it enables the channel. A coefficient access
 to an enabled or busy channel completes with PSLVERR.
 
-12 Not checked
+13 Not checked
 ==============
 
 The items below were not checked in run ``closure-3``.

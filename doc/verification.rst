@@ -690,3 +690,73 @@ A difference of 0.5 ps or more, a port missing from either side, a session
 that fails, an unparsed line or a message that only the plain file gives
 fails the check. ``HANDOFF_SDC_FILES`` names another folder of plain files
 to time.
+
+8 Release 1.3 ECO
+=================
+
+Release 1.3 is verified against the patched sources that ``make eco-src``
+writes into ``build/eco/src/`` from the frozen files and the patches of
+``eco/``. The target fails when a patch does not apply exactly, writes the
+output vectors again with the patched model and runs the model's own cases,
+of which all 18 passed on the present copy. The checks of the ECO are
+listed below.
+
+.. table:: Checks of the release 1.3 ECO
+
+   ======================== ================================================= ====================================
+   Check                    Content                                           Result
+   ======================== ================================================= ====================================
+   directed cases on the    the ECO's bench on the netlists of both ECO       none of the 89 cases fails
+   ECO netlists             layouts (``make check-eco-cases``)
+   directed cases on the    the same bench on the frozen 1.2 netlists         exactly the expected 17 fail: the
+   1.2 netlists             (``CASES_EXPECT=1.2``)                            -32768, tie, -32769 and widest
+                                                                              negative cases of each channel, and
+                                                                              the ID read (0x4551_0100)
+   equivalence              each level's ECO netlist against the patched RTL  passed at both levels (run
+                            synthesized again (``make synth-eco``)            ``eco-1``)
+   frozen check             base layers, ports, pins, pin order, outline,     passed at both levels, cells added,
+                            clock tree and held layers against the rebuilt    removed, resized and moved 0, nets
+                            1.2 database, with goals on cells and rerouted    rerouted 43 and 7 (run ``eco-1``)
+                            nets
+   changed masks            every GDS layer of each level's 1.2 and ECO       only Metal1 to Metal4 and Via1 to
+                            layouts (``make check-masks``)                    Via3 differ at both levels
+   ======================== ================================================= ====================================
+
+The directed cases are listed in the specification, Section 14. The cases
+that pass on both releases (-32767, +32767 and above the range, and
+-32768 + 2^k for k from 1 to 14) guard against a clip that is too wide or a
+tap that is missed. The run on the frozen netlists shows that the bench
+tells the two releases apart. Both case runs took 13 s together.
+
+8.1 Changed masks
+-----------------
+
+``scripts/check_masks.py`` runs in KLayout's batch mode and reads both GDS
+of a level with the PDK's layer properties file for the layer names. It
+matches cells by name and instances by cell, placement and array, and from
+them finds the windows outside which both layouts are equal: the shapes and
+texts of a cell that differ, the instances in one layout only, and the
+windows of matched instances placed. Inside the windows every layer is
+compared flat by exclusive OR, and every text by string and place. The
+check fails if a layer other than the drawing, pin, label and text layers
+of Metal1 to Metal4 and Via1 to Via3 differs, if a GDS cannot be read, if
+the top cells differ, or if no layer differs at all. It writes its table to
+``build/eco/masks/LEVEL.txt``, and took 19 s on the partition and 44 s on
+the top.
+
+The windowed comparison gave the same polygon counts and areas as an
+exclusive OR of the whole hierarchy, which was run on every layer of the
+partition and on the changed layers and Metal5 of the top, where it took
+142 s. The check was seen to fail on the inputs below.
+
+.. table:: Bad inputs of check-masks
+
+   ========================================================= =================================================
+   Input                                                     Failure
+   ========================================================= =================================================
+   the partition's ECO GDS with one 1 x 1 um Metal5 box      67/0 Metal5.drawing differs (1 polygon,
+   added to its top cell                                     0.732 um2), held
+   a missing file, and a text file named as GDS              the GDS cannot be read
+   the partition's 1.2 GDS given as both files               the two layouts are equal on every layer
+   the top's ECO GDS given as the partition's                top cells differ
+   ========================================================= =================================================

@@ -16,6 +16,11 @@ KIT_PREFIX = "sg13g2_"
 SUPPLY_USES = ("POWER", "GROUND")
 CELLS_WIDTH = 34
 NUMBERS = ("no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine")
+PINS_WIDTH = 60
+
+# A spare flop's clock joins its domain's tree when it is placed, so that
+# pin does not count towards use.
+CLOCK_PINS = ("CLK",)
 
 # Placement of a block as (x, y) of its own mapped to the level's, before
 # the shift that brings its lower-left corner to the placed point
@@ -63,24 +68,47 @@ def clock_root(layout, macros, net, pins):
     raise MapError(f"{layout['path']}: clock trace loops at {plain(net)}")
 
 
+# Pins and nets of a spare cell that an ECO has taken, or None while it
+# is free: an input other than the clock off the tie nets, or an output on
+# a net with other pins
+def spare_use(layout, macro, name, pins, tie_nets):
+    inputs = sorted(pin for pin in signal_pins(macro, "INPUT") if pin not in CLOCK_PINS)
+    outputs = sorted(signal_pins(macro, "OUTPUT"))
+    taken = any(pins.get((name, pin)) not in tie_nets for pin in inputs)
+    taken = taken or any(len(layout["nets"].get(pins.get((name, pin)), [])) > 1 for pin in outputs)
+    if not taken:
+        return None
+    return [(pin, plain(pins[(name, pin)]) if (name, pin) in pins else "open") for pin in inputs + outputs]
+
+
 def group_rows(layout, macros):
     groups = spare_groups(layout)
     missing = sorted({component[0] for members in groups.values() for _, _, component in members} - set(macros))
     if missing:
         raise MapError(f"spare masters in none of the LEFs: {', '.join(missing)}")
     pins = {(instance, pin): net for net, connections in layout["nets"].items() for instance, pin in connections}
+    ties = {name for members in groups.values() for name, role, _ in members if TIE_NAME.fullmatch(role)}
+    tie_nets = {net for net, connections in layout["nets"].items()
+                if any(instance in ties for instance, _ in connections)}
 
     rows = []
     for number, members in sorted(groups.items()):
         counts = Counter()
-        ties = 0
+        tie_count = 0
         boxes = []
         clocks = []
+        used = []
+        free = Counter()
         for name, role, component in members:
             if TIE_NAME.fullmatch(role):
-                ties += 1
+                tie_count += 1
             else:
                 counts[component[0].removeprefix(KIT_PREFIX)] += 1
+                usage = spare_use(layout, macros[component[0]], name, pins, tie_nets)
+                if usage:
+                    used.append((name, component[0].removeprefix(KIT_PREFIX), usage))
+                else:
+                    free[component[0].removeprefix(KIT_PREFIX)] += 1
             boxes.append(footprint(component, macros, layout["dbu"]))
             if (name, "CLK") in pins:
                 clocks.append(pins[(name, "CLK")])
@@ -88,15 +116,16 @@ def group_rows(layout, macros):
             raise MapError(f"{layout['path']}: group {number:02d} has no cell on a clock net")
         tie_master = {component[0] for _, role, component in members if TIE_NAME.fullmatch(role)}
         cells = [f"{count} {master}" for master, count in sorted(counts.items())]
-        if ties:
-            cells.append(f"{ties} {'/'.join(sorted(master.removeprefix(KIT_PREFIX) for master in tie_master))}")
+        if tie_count:
+            cells.append(f"{tie_count} {'/'.join(sorted(master.removeprefix(KIT_PREFIX) for master in tie_master))}")
         centre = (sum(box[0] + box[2] for box in boxes) / 2 / len(boxes),
                   sum(box[1] + box[3] for box in boxes) / 2 / len(boxes))
         outline = (min(box[0] for box in boxes), min(box[1] for box in boxes),
                    max(box[2] for box in boxes), max(box[3] for box in boxes))
         roots = [clock_root(layout, macros, net, pins) for net in clocks]
         rows.append({"number": number, "cells": cells, "count": len(members), "centre": centre,
-                     "box": outline, "clocks": clocks, "roots": roots})
+                     "box": outline, "clocks": clocks, "roots": roots, "gates": sum(counts.values()),
+                     "used": sorted(used), "free": free})
     return rows
 
 
@@ -130,6 +159,10 @@ def partition_offsets(top, channel, macros):
 # ==========================================================================
 # Document
 # ==========================================================================
+
+def count_word(count):
+    return NUMBERS[count] if count < len(NUMBERS) else str(count)
+
 
 def literal(text):
     return f"``{text}``"
@@ -176,7 +209,7 @@ def simple_table(caption, header, rows):
 
 
 def group_table(caption, rows):
-    header = ["Group", "Cells", "Centre (um)", "Box (um)", "Clock net", "Clock root"]
+    header = ["Group", "Cells", "Used", "Centre (um)", "Box (um)", "Clock net", "Clock root"]
     body = []
     for row in rows:
         x0, y0, x1, y1 = row["box"]
@@ -188,17 +221,35 @@ def group_table(caption, rows):
                 instance, pin = driver
                 roots += [literal(plain(net)), f"({literal(plain(instance))} {pin})"]
         body.append([[literal(f"spare_g{row['number']:02d}")], item_lines(row["cells"], CELLS_WIDTH),
+                     [f"{len(row['used'])} of {row['gates']}"],
                      [f"{row['centre'][0]:.2f}, {row['centre'][1]:.2f}"],
                      [f"{x0:.2f}, {y0:.2f}", f"{x1:.2f}, {y1:.2f}"],
                      [literal(plain(net)) for net in row["clocks"]], roots])
     return simple_table(caption, header, body)
 
 
-def write_document(path, sources, channel, top, channel_rows, top_rows, offsets):
+def used_table(caption, rows):
+    body = []
+    for row in rows:
+        for name, master, usage in row["used"]:
+            pins = [f"{pin} {literal(net)}" for pin, net in usage]
+            body.append([[literal(plain(name))], [master], item_lines(pins, PINS_WIDTH)])
+    return simple_table(caption, ["Cell", "Master", "Pins and nets"], body)
+
+
+def free_table(caption, levels):
+    masters = sorted({master for _, rows in levels for row in rows for master in row["free"]})
+    body = [[[master]] + [[str(sum(row["free"][master] for row in rows))] for _, rows in levels]
+            for master in masters]
+    body.append([["all"]] + [[str(sum(sum(row["free"].values()) for row in rows))] for _, rows in levels])
+    return simple_table(caption, ["Master"] + [name for name, _ in levels], body)
+
+
+def write_document(path, sources, target, channel, top, channel_rows, top_rows, offsets):
     channel_name, top_name = channel["design"], top["design"]
     counts = sorted({row["count"] for row in channel_rows + top_rows})
     each = f"{counts[0]} cells" if len(counts) == 1 else f"between {counts[0]} and {counts[-1]} cells"
-    copies = NUMBERS[len(offsets)] if len(offsets) < len(NUMBERS) else str(len(offsets))
+    copies = count_word(len(offsets))
     lines = [
         ".. " + "=" * 76,
         f".. {os.path.basename(path)}",
@@ -208,7 +259,7 @@ def write_document(path, sources, channel, top, channel_rows, top_rows, offsets)
     ]
     lines += [f".. {line}" for line in paragraph(
         f"Generated by scripts/spare_table.py from {sources[0]} and {sources[1]}. Do not edit this file. "
-        "It is written again by make spare-table.")[:-1]]
+        f"It is written again by make {target}.")[:-1]]
     lines += [
         "",
         "=" * 24,
@@ -231,6 +282,10 @@ def write_document(path, sources, channel, top, channel_rows, top_rows, offsets)
         "the net at the flop's CLK pin. The clock root is found by tracing that net back through buffers "
         "and inverters, and is given with its driver.")
     lines += paragraph(
+        "A spare cell is used when one of its inputs, other than the flop's clock, is on a net that no tie "
+        "cell drives, or when its output drives a net. The column Used counts the used cells of a group "
+        "against its cells other than the tie cells.")
+    lines += paragraph(
         f"The coordinates of {literal(channel_name)} are the partition's own, so they hold for each of its "
         f"{copies} copies. Table 1 lists where each copy is placed in {literal(top_name)}, and the point of "
         "the top at which a point (x, y) of the partition lies.")
@@ -248,6 +303,30 @@ def write_document(path, sources, channel, top, channel_rows, top_rows, offsets)
     lines += ["3 Top", "=====", ""]
     lines += paragraph(f"Table 3 lists the {len(top_rows)} spare groups of {literal(top_name)}.")
     lines += group_table(f"Spare groups of {top_name}", top_rows)
+
+    lines += ["4 Used spare cells", "==================", ""]
+    levels = ((channel_name, channel_rows), (top_name, top_rows))
+    used = {name: sum(len(row["used"]) for row in rows) for name, rows in levels}
+    if not any(used.values()):
+        lines += paragraph("No spare cell is used in these layouts.")
+    else:
+        number = 4
+        for name, rows in levels:
+            if not used[name]:
+                lines += paragraph(f"No spare cell of {literal(name)} is used.")
+                continue
+            groups = [row for row in rows if row["used"]]
+            lines += paragraph(
+                f"Table {number} lists the {used[name]} used cells of {literal(name)}, in "
+                f"{count_word(len(groups))} group{'s' if len(groups) > 1 else ''}, with every signal pin and "
+                "its net.")
+            lines += used_table(f"Used spare cells of {name}", rows)
+            number += 1
+    free = {name: sum(sum(row["free"].values()) for row in rows) for name, rows in levels}
+    lines += paragraph(
+        f"The cells left free for a later ECO are counted by master below, {free[channel_name]} in the "
+        f"partition and {free[top_name]} in the top.")
+    lines += free_table("Free spare cells", levels)
 
     os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
     with open(path, "w") as handle:
@@ -268,6 +347,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], required=True,
                         help="LEF of the cells, macros and partitions, repeatable")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
+    parser.add_argument("--target", default="spare-table", help="make target named as the file's writer")
     args = parser.parse_args()
 
     try:
@@ -281,11 +361,16 @@ def main():
         print(f"FAIL spare-table: {error}")
         return 1
 
-    write_document(args.out, (args.channel_def, args.top_def), channel, top, channel_rows, top_rows, offsets)
+    write_document(args.out, (args.channel_def, args.top_def), args.target, channel, top, channel_rows, top_rows,
+                   offsets)
     for design, rows in ((channel["design"], channel_rows), (top["design"], top_rows)):
         roots = Counter(plain(net) for row in rows for net, _ in row["roots"])
         print(f"{design}: {len(rows)} spare groups, {sum(row['count'] for row in rows)} cells, clock roots "
               + ", ".join(f"{net} ({count})" for net, count in sorted(roots.items())))
+        used = [name for row in rows for name, _, _ in row["used"]]
+        groups = [f"{row['number']:02d}" for row in rows if row["used"]]
+        print(f"  {len(used)} used, {sum(sum(row['free'].values()) for row in rows)} free"
+              + (f", used in groups {' '.join(groups)}" if groups else ""))
     for name, orient, placed, _, _ in offsets:
         print(f"  {name} {orient} at {placed[0]:.2f} {placed[1]:.2f}")
     print(f"wrote {args.out}")
