@@ -17,6 +17,24 @@ eq_channel,setup_slack_ns,0.394667
 eq_channel,synth_cells,18731
 eq_channel,timed_endpoints,31092
 eq_channel,wire_length_um,1.00788e+06
+eq_channel_eco,bench_full_load_from_ns,40409.4
+eq_channel_eco,bench_full_load_to_ns,92688.9
+eq_channel_eco,bench_latency_cycles,35
+eq_channel_eco,bench_msps,560.1
+eq_channel_eco,bench_out_msps,548.1
+eq_channel_eco,bench_whole_msps,417
+eq_channel_eco,cell_area_um2,375153
+eq_channel_eco,core_area_um2,1.05226e+06
+eq_channel_eco,die_area_um2,1.06466e+06
+eq_channel_eco,excepted_endpoints,0
+eq_channel_eco,exceptions,2
+eq_channel_eco,hold_slack_ns,0.024948
+eq_channel_eco,period_ns,7.142
+eq_channel_eco,power_mw,40.2702
+eq_channel_eco,setup_slack_ns,0.394666
+eq_channel_eco,synth_cells,18723
+eq_channel_eco,timed_endpoints,31092
+eq_channel_eco,wire_length_um,1.00972e+06
 urial_eq,bench_full_load_from_ns,40409.4
 urial_eq,bench_full_load_to_ns,92688.9
 urial_eq,bench_latency_cycles,35
@@ -36,3 +54,22 @@ urial_eq,setup_slack_ns,0.129501
 urial_eq,synth_cells,11062
 urial_eq,timed_endpoints,47186
 urial_eq,wire_length_um,2.18015e+06
+urial_eq_eco,bench_full_load_from_ns,40409.4
+urial_eq_eco,bench_full_load_to_ns,92688.9
+urial_eq_eco,bench_latency_cycles,35
+urial_eq_eco,bench_msps,560.1
+urial_eq_eco,bench_out_msps,548.1
+urial_eq_eco,bench_whole_msps,417
+urial_eq_eco,cell_area_um2,431836
+urial_eq_eco,core_area_um2,953816
+urial_eq_eco,die_area_um2,5.62726e+06
+urial_eq_eco,excepted_endpoints,16916
+urial_eq_eco,exceptions,13
+urial_eq_eco,hold_slack_ns,0.045101
+urial_eq_eco,max_delays_ns,77.142
+urial_eq_eco,period_ns,7.142
+urial_eq_eco,power_mw,187.568
+urial_eq_eco,setup_slack_ns,0.112324
+urial_eq_eco,synth_cells,11095
+urial_eq_eco,timed_endpoints,47186
+urial_eq_eco,wire_length_um,2.18049e+06
