@@ -115,21 +115,30 @@ signoff-1.2:
 # ==========================================================================
 
 HANDOFF   ?= build/handoff
-TOP_VIEWS := build/urial_eq/views
+
+# Release 1.3 hands off the ECO databases. HANDOFF_BUILD=build gives the
+# frozen release 1.2 views instead.
+HANDOFF_BUILD ?= build/eco
+TOP_VIEWS     := $(HANDOFF_BUILD)/urial_eq/views
 
 # The top's own views, one corner a session as for the partition, each on
 # its corner's parasitics
-TOP_VIEW_SPEF_slow := build/urial_eq/final/urial_eq_slow.spef
-TOP_VIEW_SPEF_typ  := build/urial_eq/final/urial_eq.spef
-TOP_VIEW_SPEF_fast := build/urial_eq/final/urial_eq_fast.spef
+TOP_VIEW_DB        := $(HANDOFF_BUILD)/urial_eq/final/urial_eq.odb
+TOP_VIEW_SPEF_slow := $(HANDOFF_BUILD)/urial_eq/final/urial_eq_slow.spef
+TOP_VIEW_SPEF_typ  := $(HANDOFF_BUILD)/urial_eq/final/urial_eq.spef
+TOP_VIEW_SPEF_fast := $(HANDOFF_BUILD)/urial_eq/final/urial_eq_fast.spef
+
+# Views of a level as name=source. The nominal SPEF is the typical corner's.
+HANDOFF_VIEWS_eq_channel := $(HANDOFF_BUILD)/eq_channel/abstract
+HANDOFF_VIEWS_urial_eq   := $(TOP_VIEWS)
 
 define top_view
-$(TOP_VIEWS)/urial_eq_$(1).lib: build/urial_eq/final/urial_eq.odb $(TOP_VIEW_SPEF_$(1)) \
-        build/eq_channel/abstract/eq_channel_$(1).lib flow/urial_eq/views.tcl constraints/urial_eq.sdc
+$(TOP_VIEWS)/urial_eq_$(1).lib: $(TOP_VIEW_DB) $(TOP_VIEW_SPEF_$(1)) \
+        $(HANDOFF_VIEWS_eq_channel)/eq_channel_$(1).lib flow/urial_eq/views.tcl constraints/urial_eq.sdc
 	mkdir -p $(TOP_VIEWS)
 	URIAL_VIEW_CORNER=$(1) URIAL_VIEW_DIR=$(TOP_VIEWS) URIAL_VIEW_LIBS="$(call urial_corner_libs,$(1))" \
-	    URIAL_VIEW_CHANNEL_LIB=build/eq_channel/abstract/eq_channel_$(1).lib \
-	    URIAL_VIEW_DB=build/urial_eq/final/urial_eq.odb URIAL_VIEW_SPEF=$(TOP_VIEW_SPEF_$(1)) \
+	    URIAL_VIEW_CHANNEL_LIB=$(HANDOFF_VIEWS_eq_channel)/eq_channel_$(1).lib \
+	    URIAL_VIEW_DB=$(TOP_VIEW_DB) URIAL_VIEW_SPEF=$(TOP_VIEW_SPEF_$(1)) \
 	    $(PNR) -threads $(THREADS) -no_splash -exit -log $(TOP_VIEWS)/views_$(1).log flow/urial_eq/views.tcl \
 	    > /dev/null 2>&1 || { tail -30 $(TOP_VIEWS)/views_$(1).log; exit 1; }
 	@test -s $$@ || { echo "views $(1): no Liberty written"; exit 1; }
@@ -139,20 +148,26 @@ $(foreach corner,slow typ fast,$(eval $(call top_view,$(corner))))
 
 views-urial_eq: $(foreach corner,slow typ fast,$(TOP_VIEWS)/urial_eq_$(corner).lib)
 
-# Views of a level as name=source. The nominal SPEF is the typical corner's.
-HANDOFF_VIEWS_eq_channel := build/eq_channel/abstract
-HANDOFF_VIEWS_urial_eq   := $(TOP_VIEWS)
-
-handoff_views = $(1)/$(1).gds=build/$(1)/final/$(1).gds \
+handoff_views = $(1)/$(1).gds=$(HANDOFF_BUILD)/$(1)/final/$(1).gds \
     $(1)/$(1).lef=$(HANDOFF_VIEWS_$(1))/$(1).lef \
     $(foreach corner,slow typ fast,$(1)/$(1)_$(corner).lib=$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib) \
-    $(1)/$(1).v=build/$(1)/final/$(1).v \
-    $(1)/$(1)_slow.spef=build/$(1)/final/$(1)_slow.spef \
-    $(1)/$(1)_typ.spef=build/$(1)/final/$(1).spef \
-    $(1)/$(1)_fast.spef=build/$(1)/final/$(1)_fast.spef \
-    $(1)/$(1).def=build/$(1)/final/$(1).def \
+    $(1)/$(1).v=$(HANDOFF_BUILD)/$(1)/final/$(1).v \
+    $(1)/$(1)_slow.spef=$(HANDOFF_BUILD)/$(1)/final/$(1)_slow.spef \
+    $(1)/$(1)_typ.spef=$(HANDOFF_BUILD)/$(1)/final/$(1).spef \
+    $(1)/$(1)_fast.spef=$(HANDOFF_BUILD)/$(1)/final/$(1)_fast.spef \
+    $(1)/$(1).def=$(HANDOFF_BUILD)/$(1)/final/$(1).def \
     $(1)/$(1).sdc=constraints/$(1).sdc \
     $(1)/$(1).limits.toml=signoff/$(1).limits.toml
+
+# The RTL, model, testbench and vectors that the 1.3 netlists carry out:
+# the frozen files with the eco/ patches applied, so that a chip-level
+# bench simulates what the netlists do
+HANDOFF_SOURCE_DIR := build/eco/src
+HANDOFF_SOURCES     = $(foreach file,$(notdir $(wildcard rtl/*.v)),rtl/$(file)=$(HANDOFF_SOURCE_DIR)/rtl/$(file)) \
+    $(foreach file,$(notdir $(wildcard model/*.py)),model/$(file)=$(HANDOFF_SOURCE_DIR)/model/$(file)) \
+    tb/urial_eq_tb.sv=$(HANDOFF_SOURCE_DIR)/tb/urial_eq_tb.sv \
+    $(foreach file,vectors_config.hex vectors_input.hex vectors_output.hex,tests/cases/$(file)=$(HANDOFF_SOURCE_DIR)/tests/cases/$(file)) \
+    $(foreach file,$(notdir $(wildcard eco/*.diff)),eco/$(file)=eco/$(file))
 
 # Reports of the project's scripts on this build
 HANDOFF_REPORTS := $(foreach run,workload one_channel idle,reports/power_$(run).txt=$(CHECK_BUILD)/power/$(run)_report.txt) \
@@ -183,9 +198,9 @@ HANDOFF_SDCS        := $(foreach level,eq_channel urial_eq,$(foreach mode,$(HAND
 
 # Each corner on the kit's libraries and its own parasitics, the typical
 # one on the nominal extraction, and the top with the partition's view
-handoff_spef = build/$(1)/final/$(1)$(if $(filter typ,$(2)),,_$(2)).spef
+handoff_spef = $(HANDOFF_BUILD)/$(1)/final/$(1)$(if $(filter typ,$(2)),,_$(2)).spef
 handoff_libs = $(call urial_corner_libs,$(2)) $(if $(filter urial_eq,$(1)),$(HANDOFF_VIEWS_eq_channel)/eq_channel_$(2).lib)
-handoff_sdc_levels = $(foreach level,eq_channel urial_eq,--level $(level) constraints/$(level).sdc build/$(level)/final/$(level).odb \
+handoff_sdc_levels = $(foreach level,eq_channel urial_eq,--level $(level) constraints/$(level).sdc $(HANDOFF_BUILD)/$(level)/final/$(level).odb \
     $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(level) $(corner) $(call handoff_spef,$(level),$(corner)) \
     $(call handoff_libs,$(level),$(corner)))) $(foreach mode,$(HANDOFF_SDC_MODES),--mode $(mode))
 
@@ -198,9 +213,10 @@ endef
 
 # The scripts run again here, so that every report comes from the views
 # being handed off and none is left from an older build.
-handoff: gds-eq_channel abstract-eq_channel gds-urial_eq final-urial_eq views-urial_eq spef-eq_channel spef-urial_eq
-	$(MAKE) --no-print-directory check-scan check-capture check-power check-ir check-bist
-	$(MAKE) --no-print-directory handoff-files
+# The ECO's script settings point every report at the ECO databases.
+handoff: eco-src eco-eq_channel eco-urial_eq views-urial_eq
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-scan check-capture check-power check-ir check-bist
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) handoff-files
 
 # Collection alone, from whatever the build folder holds. A table that
 # cannot be written is left out, and the manifest step then fails on it
@@ -221,10 +237,11 @@ handoff-files:
 	-$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_SDC_FILES=$(HANDOFF)
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) \
-	    $(foreach pair,$(call handoff_views,eq_channel) $(call handoff_views,urial_eq) $(HANDOFF_REPORTS),--file $(pair)) \
+	    $(foreach pair,$(call handoff_views,eq_channel) $(call handoff_views,urial_eq) $(HANDOFF_REPORTS) \
+	        $(HANDOFF_SOURCES),--file $(pair)) \
 	    $(foreach table,$(HANDOFF_TABLES) $(HANDOFF_SDCS),--made $(table)) \
-	    --signoff eq_channel $(CHANNEL_SIGNOFF_OUT)/report.json build/eq_channel/final/eq_channel.gds \
-	    --signoff urial_eq $(TOP_SIGNOFF_OUT)/report.json build/urial_eq/final/urial_eq.gds
+	    --signoff eq_channel $(CHANNEL_SIGNOFF_OUT)/report.json $(HANDOFF_BUILD)/eq_channel/final/eq_channel.gds \
+	    --signoff urial_eq $(TOP_SIGNOFF_OUT)/report.json $(HANDOFF_BUILD)/urial_eq/final/urial_eq.gds
 
 # --------------------------------------------------------------------------
 # Hand-off constraints

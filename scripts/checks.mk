@@ -3,11 +3,12 @@
 # Project sign-off scripts beside the sign-off command
 # ==========================================================================
 
-.PHONY: check-scripts check-scan check-capture check-xprop check-flat-timing check-power check-ir check-bist check-floorplan
+.PHONY: check-scripts check-scan check-capture check-xprop check-flat-timing check-power check-ir check-bist check-floorplan \
+        check-antenna-eq_channel check-scripts-eco
 
 include flow/urial_eq/final_checks.mk
 
-CHECK_BUILD := build/scripts
+CHECK_BUILD ?= build/scripts
 
 # ==========================================================================
 # Final views
@@ -73,9 +74,10 @@ check-capture:
 XPROP_TOP_NETLIST     ?=
 XPROP_CHANNEL_NETLIST ?=
 XPROP_REPLACE         ?=
+XPROP_DESIGN          ?= designs/urial_eq.json
 
 check-xprop:
-	$(PYTHON) scripts/check_xprop.py --design designs/urial_eq.json --bench tests/xprop_tb.sv \
+	$(PYTHON) scripts/check_xprop.py --design $(XPROP_DESIGN) --bench tests/xprop_tb.sv \
 	    --out $(CHECK_BUILD)/xprop $(foreach pair,$(XPROP_REPLACE),--replace $(pair)) \
 	    $(if $(XPROP_TOP_NETLIST),--top-netlist $(XPROP_TOP_NETLIST)) \
 	    $(if $(XPROP_CHANNEL_NETLIST),--channel-netlist $(XPROP_CHANNEL_NETLIST))
@@ -95,8 +97,11 @@ TIMING_CHANNEL_FAST_SPEF ?= $(CHANNEL_FAST_SPEF)
 TIMING_NO_PARASITICS     ?=
 
 # The corner files are written first, and a corner file given on the
-# command line that is missing fails the script.
-check-flat-timing: spef-eq_channel spef-urial_eq
+# command line that is missing fails the script. TIMING_SPEF_RULES is left
+# empty when another flow has written the corner files.
+TIMING_SPEF_RULES        ?= spef-eq_channel spef-urial_eq
+
+check-flat-timing: $(TIMING_SPEF_RULES)
 	$(PYTHON) scripts/check_flat_timing.py --router "$(CHECK_ROUTER)" \
 	    --top $(TIMING_TOP_NETLIST) --channel $(TIMING_CHANNEL_NETLIST) \
 	    --top-spef slow=$(TIMING_TOP_SLOW_SPEF) --top-spef fast=$(TIMING_TOP_FAST_SPEF) \
@@ -113,6 +118,7 @@ POWER_CHANNEL_NETLIST ?= $(CHANNEL_FINAL_NETLIST)
 POWER_TOP_SPEF        ?= $(TOP_PARASITICS)
 POWER_CHANNEL_SPEF    ?= $(CHANNEL_PARASITICS)
 POWER_NO_PARASITICS   ?=
+POWER_BENCH           ?= tb/urial_eq_tb.sv
 
 # Testbench runs behind the three figures
 POWER_FULL_TEST       ?= workload
@@ -123,7 +129,7 @@ check-power:
 	$(PYTHON) scripts/check_power.py --router "$(CHECK_ROUTER)" \
 	    --top $(POWER_TOP_NETLIST) --channel $(POWER_CHANNEL_NETLIST) \
 	    --top-spef $(POWER_TOP_SPEF) --channel-spef $(POWER_CHANNEL_SPEF) \
-	    --bench tb/urial_eq_tb.sv --window tests/power_window.sv \
+	    --bench $(POWER_BENCH) --window tests/power_window.sv \
 	    --sdc constraints/urial_eq.sdc --out $(CHECK_BUILD)/power \
 	    --test workload=$(POWER_FULL_TEST) --test one_channel=$(POWER_ONE_TEST) --test idle=$(POWER_IDLE_TEST) \
 	    $(if $(POWER_NO_PARASITICS),--no-parasitics)
@@ -187,10 +193,11 @@ spare-table:
 
 BIST_TOP_NETLIST     ?= $(TOP_FINAL_NETLIST)
 BIST_CHANNEL_NETLIST ?= $(CHANNEL_FINAL_NETLIST)
+BIST_BENCH           ?= tb/urial_eq_tb.sv
 
 check-bist:
 	$(PYTHON) scripts/check_bist.py --top $(BIST_TOP_NETLIST) --channel $(BIST_CHANNEL_NETLIST) \
-	    --bench tb/urial_eq_tb.sv --monitor tests/bist_monitor.sv --out $(CHECK_BUILD)/bist
+	    --bench $(BIST_BENCH) --monitor tests/bist_monitor.sv --out $(CHECK_BUILD)/bist
 
 # ==========================================================================
 # Utilization, channels and spare groups
@@ -198,6 +205,7 @@ check-bist:
 
 FLOORPLAN_CHANNEL_DEF ?= $(CHANNEL_FINAL_DEF)
 FLOORPLAN_TOP_DEF     ?= $(TOP_FINAL_DEF)
+FLOORPLAN_CHANNEL_LEF ?= $(URIAL_CHANNEL_LEF)
 
 # Set to 1 to run the checks on damaged copies of both DEFs instead
 FLOORPLAN_SELF_TEST   ?=
@@ -206,12 +214,8 @@ check-floorplan:
 	$(PYTHON) scripts/check_final_floorplan.py --channel-def $(FLOORPLAN_CHANNEL_DEF) --top-def $(FLOORPLAN_TOP_DEF) \
 	    --channel-settings flow/eq_channel/settings.mk --top-settings flow/urial_eq/settings.mk \
 	    --spare-settings flow/spares.mk \
-	    --channel-lef $(URIAL_CHANNEL_LEF) $(foreach lef,$(CHANNEL_CELL_LEF) $(CHANNEL_MACRO_LEFS),--lef $(lef)) \
+	    --channel-lef $(FLOORPLAN_CHANNEL_LEF) $(foreach lef,$(CHANNEL_CELL_LEF) $(CHANNEL_MACRO_LEFS),--lef $(lef)) \
 	    $(if $(FLOORPLAN_SELF_TEST),--self-test)
-
-# ==========================================================================
-# All scripts
-# ==========================================================================
 
 # ==========================================================================
 # Drawing grid outside the kit's macros
@@ -232,6 +236,32 @@ check-offgrid: $(OFFGRID_GDS)
 	klayout -b -r scripts/check_offgrid.py -rd gds=$(OFFGRID_GDS) -rd macros="$(OFFGRID_MACROS)" \
 	    -rd report=$(CHECK_BUILD)/offgrid/report.txt
 
+# ==========================================================================
+# Stricter antenna check of the partition alone
+# ==========================================================================
+
+# The top's stricter deck and limit on the partition's own GDS. A report
+# left from an earlier run is removed first, so that a deck that stops
+# leaves none to be judged. Shown to fail on a GDS of one gate under a
+# 149 um Metal2 wire (ratio 299.6).
+CHANNEL_ANTENNA_GDS ?= build/eq_channel/final/eq_channel.gds
+CHANNEL_ANTENNA_OUT ?= $(CHECK_BUILD)/antenna_eq_channel
+
+check-antenna-eq_channel: $(URIAL_ANTENNA_DECK) $(CHANNEL_ANTENNA_GDS)
+	@mkdir -p $(CHANNEL_ANTENNA_OUT)
+	@rm -f $(CHANNEL_ANTENNA_OUT)/eq_channel.lyrdb $(CHANNEL_ANTENNA_OUT)/verdict.txt
+	klayout -b -r $(URIAL_ANTENNA_DECK) -rd input=$(abspath $(CHANNEL_ANTENNA_GDS)) -rd topcell=eq_channel \
+	    -rd report=$(abspath $(CHANNEL_ANTENNA_OUT))/eq_channel.lyrdb -rd report_ratio=$(URIAL_ANTENNA_MARKED) \
+	    -rd threads=$(THREADS) \
+	    > $(CHANNEL_ANTENNA_OUT)/deck.log 2>&1 || { tail -20 $(CHANNEL_ANTENNA_OUT)/deck.log; echo "FAIL antenna: the deck stopped"; exit 1; }
+	@$(PYTHON) $(URIAL_FLOW)/antenna.py judge $(CHANNEL_ANTENNA_OUT)/eq_channel.lyrdb \
+	    --rules $(URIAL_KIT_DECKS)/sg13g2_tech_default.json --limit $(URIAL_ANTENNA_LIMIT) \
+	    > $(CHANNEL_ANTENNA_OUT)/verdict.txt; status=$$?; cat $(CHANNEL_ANTENNA_OUT)/verdict.txt; exit $$status
+
+# ==========================================================================
+# All scripts
+# ==========================================================================
+
 # The stricter antenna deck on the top's GDS comes last, since it takes
 # about a quarter of an hour.
 CHECK_SCRIPTS := check-scan check-capture check-xprop check-flat-timing check-power check-ir check-bist check-floorplan \
@@ -247,3 +277,47 @@ check-scripts:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-scripts:$$failed"; exit 1; fi; \
 	echo "PASS check-scripts"
+
+# ==========================================================================
+# Release 1.3 ECO databases
+# ==========================================================================
+
+# The same scripts on the ECO's final views and sign-off runs, with the
+# patched testbench and RTL, since the frozen bench expects the outputs of
+# release 1.2. ECO_INNER leaves out the ECO flow's rules, so that nothing
+# is rebuilt here and a missing file fails its script. Both layout build
+# folders point at scratch folders, to avoid writing the lead checks'
+# copies and the stricter deck into the release 1.2 build.
+ECO_CHECK_BUILD   := build/eco/scripts
+ECO_CHECK_CHANNEL := build/eco/eq_channel/final/eq_channel
+ECO_CHECK_TOP     := build/eco/urial_eq/final/urial_eq
+ECO_CHECK_VIEWS   := build/eco/eq_channel/abstract
+ECO_CHECK_BENCH   := build/eco/src/tb/urial_eq_tb.sv
+
+ECO_CHECK_SETTINGS := CHECK_BUILD=$(ECO_CHECK_BUILD) ECO_INNER=1 \
+    EQ_CHANNEL_BUILD=$(ECO_CHECK_BUILD)/eq_channel URIAL_BUILD=$(ECO_CHECK_BUILD)/urial_eq \
+    CHANNEL_FINAL_NETLIST=$(ECO_CHECK_CHANNEL).v TOP_FINAL_NETLIST=$(ECO_CHECK_TOP).v \
+    CHANNEL_PARASITICS=$(ECO_CHECK_CHANNEL).spef TOP_PARASITICS=$(ECO_CHECK_TOP).spef \
+    CHANNEL_SLOW_SPEF=$(ECO_CHECK_CHANNEL)_slow.spef CHANNEL_FAST_SPEF=$(ECO_CHECK_CHANNEL)_fast.spef \
+    TOP_SLOW_SPEF=$(ECO_CHECK_TOP)_slow.spef TOP_FAST_SPEF=$(ECO_CHECK_TOP)_fast.spef TIMING_SPEF_RULES= \
+    CHANNEL_SIGNOFF_OUT=build/eco/signoff_eq_channel TOP_SIGNOFF_OUT=build/eco/signoff_urial_eq \
+    CHANNEL_FINAL_DEF=$(ECO_CHECK_CHANNEL).def TOP_FINAL_DEF=$(ECO_CHECK_TOP).def \
+    URIAL_FINAL_VIEWS=$(ECO_CHECK_VIEWS) FLOORPLAN_CHANNEL_LEF=$(ECO_CHECK_VIEWS)/eq_channel.lef \
+    POWER_BENCH=$(ECO_CHECK_BENCH) BIST_BENCH=$(ECO_CHECK_BENCH) XPROP_DESIGN=designs/urial_eq_eco.json \
+    CHANNEL_LEAD_DB=$(ECO_CHECK_CHANNEL).odb URIAL_LEAD_DB=$(ECO_CHECK_TOP).odb URIAL_LEAD_SPEF=$(ECO_CHECK_TOP)_slow.spef \
+    OFFGRID_GDS=$(ECO_CHECK_TOP).gds URIAL_ANTENNA_GDS=$(ECO_CHECK_TOP).gds \
+    URIAL_ANTENNA_OUT=$(ECO_CHECK_BUILD)/antenna_urial_eq CHANNEL_ANTENNA_GDS=$(ECO_CHECK_CHANNEL).gds \
+    CASES_EXPECT=1.3
+
+# The directed cases come first, because their rule makes the patched
+# copy that the power, BIST and four-state runs read.
+ECO_CHECK_SCRIPTS := check-eco-cases $(CHECK_SCRIPTS) check-antenna-eq_channel check-masks
+
+check-scripts-eco:
+	@failed=""; \
+	for target in $(ECO_CHECK_SCRIPTS); do \
+	    echo "=== $$target"; \
+	    $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL check-scripts-eco:$$failed"; exit 1; fi; \
+	echo "PASS check-scripts-eco"
