@@ -84,7 +84,7 @@ def top_core_box(design, settings):
     return llx + x, lly + y, urx - x, ury - y
 
 
-def check_top_spares(design, settings, sizes, pins):
+def check_top_spares(design, settings, sizes, pins, used=frozenset()):
     placed = partitions(design, sizes)
     if not placed:
         return ["no partition placed, so the band has no floor"]
@@ -93,7 +93,7 @@ def check_top_spares(design, settings, sizes, pins):
     wanted = sum(int(entry.split(":")[1]) for entry in settings["URIAL_SPARE_UNITS"].split())
     wanted += int(settings["URIAL_SPARE_EVEN"])
     clock_pins = {SPARE_CLOCK_PIN, *settings["URIAL_SRAM_CLOCK_PINS"].split()}
-    count, faults = spare_faults(design, settings, sizes, pins, area, wanted, wanted, clock_pins)
+    count, faults = spare_faults(design, settings, sizes, pins, area, wanted, wanted, clock_pins, used)
     dbu = design["dbu"]
     print(f"  urial_eq: {count} spare groups ({wanted} wanted) above y {area[1] / dbu:.2f} um")
     return first_faults(faults)
@@ -103,22 +103,22 @@ def check_top_spares(design, settings, sizes, pins):
 # Both levels
 # --------------------------------------------------------------------------
 
-def level_checks(level, path, settings, sizes, pins):
+def level_checks(level, path, settings, sizes, pins, used=frozenset()):
     design = read_def(path)
     if level == "eq_channel":
         return [
             ("utilization", lambda: check_utilization(design, settings, sizes)),
-            ("partition spares", lambda: check_spares(design, settings, sizes, pins, False)),
+            ("partition spares", lambda: check_spares(design, settings, sizes, pins, False, used)),
         ]
     return [
         ("channels", lambda: check_channels(design, settings, sizes)),
-        ("top spares", lambda: check_top_spares(design, settings, sizes, pins)),
+        ("top spares", lambda: check_top_spares(design, settings, sizes, pins, used)),
     ]
 
 
-def run_level(level, path, settings, sizes, pins):
+def run_level(level, path, settings, sizes, pins, used=frozenset()):
     failed = {}
-    for name, check in level_checks(level, path, settings, sizes, pins):
+    for name, check in level_checks(level, path, settings, sizes, pins, used):
         faults = check()
         print(f"{'FAIL' if faults else 'PASS'} {name}")
         for fault in faults:
@@ -195,6 +195,20 @@ def self_test(levels, sizes, pins):
     return failed == 0
 
 
+# Spares named in the first column of an ECO patch report
+def used_spares(report):
+    if not report:
+        return frozenset()
+    names = set()
+    for line in open(report):
+        words = line.split()
+        if words and re.fullmatch(r"spare_g\d+_\S+", words[0]):
+            names.add(words[0].replace("\\", ""))
+    if not names:
+        raise SystemExit(f"{report} names no spare cell")
+    return frozenset(names)
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Utilization and spare groups of the final partition, channels and spare groups of the "
@@ -209,11 +223,14 @@ def main():
     parser.add_argument("--spare-settings", required=True, help="spare groups of both levels")
     parser.add_argument("--channel-lef", required=True, help="abstract LEF of eq_channel")
     parser.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF")
+    parser.add_argument("--channel-used", help="ECO patch report of the partition, naming the spares it uses")
+    parser.add_argument("--top-used", help="ECO patch report of the top, naming the spares it uses")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
+    reports = [path for path in (args.channel_used, args.top_used) if path]
     missing = [path for path in [args.channel_def, args.top_def, args.channel_lef, args.spare_settings] + args.lef
-               if not os.path.isfile(path)]
+               + reports if not os.path.isfile(path)]
     if missing:
         for path in missing:
             print(f"  {path} is missing")
@@ -228,9 +245,12 @@ def main():
     }
     if args.self_test:
         return 0 if self_test(levels, sizes, pins) else 1
+    used = {"eq_channel": used_spares(args.channel_used), "urial_eq": used_spares(args.top_used)}
     failed = []
     for level, (path, settings) in levels.items():
-        failed += run_level(level, path, settings, sizes, pins)
+        if used[level]:
+            print(f"  {level}: {len(used[level])} spares listed as used by the ECO")
+        failed += run_level(level, path, settings, sizes, pins, used[level])
     print(f"{'FAIL' if failed else 'PASS'} floorplan")
     return 1 if failed else 0
 

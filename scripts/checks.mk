@@ -207,6 +207,10 @@ FLOORPLAN_CHANNEL_DEF ?= $(CHANNEL_FINAL_DEF)
 FLOORPLAN_TOP_DEF     ?= $(TOP_FINAL_DEF)
 FLOORPLAN_CHANNEL_LEF ?= $(URIAL_CHANNEL_LEF)
 
+# ECO patch reports, whose spares may leave their ties
+FLOORPLAN_CHANNEL_USED ?=
+FLOORPLAN_TOP_USED     ?=
+
 # Set to 1 to run the checks on damaged copies of both DEFs instead
 FLOORPLAN_SELF_TEST   ?=
 
@@ -215,6 +219,8 @@ check-floorplan:
 	    --channel-settings flow/eq_channel/settings.mk --top-settings flow/urial_eq/settings.mk \
 	    --spare-settings flow/spares.mk \
 	    --channel-lef $(FLOORPLAN_CHANNEL_LEF) $(foreach lef,$(CHANNEL_CELL_LEF) $(CHANNEL_MACRO_LEFS),--lef $(lef)) \
+	    $(if $(FLOORPLAN_CHANNEL_USED),--channel-used $(FLOORPLAN_CHANNEL_USED)) \
+	    $(if $(FLOORPLAN_TOP_USED),--top-used $(FLOORPLAN_TOP_USED)) \
 	    $(if $(FLOORPLAN_SELF_TEST),--self-test)
 
 # ==========================================================================
@@ -303,6 +309,7 @@ ECO_CHECK_SETTINGS := CHECK_BUILD=$(ECO_CHECK_BUILD) ECO_INNER=1 \
     CHANNEL_SIGNOFF_OUT=build/eco/signoff_eq_channel TOP_SIGNOFF_OUT=build/eco/signoff_urial_eq \
     CHANNEL_FINAL_DEF=$(ECO_CHECK_CHANNEL).def TOP_FINAL_DEF=$(ECO_CHECK_TOP).def \
     URIAL_FINAL_VIEWS=$(ECO_CHECK_VIEWS) FLOORPLAN_CHANNEL_LEF=$(ECO_CHECK_VIEWS)/eq_channel.lef \
+    FLOORPLAN_CHANNEL_USED=build/eco/eq_channel/patch.rpt FLOORPLAN_TOP_USED=build/eco/urial_eq/patch.rpt \
     POWER_BENCH=$(ECO_CHECK_BENCH) BIST_BENCH=$(ECO_CHECK_BENCH) XPROP_DESIGN=designs/urial_eq_eco.json \
     CHANNEL_LEAD_DB=$(ECO_CHECK_CHANNEL).odb URIAL_LEAD_DB=$(ECO_CHECK_TOP).odb URIAL_LEAD_SPEF=$(ECO_CHECK_TOP)_slow.spef \
     OFFGRID_GDS=$(ECO_CHECK_TOP).gds URIAL_ANTENNA_GDS=$(ECO_CHECK_TOP).gds \

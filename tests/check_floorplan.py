@@ -382,7 +382,7 @@ def check_chains(design, settings):
     return faults
 
 
-def spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pins):
+def spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pins, used=frozenset()):
     components = design["components"]
     dbu = design["dbu"]
     fanout = int(settings["SPARE_TIE_FANOUT"])
@@ -464,14 +464,20 @@ def spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pi
             if len(loads) > fanout:
                 faults.append(f"{plain(net)} drives {len(loads)} inputs, over {fanout}")
 
-        # Inputs and clock
+        # Inputs and clock. A spare that an ECO has taken into the logic
+        # is listed as used, and must then have left its ties.
         for suffix, name in members.items():
             master = wanted.get(suffix)
             if master not in inputs or components[name][0] != master:
                 continue
-            for pin in inputs[master]:
-                if net_of.get((name, pin)) not in own_nets:
-                    faults.append(f"{plain(name)} {pin} is not on a tie net of {prefix}")
+            tied = [net_of.get((name, pin)) in own_nets for pin in inputs[master]]
+            if plain(name) in used:
+                if all(tied):
+                    faults.append(f"{plain(name)} is listed as used but every input is on a tie net of {prefix}")
+            else:
+                for pin, on_tie in zip(inputs[master], tied):
+                    if not on_tie:
+                        faults.append(f"{plain(name)} {pin} is not on a tie net of {prefix}")
             if SPARE_CLOCK_PIN not in pins[master]["input"]:
                 continue
             clock = net_of.get((name, SPARE_CLOCK_PIN))
@@ -492,13 +498,13 @@ def first_faults(faults, count=10):
     return faults
 
 
-def check_spares(design, settings, sizes, pins, global_placement):
+def check_spares(design, settings, sizes, pins, global_placement, used=frozenset()):
     # Groups may be taken out for area only after the last ECO stage
     maximum = int(settings["CHANNEL_SPARE_GROUPS"])
     minimum = maximum if global_placement else int(settings["CHANNEL_SPARE_GROUPS_MIN"])
     area = logic_box(design, settings, sizes)
     clock_pins = {SPARE_CLOCK_PIN, *settings["CHANNEL_SRAM_CLOCK_PINS"].split()}
-    count, faults = spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pins)
+    count, faults = spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pins, used)
     dbu = design["dbu"]
     print(f"  {count} spare groups ({minimum} to {maximum} wanted) in x {area[0] / dbu:.2f} to {area[2] / dbu:.2f} um")
     return first_faults(faults)
