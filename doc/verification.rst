@@ -760,3 +760,27 @@ partition and on the changed layers and Metal5 of the top, where it took
    the partition's 1.2 GDS given as both files               the two layouts are equal on every layer
    the top's ECO GDS given as the partition's                top cells differ
    ========================================================= =================================================
+
+8.2 Scripts on the ECO databases
+--------------------------------
+
+``make check-scripts-eco`` runs the directed cases, the twelve scripts of
+Section 3 and two more on the ECO databases and the whole ECO sign-off
+runs: the stricter antenna deck on the partition's GDS alone
+(``make check-antenna-eq_channel``) and the changed-mask comparison. The
+scripts that simulate the testbench take the patched bench, and the
+four-state check the patched RTL, because the frozen bench expects the
+outputs of release 1.2. ``make check-scripts`` keeps release 1.2's set on
+the frozen databases.
+
+The floorplan check holds every spare's inputs to its group's ties. On
+the ECO databases it reads each level's patch report and lets the spares
+named there leave their ties, and those must have left them. Without the
+reports it fails on the 39 rewired input pins of the 18 spares used, and
+with the reports on the 1.2 DEFs it fails on each listed spare, whose
+inputs are all still tied.
+
+``make check-antenna-eq_channel`` runs the stricter deck and the limit of
+Section 3.9 on the partition's GDS with the top cell ``eq_channel``. It
+was seen to fail on a copy with one gate under a 149 um Metal2 wire
+(ratio 299.6), on a text file given as the GDS and on a missing GDS.

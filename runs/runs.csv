@@ -37,3 +37,6 @@ eq_channel-signoff-5,2026-12-20,eq_channel,signoff,0.39,0.00,0.02,0,0,588672,223
 urial_eq-signoff-5,2026-12-20,urial_eq,signoff,0.13,0.00,0.05,0,0,431836,18686,release 1.2 layout: 16 spare groups; 12 um channel straps; ECO on scaled wires; --record over every check but drc, 29 passed; whole run with the extra DRC rules SIGNOFF PASS (31); drop 0.581% at 187.46 mW
 scripts-5,2026-12-20,both,scripts,0.13,0.00,0.02,,,,,twelve scripts on the closure-3 databases; flat +0.128/+0.021 ns; combined drop 0.616%; leads 0.594-0.684 and 0.520-0.680 ns; stricter antenna worst 149.9; no vertex off the grid outside the kit's SRAMs
 release-1.2,2026-12-20,both,release,0.13,0.00,0.02,0,0,,,new clone at 5bcf9cf with an empty build: make signoff --release in 4037 s, SIGNOFF PASS at both levels, all twelve scripts pass; make handoff 280 s, 70 files, plain constraints equal; DEFs and netlists equal to closure-3, GDS equal with dates zeroed
+eq_channel-eco-1,2026-12-21,eq_channel,signoff,0.39,0.00,0.02,0,0,588672,22356,release 1.3 ECO on the 1.2 database: 16 spare gates in g18 g22 g23; 43 nets routed with every other net held; no cell added removed resized or moved; whole sign-off PASS with --record and the extra DRC rules; 40.27 mW and drop 0.035%
+urial_eq-eco-1,2026-12-21,urial_eq,signoff,0.11,0.00,0.05,0,0,431836,18686,release 1.3 ECO on the 1.2 database: a21oi and inv of g09 for ID bit 0; 7 nets routed; whole sign-off PASS (31) with --record and the extra DRC rules; top setup 0.130 to 0.112 ns through the new partition views; drop 0.581% at 187.57 mW
+scripts-6,2026-12-21,both,scripts,0.11,0.00,0.03,,,,,fifteen scripts on the eco-1 databases; floorplan check failed on the 18 spares used and now takes the ECO patch reports; flat +0.111/+0.025 ns; leads 0.608-0.697 and 0.520-0.680 ns; antenna worst 149.9 top and 138.3 partition alone; 0 of 89 directed cases fail
