@@ -136,6 +136,31 @@ them add coupling, so the skew moved by 12 ps and the fast-corner hold
 gained 5 ps. The top's setup slack fell by 17 ps through the partition's
 new timing views.
 
+Directed cases
+==============
+
+The ECO's testbench was run once on the frozen 1.2 netlists of both levels
+(``make check-eco-cases CASES_EXPECT=1.2``) and once on the ECO netlists
+(``CASES_EXPECT=1.3``). On 1.2 exactly the cases below failed, in every
+channel, and every other case passed, among them -32767, +32767, +32768,
+the widest positive value and -32768 + 2^k for k from 1 to 14 (R18). On
+the ECO netlists none of the 89 lines failed.
+
+::
+
+   Case       ch0                  ch1                  ch2                  ch3
+   neg32768   FAIL 8000/8001       FAIL 8000/8001       FAIL 8000/8001       FAIL 8000/8001
+   negtie     FAIL 8000/8001       FAIL 8000/8001       FAIL 8000/8001       FAIL 8000/8001
+   neg32769   FAIL 8000/8001       FAIL 8000/8001       FAIL 8000/8001       FAIL 8000/8001
+   negwidest  FAIL 8000/8001       FAIL 8000/8001       FAIL 8000/8001       FAIL 8000/8001
+   neg32767   PASS 8001/8001       PASS 8001/8001       PASS 8001/8001       PASS 8001/8001
+   pos32767   PASS 7fff/7fff       PASS 7fff/7fff       PASS 7fff/7fff       PASS 7fff/7fff
+   pos32768   PASS 7fff/7fff       PASS 7fff/7fff       PASS 7fff/7fff       PASS 7fff/7fff
+   poswidest  PASS 7fff/7fff       PASS 7fff/7fff       PASS 7fff/7fff       PASS 7fff/7fff
+   ...
+   id         FAIL 45510100/45510101
+   PASS eco-cases: 17 of 89 cases fail, as on release 1.2
+
 Not run here
 ============
 
