@@ -108,6 +108,8 @@ equal to 1 ps in the four modes), and collected the views of the ECO
 databases with the patched RTL, model, testbench, vectors and ``eco/``
 patches. The RTL, testbench and vectors handed off are byte for byte those
 that the sign-off command's testbench, coverage and mutant checks ran on
-in this build (R17).
+in this build (R17). The top's LEF of this hand-off equals that of run
+``release-1.2`` in every pin and obstruction (288 pins and 16 obstruction
+lines, ``flow/eco/compare_lef.py``), as the partition's does.
 
 Nothing was left open by this run.
