@@ -1,6 +1,6 @@
 // ==========================================================================
 // eq_round.v
-// Round half to even and saturate to 16 bits
+// Round half to even and clip symmetrically to 16 bits
 // ==========================================================================
 
 module eq_round (
@@ -46,11 +46,15 @@ module eq_round (
     end
 
     // ----------------------------------------------------------------------
-    // Saturation and output register
+    // Clip and output register
     // ----------------------------------------------------------------------
 
-    wire positive_overflow = ~round_data[22] & (|round_data[21:15]);
-    wire negative_overflow = round_data[22] & ~(&round_data[21:15]);
+    // The output range is -32767 to +32767, so that every output sample can
+    // be negated: a rounded value above +32767 gives 0x7FFF, and one of
+    // -32768 or below gives 0x8001. A negative value is in range only when
+    // bits 21:15 are all ones and bits 14:0 are not all zeros.
+    wire positive_clip = ~round_data[22] & (|round_data[21:15]);
+    wire negative_clip = round_data[22] & ~((&round_data[21:15]) & (|round_data[14:0]));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -64,10 +68,10 @@ module eq_round (
 
     always @(posedge clk) begin
         if (round_valid) begin
-            if (positive_overflow)
+            if (positive_clip)
                 smp_data <= 16'h7fff;
-            else if (negative_overflow)
-                smp_data <= 16'h8000;
+            else if (negative_clip)
+                smp_data <= 16'h8001;
             else
                 smp_data <= round_data[15:0];
         end
