@@ -21,8 +21,8 @@ Registers and coefficient memories are reached over APB4.
 
 Everything a verification engineer needs stands in this document. The plan,
 floorplan and budgets are in the Urial-EQ specification. The datasheet
-describes release 1.3. Release 1.2 differs only in its output range and ID
-(Section 13).
+describes release 2.0. Earlier releases differ in the output range, the ID
+value and the scan chains (Section 13).
 
 2 Clocks and resets
 ===================
@@ -261,10 +261,11 @@ effect with that sample.
 
 where rhe rounds to the nearest integer, ties to even. A rounded value of
 -32768 or below gives -32767 (0x8001), and one of 32768 or above gives 32767
-(0x7FFF). The range is symmetric because the display processor inverts a
-channel by negating its samples, and -32768 has no 16-bit negation. A tie at
--32767.5 rounds to -32768 and so also gives -32767. With unit coefficients
-(offset 0, gain 8192, h0 256, b0 1024, others 0) out[n] = 16·x[n].
+(0x7FFF), so the output range is -32767 to +32767. The range is symmetric
+because the display processor inverts a channel by negating its samples,
+and -32768 has no 16-bit negation. A tie at -32767.5 rounds to -32768 and
+so also gives -32767. With unit coefficients (offset 0, gain 8192, h0 256,
+b0 1024, others 0) out[n] = 16·x[n].
 
 6 Output stream, latency and throughput
 =======================================
@@ -276,9 +277,16 @@ sample. ``m_axis_tvalid`` stays high and the beat stable until taken.
 
 The latency of an input beat is counted in core cycles from the edge that
 accepts it on ``s_axis`` to the edge that transfers, on ``m_axis``, the beat
-holding the corrected output of its last sample. With no other traffic and
-``m_axis_tready`` high it is at most 48 cycles, including the wake of an idle
-partition. The display processor aligns channels by it.
+holding the corrected output of its last sample. It is exactly 35 cycles
+when ``m_axis_tready`` is high, no beat of another channel is in the block,
+and every earlier sample of the beat's channel has left the filters when the
+beat is accepted. The display processor aligns channels by this figure.
+
+The wake of an idle partition does not add to it. Only a segment's first
+beat waits for the wake, that beat's samples are all discarded (D' is at
+least 16), and the partition's clock then runs until the segment's TLAST.
+Earlier samples of the channel still waiting in the segment buffer, beats of
+other channels and a low ``m_axis_tready`` can each make the latency longer.
 
 Each partition takes one sample into its filters every core cycle while its
 segment buffer holds samples and it holds a credit for the next payload beat:
@@ -306,7 +314,7 @@ access completes with PSLVERR.
    ====== ========== ====== ====== ========================================================
    Offset Name       Access Domain Fields
    ====== ========== ====== ====== ========================================================
-   0x000  ID         RO     APB    0x4551_0101; 7:0 metal revision (Section 13)
+   0x000  ID         RO     APB    0x4551_0200; 15:8 base-layer revision, 7:0 metal revision
    0x004  CTRL       RW     core   3:0 channel enable
    0x008  STATUS     RO     core   3:0 channel busy; 8 BIST done; 9 BIST fail
    0x00C  ERROR      W1C    core   3:0 discard raised; 7:4 empty segment
@@ -326,6 +334,11 @@ or access in flight, or while the scheduler holds a beat or an open packet for
 it. The busy bits read 0 during BIST, which holds that logic in reset. DROPSn
 clears when read (RC). COEF_CMD reads 0, and after a read of the FIR memory
 bits 63:48 of COEF_RHI read 0. All core registers reset to 0.
+
+ID bits 31:16 read 0x4551, the characters EQ. Bits 15:8 count base-layer
+revisions and bits 7:0 metal revisions of that base, so release 2.0 reads
+0x4551_0200 and a later metal-only change of it 0x4551_0201. Section 13
+gives the value of each release.
 
 7.1 Access time
 ---------------
@@ -606,25 +619,37 @@ clock stops at least 25 ns before ``apb_pready`` rises.
 13 Revisions
 ============
 
-Release 1.3 is a metal-only change of release 1.2. It makes the output range
-symmetric (Section 5.4) and counts the metal revision in bits 7:0 of ID.
-Rounding, positive saturation, latency, throughput, flow control and every
-other register are the same in both releases. In release 1.2 a rounded value
-of -32768 or below gave -32768 (0x8000), out[n] = sat16(rhe(y[n] / 1024)).
-
-The repository keeps the RTL, reference model and testbench of release 1.2
-unchanged. Those of release 1.3 are made from them by the patches in
-``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src/``. A
-bench or an equivalence check must take the RTL of the netlist's own
-release, as listed below.
+Release 2.0 is a revision of every layer. Its RTL holds the symmetric
+output range (Section 5.4) that release 1.3 made as a metal-only change of
+release 1.2, and ID reads 0x4551_0200. Latency, throughput, flow control
+and every other register are the same as in release 1.3. Each chain of
+Section 11 also holds the spare flops of its clock domain, which earlier
+releases left out of the chains. The releases are listed below.
 
 .. table:: Revisions
 
-   ======= =========== =============== ================================ ===============================
-   Release ID          Output range    RTL, model and testbench         Netlists
-   ======= =========== =============== ================================ ===============================
-   1.2     0x4551_0100 -32768 to 32767 the repository's frozen files    release 1.2 layouts of both
-                                                                        levels
-   1.3     0x4551_0101 -32767 to 32767 the frozen files with the        ECO layouts of both levels,
-                                       ``eco/`` patches applied         made on the 1.2 databases
-   ======= =========== =============== ================================ ===============================
+   ======= =========== ================ ============== ==================================================
+   Release ID          Output range     Layers changed Change
+   ======= =========== ================ ============== ==================================================
+   1.0     0x4551_0100 -32768 to +32767 all            first release
+   1.1     0x4551_0100 -32768 to +32767 none           scan capture mode timed and simulated, sign-off
+                                                       power and drop, test hand-off; layouts of 1.0
+   1.2     0x4551_0100 -32768 to +32767 all            spare groups at both levels, standard-cell
+                                                       Liberty 0.1.4, the PDK's extra DRC rules
+   1.3     0x4551_0101 -32767 to +32767 Metal1 to      symmetric output range and metal revision in ID,
+                                        Metal4, Via1   made with spare cells of 1.2
+                                        to Via3
+   2.0     0x4551_0200 -32767 to +32767 all            function of 1.3 in the RTL, top's clock tree
+                                                       balanced against the partitions, flat hold with
+                                                       no extra margin, spare flops in the scan chains
+   ======= =========== ================ ============== ==================================================
+
+Releases 1.0 to 1.2 share one RTL, and release 1.2 was laid out again from
+it, so all three read the same ID. In them a rounded value of -32768 or
+below gave -32768 (0x8000), out[n] = sat16(rhe(y[n] / 1024)).
+
+A bench or an equivalence check must take the RTL of the netlist's own
+release. The repository's RTL, reference model and testbench are those of
+release 2.0. Releases 1.0 to 1.3 were built from commits 32bacda, a764467,
+5bcf9cf and 6538bfb, and the sources of release 1.3 are those of release
+1.2 with the patches that its commit holds in ``eco/``.

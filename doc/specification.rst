@@ -46,7 +46,7 @@ command or by one of the project's own scripts.
    static IR drop at 1.25 times full-load power     2% per rail                    sign-off ir (0.8% a level)
    idle standard-cell power                         at most 15% of full load       power script
    one channel streaming, block power with SRAMs    at most 40% of full load       power script
-   input beat to corrected output                   at most 48 core cycles         testbench
+   input beat to corrected output                   exactly 35 core cycles         testbench
    throughput, four channels                        at least 554.4 MS/s            testbench
    BIST                                             passes on all 14 SRAMs         netlist simulation
    ================================================ ============================== =====================
@@ -210,9 +210,14 @@ kept in hand, so every lead must lie between 0.44 and 0.76 ns.
 6 Pipeline and latency
 ======================
 
-The latency limit is 48 core cycles from the input beat's acceptance to the
-output beat that holds its last corrected sample, with no backlog and no
-backpressure. The budget below plans 38.
+Latency is counted from the input beat's acceptance to the output beat that
+holds its last corrected sample, with no backlog and no backpressure. The
+customer's limit was 48 core cycles. Every release so far has given 35
+(run ``eco-1`` for release 1.3), and the display processor aligns the four
+channels by that figure, so from release 2.0 the latency is exactly 35
+cycles. The interface datasheet, Section 6, gives the conditions.
+
+The plan budgeted the stages as follows.
 
 .. table:: Latency budget
 
@@ -231,7 +236,11 @@ backpressure. The budget below plans 38.
    total                                                               38
    =================================================================== ======
 
-The measured figure is printed by the testbench's latency run
+The wake delays only a segment's first beat. That beat's samples are all
+discarded, because D' is at least 16, and the scheduler holds ``wake`` until
+the segment's last beat, so a beat with payload never waits for the
+partition's clock. It passes the other stages alone, 35 cycles, which is
+the figure that the testbench's latency run prints
 (``FIGURE latency_cycles``).
 
 7 Throughput and flow control
@@ -493,9 +502,11 @@ Both levels carry spare groups for a metal-only ECO, each of 2 ``inv_1``,
 ``mux2_1`` and one ``sdfrbpq_1``, with one ``tielo`` for every seven tied
 inputs, 183.3 um2 a group. The partition's plan is one group for each
 150 x 150 um of logic between its SRAM strips, 32 groups, and the top's
-16 in its band. Every input is tied low and every output left open. The
-flop's clock joins the nearest leaf of its domain's gated clock before the
-tree is built, since a flop with a tied clock is an unclocked register.
+16 in its band. Every gate input is tied low and every output left open.
+The flop's D is tied low, and its clock joins the nearest leaf of its
+domain's gated clock before the tree is built, since a flop with a tied
+clock is an unclocked register. From release 2.0 the flop also stands in a
+scan chain (Section 14.2).
 
 The partition's outline is fixed, so its utilization with the spares must
 stay at least 0.05% below the 56% that sized the core, at most 55.95%, or
@@ -508,47 +519,85 @@ spare groups are left out, down to 24.
 Every step reads the PDK's standard-cell Liberty (revision 0.1.4), and the
 technology and cell LEF that sign-off's routing check reads.
 
-14 Release 1.3
+14 Release 2.0
 ==============
 
-Release 1.3 changes two functions of the frozen release 1.2 as a metal-only
-ECO on its routed databases, with the spare groups of Section 13. The
-changes are listed below.
+Release 2.0 is a revision of release 1.3 in every layer. Its RTL holds the
+function that release 1.3 made with spare cells, and its layouts remove
+three weaknesses of the earlier ones that only new base layers can remove.
+The clock, modes, floorplan, outlines, SRAMs, spare groups and limits are
+those of release 1.2. Latency, throughput, flow control and every register
+but ID are those of release 1.3.
 
-.. table:: Changes of release 1.3
+The repository's RTL, reference model, testbench and vectors describe
+release 2.0, and both levels are laid out from them. The sources of
+releases 1.0 to 1.2 stand at their own commits, and those of release 1.3
+are the sources of release 1.2 with the patches that its commit holds in
+``eco/``.
+
+14.1 Function
+-------------
+
+Two functions differ from release 1.2, as listed below.
+
+.. table:: Function by release
 
    ==================== =============== =============================== =========================================
-   Change               Unit            Release 1.2                     Release 1.3
+   Function             Unit            Releases 1.0 to 1.2             Releases 1.3 and 2.0
    ==================== =============== =============================== =========================================
-   symmetric saturation ``eq_round``,   sat16(rhe(y / 1024)), -32768    clip(rhe(y / 1024), -32767, 32767), a
-                        all four        to 32767                        rounded -32768 or below gives 0x8001
+   output range         ``eq_round``,   sat16(rhe(y / 1024)), -32768    clip(rhe(y / 1024), -32767, +32767), a
+                        all four        to +32767                       rounded -32768 or below gives 0x8001
                         partitions
-   metal revision       ``eq_apb_regs`` ID reads 0x4551_0100            ID reads 0x4551_0101, bits 7:0 count
-                                                                        metal revisions of the frozen RTL
+   ID                   ``eq_apb_regs`` 0x4551_0100                     0x4551_0101 in 1.3, 0x4551_0200 in 2.0
    ==================== =============== =============================== =========================================
 
 The display processor inverts a channel by negating its samples, and -32768
-has no 16-bit negation. Rounding, positive saturation, latency, throughput,
-flow control and the other registers are unchanged.
+has no 16-bit negation. Rounding and positive saturation are unchanged.
 
-In ``eq_round`` a rounded -32768 has bits 22 to 15 of the rounded value high
-and bits 14 to 0 low. The change only selects the value that the output
-register loads under ``round_valid``, ahead of its enable, so the register's
-next state equals the patched RTL in every state and no enable or clock gate
-changes.
+ID bits 15:8 count base-layer revisions and bits 7:0 metal revisions of
+that base. Release 1.2 was laid out again in every layer from the RTL of
+release 1.0, which holds ID, so it reads the same value as 1.0. A later
+metal-only change of release 2.0 counts in bits 7:0, and the first reads
+0x4551_0201.
 
-The repository keeps the RTL, reference model, testbench and vectors of
-release 1.2, so that release 1.2 rebuilds exactly. The release 1.3 sources
-are those files with the patches of ``eco/`` applied, and their vectors are
-regenerated by the patched model. The frozen RTL matches the release 1.2
-netlists and the patched RTL the release 1.3 (ECO) netlists, at both levels.
+In ``eq_round`` the rounded value is 23 bits wide. A negative value is in
+range only when bits 21 to 15 are all ones and bits 14 to 0 are not all
+zeros. Any other negative value loads 0x8001 into the output register,
+and a positive value with any of bits 21 to 15 set loads 0x7FFF.
 
-The patched testbench adds directed cases in every channel, with rounded
-values of -32768, -32767.5 (a tie that rounds to -32768), -32769, -32767,
-32767 and 32768, and the widest overflows of the datapath. With z in
-[-32768, 32767] and eleven s12 taps, y lies between 11 x -2048 x 32767 and
-11 x -2048 x -32768, so the rounded value lies between -720,874 and 720,896.
-Each -32768 + 2^k for k from 1 to 14 must pass unclipped, because a rounded
--32768 differs from it in one of bits 14 to 1 alone. An ID read completes
-the set. On the release 1.2 netlists exactly the -32768, tie, below-range
-and ID cases fail, and on the release 1.3 netlists none does.
+The testbench holds directed cases in every channel, with rounded values of
+-32768, -32767.5 (a tie that rounds to -32768), -32769, -32767, 32767 and
+32768, and the widest overflows of the datapath. With z in [-32768, 32767]
+and eleven s12 taps, y lies between 11 x -2048 x 32767 and
+11 x -2048 x -32768, so the rounded value lies between -720,874 and
+720,896. Each -32768 + 2^k for k from 1 to 14 must pass unclipped, because
+a rounded -32768 differs from it in one of bits 14 to 1 alone. An ID read
+completes the set. Against the function of release 1.2 exactly the -32768,
+tie, below-range and ID cases fail.
+
+14.2 Base layers
+----------------
+
+Three rules hold in the layouts of release 2.0 that the earlier layouts
+did not meet. The layout runs record their figures.
+
+The top's clock tree is balanced against each partition's own flop
+insertion delay. In timing flat across the hierarchy, the mean clock
+arrival at the top's registers and the mean arrival at each partition's
+flops must agree within 0.1 ns, at the slow and at the fast corner. In the
+earlier layouts the partitions' flops were clocked well before the top's
+registers, so the mean arrival from which the port budgets count fell among
+the partitions' flops.
+
+Hold is met flat across the hierarchy, at the slow and fast corners, with
+the hold uncertainty of 50 ps (Section 2) and no extra margin on any path.
+The earlier layouts gave the registers behind the stream and scan inputs
+extra hold uncertainty in the top's repair, so that they passed flat.
+
+Every spare flop stands in a scan chain of its own clock domain. Its reset
+is the domain's reset after the test-mode bypass, its scan enable is
+``scan_en`` and its D stays tied low. Each chain therefore grows by the
+spare flops of its domain, and logic that a later metal-only change builds
+on a spare flop is reached by the scan capture test. In the earlier
+layouts the spare flops had their reset and scan pins tied low and stood in
+no chain.
