@@ -55,6 +55,11 @@ def main():
     parser.add_argument("--channel-spef", action="append", default=[], metavar="CORNER=FILE",
                         help="SPEF of eq_channel at one corner, given for slow and for fast")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--root-gate", required=True,
+                        help="instance name of the partition's root clock gate, whose enable register is left out")
+    parser.add_argument("--balance", type=float, default=0.1,
+                        help="largest difference in ns between the mean clock arrival of the top's registers and "
+                             "of a partition's flops, at each corner")
     parser.add_argument("--out", required=True)
     parser.add_argument("--no-parasitics", action="store_true",
                         help="time without wires for a look at a netlist; the check then fails")
@@ -87,13 +92,14 @@ def main():
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
     rows = []
     scan_rows = []
+    clock_rows = []
     for mode in MODES:
         for corner in CELL_CORNERS:
             top_spef, channel_spef = spefs.get(corner, ("", ""))
             environment = dict(os.environ, FLAT_LIBS=" ".join(libraries(corner)), FLAT_MODE=mode,
                                FLAT_CORNER=corner, FLAT_SDC=args.sdc, FLAT_TOP_NETLIST=args.top,
                                FLAT_CHANNEL_NETLIST=args.channel, FLAT_TOP_SPEF=top_spef,
-                               FLAT_CHANNEL_SPEF=channel_spef)
+                               FLAT_CHANNEL_SPEF=channel_spef, FLAT_ROOT_GATE=args.root_gate)
             log = os.path.join(args.out, f"{mode}_{corner}.log")
             command = shlex.split(args.router) + ["-log", log, script]
             subprocess.run(command, env=environment, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
@@ -104,6 +110,15 @@ def main():
                 faults.append(f"{mode} {corner}: no figures, see {log}")
                 continue
             rows.append((mode, corner, *(float(value) for value in match.groups())))
+            if mode == "func":
+                match = re.search(r"^FLAT_CLOCK \S+ \S+ top (\d+) (\S+)((?: u_chan\d \d+ \S+){4})\s*$", text, re.M)
+                if match is None:
+                    faults.append(f"{mode} {corner}: no clock means, see {log}")
+                    continue
+                fields = match.group(3).split()
+                partitions = [(fields[index], int(fields[index + 1]), float(fields[index + 2]))
+                              for index in range(0, len(fields), 3)]
+                clock_rows.append((corner, int(match.group(1)), float(match.group(2)), partitions))
             if mode == "capture":
                 match = re.search(r"^FLAT_SCAN_EN \S+ \S+ setup_wns (\S+) hold_wns (\S+)", text, re.M)
                 if match is None:
@@ -123,6 +138,18 @@ def main():
         print(f"{mode:<8} {corner:<6} {setup_wns:>10.3f} {hold_wns:>10.3f}")
         if setup_wns < 0 or hold_wns < 0:
             faults.append(f"{mode} {corner}: negative slack from scan_en into a partition")
+    if clock_rows:
+        print("Mean clock arrival, midway between early and late (mode func, ns)")
+        print(f"{'Corner':<6} {'Level':<8} {'Flops':>6} {'Mean':>8} {'Less top':>9}")
+    for corner, top_count, top_mean, partitions in clock_rows:
+        print(f"{corner:<6} {'top':<8} {top_count:>6} {top_mean:>8.3f}")
+        for name, count, mean in partitions:
+            print(f"{corner:<6} {name:<8} {count:>6} {mean:>8.3f} {mean - top_mean:>+9.3f}")
+            if abs(mean - top_mean) > args.balance:
+                faults.append(f"{corner}: the flops of {name} arrive {mean - top_mean:+.3f} ns from the top's "
+                              f"registers, more than {args.balance} ns")
+    if len(clock_rows) != len(CELL_CORNERS) and not faults:
+        faults.append("clock means missing at a corner")
     if args.no_parasitics:
         faults.append("timed without parasitics, so these figures sign nothing off")
     if faults:
@@ -130,7 +157,8 @@ def main():
             print(f"  {fault}")
         print("FAIL flat timing")
         return 1
-    print("PASS flat timing: no negative slack in any mode at either corner")
+    print(f"PASS flat timing: no negative slack in any mode at either corner, and every partition's flops within "
+          f"{args.balance} ns of the top's registers")
     return 0
 
 

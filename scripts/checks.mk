@@ -106,7 +106,7 @@ check-flat-timing: $(TIMING_SPEF_RULES)
 	    --top $(TIMING_TOP_NETLIST) --channel $(TIMING_CHANNEL_NETLIST) \
 	    --top-spef slow=$(TIMING_TOP_SLOW_SPEF) --top-spef fast=$(TIMING_TOP_FAST_SPEF) \
 	    --channel-spef slow=$(TIMING_CHANNEL_SLOW_SPEF) --channel-spef fast=$(TIMING_CHANNEL_FAST_SPEF) \
-	    --sdc constraints/urial_eq.sdc --out $(CHECK_BUILD)/flat_timing \
+	    --sdc constraints/urial_eq.sdc --root-gate $(CHANNEL_ROOT_GATE) --out $(CHECK_BUILD)/flat_timing \
 	    $(if $(TIMING_NO_PARASITICS),--no-parasitics)
 
 # ==========================================================================

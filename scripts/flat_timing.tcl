@@ -49,6 +49,22 @@ puts [format "FLAT %s %s setup_wns %s setup_tns %s hold_wns %s hold_tns %s" $::e
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
 
+# Clock balance across the hierarchy
+# The mean arrival of the top's registers against each partition's flops,
+# midway between early and late, as the port budgets count them
+if {$::env(FLAT_MODE) eq "func"} {
+  source [file join [file dirname [info script]] clock_mean.tcl]
+  set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
+  set excluded [lmap partition $partitions {string cat $partition /}]
+  lassign [clock_mean_figures [clock_mean_pins core_clk {} $excluded]] count early late
+  set line [format "FLAT_CLOCK %s %s top %d %.4f" $::env(FLAT_MODE) $::env(FLAT_CORNER) $count [expr {($early + $late) / 2}]]
+  foreach partition $partitions {
+    lassign [clock_mean_figures [clock_mean_pins core_clk $partition/ {} $::env(FLAT_ROOT_GATE)]] count early late
+    append line [format " %s %d %.4f" $partition $count [expr {($early + $late) / 2}]]
+  }
+  puts $line
+}
+
 # scan_en into the partitions
 # The top's sign-off times the partitions by views without scan arcs, so
 # in capture, where scan_en is free, its paths into them are timed here.

@@ -25,3 +25,9 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/eq_channel.lef
 }
 write_timing_model -library_name eq_channel_$corner $out/eq_channel_$corner.lib
+
+# The top balances its tree against the mean arrival of these flops, which
+# the timing view does not carry.
+source [file join [file dirname [info script]] .. .. scripts clock_mean.tcl]
+set pins [clock_mean_pins $::env(CHANNEL_CLOCK) {} {} $::env(CHANNEL_ROOT_GATE)]
+write_clock_mean $out/eq_channel_${corner}_clock.txt $corner $::env(CHANNEL_CLOCK) $pins

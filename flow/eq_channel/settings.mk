@@ -119,6 +119,7 @@ export CHANNEL_SPARE_CLOCK_STOP    = $(CHANNEL_ROOT_GATE)
 # Repair runs in the merged mode, so shift paths get hold repair too
 export CHANNEL_CORNERS             = slow fast
 export CHANNEL_REPAIR_MODE         = merged
+export CHANNEL_CLOCK               = core_clk
 export CHANNEL_ROOT_GATE           = u_clock_gate.u_gate
 export CHANNEL_CTS_CLUSTER_SIZE    = 8
 export CHANNEL_CTS_MAX_SKEW        = 0.15

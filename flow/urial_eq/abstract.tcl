@@ -48,3 +48,8 @@ if {$corner eq "slow"} {
 
 # Timing view
 write_timing_model -library_name eq_channel_$corner $out/eq_channel_$corner.lib
+
+# Mean arrival of the flops behind the clock pin, for the top's tree
+source [file join [file dirname [info script]] .. .. scripts clock_mean.tcl]
+write_clock_mean $out/eq_channel_${corner}_clock.txt $corner $::env(CHANNEL_CLOCK) \
+  [clock_mean_pins $::env(CHANNEL_CLOCK) {} {} $::env(CHANNEL_ROOT_GATE)]

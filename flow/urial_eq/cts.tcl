@@ -98,11 +98,89 @@ proc tree_taps {} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && $fanout < $::env(URIAL_CTS_CLUSTER_SIZE)} {
         lassign [[$iterm getInst] getLocation] x y
-        lappend taps [list $net [arrival [pin_name $iterm]] $x $y]
+        set pin [pin_name $iterm]
+        lappend taps [list $net [arrival $pin] $x $y [get_property [get_pins $pin] arrival_min_rise]]
       }
     }
   }
   return $taps
+}
+
+# A branch buffer at the given place drives the sinks from the tap of the
+# core tree that brings them closest to the target arrival. Taps near the
+# place are tried in the order of their arrival plus the branch's own
+# delay, which is measured after each try, and the buffer's size trims
+# what the taps leave. Returns the arrival reached at the first sink.
+proc build_branch {name sinks x y target} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(URIAL_CTS_BRANCH_BUFFER)]
+  set branch [odb::dbInst_create $block $master $name]
+  $branch setLocation $x $y
+  $branch setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block ${name}_clk]
+  $branch_net setSigType CLOCK
+  [$branch findITerm X] connect $branch_net
+  foreach iterm $sinks {
+    $iterm connect $branch_net
+  }
+  set sink_pin [pin_name [lindex $sinks 0]]
+
+  set reach [dbu $::env(URIAL_BRANCH_REACH)]
+  set branch_delay 0.2
+  set input [$branch findITerm A]
+  set tried {}
+  set kept {}
+  for {set try 0} {$try < $::env(URIAL_BRANCH_TRIES)} {incr try} {
+    set best {}
+    foreach tap [tree_taps] {
+      lassign $tap net time tap_x tap_y
+      if {$net eq $branch_net || $net in $tried || abs($tap_x - $x) + abs($tap_y - $y) > $reach} {
+        continue
+      }
+      set miss [expr {abs($time + $branch_delay - $target)}]
+      if {$best eq {} || $miss < [lindex $best 1]} {
+        set best [list $net $miss $time]
+      }
+    }
+    if {$best eq {}} {
+      break
+    }
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    lappend tried [lindex $best 0]
+    $input connect [lindex $best 0]
+    estimate_parasitics -placement
+    set reached [arrival $sink_pin]
+    set branch_delay [expr {$reached - [lindex $best 2]}]
+    puts [format "%s try %d: tap at %.3f ns reaches %.3f ns against %.3f" $name $try [lindex $best 2] $reached $target]
+    if {$kept eq {} || abs($reached - $target) < abs([lindex $kept 1] - $target)} {
+      set kept [list [lindex $best 0] $reached]
+    }
+    if {abs($reached - $target) < $::env(URIAL_BRANCH_TOLERANCE)} {
+      break
+    }
+  }
+  if {$kept eq {}} {
+    error "no clock tap within reach of $name"
+  }
+  $input disconnect
+  $input connect [lindex $kept 0]
+
+  set kept_master $master
+  set kept_miss {}
+  foreach size $::env(URIAL_CTS_BUFFERS) {
+    $branch swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set miss [expr {abs([arrival $sink_pin] - $target)}]
+    if {$kept_miss eq {} || $miss < $kept_miss} {
+      set kept_miss $miss
+      set kept_master [$branch getMaster]
+    }
+  }
+  $branch swapMaster $kept_master
+  estimate_parasitics -placement
+  return [arrival $sink_pin]
 }
 
 set lead $::env(URIAL_SRAM_LEAD)
@@ -122,82 +200,30 @@ foreach sram $buffers {
   set target [expr {$mean - $lead}]
 
   # Branch buffer below the clock pin, legalized later
-  set clock_iterm [$sram findITerm [lindex $::env(URIAL_SRAM_CLOCK_PINS) 0]]
-  set pin_box [$clock_iterm getBBox]
-  set master [[ord::get_db] findMaster $::env(URIAL_CTS_BRANCH_BUFFER)]
-  set branch [odb::dbInst_create $block $master sram_branch_$index]
-  $branch setLocation [$pin_box xMin] [expr {[[$sram getBBox] yMin] - [dbu $::env(URIAL_BUFFER_HALO)] - [$master getHeight]}]
-  $branch setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block sram_branch_clk_$index]
-  $branch_net setSigType CLOCK
-  [$branch findITerm X] connect $branch_net
-  foreach pin $::env(URIAL_SRAM_CLOCK_PINS) {
-    [$sram findITerm $pin] connect $branch_net
-  }
-
-  # Taps near the macro are tried in the order of their arrival plus the
-  # branch's own delay, which is measured after each try, and the closest
-  # to the target is kept.
-  set reach [dbu $::env(URIAL_BRANCH_REACH)]
-  lassign [list [$pin_box xMin] [$pin_box yMin]] pin_x pin_y
-  set branch_delay 0.2
-  set input [$branch findITerm A]
-  set tried {}
-  set kept {}
-  for {set try 0} {$try < $::env(URIAL_BRANCH_TRIES)} {incr try} {
-    set best {}
-    foreach tap [tree_taps] {
-      lassign $tap net time x y
-      if {$net eq $branch_net || $net in $tried || abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
-        continue
-      }
-      set miss [expr {abs($time + $branch_delay - $target)}]
-      if {$best eq {} || $miss < [lindex $best 1]} {
-        set best [list $net $miss $time]
-      }
-    }
-    if {$best eq {}} {
-      break
-    }
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    lappend tried [lindex $best 0]
-    $input connect [lindex $best 0]
-    estimate_parasitics -placement
-    set reached [arrival [pin_name $clock_iterm]]
-    set branch_delay [expr {$reached - [lindex $best 2]}]
-    puts [format "branch %d try %d: tap at %.3f ns reaches %.3f ns against %.3f" $index $try [lindex $best 2] $reached $target]
-    if {$kept eq {} || abs($reached - $target) < abs([lindex $kept 1] - $target)} {
-      set kept [list [lindex $best 0] $reached]
-    }
-    if {abs($reached - $target) < $::env(URIAL_BRANCH_TOLERANCE)} {
-      break
-    }
-  }
-  if {$kept eq {}} {
-    error "no clock tap within reach of [$sram getName]"
-  }
-  $input disconnect
-  $input connect [lindex $kept 0]
-
-  # The branch buffer's size trims what the taps leave.
-  set kept_master $master
-  set kept_miss {}
-  foreach size $::env(URIAL_CTS_BUFFERS) {
-    $branch swapMaster [[ord::get_db] findMaster $size]
-    estimate_parasitics -placement
-    set miss [expr {abs([arrival [pin_name $clock_iterm]] - $target)}]
-    if {$kept_miss eq {} || $miss < $kept_miss} {
-      set kept_miss $miss
-      set kept_master [$branch getMaster]
-    }
-  }
-  $branch swapMaster $kept_master
-  estimate_parasitics -placement
-  set reached [arrival [pin_name $clock_iterm]]
+  set pin_box [[$sram findITerm [lindex $::env(URIAL_SRAM_CLOCK_PINS) 0]] getBBox]
+  set height [[[ord::get_db] findMaster $::env(URIAL_CTS_BRANCH_BUFFER)] getHeight]
+  set sinks [lmap pin $::env(URIAL_SRAM_CLOCK_PINS) {$sram findITerm $pin}]
+  set reached [build_branch sram_branch_$index $sinks [$pin_box xMin] \
+    [expr {[[$sram getBBox] yMin] - [dbu $::env(URIAL_BUFFER_HALO)] - $height}] $target]
   puts $report [format "%-48s %8.3f %8.3f %8.3f %8.3f" [$sram getName] $mean $target $reached [expr {$mean - $reached}]]
   incr index
+}
+
+# --------------------------------------------------------------------------
+# Partition clock pins
+# --------------------------------------------------------------------------
+# The tree builder balances a partition's pin on the latest path its view
+# gives, which puts the mean of its flops early. The tap of each pin's
+# buffer and a delay cell at the pin bring that mean onto the top's
+# registers at both corners. The ECO sizes the cell again on extracted
+# wires.
+source [file join [file dirname [info script]] balance.tcl]
+puts $report ""
+puts $report [format "%-10s %-28s %-22s %8s %8s" partition tap "delay cell" slow fast]
+foreach entry [balance_partitions_with_taps $::env(URIAL_BALANCE_CELLS) $::env(URIAL_BALANCE_TRIES) \
+                 [dbu $::env(URIAL_BRANCH_REACH)]] {
+  lassign $entry name tap cell slow fast
+  puts $report [format "%-10s %-28s %-22s %8.3f %8.3f" $name $tap [expr {$cell eq {} ? "none" : $cell}] $slow $fast]
 }
 puts $report "gated clocks buffered by hand: $small_clocks"
 close $report

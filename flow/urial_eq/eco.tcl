@@ -49,34 +49,19 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
-# --------------------------------------------------------------------------
-# Hold margin at the stream and scan inputs
-# --------------------------------------------------------------------------
-# The port budgets count from the mean clock arrival. Timed flat with the
-# partitions, that mean takes in their registers too and falls 0.29 ns
-# before the scheduler's input register, so the registers behind these
-# inputs get extra hold uncertainty here, where no placement moves.
-set margin_registers 0
-foreach path [find_timing_paths -from [get_ports $::env(URIAL_PORT_HOLD_PORTS)] -path_delay min \
-                -group_path_count 10000 -endpoint_path_count 1] {
-  set cell [get_cells -of_objects [get_property $path endpoint]]
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq "CLK"} {
-      set_clock_uncertainty -hold $::env(URIAL_PORT_HOLD_UNCERTAINTY) $pin
-      incr margin_registers
-    }
-  }
-}
-puts $report [format "%-36s %6d" "registers with input hold margin" $margin_registers]
-
-# Output budgets of the flat run
-set outside [at_mean_arrival core_clk]
-foreach entry $::env(URIAL_FLAT_OUTPUTS) {
-  lassign [split $entry :] port budget
-  set_output_delay {*}$outside -max [expr {$budget + $::env(URIAL_FLAT_OUTPUT_MARGIN)}] [get_ports $port]
-}
-
 global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# Partition clock pins
+# --------------------------------------------------------------------------
+# On extracted wires each partition's delay cell is sized again, so that
+# the mean of its flops stays on the top's registers at both corners.
+source [file join [file dirname [info script]] balance.tcl]
+foreach entry [balance_partitions $::env(URIAL_BALANCE_CELLS) 0] {
+  lassign $entry name cell slow fast
+  puts $report [format "%-36s %-22s %7.3f slow %7.3f fast" "clock delay $name" [expr {$cell eq {} ? "none" : $cell}] $slow $fast]
+}
+
 repair_design_rules -slew_margin $::env(URIAL_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(URIAL_ECO_HOLD_MARGIN) -skip_cell_moves

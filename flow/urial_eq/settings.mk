@@ -176,6 +176,19 @@ export URIAL_CTS_BRANCH_BUFFER   =  sg13g2_buf_8
 export URIAL_CTS_TREE_PATTERN    =  sg13g2_buf_*
 export URIAL_CTS_MAX_SKEW        =  0.15
 export URIAL_SRAM_CLOCK_PINS     =  A_CLK A_BIST_CLK
+# Delay cells at the partitions' clock pins, chosen so that each one's flops,
+# by the mean arrival in the files shipped with its views, meet the mean of
+# the top's registers
+export URIAL_CLOCK               =  core_clk
+export URIAL_CHANNEL_CLOCK_slow  =  $(URIAL_VIEWS)/eq_channel_slow_clock.txt
+export URIAL_CHANNEL_CLOCK_fast  =  $(URIAL_VIEWS)/eq_channel_fast_clock.txt
+export URIAL_BALANCE_CELLS       =  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 \
+                                    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export URIAL_BALANCE_TRIES       =  6
+# Derates of the constraints, which scale late and early arrivals back to
+# the midway figures that the port budgets count from
+export URIAL_LATE_DERATE         =  1.05
+export URIAL_EARLY_DERATE        =  0.95
 # Aimed long: placement estimates put a branch's lead up to 0.15 ns above
 # the extracted one, and the ECO adds a delay cell at the clock pins that
 # centres the lead in the 0.44 to 0.76 ns window on extracted wires.
@@ -225,18 +238,7 @@ export URIAL_CUT_RESISTANCES     =  Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4
 # revision 0.1.4, a merge path that kept 0.15 ns here missed by 0.014 ns
 # at sign-off, so the ECO keeps 0.3 ns.
 export URIAL_ECO_SETUP_MARGIN    =  0.3
-# Timed flat with the partitions, the mean clock arrival that the port
-# budgets count from falls among the partitions' registers, 0.52 ns before
-# the top's own, and s_axis_tready, which kept 0.51 ns here, missed by
-# 0.012 ns in the flat run. The ECO repairs these outputs against their
-# budgets made this much tighter.
-export URIAL_FLAT_OUTPUTS        =  s_axis_tready:2.9
-export URIAL_FLAT_OUTPUT_MARGIN  =  0.6
 export URIAL_ECO_HOLD_MARGIN     =  0.0
-# Hold uncertainty of the registers behind these inputs in the ECO, 0.25 ns
-# over the clock's own, for the flat run of both levels
-export URIAL_PORT_HOLD_PORTS     =  s_axis_* scan_in*
-export URIAL_PORT_HOLD_UNCERTAINTY = 0.3
 # Two slew buffers behind the new antenna diodes read 1.043 and 1.034 ns
 # at sign-off against 1 ns with a margin of 10%.
 export URIAL_ECO_SLEW_MARGIN     =  20
