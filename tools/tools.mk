@@ -132,27 +132,3 @@ export CHECK_SIM_RUN      = $(SIM) sim --threads $(THREADS) -f {files} {tops} {a
 export CHECK_SIM_TOP      = --top {top}
 export CHECK_SIM_NETLIST  = -nospecify
 export CHECK_SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {start_ps}
-
-# ==========================================================================
-# Release 1.3: synthesis of the patched RTL
-# ==========================================================================
-
-# The ECO's equivalence compares its netlist with this one, synthesized by
-# the same script from the RTL that make patches into the build folder.
-ECO_SYNTH_DIR := build/eco/synth
-
-eco_design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1)_eco.json'))['files']))")
-
-define eco_synth_rule
-$(ECO_SYNTH_DIR)/$(1)/$(1).v: tools/synth.tcl constraints/$(1).sdc designs/$(1)_eco.json build/eco/src/patches.txt
-	rm -rf $(ECO_SYNTH_DIR)/$(1)
-	mkdir -p $(ECO_SYNTH_DIR)/$(1)
-	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(ECO_SYNTH_DIR)/$(1) constraints/$(1).sdc \
-	    $(SYNTH_BOXES_$(1)) -- $(call eco_design_files,$(1)) \
-	    > $(ECO_SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/$(1)/synth.log; exit 1; }
-endef
-
-$(foreach level,eq_channel urial_eq,$(eval $(call eco_synth_rule,$(level))))
-
-.PHONY: synth-eco
-synth-eco: $(ECO_SYNTH_DIR)/eq_channel/eq_channel.v $(ECO_SYNTH_DIR)/urial_eq/urial_eq.v
