@@ -69,10 +69,9 @@ ci:
 include scripts/checks.mk
 
 # ==========================================================================
-# Release 1.3 ECO
+# Metal-only ECO
 # ==========================================================================
 
-include eco/eco.mk
 include flow/eco/layout.mk
 include scripts/masks.mk
 
@@ -82,10 +81,9 @@ include scripts/masks.mk
 
 .PHONY: signoff handoff views-urial_eq
 
-# Release 1.3: both levels of the frozen release 1.2 from the sources to
-# GDS, the metal-only ECO on those databases, both ECO configurations signed
-# off, and the project's scripts on the ECO databases. The partition comes
-# first at each step, because the top reads its views and its report.
+# Both levels from the sources to GDS, each signed off, then the project's
+# own scripts. The partition comes first at each step, because the top
+# reads its views and its sign-off report.
 # The top's partition database is found by a wildcard, which this make's
 # directory cache would answer from before the partition was built, so the
 # next make must not inherit it. SIGNOFF_ARGS passes flags such as
@@ -97,16 +95,7 @@ signoff:
 	$(MAKE) gds-eq_channel spef-eq_channel
 	env -u URIAL_CHANNEL_DB $(MAKE) abstract-eq_channel
 	env -u URIAL_CHANNEL_DB $(MAKE) gds-urial_eq
-	env -u URIAL_CHANNEL_DB $(MAKE) signoff-eq_channel_eco
-	env -u URIAL_CHANNEL_DB $(MAKE) signoff-urial_eq_eco
-	env -u URIAL_CHANNEL_DB $(MAKE) check-scripts-eco
-
-# Release 1.2 as it was signed off, on the frozen databases
-.PHONY: signoff-1.2
-
-signoff-1.2:
-	$(MAKE) signoff-eq_channel
-	env -u URIAL_CHANNEL_DB $(MAKE) abstract-eq_channel
+	env -u URIAL_CHANNEL_DB $(MAKE) signoff-eq_channel
 	env -u URIAL_CHANNEL_DB $(MAKE) signoff-urial_eq
 	env -u URIAL_CHANNEL_DB $(MAKE) check-scripts
 
@@ -116,9 +105,8 @@ signoff-1.2:
 
 HANDOFF   ?= build/handoff
 
-# Release 1.3 hands off the ECO databases. HANDOFF_BUILD=build gives the
-# frozen release 1.2 views instead.
-HANDOFF_BUILD ?= build/eco
+# Layout build folder that the views come from
+HANDOFF_BUILD ?= build
 TOP_VIEWS     := $(HANDOFF_BUILD)/urial_eq/views
 
 # The top's own views, one corner a session as for the partition, each on
@@ -159,15 +147,10 @@ handoff_views = $(1)/$(1).gds=$(HANDOFF_BUILD)/$(1)/final/$(1).gds \
     $(1)/$(1).sdc=constraints/$(1).sdc \
     $(1)/$(1).limits.toml=signoff/$(1).limits.toml
 
-# The RTL, model, testbench and vectors that the 1.3 netlists carry out:
-# the frozen files with the eco/ patches applied, so that a chip-level
-# bench simulates what the netlists do
-HANDOFF_SOURCE_DIR := build/eco/src
-HANDOFF_SOURCES     = $(foreach file,$(notdir $(wildcard rtl/*.v)),rtl/$(file)=$(HANDOFF_SOURCE_DIR)/rtl/$(file)) \
-    $(foreach file,$(notdir $(wildcard model/*.py)),model/$(file)=$(HANDOFF_SOURCE_DIR)/model/$(file)) \
-    tb/urial_eq_tb.sv=$(HANDOFF_SOURCE_DIR)/tb/urial_eq_tb.sv \
-    $(foreach file,vectors_config.hex vectors_input.hex vectors_output.hex,tests/cases/$(file)=$(HANDOFF_SOURCE_DIR)/tests/cases/$(file)) \
-    $(foreach file,$(notdir $(wildcard eco/*.diff)),eco/$(file)=eco/$(file))
+# The RTL, model, testbench and vectors of the commit built, so that a
+# chip-level bench simulates what the netlists do
+HANDOFF_SOURCES = $(foreach file,$(wildcard rtl/*.v) $(wildcard model/*.py) tb/urial_eq_tb.sv \
+    $(foreach name,vectors_config.hex vectors_input.hex vectors_output.hex,tests/cases/$(name)),$(file)=$(file))
 
 # Reports of the project's scripts on this build
 HANDOFF_REPORTS := $(foreach run,workload one_channel idle,reports/power_$(run).txt=$(CHECK_BUILD)/power/$(run)_report.txt) \
@@ -213,10 +196,9 @@ endef
 
 # The scripts run again here, so that every report comes from the views
 # being handed off and none is left from an older build.
-# The ECO's script settings point every report at the ECO databases.
-handoff: eco-src eco-eq_channel eco-urial_eq views-urial_eq
-	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-scan check-capture check-power check-ir check-bist
-	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) handoff-files
+handoff: gds-eq_channel abstract-eq_channel gds-urial_eq final-urial_eq views-urial_eq spef-eq_channel spef-urial_eq
+	$(MAKE) --no-print-directory check-scan check-capture check-power check-ir check-bist
+	$(MAKE) --no-print-directory handoff-files
 
 # Collection alone, from whatever the build folder holds. A table that
 # cannot be written is left out, and the manifest step then fails on it

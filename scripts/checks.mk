@@ -4,7 +4,7 @@
 # ==========================================================================
 
 .PHONY: check-scripts check-scan check-capture check-xprop check-flat-timing check-power check-ir check-bist check-floorplan \
-        check-antenna-eq_channel check-scripts-eco
+        check-antenna-eq_channel
 
 include flow/urial_eq/final_checks.mk
 
@@ -283,48 +283,3 @@ check-scripts:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-scripts:$$failed"; exit 1; fi; \
 	echo "PASS check-scripts"
-
-# ==========================================================================
-# Release 1.3 ECO databases
-# ==========================================================================
-
-# The same scripts on the ECO's final views and sign-off runs, with the
-# patched testbench and RTL, since the frozen bench expects the outputs of
-# release 1.2. ECO_INNER leaves out the ECO flow's rules, so that nothing
-# is rebuilt here and a missing file fails its script. Both layout build
-# folders point at scratch folders, to avoid writing the lead checks'
-# copies and the stricter deck into the release 1.2 build.
-ECO_CHECK_BUILD   := build/eco/scripts
-ECO_CHECK_CHANNEL := build/eco/eq_channel/final/eq_channel
-ECO_CHECK_TOP     := build/eco/urial_eq/final/urial_eq
-ECO_CHECK_VIEWS   := build/eco/eq_channel/abstract
-ECO_CHECK_BENCH   := build/eco/src/tb/urial_eq_tb.sv
-
-ECO_CHECK_SETTINGS := CHECK_BUILD=$(ECO_CHECK_BUILD) ECO_INNER=1 \
-    EQ_CHANNEL_BUILD=$(ECO_CHECK_BUILD)/eq_channel URIAL_BUILD=$(ECO_CHECK_BUILD)/urial_eq \
-    CHANNEL_FINAL_NETLIST=$(ECO_CHECK_CHANNEL).v TOP_FINAL_NETLIST=$(ECO_CHECK_TOP).v \
-    CHANNEL_PARASITICS=$(ECO_CHECK_CHANNEL).spef TOP_PARASITICS=$(ECO_CHECK_TOP).spef \
-    CHANNEL_SLOW_SPEF=$(ECO_CHECK_CHANNEL)_slow.spef CHANNEL_FAST_SPEF=$(ECO_CHECK_CHANNEL)_fast.spef \
-    TOP_SLOW_SPEF=$(ECO_CHECK_TOP)_slow.spef TOP_FAST_SPEF=$(ECO_CHECK_TOP)_fast.spef TIMING_SPEF_RULES= \
-    CHANNEL_SIGNOFF_OUT=build/eco/signoff_eq_channel TOP_SIGNOFF_OUT=build/eco/signoff_urial_eq \
-    CHANNEL_FINAL_DEF=$(ECO_CHECK_CHANNEL).def TOP_FINAL_DEF=$(ECO_CHECK_TOP).def \
-    URIAL_FINAL_VIEWS=$(ECO_CHECK_VIEWS) FLOORPLAN_CHANNEL_LEF=$(ECO_CHECK_VIEWS)/eq_channel.lef \
-    FLOORPLAN_CHANNEL_USED=build/eco/eq_channel/patch.rpt FLOORPLAN_TOP_USED=build/eco/urial_eq/patch.rpt \
-    POWER_BENCH=$(ECO_CHECK_BENCH) BIST_BENCH=$(ECO_CHECK_BENCH) XPROP_DESIGN=designs/urial_eq_eco.json \
-    CHANNEL_LEAD_DB=$(ECO_CHECK_CHANNEL).odb URIAL_LEAD_DB=$(ECO_CHECK_TOP).odb URIAL_LEAD_SPEF=$(ECO_CHECK_TOP)_slow.spef \
-    OFFGRID_GDS=$(ECO_CHECK_TOP).gds URIAL_ANTENNA_GDS=$(ECO_CHECK_TOP).gds \
-    URIAL_ANTENNA_OUT=$(ECO_CHECK_BUILD)/antenna_urial_eq CHANNEL_ANTENNA_GDS=$(ECO_CHECK_CHANNEL).gds \
-    CASES_EXPECT=1.3
-
-# The directed cases come first, because their rule makes the patched
-# copy that the power, BIST and four-state runs read.
-ECO_CHECK_SCRIPTS := check-eco-cases $(CHECK_SCRIPTS) check-antenna-eq_channel check-masks
-
-check-scripts-eco:
-	@failed=""; \
-	for target in $(ECO_CHECK_SCRIPTS); do \
-	    echo "=== $$target"; \
-	    $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL check-scripts-eco:$$failed"; exit 1; fi; \
-	echo "PASS check-scripts-eco"

@@ -38,11 +38,6 @@ step model python3 model/test_model.py
 step function_eq_channel signoff run signoff/eq_channel.toml --only lock,design,bench --out build/ci/function_eq_channel
 step function_urial_eq signoff run signoff/urial_eq.toml --only lock,design,bench,coverage,mutants --out build/ci/function_urial_eq
 
-# Release 1.3 sources patched from the frozen tree, and their benches
-step eco_src make eco-src
-step function_eq_channel_eco signoff run signoff/eq_channel_eco.toml --only lock,design,bench --out build/ci/function_eq_channel_eco
-step function_urial_eq_eco signoff run signoff/urial_eq_eco.toml --only lock,design,bench --out build/ci/function_urial_eq_eco
-
 # Partition through global placement, then equivalence
 step gpl_eq_channel make gpl-eq_channel
 step equiv_eq_channel make equiv-gpl-eq_channel
