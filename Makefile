@@ -72,7 +72,7 @@ include scripts/checks.mk
 # Metal-only ECO
 # ==========================================================================
 
-include flow/eco/layout.mk
+include flow/eco/eco.mk
 include scripts/masks.mk
 
 # ==========================================================================

@@ -1,46 +1,33 @@
 # ==========================================================================
 # masks.mk
-# Changed masks, spare table and picture of release 1.3
+# Changed masks, spare table and picture of an ECO
 # ==========================================================================
 
-.PHONY: check-masks check-masks-eq_channel check-masks-urial_eq spare-table-eco picture-eq_channel-eco
+.PHONY: check-masks spare-table-eco picture-eq_channel-eco
 
 # ==========================================================================
 # Changed masks
 # ==========================================================================
 
-# Each level's release 1.2 GDS against its ECO GDS. Only the layers that
-# the ECO routes on may differ, with their pin and label datatypes.
+# A level's GDS before and after a metal-only ECO, both given on the command
+# line. Only the layers that the ECO routes on may differ, with their pin
+# and label datatypes.
+MASKS_BEFORE     ?=
+MASKS_AFTER      ?=
 MASKS_LAYER_FILE ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 MASKS_CHANGEABLE ?= Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
-MASKS_OUT        ?= build/eco/masks
-
-MASKS_BEFORE_eq_channel ?= build/eq_channel/final/eq_channel.gds
-MASKS_AFTER_eq_channel  ?= build/eco/eq_channel/final/eq_channel.gds
-MASKS_BEFORE_urial_eq   ?= build/urial_eq/final/urial_eq.gds
-MASKS_AFTER_urial_eq    ?= build/eco/urial_eq/final/urial_eq.gds
+MASKS_REPORT     ?= build/eco/masks/$(basename $(notdir $(MASKS_AFTER))).txt
 
 # A report left from an earlier run is removed first, so that a run that
 # stops leaves none behind.
-define masks_rule
-check-masks-$(1):
-	@mkdir -p $(MASKS_OUT)
-	@rm -f $(MASKS_OUT)/$(1).txt
-	klayout -b -r scripts/check_masks.py -rd before=$$(MASKS_BEFORE_$(1)) -rd after=$$(MASKS_AFTER_$(1)) \
-	    -rd layers=$$(MASKS_LAYER_FILE) -rd changeable="$$(MASKS_CHANGEABLE)" -rd threads=$$(THREADS) \
-	    -rd report=$$(MASKS_OUT)/$(1).txt
-endef
-
-$(foreach level,eq_channel urial_eq,$(eval $(call masks_rule,$(level))))
-
-# Both levels run, whatever the first gave
 check-masks:
-	@failed=""; \
-	for level in eq_channel urial_eq; do \
-	    $(MAKE) --no-print-directory check-masks-$$level || failed="$$failed $$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL check-masks:$$failed"; exit 1; fi; \
-	echo "PASS check-masks"
+	@test -n "$(MASKS_BEFORE)" && test -n "$(MASKS_AFTER)" \
+	    || { echo "FAIL masks: give MASKS_BEFORE and MASKS_AFTER"; exit 1; }
+	@mkdir -p $(dir $(MASKS_REPORT))
+	@rm -f $(MASKS_REPORT)
+	klayout -b -r scripts/check_masks.py -rd before=$(MASKS_BEFORE) -rd after=$(MASKS_AFTER) \
+	    -rd layers=$(MASKS_LAYER_FILE) -rd changeable="$(MASKS_CHANGEABLE)" -rd threads=$(THREADS) \
+	    -rd report=$(MASKS_REPORT)
 
 # ==========================================================================
 # Spare table of the ECO databases
@@ -61,9 +48,10 @@ spare-table-eco:
 
 ECO_PICTURE_DEF    ?= build/eco/eq_channel/final/eq_channel.def
 ECO_PICTURE_EDITED ?= build/eco/eq_channel/edited_nets.txt
-ECO_PICTURE_OUT    ?= doc/eq_channel_eco.png
+ECO_PICTURE_TITLE  ?= EQ_CHANNEL ECO
+ECO_PICTURE_OUT    ?= build/eco/eq_channel_eco.png
 
 picture-eq_channel-eco:
 	$(PYTHON) scripts/eco_picture.py --def $(ECO_PICTURE_DEF) --edited $(ECO_PICTURE_EDITED) \
 	    $(foreach lef,$(SPARE_CHANNEL_LEFS),--lef $(lef)) \
-	    --title "EQ_CHANNEL RELEASE 1.3 ECO" --out $(ECO_PICTURE_OUT)
+	    --title "$(ECO_PICTURE_TITLE)" --out $(ECO_PICTURE_OUT)

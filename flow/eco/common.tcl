@@ -6,6 +6,9 @@
 set eco_out $::env(ECO_OUT)
 file mkdir $eco_out
 
+# New nets take this prefix, which must name no net of the start database
+set eco_prefix [expr {[info exists ::env(ECO_NET_PREFIX)] ? $::env(ECO_NET_PREFIX) : "eco_"}]
+
 # --------------------------------------------------------------------------
 # Wiring queries
 # --------------------------------------------------------------------------
@@ -112,9 +115,9 @@ proc eco_role {role net} {
 
 proc eco_role_net {role} {
   if {![dict exists $::eco_roles $role]} {
-    set net [odb::dbNet_create [eco_block] eco13_$role]
+    set net [odb::dbNet_create [eco_block] $::eco_prefix$role]
     if {$net eq "NULL"} {
-      error "net eco13_$role exists already"
+      error "net $::eco_prefix$role exists already"
     }
     dict set ::eco_roles $role $net
   }
@@ -219,21 +222,50 @@ proc eco_spare {group master index} {
 }
 
 # --------------------------------------------------------------------------
-# Table of the touched nets
+# Patch table and report
 # --------------------------------------------------------------------------
-# Every edited net that existed before the patch, with the layers of its
-# 1.2 wire. A net with wire on a held layer stops the patch, since routing
-# it again would change that layer.
-proc eco_touched_table {file held} {
-  set channel [open $file w]
-  puts $channel [format "%-40s %-24s %5s  %s" net role pins layers]
-  set blocked {}
-  set block [eco_block]
-  foreach name $::eco_edited {
-    if {[string match eco13_* $name]} {
-      continue
+# The report names each used cell first, which the floorplan check reads
+# to let exactly those spares leave their ties.
+proc eco_report_open {file} {
+  set ::eco_report [open $file w]
+  puts $::eco_report [format "%-36s %s" cell pins]
+}
+
+proc eco_report_close {} {
+  close $::eco_report
+}
+
+proc eco_report_cell {cell pins} {
+  set text [lmap {pin role} $pins {string cat $pin=[[eco_role_net $role] getName]}]
+  puts $::eco_report [format "%-36s %s" $cell [join $text " "]]
+}
+
+# A patch table holds group, master, index and {pin role ...} for each
+# spare cell, and every pin is moved to the net of its role.
+proc eco_use_spares {patch} {
+  foreach {group master index pins} $patch {
+    set cell [eco_spare $group $master $index]
+    foreach {pin role} $pins {
+      eco_connect $cell $pin $role
     }
-    set net [$block findNet $name]
+    eco_report_cell $cell $pins
+  }
+}
+
+# One pin of a cell that stays in its place moved to the net of a role
+proc eco_rewire {inst_name pin role} {
+  eco_connect $inst_name $pin $role
+  eco_report_cell $inst_name [list $pin $role]
+}
+
+# --------------------------------------------------------------------------
+# Held layers of the touched nets
+# --------------------------------------------------------------------------
+# Each net with the layers of its wire in the start database, and the
+# entries of those that reach a held layer
+proc eco_layer_table {channel nets held} {
+  set blocked {}
+  foreach net $nets {
     set role -
     dict for {key value} $::eco_roles {
       if {$value eq $net} {
@@ -241,13 +273,32 @@ proc eco_touched_table {file held} {
       }
     }
     set layers [eco_wire_layers $net]
-    puts $channel [format "%-40s %-24s %5d  %s" $name $role [llength [$net getITerms]] [join $layers " "]]
+    puts $channel [format "%-40s %-24s %5d  %s" [$net getName] $role [llength [$net getITerms]] [join $layers " "]]
+    set reached {}
     foreach layer $layers {
       if {$layer in $held} {
-        lappend blocked "$name ($layer)"
+        lappend reached $layer
       }
     }
+    if {[llength $reached]} {
+      lappend blocked "[$net getName] ([join $reached { }])"
+    }
   }
+  return $blocked
+}
+
+# Every edited net that existed before the patch. A net with wire on a held
+# layer stops the patch, since routing it again would change that layer.
+proc eco_touched_table {file held} {
+  set nets {}
+  foreach name $::eco_edited {
+    if {![string match $::eco_prefix* $name]} {
+      lappend nets [[eco_block] findNet $name]
+    }
+  }
+  set channel [open $file w]
+  puts $channel [format "%-40s %-24s %5s  %s" net role pins layers]
+  set blocked [eco_layer_table $channel $nets $held]
   close $channel
   return $blocked
 }

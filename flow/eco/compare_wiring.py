@@ -62,7 +62,7 @@ def main():
     for section in ("COMPONENTS", "PINS", "SPECIALNETS"):
         changed = [name for name in start[section] if eco[section].get(name) != start[section][name]]
         added = [name for name in eco[section] if name not in start[section]]
-        lines.append(f"{section:12s} {len(start[section]):7d} in 1.2, {len(changed):4d} changed, {len(added):4d} added")
+        lines.append(f"{section:12s} {len(start[section]):7d} at start, {len(changed):4d} changed, {len(added):4d} added")
         if changed or added:
             faults.append(f"{section}: {(changed + added)[:5]}")
 
@@ -74,10 +74,10 @@ def main():
     unlisted_new = [name for name in new if name not in edited]
     clocks = [name for name in nets_start if is_clock(nets_start[name])]
     clocks_changed = [name for name in clocks if nets_eco.get(name) != nets_start[name]]
-    lines.append(f"{'NETS':12s} {len(nets_start):7d} in 1.2, {len(changed):4d} changed, {len(new):4d} added")
+    lines.append(f"{'NETS':12s} {len(nets_start):7d} at start, {len(changed):4d} changed, {len(new):4d} added")
     lines.append(f"{'edited':12s} {len(edited):7d} listed, {len(unexpected):4d} changed but not listed, "
                  f"{len(unlisted_new):4d} added but not listed")
-    lines.append(f"{'clock nets':12s} {len(clocks):7d} in 1.2, {len(clocks_changed):4d} changed")
+    lines.append(f"{'clock nets':12s} {len(clocks):7d} at start, {len(clocks_changed):4d} changed")
     if unexpected or unlisted_new:
         faults.append(f"unlisted nets changed: {(unexpected + unlisted_new)[:5]}")
     if clocks_changed:

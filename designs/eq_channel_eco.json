@@ -1,87 +1,0 @@
-{
- "top": "eq_channel",
- "files": [
-  "build/eco/src/rtl/eq_sync.v",
-  "build/eco/src/rtl/eq_reset_sync.v",
-  "build/eco/src/rtl/eq_clock_gate.v",
-  "build/eco/src/rtl/eq_sram.v",
-  "build/eco/src/rtl/eq_unpacker.v",
-  "build/eco/src/rtl/eq_correction.v",
-  "build/eco/src/rtl/eq_fir.v",
-  "build/eco/src/rtl/eq_round.v",
-  "build/eco/src/rtl/eq_channel.v"
- ],
- "inc": [],
- "clocks": [
-  {
-   "port": "core_clk",
-   "period_ns": 7.142,
-   "target_ns": 7.142
-  }
- ],
- "reset": {
-  "port": "core_rst_n",
-  "active": "low",
-  "sync": false
- },
- "more_resets": [
-  {
-   "port": "func_rst_n",
-   "active": "low",
-   "sync": false
-  }
- ],
- "bench": {
-  "top": "urial_eq_tb",
-  "files": [
-   "build/eco/src/rtl/eq_scheduler.v",
-   "build/eco/src/rtl/eq_merge.v",
-   "build/eco/src/rtl/eq_apb_regs.v",
-   "build/eco/src/rtl/eq_mbist.v",
-   "build/eco/src/rtl/urial_eq.v",
-   "build/eco/src/tb/urial_eq_tb.sv"
-  ],
-  "inc": [],
-  "data": [
-   "build/eco/src/tests/cases"
-  ],
-  "seconds": 40,
-  "instance": "dut.u_chan0",
-  "plusargs": [
-   "+test=workload",
-   "+test=one_channel",
-   "+test=idle",
-   "+test=latency",
-   "+test=backpressure",
-   "+test=registers",
-   "+test=resets",
-   "+test=bist",
-   "+test=whole_segments",
-   "+test=vectors +vector_dir=build/eco/src/tests/cases",
-   "+test=random +seed=1",
-   "+test=eco_cases"
-  ]
- },
- "spec": "doc/specification.rst",
- "model": "build/eco/src/model/urial_eq_model.py",
- "macros": [
-  "RM_IHPSG13_1P_256x32_c2_bm_bist",
-  "RM_IHPSG13_1P_256x48_c2_bm_bist",
-  "RM_IHPSG13_1P_256x64_c2_bm_bist"
- ],
- "platform": "ihp-sg13g2",
- "flow": {
-  "config": "flow/eq_channel/settings.mk",
-  "sdc": [
-   "constraints/eq_channel.sdc"
-  ]
- },
- "goal": {
-  "figure": "bench_msps",
-  "claimed": null
- },
- "lineage": {
-  "kind": "own",
-  "documents": []
- }
-}
