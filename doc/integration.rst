@@ -37,10 +37,10 @@ netlists and GDS equal those of run ``closure-3``. Figures that rest on the
 typical corner alone, or on abstract timing models, are marked as
 estimates.
 
-Release 1.3 changes two functions of release 1.2 by a metal-only ECO on
-its layouts. Section 11 describes the ECO with figures from the ECO runs
-(run ``eco-1``), and the figures of the other sections are those of
-release 1.2.
+Section 11 gives the method of a metal-only ECO, with release 1.3, a
+metal-only ECO on the layouts of release 1.2, as its worked example and
+with figures from its ECO runs (run ``eco-1``). The figures of the other
+sections are those of release 1.2.
 
 2 Views
 =======
@@ -670,54 +670,212 @@ A spare gate is used by moving its inputs from the tie nets and connecting
 its output. Every change is made in the metal layers, with only the
 changed nets routed again, and both levels are signed off again.
 
-11 Release 1.3 ECO
-==================
+11 Metal-only ECO
+=================
 
-11.1 Revisions
---------------
+11.1 Method
+-----------
 
-Release 1.3 changes two functions of release 1.2 by rewiring spare cells of
-both levels in the metal layers of the release 1.2 layouts. The output range
-becomes symmetric, so that every sample can be negated in 16 bits, and ID
-counts the metal revision in its bits 7:0. No cell is added, removed,
-resized or moved, and the ports, pins, clock tree and outline of both levels
-are those of release 1.2. The two revisions are compared below.
+A metal-only ECO changes the function of a released layout by rewiring its
+spare cells (Section 10). No cell is added, removed, resized or moved, and
+the ports, pins, pin order, outline, clock tree and held layers of both
+levels stay as released. Only the edited nets are routed again, in Metal1 to
+Metal4, so the chip needs new masks for Metal1 to Metal4 and Via1 to Via3
+alone. ID bits 7:0 count the metal revisions of a base, so the first metal
+ECO of release 2.0 reads 0x4551_0201.
 
-.. table:: Revisions of the block
+The ECO starts from the final databases of the release, which ``make
+signoff`` rebuilds in a clone at the release's commit (README, Section 1).
+The RTL, model, testbench, constraints and layout scripts of that commit
+must stay unchanged in the ECO's tree, so that the start databases are
+rebuilt exactly. The changed RTL, model and testbench are therefore kept
+apart from the tree's files and reach synthesis, sign-off and the hand-off
+through a copy in the build folder. Release 1.3 kept them as patches
+applied to such a copy (Section 11.7).
 
-   ======= =========== ================== ===================================== ================================
-   Release ID          Output range       RTL, model and testbench              Netlists
-   ======= =========== ================== ===================================== ================================
-   1.2     0x4551_0100 -32768 to +32767   ``rtl/``, ``model/`` and ``tb/`` of   release 1.2 layouts of both
-                                          the repository, frozen                levels
-   1.3     0x4551_0101 -32767 to +32767   the patched copies that ``make        ECO layouts of both levels, and
-                                          handoff`` ships with the views        the hand-off's ``LEVEL.v``
-   ======= =========== ================== ===================================== ================================
+The steps of each level are run by make and write under ``build/eco/LEVEL``.
+The ECO itself is one patch script a level, named by ``ECO_PATCH_eq_channel``
+or ``ECO_PATCH_urial_eq``. A level without a patch script keeps its start
+database, and the top then takes the partition's start views and GDS. The
+steps are listed below.
 
-A chip-level bench or equivalence check of the delivered netlists must read
-the patched RTL of the hand-off. The repository's RTL matches the release
-1.2 netlists only, and against the 1.3 netlists it differs in the ID read
-and on every sample that rounds to -32768 or below, which 1.3 gives as
-0x8001. The interface datasheet, Section 13, gives both functions.
+.. table:: Steps of a metal-only ECO
 
-11.2 Spare cells used
----------------------
+   ===================================== ======================================= ====================================
+   Step                                  Target or file                          Result
+   ===================================== ======================================= ====================================
+   layers of the nets to be tapped       ``make eco-query-LEVEL``                ``query.rpt``
+   patch and held-layer check            ``flow/eco/patch.tcl`` with the patch   ``patch.rpt``, ``touched_nets.rpt``,
+                                         script                                  ``edited_nets.txt``, ``patched.def``
+   route of the edited nets alone        ``flow/eco/route.tcl``                  ``routed_scratch.def``
+   splice                                ``flow/eco/splice.py``                  ``spliced.def``
+   final database, netlist and checks    ``flow/eco/LEVEL_final.tcl``            ``final/LEVEL.def``, ``.odb``, ``.v``
+   wiring comparison                     ``flow/eco/compare_wiring.py``          ``final/wiring.rpt``
+   GDS, parasitics and views             ``make eco-LEVEL``                      ``final/LEVEL.gds``, ``abstract/``
+   partition LEF comparison              ``flow/eco/compare_lef.py``             ``abstract/lef_compare.txt``
+   changed masks                         ``make eco-masks-LEVEL``                ``build/eco/masks/LEVEL.txt``
+   sign-off                              ``make signoff-eco-LEVEL``              ``build/eco/signoff_LEVEL/``
+   ===================================== ======================================= ====================================
 
-The partition's change is made once and stands in all four copies. Bit 0 of
-the output register ``u_round.smp_data`` loads the value below in place of
-d0, where dN is the data input of bit N in release 1.2, sign is bit 22 of
-the rounded value and r14 its bit 14.
+11.2 Patch script
+-----------------
+
+The patch script is Tcl for the router and runs in ``flow/eco/patch.tcl``
+after the start database is read. Synthesis keeps the names of the RTL
+registers but not those of gates and nets, so the script reaches every net
+from a register through the pins and drivers of the netlist, and checks
+each cell that it passes against its expected master. It picks the spare
+groups nearest the logic that it taps, and gives the cells that it uses as
+a patch table: group, master, index and the role of each pin. A role names
+a net of the start database or, on first use as an output, a new net named
+with the prefix ``ECO_NET_PREFIX``. The procedures of ``flow/eco/common.tcl``
+for the script are listed below.
+
+.. table:: Procedures of a patch script
+
+   ======================================= ==========================================================
+   Procedure                               Use
+   ======================================= ==========================================================
+   ``eco_register NAME``                   the instance of an RTL register bit, by its kept name
+   ``eco_pin_net INSTANCE PIN``            the net on a pin
+   ``eco_driver NET MASTER``               the cell that drives a net, checked against its master
+   ``eco_role ROLE NET``                   a net of the start database named as a role
+   ``eco_centre NAMES``                    the centre of a list of instances, in um
+   ``eco_nearest_groups X Y SKIP``         spare groups by distance from a point, nearest first
+   ``eco_spare GROUP MASTER INDEX``        a spare cell whose inputs are still on its group's ties
+   ``eco_use_spares TABLE``                every pin of every cell of a patch table moved to the net
+                                           of its role
+   ``eco_rewire INSTANCE PIN ROLE``        one pin of a cell that keeps its place moved to a role
+   ======================================= ==========================================================
+
+Every cell used is written to ``patch.rpt``, whose first column the
+floorplan check reads. ``make check-floorplan FLOORPLAN_CHANNEL_USED=...
+FLOORPLAN_TOP_USED=...`` with the two patch reports lets exactly the
+spares listed there leave their ties. Without a report no spare may leave
+its tie. A spare flop is used as Section 10 describes.
+
+11.3 Held layers
+----------------
+
+The layers that an ECO may not change, and the layers that it routes on,
+are listed below.
+
+.. table:: Layers of a metal-only ECO
+
+   ========== ================================================ ======================
+   Level      Held                                             Routed
+   ========== ================================================ ======================
+   eq_channel Metal5, Via4, TopVia1, TopMetal1                 Metal1 to Metal4
+   urial_eq   Metal5, Via4, TopVia1, TopMetal1, TopVia2,       Metal1 to Metal4
+              TopMetal2
+   ========== ================================================ ======================
+
+An edited net loses its whole wire and is routed again below Metal5, so a
+net whose wire reaches Metal5 or Via4 cannot be tapped or moved. Before the
+patch is fixed, ``make eco-query-LEVEL ECO_QUERY_NETS="..."`` lists the
+layers of each named net in the start database, given as a net name, as
+``INSTANCE/PIN`` or as ``REGISTER:PIN``, and names those that reach a held
+layer. The patch must take the value of such a net from other nets. The
+patch step repeats the query on every net of the start database that the
+patch touches and stops if one of them reaches a held layer.
+
+11.4 Routing and splice
+-----------------------
+
+The edited nets are routed in a scratch session that reads the patched DEF
+and turns every other net with a wire into special wiring, so that the
+router can neither move nor reroute it. Only the edited nets are then
+routed, on Metal1 to Metal4. Antennas are repaired with metal bridges
+alone, since no diode may be added, and the session stops on any router
+marker. The held nets lose their special wiring again before the DEF is
+written, because DEF has no form for some of the router's patches as
+special wiring.
+
+The splice takes the statements of the edited nets from the scratch DEF
+into the patched DEF and leaves every other statement as it was. It fails
+if an edited net is missing from either DEF, still has wire in the patched
+one or connects other pins in the scratch one. The final session reads the
+spliced DEF, writes the database, DEF and netlists, and stops on router
+markers, antenna violations, placement faults or open supply pins. The
+partition's final session also times the layout on its own extraction and
+checks the SRAM clock leads.
+
+11.5 Comparisons
+----------------
+
+Three comparisons hold what must not change. Each fails on any
+difference.
+
+* The wiring comparison reads the start and the final DEF of a level. Every
+  component, pin and supply net must be unchanged, every net not listed as
+  edited must keep its wire, and every clock net must be unchanged.
+* The partition's LEF written from the ECO database must equal its start
+  LEF in every pin and obstruction, so that the top places the ECO
+  partition without change.
+* The masks check compares the start and the ECO GDS of a level layer by
+  layer (``make eco-masks-LEVEL``, or ``make check-masks MASKS_BEFORE=...
+  MASKS_AFTER=...`` for any two GDS). It fails if a layer other than the
+  drawing, pin, label and text layers of Metal1 to Metal4 and Via1 to Via3
+  differs, if no layer differs, or if either GDS cannot be read. The layers
+  that differ are the masks that the chip needs.
+
+11.6 Sign-off
+-------------
+
+Each level is signed off on a configuration of its own for the ECO, named
+by ``ECO_SIGNOFF_LEVEL``. It is the level's configuration with the design
+description, synthesized netlist, DEF and GDS of the ECO, and a ``[frozen]``
+section on the start DEF with goals on the cells and rerouted nets. The
+goal on rerouted nets is the number of nets that the patch edits, fixed
+before the first run. Part of the partition's configuration of release
+1.3 is shown below.
+
+::
+
+   [frozen]
+   start = "build/eq_channel/final/eq_channel.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+   layers = ["Metal5", "Via4", "TopVia1", "TopMetal1"]
+   reason = "release 1.3 rewires spare gates on Metal1 to Metal4 only"
+
+   [[goal]]
+   figure = "cells_added"
+   max = 0
+
+   [[goal]]
+   figure = "nets_rerouted"
+   max = 43
+
+Goals on ``cells_removed``, ``cells_resized`` and ``cells_moved`` follow in
+the same form. The top's section adds TopVia2 and TopMetal2 to the held
+layers and reads the partition's ECO run from its report, so a patched
+partition is signed off first. The equivalence check of the sign-off
+command proves each ECO netlist against the changed RTL synthesized again.
+
+11.7 Release 1.3
+----------------
+
+Release 1.3 was made by this method on the layouts of release 1.2, at
+commit 6538bfb and declared at commit 7293eca. It made the output range
+symmetric, so that a rounded value of -32768 or below gives 0x8001, and
+set ID to 0x4551_0101. Both changes are part of the RTL of release 2.0.
+The figures below come from the ECO runs (run ``eco-1``) unless another
+run is named.
+
+The partition's change stands in all four copies. Bit 0 of the output
+register ``u_round.smp_data`` loads the value below in place of d0, where
+dN is the data input of bit N in release 1.2, sign is bit 22 of the
+rounded value and r14 its bit 14.
 
 ::
 
    d0 | (sign & ~d1 & ... & ~d13 & ~(not_overflow & r14))
 
-A rounded -32768 or below therefore loads 0x8001. The net of d14 carries
-Metal5 in release 1.2, so it is not tapped. With the sign set, ~d14 equals
-the negative overflow or ~r14, which the last term gives. At the top, bit 0
-of the APB read data register ``u_regs.apb_prdata`` loads d0 | (id_word &
-read_strobe), so a read of ID returns 0x4551_0101. The cells used are listed
-below.
+The net of d14 carries Metal5 and Via4 in release 1.2, which the held-layer
+query showed, so it was not tapped. With the sign set, ~d14 equals the
+negative overflow or ~r14, which the last term gives. At the top, bit 0 of
+the APB read data register ``u_regs.apb_prdata`` loads d0 | (id_word &
+read_strobe). The cells used are listed below.
 
 .. table:: Spare cells used by release 1.3 (run eco-1)
 
@@ -734,28 +892,23 @@ below.
    urial_eq   ``spare_g09`` a21oi_1, inv_1                       the new data input of ``apb_prdata[0]``
    ========== ============= ==================================== ============================================
 
-The partition uses 16 gates and the top 2, and no spare flop is used. The
-partition's ECO edits 43 nets (27 nets of release 1.2, tie nets included,
-and 16 new ones) and the top's 7 (5 and 2). The generated document
-*Urial-EQ spare cells*, Section 4, lists every pin of the used cells with
-its net. The figure below shows the partition's ECO.
+The partition used 16 gates and the top 2, and no spare flop. The
+partition's ECO edited 43 nets (27 nets of release 1.2, tie nets included,
+and 16 new ones) and the top's 7 (5 and 2). The figure below shows the
+partition's ECO.
 
 .. figure:: eq_channel_eco.png
    :width: 480
 
    Spare groups 18, 22 and 23 of ``eq_channel`` and the wires of the 43
-   edited nets by layer, from the partition's ECO DEF.
+   edited nets by layer, from the partition's release 1.3 ECO DEF (run
+   ``eco-1``).
 
-11.3 Changed masks
-------------------
+The layers that differ between the release 1.2 and 1.3 GDS of each level
+are listed below, with the polygons and area of the exclusive OR of the
+two layouts. The top's figures include the four copies of the partition.
 
-``make check-masks`` compares each level's release 1.2 GDS with its ECO
-GDS, layer by layer, and fails if any layer outside Metal1 to Metal4 and
-Via1 to Via3 differs. The layers that differ are listed below, with the
-polygons and area of the exclusive OR of the two layouts. The top's figures
-include the four copies of the partition.
-
-.. table:: GDS layers changed by release 1.3 (make check-masks)
+.. table:: GDS layers changed by release 1.3 (run scripts-6)
 
    ========= ================ ========== ============ ========== ============
    GDS layer Kit layer        eq_channel eq_channel   urial_eq   urial_eq
@@ -770,54 +923,19 @@ include the four copies of the partition.
    50/0      Metal4.drawing   49         439.626      199        1,760.526
    ========= ================ ========== ============ ========== ============
 
-Every other layer of both GDS is equal, the pin and text layers of Metal1 to
-Metal4 included, so the chip needs seven new masks: Metal1 to Metal4 and
-Via1 to Via3. The sign-off command's frozen check of both ECO
-configurations (run ``eco-1``) found the base layers, ports, pins, pin
-order, outline and clock tree unchanged, and the held layers Metal5, Via4,
-TopVia1 and TopMetal1, with TopVia2 and TopMetal2 at the top, unchanged
-with no exception listed. It counted no cell added, removed, resized or
-moved, and 43 nets rerouted in the partition and 7 at the top, the goals
-fixed before the first ECO run.
-
-11.4 Abstract and wiring
-------------------------
-
-The partition's LEF written from the ECO database equals that of release 1.2
-in every pin and obstruction (281 pins and 14 obstruction lines compared by
-``flow/eco/compare_lef.py``), so the top places the ECO partition without
-change. The top's ports, pins, pin order and outline are held by the frozen
-check, and the top's LEF of the release 1.3 hand-off equals that of release
-1.2 in every pin and obstruction (288 pins and 16 obstruction lines, runs
-``release-1.2`` and ``release-1.3``).
-
-The ECO routed only the edited nets and held every other net. The comparison
-of each ECO DEF with its release 1.2 DEF (``flow/eco/compare_wiring.py``)
-found every cell, pin and supply net unchanged, and every net but the edited
-ones, among them every clock net (920 in the partition and 1,125 at the
-top). The sign-off's equivalence check proved each level's ECO netlist
-against the patched RTL synthesized again.
-
-11.5 A later ECO
-----------------
-
-A later metal-only ECO starts from the release 1.3 databases in the same
-way and counts its revision in ID bits 7:0, so the next reads 0x4551_0102.
-The spare cells left free are counted below.
-
-.. table:: Spare cells left free after release 1.3
-
-   ========== =============== ============ =============
-   Level      Groups unused   Free gates   Free flops
-   ========== =============== ============ =============
-   eq_channel 24 of 27        254 of 270   27 of 27
-   urial_eq   15 of 16        158 of 160   16 of 16
-   ========== =============== ============ =============
-
-Groups 18, 22 and 23 of the partition keep 3, 3 and 8 free gates, and group
-09 of the top keeps 8. A new patch must again query the held layers on every
-net it touches before it is fixed, and set the goal on nets rerouted to the
-nets it edits.
+Every other layer of both GDS was equal, the pin and text layers of Metal1
+to Metal4 included, so release 1.3 needed seven new masks. The frozen
+check of both levels found the base layers, ports, pins, pin order,
+outline, clock tree and held layers unchanged with no exception listed. It
+counted no cell added, removed, resized or moved, and 43 nets rerouted in
+the partition and 7 at the top, the goals fixed before the first ECO run.
+The wiring comparison found every net but the edited ones unchanged, among
+them every clock net (920 in the partition and 1,125 at the top). The
+partition's ECO LEF equalled its release 1.2 LEF in every pin and
+obstruction (281 pins and 14 obstruction lines), and so did the top's
+hand-off LEF (288 pins and 16 obstruction lines, runs ``release-1.2`` and
+``release-1.3``). The new wires ran beside some clock nets and moved every
+SRAM clock lead of the partition by about 14 ps (run ``scripts-6``).
 
 12 Software
 ===========
