@@ -145,7 +145,8 @@ handoff_views = $(1)/$(1).gds=$(HANDOFF_BUILD)/$(1)/final/$(1).gds \
     $(1)/$(1)_fast.spef=$(HANDOFF_BUILD)/$(1)/final/$(1)_fast.spef \
     $(1)/$(1).def=$(HANDOFF_BUILD)/$(1)/final/$(1).def \
     $(1)/$(1).sdc=constraints/$(1).sdc \
-    $(1)/$(1).limits.toml=signoff/$(1).limits.toml
+    $(1)/$(1).limits.toml=signoff/$(1).limits.toml \
+    $(if $(filter eq_channel,$(1)),$(foreach corner,slow typ fast,$(1)/$(1)_$(corner)_clock.txt=$(HANDOFF_VIEWS_$(1))/$(1)_$(corner)_clock.txt))
 
 # The RTL, model, testbench and vectors of the commit built, so that a
 # chip-level bench simulates what the netlists do

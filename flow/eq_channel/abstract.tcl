@@ -29,5 +29,6 @@ write_timing_model -library_name eq_channel_$corner $out/eq_channel_$corner.lib
 # The top balances its tree against the mean arrival of these flops, which
 # the timing view does not carry.
 source [file join [file dirname [info script]] .. .. scripts clock_mean.tcl]
+set_driving_cell -lib_cell $::env(CHANNEL_CLOCK_DRIVER) -pin X [get_ports $::env(CHANNEL_CLOCK)]
 set pins [clock_mean_pins $::env(CHANNEL_CLOCK) {} {} $::env(CHANNEL_ROOT_GATE)]
 write_clock_mean $out/eq_channel_${corner}_clock.txt $corner $::env(CHANNEL_CLOCK) $pins

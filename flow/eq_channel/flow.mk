@@ -186,7 +186,7 @@ CHANNEL_VIEW_SPEF_fast := $(CHANNEL_FINAL)/eq_channel_fast.spef
 
 $(CHANNEL_ABSTRACT)/abstract.md5: FORCE $(CHANNEL_FINAL)/eq_channel.def $(EQ_CHANNEL_BUILD)/corners.md5
 	$(call content_stamp,$(EQ_CHANNEL_BUILD)/final.md5 $(EQ_CHANNEL_BUILD)/corners.md5 $(CHANNEL_SDC_FILE) $(EQ_CHANNEL_FLOW)/common.tcl \
-	    $(EQ_CHANNEL_FLOW)/abstract.tcl scripts/clock_mean.tcl,CHANNEL_RC_RULES CHANNEL_TYP_LIBS CHANNEL_CLOCK CHANNEL_ROOT_GATE)
+	    $(EQ_CHANNEL_FLOW)/abstract.tcl scripts/clock_mean.tcl,CHANNEL_RC_RULES CHANNEL_TYP_LIBS CHANNEL_CLOCK CHANNEL_CLOCK_DRIVER CHANNEL_ROOT_GATE)
 
 define channel_abstract
 $(CHANNEL_ABSTRACT)/eq_channel_$(1).lib: $(CHANNEL_ABSTRACT)/abstract.md5 $(CHANNEL_VIEW_SPEF_$(1))

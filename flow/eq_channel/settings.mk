@@ -120,6 +120,9 @@ export CHANNEL_SPARE_CLOCK_STOP    = $(CHANNEL_ROOT_GATE)
 export CHANNEL_CORNERS             = slow fast
 export CHANNEL_REPAIR_MODE         = merged
 export CHANNEL_CLOCK               = core_clk
+# The top's buffer at the clock pin, which the flops' mean arrival shipped
+# with the views assumes, since the root gate's delay follows its slew
+export CHANNEL_CLOCK_DRIVER        = sg13g2_buf_16
 export CHANNEL_ROOT_GATE           = u_clock_gate.u_gate
 export CHANNEL_CTS_CLUSTER_SIZE    = 8
 export CHANNEL_CTS_MAX_SKEW        = 0.15

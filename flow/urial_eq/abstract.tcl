@@ -51,5 +51,6 @@ write_timing_model -library_name eq_channel_$corner $out/eq_channel_$corner.lib
 
 # Mean arrival of the flops behind the clock pin, for the top's tree
 source [file join [file dirname [info script]] .. .. scripts clock_mean.tcl]
+set_driving_cell -lib_cell $::env(CHANNEL_CLOCK_DRIVER) -pin X [get_ports $::env(CHANNEL_CLOCK)]
 write_clock_mean $out/eq_channel_${corner}_clock.txt $corner $::env(CHANNEL_CLOCK) \
   [clock_mean_pins $::env(CHANNEL_CLOCK) {} {} $::env(CHANNEL_ROOT_GATE)]

@@ -10,7 +10,8 @@ source [file join [file dirname [info script]] .. .. scripts clock_mean.tcl]
 # corners loaded, late arrivals are the slow corner's and early ones the
 # fast corner's, and the derates of the constraints scale them back to the
 # midway figures that the port budgets count from. The partition's own
-# figures come from the files shipped with its views.
+# figures come from the files shipped with its views, measured with the
+# same buffer driving its pin.
 proc partition_imbalance {partition top_late top_early} {
   set pin [get_pins [$partition getName]/$::env(URIAL_CLOCK)]
   set flop_late [read_clock_mean $::env(URIAL_CHANNEL_CLOCK_slow) late_mean]
@@ -28,40 +29,65 @@ proc top_clock_means {} {
   return [list $late $early]
 }
 
-# The delay cell at a partition's clock pin, made on first use with the
-# pin straight on its branch, as {cell branch_net delay_net}
-proc partition_delay_cell {partition master} {
-  set block [ord::get_db_block]
-  set iterm [$partition findITerm $::env(URIAL_CLOCK)]
-  set name [$partition getName]_clock_delay
-  set cell [$block findInst $name]
-  if {$cell ne "NULL"} {
-    return [list $cell [[$cell findITerm A] getNet] [[$cell findITerm X] getNet]]
+# The buffer that drives a partition's clock pin
+proc partition_driver {partition} {
+  set net [[$partition findITerm $::env(URIAL_CLOCK)] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[$inst findITerm A] eq "NULL"} {
+        error "balance: [$inst getName] drives the clock of [$partition getName] and is no buffer"
+      }
+      return $inst
+    }
   }
-  set branch_net [$iterm getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set box [$iterm getBBox]
-  $cell setLocation [$box xMin] [expr {[lindex [outline_of $partition] 3] + [dbu $::env(URIAL_ROW_CLEARANCE)]}]
-  $cell setPlacementStatus PLACED
-  set delay_net [odb::dbNet_create $block ${name}_clk]
-  $delay_net setSigType CLOCK
-  [$cell findITerm A] connect $branch_net
-  [$cell findITerm X] connect $delay_net
-  return [list $cell $branch_net $delay_net]
+  error "balance: nothing drives the clock of [$partition getName]"
 }
 
-# Puts the pin behind the cell of the given master, or straight on the
-# branch for {}
-proc set_partition_delay {partition master estimate} {
-  lassign [partition_delay_cell $partition [lindex $::env(URIAL_BALANCE_CELLS) 0]] cell branch_net delay_net
-  set iterm [$partition findITerm $::env(URIAL_CLOCK)]
-  $iterm disconnect
+# The net that feeds the driver, through the delay cell where there is one
+proc partition_tap {partition} {
+  set input [[partition_driver $partition] findITerm A]
+  set cell [[ord::get_db_block] findInst [$partition getName]_clock_delay]
+  if {$cell ne "NULL" && [$input getNet] eq [[$cell findITerm X] getNet]} {
+    return [[$cell findITerm A] getNet]
+  }
+  return [$input getNet]
+}
+
+# Feeds the driver from the tap through a delay cell of the given master,
+# or straight for {}. The cell is made on first use, beside the driver.
+proc set_partition_delay {partition tap master estimate} {
+  set block [ord::get_db_block]
+  set driver [partition_driver $partition]
+  set input [$driver findITerm A]
+  set name [$partition getName]_clock_delay
+  set cell [$block findInst $name]
+  if {$cell eq "NULL" && $master ne {}} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [$driver getLocation] x y
+    $cell setLocation $x [expr {$y + [[$cell getMaster] getHeight]}]
+    $cell setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block ${name}_clk]
+    $delay_net setSigType CLOCK
+    [$cell findITerm X] connect $delay_net
+  }
+  $input disconnect
   if {$master eq {}} {
-    $iterm connect $branch_net
+    $input connect $tap
+    if {$cell ne "NULL"} {
+      [$cell findITerm A] disconnect
+    }
   } else {
-    $iterm connect $delay_net
+    set cell_input [$cell findITerm A]
+    if {[$cell_input getNet] ne $tap} {
+      if {[$cell_input getNet] ne "NULL"} {
+        $cell_input disconnect
+      }
+      $cell_input connect $tap
+    }
+    $input connect [[$cell findITerm X] getNet]
     if {[[$cell getMaster] getName] ne $master} {
-      replace_cell [get_cells [$cell getName]] $master
+      replace_cell [get_cells $name] $master
     }
   }
   if {$estimate} {
@@ -71,30 +97,52 @@ proc set_partition_delay {partition master estimate} {
 
 # Takes the delay cell out where none is kept
 proc drop_partition_delay {partition} {
-  set block [ord::get_db_block]
-  set cell [$block findInst [$partition getName]_clock_delay]
-  if {$cell eq "NULL"} {
-    return
-  }
-  set iterm [$partition findITerm $::env(URIAL_CLOCK)]
-  if {[$iterm getNet] ne [[$cell findITerm X] getNet]} {
+  set cell [[ord::get_db_block] findInst [$partition getName]_clock_delay]
+  if {$cell ne "NULL" && [[$cell findITerm A] getNet] eq "NULL"} {
     set delay_net [[$cell findITerm X] getNet]
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $delay_net
   }
 }
 
-# Imbalance of each delay option, none first, as {master {slow fast}}
-proc delay_options {partition masters estimate top_late top_early} {
+# Imbalance of each delay option on one tap, none first, as
+# {master {slow fast}}
+proc delay_options {partition tap masters estimate top_late top_early} {
   set options {}
   foreach master [concat [list {}] $masters] {
-    set_partition_delay $partition $master $estimate
+    set_partition_delay $partition $tap $master $estimate
     set imbalance [partition_imbalance $partition $top_late $top_early]
-    puts [format "balance %s %s: %.3f slow, %.3f fast" [$partition getName] \
+    puts [format "balance %s %s %s: %.3f slow, %.3f fast" [$partition getName] [$tap getName] \
       [expr {$master eq {} ? "none" : $master}] {*}$imbalance]
     lappend options [list $master $imbalance]
   }
   return $options
+}
+
+proc best_option {options} {
+  set best {}
+  foreach option $options {
+    if {$best eq {} || [worse_corner [lindex $option 1]] < [worse_corner [lindex $best 1]]} {
+      set best $option
+    }
+  }
+  return $best
+}
+
+# On extracted wires each partition's delay cell is sized again, or taken
+# out, or put in, on the tap chosen before routing. Returns
+# {partition cell slow fast} for each, cell {} where none is kept.
+proc balance_partitions {masters estimate} {
+  lassign [top_clock_means] top_late top_early
+  set kept {}
+  foreach partition [instances_of eq_channel] {
+    set tap [partition_tap $partition]
+    set best [best_option [delay_options $partition $tap $masters $estimate $top_late $top_early]]
+    set_partition_delay $partition $tap [lindex $best 0] $estimate
+    drop_partition_delay $partition
+    lappend kept [list [$partition getName] [lindex $best 0] {*}[lindex $best 1]]
+  }
+  return $kept
 }
 
 # Nets of the partitions' branches, which no other branch may hang from
@@ -108,66 +156,35 @@ proc partition_clock_net {net} {
   return 0
 }
 
-# Each partition's clock pin gets the delay cell of the list, or none, that
-# brings the worse corner's imbalance closest to zero. A cell left by an
-# earlier stage is sized again or taken out, so that the choice can go
-# either way on extracted wires. Returns {partition cell slow fast} for
-# each, cell {} where none is kept.
-proc balance_partitions {masters estimate} {
-  lassign [top_clock_means] top_late top_early
-  set kept {}
-  foreach partition [instances_of eq_channel] {
-    set best {}
-    foreach option [delay_options $partition $masters $estimate $top_late $top_early] {
-      lassign $option master imbalance
-      if {$best eq {} || [worse_corner $imbalance] < [worse_corner [lindex $best 1]]} {
-        set best $option
-      }
-    }
-    set_partition_delay $partition [lindex $best 0] $estimate
-    drop_partition_delay $partition
-    lappend kept [list [$partition getName] [lindex $best 0] {*}[lindex $best 1]]
-  }
-  return $kept
-}
-
-# Before routing, the tap that feeds the buffer driving each partition's
-# pin is chosen too. A later tap adds delay with the ratio of the top's own
-# tree between the corners, a delay cell with that of a single cell, and
-# the partition's flops need more at the fast corner than a cell gives.
-# Every tap and cell is first judged from the arrivals alone, and the best
-# few are then tried with parasitics estimated again. Needs tree_taps.
+# Before routing, the tap that feeds each partition's driver is chosen too,
+# and the driver takes the master that the partition's figures assume. A
+# later tap adds delay with the ratio of the top's own tree between the
+# corners, a delay cell with that of a single cell. Every tap and cell is
+# first judged from the arrivals alone, and the best few are then tried
+# with parasitics estimated again. Needs tree_taps.
 proc balance_partitions_with_taps {masters tries reach} {
   lassign [top_clock_means] top_late top_early
   set kept {}
   foreach partition [instances_of eq_channel] {
     set name [$partition getName]
-    set options [delay_options $partition $masters 1 $top_late $top_early]
-    set_partition_delay $partition {} 1
+    set driver [partition_driver $partition]
+    if {[[$driver getMaster] getName] ne $::env(URIAL_PARTITION_CLOCK_DRIVER)} {
+      replace_cell [get_cells [$driver getName]] $::env(URIAL_PARTITION_CLOCK_DRIVER)
+    }
+    set home [partition_tap $partition]
+    set options [delay_options $partition $home $masters 1 $top_late $top_early]
+    set_partition_delay $partition $home {} 1
 
-    # The buffer on the branch and the tap it hangs from
-    set branch_net [[$partition findITerm $::env(URIAL_CLOCK)] getNet]
-    set leaf {}
-    foreach iterm [$branch_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf [$iterm getInst]
-      }
-    }
-    if {$leaf eq {} || [$leaf findITerm A] eq "NULL"} {
-      error "balance: no buffer drives the clock pin of $name"
-    }
-    set leaf_input [$leaf findITerm A]
-    set home [$leaf_input getNet]
-    set home_pin [get_pins [$leaf getName]/A]
-    set home_late [get_property $home_pin arrival_max_rise]
-    set home_early [get_property $home_pin arrival_min_rise]
-    lassign [$leaf getLocation] leaf_x leaf_y
+    set driver_pin [get_pins [$driver getName]/A]
+    set home_late [get_property $driver_pin arrival_max_rise]
+    set home_early [get_property $driver_pin arrival_min_rise]
+    lassign [$driver getLocation] driver_x driver_y
 
     # Judged from arrivals
     set guesses {}
     foreach tap [tree_taps] {
       lassign $tap net late tap_x tap_y early
-      if {$net eq $branch_net || abs($tap_x - $leaf_x) + abs($tap_y - $leaf_y) > $reach
+      if {$net eq $home || abs($tap_x - $driver_x) + abs($tap_y - $driver_y) > $reach
           || [partition_clock_net $net]} {
         continue
       }
@@ -183,18 +200,11 @@ proc balance_partitions_with_taps {masters tries reach} {
     set guesses [lsort -real -index 0 $guesses]
 
     # Tried
-    set best {}
-    foreach option $options {
-      lassign $option master imbalance
-      if {$best eq {} || [worse_corner $imbalance] < [worse_corner [lindex $best 2]]} {
-        set best [list $home $master $imbalance]
-      }
-    }
+    set best [best_option $options]
+    set best [list $home {*}$best]
     foreach guess [lrange $guesses 0 [expr {$tries - 1}]] {
       lassign $guess miss net master predicted
-      $leaf_input disconnect
-      $leaf_input connect $net
-      set_partition_delay $partition $master 1
+      set_partition_delay $partition $net $master 1
       set imbalance [partition_imbalance $partition $top_late $top_early]
       puts [format "balance %s tap %s %s: %.3f slow, %.3f fast, judged %.3f and %.3f" $name [$net getName] \
         [expr {$master eq {} ? "none" : $master}] {*}$imbalance {*}$predicted]
@@ -203,9 +213,7 @@ proc balance_partitions_with_taps {masters tries reach} {
       }
     }
     lassign $best net master imbalance
-    $leaf_input disconnect
-    $leaf_input connect $net
-    set_partition_delay $partition $master 1
+    set_partition_delay $partition $net $master 1
     drop_partition_delay $partition
     lappend kept [list $name [$net getName] $master {*}$imbalance]
   }

@@ -185,6 +185,9 @@ export URIAL_CHANNEL_CLOCK_fast  =  $(URIAL_VIEWS)/eq_channel_fast_clock.txt
 export URIAL_BALANCE_CELLS       =  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 \
                                     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export URIAL_BALANCE_TRIES       =  6
+# The buffer that drives each partition's clock pin, as the partition's
+# figures assume
+export URIAL_PARTITION_CLOCK_DRIVER = $(CHANNEL_CLOCK_DRIVER)
 # Derates of the constraints, which scale late and early arrivals back to
 # the midway figures that the port budgets count from
 export URIAL_LATE_DERATE         =  1.05
