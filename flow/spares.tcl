@@ -7,20 +7,28 @@
 # placed and its chains stitched, and calls
 #
 #   spare_place_groups TARGETS AREA CLOCK_STOP REPORT
+#   spare_join_chains CLOCK_STOP REPORT
 #
 # with TARGETS a list of {x y} points in database units, one for each
-# group, and AREA the box {x0 y0 x1 y1} that every cell must stay in. Each group holds the cells of SPARE_GROUP_CELLS (master:count),
-# with tie cells of SPARE_TIE_CELL, each driving at most SPARE_TIE_FANOUT
-# inputs. Every gate input and the flop's data, scan enable, scan input and
-# reset are tied low; outputs stay open. The flop's clock joins the net of
-# its domain's gated clock nearest to it: the clock net of the nearest
-# functional flop, traced back through clock gates to CLOCK_STOP (an
-# instance whose output ends the trace) or to a port. The tree is built
-# later, so the flop becomes one more sink of it.
+# group, and AREA the box {x0 y0 x1 y1} that every cell must stay in. Each
+# group holds the cells of SPARE_GROUP_CELLS (master:count), with tie cells
+# of SPARE_TIE_CELL, each driving at most SPARE_TIE_FANOUT inputs. Every
+# gate input and the flop's data input are tied low; outputs stay open.
+# The flop's clock joins the net of its domain's gated clock nearest to it:
+# the clock net of the nearest functional flop, traced back through clock
+# gates to CLOCK_STOP (an instance whose output ends the trace) or to a
+# port. The tree is built later, so the flop becomes one more sink of it.
+#
+# The flop's pins in SPARE_FLOP_LIVE_PINS are left for spare_join_chains,
+# which puts the flop into a scan chain of its own domain, ahead of the
+# nearest chained flop of that domain, and gives it the scan enable of that
+# flop and the reset of the nearest flop of the domain that has one. The
+# level repairs the new loads afterwards.
 #
 # Names: group NN has the instances spare_gNN_MASTER_K and spare_gNN_tie_K,
 # and the tie nets spare_gNN_lo_K. The names are what the checks, the scan
-# order and the integration notes go by.
+# order and the integration notes go by. The flop's new output net is
+# scan_INSTANCE_q.
 
 # --------------------------------------------------------------------------
 # Free row space
@@ -177,14 +185,18 @@ proc spare_nearest_flop {flops x y} {
 # --------------------------------------------------------------------------
 # Groups
 # --------------------------------------------------------------------------
-# Input pins of a master, supplies and the clock left out
+# Input pins of a master that go on a tie: supplies, the clock and a scan
+# flop's live pins left out
 proc spare_input_pins {master} {
+  set scan [expr {[$master findMTerm SCD] ne "NULL"}]
   set pins {}
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || [$mterm getName] eq "CLK"} {
+    set name [$mterm getName]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || $name eq "CLK"
+        || ($scan && $name in $::env(SPARE_FLOP_LIVE_PINS))} {
       continue
     }
-    lappend pins [$mterm getName]
+    lappend pins $name
   }
   return $pins
 }
@@ -330,6 +342,174 @@ proc spare_place_groups {targets area clock_stop report_file} {
   close $report
   puts "spares: $group groups, $total_cells cells, $total_free in free row space"
   global_connect
+}
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+# Buffers, and the inverter pairs that repair puts into reset and scan
+# enable trees
+proc spare_is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]
+}
+
+proc spare_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+# The net a signal starts on, ahead of the repair buffers and inverters
+proc spare_net_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [spare_net_driver $net]
+    if {[llength [$net getBTerms]] || $driver eq {} || ![spare_is_repeater $driver]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "spares: more than 64 repeaters ahead of [$net getName]"
+}
+
+proc spare_net_constant {net} {
+  set driver [spare_net_driver [spare_net_root $net]]
+  return [expr {$driver ne {} && [string match sg13g2_tie* [[$driver getMaster] getName]]}]
+}
+
+# A flop whose reset a spare may take: one on a reset net, and no reset
+# synchronizer stage, whose reset comes ahead of the test-mode bypass
+proc spare_reset_source {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL" || [spare_net_constant $net]} {
+    return 0
+  }
+  foreach pattern $::env(SPARE_RESET_SKIP) {
+    if {[string match $pattern [$inst getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc spare_join_chains {clock_stop report_file} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+
+  # Functional scan flops with their domains and reset roots
+  set flops {}
+  set roots {}
+  set resets {}
+  foreach flop [spare_functional_flops] {
+    set inst [lindex $flop 0]
+    if {[$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set domain [spare_domain_clock $inst $clock_stop]
+    set root {}
+    if {[spare_reset_source $inst]} {
+      set net [[$inst findITerm RESET_B] getNet]
+      if {![dict exists $roots $net]} {
+        dict set roots $net [spare_net_root $net]
+      }
+      set root [dict get $roots $net]
+      dict incr resets [list $domain $root]
+    }
+    lappend flops [concat $flop [list $domain $root]]
+  }
+
+  # A domain's reset is the one that most of its flops take. In the
+  # partition that is the functional reset, not the core reset of the SRAM
+  # interfaces, which runs on while BIST holds the functional one.
+  set domain_reset {}
+  dict for {pair count} $resets {
+    lassign $pair domain root
+    if {![dict exists $domain_reset $domain] || $count > [lindex [dict get $domain_reset $domain] 1]} {
+      dict set domain_reset $domain [list $root $count]
+    }
+  }
+
+  set report [open $report_file w]
+  dict for {domain entry} $domain_reset {
+    lassign $entry root count
+    puts $report "domain [$domain getName]: reset [$root getName], taken by $count flops"
+  }
+  puts $report ""
+  puts $report [format "%-34s %8s  %-50s %-28s %s" spare um "ahead of" "reset" "scan enable"]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_g* [$inst getName]] || [$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    set clock [[$inst findITerm CLK] getNet]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    if {![dict exists $domain_reset $clock]} {
+      error "spares: no flop on [$clock getName] has a reset for $name"
+    }
+    set wanted [lindex [dict get $domain_reset $clock] 0]
+
+    # Nearest flops of the same domain: the first on a chain, and the first
+    # on the domain's reset
+    set near {}
+    foreach flop $flops {
+      lassign $flop other fx fy domain root
+      if {$domain eq $clock} {
+        lappend near [list $other [expr {abs($fx - $x) + abs($fy - $y)}] $root]
+      }
+    }
+    set successor {}
+    set reset {}
+    foreach entry [lsort -integer -index 1 $near] {
+      lassign $entry other distance root
+      if {$successor eq {} && [[$other findITerm SCD] getNet] ne "NULL"
+          && [[$other findITerm SCE] getNet] ne "NULL"} {
+        set successor $other
+        set gap $distance
+      }
+      if {$reset eq {} && $root eq $wanted} {
+        set reset $other
+      }
+      if {$successor ne {} && $reset ne {}} {
+        break
+      }
+    }
+    if {$successor eq {}} {
+      error "spares: no chained flop on [$clock getName] for $name"
+    }
+    foreach pin $::env(SPARE_FLOP_LIVE_PINS) {
+      if {[[$inst findITerm $pin] getNet] ne "NULL"} {
+        error "spares: $name $pin is already connected"
+      }
+    }
+
+    set reset_net [[$reset findITerm RESET_B] getNet]
+    set enable_net [[$successor findITerm SCE] getNet]
+    [$inst findITerm RESET_B] connect $reset_net
+    [$inst findITerm SCE] connect $enable_net
+
+    # The spare takes the successor's scan input and drives it in turn.
+    set scan_in [$successor findITerm SCD]
+    set source [$scan_in getNet]
+    $scan_in disconnect
+    [$inst findITerm SCD] connect $source
+    set output [odb::dbNet_create $block "scan_${name}_q"]
+    [$inst findITerm Q] connect $output
+    $scan_in connect $output
+
+    puts $report [format "%-34s %8.1f  %-50s %-28s %s" $name [expr {double($gap) / $units}] [$successor getName] \
+      [[spare_net_root $reset_net] getName] [[spare_net_root $enable_net] getName]]
+    incr joined
+  }
+  puts $report "spare flops joined to chains: $joined"
+  close $report
+  puts "spares: $joined flops joined to scan chains"
+  return $joined
 }
 
 # --------------------------------------------------------------------------

@@ -530,11 +530,43 @@ proc spare_group_centre {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
+# Closes the chain around a spare flop that is about to go: whatever its
+# output drove (the next scan input, or the hold buffers ahead of it) moves
+# to the net on its scan input. Returns the output net, which is then
+# empty, or {} for a cell that is no chained flop.
+proc unchain_spare_flop {inst} {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    return {}
+  }
+  set source [$scan_in getNet]
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    error "spares: [$inst getName] is on a chain but drives nothing"
+  }
+  if {[llength [$output getBTerms]]} {
+    error "spares: [$inst getName] drives a port and cannot leave its chain"
+  }
+  set moved {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $source
+    lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lappend ::spare_unchained [list [$inst getName] [$source getName] $moved]
+  return $output
+}
+
 # Removes whole spare groups until the cell area reaches the target, each
-# time the group nearest another, so that those left stay spread. Returns
-# the nets whose wires must be routed again.
+# time the group nearest another, so that those left stay spread. A removed
+# spare flop leaves its chain closed behind it. Returns the nets whose wires
+# must be routed again.
 proc remove_spare_groups {target_area minimum} {
   set nets {}
+  set ::spare_unchained {}
   set groups [spare_groups]
   while {[placed_cell_area] > $target_area} {
     if {[dict size $groups] <= $minimum} {
@@ -566,13 +598,18 @@ proc remove_spare_groups {target_area minimum} {
     }
     foreach inst [dict get $groups $group] {
       $inst setDoNotTouch 0
+      set emptied [unchain_spare_flop $inst]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![string match "${group}_*" [$net getName]]} {
+        if {$net ne "NULL" && $net ne $emptied && [$net getSigType] ni {POWER GROUND}
+            && ![string match "${group}_*" [$net getName]]} {
           lappend nets $net
         }
       }
       odb::dbInst_destroy $inst
+      if {$emptied ne {}} {
+        odb::dbNet_destroy $emptied
+      }
     }
     foreach net [[ord::get_db_block] getNets] {
       if {[string match "${group}_*" [$net getName]]} {
@@ -583,6 +620,117 @@ proc remove_spare_groups {target_area minimum} {
     puts "spares: removed $group, [dict size $groups] groups left"
   }
   return [lsort -unique $nets]
+}
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+# Scan inputs and scan output ports that a net reaches through repair and
+# hold buffers and the inverter pairs of repair, as {kind element} pairs
+proc chain_successors {net} {
+  set found {}
+  set seen {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match "$::env(CHANNEL_SCAN_OUT)\\\[*" [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm [expr {[$inst findITerm X] eq "NULL" ? "Y" : "X"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Traces every chain from its scan input port to its scan output port and
+# writes the lengths and the place of each spare flop. A broken chain, or a
+# scan flop on none, stops the stage.
+proc report_scan_chains {file} {
+  set block [ord::get_db_block]
+  set on_chain {}
+  set broken {}
+  set spares {}
+  set report [open $file w]
+  puts $report [format "%-6s %6s %7s  %s" chain flops spares "last flop"]
+  for {set chain 0} {$chain < $::env(CHANNEL_SCAN_CHAINS)} {incr chain} {
+    set net [[$block findBTerm "$::env(CHANNEL_SCAN_IN)\[$chain\]"] getNet]
+    set flops 0
+    set spare_count 0
+    set last {}
+    set end {}
+    while {$net ne "NULL"} {
+      set next [chain_successors $net]
+      if {[llength $next] != 1} {
+        break
+      }
+      lassign [lindex $next 0] kind element
+      if {$kind eq "port"} {
+        set end $element
+        break
+      }
+      set name [$element getName]
+      if {[dict exists $on_chain $name]} {
+        break
+      }
+      dict set on_chain $name $chain
+      incr flops
+      if {[string match spare_g* $name]} {
+        incr spare_count
+        lappend spares [list $name $chain $flops]
+      }
+      set last $name
+      set net [[$element findITerm Q] getNet]
+    }
+    if {$end ne "$::env(CHANNEL_SCAN_OUT)\[$chain\]"} {
+      lappend broken $chain
+    }
+    puts $report [format "%-6d %6d %7d  %s" $chain $flops $spare_count $last]
+  }
+  set missing {}
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    if {[string match spare_g* [$inst getName]]} {
+      incr spare_flops
+    }
+    if {![dict exists $on_chain [$inst getName]]} {
+      lappend missing [$inst getName]
+    }
+  }
+  puts $report ""
+  puts $report [format "%-34s %6s %9s" spare chain position]
+  foreach spare [lsort -index 0 $spares] {
+    puts $report [format "%-34s %6d %9d" {*}$spare]
+  }
+  puts $report "spare flops on chains: [llength $spares] of $spare_flops"
+  close $report
+  if {[llength $broken]} {
+    error "scan: chains $broken do not reach their scan output"
+  }
+  if {[llength $missing]} {
+    error "scan: [llength $missing] scan flops on no chain, such as [lindex $missing 0]"
+  }
+  puts "scan: every chain traced, [llength $spares] spare flops on them"
 }
 
 # --------------------------------------------------------------------------

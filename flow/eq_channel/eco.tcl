@@ -189,6 +189,12 @@ set channel [open $build/reports/9_eco.area.txt a]
 puts $channel [format "tie cells merged: %d removed, cell area %.1f to %.1f um2" $ties_removed $tie_before $tie_after]
 close $channel
 lappend rerouted {*}[remove_spare_groups $target_area $::env(CHANNEL_SPARE_GROUPS_MIN)]
+set channel [open $build/reports/9_eco.area.txt a]
+foreach entry $::spare_unchained {
+  lassign $entry flop source loads
+  puts $channel "spare flop $flop left its chain: $source now drives [join $loads]"
+}
+close $channel
 foreach inst $::recovered_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -231,5 +237,6 @@ check_placement -verbose
 check_antennas -report_file $build/reports/9_eco.antenna.rpt
 global_connect
 check_supplies
+report_scan_chains $build/reports/9_eco.scan_chains.txt
 
 save_stage 9_eco

@@ -53,6 +53,13 @@ proc logic_box {} {
 set targets [spare_grid_targets [logic_box] $::env(CHANNEL_SPARE_GROUPS)]
 spare_place_groups $targets [logic_box] $::env(CHANNEL_SPARE_CLOCK_STOP) $build/reports/spares.txt
 
+# Each spare flop goes into the chain of its nearest gated flop. The reset
+# and scan enable leaves then carry one load more, so the repair runs again.
+spare_join_chains $::env(CHANNEL_SPARE_CLOCK_STOP) $build/reports/spare_chains.txt
+estimate_parasitics -placement
+repair_design
+report_scan_chains $build/reports/4_gpl.scan_chains.txt
+
 check_constrained
 check_supplies -floorplanning
 report_timing_summary 4_gpl
