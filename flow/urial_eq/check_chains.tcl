@@ -3,7 +3,8 @@
 # Trace of every scan chain from port to port
 # ==========================================================================
 
-# Next chain element behind a net, looked for through repair buffers
+# Next chain element behind a net, looked for through repair buffers and
+# inverter pairs
 proc next_in_chain {net depth} {
   foreach bterm [$net getBTerms] {
     if {[string match "$::env(URIAL_SCAN_OUT)\\\[*" [$bterm getName]]} {
@@ -27,10 +28,11 @@ proc next_in_chain {net depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
       continue
     }
-    set found [next_in_chain [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+    set output [$inst findITerm [expr {[$inst findITerm X] eq "NULL" ? "Y" : "X"}]]
+    set found [next_in_chain [$output getNet] [expr {$depth + 1}]]
     if {$found ne {}} {
       return $found
     }
@@ -41,12 +43,14 @@ proc next_in_chain {net depth} {
 set block [ord::get_db_block]
 set report [open $build/reports/scan_trace.txt w]
 set broken {}
+set chained {}
 foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
   if {![regexp "^$::env(URIAL_SCAN_IN)\\\[(\\d+)\\\]\$" $bterm -> bit]} {
     continue
   }
   set net [[$block findBTerm $bterm] getNet]
   set flops 0
+  set spares 0
   set partitions 0
   set end {}
   set steps [llength [$block getInsts]]
@@ -57,6 +61,10 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
       break
     } elseif {$kind eq "flop"} {
       incr flops
+      if {[string match spare_g* [$element getName]]} {
+        incr spares
+        dict set chained [$element getName] $bit
+      }
       set net [[$element findITerm Q] getNet]
     } elseif {$kind eq "partition"} {
       incr partitions
@@ -69,9 +77,25 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
   if {$end ne "$::env(URIAL_SCAN_OUT)\[$bit\]"} {
     lappend broken $bterm
   }
-  puts $report [format "%-14s %-14s %6d flops %d partitions" $bterm $end $flops $partitions]
+  puts $report [format "%-14s %-14s %6d flops %3d spares %d partitions" $bterm $end $flops $spares $partitions]
 }
+
+# Every spare flop of the top stands in a chain
+set loose {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
+    incr spare_flops
+    if {![dict exists $chained [$inst getName]]} {
+      lappend loose [$inst getName]
+    }
+  }
+}
+puts $report "spare flops on chains: [dict size $chained] of $spare_flops"
 close $report
 if {[llength $broken]} {
   error "scan chains broken: $broken"
+}
+if {[llength $loose]} {
+  error "spare flops on no chain: $loose"
 }

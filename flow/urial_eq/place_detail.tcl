@@ -41,6 +41,10 @@ foreach entry $::env(URIAL_SPARE_UNITS) {
 lappend targets {*}[spare_grid_targets [band_box] $::env(URIAL_SPARE_EVEN)]
 spare_place_groups $targets [band_box] {} $build/reports/spares.txt
 
+# Each spare flop goes into the chain of its clock ahead of the nearest
+# register of that clock. The repair below buffers the new loads.
+spare_join_chains {} $build/reports/spare_chains.txt
+
 # The reset synchronizers also feed some 4,000 flops of the band, whose
 # buffer chain arrived too late at the far partitions. Each reset pin of the
 # partitions gets a net of its own from the synchronizer instead.
