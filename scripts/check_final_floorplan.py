@@ -12,8 +12,9 @@ import sys
 import tempfile
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests"))
-from check_floorplan import (SPARE_CLOCK_PIN, check_spares, core_box, first_faults, footprint,  # noqa: E402
-                             read_def, read_lef_pins, read_lef_sizes, read_settings, spare_faults)
+from check_floorplan import (SPARE_CLOCK_PIN, add_pin, check_spares, core_box, first_faults, footprint,  # noqa: E402
+                             read_def, read_lef_pins, read_lef_sizes, read_settings, remove_pin, spare_faults,
+                             spare_flop, unchain)
 
 PHYSICAL_ONLY = ("sg13g2_fill", "sg13g2_decap")
 
@@ -160,6 +161,7 @@ def damaged_copies(level, text, settings):
         for number in numbers[keep:]:
             thinned = delete_group(thinned, number)
         yield "partition spares", f"groups cut to {min(keep, len(numbers))}", thinned
+        yield from spare_flop_damage("partition spares", text, numbers)
     else:
         yield "channels", "u_chan3 moved 20 um east", shift_instance(text, "u_chan3", 20 * dbu, 0)
 
@@ -168,6 +170,19 @@ def damaged_copies(level, text, settings):
 
         number = numbers[0] if numbers else "00"
         yield "top spares", f"group spare_g{number} deleted", delete_group(text, number)
+        yield from spare_flop_damage("top spares", text, numbers)
+
+
+def spare_flop_damage(check, text, numbers):
+    # A spare flop's reset on its group's last tie, and another flop taken
+    # out of its chain
+    first, second = (numbers + ["00", "01"])[:2]
+    flop = spare_flop(text, first)
+    tie = sorted(re.findall(rf"- (spare_g{first}_lo_\d+) ", text))[-1]
+    yield check, f"spare_g{first} flop RESET_B tied low", add_pin(remove_pin(text, flop, "RESET_B"), tie, flop,
+                                                                   "RESET_B")
+    flop = spare_flop(text, second)
+    yield check, f"spare_g{second} flop left out of its chain", unchain(text, flop)
 
 
 def self_test(levels, sizes, pins):

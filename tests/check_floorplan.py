@@ -15,13 +15,10 @@ SUPPLY_USES = {"POWER", "GROUND"}
 BUFFER_PATTERN = re.compile(r"sg13g2_(buf|dlygate)\w*")
 INVERTER_PATTERN = re.compile(r"sg13g2_inv_\w*")
 
-# Flops that stand on no chain by design, as name pattern and reason
-OFF_CHAIN_FLOPS = [
-    ("spare_g[0-9][0-9]_*", "spare flops, kept for a metal-only ECO with their scan pins tied low"),
-]
-
 SPARE_NAME = re.compile(r"spare_g(\d{2})_(.+)")
 CLOCK_TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate)\w*|sg13g2_s?lgcp\w*")
+REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)\w*")
+TIE_CELL = re.compile(r"sg13g2_tie\w*")
 SPARE_TIE_NET = re.compile(r"spare_g(\d{2})_lo_\d+")
 SPARE_CLOCK_PIN = "CLK"
 
@@ -356,21 +353,11 @@ def check_chains(design, settings):
             faults.append(f"chain {chain} does not end at {scan_out}")
         elif fnmatch.fnmatchcase(plain(flops[-1]), settings["CHANNEL_SCAN_SYNC_FIRST"]):
             faults.append(f"chain {chain} ends on synchronizer stage {plain(flops[-1])}")
-    exempt = {}
-    for name, component in components.items():
-        rule = next((rule for rule in OFF_CHAIN_FLOPS if fnmatch.fnmatchcase(plain(name), rule[0])), None)
-        if component[0] in scan_masters and rule:
-            exempt[name] = rule
-    for pattern, reason in OFF_CHAIN_FLOPS:
-        count = sum(rule[0] == pattern for rule in exempt.values())
-        print(f"  {count} flops {pattern} left out of the chains: {reason}")
-    chained = [name for name in exempt if name in seen]
-    if chained:
-        faults.append(f"{len(chained)} flops meant to be on no chain are on one, such as {plain(chained[0])}")
-    missing = [name for name, component in components.items()
-               if component[0] in scan_masters and name not in seen and name not in exempt]
+    missing = [name for name, component in components.items() if component[0] in scan_masters and name not in seen]
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {plain(missing[0])}")
+    spares = [name for name in seen if SPARE_NAME.fullmatch(plain(name))]
+    print(f"  {len(spares)} spare flops on the chains")
     if lengths and min(lengths) and max(lengths) > 1.1 * min(lengths):
         faults.append(f"chains are unbalanced: {lengths}")
     if not faults:
@@ -380,6 +367,133 @@ def check_chains(design, settings):
     if enable is not None and len(design["nets"][enable]) > 64:
         faults.append(f"{settings['CHANNEL_SCAN_ENABLE']} drives {len(design['nets'][enable]) - 1} pins without buffers")
     return faults
+
+
+class SpareScan:
+    """Rules of a spare flop's live pins: its reset is the one that most
+    functional flops of its clock domain take, its scan enable comes from
+    the scan enable port, both within the fanout limit, and it stands in a
+    chain between a scan input or flop and a scan input or scan output."""
+
+    def __init__(self, design, settings, pins):
+        self.design = design
+        self.pins = pins
+        self.components = design["components"]
+        self.level = "CHANNEL" if "CHANNEL_SCAN_ENABLE" in settings else "URIAL"
+        self.enable = settings[f"{self.level}_SCAN_ENABLE"]
+        self.scan_in = settings[f"{self.level}_SCAN_IN"]
+        self.scan_out = settings[f"{self.level}_SCAN_OUT"]
+        self.fanout = int(settings["SPARE_NET_FANOUT"])
+        self.skip = settings["SPARE_RESET_SKIP"].split()
+        self.net_of = {}
+        for net, connections in design["nets"].items():
+            for instance, pin in connections:
+                self.net_of[(instance, pin)] = net
+        self.domain_resets = self.count_resets()
+
+    def master(self, instance):
+        return self.components.get(instance, (None,))[0]
+
+    def driver(self, net):
+        for instance, pin in self.design["nets"].get(net, []):
+            master = self.master(instance)
+            if master in self.pins and pin in self.pins[master]["output"]:
+                return instance
+        return None
+
+    def root(self, net, cells):
+        # Back through the given cells to a port, or to another driver
+        for _ in range(256):
+            if net is None or any(instance == "PIN" for instance, _ in self.design["nets"].get(net, [])):
+                return net
+            instance = self.driver(net)
+            if instance is None or not cells.fullmatch(self.master(instance)):
+                return net
+            pin = "CLK" if "CLK" in self.pins[self.master(instance)]["input"] else "A"
+            net = self.net_of.get((instance, pin))
+        return net
+
+    def constant(self, net):
+        instance = self.driver(self.root(net, REPEATER))
+        return instance is not None and TIE_CELL.fullmatch(self.master(instance)) is not None
+
+    def count_resets(self):
+        counts = {}
+        for name, component in self.components.items():
+            master = component[0]
+            if (SPARE_NAME.fullmatch(plain(name)) or master not in self.pins or "SCD" not in self.pins[master]["input"]
+                    or any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in self.skip)):
+                continue
+            reset = self.net_of.get((name, "RESET_B"))
+            if reset is None or self.constant(reset):
+                continue
+            domain = self.root(self.net_of.get((name, SPARE_CLOCK_PIN)), CLOCK_TREE_CELL)
+            key = (domain, self.root(reset, REPEATER))
+            counts[key] = counts.get(key, 0) + 1
+        best = {}
+        for (domain, reset), count in counts.items():
+            if count > best.get(domain, (None, 0))[1]:
+                best[domain] = (reset, count)
+        return {domain: reset for domain, (reset, _) in best.items()}
+
+    def successors(self, net):
+        found, seen, queue = [], set(), [net]
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.design["nets"].get(net, []):
+                if instance == "PIN":
+                    if pin.startswith(f"{self.scan_out}["):
+                        found.append(pin)
+                elif pin == "SCD":
+                    found.append(instance)
+                elif pin == "A" and REPEATER.fullmatch(self.master(instance) or ""):
+                    output = "Y" if "Y" in self.pins[self.master(instance)]["output"] else "X"
+                    queue.append(self.net_of.get((instance, output)))
+        return found
+
+    def faults(self, name, tie_nets):
+        faults = []
+        spare = plain(name)
+        nets = {pin: self.net_of.get((name, pin)) for pin in ("RESET_B", "SCE", "SCD", "Q", SPARE_CLOCK_PIN)}
+        for pin in ("RESET_B", "SCE", "SCD", "Q"):
+            if nets[pin] is None:
+                faults.append(f"{spare} {pin} is open")
+            elif nets[pin] in tie_nets or self.constant(nets[pin]):
+                faults.append(f"{spare} {pin} is held by a tie cell")
+        if faults:
+            return faults
+
+        # Reset and scan enable
+        domain = self.root(nets[SPARE_CLOCK_PIN], CLOCK_TREE_CELL)
+        reset = self.root(nets["RESET_B"], REPEATER)
+        wanted = self.domain_resets.get(domain)
+        if reset != wanted:
+            faults.append(f"{spare} RESET_B comes from {plain(reset)}, and its domain's reset is "
+                          f"{plain(wanted) if wanted else 'unknown'}")
+        enable = self.root(nets["SCE"], REPEATER)
+        if ("PIN", self.enable) not in self.design["nets"].get(enable, []):
+            faults.append(f"{spare} SCE comes from {plain(enable)}, not from {self.enable}")
+        for pin in ("RESET_B", "SCE"):
+            loads = [instance for instance, _ in self.design["nets"][nets[pin]]
+                     if instance != "PIN" and instance != self.driver(nets[pin])]
+            if len(loads) > self.fanout:
+                faults.append(f"{spare} {pin} net {plain(nets[pin])} drives {len(loads)} pins, over {self.fanout}")
+
+        # Place in a chain
+        source = self.root(nets["SCD"], REPEATER)
+        upstream = self.driver(source)
+        from_port = any(instance == "PIN" and pin.startswith(f"{self.scan_in}[")
+                        for instance, pin in self.design["nets"].get(source, []))
+        if not from_port and (upstream is None or self.net_of.get((upstream, "Q")) != source
+                              or "SCD" not in self.pins.get(self.master(upstream), {}).get("input", [])):
+            faults.append(f"{spare} SCD is fed by neither a scan flop nor a scan input port")
+        downstream = self.successors(nets["Q"])
+        if len(downstream) != 1:
+            faults.append(f"{spare} Q reaches {len(downstream)} scan inputs or outputs, not one")
+        return faults
 
 
 def spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pins, used=frozenset()):
@@ -396,7 +510,11 @@ def spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pi
     missing = sorted({tie_master, *cells.values()} - set(pins))
     if missing:
         return 0, [f"no LEF pins for {', '.join(missing)}"]
-    inputs = {master: [pin for pin in pins[master]["input"] if pin != SPARE_CLOCK_PIN] for master in set(cells.values())}
+    live = settings["SPARE_FLOP_LIVE_PINS"].split()
+    scan_flops = {master for master in set(cells.values()) if "SCD" in pins[master]["input"]}
+    inputs = {master: [pin for pin in pins[master]["input"]
+                       if pin != SPARE_CLOCK_PIN and not (master in scan_flops and pin in live)]
+              for master in set(cells.values())}
     ties = -(-sum(len(inputs[master]) for master in cells.values()) // fanout)
     wanted = dict(cells, **{f"tie_{index}": tie_master for index in range(ties)})
     tie_outputs = set(pins[tie_master]["output"])
@@ -428,6 +546,8 @@ def spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pi
 
     def drives_tie(instance, pin):
         return instance in components and components[instance][0] == tie_master and pin in tie_outputs
+
+    scan_live = SpareScan(design, settings, pins)
 
     faults = []
     if not minimum <= len(groups) <= maximum:
@@ -478,6 +598,8 @@ def spare_faults(design, settings, sizes, pins, area, minimum, maximum, clock_pi
                 for pin, on_tie in zip(inputs[master], tied):
                     if not on_tie:
                         faults.append(f"{plain(name)} {pin} is not on a tie net of {prefix}")
+            if master in scan_flops and plain(name) not in used:
+                faults += scan_live.faults(name, own_nets)
             if SPARE_CLOCK_PIN not in pins[master]["input"]:
                 continue
             clock = net_of.get((name, SPARE_CLOCK_PIN))
@@ -560,7 +682,9 @@ def remove_pin(text, instance, pin):
 
 
 def add_pin(text, net, instance, pin):
-    return re.sub(rf"(- {re.escape(net)} )", lambda match: f"{match.group(1)}( {instance} {pin} ) ", text, count=1)
+    # A net statement, not the port of the same name
+    return re.sub(rf"(- {re.escape(net)} )(?=\( )", lambda match: f"{match.group(1)}( {instance} {pin} ) ", text,
+                  count=1)
 
 
 def remove_instances(text, pattern):
@@ -570,6 +694,26 @@ def remove_instances(text, pattern):
 
 def first_load(text, net):
     return re.search(rf"- {net} \( \S+ \S+ \) \( (\S+) (\S+) \)", text).groups()
+
+
+def net_on(text, instance, pin):
+    return re.search(rf"^[ \t]*- (\S+) [^;]*?\( {re.escape(instance)} {pin} \)", text, flags=re.M).group(1)
+
+
+def spare_flop(text, number):
+    return re.search(rf"\( (spare_g{number}_\S+) CLK \)", text).group(1)
+
+
+def unchain(text, flop):
+    # The flop's scan input net takes every load of its output net.
+    source = net_on(text, flop, "SCD")
+    output = net_on(text, flop, "Q")
+    statement = re.search(rf"^[ \t]*- {re.escape(output)} [^;]*;", text, flags=re.M).group(0)
+    text = remove_pin(text, flop, "SCD")
+    for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ", 1)[0]):
+        if instance != flop:
+            text = add_pin(remove_pin(text, instance, pin), source, instance, pin)
+    return text
 
 
 def damaged_copies(def_path, settings):
@@ -620,6 +764,22 @@ def damaged_copies(def_path, settings):
 
     instance, _ = first_load(text, "spare_g04_lo_3")
     yield "spares", f"{instance} deleted", remove_instances(text, re.escape(instance))
+
+    # Spare flops in the chains
+    flop = spare_flop(text, "09")
+    tied = add_pin(remove_pin(text, flop, "RESET_B"), "spare_g09_lo_3", flop, "RESET_B")
+    yield "spares", "spare_g09 flop RESET_B tied low", tied
+
+    flop = spare_flop(text, "10")
+    yield "chains", "spare_g10 flop left out of its chain", unchain(text, flop)
+
+    flop = spare_flop(text, "11")
+    moved = add_pin(remove_pin(text, flop, "SCE"), net_on(text, flop, "RESET_B"), flop, "SCE")
+    yield "spares", "spare_g11 flop SCE on its reset net", moved
+
+    flop = spare_flop(text, "12")
+    core_reset = add_pin(remove_pin(text, flop, "RESET_B"), "core_rst_n", flop, "RESET_B")
+    yield "spares", "spare_g12 flop RESET_B on core_rst_n", core_reset
 
 
 def self_test(def_path, settings, sizes, pins, global_placement):
