@@ -12,7 +12,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gatelevel import (KIT_REF, LOCKUP, SCAN_FLOP, SRAM_MASTERS, CheckError, compile_function, fail, is_spare,  # noqa: E402
+from gatelevel import (KIT_REF, LOCKUP, SCAN_FLOP, SRAM_MASTERS, CheckError, compile_function, fail,  # noqa: E402
                        flatten, kit_liberty, kit_models, path_speller, read_liberty, read_netlist, simulate,
                        trace_chains)
 
@@ -496,7 +496,7 @@ def main():
     flat = Flat(modules, library)
     roots = {flat.canonical(port): port for port in DOMAINS}
     leaf_of = {path: index for index, (master, path, _) in enumerate(flat.leaves)
-               if SCAN_FLOP.fullmatch(master) and not is_spare(path)}
+               if SCAN_FLOP.fullmatch(master)}
     traced = []
     for chain in top_chains:
         clocks = set()

@@ -52,6 +52,38 @@ def scan_select(text):
     return text[:flop.end()] + body + text[end:], count
 
 
+def spare_pins(text):
+    # Pin list of the first spare flop, as (start, end) of its text
+    flop = re.search(r"\bsg13g2_sdfrbpq?_\d+\s+(\\?spare_g\d+_\S+)\s*\(", text)
+    if flop is None:
+        return None, None
+    return flop, text.find(");", flop.end())
+
+
+def spare_reset(text):
+    flop, end = spare_pins(text)
+    if flop is None:
+        return text, 0
+    body, count = re.subn(r"\.RESET_B\([^)]*\)", ".RESET_B(1'b0)", text[flop.end():end], count=1)
+    return text[:flop.end()] + body + text[end:], count
+
+
+def spare_unchain(text):
+    # The flop after the spare reads the spare's scan input instead, and
+    # the spare's scan input is tied low.
+    flop, end = spare_pins(text)
+    if flop is None:
+        return text, 0
+    body = text[flop.end():end]
+    source = re.search(r"\.SCD\(([^()]*)\)", body)
+    output = re.search(r"\.Q\(([^()]*)\)", body)
+    if source is None or output is None:
+        return text, 0
+    body = body.replace(source.group(0), ".SCD(1'b0)", 1)
+    text = text[:flop.end()] + body + text[end:]
+    return re.subn(rf"\.SCD\({re.escape(output.group(1))}\)", lambda match: f".SCD({source.group(1)})", text, count=1)
+
+
 KINDS = {
     "scan-cut": (scan_cut, "partition netlist: chain 1 cut at its scan input"),
     "scheduler-reset": (scheduler_reset, "eq_scheduler.v: input_valid loses its reset"),
@@ -59,6 +91,8 @@ KINDS = {
     "channel-shift": (channel_shift, "top DEF: u_chan3 moved 20 um east"),
     "order-swap": (order_swap, "chain order file: first two flops of chain 16 swapped"),
     "scan-select": (scan_select, "partition netlist: scan select of the first scan flop tied low"),
+    "spare-reset": (spare_reset, "partition netlist: reset of the first spare flop tied low"),
+    "spare-unchain": (spare_unchain, "partition netlist: first spare flop taken out of its chain"),
 }
 
 

@@ -20,8 +20,8 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*")
 INVERTER = re.compile(r"sg13g2_inv_\w+")
 LOCKUP = re.compile(r"sg13g2_dll\w+")
 
-# Spare flops of the metal-only ECO are in no chain by design: their data,
-# scan and reset pins are tied low, so shift and capture leave them out.
+# Spare flops of the metal-only ECO, which stand in the chains like any
+# other scan flop and are listed on their own in the shift report
 SPARE_FLOP = re.compile(r"(?:.*/)?spare_g\d+_\w+")
 
 
@@ -254,8 +254,7 @@ def trace_chains(module, chain_count, blocks=None, block_orders=None):
             fault = f"ends at {end}"
         chains.append({"chain": chain, "length": length, "inverted": inversions % 2, "fault": fault,
                        "flops": flops})
-    scan_flops = [name for master, name, _ in module.instances
-                  if SCAN_FLOP.fullmatch(master) and not is_spare(name)]
+    scan_flops = [name for master, name, _ in module.instances if SCAN_FLOP.fullmatch(master)]
     unchained = [name for name in scan_flops if name not in on_chain]
     return chains, unchained
 

@@ -74,6 +74,15 @@ module scan_shift_tb;
   logic [31:0] lfsr [CHAINS];
   bit history  [CHAINS][$];
 
+  // Spare flops, watched at their own outputs through scan_spare_probe.q
+  int spares;
+  int spare_chain    [];
+  int spare_position [];
+  bit spare_inverted [];
+  int spare_zeros    [];
+  int spare_ones     [];
+  int spare_wrong    [];
+
   function automatic bit next_bit(int chain);
     lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
     return lfsr[chain][0];
@@ -82,6 +91,7 @@ module scan_shift_tb;
   initial begin
     int cycles = 0;
     int failed = 0;
+    int spare_failed = 0;
 
     // Expected lengths
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -96,6 +106,25 @@ module scan_shift_tb;
       if (length[chain] + COMPARE > cycles) cycles = length[chain] + COMPARE;
     end
 
+    if (!$value$plusargs("spares=%d", spares)) spares = 0;
+    spare_chain    = new[spares];
+    spare_position = new[spares];
+    spare_inverted = new[spares];
+    spare_zeros    = new[spares];
+    spare_ones     = new[spares];
+    spare_wrong    = new[spares];
+    for (int spare = 0; spare < spares; spare++) begin
+      if (!$value$plusargs($sformatf("spare_chain%0d=%%d", spare), spare_chain[spare]) ||
+          !$value$plusargs($sformatf("spare_position%0d=%%d", spare), spare_position[spare]) ||
+          !$value$plusargs($sformatf("spare_inverted%0d=%%d", spare), spare_inverted[spare])) begin
+        $display("SCAN FAIL: no place given for spare %0d", spare);
+        $finish;
+      end
+      spare_zeros[spare] = 0;
+      spare_ones[spare]  = 0;
+      spare_wrong[spare] = 0;
+    end
+
     // Direct reset in test mode
     repeat (3) @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -104,9 +133,18 @@ module scan_shift_tb;
     scan_en = 1'b1;
 
     // Shift. A bit driven before rising edge k is due at scan_out before
-    // rising edge k + length.
+    // rising edge k + length, and at the output of the flop in place p
+    // before rising edge k + p.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge core_clk);
+      for (int spare = 0; spare < spares; spare++) begin
+        if (cycle >= spare_position[spare] && cycle < spare_position[spare] + COMPARE) begin
+          automatic bit expected = history[spare_chain[spare]][cycle - spare_position[spare]] ^ spare_inverted[spare];
+          if (scan_spare_probe.q[spare] !== expected) spare_wrong[spare]++;
+          else if (expected) spare_ones[spare]++;
+          else spare_zeros[spare]++;
+        end
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= length[chain] && cycle < length[chain] + COMPARE) begin
           bit expected = history[chain][cycle - length[chain]] ^ inverted[chain];
@@ -126,7 +164,12 @@ module scan_shift_tb;
                wrong[chain], first[chain]);
       if (wrong[chain]) failed++;
     end
-    if (failed) $display("SCAN FAIL: %0d chains", failed);
+    for (int spare = 0; spare < spares; spare++) begin
+      $display("SPARE %3d zeros %0d ones %0d wrong %0d", spare, spare_zeros[spare], spare_ones[spare],
+               spare_wrong[spare]);
+      if (spare_wrong[spare] || !spare_zeros[spare] || !spare_ones[spare]) spare_failed++;
+    end
+    if (failed || spare_failed) $display("SCAN FAIL: %0d chains, %0d spare flops", failed, spare_failed);
     else $display("SCAN PASS");
     $finish;
   end
