@@ -509,21 +509,26 @@ partition p is chain 4p + c, chains 16 to 18 are the top's core chains and
 chain 19 its APB chain. ``test/urial_eq_chain_order.txt`` gives each chain's
 scan input, scan output, clock and flops in shift order, the first flop
 being the one next to ``scan_in``. A load takes as many shift cycles as the
-longest chain holds. The chains hold 15,914 flops, and the longest holds
-1,300, so a load takes 65.0 us at 20 MHz and a set of N patterns about
-(1,303 N + 1,300) x 50 ns. The chain lengths are given below.
+longest chain holds. Every spare flop of Section 10 stands in a chain of its
+clock domain, so the chains are longer than the functional registers alone.
+After placement, with all 32 spare groups of each partition and the top's
+16, the chains hold 16,058 flops, and the longest holds 1,304, so a load
+takes 65.2 us at 20 MHz and a set of N patterns about
+(1,307 N + 1,304) x 50 ns. Each spare group that the partition's ECO stage
+leaves out shortens one chain by one flop, so the final lengths are to be
+measured on the final netlists. The lengths after placement are given below.
 
-.. table:: Chain lengths (run closure-3)
+.. table:: Chain lengths after placement (run scan-1)
 
-   ============================== ============= ========
-   Chains                         Clock         Flops
-   ============================== ============= ========
-   4p, 4p + 1, 4p + 3 (p = 0..3)  core_clk      734
-   4p + 2 (p = 0..3)              core_clk      733
-   16, 17                         core_clk      1,300
-   18                             core_clk      1,298
-   19                             apb_clk       276
-   ============================== ============= ========
+   ============================== ============= ======== ============
+   Chains                         Clock         Flops    Spare flops
+   ============================== ============= ======== ============
+   4p, 4p + 1, 4p + 3 (p = 0..3)  core_clk      742      8
+   4p + 2 (p = 0..3)              core_clk      741      8
+   16, 17                         core_clk      1,304    4
+   18                             core_clk      1,302    4
+   19                             apb_clk       280      4
+   ============================== ============= ======== ============
 
 The SRAMs carry out whatever their pins and the scanned BIST controls ask
 during shift and capture, so their read data is unknown to the test. The
@@ -535,7 +540,11 @@ written again.
 
 Each chain was shifted in simulation on the final netlists with both
 clocks at 50 ns, and each compared 96 bits with none wrong
-(``reports/scan_shift.log``). The capture was simulated on the same
+(``reports/scan_shift.log``). The shift script also compares each spare
+flop's output with the bit due at its place in the chain. On the placed
+netlists of run scan-1 every one of the 144 spare flops carried 41 to 58
+zeros and 38 to 55 ones with none wrong, and the capture check compared
+982,656 bits with no mismatch. The capture was simulated on the same
 netlists by the protocol, with 32 random patterns on each clock: every
 unmasked flop of every chain was unloaded and compared with the value that
 the netlist computes in one cycle from the same state set directly, 973,440
@@ -621,8 +630,9 @@ as follows.
 ==============
 
 Both levels carry groups of spare cells for a metal-only ECO. Each group
-holds the cells below, placed together in free row space, with its inputs
-tied low by ``sg13g2_tielo`` cells of at most seven loads each.
+holds the cells below, placed together in free row space, with its gate
+inputs and its flop's data input tied low by ``sg13g2_tielo`` cells of at
+most seven loads each.
 
 .. table:: Cells of one spare group
 
@@ -652,17 +662,24 @@ instances of group NN are named ``spare_gNN_MASTER_K`` and its tie cells
 ``spare_gNN_tie_K``. The places, cells and clock of every group are listed
 in the generated document *Urial-EQ spare cells*.
 
-Every gate output is left open. The flop's data, scan enable, scan input
-and reset pins are tied low, so it is held in reset, and its clock pin is a
-sink of the nearest leaf of its domain's gated clock: the root gate's output
-in the partition, and ``core_clk`` or ``apb_clk`` at the top. An ECO that
-uses a spare flop proceeds as follows.
+Every gate output is left open. The flop's data pin is tied low, and its
+clock pin is a sink of the nearest leaf of its domain's gated clock: the
+root gate's output in the partition, and ``core_clk`` or ``apb_clk`` at the
+top. Its reset pin takes the reset that most registers of that domain take,
+after the test-mode bypass: ``func_rst_n`` in the partition, and the
+functional or APB reset at the top. Its scan enable pin takes ``scan_en``,
+and the flop stands in a scan chain of its domain, just ahead of the nearest
+chained register, with its output on the net ``scan_INSTANCE_q``. Both the
+reset and the scan enable reach it through the buffer trees of the
+functional registers, within the fanout limit of 8. Where the partition's
+ECO stage leaves a group out, the chain is closed around its flop, and the
+stage's report lists the moved pins. An ECO that uses a spare flop proceeds
+as follows.
 
-#. Connect the flop's reset pin to the reset of its domain (or to a
-   ``sg13g2_tiehi``), since the tied-low reset holds Q at 0.
 #. Move its data pin from the tie net to the new logic.
-#. Leave the scan enable and scan input tied low. The flop stays outside
-   the scan chains, so its logic is not reached by the scan capture test.
+#. Keep the reset, scan enable and scan input as they are. The flop stays
+   in its chain, so the chain order is unchanged and the new logic is
+   reached by the scan capture test.
 #. Keep the clock pin as it is. It is already balanced as a leaf sink, so
    the clock tree needs no change.
 

@@ -463,8 +463,11 @@ idle partition, so an idle partition draws leakage only.
 Full scan uses scan flops with reset and clock gates with a test enable. There
 are 20 chains: four in each partition and four at the top (three core, one
 APB), with no chain mixing clocks and none ending on a synchronizer's first
-stage. At 20 MHz a chain of about 1,000 flops shifts in 50 us. The chains are
-flushed in simulation by the project's own script.
+stage. The spare flops of Section 13 stand in the chains of their clock
+domains like any other flop. At 20 MHz a chain of about 1,000 flops shifts in
+50 us. The chains are flushed in simulation by the project's own script,
+which also follows each spare flop's output and requires it to carry both
+values.
 
 Capture follows the protocol of the interface datasheet, Section 11.1: both
 resets low while ``test_mode`` changes, one capture pulse on one clock a
@@ -502,11 +505,21 @@ Both levels carry spare groups for a metal-only ECO, each of 2 ``inv_1``,
 ``mux2_1`` and one ``sdfrbpq_1``, with one ``tielo`` for every seven tied
 inputs, 183.3 um2 a group. The partition's plan is one group for each
 150 x 150 um of logic between its SRAM strips, 32 groups, and the top's
-16 in its band. Every gate input is tied low and every output left open.
-The flop's D is tied low, and its clock joins the nearest leaf of its
-domain's gated clock before the tree is built, since a flop with a tied
-clock is an unclocked register. From release 2.0 the flop also stands in a
-scan chain (Section 14.2).
+16 in its band. Every gate input and the flop's data input are tied low, and
+every gate output is left open. The flop's clock joins the nearest leaf of
+its domain's gated clock before the tree is built, since a flop with a tied
+clock is an unclocked register.
+
+The spare flop takes the reset that most registers of its clock domain take,
+after the test-mode bypass of Section 4.3. That is the functional reset (port
+``func_rst_n``) in the partition, and at the top the functional reset for
+``core_clk`` and the APB reset for ``apb_clk``. Its scan enable is
+``scan_en``, and it stands in a scan chain of its domain, just ahead of the
+nearest chained register of that domain. The flop's clear is the inverse of
+its reset pin, so a flop with a tied-low reset would hold its chain at 0. Scan
+then reaches any logic that an ECO builds on a spare flop. The new reset and
+scan enable loads are buffered within the fanout limit of 8
+(Section 14.2).
 
 The partition's outline is fixed, so its utilization with the spares must
 stay at least 0.05% below the 56% that sized the core, at most 55.95%, or
@@ -514,7 +527,8 @@ stay at least 0.05% below the 56% that sized the core, at most 55.95%, or
 routed database after antenna and hold repair: tie cells of one kind
 within 30 um are merged up to seven loads, cells that keep 0.5 ns of setup
 slack at the slow corner are downsized, and where that is not enough whole
-spare groups are left out, down to 24.
+spare groups are left out, down to 24. The chain is closed around each spare
+flop that is left out, and each such chain is one flop shorter.
 
 Every step reads the PDK's standard-cell Liberty (revision 0.1.4), and the
 technology and cell LEF that sign-off's routing check reads.

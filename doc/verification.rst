@@ -228,13 +228,20 @@ wide.
 
 The spare groups are counted at both levels: 24 to 32 in the partition,
 inside the logic between its SRAM strips, and 16 at the top, above the
-partitions. Each group must be complete, with every input on a tie net of
-its own group driving at most seven pins, and its flop's clock on a net
-with other clock sinks. The same spare check runs in continuous
-integration on the partition after global placement, where it must find
-all 32 groups. The chain check of that target leaves spare flops out by a
-listed rule, since they are in no chain by design, and the scan shift and
-capture scripts leave them out by the same rule.
+partitions. Each group must be complete, with every gate input and the
+flop's data input on a tie net of its own group driving at most seven pins,
+and its flop's clock on a net with other clock sinks. The flop's scan
+input, scan enable and reset must be on no tie. Its reset, traced back
+through buffers and inverters, must be the one that most registers of its
+clock domain take, and its scan enable must come from ``scan_en``, both on
+nets of at most eight loads. Its scan input must come from a scan flop or a
+scan input port, and its output must reach exactly one scan input or scan
+output. The same spare check runs in continuous integration on the
+partition after global placement, where it must find all 32 groups. The
+chain check of that target holds spare flops to the chains like any other
+scan flop, and so do the scan shift and capture scripts. The shift script
+also compares each spare flop's output with the bit due at its place, and
+fails a spare that carried a wrong bit or only one value.
 
 4 Failure demonstrations
 ========================
@@ -261,8 +268,14 @@ failures.
                       IR_CHANNEL_REPORT and IR_TOP_REPORT
    check-bist         ``damage.py bist-din`` on a partition netlist,   mbist_fail high, BIST_FAIL reads 0x924
                       given as BIST_CHANNEL_NETLIST
+   check-scan         ``damage.py spare-reset`` on a partition         20 spare flops and 4 chains wrong, the
+                      netlist, given as SCAN_CHANNEL_NETLIST           tied one with 0 ones (run scan-1)
+   check-scan         ``damage.py spare-unchain`` on a partition       1 eq_channel scan flop on no chain
+                      netlist, given as SCAN_CHANNEL_NETLIST           (run scan-1)
    check-floorplan    ``damage.py channel-shift`` on a top DEF,        channel u_chan2 to u_chan3 of 59.84 um
                       given as FLOORPLAN_TOP_DEF
+   check-floorplan    the final DEFs of release 1.2, whose spare       spare flops with RESET_B, SCE and SCD on
+                      flops are in no chain                            ties and Q open (run scan-1)
    check-floorplan    the final DEFs of release 1.1, which hold no     0 spare groups at each level, against
                       spares, given as FLOORPLAN_CHANNEL_DEF and       24 to 32 and 16
                       FLOORPLAN_TOP_DEF

@@ -41,3 +41,4 @@ eq_channel-eco-1,2026-12-21,eq_channel,signoff,0.39,0.00,0.02,0,0,588672,22356,r
 urial_eq-eco-1,2026-12-21,urial_eq,signoff,0.11,0.00,0.05,0,0,431836,18686,release 1.3 ECO on the 1.2 database: a21oi and inv of g09 for ID bit 0; 7 nets routed; whole sign-off PASS (31) with --record and the extra DRC rules; top setup 0.130 to 0.112 ns through the new partition views; drop 0.581% at 187.57 mW
 scripts-6,2026-12-21,both,scripts,0.11,0.00,0.03,,,,,fifteen scripts on the eco-1 databases; floorplan check failed on the 18 spares used and now takes the ECO patch reports; flat +0.111/+0.025 ns; leads 0.608-0.697 and 0.520-0.680 ns; antenna worst 149.9 top and 138.3 partition alone; 0 of 89 directed cases fail
 release-1.3,2026-12-21,both,release,0.11,0.00,0.02,0,0,,,new clone at 6538bfb with an empty build: make signoff --release in 4449 s rebuilt 1.2 and applied the ECO; SIGNOFF PASS for eq_channel_eco (31) and urial_eq_eco (32); all fifteen scripts pass; make handoff 291 s, 96 files with the patched RTL; 1.2 and ECO DEFs, netlists and GDS equal to release-1.2 and eco-1
+scan-1,2026-12-21,both,place,0.00,0.00,-0.51,,,578344,21337,spare flops joined to chains of their domains with the domain reset and scan_en; partition 4_gpl chains 742/742/741/742 with 8 spares each and top 5_dpl 1304/1304/1302/280 with 4; shift PASS with all 144 spares carrying both values; capture PASS 982656 bits; ideal clocks
