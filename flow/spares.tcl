@@ -22,8 +22,8 @@
 # The flop's pins in SPARE_FLOP_LIVE_PINS are left for spare_join_chains,
 # which puts the flop into a scan chain of its own domain, ahead of the
 # nearest chained flop of that domain, and gives it the scan enable of that
-# flop and the reset of the nearest flop of the domain that has one. The
-# level repairs the new loads afterwards.
+# flop and the reset that most flops of the domain take. The level repairs
+# the new loads afterwards.
 #
 # Names: group NN has the instances spare_gNN_MASTER_K and spare_gNN_tie_K,
 # and the tie nets spare_gNN_lo_K. The names are what the checks, the scan
