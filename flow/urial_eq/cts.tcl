@@ -221,7 +221,7 @@ source [file join [file dirname [info script]] balance.tcl]
 puts $report ""
 puts $report [format "%-10s %-28s %-22s %8s %8s" partition tap "delay cell" slow fast]
 foreach entry [balance_partitions_with_taps $::env(URIAL_BALANCE_CELLS) $::env(URIAL_BALANCE_TRIES) \
-                 [dbu $::env(URIAL_BRANCH_REACH)]] {
+                 [dbu $::env(URIAL_BALANCE_REACH)]] {
   lassign $entry name tap cell slow fast
   puts $report [format "%-10s %-28s %-22s %8.3f %8.3f" $name $tap [expr {$cell eq {} ? "none" : $cell}] $slow $fast]
 }

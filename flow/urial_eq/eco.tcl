@@ -5,15 +5,20 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_routed_stage 7_route
+# A second round starts from the first one's database and parasitics, since
+# the buffers that a round adds are timed without wires until they are
+# routed and extracted.
+set from $::env(URIAL_ECO_FROM)
+load_routed_stage $from
 set_propagated_clock [all_clocks]
 set_dont_use $::env(URIAL_DONT_USE)
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/7_route_$corner.spef
+  read_spef -corner $corner $build/${from}_$corner.spef
 }
 
 set reports $build/reports
 set block [ord::get_db_block]
+set round $::env(URIAL_ECO_TO)
 
 # --------------------------------------------------------------------------
 # Violations on extracted wires
@@ -28,7 +33,7 @@ set setup_ends [llength [find_timing_paths -path_delay max -group_path_count 100
   -slack_max $::env(URIAL_ECO_SETUP_MARGIN)]]
 set hold_ends [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
   -slack_max $::env(URIAL_ECO_HOLD_MARGIN)]]
-set report [open $reports/eco_summary.txt w]
+set report [open $reports/${round}_summary.txt w]
 puts $report [format "%-36s %6s" item before]
 puts $report [format "%-36s %6d" "setup ends under $::env(URIAL_ECO_SETUP_MARGIN) ns" $setup_ends]
 puts $report [format "%-36s %6d" "hold ends under $::env(URIAL_ECO_HOLD_MARGIN) ns" $hold_ends]
@@ -62,6 +67,49 @@ foreach entry [balance_partitions $::env(URIAL_BALANCE_CELLS) 0] {
   puts $report [format "%-36s %-22s %7.3f slow %7.3f fast" "clock delay $name" [expr {$cell eq {} ? "none" : $cell}] $slow $fast]
 }
 
+# --------------------------------------------------------------------------
+# Output buffers
+# --------------------------------------------------------------------------
+# Hold repair on global routes made some output buffers delay cells. On
+# extracted wires each is made smaller while its hold slack stays above the
+# given figure, since its delay counts against the output budget, and timed
+# flat the reference pin shares less of the tree with the launching flop.
+proc hold_through {pin} {
+  set worst {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -through $pin -path_delay min -corner $corner] {
+      set slack [get_property $path slack]
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+set shrunk {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set original $master
+  if {![string match output* $name] || [lsearch -exact $::env(URIAL_OUTPUT_SHRINK) $master] < 0} {
+    continue
+  }
+  foreach smaller [lrange $::env(URIAL_OUTPUT_SHRINK) [expr {[lsearch -exact $::env(URIAL_OUTPUT_SHRINK) $master] + 1}] end] {
+    replace_cell [get_cells $name] $smaller
+    set hold [hold_through [get_pins $name/X]]
+    if {$hold ne {} && $hold < $::env(URIAL_OUTPUT_HOLD_KEEP)} {
+      replace_cell [get_cells $name] $master
+      break
+    }
+    set master $smaller
+  }
+  if {$master ne $original} {
+    lappend shrunk $name $master
+  }
+}
+puts $report [format "%-36s %s" "output buffers made smaller" $shrunk]
+
 repair_design_rules -slew_margin $::env(URIAL_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(URIAL_ECO_HOLD_MARGIN) -skip_cell_moves
@@ -83,9 +131,12 @@ set_case_analysis 0 [get_ports $::env(URIAL_SCAN_ENABLE)]
 # where sizing the branch cell moved it by 0.04 ns at most. The branch is
 # therefore aimed long, and a delay cell at the clock pins brings the lead
 # back into the window here.
+# The delay cells are placed once, in the first round.
 source [file join [file dirname [info script]] lead.tcl]
-set trimmed [trim_branches $::env(CHANNEL_SRAM_LEAD_MIN) $::env(CHANNEL_SRAM_LEAD_MAX) $::env(URIAL_BRANCH_TRIM_CELLS)]
-puts $report [format "%-36s %s" "branch delay cells" $trimmed]
+if {[$block findInst sram_trim_0] eq "NULL" && [$block findInst sram_trim_1] eq "NULL"} {
+  set trimmed [trim_branches $::env(CHANNEL_SRAM_LEAD_MIN) $::env(CHANNEL_SRAM_LEAD_MAX) $::env(URIAL_BRANCH_TRIM_CELLS)]
+  puts $report [format "%-36s %s" "branch delay cells" $trimmed]
+}
 
 set locked {}
 foreach entry $standing {
@@ -121,7 +172,7 @@ global_connect
 # --------------------------------------------------------------------------
 # Routing of the edits
 # --------------------------------------------------------------------------
-detailed_route -output_drc $reports/eco_drc.rpt \
+detailed_route -output_drc $reports/${round}_drc.rpt \
   -bottom_routing_layer $::env(URIAL_MIN_LAYER) -top_routing_layer $::env(URIAL_MAX_LAYER) \
   -droute_end_iter $::env(URIAL_ROUTE_ITERATIONS) -verbose 1
 # The repair runs on the routed wires whatever the check without margin
@@ -130,14 +181,14 @@ detailed_route -output_drc $reports/eco_drc.rpt \
 # routed nets at ratios up to 199.
 set cells_routed [llength [[ord::get_db_block] getInsts]]
 repair_antennas $::env(URIAL_DIODE) -ratio_margin $::env(URIAL_ANTENNA_MARGIN)
-set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+set antennas [check_antennas -report_file $reports/${round}_antennas.txt]
 if {$antennas > 0 || [llength [[ord::get_db_block] getInsts]] > $cells_routed} {
   detailed_placement
   global_connect
-  detailed_route -output_drc $reports/eco_drc.rpt \
+  detailed_route -output_drc $reports/${round}_drc.rpt \
     -bottom_routing_layer $::env(URIAL_MIN_LAYER) -top_routing_layer $::env(URIAL_MAX_LAYER) \
     -droute_end_iter $::env(URIAL_ROUTE_ITERATIONS) -verbose 1
-  set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+  set antennas [check_antennas -report_file $reports/${round}_antennas.txt]
 }
 puts $report [format "%-36s %6d" "cells added" [expr {[llength [$block getInsts]] - $cells_before}]]
 puts $report [format "%-36s %6d" "antenna violations after" $antennas]
@@ -145,4 +196,4 @@ close $report
 
 check_placement -verbose
 check_supply_pins
-save_stage 8_eco
+save_stage $round

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_routed_stage 8_eco
+load_routed_stage 8_eco_2
 set reports $build/reports
 set final $build/final
 file mkdir $final

@@ -53,7 +53,7 @@ URIAL_PLACE_SETTINGS := URIAL_MIN_LAYER URIAL_MAX_LAYER URIAL_PLACE_DENSITY URIA
     URIAL_SPARE_BAND_CLEARANCE $(SPARE_SETTINGS)
 URIAL_CTS_SETTINGS   := URIAL_FAST_LIBS URIAL_CHANNEL_FAST_LIB URIAL_DONT_USE URIAL_CTS_CLUSTER_SIZE \
     URIAL_CTS_BUFFERS URIAL_CTS_ROOT_BUFFER URIAL_CTS_LEAF_BUFFER URIAL_CTS_BRANCH_BUFFER \
-    URIAL_CTS_TREE_PATTERN URIAL_CTS_MAX_SKEW URIAL_SRAM_CLOCK_PINS URIAL_CLOCK URIAL_BALANCE_CELLS URIAL_BALANCE_TRIES URIAL_PARTITION_CLOCK_DRIVER URIAL_LATE_DERATE URIAL_EARLY_DERATE URIAL_SRAM_LEAD URIAL_BRANCH_REACH URIAL_BRANCH_TRIES URIAL_BRANCH_TOLERANCE \
+    URIAL_CTS_TREE_PATTERN URIAL_CTS_MAX_SKEW URIAL_SRAM_CLOCK_PINS URIAL_CLOCK URIAL_BALANCE_CELLS URIAL_BALANCE_TRIES URIAL_BALANCE_REACH URIAL_PARTITION_CLOCK_DRIVER URIAL_LATE_DERATE URIAL_EARLY_DERATE URIAL_SRAM_LEAD URIAL_BRANCH_REACH URIAL_BRANCH_TRIES URIAL_BRANCH_TOLERANCE \
     URIAL_SRAM_HOLD_UNCERTAINTY URIAL_SETUP_MARGIN URIAL_SLEW_MARGIN URIAL_HOLD_MARGIN URIAL_DIODE
 URIAL_ROUTE_SETTINGS := URIAL_SLEW_MARGIN URIAL_ROUTE_ADJUSTMENTS URIAL_KEEPOUT_LAYERS URIAL_PIN_EDGE URIAL_ROUTE_SETUP_LIMIT \
     URIAL_ROUTE_ITERATIONS URIAL_ANTENNA_MARGIN URIAL_GRT_ANTENNA_MARGIN
@@ -90,28 +90,44 @@ $(URIAL_BUILD)/6_cts.md5: urial-force $(URIAL_BUILD)/5_dpl.odb
 $(URIAL_BUILD)/7_route.md5: urial-force $(URIAL_BUILD)/6_cts.odb
 	$(call urial_stamp,$(URIAL_BUILD)/6_cts.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/route.tcl,$(URIAL_ROUTE_SETTINGS))
 
-$(URIAL_BUILD)/8_eco.md5: urial-force $(URIAL_BUILD)/7_route.spef $(foreach corner,slow fast,$(URIAL_BUILD)/7_route_$(corner).spef)
-	$(call urial_stamp,$(URIAL_BUILD)/7_route.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/eco.tcl \
+# Two ECO rounds, each on the one before it, extracted
+URIAL_ECO_FROM_8_eco   := 7_route
+URIAL_ECO_FROM_8_eco_2 := 8_eco
+
+define urial_eco_stamp
+$(URIAL_BUILD)/$(1).md5: urial-force $(URIAL_BUILD)/$(URIAL_ECO_FROM_$(1)).spef \
+        $(foreach corner,slow fast,$(URIAL_BUILD)/$(URIAL_ECO_FROM_$(1))_$(corner).spef)
+	$$(call urial_stamp,$(URIAL_BUILD)/$(URIAL_ECO_FROM_$(1)).md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/eco.tcl \
 	    $(URIAL_FLOW)/extract.tcl $(URIAL_FLOW)/extract_corner.tcl $(URIAL_FLOW)/lead.tcl $(URIAL_FLOW)/balance.tcl scripts/clock_mean.tcl \
 	    $(URIAL_CHANNEL_CLOCK_slow) $(URIAL_CHANNEL_CLOCK_fast),$(URIAL_ECO_SETTINGS) \
 	    $(URIAL_ROUTE_SETTINGS) CHANNEL_CAP_SCALE_slow CHANNEL_CAP_SCALE_fast CHANNEL_SRAM_LEAD_MIN CHANNEL_SRAM_LEAD_MAX \
-	    URIAL_BRANCH_TRIM_CELLS URIAL_CLOCK URIAL_BALANCE_CELLS URIAL_LATE_DERATE URIAL_EARLY_DERATE URIAL_GRT_ANTENNA_MARGIN)
+	    URIAL_BRANCH_TRIM_CELLS URIAL_OUTPUT_SHRINK URIAL_OUTPUT_HOLD_KEEP URIAL_CLOCK URIAL_BALANCE_CELLS URIAL_LATE_DERATE URIAL_EARLY_DERATE URIAL_GRT_ANTENNA_MARGIN)
+
+$(URIAL_BUILD)/$(1).odb: $(URIAL_BUILD)/$(1).md5
+	@mkdir -p $(URIAL_LOGS)
+	URIAL_ECO_FROM=$(URIAL_ECO_FROM_$(1)) URIAL_ECO_TO=$(1) \
+	    $(PNR) -threads $(URIAL_ROUTE_THREADS) -no_splash -exit -log $(URIAL_LOGS)/$(1).log $(URIAL_FLOW)/eco.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(URIAL_LOGS)/$(1).log; exit 1; }
+	@test -s $$@ || { echo "$(1): no checkpoint written"; exit 1; }
+endef
+
+$(foreach stage,8_eco 8_eco_2,$(eval $(call urial_eco_stamp,$(stage))))
 
 # The ECO times each corner on the routed DEF extracted as sign-off does,
 # every capacitance scaled from the nominal rules. On the nominal wires a
 # merge path that kept 0.26 ns missed by 0.006 ns at sign-off.
 define urial_route_corner
-$(URIAL_BUILD)/7_route_$(1).spef: $(URIAL_BUILD)/7_route.odb $(URIAL_FLOW)/extract_corner.tcl
-	URIAL_EXTRACT_DEF=$(URIAL_BUILD)/7_route.def URIAL_EXTRACT_SPEF=$$@ URIAL_CAP_SCALE=$(CHANNEL_CAP_SCALE_$(1)) \
+$(URIAL_BUILD)/$(2)_$(1).spef: $(URIAL_BUILD)/$(2).odb $(URIAL_FLOW)/extract_corner.tcl
+	URIAL_EXTRACT_DEF=$(URIAL_BUILD)/$(2).def URIAL_EXTRACT_SPEF=$$@ URIAL_CAP_SCALE=$(CHANNEL_CAP_SCALE_$(1)) \
 	    $(CHANNEL_EXTRACT_TOOL) -threads $(CHANNEL_EXTRACT_THREADS) -no_splash -exit $(URIAL_FLOW)/extract_corner.tcl \
-	    > $(URIAL_LOGS)/extract_7_route_$(1).log 2>&1 || { tail -20 $(URIAL_LOGS)/extract_7_route_$(1).log; rm -f $$@; exit 1; }
-	@test -s $$@ || { echo "extract 7_route $(1): no SPEF written"; exit 1; }
+	    > $(URIAL_LOGS)/extract_$(2)_$(1).log 2>&1 || { tail -20 $(URIAL_LOGS)/extract_$(2)_$(1).log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "extract $(2) $(1): no SPEF written"; exit 1; }
 endef
 
-$(foreach corner,slow fast,$(eval $(call urial_route_corner,$(corner))))
+$(foreach stage,7_route 8_eco,$(foreach corner,slow fast,$(eval $(call urial_route_corner,$(corner),$(stage)))))
 
-$(URIAL_FINAL)/final.md5: urial-force $(URIAL_BUILD)/8_eco.odb
-	$(call urial_stamp,$(URIAL_BUILD)/8_eco.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/final.tcl,$(URIAL_FINAL_SETTINGS))
+$(URIAL_FINAL)/final.md5: urial-force $(URIAL_BUILD)/8_eco_2.odb
+	$(call urial_stamp,$(URIAL_BUILD)/8_eco_2.md5 $(URIAL_COMMON_FILES) $(URIAL_FLOW)/final.tcl,$(URIAL_FINAL_SETTINGS))
 
 urial-force:
 
@@ -156,7 +172,6 @@ $(eval $(call urial_stage,4_gpl,place_global))
 $(eval $(call urial_stage,5_dpl,place_detail))
 $(eval $(call urial_stage,6_cts,cts))
 $(eval $(call urial_stage,7_route,route,$(URIAL_ROUTE_THREADS)))
-$(eval $(call urial_stage,8_eco,eco,$(URIAL_ROUTE_THREADS)))
 
 # Extraction writes no database, so each routed database gets its own
 # parasitics from a session of its own.
@@ -168,6 +183,7 @@ $(2:.odb=.spef): $(2) $(URIAL_FLOW)/extract.tcl $(URIAL_FLOW)/settings.mk
 endef
 
 $(eval $(call urial_extract,7_route,$(URIAL_BUILD)/7_route.odb))
+$(eval $(call urial_extract,8_eco,$(URIAL_BUILD)/8_eco.odb))
 $(eval $(call urial_extract,final,$(URIAL_FINAL)/urial_eq.odb))
 
 $(URIAL_FINAL)/urial_eq.odb: $(URIAL_FINAL)/final.md5

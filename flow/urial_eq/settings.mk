@@ -185,6 +185,9 @@ export URIAL_CHANNEL_CLOCK_fast  =  $(URIAL_VIEWS)/eq_channel_fast_clock.txt
 export URIAL_BALANCE_CELLS       =  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 \
                                     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export URIAL_BALANCE_TRIES       =  6
+# Taps this near the driver only: a tap at the root, 1,000 um away, was
+# reckoned 0.14 ns later than its routed wire gave
+export URIAL_BALANCE_REACH       =  400
 # The buffer that drives each partition's clock pin, as the partition's
 # figures assume
 export URIAL_PARTITION_CLOCK_DRIVER = $(CHANNEL_CLOCK_DRIVER)
@@ -242,6 +245,10 @@ export URIAL_CUT_RESISTANCES     =  Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4
 # at sign-off, so the ECO keeps 0.3 ns.
 export URIAL_ECO_SETUP_MARGIN    =  0.3
 export URIAL_ECO_HOLD_MARGIN     =  0.0
+# Delay cells of output buffers, largest first, and the hold slack that
+# each one keeps when it is made smaller
+export URIAL_OUTPUT_SHRINK       =  sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
+export URIAL_OUTPUT_HOLD_KEEP    =  0.1
 # Two slew buffers behind the new antenna diodes read 1.043 and 1.034 ns
 # at sign-off against 1 ns with a margin of 10%.
 export URIAL_ECO_SLEW_MARGIN     =  20
