@@ -58,7 +58,8 @@
    "+test=bist",
    "+test=whole_segments",
    "+test=vectors",
-   "+test=random +seed=1"
+   "+test=random +seed=1",
+   "+test=range"
   ]
  },
  "spec": "doc/specification.rst",
