@@ -138,6 +138,16 @@ partitions' ``scan_en`` pins and prints those paths, since the partitions'
 timing views carry no scan arc and the top's sign-off cannot time them. A
 capture session without these figures fails.
 
+In mode func the script also reports the mean clock arrival of the top's
+``core_clk`` registers and of each partition's flops, midway between early
+and late as the port budgets count them, at both corners. A partition's
+flops leave out its SRAM clock pins and the register that drives its root
+gate's enable, which runs on the ungated clock. A partition whose mean lies
+more than 0.1 ns from the top's at either corner fails the check, and a
+func session without these figures fails too. On the release 1.2
+databases the check failed with the partitions 0.12 to 0.29 ns early at the
+slow corner and 0.09 to 0.15 ns early at the fast one.
+
 Each corner reads its own SPEF of each level, the partition's once for each
 of ``u_chan0`` to ``u_chan3``. The files are given by the variables below.
 The target writes the default files first (``make spef-eq_channel`` and
@@ -828,42 +838,25 @@ that fails, an unparsed line or a message that only the plain file gives
 fails the check. ``HANDOFF_SDC_FILES`` names another folder of plain files
 to time.
 
-8 Release 1.3 ECO
-=================
+8 Release 2.0 fold and metal ECO checks
+=======================================
 
-Release 1.3 is verified against the patched sources that ``make eco-src``
-writes into ``build/eco/src/`` from the frozen files and the patches of
-``eco/``. The target fails when a patch does not apply exactly, writes the
-output vectors again with the patched model and runs the model's own cases,
-of which all 18 passed on the present copy. The checks of the ECO are
-listed below.
+Release 2.0 carries the function of release 1.3 in its RTL. The fold was
+proved once, from a clone with history, and is kept as run ``fold-1``
+rather than as a check of the tree, since a clone of 2.0 holds no 1.3
+sources. The release 1.3 RTL (the tree of commit 7293eca with its RTL
+patches applied exactly) with its ID constant set to 0x4551_0200 was
+proved equal to the 2.0 RTL with every compare point proved: 3,317 at the
+top and 749 in the partition, and 45,827 and 8,246 between the bit-level
+forms of the two trees. With the ID left at 0x4551_0101, and with the
+release 1.2 RTL unpatched, the proof fails as it must. The tool's commands
+are listed in ``tools/fold_proof.rst``.
 
-.. table:: Checks of the release 1.3 ECO
-
-   ======================== ================================================= ====================================
-   Check                    Content                                           Result
-   ======================== ================================================= ====================================
-   directed cases on the    the ECO's bench on the netlists of both ECO       none of the 89 cases fails
-   ECO netlists             layouts (``make check-eco-cases``)
-   directed cases on the    the same bench on the frozen 1.2 netlists         exactly the expected 17 fail: the
-   1.2 netlists             (``CASES_EXPECT=1.2``)                            -32768, tie, -32769 and widest
-                                                                              negative cases of each channel, and
-                                                                              the ID read (0x4551_0100)
-   equivalence              each level's ECO netlist against the patched RTL  passed at both levels (run
-                            synthesized again (``make synth-eco``)            ``eco-1``)
-   frozen check             base layers, ports, pins, pin order, outline,     passed at both levels, cells added,
-                            clock tree and held layers against the rebuilt    removed, resized and moved 0, nets
-                            1.2 database, with goals on cells and rerouted    rerouted 43 and 7 (run ``eco-1``)
-                            nets
-   changed masks            every GDS layer of each level's 1.2 and ECO       only Metal1 to Metal4 and Via1 to
-                            layouts (``make check-masks``)                    Via3 differ at both levels
-   ======================== ================================================= ====================================
-
-The directed cases are listed in the specification, Section 14. The cases
-that pass on both releases (-32767, +32767 and above the range, and
--32768 + 2^k for k from 1 to 14) guard against a clip that is too wide or a
-tap that is missed. The run on the frozen netlists shows that the bench
-tells the two releases apart. Both case runs took 13 s together.
+The 1.3 directed cases of the output range are runs of the main testbench
+(Section 6.6), and the release 1.3 checks of its ECO databases were run at
+its own commit (runs ``eco-1`` and ``scripts-6``). The checks that a later
+metal-only ECO of 2.0 needs stay in the tree, with the method in the
+integration notes, Section 11.
 
 8.1 Changed masks
 -----------------
@@ -877,9 +870,10 @@ windows of matched instances placed. Inside the windows every layer is
 compared flat by exclusive OR, and every text by string and place. The
 check fails if a layer other than the drawing, pin, label and text layers
 of Metal1 to Metal4 and Via1 to Via3 differs, if a GDS cannot be read, if
-the top cells differ, or if no layer differs at all. It writes its table to
-``build/eco/masks/LEVEL.txt``, and took 19 s on the partition and 44 s on
-the top.
+the top cells differ, or if no layer differs at all. It runs as ``make
+check-masks MASKS_BEFORE=GDS MASKS_AFTER=GDS`` and writes its table under
+``build/eco/masks/``. On the release 1.3 layouts it took 19 s on the
+partition and 44 s on the top.
 
 The windowed comparison gave the same polygon counts and areas as an
 exclusive OR of the whole hierarchy, which was run on every layer of the
@@ -897,27 +891,3 @@ partition and on the changed layers and Metal5 of the top, where it took
    the partition's 1.2 GDS given as both files               the two layouts are equal on every layer
    the top's ECO GDS given as the partition's                top cells differ
    ========================================================= =================================================
-
-8.2 Scripts on the ECO databases
---------------------------------
-
-``make check-scripts-eco`` runs the directed cases, the twelve scripts of
-Section 3 and two more on the ECO databases and the whole ECO sign-off
-runs: the stricter antenna deck on the partition's GDS alone
-(``make check-antenna-eq_channel``) and the changed-mask comparison. The
-scripts that simulate the testbench take the patched bench, and the
-four-state check the patched RTL, because the frozen bench expects the
-outputs of release 1.2. ``make check-scripts`` keeps release 1.2's set on
-the frozen databases.
-
-The floorplan check holds every spare's inputs to its group's ties. On
-the ECO databases it reads each level's patch report and lets the spares
-named there leave their ties, and those must have left them. Without the
-reports it fails on the 39 rewired input pins of the 18 spares used, and
-with the reports on the 1.2 DEFs it fails on each listed spare, whose
-inputs are all still tied.
-
-``make check-antenna-eq_channel`` runs the stricter deck and the limit of
-Section 3.9 on the partition's GDS with the top cell ``eq_channel``. It
-was seen to fail on a copy with one gate under a 149 um Metal2 wire
-(ratio 299.6), on a text file given as the GDS and on a missing GDS.
