@@ -165,3 +165,49 @@ through: -32769, -32768, the widest negative overflow and the tie at
         both releases, so no rule can require               and above-range cases pass on both, as guards  failing on exactly those
         every directed case to fail on 1.2                  against a clip that is too wide                cases (run ``eco-1``)
    ==== ========================================== ======== ============================================== ==============================
+
+6 Release 2.0 review
+====================
+
+The plan for release 2.0, which folds the 1.3 ECO into the RTL as a
+revision of every layer and removes the weaknesses of 1.3 that need new
+base layers, was read in the same way. Three serious cases and one minor
+case were shown, each covered as listed below. The ID sequence (0x4551_0100,
+0x0101, 0x0200) and a proof against a build copy whose ID is set to
+0x4551_0200, which also pins the new value, were found sound, as were the
+clip and its guard cases, chains about eight flops longer within 50 us of
+shift at 20 MHz, the partition's area for the spares' reset and scan-enable
+buffers, and the top's drop with delay cells at the partition clock pins.
+
+.. table:: Release 2.0 review
+
+   ==== ========================================== ======== ============================================== ==============================
+   No.  Failing case                               Severity Fix                                            Covered by
+   ==== ========================================== ======== ============================================== ==============================
+   R19  the partition's timing view gives the top  serious  the target is on means: the top's registers    the flat timing script, which
+        only a latest and an earliest clock path,           and each partition's flops (its SRAM clock     reports both means at both
+        set by its latest flop and by its SRAM              pins and its root gate's enable register left  corners and fails beyond
+        pins and enable register. A tree balanced           out) agree within 0.1 ns at the slow and the   0.1 ns (partitions within
+        on the latest path puts the flops' mean             fast corner in the flat run. The partition     0.056 ns slow and 0.033 ns
+        early, and no rule on every leaf can hold           measures its flop mean at each corner in its   fast), and flat setup and
+        a 0.3 ns spread                                     own database and ships it with its views; the  hold with the specification's
+                                                            top's branches to the partition clock pins     budgets and uncertainty only
+                                                            are built and trimmed to it                    (+0.312 and +0.010 ns), run
+                                                                                                           ``scripts-7``
+   R20  a spare flop with its clear held breaks    serious  each spare flop takes its domain's reset after the scan shift simulation
+        the chain it is stitched into: the first            the test-mode bypass and ``scan_en`` on its    (all 144 spare flops carry
+        spare gives 0 on every shift cycle, while           scan enable, with D left on its tie, and joins both values) and the
+        capture still passes                                a chain of its own clock; the new loads are    floorplan and scan check with
+                                                            buffered within the fanout limit               the new chain lengths, runs
+                                                                                                           ``scan-1`` and ``scripts-7``
+   R21  the 1.2 bench and vectors were locked, and serious  the lock holds the 1.3 model's output vectors  the lock check in CI on the
+        the fold changes both, so whichever lands           and no bench for this release, and the RTL,    fold commit ae349ac, and the
+        first fails CI                                      model and vectors fold in one commit. The 2.0  README's release table with
+                                                            bench is written by its own author. Older      each release's rebuild
+                                                            releases are rebuilt from their own commits    commands
+                                                            with no lock beside them
+   R22  the proof of the fold reads the 1.2 tree   minor    the proof is run once from the 1.3 commit's    run ``fold-1``, every compare
+        with the patches that the same release              sources and kept as a run record. The general  point proved at both levels
+        removes, so as a release check it cannot            steps of the 1.3 ECO stay in the tree
+        run on a clone of 2.0
+   ==== ========================================== ======== ============================================== ==============================

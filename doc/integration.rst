@@ -511,23 +511,24 @@ scan input, scan output, clock and flops in shift order, the first flop
 being the one next to ``scan_in``. A load takes as many shift cycles as the
 longest chain holds. Every spare flop of Section 10 stands in a chain of its
 clock domain, so the chains are longer than the functional registers alone.
-After placement, with all 32 spare groups of each partition and the top's
-16, the chains hold 16,058 flops, and the longest holds 1,304, so a load
-takes 65.2 us at 20 MHz and a set of N patterns about
-(1,307 N + 1,304) x 50 ns. Each spare group that the partition's ECO stage
-leaves out shortens one chain by one flop, so the final lengths are to be
-measured on the final netlists. The lengths after placement are given below.
+On the final netlists, with all 32 spare groups of each partition and the
+top's 16, the chains hold 16,058 flops, and the longest holds 1,305, so a
+load takes 65.3 us at 20 MHz and a set of N patterns about
+(1,308 N + 1,305) x 50 ns. A spare group that a later partition layout
+leaves out at its ECO stage shortens one chain by one flop. The final
+lengths are given below.
 
-.. table:: Chain lengths after placement (run scan-1)
+.. table:: Chain lengths on the final netlists (run scripts-7)
 
    ============================== ============= ======== ============
    Chains                         Clock         Flops    Spare flops
    ============================== ============= ======== ============
    4p, 4p + 1, 4p + 3 (p = 0..3)  core_clk      742      8
    4p + 2 (p = 0..3)              core_clk      741      8
-   16, 17                         core_clk      1,304    4
+   16                             core_clk      1,304    4
+   17                             core_clk      1,305    5
    18                             core_clk      1,302    4
-   19                             apb_clk       280      4
+   19                             apb_clk       279      3
    ============================== ============= ======== ============
 
 The SRAMs carry out whatever their pins and the scanned BIST controls ask
@@ -541,13 +542,12 @@ written again.
 Each chain was shifted in simulation on the final netlists with both
 clocks at 50 ns, and each compared 96 bits with none wrong
 (``reports/scan_shift.log``). The shift script also compares each spare
-flop's output with the bit due at its place in the chain. On the placed
-netlists of run scan-1 every one of the 144 spare flops carried 41 to 58
-zeros and 38 to 55 ones with none wrong, and the capture check compared
-982,656 bits with no mismatch. The capture was simulated on the same
+flop's output with the bit due at its place in the chain. On the final
+netlists of run scripts-7 every one of the 144 spare flops carried 41 to 58
+zeros and 38 to 55 ones with none wrong. The capture was simulated on the same
 netlists by the protocol, with 32 random patterns on each clock: every
 unmasked flop of every chain was unloaded and compared with the value that
-the netlist computes in one cycle from the same state set directly, 973,440
+the netlist computes in one cycle from the same state set directly, 982,656
 bits in all with no mismatch (``reports/scan_capture.txt``). The run then
 left test mode by the protocol and passed a BIST. The capture mode is
 signed off at the slow, typical and fast corners at both levels, and the

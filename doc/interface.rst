@@ -452,10 +452,10 @@ none mixes clocks. Before scan insertion ``scan_out`` is held low.
    ======== ======== ============== ==========================================
    Chains   Clock    Flops a chain  Logic
    ======== ======== ============== ==========================================
-   0 to 15  core_clk 733 to 734     partition p = chain / 4
-   16 to 18 core_clk 1,298 to 1,300 scheduler, merge, output buffers, BIST
+   0 to 15  core_clk 741 to 742     partition p = chain / 4
+   16 to 18 core_clk 1,302 to 1,305 scheduler, merge, output buffers, BIST
                                     controller, core side of the registers
-   19       apb_clk  276            APB side of the registers
+   19       apb_clk  279            APB side of the registers
    ======== ======== ============== ==========================================
 
 11.1 Test protocol
@@ -473,7 +473,7 @@ any steady value, and ``mbist_en`` stays low throughout.
    ========== =========== ========= ========= ========================= ======================================
    entry      0           0 to 1    any       stopped                   reset synchronizers bypassed from here
    set-up     0 to 1      1         any       stopped                   both resets held high until exit
-   load       1           1         1         both, at most 20 MHz      all 20 chains, the longest 1,300 cycles
+   load       1           1         1         both, at most 20 MHz      all 20 chains, the longest 1,305 cycles
    settle     1           1         1 to 0    stopped                   ``scan_en`` low for one shift period
    capture    1           1         0         one pulse on ``core_clk`` never both clocks in one pattern
                                               or on ``apb_clk``
@@ -514,9 +514,9 @@ passes.
 11.3 Test time
 --------------
 
-A pattern takes 1,300 shift cycles for its load and unload, which overlap,
+A pattern takes 1,305 shift cycles for its load and unload, which overlap,
 and three shift periods for the settle, capture and release phases, so at
-20 MHz a set of N patterns takes (1,303 N + 1,300) x 50 ns, about 65.2 us a
+20 MHz a set of N patterns takes (1,308 N + 1,305) x 50 ns, about 65.4 us a
 pattern. No pattern set is delivered with the block.
 
 12 Partition boundary
