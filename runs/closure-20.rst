@@ -54,7 +54,10 @@ script on extracted wires.
    ==================================================== ================= ================= =====================
 
 The partition writes the mean at each corner in a session of its own, with
-``sg13g2_buf_16`` driving its clock port. The top disconnects nothing: the
+``sg13g2_buf_16`` driving its clock port. On the final partition database
+at the slow corner, the late mean was 1.773 ns with an ideal edge at the
+port, 1.798 ns behind a ``sg13g2_buf_16``, 1.811 ns behind a ``buf_8`` and
+1.891 ns behind a ``buf_2``, which the root gate's delay makes up. The top disconnects nothing: the
 tree builder places a driver at each partition pin, the driver takes that
 master, and a tap within 400 um and a delay cell ahead of the driver are
 chosen so that the worse corner's difference is smallest. A delay cell

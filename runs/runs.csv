@@ -44,3 +44,5 @@ release-1.3,2026-12-21,both,release,0.11,0.00,0.02,0,0,,,new clone at 6538bfb wi
 scan-1,2026-12-21,both,place,0.00,0.00,-0.51,,,578344,21337,spare flops joined to chains of their domains with the domain reset and scan_en; partition 4_gpl chains 742/742/741/742 with 8 spares each and top 5_dpl 1304/1304/1302/280 with 4; shift PASS with all 144 spares carrying both values; capture PASS 982656 bits; ideal clocks
 fold-1,2026-12-21,both,equivalence,,,,,,,,release 2.0 RTL (ae349ac) against 7293eca with the eco RTL patches and ID 0x4551_0200 from a new clone with history; top 3317/3317 points and 15946+8 register bits; forms 45827/45827; partition 749/749 and 8246/8246; all proved; ID and clip controls differ as expected on the forms; 2 RTL controls at the top gave no answer (listed misses); run once and not at release
 bench-20,2026-12-21,both,function,,,,,,,,release 2.0 testbench: twelve runs with +test=range (89 cases); latency exactly 35 and equal across woken channels; worst access 200.0 of 215.7 ns and 260.0 of 395.7 ns after an APB reset; top 28/30 and 19/20 alone and 29/30 and 20/20 with the fault bench; partition 29/30 and 17/20; mutants 104 and 106 killed by the latency run
+closure-20,2026-12-21,both,final,0.31,0.00,0.01,0,0,588739,22234,release 2.0 layouts at 8 threads; partition 55.950% with 32 spare groups; top tap and delay cell at each partition pin from the shipped flop means; flat partition means -0.056 to +0.009 ns slow and -0.033 to -0.001 ns fast; second ECO round took flat setup from +0.087 to +0.312 ns; flat hold +0.010 ns
+signoff-20,2026-12-21,both,signoff,0.31,0.00,0.02,0,0,,,whole --record runs with the extra DRC rules: SIGNOFF PASS eq_channel (29) and urial_eq (30); setup +0.471/+0.312 ns; hold +0.022/+0.058 ns; drop 0.038% + 0.541%; power 39.40/183.25 mW
