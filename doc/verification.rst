@@ -312,47 +312,33 @@ For example, the BIST failure is repeated with the commands below.
 5 Results on the present layouts
 ================================
 
-The scripts were run on the final netlists, SPEF and DEFs of both layout
-flows. No whole sign-off run of either level existed yet. The results are
-listed below.
+The scripts were run with ``make check-scripts`` on the final netlists,
+SPEF, DEFs and GDS of both levels of release 2.0 and on their whole
+sign-off runs (runs ``signoff-20`` and ``scripts-7``). Every script passed,
+with the results below.
 
-.. table:: Results
+.. table:: Results (run scripts-7)
 
-   ================== ======== ==================================================================
-   Target             Result   Figures
-   ================== ======== ==================================================================
-   check-scan         FAIL     chains 0 to 15 and 17 do not shift (see below)
-   check-xprop        FAIL     RTL and synthesized netlists pass; on the final netlists 15
-                               scan_out bits stay unknown in functional mode
-   check-flat-timing  FAIL     setup WNS +0.317 ns (slow) and +2.165 ns (fast), hold WNS
-                               -0.021 ns (slow) and -0.044 ns (fast) in every mode, on one
-                               path from scan_in[17] to a scheduler channel register
-   check-power        FAIL     full load 160.5 mW (129.7 mW cells), one channel 54.1 mW,
-                               idle 21.8 mW of cells, ratios 16.8% (over 15%) and 33.7%
-   check-ir           FAIL     no whole sign-off run of either level yet
-   check-bist         PASS     mbist_done after 5,646 core cycles, mbist_fail 0
-   check-floorplan    PASS     partition 55.82%, channels 39.84 um
-   ================== ======== ==================================================================
-
-Two scan faults were found. In the partition, 166 of the 167 clock gates that
-synthesis inferred still have their test enable (SCE) on a tie-low cell,
-through buffers that repair added, so their registers hold during shift and
-the four partition chains carry unknown or stale bits. Only the root gate has
-SCE on ``scan_en``. At the top, the chain that passes through
-``u_func_reset_sync`` breaks there, because that synchronizer's asynchronous
-reset is ``core_reset_n & ~func_hold`` and ``func_hold`` comes from a scan
-flop of the BIST controller. The scanned data then resets the two
-synchronizer flops during shift. Chains 0 to 15 passed once the clock gates'
-SCE pins were tied to ``scan_en`` in a copy of the partition netlist.
-
-On the final netlists most chains end on a register without reset (for
-example ``cfg_command_wdata[58]`` in the partition), so ``scan_out`` is unknown
-after reset until that register is written. A chain must end on a register
-with reset, or ``scan_out`` must be gated outside test mode.
-
-The only hold miss is the input path from ``scan_in[17]`` to the scan input
-of ``u_scheduler.g_channel[1].channel_fields[5]``, which the scan data pin's
-hold check times in every mode.
+   ======================== ======== ==================================================================
+   Target                   Result   Figures
+   ======================== ======== ==================================================================
+   check-scan               PASS     20 chains, 16,058 flops; every one of the 144 spare flops
+                                     carried both values, none wrong
+   check-capture            PASS     64 patterns, 982,656 bits, 704 flops masked, BIST passes after
+                                     the exit
+   check-xprop              PASS     no control output unknown after reset
+   check-flat-timing        PASS     setup +0.312 ns (slow), hold +0.010 ns (fast); partition means
+                                     within 0.056 ns (slow) and 0.033 ns (fast) of the top's
+   check-power              PASS     idle 7.9%, one channel 27.6% of 145.9 mW
+   check-ir                 PASS     combined drop 0.579% of 1.6%
+   check-bist               PASS     all 14 SRAMs pass March SS on the netlists
+   check-floorplan          PASS     partition 55.95% with 32 spare groups, channels 39.84 um
+   check-lead-eq_channel    PASS     0.537 to 0.646 ns
+   check-lead-urial_eq      PASS     0.494 to 0.689 ns
+   check-offgrid            PASS     no vertex off the grid outside the kit's SRAMs
+   check-antenna-urial_eq   PASS     worst ratio 147.3, none over 180
+   check-antenna-eq_channel PASS     worst ratio 138.5 on the partition's GDS alone
+   ======================== ======== ==================================================================
 
 6 Testbench checks
 ==================
