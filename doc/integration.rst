@@ -17,30 +17,29 @@ are given in the Urial-EQ interface datasheet. This note gives what the
 chip's floorplan, grid, clock tree, timing, test and software need from the
 block.
 
-Every figure of this note comes from run ``closure-3`` unless another
-source is named. That run laid out both levels of release 1.2 and ran the
-whole sign-off run of each level with ``--record``, every check at the
-partition and every check but DRC at the top, and then the project's
-scripts on the same final databases. Every check that ran passed at both
-levels. Release 1.2 reads the PDK's standard-cell Liberty, revision 0.1.4,
-in every step, adds spare cells at both levels (Section 10), recovers area
-in the partition, widens the top's TopMetal1 straps in the channels between
-the partitions, trims the SRAM clock leads and repairs antennas, so the
-layouts of both levels differ from those of release 1.1.
+Every figure of this note describes the layouts of release 2.0 and comes
+from run ``signoff-20`` unless another source is named. That run signed off
+both levels in whole runs with ``--record`` and the PDK's extra DRC rules,
+and both gave ``SIGNOFF PASS``. The project's scripts ran on the same final
+databases in run ``scripts-7`` and all passed. Both levels were laid out
+again from the 2.0 RTL on the floorplans, outlines and spare group grid of
+release 1.2 (run ``closure-20``), so their cells, wires and pin positions
+differ from those of releases 1.2 and 1.3. Against those releases the 2.0
+layouts balance the top's clock tree against each partition's own flops
+(Section 5), meet hold across the hierarchy with the specification's
+uncertainty alone (Section 7.3), and place every spare flop in a scan chain
+(Sections 8.1 and 10).
 
-Figures that only ``make handoff`` writes (the top's timing views, the
-MANIFEST and the comparison of the plain constraints) come from run
-``release-1.2``. That run took a new clone at commit ``5bcf9cf`` with an
-empty build folder and ran ``make signoff`` with the sign-off command's
-release option, then ``make handoff``, on 2026-12-20. Its final DEFs,
-netlists and GDS equal those of run ``closure-3``. Figures that rest on the
-typical corner alone, or on abstract timing models, are marked as
-estimates.
+The top's timing views and latency tables, the MANIFEST and the comparison
+of the plain constraints are written only by ``make handoff``, which the
+release run of 2.0 performs. Their figures are therefore not given here.
+Figures that rest on the typical corner alone, or on abstract timing
+models, are marked as estimates.
 
 Section 11 gives the method of a metal-only ECO, with release 1.3, a
 metal-only ECO on the layouts of release 1.2, as its worked example and
-with figures from its ECO runs (run ``eco-1``). The figures of the other
-sections are those of release 1.2.
+with figures from its ECO runs (run ``eco-1``). Those figures describe the
+1.3 layouts, not the current ones.
 
 2 Views
 =======
@@ -73,7 +72,9 @@ table.
    limits              LEVEL.limits.toml                         the specification's limits of the level
    sign-off            signoff_report.json                       whole sign-off run of the level
    pins                LEVEL_pins.txt                            written from the LEF (Section 3)
-   clock latency       LEVEL_latency.txt                         written from the Liberty (Section 5)
+   clock latency       LEVEL_latency.txt                         written from the Liberty (Section 5.1)
+   flop clock mean     eq_channel_slow_clock.txt, _typ_clock.txt mean clock arrival of the partition's
+                       and _fast_clock.txt, partition only       flops at each corner (Section 5.2)
    feed points         urial_eq_feeds.txt, top only              written from the sign-off drop analysis
                                                                  (Section 4)
    =================== ========================================= ==========================================
@@ -97,9 +98,8 @@ protocol, chain order and masked flops), and ``reports/`` with the three
 power reports, the static drop report, the BIST log and report, the scan
 shift log and chain report, the capture simulation's report and log, and the
 timing comparison of the plain constraints. ``MANIFEST`` lists every file
-with its MD5, byte count and source. In run ``release-1.2`` it records
-commit ``5bcf9cfba29637e8c526dd946d5271cd08c1252e``, a clean tree and a PASS
-from the sign-off of each level, for 70 files.
+with its MD5, byte count and source, and records the commit built, whether
+the tree was clean and the sign-off verdict of each level.
 
 The target stops, and writes no ``MANIFEST``, when a listed file is missing
 or empty, when a level's sign-off report is older than its GDS or does not
@@ -120,13 +120,13 @@ tighter than the block.
 ---------
 
 The block is 3,360.48 x 1,674.54 um. Its signals route on Metal2 to
-TopMetal1, and TopMetal2 carries only its supply straps (run ``closure-3``,
-sign-off routing check). The 286 signal pins lie on three edges, as the
-following table gives them from the final DEF. Positions are pin centres,
-measured from the west corner along the north edge and from the south
-corner along the west and east edges.
+TopMetal1, and TopMetal2 carries only its supply straps (sign-off routing
+check). The 286 signal pins lie on three edges, as the following table
+gives them from the final DEF. Positions are pin centres, measured from the
+west corner along the north edge and from the south corner along the west
+and east edges.
 
-.. table:: Signal pins of urial_eq by edge and layer (run closure-3)
+.. table:: Signal pins of urial_eq by edge and layer (run signoff-20)
 
    ====== ======== ======================================== ===== ======================
    Edge   Layer    Ports                                    Pins  Span (um)
@@ -135,18 +135,21 @@ corner along the west and east edges.
    north  Metal4   ``mbist_*``, ``scan_*``, ``test_mode``   45    1,411.68 to 1,612.32
    north  Metal4   ``apb_clk``, ``apb_rst_n``,              4     1,646.88 to 1,649.76
                    ``core_rst_n``, ``core_clk``
-   west   Metal3   ``s_axis_*``                             83    1,373.82 to 1,461.18
-   east   Metal3   ``m_axis_*``                             69    1,403.22 to 1,493.10
+   west   Metal3   ``s_axis_*``                             83    1,373.82 to 1,454.46
+   east   Metal3   ``m_axis_*``                             69    1,403.22 to 1,499.82
    ====== ======== ======================================== ===== ======================
 
-The north edge holds 134 pins in all. The position of every pin, port by
-port, is listed in ``urial_eq/urial_eq_pins.txt``.
+The north edge holds 134 pins in all. Every pin keeps the edge and layer
+that it had in releases 1.2 and 1.3, but 259 of the 286 moved along their
+edge (runs ``closure-3`` and ``signoff-20``), so the chip's floorplan must
+take the positions of release 2.0. The position of every pin, port by port,
+is listed in ``urial_eq/urial_eq_pins.txt``.
 
 The supply pins are the TopMetal2 straps given below. Each runs east to west
 across the die and is 10 um wide, and the straps of each net lie on a 40 um
 pitch.
 
-.. table:: Supply pins of urial_eq (run closure-3)
+.. table:: Supply pins of urial_eq (run signoff-20)
 
    ====== ========== ====== ====================
    Net    Layer      Straps Span in y (um)
@@ -159,13 +162,13 @@ pitch.
 -------------
 
 The partition is 800.16 x 1,330.56 um. Its 279 signal pins all lie on Metal4
-along its north edge, from 150.24 to 643.68 um from its west corner, and
+along its north edge, from 150.24 to 639.84 um from its west corner, and
 they are listed in ``eq_channel/eq_channel_pins.txt``. Its supply pins are
 TopMetal1 straps 3.6 um wide, running north to south on a 45.6 um pitch, as
 the following table lists. The chip does not connect to them, because the
 top joins them to its TopMetal2 straps.
 
-.. table:: Supply pins of eq_channel (run closure-3)
+.. table:: Supply pins of eq_channel (run signoff-20)
 
    ====== ========== ====== ====================
    Net    Layer      Straps Span in x (um)
@@ -186,39 +189,39 @@ analysed with five feed points a rail on the TopMetal2 strap nearest the
 middle of the partition row, and the chip grid must reach at least these.
 
 Each rail carries the block's whole current, which is its power over the
-1.20 V supply. The sign-off power of the top at full load is 187.46 mW in
-run ``closure-3``, or 156.21 mA a rail, and its static drop analysis rests
-on that figure. It is taken over the steady full-load window of the
-testbench's workload run (40.41 to 92.69 us), in which all four channels
-stream at the full rate. ``make handoff`` shares this current among the feed points
-by the segment currents of that analysis, taking for each point the
-segments that leave the grid nodes within 5.0 um of it. The currents are
-listed below. They are estimates at the typical corner.
+1.20 V supply. The sign-off power of the top at full load is 183.25 mW, or
+152.70 mA a rail, and its static drop analysis rests on that figure. It is
+taken over the steady full-load window of the testbench's workload run
+(40.41 to 92.69 us), in which all four channels stream at the full rate.
+``make handoff`` shares this current among the feed points by the segment
+currents of that analysis, taking for each point the segments that leave
+the grid nodes within 5.0 um of it. The currents that this sharing gives
+on the drop analysis of run ``signoff-20`` are listed below.
 
-.. table:: Feed points on TopMetal2 and their current at full load (run closure-3)
+.. table:: Feed points on TopMetal2 and their current at full load (run signoff-20)
 
    ===== ========== ========= ============== =======
    Rail  x (um)     y (um)    Current (mA)   Share
    ===== ========== ========= ============== =======
-   VDD   352.175    692.680   30.090         19.3%
-   VDD   1,016.210  692.680   29.240         18.7%
-   VDD   1,680.240  692.680   37.281         23.9%
-   VDD   2,344.270  692.680   29.410         18.8%
-   VDD   3,008.305  692.680   30.180         19.3%
-   VDD   all                  156.201
-   VSS   352.175    672.680   29.334         18.8%
-   VSS   1,016.210  672.680   28.864         18.5%
-   VSS   1,680.240  672.680   39.920         25.6%
-   VSS   2,344.270  672.680   28.450         18.2%
-   VSS   3,008.305  672.680   29.661         19.0%
-   VSS   all                  156.229
+   VDD   352.175    692.680   29.430         19.3%
+   VDD   1,016.210  692.680   28.590         18.7%
+   VDD   1,680.240  692.680   36.436         23.9%
+   VDD   2,344.270  692.680   28.750         18.8%
+   VDD   3,008.305  692.680   29.510         19.3%
+   VDD   all                  152.716
+   VSS   352.175    672.680   28.678         18.8%
+   VSS   1,016.210  672.680   28.212         18.5%
+   VSS   1,680.240  672.680   39.021         25.6%
+   VSS   2,344.270  672.680   27.810         18.2%
+   VSS   3,008.305  672.680   28.994         19.0%
+   VSS   all                  152.715
    ===== ========== ========= ============== =======
 
-The points of each rail add up to the sign-off current within 0.01%, and the
-target stops if they miss it by more than 2%. The middle point of each rail
-feeds the most, about a quarter of the current. The sign-off power counts
-each partition at the 40.24 mW of the partition's own sign-off run over the
-same window. These currents are estimates at the typical corner.
+The points of each rail add up to the sign-off current within 0.01%, and
+the target stops if they miss it by more than 2%. The middle point of each
+rail feeds the most, about a quarter of the current. The sign-off power
+counts each partition at the 39.40 mW of the partition's own sign-off run
+over the same window. These currents are estimates at the typical corner.
 
 4.2 Static drop
 ---------------
@@ -227,19 +230,23 @@ The drop limit is 2% of the supply at 1.25 times full-load power, which is
 1.6% at full load. The drops of the two levels add, as the following table
 shows for the full-load window of each level's sign-off.
 
-.. table:: Static drop at full load, typical corner (run closure-3)
+.. table:: Static drop at full load, typical corner (run signoff-20)
 
    ============ ========= ========== =========== =================
    Level        Drop      Drop (mV)  Power (mW)  Verdict
    ============ ========= ========== =========== =================
-   eq_channel   0.035%    0.42       40.24       PASS (limit 0.8%)
-   urial_eq     0.581%    6.97       187.46      PASS (limit 0.8%)
-   combined     0.616%                           limit 1.6%
+   eq_channel   0.038%    0.46       39.40       PASS (limit 0.8%)
+   urial_eq     0.541%    6.49       183.25      PASS (limit 0.8%)
+   combined     0.579%                           limit 1.6%
    ============ ========= ========== =========== =================
 
-The top's worst drop is 0.581% on VDD and 0.567% on VSS, at cells in the
-band above ``u_chan0``, near the west end of the die. The analysis is static
-at the typical corner and takes the supplies as ideal at the feed points.
+The top's worst drop is 0.537% on VDD, at a cell in the band above
+``u_chan0`` near the west end of the die, and 0.541% on VSS, at a cell in
+the band above ``u_chan2``. The partition's worst drop lies at the first
+buffer of its gated clock tree, near the middle of the partition. The top
+keeps its drop within 0.72%, a tenth of its share in hand. The analysis is
+static at the typical corner and takes the supplies as ideal at the feed
+points.
 
 4.3 Power at full load and in idle
 ----------------------------------
@@ -252,41 +259,41 @@ typical Liberty views. The totals are listed below. They are estimates, and
 glitch power is left out because the activity comes from a run without cell
 delays.
 
-.. table:: Power by run, typical corner (run closure-3)
+.. table:: Power by run, typical corner (run scripts-7)
 
    ============ ============== =========== ========== ===========
    Run          Logic (mW)     Clock (mW)  SRAM (mW)  Block (mW)
    ============ ============== =========== ========== ===========
-   workload     85.447         33.804      30.800     150.051
-   one_channel  22.265         13.151      6.392      41.809
-   idle         3.305          6.643       0.002      9.950
+   workload     85.286         29.793      30.800     145.878
+   one_channel  22.148         11.709      6.392      40.249
+   idle         3.086          6.004       0.002      9.092
    ============ ============== =========== ========== ===========
 
 Logic counts the cells outside the clock network, and the clock network
 holds every cell whose outputs all carry a clock, clock gates included.
-Idle standard-cell power is 8.3% of that at full load (limit 15%), and
-one-channel block power is 27.9% of that at full load (limit 40%). The
-full-load run's window includes its ramp and drain, so its 150.051 mW lies
+Idle standard-cell power is 7.9% of that at full load (limit 15%), and
+one-channel block power is 27.6% of that at full load (limit 40%). The
+full-load run's window includes its ramp and drain, so its 145.878 mW lies
 below the sign-off's steady-window figure of Section 4.1, and the two ratios
 are larger than they would be against the steady window.
 
 The full-load run splits by level as shown below.
 
-.. table:: Full-load power by level, typical corner (run closure-3)
+.. table:: Full-load power by level, typical corner (run scripts-7)
 
    ===================== ============= =========== ========== =============
    Level                 Logic (mW)    Clock (mW)  SRAM (mW)  Total (mW)
    ===================== ============= =========== ========== =============
-   top's own logic       12.367        7.869       1.418      21.655
-   u_chan0               19.191        6.484       7.345      33.020
-   u_chan1               20.007        6.484       7.346      33.836
-   u_chan2               17.236        6.484       7.345      31.065
-   u_chan3               16.645        6.484       7.346      30.475
-   four partitions       73.079        25.935      29.382     128.396
-   block                 85.447        33.804      30.800     150.051
+   top's own logic       12.199        7.140       1.418      20.757
+   u_chan0               19.190        5.663       7.345      32.198
+   u_chan1               20.009        5.663       7.346      33.018
+   u_chan2               17.245        5.663       7.345      30.253
+   u_chan3               16.644        5.663       7.346      29.652
+   four partitions       73.087        22.652      29.382     125.121
+   block                 85.286        29.793      30.800     145.878
    ===================== ============= =========== ========== =============
 
-In the idle run each partition draws 0.101 mW and the top 9.546 mW.
+In the idle run each partition draws 0.100 mW and the top 8.691 mW.
 
 5 Clocks
 ========
@@ -294,56 +301,116 @@ In the idle run each partition draws 0.101 mW and the top 9.546 mW.
 ``core_clk`` (7.142 ns, 140 MHz) and ``apb_clk`` (20 ns) are asynchronous.
 Each is buffered inside the block. In shift and capture both run at 50 ns.
 
-The insertion delay that the chip's clock tree must allow for is the one
-that the block's Liberty views give each clock pin, as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. These are linear
-in the input slew and are tabulated in ``urial_eq/urial_eq_latency.txt`` and
-``eq_channel/eq_channel_latency.txt``. The following table gives them at
-input slews of 0.05 and 0.2 ns, with the earlier of rise and fall as the
-minimum and the later as the maximum. The top's views are written only by
-``make handoff``, so its rows come from run ``release-1.2``, and the
-partition's from its views of run ``closure-3``, which are the same.
+5.1 Block clock pins
+--------------------
 
-.. table:: Clock insertion delay from the Liberty views, ns (urial_eq run release-1.2, eq_channel run closure-3)
+The chip's clock tree meets only the top's clock pins. Behind ``core_clk``
+it sees the top's own tree, which already contains the branches to the four
+partition pins and their balance (Section 5.2), so a chip-level tree that
+drives ``core_clk`` needs nothing from the partitions.
 
-   =========== ========== ====== ======= ======= ======= =======
-   Level       Pin        Corner Min     Max     Min     Max
-                                 0.05    0.05    0.2     0.2
-   =========== ========== ====== ======= ======= ======= =======
-   urial_eq    core_clk   slow   1.816   2.917   1.886   2.988
-   urial_eq    core_clk   typ    1.148   1.901   1.203   1.957
-   urial_eq    core_clk   fast   0.765   1.255   0.805   1.297
-   urial_eq    apb_clk    slow   0.801   0.903   0.872   0.975
-   urial_eq    apb_clk    typ    0.532   0.589   0.588   0.645
-   urial_eq    apb_clk    fast   0.364   0.406   0.405   0.449
-   eq_channel  core_clk   slow   0.975   1.702   1.047   1.775
-   eq_channel  core_clk   typ    0.623   1.088   0.681   1.146
-   eq_channel  core_clk   fast   0.420   0.735   0.463   0.780
-   =========== ========== ====== ======= ======= ======= =======
-
-The top's views rest on the partitions' Liberty views rather than on their
-netlists, so the top's figures are estimates. The chip's clock tree meets
-only the top's clock pins, and the partition's figures are given to show
-what the top's views build on.
+The insertion delay that the chip's tree must allow for is the one that the
+top's Liberty views give each clock pin, as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. These are linear in the input slew and are
+tabulated in ``urial_eq/urial_eq_latency.txt``, which ``make handoff``
+writes from the views. The top's views rest on the partitions' Liberty
+views rather than on their netlists, so those figures are estimates.
 
 The port budgets of Section 7 are counted from the mean clock arrival at the
 block's port registers, which the sign-off run measured as listed below,
 together with the spread of those registers about the mean.
 
-.. table:: Clock arrival at the port registers of urial_eq, mode func (run closure-3)
+.. table:: Clock arrival at the port registers of urial_eq, mode func (run signoff-20)
 
    ========== ====== =========== =========== ==========
    Clock      Corner Mean (ns)   Skew (ns)   Registers
    ========== ====== =========== =========== ==========
-   core_clk   slow   2.904       0.054       188
-   core_clk   typ    1.839       0.044       188
-   core_clk   fast   1.229       0.032       188
-   apb_clk    slow   0.941       0.016       203
-   apb_clk    typ    0.599       0.008       203
-   apb_clk    fast   0.408       0.005       203
+   core_clk   slow   2.951       0.115       189
+   core_clk   typ    1.851       0.098       189
+   core_clk   fast   1.227       0.077       189
+   apb_clk    slow   0.794       0.008       203
+   apb_clk    typ    0.505       0.011       203
+   apb_clk    fast   0.343       0.008       203
    ========== ====== =========== =========== ==========
 
 The skew limits are 0.5 ns for ``core_clk`` and 0.6 ns for ``apb_clk``.
+
+5.2 Balance across the hierarchy
+--------------------------------
+
+The top's tree is balanced so that the mean clock arrival at each
+partition's flops equals the mean arrival at the top's own registers, within
+0.1 ns at the slow and at the fast corner. A tree balanced on the latest
+clock path that a partition's timing view gives would clock most of its
+flops early.
+
+The partition measures the mean in its own database, one corner a session,
+with an ``sg13g2_buf_16`` driving its clock port. Its SRAM clock pins and
+the register that drives its root gate's enable, which runs on the ungated
+clock, are left out. The figures are shipped with its views as
+``eq_channel/eq_channel_slow_clock.txt``, ``_typ_clock.txt`` and
+``_fast_clock.txt``, and are listed below as arrivals after the partition's
+clock pin.
+
+.. table:: Clock arrival at the partition's 2,969 flops, ns (eq_channel_CORNER_clock.txt, run closure-20)
+
+   ====== =========== =========== ======== ========= ========
+   Corner Early mean  Late mean   Mean     Earliest  Latest
+   ====== =========== =========== ======== ========= ========
+   slow   1.5583      1.7981      1.6782   1.0081    1.8370
+   typ    0.9844      1.1459      1.0652   0.6348    1.1734
+   fast   0.6547      0.7692      0.7119   0.4209    0.7901
+   ====== =========== =========== ======== ========= ========
+
+The top gives each partition clock pin an ``sg13g2_buf_16`` driver, the
+master that the mean was measured with, and feeds the driver through a delay
+cell from a tap of the tree within 400 um. The tap and the delay cell are
+chosen so that the larger of the slow and fast differences is smallest, and
+the delay cell is sized again on extracted wires in each of the layout's
+two ECO rounds. In the final layout ``u_chan0`` to ``u_chan2`` have an
+``sg13g2_dlygate4sd1_1`` and ``u_chan3`` an ``sg13g2_buf_1`` ahead of the
+driver. Timed flat on both levels' netlists and each corner's parasitics,
+the means came out as listed below, midway between early and late arrival.
+
+.. table:: Mean clock arrival in flat timing, mode func (run scripts-7)
+
+   =========== ======= =========== ============ =========== ============
+   Level       Flops   Slow (ns)   Less top     Fast (ns)   Less top
+   =========== ======= =========== ============ =========== ============
+   top         3,913   2.951                    1.226
+   u_chan0     2,969   2.961       +0.009       1.225       -0.001
+   u_chan1     2,969   2.956       +0.005       1.223       -0.004
+   u_chan2     2,969   2.911       -0.040       1.207       -0.019
+   u_chan3     2,969   2.896       -0.056       1.193       -0.033
+   =========== ======= =========== ============ =========== ============
+
+Every partition lies within 0.056 ns of the top's registers at the slow
+corner and 0.033 ns at the fast one, against the limit of 0.1 ns. The
+partition's own tree and the top's do not scale alike between the slow and
+fast corners, so a delay cell alone cannot balance both, and each tap and
+cell are chosen for the worse of the two (run ``closure-20``).
+
+5.3 Re-timing the block
+-----------------------
+
+An integrator who times or rebuilds the block's clock tree must keep the
+following in mind.
+
+* The partition's Liberty views carry only its earliest and its latest
+  clock path, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
+  which its SRAM clock pins, its enable register and its latest flop set
+  (tabulated in ``eq_channel/eq_channel_latency.txt``). They say nothing of
+  the flops' mean. The balance target of a partition pin is the mean file
+  of the corner, not the arcs.
+* The mean files hold for a partition clock pin driven by an
+  ``sg13g2_buf_16``. A weaker driver slows the edge into the root gate.
+  Against an ideal edge at the pin, the late mean at the slow corner moves
+  0.025 ns later behind an ``sg13g2_buf_16``, 0.038 ns behind a ``buf_8``
+  and 0.118 ns behind a ``buf_2`` (run ``closure-20``).
+* The balance is checked by the project's flat timing script, which fails
+  when a partition's mean lies more than 0.1 ns from the top's at either
+  corner. A sign-off of the top alone times the partitions through their
+  Liberty views and does not see the means.
 
 6 Resets
 ========
@@ -373,7 +440,7 @@ from the core reset and the BIST hold. The sequence of each domain with
                            cycles after ``core_rst_n`` rises can end with PSLVERR.
    ====== ================ ============================================================
 
-The two resets can be released in either order. In run ``closure-3`` the
+The two resets can be released in either order. In run ``signoff-20`` the
 testbench's reset run passed on the RTL and on the final netlists of both
 levels, and the sign-off crossing check passed the crossings of both reset
 ports and of ``mbist_en``. The reset ports and ``mbist_en``
@@ -389,11 +456,11 @@ resets directly.
 ----------------
 
 The block was closed with the budgets below, counted from the mean clock
-arrival of Section 5, with an ``sg13g2_buf_2`` driving each input and 10 fF
+arrival of Section 5.1, with an ``sg13g2_buf_2`` driving each input and 10 fF
 on each output. The budget is the delay outside the block. Every minimum
 delay is 0 ns from the same reference.
 
-.. table:: Port budgets (urial_eq.sdc of run closure-3)
+.. table:: Port budgets (urial_eq.sdc of release 2.0)
 
    ============================== ============== ============ ===============================
    Ports                          Delay outside  Modes        Source
@@ -454,9 +521,8 @@ through the clock reconvergence credit of the tree branch that the pin
 shares with the port registers, so each corner has its own file. The
 project's comparison (``reports/handoff_sdc.txt``) times every port of both
 levels in all four modes at the slow, typical and fast corners with the
-committed and with the plain constraints. In run ``release-1.2`` every port
-group, and the worst slack of each level, came out equal, with a largest
-difference of 0.000 ns.
+committed and with the plain constraints, and ``make handoff`` stops
+unless every port's setup and hold slack agrees to 1 ps.
 
 7.3 Results
 -----------
@@ -466,26 +532,35 @@ are listed below. The sign-off of the top times each partition by its
 Liberty views, and the project's flat run times the netlists of both levels
 together on the SPEF of each corner.
 
-.. table:: Worst slack (run closure-3)
+.. table:: Worst slack (runs signoff-20 and scripts-7)
 
-   ======================== ============= ============= ==========================
-   Analysis                 Setup, slow   Hold, fast    Source
-   ======================== ============= ============= ==========================
-   eq_channel sign-off      +0.395 ns     +0.020 ns     signoff_report.json
-   urial_eq sign-off        +0.130 ns     +0.045 ns     signoff_report.json
-   flat, both levels        +0.128 ns     +0.021 ns     make check-flat-timing
-   eq_channel, capture      +26.141 ns    +0.020 ns     signoff_report.json
-   urial_eq, capture        +24.135 ns    +0.045 ns     signoff_report.json
-   flat, capture            +21.252 ns    +0.021 ns     make check-flat-timing
-   flat, ``scan_en`` into   +21.252 ns    +1.443 ns     make check-flat-timing
+   ======================== ============= ============= ===========
+   Analysis                 Setup, slow   Hold, fast    Run
+   ======================== ============= ============= ===========
+   eq_channel sign-off      +0.471 ns     +0.022 ns     signoff-20
+   urial_eq sign-off        +0.312 ns     +0.058 ns     signoff-20
+   flat, both levels        +0.312 ns     +0.010 ns     scripts-7
+   eq_channel, capture      +26.352 ns    +0.022 ns     signoff-20
+   urial_eq, capture        +24.054 ns    +0.058 ns     signoff-20
+   flat, capture            +21.891 ns    +0.010 ns     scripts-7
+   flat, ``scan_en`` into   +21.891 ns    +1.527 ns     scripts-7
    the partitions
-   ======================== ============= ============= ==========================
+   ======================== ============= ============= ===========
 
 The flat hold figure is the same in all four modes, and the setup figure of
-the first row is that of func and mbist. The partitions' Liberty views are
-written in func with ``scan_en`` at 0 and carry no scan arc, so the top's
-timing of shift and capture through the partitions rests on the flat run.
-The flat run's logs are not part of the hand-off set.
+the first row is that of func and mbist. The flat run uses the top's
+constraints with the specification's uncertainties of 0.215 ns for setup
+and 0.050 ns for hold, and no extra margin on any path or port. In
+release 1.3 the top's repair added 0.3 ns of hold uncertainty on 103 input
+registers and repaired ``s_axis_tready`` against a budget 0.6 ns tighter,
+so that those paths passed flat. Neither stands in release 2.0 (run
+``closure-20``). The worst flat hold path runs from ``s_axis_tdata[57]`` to
+the scheduler's input register at the fast corner.
+
+The partitions' Liberty views are written in func with ``scan_en`` at 0
+and carry no scan arc, so the top's timing of shift and capture through
+the partitions rests on the flat run. The flat run's logs are not part of
+the hand-off set.
 
 8 Test and BIST
 ===============
@@ -569,7 +644,7 @@ and holds its functional logic in reset while it runs. The tester waits for
 ``mbist_en``. Both outputs hold until then. The block is left in its reset
 state, and the coefficients must be written again.
 
-In run ``closure-3`` ``mbist_done`` rose 5,646 core cycles after
+In run ``scripts-7`` ``mbist_done`` rose 5,646 core cycles after
 ``mbist_en``, which is 40.3 us at 7.142 ns, with ``mbist_fail`` low and
 every bit of BIST_FAIL clear. The testbench's note in ``reports/bist.log``
 counts 5,647 cycles for the same rise, so the tester should wait for
@@ -578,7 +653,7 @@ BIST_FAIL is listed below. The instances of bits 0 to 11 lie in partition
 instance ``u_chan0`` to ``u_chan3`` of channel c, and those of bits 12 and
 13 in the top.
 
-.. table:: BIST_FAIL bits (run closure-3, c = 0..3)
+.. table:: BIST_FAIL bits (run scripts-7, c = 0..3)
 
    ====== ================================ ============================================== ================================
    Bit    Memory                           Instance                                       Macro
@@ -651,12 +726,11 @@ most seven loads each.
    group                    15    183.3
    ======================== ===== ============
 
-The partition carries 27 groups, spread over the logic between its SRAM
-strips, and each of the four copies carries them alike. Its plan was 32
-groups on an even grid, one for each 150 x 150 um; five were left out,
-each where the groups stood closest, to keep the utilization at 55.94%
-(run ``closure-3``). The top carries
-16 groups in its band, four beside the registers of each of ``u_regs``,
+The partition carries 32 groups on an even grid over the logic between its
+SRAM strips, one for each 150 x 150 um, and each of the four copies carries
+them alike. All 32 were kept, at a utilization of 55.95% against the limit
+of 55.95% (run ``signoff-20``), where release 1.2 had left five out. The
+top carries 16 groups in its band, four beside the registers of each of ``u_regs``,
 ``u_scheduler`` and ``u_merge`` and four spread along the band. The
 instances of group NN are named ``spare_gNN_MASTER_K`` and its tie cells
 ``spare_gNN_tie_K``. The places, cells and clock of every group are listed
@@ -965,7 +1039,7 @@ to an enabled or busy channel completes with PSLVERR.
 13 Not checked
 ==============
 
-The items below were not checked in run ``closure-3``.
+The items below were not checked in runs ``signoff-20`` and ``scripts-7``.
 
 * Current density in the grid, and dynamic drop. The drop analysis is
   static, at the typical corner, with the supplies ideal at the feed points.
@@ -979,8 +1053,12 @@ The items below were not checked in run ``closure-3``.
   are written in mode func alone. Those modes were timed on the netlists at
   sign-off, and shift and capture across the partitions by the flat run.
 * The top's Liberty views against flat timing of both levels, and flat
-  timing at the typical corner, since the flat run covers the slow and fast
-  corners only.
+  timing and clock balance at the typical corner, since the flat run covers
+  the slow and fast corners only. The typical mean file of the partition is
+  shipped but not checked flat.
+* The top's timing views and latency tables, the MANIFEST and the
+  comparison of the plain constraints of the 2.0 layouts, which only the
+  release run's ``make handoff`` writes.
 * The plain constraints in any timer but the router, with which the
   comparison was made. The router's slack differs from the sign-off's by up
   to 92 ps on some partition ports with either file (run ``release-1.1``).
@@ -990,8 +1068,7 @@ The items below were not checked in run ``closure-3``.
   give.
 * Density, which the sign-off command does not check. The PDK's extra DRC
   rules, which a release run leaves out for a level of over 10,000 cells,
-  ran in the whole sign-off runs of both levels and passed (run
-  ``closure-3``). The top's run took each partition as a black box, since
+  ran in the whole sign-off runs of both levels and passed. The top's run took each partition as a black box, since
   the partition's own run had passed the same rules on the same GDS, and
   the SRAMs inside it are the PDK's, whose layouts hold Metal1 pin shapes
   off the 5 nm grid. ``make check-offgrid`` found every vertex of the top's
@@ -999,9 +1076,7 @@ The items below were not checked in run ``closure-3``.
 * The top's LVS inside the partitions and the SRAMs, which it treats as
   black boxes. The partition passed its LVS at its level, and the SRAMs are
   the PDK's.
-* The partition's GDS alone through the stricter antenna deck, which runs
-  on the top's GDS, in which the partitions stand.
 * Some LEF58_ENCLOSURE rules, which the router's checker skips, and the
   non-default spacing rules, which were checked against the LEF spacing.
-* A full proof of the partition's netlist against its RTL. 656 of 9,548
+* A full proof of the partition's netlist against its RTL. 651 of 9,548
   compare points rest on 64 random runs of 20,000 cycles.
