@@ -205,17 +205,21 @@ side. Below 0.4 ns the read path keeps less than 1.5 ns of slack and the
 input hold loses its cover, and every nanosecond above the aim is taken from
 the paths that launch into the macro. Every SRAM clock pin is measured
 against every flop that faces it. From release 1.2 a tenth of the window is
-kept in hand, so every lead must lie between 0.44 and 0.76 ns.
+kept in hand, so every lead must lie between 0.44 and 0.76 ns. In the
+release 2.0 layouts the leads lie between 0.537 and 0.646 ns in the
+partition and between 0.494 and 0.689 ns at the top's output buffers (run
+``scripts-7``).
 
 6 Pipeline and latency
 ======================
 
 Latency is counted from the input beat's acceptance to the output beat that
 holds its last corrected sample, with no backlog and no backpressure. The
-customer's limit was 48 core cycles. Every release so far has given 35
-(run ``eco-1`` for release 1.3), and the display processor aligns the four
-channels by that figure, so from release 2.0 the latency is exactly 35
-cycles. The interface datasheet, Section 6, gives the conditions.
+customer's limit was 48 core cycles. Every release so far has given 35,
+and the display processor aligns the four channels by that figure, so from
+release 2.0 the latency is exactly 35 cycles. The 2.0 RTL and final
+netlists give 35 for every isolated beat (runs ``bench-20`` and
+``signoff-20``). The interface datasheet, Section 6, gives the conditions.
 
 The plan budgeted the stages as follows.
 
@@ -434,7 +438,8 @@ workload at the typical corner. Both levels' sign-off take power and drop over
 the steady window of the workload run, in which all four channels stream at
 the full rate, so each partition copy counts at its full-load draw. From
 release 1.2 the top keeps a tenth of its share in hand, a drop of at most
-0.72%.
+0.72%. The release 2.0 layouts drop 0.038% in the partition and 0.541% at
+the top, 0.579% in all (run ``signoff-20``).
 
 The band draws its current from the feed points over the partition row
 through the TopMetal1 straps in the channels between partitions, since no
@@ -528,7 +533,9 @@ routed database after antenna and hold repair: tie cells of one kind
 within 30 um are merged up to seven loads, cells that keep 0.5 ns of setup
 slack at the slow corner are downsized, and where that is not enough whole
 spare groups are left out, down to 24. The chain is closed around each spare
-flop that is left out, and each such chain is one flop shorter.
+flop that is left out, and each such chain is one flop shorter. The
+partition of release 2.0 keeps all 32 groups at 55.95%, 588,739 um2 (run
+``signoff-20``).
 
 Every step reads the PDK's standard-cell Liberty (revision 0.1.4), and the
 technology and cell LEF that sign-off's routing check reads.
@@ -539,9 +546,9 @@ technology and cell LEF that sign-off's routing check reads.
 Release 2.0 is a revision of release 1.3 in every layer. Its RTL holds the
 function that release 1.3 made with spare cells, and its layouts remove
 three weaknesses of the earlier ones that only new base layers can remove.
-The clock, modes, floorplan, outlines, SRAMs, spare groups and limits are
-those of release 1.2. Latency, throughput, flow control and every register
-but ID are those of release 1.3.
+The clock, modes, floorplan, outlines, SRAMs, spare group grid and limits
+are those of release 1.2. Latency, throughput, flow control and every
+register but ID are those of release 1.3.
 
 The repository's RTL, reference model, testbench and vectors describe
 release 2.0, and both levels are laid out from them. The sources of
@@ -593,7 +600,7 @@ tie, below-range and ID cases fail.
 ----------------
 
 Three rules hold in the layouts of release 2.0 that the earlier layouts
-did not meet. The layout runs record their figures.
+did not meet.
 
 The top's clock tree is balanced against each partition's own flop
 insertion delay. In timing flat across the hierarchy, the mean clock
@@ -615,3 +622,17 @@ spare flops of its domain, and logic that a later metal-only change builds
 on a spare flop is reached by the scan capture test. In the earlier
 layouts the spare flops had their reset and scan pins tied low and stood in
 no chain.
+
+The release 2.0 layouts meet the three rules with the figures below.
+
+.. table:: Base-layer rules in the release 2.0 layouts
+
+   ============================================ ========================================== ==========
+   Rule                                         Result                                     Run
+   ============================================ ========================================== ==========
+   partition flop means against the top's       within 0.056 ns at the slow corner and     scripts-7
+   registers, flat, at most 0.1 ns              0.033 ns at the fast corner
+   flat hold with 50 ps uncertainty only        +0.010 ns, fast corner                     scripts-7
+   flat setup with the same constraints         +0.312 ns, slow corner                     scripts-7
+   spare flops in chains of their domain        144 of 144, each shifting both values      scripts-7
+   ============================================ ========================================== ==========
