@@ -46,3 +46,4 @@ fold-1,2026-12-21,both,equivalence,,,,,,,,release 2.0 RTL (ae349ac) against 7293
 bench-20,2026-12-21,both,function,,,,,,,,release 2.0 testbench: twelve runs with +test=range (89 cases); latency exactly 35 and equal across woken channels; worst access 200.0 of 215.7 ns and 260.0 of 395.7 ns after an APB reset; top 28/30 and 19/20 alone and 29/30 and 20/20 with the fault bench; partition 29/30 and 17/20; mutants 104 and 106 killed by the latency run
 closure-20,2026-12-21,both,final,0.31,0.00,0.01,0,0,588739,22234,release 2.0 layouts at 8 threads; partition 55.950% with 32 spare groups; top tap and delay cell at each partition pin from the shipped flop means; flat partition means -0.056 to +0.009 ns slow and -0.033 to -0.001 ns fast; second ECO round took flat setup from +0.087 to +0.312 ns; flat hold +0.010 ns
 signoff-20,2026-12-21,both,signoff,0.31,0.00,0.02,0,0,,,whole --record runs with the extra DRC rules: SIGNOFF PASS eq_channel (29) and urial_eq (30); setup +0.471/+0.312 ns; hold +0.022/+0.058 ns; drop 0.038% + 0.541%; power 39.40/183.25 mW
+scripts-7,2026-12-21,both,scripts,0.31,0.00,0.01,,,,,thirteen scripts on the closure-20 databases and signoff-20 runs: all pass; flat +0.312/+0.010 ns with partition means within 0.056 (slow) and 0.033 ns (fast); 144 spare flops shift both values; leads 0.537-0.646 and 0.494-0.689 ns; antenna 147.3 top and 138.5 partition alone; drop 0.579%
