@@ -47,3 +47,4 @@ bench-20,2026-12-21,both,function,,,,,,,,release 2.0 testbench: twelve runs with
 closure-20,2026-12-21,both,final,0.31,0.00,0.01,0,0,588739,22234,release 2.0 layouts at 8 threads; partition 55.950% with 32 spare groups; top tap and delay cell at each partition pin from the shipped flop means; flat partition means -0.056 to +0.009 ns slow and -0.033 to -0.001 ns fast; second ECO round took flat setup from +0.087 to +0.312 ns; flat hold +0.010 ns
 signoff-20,2026-12-21,both,signoff,0.31,0.00,0.02,0,0,,,whole --record runs with the extra DRC rules: SIGNOFF PASS eq_channel (29) and urial_eq (30); setup +0.471/+0.312 ns; hold +0.022/+0.058 ns; drop 0.038% + 0.541%; power 39.40/183.25 mW
 scripts-7,2026-12-21,both,scripts,0.31,0.00,0.01,,,,,thirteen scripts on the closure-20 databases and signoff-20 runs: all pass; flat +0.312/+0.010 ns with partition means within 0.056 (slow) and 0.033 ns (fast); 144 spare flops shift both values; leads 0.537-0.646 and 0.494-0.689 ns; antenna 147.3 top and 138.5 partition alone; drop 0.579%
+release-2.0,2026-12-21,both,release,0.31,0.00,0.02,0,0,,,new clone at 1822ed1 with an empty build: make signoff --release in 3698 s; SIGNOFF PASS eq_channel (30) and urial_eq (31); all thirteen scripts pass; make handoff 249 s, 94 files; DEFs, netlists and GDS equal to closure-20 and signoff-20
