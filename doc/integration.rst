@@ -31,8 +31,10 @@ uncertainty alone (Section 7.3), and place every spare flop in a scan chain
 (Sections 8.1 and 10).
 
 The top's timing views and latency tables, the MANIFEST and the comparison
-of the plain constraints are written only by ``make handoff``, which the
-release run of 2.0 performs. Their figures are therefore not given here.
+of the plain constraints are written only by ``make handoff``. In the
+release run of 2.0 (run ``release-2.0``) it wrote 94 files, and the plain
+constraints gave every port group's slack equal to the committed
+constraints' in the four modes at the three corners.
 Figures that rest on the typical corner alone, or on abstract timing
 models, are marked as estimates.
 
@@ -1056,9 +1058,6 @@ The items below were not checked in runs ``signoff-20`` and ``scripts-7``.
   timing and clock balance at the typical corner, since the flat run covers
   the slow and fast corners only. The typical mean file of the partition is
   shipped but not checked flat.
-* The top's timing views and latency tables, the MANIFEST and the
-  comparison of the plain constraints of the 2.0 layouts, which only the
-  release run's ``make handoff`` writes.
 * The plain constraints in any timer but the router, with which the
   comparison was made. The router's slack differs from the sign-off's by up
   to 92 ps on some partition ports with either file (run ``release-1.1``).
