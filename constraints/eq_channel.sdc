@@ -29,7 +29,7 @@ if {$timing_mode ni {func shift capture mbist merged}} {
 if {$timing_mode in {shift capture}} {
     set core_period 50.0
 } else {
-    set core_period 7.142
+    set core_period 6.25
 }
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -30,7 +30,7 @@ if {$timing_mode in {shift capture}} {
     set core_period 50.0
     set apb_period  50.0
 } else {
-    set core_period 7.142
+    set core_period 6.25
     set apb_period  20.0
 }
 

@@ -15,8 +15,8 @@
  "clocks": [
   {
    "port": "core_clk",
-   "period_ns": 7.142,
-   "target_ns": 7.142
+   "period_ns": 6.25,
+   "target_ns": 6.25
   }
  ],
  "reset": {

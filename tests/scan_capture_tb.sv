@@ -17,7 +17,7 @@ module scan_capture_tb;
   localparam int  INPUT_BITS  = 134;
   localparam int  SHOWN       = 20;
   localparam real PERIOD      = 50.0;
-  localparam real CORE_PERIOD = 7.142;
+  localparam real CORE_PERIOD = 6.25;
   localparam real APB_PERIOD  = 20.0;
   localparam int  BIST_LIMIT  = 10000;
 

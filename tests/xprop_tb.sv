@@ -6,7 +6,7 @@
 
 module xprop_tb;
 
-  localparam real CORE_PERIOD = 7.142;
+  localparam real CORE_PERIOD = 6.25;
   localparam real APB_PERIOD  = 20.0;
   localparam int  CYCLES      = 7000;
 
