@@ -279,7 +279,7 @@ def pack_input(samples):
 # Block over four channels
 # ----------------------------------------------------------------------------
 
-ID_VALUE = 0x4551_0200
+ID_VALUE = 0x4551_0300
 
 REG_ID = 0x000
 REG_CTRL = 0x004

@@ -47,8 +47,9 @@ module eq_apb_regs (
     // ======================================================================
 
     // Bits 15:8 count base-layer revisions and bits 7:0 metal revisions of
-    // that base: 0x0100 for releases 1.0 to 1.2, 0x0101 for 1.3, 0x0200 for 2.0
-    localparam [31:0] ID_VALUE       = 32'h4551_0200;
+    // that base: 0x0100 for releases 1.0 to 1.2, 0x0101 for 1.3, 0x0200 for 2.0,
+    // 0x0300 for 3.0
+    localparam [31:0] ID_VALUE       = 32'h4551_0300;
 
     localparam [9:0]  WORD_ID        = 10'h000;
     localparam [9:0]  WORD_BIST_FAIL = 10'h00C;
