@@ -52,18 +52,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=one_channel",
-   "+test=idle",
-   "+test=latency",
-   "+test=backpressure",
-   "+test=registers",
-   "+test=resets",
-   "+test=bist",
-   "+test=whole_segments",
-   "+test=vectors",
-   "+test=random +seed=1",
-   "+test=range"
+   "+test=workload +period_ns=6.25",
+   "+test=one_channel +period_ns=6.25",
+   "+test=idle +period_ns=6.25",
+   "+test=latency +period_ns=6.25",
+   "+test=backpressure +period_ns=6.25",
+   "+test=registers +period_ns=6.25",
+   "+test=resets +period_ns=6.25",
+   "+test=bist +period_ns=6.25",
+   "+test=whole_segments +period_ns=6.25",
+   "+test=vectors +period_ns=6.25",
+   "+test=random +seed=1 +period_ns=6.25",
+   "+test=range +period_ns=6.25"
   ]
  },
  "spec": "doc/specification.rst",
