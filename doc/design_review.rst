@@ -211,3 +211,55 @@ buffers, and the top's drop with delay cells at the partition clock pins.
         removes, so as a release check it cannot            steps of the 1.3 ECO stay in the tree
         run on a clone of 2.0
    ==== ========================================== ======== ============================================== ==============================
+
+7 Release 3.0 review
+====================
+
+The plan for release 3.0, the 160 MHz grade of release 2.0, was read in
+the same way before its first part (study, testbench and estimates) began.
+One serious case and four minor cases were shown, each covered as listed
+below. Rows whose cover lies in the second part (retimed RTL, layout and
+sign-off) say so, and stay open until that part lands. Release 2.0 itself
+gives 640.0 MS/s and 35 cycles at 6.25 ns in the testbench's cycle counts,
+and every SRAM read goes straight into its register with the BIST compare
+behind that register. These, the die-area ceilings, the top's drop
+estimate of about 0.62% and the access bound after an APB reset
+(366.25 ns at 6.25 ns) were found sound.
+
+.. table:: Release 3.0 review
+
+   ==== ========================================== ======== ============================================== ==============================
+   No.  Failing case                               Severity Fix                                            Covered by
+   ==== ========================================== ======== ============================================== ==============================
+   R23  a register moved in the merge between the  serious  no bench item is left open for 3.0, which      the port comparison of the 2.0
+        output FIFO and the output beat makes the           is released only with ``SIGNOFF PASS``. Every  and the tree's RTL under every
+        latency run print 36. With the locked               testbench run is simulated on the 2.0 RTL      testbench run (``make
+        bench's pending row the miss can be listed          (read from commit 1822ed1 with the 3.0 ID) and compare-ports``), a CI step,
+        and CI still passes, and a port comparison          on the tree's RTL, with every top-level port   run ``compare-1``; the
+        run only once would not see it                      compared cycle for cycle, by a make target     testbench at 6.25 ns in CI,
+                                                            that fails when it cannot read the 2.0 RTL.    run ``bench-30``
+                                                            New tests go into a bench of their own until
+                                                            the main bench is locked again after 3.0
+   R24  the outline rule at 56% keeps the 2.0      minor    the outline is kept only if the retimed        the area estimate at 55.95%,
+        outline for 589,000 um2 of cells and SRAM,          partition fits at 55.95% with all 32 spare     run ``area-1``; the floorplan
+        55.975%, which passes 56% and fails the             groups, and otherwise grows by whole rows to   check at the RTL freeze of
+        55.95% margin                                       the least height that fits at 55.95%           the second part (open)
+   R25  release 2.0 reached 55.95% by downsizing   minor    synthesis and placement of both levels at      run ``area-1``, with the
+        every path with 0.5 ns of slack, which              6.25 ns estimate the growth and the outline in outline in rows in the
+        fails at 6.25 ns, and the plan gave no              rows before the second part, and an estimate   specification, Section 15.5
+        estimate of the growth                              above 17 rows is decided again then
+   R26  moving registers changes the chain         minor    only the scan protocol (ports, phases, tester  interface datasheet,
+        lengths, order and test time, so a 2.0              clock) is kept. Chains, order and test time    Section 11; the shift and
+        tester program does not fit a 3.0 part              are restated from the 3.0 netlist              capture simulations and the
+                                                                                                           floorplan and scan check on
+                                                                                                           the 3.0 netlists (open)
+   R27  ``m_axis_tready`` has 2.435 ns to reach    minor    the specification budgets both ready signals,  run ``speed-1``, which reports
+        the merge's pop logic, ``s_axis_tready``            aims the SRAM leads at the upper half of the   each of them at 6.25 ns on
+        3.135 ns to leave, the SRAM read path               window and names the enable and clear paths    the 2.0 layouts; the sign-off
+        about 0.1 ns at a 0.4 ns lead, the root                                                            and flat runs of the second
+        gate's enable register loses the                                                                   part (open)
+        partition's insertion delay, and the
+        handshakes fall at BIST entry through
+        asynchronous clears that default timing
+        does not check
+   ==== ========================================== ======== ============================================== ==============================

@@ -21,8 +21,10 @@ Registers and coefficient memories are reached over APB4.
 
 Everything a verification engineer needs stands in this document. The plan,
 floorplan and budgets are in the Urial-EQ specification. The datasheet
-describes release 2.0. Earlier releases differ in the output range, the ID
-value and the scan chains (Section 13).
+describes release 3.0, the 160 MHz grade of release 2.0. A 3.0 part behaves
+at its ports cycle for cycle as a 2.0 part, and differs only in the ID value
+and the scan chains. Earlier releases also differ in the output range
+(Section 13).
 
 2 Clocks and resets
 ===================
@@ -35,10 +37,13 @@ of them, except ``mbist_en``, which is synchronized inside the block.
    =========== ============= ============== ===============================================
    Port        Period (func) Period (scan)  Logic clocked
    =========== ============= ============== ===============================================
-   core_clk    7.142 ns      50 ns          scheduler, merge, BIST, partitions, core side of
+   core_clk    6.25 ns       50 ns          scheduler, merge, BIST, partitions, core side of
                                             the registers
    apb_clk     20 ns         50 ns          APB side of the registers
    =========== ============= ============== ===============================================
+
+The core clock of release 3.0 is 160 MHz at most. A 3.0 part also runs at
+the 140 MHz (7.142 ns) of release 2.0, with the same behaviour in cycles.
 
 ``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-flop synchronizer in its own domain,
@@ -290,7 +295,7 @@ other channels and a low ``m_axis_tready`` can each make the latency longer.
 
 Each partition takes one sample into its filters every core cycle while its
 segment buffer holds samples and it holds a credit for the next payload beat:
-560 MS/s for the block with four channels interleaved. Warm-up samples need no
+640 MS/s for the block at 160 MHz with four channels interleaved. Warm-up samples need no
 credit. Credits count output beats, 128 a channel. With ``m_axis_tready`` low
 the output buffer (512 beats) fills, the partitions stop issuing, their segment
 buffers fill and ``s_axis_tready`` falls. Nothing is lost.
@@ -314,7 +319,7 @@ access completes with PSLVERR.
    ====== ========== ====== ====== ========================================================
    Offset Name       Access Domain Fields
    ====== ========== ====== ====== ========================================================
-   0x000  ID         RO     APB    0x4551_0200; 15:8 base-layer revision, 7:0 metal revision
+   0x000  ID         RO     APB    0x4551_0300; 15:8 base-layer revision, 7:0 metal revision
    0x004  CTRL       RW     core   3:0 channel enable
    0x008  STATUS     RO     core   3:0 channel busy; 8 BIST done; 9 BIST fail
    0x00C  ERROR      W1C    core   3:0 discard raised; 7:4 empty segment
@@ -336,9 +341,10 @@ clears when read (RC). COEF_CMD reads 0, and after a read of the FIR memory
 bits 63:48 of COEF_RHI read 0. All core registers reset to 0.
 
 ID bits 31:16 read 0x4551, the characters EQ. Bits 15:8 count base-layer
-revisions and bits 7:0 metal revisions of that base, so release 2.0 reads
-0x4551_0200 and a later metal-only change of it 0x4551_0201. Section 13
-gives the value of each release.
+revisions and bits 7:0 metal revisions of that base, so release 3.0 reads
+0x4551_0300 and a later metal-only change of it 0x4551_0301. ID is the only
+register whose value differs from release 2.0. Section 13 gives the value of
+each release.
 
 7.1 Access time
 ---------------
@@ -361,12 +367,17 @@ abandoned (Section 2.2). The bounds are listed below.
 .. table:: Access time
 
    ============================================= ============= ===================
-   Access                                        Bound         At 7.142 and 20 ns
+   Access                                        Bound         At 6.25 and 20 ns
    ============================================= ============= ===================
    APB register or unlisted address              0             0 ns
-   core register                                 19 TC + 4 TA  216 ns
-   first core register access after an APB reset 33 TC + 8 TA  396 ns
+   core register                                 19 TC + 4 TA  199 ns
+   first core register access after an APB reset 33 TC + 8 TA  367 ns
    ============================================= ============= ===================
+
+Because ``apb_pready`` rises on an APB edge, a transfer lasts a whole number
+of APB cycles. At 6.25 and 20 ns the longest coefficient read that wakes a
+stopped partition takes 160 ns, and the longest first access after an APB
+reset 220 ns (run ``bench-30``).
 
 8 Coefficient memories
 ======================
@@ -447,6 +458,13 @@ partition p runs from ``scan_in[4p + c]`` to ``scan_out[4p + c]``. Chains 16 to
 18 are the top's core chains and chain 19 its APB chain. No chain inverts, and
 none mixes clocks. Before scan insertion ``scan_out`` is held low.
 
+Release 3.0 keeps this protocol (ports, phases and tester clock). Its
+registers move within the pipeline stages, so the chain lengths, the chain
+order and the test time are restated from the 3.0 netlist, and a tester
+program of release 2.0 does not fit a 3.0 part. Until then the figures of
+this section are those of release 2.0 (run ``scripts-7``), shown in the
+table below.
+
 .. table:: Scan chains
 
    ======== ======== ============== ==========================================
@@ -473,7 +491,7 @@ any steady value, and ``mbist_en`` stays low throughout.
    ========== =========== ========= ========= ========================= ======================================
    entry      0           0 to 1    any       stopped                   reset synchronizers bypassed from here
    set-up     0 to 1      1         any       stopped                   both resets held high until exit
-   load       1           1         1         both, at most 20 MHz      all 20 chains, the longest 1,305 cycles
+   load       1           1         1         both, at most 20 MHz      all 20 chains, the longest chain's length
    settle     1           1         1 to 0    stopped                   ``scan_en`` low for one shift period
    capture    1           1         0         one pulse on ``core_clk`` never both clocks in one pattern
                                               or on ``apb_clk``
@@ -514,10 +532,11 @@ passes.
 11.3 Test time
 --------------
 
-A pattern takes 1,305 shift cycles for its load and unload, which overlap,
-and three shift periods for the settle, capture and release phases, so at
-20 MHz a set of N patterns takes (1,308 N + 1,305) x 50 ns, about 65.4 us a
-pattern. No pattern set is delivered with the block.
+A pattern takes as many shift cycles as the longest chain holds flops (L)
+for its load and unload, which overlap, and three shift periods for the
+settle, capture and release phases, so at 20 MHz a set of N patterns takes
+((L + 3) N + L) x 50 ns. In release 2.0, L is 1,305 and a pattern takes
+about 65.4 us. No pattern set is delivered with the block.
 
 12 Partition boundary
 =====================
@@ -619,6 +638,12 @@ clock stops at least 25 ns before ``apb_pready`` rises.
 13 Revisions
 ============
 
+Release 3.0 is the 160 MHz grade of release 2.0, a revision of every layer.
+Its core clock is 6.25 ns and the block takes 640 MS/s. Every port keeps
+the behaviour of release 2.0 on the same clock edges: register map, flow
+control, output range, BIST and the latency of exactly 35 cycles. ID reads
+0x4551_0300, and the scan chains are restated from its netlist (Section 11).
+
 Release 2.0 is a revision of every layer. Its RTL holds the symmetric
 output range (Section 5.4) that release 1.3 made as a metal-only change of
 release 1.2, and ID reads 0x4551_0200. Latency, throughput, flow control
@@ -642,6 +667,9 @@ releases left out of the chains. The releases are listed below.
    2.0     0x4551_0200 -32767 to +32767 all            function of 1.3 in the RTL, top's clock tree
                                                        balanced against the partitions, flat hold with
                                                        no extra margin, spare flops in the scan chains
+   3.0     0x4551_0300 -32767 to +32767 all            160 MHz grade: core clock 6.25 ns, 640 MS/s,
+                                                       registers retimed within their stages, ports
+                                                       cycle-exact with 2.0, scan chains restated
    ======= =========== ================ ============== ==================================================
 
 Releases 1.0 to 1.2 share one RTL, and release 1.2 was laid out again from
@@ -649,7 +677,9 @@ it, so all three read the same ID. In them a rounded value of -32768 or
 below gave -32768 (0x8000), out[n] = sat16(rhe(y[n] / 1024)).
 
 A bench or an equivalence check must take the RTL of the netlist's own
-release. The repository's RTL, reference model and testbench are those of
-release 2.0. Releases 1.0 to 1.3 were built from commits 32bacda, a764467,
-5bcf9cf and 6538bfb, and the sources of release 1.3 are those of release
-1.2 with the patches that its commit holds in ``eco/``.
+release. The repository's reference model and testbench are those of
+release 3.0. Its RTL is that of release 2.0 with the ID of 3.0 until the
+retimed RTL of 3.0 replaces it, and it is not yet laid out. Releases 1.0 to
+2.0 were built from commits 32bacda, a764467, 5bcf9cf, 6538bfb and 1822ed1,
+and the sources of release 1.3 are those of release 1.2 with the patches
+that its commit holds in ``eco/``.

@@ -18,7 +18,12 @@ channel partitions. Each partition removes interleave mismatch (per-phase
 offset and gain and a four-tap skew filter), applies an 11-tap channel-response
 FIR and rounds to 16 bits. A merge packs the corrected samples four to a beat
 and returns them on a 64-bit AXI4-Stream. The partitions run at one sample a
-core cycle, 560 MS/s for the block at 140 MHz.
+core cycle, 640 MS/s for the block at 160 MHz.
+
+This document plans release 3.0, the 160 MHz grade of release 2.0, which
+runs at 140 MHz (560 MS/s). Section 15 gives the grade, the timing study of
+the 2.0 layouts at 6.25 ns, the retiming plan and the area estimate. Figures
+of the 2.0 layouts elsewhere in this document are marked as such.
 
 Ports, registers and the bit-exact behaviour are given in the Urial-EQ
 interface datasheet. This document holds the plan behind them and derives its
@@ -35,7 +40,7 @@ command or by one of the project's own scripts.
    ================================================ ============================== =====================
    Target                                           Value                          Checked by
    ================================================ ============================== =====================
-   core clock, slow corner (1.08 V, 125 C), OCV 5%  140 MHz (7.142 ns)             sign-off timing
+   core clock, slow corner (1.08 V, 125 C), OCV 5%  160 MHz (6.25 ns)              sign-off timing
    setup and hold uncertainty                       215 ps, 50 ps                  sign-off sdc
    APB clock, scan shift clock                      50 MHz, 20 MHz                 sign-off sdc
    input stream delay                               2.9 ns                         sign-off sdc
@@ -47,7 +52,7 @@ command or by one of the project's own scripts.
    idle standard-cell power                         at most 15% of full load       power script
    one channel streaming, block power with SRAMs    at most 40% of full load       power script
    input beat to corrected output                   exactly 35 core cycles         testbench
-   throughput, four channels                        at least 554.4 MS/s            testbench
+   throughput, four channels                        at least 633.6 MS/s            testbench
    BIST                                             passes on all 14 SRAMs         netlist simulation
    ================================================ ============================== =====================
 
@@ -102,10 +107,10 @@ core-domain registers, so an APB reset alone leaves streaming undisturbed.
    ======== =========================== =========================
    Mode     core_clk                    apb_clk
    ======== =========================== =========================
-   func     7.142 ns                    20 ns
+   func     6.25 ns                     20 ns
    shift    50 ns                       50 ns
    capture  50 ns                       50 ns
-   mbist    7.142 ns                    20 ns
+   mbist    6.25 ns                     20 ns
    ======== =========================== =========================
 
 4.2 Partition clock gating
@@ -158,10 +163,10 @@ scan multiplexer and clock gate test enable.
    ======= ========= ======= ======== ============================
    Mode    test_mode scan_en mbist_en Clocks
    ======= ========= ======= ======== ============================
-   func    0         0       0        140 MHz and 50 MHz
+   func    0         0       0        160 MHz and 50 MHz
    shift   1         1       0        both 20 MHz
    capture 1         free    0        both 20 MHz
-   mbist   0         0       1        140 MHz and 50 MHz
+   mbist   0         0       1        160 MHz and 50 MHz
    ======= ========= ======= ======== ============================
 
 The crossing bounds between the two clocks stand in capture too, because
@@ -186,22 +191,29 @@ size.
    =============== ================================ ===== ==================================
 
 The macros set the clock. At the slow corner their clock-to-output is 5.13 to
-5.40 ns, and their input hold 0.90 to 1.08 ns (0.34 to 0.41 ns at the fast
-corner). Read data is therefore captured by flops that stand at the macro's
-pins with no logic in front of them, and each SRAM clock pin leads the flops
-that face it by about 0.6 ns from its own branch of the tree. The read path
-then has
+5.40 ns at the loads of these layouts and up to 5.57 ns at the edge of the
+Liberty tables, and their input hold 0.90 to 1.08 ns (0.34 to 0.41 ns at
+the fast corner). Read data is therefore captured by flops that stand at the
+macro's pins with no logic in front of them, and each SRAM clock pin leads
+the flops that face it by about 0.6 ns from its own branch of the tree. At
+6.25 ns the read path then has
 
-    7.142 + 0.6 - 1.05 x 5.40 - 0.215 - 0.15 = 1.70 ns
+    6.25 + 0.6 - 1.05 x 5.40 - 0.215 - 0.15 = 0.82 ns
 
-of slack at the slow corner with a 0.15 ns capture setup, and a flop launching
-into the macro changes its pin about 0.6 + 0.3 ns after the macro's edge,
-which covers most of the input hold. A_DLY is tied to 1 and A_BIST_CLK to the
+of slack at the slow corner with a 0.15 ns capture setup. A scan flop's
+setup of 0.39 ns and the tables' 5.57 ns at the window's lower edge leave
+
+    6.25 + 0.4 - 1.05 x 5.57 - 0.215 - 0.39 = 0.10 ns
+
+so no logic fits between DOUT and its register, in mbist mode too, and the
+leads of release 3.0 are aimed at the upper half of the window. A flop
+launching into the macro changes its pin about 0.6 + 0.3 ns after the
+macro's edge, which covers most of the input hold. A_DLY is tied to 1 and A_BIST_CLK to the
 A_CLK net in each wrapper.
 
 The lead is held between 0.4 and 0.8 ns at the slow corner on the final
 extracted wires of each level, which is the 0.6 ns aim with 0.2 ns either
-side. Below 0.4 ns the read path keeps less than 1.5 ns of slack and the
+side. Below 0.4 ns the read path loses its last 0.1 ns at 6.25 ns and the
 input hold loses its cover, and every nanosecond above the aim is taken from
 the paths that launch into the macro. Every SRAM clock pin is measured
 against every flop that faces it. From release 1.2 a tenth of the window is
@@ -265,9 +277,10 @@ it when the beat leaves ``m_axis``, so the FIFO can never overflow and the
 filters never stall. The FIFO's two single-port SRAMs hold even and odd beats,
 so one write and one read a cycle can be served with a small write skid.
 
-The segment buffer holds 1,024 samples (128 beats), which covers 183 ns of
-one channel's input at full rate. The descriptor queue holds 8 segments, so
-segments of 16 beats or more never stop on it.
+The segment buffer holds 1,024 samples (128 beats), which covers 160 ns of
+one channel's input at the full rate of 640 MS/s (183 ns at 560 MS/s).
+The descriptor queue holds 8 segments, so segments of 16 beats or more
+never stop on it.
 
 8 Arithmetic
 ============
@@ -439,7 +452,10 @@ the steady window of the workload run, in which all four channels stream at
 the full rate, so each partition copy counts at its full-load draw. From
 release 1.2 the top keeps a tenth of its share in hand, a drop of at most
 0.72%. The release 2.0 layouts drop 0.038% in the partition and 0.541% at
-the top, 0.579% in all (run ``signoff-20``).
+the top, 0.579% in all (run ``signoff-20``). Drop follows the current, so at
+160 MHz the estimate is 160 / 140 times these, about 0.043% in the
+partition and 0.62% at the top, which stays within the 0.72% kept. The grid,
+feed points and shares stay those of release 2.0.
 
 The band draws its current from the feed points over the partition row
 through the TopMetal1 straps in the channels between partitions, since no
@@ -459,6 +475,11 @@ of full-load block power. In idle the partitions' root gates are closed and
 every SRAM is deselected, and the scheduler and merge drive no data toward an
 idle partition, so an idle partition draws leakage only.
 
+Release 2.0 drew 183.25 mW at full load (run ``signoff-20``). Dynamic power
+follows the clock, so release 3.0 is estimated at about 210 mW at full load.
+The idle and one-channel ratios of release 2.0 (7.9% and 27.6%, run
+``scripts-7``) are expected to change little.
+
 12 Test
 =======
 
@@ -470,7 +491,8 @@ are 20 chains: four in each partition and four at the top (three core, one
 APB), with no chain mixing clocks and none ending on a synchronizer's first
 stage. The spare flops of Section 13 stand in the chains of their clock
 domains like any other flop. At 20 MHz a chain of about 1,000 flops shifts in
-50 us. The chains are flushed in simulation by the project's own script,
+50 us. Release 3.0 keeps the scan protocol, and its chain lengths, order and
+test time are restated from its own netlist (Section 15.6). The chains are flushed in simulation by the project's own script,
 which also follows each spare flop's output and requires it to carry both
 values.
 
