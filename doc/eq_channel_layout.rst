@@ -1,6 +1,6 @@
 .. ============================================================================
 .. eq_channel_layout.rst
-.. Floorplan, grid and scan of the channel partition
+.. Layout of the channel partition in release 2.0
 .. ============================================================================
 
 =================================
@@ -18,9 +18,18 @@ lies on the north edge, grouped by interface above the logic that uses it.
 Signals route on Metal1 to Metal5, and the supply pins are the TopMetal1
 straps, which the top joins from TopMetal2.
 
+This document describes the layout of release 2.0. It was laid out again
+from the 2.0 RTL on the floorplan, outline and spare group grid of release
+1.2 (run ``closure-20``) and signed off in a whole run (run ``signoff-20``).
+The release run rebuilt it from an empty build folder with the same DEF and
+netlist and, with its date records zeroed, the same GDS (run
+``release-2.0``). Against the earlier layouts, every spare flop stands in a
+scan chain (Section 6) and the mean clock arrival of the flops is shipped
+with the views for the top's clock balance (Section 8).
+
 .. figure:: eq_channel_layout.png
 
-   Routed partition, north up.
+   Routed partition of release 2.0, north up.
 
 2 Outline
 =========
@@ -39,14 +48,20 @@ cells and SRAM, with 213,519 um2 of that in the three macros. Allowing
     585,986 x 1.005 / 0.56 = 1,051,600 um2
 
 of core, or 1,322 um of core height at 795.36 um, rounded up to 350 rows.
-The routed partition reads the utilization given in Section 10.
+
+The outline is fixed, so the spare groups of Section 7 must fit under the
+same 56%. Utilization, spares included and fill left out, is held at
+55.95% or less, which is 588,740 um2 of the core. The 2.0 layout reaches
+55.950% with all 32 groups, 588,739 um2 of cells and SRAM (run
+``signoff-20``).
 
 3 Macros
 ========
 
-The macros are found by master name and placed flush with the core edge, as
-the following table lists. Rows are cut 20 um around each macro, and the same
-keep-out is a placement blockage, so that no cell is placed in it.
+The macros are found by master name and placed against the core edge, on the
+row grid, as the following table lists. Rows are cut 20 um around each
+macro, and the same keep-out is a placement blockage, so that no cell is
+placed in it.
 
 .. table:: SRAM strips
 
@@ -58,15 +73,17 @@ keep-out is a placement blockage, so that no cell is placed in it.
    FIR coefficients  RM_IHPSG13_1P_256x48_c2_bm_bist     E      south-east  118.78 x 596.48
    ================= =================================== ====== =========== ===================
 
-The east strips leave a gap of about 375 um between them, which the logic
-fills. The logic column between the strips is 518 um wide.
+The east strips leave a gap of about 307 um between them, which the logic
+fills. The logic column between the keep-outs of the west and east strips
+is 518 um wide.
 
 4 Pins
 ======
 
 The port pins are placed on Metal4 along the north edge in the spans of the
 following table, west to east. Each span lies inside the logic column, so no
-port wire crosses a strip.
+port wire crosses a strip. The position of every pin is listed in the
+integration notes, Section 3.2.
 
 .. table:: Pin groups on the north edge
 
@@ -108,8 +125,9 @@ supply (run ``eq_channel-route-1``).
 
 A TopMetal1 pitch of 45.6 um puts at least two VDD and two VSS straps over
 each 118.78 um strip, on both rows of supply pins of the macro. The TopMetal1
-straps are the supply pins of the partition, and the static drop of the
-partition must stay within 0.8% of the supply at full-load power.
+straps are the supply pins of the partition. The static drop of the
+partition must stay within 0.8% of the supply at full-load power, and the
+2.0 layout drops 0.038% at 39.40 mW (run ``signoff-20``).
 
 6 Scan
 ======
@@ -127,25 +145,93 @@ following rules hold.
 * No chain ends on the first stage of a synchronizer (``*first_stage*``).
 * ``scan_en`` reaches the flops through a buffer tree.
 * The clock gate keeps ``scan_en`` on its test enable.
+* Every spare flop stands in a chain (Section 7).
 
-7 Clock tree
+The chains of the 2.0 layout are given in the following table (run
+``scripts-7``).
+
+.. table:: Chains of the final layout
+
+   ======== ====== ============
+   Chain    Flops  Spare flops
+   ======== ====== ============
+   0        742    8
+   1        742    8
+   2        741    8
+   3        742    8
+   ======== ====== ============
+
+7 Spare groups
+==============
+
+The partition carries 32 spare groups for a metal-only ECO, one for each
+150 x 150 um of logic between the SRAM strips. A group holds 15 cells
+(183.3 um2), whose masters are listed in the integration notes, Section 10.
+The groups are placed after the first global placement, spread evenly over
+the logic between the strips with each strip's keep-out left out, and each
+cell is put in free row space within 25 um of its group's point. Every gate
+input and the flop's data input are tied low by ``sg13g2_tielo`` cells of
+at most seven loads.
+
+The spare flop is a clock sink of the root gate's output, so the tree of
+Section 8 balances it like any other flop. It takes the reset that most
+flops of its domain take (``func_rst_n``), its scan enable from
+``scan_en``, and stands in the chain of its domain just ahead of the
+nearest chained flop. Repair then runs again for the new reset and scan
+enable loads, within the fanout limit of 8. With the flops in the chains,
+logic that an ECO builds on a spare flop is reached by the scan capture
+test (run ``scan-1``).
+
+.. figure:: eq_channel_spares.png
+   :width: 480
+
+   Spare groups of the 2.0 partition, from its final DEF.
+
+The area for the spares is recovered last, on the routed database after
+antenna and hold repair. Tie cells of one kind within 30 um are merged up to
+seven loads, and cells that keep 0.5 ns of setup slack at the slow corner
+are downsized while every slew stays under 0.85 ns. Where that is not
+enough, whole spare groups are left out, down to 24, and the chain is closed
+around each spare flop that leaves. In release 2.0 the merge removed 230
+tie cells and 923 cells were downsized, which reached 588,739 um2 against
+the target of 588,740 um2 with no group left out (run ``release-2.0``,
+``build/eq_channel/reports/9_eco.area.txt``).
+
+8 Clock tree
 ============
 
 The partition clock ``core_clk`` enters at the north edge and drives the
 root clock gate (``u_clock_gate.u_gate``, sg13g2_slgcp_1) and its enable
 register (``clock_enable``), which runs on the ungated clock. Every other
-register, the 166 clock gates of synthesis and the three SRAMs are clocked
-behind the root gate. The tree is built with 8 sinks at most on a net, the
-fanout limit of the kit, clocks included, and with 150 ps of skew at most.
-The enable register is balanced into the tree, within 0.5 ns of the mean
-latency of the port registers.
+register, the clock gates of synthesis, the spare flops and the three SRAMs
+are clocked behind the root gate. The tree is built with 8 sinks at most on
+a net, the fanout limit of the kit, clocks included, and with 150 ps of skew
+at most.
+
+The top balances its tree against the mean clock arrival of the
+partition's flops, which its timing views do not carry. That mean is
+therefore written with the views, one corner a session, for every flop
+behind the root gate with the SRAM clock pins and the enable register left
+out (``eq_channel_CORNER_clock.txt``). It is measured with an
+``sg13g2_buf_16`` driving the clock port, the master of the top's driver at
+each partition pin, because the root gate's delay follows the slew at the
+port. On the 2.0 layout at the slow corner the late mean of the 2,969 flops
+was 1.773 ns after an ideal edge, 1.798 ns behind an ``sg13g2_buf_16`` and
+1.891 ns behind an ``sg13g2_buf_2``. The top reads the late mean at the
+slow corner, 1.798 ns, and the early mean at the fast corner, 0.655 ns (run
+``closure-20``). Every figure of the files is listed in the integration
+notes, Section 5.2.
+
+9 SRAM clock lead
+=================
 
 The SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) are taken off the gated
 net before the tree is built. Each macro then gets a branch of its own from
 the root gate, a chain of one to three buffers on a straight line toward its
 clock pin, chosen so that the macro clock leads the flops that face it. The
 facing flops are those that capture its read data and those that launch into
-its inputs. Section 5 of the specification derives a lead of 0.6 ns.
+its inputs. Section 5 of the specification derives a lead of 0.6 ns and a
+window of 0.4 to 0.8 ns, of which a tenth is kept in hand.
 
 The lead is measured at the slow corner on the mean clock arrival of each
 register, with placement estimates while the branches are chosen and on the
@@ -159,23 +245,37 @@ as sign-off does. The following table gives the figures that the flow holds.
    Quantity                      Value        Use
    ============================= ============ ==================================
    lead aimed at                 0.6 ns       branch choice, mean of the flops
-   window of the lead check      0.4-0.8 ns   every facing flop of each SRAM
+   window of the lead check      0.44-0.76 ns every facing flop of each SRAM
    branch candidates             1 to 3 cells sg13g2_buf_8 or sg13g2_buf_16
    ============================= ============ ==================================
 
-``make check-lead-eq_channel`` measures the lead on the final database,
-extracted with the slow corner's capacitance (Section 8), and fails if any
-facing flop lies outside the window. It then hangs each macro clock on the
-leaf net of one of its capture flops and must fail on every macro.
-``CHANNEL_LEAD_DB`` names another database, for example
-``build/eq_channel/5_dpl.odb``, which has no tree and fails. The check reads
-leads 12 to 23 ps longer than the nominal figures of Section 10, 0.524 to
-0.649 ns (run ``spef-corners-1``). The top's two output buffers are held to
-the same window by ``make check-lead-urial_eq``, and ``make check-scripts``
-runs both checks.
+The clock tree stage stops if a lead lies outside the window on placement
+estimates. ``make check-lead-eq_channel`` measures the lead on the final
+database, extracted with the slow corner's capacitance (Section 10), and
+fails if any facing flop lies outside the window. It then hangs each macro
+clock on the leaf net of one of its capture flops and must fail on every
+macro. ``CHANNEL_LEAD_DB`` names another database to check. The top's two
+output buffers are held to the same window by ``make check-lead-urial_eq``,
+and ``make check-scripts`` runs both checks.
 
-8 Timing repair
-===============
+The branches and leads of the 2.0 layout are given in the following table.
+The branches come from the clock tree stage and the leads from the lead
+check on the final layout (run ``release-2.0``, ``make
+check-lead-eq_channel``). The leads span 0.537 to 0.646 ns, as run
+``scripts-7`` gives them.
+
+.. table:: SRAM clock lead of the final layout, slow corner
+
+   ===================================== ================ ====== ======== ======== ========
+   Macro                                 Branch           Flops  Minimum  Mean     Maximum
+   ===================================== ================ ====== ======== ======== ========
+   u_unpacker.u_sram.g_macro.u_macro     2 sg13g2_buf_8   139    0.587 ns 0.625 ns 0.646 ns
+   u_fir.u_sram.g_macro.u_macro          2 sg13g2_buf_8   133    0.606 ns 0.623 ns 0.637 ns
+   u_correction.u_sram.g_macro.u_macro   3 sg13g2_buf_16  164    0.537 ns 0.567 ns 0.584 ns
+   ===================================== ================ ====== ======== ======== ========
+
+10 Timing repair and extraction
+===============================
 
 The tree and every later stage are timed with propagated clocks at the slow
 (1.08 V, 125 C) and fast (1.32 V, -40 C) corners together, and the
@@ -183,19 +283,20 @@ constraints are read again once the tree is built, so that the port budgets
 count from the tree's mean latency. Repair runs in the merged mode of the
 constraints, in which ``test_mode`` and ``scan_en`` are left free, so that the
 shift paths get hold repair too. Every input and output port is buffered
-(sg13g2_buf_4) before repair, and ``scan_en`` reaches the scan flops through
-a buffer tree.
+(sg13g2_buf_4) before repair. The margins are listed in the following
+table.
 
 .. table:: Repair margins
 
-   =================================== ======== ==============================
+   =================================== ======== ==================================
    Margin                              Value    Stage
-   =================================== ======== ==============================
+   =================================== ======== ==================================
    setup                               0.2 ns   clock tree
-   setup                               0.05 ns  global route
+   setup, only where it is missed      0.05 ns  global route
    hold                                0.1 ns   clock tree, global route
    hold                                0.05 ns  ECO on extracted values
-   =================================== ======== ==============================
+   setup kept by a downsized cell      0.5 ns   ECO, area for the spares
+   =================================== ======== ==================================
 
 The SRAMs need 0.90 to 1.08 ns of input hold at the slow corner, of which
 the lead and the launching flop's clock-to-output cover most. Hold repair
@@ -203,20 +304,23 @@ pads the SRAM inputs for the rest, with the margin of 0.1 ns.
 
 After routing, the layout is timed on a SPEF that OpenROAD extracts from its
 DEF with the kit's rules and via resistance, as sign-off does, because the
-router's own extraction put the SRAM clocks up to 0.6 ns earlier and showed
-hold misses into the SRAMs that sign-off does not see (run
-``eq_channel-final-1``). The flow's extraction is nominal at both corners,
-while sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at
-the fast one, coupling included, and keeps the resistance.
+router's own extraction put the SRAM clocks early and showed hold misses
+into the SRAMs that sign-off did not see (run ``eq_channel-final-1``). The
+ECO stage repairs setup and hold on that extraction in up to two rounds,
+and only where either misses at a corner. The 2.0 layout met both at both
+corners on its first extraction, so no round ran (run ``release-2.0``,
+``build/eq_channel/logs/9_eco.log``).
 
-``make spef-eq_channel`` writes ``eq_channel_slow.spef`` and
-``eq_channel_fast.spef`` beside the nominal SPEF, extracted from the final
-DEF in the same way and scaled by those factors. They agree with sign-off's
-corner files within 0.001% on every net (run ``spef-corners-1``), and the
-flat timing of both levels reads them.
+The flow's extraction is nominal at both corners, while sign-off scales the
+capacitance by 1.12 at the slow corner and 0.88 at the fast one, coupling
+included, and keeps the resistance. ``make spef-eq_channel`` writes
+``eq_channel_slow.spef`` and ``eq_channel_fast.spef`` beside the nominal
+SPEF, extracted from the final DEF in the same way and scaled by those
+factors. The slow and fast views of Section 13, the lead check and the
+flat timing of both levels read them.
 
-9 Routing
-=========
+11 Routing
+==========
 
 Signals route on Metal1 to Metal5 and clocks on Metal2 to Metal5. Global
 routing reduces the capacity of each layer as follows, which keeps Metal1
@@ -237,9 +341,11 @@ and Metal2 for pin access.
 Detailed routing starts only from a global route with no overflow and a
 setup slack of -0.1 ns or better at the slow corner. Antenna diodes
 (sg13g2_antennanp) are added after global routing with a ratio margin of 30%
-and again after detailed routing, for up to three rounds. Fill cells
-(sg13g2_fill_1 to sg13g2_fill_8) are placed before detailed routing. Decap
-cells are left out, because they break Metal1 spacing on this kit.
+and again after detailed routing, for up to three rounds. Once the area for
+the spares is recovered, every net above the ratio less that margin gets a
+metal bridge, which adds no cell. Fill cells (sg13g2_fill_1 to
+sg13g2_fill_8) are placed before detailed routing. Decap cells are left
+out, because they break Metal1 spacing on this kit.
 
 The SRAM pins lie 0.5 to 0.9 um apart on Metal2 and are 0.26 um tall, so
 many miss the Metal3 tracks (0.42 um) and leave on Metal2. The keep-out
@@ -251,97 +357,85 @@ The ECO stage works on the routed database. Where the router left a marker
 between the exits of two neighbouring macro pins, it moves the cells of the
 net on the lower pin below the marker and those of the other net above it,
 two rows further each round for up to three rounds, and routes the changed
-nets again (run ``eq_channel-route-2``). It then extracts, and repairs setup
-and hold on the extracted values where either misses at a corner.
+nets again (run ``eq_channel-route-2``). Markers that remain have their
+nets taken out and routed again with 64 iterations. A last stage
+(``9_markers``) repeats that without timing loaded, because with both
+corners of the merged mode in the session the router once left a spacing
+marker that the same nets routed clean without them. The stage stops on
+any marker or antenna violation left.
 
-10 Results
+The stricter antenna deck of the top (the top level layout, Section 10) is
+also run on the partition's GDS alone by ``make check-antenna-eq_channel``,
+with the same limit of 180 on the metal ratio. On the 2.0 layout its worst
+ratio is 138.5 (run ``scripts-7``), on 170 gates marked from a ratio of 100
+(run ``release-2.0``, ``build/scripts/antenna_eq_channel/verdict.txt``).
+
+12 Results
 ==========
 
-The flow's figures at each checkpoint are given in the following table.
-Slack is read with propagated clocks in the merged mode, on placement
-estimates up to the tree, global-route estimates at 7_grt and the OpenROAD
-extraction after routing. Area and utilization count the cells and the
-SRAMs, without fill.
+The whole sign-off passes on the final layout with ``--record`` and the
+PDK's extra DRC rules (run ``signoff-20``), with the figures of the
+following table. Sign-off reads one corner a session in each of its modes,
+on its own extraction. The figures that run ``signoff-20`` does not record
+are those of the same layout in the partition's sign-off report of run
+``release-2.0`` (``build/signoff_eq_channel/report.json``).
 
-.. table:: Figures by checkpoint
+.. table:: Sign-off figures of the 2.0 partition
 
-   ========== ========== ========== ========== ========== =========== ======= ===========
-   Checkpoint Setup slow Hold slow  Setup fast Hold fast  Area (um2)  Cells   Utilization
-   ========== ========== ========== ========== ========== =========== ======= ===========
-   6_cts      +1.078 ns  +0.159 ns  +2.631 ns  +0.099 ns  585,596     21,783  55.7%
-   7_grt      +1.141 ns  +0.182 ns  +2.800 ns  +0.100 ns  586,752     21,908  55.8%
-   final      +1.241 ns  +0.120 ns  +2.884 ns  +0.057 ns  586,757     21,909  55.8%
-   ========== ========== ========== ========== ========== =========== ======= ===========
+   ==================================== ============= ==============
+   Figure                               Value         Run
+   ==================================== ============= ==============
+   utilization, spares included         55.95%        signoff-20
+   standard-cell area                   375,220 um2   signoff-20
+   placed cells                         22,234        signoff-20
+   setup slack, slow corner             +0.471 ns     signoff-20
+   setup slack, fast corner             +2.690 ns     release-2.0
+   hold slack, slow corner              +0.140 ns     release-2.0
+   hold slack, fast corner              +0.022 ns     signoff-20
+   capture setup slack, slow corner     +26.352 ns    signoff-20
+   clock latency, slow corner           1.77 ns       release-2.0
+   clock skew                           0.29 ns       release-2.0
+   clock slew                           63 ps         release-2.0
+   power at full load                   39.40 mW      signoff-20
+   static drop at full load             0.038%        signoff-20
+   router violations                    0             release-2.0
+   ==================================== ============= ==============
 
-Global routing ends with no overflow, the tightest gcell at 76% of what
-detailed routing can fill, and the final layout has no antenna violation.
-The total negative slack is zero at every checkpoint. The SRAM clock leads
-of the final layout are given in the following table.
+The flow's own extraction of the final layout read +0.546 ns of setup at
+the slow corner and +0.047 ns of hold at the fast one (run ``closure-20``).
 
-.. table:: SRAM clock lead, final layout, slow corner
-
-   ===================================== ====== ======== ======== ========
-   Macro                                 Flops  Minimum  Mean     Maximum
-   ===================================== ====== ======== ======== ========
-   u_unpacker.u_sram.g_macro.u_macro     139    0.554 ns 0.599 ns 0.622 ns
-   u_fir.u_sram.g_macro.u_macro          133    0.555 ns 0.588 ns 0.629 ns
-   u_correction.u_sram.g_macro.u_macro   164    0.507 ns 0.532 ns 0.566 ns
-   ===================================== ====== ======== ======== ========
-
-The whole sign-off passes on the final layout (run ``eq_channel-signoff-2``),
-with the figures of the following table. Sign-off reads one corner a session
-in each of its modes, on its own extraction.
-
-.. table:: Sign-off figures
-
-   =============================== ============
-   Figure                          Value
-   =============================== ============
-   utilisation_pct                 55.8
-   cell_area_um2                   373,238
-   placed_cells                    21,906
-   setup slack, slow corner        +1.184 ns
-   setup slack, fast corner        +2.954 ns
-   hold slack, slow corner         +0.144 ns
-   hold slack, fast corner         +0.041 ns
-   clock_latency_ns (slow)         1.74
-   clock_skew_ns                   0.32
-   clock_slew_ps                   64
-   port_skew_ns                    0.28
-   power_mw                        24.8
-   ir_drop_pct                     0.04
-   router_violations               0
-   =============================== ============
-
-11 Abstract views
+13 Abstract views
 =================
 
 The top reads the partition through the views of the following table, all
 written from the final database into ``build/eq_channel/abstract``. Each
-timing view is written in a session with only its own corner loaded, because
-a session with several corners gives every view the slow clock-to-output.
-The views are written without the port drivers of the constraints, which
-would add a cell of one corner to every boundary arc. ``READY`` holds the
-date once all views are there.
+timing view is written in a session with only its own corner loaded,
+because a session with several corners gives every view the slow
+clock-to-output. The slow and fast views are timed on that corner's SPEF
+and the typical view on the nominal one. The views are written without the
+port drivers of the constraints, which would add a cell of one corner to
+every boundary arc. ``READY`` holds the date once all views are there.
 
 .. table:: Abstract views
 
-   ======================= ===================================================
-   File                    Content
-   ======================= ===================================================
-   eq_channel.lef          outline, pins and obstructions
-   eq_channel_slow.lib     timing at 1.08 V, 125 C
-   eq_channel_typ.lib      timing at 1.20 V, 25 C
-   eq_channel_fast.lib     timing at 1.32 V, -40 C
-   READY                   date of the views
-   ======================= ===================================================
+   ============================= ===================================================
+   File                          Content
+   ============================= ===================================================
+   eq_channel.lef                outline, pins and obstructions
+   eq_channel_slow.lib           timing at 1.08 V, 125 C
+   eq_channel_typ.lib            timing at 1.20 V, 25 C
+   eq_channel_fast.lib           timing at 1.32 V, -40 C
+   eq_channel_CORNER_clock.txt   mean clock arrival of the flops at each corner
+   READY                         date of the views
+   ============================= ===================================================
 
-12 Flow
+14 Flow
 =======
 
 The flow is one script a stage under ``flow/eq_channel``, with its settings
-in ``settings.mk`` grouped by stage. Each stage writes a database and a DEF
-to ``build/eq_channel`` and is redone only when the content of its inputs or
+in ``settings.mk`` grouped by stage and the spare group settings in
+``flow/spares.mk``. Each stage writes a database and a DEF to
+``build/eq_channel`` and is redone only when the content of its inputs or
 of its own settings changes. The stages are listed in the following table.
 
 .. table:: Stages and targets
@@ -352,28 +446,35 @@ of its own settings changes. The stages are listed in the following table.
    1_floorplan  floorplan.tcl      outline, tracks, macros, cut rows, pins                floorplan-eq_channel
    2_scan       scan_swap.tcl      scan flop swap
    3_pdn        pdn.tcl            supply connections and grid
-   4_gpl        place_global.tcl   global placement, chains, placement repair             gpl-eq_channel
+   4_gpl        place_global.tcl   global placement, chains, spare groups joined to the   gpl-eq_channel
+                                   chains, placement repair
    5_dpl        place_detail.tcl   detailed placement, timing at the slow corner          place-eq_channel
    6_cts        cts.tcl            tree, SRAM branches, port buffers, repair              cts-eq_channel
    7_grt        global_route.tcl   global routes, repair, antenna diodes                  grt-eq_channel
    8_route      route.tcl          fill, detailed routes, antenna rounds                  route-eq_channel
-   9_eco        eco.tcl            router markers, repair on extracted values
+   9_eco        eco.tcl            router markers, repair on extracted values, area for
+                                   the spares, antenna bridges
+   9_markers    markers.tcl        last router markers routed again
    final/       final.tcl          database, DEF, netlists, SPEF, lead check              final-eq_channel
    final/       gds.py             GDS merge in KLayout                                   gds-eq_channel
    final/       extract_corner.tcl slow and fast SPEF from the final DEF                  spef-eq_channel
-   abstract/    abstract.tcl       LEF and one timing view a corner                       abstract-eq_channel
+   abstract/    abstract.tcl       LEF, one timing view and flop mean a corner            abstract-eq_channel
    ============ ================== ====================================================== ======================
 
-Detailed routing and the ECO run on 8 threads, every other stage on 4.
-``make signoff-eq_channel`` runs the whole sign-off into
-``build/signoff_eq_channel`` and ``make picture-eq_channel`` draws the figure
-of Section 1.
+Detailed routing, the ECO and the marker stage run on 8 threads, every
+other stage on the thread count given to make. ``make signoff-eq_channel``
+runs the whole sign-off into ``build/signoff_eq_channel``, ``make
+picture-eq_channel`` draws the figure of Section 1 and ``make spare-maps``
+the figure of Section 7.
 
 A stage stops on a constraint that matches nothing, an unconstrained or
-unclocked endpoint after stitching, a macro that is not fixed, lies outside
+unclocked endpoint after stitching, a scan flop on no chain or a chain that
+does not reach its scan output, a macro that is not fixed, lies outside
 the core, is off the manufacturing grid or overlaps another, an unconnected
 supply pin or grid shape, and an SRAM clock lead outside its window.
 ``make check-floorplan-eq_channel`` holds the global placement to Sections 2
-to 6 and then checks that damaged copies of it (a mirrored west strip, a pin
-on the west edge and a cut chain) fail. ``make check-eq_channel`` does the
-same for the detailed placement, where no cell may stand in a keep-out.
+to 7 and then checks that damaged copies of it fail, among them a mirrored
+west strip, a pin on the west edge, a cut chain, a spare flop with its
+reset tied and a spare flop left out of its chain (17 copies, run
+``scan-1``). ``make check-eq_channel`` does the same for the detailed
+placement, where no cell may stand in a keep-out.
