@@ -1,6 +1,6 @@
 .. ============================================================================
 .. urial_eq_layout.rst
-.. Floorplan, clock tree, routing and grid of the top
+.. Layout of the top in release 2.0
 .. ============================================================================
 
 =========================
@@ -17,9 +17,19 @@ buffers at the east end by the output stream pins, and the registers and
 BIST controller in the middle under their pins on the north edge. Signals
 route on Metal2 to TopMetal1, and the supply enters on TopMetal2.
 
+This document describes the layout of release 2.0. It was laid out again
+from the 2.0 RTL on the floorplan, outline and spare group grid of release
+1.2, on the final views of the 2.0 partition (run ``closure-20``), and
+signed off in a whole run (run ``signoff-20``). The release run rebuilt it
+from an empty build folder with the same DEF and netlist and, with its date
+records zeroed, the same GDS (run ``release-2.0``). Against the earlier
+layouts, the tree is balanced against each partition's own flops (Section
+3.2), the ECO stage runs in two rounds (Section 4.2) and every spare flop
+stands in a scan chain (Section 5).
+
 .. figure:: urial_eq_layout.png
 
-   Routed top, north up, supply straps hidden.
+   Routed top of release 2.0, north up, supply straps hidden.
 
 2 Outline
 =========
@@ -33,84 +43,296 @@ floorplan is made:
 
     height = 22.68 + 1,330.56 + 300 + 20, rounded up to 3.78 um = 1,674.54 um
 
-The partition pitch is 840.00 um, which leaves channels of 39.84 um. The
-band above the partitions is 301.30 um high, and its first row stands
-10 um above the partitions' pin edge, so that wires can run along the edge
-to the pins.
+The partition pitch is 840.00 um, which leaves channels of 39.84 um (run
+``scripts-7``). The band above the partitions is 301.30 um high, and its
+first row stands 10 um above the partitions' pin edge, so that wires can
+run along the edge to the pins. The two output buffers stand unrotated at
+the north-east of the band with a keep-out of 20 um, so that their pins on
+the south edge face the merge logic below them. The channel register of the
+scheduler and the near stage of the merge of each channel are fenced into a
+strip 20 um high above their partition.
+
+The ports are placed in the groups of the following table. The position of
+every pin is listed in the integration notes, Section 3.1.
+
+.. table:: Port groups of urial_eq
+
+   ============ ======================================== ====== ======== ========================
+   Group        Ports                                    Edge   Layer    Span along the edge
+   ============ ======================================== ====== ======== ========================
+   stream in    ``s_axis_*``                             west   Metal3   beside the band
+   stream out   ``m_axis_*``                             east   Metal3   beside the band
+   apb          ``apb_p*``                               north  Metal4   0.28 to 0.41 of the edge
+   test         ``test_mode``, ``scan_*``, ``mbist_*``   north  Metal4   0.42 to 0.48 of the edge
+   clock        ``core_clk``, ``core_rst_n``,            north  Metal4   0.49 to 0.51 of the edge
+                ``apb_clk``, ``apb_rst_n``
+   ============ ======================================== ====== ======== ========================
 
 3 Clock trees
 =============
 
-Both trees are built with buffers of drive 2 to 16 and at most eight loads
-a net, the Liberty fanout limit. The tree of ``core_clk`` is balanced
-against the partitions' insertion delay, so a partition's clock pin is
-reached about 1.8 ns before the top's registers. The two output buffers are
-taken off the tree while it is built and then driven by a buffer of their
-own from the tap whose arrival puts their clock pin 0.6 ns ahead of the
-flops that capture their read data. On the final wires at the slow corner
-that lead is 0.405 to 0.546 ns for the first buffer and 0.607 to 0.746 ns
-for the second over every flop that faces them (``make check-lead-urial_eq``,
-run ``urial_eq-signoff-3``), inside the 0.4 to 0.8 ns window of the
-specification. The gated APB clock keeps its own buffer. Port budgets are set after the tree, from the mean clock arrival at
-the registers.
+3.1 Trees
+---------
 
-The margins used by timing repair are listed in the following table.
+Both trees are built with buffers of drive 2 to 16, an ``sg13g2_buf_16`` at
+the root and at most eight loads a net, the Liberty fanout limit, with
+150 ps of skew at most. A gated clock that the tree builder leaves
+unbuffered gets an ``sg13g2_buf_4`` of its own. Port budgets are set after
+the tree, from the mean clock arrival at the registers, so the constraints
+are read again once the tree is built.
+
+3.2 Balance at the partition pins
+---------------------------------
+
+The tree builder balances a partition clock pin on the latest path that the
+partition's timing view gives, which would clock most of its flops before
+the top's registers. The tree is therefore balanced against the mean clock
+arrival of each partition's flops, which the partition ships with its
+views (the channel partition layout, Section 8). The mean arrival at each
+partition's flops, flat across the hierarchy, must lie within 0.1 ns of
+the mean arrival at the top's registers at the slow and at the fast corner
+(specification, Section 14.2).
+
+Each partition pin is driven by an ``sg13g2_buf_16``, the master with which
+the partition measured its mean. After the tree is built, the driver is fed
+from a tap of the tree within 400 um, through one delay cell or none, and
+the tap and cell are chosen so that the larger of the slow and fast
+differences is smallest. The differences are reckoned at the partition pin
+with the partition's late mean at the slow corner and its early mean at the
+fast one, against the top's registers alike, and are scaled back by the
+derates of the constraints (1.05 late, 0.95 early) to midway figures. The
+delay cells tried are ``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_buf_4``
+and the three ``sg13g2_dlygate4sd`` cells. A delay cell alone can not serve
+both corners, because the partition's own tree slows less at the fast
+corner than the top's, while a later tap adds delay with the ratio of the
+top's tree. A tap at the root, about 1,000 um away, was reckoned 0.14 ns
+later than its routed wire gave, so taps are taken within 400 um (run
+``closure-20``). Each ECO round sizes the delay cell again on extracted
+wires (Section 4.2).
+
+The cells of the final layout and the flat means are given in the
+following table. The cells are those of the last ECO round (run
+``release-2.0``, ``build/urial_eq/reports/8_eco_2_summary.txt``) and the
+means are those of the flat timing script (run ``scripts-7``), midway
+between early and late arrival, partition less top.
+
+.. table:: Partition clock pins, mode func
+
+   ========== ========================== ============ ============
+   Partition  Delay cell                 Slow (ns)    Fast (ns)
+   ========== ========================== ============ ============
+   u_chan0    sg13g2_dlygate4sd1_1       +0.009       -0.001
+   u_chan1    sg13g2_dlygate4sd1_1       +0.005       -0.004
+   u_chan2    sg13g2_dlygate4sd1_1       -0.040       -0.019
+   u_chan3    sg13g2_buf_1               -0.056       -0.033
+   ========== ========================== ============ ============
+
+The top's registers have a mean of 2.951 ns at the slow corner and
+1.226 ns at the fast one (run ``scripts-7``). Every partition lies within
+0.056 ns of them at the slow corner and 0.033 ns at the fast one.
+
+3.3 Output buffer branches
+--------------------------
+
+The two output buffers are taken off the tree while it is built. Each then
+gets a branch buffer of its own below its clock pin, fed from the tap of
+the tree that brings its clock closest to the target, up to 30 taps within
+1,500 um tried until one lands within 0.02 ns. The branch buffer is then
+sized from drive 2 to 16. The target puts the clock 0.78 ns ahead of the
+mean of the flops that capture its read data. That is longer than the
+0.6 ns that the specification derives, because placement estimates put the
+lead up to 0.15 ns above its extracted value. The first ECO round then puts
+one cell at the clock pins of each buffer where that centres the lead in
+the window of 0.44 to 0.76 ns better than none. The lead is checked against
+every facing flop, those that capture the buffer's read data and those that
+launch into its inputs.
+
+The leads of the final layout at the slow corner are given in the following
+table. The estimates come from the clock tree stage
+(``build/urial_eq/reports/cts_branches.txt``) and the final leads from
+``make check-lead-urial_eq`` on the slow-corner SPEF, both of run
+``release-2.0``. The final leads span 0.494 to 0.689 ns, as run
+``scripts-7`` gives them.
+
+.. table:: Output buffer clock lead, slow corner
+
+   ============================================== ====================== ========= ======== ======== ========
+   Buffer                                         Cell at the clock pins Estimate  Minimum  Mean     Maximum
+   ============================================== ====================== ========= ======== ======== ========
+   ``u_merge.g_bank[0].u_buffer.g_macro.u_macro`` sg13g2_buf_1           0.753 ns  0.574 ns 0.638 ns 0.689 ns
+   ``u_merge.g_bank[1].u_buffer.g_macro.u_macro`` sg13g2_dlygate4sd1_1   0.750 ns  0.494 ns 0.555 ns 0.611 ns
+   ============================================== ====================== ========= ======== ======== ========
+
+Each buffer faces 439 flops. The check fails if any of them lies outside
+the window, and its self-test hangs each buffer's clock on a leaf net and
+must then fail on both.
+
+4 Timing repair
+===============
+
+4.1 Margins
+-----------
+
+The tree and every later stage are timed with propagated clocks at the slow
+and fast corners together. The margins used by timing repair are listed in
+the following table.
 
 .. table:: Repair margins
 
-   ============================================== ============
-   Margin                                         Value
-   ============================================== ============
-   setup, after the tree and on global routes     0.10 ns
-   setup, ECO on the extracted layout             0.15 ns
-   hold, everywhere                               0.03 ns
-   extra hold uncertainty at the SRAM clock pins  0.10 ns
-   slew, after the tree and on global routes      20%
-   slew, ECO on the extracted layout              10%
-   ============================================== ============
+   ================================================= ============
+   Margin                                            Value
+   ================================================= ============
+   setup, after the tree and on global routes        0.10 ns
+   setup, ECO on the extracted corners               0.30 ns
+   hold, after the tree and on global routes         0.03 ns
+   hold, ECO on the extracted corners                0 ns
+   extra hold uncertainty at the output buffer       0.10 ns
+   clock pins
+   hold kept by an output delay cell made smaller    0.10 ns
+   slew, everywhere                                  20%
+   ================================================= ============
 
-The ECO margins cover sign-off's slow-corner extraction, whose capacitance
-is 1.12 times the nominal extraction of the flow. The flow extracts with the
-PDK's rules and resistance per cut, as sign-off does.
+The ECO times each corner on the routed DEF extracted with the PDK's rules
+and resistance per cut, as sign-off does, with the capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one. The setup and slew margins
+of the ECO were widened after a merge path and two slew buffers that met
+narrower ones missed at sign-off. The shift paths get their own hold repair
+after the tree with ``scan_en`` and ``test_mode`` free, and the ECO repairs
+the hold of the capture paths from ``scan_en``.
 
 Each partition's reset pins (``core_rst_n``, ``func_rst_n``) get a net of
-their own from the reset synchronizers, apart from the buffer tree of the
-band's flops, so that the far partitions are reached within the period.
+their own from the reset synchronizers through an ``sg13g2_buf_16``, apart
+from the buffer tree of the band's flops, so that the far partitions are
+reached within the period.
 
-4 Routing
+4.2 ECO rounds
+--------------
+
+The ECO stage runs twice. The first round (``8_eco``) starts from the routed
+database and its extracted corners, and the second (``8_eco_2``) from the
+first round's database, extracted again, because a round times the
+buffers that it adds without wires until they are routed. In the first
+layout of release 2.0 the single round reckoned +0.302 ns of setup, where
+the flat run read +0.087 ns and the top's own sign-off timing +0.089 ns,
+because of a chain of ``buf_1`` and ``buf_2`` slew buffers on 0.1 to
+0.16 pF (run ``closure-20``).
+
+Each round does the following in turn. It sizes the delay cell at each
+partition pin again (Section 3.2). It makes the output port buffers that
+hold repair on global routes had turned into delay cells smaller while
+their hold slack stays above 0.1 ns, because their delay counts against the
+output budget. It repairs slew, setup and hold with the margins of Section
+4.1, and the first round adds the cells at the output buffer clock pins
+(Section 3.3). The edits are placed with every standing cell locked, diodes
+go in on their global routes with a ratio margin of 40%, and the edits are
+routed and given antenna repair with a margin of 25%.
+
+The flat figures of the following table show what the rounds gave (run
+``closure-20``, setup at the slow corner and hold at the fast one).
+
+.. table:: Flat timing by ECO rounds
+
+   ======================================= ========= =========
+   Flow                                    Setup     Hold
+   ======================================= ========= =========
+   one ECO round                           +0.087 ns +0.010 ns
+   two ECO rounds                          +0.312 ns +0.010 ns
+   ======================================= ========= =========
+
+The first round of the release run added 262 cells and the second 82, and
+neither left an antenna violation (run ``release-2.0``,
+``build/urial_eq/reports/8_eco_summary.txt`` and ``8_eco_2_summary.txt``).
+Flat hold is met with the hold uncertainty of the specification alone,
+50 ps, and the flat setup with the port budgets as the constraints set
+them.
+
+5 Scan and spare groups
+=======================
+
+The top stitches its own flops into four chains by location, three on
+``core_clk`` (chains 16 to 18) and one on ``apb_clk`` (chain 19), and joins
+the chains of the partitions to the scan ports, chain c of partition p on
+``scan_in[4p + c]`` and ``scan_out[4p + c]``.
+
+The top carries 16 spare groups for a metal-only ECO, four beside the
+registers of each of ``u_regs``, ``u_scheduler`` and ``u_merge`` and four
+spread along the band, with the cells of the partition's groups. Each
+flop's clock is the port clock of its nearest register's domain. Each
+spare flop takes the reset that most registers of its domain take after
+the test-mode bypass, the functional reset on ``core_clk`` and the APB reset
+on ``apb_clk``, its scan enable from ``scan_en``, and stands in the chain of
+its clock just ahead of the nearest register of that clock (run
+``scan-1``). The repair after placement buffers the new loads.
+
+.. figure:: urial_eq_spares.png
+   :width: 480
+
+   Spare groups of the 2.0 top, from its final DEF.
+
+The chains of the top in the final layout are given in the following table
+(run ``scripts-7``).
+
+.. table:: Chains of the top
+
+   ====== ========= ====== ============
+   Chain  Clock     Flops  Spare flops
+   ====== ========= ====== ============
+   16     core_clk  1,304  4
+   17     core_clk  1,305  5
+   18     core_clk  1,302  4
+   19     apb_clk   279    3
+   ====== ========= ====== ============
+
+6 Routing
 =========
 
 Global routing keeps back 0.3 of the Metal2 tracks for pin access, 0.15 on
-TopMetal1 and 0.05 on Metal4, and none on the horizontal Metal3 and Metal5. Top signals are kept
-out of the partitions except for a 2 um strip at their pin edge. Detailed
-routing starts only from a global route with no overflow and with setup at
-the slow corner no worse than -0.1 ns. An antenna diode
-(``sg13g2_antennanp``) stands beside every partition input and beside every
-gate that a partition drives. Without these diodes the stricter antenna
-check of Section 8 reads ratios of up to 198 on the gates behind the
-partition pins, and with them no more than 120 (run
-``urial_eq-antenna-1``). Fill uses plain fill cells only.
+TopMetal1 and 0.05 on Metal4, and none on the horizontal Metal3 and Metal5.
+Top signals are kept out of the partitions except for a 2 um strip at their
+pin edge. Detailed routing starts only from a global route with no overflow
+and with setup at the slow corner no worse than -0.1 ns.
 
-5 Power grid and feed points
+An antenna diode (``sg13g2_antennanp``) stands beside every partition input
+and beside every gate that a partition drives, 1,136 in the 2.0 layout (run
+``release-2.0``, ``build/urial_eq/reports/cts_cells.txt``). Sign-off does
+not see the part of these nets inside a partition, and the stricter check
+of Section 10 read ratios near the rule at the partition pins without them
+(run ``urial_eq-antenna-1``). The router's own antenna repair inserts diodes
+on the global routes with a ratio margin of 40% and repairs the detailed
+routes with 25%, whatever its check without margin says. The margin on
+global routes is the wider, because they read lower ratios than the
+detailed routes, and only there can a diode go in. Fill uses plain fill
+cells only.
+
+7 Power grid and feed points
 ============================
 
 Metal1 rails, Metal5 straps between the rails and TopMetal1 straps form the
-band's grid. TopMetal2 straps of 10 um on a 40 um pitch cross the whole die
-and join every partition's TopMetal1 supply pins. Each rail is fed at five
-points on its TopMetal2 strap nearest the middle of the partition row,
-spread evenly over the row's width, as listed below.
+band's grid. The Metal5 straps are 2.2 um wide on a 37.8 um pitch, midway
+between two rails. TopMetal2 straps of 10 um on a 40 um pitch cross the
+whole die and join every partition's TopMetal1 supply pins. The output
+buffers' Metal4 supply pins are crossed by Metal5 straps of their own on a
+20 um pitch, which reach the band's TopMetal1 straps.
 
 The partitions join TopMetal2 only at their own pins, so the band's current
 climbs from the feed points through TopMetal1 straps in the channels. The
-TopMetal1 straps are pairs (VSS west, VDD east) of 4 um with 4 um between
-them, ten to a partition pitch:
+band's TopMetal1 straps are pairs (VSS west, VDD east) of 4 um with 4 um
+between them, ten to a partition pitch:
 
     pitch = 840.00 / 10 = 84.00 um
 
-which places one pair in the middle of each of the three channels, 13.9 um
-from the partitions on either side. The rails join TopMetal1 through via
+placed half a pitch from the middle of each channel, so that none stands in
+a channel. Each channel holds one pair of its own instead, of 12 um straps
+with 4 um between them, which leaves
+
+    (39.84 - 2 x 12 - 4) / 2 = 5.92 um
+
+to the partition on either side. The rails join TopMetal1 through via
 stacks two cuts wide, which leave the Metal2 to Metal4 tracks beside them
 free.
+
+Each rail is fed at five points on its TopMetal2 strap nearest the middle
+of the partition row, spread evenly over the row's width, as listed below.
 
 .. table:: Feed points on TopMetal2 (um)
 
@@ -121,61 +343,89 @@ free.
    VSS   352.175    1,016.210  1,680.240  2,344.270  3,008.305
    ===== ========== ========== ========== ========== ==========
 
-The points lie at y = 692.680 um on VDD and y = 672.680 um on VSS.
+The points lie at y = 692.680 um on VDD and y = 672.680 um on VSS. The
+current that each point carries is listed in the integration notes, Section
+4.1.
 
-6 Build
+The top's static drop at full load must stay within 0.72%, a tenth of its
+share of 0.8% kept in hand. The 2.0 layout drops 0.537% on VDD, at a cell in
+the band above ``u_chan0``, and 0.541% on VSS, in the band above
+``u_chan2``, at 183.25 mW (run ``signoff-20``). The map below shows it.
+
+.. figure:: urial_eq_drop_map.png
+   :width: 480
+
+   Static drop of the 2.0 top at full load, typical corner, from the drop
+   analysis of run ``signoff-20`` (``make drop-map``).
+
+8 Build
 =======
 
 The stages are make targets, as the following table shows. A stage runs
-again only when the content of its inputs or settings changes. Routing
-stages use eight threads and the others four.
+again only when the content of its inputs or settings changes. Routing and
+ECO stages use eight threads and the others the thread count given to
+make.
 
 .. table:: Make targets of the top
 
    ============================ ========================================================
    Target                       Result
    ============================ ========================================================
-   ``place-urial_eq``           placed database ``5_dpl``
-   ``cts-urial_eq``             clock trees, repair at both corners, diodes (``6_cts``)
+   ``place-urial_eq``           placed database ``5_dpl``, spare groups in the chains
+   ``cts-urial_eq``             clock trees, partition pin balance, output buffer
+                                branches, repair at both corners, diodes (``6_cts``)
    ``route-urial_eq``           global and detailed routing (``7_route``)
-   ``final-urial_eq``           ECO, fill, final database, DEF, netlist and SPEF
+   ``final-urial_eq``           two ECO rounds (``8_eco``, ``8_eco_2``), fill, final
+                                database, DEF, netlist and SPEF
    ``gds-urial_eq``             GDS with the partition's GDS and the PDK's cells
-   ``signoff-urial_eq``         whole sign-off, after the partition's own run
-   ``check-antenna-urial_eq``   stricter copy of the PDK's antenna deck on the GDS
    ``spef-urial_eq``            slow and fast SPEF from the final DEF, capacitance
                                 scaled by 1.12 and 0.88 as sign-off scales it
+   ``signoff-urial_eq``         whole sign-off, after the partition's own run
    ``check-lead-urial_eq``      output buffer clock lead on the slow-corner SPEF
+   ``check-antenna-urial_eq``   stricter copy of the PDK's antenna deck on the GDS
+   ``picture-urial_eq``         placement and layout pictures
    ============================ ========================================================
 
-The partition's final views in ``build/eq_channel/abstract`` replace the
-top's own views once the partition marks them ready.
+The partition's final views in ``build/eq_channel/abstract``, the flop mean
+files included, replace the top's own views once the partition marks them
+ready.
 
-7 Results
+9 Results
 =========
 
 The routed top on the partition's final views passes the whole sign-off
-with the figures below, setup at the slow corner and hold at the fast one
-(run ``urial_eq-signoff-3``). The slow and fast views of the partition are
-timed on its own slow and fast parasitics.
+with ``--record`` and the PDK's extra DRC rules (run ``signoff-20``). The
+slow and fast views of the partition are timed on its own slow and fast
+parasitics. The figures are given in the following table. Those that run
+``signoff-20`` does not record come from run ``release-2.0``, which rebuilt
+the same layout: the top's sign-off report
+(``build/signoff_urial_eq/report.json``) and the flow's reports
+``final_utilization.txt``, ``route_summary.txt`` and
+``8_eco_2_summary.txt`` in ``build/urial_eq/reports``.
 
 .. table:: Routed top
 
-   ================================= ===================
-   Figure                            Value
-   ================================= ===================
-   standard cells, fill left out     18,344
-   band utilization                  56.8%
-   setup WNS                         +0.408 ns
-   hold WNS                          +0.100 ns
-   clock skew, latency               0.291 ns, 2.88 ns
-   global route overflow             0
-   router markers, antenna faults    0, 0
-   static drop, VDD and VSS          0.57%, 0.58%
-   power at full load                120.4 mW
-   ================================= ===================
+   ======================================== =================== ============
+   Figure                                   Value               Run
+   ======================================== =================== ============
+   standard cells, fill left out            18,414              signoff-20
+   band utilization, fill left out          58.2%               release-2.0
+   setup WNS, slow corner                   +0.312 ns           signoff-20
+   hold WNS, fast corner                    +0.058 ns           signoff-20
+   capture setup WNS, slow corner           +24.054 ns          signoff-20
+   clock latency (slow corner), skew        2.95 ns, 0.230 ns   release-2.0
+   global route overflow                    0                   release-2.0
+   router markers, antenna violations       0, 0                release-2.0
+   static drop, VDD and VSS                 0.537%, 0.541%      signoff-20
+   power at full load                       183.25 mW           signoff-20
+   flat setup (slow) and hold (fast)        +0.312, +0.010 ns   scripts-7
+   ======================================== =================== ============
 
-8 Stricter antenna check
-========================
+The power is taken over the steady full-load window of the testbench's
+workload run, in which all four channels stream.
+
+10 Stricter antenna check
+=========================
 
 The PDK's antenna deck treats a net as protected when a diode or a driver
 joins it on any layer, and sign-off does not see the nets that cross a
@@ -198,26 +448,24 @@ kept in the repository. Its edits are listed in the following table.
    rule folder set to the PDK's                   the rule values are the PDK's own
    ============================================== ==========================================================
 
-The verdict follows the rule below. The metal rule is 200, and the
-sign-off notes on the IHP kit (``signoff help closing``) accept a ratio of
-up to 220 with this deck.
+The verdict follows the rule below. The metal rule is 200, and a tenth of
+it is kept in hand, so a metal ratio over 180 fails.
 
 .. table:: Verdict of the antenna check
 
    ================================================ ============
    Marker or condition                              Verdict
    ================================================ ============
-   metal ratio (Ant.b) from 100 to 200              listed only
-   metal ratio from 200 to 220                      stands
-   metal ratio over 220                             fails
+   metal ratio (Ant.b) from 100 to 180              listed only
+   metal ratio over 180                             fails
    any other marker (vias, poly, contacts, diodes)  fails
    deck stopped, report missing or incomplete       fails
    ================================================ ============
 
 A report is incomplete when it lacks any rule of the deck. The target
-prints the worst gates with their ratio and corner, the markers and gates at
-or over the rule and over 220, and the worst metal ratio. Its settings are
-given in the following table.
+prints the worst gates with their first marker, ratio and corner point, the
+markers and gates at or over the rule and over the limit, and the worst
+metal ratio. Its settings are given in the following table.
 
 .. table:: Settings of the antenna check
 
@@ -226,27 +474,28 @@ given in the following table.
    ========================== ================================= ============================
    ``URIAL_ANTENNA_GDS``      layout checked                    final top GDS
    ``URIAL_ANTENNA_OUT``      report folder                     ``build/urial_eq/antenna``
-   ``URIAL_ANTENNA_LIMIT``    highest metal ratio that stands   220
+   ``URIAL_ANTENNA_LIMIT``    highest metal ratio that stands   180
    ``URIAL_ANTENNA_MARKED``   lowest metal ratio marked         100
    ========================== ================================= ============================
 
-The deck reads the whole top flat and takes about 14 minutes on four
-threads. On the top rebuilt on the partition's corner-timed views, no gate
-reaches the rule, as the table below shows (run ``urial_eq-antenna-1``).
+``make check-antenna-eq_channel`` runs the same deck and verdict on the
+partition's GDS alone. The results on the 2.0 layouts are given in the
+following table. The worst ratios are those of run ``scripts-7``, and the
+counts come from the verdicts of run ``release-2.0``
+(``build/urial_eq/antenna/verdict.txt`` and
+``build/scripts/antenna_eq_channel/verdict.txt``).
 
-.. table:: Stricter antenna check of the top
+.. table:: Stricter antenna check of the 2.0 layouts
 
-   ===================================== ========
-   Figure                                Value
-   ===================================== ========
-   gates at a metal ratio of 100 or more 672
-   markers at or over 200                0
-   markers over 220                      0
-   worst metal ratio                     199.8
-   worst ratio near a partition pin edge 115.2
-   ===================================== ========
+   ===================================== ========== ==============
+   Figure                                urial_eq   eq_channel
+   ===================================== ========== ==============
+   gates at a metal ratio of 100 or more 443        170
+   markers at or over 200                0          0
+   markers over 180                      0          0
+   worst metal ratio                     147.3      138.5
+   ===================================== ========== ==============
 
-The worst gate is the input of a buffer in the band whose net climbs to
-Metal5 before it reaches its driver, so its 207 um Metal3 run reaches no
-diffusion until Metal5 is made. The gates within 30 um of a partition's pin
-edge stay at 115.2 or less with the diodes of Section 4.
+The worst gates of the top stand in the band above ``u_chan2`` (147.3,
+first marked on Metal3) and above ``u_chan3`` (140.3, on Metal4). The next,
+at 138.5, is the worst gate of the partition's own check.
