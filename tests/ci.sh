@@ -38,6 +38,9 @@ step model python3 model/test_model.py
 step function_eq_channel signoff run signoff/eq_channel.toml --only lock,design,bench --out build/ci/function_eq_channel
 step function_urial_eq signoff run signoff/urial_eq.toml --only lock,design,bench,coverage,mutants --out build/ci/function_urial_eq
 
+# Every testbench run on the release 2.0 RTL and the tree's, ports compared
+step compare_ports make compare-ports COMPARE_OUT=build/ci/compare
+
 # Partition through global placement, then equivalence
 step gpl_eq_channel make gpl-eq_channel
 step equiv_eq_channel make equiv-gpl-eq_channel
