@@ -201,6 +201,7 @@ def read_path(out, file):
         "startpoint": check["startpoint"], "endpoint": check["endpoint"], "group": check["path_group"],
         "slack": check["slack"] * 1e9, "arrival": check["data_arrival_time"] * 1e9,
         "required": check["required_time"] * 1e9, "launch": launch * 1e9, "capture": capture * 1e9,
+        "crpr": check.get("crpr", 0.0) * 1e9,
         "cells": cells, "depth": len([cell for cell in cells if not re.match(r"sg13g2_(buf|dlygate)", cell[1])]),
     }
 
@@ -234,6 +235,8 @@ def stage_label(unit, stage):
         return "SRAM " + stage.split("/")[-1]
     if stage.startswith("u_sram.bist_"):
         return "SRAM wrapper BIST register"
+    if stage.startswith("u_sram."):
+        return "SRAM wrapper register"
     if stage.startswith("pin "):
         return "partition view input"
     return ""
@@ -354,7 +357,7 @@ def path_lines(row):
         f"{row['unit']} {row['stage']} ({row['label'] or 'no stage name'}): {row['count']} endpoints, "
         f"WNS {row['wns']:.3f}, TNS {row['tns']:.3f} ns",
         f"  from {short(path['startpoint'])} (clock at {path['launch']:.3f})",
-        f"  to   {short(path['endpoint'])} (clock at {path['capture']:.3f})",
+        f"  to   {short(path['endpoint'])} (clock at {path['capture']:.3f}, pessimism removed {path['crpr']:.3f})",
         f"  arrival {path['arrival']:.3f}, required {path['required']:.3f}, slack {path['slack']:.3f} ns, "
         f"{path['depth']} logic cells of {len(path['cells'])}",
         f"  cells: {cells}",
@@ -518,9 +521,15 @@ def write_report(args, studies, levels, modes, corners):
         for row in groups:
             path = row["path"]
             channels = "".join(sorted(row.get("channels", ())))
+            # A partition view's pin is clocked at the partition's clock pin, so no skew is shown there.
+            view_pin = level == "top" and any(re.match(r"u_chan\d/[^/]+$", short(pin))
+                                              for pin in (path["startpoint"], path["endpoint"]))
+            skew = "-" if view_pin or not path["capture"] or not path["launch"] else \
+                number(path["capture"] + path["crpr"] - path["launch"])
             rows.append([row["unit"], row["stage"], row["label"] or "-", row["count"], number(row["wns"]),
-                         number(row["tns"]), register_group(path["startpoint"]), path["depth"]] + ([channels] if level == "flat" else []))
-        header = ["Unit", "Stage", "Pipeline stage", "Ends", "WNS", "TNS", "Worst path from", "Logic"]
+                         number(row["tns"]), register_group(path["startpoint"]), path["depth"], skew]
+                        + ([channels] if level == "flat" else []))
+        header = ["Unit", "Stage", "Pipeline stage", "Ends", "WNS", "TNS", "Worst path from", "Logic", "Skew"]
         lines += rst_table(f"Failing setup groups, {level}, {mode}, {corner}",
                            header + (["Channels"] if level == "flat" else []), rows)
         lines.append(f"Worst paths of the groups, {level}, {mode}, {corner}::")
