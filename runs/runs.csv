@@ -50,3 +50,4 @@ scripts-7,2026-12-21,both,scripts,0.31,0.00,0.01,,,,,thirteen scripts on the clo
 release-2.0,2026-12-21,both,release,0.31,0.00,0.02,0,0,,,new clone at 1822ed1 with an empty build: make signoff --release in 3698 s; SIGNOFF PASS eq_channel (30) and urial_eq (31); all thirteen scripts pass; make handoff 249 s, 94 files; DEFs, netlists and GDS equal to closure-20 and signoff-20
 bench-30,2026-12-21,both,function,,,,,,,,testbench at 6.25 ns with ID 0x4551_0300 on the 2.0 RTL: 640.0 MS/s; latency exactly 35; access sweep steps the core clock phase and is held to the last APB edge within the bound (160.0 of 198.75 ns; 220.0 of 366.25 ns after an APB reset); mutants and coverage as bench-20
 compare-1,2026-12-21,urial_eq,compare,,,,,,,,port comparison with release 2.0 (1822ed1 with ID 0x4551_0300): all 12 bench runs equal at all 31 ports on 252955 core_clk and 79050 apb_clk edges in 22 to 36 s; seen to fail on m_axis_tdata one cycle late (11 of 12 runs; idle sends no beat) and on base commit 0000000
+speed-1,2026-12-21,both,study,-0.58,-78.65,0.02,,,,,release 2.0 layouts timed at 6.25 ns at each level and flat: setup -0.421 partition (61 ends) / -0.580 top (212) / -0.580 flat (463); flat recovery -0.130 (21 in u_chan3); no hold failure (+0.022/+0.056/+0.022 fast); s_axis_tready -0.128 top; m_axis_tready -0.089 top; SRAM reads +0.037 to +0.676; 7.142 ns check reproduces +0.471/+0.312/+0.312
