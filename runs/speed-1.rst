@@ -518,25 +518,27 @@ which keeps +1.002 ns, so part of the last addition could move into the
 rounding stage, and stage 4 (-0.078 ns) could then give part of its sum to
 stage 5. The correction's last stage (-0.186 ns) feeds the FIR's first
 delay-line register, which keeps 5.05 ns, so part of its sum and
-saturation could move across the boundary of the two units. Skew filter stage 2 (-0.079 ns) follows a stage
-that keeps +0.19 ns.
+saturation could move across the boundary of the two units. Skew filter
+stage 2 (-0.079 ns) follows a stage that keeps +0.19 ns, which could take
+part of its logic.
 
 The merge's arbitration at the top. All 111 failing endpoints of the
-output register, FIFO writes, prefetch queue and tag rows have their
-worst path from ``u_merge.last_grant``, through 15 to 20 logic cells of round-robin
-grant and beat select. ``last_grant`` and ``beat_valid`` keep about
-3 ns at their inputs, so a grant registered one cycle ahead would take
-the arbitration off those paths. Whether that keeps the latency of 35
+output register, FIFO writes, prefetch queue and tag rows have their worst
+path from ``u_merge.last_grant``, through 15 to 20 logic cells of
+round-robin grant and beat select. ``last_grant`` and ``beat_valid`` keep
+about 3 ns at their inputs, so a grant registered one cycle ahead would
+take the arbitration off those paths. Whether that keeps the latency of 35
 cycles was not examined.
 
 Distance and clock skew at the top. The BIST broadcast, the coefficient
 command bus and the resets into partition 3 carry one logic cell or none
 and fail by up to 0.561 ns, so a register stage on the way, not retiming,
 would mend them. The read response from the partitions' ``cfg_ack``
-(-0.560 ns), the scheduler's wake count from the transit register
-(-0.406 ns) and channel registers from ``seg_ready`` (-0.293 ns) are
-boundary paths of 2 to 13 logic cells. On the merge's failing paths the
-capture register is clocked 0.16 to 0.28 ns before the launching one,
-so the top's tree takes that much from them. The output buffers' clock
-leads by design, and the clock gates' enables are checked at the gates'
-own clock pins, 0.57 ns ahead of the launching register.
+(-0.560 ns) and the channel registers from ``seg_ready`` (-0.293 ns) are
+boundary paths of 10 and 13 logic cells, and the scheduler's wake count
+from its transit register (-0.406 ns) passes two logic cells and seven
+buffers. On the merge's failing paths the capture register is clocked 0.16
+to 0.28 ns before the launching one, so the top's tree takes that much
+from them. The output buffers' clock leads by design, and the clock gates'
+enables are checked at the gates' own clock pins, 0.57 ns ahead of the
+launching register.
