@@ -38,6 +38,14 @@ constraints' in the four modes at the three corners.
 Figures that rest on the typical corner alone, or on abstract timing
 models, are marked as estimates.
 
+Release 3.0, the 160 MHz grade, is in preparation (specification,
+Section 15). A 3.0 block behaves at its ports as a 2.0 block, cycle for
+cycle, and reads ID 0x4551_0300. Its outline is expected to be 7.56 um
+taller (run ``area-1``), its full-load power about 210 mW, and its scan
+chains, chain order and test time differ from those of release 2.0, so a
+2.0 tester program does not fit it. Until release 3.0 is signed off, this
+note and the hand-off are those of release 2.0.
+
 Section 11 gives the method of a metal-only ECO, with release 1.3, a
 metal-only ECO on the layouts of release 1.2, as its worked example and
 with figures from its ECO runs (run ``eco-1``). Those figures describe the

@@ -658,3 +658,343 @@ The release 2.0 layouts meet the three rules with the figures below.
    flat setup with the same constraints         +0.312 ns, slow corner                     scripts-7
    spare flops in chains of their domain        144 of 144, each shifting both values      scripts-7
    ============================================ ========================================== ==========
+
+15 Release 3.0
+==============
+
+Release 3.0 is the 160 MHz grade of release 2.0 for the acquisition
+ASIC's faster product. The core clock is 6.25 ns at the slow corner with
+5% OCV and the uncertainties of Section 2, and the block takes 640 MS/s,
+one sample a partition a cycle. The APB clock, the tester clock and the
+port budgets in ns stay, because the memory controller, the display
+processor, the APB master and the tester are unchanged. The SRAMs,
+hierarchy, units, pins and floorplan are those of release 2.0.
+
+15.1 Drop-in
+------------
+
+A 3.0 part is cycle-exact with a 2.0 part at every port: the same pins on
+the same edges, register map, flow control, output range, BIST and a
+latency of exactly 35 cycles, by which the display processor aligns the
+channels. ID reads 0x4551_0300, a new base-layer revision, which is the
+only change that software sees. A 3.0 part also runs at 140 MHz. The 2.0
+testbench and vectors are therefore the check of 3.0. The testbench
+changes only in its ID value, in the period its runs are given and in
+what that period needs (run ``bench-30``), and it is locked before any
+retiming lands. Tests that the retiming calls for go into a bench of their
+own until the main bench is locked again after release 3.0.
+
+The work runs in two parts. The first, which this section records, holds
+the timing study of the 2.0 layouts at 6.25 ns, the retiming plan, the
+area estimate, the testbench at 6.25 ns and the ID. Its RTL is that of
+release 2.0 with the new ID. The second part lands the retimed RTL, lays
+out both levels at 6.25 ns, fixes the outline at its RTL freeze, and
+closes, signs off and releases 3.0.
+
+15.2 Figures at 6.25 ns
+-----------------------
+
+Every figure that this document and the interface datasheet derive from
+the core period is restated below. The estimates are marked, and the
+testbench figures are those of the 2.0 RTL with the 3.0 ID.
+
+.. table:: Figures derived from the core period
+
+   =========================================== ============== ============== ==================
+   Figure                                      7.142 ns       6.25 ns        Source
+   =========================================== ============== ============== ==================
+   block throughput, four channels             560 MS/s       640 MS/s       one sample a
+                                                                             partition a cycle
+   throughput on the workload run (goal)       560.1 MS/s     640.0 MS/s     ``bench-30``
+                                               (554.4)        (633.6)
+   core register access bound, 19 TC + 4 TA    215.7 ns       198.75 ns      interface
+                                                                             datasheet, 7.1
+   longest core register access built          200.0 ns       160.0 ns       ``bench-30``
+   first access after an APB reset,            395.7 ns       366.25 ns      interface
+   33 TC + 8 TA                                                              datasheet, 7.1
+   longest first access after an APB reset     260.0 ns       220.0 ns       ``bench-30``
+   built
+   segment buffer, 1,024 samples at full rate  183 ns         160 ns         Section 7
+   SRAM read path at a 0.6 ns lead, 0.15 ns    1.70 ns        0.82 ns        Section 5
+   setup
+   full-load power                             183.25 mW      about 210 mW,  Section 11
+                                                              estimate
+   static drop, partition and top              0.038% and     about 0.043%   Section 10
+                                               0.541%         and 0.62%,
+                                                              estimate
+   =========================================== ============== ============== ==================
+
+The input stream has 6.25 - 2.9 - 0.215 = 3.135 ns from its pins to the
+scheduler's input register, and the output stream 6.25 - 3.6 - 0.215 =
+2.435 ns from the output register to its pins. The ready signals have the
+same. ``s_axis_tready`` must leave within 3.135 ns of the clock, and
+``m_axis_tready`` must reach every register that it enables within
+2.435 ns.
+
+15.3 Timing study of the 2.0 layouts
+------------------------------------
+
+The final databases of release 2.0 were timed at 6.25 ns at each level
+and flat, at the slow and fast corners, in func, mbist, shift and capture,
+with the uncertainties of Section 2 and 5% OCV (run ``speed-1``). The same
+loading reproduces the 2.0 sign-off slack at 7.142 ns within 2 ps. The
+mbist constraints equal those of func, and so do its figures. The
+results are listed below.
+
+.. table:: Release 2.0 layouts at 6.25 ns, slow corner, func (ns)
+
+   ========= ============ ========= ============ ========== ===============
+   Level     Setup        TNS       Failing      Hold, fast Recovery
+                                    endpoints               (failing)
+   ========= ============ ========= ============ ========== ===============
+   partition -0.421       -8.612    61           +0.022     +0.102 (0)
+   top       -0.580       -41.548   212          +0.056     +1.862 (0)
+   flat      -0.580       -78.650   463          +0.022     -0.130 (21)
+   ========= ============ ========= ============ ========== ===============
+
+Shift and capture keep at least 21.886 ns of setup, setup at the fast
+corner at least 1.427 ns, and no hold check fails in any mode. The
+failing endpoints fall into the groups below, named by unit and pipeline
+stage. The partition's groups fail alike in all four copies.
+
+.. table:: Failing groups at 6.25 ns
+
+   ==================================== ====== ===== ======== ======== ==============================
+   Group                                Level  Ends  WNS (ns) Logic    Worst path from
+                                                              cells
+   ==================================== ====== ===== ======== ======== ==============================
+   merge output register                top    55    -0.580   20       ``u_merge.last_grant``
+   partition 3 SRAM wrappers' BIST      flat   16    -0.561   1        ``u_mbist`` broadcast
+   registers (address, write, read)
+   register read response               top    46    -0.560   10       partition ``cfg_ack``
+   top clock gate enables               top    9     -0.443   6        ``u_scheduler.credit``
+   FIR multiplier (stage 2)             both   35    -0.421   26 to 29 ``u_fir.history``,
+                                                                       ``current_tap``
+   scheduler wake count                 top    3     -0.406   2        ``transit_valid``
+   partition 3 coefficient command      flat   13    -0.373   1        ``u_regs.cfg_select``
+   output FIFO write (SRAM A_DIN), tag  top    56    -0.310   15 to 19 ``u_merge.last_grant``
+   rows, prefetch, TLAST
+   scheduler channel register           top    16    -0.297   9 to 13  partition ``seg_ready``
+   FIR last adder (stage 5)             both   3     -0.210   29       ``u_fir.group_total``
+   skew filter (stage 3)                both   15    -0.186   34       ``u_correction.skew_pair``
+   register access wake                 top    4     -0.170   9        partition ``busy``
+   ``s_axis_tready``                    top    1     -0.128   5        ``u_scheduler.credit``
+   resets into partition 3              top    2     -0.129   1        reset synchronizers
+   ``m_axis_tready``                    top    5     -0.089   8        port
+   skew filter (stage 2), FIR adder     both   8     -0.079   21 to 32 partition registers
+   (stage 4), credit count
+   ==================================== ====== ===== ======== ======== ==============================
+
+Every partition path runs through 21 to 34 logic cells, mostly of the
+smallest drive, because the 2.0 layout downsized every cell with 0.5 ns
+of slack at 7.142 ns. At the top, the merge's round-robin grant sets every
+failing path of its output register, FIFO writes, tag rows and prefetch,
+and the BIST broadcast, coefficient command and resets into partition 3
+are wire across the band with one logic cell or none.
+
+The narrow paths of the plan gave the following figures.
+
+* ``s_axis_tready`` leaves 3.263 ns after the clock at the top and
+  3.281 ns flat, against 3.135 ns. It is combinational from 18 registers
+  of the scheduler through five logic cells, three buffers and a hold
+  delay cell.
+* ``m_axis_tready`` reaches 124 endpoints, 79 flops and 45 clock gate
+  enables, and its worst path needs 1.776 ns of the 2.435 ns, less the
+  0.286 ns by which its capturing register is clocked early.
+* The partition SRAMs' read paths keep 0.618 to 0.676 ns, and the output
+  buffers' only 0.037 and 0.122 ns. All leads lie between 0.494 and
+  0.689 ns.
+* Every path from the top into the root gates' enable registers passes,
+  the least by 0.148 ns into partition 3 through ``cfg_req``.
+* The asynchronous clears fail recovery flat at 21 flops in partition 3,
+  by 0.130 ns from the core reset into SRAM wrappers' BIST registers and
+  by 0.061 ns from the functional reset into spare flops. The stream
+  handshake registers that BIST entry clears keep at least 2.456 ns of
+  recovery and 0.457 ns of removal.
+* Hold at the fast corner keeps +0.022 ns in the partition and flat and
+  +0.056 ns at the top, the same as at 7.142 ns.
+
+15.4 Retiming plan
+------------------
+
+The plan keeps every register in its stage and adds no stage on any path
+from an input port to an output port or inside a handshake or credit loop.
+Every port register stays at its edge, and every SRAM's read data still
+goes straight into a register. It rests on three runs. The timing study
+of the 2.0 layouts (run ``speed-1``) names the failing groups. Layouts of
+the unchanged RTL at 6.25 ns (run ``area-1``) show which of them sizing
+and repair close. A trial of the top's changes in a build copy (run
+``retime-1``) gives their slack, flops and area, each change shown
+cycle-exact with release 2.0 by the port comparison under every testbench
+run.
+
+The partition needs no retiming. Laid out at 6.25 ns, its worst path
+keeps +0.471 ns at global route and +0.476 ns on the extracted 2-row
+trial, the FIR multiplier stage as before. The paths of release 2.0 fail
+because its area recovery downsized them for 7.142 ns, and the repair at
+6.25 ns sizes them up again for 1,390 um2. At the top, four changes take
+the arbitration and the ready signals off their paths. The plan for each
+failing group is given below.
+
+.. table:: Retiming plan by failing group
+
+   ==================================== ====================================== =============== ====== ===========
+   Group                                Change                                 Expected slack  Flops  Area (um2)
+                                                                               (ns, run)
+   ==================================== ====================================== =============== ====== ===========
+   merge output register, output FIFO   the one-hot grant, its found flag and  +0.774, FIFO    +7     +602
+   write, tag rows, prefetch, TLAST     index are registered, taken from the   write +1.292
+                                        next state of ``beat_valid`` and       (``retime-1``)
+                                        ``last_grant``, so the beat select
+                                        starts at flops
+   ``m_axis_tready``                    the next output beat and both outcomes +0.412, +0.167  0      +102
+                                        of the prefetch queue are worked out   over three
+                                        from flops, and the port only picks    seeds
+                                        between them: 21 endpoints instead of  (``retime-1``)
+                                        124
+   ``s_axis_tready``                    driven by a flop whose input is the    +2.067          0      +112
+                                        ready term of the input register's     (``retime-1``)
+                                        next state, in place of the ``active``
+                                        flop
+   register read response               the capture's source is taken from     +0.808          0      +517
+                                        ``cfg_req``, so ``cfg_ack`` only       (``retime-1``)
+                                        enables it
+   FIR multiplier (stage 2), FIR        none: repair at 6.25 ns sizes the      +0.471 at       0      +1,390 in
+   adders (stages 4 and 5), skew        cells that 2.0 downsized               global route,          all
+   filter (stages 2 and 3), credit                                             +0.476          
+   count                                                                       extracted
+                                                                               (``area-1``)
+   BIST broadcast, coefficient command  none: repeaters sized for 6.25 ns on   +0.079 at       0      in the
+   and resets into the partitions       the band, the reset tree buffered to   global route,          top's
+                                        the partition's pin budget             seed 1                 sizing
+                                                                               (``retime-1``)
+   top clock gate enables, scheduler    none: sizing and placement at 6.25 ns  none failing    0      in the
+   wake count and channel registers,                                           (``area-1``,           top's
+   register access wake                                                        ``retime-1``)          sizing
+   ==================================== ====================================== =============== ====== ===========
+
+Slack figures are the layout flow's own at the slow corner, on the
+placement seed of run ``area-1`` unless stated. Across three seeds the
+top's worst path moved by about 0.3 ns, and the four changed groups rose
+from -0.086 ns at worst unchanged to +0.167 ns with the changes. The top
+gains 7 flops and 1,333 um2 of synthesized area, 0.29%, and the partition
+no flop. The four changes, with their cycle-exact proof and sequential
+equivalence where the tool can make it, are the RTL of the second part.
+
+The ready signals' loads are cut as follows. ``s_axis_tready`` becomes a
+register output and keeps about 2 ns of its 3.135 ns. ``m_axis_tready``
+reaches only the output valid, the prefetch head, tail and count, the four
+credit return flops and one enable net of the output register's clock
+gates, 12 flops and 9 gate enables, where it reached 79 flops and 45 gate
+enables. The enables are checked at the gates' clock
+pins, about 0.57 ns ahead of the flops, and the trial keeps +0.167 ns on
+its worst seed. One clock gate for the whole output register would cut
+the load further and was not tried.
+
+The SRAM leads are aimed at the upper half of the 0.4 to 0.8 ns window,
+between 0.6 and 0.76 ns. The output buffers' read paths keep only 0.037
+and 0.122 ns at the 2.0 leads of 0.574 to 0.689 and 0.494 to 0.611 ns
+(run ``speed-1``), and each 0.1 ns of lead adds 0.1 ns to them. Their
+address and write data paths come from the registered grant after change
+1 and gain what the lead takes.
+
+Three kinds of path are met by the layout rather than by the RTL. The
+command bus and BIST broadcast into the farthest partition carry one logic
+cell or none over about 3 mm of the band. A register on the way would be
+a new stage, and in BIST mode it would move ``mbist_done`` by a cycle, so
+these paths are met by repeaters. Their best estimate is +0.079 ns at
+global route, the top's worst path after the trial. The clears of
+partition 3, which fail recovery flat by 0.130 ns on the 2.0 layout, are
+met by buffering the reset tree to the partition's pin budget and are
+checked flat. The top's clock gate enables from the scheduler are checked
+0.57 ns ahead of their registers and pass after repair. No path is
+expected to miss within the stages, and the flat run of the second part
+decides the three kinds above.
+
+15.5 Area and outline
+---------------------
+
+Both levels were synthesized and laid out from the tree's RTL at 6.25 ns,
+the partition through global route and its area recovery step, the top
+through routing on the views of the 2.0 partition (run ``area-1``). No
+endpoint failed after repair at either level. The partition's worst
+slack at global route was +0.471 ns (FIR stage 2) and the top's +0.234 ns
+at the tree (``m_axis_tready`` into the output register).
+
+.. table:: Area at 6.25 ns against release 2.0 at 7.142 ns (um2)
+
+   ================================ ============ ============ ========
+   Checkpoint                       2.0          Tree at      Growth
+                                                 6.25 ns
+   ================================ ============ ============ ========
+   partition at global route, with  593,759      595,149      +1,390
+   SRAMs
+   top band after the clock tree    408,804      411,555      +2,751
+   ================================ ============ ============ ========
+
+The growth is small, because the synthesis and the repair at 6.25 ns size
+up only the paths that need it. The area recovery of release 2.0 still
+finds 3,112 um2 to recover at 6.25 ns, against 3,351 um2 in 2.0. On the
+2.0 outline the partition still needs 56.104% with all 32 spare groups, so
+the outline of release 2.0 does not hold.
+
+Trial outlines, each laid out through the area recovery, gave the rows
+below.
+
+.. table:: Trial partition outlines at 6.25 ns (run ``area-1``)
+
+   ===== ============ ================ =========== ============== ============
+   Rows  Downsizing   Height (um)      Spare       Utilization    Setup, hold
+   added                               groups                     (ns)
+   ===== ============ ================ =========== ============== ============
+   0     yes          1,330.56         24, short   stopped
+   1     yes          1,334.34         29          55.943%        +0.476,
+                                                                  +0.054
+   2     yes          1,338.12         32          55.950%        +0.476,
+                                                                  +0.049
+   3     no           1,341.90         31          55.947%        +0.534,
+                                                                  +0.066
+   4     no           1,345.68         32          55.813%        +0.583,
+                                                                  +0.042
+   ===== ============ ================ =========== ============== ============
+
+The estimated outline is therefore 2 rows (7.56 um) above release 2.0, a
+partition of 800.16 x 1,338.12 um (1,070,710 um2) with the area recovery
+of release 2.0, and 4 rows (15.12 um) without it. That is well below the
+17 rows (64.26 um) of the die-area ceiling. The top grows by the same
+height, to 3,360.48 x 1,682.10 um (5,652,663 um2), and a top laid out on
+the 2-row partition met timing through routing. The 2-row outline keeps
+no area in hand: it fits at 55.950% exactly, with the tie merging and
+downsizing of release 2.0.
+
+The retiming plan of Section 15.4 moves no partition register, so the
+partition's estimate stands. One scan flop with reset takes 63.504 um2,
+so each 26 flops of the partition would cost about one row more, and the
+ceiling is reached at about 416 more flops. The top's changes move the
+band's utilization by well under a point.
+
+15.6 Scan
+---------
+
+Release 3.0 keeps the scan protocol of the interface datasheet, Section 11:
+the ports, the phases, the tester clock and the rules of Section 12.1.
+Registers that move change the number of flops in each chain, so the chain
+lengths, the chain order, the masked flops and the test time are restated
+from the 3.0 netlist, and a tester program of release 2.0 does not fit a
+3.0 part. The shift and capture simulations and the floorplan and scan
+check run on the 3.0 netlists.
+
+15.7 Equivalence of the retiming
+--------------------------------
+
+The 3.0 RTL is checked against the 2.0 RTL, read from commit 1822ed1 with
+its ID constant set to 0x4551_0300 in a build copy. Units whose registers
+did not move are proved by the equivalence tool, as for the fold of
+release 2.0. For units whose registers moved, a sequential proof is made
+where the tool can make one. Every testbench run is also simulated on both
+RTLs with every top-level port compared cycle for cycle (``make
+compare-ports``). The target reads the 2.0 RTL from the repository's
+history and fails when it cannot. It runs in continuous integration on
+every landing and in the release run, and its runs are recorded (run
+``compare-1`` on the RTL of the first part, where the two must agree).
+What rests on simulation alone is listed with the release.
