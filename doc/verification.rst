@@ -20,9 +20,11 @@ SRAMs and the antennas of nets that cross the partition edge. Each script has
 a make target, prints its figures and ends with a PASS or FAIL line. A script
 that cannot run (a missing netlist, report, parasitics file or tool) fails.
 
-``make check-scripts`` runs all twelve, continues past a failure and fails
-if any of them failed. A twelfth check, the timing comparison of the plain
-hand-off constraints, runs inside ``make handoff`` (Section 3.11).
+``make check-scripts`` runs thirteen checks, since the lead and antenna
+scripts run at each level, continues past a failure and fails if any of
+them failed. A further check, the timing comparison of the plain hand-off
+constraints, runs inside ``make handoff`` (Section 3.11). The scripts of
+the 160 MHz grade are described in Section 9.
 
 2 Inputs
 ========
@@ -895,3 +897,63 @@ partition and on the changed layers and Metal5 of the top, where it took
    the partition's 1.2 GDS given as both files               the two layouts are equal on every layer
    the top's ECO GDS given as the partition's                top cells differ
    ========================================================= =================================================
+
+9 Release 3.0 checks
+====================
+
+Three scripts serve the 160 MHz grade. None of them is part of ``make
+check-scripts``, which judges final layouts, and each was seen to fail on
+the bad inputs that its run record lists.
+
+9.1 Port comparison
+-------------------
+
+``make compare-ports`` reads the RTL files of ``designs/urial_eq.json``
+from commit 1822ed1 with git, sets the ID constant of the copy of
+``eq_apb_regs.v`` to 0x4551_0300, and simulates every testbench run on
+that copy and on the tree's RTL with the same arguments. A monitor bound
+to ``urial_eq`` (``tests/port_trace.sv``) writes all 31 ports, 286 bits,
+just before each rising edge of ``core_clk`` and ``apb_clk``. A run passes
+only if both simulations end with a passing testbench within the time-out,
+both traces hold edges, and every edge is in both traces with equal
+values. The target fails if git cannot read the commit, if the ID text is
+not found exactly once, or if a run listed in the design file was not
+simulated. It runs in continuous integration, so a clone without the
+commit fails it.
+
+On the RTL of the first part all 12 runs agreed on 252,955 core and 79,050
+APB edges in 22 to 36 s (run ``compare-1``). A copy whose
+``m_axis_tdata`` was one cycle late failed 11 runs, the idle run having no
+output beat, and a missing commit, an ID left at 0x4551_0200, an ID text
+that is not there and a time-out of 1 s each failed. Unknown values are
+compared as text, so an unknown equals an unknown, and only ports at
+rising edges are compared. In run ``retime-1`` the comparison also failed
+on four wrong copies of the trial's changes (a late grant, a prefetch tail
+that steps on every push, a late ready and a read response from the wrong
+source).
+
+9.2 Timing study
+----------------
+
+``make speed-study SPEED_BUILD=FOLDER`` times the final databases of a
+build folder with the tree's constraints, each level and the flat block in
+func, mbist, shift and capture at the slow and fast corners, one router
+session a level, mode and corner. It groups the failing setup endpoints
+by unit and register group and prints each group's worst path with its
+cells and skew. It reports the SRAM paths with their leads, the port
+groups and ready signals, the paths into the root gates' enable
+registers, recovery and removal by clear source, and fast-corner hold. It
+fails on a missing netlist, parasitics file or view, on an unparsed record
+or path report, and on a session that fails. In run ``speed-1`` it timed
+the 2.0 layouts at 6.25 ns in 55 s, and reproduced their sign-off slack
+at 7.142 ns within 2 ps. It failed on a missing partition SPEF, a records
+file cut in half and a truncated path report.
+
+9.3 Outline rows
+----------------
+
+``scripts/outline_rows.py`` reads the partition's cell area from a layout
+report and the outline from the flow settings, and gives the least number
+of added rows at which the partition fits at 55.95% with all 32 spare
+groups. It exits 1 above the ceiling of 17 rows and fails on a report
+without a cell area line (run ``area-1``).
