@@ -255,11 +255,11 @@ estimate of about 0.62% and the access bound after an APB reset
                                                                                                            the 3.0 netlists (open)
    R27  ``m_axis_tready`` has 2.435 ns to reach    minor    the specification budgets both ready signals,  run ``speed-1``, which reports
         the merge's pop logic, ``s_axis_tready``            aims the SRAM leads at the upper half of the   each of them at 6.25 ns on
-        3.135 ns to leave, the SRAM read path               window and names the enable and clear paths    the 2.0 layouts; the sign-off
-        about 0.1 ns at a 0.4 ns lead, the root                                                            and flat runs of the second
-        gate's enable register loses the                                                                   part (open)
-        partition's insertion delay, and the
-        handshakes fall at BIST entry through
-        asynchronous clears that default timing
+        3.135 ns to leave, the SRAM read path               window and names the enable and clear paths    the 2.0 layouts; run
+        about 0.1 ns at a 0.4 ns lead, the root                                                            ``retime-1``, which cuts both
+        gate's enable register loses the                                                                   ready signals' loads in a
+        partition's insertion delay, and the                                                               trial; the sign-off and flat
+        handshakes fall at BIST entry through                                                              runs of the second part
+        asynchronous clears that default timing                                                            (open)
         does not check
    ==== ========================================== ======== ============================================== ==============================
