@@ -258,8 +258,8 @@ estimate of about 0.62% and the access bound after an APB reset
         3.135 ns to leave, the SRAM read path               window and names the enable and clear paths    the 2.0 layouts; run
         about 0.1 ns at a 0.4 ns lead, the root                                                            ``retime-1``, which cuts both
         gate's enable register loses the                                                                   ready signals' loads in a
-        partition's insertion delay, and the                                                               trial; the sign-off and flat
-        handshakes fall at BIST entry through                                                              runs of the second part
-        asynchronous clears that default timing                                                            (open)
-        does not check
+        partition's insertion delay, and the                                                               trial; run ``speed-2``, the
+        handshakes fall at BIST entry through                                                              trial timed flat; the sign-off
+        asynchronous clears that default timing                                                            and flat runs of the second
+        does not check                                                                                     part (open)
    ==== ========================================== ======== ============================================== ==============================

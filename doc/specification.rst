@@ -908,8 +908,46 @@ partition 3, which fail recovery flat by 0.130 ns on the 2.0 layout, are
 met by buffering the reset tree to the partition's pin budget and are
 checked flat. The top's clock gate enables from the scheduler are checked
 0.57 ns ahead of their registers and pass after repair. No path is
-expected to miss within the stages, and the flat run of the second part
-decides the three kinds above.
+expected to miss within the stages.
+
+The plan was laid out as a trial through final at both levels, the top's
+four changes in a build copy on the 2-row partition, and timed flat with
+extracted parasitics (run ``speed-2``). No endpoint failed at either level
+or flat, in any mode, at either corner. The results are listed below
+beside those of the 2.0 layouts.
+
+.. table:: Trial of the plan at 6.25 ns, flat, against release 2.0 (ns)
+
+   ============================================ ============= =============
+   Figure                                       2.0 layouts   Trial of the
+                                                (``speed-1``) plan
+                                                              (``speed-2``)
+   ============================================ ============= =============
+   setup, slow corner                           -0.580        +0.387
+   failing endpoints                            463           0
+   hold, fast corner                            +0.022        +0.018
+   recovery, slow corner                        -0.130        +0.623
+   ``s_axis_tready``                            -0.146        +1.112
+   ``m_axis_tready``                            -0.076        +0.387
+   command bus into partition 3                 -0.373        +0.456
+   BIST broadcast into partition 3              -0.561        +1.163
+   partition 3 clears, recovery                 -0.130        +0.768
+   top clock gate enables                       -0.443        +0.582
+   output buffers' read paths                   +0.037,       +0.610,
+                                                +0.122        +0.685
+   ============================================ ============= =============
+
+Two items of the plan were not met by the trial. The flat clock balance
+failed on partition 2, whose flops arrived 0.160 ns before the top's
+registers at the slow corner. The tree builder put its clock pin on a
+tap whose estimated wire was 0.19 ns off the extracted one, and the
+delay cell sizes on that tap land 0.141 ns early or 0.177 ns late. Two
+more placement seeds balanced within 0.049 and 0.080 ns, and one of them
+missed flat hold by 1 ps into the new ``s_axis_tready`` register. The
+SRAM leads lay between 0.534 and 0.694 ns, inside the window, but only
+the segment buffers' least leads reached the aim of 0.6 ns. The second part needs
+a finer balance step at the partition pins than one delay cell on a
+fixed tap, and a lead target raised at both levels.
 
 15.5 Area and outline
 ---------------------
