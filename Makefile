@@ -103,7 +103,9 @@ include scripts/masks.mk
 SIGNOFF_ARGS ?=
 export SIGNOFF_ARGS
 
+# The port comparison with release 2.0 runs first, since it needs no layout
 signoff:
+	$(MAKE) compare-ports
 	$(MAKE) gds-eq_channel spef-eq_channel
 	env -u URIAL_CHANNEL_DB $(MAKE) abstract-eq_channel
 	env -u URIAL_CHANNEL_DB $(MAKE) gds-urial_eq
