@@ -37,6 +37,7 @@ module eq_merge (
     reg  [3:0]  beat_valid;
     reg  [63:0] beat_data [0:3];
     reg  [3:0]  beat_last;
+    wire [3:0]  beat_done;
     wire [3:0]  grant;
 
     genvar c;
@@ -106,6 +107,8 @@ module eq_merge (
                 end
             end
 
+            assign beat_done[c] = far_valid & (slot == 2'd3);
+
             always @(posedge clk) begin
                 if (far_valid & (slot == 2'd0)) begin
                     slot_data[15:0] <= far_data;
@@ -130,17 +133,27 @@ module eq_merge (
     reg [3:0] grant_onehot;
     reg       grant_found;
     reg [1:0] grant_index;
+
+    // The grant is registered. Its flops take the round-robin choice over
+    // the next state of beat_valid and last_grant, so they always equal the
+    // choice over the present state and the beat select starts from flops.
+    wire [3:0] beat_valid_next = beat_done | (beat_valid & ~grant_onehot);
+    wire [1:0] last_grant_next = grant_found ? grant_index : last_grant;
+
+    reg [3:0] next_onehot;
+    reg       next_found;
+    reg [1:0] next_index;
     integer   k;
 
     always @(*) begin
-        grant_onehot = 4'b0000;
-        grant_found  = 1'b0;
-        grant_index  = 2'd0;
+        next_onehot = 4'b0000;
+        next_found  = 1'b0;
+        next_index  = 2'd0;
         for (k = 1; k <= 4; k = k + 1) begin
-            if (~grant_found & beat_valid[last_grant + k[1:0]]) begin
-                grant_found                       = 1'b1;
-                grant_index                       = last_grant + k[1:0];
-                grant_onehot[last_grant + k[1:0]] = 1'b1;
+            if (~next_found & beat_valid_next[last_grant_next + k[1:0]]) begin
+                next_found                            = 1'b1;
+                next_index                            = last_grant_next + k[1:0];
+                next_onehot[last_grant_next + k[1:0]] = 1'b1;
             end
         end
     end
@@ -149,9 +162,15 @@ module eq_merge (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            last_grant <= 2'd3;
-        end else if (grant_found) begin
-            last_grant <= grant_index;
+            last_grant   <= 2'd3;
+            grant_onehot <= 4'b0000;
+            grant_found  <= 1'b0;
+            grant_index  <= 2'd0;
+        end else begin
+            last_grant   <= last_grant_next;
+            grant_onehot <= next_onehot;
+            grant_found  <= next_found;
+            grant_index  <= next_index;
         end
     end
 
