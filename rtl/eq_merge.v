@@ -320,11 +320,22 @@ module eq_merge (
     wire [63:0] push_data = bypass ? new_data : bank_rdata[read_pipe_bank[1]];
     wire [2:0]  push_tag  = bypass ? new_tag : read_tag_late;
 
-    wire pop           = m_axis_tvalid & m_axis_tready;
-    wire output_free   = ~m_axis_tvalid | pop;
-    wire from_prefetch = output_free & (prefetch_count != 3'd0);
-    wire push_output   = push & output_free & (prefetch_count == 3'd0);
-    wire push_prefetch = push & ~push_output;
+    // The next output beat and the queue's two outcomes are worked out from
+    // flops alone, and m_axis_tready only picks between them. A push that
+    // goes straight to the output also writes the entry at the tail, which
+    // is free then, because the queue is empty.
+    wire        pop            = m_axis_tvalid & m_axis_tready;
+    wire        output_free    = ~m_axis_tvalid | m_axis_tready;
+    wire        prefetch_held  = (prefetch_count != 3'd0);
+    wire        output_load    = prefetch_held | push;
+    wire [63:0] output_data    = prefetch_held ? prefetch_data[prefetch_head] : push_data;
+    wire [2:0]  output_tag     = prefetch_held ? prefetch_tag[prefetch_head] : push_tag;
+
+    wire [1:0]  tail_if_free   = prefetch_tail + {1'b0, push & prefetch_held};
+    wire [1:0]  tail_if_held   = prefetch_tail + {1'b0, push};
+    wire [2:0]  count_if_free  = prefetch_count + {2'b00, push & prefetch_held} - {2'b00, prefetch_held};
+    wire [2:0]  count_if_held  = prefetch_count + {2'b00, push};
+    wire [1:0]  head_if_free   = prefetch_head + {1'b0, prefetch_held};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -335,35 +346,27 @@ module eq_merge (
             prefetch_head  <= 2'd0;
             prefetch_tail  <= 2'd0;
         end else begin
-            if (from_prefetch) begin
-                m_axis_tvalid <= 1'b1;
-                m_axis_tlast  <= prefetch_tag[prefetch_head][2];
-                m_axis_tdest  <= prefetch_tag[prefetch_head][1:0];
-            end else if (push_output) begin
-                m_axis_tvalid <= 1'b1;
-                m_axis_tlast  <= push_tag[2];
-                m_axis_tdest  <= push_tag[1:0];
-            end else if (pop) begin
-                m_axis_tvalid <= 1'b0;
+            if (output_free) begin
+                m_axis_tvalid  <= output_load;
+                prefetch_head  <= head_if_free;
+                prefetch_tail  <= tail_if_free;
+                prefetch_count <= count_if_free;
+            end else begin
+                prefetch_tail  <= tail_if_held;
+                prefetch_count <= count_if_held;
             end
-
-            if (from_prefetch) begin
-                prefetch_head <= prefetch_head + 2'd1;
+            if (output_free & output_load) begin
+                m_axis_tlast <= output_tag[2];
+                m_axis_tdest <= output_tag[1:0];
             end
-            if (push_prefetch) begin
-                prefetch_tail <= prefetch_tail + 2'd1;
-            end
-            prefetch_count <= prefetch_count + {2'b00, push_prefetch} - {2'b00, from_prefetch};
         end
     end
 
     always @(posedge clk) begin
-        if (from_prefetch) begin
-            m_axis_tdata <= prefetch_data[prefetch_head];
-        end else if (push_output) begin
-            m_axis_tdata <= push_data;
+        if (output_free & output_load) begin
+            m_axis_tdata <= output_data;
         end
-        if (push_prefetch) begin
+        if (push) begin
             prefetch_data[prefetch_tail] <= push_data;
             prefetch_tag[prefetch_tail]  <= push_tag;
         end
