@@ -38,7 +38,6 @@ module eq_scheduler (
     // ----------------------------------------------------------------------
     // Input register
     // ----------------------------------------------------------------------
-    reg        active;
     reg        input_valid;
     reg [63:0] input_data;
     reg        input_last;
@@ -47,18 +46,24 @@ module eq_scheduler (
     reg        input_enable;
     reg [4:0]  input_range;
 
+    reg  input_ready;
+    wire input_ready_next;
     wire dispatch;
 
-    assign s_axis_tready = active & (~input_valid | dispatch);
+    // s_axis_tready comes from a flop. Its input is the ready term of the
+    // input register's next state, so it equals the term of the present
+    // state on every cycle. Its reset to 0 holds the port low until the
+    // first edge after reset, as the active flop did.
+    assign s_axis_tready = input_ready;
 
-    wire accept = s_axis_tvalid & s_axis_tready;
+    wire accept = s_axis_tvalid & input_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active      <= 1'b0;
             input_valid <= 1'b0;
+            input_ready <= 1'b0;
         end else begin
-            active <= 1'b1;
+            input_ready <= input_ready_next;
             if (accept) begin
                 input_valid <= 1'b1;
             end else if (dispatch) begin
@@ -110,6 +115,11 @@ module eq_scheduler (
 
     wire [3:0] credit_return;
 
+    // A beat for channel c would leave next cycle, once accepted (enable
+    // from ch_enable) or still held (enable from input_enable)
+    wire [3:0] lane_leaves_new;
+    wire [3:0] lane_leaves_held;
+
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_state
@@ -140,15 +150,31 @@ module eq_scheduler (
             end
 
             // Credits for the transit and channel registers
+            wire [1:0] credit_next = credit[c] - {1'b0, forward & (input_dest == c)} + {1'b0, credit_return[c]};
+
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     credit[c] <= 2'd2;
                 end else begin
-                    credit[c] <= credit[c] - {1'b0, forward & (input_dest == c)} + {1'b0, credit_return[c]};
+                    credit[c] <= credit_next;
                 end
             end
+
+            wire open_next     = here ? ~input_last : open[c];
+            wire dropping_next = (here & input_first) ? input_dropped : dropping[c];
+            wire credit_next_held = (credit_next != 2'd0);
+
+            assign lane_leaves_new[c]  = (open_next ? dropping_next : ~ch_enable[c]) | credit_next_held;
+            assign lane_leaves_held[c] = (open_next ? dropping_next : ~input_enable) | credit_next_held;
         end
     endgenerate
+
+    // Ready of the next cycle. A beat accepted now is held next cycle and
+    // leaves with its own channel's term. Otherwise the held beat, if it
+    // stays, decides.
+    wire input_stays      = input_valid & ~dispatch;
+    assign input_ready_next = accept ? lane_leaves_new[s_axis_tdest]
+                                     : (~input_stays | lane_leaves_held[input_dest]);
 
     // ----------------------------------------------------------------------
     // Transit and channel registers
