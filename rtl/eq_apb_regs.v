@@ -413,11 +413,15 @@ module eq_apb_regs (
         end
     end
 
+    // cfg_req holds the channel bit exactly while the access waits in
+    // CORE_CFG, and a register read is taken only in CORE_IDLE, so the
+    // source of the capture is known from flops and cfg_ack only enables it.
+    wire cfg_capture = |(cfg_req & cfg_ack);
+    wire cfg_pending = |cfg_req;
+
     always @(posedge core_clk) begin
-        if (take)
-            resp_data <= {32'd0, read_data};
-        else if (core_state == CORE_CFG && cfg_answer)
-            resp_data <= cfg_word;
+        if (take | cfg_capture)
+            resp_data <= cfg_pending ? cfg_word : {32'd0, read_data};
     end
 
     // Shared command bus. It is gated to 0 between accesses because the held
