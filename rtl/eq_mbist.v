@@ -9,6 +9,7 @@ module eq_mbist (
     input  wire        mbist_request,
 
     output reg         func_hold,
+    output wire        hold_entry,
     output reg         bist_wake,
     output wire        bist_active,
 
@@ -61,6 +62,9 @@ module eq_mbist (
     reg  [7:0] address;
 
     assign bist_active = mbist_request | func_hold;
+
+    // func_hold rises on the next edge
+    assign hold_entry = (state == STATE_IDLE) & mbist_request;
 
     // ======================================================================
     // March SS elements

@@ -7,6 +7,7 @@ module eq_merge (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        sram_rst_n,
+    input  wire        func_entry,
 
     input  wire [3:0]  smp_valid,
     input  wire [63:0] smp_data,
@@ -358,6 +359,11 @@ module eq_merge (
             if (output_free & output_load) begin
                 m_axis_tlast <= output_tag[2];
                 m_axis_tdest <= output_tag[1:0];
+            end
+            if (func_entry) begin
+                m_axis_tvalid <= 1'b0;
+                m_axis_tlast  <= 1'b0;
+                m_axis_tdest  <= 2'd0;
             end
         end
     end

@@ -6,6 +6,7 @@
 module eq_scheduler (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         func_entry,
 
     input  wire         s_axis_tvalid,
     output wire         s_axis_tready,
@@ -63,7 +64,7 @@ module eq_scheduler (
             input_valid <= 1'b0;
             input_ready <= 1'b0;
         end else begin
-            input_ready <= input_ready_next;
+            input_ready <= input_ready_next & ~func_entry;
             if (accept) begin
                 input_valid <= 1'b1;
             end else if (dispatch) begin

@@ -49,6 +49,8 @@ module urial_eq (
     wire func_reset_n;
     wire mbist_request;
     wire func_hold;
+    wire hold_entry;
+    wire func_entry;
 
     eq_reset_sync u_core_reset_sync (
         .clk        (core_clk),
@@ -82,6 +84,11 @@ module urial_eq (
         .test_rst_n (core_rst_n),
         .rst_n      (func_reset_n)
     );
+
+    // The stream handshakes fall at BIST entry through their D inputs, on
+    // the edge at which func_hold rises, because the clear above reaches
+    // them too late for the port budgets. The clear still holds them after.
+    assign func_entry = hold_entry & ~test_mode;
 
     // ----------------------------------------------------------------------
     // Nets between the units
@@ -156,6 +163,7 @@ module urial_eq (
     eq_scheduler u_scheduler (
         .clk           (core_clk),
         .rst_n         (func_reset_n),
+        .func_entry    (func_entry),
         .s_axis_tvalid (s_axis_tvalid),
         .s_axis_tready (s_axis_tready),
         .s_axis_tdata  (s_axis_tdata),
@@ -184,6 +192,7 @@ module urial_eq (
         .clk           (core_clk),
         .rst_n         (func_reset_n),
         .sram_rst_n    (core_reset_n),
+        .func_entry    (func_entry),
         .smp_valid     (smp_valid),
         .smp_data      (smp_data),
         .smp_last      (smp_last),
@@ -243,6 +252,7 @@ module urial_eq (
         .rst_n         (core_reset_n),
         .mbist_request (mbist_request),
         .func_hold     (func_hold),
+        .hold_entry    (hold_entry),
         .bist_wake     (bist_wake),
         .bist_active   (bist_active),
         .bist_mode     (bist_mode),
