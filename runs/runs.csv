@@ -54,3 +54,8 @@ speed-1,2026-12-21,both,study,-0.58,-78.65,0.02,,,,,release 2.0 layouts timed at
 area-1,2026-12-21,both,7_grt,0.18,0.00,0.04,1,,595149,22649,160 MHz grade area: partition to global route and top to route against the 2.0 partition at 6.25 ns; growth +1390 um2 at 7_grt and +2751 um2 at the top's tree; no endpoint fails; the ECO's downsizing recovers 3112 um2 but leaves 56.104% with 32 spare groups; trial outlines fit at 55.95% with 32 groups at +2 rows (downsizing) and +4 rows (none); below 17 rows
 retime-1,2026-12-21,urial_eq,7_grt,0.08,0.00,0.02,0,,412562,18611,retiming trial of the top in a build copy (not committed): registered merge grant (+7 flops); m_axis_tready steers 12 flops and 9 gate enables instead of 124 endpoints; s_axis_tready from a flop; read response enabled by cfg_ack alone; each step cycle-exact (12 port comparisons and bench pass); global route +0.079 ns on area-1 seed (area-1 +0.096) and +0.471/+0.344 on seeds 2 and 3 (unchanged RTL -0.086/+0.231); synthesis area +1333 um2; area and cells of the routed database
 speed-2,2026-12-21,both,study,0.39,0.00,0.02,,,,,trial layouts of the retiming plan (retime-1 RTL not committed; area-1 2-row partition) through final at both levels timed at 6.25 ns: no failing endpoint at any level or flat in any mode; flat setup +0.387 / hold +0.018 fast / recovery +0.623 (2.0: -0.580 at 463 / +0.022 / -0.130 at 21); command bus and BIST into u_chan3 +0.456 and +1.163; u_chan3 clears +0.768; top gate enables +0.582; s_axis_tready +1.112 and m_axis_tready +0.387 flat; flat check FAIL on balance (u_chan2 flops 0.160 ns early slow); seeds 2 and 3 balance within 0.080 and seed 3 fails the check by 0.001 ns of hold at input_ready
+compare-2,2026-12-21,urial_eq,compare,,,,,,,,port comparison with release 2.0 (1822ed1 with ID 0x4551_0300) on change 1 of the retiming plan (registered merge grant; f27617b): all 12 bench runs equal at all 31 ports on 252955 core_clk and 79050 apb_clk edges in 38 s
+compare-3,2026-12-21,urial_eq,compare,,,,,,,,port comparison with release 2.0 on change 2 (load of m_axis_tready cut to 21 endpoints; d92681e): all 12 bench runs equal at all 31 ports on 252955 core_clk and 79050 apb_clk edges in 45 s
+compare-4,2026-12-21,urial_eq,compare,,,,,,,,port comparison with release 2.0 on change 3 (s_axis_tready from the input_ready flop; 03ce4b9): all 12 bench runs equal at all 31 ports on 252955 core_clk and 79050 apb_clk edges in 37 s
+compare-5,2026-12-21,urial_eq,compare,,,,,,,,port comparison with release 2.0 on change 4 (read response enabled by cfg_ack alone; 9d40790): all 12 bench runs equal at all 31 ports on 252955 core_clk and 79050 apb_clk edges in 36 s; states that only the APB domain makes unreachable are not reached
+compare-6,2026-12-21,urial_eq,compare,,,,,,,,port comparison with release 2.0 on the synchronous fall of the stream handshakes at BIST entry (design review R28; 6c19157): all 12 bench runs equal at all 31 ports on 252955 core_clk and 79050 apb_clk edges in 37 s; zero-delay simulation cannot tell the synchronous fall from the asynchronous clear (compare-5 passes too)
