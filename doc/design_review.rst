@@ -235,11 +235,11 @@ estimate of about 0.62% and the access bound after an APB reset
         output FIFO and the output beat makes the           is released only with ``SIGNOFF PASS``. Every  and the tree's RTL under every
         latency run print 36. With the locked               testbench run is simulated on the 2.0 RTL      testbench run (``make
         bench's pending row the miss can be listed          (read from commit 1822ed1 with the 3.0 ID) and compare-ports``), a CI step,
-        and CI still passes, and a port comparison          on the tree's RTL, with every top-level port   run ``compare-1``; the
-        run only once would not see it                      compared cycle for cycle, by a make target     testbench at 6.25 ns in CI,
-                                                            that fails when it cannot read the 2.0 RTL.    run ``bench-30``
-                                                            New tests go into a bench of their own until
-                                                            the main bench is locked again after 3.0
+        and CI still passes, and a port comparison          on the tree's RTL, with every top-level port   runs ``compare-1`` and
+        run only once would not see it                      compared cycle for cycle, by a make target     ``compare-2`` to ``compare-6``
+                                                            that fails when it cannot read the 2.0 RTL.    on the landings of the second
+                                                            New tests go into a bench of their own until   part; the testbench at 6.25 ns
+                                                            the main bench is locked again after 3.0       in CI, run ``bench-30``
    R24  the outline rule at 56% keeps the 2.0      minor    the outline is kept only if the retimed        the area estimate at 55.95%,
         outline for 589,000 um2 of cells and SRAM,          partition fits at 55.95% with all 32 spare     run ``area-1``; the floorplan
         55.975%, which passes 56% and fails the             groups, and otherwise grows by whole rows to   check at the RTL freeze of
@@ -262,4 +262,70 @@ estimate of about 0.62% and the access bound after an APB reset
         handshakes fall at BIST entry through                                                              trial timed flat; the sign-off
         asynchronous clears that default timing                                                            and flat runs of the second
         does not check                                                                                     part (open)
+   ==== ========================================== ======== ============================================== ==============================
+
+8 Retiming plan review
+======================
+
+The retiming plan of the specification, Section 15.4, was read in the same
+way before the second part's RTL landed. One serious case and four minor
+cases were shown, each covered as listed below. R28 adds one change to the
+RTL, and the others restate figures or how the equivalence of a unit is
+judged. A cover marked open is still to come with the layouts of the
+second part. Each of the four changes was also worked through reset and
+the first cycle after it, two partitions finishing a beat in one cycle, a
+new beat arriving while the old one is granted, the prefetch queue at its
+fullest (three entries), the first cycle after BIST exit and after test
+mode, and an APB reset in mid-access. Each held cycle for cycle against
+release 2.0.
+
+.. table:: Retiming plan review
+
+   ==== ========================================== ======== ============================================== ==============================
+   No.  Failing case                               Severity Fix                                            Covered by
+   ==== ========================================== ======== ============================================== ==============================
+   R28  at the edge at which ``func_hold`` rises,  serious  the condition that sets ``func_hold`` (the     commit 6c19157, with every
+        ``input_ready`` and ``m_axis_tvalid`` are           BIST request in the idle state, masked by      port equal to release 2.0 in
+        cleared through the functional reset's              ``test_mode``) clears ``input_ready``,         run ``compare-6``; a flat
+        asynchronous clear and its buffer tree,             ``m_axis_tvalid``, ``m_axis_tlast`` and        timing report from the entry
+        about 3 ns later by run ``speed-1``'s               ``m_axis_tdest`` through their D inputs on     condition to both ports at
+        recovery slack. With clear-to-Q and the             that edge, a single-cycle timed path with no   both corners within the
+        output path the ports fall about 1.5 to             new stage. The asynchronous clear stays for    budgets (open); a gate-level
+        2 ns after their budgets of 3.135 and               resets. The README lists the exposure of       run with delays at the slow
+        2.435 ns, so a beat can be taken that the           release 2.0                                    corner of the bist and resets
+        block discards. No check times it, and the                                                         runs, with the ports sampled
+        port comparison has no delays. Release 2.0                                                         at the budget edges against
+        has the same exposure, with budgets                                                                the RTL (open)
+        0.892 ns wider
+   R29  the expected slacks of the retiming plan   minor    the column gives the figures with all four     the restated column,
+        (+2.067 ns for ``s_axis_tready``, +0.412            changes, and the flat figures of run           specification, Section 15.4;
+        for ``m_axis_tready``, +0.774 and +1.292            ``speed-2`` beside them                        the sign-off reports at
+        for the merge) are those that run                                                                  6.25 ns (open)
+        ``retime-1`` measured with one to three of
+        the four changes. With all four the same
+        run gives +1.177, +0.167, +0.597 and
+        +0.924 ns at global route on seed 1
+   R30  change 4 adds no flop but changes a        minor    units are classed by whether any next-state    the equivalence run
+        next-state function. With ``core_state``            function changed, not by their flop count.     ``equiv-30``, with
+        in CORE_CFG, ``cfg_req`` 0 and the                  ``eq_apb_regs`` rests on simulation, with a    ``eq_apb_regs`` seen to fail
+        selected ``cfg_ack`` 1, release 2.0 loads           targeted test of an access in CORE_CFG, an APB the one-to-one proof and
+        the partition's word into ``resp_data``             reset during it and an abort, and is listed as listed as resting on
+        and the retimed RTL holds it. Only the APB          such                                           simulation, and the targeted
+        domain keeps that state unreachable, which                                                         test (both open); run
+        a one-clock proof of ``eq_apb_regs`` with                                                          ``compare-5`` for the
+        matched registers cannot know, so the                                                              reachable states
+        proof fails or is claimed for a unit that
+        it does not cover
+   R31  the segment buffer's 1,024 samples are     minor    the figures are derived again where they are   the restated figures,
+        said to cover 160 ns of one channel                 given                                          specification, Sections 7 and
+        (183 ns at 7.142 ns). At one sample a                                                              15.2
+        cycle in one channel they take 6.4 us at
+        6.25 ns (7.31 us at 7.142 ns), and 1.6 us
+        even at the block's rate
+   R32  the SRAM read path margin at a 0.4 ns lead minor    the margin is given as 0.197 ns with its       the restated figures,
+        is given as 0.10 ns, but its terms, 6.25 +          terms, and the rule that read data goes        specification, Sections 5 and
+        0.4 - 1.05 x 5.57 - 0.215 - 0.39, give              straight into a register stays as a rule of    15.2; the SRAM read rows of
+        0.197 ns, and the rule that no logic                the design                                     the flat run at 6.25 ns (open)
+        stands between DOUT and its register is
+        drawn from the wrong figure
    ==== ========================================== ======== ============================================== ==============================
