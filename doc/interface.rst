@@ -401,12 +401,18 @@ up/down (w0); up (r0, r0, w0, r0, w1); up (r1, r1, w1, r1, w0); down (r0, r0,
 w0, r0, w1); down (r1, r1, w1, r1, w0); up/down (r0), with solid backgrounds.
 On the synchronized rise of ``mbist_en`` the block stops accepting input,
 discards all traffic in flight, holds its functional logic in reset and starts
-every partition's clock. As in a core reset, ``s_axis_tready`` and
-``m_axis_tvalid`` fall at once, even while a beat is offered or not yet taken. The run takes about 5,700 core cycles, then
-``mbist_done`` rises, with ``mbist_fail`` high if any memory failed. Both hold
-until ``mbist_en`` falls. The block then leaves BIST in its reset state with
-CTRL, RANGEn and the coefficients cleared or undefined. BIST_FAIL and the
-STATUS BIST bits keep the result until the next run or core reset.
+every partition's clock. ``s_axis_tready`` and ``m_axis_tvalid`` fall on the
+core clock edge at which the hold begins, even while a beat is offered or not
+yet taken, and ``m_axis_tlast`` and ``m_axis_tdest`` fall to 0 with them. They
+fall from flops and are timed as on any other edge, and they stay low until
+the block leaves BIST. A 2.0 part lowers them on the same edge through its
+functional reset, whose delay is not timed, so at the slow corner they can
+settle later than the output timing allows. The run takes about 5,700 core
+cycles, then ``mbist_done`` rises, with ``mbist_fail`` high if any memory
+failed. Both hold until ``mbist_en`` falls. The block then leaves BIST in its
+reset state with CTRL, RANGEn and the coefficients cleared or undefined.
+BIST_FAIL and the STATUS BIST bits keep the result until the next run or core
+reset.
 
 .. table:: BIST_FAIL bits
 
@@ -677,9 +683,8 @@ it, so all three read the same ID. In them a rounded value of -32768 or
 below gave -32768 (0x8000), out[n] = sat16(rhe(y[n] / 1024)).
 
 A bench or an equivalence check must take the RTL of the netlist's own
-release. The repository's reference model and testbench are those of
-release 3.0. Its RTL is that of release 2.0 with the ID of 3.0 until the
-retimed RTL of 3.0 replaces it, and it is not yet laid out. Releases 1.0 to
-2.0 were built from commits 32bacda, a764467, 5bcf9cf, 6538bfb and 1822ed1,
-and the sources of release 1.3 are those of release 1.2 with the patches
-that its commit holds in ``eco/``.
+release. The repository's reference model and testbench are those of release
+3.0. Its RTL is the retimed RTL of 3.0, which is not yet laid out. Releases
+1.0 to 2.0 were built from commits 32bacda, a764467, 5bcf9cf, 6538bfb and
+1822ed1, and the sources of release 1.3 are those of release 1.2 with the
+patches that its commit holds in ``eco/``.

@@ -22,8 +22,9 @@ core cycle, 640 MS/s for the block at 160 MHz.
 
 This document plans release 3.0, the 160 MHz grade of release 2.0, which
 runs at 140 MHz (560 MS/s). Section 15 gives the grade, the timing study of
-the 2.0 layouts at 6.25 ns, the retiming plan and the area estimate. Figures
-of the 2.0 layouts elsewhere in this document are marked as such.
+the 2.0 layouts at 6.25 ns, the retiming plan, the area estimate and the
+retimed RTL. Figures of the 2.0 layouts elsewhere in this document are
+marked as such.
 
 Ports, registers and the bit-exact behaviour are given in the Urial-EQ
 interface datasheet. This document holds the plan behind them and derives its
@@ -137,7 +138,9 @@ enable register is set. BIST forces every gate open through ``wake``, and
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. A third synchronizer makes the functional
 reset from the core reset and the BIST hold. With ``test_mode`` high all three
-are bypassed to the reset ports.
+are bypassed to the reset ports. The stream handshake flops also fall
+through their D inputs on the edge at which the BIST hold begins, so that
+the ports fall within their budgets (Section 15.8).
 
 .. table:: Resets
 
@@ -193,32 +196,35 @@ size.
 The macros set the clock. At the slow corner their clock-to-output is 5.13 to
 5.40 ns at the loads of these layouts and up to 5.57 ns at the edge of the
 Liberty tables, and their input hold 0.90 to 1.08 ns (0.34 to 0.41 ns at
-the fast corner). Read data is therefore captured by flops that stand at the
-macro's pins with no logic in front of them, and each SRAM clock pin leads
-the flops that face it by about 0.6 ns from its own branch of the tree. At
-6.25 ns the read path then has
+the fast corner). Read data is captured by flops that stand at the macro's
+pins with no logic in front of them, and each SRAM clock pin leads the flops
+that face it by about 0.6 ns from its own branch of the tree. At 6.25 ns the
+read path then has
 
     6.25 + 0.6 - 1.05 x 5.40 - 0.215 - 0.15 = 0.82 ns
 
-of slack at the slow corner with a 0.15 ns capture setup. A scan flop's
-setup of 0.39 ns and the tables' 5.57 ns at the window's lower edge leave
+of slack at the slow corner. The terms are the period, the lead, the
+clock-to-output with the late derate of 5%, the setup uncertainty and a
+0.15 ns capture setup. The worst case takes the lead at the window's lower
+edge, the tables' 5.57 ns and a scan flop's setup of 0.39 ns, and leaves
 
-    6.25 + 0.4 - 1.05 x 5.57 - 0.215 - 0.39 = 0.10 ns
+    6.25 + 0.4 - 1.05 x 5.57 - 0.215 - 0.39 = 0.197 ns
 
-so no logic fits between DOUT and its register, in mbist mode too, and the
-leads of release 3.0 are aimed at the upper half of the window. A flop
-launching into the macro changes its pin about 0.6 + 0.3 ns after the
-macro's edge, which covers most of the input hold. A_DLY is tied to 1 and A_BIST_CLK to the
+The leads of release 3.0 are therefore aimed at the upper half of the
+window. That read data goes straight into a register, in mbist mode too, is
+a rule of the design and does not rest on this margin. A flop launching into
+the macro changes its pin about 0.6 + 0.3 ns after the macro's edge, which
+covers most of the input hold. A_DLY is tied to 1 and A_BIST_CLK to the
 A_CLK net in each wrapper.
 
 The lead is held between 0.4 and 0.8 ns at the slow corner on the final
 extracted wires of each level, which is the 0.6 ns aim with 0.2 ns either
-side. Below 0.4 ns the read path loses its last 0.1 ns at 6.25 ns and the
-input hold loses its cover, and every nanosecond above the aim is taken from
-the paths that launch into the macro. Every SRAM clock pin is measured
-against every flop that faces it. From release 1.2 a tenth of the window is
-kept in hand, so every lead must lie between 0.44 and 0.76 ns. In the
-release 2.0 layouts the leads lie between 0.537 and 0.646 ns in the
+side. Below 0.4 ns the worst read path keeps less than its 0.197 ns at
+6.25 ns and the input hold loses its cover, and every nanosecond above the
+aim is taken from the paths that launch into the macro. Every SRAM clock pin
+is measured against every flop that faces it. From release 1.2 a tenth of
+the window is kept in hand, so every lead must lie between 0.44 and 0.76 ns.
+In the release 2.0 layouts the leads lie between 0.537 and 0.646 ns in the
 partition and between 0.494 and 0.689 ns at the top's output buffers (run
 ``scripts-7``).
 
@@ -277,10 +283,11 @@ it when the beat leaves ``m_axis``, so the FIFO can never overflow and the
 filters never stall. The FIFO's two single-port SRAMs hold even and odd beats,
 so one write and one read a cycle can be served with a small write skid.
 
-The segment buffer holds 1,024 samples (128 beats), which covers 160 ns of
-one channel's input at the full rate of 640 MS/s (183 ns at 560 MS/s).
-The descriptor queue holds 8 segments, so segments of 16 beats or more
-never stop on it.
+The segment buffer holds 1,024 samples (128 beats). Its partition reads one
+sample a cycle, so a full buffer lasts its channel 1,024 cycles, 6.4 us at
+6.25 ns (7.31 us at 7.142 ns). Even at the block's full rate of 640 MS/s the
+same samples take 1.6 us (1.83 us at 560 MS/s). The descriptor queue holds 8
+segments, so segments of 16 beats or more never stop on it.
 
 8 Arithmetic
 ============
@@ -684,12 +691,12 @@ what that period needs (run ``bench-30``), and it is locked before any
 retiming lands. Tests that the retiming calls for go into a bench of their
 own until the main bench is locked again after release 3.0.
 
-The work runs in two parts. The first, which this section records, holds
-the timing study of the 2.0 layouts at 6.25 ns, the retiming plan, the
-area estimate, the testbench at 6.25 ns and the ID. Its RTL is that of
-release 2.0 with the new ID. The second part lands the retimed RTL, lays
-out both levels at 6.25 ns, fixes the outline at its RTL freeze, and
-closes, signs off and releases 3.0.
+The work runs in two parts. The first holds the timing study of the 2.0
+layouts at 6.25 ns, the retiming plan, the area estimate, the testbench at
+6.25 ns and the ID, and its RTL is that of release 2.0 with the new ID.
+The second part lands the retimed RTL (Section 15.8), lays out both
+levels at 6.25 ns, fixes the outline at its RTL freeze, and closes, signs
+off and releases 3.0.
 
 15.2 Figures at 6.25 ns
 -----------------------
@@ -714,9 +721,14 @@ testbench figures are those of the 2.0 RTL with the 3.0 ID.
    33 TC + 8 TA                                                              datasheet, 7.1
    longest first access after an APB reset     260.0 ns       220.0 ns       ``bench-30``
    built
-   segment buffer, 1,024 samples at full rate  183 ns         160 ns         Section 7
-   SRAM read path at a 0.6 ns lead, 0.15 ns    1.70 ns        0.82 ns        Section 5
-   setup
+   segment buffer, 1,024 samples of one        7.31 us        6.4 us         Section 7
+   channel at one a cycle
+   segment buffer, 1,024 samples at the        1.83 us        1.6 us         Section 7
+   block's rate
+   SRAM read path at a 0.6 ns lead, 5.40 ns    1.71 ns        0.82 ns        Section 5
+   clock-to-output, 0.15 ns setup
+   SRAM read path at a 0.4 ns lead, 5.57 ns    1.09 ns        0.197 ns       Section 5
+   clock-to-output, 0.39 ns setup
    full-load power                             183.25 mW      about 210 mW,  Section 11
                                                               estimate
    static drop, partition and top              0.038% and     about 0.043%   Section 10
@@ -838,52 +850,54 @@ failing group is given below.
 
 .. table:: Retiming plan by failing group
 
-   ==================================== ====================================== =============== ====== ===========
-   Group                                Change                                 Expected slack  Flops  Area (um2)
-                                                                               (ns, run)
-   ==================================== ====================================== =============== ====== ===========
-   merge output register, output FIFO   the one-hot grant, its found flag and  +0.774, FIFO    +7     +602
-   write, tag rows, prefetch, TLAST     index are registered, taken from the   write +1.292
-                                        next state of ``beat_valid`` and       (``retime-1``)
-                                        ``last_grant``, so the beat select
-                                        starts at flops
-   ``m_axis_tready``                    the next output beat and both outcomes +0.412, +0.167  0      +102
-                                        of the prefetch queue are worked out   over three
-                                        from flops, and the port only picks    seeds
-                                        between them: 21 endpoints instead of  (``retime-1``)
-                                        124
-   ``s_axis_tready``                    driven by a flop whose input is the    +2.067          0      +112
-                                        ready term of the input register's     (``retime-1``)
-                                        next state, in place of the ``active``
-                                        flop
-   register read response               the capture's source is taken from     +0.808          0      +517
-                                        ``cfg_req``, so ``cfg_ack`` only       (``retime-1``)
-                                        enables it
-   FIR multiplier (stage 2), FIR        none: repair at 6.25 ns sizes the      +0.471 at       0      +1,390 in
-   adders (stages 4 and 5), skew        cells that 2.0 downsized               global route,          all
-   filter (stages 2 and 3), credit                                             +0.476          
-   count                                                                       extracted
-                                                                               (``area-1``)
-   BIST broadcast, coefficient command  none: repeaters sized for 6.25 ns on   +0.079 at       0      in the
-   and resets into the partitions       the band, the reset tree buffered to   global route,          top's
-                                        the partition's pin budget             seed 1                 sizing
-                                                                               (``retime-1``)
-   top clock gate enables, scheduler    none: sizing and placement at 6.25 ns  none failing    0      in the
-   wake count and channel registers,                                           (``area-1``,           top's
-   register access wake                                                        ``retime-1``)          sizing
-   ==================================== ====================================== =============== ====== ===========
+   ============================== ====================================== =================== ================= ===== ==========
+   Group                          Change                                 Expected slack, all Flat, trial of    Flops Area (um2)
+                                                                         four changes (ns,   the plan (ns,
+                                                                         run)                ``speed-2``)
+   ============================== ====================================== =================== ================= ===== ==========
+   merge output register, output  the one-hot grant, its found flag and  +0.597, FIFO write  +0.544, FIFO      +7    +602
+   FIFO write, tag rows,          index are registered, taken from the   +0.924              write, tag rows
+   prefetch, TLAST                next state of ``beat_valid`` and       (``retime-1``)      and prefetch
+                                  ``last_grant``, so the beat select                         +0.800
+                                  starts at flops
+   ``m_axis_tready``              the next output beat and both outcomes +0.167 on seed 1,   +0.387            0     +102
+                                  of the prefetch queue are worked out   the worst of three
+                                  from flops, and the port only picks    seeds
+                                  between them: 21 endpoints instead of  (``retime-1``)
+                                  124
+   ``s_axis_tready``              driven by a flop whose input is the    +1.177              +1.112            0     +112
+                                  ready term of the input register's     (``retime-1``)
+                                  next state, in place of the ``active``
+                                  flop
+   register read response         the capture's source is taken from     +0.808              +0.709            0     +517
+                                  ``cfg_req``, so ``cfg_ack`` only       (``retime-1``)
+                                  enables it
+   FIR multiplier (stage 2), FIR  none: repair at 6.25 ns sizes the      +0.471 at global    +0.396, skew      0     +1,390 in
+   adders (stages 4 and 5), skew  cells that 2.0 downsized               route, +0.476       filter stage 3          all
+   filter (stages 2 and 3),                                              extracted
+   credit count                                                          (``area-1``)
+   BIST broadcast, coefficient    none: repeaters sized for 6.25 ns on   +0.079 at global    +1.163, +0.456,   0     in the
+   command and resets into the    the band, the reset tree buffered to   route, seed 1       recovery +0.768         top's
+   partitions                     the partition's pin budget             (``retime-1``)                              sizing
+   top clock gate enables,        none: sizing and placement at 6.25 ns  none failing        +0.582, +1.519,   0     in the
+   scheduler wake count and                                              (``area-1``,        +0.471, +1.099          top's
+   channel registers, register                                           ``retime-1``)                               sizing
+   access wake
+   ============================== ====================================== =================== ================= ===== ==========
 
-Slack figures are the layout flow's own at the slow corner, on the
-placement seed of run ``area-1`` unless stated. Across three seeds the
-top's worst path moved by about 0.3 ns, and the four changed groups rose
-from -0.086 ns at worst unchanged to +0.167 ns with the changes. The top
-gains 7 flops and 1,333 um2 of synthesized area, 0.29%, and the partition
-no flop. The four changes, with their cycle-exact proof and sequential
-equivalence where the tool can make it, are the RTL of the second part.
+Expected slacks are the layout flow's own at the slow corner, on the
+placement seed of run ``area-1`` unless stated, with all four changes in
+the RTL. The flat column gives the worst path of each group in the trial
+of the plan laid out through final and timed flat on extracted wires,
+described below. Across three seeds the top's worst path moved by about
+0.3 ns, and the four changed groups rose from -0.086 ns at worst unchanged
+to +0.167 ns with the changes. The top gains 7 flops and 1,333 um2 of
+synthesized area, 0.29%, and the partition no flop. The four changes have
+landed as the RTL of the second part (Section 15.8).
 
 The ready signals' loads are cut as follows. ``s_axis_tready`` becomes a
-register output and keeps about 2 ns of its 3.135 ns. ``m_axis_tready``
-reaches only the output valid, the prefetch head, tail and count, the four
+register output with +1.177 ns of slack against its 3.135 ns at global
+route and +1.112 ns flat. ``m_axis_tready`` reaches only the output valid, the prefetch head, tail and count, the four
 credit return flops and one enable net of the output register's clock
 gates, 12 flops and 9 gate enables, where it reached 79 flops and 45 gate
 enables. The enables are checked at the gates' clock
@@ -1026,13 +1040,85 @@ check run on the 3.0 netlists.
 --------------------------------
 
 The 3.0 RTL is checked against the 2.0 RTL, read from commit 1822ed1 with
-its ID constant set to 0x4551_0300 in a build copy. Units whose registers
-did not move are proved by the equivalence tool, as for the fold of
-release 2.0. For units whose registers moved, a sequential proof is made
-where the tool can make one. Every testbench run is also simulated on both
-RTLs with every top-level port compared cycle for cycle (``make
-compare-ports``). The target reads the 2.0 RTL from the repository's
-history and fails when it cannot. It runs in continuous integration on
-every landing and in the release run, and its runs are recorded (run
-``compare-1`` on the RTL of the first part, where the two must agree).
-What rests on simulation alone is listed with the release.
+its ID constant set to 0x4551_0300 in a build copy. Units are classed by
+whether any next-state function changed, not by their flop count. Units
+whose next-state functions did not change are proved by the equivalence
+tool, as for the fold of release 2.0. For units whose next-state
+functions changed, a sequential proof is made where the tool can make
+one. Every testbench run is also simulated on both RTLs with every
+top-level port compared cycle for cycle (``make compare-ports``). The
+target reads the 2.0 RTL from the repository's history and fails when it
+cannot. It runs in continuous integration on every landing and in the
+release run, and its runs are recorded (run ``compare-1`` on the RTL of
+the first part, where the two must agree, and runs ``compare-2`` to
+``compare-6`` on the landings of the second part). What rests on
+simulation alone is listed with the release.
+
+``eq_apb_regs`` rests on simulation. Change 4 adds no flop, but with
+``core_state`` in CORE_CFG, ``cfg_req`` 0 and the selected ``cfg_ack`` 1
+release 2.0 loads the partition's word into ``resp_data`` where the
+retimed RTL holds it. Only the APB domain keeps that state unreachable,
+so a proof of the unit with matched registers fails there. A targeted
+test covers the unit with an access in CORE_CFG, an APB reset during it
+and an abort (design review R30).
+
+15.8 Retimed RTL
+----------------
+
+The four changes of Section 15.4 and the synchronous fall at BIST entry
+of design review R28 have landed, each in a commit of its own and in the
+order below. Before each commit the port comparison with release 2.0
+passed on all 12 testbench runs, with every port equal on all 252,955
+core and 79,050 APB clock edges. The top gains the 7 flops of the
+registered grant, and the partition is unchanged.
+
+.. table:: Retimed RTL as landed
+
+   ======= ============== ================================================= =============
+   Commit  Units          Change                                            Port
+                                                                            comparison
+   ======= ============== ================================================= =============
+   f27617b eq_merge       change 1, registered merge grant                  ``compare-2``
+   d92681e eq_merge       change 2, ``m_axis_tready`` on 21 endpoints       ``compare-3``
+                          instead of 124
+   03ce4b9 eq_scheduler   change 3, ``s_axis_tready`` from the              ``compare-4``
+                          ``input_ready`` flop
+   9d40790 eq_apb_regs    change 4, read response enabled by ``cfg_ack``    ``compare-5``
+                          alone
+   6c19157 urial_eq,      stream handshakes fall synchronously at BIST      ``compare-6``
+           eq_mbist,      entry
+           eq_scheduler,
+           eq_merge
+   ======= ============== ================================================= =============
+
+In release 2.0 the stream handshakes fall at BIST entry through the
+functional reset alone. When ``func_hold`` rises, it clears the
+functional reset synchronizer asynchronously, and the reset's buffer tree
+then clears the scheduler's ready flop and ``m_axis_tvalid``. Only the
+recovery of that clear is timed. By the recovery slack of the 2.0
+layouts at 6.25 ns (run ``speed-1``) the clear reaches those flops about
+3 ns after the edge, and with clear-to-Q and the output path the ports
+fall about 1.5 to 2 ns after their budgets of 3.135 and 2.435 ns. The
+memory controller can then count a beat that the block drops, and the
+display processor can take a beat that the block discards.
+
+In release 3.0 the condition that sets ``func_hold``, the BIST request
+seen in the controller's idle state (``hold_entry``), also clears
+``input_ready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tdest``
+through their D inputs. They fall on the edge at which ``func_hold``
+rises, from flops, so the fall is a single-cycle path timed against the
+port budgets like any other. The condition is masked by ``test_mode``,
+as the hold is where it clears the functional reset, so that scanned
+state in the BIST controller cannot reach these flops. No stage is
+added and no edge moves, and the ports equal those of release 2.0 in
+zero-delay simulation (run ``compare-6``). The asynchronous clear through
+``func_reset_n`` stays and holds the flops through BIST and every reset.
+``m_axis_tdata`` has no reset and keeps its enable.
+
+Zero-delay simulation cannot tell the synchronous fall from the
+asynchronous clear, because the clear acts in the same time step. Two
+checks on the layouts at 6.25 ns are to show the fall, and neither has
+run yet: a flat timing report from ``hold_entry`` to both ports at both
+corners within the port budgets, and a gate-level run with delays at the
+slow corner of the testbench's bist and resets runs that samples the
+ports at the budget edges against the RTL.
