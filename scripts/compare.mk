@@ -32,3 +32,20 @@ compare-ports:
 	    --tree-rtl $(COMPARE_TREE_RTL) --monitor tests/port_trace.sv \
 	    --id-file $(COMPARE_ID_FILE) --id "$(COMPARE_ID_OLD)=$(COMPARE_ID_NEW)" \
 	    --timeout $(COMPARE_TIMEOUT) --out $(COMPARE_OUT)
+
+# ==========================================================================
+# Targeted tests of the retiming on both sides
+# ==========================================================================
+
+.PHONY: retime-tests
+
+RETIME_TREE_RTL ?= $(COMPARE_TREE_RTL)
+RETIME_OUT      ?= build/retime_tests
+RETIME_RUNS     ?= cfg_reset cfg_abort bist_entry bist_entry_test_mode
+
+retime-tests:
+	$(PYTHON) scripts/retime_tests.py --design designs/urial_eq.json --base $(COMPARE_BASE) \
+	    --tree-rtl $(RETIME_TREE_RTL) --bench tests/retime_tb.sv --top retime_tb \
+	    $(foreach run,$(RETIME_RUNS),--run +test=$(run)) \
+	    --id-file $(COMPARE_ID_FILE) --id "$(COMPARE_ID_OLD)=$(COMPARE_ID_NEW)" \
+	    --timeout $(COMPARE_TIMEOUT) --out $(RETIME_OUT)

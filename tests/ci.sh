@@ -41,6 +41,9 @@ step function_urial_eq signoff run signoff/urial_eq.toml --only lock,design,benc
 # Every testbench run on the release 2.0 RTL and the tree's, ports compared
 step compare_ports make compare-ports COMPARE_OUT=build/ci/compare
 
+# Register access corners and BIST entry on both RTLs, results compared
+step retime_tests make retime-tests RETIME_OUT=build/ci/retime
+
 # Partition through global placement, then equivalence
 step gpl_eq_channel make gpl-eq_channel
 step equiv_eq_channel make equiv-gpl-eq_channel
