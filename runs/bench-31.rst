@@ -123,32 +123,33 @@ release 2.0 RTL is read from commit 1822ed1 with its ID set to
 
 .. table:: Runs of the retiming bench
 
-   ==================== ============================================================ ===============
-   Run                  Stimulus and checks                                          Result, both
-                                                                                     RTLs
-   ==================== ============================================================ ===============
-   cfg_reset            channel 3 streams on unit coefficients, every output        48 resets in
-                        sample checked; 24 writes and reads of both memories of     CORE_CFG, 2,996
-                        channels 0 to 2; an APB reset at every cycle of CORE_CFG,   beats out, all
-                        for reads and writes of both memories; the abandoned        equal
-                        access done exactly once, the APB registers at 0, the next
-                        read correct within 366.25 ns; CTRL, RANGEn, STATUS,
-                        ERROR and DROPSn unchanged and every word written intact
-   cfg_abort            ``mbist_en`` raised at 14 steps from CORE_WAKE on; an        3 aborts in
-                        access aborted in CORE_WAKE or CORE_CFG ends with PSLVERR    CORE_WAKE, 4 in
-                        and leaves COEF_RLO and COEF_RHI as they were, one answered  CORE_CFG, 7
-                        later completes with its word; after the exit COEF_ADDR     completed
-                        holds, CTRL and ERROR read 0, STATUS shows no busy
-                        channel, one run of March SS passes, and words written
-                        again read back
-   bist_entry           10 entries with both streams active, the sink stopped on    every port seen
-                        a channel 3 TLAST or random, the source idle once; the four to fall, none
-                        ports read 0 from the edge at which ``func_hold`` rises     high while held
+   ==================== ========================================================== =================
+   Run                  Stimulus and checks                                        Result, both
+                                                                                   RTLs
+   ==================== ========================================================== =================
+   cfg_reset            channel 3 streams on unit coefficients and every output    48 resets in
+                        sample is checked; 24 writes and reads of both memories of CORE_CFG, 2,996
+                        channels 0 to 2; an APB reset at every cycle of CORE_CFG,  beats out, all
+                        for reads and writes of both memories; the abandoned       equal
+                        access is done exactly once, the APB registers read 0, the
+                        next read is correct within 366.25 ns; CTRL, RANGEn,
+                        STATUS, ERROR and DROPSn unchanged and every word written
+                        intact
+   cfg_abort            ``mbist_en`` raised at 14 steps from CORE_WAKE on; an      3 aborts in
+                        access aborted in CORE_WAKE or CORE_CFG ends with PSLVERR  CORE_WAKE, 4 in
+                        and leaves COEF_RLO and COEF_RHI as they were, one         CORE_CFG, 7
+                        answered later completes with its word; after the exit     completed
+                        COEF_ADDR holds, CTRL and ERROR read 0, STATUS shows no
+                        busy channel, one run of March SS passes, and words
+                        written again read back
+   bist_entry           10 entries with both streams active, the sink stopped on a every port seen
+                        channel 3 TLAST or random, the source idle once; the four  to fall, none
+                        ports read 0 from the edge at which ``func_hold`` rises    high while held
                         (the third after ``mbist_en``) while held, with a beat
                         offered and the sink ready
-   bist_entry_test_mode 4 entries with ``test_mode`` high and both streams          11111 held 35 to
-                        stalled; the four ports keep their values while held        62 cycles
-   ==================== ============================================================ ===============
+   bist_entry_test_mode 4 entries with ``test_mode`` high and both streams         11111 held 35 to
+                        stalled; the four ports keep their values while held       62 cycles
+   ==================== ========================================================== =================
 
 An access waits 5 cycles in CORE_CFG for a read and 3 for a write, in
 both memories. The first access after each APB reset took 140 ns, the
@@ -164,19 +165,19 @@ and on a run name that the bench does not know.
 
 .. table:: Bad inputs of the retiming bench
 
-   ======================================= ================ ==============================================
-   Copy                                    Run failed       First error
-   ======================================= ================ ==============================================
-   ``eq_apb_regs.v`` capturing             cfg_reset,       channel 0 memory 0 word 0: expected
-   ``resp_data`` on any ``cfg_ack``,       cfg_abort        c0de00000083b3e2, got 0000000000000000
+   ====================================== ==================== ==============================================
+   Copy                                   Run failed           First error
+   ====================================== ==================== ==============================================
+   ``eq_apb_regs.v`` capturing            cfg_reset, cfg_abort channel 0 memory 0 word 0: expected
+   ``resp_data`` on any ``cfg_ack``,                           c0de00000083b3e2, got 0000000000000000
    without ``cfg_req``
-   ``eq_apb_regs.v`` with the held         cfg_reset        cfg_req 0010 in CORE_CFG for channel 0 (the
-   channel reset by the APB reset                           access then hung in CORE_CFG)
-   ``urial_eq.v`` with ``func_entry`` not  bist_entry_test  test mode, held cycle 1: stream ports 00000,
-   masked by ``test_mode``                 _mode            11111 before the hold
-   ``urial_eq.v`` without ``func_hold`` in bist_entry       held cycle 2: s_axis_tready 1 m_axis_tvalid 1
-   the functional reset's clear                             m_axis_tlast 0 m_axis_tdest 00
-   ======================================= ================ ==============================================
+   ``eq_apb_regs.v`` with the held        cfg_reset            cfg_req 0010 in CORE_CFG for channel 0 (the
+   channel reset by the APB reset                              access then hung in CORE_CFG)
+   ``urial_eq.v`` with ``func_entry`` not bist_entry_test_mode test mode, held cycle 1: stream ports 00000,
+   masked by ``test_mode``                                     11111 before the hold
+   ``urial_eq.v`` without ``func_hold``   bist_entry           held cycle 2: s_axis_tready 1 m_axis_tvalid 1
+   in the functional reset's clear                             m_axis_tlast 0 m_axis_tdest 00
+   ====================================== ==================== ==============================================
 
 5 Not checked
 =============
