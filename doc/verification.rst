@@ -373,6 +373,11 @@ testbench binds. Its ten runs are listed below.
    ``+test=registers``, ``+test=resets``, ``+test=backpressure``   checks
    ============================================================== =========================================
 
+A third bench, ``tests/retime_tb.sv``, holds the targeted tests of the
+release 3.0 retiming and runs on the release 2.0 RTL and on the tree
+(Section 9.4). It reads internal states of the design, so it is not an
+extra bench of the sign-off command.
+
 The mutant check simulates a flattened copy of the design in which only the
 SRAM and clock gate instances keep their names. The fault bench therefore
 binds its probes to the three SRAM cell types and to the clock gate cell, and
@@ -671,14 +676,14 @@ wide.
 7 Mutants and coverage
 ======================
 
-The testbench of release 3.0 gave the same figures at 6.25 ns as the 2.0
-testbench at 7.142 ns, at both levels (run ``bench-30``). The figures of
-the release 2.0 testbench come from run ``bench-20``, in
+The figures of the release 2.0 testbench come from run ``bench-20``, in
 which the sign-off command ran with ``--only
 lock,design,bench,coverage,mutants -j 4`` at both levels (``--out
 build/so_top_final`` and ``build/so_chan_final``). Every check passed at
 both levels. They are listed below beside those of the release 1.2
-testbench, which were taken at the top only.
+testbench, which were taken at the top only. The testbench of release 3.0
+gave the same figures at 6.25 ns on the 2.0 RTL (run ``bench-30``), and
+Section 7.1 gives its figures on the retimed RTL.
 
 .. table:: Sign-off figures of the benches
 
@@ -753,6 +758,34 @@ mutant 94 was taken from its run in the mutant check.
           write                                        cycle is loaded by no register that an output
                                                        uses
    ====== =========================================== ===============================================
+
+7.1 Retimed RTL of release 3.0
+------------------------------
+
+The checks were run again on the retimed RTL, the tree after the five RTL
+commits that follow 1822ed1, with the same options at both levels (run
+``bench-31``). Every check passed, and each figure is at least that of
+release 2.0, as listed below.
+
+.. table:: Sign-off figures of the retimed RTL (run bench-31)
+
+   ============================ ============ ============ ============
+   Figure                       Top,         Top, with    Partition
+                                testbench    the fault
+                                alone        bench
+   ============================ ============ ============ ============
+   line coverage                99.6%        99.79%       99.50%
+   branch coverage              99.6%        99.78%       99.39%
+   mutants caught, all modules  28 of 30     29 of 30     29 of 30
+   mutants caught, control      19 of 20     20 of 20     17 of 20
+   ============================ ============ ============ ============
+
+Four mutants of the top's draw lie in code that the retiming changed, in
+the merge and the scheduler, and the testbench catches all four. The
+survivors are those of release 2.0, mutant 6 at the top and mutants 27,
+94, 103 and 107 in the partition, whose RTL did not change, so the tables
+above still hold and no new test was needed. The fault bench passed all
+ten of its runs on the retimed RTL.
 
 3.8 SRAM clock lead
 -------------------
@@ -901,9 +934,9 @@ partition and on the changed layers and Metal5 of the top, where it took
 9 Release 3.0 checks
 ====================
 
-Three scripts serve the 160 MHz grade. None of them is part of ``make
-check-scripts``, which judges final layouts, and each was seen to fail on
-the bad inputs that its run record lists.
+Three scripts and a bench serve the 160 MHz grade. None of them is part
+of ``make check-scripts``, which judges final layouts, and each was seen
+to fail on the bad inputs that its run record lists.
 
 9.1 Port comparison
 -------------------
@@ -957,3 +990,49 @@ report and the outline from the flow settings, and gives the least number
 of added rows at which the partition fits at 55.95% with all 32 spare
 groups. It exits 1 above the ceiling of 17 rows and fails on a report
 without a cell area line (run ``area-1``).
+
+9.4 Targeted retiming tests
+---------------------------
+
+``make retime-tests`` runs the four runs of ``tests/retime_tb.sv`` on the
+release 2.0 RTL, read from commit 1822ed1 as for the port comparison, and
+on the tree's RTL (``RETIME_TREE_RTL``). A run passes only if it ends with
+BENCH PASS on both sides and both print the same RESULT lines (read data,
+states, access times and port values). The target runs in continuous
+integration. The bench places its cases by the register unit's
+``core_state``, ``cfg_req``, ``cfg_ack`` and held channel and by
+``func_hold``, and it checks at every core cycle that ``cfg_req`` is
+non-zero exactly in CORE_CFG, equals the held channel's bit there, and
+that the held channel does not move, which change 4 of the retiming
+relies on (design review R30). Its runs are listed below.
+
+.. table:: Runs of the retiming bench
+
+   ==================== ==================================================================
+   Run                  Stimulus and limit
+   ==================== ==================================================================
+   cfg_reset            coefficient writes and reads of both memories of channels 0 to 2
+                        while channel 3 streams, then an APB reset at every cycle of
+                        CORE_CFG, for reads and writes; the abandoned access is done once,
+                        the APB registers read 0, the next read returns the word within
+                        366.25 ns, the core registers and every word written are unchanged
+                        and every output sample of channel 3 is correct
+   cfg_abort            BIST entry at each step from CORE_WAKE to after the answer; an
+                        access aborted in CORE_WAKE or CORE_CFG ends with PSLVERR and leaves
+                        COEF_RLO and COEF_RHI unchanged, a later one completes with its word
+   bist_entry           ten BIST entries with both streams active; ``s_axis_tready``,
+                        ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tdest`` read 0 from
+                        the edge at which ``func_hold`` rises, the third after ``mbist_en``,
+                        while held, and each is seen to fall at least once
+   bist_entry_test_mode four entries with ``test_mode`` high and both streams stalled; the
+                        four ports keep their values while held
+   ==================== ==================================================================
+
+In run ``bench-31`` all four runs passed on both RTLs with equal results
+in 9 s. They failed on copies of ``eq_apb_regs.v`` that capture the
+response on any ``cfg_ack`` or reset the held channel with the APB reset,
+and on copies of ``urial_eq.v`` without the test-mode mask of
+``func_entry`` or without ``func_hold`` in the functional reset's clear.
+The tests are in zero delay, where the synchronous fall at BIST entry
+equals release 2.0's asynchronous one, so the timing of that fall is left
+to the layouts.
