@@ -100,7 +100,6 @@ set outside [at_mean_arrival core_clk]
 set boundary_share [expr {0.4 * $core_period}]
 
 set boundary_inputs [get_ports {
-    core_rst_n func_rst_n
     seg_valid seg_data[*] seg_first seg_last seg_phase[*] seg_discard[*] seg_set[*] seg_range[*]
     wake smp_credit
     cfg_req cfg_write cfg_mem cfg_addr[*] cfg_wdata[*]
@@ -114,6 +113,14 @@ set boundary_outputs [get_ports {
 }]
 set_input_delay  {*}$outside -max $boundary_share $boundary_inputs
 set_input_delay  {*}$outside -min 0.0 $boundary_inputs
+
+# The clears come from one synchronizer for the whole block, up to 3 mm
+# away, and reached the farthest partition 3.6 ns after the mean arrival at
+# 6.25 ns. They are given 60% of the period outside.
+set reset_share [expr {0.6 * $core_period}]
+set reset_inputs [get_ports {core_rst_n func_rst_n}]
+set_input_delay  {*}$outside -max $reset_share $reset_inputs
+set_input_delay  {*}$outside -min 0.0 $reset_inputs
 set_output_delay {*}$outside -max $boundary_share $boundary_outputs
 set_output_delay {*}$outside -min 0.0 $boundary_outputs
 

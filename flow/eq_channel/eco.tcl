@@ -163,6 +163,86 @@ while {([worst_slack max] < 0 || [worst_slack min] < 0) && $rounds < $::env(CHAN
 puts "ECO rounds: $rounds"
 
 # --------------------------------------------------------------------------
+# SRAM leads
+# --------------------------------------------------------------------------
+# The cell that drives a macro's clock pins
+proc sram_branch_driver {inst} {
+  set net [[lindex [sram_clock_pins $inst] 0] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no cell drives the clock of [$inst getName]"
+}
+
+# Room of a macro's lead in a window, the least distance to either edge.
+# A lead within the guard of the window's upper limit ranks below every
+# other, since routing the new cell can lengthen it a little.
+proc sram_lead_room {inst low high} {
+  lassign [sram_lead $inst] count least mean most
+  set room [expr {min($least - $low, $high - $most)}]
+  if {$most > $::env(CHANNEL_SRAM_LEAD_MAX) - $::env(CHANNEL_SRAM_TRIM_GUARD)} {
+    set room [expr {$room - 1.0}]
+  }
+  return [list $room $least $most]
+}
+
+# On extracted wires a branch's lead can land up to 0.1 ns from its
+# estimate either way. A delay cell at the macro's clock pins, of the
+# master that centres the lead best in the window, takes back a lead that
+# came out long. Returns the nets whose pins changed.
+proc trim_sram_branches {low high masters} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set changed {}
+  set index 0
+  foreach inst [sram_macros] {
+    lassign [sram_lead_room $inst $low $high] room least most
+    puts [format "trim %s none: lead %.3f to %.3f ns" [$inst getName] $least $most]
+    set best [list {} $room]
+
+    set branch_net [[lindex [sram_clock_pins $inst] 0] getNet]
+    lassign [[sram_branch_driver $inst] getLocation] x y
+    set name "sram_trim_$index"
+    set cell [odb::dbInst_create $block [$db findMaster [lindex $masters 0]] $name]
+    $cell setLocation $x [expr {$y + [[$cell getMaster] getHeight]}]
+    $cell setPlacementStatus PLACED
+    set trim_net [odb::dbNet_create $block "${name}_clk"]
+    $trim_net setSigType CLOCK
+    foreach iterm [sram_clock_pins $inst] {
+      $iterm disconnect
+      $iterm connect $trim_net
+    }
+    [$cell findITerm A] connect $branch_net
+    [$cell findITerm X] connect $trim_net
+    foreach master $masters {
+      replace_cell [get_cells $name] $master
+      lassign [sram_lead_room $inst $low $high] room least most
+      puts [format "trim %s %s: lead %.3f to %.3f ns" [$inst getName] $master $least $most]
+      if {$room > [lindex $best 1]} {
+        set best [list $master $room]
+      }
+    }
+
+    if {[lindex $best 0] eq {}} {
+      foreach iterm [sram_clock_pins $inst] {
+        $iterm disconnect
+        $iterm connect $branch_net
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $trim_net
+    } else {
+      replace_cell [get_cells $name] [lindex $best 0]
+      lappend changed $branch_net $trim_net
+    }
+    puts [format "trim %s kept %s" [$inst getName] [expr {[lindex $best 0] eq {} ? "none" : [lindex $best 0]}]]
+    incr index
+  }
+  return $changed
+}
+
+# --------------------------------------------------------------------------
 # Area for the spares
 # --------------------------------------------------------------------------
 # Sized last, on the database after antenna and hold repair: cells that
@@ -175,6 +255,10 @@ set target_area [expr {$::env(CHANNEL_UTILIZATION_TARGET) / 100.0 * [core_area]}
 remove_fillers
 global_route -start_incremental
 read_spef $build/9_eco.spef
+
+# SRAM leads, in the upper half of the window
+set trimmed [trim_sram_branches $::env(CHANNEL_SRAM_AIM_MIN) $::env(CHANNEL_SRAM_AIM_MAX) $::env(CHANNEL_SRAM_TRIM_CELLS)]
+
 set tie_before [placed_cell_area]
 lassign [merge_tie_cells $::env(CHANNEL_TIE_CELLS) $::env(CHANNEL_TIE_FANOUT) $::env(CHANNEL_TIE_REACH)] \
   ties_removed rerouted
@@ -189,6 +273,7 @@ set channel [open $build/reports/9_eco.area.txt a]
 puts $channel [format "tie cells merged: %d removed, cell area %.1f to %.1f um2" $ties_removed $tie_before $tie_after]
 close $channel
 lappend rerouted {*}[remove_spare_groups $target_area $::env(CHANNEL_SPARE_GROUPS_MIN)]
+lappend rerouted {*}$trimmed
 set channel [open $build/reports/9_eco.area.txt a]
 foreach entry $::spare_unchained {
   lassign $entry flop source loads

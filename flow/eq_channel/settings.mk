@@ -38,8 +38,8 @@ export CHANNEL_DONT_USE_CELLS      = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
-export CHANNEL_DIE_AREA            = 0 0 800.16 1330.56
-export CHANNEL_CORE_AREA           = 2.40 3.78 797.76 1326.78
+export CHANNEL_DIE_AREA            = 0 0 800.16 1338.12
+export CHANNEL_CORE_AREA           = 2.40 3.78 797.76 1334.34
 export CHANNEL_PLACE_SITE          = CoreSite
 export CHANNEL_CORE_UTILIZATION    = 56
 
@@ -130,10 +130,19 @@ export CHANNEL_CTS_MAX_SKEW        = 0.15
 # Macro clock branches as count:buffer, and the lead over the facing flops
 export CHANNEL_SRAM_CLOCK_PINS     = A_CLK A_BIST_CLK
 export CHANNEL_SRAM_BRANCHES       = 1:sg13g2_buf_8 1:sg13g2_buf_16 2:sg13g2_buf_8 2:sg13g2_buf_16 3:sg13g2_buf_8 3:sg13g2_buf_16
-export CHANNEL_SRAM_LEAD           = 0.6
+export CHANNEL_SRAM_LEAD           = 0.68
 # The specification's window is 0.4 to 0.8 ns; a tenth of it is kept in hand
 export CHANNEL_SRAM_LEAD_MIN       = 0.44
 export CHANNEL_SRAM_LEAD_MAX       = 0.76
+# Extracted leads above the upper half of the window, 0.6 to 0.76 ns, get
+# a delay cell at the macro's clock pins in the ECO
+export CHANNEL_SRAM_AIM_MIN        = 0.6
+export CHANNEL_SRAM_AIM_MAX        = 0.76
+# Leads left within the guard of 0.76 ns moved up to 0.007 ns past it on
+# the final extraction.
+export CHANNEL_SRAM_TRIM_GUARD     = 0.03
+# Strong buffers only, since the two clock pins load a weak cell heavily
+export CHANNEL_SRAM_TRIM_CELLS     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 export CHANNEL_PORT_BUFFER         = sg13g2_buf_4
 export CHANNEL_SETUP_MARGIN        = 0.2
@@ -173,11 +182,12 @@ export CHANNEL_ECO_SPREAD_ROUNDS   = 3
 export CHANNEL_ECO_ROUTE_ITERATIONS = 64
 # Area for the spares: the utilization, spares included, stays 0.05% below
 # the 56% that fixed the outline. Cells are downsized only where they keep
-# 0.5 ns of setup slack, and at least 24 spare groups stay.
+# 0.5 ns of setup slack. The outline of the 160 MHz grade holds all 32
+# spare groups, so none may be taken out.
 export CHANNEL_UTILIZATION_TARGET  = 55.95
 export CHANNEL_DOWNSIZE_SLACK      = 0.5
 export CHANNEL_DOWNSIZE_MAX_SLEW   = 0.85
-export CHANNEL_SPARE_GROUPS_MIN    = 24
+export CHANNEL_SPARE_GROUPS_MIN    = 32
 # Tie cells of one kind within 30 um share one, up to seven pins
 export CHANNEL_TIE_CELLS           = sg13g2_tiehi sg13g2_tielo
 export CHANNEL_TIE_FANOUT          = 7
