@@ -44,79 +44,115 @@ proc partition_driver {partition} {
   error "balance: nothing drives the clock of [$partition getName]"
 }
 
-# The net that feeds the driver, through the delay cell where there is one
-proc partition_tap {partition} {
-  set input [[partition_driver $partition] findITerm A]
-  set cell [[ord::get_db_block] findInst [$partition getName]_clock_delay]
-  if {$cell ne "NULL" && [$input getNet] eq [[$cell findITerm X] getNet]} {
-    return [[$cell findITerm A] getNet]
-  }
-  return [$input getNet]
+# Delay cells at a partition's pin, nearest the tap first
+proc delay_cell_name {partition index} {
+  set name [$partition getName]_clock_delay
+  return [expr {$index == 0 ? $name : "${name}_[expr {$index + 1}]"}]
 }
 
-# Feeds the driver from the tap through a delay cell of the given master,
-# or straight for {}. The cell is made on first use, beside the driver.
-proc set_partition_delay {partition tap master estimate} {
+# The net that feeds the driver, back through the delay cells in use
+proc partition_tap {partition} {
+  set block [ord::get_db_block]
+  set net [[[partition_driver $partition] findITerm A] getNet]
+  for {set index $::delay_chain_max} {$index >= 0} {incr index -1} {
+    set cell [$block findInst [delay_cell_name $partition $index]]
+    if {$cell ne "NULL" && $net eq [[$cell findITerm X] getNet]} {
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+# Feeds the driver from the tap through a chain of delay cells of the
+# given masters, or straight for {}. Cells are made on first use, stacked
+# above the driver, and a cell left out of the chain is disconnected.
+set ::delay_chain_max 1
+proc set_partition_delay {partition tap masters estimate} {
   set block [ord::get_db_block]
   set driver [partition_driver $partition]
   set input [$driver findITerm A]
-  set name [$partition getName]_clock_delay
-  set cell [$block findInst $name]
-  if {$cell eq "NULL" && $master ne {}} {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    lassign [$driver getLocation] x y
-    $cell setLocation $x [expr {$y + [[$cell getMaster] getHeight]}]
-    $cell setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block ${name}_clk]
-    $delay_net setSigType CLOCK
-    [$cell findITerm X] connect $delay_net
-  }
-  $input disconnect
-  if {$master eq {}} {
-    $input connect $tap
-    if {$cell ne "NULL"} {
-      [$cell findITerm A] disconnect
+  lassign [$driver getLocation] x y
+  set feed $tap
+  set index 0
+  foreach master $masters {
+    set name [delay_cell_name $partition $index]
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      $cell setLocation $x [expr {$y + ($index + 1) * [[$cell getMaster] getHeight]}]
+      $cell setPlacementStatus PLACED
+      set delay_net [odb::dbNet_create $block ${name}_clk]
+      $delay_net setSigType CLOCK
+      [$cell findITerm X] connect $delay_net
     }
-  } else {
     set cell_input [$cell findITerm A]
-    if {[$cell_input getNet] ne $tap} {
+    if {[$cell_input getNet] ne $feed} {
       if {[$cell_input getNet] ne "NULL"} {
         $cell_input disconnect
       }
-      $cell_input connect $tap
+      $cell_input connect $feed
     }
-    $input connect [[$cell findITerm X] getNet]
     if {[[$cell getMaster] getName] ne $master} {
       replace_cell [get_cells $name] $master
     }
+    set feed [[$cell findITerm X] getNet]
+    incr index
+  }
+  for {} {$index <= $::delay_chain_max} {incr index} {
+    set cell [$block findInst [delay_cell_name $partition $index]]
+    if {$cell ne "NULL" && [[$cell findITerm A] getNet] ne "NULL"} {
+      [$cell findITerm A] disconnect
+    }
+  }
+  if {[$input getNet] ne $feed} {
+    $input disconnect
+    $input connect $feed
   }
   if {$estimate} {
     estimate_parasitics -placement
   }
 }
 
-# Takes the delay cell out where none is kept
+# Takes out the delay cells that the chain does not use
 proc drop_partition_delay {partition} {
-  set cell [[ord::get_db_block] findInst [$partition getName]_clock_delay]
-  if {$cell ne "NULL" && [[$cell findITerm A] getNet] eq "NULL"} {
-    set delay_net [[$cell findITerm X] getNet]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $delay_net
+  set block [ord::get_db_block]
+  for {set index 0} {$index <= $::delay_chain_max} {incr index} {
+    set cell [$block findInst [delay_cell_name $partition $index]]
+    if {$cell ne "NULL" && [[$cell findITerm A] getNet] eq "NULL"} {
+      set delay_net [[$cell findITerm X] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $delay_net
+    }
   }
+}
+
+# Chains of one cell, then of two, the slower cell nearer the tap
+proc delay_chains {masters} {
+  set chains [lmap master $masters {list $master}]
+  for {set first 0} {$first < [llength $masters]} {incr first} {
+    for {set second 0} {$second <= $first} {incr second} {
+      lappend chains [list [lindex $masters $first] [lindex $masters $second]]
+    }
+  }
+  return $chains
 }
 
 # Imbalance of each delay option on one tap, none first, as
 # {master {slow fast}}
 proc delay_options {partition tap masters estimate top_late top_early} {
   set options {}
-  foreach master [concat [list {}] $masters] {
-    set_partition_delay $partition $tap $master $estimate
+  foreach chain [concat [list {}] $masters] {
+    set_partition_delay $partition $tap $chain $estimate
     set imbalance [partition_imbalance $partition $top_late $top_early]
     puts [format "balance %s %s %s: %.3f slow, %.3f fast" [$partition getName] [$tap getName] \
-      [expr {$master eq {} ? "none" : $master}] {*}$imbalance]
-    lappend options [list $master $imbalance]
+      [chain_label $chain] {*}$imbalance]
+    lappend options [list $chain $imbalance]
   }
   return $options
+}
+
+proc chain_label {chain} {
+  return [expr {[llength $chain] ? [join $chain +] : "none"}]
 }
 
 proc best_option {options} {
@@ -129,15 +165,16 @@ proc best_option {options} {
   return $best
 }
 
-# On extracted wires each partition's delay cell is sized again, or taken
-# out, or put in, on the tap chosen before routing. Returns
-# {partition cell slow fast} for each, cell {} where none is kept.
+# On extracted wires each partition's delay is chosen again on the tap
+# chosen before routing, from chains of one or two cells, since one cell
+# steps by up to 0.3 ns there. Returns {partition chain slow fast} for
+# each, chain {} where none is kept.
 proc balance_partitions {masters estimate} {
   lassign [top_clock_means] top_late top_early
   set kept {}
   foreach partition [instances_of eq_channel] {
     set tap [partition_tap $partition]
-    set best [best_option [delay_options $partition $tap $masters $estimate $top_late $top_early]]
+    set best [best_option [delay_options $partition $tap [delay_chains $masters] $estimate $top_late $top_early]]
     set_partition_delay $partition $tap [lindex $best 0] $estimate
     drop_partition_delay $partition
     lappend kept [list [$partition getName] [lindex $best 0] {*}[lindex $best 1]]

@@ -59,12 +59,12 @@ global_route -start_incremental
 # --------------------------------------------------------------------------
 # Partition clock pins
 # --------------------------------------------------------------------------
-# On extracted wires each partition's delay cell is sized again, so that
-# the mean of its flops stays on the top's registers at both corners.
+# On extracted wires each partition's delay is chosen again, so that the
+# mean of its flops stays on the top's registers at both corners.
 source [file join [file dirname [info script]] balance.tcl]
 foreach entry [balance_partitions $::env(URIAL_BALANCE_CELLS) 0] {
-  lassign $entry name cell slow fast
-  puts $report [format "%-36s %-22s %7.3f slow %7.3f fast" "clock delay $name" [expr {$cell eq {} ? "none" : $cell}] $slow $fast]
+  lassign $entry name chain slow fast
+  puts $report [format "%-36s %-44s %7.3f slow %7.3f fast" "clock delay $name" [chain_label $chain] $slow $fast]
 }
 
 # --------------------------------------------------------------------------
@@ -112,7 +112,16 @@ puts $report [format "%-36s %s" "output buffers made smaller" $shrunk]
 
 repair_design_rules -slew_margin $::env(URIAL_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(URIAL_ECO_SETUP_MARGIN) -skip_cell_moves
+
+# Timed flat, the register nearest the mean arrival can lie in a partition,
+# whose early arrival ran 0.09 ns ahead of the top's reference, and stream
+# inputs then missed hold by 0.026 ns. The core clock's inputs are repaired
+# against a minimum delay that much earlier, and set back after.
+set core_reference [at_mean_arrival core_clk]
+set core_inputs [get_ports $::env(URIAL_CORE_INPUTS)]
+set_input_delay {*}$core_reference -min [expr {-$::env(URIAL_ECO_INPUT_HOLD_MARGIN)}] $core_inputs
 repair_timing -hold -hold_margin $::env(URIAL_ECO_HOLD_MARGIN) -skip_cell_moves
+set_input_delay {*}$core_reference -min 0.0 $core_inputs
 
 # Capture hold from scan_en
 # In capture scan_en is free, with a minimum input delay of 0 against both
@@ -129,12 +138,12 @@ set_case_analysis 0 [get_ports $::env(URIAL_SCAN_ENABLE)]
 # The branch was tuned on placement estimates, and on the extracted wires
 # the lead of one buffer ran 0.15 ns short and the other's 0.04 ns long,
 # where sizing the branch cell moved it by 0.04 ns at most. The branch is
-# therefore aimed long, and a delay cell at the clock pins brings the lead
-# back into the window here.
+# therefore aimed long, and a delay cell at the clock pins centres the lead
+# in the upper half of the window here, where the read path keeps margin.
 # The delay cells are placed once, in the first round.
 source [file join [file dirname [info script]] lead.tcl]
 if {[$block findInst sram_trim_0] eq "NULL" && [$block findInst sram_trim_1] eq "NULL"} {
-  set trimmed [trim_branches $::env(CHANNEL_SRAM_LEAD_MIN) $::env(CHANNEL_SRAM_LEAD_MAX) $::env(URIAL_BRANCH_TRIM_CELLS)]
+  set trimmed [trim_branches $::env(URIAL_SRAM_AIM_MIN) $::env(URIAL_SRAM_AIM_MAX) $::env(URIAL_BRANCH_TRIM_CELLS)]
   puts $report [format "%-36s %s" "branch delay cells" $trimmed]
 }
 

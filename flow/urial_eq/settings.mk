@@ -199,6 +199,8 @@ export URIAL_EARLY_DERATE        =  0.95
 # the extracted one, and the ECO adds a delay cell at the clock pins that
 # centres the lead in the 0.44 to 0.76 ns window on extracted wires.
 export URIAL_SRAM_LEAD           =  0.78
+export URIAL_SRAM_AIM_MIN        =  0.6
+export URIAL_SRAM_AIM_MAX        =  0.76
 export URIAL_BRANCH_TRIM_CELLS   =  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 \
                                     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # Taps within 900 um of the buffers arrive too late for a lead above
@@ -245,6 +247,9 @@ export URIAL_CUT_RESISTANCES     =  Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4
 # at sign-off, so the ECO keeps 0.3 ns.
 export URIAL_ECO_SETUP_MARGIN    =  0.3
 export URIAL_ECO_HOLD_MARGIN     =  0.0
+# Inputs timed against the core clock, and their hold margin in the ECO
+export URIAL_CORE_INPUTS         =  s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tdest[*] s_axis_tuser[*] m_axis_tready
+export URIAL_ECO_INPUT_HOLD_MARGIN = 0.1
 # Delay cells of output buffers, largest first, and the hold slack that
 # each one keeps when it is made smaller
 export URIAL_OUTPUT_SHRINK       =  sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
