@@ -95,10 +95,16 @@ proc branch_driver {inst} {
   error "no cell drives the clock of [$inst getName]"
 }
 
-# Room of a buffer's lead in the window, the least distance to either edge
+# Room of a buffer's lead in the window, the least distance to either edge.
+# A lead within the guard of the window's upper limit ranks below every
+# other, since routing the new cell can lengthen it a little.
 proc lead_room {inst low high} {
   lassign [sram_lead $inst] count least mean most
-  return [list [expr {min($least - $low, $high - $most)}] $least $most]
+  set room [expr {min($least - $low, $high - $most)}]
+  if {$most > $::env(CHANNEL_SRAM_LEAD_MAX) - $::env(URIAL_SRAM_TRIM_GUARD)} {
+    set room [expr {$room - 1.0}]
+  }
+  return [list $room $least $most]
 }
 
 # Delays each output buffer's clock by one cell of the list, placed at its

@@ -201,6 +201,8 @@ export URIAL_EARLY_DERATE        =  0.95
 export URIAL_SRAM_LEAD           =  0.78
 export URIAL_SRAM_AIM_MIN        =  0.6
 export URIAL_SRAM_AIM_MAX        =  0.76
+# A buffer trimmed to 0.760 to 0.780 ns read 0.774 ns on the final extraction
+export URIAL_SRAM_TRIM_GUARD     =  0.03
 export URIAL_BRANCH_TRIM_CELLS   =  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 \
                                     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # Taps within 900 um of the buffers arrive too late for a lead above
