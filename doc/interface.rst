@@ -466,20 +466,19 @@ none mixes clocks. Before scan insertion ``scan_out`` is held low.
 
 Release 3.0 keeps this protocol (ports, phases and tester clock). Its
 registers move within the pipeline stages, so the chain lengths, the chain
-order and the test time are restated from the 3.0 netlist, and a tester
-program of release 2.0 does not fit a 3.0 part. Until then the figures of
-this section are those of release 2.0 (run ``scripts-7``), shown in the
-table below.
+order and the test time differ from those of release 2.0, and a tester
+program of release 2.0 does not fit a 3.0 part. The chains of the 3.0
+final netlists are given in the following table (run ``scan-2``).
 
 .. table:: Scan chains
 
    ======== ======== ============== ==========================================
    Chains   Clock    Flops a chain  Logic
    ======== ======== ============== ==========================================
-   0 to 15  core_clk 741 to 742     partition p = chain / 4
-   16 to 18 core_clk 1,302 to 1,305 scheduler, merge, output buffers, BIST
+   0 to 15  core_clk 740 to 743     partition p = chain / 4
+   16 to 18 core_clk 1,305 to 1,306 scheduler, merge, output buffers, BIST
                                     controller, core side of the registers
-   19       apb_clk  279            APB side of the registers
+   19       apb_clk  280            APB side of the registers
    ======== ======== ============== ==========================================
 
 11.1 Test protocol
@@ -529,7 +528,9 @@ memories' read data is unknown to the test, so every flop whose captured value
 depends on SRAM read data is masked. These are the 704 registers that take
 the read words directly: 144 in each partition (32 of the segment buffer, 64
 of the correction memory and 48 of the FIR memory) and 128 at the top (the
-two output buffers). The hand-off lists them by name.
+two output buffers). The retiming moves none of them, and the 3.0 list
+names the same flops as that of release 2.0 (run ``scan-2``). The hand-off
+lists them by name.
 
 The memory contents are undefined after a scan test, as after a core reset,
 and the coefficients must be written again. A BIST run after the test's exit
@@ -541,8 +542,10 @@ passes.
 A pattern takes as many shift cycles as the longest chain holds flops (L)
 for its load and unload, which overlap, and three shift periods for the
 settle, capture and release phases, so at 20 MHz a set of N patterns takes
-((L + 3) N + L) x 50 ns. In release 2.0, L is 1,305 and a pattern takes
-about 65.4 us. No pattern set is delivered with the block.
+((L + 3) N + L) x 50 ns. In release 3.0, L is 1,306 (run ``scan-2``),
+one more than in release 2.0, so a pattern takes 65.45 us and a set of N
+patterns (1,309 N + 1,306) x 50 ns. No pattern set is delivered with the
+block.
 
 12 Partition boundary
 =====================

@@ -498,10 +498,10 @@ are 20 chains: four in each partition and four at the top (three core, one
 APB), with no chain mixing clocks and none ending on a synchronizer's first
 stage. The spare flops of Section 13 stand in the chains of their clock
 domains like any other flop. At 20 MHz a chain of about 1,000 flops shifts in
-50 us. Release 3.0 keeps the scan protocol, and its chain lengths, order and
-test time are restated from its own netlist (Section 15.6). The chains are flushed in simulation by the project's own script,
-which also follows each spare flop's output and requires it to carry both
-values.
+50 us. Release 3.0 keeps the scan protocol, and Section 15.6 gives its
+chain lengths, order and test time from the 3.0 netlists. The chains are
+flushed in simulation by the project's own script, which also follows each
+spare flop's output and requires it to carry both values.
 
 Capture follows the protocol of the interface datasheet, Section 11.1: both
 resets low while ``test_mode`` changes, one capture pulse on one clock a
@@ -1030,11 +1030,40 @@ band's utilization by well under a point.
 
 Release 3.0 keeps the scan protocol of the interface datasheet, Section 11:
 the ports, the phases, the tester clock and the rules of Section 12.1.
-Registers that move change the number of flops in each chain, so the chain
-lengths, the chain order, the masked flops and the test time are restated
-from the 3.0 netlist, and a tester program of release 2.0 does not fit a
-3.0 part. The shift and capture simulations and the floorplan and scan
-check run on the 3.0 netlists.
+Registers that moved change the flops in the chains and their order, so a
+tester program of release 2.0 does not fit a 3.0 part. The figures below
+are traced from the 3.0 final netlists of both levels (run ``scan-2``).
+
+The 20 chains hold 16,065 flops, 144 of them spare flops, against 16,058
+in release 2.0. The partition keeps its 2,967 flops. The top gains seven,
+the registered merge grant of change 1, and ``input_ready`` takes the
+place of ``active`` (change 3). Every spare flop stands in a chain of its
+clock domain and carried both values in the shift simulation. The chain
+lengths are given in the following table.
+
+.. table:: Scan chains of release 3.0 (run scan-2)
+
+   ============== ============ ========= ========= ============ ============
+   Chains         Level        Clock     Flops     Spare flops  Release 2.0
+   ============== ============ ========= ========= ============ ============
+   4p (p = 0..3)  eq_channel   core_clk  742       8            742
+   4p + 1         eq_channel   core_clk  743       9            742
+   4p + 2         eq_channel   core_clk  740       7            741
+   4p + 3         eq_channel   core_clk  742       8            742
+   16             urial_eq     core_clk  1,306     4            1,304
+   17             urial_eq     core_clk  1,306     4            1,305
+   18             urial_eq     core_clk  1,305     4            1,302
+   19             urial_eq     apb_clk   280       4            279
+   ============== ============ ========= ========= ============ ============
+
+The longest chain holds 1,306 flops, so a load takes 65.3 us at 20 MHz, a
+pattern 65.45 us, and a set of N patterns (1,309 N + 1,306) x 50 ns. The
+placement of both levels was redone, and the chain order was stitched
+again from it: at most 8 flops of any chain keep their place of release
+2.0. The masked flops are the same 704 read-word registers as in release
+2.0, since no SRAM read register moved. The shift and capture simulations
+and the floorplan and scan check pass on the 3.0 netlists and DEFs
+(capture: 983,104 bits with no mismatch).
 
 15.7 Equivalence of the retiming
 --------------------------------
