@@ -147,19 +147,22 @@ following rules hold.
 * The clock gate keeps ``scan_en`` on its test enable.
 * Every spare flop stands in a chain (Section 7).
 
-The chains of the 2.0 layout are given in the following table (run
-``scripts-7``).
+The chains of the 3.0 final layout are given in the following table (run
+``scan-2``), with the flops and spare flops of release 2.0 (run
+``scripts-7``) in the last column. Each chain holds as many functional
+flops as in release 2.0, and the lengths differ by the spare flops that
+joined each chain.
 
 .. table:: Chains of the final layout
 
-   ======== ====== ============
-   Chain    Flops  Spare flops
-   ======== ====== ============
-   0        742    8
-   1        742    8
-   2        741    8
-   3        742    8
-   ======== ====== ============
+   ======== ====== ============ ============
+   Chain    Flops  Spare flops  Release 2.0
+   ======== ====== ============ ============
+   0        742    8            742, 8
+   1        743    9            742, 8
+   2        740    7            741, 8
+   3        742    8            742, 8
+   ======== ====== ============ ============
 
 7 Spare groups
 ==============

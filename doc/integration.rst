@@ -41,10 +41,11 @@ models, are marked as estimates.
 Release 3.0, the 160 MHz grade, is in preparation (specification,
 Section 15). A 3.0 block behaves at its ports as a 2.0 block, cycle for
 cycle, and reads ID 0x4551_0300. Its outline is expected to be 7.56 um
-taller (run ``area-1``), its full-load power about 210 mW, and its scan
+taller (run ``area-1``) and its full-load power about 210 mW. Its scan
 chains, chain order and test time differ from those of release 2.0, so a
-2.0 tester program does not fit it. Until release 3.0 is signed off, this
-note and the hand-off are those of release 2.0.
+2.0 tester program does not fit it, and Section 8.1 gives them from the
+3.0 final netlists (run ``scan-2``). Until release 3.0 is signed off, the
+rest of this note and the hand-off are those of release 2.0.
 
 Section 11 gives the method of a metal-only ECO, with release 1.3, a
 metal-only ECO on the layouts of release 1.2, as its worked example and
@@ -596,47 +597,51 @@ scan input, scan output, clock and flops in shift order, the first flop
 being the one next to ``scan_in``. A load takes as many shift cycles as the
 longest chain holds. Every spare flop of Section 10 stands in a chain of its
 clock domain, so the chains are longer than the functional registers alone.
-On the final netlists, with all 32 spare groups of each partition and the
-top's 16, the chains hold 16,058 flops, and the longest holds 1,305, so a
-load takes 65.3 us at 20 MHz and a set of N patterns about
-(1,308 N + 1,305) x 50 ns. A spare group that a later partition layout
-leaves out at its ECO stage shortens one chain by one flop. The final
-lengths are given below.
+On the 3.0 final netlists, with all 32 spare groups of each partition and
+the top's 16, the chains hold 16,065 flops, and the longest holds 1,306, so
+a load takes 65.3 us at 20 MHz and a set of N patterns
+(1,309 N + 1,306) x 50 ns. Release 2.0 had 16,058 flops and a longest
+chain of 1,305, and its chain order file does not fit a 3.0 part. A spare
+group that a later partition layout leaves out at its ECO stage shortens
+one chain by one flop. The final lengths are given below.
 
-.. table:: Chain lengths on the final netlists (run scripts-7)
+.. table:: Chain lengths on the 3.0 final netlists (run scan-2)
 
    ============================== ============= ======== ============
    Chains                         Clock         Flops    Spare flops
    ============================== ============= ======== ============
-   4p, 4p + 1, 4p + 3 (p = 0..3)  core_clk      742      8
-   4p + 2 (p = 0..3)              core_clk      741      8
-   16                             core_clk      1,304    4
-   17                             core_clk      1,305    5
-   18                             core_clk      1,302    4
-   19                             apb_clk       279      3
+   4p, 4p + 3 (p = 0..3)          core_clk      742      8
+   4p + 1 (p = 0..3)              core_clk      743      9
+   4p + 2 (p = 0..3)              core_clk      740      7
+   16                             core_clk      1,306    4
+   17                             core_clk      1,306    4
+   18                             core_clk      1,305    4
+   19                             apb_clk       280      4
    ============================== ============= ======== ============
 
 The SRAMs carry out whatever their pins and the scanned BIST controls ask
 during shift and capture, so their read data is unknown to the test. The
 704 flops that capture it, the read-word register bits of the 14 SRAMs, are
 listed in ``test/urial_eq_masked_flops.txt`` with the SRAM behind each, and
-an ATPG run must treat their captured values as unknown. The memory
+an ATPG run must treat their captured values as unknown. They are the same
+flops as in release 2.0. The memory
 contents are undefined after a scan test, and the coefficients must be
 written again.
 
 Each chain was shifted in simulation on the final netlists with both
 clocks at 50 ns, and each compared 96 bits with none wrong
 (``reports/scan_shift.log``). The shift script also compares each spare
-flop's output with the bit due at its place in the chain. On the final
-netlists of run scripts-7 every one of the 144 spare flops carried 41 to 58
+flop's output with the bit due at its place in the chain. On the 3.0 final
+netlists (run ``scan-2``) every one of the 144 spare flops carried 41 to 58
 zeros and 38 to 55 ones with none wrong. The capture was simulated on the same
 netlists by the protocol, with 32 random patterns on each clock: every
 unmasked flop of every chain was unloaded and compared with the value that
-the netlist computes in one cycle from the same state set directly, 982,656
+the netlist computes in one cycle from the same state set directly, 983,104
 bits in all with no mismatch (``reports/scan_capture.txt``). The run then
-left test mode by the protocol and passed a BIST. The capture mode is
-signed off at the slow, typical and fast corners at both levels, and the
-flat run times ``scan_en`` into the partitions (Section 7.3).
+left test mode by the protocol and passed a BIST. In release 2.0 the
+capture mode is signed off at the slow, typical and fast corners at both
+levels, and the flat run times ``scan_en`` into the partitions
+(Section 7.3). The 3.0 figures of that timing come with its sign-off.
 
 No ATPG tool is installed, so no pattern set and no stuck-at coverage
 figure is delivered. The protocol, the chain order, the capture

@@ -269,19 +269,21 @@ its clock just ahead of the nearest register of that clock (run
 
    Spare groups of the 2.0 top, from its final DEF.
 
-The chains of the top in the final layout are given in the following table
-(run ``scripts-7``).
+The chains of the top in the 3.0 final layout are given in the following
+table (run ``scan-2``), with the flops and spare flops of release 2.0 (run
+``scripts-7``) in the last column. The top's core chains gain the seven
+flops of the registered merge grant.
 
 .. table:: Chains of the top
 
-   ====== ========= ====== ============
-   Chain  Clock     Flops  Spare flops
-   ====== ========= ====== ============
-   16     core_clk  1,304  4
-   17     core_clk  1,305  5
-   18     core_clk  1,302  4
-   19     apb_clk   279    3
-   ====== ========= ====== ============
+   ====== ========= ====== ============ ============
+   Chain  Clock     Flops  Spare flops  Release 2.0
+   ====== ========= ====== ============ ============
+   16     core_clk  1,306  4            1,304, 4
+   17     core_clk  1,306  4            1,305, 5
+   18     core_clk  1,305  4            1,302, 4
+   19     apb_clk   280    4            279, 3
+   ====== ========= ====== ============ ============
 
 6 Routing
 =========
