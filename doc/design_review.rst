@@ -252,7 +252,8 @@ estimate of about 0.62% and the access bound after an APB reset
         lengths, order and test time, so a 2.0              clock) is kept. Chains, order and test time    Section 11; the shift and
         tester program does not fit a 3.0 part              are restated from the 3.0 netlist              capture simulations and the
                                                                                                            floorplan and scan check on
-                                                                                                           the 3.0 netlists (open)
+                                                                                                           the 3.0 netlists, run
+                                                                                                           ``scan-2``
    R27  ``m_axis_tready`` has 2.435 ns to reach    minor    the specification budgets both ready signals,  run ``speed-1``, which reports
         the merge's pop logic, ``s_axis_tready``            aims the SRAM leads at the upper half of the   each of them at 6.25 ns on
         3.135 ns to leave, the SRAM read path               window and names the enable and clear paths    the 2.0 layouts; run
