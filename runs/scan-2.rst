@@ -22,19 +22,23 @@ final DEFs, and restates the figures in the documents.
 2 Runs
 ======
 
-The final netlists and DEFs of both 3.0 layouts (partition written at
-10:08 and top at 10:10 UTC) and the partition's abstract LEF were copied
-into this worktree's build folder, so that later layout runs could not
-change them under the checks. The copies had the MD5 sums below, equal to
-the originals, and the originals were unchanged when this record was
-written.
+The final netlists and DEFs of both 3.0 layouts and the partition's
+abstract LEF were copied into this worktree's build folder, so that later
+layout runs could not change them under the checks. The top was laid out
+again while the checks ran (final written at 10:28 UTC instead of 10:10),
+so every check, bad input and the spare table were run again on the new
+top with the partition unchanged (written at 10:08). The chain report, the
+chain order file, the masked flop list and the spare table came out the
+same as on the earlier top, byte for byte. The copies checked last had the
+MD5 sums below, equal to the originals, which were unchanged when this
+record was written.
 
 ::
 
    206cbf0b7054ed8a89d6d7a3ff2d13cb  eq_channel.v
    840e041b11d35fc9fd94a3f66c61a8a4  eq_channel.def
-   7645072ad78e9059f8ec787c84d47249  urial_eq.v
-   b95915b5da1fdcbd632a0a6c32bb6cd3  urial_eq.def
+   739b0367d3061ac767c56d15a039238e  urial_eq.v
+   c7b09fc26ac40d2dc20dea09f044da1b  urial_eq.def
 
 The checks were run with these commands, at four threads.
 
@@ -61,7 +65,7 @@ partition's LEF from ``build/eq_channel/abstract``.
                             zeros and 38 to 55 ones, none wrong
    check-capture    PASS    64 patterns (32 a clock), 983,104 bits with no
                             mismatch, 704 flops masked, BIST passed after the
-                            exit, 149 s
+                            exit, 127 s
    check-floorplan  PASS    partition 592,104 of 1,058,274 um2 (55.95%, limit
                             55.95%) with 32 spare groups; channels 39.84 um;
                             16 top groups above y 1,360.80 um
@@ -76,7 +80,7 @@ Lines of the capture report:
    domain     apb_clk         32    491,552           0   22,528
    partition  top             64    260,416           0    8,192
    partition  u_chan0         64    180,672           0    9,216
-   PASS capture: 64 patterns, 983,104 bits compared, 704 flops masked, BIST passed after the exit, 149 s
+   PASS capture: 64 patterns, 983,104 bits compared, 704 flops masked, BIST passed after the exit, 127 s
 
 3 Chains
 ========
