@@ -132,3 +132,7 @@ export CHECK_SIM_RUN      = $(SIM) sim --threads $(THREADS) -f {files} {tops} {a
 export CHECK_SIM_TOP      = --top {top}
 export CHECK_SIM_NETLIST  = -nospecify
 export CHECK_SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {start_ps}
+
+# Late delays from an SDF file. Timing check violations go to a report
+# and leave the flops known.
+export CHECK_SIM_DELAYS   = -sdf max:{scope}={file} -tchk_report {violations}
