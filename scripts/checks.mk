@@ -110,6 +110,36 @@ check-flat-timing: $(TIMING_SPEF_RULES)
 	    $(if $(TIMING_NO_PARASITICS),--no-parasitics)
 
 # ==========================================================================
+# Stream handshakes at BIST entry
+# ==========================================================================
+
+.PHONY: check-bist-entry
+
+ENTRY_TOP_NETLIST       ?= $(TOP_FINAL_NETLIST)
+ENTRY_CHANNEL_NETLIST   ?= $(CHANNEL_FINAL_NETLIST)
+ENTRY_TOP_SLOW_SPEF     ?= $(TOP_SLOW_SPEF)
+ENTRY_TOP_FAST_SPEF     ?= $(TOP_FAST_SPEF)
+ENTRY_CHANNEL_SLOW_SPEF ?= $(CHANNEL_SLOW_SPEF)
+ENTRY_CHANNEL_FAST_SPEF ?= $(CHANNEL_FAST_SPEF)
+ENTRY_SPEF_RULES        ?= $(TIMING_SPEF_RULES)
+
+# Port, its flop and its budget in ns. The sources are the flops of the
+# condition that sets func_hold.
+ENTRY_PORTS   ?= s_axis_tready=u_scheduler.input_ready=3.135 m_axis_tvalid=u_merge.m_axis_tvalid=2.435 \
+                 m_axis_tlast=u_merge.m_axis_tlast=2.435 m_axis_tdest[0]=u_merge.m_axis_tdest[0]=2.435 \
+                 m_axis_tdest[1]=u_merge.m_axis_tdest[1]=2.435
+ENTRY_SOURCES ?= u_mbist.state u_mbist_sync.second_stage
+ENTRY_HOLD    ?= u_mbist.func_hold
+
+check-bist-entry: $(ENTRY_SPEF_RULES)
+	$(PYTHON) scripts/check_bist_entry.py --router "$(CHECK_ROUTER)" \
+	    --top $(ENTRY_TOP_NETLIST) --channel $(ENTRY_CHANNEL_NETLIST) \
+	    --top-spef slow=$(ENTRY_TOP_SLOW_SPEF) --top-spef fast=$(ENTRY_TOP_FAST_SPEF) \
+	    --channel-spef slow=$(ENTRY_CHANNEL_SLOW_SPEF) --channel-spef fast=$(ENTRY_CHANNEL_FAST_SPEF) \
+	    --sdc constraints/urial_eq.sdc $(foreach port,$(ENTRY_PORTS),--port '$(port)') \
+	    $(foreach source,$(ENTRY_SOURCES),--source $(source)) --hold $(ENTRY_HOLD) --out $(CHECK_BUILD)/bist_entry
+
+# ==========================================================================
 # Power ratios
 # ==========================================================================
 
