@@ -113,7 +113,7 @@ check-flat-timing: $(TIMING_SPEF_RULES)
 # Stream handshakes at BIST entry
 # ==========================================================================
 
-.PHONY: check-bist-entry
+.PHONY: check-bist-entry gatesim-bist-entry
 
 ENTRY_TOP_NETLIST       ?= $(TOP_FINAL_NETLIST)
 ENTRY_CHANNEL_NETLIST   ?= $(CHANNEL_FINAL_NETLIST)
@@ -138,6 +138,20 @@ check-bist-entry: $(ENTRY_SPEF_RULES)
 	    --channel-spef slow=$(ENTRY_CHANNEL_SLOW_SPEF) --channel-spef fast=$(ENTRY_CHANNEL_FAST_SPEF) \
 	    --sdc constraints/urial_eq.sdc $(foreach port,$(ENTRY_PORTS),--port '$(port)') \
 	    $(foreach source,$(ENTRY_SOURCES),--source $(source)) --hold $(ENTRY_HOLD) --out $(CHECK_BUILD)/bist_entry
+
+# Testbench runs with delays and the core period they run at
+ENTRY_TESTS   ?= bist resets
+ENTRY_PERIOD  ?= 6.25
+ENTRY_TIMEOUT ?= 1800
+
+gatesim-bist-entry: $(ENTRY_SPEF_RULES)
+	$(PYTHON) scripts/gatesim_bist_entry.py --router "$(CHECK_ROUTER)" \
+	    --top $(ENTRY_TOP_NETLIST) --channel $(ENTRY_CHANNEL_NETLIST) \
+	    --top-spef $(ENTRY_TOP_SLOW_SPEF) --channel-spef $(ENTRY_CHANNEL_SLOW_SPEF) \
+	    --sdc constraints/urial_eq.sdc --design designs/urial_eq.json --bench tb/urial_eq_tb.sv \
+	    --monitor tests/budget_trace.sv --wrapper tests/aligned_clocks.sv \
+	    $(foreach test,$(ENTRY_TESTS),--test $(test)) --period $(ENTRY_PERIOD) --timeout $(ENTRY_TIMEOUT) \
+	    --out $(CHECK_BUILD)/gatesim_bist_entry
 
 # ==========================================================================
 # Power ratios

@@ -484,9 +484,10 @@ def template(name):
     return value
 
 
-def simulate(folder, name, sources, tops, args=(), netlist=False, activity=None, timeout=None):
+def simulate(folder, name, sources, tops, args=(), netlist=False, activity=None, timeout=None, delays=None):
     """Runs one simulation and returns its log text. activity is a tuple of
-    (SAIF file, scope, start time in ns) or None. timeout is in seconds."""
+    (SAIF file, scope, start time in ns) or None. delays is a tuple of (SDF
+    file, scope, timing check report) or None. timeout is in seconds."""
     for path in sources:
         if not os.path.isfile(path):
             raise CheckError(f"source {path} is missing")
@@ -499,6 +500,10 @@ def simulate(folder, name, sources, tops, args=(), netlist=False, activity=None,
         saif, scope, start = activity
         words.append(template("CHECK_SIM_ACTIVITY").format(file=os.path.abspath(saif), scope=scope,
                                                           start_ps=f"{1000 * start:.0f}"))
+    if delays:
+        sdf, scope, violations = delays
+        words.append(template("CHECK_SIM_DELAYS").format(file=os.path.abspath(sdf), scope=scope,
+                                                        violations=os.path.abspath(violations)))
     words += list(args)
     tops_text = " ".join(template("CHECK_SIM_TOP").format(top=top) for top in tops)
     command = template("CHECK_SIM_RUN").format(files=file_list, tops=tops_text, args=" ".join(words))
