@@ -164,3 +164,23 @@ if {[llength $hold] != 1} {
     }
   }
 }
+
+# The same flops' clear from the core reset pin, which the reset runs of the
+# testbench assert half a cycle before an edge
+foreach {port cell} $flops {
+  set clear [cell_pin $cell RESET_B]
+  set arrival {}
+  if {$clear ne {}} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -digits 4 -unconstrained -from [get_ports core_rst_n] -through $clear \
+      -to [get_ports $port]
+    set text [sta::redirect_string_end]
+    puts $text
+    regexp {(-?[0-9.]+)\s+data arrival time} $text -> arrival
+  }
+  if {$arrival ne {}} {
+    puts [format "ENTRY_RESET %s %s %s %.4f" $corner $port [get_full_name $cell] $arrival]
+  } else {
+    puts "ENTRY_RESET $corner $port [get_full_name $cell] none"
+  }
+}

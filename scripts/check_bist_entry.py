@@ -19,7 +19,7 @@ NUMBER = r"(-?[0-9.]+)"
 
 def read_log(text, corner):
     found = {"missing": re.findall(rf"^ENTRY_MISSING {corner} (\S+) (\S+)$", text, re.M),
-             "setup": {}, "port": {}, "clear": {}}
+             "setup": {}, "port": {}, "clear": {}, "reset": {}}
     for name, rest in re.findall(rf"^ENTRY_SETUP {corner} (\S+) (.*)$", text, re.M):
         match = re.fullmatch(rf"{NUMBER} (\S+)", rest)
         found["setup"][name] = (float(match.group(1)), match.group(2)) if match else None
@@ -27,6 +27,8 @@ def read_log(text, corner):
         for port, flop, rest in re.findall(rf"^ENTRY_{kind.upper()} {corner} (\S+) (\S+) (.*)$", text, re.M):
             values = rest.split()
             found[kind][port] = (flop, *map(float, values)) if len(values) == 5 else (flop,)
+    for port, flop, rest in re.findall(rf"^ENTRY_RESET {corner} (\S+) (\S+) (\S+)$", text, re.M):
+        found["reset"][port] = (flop, None if rest == "none" else float(rest))
     return found
 
 
@@ -141,6 +143,12 @@ def main():
                 continue
             name, arrival, edge, encoded, pessimism, slack = figures
             print(f"{corner:<6} {port:<16} {arrival:>8.3f} {encoded:>7.3f} {arrival - encoded:>+8.3f}  {name}")
+
+    print("core_rst_n through the same clears, after the pin falls, not judged (ns)")
+    print(f"{'Corner':<6} {'Port':<16} {'Arrival':>8}  Flop")
+    for corner, found in results.items():
+        for port, (name, arrival) in found["reset"].items():
+            print(f"{corner:<6} {port:<16} {'none' if arrival is None else f'{arrival:8.3f}':>8}  {name}")
 
     if len(results) != len(CELL_CORNERS) and not faults:
         faults.append("a corner gave no figures")
