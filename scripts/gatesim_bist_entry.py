@@ -213,33 +213,54 @@ def compare_run(words, sources, delays, timeout, folder):
     if len(reference) != len(netlist):
         faults.append(f"the RTL trace holds {len(reference)} cycles, the netlist trace {len(netlist)}")
 
-    # Inputs and budget samples cycle by cycle
+    # Budget samples cycle by cycle, while the bench drives both sides alike.
+    # Its APB accesses cross into the core a cycle later or sooner in a run
+    # with delays, which can move the rest of a reactive bench in time.
     found = {side: events(cycles) for side, cycles in (("rtl", reference), ("netlist", netlist))}
+    parting = next((index for index, (left, right) in enumerate(zip(reference, netlist)) if left[1] != right[1]),
+                   None)
     differing = {"reset": [], "bist": [], "other": []}
-    for index, (left, right) in enumerate(zip(reference, netlist)):
-        if left[1:3] != right[1:3]:
+    for index, (left, right) in enumerate(zip(reference[:parting], netlist[:parting])):
+        if left[2] != right[2]:
             differing[classify(reference, index, found["rtl"])].append(index)
     summary["differing"] = {cause: len(indices) for cause, indices in differing.items()}
+    summary["parting"] = parting
     for cause, indices in differing.items():
         for index in indices[:4]:
-            time_ps, inputs, budget, _ = reference[index]
+            time_ps, _, budget, _ = reference[index]
             faults.append(f"cycle {index} at {time_ps / 1000:.3f} ns ({cause}): RTL {port_text(budget)}; "
-                          f"netlist {port_text(netlist[index][2])}"
-                          + (f"; inputs {inputs} and {netlist[index][1]}" if inputs != netlist[index][1] else ""))
+                          f"netlist {port_text(netlist[index][2])}")
+    if parting is not None:
+        faults.append(f"the bench's inputs part at cycle {parting} ({reference[parting][0] / 1000:.3f} ns, "
+                      f"core_rst_n,mbist_en {reference[parting][1]} and {netlist[parting][1]}), so later cycles "
+                      f"are not compared")
 
-    # The causes, for the reading of a difference
+    # Every cycle settled by its budgets, and every BIST entry as early as
+    # the RTL's, over the whole run
     summary["late"] = (len(late_cycles(reference)), len(late_cycles(netlist)))
+    for side, cycles in (("RTL", reference), ("netlist", netlist)):
+        for index in late_cycles(cycles)[:4]:
+            time_ps, _, budget, settled = cycles[index]
+            faults.append(f"{side} cycle {index} at {time_ps / 1000:.3f} ns moves after a budget: "
+                          f"{port_text(budget)}; settled {port_text(settled)}")
     summary["events"] = {}
     for kind in ("bist", "reset"):
         pairs = [[event for event in found[side] if event[0] == kind] for side in ("rtl", "netlist")]
         offsets = [fall_offset(reference, start, release) for _, start, release in pairs[0]]
         if not pairs[0] or len(pairs[0]) != len(pairs[1]) or None in offsets:
             summary["events"][kind] = (len(pairs[0]), len(pairs[1]), None, None)
+            if kind == "bist":
+                faults.append(f"{len(pairs[0])} BIST requests in the RTL trace and {len(pairs[1])} in the "
+                              f"netlist trace, or an RTL request without its ports held low")
             continue
         offset = max(offsets)
-        held = all(all(netlist[index][2] == "00000" for index in range(start + offset, release))
-                   for _, start, release in pairs[1])
-        summary["events"][kind] = (len(pairs[0]), len(pairs[1]), offset, held)
+        later = [(start, index) for _, start, release in pairs[1] for index in range(start + offset, release)
+                 if netlist[index][2] != "00000"]
+        summary["events"][kind] = (len(pairs[0]), len(pairs[1]), offset, not later)
+        if kind == "bist" and later:
+            start, index = later[0]
+            faults.append(f"BIST request at netlist cycle {start}: cycle {index} has {port_text(netlist[index][2])} "
+                          f"at the budgets, where the RTL holds all low from {offset} cycles after the request")
     summary["violations"] = violation_groups(os.path.join(folder, "netlist_violations.txt"))
     return faults, summary
 
@@ -310,8 +331,9 @@ def main():
             print(f"  cycles RTL {summary['cycles'][0]}, netlist {summary['cycles'][1]}; testbench "
                   f"{summary['verdicts'][0]} and {summary['verdicts'][1]}")
             counts = summary["differing"]
-            print(f"  cycles differing at the budgets: {sum(counts.values())} (reset assertion {counts['reset']}, "
-                  f"BIST entry {counts['bist']}, other {counts['other']})")
+            compared = summary["parting"] if summary["parting"] is not None else min(summary["cycles"])
+            print(f"  cycles differing at the budgets: {sum(counts.values())} of {compared} compared "
+                  f"(reset assertion {counts['reset']}, BIST entry {counts['bist']}, other {counts['other']})")
             print(f"  cycles whose ports move after a budget sample: RTL {summary['late'][0]}, "
                   f"netlist {summary['late'][1]}")
             for kind, (left, right, offset, held) in summary["events"].items():
@@ -326,7 +348,7 @@ def main():
                       f"{sum(others.values())} elsewhere on {len(others)} instance checks")
                 for (instance, check), count in sorted(others.items(), key=lambda item: -item[1])[:8]:
                     print(f"    {count:5d} {check} {instance}")
-        for fault in faults[:20]:
+        for fault in faults[:24]:
             print(f"  {fault}")
         if faults:
             failed.append(test)
