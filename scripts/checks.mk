@@ -144,6 +144,9 @@ ENTRY_TESTS   ?= bist resets
 ENTRY_PERIOD  ?= 6.25
 ENTRY_TIMEOUT ?= 1800
 
+# Set to 1 to leave the clock pins undelayed; the check then fails.
+ENTRY_UNALIGNED ?=
+
 gatesim-bist-entry: $(ENTRY_SPEF_RULES)
 	$(PYTHON) scripts/gatesim_bist_entry.py --router "$(CHECK_ROUTER)" \
 	    --top $(ENTRY_TOP_NETLIST) --channel $(ENTRY_CHANNEL_NETLIST) \
@@ -151,7 +154,7 @@ gatesim-bist-entry: $(ENTRY_SPEF_RULES)
 	    --sdc constraints/urial_eq.sdc --design designs/urial_eq.json --bench tb/urial_eq_tb.sv \
 	    --monitor tests/budget_trace.sv --wrapper tests/aligned_clocks.sv \
 	    $(foreach test,$(ENTRY_TESTS),--test $(test)) --period $(ENTRY_PERIOD) --timeout $(ENTRY_TIMEOUT) \
-	    --out $(CHECK_BUILD)/gatesim_bist_entry
+	    --out $(CHECK_BUILD)/gatesim_bist_entry $(if $(ENTRY_UNALIGNED),--unaligned)
 
 # ==========================================================================
 # Power ratios

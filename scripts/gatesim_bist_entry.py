@@ -287,6 +287,9 @@ def main():
     parser.add_argument("--test", action="append", required=True, help="testbench run, given once for each")
     parser.add_argument("--period", type=float, default=6.25, help="core clock period in ns")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds each simulation may take")
+    parser.add_argument("--unaligned", action="store_true",
+                        help="leave the clock pins undelayed, so the bench drives and samples the pins against "
+                             "the clock at the pin; the check then fails")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -308,6 +311,8 @@ def main():
     sdf, arrivals = write_delays(args, args.out)
     core_delay = (args.period - arrivals["core_clk"]) % args.period
     apb_delay = (apb_period - arrivals["apb_clk"]) % apb_period
+    if args.unaligned:
+        core_delay = apb_delay = 0.0
     print(f"  SDF {sdf}")
     print(f"  mean clock arrival core_clk {arrivals['core_clk']:.3f} ns, apb_clk {arrivals['apb_clk']:.3f} ns; "
           f"clock pins delayed {core_delay:.3f} and {apb_delay:.3f} ns")
@@ -359,8 +364,8 @@ def main():
                 synchronizers, others = summary["violations"]
                 summary["violations"] = [synchronizers, sum(others.values())]
             handle.write(f"{test} {'FAIL' if test in failed else 'PASS'} {json.dumps(summary)}\n")
-    if failed:
-        fail(f"gatesim bist entry: {', '.join(failed)}")
+    if failed or args.unaligned:
+        fail(f"gatesim bist entry: {', '.join(failed) or 'clock pins left undelayed'}")
     print(f"PASS gatesim bist entry: {', '.join(args.test)} pass on the netlists with delays, and the stream "
           f"handshakes equal the RTL's at their budgets in every cycle")
     return 0
