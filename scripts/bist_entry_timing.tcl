@@ -145,11 +145,11 @@ foreach entry $::env(ENTRY_PORTS) {
 # The clear's path from func_hold through the reset synchronizer, its tree
 # and each port flop's clear to the port. The timer leaves clear-to-Q arcs
 # out unless asked for them.
+set ::sta_preset_clear_arcs_enabled 1
 set hold [registers $::env(ENTRY_HOLD)]
 if {[llength $hold] != 1} {
   puts "ENTRY_MISSING $corner hold $::env(ENTRY_HOLD)"
 } else {
-  set ::sta_preset_clear_arcs_enabled 1
   dict for {port cell} $flops {
     set clear [cell_pin $cell RESET_B]
     set figures {}
