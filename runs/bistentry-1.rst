@@ -14,7 +14,9 @@ At BIST entry (edge E, at which ``u_mbist.func_hold`` rises) the retimed RTL
 clears ``u_scheduler.input_ready``, ``u_merge.m_axis_tvalid``,
 ``m_axis_tlast`` and ``m_axis_tdest`` through their D inputs from the
 condition that sets ``func_hold`` (design review R28). On the first final
-databases of release 3.0 every one of these paths is timed and met. The setup
+databases of release 3.0 every one of these paths is timed and met, and a
+second set written a quarter of an hour later gives the same verdicts
+(Section 5.1). The setup
 from the condition's flops into the five port flops keeps at least +2.034 ns
 at the slow corner, and the ports leave their flops 1.023 ns
 (``s_axis_tready``) and at most 1.448 ns (``m_axis_tdest[0]``) after E, within
@@ -283,6 +285,34 @@ registers, as shown here for cycle 4,787::
    netlist cycle 4787 at 29921.875 ns moves after a budget: s_axis_tready 1, m_axis_tvalid 0, ...;
    settled s_axis_tready 1, m_axis_tvalid 1, ...
 
+5.1 A second set of 3.0 databases
+---------------------------------
+
+The main build wrote new final databases of both levels at 10:11, after the
+runs above. They were copied into ``build/final30b`` (``urial_eq.v``
+7645072ad78e9059f8ec787c84d47249, ``eq_channel.v``
+206cbf0b7054ed8a89d6d7a3ff2d13cb) and both checks were run on them again with
+the same commands. The key figures of both sets are listed below.
+
+.. table:: Both sets of 3.0 final databases, slow corner unless marked
+
+   =========================================== ================= =================
+   Item                                        09:56 set         10:11 set
+   =========================================== ================= =================
+   worst setup from the entry condition        +2.034 ns         +0.524 ns
+   ``s_axis_tready`` after E (budget 3.135)    1.023 ns          1.052 ns
+   worst output stream after E (budget 2.435)  1.448 ns          1.508 ns
+   worst port slack, fast corner               +1.806 ns         +1.804 ns
+   ``make check-bist-entry``                   PASS              PASS
+   core clock mean arrival in the SDF          2.283 ns          3.341 ns
+   BIST entry with delays, bist and resets     as the RTL        as the RTL
+   ports moving after a budget sample          0                 0
+   differences at reset assertion              3 and 3           3 and 3
+   bench errors with delays, bist and resets   1 and 4           1 and 4
+   ``resets`` inputs part at cycle             17,611            17,611
+   ``make gatesim-bist-entry``                 FAIL              FAIL
+   =========================================== ================= =================
+
 6 Release 2.0 as the bad input
 ==============================
 
@@ -380,4 +410,5 @@ the ``bist`` and ``resets`` bench runs were made with delays. The fast
 corner and hold were checked by the flat timing alone. Neither target is a
 step of ``check-scripts`` or of continuous integration. The 3.0 databases
 were the first final ones of the main build, read before closure, and the
-checks must be run again on the signed-off databases.
+checks must be run again on the signed-off databases. The later set of
+Section 5.1 was not simulated without the clock alignment.
