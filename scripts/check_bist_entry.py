@@ -36,8 +36,9 @@ def main():
     parser = argparse.ArgumentParser(
         description="Flat timing of the stream handshake falls at BIST entry at both corners: setup from the "
                     "condition that sets func_hold into each port flop, and each flop's path to its port against "
-                    "the port budget.",
-        epilog="Seen to fail on the release 2.0 final databases, see run bistentry-1.")
+                    "the port budget. The core reset's path to each port is held to its own bound.",
+        epilog="Seen to fail on the release 2.0 final databases (run bistentry-1) and with a reset bound of 5 ns "
+               "(run bistentry-2).")
     parser.add_argument("--router", required=True, help="command that runs a Tcl script")
     parser.add_argument("--top", required=True)
     parser.add_argument("--channel", required=True)
@@ -49,6 +50,8 @@ def main():
     parser.add_argument("--source", action="append", required=True,
                         help="register of the condition that sets func_hold, a bus name for all its bits")
     parser.add_argument("--hold", required=True, help="func_hold's register, where the clear's path starts")
+    parser.add_argument("--reset-bound", type=float, default=10.0,
+                        help="ns from the core_rst_n pin's fall within which the clear must reach each port")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -144,11 +147,22 @@ def main():
             name, arrival, edge, encoded, pessimism, slack = figures
             print(f"{corner:<6} {port:<16} {arrival:>8.3f} {encoded:>7.3f} {arrival - encoded:>+8.3f}  {name}")
 
-    print("core_rst_n through the same clears, after the pin falls, not judged (ns)")
-    print(f"{'Corner':<6} {'Port':<16} {'Arrival':>8}  Flop")
+    print(f"core_rst_n through the same clears, after the pin falls, against {args.reset_bound:.3f} ns")
+    print(f"{'Corner':<6} {'Port':<16} {'Arrival':>8} {'Slack':>7}  Flop")
     for corner, found in results.items():
-        for port, (name, arrival) in found["reset"].items():
-            print(f"{corner:<6} {port:<16} {'none' if arrival is None else f'{arrival:8.3f}':>8}  {name}")
+        for port, flop, budget in ports:
+            if port not in found["reset"]:
+                faults.append(f"{corner}: no reset figure for {port}")
+                continue
+            name, arrival = found["reset"][port]
+            if arrival is None:
+                print(f"{corner:<6} {port:<16} {'none':>8} {'':>7}  {name}")
+                faults.append(f"{corner}: no path from core_rst_n through the clear of {name} to {port}")
+                continue
+            print(f"{corner:<6} {port:<16} {arrival:>8.3f} {args.reset_bound - arrival:>7.3f}  {name}")
+            if arrival > args.reset_bound:
+                faults.append(f"{corner}: core_rst_n reaches {port} {arrival:.3f} ns after the pin, "
+                              f"over {args.reset_bound:.3f} ns")
 
     if len(results) != len(CELL_CORNERS) and not faults:
         faults.append("a corner gave no figures")
@@ -158,7 +172,7 @@ def main():
         print("FAIL bist entry timing")
         return 1
     print("PASS bist entry timing: every port flop is set up from the entry condition and reaches its port within "
-          "its budget at both corners")
+          "its budget, and the core reset clears every port within its bound, at both corners")
     return 0
 
 

@@ -131,13 +131,18 @@ ENTRY_PORTS   ?= s_axis_tready=u_scheduler.input_ready=3.135 m_axis_tvalid=u_mer
 ENTRY_SOURCES ?= u_mbist.state u_mbist_sync.second_stage
 ENTRY_HOLD    ?= u_mbist.func_hold
 
+# Time in ns from a core_rst_n fall within which every stream handshake must
+# be at its reset value (interface datasheet, Section 2.1)
+ENTRY_RESET_BOUND ?= 10
+
 check-bist-entry: $(ENTRY_SPEF_RULES)
 	$(PYTHON) scripts/check_bist_entry.py --router "$(CHECK_ROUTER)" \
 	    --top $(ENTRY_TOP_NETLIST) --channel $(ENTRY_CHANNEL_NETLIST) \
 	    --top-spef slow=$(ENTRY_TOP_SLOW_SPEF) --top-spef fast=$(ENTRY_TOP_FAST_SPEF) \
 	    --channel-spef slow=$(ENTRY_CHANNEL_SLOW_SPEF) --channel-spef fast=$(ENTRY_CHANNEL_FAST_SPEF) \
 	    --sdc constraints/urial_eq.sdc $(foreach port,$(ENTRY_PORTS),--port '$(port)') \
-	    $(foreach source,$(ENTRY_SOURCES),--source $(source)) --hold $(ENTRY_HOLD) --out $(CHECK_BUILD)/bist_entry
+	    $(foreach source,$(ENTRY_SOURCES),--source $(source)) --hold $(ENTRY_HOLD) --reset-bound $(ENTRY_RESET_BOUND) \
+	    --out $(CHECK_BUILD)/bist_entry
 
 # Testbench runs with delays and the core period they run at
 ENTRY_TESTS   ?= bist resets
