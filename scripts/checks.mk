@@ -159,6 +159,7 @@ gatesim-bist-entry: $(ENTRY_SPEF_RULES)
 	    --sdc constraints/urial_eq.sdc --design designs/urial_eq.json --bench tb/urial_eq_tb.sv \
 	    --monitor tests/budget_trace.sv --wrapper tests/aligned_clocks.sv \
 	    $(foreach test,$(ENTRY_TESTS),--test $(test)) --period $(ENTRY_PERIOD) --timeout $(ENTRY_TIMEOUT) \
+	    --reset-bound $(ENTRY_RESET_BOUND) \
 	    --out $(CHECK_BUILD)/gatesim_bist_entry $(if $(ENTRY_UNALIGNED),--unaligned)
 
 # ==========================================================================

@@ -86,8 +86,47 @@ module budget_trace (
         join_none
     end
 
+    // ----------------------------------------------------------------------
+    // Port changes while the core reset is asserted
+    // ----------------------------------------------------------------------
+    // Each fall of core_rst_n, the power-on one from time 0 included, ends in
+    // a line with the ports' values at the release and, for each port, the
+    // time from the fall to its last change before the release.
+    logic [4:0] ports, last_ports;
+    realtime    changed [5];
+    realtime    fall_time;
+    bit         holding = 1'b0;
+
+    assign ports = {s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tdest};
+
+    always @(ports) begin
+        for (int index = 0; index < 5; index++)
+            if (ports[index] !== last_ports[index]) changed[index] = $realtime;
+        last_ports = ports;
+    end
+
+    function automatic void write_reset(realtime release_time);
+        string settle = "";
+        for (int index = 4; index >= 0; index--)
+            settle = {settle, $sformatf(" %0d", changed[index] > fall_time ?
+                                        longint'((changed[index] - fall_time) * 1000.0) : 0)};
+        if (handle != 0)
+            $fdisplay(handle, "reset %0d %0d %b%s", longint'(fall_time * 1000.0),
+                      release_time < 0.0 ? -1 : longint'(release_time * 1000.0), ports, settle);
+    endfunction
+
+    initial forever begin
+        wait (core_rst_n === 1'b0);
+        fall_time = $realtime;
+        holding = 1'b1;
+        wait (core_rst_n !== 1'b0);
+        holding = 1'b0;
+        write_reset($realtime);
+    end
+
     final
         if (handle != 0) begin
+            if (holding) write_reset(-1.0);
             $fdisplay(handle, "# end %0d cycles %0d", longint'($realtime * 1000.0), count - 1);
             $fclose(handle);
         end
