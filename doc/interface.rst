@@ -56,7 +56,8 @@ drive the resets directly.
 
 While the core domain is in reset:
 
-* ``s_axis_tready`` and ``m_axis_tvalid`` are low, and no input beat is taken.
+* ``s_axis_tready`` and ``m_axis_tvalid`` are low from the time given below
+  on, and no input beat is taken.
 * Beats held in the block, open packets, credits and sticky error bits are
   cleared. Channel enables, range codes and drop counters return to 0.
 * Every APB access to a core register (Section 7) completes with PSLVERR and
@@ -67,6 +68,26 @@ While the core domain is in reset:
 * The contents of all 14 memories are undefined afterwards. A core reset can
   arrive during an access, inside the memory's input hold window. Coefficients
   must be written again before a channel is enabled.
+
+Because the reset is asserted asynchronously, the stream handshakes fall at a
+time set by the reset's path from the port, not at a clock edge. At the slow
+corner they reach their reset values within 10 ns of the fall of
+``core_rst_n``. Until then they can keep their values from before the reset,
+at up to two rising edges of ``core_clk`` at 6.25 ns. The times measured on
+the final layout of release 3.0 in run ``bistentry-2``, by timing and by
+simulation with its delays, are listed below.
+
+.. table:: Reset assertion at the stream ports, slow corner
+
+   ================ ========= ============ ===============
+   Port             Low       Timed        Simulated
+                    within    (worst)      (latest)
+   ================ ========= ============ ===============
+   s_axis_tready    10 ns     4.4 ns       4.2 ns
+   m_axis_tvalid    10 ns     7.1 ns       6.8 ns
+   m_axis_tlast     10 ns     7.1 ns       6.8 ns
+   m_axis_tdest     10 ns     7.1 ns       6.7 ns
+   ================ ========= ============ ===============
 
 The first input beat can be accepted in the cycle after ``s_axis_tready``
 rises, which is at most 8 core cycles after the synchronized reset ends. The
