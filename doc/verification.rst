@@ -10,17 +10,18 @@ Urial-EQ verification scripts
 1 Design
 ========
 
-The sign-off command judges each level of Urial-EQ on its own. Twelve
+The sign-off command judges each level of Urial-EQ on its own. Fourteen
 scripts of the project check what it does not measure: the scan chains, the
 scan capture and memory BIST on the netlists of both levels, unknown control outputs, timing
-across the hierarchy, the power ratios between the testbench's runs, the
+across the hierarchy, the stream handshakes at BIST entry and reset
+assertion, flat and with delays, the power ratios between the testbench's runs, the
 combined static drop, the floorplan of the final layouts, the SRAM clock
 lead of each level, the drawing grid of the top's GDS outside the kit's
 SRAMs and the antennas of nets that cross the partition edge. Each script has
 a make target, prints its figures and ends with a PASS or FAIL line. A script
 that cannot run (a missing netlist, report, parasitics file or tool) fails.
 
-``make check-scripts`` runs thirteen checks, since the lead and antenna
+``make check-scripts`` runs fifteen checks, since the lead and antenna
 scripts run at each level, continues past a failure and fails if any of
 them failed. A further check, the timing comparison of the plain hand-off
 constraints, runs inside ``make handoff`` (Section 3.11). The scripts of
@@ -81,6 +82,10 @@ The scripts and their limits are listed below.
    check-flat-timing  scripts/check_flat_timing.py      setup and hold of both levels timed flat, in   WNS at least 0
                                                         func, shift, capture and mbist at slow and
                                                         fast, and scan_en into the partitions
+   check-bist-entry   scripts/check_bist_entry.py       stream handshake falls at BIST entry and       port budgets,
+                                                        core_rst_n to the stream ports, timed flat     10 ns
+   gatesim-bist-      scripts/gatesim_bist_entry.py     bist and resets runs with slow corner delays   RTL's samples,
+   entry                                                against the RTL, sampled at the port budgets   10 ns
    check-power        scripts/check_power.py            power of the full-load, one-channel and idle   15% and 40%
                                                         runs from netlist activity
    check-ir           scripts/check_ir.py               partition drop plus top drop at full load      1.6%
@@ -302,6 +307,14 @@ failures.
    check-handoff-sdc  the top's func slow file with the fast corner's  348 faults, such as a hold slack of
                       ``core_clk`` register, given as                  0.547 ns against 0.566 ns on
                       HANDOFF_SDC_FILES                                ``m_axis_tdata[0]``
+   check-bist-entry   the final netlists and SPEF of release 2.0       no path from the entry condition into any
+                                                                       port flop (run bistentry-2)
+   check-bist-entry   ENTRY_RESET_BOUND=5 on the 3.0 layout            core_rst_n reaches ``m_axis_tvalid``
+                                                                       7.1 ns after the pin (run bistentry-2)
+   gatesim-bist-      the final netlists and SPEF of release 2.0       ``s_axis_tready`` and ``m_axis_tvalid`` high
+   entry                                                               at their budgets after E (run bistentry-2)
+   gatesim-bist-      ENTRY_RESET_BOUND=5 on the 3.0 layout            ``m_axis_tvalid`` low only 6.8 ns after a
+   entry                                                               fall (run bistentry-2)
    ================== ================================================ ===========================================
 
 For example, the BIST failure is repeated with the commands below.
@@ -934,9 +947,10 @@ partition and on the changed layers and Metal5 of the top, where it took
 9 Release 3.0 checks
 ====================
 
-Three scripts and a bench serve the 160 MHz grade. None of them is part
-of ``make check-scripts``, which judges final layouts, and each was seen
-to fail on the bad inputs that its run record lists.
+Five scripts and a bench serve the 160 MHz grade. The two of Section 9.5
+are part of ``make check-scripts``, which judges final layouts, and the
+others are not. Each was seen to fail on the bad inputs that its run
+record lists.
 
 9.1 Port comparison
 -------------------
@@ -1008,7 +1022,7 @@ relies on (design review R30). Its runs are listed below.
 
 .. table:: Runs of the retiming bench
 
-   ==================== ==================================================================
+   ==================== ===========================================================
    Run                  Stimulus and limit
    ==================== ==================================================================
    cfg_reset            coefficient writes and reads of both memories of channels 0 to 2
@@ -1036,3 +1050,44 @@ and on copies of ``urial_eq.v`` without the test-mode mask of
 The tests are in zero delay, where the synchronous fall at BIST entry
 equals release 2.0's asynchronous one, so the timing of that fall is left
 to the layouts.
+=======
+9.5 BIST entry and reset assertion
+----------------------------------
+
+At BIST entry (edge E, at which ``u_mbist.func_hold`` rises) the stream
+handshakes must be low at their port budgets after E, 3.135 ns for
+``s_axis_tready`` and 2.435 ns for ``m_axis_tvalid``, ``m_axis_tlast`` and
+``m_axis_tdest`` (design review R28). After a fall of ``core_rst_n`` they
+must be low within 10 ns at the slow corner (interface datasheet,
+Section 2.1). ``ENTRY_RESET_BOUND`` sets that bound for both targets.
+
+``make check-bist-entry`` times the final netlists flat at both corners in
+mode func. Every path from the condition that sets ``func_hold`` into each
+port flop must meet setup, each flop's path to its port must meet the
+budget that the output delays encode, and the path from ``core_rst_n``
+through each port flop's clear to its port must arrive within the bound. A
+missing register or path fails.
+
+``make gatesim-bist-entry`` writes an SDF of the flat design at the slow
+corner and simulates the testbench's ``bist`` and ``resets`` runs on the
+netlists with those delays and on the RTL, with the clock pins moved so
+that the registers see the bench's edges. ``tests/budget_trace.sv`` samples
+the handshakes at their budgets after every rising edge and records when
+each reaches its reset value after every ``core_rst_n`` fall. A run passes
+only if all of the following hold.
+
+* Both simulations finish, and both traces hold cycles. The RTL run passes
+  the bench. The netlist run may only fail the bench's own check of the
+  handshakes a quarter period after a reset, which cannot hold with delays.
+* After every fall, power-on included, each handshake reaches its reset
+  value within the bound and keeps it until the release.
+* The budget samples equal the RTL's cycle by cycle, except those between
+  a fall and the handshake's reset value. The comparison stops at the cycle
+  in which the bench's inputs part, since its APB accesses can cross the
+  clock domains in other cycle counts with delays.
+* No handshake moves after its budget sample in a cycle outside reset.
+* At every BIST entry, also after the parting, the netlist's handshakes are
+  low at the budget samples of E and after, until ``mbist_en`` falls.
+
+Both targets fail on the release 2.0 layouts and with a bound of 5 ns
+(runs ``bistentry-1`` and ``bistentry-2``).
