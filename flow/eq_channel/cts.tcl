@@ -128,6 +128,75 @@ foreach inst [sram_macros] {
     $::env(CHANNEL_SRAM_BRANCHES) [list mean_lead $inst] $::env(CHANNEL_SRAM_LEAD)
 }
 
+# --------------------------------------------------------------------------
+# Root gate enable register
+# --------------------------------------------------------------------------
+# The tree builder clocks the register that enables the root gate from the
+# gate's input, 0.61 ns ahead of the flops behind the gate at the slow
+# corner, and sign-off holds every register on a port path within 0.5 ns of
+# their mean. A delay cell at its clock pin, of the master that comes
+# nearest, brings it toward the mean of the other flops.
+source [file join [file dirname [info script]] .. .. scripts clock_mean.tcl]
+lassign [clock_mean_figures [clock_mean_pins $::env(CHANNEL_CLOCK) {} {} $::env(CHANNEL_ROOT_GATE)]] \
+  count flop_early flop_late
+set index 0
+foreach start [get_fanin -to [get_pins $::env(CHANNEL_ROOT_GATE)/GATE] -startpoints_only -flat] {
+  if {[get_property $start is_port]} {
+    continue
+  }
+  set register [$block findInst [get_full_name [get_property $start instance]]]
+  set clock_pin [$register findITerm CLK]
+  set tree_net [$clock_pin getNet]
+  set name "enable_clock_delay_$index"
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CHANNEL_ENABLE_DELAY_CELLS) 0]] $name]
+  lassign [$register getLocation] x y
+  $cell setLocation $x [expr {$y + [[$cell getMaster] getHeight]}]
+  $cell setPlacementStatus PLACED
+  set delay_net [odb::dbNet_create $block "${name}_clk"]
+  $delay_net setSigType CLOCK
+  [$cell findITerm A] connect $tree_net
+  [$cell findITerm X] connect $delay_net
+  $clock_pin disconnect
+  $clock_pin connect $delay_net
+
+  set pin [get_pins [$register getName]/CLK]
+  set best {}
+  foreach master [concat [list {}] $::env(CHANNEL_ENABLE_DELAY_CELLS)] {
+    if {$master eq {}} {
+      $clock_pin disconnect
+      $clock_pin connect $tree_net
+    } else {
+      if {[$clock_pin getNet] ne $delay_net} {
+        $clock_pin disconnect
+        $clock_pin connect $delay_net
+      }
+      replace_cell [get_cells $name] $master
+    }
+    estimate_parasitics -placement
+    set offset [expr {[get_property $pin arrival_max_rise] - $flop_late}]
+    puts [format "enable register %s %s: %.3f ns from the flops' mean" [$register getName] \
+      [expr {$master eq {} ? "none" : $master}] $offset]
+    if {$best eq {} || abs($offset) < abs([lindex $best 1])} {
+      set best [list $master $offset]
+    }
+  }
+  if {[lindex $best 0] eq {}} {
+    $clock_pin disconnect
+    $clock_pin connect $tree_net
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $delay_net
+  } else {
+    if {[$clock_pin getNet] ne $delay_net} {
+      $clock_pin disconnect
+      $clock_pin connect $delay_net
+    }
+    replace_cell [get_cells $name] [lindex $best 0]
+    set_dont_touch [get_cells $name]
+  }
+  puts [format "enable register %s kept %s" [$register getName] [expr {[lindex $best 0] eq {} ? "none" : [lindex $best 0]}]]
+  incr index
+}
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -126,6 +126,9 @@ export CHANNEL_CLOCK_DRIVER        = sg13g2_buf_16
 export CHANNEL_ROOT_GATE           = u_clock_gate.u_gate
 export CHANNEL_CTS_CLUSTER_SIZE    = 8
 export CHANNEL_CTS_MAX_SKEW        = 0.15
+# Cells that can delay the clock of the root gate's enable register
+export CHANNEL_ENABLE_DELAY_CELLS  = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
+                                     sg13g2_dlygate4sd3_1
 
 # Macro clock branches as count:buffer, and the lead over the facing flops
 export CHANNEL_SRAM_CLOCK_PINS     = A_CLK A_BIST_CLK
