@@ -88,7 +88,8 @@ The scripts and their limits are listed below.
    entry                                                against the RTL, sampled at the port budgets   10 ns
    check-power        scripts/check_power.py            power of the full-load, one-channel and idle   15% and 40%
                                                         runs from netlist activity
-   check-ir           scripts/check_ir.py               partition drop plus top drop at full load      1.6%
+   check-ir           scripts/check_ir.py               drop of each level and of both added at full   0.8% a level, 0.72%
+                                                        load                                           at the top, 1.6%
    check-bist         scripts/check_bist.py             testbench bist run on the netlists             all 14 SRAMs pass
    check-floorplan    scripts/check_final_floorplan.py  partition utilization with the spares,         55.95%, 40 um,
                                                         channels between partitions, spare groups      24 to 32 and 16
@@ -283,6 +284,8 @@ failures.
                       (POWER_NO_PARASITICS=1)
    check-ir           ``damage.py ir-over``, given as                  combined drop 1.64% over 1.6%
                       IR_CHANNEL_REPORT and IR_TOP_REPORT
+   check-ir           ``damage.py ir-top``, or the whole sign-off      top drop 0.755% over 0.72% (run
+                      reports of release 1.1                           ``power-30``)
    check-bist         ``damage.py bist-din`` on a partition netlist,   mbist_fail high, BIST_FAIL reads 0x924
                       given as BIST_CHANNEL_NETLIST
    check-scan         ``damage.py spare-reset`` on a partition         20 spare flops and 4 chains wrong, the

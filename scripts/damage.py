@@ -96,16 +96,24 @@ KINDS = {
 }
 
 
+# Drop reports of whole runs. ir-top adds to less than 1.6% and fails only
+# on the top's 0.72%, as release 1.1's top did at 0.755%.
+DROPS = {
+    "ir-over": {"eq_channel": 0.71, "urial_eq": 0.93},
+    "ir-top": {"eq_channel": 0.05, "urial_eq": 0.755},
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a damaged copy of a netlist, RTL file, DEF or "
                                                  "chain order file.")
-    parser.add_argument("kind", choices=sorted(KINDS) + ["ir-over"])
-    parser.add_argument("source", help="file to damage; for ir-over, the output folder")
+    parser.add_argument("kind", choices=sorted(KINDS) + sorted(DROPS))
+    parser.add_argument("source", help="file to damage; for ir-over and ir-top, the output folder")
     parser.add_argument("target", nargs="?")
     args = parser.parse_args()
 
-    if args.kind == "ir-over":
-        for level, drop in (("eq_channel", 0.71), ("urial_eq", 0.93)):
+    if args.kind in DROPS:
+        for level, drop in DROPS[args.kind].items():
             report = {"verdict": "FAIL", "early": False, "not_run": [], "figures": {"ir_drop_pct": drop}}
             json.dump(report, open(f"{args.source}/ir_{level}.json", "w"), indent=1)
         return 0
