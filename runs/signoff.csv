@@ -1,24 +1,24 @@
 name,figure,value
-eq_channel,bench_access_reset_worst_ns,260
-eq_channel,bench_access_worst_ns,200
-eq_channel,bench_full_load_from_ns,40409.4
-eq_channel,bench_full_load_to_ns,92688.9
+eq_channel,bench_access_reset_worst_ns,220
+eq_channel,bench_access_worst_ns,160
+eq_channel,bench_full_load_from_ns,38975
+eq_channel,bench_full_load_to_ns,84725
 eq_channel,bench_latency_cycles,35
-eq_channel,bench_msps,560.1
-eq_channel,bench_out_msps,548.1
-eq_channel,bench_whole_msps,417
-eq_channel,cell_area_um2,375220
-eq_channel,core_area_um2,1.05226e+06
-eq_channel,die_area_um2,1.06466e+06
+eq_channel,bench_msps,640
+eq_channel,bench_out_msps,626
+eq_channel,bench_whole_msps,476.8
+eq_channel,cell_area_um2,378585
+eq_channel,core_area_um2,1.05827e+06
+eq_channel,die_area_um2,1.07071e+06
 eq_channel,excepted_endpoints,0
 eq_channel,exceptions,2
-eq_channel,hold_slack_ns,0.02153
-eq_channel,period_ns,7.142
-eq_channel,power_mw,39.4048
-eq_channel,setup_slack_ns,0.470675
-eq_channel,synth_cells,18752
+eq_channel,hold_slack_ns,0.02732
+eq_channel,period_ns,6.25
+eq_channel,power_mw,43.6626
+eq_channel,setup_slack_ns,0.03554
+eq_channel,synth_cells,18956
 eq_channel,timed_endpoints,31380
-eq_channel,wire_length_um,994710
+eq_channel,wire_length_um,1.00867e+06
 eq_channel_eco,bench_full_load_from_ns,40409.4
 eq_channel_eco,bench_full_load_to_ns,92688.9
 eq_channel_eco,bench_latency_cycles,35
@@ -37,27 +37,27 @@ eq_channel_eco,setup_slack_ns,0.394666
 eq_channel_eco,synth_cells,18723
 eq_channel_eco,timed_endpoints,31092
 eq_channel_eco,wire_length_um,1.00972e+06
-urial_eq,bench_access_reset_worst_ns,260
-urial_eq,bench_access_worst_ns,200
-urial_eq,bench_full_load_from_ns,40409.4
-urial_eq,bench_full_load_to_ns,92688.9
+urial_eq,bench_access_reset_worst_ns,220
+urial_eq,bench_access_worst_ns,160
+urial_eq,bench_full_load_from_ns,38975
+urial_eq,bench_full_load_to_ns,84725
 urial_eq,bench_latency_cycles,35
-urial_eq,bench_msps,560.1
-urial_eq,bench_out_msps,548.1
-urial_eq,bench_whole_msps,417
-urial_eq,cell_area_um2,422216
+urial_eq,bench_msps,640
+urial_eq,bench_out_msps,626
+urial_eq,bench_whole_msps,476.8
+urial_eq,cell_area_um2,422443
 urial_eq,core_area_um2,953816
-urial_eq,die_area_um2,5.62726e+06
-urial_eq,excepted_endpoints,17012
+urial_eq,die_area_um2,5.65266e+06
+urial_eq,excepted_endpoints,17052
 urial_eq,exceptions,13
-urial_eq,hold_slack_ns,0.057515
-urial_eq,max_delays_ns,77.142
-urial_eq,period_ns,7.142
-urial_eq,power_mw,183.246
-urial_eq,setup_slack_ns,0.312161
-urial_eq,synth_cells,11055
-urial_eq,timed_endpoints,47330
-urial_eq,wire_length_um,2.14844e+06
+urial_eq,hold_slack_ns,0.088418
+urial_eq,max_delays_ns,76.25
+urial_eq,period_ns,6.25
+urial_eq,power_mw,204.904
+urial_eq,setup_slack_ns,0.299112
+urial_eq,synth_cells,11174
+urial_eq,timed_endpoints,47420
+urial_eq,wire_length_um,2.16356e+06
 urial_eq_eco,bench_full_load_from_ns,40409.4
 urial_eq_eco,bench_full_load_to_ns,92688.9
 urial_eq_eco,bench_latency_cycles,35
