@@ -63,3 +63,4 @@ bench-31,2026-12-21,both,function,,,,,,,,retimed RTL (five commits after 1822ed1
 scan-2,2026-12-21,both,scan,,,,,,,,3.0 final netlists and DEFs: 20 chains of 16065 flops with all 144 spare flops chained; partition 742/743/740/742 (spares 8/9/7/8) and top 1306/1306/1305/280 (2.0: 742/742/741/742 and 1304/1305/1302/279); longest 1306 so N patterns take (1309 N + 1306) x 50 ns; same 704 masked flops; shift PASS; capture PASS 983104 bits; floorplan PASS 55.95% with 32 groups; 2.0 order file and damaged copies fail
 bistentry-1,2026-12-21,both,check,1.03,,,,,,,BIST entry of the first 3.0 final databases: check-bist-entry PASS at both corners (setup from the entry condition +2.034 ns worst; s_axis_tready 1.023 of 3.135 ns and m_axis 1.448 of 2.435 ns after E slow); gatesim-bist-entry with slow SDF delays: BIST entry equal to the RTL at the budgets in bist and resets and no port late in any cycle but FAIL on reset assertion (core_rst_n reaches the ports 6.7 to 8.1 ns after the pin; the bench checks at 1.56 ns) and on the resets timeline parting at cycle 17611; release 2.0 fails both (no entry path; clear 1.528 and 2.424 ns late; ready and valid high at the budgets at E)
 bistentry-2,2026-12-21,both,check,0.52,,,,,,,reset assertion bound of 10 ns at the stream ports (datasheet 2.1) judged flat and with delays; newest 3.0 finals (top 10:28): check-bist-entry PASS (entry setup +0.521 ns; core_rst_n to ports 7.150 ns slow) and gatesim-bist-entry PASS (ports low 6.816 ns after a fall at most; bench reset check errors recorded; bist entry as the RTL; resets compared to cycle 17610 and its entry judged alone); both in check-scripts after check-flat-timing (+125 s); release 2.0 fails both at BIST entry; bound 5 ns fails both
+closure-30,2026-12-21,both,final,0.29,0.00,0.03,0,0,592104,22380,release 3.0 layouts at 6.25 ns in four passes; partition 800.16 x 1338.12 um at 55.950% with 32 spare groups; SRAM aim 0.68 ns and a strong buffer at the clock pins above 0.73 ns (FIR 0.742-0.796 untrimmed; leads 0.596-0.682); clears 60% of the period outside (flat recovery -0.017 to +0.357); enable register delay cell (0.611 ns port skew to pass); top partition delays from one- or two-cell chains (balance +0.023 to +0.043 slow and -0.035 to -0.024 fast); output buffer trims with a 0.03 ns guard (0.774 to 0.476-0.636); core inputs 0.1 ns hold margin (flat hold -0.026 to +0.027); flat setup +0.287
