@@ -41,9 +41,9 @@ SRAM, whose extracted lead ran above the window:
 
 The branch is chosen on placement estimates, and a longer aim leaves less
 room for their error. The ECO now measures each macro's lead on the
-extracted wires and, where it lies above 0.76 ns less a guard, puts a
-strong buffer (``buf_4``, ``buf_8`` or ``buf_16``) at the macro's clock
-pins. Weak cells (``buf_1``, ``buf_2``) and delay cells were tried first
+extracted wires and puts a strong buffer (``buf_4``, ``buf_8`` or
+``buf_16``) at the macro's clock pins where one centres the lead in the
+upper half of the window, 0.6 to 0.76 ns, better than none. Weak cells (``buf_1``, ``buf_2``) and delay cells were tried first
 and took 0.2 to 0.6 ns off the lead, far too much, because the two clock
 pins load them heavily. On the second pass a lead trimmed to 0.678 to 0.766 ns
 read 0.767 ns at the final stage, so a choice within 0.03 ns of 0.76 ns now
