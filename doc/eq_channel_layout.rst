@@ -1,6 +1,6 @@
 .. ============================================================================
 .. eq_channel_layout.rst
-.. Layout of the channel partition in release 2.0
+.. Layout of the channel partition in release 3.0
 .. ============================================================================
 
 =================================
@@ -18,42 +18,42 @@ lies on the north edge, grouped by interface above the logic that uses it.
 Signals route on Metal1 to Metal5, and the supply pins are the TopMetal1
 straps, which the top joins from TopMetal2.
 
-This document describes the layout of release 2.0. It was laid out again
-from the 2.0 RTL on the floorplan, outline and spare group grid of release
-1.2 (run ``closure-20``) and signed off in a whole run (run ``signoff-20``).
-The release run rebuilt it from an empty build folder with the same DEF and
-netlist and, with its date records zeroed, the same GDS (run
-``release-2.0``). Against the earlier layouts, every spare flop stands in a
-scan chain (Section 6) and the mean clock arrival of the flops is shipped
-with the views for the top's clock balance (Section 8).
+This document describes the layout of release 3.0, the 160 MHz grade,
+whose core clock is 6.25 ns. The partition's RTL is that of release 2.0.
+It was laid out on the floorplan and spare group grid of release 2.0, two
+rows taller (run ``closure-30``), and signed off in a whole run (run
+``signoff-30``). Against the 2.0 layout, the SRAM leads are aimed at the
+upper half of their window and trimmed on extracted wires (Section 9),
+both clears have a wider budget outside the partition (Section 10) and
+the root gate's enable register is clocked through a delay cell
+(Section 8).
 
 .. figure:: eq_channel_layout.png
 
-   Routed partition of release 2.0, north up.
+   Routed partition, north up.
 
 2 Outline
 =========
 
-The die is 800.16 x 1,330.56 um. The core is inset by one site width
+The die is 800.16 x 1,338.12 um. The core is inset by one site width
 (2.40 um) at the sides and one row (3.78 um) at the top and bottom, which
-gives 350 rows of 1,657 sites and a core of 795.36 x 1,323.00 um
-(1,052,261 um2). The width is kept from the plan, so that the top's 40 um
+gives 352 rows of 1,657 sites and a core of 795.36 x 1,330.56 um
+(1,058,274 um2). The width is kept from the plan, so that the top's 40 um
 channels between the four copies stay.
 
-The height follows from the area after the clock tree and timing repair,
-measured in run ``eq_channel-cts-1`` on the plan's outline: 585,986 um2 of
-cells and SRAM, with 213,519 um2 of that in the three macros. Allowing
-0.5% for routing repair and antenna diodes, 56% needs
+Utilization, spares included and fill left out, is held at 55.95% or less,
+with all 32 spare groups of Section 7. The height is the least whole
+number of rows at which the partition fits, after the area recovery of
+Section 7. At 6.25 ns it needs 592,104 um2 of cells, spares and SRAM, with
+213,519 um2 of that in the three macros, so the core must hold
 
-    585,986 x 1.005 / 0.56 = 1,051,600 um2
+    592,104 / 0.5595 = 1,058,274 um2
 
-of core, or 1,322 um of core height at 795.36 um, rounded up to 350 rows.
-
-The outline is fixed, so the spare groups of Section 7 must fit under the
-same 56%. Utilization, spares included and fill left out, is held at
-55.95% or less, which is 588,740 um2 of the core. The 2.0 layout reaches
-55.950% with all 32 groups, 588,739 um2 of cells and SRAM (run
-``signoff-20``).
+which is 1,330.56 um of core height at 795.36 um, or 352 rows. Releases 1.2
+to 2.0 had 350 rows at 7.142 ns. In the trial outlines of run ``area-1``,
+351 rows held 29 spare groups and 352 rows all 32. The final layout reaches
+55.950% with all 32 groups (run ``signoff-30``), so the outline keeps no
+area in hand, and the flow stops rather than take a group out.
 
 3 Macros
 ========
@@ -127,7 +127,7 @@ A TopMetal1 pitch of 45.6 um puts at least two VDD and two VSS straps over
 each 118.78 um strip, on both rows of supply pins of the macro. The TopMetal1
 straps are the supply pins of the partition. The static drop of the
 partition must stay within 0.8% of the supply at full-load power, and the
-2.0 layout drops 0.038% at 39.40 mW (run ``signoff-20``).
+3.0 layout drops 0.054% at 43.66 mW (run ``signoff-30``).
 
 6 Scan
 ======
@@ -193,12 +193,14 @@ test (run ``scan-1``).
 The area for the spares is recovered last, on the routed database after
 antenna and hold repair. Tie cells of one kind within 30 um are merged up to
 seven loads, and cells that keep 0.5 ns of setup slack at the slow corner
-are downsized while every slew stays under 0.85 ns. Where that is not
-enough, whole spare groups are left out, down to 24, and the chain is closed
-around each spare flop that leaves. In release 2.0 the merge removed 230
-tie cells and 923 cells were downsized, which reached 588,739 um2 against
-the target of 588,740 um2 with no group left out (run ``release-2.0``,
-``build/eq_channel/reports/9_eco.area.txt``).
+are downsized while every slew stays under 0.85 ns. The flow may take
+whole spare groups out and close the chain around each spare flop that
+leaves, down to a least count, which release 3.0 sets to all 32, so a
+partition that does not fit stops the stage. In release 3.0 the merge
+removed 233 tie cells and 766 cells were downsized, which reached
+592,104.4 um2 against the target of 592,104.4 um2 with no group left out
+(run ``closure-30``, ``build/eq_channel/reports/9_eco.area.txt``). Release
+2.0 had downsized 923 cells at 7.142 ns.
 
 8 Clock tree
 ============
@@ -211,6 +213,18 @@ are clocked behind the root gate. The tree is built with 8 sinks at most on
 a net, the fanout limit of the kit, clocks included, and with 150 ps of skew
 at most.
 
+The tree builder clocks ``clock_enable`` from the root gate's input, ahead
+of the flops behind the gate. Sign-off holds every register on a port path
+within 0.5 ns of their mean, and at 6.25 ns the register stood 0.611 ns
+ahead of the port registers' mean at the slow corner (run ``closure-30``).
+The clock tree stage therefore puts one delay cell at its clock pin,
+chosen from ``sg13g2_buf_1``, ``sg13g2_buf_2`` and the three
+``sg13g2_dlygate4sd`` cells as the one that brings it nearest the late
+mean of the flops behind the gate on placement estimates. On the 3.0 layout
+that is an ``sg13g2_dlygate4sd2_1``, which moves the register from
+0.268 ns ahead of that mean to 0.030 ns after it, and sign-off reads a
+port skew of 0.318 ns (run ``signoff-30``).
+
 The top balances its tree against the mean clock arrival of the
 partition's flops, which its timing views do not carry. That mean is
 therefore written with the views, one corner a session, for every flop
@@ -220,10 +234,11 @@ out (``eq_channel_CORNER_clock.txt``). It is measured with an
 each partition pin, because the root gate's delay follows the slew at the
 port. On the 2.0 layout at the slow corner the late mean of the 2,969 flops
 was 1.773 ns after an ideal edge, 1.798 ns behind an ``sg13g2_buf_16`` and
-1.891 ns behind an ``sg13g2_buf_2``. The top reads the late mean at the
-slow corner, 1.798 ns, and the early mean at the fast corner, 0.655 ns (run
-``closure-20``). Every figure of the files is listed in the integration
-notes, Section 5.2.
+1.891 ns behind an ``sg13g2_buf_2`` (run ``closure-20``). On the 3.0 layout
+the top reads a late mean of 2.076 ns at the slow corner and an early mean
+of 0.728 ns at the fast corner (run ``closure-30``), 0.28 and 0.07 ns later
+than in release 2.0. Every figure of the files is listed in the
+integration notes, Section 5.2.
 
 9 SRAM clock lead
 =================
@@ -234,7 +249,9 @@ the root gate, a chain of one to three buffers on a straight line toward its
 clock pin, chosen so that the macro clock leads the flops that face it. The
 facing flops are those that capture its read data and those that launch into
 its inputs. Section 5 of the specification derives a lead of 0.6 ns and a
-window of 0.4 to 0.8 ns, of which a tenth is kept in hand.
+window of 0.4 to 0.8 ns, of which a tenth is kept in hand. At 6.25 ns the
+read path keeps margin only at the upper half of the window, so release
+3.0 aims the leads between 0.6 and 0.76 ns.
 
 The lead is measured at the slow corner on the mean clock arrival of each
 register, with placement estimates while the branches are chosen and on the
@@ -247,13 +264,29 @@ as sign-off does. The following table gives the figures that the flow holds.
    ============================= ============ ==================================
    Quantity                      Value        Use
    ============================= ============ ==================================
-   lead aimed at                 0.6 ns       branch choice, mean of the flops
+   lead aimed at by the branch   0.68 ns      branch choice, mean of the flops
+   aim of the trim               0.6-0.76 ns  every facing flop, extracted
+   guard below the upper limit   0.03 ns      a trim within it ranks last
    window of the lead check      0.44-0.76 ns every facing flop of each SRAM
    branch candidates             1 to 3 cells sg13g2_buf_8 or sg13g2_buf_16
+   trim candidates               1 cell       sg13g2_buf_4, _8 or _16, or none
    ============================= ============ ==================================
 
+The branch is chosen on placement estimates, which put the lead up to
+0.1 ns from its extracted value either way. On the first 3.0 layout the
+FIR SRAM's lead came out at 0.742 to 0.796 ns (run ``closure-30``). The
+ECO stage therefore measures each lead on the extracted wires and puts one
+buffer at the macro's clock pins where that centres the lead in the aim of
+0.6 to 0.76 ns better than none. A lead whose greatest value lies within
+0.03 ns of 0.76 ns ranks below every other choice, because routing the new
+cell can lengthen it a little: a trim to 0.678 to 0.766 ns read 0.767 ns
+on the final stage. Only strong buffers are tried, because the two clock
+pins load a weak cell heavily, and ``buf_1``, ``buf_2`` and the delay cells
+took 0.2 to 0.6 ns off the lead.
+
 The clock tree stage stops if a lead lies outside the window on placement
-estimates. ``make check-lead-eq_channel`` measures the lead on the final
+estimates, and the final stage stops if one lies outside it on the
+extracted layout. ``make check-lead-eq_channel`` measures the lead on the final
 database, extracted with the slow corner's capacitance (Section 10), and
 fails if any facing flop lies outside the window. It then hangs each macro
 clock on the leaf net of one of its capture flops and must fail on every
@@ -261,21 +294,24 @@ macro. ``CHANNEL_LEAD_DB`` names another database to check. The top's two
 output buffers are held to the same window by ``make check-lead-urial_eq``,
 and ``make check-scripts`` runs both checks.
 
-The branches and leads of the 2.0 layout are given in the following table.
-The branches come from the clock tree stage and the leads from the lead
-check on the final layout (run ``release-2.0``, ``make
-check-lead-eq_channel``). The leads span 0.537 to 0.646 ns, as run
-``scripts-7`` gives them.
+The branches, trims and leads of the 3.0 layout are given in the following
+table. The branches come from the clock tree stage, the trims from the ECO
+(run ``closure-30``, ``build/eq_channel/logs/9_eco.log``) and the leads
+from the lead check on the final layout (run ``scripts-8``). The leads span
+0.596 to 0.682 ns. Release 2.0 gave 0.537 to 0.646 ns (run ``scripts-7``).
 
 .. table:: SRAM clock lead of the final layout, slow corner
 
-   ===================================== ================ ====== ======== ======== ========
-   Macro                                 Branch           Flops  Minimum  Mean     Maximum
-   ===================================== ================ ====== ======== ======== ========
-   u_unpacker.u_sram.g_macro.u_macro     2 sg13g2_buf_8   139    0.587 ns 0.625 ns 0.646 ns
-   u_fir.u_sram.g_macro.u_macro          2 sg13g2_buf_8   133    0.606 ns 0.623 ns 0.637 ns
-   u_correction.u_sram.g_macro.u_macro   3 sg13g2_buf_16  164    0.537 ns 0.567 ns 0.584 ns
-   ===================================== ================ ====== ======== ======== ========
+   ===================================== =============== ============= ====== ======== ======== ========
+   Macro                                 Branch          Trim          Flops  Minimum  Mean     Maximum
+   ===================================== =============== ============= ====== ======== ======== ========
+   u_unpacker.u_sram.g_macro.u_macro     1 sg13g2_buf_8  sg13g2_buf_16 139    0.596 ns 0.640 ns 0.682 ns
+   u_fir.u_sram.g_macro.u_macro          1 sg13g2_buf_8  sg13g2_buf_8  133    0.625 ns 0.653 ns 0.680 ns
+   u_correction.u_sram.g_macro.u_macro   2 sg13g2_buf_16 none          164    0.633 ns 0.654 ns 0.674 ns
+   ===================================== =============== ============= ====== ======== ======== ========
+
+The read paths keep +0.655 to +0.775 ns at the slow corner, flat (run
+``speed-30``).
 
 10 Timing repair and extraction
 ===============================
@@ -305,13 +341,24 @@ The SRAMs need 0.90 to 1.08 ns of input hold at the slow corner, of which
 the lead and the launching flop's clock-to-output cover most. Hold repair
 pads the SRAM inputs for the rest, with the margin of 0.1 ns.
 
+The clears ``core_rst_n`` and ``func_rst_n`` come from one synchronizer at
+the top for all four partitions, up to 3 mm away. At 6.25 ns the core reset
+reached the farthest partition pin 3.6 ns after the mean clock arrival, and
+with the 40% of the period that the other ports have outside the flat
+recovery failed by 0.017 ns (run ``closure-30``). The constraints give both
+clears 60% of the period outside (3.75 ns), so the partition's repair
+shortens its own reset tree to fit. Its recovery keeps +0.034 ns at
+``clock_enable`` at the slow corner, and flat +0.357 ns (run ``speed-30``).
+The same share of the tester's 50 ns period leaves the partition's
+recovery in shift and capture at +17.534 ns.
+
 After routing, the layout is timed on a SPEF that OpenROAD extracts from its
 DEF with the kit's rules and via resistance, as sign-off does, because the
 router's own extraction put the SRAM clocks early and showed hold misses
 into the SRAMs that sign-off did not see (run ``eq_channel-final-1``). The
 ECO stage repairs setup and hold on that extraction in up to two rounds,
-and only where either misses at a corner. The 2.0 layout met both at both
-corners on its first extraction, so no round ran (run ``release-2.0``,
+and only where either misses at a corner. The 3.0 layout met both at both
+corners on its first extraction, so no round ran (run ``closure-30``,
 ``build/eq_channel/logs/9_eco.log``).
 
 The flow's extraction is nominal at both corners, while sign-off scales the
@@ -369,43 +416,50 @@ any marker or antenna violation left.
 
 The stricter antenna deck of the top (the top level layout, Section 10) is
 also run on the partition's GDS alone by ``make check-antenna-eq_channel``,
-with the same limit of 180 on the metal ratio. On the 2.0 layout its worst
-ratio is 138.5 (run ``scripts-7``), on 170 gates marked from a ratio of 100
-(run ``release-2.0``, ``build/scripts/antenna_eq_channel/verdict.txt``).
+with the same limit of 180 on the metal ratio. On the 3.0 layout its worst
+ratio is 139.3, on 186 gates marked from a ratio of 100, with no marker
+over 180 (run ``scripts-8``). Release 2.0 gave 138.5 (run ``scripts-7``).
 
 12 Results
 ==========
 
-The whole sign-off passes on the final layout with ``--record`` and the
-PDK's extra DRC rules (run ``signoff-20``), with the figures of the
-following table. Sign-off reads one corner a session in each of its modes,
-on its own extraction. The figures that run ``signoff-20`` does not record
-are those of the same layout in the partition's sign-off report of run
-``release-2.0`` (``build/signoff_eq_channel/report.json``).
+The whole sign-off passes on the final layout at 6.25 ns with ``--record``
+and the PDK's extra DRC rules (run ``signoff-30``), with the figures of the
+following table, read from the partition's sign-off report
+(``build/signoff_eq_channel/report.json``). Sign-off reads one corner a
+session in each of its modes, on its own extraction, and its setup figure
+includes recovery. The figures of release 2.0 at 7.142 ns stand beside
+them (run ``signoff-20``, with those it does not record from run
+``release-2.0``).
 
-.. table:: Sign-off figures of the 2.0 partition
+.. table:: Sign-off figures of the partition
 
-   ==================================== ============= ==============
-   Figure                               Value         Run
-   ==================================== ============= ==============
-   utilization, spares included         55.95%        signoff-20
-   standard-cell area                   375,220 um2   signoff-20
-   placed cells                         22,234        signoff-20
-   setup slack, slow corner             +0.471 ns     signoff-20
-   setup slack, fast corner             +2.690 ns     release-2.0
-   hold slack, slow corner              +0.140 ns     release-2.0
-   hold slack, fast corner              +0.022 ns     signoff-20
-   capture setup slack, slow corner     +26.352 ns    signoff-20
-   clock latency, slow corner           1.77 ns       release-2.0
-   clock skew                           0.29 ns       release-2.0
-   clock slew                           63 ps         release-2.0
-   power at full load                   39.40 mW      signoff-20
-   static drop at full load             0.038%        signoff-20
-   router violations                    0             release-2.0
-   ==================================== ============= ==============
+   ==================================== ============= ============= ==============
+   Figure                               3.0           2.0           Limit
+   ==================================== ============= ============= ==============
+   utilization, spares included         55.95%        55.95%        55.95%
+   standard-cell area                   378,585 um2   375,220 um2
+   placed cells                         22,377        22,234
+   setup slack, slow corner             +0.036 ns     +0.471 ns     0
+   setup slack, fast corner             +1.386 ns     +2.690 ns     0
+   hold slack, slow corner              +0.146 ns     +0.140 ns     0
+   hold slack, fast corner              +0.027 ns     +0.022 ns     0
+   capture setup slack, slow corner     +17.536 ns    +26.352 ns    0
+   clock latency, slow corner           1.98 ns       1.77 ns
+   clock skew                           0.36 ns       0.29 ns
+   port skew                            0.32 ns                     0.5 ns
+   clock slew                           70 ps         63 ps
+   power at full load                   43.66 mW      39.40 mW
+   static drop at full load             0.054%        0.038%        0.8%
+   router violations                    0             0             0
+   ==================================== ============= ============= ==============
 
-The flow's own extraction of the final layout read +0.546 ns of setup at
-the slow corner and +0.047 ns of hold at the fast one (run ``closure-20``).
+The setup figure at the slow corner is the core reset's recovery at
+``clock_enable`` against the clears' budget of Section 10. The worst setup
+of a data path is +0.410 ns, at the skew filter (run ``speed-30``). The
+flow's own extraction of the final layout read +0.100 ns of setup at the
+slow corner and +0.045 ns of hold at the fast one (run ``closure-30``,
+``build/eq_channel/reports/9_final.corners.rpt``).
 
 13 Abstract views
 =================
@@ -452,11 +506,12 @@ of its own settings changes. The stages are listed in the following table.
    4_gpl        place_global.tcl   global placement, chains, spare groups joined to the   gpl-eq_channel
                                    chains, placement repair
    5_dpl        place_detail.tcl   detailed placement, timing at the slow corner          place-eq_channel
-   6_cts        cts.tcl            tree, SRAM branches, port buffers, repair              cts-eq_channel
+   6_cts        cts.tcl            tree, SRAM branches, enable register delay cell, port  cts-eq_channel
+                                   buffers, repair
    7_grt        global_route.tcl   global routes, repair, antenna diodes                  grt-eq_channel
    8_route      route.tcl          fill, detailed routes, antenna rounds                  route-eq_channel
-   9_eco        eco.tcl            router markers, repair on extracted values, area for
-                                   the spares, antenna bridges
+   9_eco        eco.tcl            router markers, repair on extracted values, SRAM lead
+                                   trims, area for the spares, antenna bridges
    9_markers    markers.tcl        last router markers routed again
    final/       final.tcl          database, DEF, netlists, SPEF, lead check              final-eq_channel
    final/       gds.py             GDS merge in KLayout                                   gds-eq_channel
