@@ -242,8 +242,10 @@ estimate of about 0.62% and the access bound after an APB reset
                                                             the main bench is locked again after 3.0       in CI, run ``bench-30``
    R24  the outline rule at 56% keeps the 2.0      minor    the outline is kept only if the retimed        the area estimate at 55.95%,
         outline for 589,000 um2 of cells and SRAM,          partition fits at 55.95% with all 32 spare     run ``area-1``; the floorplan
-        55.975%, which passes 56% and fails the             groups, and otherwise grows by whole rows to   check at the RTL freeze of
-        55.95% margin                                       the least height that fits at 55.95%           the second part (open)
+        55.975%, which passes 56% and fails the             groups, and otherwise grows by whole rows to   check on the 3.0 layouts at
+        55.95% margin                                       the least height that fits at 55.95%           55.95% with all 32 groups on
+                                                                                                           the 2-row outline, runs
+                                                                                                           ``scan-2`` and ``scripts-8``
    R25  release 2.0 reached 55.95% by downsizing   minor    synthesis and placement of both levels at      run ``area-1``, with the
         every path with 0.5 ns of slack, which              6.25 ns estimate the growth and the outline in outline in rows in the
         fails at 6.25 ns, and the plan gave no              rows before the second part, and an estimate   specification, Section 15.5
@@ -261,8 +263,10 @@ estimate of about 0.62% and the access bound after an APB reset
         gate's enable register loses the                                                                   ready signals' loads in a
         partition's insertion delay, and the                                                               trial; run ``speed-2``, the
         handshakes fall at BIST entry through                                                              trial timed flat; the sign-off
-        asynchronous clears that default timing                                                            and flat runs of the second
-        does not check                                                                                     part (open)
+        asynchronous clears that default timing                                                            and flat runs of the 3.0
+        does not check                                                                                     layouts, runs ``signoff-30``,
+                                                                                                           ``scripts-8`` and
+                                                                                                           ``speed-30``
    ==== ========================================== ======== ============================================== ==============================
 
 8 Retiming plan review
@@ -272,13 +276,12 @@ The retiming plan of the specification, Section 15.4, was read in the same
 way before the second part's RTL landed. One serious case and four minor
 cases were shown, each covered as listed below. R28 adds one change to the
 RTL, and the others restate figures or how the equivalence of a unit is
-judged. A cover marked open is still to come with the layouts of the
-second part. Each of the four changes was also worked through reset and
-the first cycle after it, two partitions finishing a beat in one cycle, a
-new beat arriving while the old one is granted, the prefetch queue at its
-fullest (three entries), the first cycle after BIST exit and after test
-mode, and an APB reset in mid-access. Each held cycle for cycle against
-release 2.0.
+judged. A cover marked open is still to come. Each of the four changes
+was also worked through reset and the first cycle after it, two partitions
+finishing a beat in one cycle, a new beat arriving while the old one is
+granted, the prefetch queue at its fullest (three entries), the first
+cycle after BIST exit and after test mode, and an APB reset in mid-access.
+Each held cycle for cycle against release 2.0.
 
 .. table:: Retiming plan review
 
@@ -287,25 +290,29 @@ release 2.0.
    ==== ========================================== ======== ============================================== ==============================
    R28  at the edge at which ``func_hold`` rises,  serious  the condition that sets ``func_hold`` (the     commit 6c19157, with every
         ``input_ready`` and ``m_axis_tvalid`` are           BIST request in the idle state, masked by      port equal to release 2.0 in
-        cleared through the functional reset's              ``test_mode``) clears ``input_ready``,         run ``compare-6``; a flat
-        asynchronous clear and its buffer tree,             ``m_axis_tvalid``, ``m_axis_tlast`` and        timing report from the entry
-        about 3 ns later by run ``speed-1``'s               ``m_axis_tdest`` through their D inputs on     condition to both ports at
-        recovery slack. With clear-to-Q and the             that edge, a single-cycle timed path with no   both corners within the
-        output path the ports fall about 1.5 to             new stage. The asynchronous clear stays for    budgets (open); a gate-level
-        2 ns after their budgets of 3.135 and               resets. The README lists the exposure of       run with delays at the slow
-        2.435 ns, so a beat can be taken that the           release 2.0                                    corner of the bist and resets
-        block discards. No check times it, and the                                                         runs, with the ports sampled
-        port comparison has no delays. Release 2.0                                                         at the budget edges against
-        has the same exposure, with budgets                                                                the RTL (open)
-        0.892 ns wider
+        cleared through the functional reset's              ``test_mode``) clears ``input_ready``,         run ``compare-6``; ``make
+        asynchronous clear and its buffer tree,             ``m_axis_tvalid``, ``m_axis_tlast`` and        check-bist-entry``, flat
+        about 3 ns later by run ``speed-1``'s               ``m_axis_tdest`` through their D inputs on     timing from the entry
+        recovery slack. With clear-to-Q and the             that edge, a single-cycle timed path with no   condition to both ports at
+        output path the ports fall about 1.5 to             new stage. The asynchronous clear stays for    both corners within the
+        2 ns after their budgets of 3.135 and               resets. The README lists the exposure of       budgets; ``make
+        2.435 ns, so a beat can be taken that the           release 2.0                                    gatesim-bist-entry``, the bist
+        block discards. No check times it, and the                                                         and resets runs with slow
+        port comparison has no delays. Release 2.0                                                         corner delays, the ports
+        has the same exposure, with budgets                                                                sampled at the budget edges
+        0.892 ns wider                                                                                     against the RTL; both in runs
+                                                                                                           ``bistentry-1`` and
+                                                                                                           ``bistentry-2`` and on the
+                                                                                                           final layouts in run
+                                                                                                           ``scripts-8``
    R29  the expected slacks of the retiming plan   minor    the column gives the figures with all four     the restated column,
         (+2.067 ns for ``s_axis_tready``, +0.412            changes, and the flat figures of run           specification, Section 15.4;
         for ``m_axis_tready``, +0.774 and +1.292            ``speed-2`` beside them                        the sign-off reports at
-        for the merge) are those that run                                                                  6.25 ns (open)
-        ``retime-1`` measured with one to three of
-        the four changes. With all four the same
-        run gives +1.177, +0.167, +0.597 and
-        +0.924 ns at global route on seed 1
+        for the merge) are those that run                                                                  6.25 ns, run ``signoff-30``,
+        ``retime-1`` measured with one to three of                                                         and each group's figure on
+        the four changes. With all four the same                                                           the 3.0 layouts, run
+        run gives +1.177, +0.167, +0.597 and                                                               ``speed-30``, beside the
+        +0.924 ns at global route on seed 1                                                                column in Section 15.9
    R30  change 4 adds no flop but changes a        minor    units are classed by whether any next-state    the equivalence run
         next-state function. With ``core_state``            function changed, not by their flop count.     ``equiv-30``, with
         in CORE_CFG, ``cfg_req`` 0 and the                  ``eq_apb_regs`` rests on simulation, with a    ``eq_apb_regs`` seen to fail
@@ -326,7 +333,7 @@ release 2.0.
    R32  the SRAM read path margin at a 0.4 ns lead minor    the margin is given as 0.197 ns with its       the restated figures,
         is given as 0.10 ns, but its terms, 6.25 +          terms, and the rule that read data goes        specification, Sections 5 and
         0.4 - 1.05 x 5.57 - 0.215 - 0.39, give              straight into a register stays as a rule of    15.2; the SRAM read rows of
-        0.197 ns, and the rule that no logic                the design                                     the flat run at 6.25 ns (open)
-        stands between DOUT and its register is
-        drawn from the wrong figure
+        0.197 ns, and the rule that no logic                the design                                     the flat run on the 3.0
+        stands between DOUT and its register is                                                            layouts, run ``speed-30``,
+        drawn from the wrong figure                                                                        specification, Section 15.9
    ==== ========================================== ======== ============================================== ==============================
