@@ -226,7 +226,10 @@ is measured against every flop that faces it. From release 1.2 a tenth of
 the window is kept in hand, so every lead must lie between 0.44 and 0.76 ns.
 In the release 2.0 layouts the leads lie between 0.537 and 0.646 ns in the
 partition and between 0.494 and 0.689 ns at the top's output buffers (run
-``scripts-7``).
+``scripts-7``). In release 3.0 they lie between 0.596 and 0.682 ns in the
+partition and between 0.476 and 0.636 ns at the output buffers (run
+``scripts-8``), and the read paths keep +0.603 to +0.775 ns flat at the
+slow corner (Section 15.9).
 
 6 Pipeline and latency
 ======================
@@ -338,7 +341,8 @@ measured 586,000 um2 of cells and SRAM after the tree and repair, and with
     586,000 x 1.005 / 0.56 = 1,051,600 um2
 
 which 350 rows of 795.36 um (1,323.00 um) provide. The partition is
-800.16 x 1,330.56 um.
+800.16 x 1,330.56 um up to release 2.0. Release 3.0 adds two rows for the
+sizing at 6.25 ns, to 800.16 x 1,338.12 um (Section 15.5).
 
 .. table:: Partition macros
 
@@ -564,7 +568,10 @@ slack at the slow corner are downsized, and where that is not enough whole
 spare groups are left out, down to 24. The chain is closed around each spare
 flop that is left out, and each such chain is one flop shorter. The
 partition of release 2.0 keeps all 32 groups at 55.95%, 588,739 um2 (run
-``signoff-20``).
+``signoff-20``). Release 3.0 keeps no group in reserve: its outline was
+sized to hold all 32, the flow stops rather than leave one out, and the
+partition holds 592,104 um2 of its 1,058,274 um2 core at 55.95% (run
+``signoff-30``).
 
 Every step reads the PDK's standard-cell Liberty (revision 0.1.4), and the
 technology and cell LEF that sign-off's routing check reads.
@@ -961,7 +968,8 @@ missed flat hold by 1 ps into the new ``s_axis_tready`` register. The
 SRAM leads lay between 0.534 and 0.694 ns, inside the window, but only
 the segment buffers' least leads reached the aim of 0.6 ns. The second part needs
 a finer balance step at the partition pins than one delay cell on a
-fixed tap, and a lead target raised at both levels.
+fixed tap, and a lead target raised at both levels. Section 15.9 gives the
+results of the layouts of the second part.
 
 15.5 Area and outline
 ---------------------
@@ -1020,7 +1028,10 @@ no area in hand: it fits at 55.950% exactly, with the tie merging and
 downsizing of release 2.0.
 
 The retiming plan of Section 15.4 moves no partition register, so the
-partition's estimate stands. One scan flop with reset takes 63.504 um2,
+partition's estimate stands. The outline was fixed at the RTL freeze at
+2 rows, and the final 3.0 partition holds 592,104 um2 of cells, spares and
+SRAM on it, 55.950% with all 32 spare groups (run ``signoff-30``). The
+floorplan check passes on both final layouts (run ``scripts-8``). One scan flop with reset takes 63.504 um2,
 so each 26 flops of the partition would cost about one row more, and the
 ceiling is reached at about 416 more flops. The top's changes move the
 band's utilization by well under a point.
@@ -1146,8 +1157,10 @@ zero-delay simulation (run ``compare-6``). The asynchronous clear through
 
 Zero-delay simulation cannot tell the synchronous fall from the
 asynchronous clear, because the clear acts in the same time step. Two
-checks on the layouts at 6.25 ns are to show the fall, and neither has
-run yet: a flat timing report from ``hold_entry`` to both ports at both
-corners within the port budgets, and a gate-level run with delays at the
-slow corner of the testbench's bist and resets runs that samples the
-ports at the budget edges against the RTL.
+checks on the layouts at 6.25 ns show the fall. ``make
+check-bist-entry`` times the path from the entry condition into each port
+flop and on to its port at both corners against the port budgets, and
+``make gatesim-bist-entry`` runs the testbench's bist and resets runs on
+the netlists with slow corner delays and samples the ports at the budget
+edges against the RTL. Both pass on the final layouts (Section 15.9) and
+fail on release 2.0 (runs ``bistentry-1`` and ``bistentry-2``).
