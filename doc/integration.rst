@@ -17,35 +17,30 @@ are given in the Urial-EQ interface datasheet. This note gives what the
 chip's floorplan, grid, clock tree, timing, test and software need from the
 block.
 
-Every figure of this note describes the layouts of release 2.0 and comes
-from run ``signoff-20`` unless another source is named. That run signed off
-both levels in whole runs with ``--record`` and the PDK's extra DRC rules,
-and both gave ``SIGNOFF PASS``. The project's scripts ran on the same final
-databases in run ``scripts-7`` and all passed. Both levels were laid out
-again from the 2.0 RTL on the floorplans, outlines and spare group grid of
-release 1.2 (run ``closure-20``), so their cells, wires and pin positions
-differ from those of releases 1.2 and 1.3. Against those releases the 2.0
-layouts balance the top's clock tree against each partition's own flops
-(Section 5), meet hold across the hierarchy with the specification's
-uncertainty alone (Section 7.3), and place every spare flop in a scan chain
-(Sections 8.1 and 10).
+Every figure of this note describes the layouts of release 3.0, the
+160 MHz grade, and comes from run ``signoff-30`` unless another source is
+named. That run signed off both levels at a core clock of 6.25 ns in whole
+runs with ``--record`` and the PDK's extra DRC rules, and both gave
+``SIGNOFF PASS``. The project's scripts ran on the same final databases in
+run ``scripts-8`` and all passed. Both levels were laid out from the
+retimed RTL on the floorplans and spare group grid of release 2.0, each two
+rows (7.56 um) taller (run ``closure-30``), so their cells, wires and pin
+positions differ from those of release 2.0. A 3.0 block behaves at its
+ports as a 2.0 block, cycle for cycle, and reads ID 0x4551_0300. Against
+release 2.0, the block is 7.56 um taller (Section 3), its port budgets in
+ns and its port registers' clocks stay (Sections 5 and 7), and its scan
+chains, chain order and test time differ, so a 2.0 tester program does not
+fit it (Section 8.1).
 
-The top's timing views and latency tables, the MANIFEST and the comparison
-of the plain constraints are written only by ``make handoff``. In the
-release run of 2.0 (run ``release-2.0``) it wrote 94 files, and the plain
-constraints gave every port group's slack equal to the committed
-constraints' in the four modes at the three corners.
-Figures that rest on the typical corner alone, or on abstract timing
-models, are marked as estimates.
-
-Release 3.0, the 160 MHz grade, is in preparation (specification,
-Section 15). A 3.0 block behaves at its ports as a 2.0 block, cycle for
-cycle, and reads ID 0x4551_0300. Its outline is expected to be 7.56 um
-taller (run ``area-1``) and its full-load power about 210 mW. Its scan
-chains, chain order and test time differ from those of release 2.0, so a
-2.0 tester program does not fit it, and Section 8.1 gives them from the
-3.0 final netlists (run ``scan-2``). Until release 3.0 is signed off, the
-rest of this note and the hand-off are those of release 2.0.
+The top's timing views and latency tables, the MANIFEST, the feed point
+currents and the comparison of the plain constraints are written only by
+``make handoff``. In the release run of 2.0 (run ``release-2.0``) it wrote
+94 files, and the plain constraints gave every port group's slack equal to
+the committed constraints' in the four modes at the three corners. The
+hand-off of release 3.0 has not been collected yet, so the figures that
+only it gives (Sections 4.1 and 4.3) are still those of release 2.0 and are
+marked so. Figures that rest on the typical corner alone, or on abstract
+timing models, are marked as estimates.
 
 Section 11 gives the method of a metal-only ECO, with release 1.3, a
 metal-only ECO on the layouts of release 1.2, as its worked example and
@@ -130,14 +125,14 @@ tighter than the block.
 3.1 Block
 ---------
 
-The block is 3,360.48 x 1,674.54 um. Its signals route on Metal2 to
+The block is 3,360.48 x 1,682.10 um. Its signals route on Metal2 to
 TopMetal1, and TopMetal2 carries only its supply straps (sign-off routing
 check). The 286 signal pins lie on three edges, as the following table
 gives them from the final DEF. Positions are pin centres, measured from the
 west corner along the north edge and from the south corner along the west
 and east edges.
 
-.. table:: Signal pins of urial_eq by edge and layer (run signoff-20)
+.. table:: Signal pins of urial_eq by edge and layer (run signoff-30)
 
    ====== ======== ======================================== ===== ======================
    Edge   Layer    Ports                                    Pins  Span (um)
@@ -146,40 +141,43 @@ and east edges.
    north  Metal4   ``mbist_*``, ``scan_*``, ``test_mode``   45    1,411.68 to 1,612.32
    north  Metal4   ``apb_clk``, ``apb_rst_n``,              4     1,646.88 to 1,649.76
                    ``core_rst_n``, ``core_clk``
-   west   Metal3   ``s_axis_*``                             83    1,373.82 to 1,454.46
-   east   Metal3   ``m_axis_*``                             69    1,403.22 to 1,499.82
+   west   Metal3   ``s_axis_*``                             83    1,381.38 to 1,461.18
+   east   Metal3   ``m_axis_*``                             69    1,417.50 to 1,498.14
    ====== ======== ======================================== ===== ======================
 
-The north edge holds 134 pins in all. Every pin keeps the edge and layer
-that it had in releases 1.2 and 1.3, but 259 of the 286 moved along their
-edge (runs ``closure-3`` and ``signoff-20``), so the chip's floorplan must
-take the positions of release 2.0. The position of every pin, port by port,
-is listed in ``urial_eq/urial_eq_pins.txt``.
+The north edge holds 134 pins in all, at the positions of release 2.0.
+Every pin keeps the edge and layer that it had in release 2.0, but the
+stream pins on the west and east edges moved along their edge with the
+taller die and the placement of 3.0, so the chip's floorplan must take the
+positions of release 3.0. The position of every pin, port by port, is
+listed in ``urial_eq/urial_eq_pins.txt``.
 
 The supply pins are the TopMetal2 straps given below. Each runs east to west
 across the die and is 10 um wide, and the straps of each net lie on a 40 um
 pitch.
 
-.. table:: Supply pins of urial_eq (run signoff-20)
+.. table:: Supply pins of urial_eq (run signoff-30)
 
    ====== ========== ====== ====================
    Net    Layer      Straps Span in y (um)
    ====== ========== ====== ====================
-   VDD    TopMetal2  40     52.68 to 1,612.68
+   VDD    TopMetal2  41     52.68 to 1,652.68
    VSS    TopMetal2  41     32.68 to 1,632.68
    ====== ========== ====== ====================
+
+The taller die holds one VDD strap more than release 2.0.
 
 3.2 Partition
 -------------
 
-The partition is 800.16 x 1,330.56 um. Its 279 signal pins all lie on Metal4
-along its north edge, from 150.24 to 639.84 um from its west corner, and
+The partition is 800.16 x 1,338.12 um. Its 279 signal pins all lie on Metal4
+along its north edge, from 150.24 to 642.72 um from its west corner, and
 they are listed in ``eq_channel/eq_channel_pins.txt``. Its supply pins are
 TopMetal1 straps 3.6 um wide, running north to south on a 45.6 um pitch, as
 the following table lists. The chip does not connect to them, because the
 top joins them to its TopMetal2 straps.
 
-.. table:: Supply pins of eq_channel (run signoff-20)
+.. table:: Supply pins of eq_channel (run signoff-30)
 
    ====== ========== ====== ====================
    Net    Layer      Straps Span in x (um)
@@ -309,8 +307,9 @@ In the idle run each partition draws 0.100 mW and the top 8.691 mW.
 5 Clocks
 ========
 
-``core_clk`` (7.142 ns, 140 MHz) and ``apb_clk`` (20 ns) are asynchronous.
+``core_clk`` (6.25 ns, 160 MHz) and ``apb_clk`` (20 ns) are asynchronous.
 Each is buffered inside the block. In shift and capture both run at 50 ns.
+A 3.0 block also runs at the 7.142 ns of release 2.0.
 
 5.1 Block clock pins
 --------------------
@@ -363,43 +362,46 @@ clock, are left out. The figures are shipped with its views as
 ``_fast_clock.txt``, and are listed below as arrivals after the partition's
 clock pin.
 
-.. table:: Clock arrival at the partition's 2,969 flops, ns (eq_channel_CORNER_clock.txt, run closure-20)
+.. table:: Clock arrival at the partition's 2,969 flops, ns (eq_channel_CORNER_clock.txt, run closure-30)
 
    ====== =========== =========== ======== ========= ========
    Corner Early mean  Late mean   Mean     Earliest  Latest
    ====== =========== =========== ======== ========= ========
-   slow   1.5583      1.7981      1.6782   1.0081    1.8370
-   typ    0.9844      1.1459      1.0652   0.6348    1.1734
-   fast   0.6547      0.7692      0.7119   0.4209    0.7901
+   slow   1.8160      2.0759      1.9460   1.2496    2.1192
+   typ    1.1245      1.2959      1.2102   0.7675    1.3196
+   fast   0.7283      0.8467      0.7875   0.4913    0.8628
    ====== =========== =========== ======== ========= ========
 
 The top gives each partition clock pin an ``sg13g2_buf_16`` driver, the
-master that the mean was measured with, and feeds the driver through a delay
-cell from a tap of the tree within 400 um. The tap and the delay cell are
-chosen so that the larger of the slow and fast differences is smallest, and
-the delay cell is sized again on extracted wires in each of the layout's
-two ECO rounds. In the final layout ``u_chan0`` to ``u_chan2`` have an
-``sg13g2_dlygate4sd1_1`` and ``u_chan3`` an ``sg13g2_buf_1`` ahead of the
-driver. Timed flat on both levels' netlists and each corner's parasitics,
-the means came out as listed below, midway between early and late arrival.
+master that the mean was measured with, and feeds the driver from a tap of
+the tree within 400 um. The tree stage chooses the tap and one delay cell
+or none, so that the larger of the slow and fast differences is smallest.
+Each of the layout's two ECO rounds then chooses the delay again on
+extracted wires, on the same tap, from no cell, one cell or a chain of two,
+because one delay cell steps the arrival by up to 0.3 ns. In the final
+layout ``u_chan0``, ``u_chan1`` and ``u_chan3`` have two ``sg13g2_buf_2``
+ahead of the driver and ``u_chan2`` two ``sg13g2_buf_4`` (run
+``closure-30``). Timed flat on both levels' netlists and each corner's
+parasitics, the means came out as listed below, midway between early and
+late arrival.
 
-.. table:: Mean clock arrival in flat timing, mode func (run scripts-7)
+.. table:: Mean clock arrival in flat timing, mode func (run scripts-8)
 
    =========== ======= =========== ============ =========== ============
    Level       Flops   Slow (ns)   Less top     Fast (ns)   Less top
    =========== ======= =========== ============ =========== ============
-   top         3,913   2.951                    1.226
-   u_chan0     2,969   2.961       +0.009       1.225       -0.001
-   u_chan1     2,969   2.956       +0.005       1.223       -0.004
-   u_chan2     2,969   2.911       -0.040       1.207       -0.019
-   u_chan3     2,969   2.896       -0.056       1.193       -0.033
+   top         3,919   2.945                    1.268
+   u_chan0     2,969   2.988       +0.043       1.238       -0.030
+   u_chan1     2,969   2.979       +0.035       1.232       -0.035
+   u_chan2     2,969   2.968       +0.023       1.239       -0.029
+   u_chan3     2,969   2.987       +0.043       1.244       -0.024
    =========== ======= =========== ============ =========== ============
 
-Every partition lies within 0.056 ns of the top's registers at the slow
-corner and 0.033 ns at the fast one, against the limit of 0.1 ns. The
+Every partition lies within 0.043 ns of the top's registers at the slow
+corner and 0.035 ns at the fast one, against the limit of 0.1 ns. The
 partition's own tree and the top's do not scale alike between the slow and
 fast corners, so a delay cell alone cannot balance both, and each tap and
-cell are chosen for the worse of the two (run ``closure-20``).
+chain are chosen for the worse of the two.
 
 5.3 Re-timing the block
 -----------------------
@@ -415,9 +417,14 @@ following in mind.
   of the corner, not the arcs.
 * The mean files hold for a partition clock pin driven by an
   ``sg13g2_buf_16``. A weaker driver slows the edge into the root gate.
-  Against an ideal edge at the pin, the late mean at the slow corner moves
-  0.025 ns later behind an ``sg13g2_buf_16``, 0.038 ns behind a ``buf_8``
-  and 0.118 ns behind a ``buf_2`` (run ``closure-20``).
+  Against an ideal edge at the pin, the late mean at the slow corner of the
+  2.0 layout moved 0.025 ns later behind an ``sg13g2_buf_16``, 0.038 ns
+  behind a ``buf_8`` and 0.118 ns behind a ``buf_2`` (run ``closure-20``).
+  This was not measured again on the 3.0 layout.
+* The register that drives the partition's root gate enable is clocked
+  through a delay cell (``sg13g2_dlygate4sd2_1`` in release 3.0), so that
+  it stands within 0.5 ns of the port registers' mean. It is left out of
+  the mean files.
 * The balance is checked by the project's flat timing script, which fails
   when a partition's mean lies more than 0.1 ns from the top's at either
   corner. A sign-off of the top alone times the partitions through their
@@ -451,7 +458,7 @@ from the core reset and the BIST hold. The sequence of each domain with
                            cycles after ``core_rst_n`` rises can end with PSLVERR.
    ====== ================ ============================================================
 
-The two resets can be released in either order. In run ``signoff-20`` the
+The two resets can be released in either order. In run ``signoff-30`` the
 testbench's reset run passed on the RTL and on the final netlists of both
 levels, and the sign-off crossing check passed the crossings of both reset
 ports and of ``mbist_en``. The reset ports and ``mbist_en``
@@ -471,7 +478,7 @@ arrival of Section 5.1, with an ``sg13g2_buf_2`` driving each input and 10 fF
 on each output. The budget is the delay outside the block. Every minimum
 delay is 0 ns from the same reference.
 
-.. table:: Port budgets (urial_eq.sdc of release 2.0)
+.. table:: Port budgets (urial_eq.sdc of release 3.0)
 
    ============================== ============== ============ ===============================
    Ports                          Delay outside  Modes        Source
@@ -509,11 +516,11 @@ the file is read, one mode a session. The modes are listed below.
    ======= ================= ===============================================
    Mode    Periods           Case values
    ======= ================= ===============================================
-   func    7.142 ns, 20 ns   ``test_mode`` and ``scan_en`` held at 0
+   func    6.25 ns, 20 ns    ``test_mode`` and ``scan_en`` held at 0
    shift   50 ns, 50 ns      ``test_mode`` and ``scan_en`` held at 1
    capture 50 ns, 50 ns      ``test_mode`` held at 1, ``scan_en`` free
-   mbist   7.142 ns, 20 ns   as func
-   merged  7.142 ns, 20 ns   none, for layout repair only
+   mbist   6.25 ns, 20 ns    as func
+   merged  6.25 ns, 20 ns    none, for layout repair only
    ======= ================= ===============================================
 
 Setting ``::clock_tree_built`` to 1 propagates the clocks, as for a routed
@@ -659,8 +666,8 @@ and holds its functional logic in reset while it runs. The tester waits for
 ``mbist_en``. Both outputs hold until then. The block is left in its reset
 state, and the coefficients must be written again.
 
-In run ``scripts-7`` ``mbist_done`` rose 5,646 core cycles after
-``mbist_en``, which is 40.3 us at 7.142 ns, with ``mbist_fail`` low and
+In run ``scripts-8`` ``mbist_done`` rose 5,646 core cycles after
+``mbist_en``, which is 35.3 us at 6.25 ns, with ``mbist_fail`` low and
 every bit of BIST_FAIL clear. The testbench's note in ``reports/bist.log``
 counts 5,647 cycles for the same rise, so the tester should wait for
 ``mbist_done`` rather than count cycles. The SRAM behind each bit of
@@ -668,7 +675,7 @@ BIST_FAIL is listed below. The instances of bits 0 to 11 lie in partition
 instance ``u_chan0`` to ``u_chan3`` of channel c, and those of bits 12 and
 13 in the top.
 
-.. table:: BIST_FAIL bits (run scripts-7, c = 0..3)
+.. table:: BIST_FAIL bits (run scripts-8, c = 0..3)
 
    ====== ================================ ============================================== ================================
    Bit    Memory                           Instance                                       Macro
@@ -744,7 +751,7 @@ most seven loads each.
 The partition carries 32 groups on an even grid over the logic between its
 SRAM strips, one for each 150 x 150 um, and each of the four copies carries
 them alike. All 32 were kept, at a utilization of 55.95% against the limit
-of 55.95% (run ``signoff-20``), where release 1.2 had left five out. The
+of 55.95% (run ``signoff-30``), where release 1.2 had left five out. The
 top carries 16 groups in its band, four beside the registers of each of ``u_regs``,
 ``u_scheduler`` and ``u_merge`` and four spread along the band. The
 instances of group NN are named ``spare_gNN_MASTER_K`` and its tie cells
@@ -1054,7 +1061,12 @@ to an enabled or busy channel completes with PSLVERR.
 13 Not checked
 ==============
 
-The items below were not checked in runs ``signoff-20`` and ``scripts-7``.
+The items below were not checked in runs ``signoff-30`` and ``scripts-8``.
+
+* The power of the workload, one-channel and idle runs, the feed point
+  currents and the hand-off views of release 3.0, which ``make handoff``
+  and the power script give. Sections 4.1 and 4.3 give those of release
+  2.0.
 
 * Current density in the grid, and dynamic drop. The drop analysis is
   static, at the typical corner, with the supplies ideal at the feed points.
