@@ -1,6 +1,6 @@
 .. ============================================================================
 .. urial_eq_layout.rst
-.. Layout of the top in release 2.0
+.. Layout of the top in release 3.0
 .. ============================================================================
 
 =========================
@@ -17,19 +17,19 @@ buffers at the east end by the output stream pins, and the registers and
 BIST controller in the middle under their pins on the north edge. Signals
 route on Metal2 to TopMetal1, and the supply enters on TopMetal2.
 
-This document describes the layout of release 2.0. It was laid out again
-from the 2.0 RTL on the floorplan, outline and spare group grid of release
-1.2, on the final views of the 2.0 partition (run ``closure-20``), and
-signed off in a whole run (run ``signoff-20``). The release run rebuilt it
-from an empty build folder with the same DEF and netlist and, with its date
-records zeroed, the same GDS (run ``release-2.0``). Against the earlier
-layouts, the tree is balanced against each partition's own flops (Section
-3.2), the ECO stage runs in two rounds (Section 4.2) and every spare flop
-stands in a scan chain (Section 5).
+This document describes the layout of release 3.0, the 160 MHz grade,
+whose core clock is 6.25 ns. It was laid out from the retimed RTL on the
+floorplan and spare group grid of release 2.0, on the final views of the
+3.0 partition, which is two rows taller (run ``closure-30``), and signed
+off in a whole run (run ``signoff-30``). Against the 2.0 layout, each
+partition's clock pin is balanced through a chain of one or two cells
+chosen on extracted wires (Section 3.2), the output buffers' leads are
+trimmed toward the upper half of their window (Section 3.3), and the ECO
+repairs hold on the core clock's inputs with a margin (Section 4.1).
 
 .. figure:: urial_eq_layout.png
 
-   Routed top of release 2.0, north up, supply straps hidden.
+   Routed top, north up, supply straps hidden.
 
 2 Outline
 =========
@@ -41,10 +41,11 @@ floorplan is made:
 
     width  = 2 x 20.16 + 3 x 840.00 + 800.16 = 3,360.48 um
 
-    height = 22.68 + 1,330.56 + 300 + 20, rounded up to 3.78 um = 1,674.54 um
+    height = 22.68 + 1,338.12 + 300 + 20, rounded up to 3.78 um = 1,682.10 um
 
 The partition pitch is 840.00 um, which leaves channels of 39.84 um (run
-``scripts-7``). The band above the partitions is 301.30 um high, and its
+``scripts-8``). The top is 7.56 um taller than in release 2.0, as the
+partition is. The band above the partitions is 301.30 um high, and its
 first row stands 10 um above the partitions' pin edge, so that wires can
 run along the edge to the pins. The two output buffers stand unrotated at
 the north-east of the band with a keep-out of 20 um, so that their pins on
@@ -107,29 +108,38 @@ both corners, because the partition's own tree slows less at the fast
 corner than the top's, while a later tap adds delay with the ratio of the
 top's tree. A tap at the root, about 1,000 um away, was reckoned 0.14 ns
 later than its routed wire gave, so taps are taken within 400 um (run
-``closure-20``). Each ECO round sizes the delay cell again on extracted
-wires (Section 4.2).
+``closure-20``).
 
-The cells of the final layout and the flat means are given in the
-following table. The cells are those of the last ECO round (run
-``release-2.0``, ``build/urial_eq/reports/8_eco_2_summary.txt``) and the
-means are those of the flat timing script (run ``scripts-7``), midway
+One delay cell steps the arrival by up to 0.3 ns at the slow corner, and
+the tap and cell chosen on placement estimates can land far from their
+extracted figure. In the trial of run ``speed-2`` that left ``u_chan2``
+0.160 ns early, over the limit. Each ECO round therefore chooses the delay
+again on extracted wires, on the tap that the tree stage chose, from no
+cell, one cell or a chain of two cells of the list. On the 3.0 layout at
+``u_chan0`` one cell gave -0.010 ns (``buf_1``) or +0.098 ns
+(``dlygate4sd1_1``) at the slow corner, where two ``buf_2`` gave +0.032 ns
+(run ``closure-30``, ``build/urial_eq/logs/8_eco.log``).
+
+The chains of the final layout and the flat means are given in the
+following table. The chains are those of the last ECO round (run
+``closure-30``, ``build/urial_eq/reports/8_eco_2_summary.txt``) and the
+means are those of the flat timing script (run ``scripts-8``), midway
 between early and late arrival, partition less top.
 
 .. table:: Partition clock pins, mode func
 
-   ========== ========================== ============ ============
-   Partition  Delay cell                 Slow (ns)    Fast (ns)
-   ========== ========================== ============ ============
-   u_chan0    sg13g2_dlygate4sd1_1       +0.009       -0.001
-   u_chan1    sg13g2_dlygate4sd1_1       +0.005       -0.004
-   u_chan2    sg13g2_dlygate4sd1_1       -0.040       -0.019
-   u_chan3    sg13g2_buf_1               -0.056       -0.033
-   ========== ========================== ============ ============
+   ========== ============================== ============ ============
+   Partition  Delay chain                    Slow (ns)    Fast (ns)
+   ========== ============================== ============ ============
+   u_chan0    sg13g2_buf_2 + sg13g2_buf_2    +0.043       -0.030
+   u_chan1    sg13g2_buf_2 + sg13g2_buf_2    +0.035       -0.035
+   u_chan2    sg13g2_buf_4 + sg13g2_buf_4    +0.023       -0.029
+   u_chan3    sg13g2_buf_2 + sg13g2_buf_2    +0.043       -0.024
+   ========== ============================== ============ ============
 
-The top's registers have a mean of 2.951 ns at the slow corner and
-1.226 ns at the fast one (run ``scripts-7``). Every partition lies within
-0.056 ns of them at the slow corner and 0.033 ns at the fast one.
+The top's registers have a mean of 2.945 ns at the slow corner and
+1.268 ns at the fast one (run ``scripts-8``). Every partition lies within
+0.043 ns of them at the slow corner and 0.035 ns at the fast one.
 
 3.3 Output buffer branches
 --------------------------
@@ -143,27 +153,39 @@ mean of the flops that capture its read data. That is longer than the
 0.6 ns that the specification derives, because placement estimates put the
 lead up to 0.15 ns above its extracted value. The first ECO round then puts
 one cell at the clock pins of each buffer where that centres the lead in
-the window of 0.44 to 0.76 ns better than none. The lead is checked against
-every facing flop, those that capture the buffer's read data and those that
-launch into its inputs.
+the upper half of the window, 0.6 to 0.76 ns, better than none, because at
+6.25 ns the buffers' read paths keep margin only there. A choice whose
+greatest lead lies within 0.03 ns of 0.76 ns ranks below every other,
+because routing the new cell can lengthen the lead a little: a ``buf_1``
+reckoned at 0.658 to 0.780 ns read 0.774 ns on the final extraction and
+failed the lead check (run ``closure-30``). The cells tried are
+``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_buf_4`` and the three
+``sg13g2_dlygate4sd`` cells. The lead is checked against every facing
+flop, those that capture the buffer's read data and those that launch into
+its inputs.
 
 The leads of the final layout at the slow corner are given in the following
 table. The estimates come from the clock tree stage
-(``build/urial_eq/reports/cts_branches.txt``) and the final leads from
-``make check-lead-urial_eq`` on the slow-corner SPEF, both of run
-``release-2.0``. The final leads span 0.494 to 0.689 ns, as run
-``scripts-7`` gives them.
+(``build/urial_eq/reports/cts_branches.txt``), the cells from the first
+ECO round (run ``closure-30``) and the final leads from ``make
+check-lead-urial_eq`` on the slow-corner SPEF (run ``scripts-8``). The
+final leads span 0.476 to 0.636 ns. Release 2.0 gave 0.494 to 0.689 ns
+(run ``scripts-7``).
 
 .. table:: Output buffer clock lead, slow corner
 
    ============================================== ====================== ========= ======== ======== ========
    Buffer                                         Cell at the clock pins Estimate  Minimum  Mean     Maximum
    ============================================== ====================== ========= ======== ======== ========
-   ``u_merge.g_bank[0].u_buffer.g_macro.u_macro`` sg13g2_buf_1           0.753 ns  0.574 ns 0.638 ns 0.689 ns
-   ``u_merge.g_bank[1].u_buffer.g_macro.u_macro`` sg13g2_dlygate4sd1_1   0.750 ns  0.494 ns 0.555 ns 0.611 ns
+   ``u_merge.g_bank[0].u_buffer.g_macro.u_macro`` sg13g2_dlygate4sd1_1   0.762 ns  0.521 ns 0.589 ns 0.636 ns
+   ``u_merge.g_bank[1].u_buffer.g_macro.u_macro`` sg13g2_dlygate4sd1_1   0.774 ns  0.476 ns 0.550 ns 0.630 ns
    ============================================== ====================== ========= ======== ======== ========
 
-Each buffer faces 439 flops. The check fails if any of them lies outside
+No cell kept either buffer's leads between 0.6 ns and the guard. The cells
+whose least lead came near 0.6 ns reached 0.75 ns at the greatest, so the
+leads lie in the window but partly below the aim of 0.6 ns. The read paths
+keep +0.632 and +0.603 ns flat (run ``speed-30``). Each buffer faces 436
+flops. The check fails if any of them lies outside
 the window, and its self-test hangs each buffer's clock on a leaf net and
 must then fail on both.
 
@@ -186,6 +208,7 @@ the following table.
    setup, ECO on the extracted corners               0.30 ns
    hold, after the tree and on global routes         0.03 ns
    hold, ECO on the extracted corners                0 ns
+   hold, ECO, inputs on the core clock               0.10 ns
    extra hold uncertainty at the output buffer       0.10 ns
    clock pins
    hold kept by an output delay cell made smaller    0.10 ns
@@ -199,6 +222,15 @@ of the ECO were widened after a merge path and two slew buffers that met
 narrower ones missed at sign-off. The shift paths get their own hold repair
 after the tree with ``scan_en`` and ``test_mode`` free, and the ECO repairs
 the hold of the capture paths from ``scan_en``.
+
+The ECO repairs the hold of the inputs timed against the core clock
+(``s_axis_*`` and ``m_axis_tready``) against a minimum input delay 0.1 ns
+earlier than the constraints give, and sets it back after the repair.
+Timed flat, the register nearest the mean arrival, from which the port
+budgets count, can lie in a partition, whose early arrival ran 0.09 ns
+ahead of the top's own reference. Without the margin the flat hold missed
+by 0.026 ns from ``s_axis_tdata`` into the scheduler's input register (run
+``closure-30``).
 
 Each partition's reset pins (``core_rst_n``, ``func_rst_n``) get a net of
 their own from the reset synchronizers through an ``sg13g2_buf_16``, apart
@@ -217,7 +249,7 @@ the flat run read +0.087 ns and the top's own sign-off timing +0.089 ns,
 because of a chain of ``buf_1`` and ``buf_2`` slew buffers on 0.1 to
 0.16 pF (run ``closure-20``).
 
-Each round does the following in turn. It sizes the delay cell at each
+Each round does the following in turn. It chooses the delay chain at each
 partition pin again (Section 3.2). It makes the output port buffers that
 hold repair on global routes had turned into delay cells smaller while
 their hold slack stays above 0.1 ns, because their delay counts against the
@@ -227,8 +259,9 @@ output budget. It repairs slew, setup and hold with the margins of Section
 go in on their global routes with a ratio margin of 40%, and the edits are
 routed and given antenna repair with a margin of 25%.
 
-The flat figures of the following table show what the rounds gave (run
-``closure-20``, setup at the slow corner and hold at the fast one).
+The flat figures of the following table show what the rounds gave on the
+release 2.0 layout (run ``closure-20``, setup at the slow corner and hold at
+the fast one).
 
 .. table:: Flat timing by ECO rounds
 
@@ -239,12 +272,13 @@ The flat figures of the following table show what the rounds gave (run
    two ECO rounds                          +0.312 ns +0.010 ns
    ======================================= ========= =========
 
-The first round of the release run added 262 cells and the second 82, and
-neither left an antenna violation (run ``release-2.0``,
+On the 3.0 layout the first round added 385 cells and the second 81, and
+neither left an antenna violation (run ``closure-30``,
 ``build/urial_eq/reports/8_eco_summary.txt`` and ``8_eco_2_summary.txt``).
-Flat hold is met with the hold uncertainty of the specification alone,
-50 ps, and the flat setup with the port budgets as the constraints set
-them.
+The flat run reads +0.287 ns of setup at the slow corner and +0.027 ns of
+hold at the fast one (run ``scripts-8``). Flat hold is met with the hold
+uncertainty of the specification alone, 50 ps, and the flat setup with the
+port budgets as the constraints set them.
 
 5 Scan and spare groups
 =======================
@@ -295,8 +329,8 @@ pin edge. Detailed routing starts only from a global route with no overflow
 and with setup at the slow corner no worse than -0.1 ns.
 
 An antenna diode (``sg13g2_antennanp``) stands beside every partition input
-and beside every gate that a partition drives, 1,136 in the 2.0 layout (run
-``release-2.0``, ``build/urial_eq/reports/cts_cells.txt``). Sign-off does
+and beside every gate that a partition drives, 1,134 in the 3.0 layout (run
+``closure-30``, ``build/urial_eq/reports/cts_cells.txt``). Sign-off does
 not see the part of these nets inside a partition, and the stricter check
 of Section 10 read ratios near the rule at the partition pins without them
 (run ``urial_eq-antenna-1``). The router's own antenna repair inserts diodes
