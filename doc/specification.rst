@@ -462,11 +462,13 @@ workload at the typical corner. Both levels' sign-off take power and drop over
 the steady window of the workload run, in which all four channels stream at
 the full rate, so each partition copy counts at its full-load draw. From
 release 1.2 the top keeps a tenth of its share in hand, a drop of at most
-0.72%. The release 2.0 layouts drop 0.038% in the partition and 0.541% at
-the top, 0.579% in all (run ``signoff-20``). Drop follows the current, so at
-160 MHz the estimate is 160 / 140 times these, about 0.043% in the
-partition and 0.62% at the top, which stays within the 0.72% kept. The grid,
-feed points and shares stay those of release 2.0.
+0.72%. The release 3.0 layouts drop 0.054% in the partition and 0.684% at
+the top, 0.737% in all, at 204.90 mW (runs ``signoff-30`` and
+``power-30``), so the top keeps 0.036 points of its 0.72%. Release 2.0
+dropped 0.038% and 0.541% (run ``signoff-20``). Scaled with the clock,
+those gave an estimate of 0.043% and 0.62% for 3.0, which fell short
+because the top's drop rose by 26% where its power rose by 12%. The grid,
+feed points and shares are those of release 2.0.
 
 The band draws its current from the feed points over the partition row
 through the TopMetal1 straps in the channels between partitions, since no
@@ -486,10 +488,11 @@ of full-load block power. In idle the partitions' root gates are closed and
 every SRAM is deselected, and the scheduler and merge drive no data toward an
 idle partition, so an idle partition draws leakage only.
 
-Release 2.0 drew 183.25 mW at full load (run ``signoff-20``). Dynamic power
-follows the clock, so release 3.0 is estimated at about 210 mW at full load.
-The idle and one-channel ratios of release 2.0 (7.9% and 27.6%, run
-``scripts-7``) are expected to change little.
+Release 3.0 draws 204.90 mW at full load over the steady window of the
+workload run (run ``signoff-30``), against 183.25 mW for release 2.0 (run
+``signoff-20``). In the power check's runs at 6.25 ns, idle standard-cell
+power is 8.3% of that at full load and one-channel block power 28.3% (run
+``power-30``), where release 2.0 gave 7.9% and 27.6% (run ``scripts-7``).
 
 12 Test
 =======
@@ -736,11 +739,10 @@ testbench figures are those of the 2.0 RTL with the 3.0 ID.
    clock-to-output, 0.15 ns setup
    SRAM read path at a 0.4 ns lead, 5.57 ns    1.09 ns        0.197 ns       Section 5
    clock-to-output, 0.39 ns setup
-   full-load power                             183.25 mW      about 210 mW,  Section 11
-                                                              estimate
-   static drop, partition and top              0.038% and     about 0.043%   Section 10
-                                               0.541%         and 0.62%,
-                                                              estimate
+   full-load power                             183.25 mW      204.90 mW      Section 11, run
+                                                                             ``signoff-30``
+   static drop, partition and top              0.038% and     0.054% and     Section 10, run
+                                               0.541%         0.684%         ``signoff-30``
    =========================================== ============== ============== ==================
 
 The input stream has 6.25 - 2.9 - 0.215 = 3.135 ns from its pins to the

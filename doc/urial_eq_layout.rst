@@ -384,15 +384,17 @@ current that each point carries is listed in the integration notes, Section
 4.1.
 
 The top's static drop at full load must stay within 0.72%, a tenth of its
-share of 0.8% kept in hand. The 2.0 layout drops 0.537% on VDD, at a cell in
-the band above ``u_chan0``, and 0.541% on VSS, in the band above
-``u_chan2``, at 183.25 mW (run ``signoff-20``). The map below shows it.
+share of 0.8% kept in hand. The 3.0 layout drops 0.684% on VDD and 0.667%
+on VSS, both at cells in the band above ``u_chan2``, at 204.90 mW (runs
+``signoff-30`` and ``power-30``). It keeps 0.036 points to the limit, the
+narrowest margin of the release. The 2.0 layout dropped 0.537% and 0.541%
+at 183.25 mW (run ``signoff-20``). The map below shows the drop of 3.0.
 
 .. figure:: urial_eq_drop_map.png
    :width: 480
 
-   Static drop of the 2.0 top at full load, typical corner, from the drop
-   analysis of run ``signoff-20`` (``make drop-map``).
+   Static drop of the 3.0 top at full load, typical corner, from the drop
+   analysis of run ``signoff-30`` (``make drop-map``, run ``power-30``).
 
 8 Build
 =======

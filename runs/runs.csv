@@ -66,3 +66,4 @@ bistentry-2,2026-12-21,both,check,0.52,,,,,,,reset assertion bound of 10 ns at t
 closure-30,2026-12-21,both,final,0.29,0.00,0.03,0,0,592104,22380,release 3.0 layouts at 6.25 ns in four passes; partition 800.16 x 1338.12 um at 55.950% with 32 spare groups; SRAM aim 0.68 ns and a strong buffer at the clock pins above 0.73 ns (FIR 0.742-0.796 untrimmed; leads 0.596-0.682); clears 60% of the period outside (flat recovery -0.017 to +0.357); enable register delay cell (0.611 ns port skew to pass); top partition delays from one- or two-cell chains (balance +0.023 to +0.043 slow and -0.035 to -0.024 fast); output buffer trims with a 0.03 ns guard (0.774 to 0.476-0.636); core inputs 0.1 ns hold margin (flat hold -0.026 to +0.027); flat setup +0.287
 speed-30,2026-12-21,both,study,0.30,0.00,0.03,,,,,3.0 final layouts (closure-30) timed at 6.25 ns at each level and flat in every mode at both corners: no failing endpoint; flat setup +0.296 / hold +0.027 fast / recovery +0.357 (u_chan3 clock_enable); partition recovery +0.034 against the 60% reset budget; plan groups +0.296 (merge output register) to +2.005 (s_axis_tready); m_axis_tready +0.332 on 23 endpoints; SRAM read paths +0.603 to +0.775 with leads as timed 0.391 to 0.507 ns
 signoff-30,2026-12-21,both,signoff,0.04,0.00,0.03,0,0,,,whole --record runs with the extra DRC rules on a rebuild at bc926b9 (make signoff THREADS=8 from 11:37 UTC): SIGNOFF PASS eq_channel (29) and urial_eq (30); setup +0.036/+0.299 ns; hold +0.027/+0.088 ns; drop 0.054% + 0.684%; power 43.66/204.90 mW; netlists equal to closure-30 by MD5; takes the place of the top's earlier record run which the restart cut off in drc
+power-30,2026-12-21,both,power,,,,,,,,power and static drop of the signed-off 3.0 rebuild (bc926b9) at 6.25 ns replace the estimates: check-power full load 162.663 mW over its window (sign-off 204.90 mW steady) with idle cells 8.3% (limit 15%) and one channel 28.3% (limit 40%); check-ir partition 0.054% (0.8%) top 0.684% (0.72%) combined 0.737% (1.6%); top keeps 0.036 points; drop map redrawn; feed currents 170.75 mA a rail with the middle point at 23.9/25.7%; ir-top and a partition-over pair fail
