@@ -22,9 +22,9 @@ core cycle, 640 MS/s for the block at 160 MHz.
 
 This document plans release 3.0, the 160 MHz grade of release 2.0, which
 runs at 140 MHz (560 MS/s). Section 15 gives the grade, the timing study of
-the 2.0 layouts at 6.25 ns, the retiming plan, the area estimate and the
-retimed RTL. Figures of the 2.0 layouts elsewhere in this document are
-marked as such.
+the 2.0 layouts at 6.25 ns, the retiming plan, the area estimate, the
+retimed RTL and the results of the 3.0 layouts. Figures of the 2.0 layouts
+elsewhere in this document are marked as such.
 
 Ports, registers and the bit-exact behaviour are given in the Urial-EQ
 interface datasheet. This document holds the plan behind them and derives its
@@ -1033,10 +1033,11 @@ The retiming plan of Section 15.4 moves no partition register, so the
 partition's estimate stands. The outline was fixed at the RTL freeze at
 2 rows, and the final 3.0 partition holds 592,104 um2 of cells, spares and
 SRAM on it, 55.950% with all 32 spare groups (run ``signoff-30``). The
-floorplan check passes on both final layouts (run ``scripts-8``). One scan flop with reset takes 63.504 um2,
-so each 26 flops of the partition would cost about one row more, and the
-ceiling is reached at about 416 more flops. The top's changes move the
-band's utilization by well under a point.
+floorplan check passes on both final layouts (run ``scripts-8``). One
+scan flop with reset takes 63.504 um2, so each 26 flops of the partition
+would cost about one row more, and the ceiling is reached at about 416
+more flops. The top's changes move the band's utilization by well under a
+point. The band stands at 58.2% in both releases.
 
 15.6 Scan
 ---------
@@ -1166,3 +1167,154 @@ flop and on to its port at both corners against the port budgets, and
 the netlists with slow corner delays and samples the ports at the budget
 edges against the RTL. Both pass on the final layouts (Section 15.9) and
 fail on release 2.0 (runs ``bistentry-1`` and ``bistentry-2``).
+
+15.9 Results
+------------
+
+Both levels were laid out from the retimed RTL at 6.25 ns in run
+``closure-30``. They were signed off in whole runs with ``--record`` and
+the PDK's extra DRC rules on a rebuild of that flow at commit bc926b9, and
+both gave ``SIGNOFF PASS`` (run ``signoff-30``). The project's scripts ran
+on the same databases and all passed (run ``scripts-8``), and their power
+and drop are given in run ``power-30``. The timing study of run
+``speed-30`` timed the closure-30 databases, whose netlists equal the
+rebuild's by checksum and whose flat figures the rebuild repeats.
+
+The worst slacks at each level and flat are listed below beside those of
+release 2.0 at 7.142 ns. Sign-off times the top with the partition's
+Liberty views, and the flat check times the netlists of both levels on
+each corner's SPEF.
+
+.. table:: Worst slack of release 3.0 at 6.25 ns (ns)
+
+   ============================== ========== ========== ========== ====================
+   Analysis                       Partition  Top        Flat       Release 2.0
+                                                                   (partition, top,
+                                                                   flat)
+   ============================== ========== ========== ========== ====================
+   setup, func, slow corner       +0.036     +0.299     +0.287     +0.471, +0.312,
+                                                                   +0.312
+   setup, func, fast corner       +1.386     +1.558     +1.586     +2.690, -, -
+   hold, func, slow corner        +0.146     +0.313     +0.097     +0.140, -, -
+   hold, func, fast corner        +0.027     +0.088     +0.027     +0.022, +0.058,
+                                                                   +0.010
+   capture setup, slow corner     +17.536    +23.459    +21.081    +26.352, +24.054,
+                                                                   +21.891
+   ============================== ========== ========== ========== ====================
+
+A dash marks a figure that release 2.0 did not record. The partition's
+setup figure is the core reset's recovery at ``clock_enable`` against the
+clears' budget of 60% of the period outside. Its worst data path keeps
++0.410 ns. The flat check also found every partition's flop mean within
++0.043 ns of the top's registers at the slow corner and -0.035 ns at the
+fast one, against 0.1 ns.
+
+The other results of the release are listed below.
+
+.. table:: Release 3.0 results
+
+   ======================================= =========================== =============== ==========
+   Figure                                  Release 3.0                 Limit           Run
+   ======================================= =========================== =============== ==========
+   partition                               800.16 x 1,338.12 um,                       signoff-30
+                                           55.950% with 32 spare       55.95%
+                                           groups
+   top                                     3,360.48 x 1,682.10 um,                     signoff-30
+                                           band at 58.2%
+   power at full load, block               204.90 mW                                   signoff-30
+   idle cells and one-channel block,       8.3% and 28.3%              15% and 40%     power-30
+   share of full load
+   static drop, partition and top          0.054% and 0.684%           0.8% and 0.72%  power-30
+   static drop, both added                 0.737%                      1.6%            power-30
+   SRAM leads, partition                   0.596 to 0.682 ns           0.44 to 0.76 ns scripts-8
+   SRAM leads, output buffers              0.476 to 0.636 ns           0.44 to 0.76 ns scripts-8
+   SRAM read paths, flat                   +0.603 to +0.775 ns         0               speed-30
+   stream handshakes after E, slow corner  1.136 ns (``s_axis``),      3.135 and       scripts-8
+                                           1.487 ns (``m_axis``)       2.435 ns
+   stream handshakes low after             7.267 ns timed,             10 ns           scripts-8
+   ``core_rst_n`` falls, slow corner       6.855 ns simulated
+   workload throughput, latency            640 MS/s, 35 cycles         633.6 MS/s, 35  signoff-30
+   longest core register access, and       160 ns, 220 ns              198.75 ns,      signoff-30
+   after an APB reset                                                  366.25 ns
+   scan chains                             20 chains, 16,065 flops,                    scripts-8
+                                           longest 1,306
+   ======================================= =========================== =============== ==========
+
+At the signed-off 6.25 ns a full segment buffer lasts its channel
+1,024 x 6.25 ns = 6.4 us, and the same samples take 1.6 us at the block's
+rate (Section 7, design review R31).
+
+The groups of the retiming plan are listed below with the expected slack
+of Section 15.4, which is run ``retime-1``'s figure with all four changes
+in the RTL (design review R29), the trial's flat figure and the flat figure
+of the final layouts. Every group keeps +0.296 ns or more.
+
+.. table:: Groups of the retiming plan, flat, func, slow corner (ns)
+
+   ========================================= ============ ======== ========
+   Group                                     Expected,    Trial    Release
+                                             all four     (speed-  3.0
+                                             changes      2)       (speed-
+                                                                   30)
+   ========================================= ============ ======== ========
+   merge output register and TLAST           +0.597       +0.544   +0.296
+   output FIFO write, tag rows, prefetch     +0.924       +0.800   +0.683
+   ``m_axis_tready``                         +0.167       +0.387   +0.332
+   ``s_axis_tready``                         +1.177       +1.112   +2.005
+   register read response                    +0.808       +0.709   +0.304
+   FIR multiplier (stage 2)                  +0.471       +0.406   +0.413
+   FIR adders (stages 4 and 5)               +0.471       +0.557   +0.546
+   skew filter (stages 2 and 3)              +0.471       +0.396   +0.410
+   BIST broadcast into the partitions        +0.079       +1.163   +0.987
+   coefficient command                       +0.079       +0.456   +0.353
+   clears of the partitions, recovery        +0.079       +0.768   +0.357
+   top clock gate enables                    none failing +0.582   +0.354
+   scheduler wake count                      none failing +1.519   +1.028
+   scheduler channel register                none failing +0.471   +0.359
+   register access wake                      none failing +1.099   +0.323
+   ========================================= ============ ======== ========
+
+The top's groups keep less than in the trial, by up to 0.78 ns for the
+paths from the partitions' ``cfg_ack`` into the register unit, because the
+top's ECO repairs setup only to a margin of 0.3 ns. The figures are those
+of one placement, and the trial found the top's worst path moving by about
+0.3 ns between seeds.
+
+The worst SRAM read path is that of output buffer 1. With the lead as
+timed, 0.391 ns, its clock-to-output of 5.491 ns with the late derate and a
+capture setup of 0.330 ns, it keeps
+
+    6.25 + 0.391 - 5.491 - 0.215 - 0.330 = 0.605 ns
+
+which the timer rounds to +0.603 ns. The worst case of Section 5, a 0.4 ns
+lead with the tables' 5.57 ns and a scan flop's 0.39 ns setup, keeps
+0.197 ns (design review R32). The partition's read paths keep +0.655 to
++0.775 ns. The output buffers kept +0.037 and +0.122 ns on the 2.0 layouts
+at 6.25 ns (run ``speed-1``).
+
+The RTL freeze of release 3.0 is declared at commit 6c19157, the last RTL
+change, after the retimed RTL (runs ``compare-2`` to ``compare-6``), BIST
+entry (runs ``bistentry-1`` and ``bistentry-2``) and the first full pass at
+6.25 ns (run ``closure-30``). The outline is fixed at 800.16 x 1,338.12 um
+in the flow settings. Later RTL changes need a reason from a report, a
+review or a failing test.
+
+The release keeps the weaknesses below.
+
+* The output buffers' SRAM leads lie partly below the aim of 0.6 ns, at
+  0.476 to 0.636 ns, though inside the window of 0.44 to 0.76 ns. No cell
+  at their clock pins kept the leads between 0.6 ns and the guard below
+  0.76 ns (run ``closure-30``).
+* The partition's setup margin is thin, +0.036 ns at the slow corner in the
+  core reset's recovery at ``clock_enable`` (run ``signoff-30``).
+* The top's static drop keeps 0.036 points to its share of 0.72% (run
+  ``power-30``).
+* After BIST entry the asynchronous clear of ``func_hold`` reaches clock
+  gates, flops and SRAM inputs 5 to 6 ns after E, inside their setup
+  windows at the next edge. The cell models report these violations and
+  timing does not check them. Release 2.0 has the same weakness (runs
+  ``bistentry-2`` and ``scripts-8``).
+* The testbench's own check of the stream handshakes 1.5625 ns after a
+  core reset cannot hold in a run with delays, where the ports fall 4 to
+  7 ns after the pin. The runs with delays record it, and the reset bound
+  of 10 ns is checked instead (run ``bistentry-2``).
