@@ -218,8 +218,8 @@ buffers, and the top's drop with delay cells at the partition clock pins.
 The plan for release 3.0, the 160 MHz grade of release 2.0, was read in
 the same way before its first part (study, testbench and estimates) began.
 One serious case and four minor cases were shown, each covered as listed
-below. Rows whose cover lies in the second part (retimed RTL, layout and
-sign-off) say so, and stay open until that part lands. Release 2.0 itself
+below. The covers that lay in the second part (retimed RTL, layout and
+sign-off) name the runs of release 3.0 that close them. Release 2.0 itself
 gives 640.0 MS/s and 35 cycles at 6.25 ns in the testbench's cycle counts,
 and every SRAM read goes straight into its register with the BIST compare
 behind that register. These, the die-area ceilings, the top's drop
@@ -241,11 +241,14 @@ estimate of about 0.62% and the access bound after an APB reset
                                                             New tests go into a bench of their own until   part; the testbench at 6.25 ns
                                                             the main bench is locked again after 3.0       in CI, run ``bench-30``
    R24  the outline rule at 56% keeps the 2.0      minor    the outline is kept only if the retimed        the area estimate at 55.95%,
-        outline for 589,000 um2 of cells and SRAM,          partition fits at 55.95% with all 32 spare     run ``area-1``; the floorplan
-        55.975%, which passes 56% and fails the             groups, and otherwise grows by whole rows to   check on the 3.0 layouts at
-        55.95% margin                                       the least height that fits at 55.95%           55.95% with all 32 groups on
-                                                                                                           the 2-row outline, runs
-                                                                                                           ``scan-2`` and ``scripts-8``
+        outline for 589,000 um2 of cells and SRAM,          partition fits at 55.95% with all 32 spare     run ``area-1``; ``make
+        55.975%, which passes 56% and fails the             groups, and otherwise grows by whole rows to   check-floorplan`` on the 3.0
+        55.95% margin                                       the least height that fits at 55.95%           layouts, 55.95% with all 32
+                                                                                                           groups on the 2-row outline,
+                                                                                                           runs ``scan-2`` and
+                                                                                                           ``scripts-8``; the
+                                                                                                           utilization that sign-off
+                                                                                                           records, run ``signoff-30``
    R25  release 2.0 reached 55.95% by downsizing   minor    synthesis and placement of both levels at      run ``area-1``, with the
         every path with 0.5 ns of slack, which              6.25 ns estimate the growth and the outline in outline in rows in the
         fails at 6.25 ns, and the plan gave no              rows before the second part, and an estimate   specification, Section 15.5
@@ -262,11 +265,18 @@ estimate of about 0.62% and the access bound after an APB reset
         about 0.1 ns at a 0.4 ns lead, the root                                                            ``retime-1``, which cuts both
         gate's enable register loses the                                                                   ready signals' loads in a
         partition's insertion delay, and the                                                               trial; run ``speed-2``, the
-        handshakes fall at BIST entry through                                                              trial timed flat; the sign-off
-        asynchronous clears that default timing                                                            and flat runs of the 3.0
-        does not check                                                                                     layouts, runs ``signoff-30``,
-                                                                                                           ``scripts-8`` and
-                                                                                                           ``speed-30``
+        handshakes fall at BIST entry through                                                              trial timed flat; on the 3.0
+        asynchronous clears that default timing                                                            layouts, ``make
+        does not check                                                                                     check-flat-timing`` in run
+                                                                                                           ``scripts-8`` and the ready
+                                                                                                           signals, SRAM read paths,
+                                                                                                           enables and clears within
+                                                                                                           their budgets in run
+                                                                                                           ``speed-30``; ``make
+                                                                                                           check-bist-entry`` for the
+                                                                                                           fall at BIST entry, run
+                                                                                                           ``scripts-8``; the sign-off
+                                                                                                           runs, run ``signoff-30``
    ==== ========================================== ======== ============================================== ==============================
 
 8 Retiming plan review
@@ -325,10 +335,10 @@ Each held cycle for cycle against release 2.0.
         proof fails or is claimed for a unit that
         it does not cover
    R31  the segment buffer's 1,024 samples are     minor    the figures are derived again where they are   the restated figures,
-        said to cover 160 ns of one channel                 given                                          specification, Sections 7 and
-        (183 ns at 7.142 ns). At one sample a                                                              15.2
-        cycle in one channel they take 6.4 us at
-        6.25 ns (7.31 us at 7.142 ns), and 1.6 us
+        said to cover 160 ns of one channel                 given                                          specification, Sections 7,
+        (183 ns at 7.142 ns). At one sample a                                                              15.2 and 15.9: 6.4 us at the
+        cycle in one channel they take 6.4 us at                                                           6.25 ns signed off in run
+        6.25 ns (7.31 us at 7.142 ns), and 1.6 us                                                          ``signoff-30``
         even at the block's rate
    R32  the SRAM read path margin at a 0.4 ns lead minor    the margin is given as 0.197 ns with its       the restated figures,
         is given as 0.10 ns, but its terms, 6.25 +          terms, and the rule that read data goes        specification, Sections 5 and
