@@ -74,7 +74,7 @@ time set by the reset's path from the port, not at a clock edge. At the slow
 corner they reach their reset values within 10 ns of the fall of
 ``core_rst_n``. Until then they can keep their values from before the reset,
 at up to two rising edges of ``core_clk`` at 6.25 ns. The times measured on
-the final layout of release 3.0 in run ``bistentry-2``, by timing and by
+the signed-off layout of release 3.0 in run ``scripts-8``, by timing and by
 simulation with its delays, are listed below.
 
 .. table:: Reset assertion at the stream ports, slow corner
@@ -83,10 +83,10 @@ simulation with its delays, are listed below.
    Port             Low       Timed        Simulated
                     within    (worst)      (latest)
    ================ ========= ============ ===============
-   s_axis_tready    10 ns     4.4 ns       4.2 ns
-   m_axis_tvalid    10 ns     7.1 ns       6.8 ns
-   m_axis_tlast     10 ns     7.1 ns       6.8 ns
-   m_axis_tdest     10 ns     7.1 ns       6.7 ns
+   s_axis_tready    10 ns     5.2 ns       5.0 ns
+   m_axis_tvalid    10 ns     7.2 ns       6.9 ns
+   m_axis_tlast     10 ns     7.2 ns       6.8 ns
+   m_axis_tdest     10 ns     7.3 ns       6.8 ns
    ================ ========= ============ ===============
 
 The first input beat can be accepted in the cycle after ``s_axis_tready``
@@ -398,7 +398,8 @@ abandoned (Section 2.2). The bounds are listed below.
 Because ``apb_pready`` rises on an APB edge, a transfer lasts a whole number
 of APB cycles. At 6.25 and 20 ns the longest coefficient read that wakes a
 stopped partition takes 160 ns, and the longest first access after an APB
-reset 220 ns (run ``bench-30``).
+reset 220 ns, on the RTL and on the 3.0 netlists alike (runs ``bench-30``
+and ``signoff-30``).
 
 8 Coefficient memories
 ======================
@@ -708,7 +709,8 @@ below gave -32768 (0x8000), out[n] = sat16(rhe(y[n] / 1024)).
 
 A bench or an equivalence check must take the RTL of the netlist's own
 release. The repository's reference model and testbench are those of release
-3.0. Its RTL is the retimed RTL of 3.0, which is not yet laid out. Releases
-1.0 to 2.0 were built from commits 32bacda, a764467, 5bcf9cf, 6538bfb and
-1822ed1, and the sources of release 1.3 are those of release 1.2 with the
-patches that its commit holds in ``eco/``.
+3.0. Its RTL is the retimed RTL of 3.0, whose layouts were signed off at
+6.25 ns in run ``signoff-30``. Releases 1.0 to 2.0 were built from commits
+32bacda, a764467, 5bcf9cf, 6538bfb and 1822ed1, and the sources of release
+1.3 are those of release 1.2 with the patches that its commit holds in
+``eco/``.
