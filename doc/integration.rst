@@ -37,10 +37,13 @@ currents and the comparison of the plain constraints are written only by
 ``make handoff``. In the release run of 2.0 (run ``release-2.0``) it wrote
 94 files, and the plain constraints gave every port group's slack equal to
 the committed constraints' in the four modes at the three corners. The
-hand-off of release 3.0 has not been collected yet, so the figures that
-only it gives (Sections 4.1 and 4.3) are still those of release 2.0 and are
-marked so. Figures that rest on the typical corner alone, or on abstract
-timing models, are marked as estimates.
+hand-off of release 3.0 has not been collected yet. Its feed point
+currents (Section 4.1) were computed by the hand-off's own script on the
+signed-off drop analysis (run ``power-30``), and the figures that only the
+hand-off gives, the latency tables and the comparison of the plain
+constraints, are still those of release 2.0 and are marked so. Figures
+that rest on the typical corner alone, or on abstract timing models, are
+marked as estimates.
 
 Section 11 gives the method of a metal-only ECO, with release 1.3, a
 metal-only ECO on the layouts of release 1.2, as its worked example and
@@ -198,38 +201,38 @@ analysed with five feed points a rail on the TopMetal2 strap nearest the
 middle of the partition row, and the chip grid must reach at least these.
 
 Each rail carries the block's whole current, which is its power over the
-1.20 V supply. The sign-off power of the top at full load is 183.25 mW, or
-152.70 mA a rail, and its static drop analysis rests on that figure. It is
+1.20 V supply. The sign-off power of the top at full load is 204.90 mW, or
+170.75 mA a rail, and its static drop analysis rests on that figure. It is
 taken over the steady full-load window of the testbench's workload run
-(40.41 to 92.69 us), in which all four channels stream at the full rate.
-``make handoff`` shares this current among the feed points by the segment
-currents of that analysis, taking for each point the segments that leave
-the grid nodes within 5.0 um of it. The currents that this sharing gives
-on the drop analysis of run ``signoff-20`` are listed below.
+(38.98 to 84.73 us at 6.25 ns), in which all four channels stream at the
+full rate. ``make handoff`` shares this current among the feed points by
+the segment currents of that analysis, taking for each point the segments
+that leave the grid nodes within 5.0 um of it. The currents that this
+sharing gives on the drop analysis of run ``signoff-30`` are listed below.
 
-.. table:: Feed points on TopMetal2 and their current at full load (run signoff-20)
+.. table:: Feed points on TopMetal2 and their current at full load (run power-30)
 
    ===== ========== ========= ============== =======
    Rail  x (um)     y (um)    Current (mA)   Share
    ===== ========== ========= ============== =======
-   VDD   352.175    692.680   29.430         19.3%
-   VDD   1,016.210  692.680   28.590         18.7%
-   VDD   1,680.240  692.680   36.436         23.9%
-   VDD   2,344.270  692.680   28.750         18.8%
-   VDD   3,008.305  692.680   29.510         19.3%
-   VDD   all                  152.716
-   VSS   352.175    672.680   28.678         18.8%
-   VSS   1,016.210  672.680   28.212         18.5%
-   VSS   1,680.240  672.680   39.021         25.6%
-   VSS   2,344.270  672.680   27.810         18.2%
-   VSS   3,008.305  672.680   28.994         19.0%
-   VSS   all                  152.715
+   VDD   352.175    692.680   32.860         19.2%
+   VDD   1,016.210  692.680   31.930         18.7%
+   VDD   1,680.240  692.680   40.827         23.9%
+   VDD   2,344.270  692.680   32.150         18.8%
+   VDD   3,008.305  692.680   33.000         19.3%
+   VDD   all                  170.767
+   VSS   352.175    672.680   31.932         18.7%
+   VSS   1,016.210  672.680   31.509         18.5%
+   VSS   1,680.240  672.680   43.867         25.7%
+   VSS   2,344.270  672.680   31.120         18.2%
+   VSS   3,008.305  672.680   32.325         18.9%
+   VSS   all                  170.753
    ===== ========== ========= ============== =======
 
 The points of each rail add up to the sign-off current within 0.01%, and
 the target stops if they miss it by more than 2%. The middle point of each
 rail feeds the most, about a quarter of the current. The sign-off power
-counts each partition at the 39.40 mW of the partition's own sign-off run
+counts each partition at the 43.66 mW of the partition's own sign-off run
 over the same window. These currents are estimates at the typical corner.
 
 4.2 Static drop
@@ -239,21 +242,20 @@ The drop limit is 2% of the supply at 1.25 times full-load power, which is
 1.6% at full load. The drops of the two levels add, as the following table
 shows for the full-load window of each level's sign-off.
 
-.. table:: Static drop at full load, typical corner (run signoff-20)
+.. table:: Static drop at full load, typical corner (run signoff-30)
 
-   ============ ========= ========== =========== =================
+   ============ ========= ========== =========== ==================
    Level        Drop      Drop (mV)  Power (mW)  Verdict
-   ============ ========= ========== =========== =================
-   eq_channel   0.038%    0.46       39.40       PASS (limit 0.8%)
-   urial_eq     0.541%    6.49       183.25      PASS (limit 0.8%)
-   combined     0.579%                           limit 1.6%
-   ============ ========= ========== =========== =================
+   ============ ========= ========== =========== ==================
+   eq_channel   0.054%    0.64       43.66       PASS (limit 0.8%)
+   urial_eq     0.684%    8.21       204.90      PASS (limit 0.72%)
+   combined     0.737%                           PASS (limit 1.6%)
+   ============ ========= ========== =========== ==================
 
-The top's worst drop is 0.537% on VDD, at a cell in the band above
-``u_chan0`` near the west end of the die, and 0.541% on VSS, at a cell in
-the band above ``u_chan2``. The partition's worst drop lies at the first
-buffer of its gated clock tree, near the middle of the partition. The top
-keeps its drop within 0.72%, a tenth of its share in hand. The analysis is
+The top's worst drop is 0.684% on VDD and 0.667% on VSS, both at cells in
+the band above ``u_chan2``. The partition's worst drop lies at buffers of
+its clock tree. The top keeps its drop within 0.72%, a tenth of its share
+in hand, with 0.036 points to spare (run ``power-30``). The analysis is
 static at the typical corner and takes the supplies as ideal at the feed
 points.
 
@@ -268,41 +270,41 @@ typical Liberty views. The totals are listed below. They are estimates, and
 glitch power is left out because the activity comes from a run without cell
 delays.
 
-.. table:: Power by run, typical corner (run scripts-7)
+.. table:: Power by run, typical corner (run power-30)
 
    ============ ============== =========== ========== ===========
    Run          Logic (mW)     Clock (mW)  SRAM (mW)  Block (mW)
    ============ ============== =========== ========== ===========
-   workload     85.286         29.793      30.800     145.878
-   one_channel  22.148         11.709      6.392      40.249
-   idle         3.086          6.004       0.002      9.092
+   workload     92.803         34.789      35.071     162.663
+   one_channel  24.909         13.744      7.447      46.100
+   idle         3.599          7.024       0.002      10.626
    ============ ============== =========== ========== ===========
 
 Logic counts the cells outside the clock network, and the clock network
 holds every cell whose outputs all carry a clock, clock gates included.
-Idle standard-cell power is 7.9% of that at full load (limit 15%), and
-one-channel block power is 27.6% of that at full load (limit 40%). The
-full-load run's window includes its ramp and drain, so its 145.878 mW lies
+Idle standard-cell power is 8.3% of that at full load (limit 15%), and
+one-channel block power is 28.3% of that at full load (limit 40%). The
+full-load run's window includes its ramp and drain, so its 162.663 mW lies
 below the sign-off's steady-window figure of Section 4.1, and the two ratios
 are larger than they would be against the steady window.
 
 The full-load run splits by level as shown below.
 
-.. table:: Full-load power by level, typical corner (run scripts-7)
+.. table:: Full-load power by level, typical corner (run power-30)
 
    ===================== ============= =========== ========== =============
    Level                 Logic (mW)    Clock (mW)  SRAM (mW)  Total (mW)
    ===================== ============= =========== ========== =============
-   top's own logic       12.199        7.140       1.418      20.757
-   u_chan0               19.190        5.663       7.345      32.198
-   u_chan1               20.009        5.663       7.346      33.018
-   u_chan2               17.245        5.663       7.345      30.253
-   u_chan3               16.644        5.663       7.346      29.652
-   four partitions       73.087        22.652      29.382     125.121
-   block                 85.286        29.793      30.800     145.878
+   top's own logic       14.356        8.571       1.615      24.543
+   u_chan0               19.914        6.554       8.364      34.832
+   u_chan1               19.821        6.554       8.364      34.739
+   u_chan2               19.134        6.554       8.364      34.053
+   u_chan3               19.577        6.554       8.364      34.496
+   four partitions       78.447        26.218      33.456     138.120
+   block                 92.803        34.789      35.071     162.663
    ===================== ============= =========== ========== =============
 
-In the idle run each partition draws 0.100 mW and the top 8.691 mW.
+In the idle run each partition draws 0.127 mW and the top 10.118 mW.
 
 5 Clocks
 ========
@@ -330,17 +332,17 @@ The port budgets of Section 7 are counted from the mean clock arrival at the
 block's port registers, which the sign-off run measured as listed below,
 together with the spread of those registers about the mean.
 
-.. table:: Clock arrival at the port registers of urial_eq, mode func (run signoff-20)
+.. table:: Clock arrival at the port registers of urial_eq, mode func (run signoff-30)
 
    ========== ====== =========== =========== ==========
    Clock      Corner Mean (ns)   Skew (ns)   Registers
    ========== ====== =========== =========== ==========
-   core_clk   slow   2.951       0.115       189
-   core_clk   typ    1.851       0.098       189
-   core_clk   fast   1.227       0.077       189
-   apb_clk    slow   0.794       0.008       203
-   apb_clk    typ    0.505       0.011       203
-   apb_clk    fast   0.343       0.008       203
+   core_clk   slow   2.945       0.080       173
+   core_clk   typ    1.873       0.056       173
+   core_clk   fast   1.268       0.046       173
+   apb_clk    slow   0.956       0.023       202
+   apb_clk    typ    0.609       0.005       202
+   apb_clk    fast   0.414       0.004       202
    ========== ====== =========== =========== ==========
 
 The skew limits are 0.5 ns for ``core_clk`` and 0.6 ns for ``apb_clk``.
@@ -550,18 +552,18 @@ are listed below. The sign-off of the top times each partition by its
 Liberty views, and the project's flat run times the netlists of both levels
 together on the SPEF of each corner.
 
-.. table:: Worst slack (runs signoff-20 and scripts-7)
+.. table:: Worst slack at 6.25 ns (runs signoff-30 and scripts-8)
 
    ======================== ============= ============= ===========
    Analysis                 Setup, slow   Hold, fast    Run
    ======================== ============= ============= ===========
-   eq_channel sign-off      +0.471 ns     +0.022 ns     signoff-20
-   urial_eq sign-off        +0.312 ns     +0.058 ns     signoff-20
-   flat, both levels        +0.312 ns     +0.010 ns     scripts-7
-   eq_channel, capture      +26.352 ns    +0.022 ns     signoff-20
-   urial_eq, capture        +24.054 ns    +0.058 ns     signoff-20
-   flat, capture            +21.891 ns    +0.010 ns     scripts-7
-   flat, ``scan_en`` into   +21.891 ns    +1.527 ns     scripts-7
+   eq_channel sign-off      +0.036 ns     +0.027 ns     signoff-30
+   urial_eq sign-off        +0.299 ns     +0.088 ns     signoff-30
+   flat, both levels        +0.287 ns     +0.027 ns     scripts-8
+   eq_channel, capture      +17.536 ns    +0.027 ns     signoff-30
+   urial_eq, capture        +23.459 ns    +0.088 ns     signoff-30
+   flat, capture            +21.081 ns    +0.027 ns     scripts-8
+   flat, ``scan_en`` into   +21.081 ns    +1.568 ns     scripts-8
    the partitions
    ======================== ============= ============= ===========
 
@@ -571,9 +573,14 @@ constraints with the specification's uncertainties of 0.215 ns for setup
 and 0.050 ns for hold, and no extra margin on any path or port. In
 release 1.3 the top's repair added 0.3 ns of hold uncertainty on 103 input
 registers and repaired ``s_axis_tready`` against a budget 0.6 ns tighter,
-so that those paths passed flat. Neither stands in release 2.0 (run
-``closure-20``). The worst flat hold path runs from ``s_axis_tdata[57]`` to
-the scheduler's input register at the fast corner.
+so that those paths passed flat. Neither stands in releases 2.0 and 3.0.
+The 3.0 top's repair takes the inputs on the core clock 0.1 ns earlier
+than the constraints and sets them back after the repair, so the flat run
+still times the committed constraints (run ``closure-30``). The worst flat
+hold path runs from ``cfg_command_wdata[49]`` into the correction SRAM's
+``A_DIN[49]`` in every partition at the fast corner (run ``speed-30``).
+The partition's setup figure at the slow corner is the core reset's
+recovery at ``clock_enable``, and its worst data path keeps +0.410 ns.
 
 The partitions' Liberty views are written in func with ``scan_en`` at 0
 and carry no scan arc, so the top's timing of shift and capture through
@@ -1063,11 +1070,10 @@ to an enabled or busy channel completes with PSLVERR.
 
 The items below were not checked in runs ``signoff-30`` and ``scripts-8``.
 
-* The power of the workload, one-channel and idle runs, the feed point
-  currents and the hand-off views of release 3.0, which ``make handoff``
-  and the power script give. Sections 4.1 and 4.3 give those of release
-  2.0.
-
+* The hand-off of release 3.0, which ``make handoff`` collects: its
+  views, latency tables, MANIFEST and the comparison of the plain
+  constraints. The feed point currents of Section 4.1 were computed alone
+  by the hand-off's script (run ``power-30``).
 * Current density in the grid, and dynamic drop. The drop analysis is
   static, at the typical corner, with the supplies ideal at the feed points.
 * Power, drop and feed currents at the slow and fast corners, glitch power,
@@ -1102,5 +1108,10 @@ The items below were not checked in runs ``signoff-30`` and ``scripts-8``.
   the PDK's.
 * Some LEF58_ENCLOSURE rules, which the router's checker skips, and the
   non-default spacing rules, which were checked against the LEF spacing.
-* A full proof of the partition's netlist against its RTL. 651 of 9,548
-  compare points rest on 64 random runs of 20,000 cycles.
+* A full proof of the partition's netlist against its RTL. 659 of 9,548
+  compare points rest on 20,000 random cycles.
+* Timing of the asynchronous clear that ``func_hold`` drives at BIST
+  entry. In the netlist runs with delays the cell models report setup
+  violations at clock gates, flops and SRAM inputs 5 to 6 ns after the
+  entry edge, which timing does not check. Release 2.0 has the same
+  weakness (runs ``bistentry-2`` and ``scripts-8``).
