@@ -67,3 +67,4 @@ closure-30,2026-12-21,both,final,0.29,0.00,0.03,0,0,592104,22380,release 3.0 lay
 speed-30,2026-12-21,both,study,0.30,0.00,0.03,,,,,3.0 final layouts (closure-30) timed at 6.25 ns at each level and flat in every mode at both corners: no failing endpoint; flat setup +0.296 / hold +0.027 fast / recovery +0.357 (u_chan3 clock_enable); partition recovery +0.034 against the 60% reset budget; plan groups +0.296 (merge output register) to +2.005 (s_axis_tready); m_axis_tready +0.332 on 23 endpoints; SRAM read paths +0.603 to +0.775 with leads as timed 0.391 to 0.507 ns
 signoff-30,2026-12-21,both,signoff,0.04,0.00,0.03,0,0,,,whole --record runs with the extra DRC rules on a rebuild at bc926b9 (make signoff THREADS=8 from 11:37 UTC): SIGNOFF PASS eq_channel (29) and urial_eq (30); setup +0.036/+0.299 ns; hold +0.027/+0.088 ns; drop 0.054% + 0.684%; power 43.66/204.90 mW; netlists equal to closure-30 by MD5; takes the place of the top's earlier record run which the restart cut off in drc
 power-30,2026-12-21,both,power,,,,,,,,power and static drop of the signed-off 3.0 rebuild (bc926b9) at 6.25 ns replace the estimates: check-power full load 162.663 mW over its window (sign-off 204.90 mW steady) with idle cells 8.3% (limit 15%) and one channel 28.3% (limit 40%); check-ir partition 0.054% (0.8%) top 0.684% (0.72%) combined 0.737% (1.6%); top keeps 0.036 points; drop map redrawn; feed currents 170.75 mA a rail with the middle point at 23.9/25.7%; ir-top and a partition-over pair fail
+scripts-8,2026-12-21,both,scripts,0.29,0.00,0.03,,,,,all fifteen checks of make check-scripts on the signed-off 3.0 rebuild (bc926b9) pass: flat +0.287/+0.027 ns at 6.25 ns with means within 0.043 (slow) and 0.035 ns (fast); leads 0.596-0.682 and 0.476-0.636 ns; BIST entry setup +1.322 ns and ports 1.136/1.487 ns after E; reset to ports 7.267 ns timed and 6.855 ns simulated (bound 10); power idle 8.3% and one channel 28.3%; drop 0.737%; antenna 140.6 top and 139.3 partition; same figures as the earlier set on the closure-30 databases
