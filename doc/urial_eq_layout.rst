@@ -432,35 +432,39 @@ ready.
 =========
 
 The routed top on the partition's final views passes the whole sign-off
-with ``--record`` and the PDK's extra DRC rules (run ``signoff-20``). The
-slow and fast views of the partition are timed on its own slow and fast
-parasitics. The figures are given in the following table. Those that run
-``signoff-20`` does not record come from run ``release-2.0``, which rebuilt
-the same layout: the top's sign-off report
-(``build/signoff_urial_eq/report.json``) and the flow's reports
-``final_utilization.txt``, ``route_summary.txt`` and
-``8_eco_2_summary.txt`` in ``build/urial_eq/reports``.
+at 6.25 ns with ``--record`` and the PDK's extra DRC rules (run
+``signoff-30``). The slow and fast views of the partition are timed on its
+own slow and fast parasitics. The figures are given in the following
+table, from the top's sign-off report
+(``build/signoff_urial_eq/report.json``) and from the flow's reports
+``final_utilization.txt`` and ``route_summary.txt`` in
+``build/urial_eq/reports`` of the same build. The figures of release 2.0 at
+7.142 ns stand beside them (runs ``signoff-20``, ``release-2.0`` and
+``scripts-7``).
 
 .. table:: Routed top
 
-   ======================================== =================== ============
-   Figure                                   Value               Run
-   ======================================== =================== ============
-   standard cells, fill left out            18,414              signoff-20
-   band utilization, fill left out          58.2%               release-2.0
-   setup WNS, slow corner                   +0.312 ns           signoff-20
-   hold WNS, fast corner                    +0.058 ns           signoff-20
-   capture setup WNS, slow corner           +24.054 ns          signoff-20
-   clock latency (slow corner), skew        2.95 ns, 0.230 ns   release-2.0
-   global route overflow                    0                   release-2.0
-   router markers, antenna violations       0, 0                release-2.0
-   static drop, VDD and VSS                 0.537%, 0.541%      signoff-20
-   power at full load                       183.25 mW           signoff-20
-   flat setup (slow) and hold (fast)        +0.312, +0.010 ns   scripts-7
-   ======================================== =================== ============
+   ======================================== =================== =================== ============
+   Figure                                   3.0                 2.0                 Run (3.0)
+   ======================================== =================== =================== ============
+   standard cells, fill left out            18,569              18,414              signoff-30
+   band utilization, fill left out          58.2%               58.2%               signoff-30
+   setup WNS, slow corner                   +0.299 ns           +0.312 ns           signoff-30
+   hold WNS, fast corner                    +0.088 ns           +0.058 ns           signoff-30
+   capture setup WNS, slow corner           +23.459 ns          +24.054 ns          signoff-30
+   clock latency (slow corner), skew        2.94 ns, 0.189 ns   2.95 ns, 0.230 ns   signoff-30
+   global route overflow                    0                   0                   signoff-30
+   router markers, antenna violations       0, 0                0, 0                signoff-30
+   static drop, VDD and VSS                 0.684%, 0.667%      0.537%, 0.541%      signoff-30
+   power at full load                       204.90 mW           183.25 mW           signoff-30
+   flat setup (slow) and hold (fast)        +0.287, +0.027 ns   +0.312, +0.010 ns   scripts-8
+   ======================================== =================== =================== ============
 
 The power is taken over the steady full-load window of the testbench's
-workload run, in which all four channels stream.
+workload run, in which all four channels stream. The top's drop keeps
+0.036 points to its limit of 0.72%, and the output buffers' leads lie
+partly below the aim of 0.6 ns (Section 3.3). These are the narrowest
+figures of the top.
 
 10 Stricter antenna check
 =========================
@@ -517,23 +521,22 @@ metal ratio. Its settings are given in the following table.
    ========================== ================================= ============================
 
 ``make check-antenna-eq_channel`` runs the same deck and verdict on the
-partition's GDS alone. The results on the 2.0 layouts are given in the
-following table. The worst ratios are those of run ``scripts-7``, and the
-counts come from the verdicts of run ``release-2.0``
-(``build/urial_eq/antenna/verdict.txt`` and
-``build/scripts/antenna_eq_channel/verdict.txt``).
+partition's GDS alone. The results on the 3.0 layouts are given in the
+following table (run ``scripts-8``), with the figures of release 2.0
+(runs ``scripts-7`` and ``release-2.0``).
 
-.. table:: Stricter antenna check of the 2.0 layouts
+.. table:: Stricter antenna check of the 3.0 layouts
 
-   ===================================== ========== ==============
-   Figure                                urial_eq   eq_channel
-   ===================================== ========== ==============
-   gates at a metal ratio of 100 or more 443        170
-   markers at or over 200                0          0
-   markers over 180                      0          0
-   worst metal ratio                     147.3      138.5
-   ===================================== ========== ==============
+   ===================================== ========== ============== ==============
+   Figure                                urial_eq   eq_channel     2.0, top and
+                                                                   partition
+   ===================================== ========== ============== ==============
+   gates at a metal ratio of 100 or more 420        186            443, 170
+   markers at or over 200                0          0              0, 0
+   markers over 180                      0          0              0, 0
+   worst metal ratio                     140.6      139.3          147.3, 138.5
+   ===================================== ========== ============== ==============
 
-The worst gates of the top stand in the band above ``u_chan2`` (147.3,
-first marked on Metal3) and above ``u_chan3`` (140.3, on Metal4). The next,
-at 138.5, is the worst gate of the partition's own check.
+The worst gates of the top stand in the band above ``u_chan2`` (140.6,
+first marked on Metal3). The next, at 139.3, is the worst gate of the
+partition's own check, first marked on Metal4.
