@@ -331,32 +331,40 @@ For example, the BIST failure is repeated with the commands below.
 ================================
 
 The scripts were run with ``make check-scripts`` on the final netlists,
-SPEF, DEFs and GDS of both levels of release 2.0 and on their whole
-sign-off runs (runs ``signoff-20`` and ``scripts-7``). Every script passed,
-with the results below.
+SPEF, DEFs and GDS of both levels of release 3.0 at 6.25 ns and on their
+whole sign-off runs, in the rebuild that was signed off (runs
+``signoff-30`` and ``scripts-8``). Every script passed, with the results
+below.
 
-.. table:: Results (run scripts-7)
+.. table:: Results (run scripts-8)
 
    ======================== ======== ==================================================================
    Target                   Result   Figures
    ======================== ======== ==================================================================
-   check-scan               PASS     20 chains, 16,058 flops; every one of the 144 spare flops
+   check-scan               PASS     20 chains, 16,065 flops; every one of the 144 spare flops
                                      carried both values, none wrong
-   check-capture            PASS     64 patterns, 982,656 bits, 704 flops masked, BIST passes after
+   check-capture            PASS     64 patterns, 983,104 bits, 704 flops masked, BIST passes after
                                      the exit
    check-xprop              PASS     no control output unknown after reset
-   check-flat-timing        PASS     setup +0.312 ns (slow), hold +0.010 ns (fast); partition means
-                                     within 0.056 ns (slow) and 0.033 ns (fast) of the top's
-   check-power              PASS     idle 7.9%, one channel 27.6% of 145.9 mW
-   check-ir                 PASS     combined drop 0.579% of 1.6%
+   check-flat-timing        PASS     setup +0.287 ns (slow), hold +0.027 ns (fast); partition means
+                                     within 0.043 ns (slow) and 0.035 ns (fast) of the top's
+   check-bist-entry         PASS     entry setup +1.322 ns; ports 1.136 and 1.487 ns after E against
+                                     3.135 and 2.435 ns; core reset to the ports 7.267 ns of 10 ns
+   gatesim-bist-entry       PASS     bist and resets equal to the RTL at the budgets; ports low
+                                     6.855 ns after a core reset at most
+   check-power              PASS     idle 8.3%, one channel 28.3% of 162.663 mW
+   check-ir                 PASS     partition 0.054%, top 0.684% of 0.72%, combined 0.737% of 1.6%
    check-bist               PASS     all 14 SRAMs pass March SS on the netlists
    check-floorplan          PASS     partition 55.95% with 32 spare groups, channels 39.84 um
-   check-lead-eq_channel    PASS     0.537 to 0.646 ns
-   check-lead-urial_eq      PASS     0.494 to 0.689 ns
+   check-lead-eq_channel    PASS     0.596 to 0.682 ns
+   check-lead-urial_eq      PASS     0.476 to 0.636 ns
    check-offgrid            PASS     no vertex off the grid outside the kit's SRAMs
-   check-antenna-urial_eq   PASS     worst ratio 147.3, none over 180
-   check-antenna-eq_channel PASS     worst ratio 138.5 on the partition's GDS alone
+   check-antenna-urial_eq   PASS     worst ratio 140.6, none over 180
+   check-antenna-eq_channel PASS     worst ratio 139.3 on the partition's GDS alone
    ======================== ======== ==================================================================
+
+Release 2.0 passed the same scripts but the two BIST entry checks on its
+own layouts at 7.142 ns (run ``scripts-7``).
 
 6 Testbench checks
 ==================
@@ -801,7 +809,9 @@ the merge and the scheduler, and the testbench catches all four. The
 survivors are those of release 2.0, mutant 6 at the top and mutants 27,
 94, 103 and 107 in the partition, whose RTL did not change, so the tables
 above still hold and no new test was needed. The fault bench passed all
-ten of its runs on the retimed RTL.
+ten of its runs on the retimed RTL. The whole sign-off runs of the 3.0
+layouts gave the same figures and the same survivors at both levels (run
+``signoff-30``).
 
 3.8 SRAM clock lead
 -------------------
@@ -1025,7 +1035,7 @@ relies on (design review R30). Its runs are listed below.
 
 .. table:: Runs of the retiming bench
 
-   ==================== ===========================================================
+   ==================== ==================================================================
    Run                  Stimulus and limit
    ==================== ==================================================================
    cfg_reset            coefficient writes and reads of both memories of channels 0 to 2
@@ -1053,7 +1063,7 @@ and on copies of ``urial_eq.v`` without the test-mode mask of
 The tests are in zero delay, where the synchronous fall at BIST entry
 equals release 2.0's asynchronous one, so the timing of that fall is left
 to the layouts.
-=======
+
 9.5 BIST entry and reset assertion
 ----------------------------------
 
@@ -1093,4 +1103,5 @@ only if all of the following hold.
   low at the budget samples of E and after, until ``mbist_en`` falls.
 
 Both targets fail on the release 2.0 layouts and with a bound of 5 ns
-(runs ``bistentry-1`` and ``bistentry-2``).
+(runs ``bistentry-1`` and ``bistentry-2``), and both pass on the
+signed-off 3.0 layouts (run ``scripts-8``).
