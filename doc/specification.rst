@@ -712,8 +712,9 @@ off and releases 3.0.
 -----------------------
 
 Every figure that this document and the interface datasheet derive from
-the core period is restated below. The estimates are marked, and the
-testbench figures are those of the 2.0 RTL with the 3.0 ID.
+the core period is restated below. The testbench figures are those of
+the 2.0 RTL with the 3.0 ID, and the power and drop at 6.25 ns are those of
+the signed-off 3.0 layouts.
 
 .. table:: Figures derived from the core period
 
