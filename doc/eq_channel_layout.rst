@@ -188,7 +188,8 @@ test (run ``scan-1``).
 .. figure:: eq_channel_spares.png
    :width: 480
 
-   Spare groups of the 2.0 partition, from its final DEF.
+   Spare groups of the 3.0 partition, from its final DEF (make spare-maps, run
+   signoff-30).
 
 The area for the spares is recovered last, on the routed database after
 antenna and hold repair. Tie cells of one kind within 30 um are merged up to

@@ -301,7 +301,8 @@ its clock just ahead of the nearest register of that clock (run
 .. figure:: urial_eq_spares.png
    :width: 480
 
-   Spare groups of the 2.0 top, from its final DEF.
+   Spare groups of the 3.0 top, from its final DEF (make spare-maps, run
+   signoff-30).
 
 The chains of the top in the 3.0 final layout are given in the following
 table (run ``scan-2``), with the flops and spare flops of release 2.0 (run
