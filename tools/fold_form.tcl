@@ -29,7 +29,14 @@ foreach width {32 48 64} {
 # Sources and registers
 # ==========================================================================
 
-read_rtl -top $top {*}$sources
+# Modules named in FORM_BOXES stay black boxes
+set boxes {}
+if {[info exists ::env(FORM_BOXES)]} {
+    foreach module $::env(FORM_BOXES) {
+        lappend boxes -blackbox $module
+    }
+}
+read_rtl -top $top {*}$boxes {*}$sources
 
 # Every RTL register bit that is read must stay under its own name, so the
 # job can pair them one to one. Without -block the constant low bits of
