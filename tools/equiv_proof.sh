@@ -5,12 +5,14 @@
 # ==========================================================================
 #
 # Usage: tools/equiv_proof.sh ORIGIN CLONE WORK
-#   ORIGIN       repository with the history of both releases
-#   CLONE        clone to make from it, or one made before
-#   WORK         real folder for sources and jobs, made afresh
-#   EQUIV_BASE   (environment) release 2.0 commit, 1822ed1 by default
-#   EQUIV_TREE   (environment) retimed commit, 6c19157 by default
-#   EQUIV_UNITS  (environment) units to run, all by default
+#   ORIGIN          repository with the history of both releases
+#   CLONE           clone to make from it, or one made before
+#   WORK            real folder for sources and jobs, made afresh
+#   EQUIV_BASE      (environment) release 2.0 commit, 1822ed1 by default
+#   EQUIV_TREE      (environment) retimed commit, 6c19157 by default
+#   EQUIV_UNITS     (environment) units to run, all by default
+#   EQUIV_PARALLEL  (environment) units run at once, 3 by default
+#   EQUIV_ID        (environment) ID given to the 2.0 copy, 4551_0300 by default
 #
 # Exits 0 only if every job ends as its class wants.
 
@@ -26,7 +28,7 @@ work=$(realpath -m "$3")
 
 base=${EQUIV_BASE:-1822ed1}
 tree=${EQUIV_TREE:-6c19157}
-id_30=4551_0300
+id_30=${EQUIV_ID:-4551_0300}
 
 tools=$(cd "$(dirname "$0")" && pwd)
 threads=${THREADS:-4}
@@ -126,6 +128,16 @@ edit src/3.0-tail/rtl/eq_merge.v \
 cp -r src/3.0 src/3.0-top-ready
 cp src/3.0-ready/rtl/eq_scheduler.v src/3.0-top-ready/rtl/eq_scheduler.v
 
+# Register unit with the capture limited to the held channel's request in
+# CORE_CFG. Its only difference from release 2.0 is then the state that the
+# specification names, which the job must find.
+cp -r src/3.0 src/3.0-cfg
+edit src/3.0-cfg/rtl/eq_apb_regs.v "    wire cfg_capture = |(cfg_req & cfg_ack);
+    wire cfg_pending = |cfg_req;" \
+    "    wire [3:0] cfg_req_held = cfg_req & channel_bit & {4{core_state == CORE_CFG}};
+    wire cfg_capture = |(cfg_req_held & cfg_ack);
+    wire cfg_pending = |cfg_req_held;"
+
 # ==========================================================================
 # Units
 # ==========================================================================
@@ -212,7 +224,7 @@ declare -A unit_trees=(
     [eq_mbist]="2.0-id 3.0-unit"
     [eq_scheduler]="2.0-unit 3.0-unit 3.0-ready"
     [eq_merge]="2.0-unit 3.0-unit 3.0-tail"
-    [eq_apb_regs]="2.0-id 3.0"
+    [eq_apb_regs]="2.0-id 3.0 3.0-cfg"
     [urial_eq]="2.0-id 3.0 3.0-top-ready"
 )
 all_units="eq_channel eq_sync eq_reset_sync eq_mbist eq_scheduler eq_merge eq_apb_regs urial_eq"
@@ -233,10 +245,8 @@ done
 lib_list=$(printf "'%s', " "${libs[@]}")
 lib_list=${lib_list%, }
 
-failed=0
 row_format='%-13s %-15s %-10s %-20s %-20s %-4s %-14s %-11s %-6s %s\n'
-printf "$row_format" unit job claim golden candidate exit verdict points wall_s "first difference, result" \
-    > summary.txt
+mkdir -p rows
 
 # One job: unit, name, claim (paired or sequential), golden and candidate
 # as ref:TREE or form:TREE, and the class of the result wanted:
@@ -334,8 +344,7 @@ EOF
 )
     read -r verdict compared first result <<<"$row"
     printf "$row_format" "$unit" "$name" "$claim" "$golden" "$candidate" "$status" "$verdict" "$compared" \
-        "$seconds" "$first, $result" >> summary.txt
-    [ "$result" != FAIL ] || failed=1
+        "$seconds" "$first, $result" >> "rows/$unit.txt"
 }
 
 design_input() {
@@ -358,7 +367,61 @@ proof_chain() {
     run_job "$unit" form-3.0   paired   "ref:$new"  "form:$new" proof
 }
 
-for unit in $units; do
+# Register state of the first point that differs in a job of the register
+# unit, from the leaves of the diagnosis, each vector MSB first and '-' for
+# a bit that the point does not rest on. Every point that differs must be a
+# bit of resp_data. With "held" the state must be the one of the
+# specification: CORE_CFG, with the held channel's cfg_req low and its
+# cfg_ack high.
+register_state() {
+    local name=$1 want=$2
+    python3 - "$work/jobs/eq_apb_regs-$name/report.json" "$name" "$want" >> rows/eq_apb_regs-state.txt <<'EOF'
+import json
+import re
+import sys
+
+path, name, want = sys.argv[1:]
+try:
+    with open(path) as handle:
+        diagnosis = json.load(handle)["diagnosis"]
+    failing = diagnosis["failing"]
+    leaves = failing[0]["leaves"]
+    point = failing[0]["golden"].split("$")[0]
+except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+    print(f"{name:<13} no state: {error.__class__.__name__}, FAIL")
+    sys.exit(0)
+
+bits = {}
+for leaf, value in leaves.items():
+    match = re.fullmatch(r"([A-Za-z_.]+)(?:\[(\d+)\])?(?:\$\w+)?(?::q)?", leaf)
+    if match:
+        bits[(match[1], int(match[2] or 0))] = str(value)
+
+widths = {"core_state": 3, "cfg_req": 4, "cfg_ack": 4, "hold_coef_channel": 2}
+vectors = {signal: "".join(bits.get((signal, bit), "-") for bit in reversed(range(width)))
+           for signal, width in widths.items()}
+states = {"000": "CORE_IDLE", "001": "CORE_WAKE", "010": "CORE_CFG", "011": "CORE_RELEASE", "100": "CORE_ACK"}
+text = " ".join(f"{signal} {vector}" for signal, vector in vectors.items())
+pattern = vectors["core_state"].replace("-", ".")
+text += " (" + " or ".join(state for code, state in states.items() if re.fullmatch(pattern, code)) + ")"
+
+others = [point["golden"] for point in failing if not point["golden"].startswith("resp_data[")]
+result = "recorded"
+if others or len(failing) != diagnosis["failing_found"]:
+    result = f"FAIL: {diagnosis['failing_found']} points differ, {len(failing)} listed, other than resp_data: {others[:3]}"
+elif want == "held":
+    channel = vectors["hold_coef_channel"]
+    held = int(channel, 2) if "-" not in channel else None
+    found = (held is not None and vectors["core_state"] == "010"
+             and vectors["cfg_req"][3 - held] == "0" and vectors["cfg_ack"][3 - held] == "1")
+    result = "as specified" if found else "FAIL: not the state of the specification"
+print(f"{name:<13} {point:<13} {text}, {result}")
+EOF
+}
+
+# Jobs of one unit, in the order of its rows
+run_unit() {
+    local unit=$1 old new control
     read -r old new control <<<"${unit_trees[$unit]}"
     case $unit in
         eq_channel)
@@ -376,6 +439,9 @@ for unit in $units; do
         eq_apb_regs)
             run_job "$unit" paired             paired "ref:$old"  "form:$new" fails
             run_job "$unit" paired-forms       paired "form:$old" "form:$new" differs
+            register_state paired-forms any
+            run_job "$unit" paired-held        paired "form:$old" "form:$control" differs
+            register_state paired-held held
             run_job "$unit" sequential         sequential "ref:$old" "form:$new" attempt
             run_job "$unit" form-2.0           paired "ref:$old"  "form:$old" proof
             run_job "$unit" form-3.0           paired "ref:$new"  "form:$new" proof
@@ -387,7 +453,49 @@ for unit in $units; do
             run_job "$unit" control            sequential "ref:$old" "form:$control" differs
             ;;
     esac
+}
+
+# Units run side by side, each job at its own thread count, the longest
+# first. A unit that stops short leaves a non-zero status and fails the run.
+parallel=${EQUIV_PARALLEL:-3}
+running=0
+declare -A unit_of=()
+
+reap() {
+    local id status=0
+    wait -n -p id || status=$?
+    echo "$status" > "rows/${unit_of[$id]}.status"
+    running=$((running - 1))
+}
+
+for unit in urial_eq eq_apb_regs eq_merge eq_scheduler eq_channel eq_mbist eq_sync eq_reset_sync; do
+    case " $units " in *" $unit "*) ;; *) continue ;; esac
+    while [ $running -ge "$parallel" ]; do
+        reap
+    done
+    run_unit "$unit" > "rows/$unit.log" 2>&1 &
+    unit_of[$!]=$unit
+    running=$((running + 1))
 done
+while [ $running -gt 0 ]; do
+    reap
+done
+
+failed=0
+printf "$row_format" unit job claim golden candidate exit verdict points wall_s "first difference, result" \
+    > summary.txt
+for unit in $units; do
+    if [ "$(cat "rows/$unit.status" 2>/dev/null)" != 0 ]; then
+        echo "$unit stopped short:" >&2
+        tail -5 "rows/$unit.log" >&2
+        failed=1
+    fi
+    cat "rows/$unit.txt" >> summary.txt 2>/dev/null || true
+done
+if [ -f rows/eq_apb_regs-state.txt ]; then
+    { echo; echo "register unit, first point that differs"; cat rows/eq_apb_regs-state.txt; } >> summary.txt
+fi
+! grep -q "FAIL" summary.txt || failed=1
 
 cat summary.txt
 if [ $failed -ne 0 ]; then
