@@ -335,6 +335,8 @@ if not good:
     result = "FAIL"
 elif proved:
     result = "proved"
+elif status == 2 and want == "attempt":
+    result = "no answer, on simulation"
 elif status == 2:
     result = "not-proved"
 else:
@@ -497,8 +499,13 @@ if [ -f rows/eq_apb_regs-state.txt ]; then
 fi
 ! grep -q "FAIL" summary.txt || failed=1
 
+# A search that gave no answer is no proof. Its unit is listed as resting
+# on simulation, and the closing line counts it.
+on_simulation=$(awk '/no answer, on simulation$/ { print $1 }' summary.txt | sort -u | tr '\n' ' ')
+echo "not proved, resting on simulation: ${on_simulation:-none}" >> summary.txt
+
 cat summary.txt
 if [ $failed -ne 0 ]; then
     fail "a job did not end as its class wants (see $work/summary.txt)"
 fi
-echo "PASS equiv-proof"
+echo "PASS equiv-proof: every job ended as its class wants, $(wc -w <<<"$on_simulation") units not proved"
