@@ -326,11 +326,11 @@ Each held cycle for cycle against release 2.0.
    R30  change 4 adds no flop but changes a        minor    units are classed by whether any next-state    the equivalence run
         next-state function. With ``core_state``            function changed, not by their flop count.     ``equiv-30``, with
         in CORE_CFG, ``cfg_req`` 0 and the                  ``eq_apb_regs`` rests on simulation, with a    ``eq_apb_regs`` seen to fail
-        selected ``cfg_ack`` 1, release 2.0 loads           targeted test of an access in CORE_CFG, an APB the one-to-one proof and
-        the partition's word into ``resp_data``             reset during it and an abort, and is listed as listed as resting on
-        and the retimed RTL holds it. Only the APB          such                                           simulation, and the targeted
-        domain keeps that state unreachable, which                                                         test (both open); run
-        a one-clock proof of ``eq_apb_regs`` with                                                          ``compare-5`` for the
+        selected ``cfg_ack`` 1, release 2.0 loads           targeted test of an access in CORE_CFG, an APB the one-to-one proof in that
+        the partition's word into ``resp_data``             reset during it and an abort, and is listed as state and listed as resting
+        and the retimed RTL holds it. Only the APB          such                                           on simulation, the targeted
+        domain keeps that state unreachable, which                                                         test in run ``bench-31``, and
+        a one-clock proof of ``eq_apb_regs`` with                                                          run ``compare-5`` for the
         matched registers cannot know, so the                                                              reachable states
         proof fails or is claimed for a unit that
         it does not cover

@@ -1106,6 +1106,35 @@ so a proof of the unit with matched registers fails there. A targeted
 test covers the unit with an access in CORE_CFG, an APB reset during it
 and an abort (design review R30).
 
+The proof was made once, from a clone with history (run ``equiv-30``).
+The four units whose next-state functions did not change, ``eq_channel``,
+``eq_sync``, ``eq_reset_sync`` and ``eq_mbist``, were proved register by
+register, and the scheduler and the merge were proved from reset with
+``func_entry`` held low. ``eq_apb_regs`` failed the proof with matched
+registers at the 64 bits of ``resp_data`` alone. The same proof of a copy
+whose capture takes only the held channel's request in CORE_CFG failed in
+the state named above, with the held channel's ``cfg_req`` bit at 0 and
+its ``cfg_ack`` at 1. The equivalence tool made no proof from reset of
+``eq_apb_regs`` or of the top within its budget, so both rest on
+simulation. The items that rest on simulation are listed below.
+
+.. table:: Items resting on simulation (run equiv-30)
+
+   ================================ =============================================
+   Item                             Simulation
+   ================================ =============================================
+   ``eq_apb_regs``                  port comparison (runs ``compare-5`` and
+                                    ``compare-6``), targeted test of an access in
+                                    CORE_CFG, an APB reset in it and an abort
+                                    (run ``bench-31``)
+   the top's own logic and its      port comparison (run ``compare-6``)
+   units together
+   BIST entry through               port comparison (run ``compare-6``), targeted
+   ``func_entry``, ``eq_mbist``'s   test of BIST entry with ``test_mode`` low and
+   ``hold_entry``, and              high (run ``bench-31``)
+   ``test_mode`` high at the top
+   ================================ =============================================
+
 15.8 Retimed RTL
 ----------------
 

@@ -992,6 +992,20 @@ on four wrong copies of the trial's changes (a late grant, a prefetch tail
 that steps on every push, a late ready and a read response from the wrong
 source).
 
+The port comparison is the simulation half of the equivalence of the
+retimed RTL (specification, Section 15.7). The other half, a proof unit
+by unit against release 2.0, was run once from a clone with history, as
+for the fold of release 2.0, and is kept as run ``equiv-30``. The four
+units whose next-state functions did not change were proved register by
+register, and the scheduler and the merge from reset, with every compare
+point compared and proved. ``eq_apb_regs``
+failed the proof with matched registers at ``resp_data`` alone, as it
+must, and no proof from reset of it or of the top ended within the
+budget, so both rest on this comparison and on the targeted tests of
+Section 9.4. A control of each class with one real difference ended not
+equal, and the proof script failed on a 2.0 copy with the wrong ID. The
+equivalence tool's commands are listed in ``tools/equiv_proof.rst``.
+
 9.2 Timing study
 ----------------
 
