@@ -69,3 +69,4 @@ signoff-30,2026-12-21,both,signoff,0.04,0.00,0.03,0,0,,,whole --record runs with
 power-30,2026-12-21,both,power,,,,,,,,power and static drop of the signed-off 3.0 rebuild (bc926b9) at 6.25 ns replace the estimates: check-power full load 162.663 mW over its window (sign-off 204.90 mW steady) with idle cells 8.3% (limit 15%) and one channel 28.3% (limit 40%); check-ir partition 0.054% (0.8%) top 0.684% (0.72%) combined 0.737% (1.6%); top keeps 0.036 points; drop map redrawn; feed currents 170.75 mA a rail with the middle point at 23.9/25.7%; ir-top and a partition-over pair fail
 scripts-8,2026-12-21,both,scripts,0.29,0.00,0.03,,,,,all fifteen checks of make check-scripts on the signed-off 3.0 rebuild (bc926b9) pass: flat +0.287/+0.027 ns at 6.25 ns with means within 0.043 (slow) and 0.035 ns (fast); leads 0.596-0.682 and 0.476-0.636 ns; BIST entry setup +1.322 ns and ports 1.136/1.487 ns after E; reset to ports 7.267 ns timed and 6.855 ns simulated (bound 10); power idle 8.3% and one channel 28.3%; drop 0.737%; antenna 140.6 top and 139.3 partition; same figures as the earlier set on the closure-30 databases
 equiv-30,2026-12-21,both,equivalence,,,,,,,,retimed RTL (6c19157) against 1822ed1 with ID 0x4551_0300 unit by unit; eq_channel eq_sync eq_reset_sync and eq_mbist proved register by register (partition 749/749 and 8246/8246 points); eq_scheduler 369/369 and eq_merge 638/638 proved from reset with func_entry 0; eq_apb_regs fails the one-to-one proof at the 64 resp_data bits alone and in CORE_CFG with the held channel's cfg_req 0 and cfg_ack 1; no answer from reset for eq_apb_regs and the top (1258 and 2411 s) so both rest on simulation (compare-2 to compare-6 and bench-31); 4 controls differ; a bad ID fails the script; 2430 s with 3 units at once
+release-3.0,2026-12-21,both,release,0.04,0.00,0.03,0,0,,,new clone at e82bbad with an empty build: make signoff --release in 6153 s; compare-ports 12 of 12; SIGNOFF PASS eq_channel (30) and urial_eq (31); all fifteen scripts pass; make handoff 577 s, 94 files; DEFs, netlists and GDS equal to signoff-30
