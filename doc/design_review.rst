@@ -286,7 +286,7 @@ The retiming plan of the specification, Section 15.4, was read in the same
 way before the second part's RTL landed. One serious case and four minor
 cases were shown, each covered as listed below. R28 adds one change to the
 RTL, and the others restate figures or how the equivalence of a unit is
-judged. A cover marked open is still to come. Each of the four changes
+judged. Each of the four changes
 was also worked through reset and the first cycle after it, two partitions
 finishing a beat in one cycle, a new beat arriving while the old one is
 granted, the prefetch queue at its fullest (three entries), the first

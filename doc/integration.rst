@@ -34,16 +34,14 @@ fit it (Section 8.1).
 
 The top's timing views and latency tables, the MANIFEST, the feed point
 currents and the comparison of the plain constraints are written only by
-``make handoff``. In the release run of 2.0 (run ``release-2.0``) it wrote
-94 files, and the plain constraints gave every port group's slack equal to
-the committed constraints' in the four modes at the three corners. The
-hand-off of release 3.0 has not been collected yet. Its feed point
-currents (Section 4.1) were computed by the hand-off's own script on the
-signed-off drop analysis (run ``power-30``), and the figures that only the
-hand-off gives, the latency tables and the comparison of the plain
-constraints, are still those of release 2.0 and are marked so. Figures
-that rest on the typical corner alone, or on abstract timing models, are
-marked as estimates.
+``make handoff``. In the release run of 3.0 (run ``release-3.0``) it wrote
+94 files from the release build, whose layouts equal those of run
+``signoff-30``, and the plain constraints gave every port's setup and hold
+slack equal to the committed constraints' within 1 ps in the four modes at
+the three corners. The feed point currents of Section 4.1 were first
+computed by the hand-off's own script on the signed-off drop analysis (run
+``power-30``). Figures that rest on the typical corner alone, or on
+abstract timing models, are marked as estimates.
 
 Section 11 gives the method of a metal-only ECO, with release 1.3, a
 metal-only ECO on the layouts of release 1.2, as its worked example and
@@ -1068,12 +1066,9 @@ to an enabled or busy channel completes with PSLVERR.
 13 Not checked
 ==============
 
-The items below were not checked in runs ``signoff-30`` and ``scripts-8``.
+The items below were not checked in runs ``signoff-30``, ``scripts-8`` and
+``release-3.0``.
 
-* The hand-off of release 3.0, which ``make handoff`` collects: its
-  views, latency tables, MANIFEST and the comparison of the plain
-  constraints. The feed point currents of Section 4.1 were computed alone
-  by the hand-off's script (run ``power-30``).
 * Current density in the grid, and dynamic drop. The drop analysis is
   static, at the typical corner, with the supplies ideal at the feed points.
 * Power, drop and feed currents at the slow and fast corners, glitch power,
