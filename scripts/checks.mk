@@ -163,6 +163,38 @@ gatesim-bist-entry: $(ENTRY_SPEF_RULES)
 	    --out $(CHECK_BUILD)/gatesim_bist_entry $(if $(ENTRY_UNALIGNED),--unaligned)
 
 # ==========================================================================
+# Functional clear at BIST entry
+# ==========================================================================
+
+.PHONY: check-bist-clear
+
+CLEAR_TOP_NETLIST       ?= $(TOP_FINAL_NETLIST)
+CLEAR_CHANNEL_NETLIST   ?= $(CHANNEL_FINAL_NETLIST)
+CLEAR_TOP_SLOW_SPEF     ?= $(TOP_SLOW_SPEF)
+CLEAR_TOP_FAST_SPEF     ?= $(TOP_FAST_SPEF)
+CLEAR_CHANNEL_SLOW_SPEF ?= $(CHANNEL_SLOW_SPEF)
+CLEAR_CHANNEL_FAST_SPEF ?= $(CHANNEL_FAST_SPEF)
+CLEAR_SPEF_RULES        ?= $(TIMING_SPEF_RULES)
+CLEAR_CONTAINED         ?= tests/bist_clear_contained.txt
+CLEAR_CLASSIFIER        ?= $(CHECK_BUILD)/bist_clear/bist_entry_contained.txt
+
+# Registers by their RTL names. The trees are named by the synchronizer
+# stage that drives them, the functional one first.
+CLEAR_HOLD   ?= u_mbist.func_hold
+CLEAR_STAGES ?= u_func_reset_sync.first_stage u_func_reset_sync.second_stage
+CLEAR_TREES  ?= func=u_func_reset_sync.second_stage core=u_core_reset_sync.second_stage \
+                apb=u_apb_reset_sync.second_stage
+
+check-bist-clear: $(CLEAR_SPEF_RULES)
+	$(PYTHON) scripts/check_bist_clear.py --router "$(CHECK_ROUTER)" \
+	    --top $(CLEAR_TOP_NETLIST) --channel $(CLEAR_CHANNEL_NETLIST) \
+	    --top-spef slow=$(CLEAR_TOP_SLOW_SPEF) --top-spef fast=$(CLEAR_TOP_FAST_SPEF) \
+	    --channel-spef slow=$(CLEAR_CHANNEL_SLOW_SPEF) --channel-spef fast=$(CLEAR_CHANNEL_FAST_SPEF) \
+	    --sdc constraints/urial_eq.sdc --hold $(CLEAR_HOLD) $(foreach stage,$(CLEAR_STAGES),--stage $(stage)) \
+	    $(foreach tree,$(CLEAR_TREES),--tree $(tree)) --contained $(CLEAR_CONTAINED) \
+	    --classifier $(CLEAR_CLASSIFIER) --out $(CHECK_BUILD)/bist_clear
+
+# ==========================================================================
 # Power ratios
 # ==========================================================================
 
