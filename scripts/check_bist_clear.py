@@ -156,7 +156,8 @@ def netlist_tree(top_path, channel_path, register):
 
 def read_contained(path):
     """Groups of endpoints judged contained: name, kind, owner of the
-    endpoint's reset (or - for any), pin pattern and the written reason."""
+    endpoint's reset (or - for any), pin patterns separated by commas and the
+    written reason."""
     if not os.path.isfile(path):
         raise InputError(f"contained list {path} is missing")
     groups = []
@@ -173,7 +174,7 @@ def read_contained(path):
         if any(group["name"] == name for group in groups):
             raise InputError(f"{path}:{number}: group {name} stands twice")
         groups.append({"name": name, "kind": kind, "owner": owner, "pattern": pattern, "reason": reason,
-                       "line": number, "used": 0})
+                       "line": number, "used": 0, "sinks": 0})
     if not groups:
         raise InputError(f"contained list {path} holds no group")
     return groups
@@ -190,7 +191,7 @@ def match_group(groups, found, pin, kind):
             continue
         if group["owner"] != "-" and group["owner"] != owner:
             continue
-        if fnmatch.fnmatchcase(pin, group["pattern"]):
+        if any(fnmatch.fnmatchcase(pin, pattern) for pattern in group["pattern"].split(",")):
             return group
     return None
 
@@ -208,7 +209,8 @@ def sink_contained(groups, found, sink, master):
         return False
     for group in groups:
         if group["kind"] == "flop" and group["owner"] == "none" and \
-                fnmatch.fnmatchcase(f"{instance}/D", group["pattern"]):
+                any(fnmatch.fnmatchcase(f"{instance}/D", pattern) for pattern in group["pattern"].split(",")):
+            group["sinks"] += 1
             return True
     return False
 
@@ -335,7 +337,8 @@ def group_table(rows_by_corner, verdicts_by_corner, groups):
 
 def classifier_lines(rows_by_corner, verdicts_by_corner, found_by_corner, scope):
     """Instance and check of every contained endpoint that does not settle
-    at a corner, and of the clock pins behind its gates."""
+    at a corner. The cell models give a gate's sinks a whole pulse or an
+    unknown one, never a short one, so their width checks are not listed."""
     lines = set()
     for corner, rows in rows_by_corner.items():
         verdicts, found = verdicts_by_corner[corner], found_by_corner[corner]
@@ -345,9 +348,6 @@ def classifier_lines(rows_by_corner, verdicts_by_corner, found_by_corner, scope)
             instance = instance_of(row["pin"])
             for check in CHECKS[row["kind"]]:
                 lines.add((instance, check))
-            if row["kind"] == "gate":
-                for sink, master in found["gated"].get(instance, []):
-                    lines.add((instance_of(sink), "$width"))
     prefix = f"{scope}." if scope else ""
     return sorted(f"bist_entry {prefix}{instance.replace('/', '.')} {check}" for instance, check in lines)
 
@@ -461,8 +461,9 @@ def main():
     if len(rows_by_corner) == len(CELL_CORNERS):
         group_table(rows_by_corner, verdicts_by_corner, groups)
         for group in groups:
-            if not group["used"]:
-                print(f"  group {group['name']} (line {group['line']}) matches no endpoint that does not settle")
+            if not group["used"] and not group["sinks"]:
+                print(f"  group {group['name']} (line {group['line']}) matches no endpoint that does not settle "
+                      f"and no clock pin behind a gate")
         if args.classifier:
             lines = classifier_lines(rows_by_corner, verdicts_by_corner, found_by_corner, args.scope)
             with open(args.classifier, "w") as handle:

@@ -355,7 +355,7 @@ check-antenna-eq_channel: $(URIAL_ANTENNA_DECK) $(CHANNEL_ANTENNA_GDS)
 
 # The stricter antenna deck on the top's GDS comes last, since it takes
 # about a quarter of an hour.
-CHECK_SCRIPTS := check-scan check-capture check-xprop check-flat-timing check-bist-entry gatesim-bist-entry \
+CHECK_SCRIPTS := check-scan check-capture check-xprop check-flat-timing check-bist-entry check-bist-clear gatesim-bist-entry \
                  check-power check-ir check-bist check-floorplan check-lead-eq_channel check-lead-urial_eq \
                  check-offgrid check-antenna-urial_eq check-antenna-eq_channel
 
