@@ -70,3 +70,4 @@ power-30,2026-12-21,both,power,,,,,,,,power and static drop of the signed-off 3.
 scripts-8,2026-12-21,both,scripts,0.29,0.00,0.03,,,,,all fifteen checks of make check-scripts on the signed-off 3.0 rebuild (bc926b9) pass: flat +0.287/+0.027 ns at 6.25 ns with means within 0.043 (slow) and 0.035 ns (fast); leads 0.596-0.682 and 0.476-0.636 ns; BIST entry setup +1.322 ns and ports 1.136/1.487 ns after E; reset to ports 7.267 ns timed and 6.855 ns simulated (bound 10); power idle 8.3% and one channel 28.3%; drop 0.737%; antenna 140.6 top and 139.3 partition; same figures as the earlier set on the closure-30 databases
 equiv-30,2026-12-21,both,equivalence,,,,,,,,retimed RTL (6c19157) against 1822ed1 with ID 0x4551_0300 unit by unit; eq_channel eq_sync eq_reset_sync and eq_mbist proved register by register (partition 749/749 and 8246/8246 points); eq_scheduler 369/369 and eq_merge 638/638 proved from reset with func_entry 0; eq_apb_regs fails the one-to-one proof at the 64 resp_data bits alone and in CORE_CFG with the held channel's cfg_req 0 and cfg_ack 1; no answer from reset for eq_apb_regs and the top (1258 and 2411 s) so both rest on simulation (compare-2 to compare-6 and bench-31); 4 controls differ; a bad ID fails the script; 2430 s with 3 units at once
 release-3.0,2026-12-21,both,release,0.04,0.00,0.03,0,0,,,new clone at e82bbad with an empty build: make signoff --release in 6153 s; compare-ports 12 of 12; SIGNOFF PASS eq_channel (30) and urial_eq (31); all fifteen scripts pass; make handoff 577 s, 94 files; DEFs, netlists and GDS equal to signoff-30
+bistentry-3,2026-12-21,both,check,-4.74,,0.34,,,,,functional clear at BIST entry timed flat with the 5% derate on the signed-off 3.0 databases (make check-bist-clear): 2316 cleared flops (timer and netlist walk agree) reach 6878 endpoints (410 SRAM pins 1003 gate enables 5460 flop inputs 5 ports); fast corner all settle (worst +0.014 ns); slow corner clear 1.85-5.64 ns after E and 3800 endpoints unsettled (worst -4.740 ns) of which 3719 in 14 contained groups and 81 not contained (register unit core side: handshake state and resp_data sample cfg_ack and busy bits as the clear falls; an access in CORE_RELEASE at E+1 can hang); check FAIL on 3.0; fails with a group removed; fix at the top with a spare flop holding the core side at E+1
