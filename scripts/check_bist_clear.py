@@ -255,9 +255,12 @@ def judge(corner, found, groups, faults):
         group = match_group(groups, found, row["pin"], row["kind"])
         if group is not None and row["kind"] == "gate":
             gate = instance_of(row["pin"])
-            loose = [sink for sink, master in found["gated"].get(gate, [])
-                     if not sink_contained(groups, found, sink, master)]
-            if loose:
+            sinks = found["gated"].get(gate, [])
+            loose = [sink for sink, master in sinks if not sink_contained(groups, found, sink, master)]
+            if not sinks:
+                faults.append(f"{corner}: no clock pin was found behind gate {gate} of group {group['name']}")
+                group = None
+            elif loose:
                 faults.append(f"{corner}: gate {gate} of group {group['name']} clocks {len(loose)} pins whose "
                               f"state is not contained, for example {loose[0]}")
                 group = None
@@ -301,7 +304,7 @@ def completeness(corner, found, walked, faults):
     return untimed
 
 
-def summary_table(corner, rows, verdicts, untimed, found):
+def summary_table(corner, rows, verdicts, untimed, found, stages):
     counts = {kind: [0, 0, 0] for kind in KINDS}
     for row in rows:
         counts[row["kind"]][0] += 1
@@ -309,7 +312,8 @@ def summary_table(corner, rows, verdicts, untimed, found):
             counts[row["kind"]][1] += 1
         if verdicts[row["pin"]] == "FAIL":
             counts[row["kind"]][2] += 1
-    cleared = [row for row in rows if row["clear"] == row["clear"]]
+    cleared = [row for row in rows if row["clear"] == row["clear"] and
+               not any(row["via"] == stage or row["via"].startswith(stage + "$") for stage in stages)]
     print(f"{corner}: {len(found['trees']) and found['tree_counts'].get('func', 0)} flops cleared, "
           f"{len(rows)} endpoints, untimed fanout {', '.join(f'{count} {reason}' for reason, count in untimed.items())}")
     print(f"  {'Kind':<6} {'Endpoints':>9} {'Unsettled':>9} {'Failing':>8} {'Worst setup':>11} {'Worst hold':>10}")
@@ -321,7 +325,7 @@ def summary_table(corner, rows, verdicts, untimed, found):
         print(f"  {kind:<6} {counts[kind][0]:>9} {counts[kind][1]:>9} {counts[kind][2]:>8} {worst} {least}")
     if cleared:
         clears = [row["clear"] for row in cleared]
-        print(f"  clear at the flops {min(clears):.3f} to {max(clears):.3f} ns after E, endpoints settle "
+        print(f"  clear at the tree's flops {min(clears):.3f} to {max(clears):.3f} ns after E, endpoints settle "
               f"{min(row['early'] for row in rows):.3f} to {max(row['late'] for row in rows):.3f} ns after E")
 
 
@@ -449,7 +453,7 @@ def main():
             faults.append(f"{corner}: no endpoint")
             continue
         write_report(os.path.join(args.out, f"{corner}_endpoints.txt"), corner, rows, verdicts)
-        summary_table(corner, rows, verdicts, untimed, found)
+        summary_table(corner, rows, verdicts, untimed, found, args.stage)
         failing = [row for row in rows if verdicts[row["pin"]] == "FAIL"]
         for row in sorted(failing, key=lambda row: min(row["setup"], row["hold"]))[:20]:
             print(f"    FAIL {row['kind']} {row['pin']} setup {row['setup']:.3f} hold {row['hold']:.3f} "
