@@ -47,9 +47,17 @@ the 140 MHz (7.142 ns) of release 2.0, with the same behaviour in cycles.
 
 ``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-flop synchronizer in its own domain,
-so logic leaves reset on the second rising edge of its clock after the port
-rises. With ``test_mode`` high both synchronizers are bypassed and the ports
-drive the resets directly.
+so in function mode a reset may be released at any phase of its clock. Logic
+leaves reset on the second rising edge of its clock after the port rises. A
+release that reaches the first stage inside its recovery or removal window
+can be taken at that edge or at the next one, and logic then leaves reset one
+edge earlier or later. The second stage still holds its reset value at that
+edge, so the domain leaves reset cleanly either way.
+
+With ``test_mode`` high both synchronizers are bypassed and the ports drive
+the resets directly, so a release reaches the flops at times spread over the
+delay of the reset tree. In test mode a reset is therefore released only
+with both clocks stopped (Section 11.1).
 
 2.1 Core reset alone
 --------------------
@@ -70,12 +78,15 @@ While the core domain is in reset:
   must be written again before a channel is enabled.
 
 Because the reset is asserted asynchronously, the stream handshakes fall at a
-time set by the reset's path from the port, not at a clock edge. At the slow
-corner they reach their reset values within 10 ns of the fall of
-``core_rst_n``. Until then they can keep their values from before the reset,
-at up to two rising edges of ``core_clk`` at 6.25 ns. The times measured on
-the signed-off layout of release 3.0 in run ``scripts-8``, by timing and by
-simulation with its delays, are listed below.
+time set by the reset's path from the port, not at a clock edge. Their bound
+is 10 ns from the fall of ``core_rst_n`` at the slow corner, and so at every
+corner. From then until the core domain leaves reset, ``s_axis_tready``,
+``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tdest`` are low. Within the
+bound they can keep their values from before the reset, at up to two rising
+edges of ``core_clk`` at 6.25 ns, and a transfer that they show there belongs
+to the traffic that the reset discards. The times measured on the signed-off
+layout of release 3.0 in run ``scripts-8``, by timing and by simulation with
+its delays, are listed below.
 
 .. table:: Reset assertion at the stream ports, slow corner
 
@@ -535,6 +546,17 @@ along with the BIST controller and the functional hold. A block that leaves
 test mode with its resets high can report ``mbist_done`` with no March run,
 so the exit must be followed by a normal reset release before any other use.
 
+A reset released in test mode reaches the flops through the whole reset tree,
+with no synchronizer to take up the spread of its arrival. The tester
+therefore releases each reset with both clocks stopped low for at least one
+tester period (50 ns) before and after the release, as in the set-up phase.
+
+Everything done with ``test_mode`` high, scan or any other use, runs both
+clocks at the tester period of 50 ns or longer, because no mode times
+test-mode logic at the functional periods. A clock is stopped, started or
+given another period only while it is low, and none of its high or low
+phases is shorter than half of the period in use.
+
 A capture on one clock keeps the other clock's flops at their loaded values,
 and no path between the two asynchronous clocks is captured. The capture
 pulse has the shift period's width, and the clock that does not capture
@@ -669,6 +691,14 @@ clock stops at least 25 ns before ``apb_pready`` rises.
 13 Revisions
 ============
 
+Release 3.1 states the rules of reset release that simulation with the
+layout's delays relies on. A reset in function mode may be released at any
+phase of its clock (Section 2). The stream handshakes are bounded at a core
+reset by 10 ns from the fall of ``core_rst_n`` and stay low from then until
+the core domain leaves reset (Section 2.1). In test mode a reset is released
+with both clocks stopped for a tester period on each side, and every use of
+test mode runs at the tester period (Section 11.1).
+
 Release 3.0 is the 160 MHz grade of release 2.0, a revision of every layer.
 Its core clock is 6.25 ns and the block takes 640 MS/s. Every port keeps
 the behaviour of release 2.0 on the same clock edges: register map, flow
@@ -701,6 +731,11 @@ releases left out of the chains. The releases are listed below.
    3.0     0x4551_0300 -32767 to +32767 all            160 MHz grade: core clock 6.25 ns, 640 MS/s,
                                                        registers retimed within their stages, ports
                                                        cycle-exact with 2.0, scan chains restated
+   3.1     0x4551_0300 -32767 to +32767 none           reset release rules stated: release at any
+                                                       phase in function mode, stream handshakes low
+                                                       from 10 ns after a core reset's fall, test-mode
+                                                       releases with both clocks stopped, test mode at
+                                                       the tester period
    ======= =========== ================ ============== ==================================================
 
 Releases 1.0 to 1.2 share one RTL, and release 1.2 was laid out again from
@@ -708,8 +743,9 @@ it, so all three read the same ID. In them a rounded value of -32768 or
 below gave -32768 (0x8000), out[n] = sat16(rhe(y[n] / 1024)).
 
 A bench or an equivalence check must take the RTL of the netlist's own
-release. The repository's reference model and testbench are those of release
-3.0. Its RTL is the retimed RTL of 3.0, whose layouts were signed off at
+release. The repository's reference model is that of release 3.0, and its
+testbench that of release 3.1, which releases resets by the rules above. Its
+RTL is the retimed RTL of 3.0, whose layouts were signed off at
 6.25 ns in run ``signoff-30``. Releases 1.0 to 2.0 were built from commits
 32bacda, a764467, 5bcf9cf, 6538bfb and 1822ed1, and the sources of release
 1.3 are those of release 1.2 with the patches that its commit holds in
