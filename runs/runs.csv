@@ -70,3 +70,4 @@ power-30,2026-12-21,both,power,,,,,,,,power and static drop of the signed-off 3.
 scripts-8,2026-12-21,both,scripts,0.29,0.00,0.03,,,,,all fifteen checks of make check-scripts on the signed-off 3.0 rebuild (bc926b9) pass: flat +0.287/+0.027 ns at 6.25 ns with means within 0.043 (slow) and 0.035 ns (fast); leads 0.596-0.682 and 0.476-0.636 ns; BIST entry setup +1.322 ns and ports 1.136/1.487 ns after E; reset to ports 7.267 ns timed and 6.855 ns simulated (bound 10); power idle 8.3% and one channel 28.3%; drop 0.737%; antenna 140.6 top and 139.3 partition; same figures as the earlier set on the closure-30 databases
 equiv-30,2026-12-21,both,equivalence,,,,,,,,retimed RTL (6c19157) against 1822ed1 with ID 0x4551_0300 unit by unit; eq_channel eq_sync eq_reset_sync and eq_mbist proved register by register (partition 749/749 and 8246/8246 points); eq_scheduler 369/369 and eq_merge 638/638 proved from reset with func_entry 0; eq_apb_regs fails the one-to-one proof at the 64 resp_data bits alone and in CORE_CFG with the held channel's cfg_req 0 and cfg_ack 1; no answer from reset for eq_apb_regs and the top (1258 and 2411 s) so both rest on simulation (compare-2 to compare-6 and bench-31); 4 controls differ; a bad ID fails the script; 2430 s with 3 units at once
 release-3.0,2026-12-21,both,release,0.04,0.00,0.03,0,0,,,new clone at e82bbad with an empty build: make signoff --release in 6153 s; compare-ports 12 of 12; SIGNOFF PASS eq_channel (30) and urial_eq (31); all fifteen scripts pass; make handoff 577 s, 94 files; DEFs, netlists and GDS equal to signoff-30
+bench-32,2026-12-21,both,function,,,,,,,,testbench of the 3.1 reset rules (releases at odd 64ths of the period by golden-ratio steps in function mode; test-mode releases with both clocks stopped 50 ns each side; +test_mode_period_ns=50; stream ports judged from 10 ns after a core_rst_n fall to the release): 12 runs pass in the simulator and Verilator and on the 3.0 finals without delay; top 99.6/99.6% and 28 of 30 / 19 of 20 alone (99.79/99.78% and 29/20 with fault bench); partition 99.50/99.39% and 29 of 30 / 17 of 20; survivors as 3.0; compare-ports 12 of 12; fall 12 ns late fails and 8 ns late passes; gatesim-bist-entry on 3.0 slow fails bist at cycle 17252 (release taken one edge later)
