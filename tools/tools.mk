@@ -136,3 +136,6 @@ export CHECK_SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activit
 # Late delays from an SDF file. Timing check violations go to a report
 # and leave the flops known.
 export CHECK_SIM_DELAYS   = -sdf max:{scope}={file} -tchk_report {violations}
+
+# A violation drives the cell's notifier, so the flop turns unknown
+export CHECK_SIM_XGEN     = -tchk_xgen
