@@ -445,6 +445,17 @@ def simulator_cases(folder):
 # Release 3.0 trial
 # --------------------------------------------------------------------------
 
+# Classes of the trial's rows with the release 3.0 crossing list and no
+# contained entry: the BIST entry's clock gates, SRAMs and one flop whose
+# clear lands inside its window in bist, and in resets the recoveries of
+# the test-mode release, the clock gates and the unreset data flops at a
+# core reset in mid-traffic
+TRIAL_TOTALS = {
+    "bist": ({"crossing": 0, "reset assertion": 8, "contained": 0, "outside": 21}, {"stimulus": 0, "design": 21}),
+    "resets": ({"crossing": 0, "reset assertion": 41, "contained": 0, "outside": 69},
+               {"stimulus": 40, "design": 29}),
+}
+
 def trial_cases(arguments, listed, folder):
     if listed is None:
         record("release 3.0 trial", False, "no crossing list")
@@ -463,9 +474,9 @@ def trial_cases(arguments, listed, folder):
             continue
         summary[run_name] = {"rows": result["rows"], "totals": result["totals"], "counts": result["counts"],
                              "suggested": result["suggested"]}
-        total = sum(result["totals"].values())
-        record(f"release 3.0 trial, run {run_name}, fails with every row classed",
-               status == 1 and total == result["rows"] > 0,
+        totals, suggested = TRIAL_TOTALS[run_name]
+        record(f"release 3.0 trial, run {run_name}, fails in the expected classes",
+               status == 1 and result["totals"] == totals and result["suggested"] == suggested,
                f"exit {status}, {result['rows']} rows, {result['totals']}, suggested {result['suggested']}")
     with open(os.path.join(folder, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
