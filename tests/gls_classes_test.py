@@ -437,8 +437,9 @@ def simulator_cases(folder):
         ["u_sync.first_stage$_DFF_PN0_", "reset", "1", "clk", "0", "rst_n"]]))
     files["list"] = shorter
     status, text, result = classify(files, os.path.join(folder, "forced"), events=(), scope="tb.u_net")
-    record("simulated report fails on the crossing list without the second stage", status == 1 and result
-           and result["totals"]["outside"] == 3, f"exit {status}, outside {result['totals']['outside'] if result else None}")
+    outside = result["totals"]["outside"] if result else None
+    record("simulated report fails on the crossing list without the second stage", status == 1 and outside == 3,
+           f"exit {status}, outside {outside}")
 
 
 # --------------------------------------------------------------------------
