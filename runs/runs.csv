@@ -70,3 +70,4 @@ power-30,2026-12-21,both,power,,,,,,,,power and static drop of the signed-off 3.
 scripts-8,2026-12-21,both,scripts,0.29,0.00,0.03,,,,,all fifteen checks of make check-scripts on the signed-off 3.0 rebuild (bc926b9) pass: flat +0.287/+0.027 ns at 6.25 ns with means within 0.043 (slow) and 0.035 ns (fast); leads 0.596-0.682 and 0.476-0.636 ns; BIST entry setup +1.322 ns and ports 1.136/1.487 ns after E; reset to ports 7.267 ns timed and 6.855 ns simulated (bound 10); power idle 8.3% and one channel 28.3%; drop 0.737%; antenna 140.6 top and 139.3 partition; same figures as the earlier set on the closure-30 databases
 equiv-30,2026-12-21,both,equivalence,,,,,,,,retimed RTL (6c19157) against 1822ed1 with ID 0x4551_0300 unit by unit; eq_channel eq_sync eq_reset_sync and eq_mbist proved register by register (partition 749/749 and 8246/8246 points); eq_scheduler 369/369 and eq_merge 638/638 proved from reset with func_entry 0; eq_apb_regs fails the one-to-one proof at the 64 resp_data bits alone and in CORE_CFG with the held channel's cfg_req 0 and cfg_ack 1; no answer from reset for eq_apb_regs and the top (1258 and 2411 s) so both rest on simulation (compare-2 to compare-6 and bench-31); 4 controls differ; a bad ID fails the script; 2430 s with 3 units at once
 release-3.0,2026-12-21,both,release,0.04,0.00,0.03,0,0,,,new clone at e82bbad with an empty build: make signoff --release in 6153 s; compare-ports 12 of 12; SIGNOFF PASS eq_channel (30) and urial_eq (31); all fifteen scripts pass; make handoff 577 s, 94 files; DEFs, netlists and GDS equal to signoff-30
+classes-1,2026-12-21,urial_eq,gls,,,,,,,,release 3.0 delay trial (bist and resets at the slow corner) run again with clear and sync logs: same 139 violations and traces as the trial; crossing list of 9 flops; bist 8 reset assertion and 21 design; resets 41 reset assertion and 40 stimulus (test-mode recoveries) and 29 design; no crossing row; notifier forces 10 min 6 s against 10 min 10 s without; make test-gls-classes 38 of 38
