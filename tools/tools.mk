@@ -136,3 +136,15 @@ export CHECK_SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activit
 # Late delays from an SDF file. Timing check violations go to a report
 # and leave the flops known.
 export CHECK_SIM_DELAYS   = -sdf max:{scope}={file} -tchk_report {violations}
+
+# ==========================================================================
+# Simulator in the delayed set
+# ==========================================================================
+
+# One thread a run, since the set runs several side by side. The delays
+# take the corner's member of each triple (min or max), and with the
+# notifiers toggled a violation makes its flop unknown, as in silicon.
+export GLS_SIM_RUN    = $(SIM) sim --threads 1 -f {files} {tops} {args}
+export GLS_SIM_DELAYS = -sdf {member}:{scope}={file} -tchk_report {violations}
+export GLS_SIM_XGEN   = -tchk_xgen
+export GLS_SIM_STATUS = --status {file} --status-ended
