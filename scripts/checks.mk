@@ -163,6 +163,52 @@ gatesim-bist-entry: $(ENTRY_SPEF_RULES)
 	    --out $(CHECK_BUILD)/gatesim_bist_entry $(if $(ENTRY_UNALIGNED),--unaligned)
 
 # ==========================================================================
+# Delayed set
+# ==========================================================================
+
+.PHONY: gls
+
+GLS_TOP_NETLIST       ?= $(TOP_FINAL_NETLIST)
+GLS_CHANNEL_NETLIST   ?= $(CHANNEL_FINAL_NETLIST)
+GLS_TOP_SLOW_SPEF     ?= $(TOP_SLOW_SPEF)
+GLS_TOP_FAST_SPEF     ?= $(TOP_FAST_SPEF)
+GLS_CHANNEL_SLOW_SPEF ?= $(CHANNEL_SLOW_SPEF)
+GLS_CHANNEL_FAST_SPEF ?= $(CHANNEL_FAST_SPEF)
+GLS_SPEF_RULES        ?= $(TIMING_SPEF_RULES)
+
+# Corners and bench runs, all by default
+GLS_CORNERS ?= slow fast
+GLS_TESTS   ?=
+GLS_JOBS    ?= 6
+GLS_TIMEOUT ?= 900
+
+# Classes of the timing check violations
+GLS_CLASSIFIER   ?= scripts/gls_classes.py
+GLS_CROSSINGS    ?=
+GLS_CONTAINED    ?= tests/bist_entry_contained.txt
+GLS_CLEAR_LOG    ?= tests/gls_clear_log.sv
+GLS_SYNC_LOG     ?= tests/gls_sync_log.sv
+
+# Bad inputs: PORT=NS widens one input's window, CORNER=FILE takes an SDF
+# as it stands (see scripts/gls.py damage)
+GLS_WIDEN ?=
+GLS_SDF   ?=
+
+# Both corners' delays are written side by side, three threads each
+GLS_ROUTER ?= $(PNR) -threads 3 -no_splash -exit
+
+gls: $(GLS_SPEF_RULES)
+	$(PYTHON) scripts/gls.py --router "$(GLS_ROUTER)" --top $(GLS_TOP_NETLIST) --channel $(GLS_CHANNEL_NETLIST) \
+	    --top-slow-spef $(GLS_TOP_SLOW_SPEF) --top-fast-spef $(GLS_TOP_FAST_SPEF) \
+	    --channel-slow-spef $(GLS_CHANNEL_SLOW_SPEF) --channel-fast-spef $(GLS_CHANNEL_FAST_SPEF) \
+	    --sdc constraints/urial_eq.sdc --design designs/urial_eq.json --bench tb/urial_eq_tb.sv --tests tests \
+	    --classifier $(GLS_CLASSIFIER) --crossing-config signoff/urial_eq.toml --contained-list $(GLS_CONTAINED) \
+	    --clear-log-module $(GLS_CLEAR_LOG) --sync-log-module $(GLS_SYNC_LOG) \
+	    $(if $(GLS_CROSSINGS),--crossings $(GLS_CROSSINGS)) $(foreach corner,$(GLS_CORNERS),--corner $(corner)) \
+	    $(foreach test,$(GLS_TESTS),--test $(test)) $(foreach sdf,$(GLS_SDF),--sdf $(sdf)) \
+	    $(if $(GLS_WIDEN),--widen $(GLS_WIDEN)) --jobs $(GLS_JOBS) --timeout $(GLS_TIMEOUT) --out $(CHECK_BUILD)/gls
+
+# ==========================================================================
 # Power ratios
 # ==========================================================================
 
@@ -323,7 +369,7 @@ check-antenna-eq_channel: $(URIAL_ANTENNA_DECK) $(CHANNEL_ANTENNA_GDS)
 
 # The stricter antenna deck on the top's GDS comes last, since it takes
 # about a quarter of an hour.
-CHECK_SCRIPTS := check-scan check-capture check-xprop check-flat-timing check-bist-entry gatesim-bist-entry \
+CHECK_SCRIPTS := check-scan check-capture check-xprop check-flat-timing check-bist-entry gatesim-bist-entry gls \
                  check-power check-ir check-bist check-floorplan check-lead-eq_channel check-lead-urial_eq \
                  check-offgrid check-antenna-urial_eq check-antenna-eq_channel
 

@@ -1,0 +1,842 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# gls.py
+# Delayed netlist runs at both corners, judged
+# ==========================================================================
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gatelevel import CheckError, bench_verdict, kit_models, template  # noqa: E402
+from check_flat_timing import libraries  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+MEMBERS = {"slow": "max", "fast": "min"}
+
+# Reference edges lie this far after the bench's edges (ns). In functional
+# mode the bench drives at the falling edge and samples the stream at three
+# quarters of the core period, so the shift must exceed T/2 less the stream
+# input budget (0.225 ns) and stay below 3T/4 less the s_axis_tready budget
+# (1.3375 ns). On the APB side it must exceed 20/2 - 9 = 1 ns.
+SHIFT = 1.25
+TESTER_SHIFT = 10.0
+TESTER_PERIOD = 50.0
+
+SRAM_PINS = ("A_MEN", "A_WEN", "A_REN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN")
+ENABLE_PINS = ("A_MEN", "A_BIST_MEN")
+
+INPUTS = (("core_rst_n", 1), ("apb_rst_n", 1), ("test_mode", 1), ("mbist_en", 1), ("scan_en", 1), ("scan_in", 20),
+          ("s_axis_tvalid", 1), ("s_axis_tdata", 64), ("s_axis_tlast", 1), ("s_axis_tdest", 2),
+          ("s_axis_tuser", 14), ("m_axis_tready", 1), ("apb_psel", 1), ("apb_penable", 1), ("apb_pwrite", 1),
+          ("apb_paddr", 12), ("apb_pwdata", 32), ("apb_pstrb", 4))
+OUTPUTS = (("s_axis_tready", 1), ("m_axis_tvalid", 1), ("m_axis_tdata", 64), ("m_axis_tlast", 1),
+           ("m_axis_tdest", 2), ("apb_prdata", 32), ("apb_pready", 1), ("apb_pslverr", 1), ("mbist_done", 1),
+           ("mbist_fail", 1), ("scan_out", 20))
+COMPARED = {"C": ("s_axis_tready", "m_axis_tvalid", "m_axis_tdata", "m_axis_tlast", "m_axis_tdest", "mbist_done",
+                  "mbist_fail"),
+            "A": ("apb_prdata", "apb_pready", "apb_pslverr")}
+BENCH_TESTS = ("workload", "one_channel", "idle", "latency", "backpressure", "registers", "resets", "bist",
+               "whole_segments", "vectors", "random", "range")
+
+
+def fields(layout):
+    spans, start = {}, 0
+    for name, width in layout:
+        spans[name] = (start, start + width)
+        start += width
+    return spans, start
+
+
+INPUT_SPANS, INPUT_BITS = fields(INPUTS)
+OUTPUT_SPANS, OUTPUT_BITS = fields(OUTPUTS)
+
+
+# --------------------------------------------------------------------------
+# Delays of one corner
+# --------------------------------------------------------------------------
+
+IOPATH_DOUT = re.compile(r"^(\s*)\(IOPATH A_CLK (A_DOUT\[\d+\]) (.*)$")
+CELLTYPE = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)')
+INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(.*?)\)\s*$")
+CHECK = re.compile(r"^\s*\((SETUP|HOLD) \((posedge|negedge) (\w+)\) \(posedge (A_CLK|A_BIST_CLK)\) "
+                   r"\((-?[\d.]+)::(-?[\d.]+)\)\)")
+
+
+def sram_paths(raw, target, member):
+    """Copies the SDF and gives each SRAM's A_BIST_CLK the A_CLK paths to
+    A_DOUT. Both clock pins switch in the same step, and of two paths whose
+    inputs switch together the simulator takes the shorter, which would be
+    the model's 1.0 ns A_BIST_CLK path. Returns the number of paths added,
+    the SRAM instances and their windows by master."""
+    added = 0
+    instances = []
+    windows = {}
+    cell = None
+    with open(raw) as source, open(target, "w") as handle:
+        for line in source:
+            handle.write(line)
+            match = CELLTYPE.match(line)
+            if match:
+                cell = match.group(1)
+                continue
+            if cell is None or not cell.startswith("RM_IHPSG13"):
+                continue
+            match = INSTANCE.match(line)
+            if match:
+                instances.append((cell, match.group(1)))
+                continue
+            match = IOPATH_DOUT.match(line)
+            if match:
+                handle.write(f"{match.group(1)}(IOPATH A_BIST_CLK {match.group(2)} {match.group(3)}\n")
+                added += 1
+                continue
+            match = CHECK.match(line)
+            if match and match.group(3) in SRAM_PINS:
+                kind, edge, pin = match.group(1).lower(), match.group(2), match.group(3)
+                value = float(match.group(6) if member == "max" else match.group(5))
+                key = (pin, kind, "rise" if edge == "posedge" else "fall")
+                table = windows.setdefault(cell, {})
+                table[key] = max(table.get(key, value), value)
+    return added, instances, windows
+
+
+def write_windows(path, windows, corner):
+    """Package of the SRAM windows of a corner, by master, pin, check and
+    edge. A_BIST_EN has no window in the Liberty and takes the widest
+    enable window of its macro."""
+    lines = [f"// Generated by scripts/gls.py from the {corner} corner SDF: SRAM setup and hold windows in ns",
+             "package gls_sram_windows;", "",
+             "    function automatic real limit(string master, string pin, bit setup, bit rise);"]
+    for master, table in sorted(windows.items()):
+        for kind in ("setup", "hold"):
+            for edge in ("rise", "fall"):
+                widest = max(table[(pin, kind, side)] for pin in ENABLE_PINS for side in ("rise", "fall"))
+                table[("A_BIST_EN", kind, edge)] = widest
+        for (pin, kind, edge), value in sorted(table.items()):
+            lines.append(f'        if (master == "{master}" && pin == "{pin}" && setup == {int(kind == "setup")} '
+                         f'&& rise == {int(edge == "rise")}) return {value:.4f};')
+    lines += ['        $display("GLS_SRAM no window for %s %s", master, pin);', "        return 1.0e6;",
+              "    endfunction", "", "endpackage"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_delays(args, corner, folder):
+    os.makedirs(folder, exist_ok=True)
+    raw = os.path.join(folder, "raw.sdf")
+    sdf = os.path.join(folder, f"urial_eq_{corner}.sdf")
+    means = os.path.join(folder, "clock_means.txt")
+    for path in (raw, sdf, means):
+        if os.path.isfile(path):
+            os.remove(path)
+    spefs = {"slow": (args.top_slow_spef, args.channel_slow_spef), "fast": (args.top_fast_spef,
+                                                                          args.channel_fast_spef)}[corner]
+    environment = dict(os.environ, FLAT_LIBS=" ".join(libraries(corner)), FLAT_SDC=args.sdc,
+                       FLAT_TOP_NETLIST=args.top, FLAT_CHANNEL_NETLIST=args.channel,
+                       FLAT_TOP_SPEF=spefs[0], FLAT_CHANNEL_SPEF=spefs[1], FLAT_SDF=raw, FLAT_CLOCK_MEANS=means)
+    log = os.path.join(folder, "sdf.log")
+    command = shlex.split(args.router) + ["-log", log, os.path.join(HERE, "flat_sdf.tcl")]
+    subprocess.run(command, env=environment, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    if not os.path.isfile(raw) or not os.path.isfile(means):
+        raise CheckError(f"{corner}: no SDF or clock means written, see {log}")
+    added, instances, windows = sram_paths(raw, sdf, MEMBERS[corner])
+    os.remove(raw)
+    if len(instances) != 14 or len(windows) != 3:
+        raise CheckError(f"{corner}: {len(instances)} SRAMs of {len(windows)} masters in the SDF, expected 14 of 3")
+    missing = [(master, pin) for master, table in windows.items() for pin in SRAM_PINS
+               if any((pin, kind, edge) not in table for kind in ("setup", "hold") for edge in ("rise", "fall"))]
+    if missing:
+        raise CheckError(f"{corner}: no SDF window for {missing[0][1]} of {missing[0][0]}")
+    package = os.path.join(folder, "gls_sram_windows.sv")
+    write_windows(package, windows, corner)
+    arrivals = {}
+    for line in open(means):
+        words = line.split()
+        arrivals[words[0]] = float(words[3] if corner == "slow" else words[2])
+    for clock in ("core_clk", "apb_clk"):
+        if clock not in arrivals:
+            raise CheckError(f"{corner}: no mean arrival of {clock} in {means}")
+    return {"sdf": sdf, "arrivals": arrivals, "bist_paths": added, "srams": len(instances), "package": package,
+            "windows": {master: {" ".join(key): value for key, value in table.items()}
+                        for master, table in windows.items()}}
+
+
+def clock_words(arrivals, period, apb_period, tester_period, tester_shift):
+    core = (SHIFT - arrivals["core_clk"]) % period
+    apb = (SHIFT - arrivals["apb_clk"]) % apb_period
+    core_test = (tester_shift - arrivals["core_clk"]) % tester_period
+    apb_test = (tester_shift - arrivals["apb_clk"]) % tester_period
+    return [f"+core_clock_delay_ns={core:.4f}", f"+apb_clock_delay_ns={apb:.4f}",
+            f"+core_test_delay_ns={core_test:.4f}", f"+apb_test_delay_ns={apb_test:.4f}",
+            f"+core_arrival_ns={arrivals['core_clk']:.4f}", f"+apb_arrival_ns={arrivals['apb_clk']:.4f}",
+            f"+tester_period_ns={tester_period:g}"]
+
+
+def renamed_top(path, folder):
+    text = open(path).read()
+    header = re.compile(r"^module urial_eq\b", re.M)
+    if len(header.findall(text)) != 1:
+        raise CheckError(f"{path} does not define module urial_eq once")
+    target = os.path.join(folder, "urial_eq_netlist.v")
+    with open(target, "w") as handle:
+        handle.write(header.sub("module urial_eq_netlist", text))
+    return target
+
+
+# --------------------------------------------------------------------------
+# Simulator runs
+# --------------------------------------------------------------------------
+
+def run_simulation(folder, name, sources, tops, words, timeout, delays=None, xgen=True, zero_delay=False):
+    """Runs one simulation, returns (exit status or None on time-out, log
+    text, seconds)."""
+    for path in sources:
+        if not os.path.isfile(path):
+            raise CheckError(f"source {path} is missing")
+    os.makedirs(folder, exist_ok=True)
+    file_list = os.path.join(folder, f"{name}.f")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(os.path.abspath(path) for path in sources) + "\n")
+    options = []
+    if delays:
+        sdf, member, scope, violations = delays
+        options.append(template("GLS_SIM_DELAYS").format(member=member, scope=scope, file=os.path.abspath(sdf),
+                                                         violations=os.path.abspath(violations)))
+        if xgen:
+            options.append(template("GLS_SIM_XGEN"))
+    elif zero_delay:
+        options.append(template("CHECK_SIM_NETLIST"))
+    options += words
+    tops_text = " ".join(template("CHECK_SIM_TOP").format(top=top) for top in tops)
+    command = template("GLS_SIM_RUN").format(files=file_list, tops=tops_text, args=" ".join(options))
+    log = os.path.join(folder, f"{name}.log")
+    with open(os.path.join(folder, f"{name}.cmd"), "w") as handle:
+        handle.write(command + "\n")
+    started = time.monotonic()
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(shlex.split(command), stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = None
+    return status, open(log, errors="replace").read(), time.monotonic() - started
+
+
+# --------------------------------------------------------------------------
+# Reports of a run
+# --------------------------------------------------------------------------
+
+def read_monitor(path):
+    """Breaches and notes of the port monitors."""
+    if not os.path.isfile(path):
+        raise CheckError(f"monitor report {path} was not written")
+    result = {"breaches": [], "late": {}, "widened": [], "unknown": {}, "entries": [], "end": None}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        kind = words[0]
+        if kind in ("stability", "hold", "unknown", "clock"):
+            result["breaches"].append(line.strip())
+        elif kind == "late":
+            result["late"][words[1]] = (int(words[2]), int(words[4]))
+        elif kind == "unknown-count":
+            result["unknown"][words[1]] = int(words[2])
+        elif kind == "entry":
+            result["entries"].append(int(words[1]))
+        elif kind == "widened":
+            result["widened"].append(line.strip())
+        elif kind == "end":
+            result["end"] = (int(words[1]), int(words[3]))
+        elif kind not in ("settings", "resets"):
+            raise CheckError(f"{path} line {number} not understood")
+    if result["end"] is None:
+        raise CheckError(f"monitor report {path} has no end line")
+    return result
+
+
+SRAM_LINE = re.compile(r"^sram (\d+) (\S+(?: \S+)*?) (A_\w+) (setup|hold|unknown) (rise|fall) window (-?\d+) "
+                       r"margin (-?\d+)$")
+DOUT_LINE = re.compile(r"^dout (\d+) (.+) (RM_\w+) read (\d+) ps$")
+CHECKER_LINE = re.compile(r"^checker (.+)$")
+
+
+def read_sram(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"SRAM pin report {path} was not written")
+    result = {"breaches": [], "dout": [], "checkers": 0}
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line:
+            continue
+        if SRAM_LINE.match(line):
+            result["breaches"].append(line)
+        elif DOUT_LINE.match(line):
+            match = DOUT_LINE.match(line)
+            result["dout"].append((match.group(2), match.group(3), int(match.group(4))))
+        elif CHECKER_LINE.match(line):
+            result["checkers"] += 1
+        else:
+            raise CheckError(f"{path} line {number} not understood")
+    if result["checkers"] != 14:
+        raise CheckError(f"{path}: {result['checkers']} SRAM checkers reported, expected 14")
+    return result
+
+
+def read_violations(path):
+    """Rows of the simulator's timing check report by (instance, check)."""
+    if not os.path.isfile(path):
+        raise CheckError(f"timing check report {path} was not written")
+    rows = [line.rstrip("\n").split("\t") for line in open(path)]
+    header = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
+    if not rows or rows[0] != header:
+        raise CheckError(f"timing check report {path} has no header")
+    groups = {}
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(header) or not row[0].isdigit():
+            raise CheckError(f"timing check report {path} line {number} not understood")
+        key = (row[1], row[3])
+        groups[key] = groups.get(key, 0) + 1
+    return len(rows) - 1, groups
+
+
+# --------------------------------------------------------------------------
+# Port traces
+# --------------------------------------------------------------------------
+
+def read_trace(path):
+    """Lines of each clock as (time ps, inputs, outputs)."""
+    if not os.path.isfile(path):
+        raise CheckError(f"port trace {path} was not written")
+    lines = {"C": [], "A": []}
+    end = None
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("# end "):
+            end = int(line.split()[2])
+            continue
+        if line.startswith("#"):
+            continue
+        words = line.split()
+        if (len(words) != 4 or words[1] not in lines or len(words[2]) != INPUT_BITS
+                or len(words[3]) != OUTPUT_BITS):
+            raise CheckError(f"port trace {path} line {number} not understood")
+        lines[words[1]].append((int(words[0]), words[2], words[3]))
+    if end is None:
+        raise CheckError(f"port trace {path} has no end line")
+    return lines
+
+
+def port(value, spans, name):
+    start, stop = spans[name]
+    return value[start:stop]
+
+
+def transfers(lines):
+    """Output stream transfers (tdest, tlast, tdata) and accepted input
+    beats (tdest, tlast, tdata, tuser), in order."""
+    outputs, inputs = [], []
+    for _, values, results in lines["C"]:
+        if port(values, INPUT_SPANS, "core_rst_n") != "1":
+            continue
+        if port(results, OUTPUT_SPANS, "m_axis_tvalid") == "1" and port(values, INPUT_SPANS, "m_axis_tready") == "1":
+            outputs.append(tuple(port(results, OUTPUT_SPANS, name) for name in
+                                 ("m_axis_tdest", "m_axis_tlast", "m_axis_tdata")))
+        if port(values, INPUT_SPANS, "s_axis_tvalid") == "1" and port(results, OUTPUT_SPANS, "s_axis_tready") == "1":
+            inputs.append(tuple(port(values, INPUT_SPANS, name) for name in
+                                ("s_axis_tdest", "s_axis_tlast", "s_axis_tdata", "s_axis_tuser")))
+    return outputs, inputs
+
+
+def crossing_windows(lines, apb_period_ps, core_period_ps):
+    """Spans of time in which a synchronizer carries an event into the
+    other domain: each core register access from its setup phase to two
+    APB cycles after its ready, each change of mbist_en, and each reset
+    release, with what crossed."""
+    spans = []
+    setup = None
+    for time_ps, values, results in lines["A"]:
+        select = port(values, INPUT_SPANS, "apb_psel")
+        enable = port(values, INPUT_SPANS, "apb_penable")
+        if select == "1" and enable == "0" and setup is None:
+            address = int(port(values, INPUT_SPANS, "apb_paddr"), 2) if "x" not in values else -1
+            write = port(values, INPUT_SPANS, "apb_pwrite") == "1"
+            setup = (time_ps, address, write)
+        elif setup is not None and (port(results, OUTPUT_SPANS, "apb_pready") == "1" or select != "1"):
+            start, address, write = setup
+            spans.append((start, time_ps + 2 * apb_period_ps,
+                          f"APB {'write' if write else 'read'} of {address:03x} (u_regs.u_req_sync on core_clk, "
+                          f"u_regs.u_ack_sync on apb_clk)"))
+            setup = None
+    previous = None
+    for time_ps, values, _ in lines["C"]:
+        now = (port(values, INPUT_SPANS, "mbist_en"), port(values, INPUT_SPANS, "core_rst_n"))
+        if previous is not None and now[0] != previous[0]:
+            spans.append((time_ps - core_period_ps, time_ps + 4 * core_period_ps, "mbist_en (u_mbist_sync)"))
+        if previous is not None and now[1] == "1" and previous[1] != "1":
+            spans.append((time_ps - core_period_ps, time_ps + 4 * core_period_ps,
+                          "core_rst_n release (u_core_reset_sync, u_func_reset_sync)"))
+        previous = now
+    previous = None
+    for time_ps, values, _ in lines["A"]:
+        now = port(values, INPUT_SPANS, "apb_rst_n")
+        if previous is not None and now == "1" and previous != "1":
+            spans.append((time_ps - apb_period_ps, time_ps + 4 * apb_period_ps,
+                          "apb_rst_n release (u_apb_reset_sync)"))
+        previous = now
+    return spans
+
+
+def compare_traces(reference, netlist, apb_period_ps, core_period_ps):
+    """Cycle for cycle comparison up to the parting cycle, where the bench's
+    inputs first differ. An output that differs before it inside a crossing
+    window starts a divergence there, which is recorded with its cause;
+    any other difference is a mismatch."""
+    result = {"parting": None, "compared": {}, "mismatches": [], "divergence": None}
+    parting = None
+    for clock in ("C", "A"):
+        for index, (left, right) in enumerate(zip(reference[clock], netlist[clock])):
+            if left[1] != right[1]:
+                if parting is None or left[0] < parting[0]:
+                    parting = (left[0], clock, index)
+                break
+    result["parting"] = parting
+    windows = crossing_windows(reference, apb_period_ps, core_period_ps)
+    first = None
+    for clock in ("C", "A"):
+        period = core_period_ps if clock == "C" else apb_period_ps
+        limit = parting[0] - period if parting else None
+        compared = 0
+        for index, (left, right) in enumerate(zip(reference[clock], netlist[clock])):
+            if limit is not None and left[0] >= limit:
+                break
+            compared += 1
+            differing = [name for name in COMPARED[clock]
+                         if port(left[2], OUTPUT_SPANS, name) != port(right[2], OUTPUT_SPANS, name)]
+            if not differing:
+                continue
+            if first is None or left[0] < first[0]:
+                first = (left[0], clock, index, differing)
+        result["compared"][clock] = compared
+    if first is not None:
+        time_ps, clock, index, differing = first
+        cause = next((text for start, stop, text in windows if start <= time_ps <= stop), None)
+        if cause:
+            result["divergence"] = {"time_ps": time_ps, "clock": clock, "cycle": index, "ports": differing,
+                                    "cause": cause}
+        else:
+            result["mismatches"].append(f"{'core' if clock == 'C' else 'APB'} cycle {index} at {time_ps / 1000:.3f} ns:"
+                                        f" {', '.join(differing)} differ from the RTL outside any crossing")
+    # Every later difference before the parting cycle is judged from the
+    # divergence on, like the cycles after the parting one.
+    if parting is not None:
+        time_ps, clock, index = parting
+        cause = next((text for start, stop, text in windows if start <= time_ps <= stop), "none found")
+        result["parting_cause"] = cause
+    return result
+
+
+def order_check(reference, netlist, parting_ps):
+    """Per channel, the output transfers of both runs as sequences. Where the
+    accepted input beats of a channel are equal in both runs, so must the
+    output transfers be; where they differ the bench's stimulus differs
+    and the channel is listed as not judged."""
+    outputs = {}
+    inputs = {}
+    for side, lines in (("rtl", reference), ("netlist", netlist)):
+        out_list, in_list = transfers(lines)
+        for beat in out_list:
+            outputs.setdefault((side, beat[0]), []).append(beat)
+        for beat in in_list:
+            inputs.setdefault((side, beat[0]), []).append(beat)
+    result = {"channels": {}, "faults": []}
+    for channel in ("00", "01", "10", "11"):
+        rtl_out, net_out = outputs.get(("rtl", channel), []), outputs.get(("netlist", channel), [])
+        rtl_in, net_in = inputs.get(("rtl", channel), []), inputs.get(("netlist", channel), [])
+        equal = next((index for index, (left, right) in enumerate(zip(rtl_out, net_out)) if left != right),
+                     min(len(rtl_out), len(net_out)))
+        judged = rtl_in == net_in
+        result["channels"][int(channel, 2)] = {"out": (len(rtl_out), len(net_out)), "in": (len(rtl_in), len(net_in)),
+                                               "equal_prefix": equal, "judged": judged}
+        if judged and (equal != len(rtl_out) or len(rtl_out) != len(net_out)):
+            result["faults"].append(f"channel {int(channel, 2)}: {len(net_out)} output transfers against "
+                                    f"{len(rtl_out)} in the RTL, equal for the first {equal}, with equal input beats")
+    return result
+
+
+# --------------------------------------------------------------------------
+# Crossing list and its generated modules
+# --------------------------------------------------------------------------
+
+def classifier_files(args, folder, scope):
+    """Crossing list, notifier forces and stage probes for one bench top.
+    Returns them, or the reason why they could not be made."""
+    os.makedirs(folder, exist_ok=True)
+    if not os.path.isfile(args.classifier):
+        return None, f"the classifier {args.classifier} is missing"
+    listing = os.path.join(folder, "crossings.txt")
+    forces = os.path.join(folder, "gls_crossing_forces.sv")
+    probes = os.path.join(folder, "gls_probes.sv")
+    steps = [["crossings", "--toml", args.crossing_config, "--top", args.top, "--channel", args.channel,
+              "--out", listing],
+             ["forces", "--list", args.crossings or listing, "--scope", scope, "--out", forces],
+             ["probes", "--list", args.crossings or listing, "--scope", scope, "--out", probes]]
+    for step in steps:
+        done = subprocess.run([sys.executable, args.classifier] + step, capture_output=True, text=True)
+        if done.returncode != 0:
+            return None, f"classifier {step[0]} failed: {(done.stdout + done.stderr).strip().splitlines()[-1:]}"
+    return {"list": args.crossings or listing, "forces": forces, "probes": probes}, None
+
+
+def classify(args, classes, folder, violations, events_ps, period_ps, scope):
+    out = os.path.join(folder, "classes.json")
+    if os.path.isfile(out):
+        os.remove(out)
+    command = [sys.executable, args.classifier, "classify", "--report", violations,
+               "--clear-log", os.path.join(folder, "clear.log"), "--sync-log", os.path.join(folder, "sync.log"),
+               "--crossings", classes["list"], "--contained", args.contained_list, "--period-ps", str(period_ps),
+               "--scope", scope, "--out", out]
+    for time_ps in events_ps:
+        command += ["--event", f"bist_entry={time_ps}"]
+    done = subprocess.run(command, capture_output=True, text=True)
+    with open(os.path.join(folder, "classes.log"), "w") as handle:
+        handle.write(done.stdout + done.stderr)
+    if done.returncode not in (0, 1) or not os.path.isfile(out):
+        return None, f"classifier stopped (exit {done.returncode}), see {folder}/classes.log"
+    return json.load(open(out)), None
+
+
+# --------------------------------------------------------------------------
+# One bench run at one corner
+# --------------------------------------------------------------------------
+
+def bench_words(args, test):
+    words = [f"+test={test}", f"+period_ns={args.period:g}", f"+test_mode_period_ns={TESTER_PERIOD:g}"]
+    return words + [f"+seed={args.seed}"] if args.seed is not None else words
+
+
+def rtl_run(args, test, folder):
+    design = json.load(open(args.design))
+    sources = kit_models() + design["files"] + [args.bench, os.path.join(args.tests, "gls_port_trace.sv"),
+                                                os.path.join(args.tests, "gls_rtl_trace.sv")]
+    trace = os.path.join(folder, "rtl.trace")
+    if os.path.isfile(trace):
+        os.remove(trace)
+    status, text, seconds = run_simulation(folder, "rtl", sources, ["urial_eq_tb"],
+                                           bench_words(args, test) + [f"+gls_trace={os.path.abspath(trace)}"],
+                                           args.timeout)
+    return {"status": status, "verdict": bench_verdict(text), "seconds": seconds, "trace": trace,
+            "errors": [line for line in text.splitlines() if line.startswith("ERROR ")]}
+
+
+def netlist_run(args, corner, delays, classes, test, folder, netlist_top, tester_period):
+    scope = "urial_eq_tb.dut.u_netlist"
+    files = {name: os.path.join(folder, name) for name in ("gls_report.txt", "sram.txt", "netlist.trace",
+                                                           "tchk.txt", "clear.log", "sync.log")}
+    for path in files.values():
+        if os.path.isfile(path):
+            os.remove(path)
+    sources = kit_models() + [args.channel, netlist_top, delays["package"],
+                              os.path.join(args.tests, "gls_sram_check.sv"),
+                              os.path.join(args.tests, "gls_port_trace.sv"),
+                              os.path.join(args.tests, "delayed_top.sv")]
+    tops = ["urial_eq_tb"]
+    if classes:
+        sources += [args.clear_log_module, args.sync_log_module, classes["forces"], classes["probes"]]
+        tops += ["gls_crossing_forces", "gls_probes"]
+    sources.append(args.bench)
+    words = bench_words(args, test) + clock_words(delays["arrivals"], args.period, args.apb_period, tester_period,
+                                                  TESTER_SHIFT if tester_period != args.period else SHIFT)
+    words += [f"+gls_report={os.path.abspath(files['gls_report.txt'])}",
+              f"+sram_check={os.path.abspath(files['sram.txt'])}",
+              f"+gls_trace={os.path.abspath(files['netlist.trace'])}",
+              f"+clear_log={os.path.abspath(files['clear.log'])}",
+              f"+sync_log={os.path.abspath(files['sync.log'])}"]
+    if args.widen:
+        words.append(f"+gls_widen={args.widen}")
+    status, text, seconds = run_simulation(folder, "netlist", sources, tops, words, args.timeout,
+                                           (delays["sdf"], MEMBERS[corner], scope, files["tchk.txt"]),
+                                           xgen=classes is not None)
+    return {"status": status, "verdict": bench_verdict(text), "seconds": seconds, "files": files, "scope": scope,
+            "errors": [line for line in text.splitlines() if line.startswith("ERROR ")],
+            "sdf_line": next((line for line in text.splitlines() if line.startswith("[sdf]")), None)}
+
+
+def judge_bench(args, corner, test, rtl, run, classes, classes_note, folder):
+    """Faults and figures of one bench run at one corner."""
+    faults, summary = [], {"test": test, "corner": corner, "seconds": round(run["seconds"])}
+    summary["verdicts"] = {"rtl": rtl["verdict"], "netlist": run["verdict"]}
+    if run["status"] is None:
+        faults.append(f"the netlist run did not end within {args.timeout} s")
+    if run["verdict"] is None:
+        faults.append(f"the netlist run stopped early, without a bench verdict (exit {run['status']})")
+    elif run["verdict"] != "BENCH PASS":
+        faults.append(f"netlist bench verdict {run['verdict']}")
+        faults += [f"  {error}" for error in run["errors"][:6]]
+    if rtl["verdict"] != "BENCH PASS":
+        faults.append(f"RTL bench verdict {rtl['verdict']} (exit {rtl['status']})")
+    if run["sdf_line"] is None or "parse errors 0" not in run["sdf_line"] or " 0 not found" not in run["sdf_line"]:
+        faults.append(f"SDF not annotated in full: {run['sdf_line']}")
+
+    # Port budgets
+    try:
+        monitor = read_monitor(run["files"]["gls_report.txt"])
+        summary["breaches"] = len(monitor["breaches"])
+        summary["late_inputs"] = monitor["late"]
+        summary["entries"] = monitor["entries"]
+        faults += [f"port: {line}" for line in monitor["breaches"][:12]]
+        if len(monitor["breaches"]) > 12:
+            faults.append(f"port: {len(monitor['breaches']) - 12} more breaches")
+    except CheckError as error:
+        faults.append(str(error))
+        monitor = None
+
+    # SRAM pins
+    try:
+        sram = read_sram(run["files"]["sram.txt"])
+        summary["sram_breaches"] = len(sram["breaches"])
+        summary["dout"] = sram["dout"][:3]
+        faults += [f"SRAM: {line}" for line in sram["breaches"][:12]]
+        if len(sram["breaches"]) > 12:
+            faults.append(f"SRAM: {len(sram['breaches']) - 12} more breaches")
+    except CheckError as error:
+        faults.append(str(error))
+
+    # Timing checks and their classes
+    try:
+        count, groups = read_violations(run["files"]["tchk.txt"])
+        summary["violations"] = count
+        summary["violation_groups"] = [[instance, check, number] for (instance, check), number in
+                                       sorted(groups.items(), key=lambda item: -item[1])[:40]]
+    except CheckError as error:
+        faults.append(str(error))
+        count = None
+    if classes is None:
+        faults.append(f"violations not classed: {classes_note}")
+    elif count is not None:
+        events = monitor["entries"] if monitor else []
+        result, problem = classify(args, classes, folder, run["files"]["tchk.txt"], events,
+                                   round(1000 * args.period), run["scope"])
+        if problem:
+            faults.append(problem)
+        else:
+            summary["classes"] = result["totals"]
+            summary["class_counts"] = result["counts"]
+            summary["suggested"] = result["suggested"]
+            for row in result["outside"][:12]:
+                faults.append(f"class: {row['t']} {row['instance']} {row['check']} outside its class "
+                              f"({row['suggest']})")
+            if len(result["outside"]) > 12:
+                faults.append(f"class: {len(result['outside']) - 12} more rows outside their classes")
+
+    # Comparison with the RTL
+    try:
+        reference, netlist = read_trace(rtl["trace"]), read_trace(run["files"]["netlist.trace"])
+        comparison = compare_traces(reference, netlist, round(1000 * args.apb_period), round(1000 * args.period))
+        summary["parting"] = comparison["parting"]
+        summary["parting_cause"] = comparison.get("parting_cause")
+        summary["compared"] = comparison["compared"]
+        summary["divergence"] = comparison["divergence"]
+        summary["cycles"] = {"rtl": len(reference["C"]), "netlist": len(netlist["C"])}
+        faults += comparison["mismatches"]
+        order = order_check(reference, netlist, comparison["parting"][0] if comparison["parting"] else None)
+        summary["order"] = order["channels"]
+        faults += [f"order: {fault}" for fault in order["faults"]]
+    except CheckError as error:
+        faults.append(str(error))
+    summary["faults"] = faults
+    return faults, summary
+
+
+# --------------------------------------------------------------------------
+# Summary
+# --------------------------------------------------------------------------
+
+def run_lines(summary):
+    lines = [f"{summary['test']} {summary['corner']}: {'FAIL' if summary['faults'] else 'PASS'} "
+             f"({summary['seconds']} s)"]
+    verdicts = summary.get("verdicts", {})
+    lines.append(f"  bench: RTL {verdicts.get('rtl')}, netlist {verdicts.get('netlist')}")
+    if "cycles" in summary:
+        parting = summary.get("parting")
+        lines.append(f"  core cycles: RTL {summary['cycles']['rtl']}, netlist {summary['cycles']['netlist']}; "
+                     f"compared {summary['compared'].get('C', 0)} core and {summary['compared'].get('A', 0)} APB "
+                     f"cycles")
+        if parting:
+            lines.append(f"  inputs part at {parting[0] / 1000:.3f} ns ({'core' if parting[1] == 'C' else 'APB'} "
+                         f"cycle {parting[2]}), during {summary.get('parting_cause')}")
+        else:
+            lines.append("  inputs equal to the end")
+        divergence = summary.get("divergence")
+        if divergence:
+            lines.append(f"  outputs diverge at {divergence['time_ps'] / 1000:.3f} ns "
+                         f"({'core' if divergence['clock'] == 'C' else 'APB'} cycle {divergence['cycle']}: "
+                         f"{', '.join(divergence['ports'])}), during {divergence['cause']}")
+    if "order" in summary:
+        parts = []
+        for channel, item in sorted(summary["order"].items()):
+            state = "equal" if item["equal_prefix"] == item["out"][0] == item["out"][1] else \
+                f"equal for {item['equal_prefix']}"
+            parts.append(f"{channel}: {item['out'][1]} of {item['out'][0]} {state}"
+                         + ("" if item["judged"] else " (inputs differ, not judged)"))
+        lines.append(f"  output transfers by channel, netlist of RTL: {'; '.join(parts)}")
+    if "breaches" in summary:
+        lines.append(f"  port budget breaches {summary['breaches']}, SRAM pin breaches {summary.get('sram_breaches')}")
+    if summary.get("late_inputs"):
+        lines.append("  bench changes outside the input windows: " + ", ".join(
+            f"{name} {count} from {first / 1000:.3f} ns" for name, (count, first) in
+            sorted(summary["late_inputs"].items())))
+    for master_line in summary.get("dout", [])[:1]:
+        lines.append(f"  SRAM read data: {master_line[0]} ({master_line[1]}) {master_line[2]} ps after A_CLK")
+    if "violations" in summary:
+        lines.append(f"  timing check violations {summary['violations']}")
+        for instance, check, number in summary["violation_groups"][:8]:
+            lines.append(f"    {number:6d} {check} {instance}")
+    if "classes" in summary:
+        lines.append("  classes: " + ", ".join(f"{name} {count}" for name, count in summary["classes"].items())
+                     + f"; outside as stimulus {summary['suggested']['stimulus']}, design "
+                     f"{summary['suggested']['design']}")
+    for fault in summary["faults"][:30]:
+        lines.append(f"  FAULT {fault}")
+    return lines
+
+
+# --------------------------------------------------------------------------
+# Main
+# --------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="The delayed set: every bench run at both corners on the final netlists with flat SDF "
+                    "delays, with port budget, SRAM pin and RTL comparison checks and classed timing checks.",
+        epilog="Seen to fail with an input window widened past its budget, one SRAM enable moved into its window "
+               "and an SDF with one path scaled beyond the period; see the verification datasheet.")
+    parser.add_argument("--router", required=True, help="command that runs a Tcl script")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--channel", required=True)
+    parser.add_argument("--top-slow-spef", required=True)
+    parser.add_argument("--top-fast-spef", required=True)
+    parser.add_argument("--channel-slow-spef", required=True)
+    parser.add_argument("--channel-fast-spef", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--tests", required=True, help="folder of the harness files")
+    parser.add_argument("--classifier", required=True)
+    parser.add_argument("--crossing-config", required=True, help="sign-off configuration with the crossings")
+    parser.add_argument("--crossings", help="crossing list to use instead of the derived one")
+    parser.add_argument("--contained-list", required=True)
+    parser.add_argument("--clear-log-module", required=True)
+    parser.add_argument("--sync-log-module", required=True)
+    parser.add_argument("--corner", action="append", choices=sorted(MEMBERS), help="default both")
+    parser.add_argument("--test", action="append", help="bench run, default all twelve")
+    parser.add_argument("--sdf", action="append", default=[], help="CORNER=FILE: use this SDF as it stands")
+    parser.add_argument("--widen", help="PORT=NS: that input's window, past its budget for a bad-input run")
+    parser.add_argument("--period", type=float, default=6.25)
+    parser.add_argument("--apb-period", type=float, default=20.0)
+    parser.add_argument("--seed", type=int)
+    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--timeout", type=int, default=900, help="seconds a simulation may take")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    started = time.monotonic()
+    corners = args.corner or ["slow", "fast"]
+    tests = args.test or list(BENCH_TESTS)
+    os.makedirs(args.out, exist_ok=True)
+    summary_path = os.path.join(args.out, "summary.txt")
+    if os.path.isfile(summary_path):
+        os.remove(summary_path)
+    inputs = [args.top, args.channel, args.top_slow_spef, args.top_fast_spef, args.channel_slow_spef,
+              args.channel_fast_spef, args.sdc, args.design, args.bench, args.crossing_config]
+    missing = [path for path in inputs if not os.path.isfile(path)]
+    if missing:
+        raise CheckError(f"inputs missing: {', '.join(missing)}")
+    faults = []
+    contained_note = None
+    if not os.path.isfile(args.contained_list):
+        contained_note = f"no contained list at {args.contained_list}, so no violation is taken as contained"
+        empty = os.path.join(args.out, "contained_none.txt")
+        open(empty, "w").close()
+        args.contained_list = empty
+
+    # Delays of both corners side by side
+    given = dict(pair.split("=", 1) for pair in args.sdf)
+    delays = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        futures = {corner: pool.submit(write_delays, args, corner, os.path.join(args.out, corner))
+                   for corner in corners}
+        for corner, future in futures.items():
+            delays[corner] = future.result()
+            if corner in given:
+                if not os.path.isfile(given[corner]):
+                    raise CheckError(f"SDF {given[corner]} is missing")
+                delays[corner]["sdf"] = os.path.abspath(given[corner])
+    netlist_top = renamed_top(args.top, args.out)
+    classes, classes_note = classifier_files(args, os.path.join(args.out, "crossings"), "urial_eq_tb.dut.u_netlist")
+    if classes is None:
+        faults.append(f"violations cannot be classed ({classes_note}); the runs keep the notifiers at rest")
+    bench_text = open(args.bench).read()
+    tester_period = TESTER_PERIOD if "test_mode_period_ns" in bench_text else args.period
+
+    # RTL runs first, then the netlist runs, at most jobs at once
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        rtl_futures = {test: pool.submit(rtl_run, args, test, os.path.join(args.out, "rtl", test)) for test in tests}
+        net_futures = {(corner, test): pool.submit(netlist_run, args, corner, delays[corner], classes, test,
+                                                   os.path.join(args.out, corner, test), netlist_top, tester_period)
+                       for test in tests for corner in corners}
+        rtl = {test: future.result() for test, future in rtl_futures.items()}
+        for (corner, test), future in net_futures.items():
+            results[(corner, test)] = future.result()
+
+    summaries = []
+    for test in tests:
+        for corner in corners:
+            folder = os.path.join(args.out, corner, test)
+            run_faults, summary = judge_bench(args, corner, test, rtl[test], results[(corner, test)], classes,
+                                              classes_note, folder)
+            summaries.append(summary)
+            with open(os.path.join(folder, "summary.txt"), "w") as handle:
+                handle.write("\n".join(run_lines(summary)) + "\n")
+            with open(os.path.join(folder, "summary.json"), "w") as handle:
+                json.dump(summary, handle, indent=1)
+            if run_faults:
+                faults.append(f"{test} {corner}: {len(run_faults)} faults")
+
+    lines = [f"Delayed set on {args.top} and {args.channel}", ""]
+    for corner in corners:
+        item = delays[corner]
+        lines.append(f"{corner}: SDF {item['sdf']} ({MEMBERS[corner]} delays), mean clock arrival core_clk "
+                     f"{item['arrivals']['core_clk']:.4f} ns, apb_clk {item['arrivals']['apb_clk']:.4f} ns; "
+                     f"{item['bist_paths']} A_BIST_CLK read paths added on {item['srams']} SRAMs")
+    lines.append(f"reference edges {SHIFT} ns after the bench's edges, {TESTER_SHIFT if tester_period != args.period else SHIFT} ns "
+                 f"at the tester clock of {tester_period:g} ns")
+    if contained_note:
+        lines.append(contained_note)
+    lines.append("")
+    for summary in summaries:
+        lines += run_lines(summary)
+    lines.append("")
+    lines += [f"FAULT {fault}" for fault in faults]
+    verdict = "FAIL" if faults else "PASS"
+    lines.append(f"{verdict} gls: {len(summaries)} runs at {', '.join(corners)} in {time.monotonic() - started:.0f} s")
+    with open(summary_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"FAIL gls: {error}")
+        sys.exit(1)

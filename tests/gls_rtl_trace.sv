@@ -1,0 +1,6 @@
+// ==========================================================================
+// gls_rtl_trace.sv
+// Port trace of the RTL, on its own clock edges
+// ==========================================================================
+
+bind urial_eq gls_port_trace u_gls_trace (.core_reference(core_clk), .apb_reference(apb_clk), .*);

@@ -1,0 +1,160 @@
+// ==========================================================================
+// gls_sram_check.sv
+// SRAM control pins against their setup and hold windows
+// ==========================================================================
+`timescale 1ns / 1ps
+
+// ==========================================================================
+// Shared report file
+// ==========================================================================
+package gls_sram_report;
+
+    int handle   = 0;
+    bit opened   = 1'b0;
+    int breaches = 0;
+    int edges    = 0;
+
+    function automatic void write(string line);
+        string path;
+        if (!opened) begin
+            opened = 1'b1;
+            if ($value$plusargs("sram_check=%s", path)) handle = $fopen(path, "w");
+            if (handle == 0) $display("GLS_SRAM no +sram_check file written");
+        end
+        if (handle != 0) $fdisplay(handle, "%s", line);
+    endfunction
+
+endpackage
+
+// ==========================================================================
+// Checker
+// ==========================================================================
+// The model checks its enables only while the enable is high at the clock
+// edge, so a late fall of A_MEN is never seen. Here every pin is checked
+// at every rising clock edge against the windows of the corner, whatever
+// the enables are. A_BIST_EN has no window in the Liberty and takes the
+// widest enable window of its macro.
+module gls_sram_check #(
+    parameter string MASTER = "",
+    parameter int    WIDTH  = 32
+) (
+    input logic             A_CLK,
+    input logic             A_MEN,
+    input logic             A_WEN,
+    input logic             A_REN,
+    input logic             A_BIST_CLK,
+    input logic             A_BIST_EN,
+    input logic             A_BIST_MEN,
+    input logic             A_BIST_WEN,
+    input logic             A_BIST_REN,
+    input logic [WIDTH-1:0] A_DOUT
+);
+
+    localparam int PINS = 7;
+    localparam string NAMES [PINS] = '{"A_MEN", "A_WEN", "A_REN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN",
+                                       "A_BIST_EN"};
+
+    real  setup_rise [PINS];
+    real  setup_fall [PINS];
+    real  hold_rise  [PINS];
+    real  hold_fall  [PINS];
+    real  changed    [PINS];
+    bit   rose       [PINS];
+    real  edge_time  [PINS];
+    logic pins       [PINS];
+    logic last_pins  [PINS];
+
+    string where;
+
+    initial begin
+        where = $sformatf("%m");
+        where = where.substr(0, where.len() - 18);
+        for (int pin = 0; pin < PINS; pin++) begin
+            setup_rise[pin] = gls_sram_windows::limit(MASTER, NAMES[pin], 1, 1);
+            setup_fall[pin] = gls_sram_windows::limit(MASTER, NAMES[pin], 1, 0);
+            hold_rise[pin]  = gls_sram_windows::limit(MASTER, NAMES[pin], 0, 1);
+            hold_fall[pin]  = gls_sram_windows::limit(MASTER, NAMES[pin], 0, 0);
+            changed[pin]    = -1.0;
+            edge_time[pin]  = -1.0;
+        end
+        gls_sram_report::write($sformatf("checker %s %s MEN setup %0.4f %0.4f hold %0.4f %0.4f", where, MASTER,
+                                         setup_rise[0], setup_fall[0], hold_rise[0], hold_fall[0]));
+    end
+
+    assign pins = '{A_MEN, A_WEN, A_REN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_EN};
+
+    function automatic void report(int pin, string check, real window, real margin);
+        gls_sram_report::breaches++;
+        gls_sram_report::write($sformatf("sram %0d %s %s %s %s window %0d margin %0d", longint'($realtime * 1000.0),
+                                         where, NAMES[pin], check, rose[pin] ? "rise" : "fall", longint'(window * 1000.0),
+                                         longint'(margin * 1000.0)));
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Changes and hold
+    // ----------------------------------------------------------------------
+    always @(A_MEN, A_WEN, A_REN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_EN)
+        for (int pin = 0; pin < PINS; pin++)
+            if (pins[pin] !== last_pins[pin]) begin
+                real now;
+                now = $realtime;
+                rose[pin]      = pins[pin] === 1'b1;
+                changed[pin]   = now;
+                last_pins[pin] = pins[pin];
+                if (edge_time[pin] >= 0.0) begin
+                    real window, margin;
+                    window = rose[pin] ? hold_rise[pin] : hold_fall[pin];
+                    margin = now - edge_time[pin] - window;
+                    if (margin < 0.0) report(pin, "hold", window, margin);
+                end
+            end
+
+    // ----------------------------------------------------------------------
+    // Setup at each edge
+    // ----------------------------------------------------------------------
+    task automatic clock_edge(int first, int last);
+        gls_sram_report::edges++;
+        for (int pin = first; pin <= last; pin++) begin
+            if (changed[pin] >= 0.0) begin
+                real window, margin;
+                window = rose[pin] ? setup_rise[pin] : setup_fall[pin];
+                margin = $realtime - changed[pin] - window;
+                if (margin < 0.0) report(pin, "setup", window, margin);
+            end
+            if ($isunknown(pins[pin]) && $realtime > 0.0) report(pin, "unknown", 0.0, 0.0);
+            edge_time[pin] = $realtime;
+        end
+    endtask
+
+    always @(posedge A_CLK) begin
+        clock_edge(0, 2);
+        clock_edge(6, 6);
+    end
+
+    always @(posedge A_BIST_CLK) clock_edge(3, 5);
+
+    // ----------------------------------------------------------------------
+    // Read data time
+    // ----------------------------------------------------------------------
+    // The first read whose data differs from the output before it gives
+    // the time from the clock pin to A_DOUT.
+    bit  measured = 1'b0;
+    real read_at  = -1.0;
+
+    always @(posedge A_CLK)
+        if (!measured && ((A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_REN === 1'b1 && A_WEN === 1'b0) ||
+                          (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_REN === 1'b1 && A_BIST_WEN === 1'b0)))
+            read_at = $realtime;
+
+    always @(A_DOUT)
+        if (!measured && read_at >= 0.0 && $realtime - read_at < 10.0 && !$isunknown(A_DOUT)) begin
+            measured = 1'b1;
+            gls_sram_report::write($sformatf("dout %0d %s %s read %0d ps", longint'($realtime * 1000.0), where, MASTER,
+                                             longint'(($realtime - read_at) * 1000.0)));
+        end
+
+endmodule
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist gls_sram_check #("RM_IHPSG13_1P_256x32_c2_bm_bist", 32) u_gls_sram_check (.*);
+bind RM_IHPSG13_1P_256x48_c2_bm_bist gls_sram_check #("RM_IHPSG13_1P_256x48_c2_bm_bist", 48) u_gls_sram_check (.*);
+bind RM_IHPSG13_1P_256x64_c2_bm_bist gls_sram_check #("RM_IHPSG13_1P_256x64_c2_bm_bist", 64) u_gls_sram_check (.*);
