@@ -182,6 +182,9 @@ GLS_TESTS   ?=
 GLS_JOBS    ?= 6
 GLS_TIMEOUT ?= 900
 
+# Capture patterns a domain in the delayed capture runs
+GLS_CAPTURE_PATTERNS ?= 4
+
 # Classes of the timing check violations
 GLS_CLASSIFIER   ?= scripts/gls_classes.py
 GLS_CROSSINGS    ?=
@@ -202,6 +205,8 @@ gls: $(GLS_SPEF_RULES)
 	    --top-slow-spef $(GLS_TOP_SLOW_SPEF) --top-fast-spef $(GLS_TOP_FAST_SPEF) \
 	    --channel-slow-spef $(GLS_CHANNEL_SLOW_SPEF) --channel-fast-spef $(GLS_CHANNEL_FAST_SPEF) \
 	    --sdc constraints/urial_eq.sdc --design designs/urial_eq.json --bench tb/urial_eq_tb.sv --tests tests \
+	    --scan-bench tests/scan_shift_tb.sv --capture-bench tests/scan_capture_tb.sv \
+	    --capture-patterns $(GLS_CAPTURE_PATTERNS) \
 	    --classifier $(GLS_CLASSIFIER) --crossing-config signoff/urial_eq.toml --contained-list $(GLS_CONTAINED) \
 	    --clear-log-module $(GLS_CLEAR_LOG) --sync-log-module $(GLS_SYNC_LOG) \
 	    $(if $(GLS_CROSSINGS),--crossings $(GLS_CROSSINGS)) $(foreach corner,$(GLS_CORNERS),--corner $(corner)) \

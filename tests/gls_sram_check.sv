@@ -35,8 +35,7 @@ endpackage
 // the enables are. A_BIST_EN has no window in the Liberty and takes the
 // widest enable window of its macro.
 module gls_sram_check #(
-    parameter string MASTER = "",
-    parameter int    WIDTH  = 32
+    parameter string MASTER = ""
 ) (
     input logic             A_CLK,
     input logic             A_MEN,
@@ -46,8 +45,7 @@ module gls_sram_check #(
     input logic             A_BIST_EN,
     input logic             A_BIST_MEN,
     input logic             A_BIST_WEN,
-    input logic             A_BIST_REN,
-    input logic [WIDTH-1:0] A_DOUT
+    input logic             A_BIST_REN
 );
 
     localparam int PINS = 7;
@@ -133,28 +131,47 @@ module gls_sram_check #(
 
     always @(posedge A_BIST_CLK) clock_edge(3, 5);
 
-    // ----------------------------------------------------------------------
-    // Read data time
-    // ----------------------------------------------------------------------
-    // The first read whose data differs from the output before it gives
-    // the time from the clock pin to A_DOUT.
+endmodule
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist gls_sram_check #("RM_IHPSG13_1P_256x32_c2_bm_bist") u_gls_sram_check (.*);
+bind RM_IHPSG13_1P_256x48_c2_bm_bist gls_sram_check #("RM_IHPSG13_1P_256x48_c2_bm_bist") u_gls_sram_check (.*);
+bind RM_IHPSG13_1P_256x64_c2_bm_bist gls_sram_check #("RM_IHPSG13_1P_256x64_c2_bm_bist") u_gls_sram_check (.*);
+
+// ==========================================================================
+// Read data time
+// ==========================================================================
+// Seen from outside the macro, behind its path delays, the first read
+// whose data differs from the output before it gives the time from the
+// clock pin to A_DOUT. A module bound into the macro would see the model's
+// data before the path delays.
+module gls_sram_read #(
+    parameter string PATH  = "",
+    parameter int    WIDTH = 32
+) (
+    input logic             clock,
+    input logic             enable,
+    input logic             read,
+    input logic             write,
+    input logic             bist,
+    input logic             bist_enable,
+    input logic             bist_read,
+    input logic             bist_write,
+    input logic [WIDTH-1:0] data
+);
+
     bit  measured = 1'b0;
     real read_at  = -1.0;
 
-    always @(posedge A_CLK)
-        if (!measured && ((A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_REN === 1'b1 && A_WEN === 1'b0) ||
-                          (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_REN === 1'b1 && A_BIST_WEN === 1'b0)))
+    always @(posedge clock)
+        if (!measured && ((bist === 1'b0 && enable === 1'b1 && read === 1'b1 && write === 1'b0) ||
+                          (bist === 1'b1 && bist_enable === 1'b1 && bist_read === 1'b1 && bist_write === 1'b0)))
             read_at = $realtime;
 
-    always @(A_DOUT)
-        if (!measured && read_at >= 0.0 && $realtime - read_at < 10.0 && !$isunknown(A_DOUT)) begin
+    always @(data)
+        if (!measured && read_at >= 0.0 && $realtime - read_at < 10.0 && !$isunknown(data)) begin
             measured = 1'b1;
-            gls_sram_report::write($sformatf("dout %0d %s %s read %0d ps", longint'($realtime * 1000.0), where, MASTER,
+            gls_sram_report::write($sformatf("dout %0d %s read %0d ps", longint'($realtime * 1000.0), PATH,
                                              longint'(($realtime - read_at) * 1000.0)));
         end
 
 endmodule
-
-bind RM_IHPSG13_1P_256x32_c2_bm_bist gls_sram_check #("RM_IHPSG13_1P_256x32_c2_bm_bist", 32) u_gls_sram_check (.*);
-bind RM_IHPSG13_1P_256x48_c2_bm_bist gls_sram_check #("RM_IHPSG13_1P_256x48_c2_bm_bist", 48) u_gls_sram_check (.*);
-bind RM_IHPSG13_1P_256x64_c2_bm_bist gls_sram_check #("RM_IHPSG13_1P_256x64_c2_bm_bist", 64) u_gls_sram_check (.*);
