@@ -335,7 +335,7 @@ def read_violations(path):
 # --------------------------------------------------------------------------
 
 def read_trace(path):
-    """Lines of each clock as (time ps, inputs, outputs)."""
+    """Lines of each clock as (time ps, inputs, outputs, bench edge ps)."""
     if not os.path.isfile(path):
         raise CheckError(f"port trace {path} was not written")
     lines = {"C": [], "A": []}
@@ -347,10 +347,10 @@ def read_trace(path):
         if line.startswith("#"):
             continue
         words = line.split()
-        if (len(words) != 4 or words[1] not in lines or len(words[2]) != INPUT_BITS
-                or len(words[3]) != OUTPUT_BITS):
+        if (len(words) != 5 or words[1] not in lines or len(words[3]) != INPUT_BITS
+                or len(words[4]) != OUTPUT_BITS):
             raise CheckError(f"port trace {path} line {number} not understood")
-        lines[words[1]].append((int(words[0]), words[2], words[3]))
+        lines[words[1]].append((int(words[0]), words[3], words[4], int(words[2])))
     if end is None:
         raise CheckError(f"port trace {path} has no end line")
     return lines
@@ -365,7 +365,7 @@ def transfers(lines):
     """Output stream transfers (tdest, tlast, tdata) and accepted input
     beats (tdest, tlast, tdata, tuser), in order."""
     outputs, inputs = [], []
-    for _, values, results in lines["C"]:
+    for _, values, results, _ in lines["C"]:
         if port(values, INPUT_SPANS, "core_rst_n") != "1":
             continue
         if port(results, OUTPUT_SPANS, "m_axis_tvalid") == "1" and port(values, INPUT_SPANS, "m_axis_tready") == "1":
@@ -384,21 +384,22 @@ def crossing_windows(lines, apb_period_ps, core_period_ps):
     release, with what crossed."""
     spans = []
     setup = None
-    for time_ps, values, results in lines["A"]:
+    for time_ps, values, results, _ in lines["A"]:
         select = port(values, INPUT_SPANS, "apb_psel")
         enable = port(values, INPUT_SPANS, "apb_penable")
         if select == "1" and enable == "0" and setup is None:
-            address = int(port(values, INPUT_SPANS, "apb_paddr"), 2) if "x" not in values else -1
+            text = port(values, INPUT_SPANS, "apb_paddr")
+            address = int(text, 2) if set(text) <= {"0", "1"} else -1
             write = port(values, INPUT_SPANS, "apb_pwrite") == "1"
             setup = (time_ps, address, write)
         elif setup is not None and (port(results, OUTPUT_SPANS, "apb_pready") == "1" or select != "1"):
             start, address, write = setup
             spans.append((start, time_ps + 2 * apb_period_ps,
-                          f"APB {'write' if write else 'read'} of {address:03x} (u_regs.u_req_sync on core_clk, "
+                          f"APB {'write' if write else 'read'} of {address & 0xfff:03x} (u_regs.u_req_sync on core_clk, "
                           f"u_regs.u_ack_sync on apb_clk)"))
             setup = None
     previous = None
-    for time_ps, values, _ in lines["C"]:
+    for time_ps, values, _, _ in lines["C"]:
         now = (port(values, INPUT_SPANS, "mbist_en"), port(values, INPUT_SPANS, "core_rst_n"))
         if previous is not None and now[0] != previous[0]:
             spans.append((time_ps - core_period_ps, time_ps + 4 * core_period_ps, "mbist_en (u_mbist_sync)"))
@@ -407,7 +408,7 @@ def crossing_windows(lines, apb_period_ps, core_period_ps):
                           "core_rst_n release (u_core_reset_sync, u_func_reset_sync)"))
         previous = now
     previous = None
-    for time_ps, values, _ in lines["A"]:
+    for time_ps, values, _, _ in lines["A"]:
         now = port(values, INPUT_SPANS, "apb_rst_n")
         if previous is not None and now == "1" and previous != "1":
             spans.append((time_ps - apb_period_ps, time_ps + 4 * apb_period_ps,
@@ -416,37 +417,62 @@ def crossing_windows(lines, apb_period_ps, core_period_ps):
     return spans
 
 
+DOMAIN_INPUTS = {"C": ("core_rst_n", "test_mode", "mbist_en", "scan_en", "s_axis_tvalid", "s_axis_tdata",
+                       "s_axis_tlast", "s_axis_tdest", "s_axis_tuser", "m_axis_tready"),
+                 "A": ("apb_rst_n", "test_mode", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr",
+                       "apb_pwdata", "apb_pstrb")}
+DOMAIN_RESET = {"C": "core_rst_n", "A": "apb_rst_n"}
+
+
+def aligned(reference, netlist, clock):
+    """Pairs of lines of both runs that stand for the same bench edge."""
+    index = {line[3]: number for number, line in enumerate(reference[clock])}
+    pairs = []
+    for line in netlist[clock]:
+        if line[3] in index:
+            pairs.append((index[line[3]], reference[clock][index[line[3]]], line))
+    return pairs
+
+
 def compare_traces(reference, netlist, apb_period_ps, core_period_ps):
-    """Cycle for cycle comparison up to the parting cycle, where the bench's
-    inputs first differ. An output that differs before it inside a crossing
-    window starts a divergence there, which is recorded with its cause;
-    any other difference is a mismatch."""
+    """Cycle for cycle comparison of the lines that stand for the same bench
+    edge, up to the parting cycle, where the bench's inputs of a domain
+    first differ. An output that differs before it inside a crossing window
+    starts a divergence there, which is recorded with its cause; any other
+    difference is a mismatch. Lines at which the domain's reset is low, or
+    was low at the line before, are left to the reset checks."""
     result = {"parting": None, "compared": {}, "mismatches": [], "divergence": None}
+    pairs = {clock: aligned(reference, netlist, clock) for clock in ("C", "A")}
     parting = None
-    for clock in ("C", "A"):
-        for index, (left, right) in enumerate(zip(reference[clock], netlist[clock])):
-            if left[1] != right[1]:
+    for clock, rows in pairs.items():
+        names = DOMAIN_INPUTS[clock]
+        for index, left, right in rows:
+            if any(port(left[1], INPUT_SPANS, name) != port(right[1], INPUT_SPANS, name) for name in names):
                 if parting is None or left[0] < parting[0]:
                     parting = (left[0], clock, index)
                 break
     result["parting"] = parting
     windows = crossing_windows(reference, apb_period_ps, core_period_ps)
     first = None
-    for clock in ("C", "A"):
+    for clock, rows in pairs.items():
         period = core_period_ps if clock == "C" else apb_period_ps
         limit = parting[0] - period if parting else None
-        compared = 0
-        for index, (left, right) in enumerate(zip(reference[clock], netlist[clock])):
+        compared, held = 0, True
+        for index, left, right in rows:
             if limit is not None and left[0] >= limit:
                 break
+            in_reset = port(left[1], INPUT_SPANS, DOMAIN_RESET[clock]) != "1"
+            if in_reset or held:
+                held = in_reset
+                continue
             compared += 1
             differing = [name for name in COMPARED[clock]
                          if port(left[2], OUTPUT_SPANS, name) != port(right[2], OUTPUT_SPANS, name)]
-            if not differing:
-                continue
-            if first is None or left[0] < first[0]:
+            if differing and (first is None or left[0] < first[0]):
                 first = (left[0], clock, index, differing)
+                break
         result["compared"][clock] = compared
+        result.setdefault("aligned", {})[clock] = (len(rows), len(reference[clock]), len(netlist[clock]))
     if first is not None:
         time_ps, clock, index, differing = first
         cause = next((text for start, stop, text in windows if start <= time_ps <= stop), None)
@@ -456,11 +482,8 @@ def compare_traces(reference, netlist, apb_period_ps, core_period_ps):
         else:
             result["mismatches"].append(f"{'core' if clock == 'C' else 'APB'} cycle {index} at {time_ps / 1000:.3f} ns:"
                                         f" {', '.join(differing)} differ from the RTL outside any crossing")
-    # Every later difference before the parting cycle is judged from the
-    # divergence on, like the cycles after the parting one.
     if parting is not None:
-        time_ps, clock, index = parting
-        cause = next((text for start, stop, text in windows if start <= time_ps <= stop), "none found")
+        cause = next((text for start, stop, text in windows if start <= parting[0] <= stop), "none found")
         result["parting_cause"] = cause
     return result
 
@@ -469,7 +492,7 @@ def flag_changes(lines):
     """Values that the BIST flags take in turn after the first reset
     release, without their times."""
     changes, last, started = [], None, False
-    for _, values, results in lines["C"]:
+    for _, values, results, _ in lines["C"]:
         started = started or port(values, INPUT_SPANS, "core_rst_n") == "1"
         flags = port(results, OUTPUT_SPANS, "mbist_done") + port(results, OUTPUT_SPANS, "mbist_fail")
         if started and flags != last:
@@ -605,6 +628,19 @@ def netlist_run(args, corner, delays, classes, test, folder, netlist_top, tester
             "sdf_line": next((line for line in text.splitlines() if line.startswith("[sdf]")), None)}
 
 
+SDF_CELLS = re.compile(r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)")
+
+
+def annotated(line):
+    """Every cell of the SDF matched, no parse error and no wire left
+    unresolved."""
+    if line is None:
+        return False
+    match = SDF_CELLS.search(line)
+    return (match is not None and match.group(1) == match.group(2) and match.group(3) == "0"
+            and match.group(4) == "0" and "parse errors 0" in line and " 0 unresolved" in line)
+
+
 def judge_reports(args, run, classes, classes_note, folder):
     """Port monitors, SRAM pins and classed timing checks of a run."""
     faults, summary = [], {}
@@ -675,7 +711,7 @@ def judge_bench(args, corner, test, rtl, run, classes, classes_note, folder):
         faults += [f"  {error}" for error in run["errors"][:6]]
     if rtl["verdict"] != "BENCH PASS":
         faults.append(f"RTL bench verdict {rtl['verdict']} (exit {rtl['status']})")
-    if run["sdf_line"] is None or "parse errors 0" not in run["sdf_line"] or " 0 not found" not in run["sdf_line"]:
+    if not annotated(run["sdf_line"]):
         faults.append(f"SDF not annotated in full: {run['sdf_line']}")
 
     checked_faults, checked = judge_reports(args, run, classes, classes_note, folder)
@@ -831,7 +867,7 @@ def judge_scan(args, corner, kind, zero, run, classes, classes_note, folder):
                       f"lines" + (f", first: {differing[0][1]} against {differing[0][0]}" if differing else
                                   f" ({len(run['results'])} lines against {len(reference)})"))
     summary["results"] = len(run["results"])
-    if run["sdf_line"] is None or "parse errors 0" not in run["sdf_line"] or " 0 not found" not in run["sdf_line"]:
+    if not annotated(run["sdf_line"]):
         faults.append(f"SDF not annotated in full: {run['sdf_line']}")
     checked_faults, checked = judge_reports(args, run, classes, classes_note, folder)
     summary.update(checked)

@@ -65,9 +65,12 @@ module gls_input_window #(
             end
         end
 
+    bit started = 1'b0;
+
     always @(posedge reference)
         if (active) begin
             real length;
+            started = 1'b1;
             length = window > 0.0 ? window : budget;
             open++;
             fork
@@ -82,7 +85,7 @@ module gls_input_window #(
     assign netlist = is_open ? 'x : bench;
 
     always @(bench)
-        if (!is_open && active && $realtime > 0.0) begin
+        if (!is_open && active && started) begin
             if (late == 0) first_late = $realtime;
             late++;
         end
@@ -240,6 +243,8 @@ module urial_eq (
     logic apb_reference  = 1'b0;
     real  core_due = 0.0;
     real  apb_due  = 0.0;
+    real  core_bench_edge = -1.0;
+    real  apb_bench_edge  = -1.0;
 
     always @(core_clk) begin
         real delay;
@@ -249,6 +254,7 @@ module urial_eq (
         core_due = $realtime + delay;
         core_pin <= #(delay) core_clk;
         core_reference <= #(delay + core_arrival) core_clk;
+        if (core_clk === 1'b1) core_bench_edge <= #(delay + core_arrival - 0.001) $realtime;
     end
 
     always @(apb_clk) begin
@@ -259,6 +265,7 @@ module urial_eq (
         apb_due = $realtime + delay;
         apb_pin <= #(delay) apb_clk;
         apb_reference <= #(delay + apb_arrival) apb_clk;
+        if (apb_clk === 1'b1) apb_bench_edge <= #(delay + apb_arrival - 0.001) $realtime;
     end
 
     // ----------------------------------------------------------------------
@@ -437,7 +444,8 @@ module urial_eq (
     // ----------------------------------------------------------------------
     // Port trace
     // ----------------------------------------------------------------------
-    gls_port_trace u_trace (.core_reference(core_reference), .apb_reference(apb_reference), .*);
+    gls_port_trace u_trace (.core_reference(core_reference), .apb_reference(apb_reference),
+                            .core_bench(core_bench_edge), .apb_bench(apb_bench_edge), .*);
 
     // ----------------------------------------------------------------------
     // BIST entry

@@ -7,6 +7,8 @@
 module gls_port_trace (
     input logic        core_reference,
     input logic        apb_reference,
+    input var real     core_bench,
+    input var real     apb_bench,
     input logic        core_rst_n,
     input logic        apb_rst_n,
     input logic        s_axis_tvalid,
@@ -66,27 +68,33 @@ module gls_port_trace (
     `define GLS_TRACE_OUTPUTS {s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tlast, m_axis_tdest, apb_prdata, \
                                apb_pready, apb_pslverr, mbist_done, mbist_fail, scan_out}
 
+    // Each line also gives the bench's edge that the reference edge stands
+    // for, so that runs whose reference edges lie apart can be aligned.
     clocking core_edge @(posedge core_reference);
         default input #1step;
+        input core_bench;
         input core_inputs = `GLS_TRACE_INPUTS;
         input core_outputs = `GLS_TRACE_OUTPUTS;
     endclocking
 
     clocking apb_edge @(posedge apb_reference);
         default input #1step;
+        input apb_bench;
         input apb_inputs = `GLS_TRACE_INPUTS;
         input apb_outputs = `GLS_TRACE_OUTPUTS;
     endclocking
 
     always @(core_edge)
         if (handle != 0)
-            $fdisplay(handle, "%0d C %b %b", longint'($realtime * 1000.0), core_edge.core_inputs,
-                      core_edge.core_outputs);
+            $fdisplay(handle, "%0d C %0d %b %b", longint'($realtime * 1000.0),
+                      core_edge.core_bench < 0.0 ? longint'($realtime * 1000.0) : longint'(core_edge.core_bench * 1000.0),
+                      core_edge.core_inputs, core_edge.core_outputs);
 
     always @(apb_edge)
         if (handle != 0)
-            $fdisplay(handle, "%0d A %b %b", longint'($realtime * 1000.0), apb_edge.apb_inputs,
-                      apb_edge.apb_outputs);
+            $fdisplay(handle, "%0d A %0d %b %b", longint'($realtime * 1000.0),
+                      apb_edge.apb_bench < 0.0 ? longint'($realtime * 1000.0) : longint'(apb_edge.apb_bench * 1000.0),
+                      apb_edge.apb_inputs, apb_edge.apb_outputs);
 
     final
         if (handle != 0) begin
