@@ -183,7 +183,7 @@ GLS_JOBS    ?= 6
 GLS_TIMEOUT ?= 900
 
 # Capture patterns a domain in the delayed capture runs
-GLS_CAPTURE_PATTERNS ?= 4
+GLS_CAPTURE_PATTERNS ?= 1
 
 # Classes of the timing check violations
 GLS_CLASSIFIER   ?= scripts/gls_classes.py

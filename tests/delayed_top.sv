@@ -147,7 +147,8 @@ module gls_output_check #(
 
     always @(in_reset) if (in_reset) exempt = 1'b1;
 
-    // Unknown control outputs after the first reset release
+    // Unknown control outputs after the first reset release, outside test
+    // mode, in which they carry the chains' contents
     if (CONTROL) begin : known
         always @(value or known_from)
             if (known_from && $isunknown(value)) begin
@@ -246,6 +247,11 @@ module urial_eq (
     real  core_bench_edge = -1.0;
     real  apb_bench_edge  = -1.0;
 
+    // The bench edge that a reference edge stands for is the last one
+    // before it, whether or not the delay wrapped past a period.
+    always @(posedge core_clk) core_bench_edge = $realtime;
+    always @(posedge apb_clk) apb_bench_edge = $realtime;
+
     always @(core_clk) begin
         real delay;
         delay = test_mode === 1'b1 ? core_test_delay : core_delay;
@@ -254,7 +260,7 @@ module urial_eq (
         core_due = $realtime + delay;
         core_pin <= #(delay) core_clk;
         core_reference <= #(delay + core_arrival) core_clk;
-        if (core_clk === 1'b1) core_bench_edge <= #(delay + core_arrival - 0.001) $realtime;
+
     end
 
     always @(apb_clk) begin
@@ -265,7 +271,7 @@ module urial_eq (
         apb_due = $realtime + delay;
         apb_pin <= #(delay) apb_clk;
         apb_reference <= #(delay + apb_arrival) apb_clk;
-        if (apb_clk === 1'b1) apb_bench_edge <= #(delay + apb_arrival - 0.001) $realtime;
+
     end
 
     // ----------------------------------------------------------------------
@@ -404,7 +410,9 @@ module urial_eq (
             join_none
         end
 
-    assign released = core_once && apb_once;
+    assign released = core_once && apb_once && test_mode !== 1'b1;
+
+    always @(test_mode) gls_sram_report::testing = test_mode === 1'b1;
 
     // ----------------------------------------------------------------------
     // Output budgets
@@ -457,7 +465,7 @@ module urial_eq (
     always @(posedge core_reference) core_edge_time = $realtime;
 
     always @(posedge u_netlist.\u_mbist.func_hold )
-        gls_report::write($sformatf("entry %0d %0d", longint'(core_edge_time * 1000.0), longint'($realtime * 1000.0)));
+        if (test_mode === 1'b0) gls_report::write($sformatf("entry %0d %0d", longint'(core_edge_time * 1000.0), longint'($realtime * 1000.0)));
 
     final begin
         gls_report::write($sformatf("resets core %0d apb %0d", core_falls, apb_falls));

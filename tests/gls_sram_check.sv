@@ -11,6 +11,7 @@ package gls_sram_report;
 
     int handle   = 0;
     bit opened   = 1'b0;
+    bit testing  = 1'b0;
     int breaches = 0;
     int edges    = 0;
 
@@ -119,7 +120,8 @@ module gls_sram_check #(
                 margin = $realtime - changed[pin] - window;
                 if (margin < 0.0) report(pin, "setup", window, margin);
             end
-            if ($isunknown(pins[pin]) && $realtime > 0.0) report(pin, "unknown", 0.0, 0.0);
+            if ($isunknown(pins[pin]) && $realtime > 0.0 && !gls_sram_report::testing)
+                report(pin, "unknown", 0.0, 0.0);
             edge_time[pin] = $realtime;
         end
     endtask
