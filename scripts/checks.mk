@@ -182,8 +182,10 @@ GLS_TESTS   ?=
 GLS_JOBS    ?= 6
 GLS_TIMEOUT ?= 900
 
-# Capture patterns a domain in the delayed capture runs
+# Capture patterns a domain in the delayed capture runs; 0 in GLS_SCAN
+# leaves the shift and capture runs out
 GLS_CAPTURE_PATTERNS ?= 1
+GLS_SCAN             ?= 1
 
 # Classes of the timing check violations
 GLS_CLASSIFIER   ?= scripts/gls_classes.py
@@ -206,7 +208,7 @@ gls: $(GLS_SPEF_RULES)
 	    --channel-slow-spef $(GLS_CHANNEL_SLOW_SPEF) --channel-fast-spef $(GLS_CHANNEL_FAST_SPEF) \
 	    --sdc constraints/urial_eq.sdc --design designs/urial_eq.json --bench tb/urial_eq_tb.sv --tests tests \
 	    --scan-bench tests/scan_shift_tb.sv --capture-bench tests/scan_capture_tb.sv \
-	    --capture-patterns $(GLS_CAPTURE_PATTERNS) \
+	    --capture-patterns $(GLS_CAPTURE_PATTERNS) $(if $(filter 0,$(GLS_SCAN)),--no-scan) \
 	    --classifier $(GLS_CLASSIFIER) --crossing-config signoff/urial_eq.toml --contained-list $(GLS_CONTAINED) \
 	    --clear-log-module $(GLS_CLEAR_LOG) --sync-log-module $(GLS_SYNC_LOG) \
 	    $(if $(GLS_CROSSINGS),--crossings $(GLS_CROSSINGS)) $(foreach corner,$(GLS_CORNERS),--corner $(corner)) \

@@ -44,6 +44,10 @@ OUTPUTS = (("s_axis_tready", 1), ("m_axis_tvalid", 1), ("m_axis_tdata", 64), ("m
 COMPARED = {"C": ("s_axis_tready", "m_axis_tvalid", "m_axis_tdata", "m_axis_tlast", "m_axis_tdest", "mbist_done",
                   "mbist_fail"),
             "A": ("apb_prdata", "apb_pready", "apb_pslverr")}
+
+# A payload is compared only in the cycles in which the RTL qualifies it
+QUALIFIER = {"m_axis_tdata": "m_axis_tvalid", "m_axis_tlast": "m_axis_tvalid", "m_axis_tdest": "m_axis_tvalid",
+             "apb_prdata": "apb_pready"}
 BENCH_TESTS = ("workload", "one_channel", "idle", "latency", "backpressure", "registers", "resets", "bist",
                "whole_segments", "vectors", "random", "range")
 
@@ -535,7 +539,8 @@ def compare_traces(reference, netlist, apb_period_ps, core_period_ps):
                 continue
             compared += 1
             differing = [name for name in COMPARED[clock]
-                         if port(left[2], OUTPUT_SPANS, name) != port(right[2], OUTPUT_SPANS, name)]
+                         if port(left[2], OUTPUT_SPANS, name) != port(right[2], OUTPUT_SPANS, name)
+                         and (name not in QUALIFIER or port(left[2], OUTPUT_SPANS, QUALIFIER[name]) == "1")]
             if differing and (first is None or left[0] < first[0]):
                 first = (left[0], clock, index, differing)
                 break

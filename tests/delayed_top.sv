@@ -205,9 +205,16 @@ module urial_eq (
     // Settings
     // ----------------------------------------------------------------------
     // The registers see each edge at the mean clock arrival after the pin.
-    // Each clock pin is delayed so that this arrival falls a fixed shift
-    // after the bench's edge, in functional mode and at the tester clock
-    // alike, and every budget counts from there (the reference edge).
+    // Each clock pin is delayed so that this arrival, the reference edge,
+    // falls a fixed shift after the bench's edge, and every budget counts
+    // from there. The runner sets 1.25 ns in functional mode: the bench
+    // drives at the falling edge and reads the stream at three quarters of
+    // the core period, so the shift must exceed 3.125 - 2.9 = 0.225 ns for
+    // the stream inputs to be known when their window closes, and 10 - 9 = 1 ns
+    // on the APB side, and stay within 4.6875 - 3.35 = 1.3375 ns for
+    // s_axis_tready to settle before the bench reads it. At the 50 ns tester
+    // clock it sets 10 ns, so that scan_in and scan_en, driven at the falling
+    // edge, are known when their 20 ns windows close.
     real core_delay      = 0.0;
     real apb_delay       = 0.0;
     real core_test_delay = 0.0;

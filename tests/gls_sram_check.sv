@@ -34,7 +34,8 @@ endpackage
 // edge, so a late fall of A_MEN is never seen. Here every pin is checked
 // at every rising clock edge against the windows of the corner, whatever
 // the enables are. A_BIST_EN has no window in the Liberty and takes the
-// widest enable window of its macro.
+// widest enable window of its macro. A pin unknown at an edge counts
+// outside test mode, since scan shift carries unknown chain contents.
 module gls_sram_check #(
     parameter string MASTER = ""
 ) (
