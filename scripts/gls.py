@@ -369,12 +369,13 @@ SRAM_LINE = re.compile(r"^sram (\d+) (\S+(?: \S+)*?) (A_\w+) (setup|hold|unknown
                        r"margin (-?\d+)$")
 DOUT_LINE = re.compile(r"^dout (\d+) (\S+) read (\d+) ps$")
 CHECKER_LINE = re.compile(r"^checker (.+)$")
+MARGIN_LINE = re.compile(r"^margin (\S+) (A_\w+) setup (-?\d+) hold (-?\d+)$")
 
 
 def read_sram(path):
     if not os.path.isfile(path):
         raise CheckError(f"SRAM pin report {path} was not written")
-    result = {"breaches": [], "dout": [], "checkers": 0}
+    result = {"breaches": [], "dout": [], "checkers": 0, "margins": []}
     for number, line in enumerate(open(path), 1):
         line = line.strip()
         if not line:
@@ -386,6 +387,9 @@ def read_sram(path):
             result["dout"].append((match.group(2), int(match.group(3))))
         elif CHECKER_LINE.match(line):
             result["checkers"] += 1
+        elif MARGIN_LINE.match(line):
+            match = MARGIN_LINE.match(line)
+            result["margins"].append((match.group(1), match.group(2), int(match.group(3)), int(match.group(4))))
         else:
             raise CheckError(f"{path} line {number} not understood")
     if result["checkers"] != 14:
@@ -847,6 +851,11 @@ def judge_reports(args, run, classes, classes_note, folder):
         sram = read_sram(run["files"]["sram.txt"])
         summary["sram_breaches"] = len(sram["breaches"])
         summary["dout"] = sram["dout"]
+        known = [item for item in sram["margins"] if abs(item[2]) < 10 ** 8 and abs(item[3]) < 10 ** 8]
+        if known:
+            setup = min(known, key=lambda item: item[2])
+            hold = min(known, key=lambda item: item[3])
+            summary["sram_margins"] = {"setup": setup, "hold": hold}
         faults += [f"SRAM: {line}" for line in sram["breaches"][:12]]
         if len(sram["breaches"]) > 12:
             faults.append(f"SRAM: {len(sram['breaches']) - 12} more breaches")
@@ -1111,6 +1120,10 @@ def run_lines(summary):
         lines.append(f"  output transfers by channel, netlist of RTL: {'; '.join(parts)}")
     if "breaches" in summary:
         lines.append(f"  port budget breaches {summary['breaches']}, SRAM pin breaches {summary.get('sram_breaches')}")
+    if "sram_margins" in summary:
+        setup, hold = summary["sram_margins"]["setup"], summary["sram_margins"]["hold"]
+        lines.append(f"  least SRAM pin margins: setup {setup[2]} ps ({setup[0]} {setup[1]}), hold {hold[3]} ps "
+                     f"({hold[0]} {hold[1]})")
     if summary.get("late_inputs"):
         lines.append("  bench changes outside the input windows: " + ", ".join(
             f"{name} {count} from {first / 1000:.3f} ns" for name, (count, first) in

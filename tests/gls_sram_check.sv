@@ -61,6 +61,8 @@ module gls_sram_check #(
     real  changed    [PINS];
     bit   rose       [PINS];
     real  edge_time  [PINS];
+    real  setup_worst [PINS];
+    real  hold_worst  [PINS];
     logic pins       [PINS];
     logic last_pins  [PINS];
 
@@ -76,6 +78,8 @@ module gls_sram_check #(
             hold_fall[pin]  = gls_sram_windows::limit(MASTER, NAMES[pin], 0, 0);
             changed[pin]    = -1.0;
             edge_time[pin]  = -1.0;
+            setup_worst[pin] = 1.0e6;
+            hold_worst[pin]  = 1.0e6;
         end
         gls_sram_report::write($sformatf("checker %s %s MEN setup %0.4f %0.4f hold %0.4f %0.4f", where, MASTER,
                                          setup_rise[0], setup_fall[0], hold_rise[0], hold_fall[0]));
@@ -105,6 +109,7 @@ module gls_sram_check #(
                     real window, margin;
                     window = rose[pin] ? hold_rise[pin] : hold_fall[pin];
                     margin = now - edge_time[pin] - window;
+                    if (margin < hold_worst[pin]) hold_worst[pin] = margin;
                     if (margin < 0.0) report(pin, "hold", window, margin);
                 end
             end
@@ -119,6 +124,7 @@ module gls_sram_check #(
                 real window, margin;
                 window = rose[pin] ? setup_rise[pin] : setup_fall[pin];
                 margin = $realtime - changed[pin] - window;
+                if (margin < setup_worst[pin]) setup_worst[pin] = margin;
                 if (margin < 0.0) report(pin, "setup", window, margin);
             end
             if ($isunknown(pins[pin]) && $realtime > 0.0 && !gls_sram_report::testing)
@@ -133,6 +139,14 @@ module gls_sram_check #(
     end
 
     always @(posedge A_BIST_CLK) clock_edge(3, 5);
+
+    // Least margins of the run, for the record
+    final
+        for (int pin = 0; pin < PINS; pin++)
+            if (setup_worst[pin] < 1.0e6 || hold_worst[pin] < 1.0e6)
+                gls_sram_report::write($sformatf("margin %s %s setup %0d hold %0d", where, NAMES[pin],
+                                                 longint'(setup_worst[pin] * 1000.0),
+                                                 longint'(hold_worst[pin] * 1000.0)));
 
 endmodule
 
