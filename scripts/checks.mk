@@ -199,6 +199,9 @@ GLS_SYNC_LOG     ?= tests/gls_sync_log.sv
 GLS_WIDEN ?=
 GLS_SDF   ?=
 
+# Set to 1 to judge the runs of an earlier set again without simulating
+GLS_REJUDGE ?=
+
 # Both corners' delays are written side by side, three threads each
 GLS_ROUTER ?= $(PNR) -threads 3 -no_splash -exit
 
@@ -213,7 +216,7 @@ gls: $(GLS_SPEF_RULES)
 	    --clear-log-module $(GLS_CLEAR_LOG) --sync-log-module $(GLS_SYNC_LOG) \
 	    $(if $(GLS_CROSSINGS),--crossings $(GLS_CROSSINGS)) $(foreach corner,$(GLS_CORNERS),--corner $(corner)) \
 	    $(foreach test,$(GLS_TESTS),--test $(test)) $(foreach sdf,$(GLS_SDF),--sdf $(sdf)) \
-	    $(if $(GLS_WIDEN),--widen $(GLS_WIDEN)) --jobs $(GLS_JOBS) --timeout $(GLS_TIMEOUT) --out $(CHECK_BUILD)/gls
+	    $(if $(GLS_WIDEN),--widen $(GLS_WIDEN)) $(if $(GLS_REJUDGE),--rejudge) --jobs $(GLS_JOBS) --timeout $(GLS_TIMEOUT) --out $(CHECK_BUILD)/gls
 
 # ==========================================================================
 # Power ratios

@@ -196,6 +196,21 @@ def write_delays(args, corner, folder):
                         for master, table in windows.items()}}
 
 
+def stored_delays(args, corner, folder):
+    """The delays of a corner as an earlier set wrote them."""
+    means = os.path.join(folder, "clock_means.txt")
+    sdf = os.path.join(folder, f"urial_eq_{corner}.sdf")
+    if not os.path.isfile(means) or not os.path.isfile(sdf):
+        raise CheckError(f"{corner}: no SDF or clock means in {folder} to judge again")
+    arrivals = {}
+    for line in open(means):
+        words = line.split()
+        arrivals[words[0]] = float(words[3] if corner == "slow" else words[2])
+    added = sum(1 for line in open(sdf) if "(IOPATH A_BIST_CLK A_DOUT" in line)
+    return {"sdf": sdf, "arrivals": arrivals, "bist_paths": added, "srams": 14,
+            "package": os.path.join(folder, "gls_sram_windows.sv"), "reads": os.path.join(folder, "gls_sram_reads.sv")}
+
+
 def clock_words(arrivals, period, apb_period, tester_period, tester_shift):
     core = (SHIFT - arrivals["core_clk"]) % period
     apb = (SHIFT - arrivals["apb_clk"]) % apb_period
@@ -1085,6 +1100,54 @@ def judge_scan(args, corner, kind, zero, run, classes, classes_note, folder):
 
 
 # --------------------------------------------------------------------------
+# Runs read back from an earlier set
+# --------------------------------------------------------------------------
+
+def stored_run(folder, scope, kind):
+    """A run's record rebuilt from the files it left, for judging again
+    without simulating."""
+    files = {name: os.path.join(folder, name) for name in ("gls_report.txt", "sram.txt", "netlist.trace",
+                                                           "tchk.txt", "clear.log", "sync.log", "netlist.sync")}
+    log = os.path.join(folder, "netlist.log")
+    text = open(log, errors="replace").read() if os.path.isfile(log) else ""
+    run = {"status": 0 if text else None, "seconds": 0.0, "files": files, "scope": scope,
+           "sdf_line": next((line for line in text.splitlines() if line.startswith("[sdf]")), None),
+           "passes": 2 if os.path.isfile(os.path.join(folder, "gls_clear_watch.sv")) else 1}
+    if kind == "bench":
+        run["verdict"] = bench_verdict(text)
+        run["errors"] = [line for line in text.splitlines() if line.startswith("ERROR ")]
+    else:
+        pattern = r"^SCAN (PASS|FAIL.*)$" if kind == "shift" else r"^CAPTURE (PASS|FAIL.*)$"
+        verdict = re.search(pattern, text, re.M)
+        run["verdict"] = verdict.group(0) if verdict else None
+        run["results"] = SCAN_RESULT.findall(text)
+        run["errors"] = [line for line in text.splitlines() if "FAIL" in line][:6]
+    return run
+
+
+def stored_rtl(folder):
+    log = os.path.join(folder, "rtl.log")
+    text = open(log, errors="replace").read() if os.path.isfile(log) else ""
+    return {"status": 0 if text else None, "verdict": bench_verdict(text), "seconds": 0.0,
+            "trace": os.path.join(folder, "rtl.trace"), "sync": os.path.join(folder, "rtl.sync"),
+            "errors": [line for line in text.splitlines() if line.startswith("ERROR ")]}
+
+
+def judged_again(args, classes, run, folder):
+    """Classes of a stored run, from the classifier as it stands."""
+    if classes is None or run["status"] is None or not os.path.isfile(run["files"]["tchk.txt"]):
+        return run
+    entries = []
+    try:
+        entries = read_monitor(run["files"]["gls_report.txt"])["entries"]
+    except CheckError:
+        pass
+    run["classes"], run["classes_problem"] = classify(args, classes, folder, run["files"]["tchk.txt"], entries,
+                                                      round(1000 * args.period), run["scope"])
+    return run
+
+
+# --------------------------------------------------------------------------
 # Summary
 # --------------------------------------------------------------------------
 
@@ -1183,6 +1246,8 @@ def main():
     parser.add_argument("--seed", type=int)
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--timeout", type=int, default=900, help="seconds a simulation may take")
+    parser.add_argument("--rejudge", action="store_true",
+                        help="judge the runs left in --out again, without writing delays or simulating")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -1210,9 +1275,9 @@ def main():
     # Delays of both corners side by side
     given = dict(pair.split("=", 1) for pair in args.sdf)
     delays = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        futures = {corner: pool.submit(write_delays, args, corner, os.path.join(args.out, corner))
-                   for corner in corners}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=1 if args.rejudge else 2) as pool:
+        futures = {corner: pool.submit(stored_delays if args.rejudge else write_delays, args, corner,
+                                       os.path.join(args.out, corner)) for corner in corners}
         for corner, future in futures.items():
             delays[corner] = future.result()
             if corner in given:
@@ -1231,35 +1296,48 @@ def main():
     results = {}
     zero = os.path.join(args.out, "scan_zero")
     kinds = [] if args.no_scan else ["shift", "capture"]
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        zero_future = pool.submit(zero_delay_scan, args, zero) if kinds else None
-        rtl_futures = {test: pool.submit(rtl_run, args, test, os.path.join(args.out, "rtl", test), sync_traces)
-                       for test in tests}
-        net_futures = {}
-        for test in tests:
-            for corner in corners:
+    if args.rejudge:
+        rtl = {test: stored_rtl(os.path.join(args.out, "rtl", test)) for test in tests}
+        for corner in corners:
+            for test in tests:
                 folder = os.path.join(args.out, corner, test)
-                launch = (lambda watch, corner=corner, test=test, folder=folder:
-                          netlist_run(args, corner, delays[corner], classes, test, folder, netlist_top,
-                                      tester_period, sync_traces, watch))
-                net_futures[(corner, test)] = pool.submit(classed_run, args, classes, folder, launch)
-        scan_futures = {}
-        if zero_future:
-            zero_results = zero_future.result()
+                results[(corner, test)] = judged_again(args, classes, stored_run(folder, "urial_eq_tb.dut.u_netlist",
+                                                                                 "bench"), folder)
             for kind in kinds:
-                if zero_results[kind]["status"] != 0:
-                    faults.append(f"zero-delay {kind} check failed: {zero_results[kind]['last']}")
-            for kind in kinds:
+                folder = os.path.join(args.out, corner, f"scan_{kind}")
+                bench_top = {"shift": "scan_shift_tb", "capture": "scan_capture_tb"}[kind]
+                results[(corner, kind)] = judged_again(args, classes, stored_run(folder, f"{bench_top}.dut.u_netlist",
+                                                                                 kind), folder)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        if not args.rejudge:
+            zero_future = pool.submit(zero_delay_scan, args, zero) if kinds else None
+            rtl_futures = {test: pool.submit(rtl_run, args, test, os.path.join(args.out, "rtl", test), sync_traces)
+                           for test in tests}
+            net_futures = {}
+            for test in tests:
                 for corner in corners:
-                    folder = os.path.join(args.out, corner, f"scan_{kind}")
-                    launch = (lambda watch, corner=corner, kind=kind, folder=folder:
-                              scan_run(args, corner, delays[corner], classes, kind, zero, folder, netlist_top, watch))
-                    scan_futures[(corner, kind)] = pool.submit(classed_run, args, classes, folder, launch)
-        rtl = {test: future.result() for test, future in rtl_futures.items()}
-        for (corner, test), future in net_futures.items():
-            results[(corner, test)] = future.result()
-        for key, future in scan_futures.items():
-            results[key] = future.result()
+                    folder = os.path.join(args.out, corner, test)
+                    launch = (lambda watch, corner=corner, test=test, folder=folder:
+                              netlist_run(args, corner, delays[corner], classes, test, folder, netlist_top,
+                                          tester_period, sync_traces, watch))
+                    net_futures[(corner, test)] = pool.submit(classed_run, args, classes, folder, launch)
+            scan_futures = {}
+            if zero_future:
+                zero_results = zero_future.result()
+                for kind in kinds:
+                    if zero_results[kind]["status"] != 0:
+                        faults.append(f"zero-delay {kind} check failed: {zero_results[kind]['last']}")
+                for kind in kinds:
+                    for corner in corners:
+                        folder = os.path.join(args.out, corner, f"scan_{kind}")
+                        launch = (lambda watch, corner=corner, kind=kind, folder=folder:
+                                  scan_run(args, corner, delays[corner], classes, kind, zero, folder, netlist_top, watch))
+                        scan_futures[(corner, kind)] = pool.submit(classed_run, args, classes, folder, launch)
+            rtl = {test: future.result() for test, future in rtl_futures.items()}
+            for (corner, test), future in net_futures.items():
+                results[(corner, test)] = future.result()
+            for key, future in scan_futures.items():
+                results[key] = future.result()
 
     summaries = []
     for test in tests:
