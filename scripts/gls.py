@@ -271,10 +271,11 @@ def bench_cycle(lines, clock, time_ps):
 
 
 def moved_synchronizer(reference, netlist, rtl_sync, net_sync, before_ps):
-    """First synchronizer stage whose changes before a time fall at other
-    bench edges in the netlist run than in the RTL run. Changes before both
-    resets are first released are left out, since the netlist's stages
-    leave their unknown start at other times than the RTL's."""
+    """Synchronizer stage whose change last before a time fell at another
+    bench edge in the netlist run than in the RTL run. Only the edges are
+    compared, not the values, since synthesis may keep a stage inverted.
+    Changes before both resets are first released, and changes to an
+    unknown value, are left out."""
     found = None
     start = next((line[3] for line in reference["C"] if port(line[1], INPUT_SPANS, "core_rst_n") == "1"
                   and port(line[1], INPUT_SPANS, "apb_rst_n") == "1"), None)
@@ -283,17 +284,16 @@ def moved_synchronizer(reference, netlist, rtl_sync, net_sync, before_ps):
     for name in sorted(set(rtl_sync) | set(net_sync)):
         clock = "A" if any(word in name for word in ("u_ack_sync", "u_busy_sync", "u_active_sync",
                                                       "u_apb_reset_sync")) else "C"
-        left = [(bench_cycle(reference, clock, time), value) for time, value in rtl_sync.get(name, [])
-                if time <= before_ps]
-        right = [(bench_cycle(netlist, clock, time), value) for time, value in net_sync.get(name, [])]
-        left = [item for item in left if item[0] is not None and item[0] >= start]
-        right = [item for item in right if item[0] is not None and item[0] >= start]
-        for index, item in enumerate(left):
-            if index >= len(right) or right[index] != item:
-                other = right[index] if index < len(right) else (None, None)
-                if found is None or item[0] < found[1]:
-                    found = (name, item[0], other[0], item[1], other[1])
-                break
+        left = [bench_cycle(reference, clock, time) for time, value in rtl_sync.get(name, [])
+                if time <= before_ps and value in ("0", "1")]
+        right = [bench_cycle(netlist, clock, time) for time, value in net_sync.get(name, []) if value in ("0", "1")]
+        left = [cycle for cycle in left if cycle is not None and cycle >= start]
+        right = [cycle for cycle in right if cycle is not None and cycle >= start]
+        for index, cycle in enumerate(left):
+            if index >= len(right) or right[index] != cycle:
+                other = right[index] if index < len(right) else None
+                if found is None or cycle > found[1]:
+                    found = (name, cycle, other)
     return found
 
 
@@ -942,9 +942,9 @@ def judge_bench(args, corner, test, rtl, run, classes, classes_note, folder):
             if item:
                 moved = moved_synchronizer(reference, netlist, rtl_sync, net_sync, item["time_ps"])
                 summary[f"{key}_synchronizer"] = (
-                    f"{moved[0]} took {moved[3]} at the bench edge of {moved[1] / 1000:.3f} ns in the RTL, "
-                    + (f"{moved[4]} at {moved[2] / 1000:.3f} ns in the netlist" if moved[2] is not None
-                       else "no more changes in the netlist")
+                    f"{moved[0]} changed at the bench edge of {moved[1] / 1000:.3f} ns in the RTL, "
+                    + (f"at {moved[2] / 1000:.3f} ns in the netlist" if moved[2] is not None
+                       else "not again in the netlist")
                     if moved else "no synchronizer moved before it")
         summary["cycles"] = {"rtl": len(reference["C"]), "netlist": len(netlist["C"])}
         faults += comparison["mismatches"]
