@@ -1214,8 +1214,10 @@ def main():
     parser = argparse.ArgumentParser(
         description="The delayed set: every bench run at both corners on the final netlists with flat SDF "
                     "delays, with port budget, SRAM pin and RTL comparison checks and classed timing checks.",
-        epilog="Seen to fail with an input window widened past its budget, one SRAM enable moved into its window "
-               "and an SDF with one path scaled beyond the period; see the verification datasheet.")
+        epilog="Seen to fail on the bist run of release 3.0 with s_axis_tvalid's window widened to 6 ns at the fast "
+               "corner (--widen), and at the slow corner with SDFs from scripts/gls_damage.py that scale input137's "
+               "path by 80 (beyond the period), add 2.6 ns on the wire into u_chan0's FIR SRAM A_MEN (into its "
+               "setup window) or scale m_axis_tvalid's output buffer output259 by 12 (past its budget).")
     parser.add_argument("--router", required=True, help="command that runs a Tcl script")
     parser.add_argument("--top", required=True)
     parser.add_argument("--channel", required=True)
