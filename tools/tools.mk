@@ -147,4 +147,3 @@ export CHECK_SIM_DELAYS   = -sdf max:{scope}={file} -tchk_report {violations}
 export GLS_SIM_RUN    = $(SIM) sim --threads 1 -f {files} {tops} {args}
 export GLS_SIM_DELAYS = -sdf {member}:{scope}={file} -tchk_report {violations}
 export GLS_SIM_XGEN   = -tchk_xgen
-export GLS_SIM_STATUS = --status {file} --status-ended
