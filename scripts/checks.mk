@@ -164,7 +164,7 @@ gatesim-bist-entry: $(ENTRY_SPEF_RULES)
 
 # ==========================================================================
 # Functional clear at BIST entry
-# ==========================================================================
+# ===================================================================
 
 .PHONY: check-bist-clear
 
@@ -193,6 +193,61 @@ check-bist-clear: $(CLEAR_SPEF_RULES)
 	    --sdc constraints/urial_eq.sdc --hold $(CLEAR_HOLD) $(foreach stage,$(CLEAR_STAGES),--stage $(stage)) \
 	    $(foreach tree,$(CLEAR_TREES),--tree $(tree)) --contained $(CLEAR_CONTAINED) \
 	    --classifier $(CLEAR_CLASSIFIER) --out $(CHECK_BUILD)/bist_clear
+=======
+# Delayed set
+# ==========================================================================
+
+.PHONY: gls
+
+GLS_TOP_NETLIST       ?= $(TOP_FINAL_NETLIST)
+GLS_CHANNEL_NETLIST   ?= $(CHANNEL_FINAL_NETLIST)
+GLS_TOP_SLOW_SPEF     ?= $(TOP_SLOW_SPEF)
+GLS_TOP_FAST_SPEF     ?= $(TOP_FAST_SPEF)
+GLS_CHANNEL_SLOW_SPEF ?= $(CHANNEL_SLOW_SPEF)
+GLS_CHANNEL_FAST_SPEF ?= $(CHANNEL_FAST_SPEF)
+GLS_SPEF_RULES        ?= $(TIMING_SPEF_RULES)
+
+# Corners and bench runs, all by default
+GLS_CORNERS ?= slow fast
+GLS_TESTS   ?=
+GLS_JOBS    ?= 6
+GLS_TIMEOUT ?= 900
+
+# Capture patterns a domain in the delayed capture runs; 0 in GLS_SCAN
+# leaves the shift and capture runs out
+GLS_CAPTURE_PATTERNS ?= 1
+GLS_SCAN             ?= 1
+
+# Classes of the timing check violations
+GLS_CLASSIFIER   ?= scripts/gls_classes.py
+GLS_CROSSINGS    ?=
+GLS_CONTAINED    ?= tests/bist_entry_contained.txt
+GLS_CLEAR_LOG    ?= tests/gls_clear_log.sv
+GLS_SYNC_LOG     ?= tests/gls_sync_log.sv
+
+# Bad inputs: PORT=NS widens one input's window, CORNER=FILE takes an SDF
+# as it stands (see scripts/gls.py damage)
+GLS_WIDEN ?=
+GLS_SDF   ?=
+
+# Set to 1 to judge the runs of an earlier set again without simulating
+GLS_REJUDGE ?=
+
+# Both corners' delays are written side by side, three threads each
+GLS_ROUTER ?= $(PNR) -threads 3 -no_splash -exit
+
+gls: $(GLS_SPEF_RULES)
+	$(PYTHON) scripts/gls.py --router "$(GLS_ROUTER)" --top $(GLS_TOP_NETLIST) --channel $(GLS_CHANNEL_NETLIST) \
+	    --top-slow-spef $(GLS_TOP_SLOW_SPEF) --top-fast-spef $(GLS_TOP_FAST_SPEF) \
+	    --channel-slow-spef $(GLS_CHANNEL_SLOW_SPEF) --channel-fast-spef $(GLS_CHANNEL_FAST_SPEF) \
+	    --sdc constraints/urial_eq.sdc --design designs/urial_eq.json --bench tb/urial_eq_tb.sv --tests tests \
+	    --scan-bench tests/scan_shift_tb.sv --capture-bench tests/scan_capture_tb.sv \
+	    --capture-patterns $(GLS_CAPTURE_PATTERNS) $(if $(filter 0,$(GLS_SCAN)),--no-scan) \
+	    --classifier $(GLS_CLASSIFIER) --crossing-config signoff/urial_eq.toml --contained-list $(GLS_CONTAINED) \
+	    --clear-log-module $(GLS_CLEAR_LOG) --sync-log-module $(GLS_SYNC_LOG) \
+	    $(if $(GLS_CROSSINGS),--crossings $(GLS_CROSSINGS)) $(foreach corner,$(GLS_CORNERS),--corner $(corner)) \
+	    $(foreach test,$(GLS_TESTS),--test $(test)) $(foreach sdf,$(GLS_SDF),--sdf $(sdf)) \
+	    $(if $(GLS_WIDEN),--widen $(GLS_WIDEN)) $(if $(GLS_REJUDGE),--rejudge) --jobs $(GLS_JOBS) --timeout $(GLS_TIMEOUT) --out $(CHECK_BUILD)/gls
 
 # ==========================================================================
 # Power ratios
@@ -355,7 +410,7 @@ check-antenna-eq_channel: $(URIAL_ANTENNA_DECK) $(CHANNEL_ANTENNA_GDS)
 
 # The stricter antenna deck on the top's GDS comes last, since it takes
 # about a quarter of an hour.
-CHECK_SCRIPTS := check-scan check-capture check-xprop check-flat-timing check-bist-entry check-bist-clear gatesim-bist-entry \
+CHECK_SCRIPTS := check-scan check-capture check-xprop check-flat-timing check-bist-entry check-bist-clear gls \
                  check-power check-ir check-bist check-floorplan check-lead-eq_channel check-lead-urial_eq \
                  check-offgrid check-antenna-urial_eq check-antenna-eq_channel
 

@@ -139,3 +139,14 @@ export CHECK_SIM_DELAYS   = -sdf max:{scope}={file} -tchk_report {violations}
 
 # A violation drives the cell's notifier, so the flop turns unknown
 export CHECK_SIM_XGEN     = -tchk_xgen
+
+# ==========================================================================
+# Simulator in the delayed set
+# ==========================================================================
+
+# One thread a run, since the set runs several side by side. The delays
+# take the corner's member of each triple (min or max), and with the
+# notifiers toggled a violation makes its flop unknown, as in silicon.
+export GLS_SIM_RUN    = $(SIM) sim --threads 1 -f {files} {tops} {args}
+export GLS_SIM_DELAYS = -sdf {member}:{scope}={file} -tchk_report {violations}
+export GLS_SIM_XGEN   = -tchk_xgen
