@@ -164,7 +164,7 @@ gatesim-bist-entry: $(ENTRY_SPEF_RULES)
 
 # ==========================================================================
 # Functional clear at BIST entry
-# ===================================================================
+# ==========================================================================
 
 .PHONY: check-bist-clear
 
@@ -193,7 +193,8 @@ check-bist-clear: $(CLEAR_SPEF_RULES)
 	    --sdc constraints/urial_eq.sdc --hold $(CLEAR_HOLD) $(foreach stage,$(CLEAR_STAGES),--stage $(stage)) \
 	    $(foreach tree,$(CLEAR_TREES),--tree $(tree)) --contained $(CLEAR_CONTAINED) \
 	    --classifier $(CLEAR_CLASSIFIER) --out $(CHECK_BUILD)/bist_clear
-=======
+
+# ==========================================================================
 # Delayed set
 # ==========================================================================
 
@@ -206,6 +207,10 @@ GLS_TOP_FAST_SPEF     ?= $(TOP_FAST_SPEF)
 GLS_CHANNEL_SLOW_SPEF ?= $(CHANNEL_SLOW_SPEF)
 GLS_CHANNEL_FAST_SPEF ?= $(CHANNEL_FAST_SPEF)
 GLS_SPEF_RULES        ?= $(TIMING_SPEF_RULES)
+
+# RTL and testbench of the release simulated
+GLS_DESIGN ?= designs/urial_eq.json
+GLS_BENCH  ?= tb/urial_eq_tb.sv
 
 # Corners and bench runs, all by default
 GLS_CORNERS ?= slow fast
@@ -240,7 +245,7 @@ gls: $(GLS_SPEF_RULES)
 	$(PYTHON) scripts/gls.py --router "$(GLS_ROUTER)" --top $(GLS_TOP_NETLIST) --channel $(GLS_CHANNEL_NETLIST) \
 	    --top-slow-spef $(GLS_TOP_SLOW_SPEF) --top-fast-spef $(GLS_TOP_FAST_SPEF) \
 	    --channel-slow-spef $(GLS_CHANNEL_SLOW_SPEF) --channel-fast-spef $(GLS_CHANNEL_FAST_SPEF) \
-	    --sdc constraints/urial_eq.sdc --design designs/urial_eq.json --bench tb/urial_eq_tb.sv --tests tests \
+	    --sdc constraints/urial_eq.sdc --design $(GLS_DESIGN) --bench $(GLS_BENCH) --tests tests \
 	    --scan-bench tests/scan_shift_tb.sv --capture-bench tests/scan_capture_tb.sv \
 	    --capture-patterns $(GLS_CAPTURE_PATTERNS) $(if $(filter 0,$(GLS_SCAN)),--no-scan) \
 	    --classifier $(GLS_CLASSIFIER) --crossing-config signoff/urial_eq.toml --contained-list $(GLS_CONTAINED) \
