@@ -226,7 +226,7 @@ GLS_SCAN             ?= 1
 # Classes of the timing check violations
 GLS_CLASSIFIER   ?= scripts/gls_classes.py
 GLS_CROSSINGS    ?=
-GLS_CONTAINED    ?= tests/bist_entry_contained.txt
+GLS_CONTAINED    ?= tests/bist_entry_contained.txt tests/core_reset_contained.txt
 GLS_CLEAR_LOG    ?= tests/gls_clear_log.sv
 GLS_SYNC_LOG     ?= tests/gls_sync_log.sv
 
@@ -248,11 +248,17 @@ gls: $(GLS_SPEF_RULES)
 	    --sdc constraints/urial_eq.sdc --design $(GLS_DESIGN) --bench $(GLS_BENCH) --tests tests \
 	    --scan-bench tests/scan_shift_tb.sv --capture-bench tests/scan_capture_tb.sv \
 	    --capture-patterns $(GLS_CAPTURE_PATTERNS) $(if $(filter 0,$(GLS_SCAN)),--no-scan) \
-	    --classifier $(GLS_CLASSIFIER) --crossing-config signoff/urial_eq.toml --contained-list $(GLS_CONTAINED) \
+	    --classifier $(GLS_CLASSIFIER) --crossing-config signoff/urial_eq.toml $(foreach list,$(GLS_CONTAINED),--contained-list $(list)) \
 	    --clear-log-module $(GLS_CLEAR_LOG) --sync-log-module $(GLS_SYNC_LOG) \
 	    $(if $(GLS_CROSSINGS),--crossings $(GLS_CROSSINGS)) $(foreach corner,$(GLS_CORNERS),--corner $(corner)) \
 	    $(foreach test,$(GLS_TESTS),--test $(test)) $(foreach sdf,$(GLS_SDF),--sdf $(sdf)) \
 	    $(if $(GLS_WIDEN),--widen $(GLS_WIDEN)) $(if $(GLS_REJUDGE),--rejudge) --jobs $(GLS_JOBS) --timeout $(GLS_TIMEOUT) --out $(CHECK_BUILD)/gls
+
+# Contained checks at a core reset, written from the top's final netlist
+.PHONY: core-reset-contained
+
+core-reset-contained:
+	$(PYTHON) scripts/core_reset_contained.py --top $(GLS_TOP_NETLIST) --out tests/core_reset_contained.txt
 
 # ==========================================================================
 # Power ratios

@@ -355,7 +355,7 @@ def read_monitor(path):
     """Breaches and notes of the port monitors."""
     if not os.path.isfile(path):
         raise CheckError(f"monitor report {path} was not written")
-    result = {"breaches": [], "late": {}, "widened": [], "unknown": {}, "entries": [], "end": None}
+    result = {"breaches": [], "late": {}, "widened": [], "unknown": {}, "entries": [], "core_falls": [], "end": None}
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if not words:
@@ -369,6 +369,9 @@ def read_monitor(path):
             result["unknown"][words[1]] = int(words[2])
         elif kind == "entry":
             result["entries"].append(int(words[1]))
+        elif kind == "fall" and len(words) == 3 and words[2].isdigit():
+            if words[1] == "core":
+                result["core_falls"].append(int(words[2]))
         elif kind == "widened":
             result["widened"].append(line.strip())
         elif kind == "end":
@@ -701,6 +704,41 @@ def write_watch(path, rows, scope):
     return len(seen)
 
 
+def monitor_events(monitor):
+    """BIST entries and core reset falls, after which listed checks count as
+    contained."""
+    return ([("bist_entry", time_ps) for time_ps in monitor["entries"]]
+            + [("core_reset", time_ps) for time_ps in monitor["core_falls"]])
+
+
+def read_contained(path):
+    """Instances of the contained list by event, as the simulator names them."""
+    entries = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3:
+            raise CheckError(f"{path} line {number} not understood")
+        entries.setdefault(words[0], set()).add(words[1])
+    return entries
+
+
+def contained_breach(line, contained, events, period_ps):
+    """An SRAM pin breach at a listed SRAM inside its event's span. Every
+    SRAM breach is a design case, and one that the contained list names
+    stands as a listed weakness."""
+    match = SRAM_LINE.match(line)
+    if not match:
+        return False
+    time_ps, instance = int(match.group(1)), match.group(2)
+    for name, event in events:
+        span = 2 * period_ps + (10000 if name == "core_reset" else 0)
+        if instance in contained.get(name, ()) and event <= time_ps <= event + span:
+            return True
+    return False
+
+
 def classify(args, classes, folder, violations, events_ps, period_ps, scope):
     out = os.path.join(folder, "classes.json")
     if os.path.isfile(out):
@@ -709,8 +747,8 @@ def classify(args, classes, folder, violations, events_ps, period_ps, scope):
                "--clear-log", os.path.join(folder, "clear.log"), "--sync-log", os.path.join(folder, "sync.log"),
                "--crossings", classes["list"], "--contained", args.contained_list, "--period-ps", str(period_ps),
                "--scope", scope, "--out", out]
-    for time_ps in events_ps:
-        command += ["--event", f"bist_entry={time_ps}"]
+    for name, time_ps in events_ps:
+        command += ["--event", f"{name}={time_ps}"]
     done = subprocess.run(command, capture_output=True, text=True)
     with open(os.path.join(folder, "classes.log"), "w") as handle:
         handle.write(done.stdout + done.stderr)
@@ -813,7 +851,7 @@ def classed_run(args, classes, folder, launch):
         return run
     monitor_entries = []
     try:
-        monitor_entries = read_monitor(run["files"]["gls_report.txt"])["entries"]
+        monitor_entries = monitor_events(read_monitor(run["files"]["gls_report.txt"]))
     except CheckError:
         pass
     result, problem = classify(args, classes, folder, run["files"]["tchk.txt"], monitor_entries,
@@ -864,6 +902,12 @@ def judge_reports(args, run, classes, classes_note, folder):
     # SRAM pins
     try:
         sram = read_sram(run["files"]["sram.txt"])
+        events = monitor_events(monitor) if monitor else []
+        contained = read_contained(args.contained_list)
+        held = [line for line in sram["breaches"]
+                if contained_breach(line, contained, events, round(1000 * args.period))]
+        sram["breaches"] = [line for line in sram["breaches"] if line not in held]
+        summary["sram_contained"] = len(held)
         summary["sram_breaches"] = len(sram["breaches"])
         summary["dout"] = sram["dout"]
         known = [item for item in sram["margins"] if abs(item[2]) < 10 ** 8 and abs(item[3]) < 10 ** 8]
@@ -1139,7 +1183,7 @@ def judged_again(args, classes, run, folder):
         return run
     entries = []
     try:
-        entries = read_monitor(run["files"]["gls_report.txt"])["entries"]
+        entries = monitor_events(read_monitor(run["files"]["gls_report.txt"]))
     except CheckError:
         pass
     run["classes"], run["classes_problem"] = classify(args, classes, folder, run["files"]["tchk.txt"], entries,
@@ -1182,7 +1226,7 @@ def run_lines(summary):
                          + ("" if item["judged"] else " (inputs differ, not judged)"))
         lines.append(f"  output transfers by channel, netlist of RTL: {'; '.join(parts)}")
     if "breaches" in summary:
-        lines.append(f"  port budget breaches {summary['breaches']}, SRAM pin breaches {summary.get('sram_breaches')}")
+        lines.append(f"  port budget breaches {summary['breaches']}, SRAM pin breaches {summary.get('sram_breaches')} (contained {summary.get('sram_contained')})")
     if "sram_margins" in summary:
         setup, hold = summary["sram_margins"]["setup"], summary["sram_margins"]["hold"]
         lines.append(f"  least SRAM pin margins: setup {setup[2]} ps ({setup[0]} {setup[1]}), hold {hold[3]} ps "
@@ -1232,7 +1276,8 @@ def main():
     parser.add_argument("--classifier", required=True)
     parser.add_argument("--crossing-config", required=True, help="sign-off configuration with the crossings")
     parser.add_argument("--crossings", help="crossing list to use instead of the derived one")
-    parser.add_argument("--contained-list", required=True)
+    parser.add_argument("--contained-list", action="append", required=True,
+                        help="contained checks by event, given once for each list")
     parser.add_argument("--clear-log-module", required=True)
     parser.add_argument("--sync-log-module", required=True)
     parser.add_argument("--scan-bench", required=True)
@@ -1268,11 +1313,15 @@ def main():
         raise CheckError(f"inputs missing: {', '.join(missing)}")
     faults = []
     contained_note = None
-    if not os.path.isfile(args.contained_list):
-        contained_note = f"no contained list at {args.contained_list}, so no violation is taken as contained"
-        empty = os.path.join(args.out, "contained_none.txt")
-        open(empty, "w").close()
-        args.contained_list = empty
+    missing = [path for path in args.contained_list if not os.path.isfile(path)]
+    if missing:
+        raise CheckError(f"contained list missing: {', '.join(missing)}")
+    os.makedirs(args.out, exist_ok=True)
+    joined = os.path.join(args.out, "contained.txt")
+    with open(joined, "w") as handle:
+        for path in args.contained_list:
+            handle.write(f"# from {path}\n" + open(path).read())
+    args.contained_list = joined
 
     # Delays of both corners side by side
     given = dict(pair.split("=", 1) for pair in args.sdf)

@@ -478,18 +478,27 @@ def read_log(path, kind, wanted):
     return levels
 
 
-def read_contained(path):
+# Events after which a listed check may fire, with the span in which it
+# counts as contained. A core reset's clear has reached every flop by the
+# reset bound of the interface datasheet, and a check can fire up to two
+# edges after it.
+CONTAINED_EVENTS = ("bist_entry", "core_reset")
+RESET_BOUND_PS = 10000
+
+
+def read_contained(path, scope):
     if not os.path.isfile(path):
         raise InputError(f"contained list {path} is missing")
-    entries = set()
+    entries = {event: set() for event in CONTAINED_EVENTS}
     for number, line in enumerate(open(path), 1):
         text = line.split("#", 1)[0].strip()
         if not text:
             continue
         words = text.split()
-        if len(words) != 3 or words[0] != "bist_entry" or not words[2].startswith("$"):
+        if len(words) != 3 or words[0] not in CONTAINED_EVENTS or not words[2].startswith("$"):
             raise InputError(f"{path}:{number}: cannot read {line.rstrip()!r}")
-        entries.add((words[1], words[2]))
+        instance = words[1][len(scope):] if words[1].startswith(scope) else words[1]
+        entries[words[0]].add((instance, words[2]))
     return entries
 
 
@@ -514,15 +523,15 @@ def classify(arguments):
     cells = kit_cells(arguments.kit)
     report = read_report(arguments.report)
     crossings = {row["instance"].replace("/", "."): row for row in read_list(arguments.crossings)}
-    contained = read_contained(arguments.contained)
+    contained = read_contained(arguments.contained, scope)
     if arguments.period_ps <= 0:
         raise InputError(f"period {arguments.period_ps} ps is not positive")
     events = []
     for event in arguments.event:
         name, _, value = event.partition("=")
-        if name != "bist_entry" or not value.isdigit():
-            raise InputError(f"cannot read the event {event!r}, expected bist_entry=T_ps")
-        events.append(int(value))
+        if name not in CONTAINED_EVENTS or not value.isdigit():
+            raise InputError(f"cannot read the event {event!r}, expected bist_entry=T_ps or core_reset=T_ps")
+        events.append((name, int(value)))
 
     for row in report:
         if not row["instance"].startswith(scope):
@@ -571,12 +580,14 @@ def classify(arguments):
         return None, f"clear not low over {start} to {end}"
 
     def is_contained(row):
-        if (row["relative"], row["check"]) not in contained:
-            return None
         low, high = min(row["t_ref"], row["t_event"]), max(row["t_ref"], row["t_event"])
-        for event in events:
-            if event <= low and high <= event + 2 * arguments.period_ps:
+        for name, event in events:
+            if (row["relative"], row["check"]) not in contained[name]:
+                continue
+            if name == "bist_entry" and event <= low and high <= event + 2 * arguments.period_ps:
                 return f"within two periods of the BIST entry at {event}"
+            if name == "core_reset" and event <= low and high <= event + RESET_BOUND_PS + 2 * arguments.period_ps:
+                return f"within the reset bound and two periods of the core reset at {event}"
         return None
 
     def suggestion(row):
@@ -596,6 +607,9 @@ def classify(arguments):
         reasons = []
         if SRAM.fullmatch(row["cell"]):
             verdict, reasons = None, ["SRAM"]
+            reason = is_contained(row)
+            if reason:
+                verdict = "contained"
         else:
             verdict, reason = crossing(row)
             reasons.append(reason)

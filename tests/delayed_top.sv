@@ -392,6 +392,7 @@ module urial_eq (
         end else begin
             core_held = 1'b1;
             core_falls++;
+            gls_report::write($sformatf("fall core %0d", longint'($realtime * 1000.0)));
             core_held_until = $realtime + reset_bound;
             fork
                 begin
