@@ -211,11 +211,14 @@ def stored_delays(args, corner, folder):
             "package": os.path.join(folder, "gls_sram_windows.sv"), "reads": os.path.join(folder, "gls_sram_reads.sv")}
 
 
-def clock_words(arrivals, period, apb_period, tester_period, tester_shift):
+# The tester runs both clocks as one, and scan_en is timed against both. The
+# bench's APB lag is taken off the APB pin's test-mode delay, so that the
+# scan_en window opened at the core edge never covers the APB registers' edge.
+def clock_words(arrivals, period, apb_period, tester_period, tester_shift, apb_lag=0.0):
     core = (SHIFT - arrivals["core_clk"]) % period
     apb = (SHIFT - arrivals["apb_clk"]) % apb_period
     core_test = (tester_shift - arrivals["core_clk"]) % tester_period
-    apb_test = (tester_shift - arrivals["apb_clk"]) % tester_period
+    apb_test = (tester_shift - apb_lag - arrivals["apb_clk"]) % tester_period
     return [f"+core_clock_delay_ns={core:.4f}", f"+apb_clock_delay_ns={apb:.4f}",
             f"+core_test_delay_ns={core_test:.4f}", f"+apb_test_delay_ns={apb_test:.4f}",
             f"+core_arrival_ns={arrivals['core_clk']:.4f}", f"+apb_arrival_ns={arrivals['apb_clk']:.4f}",
@@ -723,6 +726,14 @@ def classify(args, classes, folder, violations, events_ps, period_ps, scope):
 # One bench run at one corner
 # --------------------------------------------------------------------------
 
+def bench_apb_lag(text):
+    """The lag of the main bench's APB clock behind its core clock (ns)."""
+    match = re.search(r"\bAPB_CLOCK_LAG\s*=\s*([0-9]+(?:\.[0-9]*)?)\s*;", text)
+    if not match:
+        raise CheckError("the bench declares no APB_CLOCK_LAG, so its APB edges cannot be put on the tester's")
+    return float(match.group(1))
+
+
 def bench_words(args, test):
     words = [f"+test={test}", f"+period_ns={args.period:g}", f"+test_mode_period_ns={TESTER_PERIOD:g}"]
     return words + [f"+seed={args.seed}"] if args.seed is not None else words
@@ -745,7 +756,8 @@ def rtl_run(args, test, folder, sync_traces):
             "errors": [line for line in text.splitlines() if line.startswith("ERROR ")]}
 
 
-def netlist_run(args, corner, delays, classes, test, folder, netlist_top, tester_period, sync_traces, watch=None):
+def netlist_run(args, corner, delays, classes, test, folder, netlist_top, tester_period, apb_lag, sync_traces,
+                watch=None):
     scope = "urial_eq_tb.dut.u_netlist"
     files = {name: os.path.join(folder, name) for name in ("gls_report.txt", "sram.txt", "netlist.trace",
                                                            "tchk.txt", "clear.log", "sync.log", "netlist.sync")}
@@ -766,7 +778,7 @@ def netlist_run(args, corner, delays, classes, test, folder, netlist_top, tester
             tops.append("gls_clear_watch")
     sources.append(args.bench)
     words = bench_words(args, test) + clock_words(delays["arrivals"], args.period, args.apb_period, tester_period,
-                                                  TESTER_SHIFT if tester_period != args.period else SHIFT)
+                                                  TESTER_SHIFT if tester_period != args.period else SHIFT, apb_lag)
     words += [f"+gls_report={os.path.abspath(files['gls_report.txt'])}",
               f"+sram_check={os.path.abspath(files['sram.txt'])}",
               f"+gls_trace={os.path.abspath(files['netlist.trace'])}",
@@ -1293,6 +1305,7 @@ def main():
         faults.append(f"violations cannot be classed ({classes_note}); the runs keep the notifiers at rest")
     bench_text = open(args.bench).read()
     tester_period = TESTER_PERIOD if "test_mode_period_ns" in bench_text else args.period
+    apb_lag = bench_apb_lag(bench_text) if tester_period != args.period else 0.0
 
     # RTL runs first, then the netlist runs, at most jobs at once
     results = {}
@@ -1321,7 +1334,7 @@ def main():
                     folder = os.path.join(args.out, corner, test)
                     launch = (lambda watch, corner=corner, test=test, folder=folder:
                               netlist_run(args, corner, delays[corner], classes, test, folder, netlist_top,
-                                          tester_period, sync_traces, watch))
+                                          tester_period, apb_lag, sync_traces, watch))
                     net_futures[(corner, test)] = pool.submit(classed_run, args, classes, folder, launch)
             scan_futures = {}
             if zero_future:
@@ -1375,6 +1388,8 @@ def main():
                      f"{item['bist_paths']} A_BIST_CLK read paths added on {item['srams']} SRAMs")
     lines.append(f"reference edges {SHIFT} ns after the bench's edges, {TESTER_SHIFT if tester_period != args.period else SHIFT} ns "
                  f"at the tester clock of {tester_period:g} ns")
+    if apb_lag:
+        lines.append(f"in test mode the APB reference edge lies on the core's, {apb_lag:g} ns of bench lag taken off")
     if contained_note:
         lines.append(contained_note)
     lines.append("")

@@ -214,7 +214,9 @@ module urial_eq (
     // on the APB side, and stay within 4.6875 - 3.35 = 1.3375 ns for
     // s_axis_tready to settle before the bench reads it. At the 50 ns tester
     // clock it sets 10 ns, so that scan_in and scan_en, driven at the falling
-    // edge, are known when their 20 ns windows close.
+    // edge, are known when their 20 ns windows close. It also takes the
+    // bench's APB lag off the APB pin in test mode, so that both reference
+    // edges fall together, as the tester's clocks do.
     real core_delay      = 0.0;
     real apb_delay       = 0.0;
     real core_test_delay = 0.0;
