@@ -133,9 +133,31 @@ proc path_clear {path} {
   return [list $via $arrival]
 }
 
+# Case values that hold from E to E+1 alone. They are set for the setup
+# paths into E+1 only, since at the hold of E they have not yet taken effect.
+set entry_cases {}
+if {[info exists ::env(CLEAR_ENTRY_CASES)]} {
+  foreach {name value} $::env(CLEAR_ENTRY_CASES) {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "CLEAR_MISSING $corner case pin $name"
+      continue
+    }
+    lappend entry_cases $pin $value
+    puts "CLEAR_CASE $corner [get_full_name $pin] $value"
+  }
+}
+
 set clear_gates {}
 set limit 1000000
 foreach side {max min} {
+  foreach {pin value} $entry_cases {
+    if {$side eq "max"} {
+      set_case_analysis $value $pin
+    } else {
+      unset_case_analysis $pin
+    }
+  }
   set paths [find_timing_paths -path_delay $side -from $hold_output -through $sync_outputs \
                -group_path_count $limit -endpoint_path_count 1 -unique_paths_to_endpoint]
   puts "CLEAR_PATHS $corner $side [llength $paths]"

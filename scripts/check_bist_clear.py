@@ -35,7 +35,8 @@ def read_log(text, corner):
     found = {"missing": re.findall(rf"^CLEAR_MISSING {corner} (.*)$", text, re.M),
              "stopped": bool(re.search(rf"^CLEAR_STOP {corner}$", text, re.M)),
              "done": bool(re.search(rf"^CLEAR_DONE {corner}$", text, re.M)),
-             "trees": {}, "tree_counts": {}, "paths": {}, "ends": {}, "fanout": {}, "gated": {}}
+             "trees": {}, "tree_counts": {}, "paths": {}, "ends": {}, "fanout": {}, "gated": {},
+             "cases": re.findall(rf"^CLEAR_CASE {corner} (\S+) (\S+)$", text, re.M)}
     for tree, instance in re.findall(rf"^CLEAR_TREE {corner} (\S+) (\S+)$", text, re.M):
         found["trees"][instance] = tree
     for tree, count in re.findall(rf"^CLEAR_TREE_COUNT {corner} (\S+) (\d+)$", text, re.M):
@@ -223,6 +224,11 @@ def endpoint_rows(found, launch):
     rows = []
     for pin, end in sorted(found["ends"].items()):
         late, early = end.get("max"), end.get("min")
+        if late is None and early is not None and pin in found["blocked"]:
+            rows.append({"pin": pin, "kind": end["kind"], "master": end["master"], "setup": float("inf"),
+                         "hold": early["slack"], "late": float("nan"), "early": early["arrival"] - launch[1],
+                         "clear": early["clear"] - launch[1], "via": early["via"]})
+            continue
         if late is None or early is None:
             continue
         rows.append({"pin": pin, "kind": end["kind"], "master": end["master"], "setup": late["slack"],
@@ -249,6 +255,9 @@ def judge(corner, found, groups, faults):
     rows = endpoint_rows(found, found["launch"])
     verdicts = {}
     for row in rows:
+        if row["pin"] in found["blocked"] and row["hold"] >= 0:
+            verdicts[row["pin"]] = "blocked at E+1"
+            continue
         if row["setup"] >= 0 and row["hold"] >= 0:
             verdicts[row["pin"]] = "settles"
             continue
@@ -272,12 +281,20 @@ def judge(corner, found, groups, faults):
     return rows, verdicts
 
 
-def completeness(corner, found, walked, faults):
+def completeness(corner, found, walked, faults, cases):
     """The timed endpoints against the fanout of the cleared flops, and the
-    cleared flops against the netlists' own reset tree."""
-    if found["paths"].get("max") != found["paths"].get("min"):
+    cleared flops against the netlists' own reset tree. With case values
+    from E to E+1, an endpoint that keeps its hold path and loses its setup
+    path is blocked by them at E+1."""
+    found["blocked"] = set()
+    if cases:
+        found["blocked"] = {pin for pin, end in found["ends"].items() if "max" not in end and "min" in end}
+        if len(found["cases"]) != len(cases):
+            faults.append(f"{corner}: {len(found['cases'])} of {len(cases)} case values were set")
+    if found["paths"].get("max", 0) + len(found["blocked"]) != found["paths"].get("min"):
         faults.append(f"{corner}: {found['paths'].get('max')} setup and {found['paths'].get('min')} hold paths")
-    missing = [pin for pin in found["ends"] if "max" not in found["ends"][pin] or "min" not in found["ends"][pin]]
+    missing = [pin for pin in found["ends"] if pin not in found["blocked"] and
+               ("max" not in found["ends"][pin] or "min" not in found["ends"][pin])]
     for pin in missing:
         faults.append(f"{corner}: {pin} has no {'setup' if 'max' not in found['ends'][pin] else 'hold'} path")
     if found["fanout_count"] is None or found["fanout_count"] != len(found["fanout"]):
@@ -308,7 +325,7 @@ def summary_table(corner, rows, verdicts, untimed, found, stages):
     counts = {kind: [0, 0, 0] for kind in KINDS}
     for row in rows:
         counts[row["kind"]][0] += 1
-        if verdicts[row["pin"]] != "settles":
+        if verdicts[row["pin"]] not in ("settles", "blocked at E+1"):
             counts[row["kind"]][1] += 1
         if verdicts[row["pin"]] == "FAIL":
             counts[row["kind"]][2] += 1
@@ -318,15 +335,19 @@ def summary_table(corner, rows, verdicts, untimed, found, stages):
           f"{len(rows)} endpoints, untimed fanout {', '.join(f'{count} {reason}' for reason, count in untimed.items())}")
     print(f"  {'Kind':<6} {'Endpoints':>9} {'Unsettled':>9} {'Failing':>8} {'Worst setup':>11} {'Worst hold':>10}")
     for kind in KINDS:
-        slacks = [row["setup"] for row in rows if row["kind"] == kind]
+        slacks = [row["setup"] for row in rows if row["kind"] == kind and row["pin"] not in found["blocked"]]
         holds = [row["hold"] for row in rows if row["kind"] == kind]
         worst = f"{min(slacks):>11.3f}" if slacks else f"{'-':>11}"
         least = f"{min(holds):>10.3f}" if holds else f"{'-':>10}"
         print(f"  {kind:<6} {counts[kind][0]:>9} {counts[kind][1]:>9} {counts[kind][2]:>8} {worst} {least}")
+    if found["blocked"]:
+        print(f"  {len(found['blocked'])} endpoints have no setup path into E+1 under the case values from E to E+1")
+    cleared = [row for row in cleared if row["pin"] not in found["blocked"]]
     if cleared:
         clears = [row["clear"] for row in cleared]
         print(f"  clear at the tree's flops {min(clears):.3f} to {max(clears):.3f} ns after E, endpoints settle "
-              f"{min(row['early'] for row in rows):.3f} to {max(row['late'] for row in rows):.3f} ns after E")
+              f"{min(row['early'] for row in rows):.3f} to "
+              f"{max(row['late'] for row in rows if row['pin'] not in found['blocked']):.3f} ns after E")
 
 
 def group_table(rows_by_corner, verdicts_by_corner, groups):
@@ -376,6 +397,9 @@ def main():
     parser.add_argument("--tree", action="append", required=True, metavar="NAME=REGISTER",
                         help="reset tree and the synchronizer stage that drives it, func first")
     parser.add_argument("--contained", required=True, help="list of contained endpoint groups")
+    parser.add_argument("--entry-case", action="append", default=[], metavar="PIN=VALUE",
+                        help="a value that a pin holds from E to E+1 alone, set for the setup paths into E+1; "
+                             "only for a pin whose value a testbench assertion checks in that cycle")
     parser.add_argument("--classifier", help="write the contained checks for the delayed simulations here")
     parser.add_argument("--scope", default="urial_eq_tb.dut.u_netlist",
                         help="hierarchical prefix of the netlist in the simulator's reports")
@@ -400,6 +424,12 @@ def main():
         trees.append((name, register))
     if not trees or trees[0][0] != "func":
         faults.append("the first --tree must be func")
+    cases = []
+    for entry in args.entry_case:
+        pin, _, value = entry.partition("=")
+        if not pin or value not in ("0", "1"):
+            faults.append(f"--entry-case {entry}: not PIN=0 or PIN=1")
+        cases.extend([pin, value])
     try:
         groups = read_contained(args.contained)
     except InputError as error:
@@ -430,7 +460,8 @@ def main():
                            FLAT_SDC=args.sdc, FLAT_TOP_NETLIST=args.top, FLAT_CHANNEL_NETLIST=args.channel,
                            FLAT_TOP_SPEF=top_files[corner], FLAT_CHANNEL_SPEF=channel_files[corner],
                            CLEAR_HOLD=args.hold, CLEAR_SYNC_STAGES=" ".join(args.stage),
-                           CLEAR_TREES=" ".join(f"{name} {register}" for name, register in trees))
+                           CLEAR_TREES=" ".join(f"{name} {register}" for name, register in trees),
+                           CLEAR_ENTRY_CASES=" ".join(cases))
         command = shlex.split(args.router) + ["-log", log, script]
         subprocess.run(command, env=environment, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
         text = open(log).read() if os.path.isfile(log) else ""
@@ -447,7 +478,7 @@ def main():
         for name, _ in trees:
             if found["tree_counts"].get(name, 0) == 0:
                 faults.append(f"{corner}: the {name} tree clears no flop")
-        untimed = completeness(corner, found, walked, faults)
+        untimed = completeness(corner, found, walked, faults, cases[::2])
         rows, verdicts = judge(corner, found, groups, faults)
         if not rows:
             faults.append(f"{corner}: no endpoint")

@@ -185,6 +185,10 @@ CLEAR_STAGES ?= u_func_reset_sync.first_stage u_func_reset_sync.second_stage
 CLEAR_TREES  ?= func=u_func_reset_sync.second_stage core=u_core_reset_sync.second_stage \
                 apb=u_apb_reset_sync.second_stage
 
+# Values as PIN=VALUE that hold from E to E+1 alone, each checked in that
+# cycle by an assertion of the testbench
+CLEAR_CASES  ?=
+
 check-bist-clear: $(CLEAR_SPEF_RULES)
 	$(PYTHON) scripts/check_bist_clear.py --router "$(CHECK_ROUTER)" \
 	    --top $(CLEAR_TOP_NETLIST) --channel $(CLEAR_CHANNEL_NETLIST) \
@@ -192,6 +196,7 @@ check-bist-clear: $(CLEAR_SPEF_RULES)
 	    --channel-spef slow=$(CLEAR_CHANNEL_SLOW_SPEF) --channel-spef fast=$(CLEAR_CHANNEL_FAST_SPEF) \
 	    --sdc constraints/urial_eq.sdc --hold $(CLEAR_HOLD) $(foreach stage,$(CLEAR_STAGES),--stage $(stage)) \
 	    $(foreach tree,$(CLEAR_TREES),--tree $(tree)) --contained $(CLEAR_CONTAINED) \
+	    $(foreach case,$(CLEAR_CASES),--entry-case $(case)) \
 	    --classifier $(CLEAR_CLASSIFIER) --out $(CHECK_BUILD)/bist_clear
 
 # ==========================================================================
