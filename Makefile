@@ -84,6 +84,7 @@ include scripts/speed.mk
 # Metal-only ECO
 # ==========================================================================
 
+include eco/eco.mk
 include flow/eco/eco.mk
 include scripts/masks.mk
 

@@ -209,11 +209,15 @@ proc eco_centre {names} {
   return [list [expr {$sx / [llength $names] / $units}] [expr {$sy / [llength $names] / $units}]]
 }
 
-# A spare cell of a group, its inputs still on the group's ties
+# A spare cell of a group, its inputs still on the group's ties. The flop's
+# clock, reset and scan pins are live from the start.
 proc eco_spare {group master index} {
   set name spare_g${group}_${master}_$index
   set inst [eco_inst $name]
   foreach iterm [$inst getITerms] {
+    if {$master eq "sg13g2_sdfrbpq_1" && [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} {
+      continue
+    }
     if {[$iterm isInputSignal] && ![string match spare_g${group}_lo_* [[$iterm getNet] getName]]} {
       error "$name/[[$iterm getMTerm] getName] is not on a tie of its group"
     }

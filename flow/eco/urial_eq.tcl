@@ -1,0 +1,141 @@
+# ==========================================================================
+# urial_eq.tcl
+# Register unit held for one cycle at BIST entry
+# ==========================================================================
+
+# The unique load of a net on a cell of the given master, and pin if named
+proc load_of {net master {pin {}}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    if {$pin ne {} && [[$iterm getMTerm] getName] ne $pin} {
+      continue
+    }
+    lappend found [$inst getName]
+  }
+  if {[llength $found] != 1} {
+    error "[$net getName]: [llength $found] loads on $master $pin"
+  }
+  return [lindex $found 0]
+}
+
+# --------------------------------------------------------------------------
+# Nets of the entry condition
+# --------------------------------------------------------------------------
+# func_hold loads ~hold_entry through an o21ai. Its other load, the nor2
+# that gives func_entry to the stream units, reaches Metal5, so func_entry is
+# formed again from ~hold_entry and a test_mode buffer net without held
+# layers.
+set func_hold [eco_register u_mbist.func_hold]
+set hold_next [eco_driver [eco_pin_net $func_hold D] sg13g2_o21ai_1]
+eco_role hold_entry_n [eco_pin_net $hold_next B1]
+eco_driver [eco_role_net hold_entry_n] sg13g2_nand3b_1
+eco_role core_reset [eco_pin_net $func_hold RESET_B]
+
+proc test_mode_net {x y held} {
+  set units [[eco_block] getDbUnitsPerMicron]
+  set best {}
+  set pending [list [[eco_block] findNet test_mode]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} {
+        continue
+      }
+      set out [[$inst findITerm X] getNet]
+      lappend pending $out
+      set reached 0
+      foreach layer [eco_wire_layers $out] {
+        if {$layer in $held} {
+          set reached 1
+        }
+      }
+      if {$reached} {
+        continue
+      }
+      lassign [$inst getLocation] ix iy
+      set distance [expr {abs($ix / double($units) - $x) + abs($iy / double($units) - $y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $out $distance]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no test_mode buffer net without held layers"
+  }
+  return [lindex $best 0]
+}
+
+# --------------------------------------------------------------------------
+# Nets of the core handshake
+# --------------------------------------------------------------------------
+# take = nor2(~req_sync, ~(idle & core_armed)). The synchronizer's last
+# stage holds ~req_sync, since its reset value is 1.
+set req_stage [eco_register u_regs.u_req_sync.second_stage]
+eco_role req_sync_n [eco_pin_net $req_stage Q]
+set take_gate [load_of [eco_role_net req_sync_n] sg13g2_nor2_2 A]
+set idle_armed [eco_driver [eco_pin_net $take_gate B] sg13g2_nand3_1]
+if {[eco_pin_net $idle_armed B] ne [eco_pin_net [eco_register u_regs.core_armed] Q]} {
+  error "$take_gate does not take core_armed through $idle_armed"
+}
+
+# The busy bits reach the CORE_ACK decision through an a21oi beside take,
+# into an o21ai whose other inputs give a value that does not depend on it
+# once take is 0. Its output is held at 0 so that the timer sees no path
+# from the busy bits there.
+set take_idle [load_of [eco_pin_net $take_gate Y] sg13g2_nor2b_1 A]
+set ack_decision [load_of [eco_pin_net $take_idle Y] sg13g2_o21ai_1 A2]
+eco_role busy_term [eco_pin_net $ack_decision A1]
+eco_driver [eco_role_net busy_term] sg13g2_a21oi_1
+
+# cfg_answer = nand2 of two a22oi, each the acknowledges of two channels
+# with their channel bits. The nand2 is replaced by an a21oi with the hold
+# as third input.
+set ack0 [load_of [eco_pin_net u_chan0 cfg_ack] sg13g2_buf_1]
+set answer_low [load_of [eco_pin_net $ack0 X] sg13g2_a22oi_1 B2]
+set answer [load_of [eco_pin_net $answer_low Y] sg13g2_nand2_1 A]
+eco_role answer_01 [eco_pin_net $answer A]
+eco_role answer_23 [eco_pin_net $answer B]
+eco_driver [eco_role_net answer_23] sg13g2_a22oi_1
+set answer_inverter [load_of [eco_pin_net $answer Y] sg13g2_inv_4 A]
+
+# --------------------------------------------------------------------------
+# Spare groups
+# --------------------------------------------------------------------------
+# The flop goes into the core clock group nearest func_hold, the take and
+# busy gates into the groups nearest the handshake, and the answer gate
+# into the group nearest the acknowledge gates.
+set flop_group [lindex [eco_nearest_groups {*}[eco_centre [list $func_hold]]] 0]
+set take_group [lindex [eco_nearest_groups {*}[eco_centre [list $take_gate]] [list $flop_group]] 0]
+set answer_group [lindex [eco_nearest_groups {*}[eco_centre [list $answer]] [list $flop_group $take_group]] 0]
+foreach {role group} [list flop $flop_group take $take_group answer $answer_group] {
+  puts "spare group $role: $group"
+}
+if {![string match *core_clk* [[eco_pin_net spare_g${flop_group}_sg13g2_sdfrbpq_1_0 CLK] getName]]} {
+  error "spare group $flop_group is not on the core clock"
+}
+eco_role test_mode [test_mode_net {*}[eco_centre [list spare_g${flop_group}_sg13g2_nor2_1_0]] $::env(ECO_HELD_LAYERS)]
+eco_role settle [eco_pin_net spare_g${flop_group}_sg13g2_sdfrbpq_1_0 Q]
+
+# --------------------------------------------------------------------------
+# Patch
+# --------------------------------------------------------------------------
+# entry_settle is high from E to E+1 alone. Its Q stays on the scan chain.
+# mux2 with A1 on settle gives A0 | settle, and with A1 on its tie gives
+# A0 & ~settle.
+#   group          master           index  pins
+eco_use_spares [list \
+  $flop_group   sg13g2_nor2_1     0 {A hold_entry_n B test_mode Y func_entry} \
+  $flop_group   sg13g2_sdfrbpq_1  0 {D func_entry RESET_B core_reset} \
+  $take_group   sg13g2_mux2_1     0 {A0 req_sync_n A1 settle S settle X take_block} \
+  $flop_group   sg13g2_mux2_1     0 {A0 busy_term S settle X busy_held} \
+  $answer_group sg13g2_a21oi_1    0 {A1 answer_01 A2 answer_23 B1 settle Y answer_held} \
+]
+eco_rewire $take_gate A take_block
+eco_rewire $ack_decision A1 busy_held
+eco_rewire $answer_inverter A answer_held
