@@ -112,7 +112,9 @@ set answer_inverter [load_of [eco_pin_net $answer Y] sg13g2_inv_4 A]
 # into the group nearest the acknowledge gates.
 set flop_group [lindex [eco_nearest_groups {*}[eco_centre [list $func_hold]]] 0]
 set take_group [lindex [eco_nearest_groups {*}[eco_centre [list $take_gate]] [list $flop_group]] 0]
-set answer_group [lindex [eco_nearest_groups {*}[eco_centre [list $answer]] [list $flop_group $take_group]] 0]
+# The a21oi of g01, the nearest group, is left out: under the held wires
+# its pins could not be reached without a short on Metal3 with any seed.
+set answer_group [lindex [eco_nearest_groups {*}[eco_centre [list $answer]] [list $flop_group $take_group 01]] 0]
 foreach {role group} [list flop $flop_group take $take_group answer $answer_group] {
   puts "spare group $role: $group"
 }
