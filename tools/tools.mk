@@ -136,3 +136,23 @@ export CHECK_SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activit
 # Late delays from an SDF file. Timing check violations go to a report
 # and leave the flops known.
 export CHECK_SIM_DELAYS   = -sdf max:{scope}={file} -tchk_report {violations}
+
+# ==========================================================================
+# Release 3.1: synthesis of the patched RTL
+# ==========================================================================
+
+# The ECO's sign-off proves its netlist against this one, synthesized by the
+# same script from the RTL that make patches into the build folder.
+ECO_SYNTH_DIR := build/eco/synth
+
+eco_design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1)_eco.json'))['files']))")
+
+$(ECO_SYNTH_DIR)/urial_eq/urial_eq.v: tools/synth.tcl constraints/urial_eq.sdc designs/urial_eq_eco.json build/eco/src/patches.txt
+	rm -rf $(ECO_SYNTH_DIR)/urial_eq
+	mkdir -p $(ECO_SYNTH_DIR)/urial_eq
+	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl urial_eq $(ECO_SYNTH_DIR)/urial_eq constraints/urial_eq.sdc \
+	    $(SYNTH_BOXES_urial_eq) -- $(call eco_design_files,urial_eq) \
+	    > $(ECO_SYNTH_DIR)/urial_eq/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/urial_eq/synth.log; exit 1; }
+
+.PHONY: synth-eco
+synth-eco: $(ECO_SYNTH_DIR)/urial_eq/urial_eq.v
