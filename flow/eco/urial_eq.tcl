@@ -86,36 +86,40 @@ if {[eco_pin_net $idle_armed B] ne [eco_pin_net [eco_register u_regs.core_armed]
 
 # The busy bits reach the CORE_ACK decision through an a21oi beside take,
 # into an o21ai whose other inputs give a value that does not depend on it
-# once take is 0. Its output is held at 0 so that the timer sees no path
-# from the busy bits there.
+# once take is 0. Its output is held at 0 by an inverter and a nor2, so
+# that the timer sees no path from the busy bits there.
 set take_idle [load_of [eco_pin_net $take_gate Y] sg13g2_nor2b_1 A]
 set ack_decision [load_of [eco_pin_net $take_idle Y] sg13g2_o21ai_1 A2]
 eco_role busy_term [eco_pin_net $ack_decision A1]
 eco_driver [eco_role_net busy_term] sg13g2_a21oi_1
 
-# cfg_answer = nand2 of two a22oi, each the acknowledges of two channels
-# with their channel bits. The nand2 is replaced by an a21oi with the hold
-# as third input.
+# The exit from CORE_RELEASE is nand4(~cfg_answer, ~state[2], state[0],
+# state[1]). Its state[1] input is held at 0, so CORE_RELEASE waits at E+1.
+# cfg_answer itself is left alone: it comes from u_chan3 on a path with
+# 0.32 ns of slack, which a spare gate 100 um away overran by 0.67 ns.
+set state1 [eco_pin_net [eco_register u_regs.core_state\[1\]] Q]
+eco_role state1 $state1
+set release_exit [load_of $state1 sg13g2_nand4_1 D]
 set ack0 [load_of [eco_pin_net u_chan0 cfg_ack] sg13g2_buf_1]
 set answer_low [load_of [eco_pin_net $ack0 X] sg13g2_a22oi_1 B2]
 set answer [load_of [eco_pin_net $answer_low Y] sg13g2_nand2_1 A]
-eco_role answer_01 [eco_pin_net $answer A]
-eco_role answer_23 [eco_pin_net $answer B]
-eco_driver [eco_role_net answer_23] sg13g2_a22oi_1
 set answer_inverter [load_of [eco_pin_net $answer Y] sg13g2_inv_4 A]
+if {[eco_pin_net $release_exit A] ne [eco_pin_net $answer_inverter Y]} {
+  error "$release_exit does not take ~cfg_answer from $answer_inverter"
+}
 
 # --------------------------------------------------------------------------
 # Spare groups
 # --------------------------------------------------------------------------
-# The flop goes into the core clock group nearest func_hold, the take and
-# busy gates into the groups nearest the handshake, and the answer gate
-# into the group nearest the acknowledge gates.
+# The flop goes into the core clock group nearest func_hold, with the
+# release hold, whose path has over 3 ns of slack. The take and busy holds,
+# whose paths had 0.83 and 0.93 ns, go into the group nearest the take gate.
+# A multiplexer from the flop's group, 220 um away, cost the busy path
+# about 1 ns, and a flop output that also ran to a third group cost the
+# take path 0.3 ns.
 set flop_group [lindex [eco_nearest_groups {*}[eco_centre [list $func_hold]]] 0]
 set take_group [lindex [eco_nearest_groups {*}[eco_centre [list $take_gate]] [list $flop_group]] 0]
-# The a21oi of g01, the nearest group, is left out: under the held wires
-# its pins could not be reached without a short on Metal3 with any seed.
-set answer_group [lindex [eco_nearest_groups {*}[eco_centre [list $answer]] [list $flop_group $take_group 01]] 0]
-foreach {role group} [list flop $flop_group take $take_group answer $answer_group] {
+foreach {role group} [list flop $flop_group take $take_group] {
   puts "spare group $role: $group"
 }
 if {![string match *core_clk* [[eco_pin_net spare_g${flop_group}_sg13g2_sdfrbpq_1_0 CLK] getName]]} {
@@ -127,17 +131,19 @@ eco_role settle [eco_pin_net spare_g${flop_group}_sg13g2_sdfrbpq_1_0 Q]
 # --------------------------------------------------------------------------
 # Patch
 # --------------------------------------------------------------------------
-# entry_settle is high from E to E+1 alone. Its Q stays on the scan chain.
-# mux2 with A1 on settle gives A0 | settle, and with A1 on its tie gives
-# A0 & ~settle.
+# entry_settle is high from E to E+1 alone. Its clear moves from the
+# functional reset, which falls at E, to func_hold's own core reset. Its Q
+# stays on the scan chain. mux2 with A1 on settle gives A0 | settle, and
+# with A1 on its tie gives A0 & ~settle.
 #   group          master           index  pins
 eco_use_spares [list \
   $flop_group   sg13g2_nor2_1     0 {A hold_entry_n B test_mode Y func_entry} \
   $flop_group   sg13g2_sdfrbpq_1  0 {D func_entry RESET_B core_reset} \
   $take_group   sg13g2_mux2_1     0 {A0 req_sync_n A1 settle S settle X take_block} \
-  $flop_group   sg13g2_mux2_1     0 {A0 busy_term S settle X busy_held} \
-  $answer_group sg13g2_a21oi_1    0 {A1 answer_01 A2 answer_23 B1 settle Y answer_held} \
+  $take_group   sg13g2_inv_1      0 {A busy_term Y busy_term_n} \
+  $take_group   sg13g2_nor2_1     0 {A busy_term_n B settle Y busy_held} \
+  $flop_group   sg13g2_mux2_1     0 {A0 state1 S settle X release_held} \
 ]
 eco_rewire $take_gate A take_block
 eco_rewire $ack_decision A1 busy_held
-eco_rewire $answer_inverter A answer_held
+eco_rewire $release_exit D release_held
