@@ -86,15 +86,18 @@ if {[eco_pin_net $idle_armed B] ne [eco_pin_net [eco_register u_regs.core_armed]
 
 # The busy bits reach the CORE_ACK decision through an a21oi beside take,
 # into an o21ai whose other inputs give a value that does not depend on it
-# once take is 0. Its output is held at 0 by an inverter and a nor2, so
-# that the timer sees no path from the busy bits there.
+# once take is 0. The a21oi's A2 input, a decode of the held command with
+# 3.5 ns of slack, is held at 0, so that the timer sees no path from the
+# busy bits there. The busy path itself had 0.93 ns, which a spare gate in
+# its way used up.
 set take_idle [load_of [eco_pin_net $take_gate Y] sg13g2_nor2b_1 A]
 set ack_decision [load_of [eco_pin_net $take_idle Y] sg13g2_o21ai_1 A2]
-eco_role busy_term [eco_pin_net $ack_decision A1]
-eco_driver [eco_role_net busy_term] sg13g2_a21oi_1
+set busy_gate [eco_driver [eco_pin_net $ack_decision A1] sg13g2_a21oi_1]
+eco_role busy_select [eco_pin_net $busy_gate A2]
 
 # The exit from CORE_RELEASE is nand4(~cfg_answer, ~state[2], state[0],
-# state[1]). Its state[1] input is held at 0, so CORE_RELEASE waits at E+1.
+# state[1]). Its state[1] input, with over 3 ns of slack, is held at 0, so
+# CORE_RELEASE waits at E+1.
 # cfg_answer itself is left alone: it comes from u_chan3 on a path with
 # 0.32 ns of slack, which a spare gate 100 um away overran by 0.67 ns.
 set state1 [eco_pin_net [eco_register u_regs.core_state\[1\]] Q]
@@ -111,12 +114,10 @@ if {[eco_pin_net $release_exit A] ne [eco_pin_net $answer_inverter Y]} {
 # --------------------------------------------------------------------------
 # Spare groups
 # --------------------------------------------------------------------------
-# The flop goes into the core clock group nearest func_hold, with the
-# release hold, whose path has over 3 ns of slack. The take and busy holds,
-# whose paths had 0.83 and 0.93 ns, go into the group nearest the take gate.
-# A multiplexer from the flop's group, 220 um away, cost the busy path
-# about 1 ns, and a flop output that also ran to a third group cost the
-# take path 0.3 ns.
+# The flop goes into the core clock group nearest func_hold, with the busy
+# and release holds. The take hold, whose path had 0.83 ns, goes into the
+# group nearest the take gate. A flop output that also ran to a third group
+# cost the take path 0.3 ns.
 set flop_group [lindex [eco_nearest_groups {*}[eco_centre [list $func_hold]]] 0]
 set take_group [lindex [eco_nearest_groups {*}[eco_centre [list $take_gate]] [list $flop_group]] 0]
 foreach {role group} [list flop $flop_group take $take_group] {
@@ -131,6 +132,8 @@ eco_role settle [eco_pin_net spare_g${flop_group}_sg13g2_sdfrbpq_1_0 Q]
 # --------------------------------------------------------------------------
 # Patch
 # --------------------------------------------------------------------------
+# g12's first inverter is left out: its output pin beside the chained
+# register u_merge.tag_row[21][9] kept a Metal1 spacing marker with any seed.
 # entry_settle is high from E to E+1 alone. Its clear moves from the
 # functional reset, which falls at E, to func_hold's own core reset. Its Q
 # stays on the scan chain. mux2 with A1 on settle gives A0 | settle, and
@@ -140,10 +143,10 @@ eco_use_spares [list \
   $flop_group   sg13g2_nor2_1     0 {A hold_entry_n B test_mode Y func_entry} \
   $flop_group   sg13g2_sdfrbpq_1  0 {D func_entry RESET_B core_reset} \
   $take_group   sg13g2_mux2_1     0 {A0 req_sync_n A1 settle S settle X take_block} \
-  $take_group   sg13g2_inv_1      0 {A busy_term Y busy_term_n} \
-  $take_group   sg13g2_nor2_1     0 {A busy_term_n B settle Y busy_held} \
-  $flop_group   sg13g2_mux2_1     0 {A0 state1 S settle X release_held} \
+  $flop_group   sg13g2_mux2_1     0 {A0 busy_select S settle X busy_select_held} \
+  $flop_group   sg13g2_inv_1      1 {A state1 Y state1_n} \
+  $flop_group   sg13g2_nor2_1     1 {A state1_n B settle Y release_held} \
 ]
 eco_rewire $take_gate A take_block
-eco_rewire $ack_decision A1 busy_held
+eco_rewire $busy_gate A2 busy_select_held
 eco_rewire $release_exit D release_held
