@@ -56,3 +56,21 @@ $(ECO_SRC)/patches.txt: $(ECO_PATCHES) $(ECO_BASE) eco/eco.mk
 	    || { cat $(ECO_SRC)/test_model.log; exit 1; }
 	tail -1 $(ECO_SRC)/test_model.log
 	sha256sum $(ECO_PATCHES) $(ECO_BASE) > $@
+
+# ==========================================================================
+# Accesses across BIST entry
+# ==========================================================================
+
+.PHONY: check-eco-entry
+
+ENTRY_ECO_TOP     ?= build/eco/urial_eq/final/urial_eq.v
+ENTRY_ECO_CHANNEL ?= $(CHANNEL_FINAL_NETLIST)
+
+check-eco-entry: $(ECO_SRC)/patches.txt
+	$(PYTHON) scripts/check_eco_entry.py --design designs/urial_eq.json --patched-rtl $(ECO_SRC)/rtl \
+	    --top $(ENTRY_ECO_TOP) --channel $(ENTRY_ECO_CHANNEL) --bench tests/eco_entry_tb.sv \
+	    --out $(CHECK_BUILD)/eco_entry
+
+# The ECO's sign-off proves its netlist against the patched RTL synthesized
+# again.
+signoff-eco-urial_eq: synth-eco
