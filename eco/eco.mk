@@ -74,3 +74,49 @@ check-eco-entry: $(ECO_SRC)/patches.txt
 # The ECO's sign-off proves its netlist against the patched RTL synthesized
 # again.
 signoff-eco-urial_eq: synth-eco
+
+# ==========================================================================
+# Project scripts on the ECO databases
+# ==========================================================================
+
+.PHONY: check-scripts-eco
+
+# The partition keeps its 3.0 layout. The top's copies of the lead check
+# and the stricter deck go to a scratch folder, not into the 3.0 build.
+ECO_CHECK_BUILD   ?= build/eco/scripts
+ECO_CHECK_TOP     ?= build/eco/urial_eq/final/urial_eq
+ECO_CHECK_CHANNEL ?= build/eq_channel/final/eq_channel
+ECO_CHECK_BENCH   ?= build/eco/src/tb/urial_eq_tb.sv
+
+# Values from E to E+1 for the timing of the clear: entry_settle is the
+# flop of the patch report, and no access is in CORE_CFG (the 3.0 netlist
+# decodes it in _07949_) nor has cfg_req set. tests/eco_entry_tb.sv asserts
+# all three in that cycle.
+ECO_CLEAR_CASES ?= spare_g12_sg13g2_sdfrbpq_1_0/Q=1 _07949_/Y=0 $(foreach bit,0 1 2 3,'u_regs.cfg_req[$(bit)]:Q=0')
+
+ECO_CHECK_SETTINGS = CHECK_BUILD=$(ECO_CHECK_BUILD) ECO_INNER=1 URIAL_BUILD=$(ECO_CHECK_BUILD)/urial_eq \
+    CHANNEL_FINAL_NETLIST=$(ECO_CHECK_CHANNEL).v TOP_FINAL_NETLIST=$(ECO_CHECK_TOP).v \
+    CHANNEL_PARASITICS=$(ECO_CHECK_CHANNEL).spef TOP_PARASITICS=$(ECO_CHECK_TOP).spef \
+    CHANNEL_SLOW_SPEF=$(ECO_CHECK_CHANNEL)_slow.spef CHANNEL_FAST_SPEF=$(ECO_CHECK_CHANNEL)_fast.spef \
+    TOP_SLOW_SPEF=$(ECO_CHECK_TOP)_slow.spef TOP_FAST_SPEF=$(ECO_CHECK_TOP)_fast.spef TIMING_SPEF_RULES= \
+    TOP_SIGNOFF_OUT=build/eco/signoff_urial_eq CHANNEL_FINAL_DEF=$(ECO_CHECK_CHANNEL).def \
+    TOP_FINAL_DEF=$(ECO_CHECK_TOP).def FLOORPLAN_TOP_USED=build/eco/urial_eq/patch.rpt \
+    POWER_BENCH=$(ECO_CHECK_BENCH) BIST_BENCH=$(ECO_CHECK_BENCH) XPROP_DESIGN=designs/urial_eq_eco.json \
+    CHANNEL_LEAD_DB=$(ECO_CHECK_CHANNEL).odb URIAL_LEAD_DB=$(ECO_CHECK_TOP).odb \
+    URIAL_LEAD_SPEF=$(ECO_CHECK_TOP)_slow.spef OFFGRID_GDS=$(ECO_CHECK_TOP).gds \
+    URIAL_ANTENNA_GDS=$(ECO_CHECK_TOP).gds URIAL_ANTENNA_OUT=$(ECO_CHECK_BUILD)/antenna_urial_eq \
+    CHANNEL_ANTENNA_GDS=$(ECO_CHECK_CHANNEL).gds CLEAR_CASES="$(ECO_CLEAR_CASES)" \
+    MASKS_BEFORE=$(ECO_START_urial_eq).gds MASKS_AFTER=$(ECO_CHECK_TOP).gds
+
+# The accesses across BIST entry come first, because their rule makes the
+# patched copy that the power, BIST and four-state runs read.
+ECO_CHECK_SCRIPTS := check-eco-entry $(CHECK_SCRIPTS) check-masks
+
+check-scripts-eco:
+	@failed=""; \
+	for target in $(ECO_CHECK_SCRIPTS); do \
+	    echo "=== $$target"; \
+	    $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL check-scripts-eco:$$failed"; exit 1; fi; \
+	echo "PASS check-scripts-eco"

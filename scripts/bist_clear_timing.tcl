@@ -135,10 +135,15 @@ proc path_clear {path} {
 
 # Case values that hold from E to E+1 alone. They are set for the setup
 # paths into E+1 only, since at the hold of E they have not yet taken effect.
+# A pin is named as INSTANCE/PIN or as REGISTER:PIN by the RTL name.
 set entry_cases {}
 if {[info exists ::env(CLEAR_ENTRY_CASES)]} {
   foreach {name value} $::env(CLEAR_ENTRY_CASES) {
-    set pin [get_pins -quiet $name]
+    if {[regexp {^([^/]*):(\w+)$} $name -> register lib_pin]} {
+      set pin [register_pin $register $lib_pin]
+    } else {
+      set pin [get_pins -quiet $name]
+    }
     if {[llength $pin] != 1} {
       puts "CLEAR_MISSING $corner case pin $name"
       continue

@@ -398,8 +398,9 @@ def main():
                         help="reset tree and the synchronizer stage that drives it, func first")
     parser.add_argument("--contained", required=True, help="list of contained endpoint groups")
     parser.add_argument("--entry-case", action="append", default=[], metavar="PIN=VALUE",
-                        help="a value that a pin holds from E to E+1 alone, set for the setup paths into E+1; "
-                             "only for a pin whose value a testbench assertion checks in that cycle")
+                        help="a value that a pin (INSTANCE/PIN, or REGISTER:PIN by its RTL name) holds from E to "
+                             "E+1 alone, set for the setup paths into E+1; only for a pin whose value a testbench "
+                             "assertion checks in that cycle")
     parser.add_argument("--classifier", help="write the contained checks for the delayed simulations here")
     parser.add_argument("--scope", default="urial_eq_tb.dut.u_netlist",
                         help="hierarchical prefix of the netlist in the simulator's reports")
