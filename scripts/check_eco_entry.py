@@ -33,11 +33,13 @@ def step_lines(text, test):
     return {int(step): rest for name, step, rest in STEP_LINE.findall(text) if name == test}
 
 
-def run_side(out, side, sources, defines, netlist, timeout):
+def run_side(out, side, sources, defines, timeout):
+    """Every side runs at zero delay without the models' timing checks,
+    which the SRAM models would otherwise raise at each RTL clock edge."""
     found = {}
     for test in TESTS:
         args = [f"+define+{define}" for define in defines] + [f"+test={test}"]
-        status, text = simulate(out, f"{side}_{test}", sources, ["eco_entry_tb"], args, netlist=netlist,
+        status, text = simulate(out, f"{side}_{test}", sources, ["eco_entry_tb"], args, netlist=True,
                                 timeout=timeout)
         verdict = bench_verdict(text)
         if verdict != "BENCH PASS" or status != 0:
@@ -97,10 +99,9 @@ def main():
     netlist_sources = kit_models() + [args.channel, args.top, args.bench]
 
     sides = {
-        "base": run_side(args.out, "base", base_sources, [], False, args.timeout),
-        "patched": run_side(args.out, "patched", patched_sources, ["SETTLE=entry_settle"], False, args.timeout),
-        "netlist": run_side(args.out, "netlist", netlist_sources, ["NETLIST", f"SETTLE={net}"], True,
-                            args.timeout),
+        "base": run_side(args.out, "base", base_sources, [], args.timeout),
+        "patched": run_side(args.out, "patched", patched_sources, ["SETTLE=entry_settle"], args.timeout),
+        "netlist": run_side(args.out, "netlist", netlist_sources, ["NETLIST", f"SETTLE={net}"], args.timeout),
     }
 
     faults, report = [], []

@@ -162,8 +162,9 @@ module eco_entry_tb;
   logic [2:0] trace [8];
 
   always @(negedge core_clk) begin
+    bit rose;
     if (core_rst_n && apb_rst_n) begin
-      bit rose = func_hold === 1'b1 && !hold_last;
+      rose = func_hold === 1'b1 && !hold_last;
       if (rose) begin
         entry_cycle = cycle;
         entries++;
@@ -181,11 +182,12 @@ module eco_entry_tb;
   end
 
   // First edge after E at which core_ack is high
+  longint ack_edge = -1;
+
   function automatic int ack_after_entry();
     return ack_edge < 0 ? -1 : int'(ack_edge - entry_cycle);
   endfunction
 
-  longint ack_edge = -1;
   always @(negedge core_clk)
     if (entry_cycle >= 0 && ack_edge < 0 && cycle >= entry_cycle && core_ack === 1'b1) ack_edge = cycle;
 
@@ -304,9 +306,9 @@ module eco_entry_tb;
   // ========================================================================
   // Register reads across BIST entry
   // ========================================================================
-  // A STATUS or BIST_FAIL read starts a swept number of APB half cycles
-  // after mbist_en rises, so that the core takes it before, at and after
-  // E+1. Taken after E, the busy bits read 0 and BIST_FAIL reads 0.
+  // mbist_en rises a swept number of core cycles after a STATUS or
+  // BIST_FAIL read starts, so that the core takes the read before, at and
+  // after E+1. Taken after E, the read gives 0.
   task automatic run_status();
     int taken_late = 0;
     write_ok(REG_CTRL, 32'hF);
@@ -314,32 +316,26 @@ module eco_entry_tb;
       logic [11:0] address = step % 2 ? REG_BIST_FAIL : REG_STATUS;
       logic [31:0] rdata;
       bit          error, completed;
-      longint      take_edge = -1;
       fork
+        apb_transfer(1'b0, address, 32'd0, rdata, error, completed);
         begin
+          repeat (step / 2) @(negedge core_clk);
           @(negedge core_clk);
           mbist_en = 1'b1;
         end
-        begin
-          #(step * APB_PERIOD / 4.0 + 1.3);
-          apb_transfer(1'b0, address, 32'd0, rdata, error, completed);
-        end
-        begin
-          wait (core_ack === 1'b1);
-          take_edge = cycle;
-        end
       join
+      wait (entry_cycle >= 0);
       core_cycles(4);
       if (!completed || error) fail($sformatf("step %0d: read of %03h completed %0d PSLVERR %0d", step, address,
                                               completed, error));
-      if (entry_cycle >= 0 && take_edge > entry_cycle) begin
+      if (ack_after_entry() > 0) begin
         taken_late++;
         if (rdata !== 32'd0)
           fail($sformatf("step %0d: read of %03h taken %0d cycles after E gave %08h", step, address,
-                         take_edge - entry_cycle, rdata));
+                         ack_after_entry(), rdata));
       end
-      result($sformatf("step %0d address %03h ack_after_E %0d data %08h", step, address,
-                       entry_cycle < 0 ? -99 : int'(take_edge - entry_cycle), rdata));
+      result($sformatf("step %0d address %03h ack_after_E %0d data %08h", step, address, ack_after_entry(),
+                       rdata));
       leave_bist();
       power_on();
       write_ok(REG_CTRL, 32'hF);
