@@ -36,7 +36,7 @@ for diff in $(ECO_PATCHES); do \
 done
 endef
 
-$(ECO_SRC)/patches.txt: $(ECO_PATCHES) $(ECO_BASE) eco/eco.mk
+$(ECO_SRC)/patches.txt: $(ECO_PATCHES) $(ECO_BASE)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests/cases
 	cp rtl/*.v $(ECO_SRC)/rtl/
@@ -120,3 +120,16 @@ check-scripts-eco:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-scripts-eco:$$failed"; exit 1; fi; \
 	echo "PASS check-scripts-eco"
+
+# ==========================================================================
+# Ports of the patched RTL against release 3.0
+# ==========================================================================
+
+.PHONY: compare-ports-eco
+
+# Every run of the patched testbench on the 3.0 RTL, given ID 0x4551_0301,
+# and on the patched RTL
+compare-ports-eco: $(ECO_SRC)/patches.txt
+	$(MAKE) --no-print-directory compare-ports COMPARE_BASE=e82bbad COMPARE_TREE_RTL=$(ECO_SRC)/rtl \
+	    COMPARE_ID_OLD="32'h4551_0300" COMPARE_ID_NEW="32'h4551_0301" COMPARE_BENCH=$(ECO_SRC)/tb/urial_eq_tb.sv \
+	    COMPARE_OUT=build/eco/compare

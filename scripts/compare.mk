@@ -20,6 +20,9 @@ COMPARE_ID_FILE  ?= rtl/eq_apb_regs.v
 COMPARE_ID_OLD   ?= 32'h4551_0200
 COMPARE_ID_NEW   ?= 32'h4551_0300
 
+# Testbench files in place of the design's, such as a patched copy
+COMPARE_BENCH    ?=
+
 # Seconds each simulation may take
 COMPARE_TIMEOUT  ?= 300
 
@@ -31,7 +34,7 @@ compare-ports:
 	$(PYTHON) scripts/compare_ports.py --design designs/urial_eq.json --base $(COMPARE_BASE) \
 	    --tree-rtl $(COMPARE_TREE_RTL) --monitor tests/port_trace.sv \
 	    --id-file $(COMPARE_ID_FILE) --id "$(COMPARE_ID_OLD)=$(COMPARE_ID_NEW)" \
-	    --timeout $(COMPARE_TIMEOUT) --out $(COMPARE_OUT)
+	    $(foreach file,$(COMPARE_BENCH),--bench $(file)) --timeout $(COMPARE_TIMEOUT) --out $(COMPARE_OUT)
 
 # ==========================================================================
 # Targeted tests of the retiming on both sides

@@ -278,6 +278,8 @@ def main():
     parser.add_argument("--monitor", required=True, help="port trace module, bound to the top")
     parser.add_argument("--id-file", required=True)
     parser.add_argument("--id", required=True, metavar="OLD=NEW", help="ID constant set in the base copy")
+    parser.add_argument("--bench", action="append", default=[],
+                        help="testbench file in place of the design's, on both sides")
     parser.add_argument("--timeout", type=float, required=True, help="seconds a simulation may take")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -285,6 +287,8 @@ def main():
     start = time.time()
     design = json.load(open(args.design))
     bench = design["bench"]
+    if args.bench:
+        bench = dict(bench, files=args.bench)
     clocks = [clock["port"] for clock in design["clocks"]]
     id_old, id_new = args.id.split("=", 1)
 
