@@ -104,8 +104,27 @@ include scripts/masks.mk
 SIGNOFF_ARGS ?=
 export SIGNOFF_ARGS
 
-# The port comparison with release 2.0 runs first, since it needs no layout
+# Release 3.1 is the metal-only ECO of the top on the release 3.0 layout.
+# Both port comparisons run first, since they need no layout. Release 3.0
+# is built and signed off at both levels, then the ECO is applied to its
+# top, signed off, and every project script runs on the ECO databases.
 signoff:
+	$(MAKE) compare-ports
+	$(MAKE) compare-ports-eco
+	$(MAKE) gds-eq_channel spef-eq_channel
+	env -u URIAL_CHANNEL_DB $(MAKE) abstract-eq_channel
+	env -u URIAL_CHANNEL_DB $(MAKE) gds-urial_eq
+	env -u URIAL_CHANNEL_DB $(MAKE) signoff-eq_channel
+	env -u URIAL_CHANNEL_DB $(MAKE) signoff-urial_eq
+	env -u URIAL_CHANNEL_DB $(MAKE) eco-urial_eq
+	env -u URIAL_CHANNEL_DB $(MAKE) signoff-eco-urial_eq
+	env -u URIAL_CHANNEL_DB $(MAKE) check-scripts-eco
+
+# Release 3.0 as it was signed off. Its check-bist-clear fails on the 81
+# endpoints that release 3.1 fixes.
+.PHONY: signoff-3.0
+
+signoff-3.0:
 	$(MAKE) compare-ports
 	$(MAKE) gds-eq_channel spef-eq_channel
 	env -u URIAL_CHANNEL_DB $(MAKE) abstract-eq_channel
