@@ -64,9 +64,9 @@ interface datasheet. Every other cycle of the ports is that of release 3.0.
 4 Layout
 ========
 
-The patch script ``flow/eco/urial_eq.tcl`` rewires six spare cells of the
-top's groups g12 and g08 on Metal1 to Metal4, and ``make eco-urial_eq``
-routes the 17 edited nets with every other wire held. The cells are listed
+The patch script ``flow/eco/urial_eq.tcl`` rewires eight spare cells of the
+top's groups g12, g08 and g03 on Metal1 to Metal4, and ``make eco-urial_eq``
+routes the 25 edited nets with every other wire held. The cells are listed
 below.
 
 .. table:: Spare cells of release 3.1
@@ -81,6 +81,8 @@ below.
                                     ``CORE_ACK``'s decision
    ``spare_g12_sg13g2_inv_1_1``     ~``core_state[1]``
    ``spare_g12_sg13g2_nor2_1_1``    ``core_state[1]`` held at 0 in ``CORE_RELEASE``'s exit
+   ``spare_g03_sg13g2_a21oi_1_0``   ~(d0 | (ID word & local read strobe)) for ``apb_prdata[0]``
+   ``spare_g03_sg13g2_inv_1_0``     the new data input of ``apb_prdata[0]``
    ================================ ===========================================================
 
 The busy term's hold does not change the function, because that term

@@ -252,8 +252,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Every net that the patch edits: taps, new nets, the spare groups' ties and
-# the flop's former reset net
+# Every net that the patch edits: taps, new nets, the spare groups' ties,
+# the flop's former reset net and the ID bit's former data net
 [[goal]]
 figure = "nets_rerouted"
-max = 17
+max = 25

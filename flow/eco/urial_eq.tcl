@@ -112,6 +112,23 @@ if {[eco_pin_net $release_exit A] ne [eco_pin_net $answer_inverter Y]} {
 }
 
 # --------------------------------------------------------------------------
+# Nets of the ID
+# --------------------------------------------------------------------------
+# Bit 0 of the read data register takes the new ID bit. Bit 8, already set
+# in the ID, shows the terms: its local read data is enabled by the strobe
+# of a local read, and holds the ID word's decode through an a21oi.
+set bit0 [eco_register u_regs.apb_prdata\[0\]]
+eco_role d0 [eco_pin_net $bit0 D]
+set bit8 [eco_register u_regs.apb_prdata\[8\]]
+set next8 [eco_driver [eco_pin_net $bit8 D] sg13g2_o21ai_1]
+set select8 [eco_driver [eco_pin_net $next8 B1] sg13g2_a22oi_1]
+eco_role read_strobe [eco_pin_net $select8 A2]
+set local8 [eco_driver [eco_pin_net $select8 A1] sg13g2_nand3_1]
+set id_term [eco_driver [eco_pin_net $local8 C] sg13g2_a21oi_1]
+eco_role id_word [eco_pin_net $id_term B1]
+eco_driver [eco_role_net id_word] sg13g2_and3_2
+
+# --------------------------------------------------------------------------
 # Spare groups
 # --------------------------------------------------------------------------
 # The flop goes into the core clock group nearest func_hold, with the busy
@@ -120,7 +137,8 @@ if {[eco_pin_net $release_exit A] ne [eco_pin_net $answer_inverter Y]} {
 # cost the take path 0.3 ns.
 set flop_group [lindex [eco_nearest_groups {*}[eco_centre [list $func_hold]]] 0]
 set take_group [lindex [eco_nearest_groups {*}[eco_centre [list $take_gate]] [list $flop_group]] 0]
-foreach {role group} [list flop $flop_group take $take_group] {
+set id_group [lindex [eco_nearest_groups {*}[eco_centre [list $bit0]] [list $flop_group $take_group]] 0]
+foreach {role group} [list flop $flop_group take $take_group id $id_group] {
   puts "spare group $role: $group"
 }
 if {![string match *core_clk* [[eco_pin_net spare_g${flop_group}_sg13g2_sdfrbpq_1_0 CLK] getName]]} {
@@ -137,7 +155,8 @@ eco_role settle [eco_pin_net spare_g${flop_group}_sg13g2_sdfrbpq_1_0 Q]
 # entry_settle is high from E to E+1 alone. Its clear moves from the
 # functional reset, which falls at E, to func_hold's own core reset. Its Q
 # stays on the scan chain. mux2 with A1 on settle gives A0 | settle, and
-# with A1 on its tie gives A0 & ~settle.
+# with A1 on its tie gives A0 & ~settle. The new bit 0 is
+# d0 | (id_word & read_strobe), so a local read of ID returns 0x4551_0301.
 #   group          master           index  pins
 eco_use_spares [list \
   $flop_group   sg13g2_nor2_1     0 {A hold_entry_n B test_mode Y func_entry} \
@@ -146,7 +165,10 @@ eco_use_spares [list \
   $flop_group   sg13g2_mux2_1     0 {A0 busy_select S settle X busy_select_held} \
   $flop_group   sg13g2_inv_1      1 {A state1 Y state1_n} \
   $flop_group   sg13g2_nor2_1     1 {A state1_n B settle Y release_held} \
+  $id_group     sg13g2_a21oi_1    0 {A1 id_word A2 read_strobe B1 d0 Y id_n} \
+  $id_group     sg13g2_inv_1      0 {A id_n Y id_d0} \
 ]
 eco_rewire $take_gate A take_block
 eco_rewire $busy_gate A2 busy_select_held
 eco_rewire $release_exit D release_held
+eco_rewire $bit0 D id_d0
