@@ -65,9 +65,10 @@ $(ECO_SRC)/patches.txt: $(ECO_PATCHES) $(ECO_BASE)
 
 ENTRY_ECO_TOP     ?= build/eco/urial_eq/final/urial_eq.v
 ENTRY_ECO_CHANNEL ?= $(CHANNEL_FINAL_NETLIST)
+ENTRY_ECO_RTL     ?= $(ECO_SRC)/rtl
 
 check-eco-entry: $(ECO_SRC)/patches.txt
-	$(PYTHON) scripts/check_eco_entry.py --design designs/urial_eq.json --patched-rtl $(ECO_SRC)/rtl \
+	$(PYTHON) scripts/check_eco_entry.py --design designs/urial_eq.json --patched-rtl $(ENTRY_ECO_RTL) \
 	    --top $(ENTRY_ECO_TOP) --channel $(ENTRY_ECO_CHANNEL) --bench tests/eco_entry_tb.sv \
 	    --out $(CHECK_BUILD)/eco_entry
 
