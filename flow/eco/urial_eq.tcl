@@ -33,7 +33,65 @@ set func_hold [eco_register u_mbist.func_hold]
 set hold_next [eco_driver [eco_pin_net $func_hold D] sg13g2_o21ai_1]
 eco_role hold_entry_n [eco_pin_net $hold_next B1]
 eco_driver [eco_role_net hold_entry_n] sg13g2_nand3b_1
-eco_role core_reset [eco_pin_net $func_hold RESET_B]
+
+# The leaf of the core reset tree nearest a point that has room for one
+# more load under the fanout limit and no wire on a held layer. The tree
+# runs from the synchronizer's last stage through buffers and the test-mode
+# multiplexer.
+proc core_reset_net {x y held limit} {
+  set units [[eco_block] getDbUnitsPerMicron]
+  set best {}
+  set pending [list [eco_pin_net [eco_register u_core_reset_sync.second_stage] Q]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$net getName] in $seen} {
+      continue
+    }
+    lappend seen [$net getName]
+    set clears 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "RESET_B"} {
+        incr clears
+      } elseif {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_mux2_* $master] && $pin in {A0 A1}} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {!$clears || $loads >= $limit} {
+      continue
+    }
+    set reached 0
+    foreach layer [eco_wire_layers $net] {
+      if {$layer in $held} {
+        set reached 1
+      }
+    }
+    if {$reached} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "RESET_B"} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] ix iy
+      set distance [expr {abs($ix / double($units) - $x) + abs($iy / double($units) - $y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no core reset net with room for a load"
+  }
+  return [lindex $best 0]
+}
 
 proc test_mode_net {x y held} {
   set units [[eco_block] getDbUnitsPerMicron]
@@ -147,13 +205,17 @@ if {![string match *core_clk* [[eco_pin_net spare_g${flop_group}_sg13g2_sdfrbpq_
 eco_role test_mode [test_mode_net {*}[eco_centre [list spare_g${flop_group}_sg13g2_nor2_1_0]] $::env(ECO_HELD_LAYERS)]
 eco_role settle [eco_pin_net spare_g${flop_group}_sg13g2_sdfrbpq_1_0 Q]
 
+# func_hold's own reset net has the fanout limit of loads already.
+eco_role core_reset [core_reset_net {*}[eco_centre [list spare_g${flop_group}_sg13g2_sdfrbpq_1_0]] \
+  $::env(ECO_HELD_LAYERS) $::env(SPARE_NET_FANOUT)]
+
 # --------------------------------------------------------------------------
 # Patch
 # --------------------------------------------------------------------------
 # g12's first inverter is left out: its output pin beside the chained
 # register u_merge.tag_row[21][9] kept a Metal1 spacing marker with any seed.
 # entry_settle is high from E to E+1 alone. Its clear moves from the
-# functional reset, which falls at E, to func_hold's own core reset. Its Q
+# functional reset, which falls at E, to the core reset. Its Q
 # stays on the scan chain. mux2 with A1 on settle gives A0 | settle, and
 # with A1 on its tie gives A0 & ~settle. The new bit 0 is
 # d0 | (id_word & read_strobe), so a local read of ID returns 0x4551_0301.
