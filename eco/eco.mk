@@ -103,6 +103,7 @@ ECO_CHECK_SETTINGS = CHECK_BUILD=$(ECO_CHECK_BUILD) ECO_INNER=1 URIAL_BUILD=$(EC
     TOP_SIGNOFF_OUT=build/eco/signoff_urial_eq CHANNEL_FINAL_DEF=$(ECO_CHECK_CHANNEL).def \
     TOP_FINAL_DEF=$(ECO_CHECK_TOP).def FLOORPLAN_TOP_USED=build/eco/urial_eq/patch.rpt \
     POWER_BENCH=$(ECO_CHECK_BENCH) BIST_BENCH=$(ECO_CHECK_BENCH) XPROP_DESIGN=designs/urial_eq_eco.json \
+    ENTRY_BENCH=$(ECO_CHECK_BENCH) ENTRY_DESIGN=designs/urial_eq_eco.json \
     CHANNEL_LEAD_DB=$(ECO_CHECK_CHANNEL).odb URIAL_LEAD_DB=$(ECO_CHECK_TOP).odb \
     URIAL_LEAD_SPEF=$(ECO_CHECK_TOP)_slow.spef OFFGRID_GDS=$(ECO_CHECK_TOP).gds \
     URIAL_ANTENNA_GDS=$(ECO_CHECK_TOP).gds URIAL_ANTENNA_OUT=$(ECO_CHECK_BUILD)/antenna_urial_eq \

@@ -144,7 +144,10 @@ check-bist-entry: $(ENTRY_SPEF_RULES)
 	    $(foreach source,$(ENTRY_SOURCES),--source $(source)) --hold $(ENTRY_HOLD) --reset-bound $(ENTRY_RESET_BOUND) \
 	    --out $(CHECK_BUILD)/bist_entry
 
-# Testbench runs with delays and the core period they run at
+# Testbench, design description and runs with delays, and the core period
+# they run at
+ENTRY_BENCH   ?= tb/urial_eq_tb.sv
+ENTRY_DESIGN  ?= designs/urial_eq.json
 ENTRY_TESTS   ?= bist resets
 ENTRY_PERIOD  ?= 6.25
 ENTRY_TIMEOUT ?= 1800
@@ -156,7 +159,7 @@ gatesim-bist-entry: $(ENTRY_SPEF_RULES)
 	$(PYTHON) scripts/gatesim_bist_entry.py --router "$(CHECK_ROUTER)" \
 	    --top $(ENTRY_TOP_NETLIST) --channel $(ENTRY_CHANNEL_NETLIST) \
 	    --top-spef $(ENTRY_TOP_SLOW_SPEF) --channel-spef $(ENTRY_CHANNEL_SLOW_SPEF) \
-	    --sdc constraints/urial_eq.sdc --design designs/urial_eq.json --bench tb/urial_eq_tb.sv \
+	    --sdc constraints/urial_eq.sdc --design $(ENTRY_DESIGN) --bench $(ENTRY_BENCH) \
 	    --monitor tests/budget_trace.sv --wrapper tests/aligned_clocks.sv \
 	    $(foreach test,$(ENTRY_TESTS),--test $(test)) --period $(ENTRY_PERIOD) --timeout $(ENTRY_TIMEOUT) \
 	    --reset-bound $(ENTRY_RESET_BOUND) \
