@@ -139,18 +139,32 @@ below.
 
 .. table:: Checks on the ECO databases
 
-   ==================== ======= ==================================================================
-   Check                Result  Figures
-   ==================== ======= ==================================================================
-   check-flat-timing    PASS    setup +0.046 ns slow, +1.586 ns fast; hold +0.097 and +0.027 ns
-   check-bist-clear     PASS    101 endpoints have no setup path into E+1 under the six values;
-                                2315 flops cleared, 6877 endpoints
-   check-eco-entry      PASS    coefficient steps 5 to 7 and STATUS/BIST_FAIL steps 6 and 7
-                                answered one cycle later than on 3.0
-   compare-ports-eco    PASS    12 of 12 runs, every port equal at every edge
-   check-floorplan      PASS    8 spares listed as used by the ECO
-   check-masks          PASS    7 layers differ, all of Metal1 to Metal4 and Via1 to Via3
-   ==================== ======= ==================================================================
+   ===================== ======= ==================================================================
+   Check                 Result  Figures
+   ===================== ======= ==================================================================
+   check-flat-timing     PASS    setup +0.046 ns slow, +1.586 ns fast; hold +0.097 and +0.027 ns
+   check-bist-clear      PASS    101 endpoints have no setup path into E+1 under the six values;
+                                 2315 flops cleared, 6877 endpoints
+   check-eco-entry       PASS    coefficient steps 5 to 7 and STATUS/BIST_FAIL steps 6 and 7
+                                 answered one cycle later than on 3.0
+   compare-ports-eco     PASS    12 of 12 runs, every port equal at every edge
+   check-floorplan       PASS    8 spares listed as used by the ECO
+   check-masks           PASS    7 layers differ, all of Metal1 to Metal4 and Via1 to Via3
+   check-scan            PASS    20 chains, 16,065 flops, each of 144 spare flops shifted both values
+   check-capture         PASS    64 patterns, 983,104 bits compared, 704 flops masked
+   check-xprop           PASS
+   check-bist-entry      PASS    every port flop set up from the entry condition, at both corners
+   gatesim-bist-entry    PASS    bist and resets with delays on the patched testbench
+   check-power           PASS    both ratios within their limits
+   check-bist            PASS    all 14 SRAMs pass March SS on the netlists
+   check-lead-eq_channel PASS    SRAM clock leads 0.44 to 0.76 ns, self-test fails
+   check-lead-urial_eq   PASS    output buffer leads 0.44 to 0.76 ns, self-test fails
+   check-offgrid         PASS    every vertex outside the kit's macros on the grid
+   ===================== ======= ==================================================================
+
+``gatesim-bist-entry`` records the testbench's own reset check under delays
+(1 and 4 errors in the bist and resets runs), as run ``bistentry-2`` did on
+3.0, and judges those runs by its own bounds.
 
 ``check-bist-clear`` takes ``entry_settle`` = 1, the ``CORE_CFG`` decode
 (``_07949_``) = 0 and ``cfg_req`` = 0 as the values of the cycle from E to
