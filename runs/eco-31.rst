@@ -72,8 +72,8 @@ moves.
                                     B1 ``_03691_`` (d0), Y ``eco_id_n``
    ``spare_g03_sg13g2_inv_1_0``     A ``eco_id_n``, Y ``eco_id_d0``
    ``_07947_`` (take, nor2)         A ``eco_take_block``
-   ``_07943_`` (busy term, a21oi)   A2 ``eco_busy_select_held``
-   ``_12694_`` (release exit, nand4) D ``eco_release_held``
+   ``_07943_`` (busy, a21oi)        A2 ``eco_busy_select_held``
+   ``_12694_`` (exit, nand4)        D ``eco_release_held``
    ``u_regs.apb_prdata[0]``         D ``eco_id_d0``
    ================================ ==================================================================
 
