@@ -669,6 +669,13 @@ clock stops at least 25 ns before ``apb_pready`` rises.
 13 Revisions
 ============
 
+Release 3.1 is a metal-only change of release 3.0 at the top. In the core
+cycle that follows BIST entry (Section 9) the register unit takes no access
+and an access that has its answer from the partition waits, because the
+functional clear is still reaching their inputs. An access that release 3.0
+answers in that cycle is therefore answered one core cycle later, and every
+other cycle of every port is that of release 3.0. ID reads 0x4551_0301.
+
 Release 3.0 is the 160 MHz grade of release 2.0, a revision of every layer.
 Its core clock is 6.25 ns and the block takes 640 MS/s. Every port keeps
 the behaviour of release 2.0 on the same clock edges: register map, flow
@@ -701,6 +708,9 @@ releases left out of the chains. The releases are listed below.
    3.0     0x4551_0300 -32767 to +32767 all            160 MHz grade: core clock 6.25 ns, 640 MS/s,
                                                        registers retimed within their stages, ports
                                                        cycle-exact with 2.0, scan chains restated
+   3.1     0x4551_0301 -32767 to +32767 Metal1 to      register unit held in the cycle after BIST
+                                        Metal4, Via1   entry, made with spare cells of 3.0
+                                        to Via3
    ======= =========== ================ ============== ==================================================
 
 Releases 1.0 to 1.2 share one RTL, and release 1.2 was laid out again from
@@ -713,4 +723,5 @@ release. The repository's reference model and testbench are those of release
 6.25 ns in run ``signoff-30``. Releases 1.0 to 2.0 were built from commits
 32bacda, a764467, 5bcf9cf, 6538bfb and 1822ed1, and the sources of release
 1.3 are those of release 1.2 with the patches that its commit holds in
-``eco/``.
+``eco/``. Release 3.0 was built from commit e82bbad, and the sources of
+release 3.1 are those of release 3.0 with the patches in ``eco/``.
