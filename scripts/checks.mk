@@ -144,7 +144,10 @@ check-bist-entry: $(ENTRY_SPEF_RULES)
 	    $(foreach source,$(ENTRY_SOURCES),--source $(source)) --hold $(ENTRY_HOLD) --reset-bound $(ENTRY_RESET_BOUND) \
 	    --out $(CHECK_BUILD)/bist_entry
 
-# Testbench runs with delays and the core period they run at
+# Testbench, design description and runs with delays, and the core period
+# they run at
+ENTRY_BENCH   ?= tb/urial_eq_tb.sv
+ENTRY_DESIGN  ?= designs/urial_eq.json
 ENTRY_TESTS   ?= bist resets
 ENTRY_PERIOD  ?= 6.25
 ENTRY_TIMEOUT ?= 1800
@@ -156,7 +159,7 @@ gatesim-bist-entry: $(ENTRY_SPEF_RULES)
 	$(PYTHON) scripts/gatesim_bist_entry.py --router "$(CHECK_ROUTER)" \
 	    --top $(ENTRY_TOP_NETLIST) --channel $(ENTRY_CHANNEL_NETLIST) \
 	    --top-spef $(ENTRY_TOP_SLOW_SPEF) --channel-spef $(ENTRY_CHANNEL_SLOW_SPEF) \
-	    --sdc constraints/urial_eq.sdc --design designs/urial_eq.json --bench tb/urial_eq_tb.sv \
+	    --sdc constraints/urial_eq.sdc --design $(ENTRY_DESIGN) --bench $(ENTRY_BENCH) \
 	    --monitor tests/budget_trace.sv --wrapper tests/aligned_clocks.sv \
 	    $(foreach test,$(ENTRY_TESTS),--test $(test)) --period $(ENTRY_PERIOD) --timeout $(ENTRY_TIMEOUT) \
 	    --reset-bound $(ENTRY_RESET_BOUND) \
@@ -185,6 +188,10 @@ CLEAR_STAGES ?= u_func_reset_sync.first_stage u_func_reset_sync.second_stage
 CLEAR_TREES  ?= func=u_func_reset_sync.second_stage core=u_core_reset_sync.second_stage \
                 apb=u_apb_reset_sync.second_stage
 
+# Values as PIN=VALUE that hold from E to E+1 alone, each checked in that
+# cycle by an assertion of the testbench
+CLEAR_CASES  ?=
+
 check-bist-clear: $(CLEAR_SPEF_RULES)
 	$(PYTHON) scripts/check_bist_clear.py --router "$(CHECK_ROUTER)" \
 	    --top $(CLEAR_TOP_NETLIST) --channel $(CLEAR_CHANNEL_NETLIST) \
@@ -192,6 +199,7 @@ check-bist-clear: $(CLEAR_SPEF_RULES)
 	    --channel-spef slow=$(CLEAR_CHANNEL_SLOW_SPEF) --channel-spef fast=$(CLEAR_CHANNEL_FAST_SPEF) \
 	    --sdc constraints/urial_eq.sdc --hold $(CLEAR_HOLD) $(foreach stage,$(CLEAR_STAGES),--stage $(stage)) \
 	    $(foreach tree,$(CLEAR_TREES),--tree $(tree)) --contained $(CLEAR_CONTAINED) \
+	    $(foreach case,$(CLEAR_CASES),--entry-case $(case)) \
 	    --classifier $(CLEAR_CLASSIFIER) --out $(CHECK_BUILD)/bist_clear
 
 # ==========================================================================

@@ -150,3 +150,23 @@ export CHECK_SIM_XGEN     = -tchk_xgen
 export GLS_SIM_RUN    = $(SIM) sim --threads 1 -f {files} {tops} {args}
 export GLS_SIM_DELAYS = -sdf {member}:{scope}={file} -tchk_report {violations}
 export GLS_SIM_XGEN   = -tchk_xgen
+
+# ==========================================================================
+# Release 3.1: synthesis of the patched RTL
+# ==========================================================================
+
+# The ECO's sign-off proves its netlist against this one, synthesized by the
+# same script from the RTL that make patches into the build folder.
+ECO_SYNTH_DIR := build/eco/synth
+
+eco_design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1)_eco.json'))['files']))")
+
+$(ECO_SYNTH_DIR)/urial_eq/urial_eq.v: tools/synth.tcl constraints/urial_eq.sdc designs/urial_eq_eco.json build/eco/src/patches.txt
+	rm -rf $(ECO_SYNTH_DIR)/urial_eq
+	mkdir -p $(ECO_SYNTH_DIR)/urial_eq
+	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl urial_eq $(ECO_SYNTH_DIR)/urial_eq constraints/urial_eq.sdc \
+	    $(SYNTH_BOXES_urial_eq) -- $(call eco_design_files,urial_eq) \
+	    > $(ECO_SYNTH_DIR)/urial_eq/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/urial_eq/synth.log; exit 1; }
+
+.PHONY: synth-eco
+synth-eco: $(ECO_SYNTH_DIR)/urial_eq/urial_eq.v
