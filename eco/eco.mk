@@ -95,6 +95,10 @@ ECO_CHECK_BENCH   ?= build/eco/src/tb/urial_eq_tb.sv
 # all three in that cycle.
 ECO_CLEAR_CASES ?= spare_g12_sg13g2_sdfrbpq_1_0/Q=1 _07949_/Y=0 $(foreach bit,0 1 2 3,'u_regs.cfg_req[$(bit)]:Q=0')
 
+# Contained checks of the delayed set on the ECO netlist: those of BIST
+# entry from its own timing of the clear, and those of a core reset
+ECO_GLS_CONTAINED ?= tests/bist_entry_contained_eco.txt tests/core_reset_contained.txt
+
 ECO_CHECK_SETTINGS = CHECK_BUILD=$(ECO_CHECK_BUILD) ECO_INNER=1 URIAL_BUILD=$(ECO_CHECK_BUILD)/urial_eq \
     CHANNEL_FINAL_NETLIST=$(ECO_CHECK_CHANNEL).v TOP_FINAL_NETLIST=$(ECO_CHECK_TOP).v \
     CHANNEL_PARASITICS=$(ECO_CHECK_CHANNEL).spef TOP_PARASITICS=$(ECO_CHECK_TOP).spef \
@@ -104,6 +108,7 @@ ECO_CHECK_SETTINGS = CHECK_BUILD=$(ECO_CHECK_BUILD) ECO_INNER=1 URIAL_BUILD=$(EC
     TOP_FINAL_DEF=$(ECO_CHECK_TOP).def FLOORPLAN_TOP_USED=build/eco/urial_eq/patch.rpt \
     POWER_BENCH=$(ECO_CHECK_BENCH) BIST_BENCH=$(ECO_CHECK_BENCH) XPROP_DESIGN=designs/urial_eq_eco.json \
     ENTRY_BENCH=$(ECO_CHECK_BENCH) ENTRY_DESIGN=designs/urial_eq_eco.json \
+    GLS_BENCH=$(ECO_CHECK_BENCH) GLS_DESIGN=designs/urial_eq_eco.json GLS_CONTAINED="$(ECO_GLS_CONTAINED)" \
     CHANNEL_LEAD_DB=$(ECO_CHECK_CHANNEL).odb URIAL_LEAD_DB=$(ECO_CHECK_TOP).odb \
     URIAL_LEAD_SPEF=$(ECO_CHECK_TOP)_slow.spef OFFGRID_GDS=$(ECO_CHECK_TOP).gds \
     URIAL_ANTENNA_GDS=$(ECO_CHECK_TOP).gds URIAL_ANTENNA_OUT=$(ECO_CHECK_BUILD)/antenna_urial_eq \
