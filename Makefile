@@ -140,19 +140,23 @@ signoff-3.0:
 
 HANDOFF   ?= build/handoff
 
-# Layout build folder that the views come from
-HANDOFF_BUILD ?= build
-TOP_VIEWS     := $(HANDOFF_BUILD)/urial_eq/views
+# Layout build folders that the views come from. Release 3.1 hands off the
+# ECO top with the partition of 3.0; HANDOFF_BUILD_urial_eq=build gives the
+# 3.0 top.
+HANDOFF_BUILD            ?= build
+HANDOFF_BUILD_eq_channel ?= $(HANDOFF_BUILD)
+HANDOFF_BUILD_urial_eq   ?= build/eco
+TOP_VIEWS     := $(HANDOFF_BUILD_urial_eq)/urial_eq/views
 
 # The top's own views, one corner a session as for the partition, each on
 # its corner's parasitics
-TOP_VIEW_DB        := $(HANDOFF_BUILD)/urial_eq/final/urial_eq.odb
-TOP_VIEW_SPEF_slow := $(HANDOFF_BUILD)/urial_eq/final/urial_eq_slow.spef
-TOP_VIEW_SPEF_typ  := $(HANDOFF_BUILD)/urial_eq/final/urial_eq.spef
-TOP_VIEW_SPEF_fast := $(HANDOFF_BUILD)/urial_eq/final/urial_eq_fast.spef
+TOP_VIEW_DB        := $(HANDOFF_BUILD_urial_eq)/urial_eq/final/urial_eq.odb
+TOP_VIEW_SPEF_slow := $(HANDOFF_BUILD_urial_eq)/urial_eq/final/urial_eq_slow.spef
+TOP_VIEW_SPEF_typ  := $(HANDOFF_BUILD_urial_eq)/urial_eq/final/urial_eq.spef
+TOP_VIEW_SPEF_fast := $(HANDOFF_BUILD_urial_eq)/urial_eq/final/urial_eq_fast.spef
 
 # Views of a level as name=source. The nominal SPEF is the typical corner's.
-HANDOFF_VIEWS_eq_channel := $(HANDOFF_BUILD)/eq_channel/abstract
+HANDOFF_VIEWS_eq_channel := $(HANDOFF_BUILD_eq_channel)/eq_channel/abstract
 HANDOFF_VIEWS_urial_eq   := $(TOP_VIEWS)
 
 define top_view
@@ -171,22 +175,27 @@ $(foreach corner,slow typ fast,$(eval $(call top_view,$(corner))))
 
 views-urial_eq: $(foreach corner,slow typ fast,$(TOP_VIEWS)/urial_eq_$(corner).lib)
 
-handoff_views = $(1)/$(1).gds=$(HANDOFF_BUILD)/$(1)/final/$(1).gds \
+handoff_views = $(1)/$(1).gds=$(HANDOFF_BUILD_$(1))/$(1)/final/$(1).gds \
     $(1)/$(1).lef=$(HANDOFF_VIEWS_$(1))/$(1).lef \
     $(foreach corner,slow typ fast,$(1)/$(1)_$(corner).lib=$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib) \
-    $(1)/$(1).v=$(HANDOFF_BUILD)/$(1)/final/$(1).v \
-    $(1)/$(1)_slow.spef=$(HANDOFF_BUILD)/$(1)/final/$(1)_slow.spef \
-    $(1)/$(1)_typ.spef=$(HANDOFF_BUILD)/$(1)/final/$(1).spef \
-    $(1)/$(1)_fast.spef=$(HANDOFF_BUILD)/$(1)/final/$(1)_fast.spef \
-    $(1)/$(1).def=$(HANDOFF_BUILD)/$(1)/final/$(1).def \
+    $(1)/$(1).v=$(HANDOFF_BUILD_$(1))/$(1)/final/$(1).v \
+    $(1)/$(1)_slow.spef=$(HANDOFF_BUILD_$(1))/$(1)/final/$(1)_slow.spef \
+    $(1)/$(1)_typ.spef=$(HANDOFF_BUILD_$(1))/$(1)/final/$(1).spef \
+    $(1)/$(1)_fast.spef=$(HANDOFF_BUILD_$(1))/$(1)/final/$(1)_fast.spef \
+    $(1)/$(1).def=$(HANDOFF_BUILD_$(1))/$(1)/final/$(1).def \
     $(1)/$(1).sdc=constraints/$(1).sdc \
     $(1)/$(1).limits.toml=signoff/$(1).limits.toml \
     $(if $(filter eq_channel,$(1)),$(foreach corner,slow typ fast,$(1)/$(1)_$(corner)_clock.txt=$(HANDOFF_VIEWS_$(1))/$(1)_$(corner)_clock.txt))
 
 # The RTL, model, testbench and vectors of the commit built, so that a
 # chip-level bench simulates what the netlists do
-HANDOFF_SOURCES = $(foreach file,$(wildcard rtl/*.v) $(wildcard model/*.py) tb/urial_eq_tb.sv \
-    $(foreach name,vectors_config.hex vectors_input.hex vectors_output.hex,tests/cases/$(name)),$(file)=$(file))
+HANDOFF_SOURCE_DIR ?= build/eco/src
+HANDOFF_SOURCES     = $(foreach file,$(wildcard rtl/*.v) $(wildcard model/*.py) tb/urial_eq_tb.sv \
+    $(foreach name,vectors_config.hex vectors_input.hex vectors_output.hex,tests/cases/$(name)),$(file)=$(HANDOFF_SOURCE_DIR)/$(file))
+
+# Runs of the delayed set, whose summaries go with the SDF files
+HANDOFF_GLS_RUNS := workload one_channel idle latency backpressure registers resets bist whole_segments vectors \
+    random range scan_shift scan_capture
 
 # Reports of the project's scripts on this build
 HANDOFF_REPORTS := $(foreach run,workload one_channel idle,reports/power_$(run).txt=$(CHECK_BUILD)/power/$(run)_report.txt) \
@@ -201,7 +210,11 @@ HANDOFF_REPORTS := $(foreach run,workload one_channel idle,reports/power_$(run).
     test/urial_eq_chain_order.txt=$(CHECK_BUILD)/capture/chain_order.txt \
     test/urial_eq_masked_flops.txt=$(CHECK_BUILD)/capture/masked_flops.txt \
     eq_channel/signoff_report.json=$(CHANNEL_SIGNOFF_OUT)/report.json \
-    urial_eq/signoff_report.json=$(TOP_SIGNOFF_OUT)/report.json
+    urial_eq/signoff_report.json=$(TOP_SIGNOFF_OUT)/report.json \
+    $(foreach corner,slow fast,delays/urial_eq_$(corner).sdf=$(CHECK_BUILD)/gls/$(corner)/urial_eq_$(corner).sdf) \
+    reports/gls_summary.txt=$(CHECK_BUILD)/gls/summary.txt \
+    $(foreach corner,slow fast,$(foreach run,$(HANDOFF_GLS_RUNS), \
+        reports/gls/$(corner)_$(run).txt=$(CHECK_BUILD)/gls/$(corner)/$(run)/summary.txt))
 
 # Tables written from the views
 HANDOFF_TABLES := $(foreach level,eq_channel urial_eq,$(level)/$(level)_pins.txt $(level)/$(level)_latency.txt) \
@@ -217,9 +230,9 @@ HANDOFF_SDCS        := $(foreach level,eq_channel urial_eq,$(foreach mode,$(HAND
 
 # Each corner on the kit's libraries and its own parasitics, the typical
 # one on the nominal extraction, and the top with the partition's view
-handoff_spef = $(HANDOFF_BUILD)/$(1)/final/$(1)$(if $(filter typ,$(2)),,_$(2)).spef
+handoff_spef = $(HANDOFF_BUILD_$(1))/$(1)/final/$(1)$(if $(filter typ,$(2)),,_$(2)).spef
 handoff_libs = $(call urial_corner_libs,$(2)) $(if $(filter urial_eq,$(1)),$(HANDOFF_VIEWS_eq_channel)/eq_channel_$(2).lib)
-handoff_sdc_levels = $(foreach level,eq_channel urial_eq,--level $(level) constraints/$(level).sdc $(HANDOFF_BUILD)/$(level)/final/$(level).odb \
+handoff_sdc_levels = $(foreach level,eq_channel urial_eq,--level $(level) constraints/$(level).sdc $(HANDOFF_BUILD_$(level))/$(level)/final/$(level).odb \
     $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(level) $(corner) $(call handoff_spef,$(level),$(corner)) \
     $(call handoff_libs,$(level),$(corner)))) $(foreach mode,$(HANDOFF_SDC_MODES),--mode $(mode))
 
@@ -232,9 +245,12 @@ endef
 
 # The scripts run again here, so that every report comes from the views
 # being handed off and none is left from an older build.
-handoff: gds-eq_channel abstract-eq_channel gds-urial_eq final-urial_eq views-urial_eq spef-eq_channel spef-urial_eq
-	$(MAKE) --no-print-directory check-scan check-capture check-power check-ir check-bist
-	$(MAKE) --no-print-directory handoff-files
+# Release 3.1: the ECO top and the 3.0 partition, with the reports of the
+# project's scripts on the ECO databases
+handoff: gds-eq_channel abstract-eq_channel spef-eq_channel eco-urial_eq
+	$(MAKE) --no-print-directory views-urial_eq
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-scan check-capture check-power check-ir check-bist
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) handoff-files
 
 # Collection alone, from whatever the build folder holds. A table that
 # cannot be written is left out, and the manifest step then fails on it
@@ -258,8 +274,8 @@ handoff-files:
 	    $(foreach pair,$(call handoff_views,eq_channel) $(call handoff_views,urial_eq) $(HANDOFF_REPORTS) \
 	        $(HANDOFF_SOURCES),--file $(pair)) \
 	    $(foreach table,$(HANDOFF_TABLES) $(HANDOFF_SDCS),--made $(table)) \
-	    --signoff eq_channel $(CHANNEL_SIGNOFF_OUT)/report.json $(HANDOFF_BUILD)/eq_channel/final/eq_channel.gds \
-	    --signoff urial_eq $(TOP_SIGNOFF_OUT)/report.json $(HANDOFF_BUILD)/urial_eq/final/urial_eq.gds
+	    --signoff eq_channel $(CHANNEL_SIGNOFF_OUT)/report.json $(HANDOFF_BUILD_eq_channel)/eq_channel/final/eq_channel.gds \
+	    --signoff urial_eq $(TOP_SIGNOFF_OUT)/report.json $(HANDOFF_BUILD_urial_eq)/urial_eq/final/urial_eq.gds
 
 # --------------------------------------------------------------------------
 # Hand-off constraints
