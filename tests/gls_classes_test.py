@@ -175,7 +175,8 @@ ROWS = [
     ((7100, "f1$_DFF_PN0_", FLOP, "$width", 7000, 7100, 300, 200), "outside", "stimulus"),
     ((12900, "clockgate$_4", GATE, "$setup", 13100, 12900, 200, 0), "contained", None),
     ((23000, "clockgate$_4", GATE, "$setup", 23100, 23000, 200, 100), "outside", "design"),
-    ((12000, "u_b.u_macro", MACRO, "$setup", 12300, 12000, 500, 200), "outside", "design"),
+    ((12000, "u_b.u_macro", MACRO, "$setup", 12300, 12000, 500, 200), "contained", None),
+    ((12000, "u_c.u_macro", MACRO, "$setup", 12300, 12000, 500, 200), "outside", "design"),
     ((12900, "clockgate$_5", GATE, "$setup", 13100, 12900, 200, 0), "outside", "design"),
     ((9000, "u_a_sync.first_stage$_DFF_PN0_", FLOP, "$width", 8800, 9000, 300, 100), "outside", "design"),
 ]
