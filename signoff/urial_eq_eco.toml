@@ -80,6 +80,7 @@ sdc = ["constraints/urial_eq.sdc"]
 name = "eq_channel"              # hardened partition, placed four times
 lef = "$views/eq_channel.lef"
 gds = "build/eq_channel/final/eq_channel.gds"
+report = "build/signoff_eq_channel/report.json"
 lib = { slow = "$views/eq_channel_slow.lib", typical = "$views/eq_channel_typ.lib", fast = "$views/eq_channel_fast.lib" }
 
 [[timing.port]]
