@@ -116,7 +116,10 @@ Each failed at a slow-corner setup path through a spare cell.
 
 A first sign-off run failed ``equiv`` at ``u_regs.apb_prdata[0]`` alone,
 because the ID bit had not been patched, and a second one failed
-``electrical`` on the flop's clear net, which then held 9 loads.
+``electrical`` on the flop's clear net, which then held 9 loads. A third
+found no run of the partition for its ``levels`` check and took the
+partition into the DRC decks flat, until the configuration named the
+partition's report.
 
 5 Checks and commands
 =====================
