@@ -74,3 +74,4 @@ bistentry-3,2026-12-21,both,check,-4.74,,0.34,,,,,functional clear at BIST entry
 bench-32,2026-12-21,both,function,,,,,,,,testbench of the 3.1 reset rules (releases at odd 64ths of the period by golden-ratio steps in function mode; test-mode releases with both clocks stopped 50 ns each side; +test_mode_period_ns=50; stream ports judged from 10 ns after a core_rst_n fall to the release): 12 runs pass in the simulator and Verilator and on the 3.0 finals without delay; top 99.6/99.6% and 28 of 30 / 19 of 20 alone (99.79/99.78% and 29/20 with fault bench); partition 99.50/99.39% and 29 of 30 / 17 of 20; survivors as 3.0; compare-ports 12 of 12; fall 12 ns late fails and 8 ns late passes; gatesim-bist-entry on 3.0 slow fails bist at cycle 17252 (release taken one edge later)
 classes-1,2026-12-21,urial_eq,gls,,,,,,,,release 3.0 delay trial (bist and resets at the slow corner) run again with clear and sync logs: same 139 violations and traces as the trial; crossing list of 9 flops; bist 8 reset assertion and 21 design; resets 41 reset assertion and 40 stimulus (test-mode recoveries) and 29 design; no crossing row; notifier forces 10 min 6 s against 10 min 10 s without; make test-gls-classes 38 of 38
 gls-flood-1,2026-12-21,urial_eq,gls,,,,,,,,delayed resets run on the 3.0 finals: flood from 110276 ns traced to the scan_en window opened at the core reference edge while the bench's 3.1 ns APB lag put the APB registers' edge inside it (u_regs.apb_pready then hold_write then partition_wake[0] then u_chan0's clock gate); runner takes the lag off the APB pin in test mode; slow 83131 to 21 violations (20 reset assertion and 1 design at 35148 ns) and fast 64307 to 0; bench passes at both corners
+gls-1,2026-12-21,urial_eq,gls,,,,,,,,delayed set on the 3.0 finals with the 3.0 bench (711165f) and no contained list: 24 of 28 runs pass at both corners in 1580 s with 4 jobs (scan runs judged again after a reader fix); registers crossing 28 slow and 5 fast; resets fail at both corners (12 bench errors from the 1.56 ns reset check; 676302 and 164020 violations from test mode at 6.25 ns); bist fails at both on the reset check and at slow on 22 design rows and 7 SRAM pin breaches of the late clear at BIST entry; registers and resets part at the APB write of 04c (u_ack_sync one APB cycle late)
