@@ -75,3 +75,4 @@ bench-32,2026-12-21,both,function,,,,,,,,testbench of the 3.1 reset rules (relea
 classes-1,2026-12-21,urial_eq,gls,,,,,,,,release 3.0 delay trial (bist and resets at the slow corner) run again with clear and sync logs: same 139 violations and traces as the trial; crossing list of 9 flops; bist 8 reset assertion and 21 design; resets 41 reset assertion and 40 stimulus (test-mode recoveries) and 29 design; no crossing row; notifier forces 10 min 6 s against 10 min 10 s without; make test-gls-classes 38 of 38
 gls-flood-1,2026-12-21,urial_eq,gls,,,,,,,,delayed resets run on the 3.0 finals: flood from 110276 ns traced to the scan_en window opened at the core reference edge while the bench's 3.1 ns APB lag put the APB registers' edge inside it (u_regs.apb_pready then hold_write then partition_wake[0] then u_chan0's clock gate); runner takes the lag off the APB pin in test mode; slow 83131 to 21 violations (20 reset assertion and 1 design at 35148 ns) and fast 64307 to 0; bench passes at both corners
 gls-1,2026-12-21,urial_eq,gls,,,,,,,,delayed set on the 3.0 finals with the 3.0 bench (711165f) and no contained list: 24 of 28 runs pass at both corners in 1580 s with 4 jobs (scan runs judged again after a reader fix); registers crossing 28 slow and 5 fast; resets fail at both corners (12 bench errors from the 1.56 ns reset check; 676302 and 164020 violations from test mode at 6.25 ns); bist fails at both on the reset check and at slow on 22 design rows and 7 SRAM pin breaches of the late clear at BIST entry; registers and resets part at the APB write of 04c (u_ack_sync one APB cycle late)
+gls-3,2026-12-21,urial_eq,gls,,,,,,,,delayed set on the 3.1 ECO top with the 3.0 partition and the patched RTL and bench: 28 of 28 runs pass at both corners in 942 s with 8 jobs; registers crossing 25 slow and 5 fast; resets slow 22 reset assertion and 1 contained (scheduler data at a core reset); bist slow 4 reset assertion and 26 contained with 7 contained SRAM pin breaches 5.6 to 5.8 ns after E; no recovery or removal row; DOUT 5304 ps slow and 1935 ps fast against the SDF 5.302 and 1.934 ns; idle registers random and one_channel part at their swept reset release by trace sampling (0 cycles compared); fails on 3.0 (gls-1) and on a widened window a scaled path a moved SRAM enable a slow output and a crossing list without u_ack_sync
