@@ -10,22 +10,26 @@ Urial-EQ verification scripts
 1 Design
 ========
 
-The sign-off command judges each level of Urial-EQ on its own. Fourteen
+The sign-off command judges each level of Urial-EQ on its own. Fifteen
 scripts of the project check what it does not measure: the scan chains, the
 scan capture and memory BIST on the netlists of both levels, unknown control outputs, timing
 across the hierarchy, the stream handshakes at BIST entry and reset
-assertion, flat and with delays, the power ratios between the testbench's runs, the
+assertion, the functional clear at BIST entry, every testbench run on the
+netlists with the layout's delays at both corners, the power ratios between the testbench's runs, the
 combined static drop, the floorplan of the final layouts, the SRAM clock
 lead of each level, the drawing grid of the top's GDS outside the kit's
 SRAMs and the antennas of nets that cross the partition edge. Each script has
 a make target, prints its figures and ends with a PASS or FAIL line. A script
 that cannot run (a missing netlist, report, parasitics file or tool) fails.
 
-``make check-scripts`` runs fifteen checks, since the lead and antenna
+``make check-scripts`` runs sixteen checks, since the lead and antenna
 scripts run at each level, continues past a failure and fails if any of
-them failed. A further check, the timing comparison of the plain hand-off
+them failed. ``make check-scripts-eco`` runs the same checks on the ECO
+top of release 3.1 with the 3.0 partition, and adds the accesses across
+BIST entry and the changed masks (Section 10.3). A further check, the timing comparison of the plain hand-off
 constraints, runs inside ``make handoff`` (Section 3.11). The scripts of
-the 160 MHz grade are described in Section 9.
+the 160 MHz grade are described in Section 9, and those of release 3.1 in
+Section 10.
 
 2 Inputs
 ========
@@ -84,8 +88,12 @@ The scripts and their limits are listed below.
                                                         fast, and scan_en into the partitions
    check-bist-entry   scripts/check_bist_entry.py       stream handshake falls at BIST entry and       port budgets,
                                                         core_rst_n to the stream ports, timed flat     10 ns
-   gatesim-bist-      scripts/gatesim_bist_entry.py     bist and resets runs with slow corner delays   RTL's samples,
-   entry                                                against the RTL, sampled at the port budgets   10 ns
+   check-bist-clear   scripts/check_bist_clear.py       the functional clear at BIST entry into every  between the hold of E
+                                                        SRAM pin, gate enable and flop input, timed    and the setup of E+1,
+                                                        flat with the derate                           or contained
+   gls                scripts/gls.py                    every testbench run, the scan shift and the    every violation in
+                                                        scan capture on the netlists with the delays   its class, no port,
+                                                        of each corner                                 SRAM or RTL mismatch
    check-power        scripts/check_power.py            power of the full-load, one-channel and idle   15% and 40%
                                                         runs from netlist activity
    check-ir           scripts/check_ir.py               drop of each level and of both added at full   0.8% a level, 0.72%
@@ -106,6 +114,10 @@ The scripts and their limits are listed below.
    (make handoff)                                       plain hand-off constraints, each level, mode
                                                         and corner
    ================== ================================= ============================================== =====================
+
+``make gatesim-bist-entry``, which simulates the bist and resets runs with
+slow corner delays against the RTL's samples at the port budgets, left the
+list in release 3.1 (Section 9.5).
 
 3.1 Scan shift
 --------------
@@ -318,6 +330,14 @@ failures.
    entry                                                               at their budgets after E (run bistentry-2)
    gatesim-bist-      ENTRY_RESET_BOUND=5 on the 3.0 layout            ``m_axis_tvalid`` low only 6.8 ns after a
    entry                                                               fall (run bistentry-2)
+   check-bist-clear   the final databases of release 3.0               81 endpoints of the register unit's core
+                                                                       side settle after E+1 in no contained
+                                                                       group (run bistentry-3)
+   check-bist-clear   the contained list without its ``merge-data``    638 flop inputs and 286 gates fail (run
+                      group, given as CLEAR_CONTAINED                  bistentry-3)
+   gls                the final netlists, SPEF and testbench of        resets and bist fail at both corners (run
+                      release 3.0                                      gls-1); further bad inputs in Section
+                                                                       10.2.10
    ================== ================================================ ===========================================
 
 For example, the BIST failure is repeated with the commands below.
@@ -1104,8 +1124,12 @@ each reaches its reset value after every ``core_rst_n`` fall. A run passes
 only if all of the following hold.
 
 * Both simulations finish, and both traces hold cycles. The RTL run passes
-  the bench. The netlist run may only fail the bench's own check of the
-  handshakes a quarter period after a reset, which cannot hold with delays.
+  the bench. The netlist run may fail the bench's own check of the
+  handshakes only within the reset bound after a fall. The testbench of
+  release 3.0 sampled them 1.56 ns after the fall, which cannot hold with
+  delays. The testbench of release 3.1 judges them from 10 ns after the
+  fall, the datasheet's bound, and so passes on the netlists (run
+  ``bench-32``).
 * After every fall, power-on included, each handshake reaches its reset
   value within the bound and keeps it until the release.
 * The budget samples equal the RTL's cycle by cycle, except those between
@@ -1119,3 +1143,417 @@ only if all of the following hold.
 Both targets fail on the release 2.0 layouts and with a bound of 5 ns
 (runs ``bistentry-1`` and ``bistentry-2``), and both pass on the
 signed-off 3.0 layouts (run ``scripts-8``).
+
+``make gatesim-bist-entry`` is not part of ``make check-scripts`` from
+release 3.1 on. With the testbench of release 3.1 a reset is released at a
+swept phase, and a synchronizer that takes the release one edge later
+parts the ports from the RTL before the bench's inputs part, so its
+cycle-by-cycle comparison fails a correct design (run ``bench-32``, design
+review R33). The delayed set of Section 10.2 runs both runs, and every
+other, at both corners under the comparison rule of R33. ``make
+check-bist-entry`` stays in the list.
+
+10 Release 3.1 checks
+=====================
+
+Release 3.1 adds two scripts to ``make check-scripts``: the timing of the
+functional clear at BIST entry (Section 10.1) and the delayed set, every
+run of the testbench and the scan runs on the netlists with the layout's
+delays at both corners (Section 10.2). ``make signoff`` runs them on the
+ECO top with the 3.0 partition through ``make check-scripts-eco``, which
+also runs the ECO's own checks (Section 10.3).
+
+10.1 Functional clear at BIST entry
+-----------------------------------
+
+At BIST entry (edge E, at which ``u_mbist.func_hold`` rises) the functional
+reset synchronizer is cleared, and its tree clears 2,316 flops of release
+3.0 asynchronously. ``make check-bist-clear`` times that clear flat at both
+corners with the derate of the constraints (0.95 early, 1.05 late), the
+clear and preset arcs enabled, from ``func_hold`` through both stages and
+clear-to-Q into every SRAM pin, clock gate enable, flop input and port. Each
+endpoint must settle between the hold of E and the setup of E+1. One that
+does not fails the check unless a group of ``tests/bist_clear_contained.txt``
+takes it, and each group gives the reason why its consequence is contained.
+A clock gate is taken only if every clock pin behind it holds contained
+state. The check also finds the cleared flops by walking the reset tree
+through both netlists and fails if that count differs from the timer's, or
+if any endpoint of the fanout is untimed without a reason.
+
+For the delayed simulations the check writes the setup and hold checks of
+every contained endpoint that does not settle, as lines ``bist_entry
+INSTANCE CHECK`` (``tests/bist_entry_contained.txt`` for release 3.0 and
+``tests/bist_entry_contained_eco.txt`` for the ECO). ``CLEAR_CASES`` gives
+values that hold from E to E+1 alone, each asserted in that cycle by
+``tests/eco_entry_tb.sv``, and they cut setup paths into E+1 only.
+
+On release 3.0 the check fails on 81 endpoints of the register unit's core
+side, and 3,719 others fall into 14 contained groups (run
+``bistentry-3``). On the ECO databases it passes, with ``entry_settle`` at
+1 and neither ``CORE_CFG`` nor ``cfg_req`` set in that cycle (run
+``eco-31``). It fails with the ``merge-data`` group removed from the list,
+and on the ECO databases without the value of ``entry_settle``.
+
+10.2 Delayed set
+----------------
+
+``make gls`` simulates the 12 runs of the testbench, the scan shift through
+every chain and the scan capture on the final netlists of both levels at
+the slow and the fast corner, 28 runs side by side, each with timing checks
+on and the cell models' notifiers active. Each bench run is also simulated
+on the RTL. The runs are judged by the rules of the sections below, and
+``gls/summary.txt`` in the check build folder gives each run's verdict,
+figures and faults, with the summary of each run beside it. The view variables of Section 2 name the netlists and the corner
+SPEF files, and ``GLS_DESIGN`` and ``GLS_BENCH`` the RTL and testbench of
+the release simulated. ``make check-scripts-eco`` gives it the patched
+copies of release 3.1.
+
+10.2.1 Delays
+^^^^^^^^^^^^^
+
+Each corner's SDF is written by the router as the flat timing run reads
+the design: both final netlists linked, the top's SPEF and the partition's
+SPEF on each of ``u_chan0`` to ``u_chan3``, and the constraints with
+``test_mode`` and ``scan_en`` free, so that the test-mode parts of a run
+get their delays too. The derates are removed, since they stay a margin of
+static timing, and the clear and preset arcs are written with every unused
+arc computed. The slow corner's run takes the maximum delays and the fast
+corner's the minimum.
+
+The SRAM model's ``A_BIST_CLK`` path to ``A_DOUT`` has a default delay of
+1.0 ns, and the Liberty has DOUT arcs from ``A_CLK`` only. Both clock pins
+of every macro are tied to one net, and of two paths whose inputs switch
+together the simulator takes the shorter. The set therefore gives each
+SRAM's ``A_BIST_CLK`` the ``A_CLK`` arcs of its DOUT bits, 704 in all, so
+that read data takes the Liberty's clock-to-output delay whichever pin the
+simulator follows. Each run records the time of its first read's data
+(Section 10.2.9).
+
+A run fails if the simulator did not match every cell of the SDF, reported
+a parse error or left a wire unresolved, or if the SDF does not hold the
+14 SRAMs of three masters with a window for every checked pin.
+
+10.2.2 Alignment
+^^^^^^^^^^^^^^^^
+
+The registers see each clock edge at the mean clock arrival of their
+domain, which the SDF writing also reports for each corner. Each clock pin
+is delayed so that this reference edge falls a fixed shift after the
+bench's edge, and every input and output budget counts from it. The bench
+drives at the falling edge and samples the stream outputs at three
+quarters of the core period. The shift s must therefore exceed
+3.125 - 2.9 = 0.225 ns for a stream input to change inside its window and
+10 - 9 = 1 ns for an APB input, and stay below 4.6875 - (6.25 - 2.9) =
+1.3375 ns for ``s_axis_tready`` to be stable when the bench reads it. The
+set uses s = 1.25 ns in function mode.
+
+With ``test_mode`` high the bench runs both clocks at the 50 ns tester
+period (``+test_mode_period_ns=50``), and the shift is 10 ns, so that
+``scan_in`` and ``scan_en``, driven at the falling edge 25 ns after the
+bench's edge, change inside their windows of 0.4 of the period, which
+close 30 ns after it. The bench keeps its APB clock 3.1 ns behind the core
+clock, and the tester runs both clocks as one. In test mode the APB pin's
+delay therefore loses that lag, so that both reference edges fall
+together and the ``scan_en`` window covers neither clock's edge (run
+``gls-flood-1``). A mode change while edges are on their way, which could
+swap two edges, fails the run.
+
+10.2.3 Input windows
+^^^^^^^^^^^^^^^^^^^^
+
+The constraints give every input a minimum delay of 0 ns besides its
+maximum. Each input is therefore unknown at the netlist from its domain's
+reference edge to the end of its maximum delay, and takes the bench's value
+at the end. Input hold is so tested at the fast corner and input setup at
+the slow one (design review R34). The windows are listed below.
+
+.. table:: Input windows after the reference edge
+
+   ============================================== ============= ====================================
+   Inputs                                         Window        Domain
+   ============================================== ============= ====================================
+   ``s_axis_tvalid``, ``s_axis_tdata``,           2.9 ns        core
+   ``s_axis_tlast``, ``s_axis_tdest``,
+   ``s_axis_tuser``
+   ``m_axis_tready``                              3.6 ns        core
+   APB inputs                                     9 ns          APB
+   ``scan_in[18:0]``                              0.4 period    core
+   ``scan_in[19]``                                0.4 period    APB
+   ``scan_en``                                    20 ns         both, in test mode only
+   ============================================== ============= ====================================
+
+``scan_en`` is held by case analysis in function mode and has no window
+there. A bench change outside its window is counted as late for its input
+and passed to the netlist at once, and the summary lists it. Late changes
+are not judged (Section 10.2.11). ``GLS_WIDEN=PORT=NS`` widens one input's
+window for a bad-input run.
+
+10.2.4 Outputs
+^^^^^^^^^^^^^^
+
+Each output must keep its value up to its hold requirement after each
+reference edge and be stable from the end of its output budget, which is
+the period less its output delay: 3.35 ns for ``s_axis_tready``, 2.65 ns
+for the ``m_axis`` outputs, 11 ns for the APB outputs and 0.6 of the period
+for ``mbist_done`` and ``mbist_fail``. The minimum output delays are 0 ns,
+so an output must not change at the reference edge itself. ``scan_out`` is
+checked only in test mode, at the tester period. Changes while a domain's
+reset is low, and within the 10 ns reset bound after its fall, are left to
+the reset checks of the testbench.
+
+From the first release of both resets, outside test mode,
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tdest``,
+``apb_pready``, ``apb_pslverr``, ``mbist_done`` and ``mbist_fail`` must
+never be unknown, in any run.
+
+10.2.5 SRAM pins
+^^^^^^^^^^^^^^^^
+
+The kit's SRAM model lets no timing check drive its behaviour, and it
+checks its enables only while the enable is high at the clock edge, so a
+late fall of ``A_MEN`` inside its setup window is never reported (design
+review R36). No SRAM case is judged from the model's messages or results.
+A checker bound to each of the 14 macros checks ``A_MEN``, ``A_WEN``,
+``A_REN`` and ``A_BIST_EN`` at every rising edge of ``A_CLK``, and
+``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` at every rising edge of
+``A_BIST_CLK``, against the setup and hold windows of the corner's SDF for
+a rising and a falling change, whatever the enables are. ``A_BIST_EN`` has
+no window in the Liberty and takes its macro's widest enable window. A pin
+that is unknown at an edge outside test mode is a breach too. Every SRAM
+pin breach is a design case, and it fails the run unless a contained list
+names its SRAM for that event (Section 10.2.7). The summary gives the least
+setup and hold margin of each run.
+
+10.2.6 Comparison with the RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A monitor writes every port of the netlist at each reference edge, and of
+the RTL at each bench edge, with the bench edge that each line stands for,
+and the two traces are paired by that edge. The outputs are compared cycle
+for cycle, each payload only in the cycles in which the RTL's valid or
+ready qualifies it, up to the cycle before the first line in which the
+bench's inputs of a domain differ (the parting). Lines in a domain's reset
+are left out.
+
+APB accesses cross to the core through synchronizers, so with delays an
+access can take another number of cycles within the bounds of the
+interface datasheet (Section 7.1), and the bench then follows another
+timeline. An output that differs before the parting inside a crossing
+window starts a divergence, which is recorded with its cause. The windows
+are each core register access from its setup phase to two APB cycles
+after its ready, and each change of ``mbist_en`` and each reset release
+from one cycle before to four cycles after. The summary also names the
+synchronizer stage whose last change before the difference fell at
+another bench edge than in the RTL. A difference outside every window is
+a mismatch and fails the run.
+
+After the parting or a divergence the run is judged by the testbench's own
+checks, among them the access bounds, by the output rules of Section
+10.2.4 and by the order of the output transfers. For each channel whose
+accepted input beats equal those of the RTL run, the output transfers must
+equal the RTL's in number and order, and a channel whose input beats
+differ is listed as not judged. The values that the BIST flags take in
+turn must equal the RTL's in every run. The scan shift and capture runs
+are compared bit for bit with their zero-delay results on the netlists.
+
+10.2.7 Classes
+^^^^^^^^^^^^^^
+
+Every timing check violation is put into one class by
+``scripts/gls_classes.py``, which reads the simulator's report, a log of
+the clear pins and a log of the synchronizer stages bound into the
+netlist. The classes are given below.
+
+.. table:: Classes of the timing check violations
+
+   ================= ================================================================ ============
+   Class             Rows                                                             Verdict
+   ================= ================================================================ ============
+   crossing          checks at the first stage of a synchronizer of the crossing list pass
+                     that the sign-off's crossing check accepts, and the recovery and
+                     removal of a reset synchronizer's later stages where the log
+                     shows their D equal to their reset value at that edge
+   reset assertion   setup and hold checks on a D, SCD or SCE pin of a flop whose     pass
+                     clear is low across the whole window of the check
+   contained         design cases that a contained list names for an event, inside    pass, listed
+                     that event's span                                                weakness
+   outside           every other row, suggested as stimulus (the bench against a      fail
+                     rule of the datasheet or the test protocol) or as design
+   ================= ================================================================ ============
+
+The crossing list is derived from the crossings of
+``signoff/urial_eq.toml`` and holds nine flops: both stages of
+``u_core_reset_sync`` and ``u_apb_reset_sync`` and the first stages of
+``u_mbist_sync`` and of the register unit's request, acknowledge, busy and
+active synchronizers (run ``classes-1``). Their notifiers are held by
+instance, each on its own flop, and by no wider pattern, and
+``GLS_CROSSINGS`` can give another list. Recovery, removal and clear width
+are never a reset assertion. Where rows fall outside after the first pass,
+a second pass of the same simulation logs the clear pins of just the flops
+that they name, and its timing check report must equal the first one's.
+
+The contained lists name checks by event. A BIST entry's span is the two
+core cycles after E. A core reset's is the reset bound of 10 ns and two
+core cycles after the fall of ``core_rst_n``. The lists are listed below.
+
+.. table:: Contained lists of the delayed set
+
+   ====================================== =========== =========================================================
+   List                                   Event       Contents and source
+   ====================================== =========== =========================================================
+   ``tests/bist_entry_contained.txt``     BIST entry  6,180 setup and hold checks of the endpoints of the
+                                                      clear's contained groups on release 3.0, written by
+                                                      ``make check-bist-clear``
+   ``tests/bist_entry_contained_eco.txt`` BIST entry  6,170 checks on the ECO databases, the 3.0 list less ten
+                                                      command registers whose paths the ECO blocks
+   ``tests/core_reset_contained.txt``     core reset  1,024 checks of the scheduler's 512 transit and channel
+                                                      data flops, which only a valid flag on the functional
+                                                      reset lets be read, written by
+                                                      ``scripts/core_reset_contained.py``
+                                                      (``make core-reset-contained``)
+   ====================================== =========== =========================================================
+
+10.2.8 Verdict
+^^^^^^^^^^^^^^
+
+The target fails on any of the faults below, and on a run that could not be
+judged.
+
+* a violation outside its class, or a classifier that could not run
+* a port mismatch before the parting, an output stability or hold breach,
+  or an unknown control output
+* a BIST flag sequence or a scan result unlike the reference
+* an SRAM pin outside its window that no contained list takes
+* a testbench that does not pass on the RTL or on the netlist
+* a missing SDF, log, trace or report, a line of one that is not
+  understood, or an SDF not annotated in full
+* a run that stops early, without the bench's verdict, or after its
+  time-out (``GLS_TIMEOUT``, 900 s)
+
+``GLS_JOBS`` runs that many simulations at once (six by default), and both
+corners' delays are written side by side at three router threads each.
+``GLS_REJUDGE=1`` judges the runs of an earlier set again from the files
+that they left, without writing delays or simulating.
+
+10.2.9 Results
+^^^^^^^^^^^^^^
+
+The set was run on release 3.0 as it stood (run ``gls-1``) and on the ECO
+netlists of release 3.1 with the patched RTL and testbench (run ``gls-3``).
+The counts of each class are listed below by run and corner. Every run and
+corner not listed had no violation.
+
+.. table:: Classes of the delayed set on release 3.0 and on the 3.1 ECO
+
+   ========= ====== =========== ======== ========= ========= ============ ========= =================
+   Run       Corner Release     Crossing Reset     Contained Outside      SRAM pin  Verdict
+                                         assertion                        breaches
+   ========= ====== =========== ======== ========= ========= ============ ========= =================
+   registers slow   3.0 (gls-1) 28       0         0         0            0         PASS
+   registers slow   3.1 (gls-3) 25       0         0         0            0         PASS
+   registers fast   3.0         5        0         0         0            0         PASS
+   registers fast   3.1         5        0         0         0            0         PASS
+   resets    slow   3.0         0        2,594     0         673,708      0         FAIL, bench
+   resets    slow   3.1         0        22        1         0            0         PASS
+   resets    fast   3.0         0        0         0         164,020      0         FAIL, bench
+   resets    fast   3.1         0        0         0         0            0         PASS
+   bist      slow   3.0         0        9         0         22           7         FAIL, bench
+   bist      slow   3.1         0        4         26        0            7,        PASS
+                                                                          contained
+   bist      fast   3.0         0        0         0         0            0         FAIL, bench
+   bist      fast   3.1         0        0         0         0            0         PASS
+   ========= ====== =========== ======== ========= ========= ============ ========= =================
+
+On release 3.0, 24 of the 28 runs passed, and the bench failed its reset
+check in the resets and bist runs at both corners. On the 3.1 ECO all 28
+passed, in 942 s with eight runs at a time. No run of either set gave a
+recovery or removal row at a synchronizer. The first read of u_chan0's FIR
+memory in the bist run took 5,304 ps from ``A_CLK`` to ``A_DOUT`` at the
+slow corner and 1,935 ps at the fast one, against 5.302 and 1.934 ns of
+the SDF arc written from the Liberty (run ``gls-3``).
+
+The partings of both sets are listed in their run records. On 3.0 the
+registers and resets runs parted at an APB write whose acknowledge
+crossed one APB cycle later or more. On 3.1 the resets run parted in the
+same way at 85.9 us, and the slow workload run diverged at 140.6 ns, where
+``u_func_reset_sync`` took the swept release one edge later. Both passed
+past their divergence.
+
+10.2.10 Bad inputs
+^^^^^^^^^^^^^^^^^^
+
+The set was seen to fail on the inputs below, whose commands run
+``gls-3`` records. The widened window and the three damaged SDF files were
+tried on the 3.0 finals with the 3.0 testbench, and each added its own
+faults to those of the unchanged run. ``scripts/gls_damage.py`` scales the
+delays of one cell's paths, or adds delay on the wire into one pin, in a
+copy of an SDF, which the set takes as it stands with
+``GLS_SDF=CORNER=FILE``.
+
+.. table:: Bad inputs of the delayed set
+
+   ============================================== ======================================================
+   Input                                          Failure
+   ============================================== ======================================================
+   release 3.0 before its corrections             resets and bist fail at both corners (run ``gls-1``)
+   ``s_axis_tvalid``'s window widened to 6.0 ns,  bist fast: unknown control outputs, SRAM pins unknown
+   past its budget (``GLS_WIDEN``)                at their edges, bench errors
+   ``s_axis_tvalid``'s input buffer scaled by 80, bist slow: ``m_axis`` ports differ from the RTL
+   beyond the period                              outside any crossing, no output transfer
+   2.6 ns added into ``A_MEN`` of u_chan0's FIR   bist slow: SRAM pin breaches at that pin, margin
+   memory, into its setup window                  -171 ps
+   ``m_axis_tvalid``'s output buffer scaled by    bist slow: ``m_axis_tvalid`` changes 2,984 ps after
+   12, past its budget                            its edge, where its budget ends at 2,650 ps
+   the crossing list without                      registers slow: its first stage's rows outside their
+   ``u_regs.u_ack_sync`` (``GLS_CROSSINGS``)      class, ``apb_pready`` unknown, bench errors
+   ============================================== ======================================================
+
+10.2.11 Not simulated or not judged
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The capture runs use one pattern a clock domain (``GLS_CAPTURE_PATTERNS``),
+  where ``make check-capture`` uses 32 without delays.
+* The bench's input changes outside their windows are listed as late and
+  not judged. In the resets run they are the stream and APB inputs in test
+  mode and ``apb_psel`` and ``apb_penable`` at the APB resets in
+  mid-access, and in the capture runs the protocol's steps with the clocks
+  stopped.
+* The scan benches release their resets with the clock running, which the
+  test protocol does not allow.
+* No reset synchronizer recovery or removal arose in any run, so that part
+  of the crossing class was shown on constructed reports only (run
+  ``classes-1``).
+* The resets run lowers ``test_mode`` with both resets high and carries on,
+  which the test protocol (interface datasheet, Section 11.1) does not
+  allow. It produced no violation.
+* Some containment reasons rest on reading the RTL or the netlist rather
+  than on the simulation, among them the masking of ``partition_wake`` at
+  BIST entry and the valid flags that qualify unreset data (runs
+  ``bistentry-3`` and ``eco-31``).
+* ``make test-gls-classes`` was last run in full before the contained lists
+  were added (run ``classes-1``). Its constructed cases pass.
+* The netlist trace reads the bench's inputs at the reference edge and the
+  RTL trace at the bench's edge, so a reset released in the 1.25 ns between
+  them parts the runs at the release. In run ``gls-3`` the idle, registers,
+  random and one_channel runs parted there at both corners and were
+  compared with the RTL only after the parting, by the rules above.
+* A divergence names the crossing window in which it falls, and the
+  windows of a reset release end four cycles after it. The slow workload
+  divergence of ``gls-3``, caused by the functional reset synchronizer, is
+  therefore recorded under the APB reset's release, while its moved stage
+  is named correctly.
+
+10.3 ECO checks
+---------------
+
+Three checks serve the metal-only ECO of release 3.1 and run in ``make
+check-scripts-eco``. ``make check-eco-entry`` sweeps BIST entry across a
+coefficient access and 24 register reads in ``tests/eco_entry_tb.sv`` on
+the 3.0 RTL, the patched RTL and the ECO netlist, asserts the values that
+``check-bist-clear`` takes for the cycle from E to E+1, and requires the
+ECO netlist to answer exactly as the patched RTL, one core cycle later than
+release 3.0 where 3.0 answers in that cycle. ``make compare-ports-eco``
+compares every port of the 12 testbench runs on the patched RTL with those
+on the 3.0 RTL given the ID 0x4551_0301. ``make check-masks`` compares the
+ECO top's GDS with that of release 3.0 (Section 8.1). The results and the
+bad inputs of each are in run ``eco-31``.
