@@ -43,6 +43,17 @@ computed by the hand-off's own script on the signed-off drop analysis (run
 ``power-30``). Figures that rest on the typical corner alone, or on
 abstract timing models, are marked as estimates.
 
+Release 3.1 is a metal-only ECO of the 3.0 top on the 3.0 layouts, with
+the 3.0 partition unchanged (run ``eco-31``). ID reads 0x4551_0301, and an
+access that release 3.0 answers in the core cycle after BIST entry is
+answered one core cycle later (interface datasheet, Section 13). The ECO
+moves no pin and changes no outline, grid, clock tree or port budget, so
+every figure of this note stands for release 3.1 too, except those that
+Section 11.8 gives for the ECO top. The hand-off of release 3.1 holds the
+ECO top's views with the 3.0 partition's, the reports of the project's
+scripts run on the ECO databases, and the SDF files and run summaries of
+the simulation with delays (Section 7.4).
+
 Section 11 gives the method of a metal-only ECO, with release 1.3, a
 metal-only ECO on the layouts of release 1.2, as its worked example and
 with figures from its ECO runs (run ``eco-1``). Those figures describe the
@@ -104,7 +115,11 @@ the constraints is selected, ``test/`` with the files of Section 8.1 (test
 protocol, chain order and masked flops), and ``reports/`` with the three
 power reports, the static drop report, the BIST log and report, the scan
 shift log and chain report, the capture simulation's report and log, and the
-timing comparison of the plain constraints. ``MANIFEST`` lists every file
+timing comparison of the plain constraints. From release 3.1 it also holds
+``delays/`` with the two SDF files of the simulation with delays and
+``reports/gls_summary.txt`` with ``reports/gls/CORNER_RUN.txt``, the
+summary of each of its 28 runs (Section 7.4). The RTL, model, testbench and
+vectors are the patched copies of release 3.1. ``MANIFEST`` lists every file
 with its MD5, byte count and source, and records the commit built, whether
 the tree was clean and the sign-off verdict of each level.
 
@@ -467,6 +482,35 @@ hold is not checked, so they may be driven asynchronously. With
 ``test_mode`` high the synchronizers are bypassed and the ports drive the
 resets directly.
 
+A chip bench that simulates the block with delays must follow the release
+rules below, which the interface datasheet states (Sections 2, 2.1 and
+11.1) and the block's own simulations with delays follow (run ``gls-3``).
+
+.. table:: Reset release rules for a chip bench
+
+   ==================== ==================================================================
+   Case                 Rule
+   ==================== ==================================================================
+   release in function  at any phase of the clock. A release inside the first stage's
+   mode                 recovery or removal window is taken at that edge or the next, so
+                        the domain leaves reset one edge earlier or later, and a bench
+                        that compares cycles must allow either
+   stream handshakes at not checked within 10 ns of the fall of ``core_rst_n``, where they
+   a core reset         can keep their values and a transfer belongs to the discarded
+                        traffic; low from then until the core domain leaves reset
+   ``test_mode``        changed only with both resets low. Leaving test mode is followed
+                        by a normal reset release before any other use
+   release in test mode only with both clocks stopped low for at least 50 ns before and
+                        after it, since the release reaches the flops through the
+                        whole reset tree with no synchronizer
+   clocks in test mode  at the tester period of 50 ns or longer for everything done with
+                        ``test_mode`` high, changed only while low
+   ==================== ==================================================================
+
+The swept release in function mode is simulated at both corners in every
+run of the testbench, and the test-mode release with stopped clocks in its
+resets run.
+
 7 Timing
 ========
 
@@ -584,6 +628,85 @@ The partitions' Liberty views are written in func with ``scan_en`` at 0
 and carry no scan arc, so the top's timing of shift and capture through
 the partitions rests on the flat run. The flat run's logs are not part of
 the hand-off set.
+
+7.4 Simulation with delays
+--------------------------
+
+The hand-off carries one SDF file a corner for simulation of the final
+netlists with the layout's delays, ``delays/urial_eq_slow.sdf`` and
+``delays/urial_eq_fast.sdf``. Each is flat: it was written from both final
+netlists linked as one design, with the top's SPEF and the partition's
+SPEF on each of ``u_chan0`` to ``u_chan3``, so it annotates
+``urial_eq/urial_eq.v`` together with ``eq_channel/eq_channel.v``, and the
+instances of the partitions are named through their instance
+(``u_chan0/...``). Its properties are listed below.
+
+.. table:: SDF files of the hand-off
+
+   ============================ ==================================================================
+   Property                     Value
+   ============================ ==================================================================
+   corners                      slow (1.08 V, 125 C) and fast (1.32 V, -40 C cells, -55 C SRAMs)
+   delays to annotate           maximum from the slow file, minimum from the fast file
+   derate                       none, the 5% derate stays a margin of static timing
+   clear and preset arcs        annotated, clear-to-Q included
+   mode                         written with ``test_mode`` and ``scan_en`` free, so that scan
+                                and test-mode paths carry delays too
+   SRAM read data               every macro's ``A_BIST_CLK`` to ``A_DOUT`` arcs carry the
+                                Liberty's ``A_CLK`` figures
+   SRAM checks                  setup and hold windows of the Liberty for every pin
+   ============================ ==================================================================
+
+The kit's SRAM model gives its ``A_BIST_CLK`` path to ``A_DOUT`` a default
+delay of 1.0 ns, and the block ties both clock pins of every macro to one
+net, so without the added arcs a simulator would take the 1.0 ns path and
+read data would arrive about 4.3 ns early at the slow corner. The model's
+timing checks drive no behaviour, and its enable checks act only while the
+enable is high at the clock edge. The block's own runs therefore check
+every SRAM pin against the Liberty windows outside the model (verification
+datasheet, Section 10.2.5), and a chip bench that relies on the SRAMs'
+timing needs the same.
+
+The SDF holds the block's clock trees from its clock pins. The block's own
+runs delay each clock pin so that the mean clock arrival of all registers
+of the clock falls 1.25 ns after the bench's edge, and count every input
+and output budget from that reference edge. The means that they used are
+listed below.
+
+.. table:: Mean clock arrival of all registers, flat (run gls-3)
+
+   ========== ========= =========
+   Clock      Slow (ns) Fast (ns)
+   ========== ========= =========
+   core_clk   3.012     1.219
+   apb_clk    0.970     0.405
+   ========== ========= =========
+
+The runs of the hand-off's summaries were made on the same netlists and
+SPEF. ``reports/gls_summary.txt`` gives the verdict and figures of every
+run, and ``reports/gls/CORNER_RUN.txt`` the summary of one run at one
+corner, CORNER being ``slow`` or ``fast`` and RUN one of the 12 testbench
+runs, ``scan_shift`` or ``scan_capture``. Each summary gives the bench's
+verdict, the cycles compared with the RTL and the parting, the port and
+SRAM pin breaches with the least SRAM margins, one read's DOUT time, and
+the timing check violations by class. In run ``gls-3`` all 28 runs passed.
+At the slow corner the bist run reports 30 violations, 25 of them 5.2 to
+6.0 ns after BIST entry and 5 at a core reset, with 7 SRAM pin breaches
+after BIST entry. The resets run reports 23, at a core reset and at APB
+resets. All of them lie in the classes that the verification datasheet,
+Section 10.2.7, accepts. A chip bench that
+runs the block's BIST or resets with these files will see the same kinds
+of messages there.
+
+The set is run from the repository by ``make gls`` with the view variables
+naming the final netlists and corner SPEF files of both levels
+(``TOP_FINAL_NETLIST``, ``CHANNEL_FINAL_NETLIST``, ``TOP_SLOW_SPEF``,
+``TOP_FAST_SPEF``, ``CHANNEL_SLOW_SPEF``, ``CHANNEL_FAST_SPEF``) and
+``GLS_SPEF_RULES`` empty, and with ``GLS_DESIGN`` and ``GLS_BENCH`` naming
+the RTL and testbench of the release. ``GLS_CORNERS`` and ``GLS_TESTS``
+choose corners and runs, and the results are written under
+``CHECK_BUILD/gls``. ``make check-scripts-eco`` runs it on the release 3.1
+databases with the patched RTL and testbench.
 
 8 Test and BIST
 ===============
@@ -1055,6 +1178,30 @@ hand-off LEF (288 pins and 16 obstruction lines, runs ``release-1.2`` and
 ``release-1.3``). The new wires ran beside some clock nets and moved every
 SRAM clock lead of the partition by about 14 ps (run ``scripts-6``).
 
+11.8 Release 3.1
+----------------
+
+Release 3.1 was made by this method on the top of release 3.0 (run
+``eco-31``). The register unit's core side takes no access in the core
+cycle after BIST entry, and an access in ``CORE_RELEASE`` waits there,
+because the functional clear reaches its inputs up to 10.2 ns after E at
+the slow corner. ID reads 0x4551_0301. The RTL change stands as patches in
+``eco/``, applied to a copy of the 3.0 sources by ``make eco-src``, and
+``flow/eco/urial_eq.tcl`` rewires eight spare cells of the top's groups
+g12, g08 and g03. The 25 edited nets were routed on Metal1 to Metal4 with
+every other wire held, and the masks check found Metal1 to Metal4 and Via1
+to Via3 changed and no other layer. The partition keeps its 3.0 layout, and
+no pin, component or clock net of the top changed.
+
+The ECO top is signed off by ``signoff/urial_eq_eco.toml``, which holds the
+limits of release 3.0, proves the ECO netlist against the patched RTL
+synthesized again and holds the layout to its start in its ``[frozen]``
+table. Timed flat, its setup margin at the slow corner falls from +0.287 to
++0.046 ns, on the path from the new flop through a spare multiplexer into
+the register read data, and hold keeps +0.097 and +0.027 ns at the slow and
+fast corners (run ``eco-31``). The flat figures of Section 7.3 are those of
+release 3.0 otherwise.
+
 12 Software
 ===========
 
@@ -1067,7 +1214,7 @@ to an enabled or busy channel completes with PSLVERR.
 ==============
 
 The items below were not checked in runs ``signoff-30``, ``scripts-8`` and
-``release-3.0``.
+``release-3.0``, nor for release 3.1 in runs ``eco-31`` and ``gls-3``.
 
 * Current density in the grid, and dynamic drop. The drop analysis is
   static, at the typical corner, with the supplies ideal at the feed points.
@@ -1105,8 +1252,19 @@ The items below were not checked in runs ``signoff-30``, ``scripts-8`` and
   non-default spacing rules, which were checked against the LEF spacing.
 * A full proof of the partition's netlist against its RTL. 659 of 9,548
   compare points rest on 20,000 random cycles.
-* Timing of the asynchronous clear that ``func_hold`` drives at BIST
-  entry. In the netlist runs with delays the cell models report setup
-  violations at clock gates, flops and SRAM inputs 5 to 6 ns after the
-  entry edge, which timing does not check. Release 2.0 has the same
-  weakness (runs ``bistentry-2`` and ``scripts-8``).
+* The asynchronous clear that ``func_hold`` drives at BIST entry settles
+  after E+1 at 3,719 endpoints at the slow corner, with the derate, in 14
+  groups whose consequence is contained (run ``bistentry-3``). Release 3.1
+  fixes the 81 endpoints that were not contained. The simulation with
+  delays reports setup violations and SRAM pin breaches at those endpoints
+  5.2 to 6.0 ns after E (run ``gls-3``). Their base-layer fix, a stop of
+  the partitions' clocks at E+1 and E+2, is given in run ``bistentry-3``.
+  Release 2.0 has the same weakness.
+* The contained lists that judge the violations at BIST entry and at a
+  core reset stand in the repository (``tests/``) and are not part of the
+  hand-off.
+* Simulation with delays at the typical corner, and with the chip's own
+  clock tree and drivers. The block's runs annotate the slow and fast
+  corners and delay its clock pins to a fixed reference.
+* The sign-off of the ECO top of release 3.1, which run ``eco-31`` does not
+  yet record.
