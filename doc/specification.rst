@@ -20,11 +20,14 @@ FIR and rounds to 16 bits. A merge packs the corrected samples four to a beat
 and returns them on a 64-bit AXI4-Stream. The partitions run at one sample a
 core cycle, 640 MS/s for the block at 160 MHz.
 
-This document plans release 3.0, the 160 MHz grade of release 2.0, which
-runs at 140 MHz (560 MS/s). Section 15 gives the grade, the timing study of
+This document plans releases 3.0 and 3.1. Release 3.0 is the 160 MHz
+grade of release 2.0, which runs at 140 MHz (560 MS/s), and release 3.1 a
+metal revision of the 3.0 top that adds simulation with the layout's
+delays to the sign-off. Section 15 gives the grade, the timing study of
 the 2.0 layouts at 6.25 ns, the retiming plan, the area estimate, the
-retimed RTL and the results of the 3.0 layouts. Figures of the 2.0 layouts
-elsewhere in this document are marked as such.
+retimed RTL and the results of the 3.0 layouts, and Section 16 gives
+release 3.1. Figures of the 2.0 layouts elsewhere in this document are
+marked as such.
 
 Ports, registers and the bit-exact behaviour are given in the Urial-EQ
 interface datasheet. This document holds the plan behind them and derives its
@@ -1341,10 +1344,287 @@ The release keeps the weaknesses below.
   ``power-30``).
 * After BIST entry the asynchronous clear of ``func_hold`` reaches clock
   gates, flops and SRAM inputs 5 to 6 ns after E, inside their setup
-  windows at the next edge. The cell models report these violations and
-  timing does not check them. Release 2.0 has the same weakness (runs
-  ``bistentry-2`` and ``scripts-8``).
-* The testbench's own check of the stream handshakes 1.5625 ns after a
-  core reset cannot hold in a run with delays, where the ports fall 4 to
-  7 ns after the pin. The runs with delays record it, and the reset bound
-  of 10 ns is checked instead (run ``bistentry-2``).
+  windows at the next edge, and release 3.0 does not time it. Release 2.0
+  has the same weakness (runs ``bistentry-2`` and ``scripts-8``). Release
+  3.1 times the clear into every endpoint, fixes the endpoints whose
+  consequence is not contained and lists the others (Section 16.2).
+* The testbench of release 3.0 checks the stream handshakes 1.5625 ns
+  after a core reset, which cannot hold in a run with delays, where the
+  ports fall 4 to 7 ns after the pin (run ``bistentry-2``). The testbench
+  of release 3.1 checks them from the datasheet's bound of 10 ns on
+  (Section 16.4).
+
+16 Release 3.1
+==============
+
+Release 3.0 is signed off by static timing and by zero-delay netlist
+simulation. Its delays were simulated only in the bist and resets runs at
+the slow corner. That trial left 139 timing check violations unjudged
+(run ``classes-1``), at the late clear of BIST entry, at APB-side flops at
+APB resets and at the test-mode reset releases, and the testbench failed
+its own reset check there. A block is not handed to chip integration with unjudged
+violations in its simulation with delays. Release 3.1 therefore adds
+simulation of every run at both corners with the layout's delays to the
+sign-off, and fixes what it finds at its cause. No target changes. The lock
+keeps the limits of release 3.0 (6.25 ns, 633.6 MS/s and the outline two
+rows above release 2.0) and no longer holds the testbench or its vectors.
+
+The additions and fixes are listed below, each with its run.
+
+.. table:: Work of release 3.1
+
+   ========================================== ============================================ ==============
+   Item                                       Content                                      Run
+   ========================================== ============================================ ==============
+   simulation with delays                     every testbench run, the scan shift and the  gls-1, gls-3
+                                              scan capture at both corners, judged by
+                                              classes, in ``make signoff``
+   violation classes                          crossing, reset assertion, contained and     classes-1
+                                              outside, with a self-test
+   functional clear at BIST entry             timed flat with the derate into every        bistentry-3
+                                              endpoint at both corners
+   register unit at BIST entry                held in the cycle after E by a metal-only    eco-31
+                                              ECO of the top, ID 0x4551_0301
+   testbench                                  reset release rules of the interface         bench-32
+                                              datasheet, test mode at the tester clock,
+                                              reset check at the 10 ns bound
+   harness                                    both reference edges together in test mode   gls-flood-1
+   ========================================== ============================================ ==============
+
+16.1 Simulation with delays
+---------------------------
+
+One flat SDF a corner is written as the flat timing run reads the design:
+both final netlists, the top's SPEF and the partition's SPEF on each
+instance. The slow corner gives maximum delays and the fast corner minimum
+delays, without the 5% derate, which stays a margin of static timing. The
+clear and preset arcs are annotated. The SRAM model's ``A_BIST_CLK`` path
+gives read data after 1.0 ns, so each macro's ``A_BIST_CLK`` takes the
+Liberty's ``A_CLK`` arcs to ``A_DOUT``, and read data arrives 5.30 ns after
+the clock at the slow corner and 1.93 ns at the fast one, as the Liberty
+gives it (run ``gls-3``).
+
+The 12 testbench runs, the scan shift through every chain and the scan
+capture are simulated at both corners, 28 runs, with timing checks on.
+Each corner's run places its reference edges at that corner's own mean
+clock arrival. An input is unknown from its minimum delay (0 ns) to its
+maximum after the reference edge, so input hold is tested at the fast
+corner and input setup at the slow one. An output must keep its value at
+its edge and be stable from the end of its output budget, every control
+output must be known after reset, and the scan runs must equal their
+zero-delay results bit for bit.
+
+The ports are compared with the RTL cycle for cycle up to the first cycle
+in which the testbench's inputs differ from the RTL run's. APB accesses
+cross to the core through synchronizers, so with delays an access can take
+another number of cycles within the datasheet's bounds, and the bench then
+follows another timeline. From there the run is judged by the testbench's
+own checks, the output rule, the access bounds and the order of the output
+transfers, and each divergence is recorded with its synchronizer.
+
+Every timing check violation falls into one class.
+
+* crossing: the first stage of a synchronizer of the crossing list that
+  the sign-off's crossing check accepts, and a reset synchronizer taken as
+  one unit, whose later stages' recovery and removal count where their D
+  equals their reset value. These checks are held by instance.
+* reset assertion: a setup or hold check on a data, scan-data or
+  scan-enable pin of a flop whose clear is asserted across the whole
+  window. Recovery, removal and clear width never fall into it.
+* stimulus: the testbench drives an input against a rule of the interface
+  datasheet or the test protocol. The testbench is corrected.
+* design: every other case, fixed at its cause. It may stand as a listed
+  weakness only where its consequence is contained, that is where every
+  state that it can disturb is held in reset until the event ends, or is
+  written again before it is read, and no port, APB response, BIST flag or
+  kept state depends on it. Its base-layer fix is then given.
+
+Every SRAM violation is a design case. The model's checks drive no
+behaviour and do not see a late enable, so every SRAM's enable, write and
+read pins are checked at each clock edge against the Liberty windows
+without the model's conditions. The rules of the set are given in full in
+the verification datasheet, Section 10.2.
+
+``make gls`` runs the set at both corners side by side, and ``make
+signoff`` runs it on the ECO databases. It fails on a violation outside its
+class, a port or stability mismatch, an unknown control output, a BIST or
+scan mismatch, an SRAM pin outside its window, a missing SDF or log and a
+run that stops early. It was seen to fail on release 3.0 before its
+corrections, on an SDF with one path's delay scaled beyond the period, on a
+crossing list with one entry removed, on an input window widened past its
+budget and on an SRAM enable moved into its window (runs ``gls-1`` and
+``gls-3``).
+
+16.2 BIST entry
+---------------
+
+At BIST entry (edge E, at which ``func_hold`` rises) the functional reset
+synchronizer is cleared, and its tree clears 2,316 flops asynchronously.
+Their clear-to-Q arcs change 6,878 endpoints: 410 SRAM pins, 1,003 clock
+gate enables, 5,460 flop inputs and the five stream handshake ports. With
+the derate, at the slow corner, the clear reaches the tree's flops 1.85 to
+5.64 ns after E and the endpoints settle up to 10.20 ns after it, so 3,800
+endpoints miss the setup of E+1 at 6.25 ns. At the fast corner the clear
+reaches the flops 0.75 to 2.36 ns after E, in the clock's high phase, and
+every endpoint settles (run ``bistentry-3``). Two corner simulations
+without the derate cannot show that window, so BIST entry is judged by
+static timing of the clear with the derate at both corners (``make
+check-bist-clear``), each endpoint settling between the hold of E and the
+setup of E+1.
+
+Of the 3,800 endpoints, 3,719 fall into 14 groups whose consequence is
+contained, each with its reason in ``tests/bist_clear_contained.txt``: a
+flop held in the functional reset, unreset data under functional valid
+flags, SRAM inputs whose memories BIST writes before it reads, clock gates
+whose sinks hold only contained state, and ports already low from E. The
+other 81 are the D inputs of the register unit's core side, which is on
+the core reset. A coefficient access in ``CORE_RELEASE`` at E+1 samples
+``cfg_ack`` while the clear pulls it low and can leave the access
+unanswered on the APB bus, and a register read taken at E+1 loads busy
+bits that are still changing. Both break the interface datasheet
+(Sections 7 and 9), so they are fixed (Section 16.3).
+
+The contained groups stand as base-layer weaknesses. Their fix stops every
+partition clock that can sample the clear before it has settled. In each
+partition the root gate's enable register takes ``(wake | activity |
+bist_mode) & ~(bist_data & ~bist_mode)``, and the top drives ``bist_data``
+high from E-1 to E+1, so that the partition's clock gives no edge at E+1
+or E+2 and runs again from E+3. ``bist_data`` is low in function mode and
+before the March, and the wrappers take it only with ``bist_mode``, which
+rises at E+5. The top's own gates, merge buffers and ``read_done`` flops
+need the same hold on their enables, which is a base-layer change of the
+merge and the scheduler (run ``bistentry-3``).
+
+16.3 Metal-only ECO
+-------------------
+
+Release 3.1 adds ``entry_settle``, a spare flop of the top on the core
+reset that loads ``func_entry`` and so is high exactly in the cycle from E
+to E+1. In that cycle the register unit takes no access and an access in
+``CORE_RELEASE`` waits, so the unit decides at E+2, 12.5 ns after E, on
+inputs that have settled at 10.20 ns. ``CORE_CFG`` and a coefficient
+capture cannot occur in that cycle, because the BIST request aborts every
+access that waits for a partition at E. An access that release 3.0
+answers in the cycle after E is answered one core cycle later, within the
+access bounds, and every other cycle of every port is that of release 3.0
+(interface datasheet, Section 13).
+
+The ECO is made as release 1.3 was. The RTL change stands as patches in
+``eco/``, applied to a copy of the 3.0 sources, and a script on the routed
+3.0 database rewires eight spare cells of the top's groups g12, g08 and
+g03 on Metal1 to Metal4. The ECO has its own sign-off configuration with
+the limits of release 3.0 and a ``[frozen]`` table, and ID reads
+0x4551_0301. The partition keeps its 3.0 layout. The figures of the ECO
+are listed below (run ``eco-31``).
+
+.. table:: Release 3.1 ECO (run eco-31)
+
+   ============================================ ==================================== ==================
+   Check                                        Result                               Release 3.0
+   ============================================ ==================================== ==================
+   flat setup, slow corner                      +0.046 ns                            +0.287 ns
+   flat hold, slow and fast corners             +0.097 and +0.027 ns                 +0.097 and +0.027
+                                                                                     ns
+   functional clear at BIST entry               passes, with the values of the       81 endpoints fail
+                                                cycle from E to E+1
+   ports of the 12 testbench runs               equal to release 3.0 at every edge
+   accesses across BIST entry                   one core cycle later than 3.0 at
+                                                the steps that 3.0 answers at E+1
+   masks                                        Metal1 to Metal4 and Via1 to Via3
+                                                changed, no other layer
+   ============================================ ==================================== ==================
+
+The flat setup margin falls on the path from ``entry_settle`` through a
+spare multiplexer into the register read data. The values of ``CORE_CFG``
+and ``cfg_req`` in the cycle after E rest on the RTL's abort at E and on
+the assertions of the ECO's bench, which sweep BIST entry across one
+coefficient access and 24 register reads.
+
+16.4 Testbench rules
+--------------------
+
+The testbench follows the reset rules that the interface datasheet states
+for release 3.1 (Sections 2, 2.1 and 11.1), and no other of its checks is
+loosened (run ``bench-32``).
+
+* In function mode each reset is released once a run at a phase that
+  steps through its clock's period, at an odd 64th of the period after a
+  falling edge, so that the reset synchronizers take an asynchronous
+  release.
+* In test mode the synchronizers are bypassed, and the tester releases a
+  reset with both clocks stopped low for a tester period before and after
+  it.
+* Whatever the testbench does with ``test_mode`` high, it does at the
+  tester clock of 50 ns in the delayed runs (``+test_mode_period_ns=50``),
+  since no mode times test-mode logic at 6.25 ns.
+* The check of the stream handshakes at a core reset starts 10 ns after
+  the fall of ``core_rst_n``, the datasheet's bound.
+
+Coverage and mutants equal those of release 3.0 at both levels: lines and
+branches 99.6% and 99.6% at the top and 99.50% and 99.39% in the
+partition, and mutants 28 of 30 and 19 of 20 at the top and 29 of 30 and
+17 of 20 in the partition, with the same survivors. The reset check fails
+on a copy whose core reset falls 12 ns late and passes at 8 ns.
+
+16.5 Results
+------------
+
+The results of release 3.1 before its release run are listed below.
+
+.. table:: Results of release 3.1
+
+   ============================================ =============================================== ==============
+   Figure                                       Result                                          Run
+   ============================================ =============================================== ==============
+   simulation with delays, 28 runs at both      28 of 28 pass, every violation in its class     gls-3
+   corners, ECO top with the 3.0 partition
+   crossing rows, registers run                 25 slow, 5 fast                                 gls-3
+   reset assertion and contained rows           22 and 1 (resets), 4 and 26 (bist), slow only   gls-3
+   contained SRAM pin breaches                  7, 5.6 to 5.8 ns after BIST entry, slow only    gls-3
+   SRAM read data, FIR memory of u_chan0        5,304 ps slow and 1,935 ps fast, against        gls-3
+                                                5.302 and 1.934 ns in the SDF
+   release 3.0 in the same set                  24 of 28 pass, resets and bist fail at both     gls-1
+                                                corners
+   functional clear at BIST entry, 3.0          3,719 endpoints contained, 81 not contained     bistentry-3
+   functional clear at BIST entry, ECO          passes at both corners                          eco-31
+   flat setup of the ECO top, slow corner       +0.046 ns                                       eco-31
+   testbench runs on the RTL and 3.0 netlists   12 of 12 pass, coverage and mutants as 3.0      bench-32
+   ============================================ =============================================== ==============
+
+The release run, which signs off both levels and the ECO and runs every
+project script and the delayed set from a new clone, is recorded apart.
+
+16.6 Weaknesses
+---------------
+
+Release 3.1 keeps the weaknesses of release 3.0 that Section 15.9 lists,
+with the changes given there for the clear at BIST entry and the
+testbench's reset check, and adds those below.
+
+* The 14 contained groups of the functional clear at BIST entry, with the
+  base-layer fix of Section 16.2.
+* The scheduler's 512 unreset transit and channel data flops can see a
+  setup violation at a core reset in mid-traffic. Only a valid flag on the
+  functional reset lets them be read, so the case is contained
+  (``tests/core_reset_contained.txt``, run ``gls-3``).
+* The ECO top's flat setup margin at the slow corner is +0.046 ns (run
+  ``eco-31``).
+* The comparison with the RTL reads the bench's inputs at the netlist's
+  reference edge and at the RTL's bench edge, so a reset released in the
+  1.25 ns between them parts the runs at the release. In run ``gls-3`` the
+  idle, registers, random and one_channel runs were therefore judged only
+  after their parting, at both corners.
+* No reset synchronizer recovery or removal arose in any run, so that part
+  of the crossing class was shown on constructed reports only (run
+  ``classes-1``).
+* The bench's input changes outside their windows, in test mode and at
+  APB resets in mid-access, are listed and not judged. The scan benches
+  release their resets with the clock running, and the resets run lowers
+  ``test_mode`` with both resets high and carries on, both against the
+  test protocol. The capture runs use one pattern a clock domain.
+* Some containment reasons rest on reading the RTL or the netlist, among
+  them the masking of ``partition_wake`` and the valid flags that qualify
+  unreset data (runs ``bistentry-3`` and ``eco-31``).
+* The contained lists are not part of the hand-off, so a chip bench that
+  runs BIST or a core reset with the SDF files must judge those messages
+  by the verification datasheet.
