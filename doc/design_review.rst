@@ -347,3 +347,70 @@ Each held cycle for cycle against release 2.0.
         stands between DOUT and its register is                                                            layouts, run ``speed-30``,
         drawn from the wrong figure                                                                        specification, Section 15.9
    ==== ========================================== ======== ============================================== ==============================
+
+9 Release 3.1 review
+====================
+
+The plan for release 3.1, simulation of every run with the layout's delays
+at both corners as part of the sign-off, was read in the same way before
+the delayed set was built. Five serious cases were shown, each covered as
+listed below. Each fix is a rule of the delayed set (verification
+datasheet, Section 10.2) or of the timing of the functional clear at BIST
+entry (Section 10.1).
+
+.. table:: Release 3.1 review
+
+   ==== ========================================== ======== ============================================== ==============================
+   No.  Failing case                               Severity Fix                                            Covered by
+   ==== ========================================== ======== ============================================== ==============================
+   R33  a cycle-for-cycle port comparison fails a  serious  compare cycle for cycle only up to the first   the parting and divergence
+        correct design once an APB access crosses           cycle in which the bench's inputs differ from  lines of every run's summary,
+        to the core. In the 3.0 trial with slow             the RTL run's; from there judge by the bench's run ``gls-1`` (registers and
+        delays the resets run's longest core                own checks, the output stability rule, the     resets part at the APB write
+        register access took 240 ns against                 datasheet's access bounds and the order of     of 04c); run ``gls-3``, where
+        220 ns in RTL, and from then on every               the output transfers, and record each          the resets run passes past
+        port sample differs. The datasheet gives            divergence with its synchronizer               its parting at 85.9 us and
+        access times only as bounds                                                                        the slow workload run past
+                                                                                                           its divergence at 140.6 ns
+   R34  inputs driven only at their budget never   serious  each input is unknown from its minimum delay   the input windows of the
+        test input hold: driven at 2.9 ns,                  (0 ns) to its maximum after the reference      delayed set; the fast-corner
+        ``s_axis_tdata`` cannot show an input               edge and takes its new value at the maximum,   runs of ``gls-3``, all
+        register whose clock arrives 0.3 ns late            at both corners                                passing; ``s_axis_tvalid``'s
+        behind a 0.1 ns fast-corner path, and                                                              window widened to 6.0 ns
+        flat hold is the thinnest margin of 3.0                                                            seen to fail the bist run at
+        (+0.027 ns)                                                                                        the fast corner (run
+                                                                                                           ``gls-3``, Section 7)
+   R35  recovery and removal fall into the wrong   serious  the reset assertion class holds only setup     the classes of
+        classes both ways: a removal inside the             and hold checks on data, scan-data and         ``scripts/gls_classes.py``
+        window was accepted as reset assertion,             scan-enable pins with the clear asserted       and their self-test (run
+        and an asynchronous release flags the               across the whole window; recovery, removal     ``classes-1``); the testbench
+        second stage of a reset synchronizer,               and width are stimulus or design; a reset      of run ``bench-32``, with
+        whose notifier makes the reset unknown              synchronizer is one unit; the test protocol    test-mode releases with both
+        although its D equals its reset value.              releases resets with the tester clock          clocks stopped and a swept
+        The bench released every reset at a                 stopped, and the bench releases each           phase in function mode; the
+        falling edge, so the asynchronous release           function-mode reset at a swept phase           resets runs at both corners
+        that the datasheet allows was never                                                                in run ``gls-3``, with 22
+        simulated                                                                                          reset assertion rows, one
+                                                                                                           contained row and no
+                                                                                                           recovery or removal row
+   R36  the kit's SRAM model cannot show what the  serious  no SRAM case is judged from the model: every   the SRAM pin check of the
+        SRAM rules rely on: its notifier drives             SRAM's enable, write and read pins are         delayed set and the DOUT
+        no behaviour, its enable checks act only            checked at each clock edge against the         times of run ``gls-3``
+        while the enable is high at the edge, and           Liberty windows without conditions, every      (5,304 ps slow and 1,935 ps
+        its ``A_BIST_CLK`` path gives read data             SRAM violation is a design case, and read      fast against the SDF's 5.302
+        after 1.0 ns on a clock pin tied to                 data takes the Liberty's clock-to-output       and 1.934 ns); 2.6 ns added
+        ``A_CLK``, where the Liberty gives 5.13 to          delay on the pin that the simulator follows    into ``A_MEN`` of u_chan0's
+        5.57 ns at the slow corner                                                                         FIR memory seen to fail the
+                                                                                                           pin check (run ``gls-3``,
+                                                                                                           Section 7)
+   R37  two corner simulations without the derate  serious  BIST entry is judged by static timing of the   ``make check-bist-clear`` at
+        cannot show the BIST-entry window: at the           clear with the derate at both corners, from    both corners with the derate,
+        slow corner the late clear lands near               ``func_hold`` through the clear tree and       failing on release 3.0 at 81
+        E+1 at 6.25 ns, where gates and SRAMs act           clear-to-Q into every SRAM pin, clock gate     endpoints (run
+        on functional inputs that then change               enable and flop input; an endpoint that does   ``bistentry-3``) and passing
+        inside their hold windows, and at the fast          not settle is a design case, listed only       on the ECO (run ``eco-31``);
+        corner it lands in the clock's high phase,          where contained and fixed otherwise, here by   the delayed bist run at both
+        where no check fires. Static timing leaves          a metal-only ECO of the top                    corners, its rows after E
+        clear-to-Q arcs out                                                                                all contained (run
+                                                                                                           ``gls-3``)
+   ==== ========================================== ======== ============================================== ==============================
