@@ -21,10 +21,12 @@ Registers and coefficient memories are reached over APB4.
 
 Everything a verification engineer needs stands in this document. The plan,
 floorplan and budgets are in the Urial-EQ specification. The datasheet
-describes release 3.0, the 160 MHz grade of release 2.0. A 3.0 part behaves
-at its ports cycle for cycle as a 2.0 part, and differs only in the ID value
-and the scan chains. Earlier releases also differ in the output range
-(Section 13).
+describes release 3.1, a metal revision of release 3.0, the 160 MHz grade
+of release 2.0. A 3.0 part behaves at its ports cycle for cycle as a 2.0
+part, and differs only in the ID value and the scan chains. A 3.1 part
+behaves as a 3.0 part except in the ID value and in an access answered in
+the core cycle after BIST entry. Earlier releases also differ in the output
+range (Section 13).
 
 2 Clocks and resets
 ===================
