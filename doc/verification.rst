@@ -1279,11 +1279,12 @@ the slow one (design review R34). The windows are listed below.
    APB inputs                                     9 ns          APB
    ``scan_in[18:0]``                              0.4 period    core
    ``scan_in[19]``                                0.4 period    APB
-   ``scan_en``                                    20 ns         both, in test mode only
+   ``scan_en``                                    20 ns         core, in test mode only
    ============================================== ============= ====================================
 
 ``scan_en`` is held by case analysis in function mode and has no window
-there. A bench change outside its window is counted as late for its input
+there. In test mode both reference edges fall together, so its window
+after the core edge stands for both clocks. A bench change outside its window is counted as late for its input
 and passed to the netlist at once, and the summary lists it. Late changes
 are not judged (Section 10.2.11). ``GLS_WIDEN=PORT=NS`` widens one input's
 window for a bad-input run.
