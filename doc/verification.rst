@@ -1203,9 +1203,10 @@ the slow and the fast corner, 28 runs side by side, each with timing checks
 on and the cell models' notifiers active. Each bench run is also simulated
 on the RTL. The runs are judged by the rules of the sections below, and
 ``gls/summary.txt`` in the check build folder gives each run's verdict,
-figures and faults, with the summary of each run beside it. The view variables of Section 2 name the netlists and the corner
-SPEF files, and ``GLS_DESIGN`` and ``GLS_BENCH`` the RTL and testbench of
-the release simulated. ``make check-scripts-eco`` gives it the patched
+figures and faults, with the summary of each run beside it. The view
+variables of Section 2 name the netlists and the corner SPEF files, and
+``GLS_DESIGN`` and ``GLS_BENCH`` the RTL and testbench of the release
+simulated. ``make check-scripts-eco`` gives it the patched
 copies of release 3.1.
 
 10.2.1 Delays
