@@ -198,7 +198,39 @@ the edges from E to ``core_ack``::
 6 Sign-off
 ==========
 
-SIGNOFF_PENDING
+The ECO top was signed off in a whole run with the PDK's extra DRC rules
+and ``--record``, which wrote its figures to ``runs/signoff.csv`` in place
+of those of release 1.3's ECO. It ended in 2,810 s of DRC with::
+
+   SIGNOFF PASS urial_eq_eco: 30 passed; not applicable: lock, rebuilt, faults, record
+
+``lock`` is not applicable only because this worktree has no shared lock
+beside it. The main figures are given below beside those of release 3.0
+(run ``signoff-30``).
+
+.. table:: Sign-off of the top, release 3.0 and the ECO
+
+   ======================================= =========== ===========
+   Figure                                  3.0         3.1 ECO
+   ======================================= =========== ===========
+   setup slack, slow corner (ns)           +0.299      +0.086
+   hold slack, fast corner (ns)            +0.088      +0.088
+   power (mW)                              204.90      204.91
+   static drop, top (%)                    0.684       0.684
+   registers proved equal                  4,181       4,182
+   cells added, removed, resized, moved    -           0, 0, 0, 0
+   nets rerouted                           -           25
+   DRC violations                          0           0
+   ======================================= =========== ===========
+
+``equiv`` proved all 4,182 registers, 105 outputs and 1,312 macro inputs of
+the ECO netlist equal to the patched RTL synthesized again, and ``rtl``
+proved 4,179 registers and the same outputs equal to the patched RTL. The
+``[frozen]`` table found no change of a base layer, port, pin, outline or
+clock tree, and ``levels`` took the 3.0 partition's own run. Coverage is
+99.79% of lines and 99.78% of branches, and the mutants are caught at
+96.7% and 100%. ``make check-ir`` on this run gives a combined drop of
+0.737% against 1.60%.
 
 7 What failed or was not checked
 ================================

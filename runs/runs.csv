@@ -71,3 +71,4 @@ scripts-8,2026-12-21,both,scripts,0.29,0.00,0.03,,,,,all fifteen checks of make 
 equiv-30,2026-12-21,both,equivalence,,,,,,,,retimed RTL (6c19157) against 1822ed1 with ID 0x4551_0300 unit by unit; eq_channel eq_sync eq_reset_sync and eq_mbist proved register by register (partition 749/749 and 8246/8246 points); eq_scheduler 369/369 and eq_merge 638/638 proved from reset with func_entry 0; eq_apb_regs fails the one-to-one proof at the 64 resp_data bits alone and in CORE_CFG with the held channel's cfg_req 0 and cfg_ack 1; no answer from reset for eq_apb_regs and the top (1258 and 2411 s) so both rest on simulation (compare-2 to compare-6 and bench-31); 4 controls differ; a bad ID fails the script; 2430 s with 3 units at once
 release-3.0,2026-12-21,both,release,0.04,0.00,0.03,0,0,,,new clone at e82bbad with an empty build: make signoff --release in 6153 s; compare-ports 12 of 12; SIGNOFF PASS eq_channel (30) and urial_eq (31); all fifteen scripts pass; make handoff 577 s, 94 files; DEFs, netlists and GDS equal to signoff-30
 bistentry-3,2026-12-21,both,check,-4.74,,0.34,,,,,functional clear at BIST entry timed flat with the 5% derate on the signed-off 3.0 databases (make check-bist-clear): 2316 cleared flops (timer and netlist walk agree) reach 6878 endpoints (410 SRAM pins 1003 gate enables 5460 flop inputs 5 ports); fast corner all settle (worst +0.014 ns); slow corner clear 1.85-5.64 ns after E and 3800 endpoints unsettled (worst -4.740 ns) of which 3719 in 14 contained groups and 81 not contained (register unit core side: handshake state and resp_data sample cfg_ack and busy bits as the clear falls; an access in CORE_RELEASE at E+1 can hang); check FAIL on 3.0; fails with a group removed; fix at the top with a spare flop holding the core side at E+1
+eco-31,2026-12-21,urial_eq,eco,0.09,0.00,0.09,0,0,422443,18569,metal-only ECO of the 3.0 top for BIST entry: entry_settle (spare flop of g12 on the core reset loading func_entry) holds take and CORE_RELEASE from E to E+1 and ID bit 0 gives 0x4551_0301; 8 spare cells in g12 g08 g03 and 4 moved pins on Metal1-4; 25 nets rerouted; SIGNOFF PASS urial_eq_eco (30 checks) with --record; flat setup +0.046 ns (3.0 +0.287); check-bist-clear PASS with entry_settle=1 CORE_CFG decode=0 cfg_req=0 (101 endpoints blocked; 21 fail without entry_settle and on 3.0); ports of 12 runs equal to 3.0; one-cycle later answer only for an access taken or in CORE_RELEASE at E+1 (check-eco-entry); every project script passes on the ECO

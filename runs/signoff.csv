@@ -58,22 +58,24 @@ urial_eq,setup_slack_ns,0.299112
 urial_eq,synth_cells,11174
 urial_eq,timed_endpoints,47420
 urial_eq,wire_length_um,2.16356e+06
-urial_eq_eco,bench_full_load_from_ns,40409.4
-urial_eq_eco,bench_full_load_to_ns,92688.9
+urial_eq_eco,bench_access_reset_worst_ns,220
+urial_eq_eco,bench_access_worst_ns,160
+urial_eq_eco,bench_full_load_from_ns,38975
+urial_eq_eco,bench_full_load_to_ns,84725
 urial_eq_eco,bench_latency_cycles,35
-urial_eq_eco,bench_msps,560.1
-urial_eq_eco,bench_out_msps,548.1
-urial_eq_eco,bench_whole_msps,417
-urial_eq_eco,cell_area_um2,431836
+urial_eq_eco,bench_msps,640
+urial_eq_eco,bench_out_msps,626
+urial_eq_eco,bench_whole_msps,476.8
+urial_eq_eco,cell_area_um2,422443
 urial_eq_eco,core_area_um2,953816
-urial_eq_eco,die_area_um2,5.62726e+06
-urial_eq_eco,excepted_endpoints,16916
+urial_eq_eco,die_area_um2,5.65266e+06
+urial_eq_eco,excepted_endpoints,17052
 urial_eq_eco,exceptions,13
-urial_eq_eco,hold_slack_ns,0.045101
-urial_eq_eco,max_delays_ns,77.142
-urial_eq_eco,period_ns,7.142
-urial_eq_eco,power_mw,187.568
-urial_eq_eco,setup_slack_ns,0.112324
-urial_eq_eco,synth_cells,11095
-urial_eq_eco,timed_endpoints,47186
-urial_eq_eco,wire_length_um,2.18049e+06
+urial_eq_eco,hold_slack_ns,0.088417
+urial_eq_eco,max_delays_ns,76.25
+urial_eq_eco,period_ns,6.25
+urial_eq_eco,power_mw,204.906
+urial_eq_eco,setup_slack_ns,0.085518
+urial_eq_eco,synth_cells,11230
+urial_eq_eco,timed_endpoints,47422
+urial_eq_eco,wire_length_um,2.16546e+06
