@@ -256,6 +256,13 @@ module eco_entry_tb;
     core_cycles(16);
   endtask
 
+  // Every step starts at the same phase of both clocks, 100 ns apart, so
+  // that a step answered one cycle later leaves the next one as it was.
+  task automatic align();
+    real now = $realtime;
+    #((int'(now / 100.0 - 0.5) + 1) * 100.0 - now + 1.0);
+  endtask
+
   task automatic leave_bist();
     core_cycles(30);
     @(negedge core_clk);
@@ -278,6 +285,7 @@ module eco_entry_tb;
     for (int step = 0; step < 16; step++) begin
       logic [31:0] rdata;
       bit          error, completed;
+      align();
       write_ok(REG_COEF_ADDR, 32'((step % 4) << 12 | 40));
       write_ok(REG_COEF_WLO, 32'hC0DE_0000 | step);
       write_ok(REG_COEF_WHI, 32'h0000_1234);
@@ -316,6 +324,7 @@ module eco_entry_tb;
       logic [11:0] address = step % 2 ? REG_BIST_FAIL : REG_STATUS;
       logic [31:0] rdata;
       bit          error, completed;
+      align();
       fork
         apb_transfer(1'b0, address, 32'd0, rdata, error, completed);
         begin
