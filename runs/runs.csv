@@ -78,4 +78,4 @@ gls-1,2026-12-21,urial_eq,gls,,,,,,,,delayed set on the 3.0 finals with the 3.0 
 gls-3,2026-12-21,urial_eq,gls,,,,,,,,delayed set on the 3.1 ECO top with the 3.0 partition and the patched RTL and bench: 28 of 28 runs pass at both corners in 942 s with 8 jobs; registers crossing 25 slow and 5 fast; resets slow 22 reset assertion and 1 contained (scheduler data at a core reset); bist slow 4 reset assertion and 26 contained with 7 contained SRAM pin breaches 5.6 to 5.8 ns after E; no recovery or removal row; DOUT 5304 ps slow and 1935 ps fast against the SDF 5.302 and 1.934 ns; idle registers random and one_channel part at their swept reset release by trace sampling (0 cycles compared); fails on 3.0 (gls-1) and on a widened window a scaled path a moved SRAM enable a slow output and a crossing list without u_ack_sync
 eco-31,2026-12-21,urial_eq,eco,0.09,0.00,0.09,0,0,422443,18569,metal-only ECO of the 3.0 top for BIST entry: entry_settle (spare flop of g12 on the core reset loading func_entry) holds take and CORE_RELEASE from E to E+1 and ID bit 0 gives 0x4551_0301; 8 spare cells in g12 g08 g03 and 4 moved pins on Metal1-4; 25 nets rerouted; SIGNOFF PASS urial_eq_eco (30 checks) with --record; flat setup +0.046 ns (3.0 +0.287); check-bist-clear PASS with entry_settle=1 CORE_CFG decode=0 cfg_req=0 (101 endpoints blocked; 21 fail without entry_settle and on 3.0); ports of 12 runs equal to 3.0; one-cycle later answer only for an access taken or in CORE_RELEASE at E+1 (check-eco-entry); every project script passes on the ECO
 release-3.1,2026-12-21,both,release,,,,,,,,three attempts from new clones (1b05164 and cc5e93f stopped by hand; 2fcf622 failed the partition's record check on power_mw 41.605 against 43.663 mW after 2175 s); port comparisons 12 of 12; layouts equal to release 3.0; release 3.1 not declared
-signoff-31,2026-12-21,both,signoff,0.04,0.03,0.09,,,,,records renewed with --record on the build of the third release attempt: SIGNOFF PASS eq_channel 29 urial_eq 30 urial_eq_eco 31; power 41.605 196.709 196.712 mW with the corrected testbench's workload run; layout figures unchanged
+signoff-31,2026-12-21,both,signoff,0.04,0.00,0.03,,,,,records renewed with --record on the build of the third release attempt: SIGNOFF PASS eq_channel 29 urial_eq 30 urial_eq_eco 31; power 41.605 196.709 196.712 mW with the corrected testbench's workload run; layout figures unchanged
