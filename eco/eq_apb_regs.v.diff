@@ -14,12 +14,20 @@
      // that base: 0x0100 for releases 1.0 to 1.2, 0x0101 for 1.3, 0x0200 for 2.0,
 -    // 0x0300 for 3.0
 -    localparam [31:0] ID_VALUE       = 32'h4551_0300;
-+    // 0x0300 for 3.0, 0x0301 for 3.1
-+    localparam [31:0] ID_VALUE       = 32'h4551_0301;
++    // 0x0300 for 3.0, 0x0302 for 3.2
++    localparam [31:0] ID_VALUE       = 32'h4551_0302;
  
      localparam [9:0]  WORD_ID        = 10'h000;
      localparam [9:0]  WORD_BIST_FAIL = 10'h00C;
-@@ -327,7 +328,12 @@
+@@ -323,11 +324,19 @@
+     wire [3:0] target_lane  = 4'b0001 << hold_index[1:0];
+ 
+     wire       bist_allowed = ~hold_write & (target_stat | target_flags);
+-    wire       bist_refused = bist_active & ~bist_allowed;
++    // The functional reset holds CTRL, ERROR, RANGEn and DROPSn for two
++    // core cycles after BIST ends, so an access is refused then as during
++    // BIST.
++    wire       bist_refused = (bist_active | ~func_rst_n) & ~bist_allowed;
      wire       coef_command = hold_write & target_coef;
      wire       channel_free = ~|(channel_bit & (ch_enable | ch_busy));
  
@@ -33,7 +41,7 @@
      wire       take_reg     = take & ~bist_refused & ~coef_command;
      wire       take_coef    = take & ~bist_refused & coef_command & channel_free;
      wire       take_error   = take & (bist_refused | (coef_command & ~channel_free));
-@@ -390,7 +396,7 @@
+@@ -390,7 +399,7 @@
                          end
                      end
                      CORE_RELEASE: begin

@@ -5,7 +5,7 @@
  # ----------------------------------------------------------------------------
  
 -ID_VALUE = 0x4551_0300
-+ID_VALUE = 0x4551_0301
++ID_VALUE = 0x4551_0302
  
  REG_ID = 0x000
  REG_CTRL = 0x004
