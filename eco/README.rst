@@ -50,7 +50,7 @@ The patches are listed below.
                           high, ID reads 0x4551_0301
    urial_eq_model.py.diff ID 0x4551_0301
    test_model.py.diff     the model's ID case expects 0x4551_0301
-   urial_eq_tb.sv.diff    the testbench expects ID 0x4551_0301
+   urial_eq_tb.sv.diff    the testbench expects the patched ID and adds the run ``bist_exit``
    ====================== ===================================================================
 
 3 Timing change
@@ -103,3 +103,10 @@ cycle on the 3.0 RTL, the patched RTL and the ECO netlist, where a
 coefficient access and STATUS or BIST_FAIL reads are swept across BIST
 entry. ``make compare-ports-eco`` compares the ports of every testbench run
 on the patched RTL with those on the 3.0 RTL.
+
+The run ``bist_exit`` writes CTRL and a RANGEn at each core cycle from the
+fall of ``mbist_en`` to past the release of the functional reset, each
+after a whole March run. ``make check-bist-exit`` runs it on the patched RTL
+and on a copy whose refusal term is that of release 3.1
+(``bist_active & ~bist_allowed``). The check passes only if the first run
+passes and the second loses a write that ended OKAY.

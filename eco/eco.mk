@@ -140,3 +140,41 @@ compare-ports-eco: $(ECO_SRC)/patches.txt
 	$(MAKE) --no-print-directory compare-ports COMPARE_BASE=e82bbad COMPARE_TREE_RTL=$(ECO_SRC)/rtl \
 	    COMPARE_ID_OLD="32'h4551_0300" COMPARE_ID_NEW="32'h4551_0301" COMPARE_BENCH=$(ECO_SRC)/tb/urial_eq_tb.sv \
 	    COMPARE_OUT=build/eco/compare
+
+# ==========================================================================
+# Register writes as the block leaves BIST
+# ==========================================================================
+
+.PHONY: check-bist-exit
+
+EXIT_BUILD  := build/eco/bist_exit
+EXIT_MODELS := $(addprefix $(KIT_REF)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(foreach width,32 48 64,sg13g2_sram/verilog/RM_IHPSG13_1P_256x$(width)_c2_bm_bist.v))
+
+# Run bist_exit on the RTL folder $(1), logging to $(EXIT_BUILD)/$(2).log
+define exit_run
+echo $(EXIT_MODELS) $(subst $(ECO_SRC)/rtl,$(1),$(call eco_design_files,urial_eq)) $(ECO_SRC)/tb/urial_eq_tb.sv \
+    > $(EXIT_BUILD)/$(2).files
+timeout 600 $(subst {files},$(EXIT_BUILD)/$(2).files,$(subst {tops},$(subst {top},urial_eq_tb,$(CHECK_SIM_TOP)),$(subst \
+    {args},+test=bist_exit +period_ns=6.25,$(CHECK_SIM_RUN)))) > $(EXIT_BUILD)/$(2).log 2>&1 || true
+grep -E "^(NOTE|ERROR|BENCH)" $(EXIT_BUILD)/$(2).log | grep -v released || tail -5 $(EXIT_BUILD)/$(2).log
+endef
+
+# The control is the 3.2 copy with release 3.1's refusal term, which must
+# lose a write that ended OKAY. A run that ends without the bench's verdict
+# fails the check.
+check-bist-exit: $(ECO_SRC)/patches.txt
+	rm -rf $(EXIT_BUILD)
+	mkdir -p $(EXIT_BUILD)/rtl31
+	cp $(ECO_SRC)/rtl/*.v $(EXIT_BUILD)/rtl31/
+	sed -i 's/(bist_active | ~func_rst_n) & ~bist_allowed;/bist_active \& ~bist_allowed;/' $(EXIT_BUILD)/rtl31/eq_apb_regs.v
+	grep -q "bist_refused = bist_active & ~bist_allowed;" $(EXIT_BUILD)/rtl31/eq_apb_regs.v
+	@echo "=== release 3.2"
+	@$(call exit_run,$(ECO_SRC)/rtl,release32)
+	@echo "=== release 3.2 with the 3.1 refusal term"
+	@$(call exit_run,$(EXIT_BUILD)/rtl31,release31)
+	@grep -qx "BENCH PASS" $(EXIT_BUILD)/release32.log || { echo "FAIL check-bist-exit: bist_exit does not pass on release 3.2"; exit 1; }
+	@grep -q "^BENCH FAIL" $(EXIT_BUILD)/release31.log && grep -q "ended OKAY and was lost" $(EXIT_BUILD)/release31.log \
+	    || { echo "FAIL check-bist-exit: the 3.1 refusal term loses no write in bist_exit"; exit 1; }
+	@echo "PASS check-bist-exit"
