@@ -63,8 +63,7 @@
    "+test=whole_segments +period_ns=6.25",
    "+test=vectors +period_ns=6.25",
    "+test=random +seed=1 +period_ns=6.25",
-   "+test=range +period_ns=6.25",
-   "+test=bist_exit +period_ns=6.25"
+   "+test=range +period_ns=6.25"
   ]
  },
  "spec": "doc/specification.rst",

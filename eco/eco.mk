@@ -1,6 +1,6 @@
 # ==========================================================================
 # eco.mk
-# Release 3.1 sources patched from the 3.0 tree
+# Release 3.2 sources patched from the 3.0 tree
 # ==========================================================================
 
 .PHONY: eco-src
@@ -117,7 +117,7 @@ ECO_CHECK_SETTINGS = CHECK_BUILD=$(ECO_CHECK_BUILD) ECO_INNER=1 URIAL_BUILD=$(EC
 
 # The accesses across BIST entry come first, because their rule makes the
 # patched copy that the power, BIST and four-state runs read.
-ECO_CHECK_SCRIPTS := check-eco-entry $(CHECK_SCRIPTS) check-masks
+ECO_CHECK_SCRIPTS := check-eco-entry check-bist-exit check-bist-exit-netlist $(CHECK_SCRIPTS) check-masks
 
 check-scripts-eco:
 	@failed=""; \
@@ -134,11 +134,11 @@ check-scripts-eco:
 
 .PHONY: compare-ports-eco
 
-# Every run of the patched testbench on the 3.0 RTL, given ID 0x4551_0301,
+# Every run of the patched testbench on the 3.0 RTL, given ID 0x4551_0302,
 # and on the patched RTL
 compare-ports-eco: $(ECO_SRC)/patches.txt
 	$(MAKE) --no-print-directory compare-ports COMPARE_BASE=e82bbad COMPARE_TREE_RTL=$(ECO_SRC)/rtl \
-	    COMPARE_ID_OLD="32'h4551_0300" COMPARE_ID_NEW="32'h4551_0301" COMPARE_BENCH=$(ECO_SRC)/tb/urial_eq_tb.sv \
+	    COMPARE_ID_OLD="32'h4551_0300" COMPARE_ID_NEW="32'h4551_0302" COMPARE_BENCH=$(ECO_SRC)/tb/urial_eq_tb.sv \
 	    COMPARE_OUT=build/eco/compare
 
 # ==========================================================================
@@ -152,29 +152,43 @@ EXIT_MODELS := $(addprefix $(KIT_REF)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g
                sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(foreach width,32 48 64,sg13g2_sram/verilog/RM_IHPSG13_1P_256x$(width)_c2_bm_bist.v))
 
-# Run bist_exit on the RTL folder $(1), logging to $(EXIT_BUILD)/$(2).log
+# Run bist_exit on the sources listed in $(1), logging to $(EXIT_BUILD)/$(2).log,
+# with the extra options $(3)
 define exit_run
-echo $(EXIT_MODELS) $(subst $(ECO_SRC)/rtl,$(1),$(call eco_design_files,urial_eq)) $(ECO_SRC)/tb/urial_eq_tb.sv \
-    > $(EXIT_BUILD)/$(2).files
-timeout 600 $(subst {files},$(EXIT_BUILD)/$(2).files,$(subst {tops},$(subst {top},urial_eq_tb,$(CHECK_SIM_TOP)),$(subst \
-    {args},+test=bist_exit +period_ns=6.25,$(CHECK_SIM_RUN)))) > $(EXIT_BUILD)/$(2).log 2>&1 || true
+echo $(EXIT_MODELS) $(1) $(ECO_SRC)/tb/urial_eq_tb.sv > $(EXIT_BUILD)/$(2).files
+timeout 1800 $(subst {files},$(EXIT_BUILD)/$(2).files,$(subst {tops},$(subst {top},urial_eq_tb,$(CHECK_SIM_TOP)),$(subst \
+    {args},$(3) +test=bist_exit +period_ns=6.25,$(CHECK_SIM_RUN)))) > $(EXIT_BUILD)/$(2).log 2>&1 || true
 grep -E "^(NOTE|ERROR|BENCH)" $(EXIT_BUILD)/$(2).log | grep -v released || tail -5 $(EXIT_BUILD)/$(2).log
 endef
 
-# The control is the 3.2 copy with release 3.1's refusal term, which must
-# lose a write that ended OKAY. A run that ends without the bench's verdict
-# fails the check.
+EXIT_ECO_TOP     ?= $(ENTRY_ECO_TOP)
+EXIT_ECO_CHANNEL ?= $(ENTRY_ECO_CHANNEL)
+
+# The control is the 3.2 copy without the wait on the functional reset,
+# which must lose a write that ended OKAY. A run that ends without the
+# bench's verdict fails the check.
 check-bist-exit: $(ECO_SRC)/patches.txt
-	rm -rf $(EXIT_BUILD)
-	mkdir -p $(EXIT_BUILD)/rtl31
-	cp $(ECO_SRC)/rtl/*.v $(EXIT_BUILD)/rtl31/
-	sed -i 's/(bist_active | ~func_rst_n) & ~bist_allowed;/bist_active \& ~bist_allowed;/' $(EXIT_BUILD)/rtl31/eq_apb_regs.v
-	grep -q "bist_refused = bist_active & ~bist_allowed;" $(EXIT_BUILD)/rtl31/eq_apb_regs.v
+	rm -rf $(EXIT_BUILD)/control $(EXIT_BUILD)/release32.log $(EXIT_BUILD)/control.log
+	mkdir -p $(EXIT_BUILD)/control
+	cp $(ECO_SRC)/rtl/*.v $(EXIT_BUILD)/control/
+	sed -i 's/^\( *\)& (func_ready | bist_active);/\1;/' $(EXIT_BUILD)/control/eq_apb_regs.v
+	! grep -q "func_ready | bist_active" $(EXIT_BUILD)/control/eq_apb_regs.v
 	@echo "=== release 3.2"
-	@$(call exit_run,$(ECO_SRC)/rtl,release32)
-	@echo "=== release 3.2 with the 3.1 refusal term"
-	@$(call exit_run,$(EXIT_BUILD)/rtl31,release31)
+	@$(call exit_run,$(call eco_design_files,urial_eq),release32)
+	@echo "=== release 3.2 without the wait on the functional reset"
+	@$(call exit_run,$(subst $(ECO_SRC)/rtl,$(EXIT_BUILD)/control,$(call eco_design_files,urial_eq)),control)
 	@grep -qx "BENCH PASS" $(EXIT_BUILD)/release32.log || { echo "FAIL check-bist-exit: bist_exit does not pass on release 3.2"; exit 1; }
-	@grep -q "^BENCH FAIL" $(EXIT_BUILD)/release31.log && grep -q "ended OKAY and was lost" $(EXIT_BUILD)/release31.log \
-	    || { echo "FAIL check-bist-exit: the 3.1 refusal term loses no write in bist_exit"; exit 1; }
+	@grep -q "^BENCH FAIL" $(EXIT_BUILD)/control.log && grep -q "ended OKAY and was lost" $(EXIT_BUILD)/control.log \
+	    || { echo "FAIL check-bist-exit: the control without the wait loses no write in bist_exit"; exit 1; }
 	@echo "PASS check-bist-exit"
+
+# The same run on the ECO top with the partition, without delays
+.PHONY: check-bist-exit-netlist
+
+check-bist-exit-netlist: $(ECO_SRC)/patches.txt
+	rm -f $(EXIT_BUILD)/netlist.log
+	mkdir -p $(EXIT_BUILD)
+	@echo "=== ECO netlist"
+	@$(call exit_run,$(EXIT_ECO_CHANNEL) $(EXIT_ECO_TOP),netlist,$(CHECK_SIM_NETLIST))
+	@grep -qx "BENCH PASS" $(EXIT_BUILD)/netlist.log || { echo "FAIL check-bist-exit-netlist: bist_exit does not pass on the ECO netlist"; exit 1; }
+	@echo "PASS check-bist-exit-netlist"
