@@ -38,6 +38,14 @@ step model python3 model/test_model.py
 step function_eq_channel signoff run signoff/eq_channel.toml --only lock,design,bench --out build/ci/function_eq_channel
 step function_urial_eq signoff run signoff/urial_eq.toml --only lock,design,bench,coverage,mutants --out build/ci/function_urial_eq
 
+# Sources of the release that the interface datasheet describes, patched
+# from the 3.0 tree, with the same checks on its own configuration
+step eco_src make eco-src
+step function_urial_eq_eco signoff run signoff/urial_eq_eco.toml --only lock,design,bench --out build/ci/function_urial_eq_eco
+
+# Register writes as the block leaves BIST, with the control that loses them
+step bist_exit make check-bist-exit
+
 # Every testbench run on the release 2.0 RTL and the tree's, ports compared
 step compare_ports make compare-ports COMPARE_OUT=build/ci/compare
 
