@@ -105,7 +105,7 @@ include scripts/masks.mk
 SIGNOFF_ARGS ?=
 export SIGNOFF_ARGS
 
-# Release 3.1 is the metal-only ECO of the top on the release 3.0 layout.
+# Release 3.2 is the metal-only ECO of the top on the release 3.0 layout.
 # Both port comparisons run first, since they need no layout. Release 3.0
 # is built and signed off at both levels, then the ECO is applied to its
 # top, signed off, and every project script runs on the ECO databases.
@@ -122,7 +122,7 @@ signoff:
 	env -u URIAL_CHANNEL_DB $(MAKE) check-scripts-eco
 
 # Release 3.0 as it was signed off. Its check-bist-clear fails on the 81
-# endpoints that release 3.1 fixes.
+# endpoints that release 3.2 fixes.
 .PHONY: signoff-3.0
 
 signoff-3.0:
@@ -140,7 +140,7 @@ signoff-3.0:
 
 HANDOFF   ?= build/handoff
 
-# Layout build folders that the views come from. Release 3.1 hands off the
+# Layout build folders that the views come from. Release 3.2 hands off the
 # ECO top with the partition of 3.0; HANDOFF_BUILD_urial_eq=build gives the
 # 3.0 top.
 HANDOFF_BUILD            ?= build
@@ -245,7 +245,7 @@ endef
 
 # The scripts run again here, so that every report comes from the views
 # being handed off and none is left from an older build.
-# Release 3.1: the ECO top and the 3.0 partition, with the reports of the
+# Release 3.2: the ECO top and the 3.0 partition, with the reports of the
 # project's scripts on the ECO databases
 handoff: gds-eq_channel abstract-eq_channel spef-eq_channel eco-urial_eq
 	$(MAKE) --no-print-directory views-urial_eq

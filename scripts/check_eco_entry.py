@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==========================================================================
 # check_eco_entry.py
-# Register accesses across BIST entry on 3.0, 3.1 and the netlist
+# Register accesses across BIST entry on 3.0, 3.2 and the netlist
 # ==========================================================================
 
 import argparse
@@ -119,9 +119,9 @@ def main():
             if later_by_one(base[step], patched[step]):
                 changed += 1
                 report.append(f"{test} step {step:>2}: 3.0 {base[step]}")
-                report.append(f"{'':<{len(test)}} {'':>7}  3.1 {patched[step]}")
+                report.append(f"{'':<{len(test)}} {'':>7}  3.2 {patched[step]}")
             else:
-                faults.append(f"{test} step {step}: 3.0 '{base[step]}', 3.1 '{patched[step]}'")
+                faults.append(f"{test} step {step}: 3.0 '{base[step]}', 3.2 '{patched[step]}'")
         print(f"  {test}: {len(base)} steps, {changed} answered one cycle later than on 3.0")
     for line in report:
         print(f"    {line}")

@@ -1,6 +1,6 @@
 # ============================================================================
 # urial_eq_eco.toml
-# Release 3.1 ECO sign-off of the top level
+# Release 3.2 ECO sign-off of the top level
 # ============================================================================
 include = "signoff/urial_eq.limits.toml"
 design = "designs/urial_eq_eco.json"
@@ -229,13 +229,13 @@ plusargs = [
 ]
 
 # --------------------------------------------------------------------------
-# Metal-only ECO of release 3.1 on the release 3.0 layout
+# Metal-only ECO of release 3.2 on the release 3.0 layout
 # --------------------------------------------------------------------------
 [frozen]
 start = "build/urial_eq/final/urial_eq.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 3.1 rewires spare cells of the top on Metal1 to Metal4 only"
+reason = "release 3.2 rewires spare cells of the top on Metal1 to Metal4 only"
 
 [[goal]]
 figure = "cells_added"
@@ -257,4 +257,4 @@ max = 0
 # the flop's former reset net and the ID bit's former data net
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 34

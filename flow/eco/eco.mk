@@ -117,6 +117,7 @@ $(foreach level,eq_channel urial_eq,$(eval $(call eco_steps,$(level))))
 # The final session reads the partition flow's own procedures, which write
 # their reports under EQ_CHANNEL_BUILD.
 $(ECO_CHANNEL)/final/eq_channel.def: $(ECO_CHANNEL)/final.md5
+	rm -f $(ECO_CHANNEL)/final/eq_channel.spef
 	EQ_CHANNEL_BUILD=$(ECO_CHANNEL) ECO_OUT=$(ECO_CHANNEL) \
 	    $(PNR) -threads $(THREADS) -no_splash -exit -log $(ECO_CHANNEL)/final.log $(ECO_FLOW)/eq_channel_final.tcl \
 	    > /dev/null 2>&1 || { tail -30 $(ECO_CHANNEL)/final.log; exit 1; }
@@ -142,7 +143,10 @@ eco-views-eq_channel: $(ECO_CHANNEL)/final/eq_channel.def
 # Top
 # ==========================================================================
 
+# The inner make takes the final database as old, so the nominal
+# parasitics of an earlier patch are removed here.
 $(ECO_TOP)/final/urial_eq.def: $(ECO_TOP)/final.md5
+	rm -f $(ECO_TOP)/final/urial_eq.spef
 	URIAL_BUILD=$(ECO_TOP) ECO_OUT=$(ECO_TOP) ECO_LEFS="$(ECO_LEFS_urial_eq)" \
 	    $(PNR) -threads $(THREADS) -no_splash -exit -log $(ECO_TOP)/final.log $(ECO_FLOW)/urial_eq_final.tcl \
 	    > /dev/null 2>&1 || { tail -30 $(ECO_TOP)/final.log; exit 1; }

@@ -1,6 +1,6 @@
 # ==========================================================================
 # urial_eq.tcl
-# Register unit held for one cycle at BIST entry
+# Register unit held at BIST entry and exit
 # ==========================================================================
 
 # The unique load of a net on a cell of the given master, and pin if named
@@ -34,14 +34,13 @@ set hold_next [eco_driver [eco_pin_net $func_hold D] sg13g2_o21ai_1]
 eco_role hold_entry_n [eco_pin_net $hold_next B1]
 eco_driver [eco_role_net hold_entry_n] sg13g2_nand3b_1
 
-# The leaf of the core reset tree nearest a point that has room for one
-# more load under the fanout limit and no wire on a held layer. The tree
-# runs from the synchronizer's last stage through buffers and the test-mode
-# multiplexer.
-proc core_reset_net {x y held limit} {
+# The leaf of a reset tree nearest a point that has room for one more load
+# under the fanout limit and no wire on a held layer. The tree runs from the
+# synchronizer's last stage through buffers and the test-mode multiplexer.
+proc reset_leaf_net {sync x y held limit} {
   set units [[eco_block] getDbUnitsPerMicron]
   set best {}
-  set pending [list [eco_pin_net [eco_register u_core_reset_sync.second_stage] Q]]
+  set pending [list [eco_pin_net [eco_register $sync.second_stage] Q]]
   set seen {}
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -88,9 +87,34 @@ proc core_reset_net {x y held limit} {
     }
   }
   if {$best eq {}} {
-    error "no core reset net with room for a load"
+    error "no $sync net with room for a load"
   }
   return [lindex $best 0]
+}
+
+# Every net of a reset tree, from the synchronizer's last stage through
+# buffers and the test-mode multiplexer
+proc reset_tree_nets {sync} {
+  set pending [list [eco_pin_net [eco_register $sync.second_stage] Q]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net in $seen} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match sg13g2_buf_* $master] && $pin eq "A")
+          || ([string match sg13g2_mux2_* $master] && $pin in {A0 A1})} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $seen
 }
 
 proc test_mode_net {x y held} {
@@ -170,13 +194,22 @@ if {[eco_pin_net $release_exit A] ne [eco_pin_net $answer_inverter Y]} {
 }
 
 # --------------------------------------------------------------------------
+# Nets of the BIST exit
+# --------------------------------------------------------------------------
+# bist_active is mbist_request | func_hold. func_hold's own net reaches
+# Metal5, so its inverter into the BIST controller gives ~func_hold.
+eco_role mbist_request [eco_pin_net [eco_register u_mbist_sync.second_stage] Q]
+set hold_inverter [load_of [eco_pin_net $func_hold Q] sg13g2_inv_1 A]
+eco_role hold_n [eco_pin_net $hold_inverter Y]
+
+# --------------------------------------------------------------------------
 # Nets of the ID
 # --------------------------------------------------------------------------
-# Bit 0 of the read data register takes the new ID bit. Bit 8, already set
+# Bit 1 of the read data register takes the new ID bit. Bit 8, already set
 # in the ID, shows the terms: its local read data is enabled by the strobe
 # of a local read, and holds the ID word's decode through an a21oi.
-set bit0 [eco_register u_regs.apb_prdata\[0\]]
-eco_role d0 [eco_pin_net $bit0 D]
+set bit1 [eco_register u_regs.apb_prdata\[1\]]
+eco_role d1 [eco_pin_net $bit1 D]
 set bit8 [eco_register u_regs.apb_prdata\[8\]]
 set next8 [eco_driver [eco_pin_net $bit8 D] sg13g2_o21ai_1]
 set select8 [eco_driver [eco_pin_net $next8 B1] sg13g2_a22oi_1]
@@ -195,7 +228,7 @@ eco_driver [eco_role_net id_word] sg13g2_and3_2
 # cost the take path 0.3 ns.
 set flop_group [lindex [eco_nearest_groups {*}[eco_centre [list $func_hold]]] 0]
 set take_group [lindex [eco_nearest_groups {*}[eco_centre [list $take_gate]] [list $flop_group]] 0]
-set id_group [lindex [eco_nearest_groups {*}[eco_centre [list $bit0]] [list $flop_group $take_group]] 0]
+set id_group [lindex [eco_nearest_groups {*}[eco_centre [list $bit1]] [list $flop_group $take_group]] 0]
 foreach {role group} [list flop $flop_group take $take_group id $id_group] {
   puts "spare group $role: $group"
 }
@@ -206,8 +239,19 @@ eco_role test_mode [test_mode_net {*}[eco_centre [list spare_g${flop_group}_sg13
 eco_role settle [eco_pin_net spare_g${flop_group}_sg13g2_sdfrbpq_1_0 Q]
 
 # func_hold's own reset net has the fanout limit of loads already.
-eco_role core_reset [core_reset_net {*}[eco_centre [list spare_g${flop_group}_sg13g2_sdfrbpq_1_0]] \
+eco_role core_reset [reset_leaf_net u_core_reset_sync {*}[eco_centre [list spare_g${flop_group}_sg13g2_sdfrbpq_1_0]] \
   $::env(ECO_HELD_LAYERS) $::env(SPARE_NET_FANOUT)]
+
+# func_ready is the take group's flop, which keeps its clear on the
+# functional reset and loads 1 from an inverter on the group's tie.
+set ready_flop spare_g${take_group}_sg13g2_sdfrbpq_1_0
+if {![string match *core_clk* [[eco_pin_net $ready_flop CLK] getName]]} {
+  error "spare group $take_group is not on the core clock"
+}
+if {[eco_pin_net $ready_flop RESET_B] ni [reset_tree_nets u_func_reset_sync]} {
+  error "$ready_flop is not cleared by the functional reset"
+}
+eco_role func_ready [eco_pin_net $ready_flop Q]
 
 # --------------------------------------------------------------------------
 # Patch
@@ -217,20 +261,29 @@ eco_role core_reset [core_reset_net {*}[eco_centre [list spare_g${flop_group}_sg
 # entry_settle is high from E to E+1 alone. Its clear moves from the
 # functional reset, which falls at E, to the core reset. Its Q
 # stays on the scan chain. mux2 with A1 on settle gives A0 | settle, and
-# with A1 on its tie gives A0 & ~settle. The new bit 0 is
-# d0 | (id_word & read_strobe), so a local read of ID returns 0x4551_0301.
+# with A1 on its tie gives A0 & ~settle. The take gate's A input becomes
+# ~(req_sync & ~settle & (func_ready | mbist_request | func_hold)), so a
+# take also waits after BIST until the edge after the functional reset
+# ends. ~func_hold arrives last, so it passes two gates alone. The new bit 1
+# is d1 | (id_word & read_strobe), so a local read of ID returns
+# 0x4551_0302.
 #   group          master           index  pins
 eco_use_spares [list \
   $flop_group   sg13g2_nor2_1     0 {A hold_entry_n B test_mode Y func_entry} \
   $flop_group   sg13g2_sdfrbpq_1  0 {D func_entry RESET_B core_reset} \
-  $take_group   sg13g2_mux2_1     0 {A0 req_sync_n A1 settle S settle X take_block} \
+  $take_group   sg13g2_inv_1      1 {Y one} \
+  $take_group   sg13g2_sdfrbpq_1  0 {D one} \
+  $take_group   sg13g2_nor2_1     0 {A func_ready B mbist_request Y exit_idle} \
+  $take_group   sg13g2_nand2_1    0 {A exit_idle B hold_n Y take_ready} \
+  $take_group   sg13g2_nor2_1     1 {A req_sync_n B settle Y take_request} \
+  $take_group   sg13g2_nand2_1    1 {A take_request B take_ready Y take_block} \
   $flop_group   sg13g2_mux2_1     0 {A0 busy_select S settle X busy_select_held} \
   $flop_group   sg13g2_inv_1      1 {A state1 Y state1_n} \
   $flop_group   sg13g2_nor2_1     1 {A state1_n B settle Y release_held} \
-  $id_group     sg13g2_a21oi_1    0 {A1 id_word A2 read_strobe B1 d0 Y id_n} \
-  $id_group     sg13g2_inv_1      0 {A id_n Y id_d0} \
+  $id_group     sg13g2_a21oi_1    0 {A1 id_word A2 read_strobe B1 d1 Y id_n} \
+  $id_group     sg13g2_inv_1      0 {A id_n Y id_d1} \
 ]
 eco_rewire $take_gate A take_block
 eco_rewire $busy_gate A2 busy_select_held
 eco_rewire $release_exit D release_held
-eco_rewire $bit0 D id_d0
+eco_rewire $bit1 D id_d1
