@@ -164,15 +164,16 @@ endef
 EXIT_ECO_TOP     ?= $(ENTRY_ECO_TOP)
 EXIT_ECO_CHANNEL ?= $(ENTRY_ECO_CHANNEL)
 
-# The control is the 3.2 copy without the wait on the functional reset,
+# The control is the 3.2 copy whose entry_settle is that of release 3.1,
 # which must lose a write that ended OKAY. A run that ends without the
 # bench's verdict fails the check.
 check-bist-exit: $(ECO_SRC)/patches.txt
 	rm -rf $(EXIT_BUILD)/control $(EXIT_BUILD)/release32.log $(EXIT_BUILD)/control.log
 	mkdir -p $(EXIT_BUILD)/control
 	cp $(ECO_SRC)/rtl/*.v $(EXIT_BUILD)/control/
-	sed -i 's/^\( *\)& (func_ready | bist_active);/\1;/' $(EXIT_BUILD)/control/eq_apb_regs.v
-	! grep -q "func_ready | bist_active" $(EXIT_BUILD)/control/eq_apb_regs.v
+	sed -i 's/entry_settle <= func_entry | ~(func_reset_next | hold_next);/entry_settle <= func_entry;/' \
+	    $(EXIT_BUILD)/control/urial_eq.v
+	grep -q "entry_settle <= func_entry;" $(EXIT_BUILD)/control/urial_eq.v
 	@echo "=== release 3.2"
 	@$(call exit_run,$(call eco_design_files,urial_eq),release32)
 	@echo "=== release 3.2 without the wait on the functional reset"

@@ -19,7 +19,7 @@
  
      localparam [9:0]  WORD_ID        = 10'h000;
      localparam [9:0]  WORD_BIST_FAIL = 10'h00C;
-@@ -327,7 +328,26 @@
+@@ -327,7 +328,14 @@
      wire       coef_command = hold_write & target_coef;
      wire       channel_free = ~|(channel_bit & (ch_enable | ch_busy));
  
@@ -28,26 +28,14 @@
 +    // the read data up to 10.2 ns after E. From E to E+1 nothing is taken
 +    // and CORE_RELEASE waits, so the unit decides at E+2 on settled inputs.
 +    // CORE_CFG and a capture cannot occur in that cycle, since the BIST
-+    // request aborted any wait at E.
-+    // After BIST the functional reset holds CTRL, ERROR, RANGEn and DROPSn
-+    // for two core cycles in which bist_active is already low. An access
-+    // waits until the edge after the reset ends, so that it is never taken
-+    // while they are held.
-+    reg        func_ready;
-+
-+    always @(posedge core_clk or negedge func_rst_n) begin
-+        if (!func_rst_n)
-+            func_ready <= 1'b0;
-+        else
-+            func_ready <= 1'b1;
-+    end
-+
-+    wire       take         = (core_state == CORE_IDLE) & core_armed & req_sync & ~entry_settle
-+                              & (func_ready | bist_active);
++    // request aborted any wait at E. entry_settle is also high while the
++    // functional reset holds CTRL, ERROR, RANGEn and DROPSn after BIST, when
++    // bist_active is already low, so no access is taken then.
++    wire       take         = (core_state == CORE_IDLE) & core_armed & req_sync & ~entry_settle;
      wire       take_reg     = take & ~bist_refused & ~coef_command;
      wire       take_coef    = take & ~bist_refused & coef_command & channel_free;
      wire       take_error   = take & (bist_refused | (coef_command & ~channel_free));
-@@ -390,7 +410,7 @@
+@@ -390,7 +398,7 @@
                          end
                      end
                      CORE_RELEASE: begin
