@@ -20,11 +20,11 @@ STATES_FIELD = re.compile(r"states (\S+)")
 
 
 def settle_net(netlist):
-    """Net on the Q pin of the flop whose D is the ECO's func_entry net."""
+    """Net on the Q pin of the flop whose D is the ECO's settle_next net."""
     text = open(netlist).read()
     for cell in re.finditer(r"^\s*sg13g2_sdfrbpq_\d\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
         pins = dict(re.findall(r"\.(\w+)\(\s*(\S+?)\s*\)", cell.group(2)))
-        if pins.get("D") == "eco_func_entry":
+        if pins.get("D") == "eco_settle_next":
             return pins.get("Q")
     return None
 
@@ -94,7 +94,7 @@ def main():
                                       for path in design["files"]] + [args.bench]
     net = settle_net(args.top)
     if net is None:
-        raise CheckError(f"{args.top} has no flop loading eco_func_entry")
+        raise CheckError(f"{args.top} has no flop loading eco_settle_next")
     print(f"  entry_settle in the netlist: {net}")
     netlist_sources = kit_models() + [args.channel, args.top, args.bench]
 

@@ -257,4 +257,4 @@ max = 0
 # the flop's former reset net and the ID bit's former data net
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 30

@@ -103,11 +103,15 @@ module eco_entry_tb;
                            dut.\u_regs.cfg_req[0] };
   wire       core_ack   = dut.\u_regs.core_ack ;
   wire       func_hold  = dut.\u_mbist.func_hold ;
+  wire       core_live  = dut.\u_core_reset_sync.second_stage ;
+  wire       func_live  = dut.\u_func_reset_sync.second_stage ;
 `else
   wire [2:0] core_state = dut.u_regs.core_state;
   wire [3:0] cfg_req    = dut.u_regs.cfg_req;
   wire       core_ack   = dut.u_regs.core_ack;
   wire       func_hold  = dut.u_mbist.func_hold;
+  wire       core_live  = dut.u_core_reset_sync.second_stage;
+  wire       func_live  = dut.u_func_reset_sync.second_stage;
 `endif
 `ifdef SETTLE
   wire       entry_settle = dut.`SETTLE;
@@ -152,11 +156,15 @@ module eco_entry_tb;
   // BIST entry monitor
   // ========================================================================
   // E is the edge at which func_hold rises. Every entry_settle value is
-  // checked at each negative edge: high exactly in the cycle from E to E+1.
-  // In that cycle no access may be in CORE_CFG and no cfg_req may be set,
-  // which the static timing of the clear takes as case values.
+  // checked at each negative edge: high in the cycle from E to E+1, and
+  // otherwise only while neither the synchronized functional reset nor
+  // func_hold is high, from the second cycle after the core domain leaves
+  // reset. In the cycle after
+  // E no access may be in CORE_CFG and no cfg_req may be set, which the
+  // static timing of the clear takes as case values.
   longint entry_cycle   = -1;
   bit     hold_last     = 1'b0;
+  bit     live_last     = 1'b0;
   int     entries       = 0;
   int     settle_cycles = 0;
   logic [2:0] trace [8];
@@ -172,13 +180,14 @@ module eco_entry_tb;
           fail($sformatf("cycle after E: core_state %0d, cfg_req %b", core_state, cfg_req));
       end
 `ifdef SETTLE
-      if (entry_settle !== rose)
+      if (entry_settle !== (rose || (live_last && func_live !== 1'b1 && func_hold !== 1'b1)))
         fail($sformatf("entry_settle %b in cycle %0d after E", entry_settle, cycle - entry_cycle));
-      if (entry_settle === 1'b1) settle_cycles++;
+      if (entry_settle === 1'b1 && rose) settle_cycles++;
 `endif
       if (entry_cycle >= 0 && cycle - entry_cycle < 8) trace[cycle - entry_cycle] = core_state;
       hold_last = func_hold === 1'b1;
     end
+    live_last = core_live === 1'b1;
   end
 
   // First edge after E at which core_ack is high

@@ -92,31 +92,6 @@ proc reset_leaf_net {sync x y held limit} {
   return [lindex $best 0]
 }
 
-# Every net of a reset tree, from the synchronizer's last stage through
-# buffers and the test-mode multiplexer
-proc reset_tree_nets {sync} {
-  set pending [list [eco_pin_net [eco_register $sync.second_stage] Q]]
-  set seen {}
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net in $seen} {
-      continue
-    }
-    lappend seen $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {([string match sg13g2_buf_* $master] && $pin eq "A")
-          || ([string match sg13g2_mux2_* $master] && $pin in {A0 A1})} {
-        lappend pending [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  return $seen
-}
-
 proc test_mode_net {x y held} {
   set units [[eco_block] getDbUnitsPerMicron]
   set best {}
@@ -196,11 +171,10 @@ if {[eco_pin_net $release_exit A] ne [eco_pin_net $answer_inverter Y]} {
 # --------------------------------------------------------------------------
 # Nets of the BIST exit
 # --------------------------------------------------------------------------
-# bist_active is mbist_request | func_hold. func_hold's own net reaches
-# Metal5, so its inverter into the BIST controller gives ~func_hold.
-eco_role mbist_request [eco_pin_net [eco_register u_mbist_sync.second_stage] Q]
-set hold_inverter [load_of [eco_pin_net $func_hold Q] sg13g2_inv_1 A]
-eco_role hold_n [eco_pin_net $hold_inverter Y]
+# entry_settle also loads ~(func_reset_next | hold_next): the functional
+# reset synchronizer's first stage and func_hold's data input.
+eco_role reset_next [eco_pin_net [eco_register u_func_reset_sync.first_stage] Q]
+eco_role hold_next [eco_pin_net $func_hold D]
 
 # --------------------------------------------------------------------------
 # Nets of the ID
@@ -242,17 +216,6 @@ eco_role settle [eco_pin_net spare_g${flop_group}_sg13g2_sdfrbpq_1_0 Q]
 eco_role core_reset [reset_leaf_net u_core_reset_sync {*}[eco_centre [list spare_g${flop_group}_sg13g2_sdfrbpq_1_0]] \
   $::env(ECO_HELD_LAYERS) $::env(SPARE_NET_FANOUT)]
 
-# func_ready is the take group's flop, which keeps its clear on the
-# functional reset and loads 1 from an inverter on the group's tie.
-set ready_flop spare_g${take_group}_sg13g2_sdfrbpq_1_0
-if {![string match *core_clk* [[eco_pin_net $ready_flop CLK] getName]]} {
-  error "spare group $take_group is not on the core clock"
-}
-if {[eco_pin_net $ready_flop RESET_B] ni [reset_tree_nets u_func_reset_sync]} {
-  error "$ready_flop is not cleared by the functional reset"
-}
-eco_role func_ready [eco_pin_net $ready_flop Q]
-
 # --------------------------------------------------------------------------
 # Patch
 # --------------------------------------------------------------------------
@@ -261,22 +224,18 @@ eco_role func_ready [eco_pin_net $ready_flop Q]
 # entry_settle is high from E to E+1 alone. Its clear moves from the
 # functional reset, which falls at E, to the core reset. Its Q
 # stays on the scan chain. mux2 with A1 on settle gives A0 | settle, and
-# with A1 on its tie gives A0 & ~settle. The take gate's A input becomes
-# ~(req_sync & ~settle & (func_ready | mbist_request | func_hold)), so a
-# take also waits after BIST until the edge after the functional reset
-# ends. ~func_hold arrives last, so it passes two gates alone. The new bit 1
+# with A1 on its tie gives A0 & ~settle. entry_settle loads
+# func_entry | ~(reset_next | hold_next) from an o21ai whose B1 is
+# ~func_entry, from a nand2 with both inputs on func_entry. The new bit 1
 # is d1 | (id_word & read_strobe), so a local read of ID returns
 # 0x4551_0302.
 #   group          master           index  pins
 eco_use_spares [list \
   $flop_group   sg13g2_nor2_1     0 {A hold_entry_n B test_mode Y func_entry} \
-  $flop_group   sg13g2_sdfrbpq_1  0 {D func_entry RESET_B core_reset} \
-  $take_group   sg13g2_inv_1      1 {Y one} \
-  $take_group   sg13g2_sdfrbpq_1  0 {D one} \
-  $take_group   sg13g2_nor2_1     0 {A func_ready B mbist_request Y exit_idle} \
-  $take_group   sg13g2_nand2_1    0 {A exit_idle B hold_n Y take_ready} \
-  $take_group   sg13g2_nor2_1     1 {A req_sync_n B settle Y take_request} \
-  $take_group   sg13g2_nand2_1    1 {A take_request B take_ready Y take_block} \
+  $flop_group   sg13g2_nand2_1    0 {A func_entry B func_entry Y func_entry_n} \
+  $flop_group   sg13g2_o21ai_1    0 {A1 reset_next A2 hold_next B1 func_entry_n Y settle_next} \
+  $flop_group   sg13g2_sdfrbpq_1  0 {D settle_next RESET_B core_reset} \
+  $take_group   sg13g2_mux2_1     0 {A0 req_sync_n A1 settle S settle X take_block} \
   $flop_group   sg13g2_mux2_1     0 {A0 busy_select S settle X busy_select_held} \
   $flop_group   sg13g2_inv_1      1 {A state1 Y state1_n} \
   $flop_group   sg13g2_nor2_1     1 {A state1_n B settle Y release_held} \
