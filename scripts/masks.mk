@@ -3,7 +3,7 @@
 # Changed masks, spare table and picture of an ECO
 # ==========================================================================
 
-.PHONY: check-masks spare-table-eco picture-eq_channel-eco
+.PHONY: check-masks spare-table-eco picture-eq_channel-eco picture-urial_eq-eco
 
 # ==========================================================================
 # Changed masks
@@ -55,3 +55,11 @@ picture-eq_channel-eco:
 	$(PYTHON) scripts/eco_picture.py --def $(ECO_PICTURE_DEF) --edited $(ECO_PICTURE_EDITED) \
 	    $(foreach lef,$(SPARE_CHANNEL_LEFS),--lef $(lef)) \
 	    --title "$(ECO_PICTURE_TITLE)" --out $(ECO_PICTURE_OUT)
+
+# The top's ECO, drawn the same way
+TOP_ECO_PICTURE_OUT ?= build/eco/urial_eq_eco.png
+
+picture-urial_eq-eco:
+	$(PYTHON) scripts/eco_picture.py --def build/eco/urial_eq/final/urial_eq.def \
+	    --edited build/eco/urial_eq/edited_nets.txt $(foreach lef,$(SPARE_TOP_LEFS),--lef $(lef)) \
+	    --title "URIAL_EQ RELEASE 3.2 ECO" --out $(TOP_ECO_PICTURE_OUT)
