@@ -79,3 +79,5 @@ gls-3,2026-12-21,urial_eq,gls,,,,,,,,delayed set on the 3.1 ECO top with the 3.0
 eco-31,2026-12-21,urial_eq,eco,0.09,0.00,0.09,0,0,422443,18569,metal-only ECO of the 3.0 top for BIST entry: entry_settle (spare flop of g12 on the core reset loading func_entry) holds take and CORE_RELEASE from E to E+1 and ID bit 0 gives 0x4551_0301; 8 spare cells in g12 g08 g03 and 4 moved pins on Metal1-4; 25 nets rerouted; SIGNOFF PASS urial_eq_eco (30 checks) with --record; flat setup +0.046 ns (3.0 +0.287); check-bist-clear PASS with entry_settle=1 CORE_CFG decode=0 cfg_req=0 (101 endpoints blocked; 21 fail without entry_settle and on 3.0); ports of 12 runs equal to 3.0; one-cycle later answer only for an access taken or in CORE_RELEASE at E+1 (check-eco-entry); every project script passes on the ECO
 release-3.1,2026-12-21,both,release,,,,,,,,three attempts from new clones (1b05164 and cc5e93f stopped by hand; 2fcf622 failed the partition's record check on power_mw 41.605 against 43.663 mW after 2175 s); port comparisons 12 of 12; layouts equal to release 3.0; release 3.1 not declared
 signoff-31,2026-12-21,both,signoff,0.04,0.00,0.03,,,,,records renewed with --record on the build of the third release attempt: SIGNOFF PASS eq_channel 29 urial_eq 30 urial_eq_eco 31; power 41.605 196.709 196.712 mW with the corrected testbench's workload run; layout figures unchanged
+bench-33,2026-12-22,urial_eq,function,,,,,,,,run bist_exit of the 3.2 testbench (CTRL and RANGEn written 0 to 17 core cycles after the fall of mbist_en; 36 whole March runs): 3.2 RTL and ECO netlist 3 PSLVERR and 15 OKAY writes of each register with every value kept; control with the 3.1 entry_settle loses 6 writes that ended OKAY; make check-bist-exit 38 s; a 13th run in the ECO configuration fails the sign-off design check (at most 12 runs) so the project's own check runs it
+eco-32,2026-12-22,urial_eq,eco,0.08,0.00,0.09,0,0,422443,,metal-only ECO of the 3.0 top (rebuilt at 82e2caa; DEF and netlist equal to release-3.0) for BIST entry and exit: entry_settle loads func_entry | ~(func_reset_next | hold_next) through a nand2 and an o21ai of g12; 10 spare cells and 30 rerouted nets; ID 0x4551_0302; SIGNOFF PASS urial_eq_eco (31) in a whole --record run with the extra DRC rules (setup +0.078 hold +0.088 power 196.711 mW); flat setup +0.039 ns; every project script passes; delayed set 28 of 28 with the classes of gls-3; four earlier forms failed setup into resp_data by up to 1.592 ns or touched nets on Metal5

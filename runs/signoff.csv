@@ -71,11 +71,11 @@ urial_eq_eco,core_area_um2,953816
 urial_eq_eco,die_area_um2,5.65266e+06
 urial_eq_eco,excepted_endpoints,17052
 urial_eq_eco,exceptions,13
-urial_eq_eco,hold_slack_ns,0.088417
+urial_eq_eco,hold_slack_ns,0.088418
 urial_eq_eco,max_delays_ns,76.25
 urial_eq_eco,period_ns,6.25
-urial_eq_eco,power_mw,196.712
-urial_eq_eco,setup_slack_ns,0.085518
-urial_eq_eco,synth_cells,11230
-urial_eq_eco,timed_endpoints,47422
-urial_eq_eco,wire_length_um,2.16546e+06
+urial_eq_eco,power_mw,196.711
+urial_eq_eco,setup_slack_ns,0.077542
+urial_eq_eco,synth_cells,11393
+urial_eq_eco,timed_endpoints,47424
+urial_eq_eco,wire_length_um,2.16577e+06
