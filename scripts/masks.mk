@@ -33,9 +33,10 @@ check-masks:
 # Spare table of the ECO databases
 # ==========================================================================
 
-SPARE_ECO_CHANNEL_DEF ?= build/eco/eq_channel/final/eq_channel.def
+# The partition's own ECO database only when it has a patch
+SPARE_ECO_CHANNEL_DEF ?= $(if $(ECO_PATCH_eq_channel),build/eco/eq_channel/final/eq_channel.def,build/eq_channel/final/eq_channel.def)
 SPARE_ECO_TOP_DEF     ?= build/eco/urial_eq/final/urial_eq.def
-SPARE_ECO_TOP_LEFS    ?= $(URIAL_CELL_LEF) $(URIAL_SRAM_LEFS) build/eco/eq_channel/abstract/eq_channel.lef
+SPARE_ECO_TOP_LEFS    ?= $(URIAL_CELL_LEF) $(URIAL_SRAM_LEFS) $(ECO_TOP_CHANNEL_VIEWS)/eq_channel.lef
 
 spare-table-eco:
 	$(PYTHON) scripts/spare_table.py --channel-def $(SPARE_ECO_CHANNEL_DEF) --top-def $(SPARE_ECO_TOP_DEF) \
