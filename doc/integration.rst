@@ -43,13 +43,15 @@ computed by the hand-off's own script on the signed-off drop analysis (run
 ``power-30``). Figures that rest on the typical corner alone, or on
 abstract timing models, are marked as estimates.
 
-Release 3.1 is a metal-only ECO of the 3.0 top on the 3.0 layouts, with
-the 3.0 partition unchanged (run ``eco-31``). ID reads 0x4551_0301, and an
+Release 3.2 is a metal-only ECO of the 3.0 top on the 3.0 layouts, with
+the 3.0 partition unchanged (run ``eco-32``). ID reads 0x4551_0302. An
 access that release 3.0 answers in the core cycle after BIST entry is
-answered one core cycle later (interface datasheet, Section 13). The ECO
+answered one core cycle later, and one that reaches the core while the
+functional reset still holds the registers after BIST waits up to two core
+cycles (interface datasheet, Sections 9 and 13). The ECO
 moves no pin and changes no outline, grid, clock tree or port budget, so
-every figure of this note stands for release 3.1 too, except those that
-Section 11.8 gives for the ECO top. The hand-off of release 3.1 holds the
+every figure of this note stands for release 3.2 too, except those that
+Section 11.8 gives for the ECO top. The hand-off of release 3.2 holds the
 ECO top's views with the 3.0 partition's, the reports of the project's
 scripts run on the ECO databases, and the SDF files and run summaries of
 the simulation with delays (Section 7.4).
@@ -115,11 +117,11 @@ the constraints is selected, ``test/`` with the files of Section 8.1 (test
 protocol, chain order and masked flops), and ``reports/`` with the three
 power reports, the static drop report, the BIST log and report, the scan
 shift log and chain report, the capture simulation's report and log, and the
-timing comparison of the plain constraints. From release 3.1 it also holds
+timing comparison of the plain constraints. From release 3.2 it also holds
 ``delays/`` with the two SDF files of the simulation with delays and
 ``reports/gls_summary.txt`` with ``reports/gls/CORNER_RUN.txt``, the
 summary of each of its 28 runs (Section 7.4). The RTL, model, testbench and
-vectors are the patched copies of release 3.1. ``MANIFEST`` lists every file
+vectors are the patched copies of the release. ``MANIFEST`` lists every file
 with its MD5, byte count and source, and records the commit built, whether
 the tree was clean and the sign-off verdict of each level.
 
@@ -461,16 +463,14 @@ from the core reset and the BIST hold. The sequence of each domain with
    ====== ================ ============================================================
    Domain Port             Sequence
    ====== ================ ============================================================
-   core   ``core_rst_n``   The core domain enters reset as the port falls. Logic leaves
-                           reset on the second rising edge of ``core_clk`` after the
-                           port rises, and ``s_axis_tready`` rises at most 8 core
-                           cycles later. Core registers and coefficients must then be
-                           written.
+   core   ``core_rst_n``   The core domain enters reset as the port falls. The port's
+                           low time, the release and the accesses that follow it are
+                           given in the interface datasheet, Sections 2 and 2.1. Core
+                           registers and coefficients must then be written.
    APB    ``apb_rst_n``    The APB side enters reset as the port falls, with
-                           ``apb_pready`` low, and streaming is not disturbed. It
-                           leaves reset on the second rising edge of ``apb_clk`` after
-                           the port rises. An access to a core register within 4 APB
-                           cycles after ``core_rst_n`` rises can end with PSLVERR.
+                           ``apb_pready`` low, and streaming is not disturbed. Its
+                           release is given in the interface datasheet, Sections 2 and
+                           2.2.
    ====== ================ ============================================================
 
 The two resets can be released in either order. In run ``signoff-30`` the
@@ -689,7 +689,8 @@ corner, CORNER being ``slow`` or ``fast`` and RUN one of the 12 testbench
 runs, ``scan_shift`` or ``scan_capture``. Each summary gives the bench's
 verdict, the cycles compared with the RTL and the parting, the port and
 SRAM pin breaches with the least SRAM margins, one read's DOUT time, and
-the timing check violations by class. In run ``gls-3`` all 28 runs passed.
+the timing check violations by class. In runs ``gls-3`` and ``eco-32`` all
+28 runs passed.
 At the slow corner the bist run reports 30 violations, 25 of them 5.2 to
 6.0 ns after BIST entry and 5 at a core reset, with 7 SRAM pin breaches
 after BIST entry. The resets run reports 23, at a core reset and at APB
@@ -705,7 +706,7 @@ naming the final netlists and corner SPEF files of both levels
 ``GLS_SPEF_RULES`` empty, and with ``GLS_DESIGN`` and ``GLS_BENCH`` naming
 the RTL and testbench of the release. ``GLS_CORNERS`` and ``GLS_TESTS``
 choose corners and runs, and the results are written under
-``CHECK_BUILD/gls``. ``make check-scripts-eco`` runs it on the release 3.1
+``CHECK_BUILD/gls``. ``make check-scripts-eco`` runs it on the release 3.2
 databases with the patched RTL and testbench.
 
 8 Test and BIST
@@ -1178,29 +1179,36 @@ hand-off LEF (288 pins and 16 obstruction lines, runs ``release-1.2`` and
 ``release-1.3``). The new wires ran beside some clock nets and moved every
 SRAM clock lead of the partition by about 14 ps (run ``scripts-6``).
 
-11.8 Release 3.1
+11.8 Release 3.2
 ----------------
 
-Release 3.1 was made by this method on the top of release 3.0 (run
-``eco-31``). The register unit's core side takes no access in the core
+Release 3.2 was made by this method on the top of release 3.0 (run
+``eco-32``). The register unit's core side takes no access in the core
 cycle after BIST entry, and an access in ``CORE_RELEASE`` waits there,
 because the functional clear reaches its inputs up to 10.2 ns after E at
-the slow corner. ID reads 0x4551_0301. The RTL change stands as patches in
-``eco/``, applied to a copy of the 3.0 sources by ``make eco-src``, and
-``flow/eco/urial_eq.tcl`` rewires eight spare cells of the top's groups
-g12, g08 and g03. The 25 edited nets were routed on Metal1 to Metal4 with
-every other wire held, and the masks check found Metal1 to Metal4 and Via1
-to Via3 changed and no other layer. The partition keeps its 3.0 layout, and
-no pin, component or clock net of the top changed.
+the slow corner. It also takes no access in the two core cycles after BIST
+in which the functional reset still holds its registers. ID reads
+0x4551_0302. The RTL change stands as patches in ``eco/``, applied to a
+copy of the 3.0 sources by ``make eco-src``, and ``flow/eco/urial_eq.tcl``
+rewires ten spare cells of the top's groups g12, g08 and g03. The 30 edited
+nets were routed on Metal1 to Metal4 with every other wire held. The
+partition keeps its 3.0 layout, and no pin, component or clock net of the
+top changed. Release 3.1 (run ``eco-31``), which held the register unit at
+BIST entry alone, was signed off and not released.
+
+.. figure:: urial_eq_eco.png
+   :width: 640
+
+   Spare groups and edited wires of the release 3.2 ECO (run ``eco-32``).
 
 The ECO top is signed off by ``signoff/urial_eq_eco.toml``, which holds the
 limits of release 3.0, proves the ECO netlist against the patched RTL
 synthesized again and holds the layout to its start in its ``[frozen]``
 table. Timed flat, its setup margin at the slow corner falls from +0.287 to
-+0.046 ns, on the path from the new flop through a spare multiplexer into
-the register read data, and hold keeps +0.097 and +0.027 ns at the slow and
-fast corners (run ``eco-31``). The flat figures of Section 7.3 are those of
-release 3.0 otherwise.
++0.039 ns, on the path from ``entry_settle`` through a spare multiplexer
+into the register read data, and hold keeps +0.097 and +0.027 ns at the
+slow and fast corners (run ``eco-32``). The flat figures of Section 7.3 are
+those of release 3.0 otherwise.
 
 12 Software
 ===========
@@ -1214,7 +1222,7 @@ to an enabled or busy channel completes with PSLVERR.
 ==============
 
 The items below were not checked in runs ``signoff-30``, ``scripts-8`` and
-``release-3.0``, nor for release 3.1 in runs ``eco-31`` and ``gls-3``.
+``release-3.0``, nor for release 3.2 in runs ``eco-32`` and ``bench-33``.
 
 * Current density in the grid, and dynamic drop. The drop analysis is
   static, at the typical corner, with the supplies ideal at the feed points.
@@ -1254,7 +1262,7 @@ The items below were not checked in runs ``signoff-30``, ``scripts-8`` and
   compare points rest on 20,000 random cycles.
 * The asynchronous clear that ``func_hold`` drives at BIST entry settles
   after E+1 at 3,719 endpoints at the slow corner, with the derate, in 14
-  groups whose consequence is contained (run ``bistentry-3``). Release 3.1
+  groups whose consequence is contained (run ``bistentry-3``). Release 3.2
   fixes the 81 endpoints that were not contained. The simulation with
   delays reports setup violations and SRAM pin breaches at those endpoints
   5.2 to 6.0 ns after E (run ``gls-3``). Their base-layer fix, a stop of
@@ -1266,5 +1274,5 @@ The items below were not checked in runs ``signoff-30``, ``scripts-8`` and
 * Simulation with delays at the typical corner, and with the chip's own
   clock tree and drivers. The block's runs annotate the slow and fast
   corners and delay its clock pins to a fixed reference.
-* The sign-off of the ECO top of release 3.1, which run ``eco-31`` does not
-  yet record.
+* The testbench run ``bist_exit`` with the layout's delays. It ran on the
+  ECO netlist without delays.

@@ -11,22 +11,23 @@ Urial-EQ interface datasheet
 ========
 
 Urial-EQ corrects stored waveform records of a four-channel oscilloscope
-acquisition ASIC. Segments arrive on a 64-bit AXI4-Stream (``s_axis``), eight
-signed 8-bit samples a beat, and are steered by TDEST to one of four channel
-partitions (``u_chan0`` to ``u_chan3``). Each partition removes interleave
-mismatch (offset, gain and a four-tap skew filter chosen by sub-ADC phase and
-range) and applies a channel-response FIR. Corrected signed 16-bit samples leave
-on a 64-bit AXI4-Stream (``m_axis``), four samples of one channel a beat.
-Registers and coefficient memories are reached over APB4.
+acquisition ASIC. Segments arrive on a 64-bit AXI4-Stream (``s_axis``),
+eight signed 8-bit samples a beat, and are steered by TDEST to one of four
+channel partitions (``u_chan0`` to ``u_chan3``). Each partition removes
+interleave mismatch (offset, gain and a four-tap skew filter chosen by
+sub-ADC phase and range) and applies a channel-response FIR. Corrected
+signed 16-bit samples leave on a 64-bit AXI4-Stream (``m_axis``), four
+samples of one channel a beat. Registers and coefficient memories are
+reached over APB4.
 
 Everything a verification engineer needs stands in this document. The plan,
 floorplan and budgets are in the Urial-EQ specification. The datasheet
-describes release 3.1, a metal revision of release 3.0, the 160 MHz grade
-of release 2.0. A 3.0 part behaves at its ports cycle for cycle as a 2.0
-part, and differs only in the ID value and the scan chains. A 3.1 part
-behaves as a 3.0 part except in the ID value and in an access answered in
-the core cycle after BIST entry. Earlier releases also differ in the output
-range (Section 13).
+describes release 3.2, the second metal revision of release 3.0, the
+160 MHz grade of release 2.0. A 3.0 part behaves at its ports cycle for
+cycle as a 2.0 part, and differs only in the ID value and the scan chains.
+A 3.2 part behaves as a 3.0 part except in the ID value and in register
+accesses that meet the entry to BIST or the exit from it (Section 9).
+Earlier releases also differ in the output range (Section 13).
 
 2 Clocks and resets
 ===================
@@ -44,17 +45,23 @@ of them, except ``mbist_en``, which is synchronized inside the block.
    apb_clk     20 ns         50 ns          APB side of the registers
    =========== ============= ============== ===============================================
 
-The core clock of release 3.0 is 160 MHz at most. A 3.0 part also runs at
-the 140 MHz (7.142 ns) of release 2.0, with the same behaviour in cycles.
+In function mode ``core_clk`` runs at 6.25 to 7.142 ns and ``apb_clk`` at
+20 ns. The figures in cycles hold at these periods.
+
+Outside reset a clock may stop while low. Streaming goes on without
+``apb_clk``. ``core_clk`` may stop once the block is idle and no register
+access is in progress. The block resumes when the clock restarts.
 
 ``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted
-asynchronously and released through a two-flop synchronizer in its own domain,
-so in function mode a reset may be released at any phase of its clock. Logic
-leaves reset on the second rising edge of its clock after the port rises. A
-release that reaches the first stage inside its recovery or removal window
-can be taken at that edge or at the next one, and logic then leaves reset one
-edge earlier or later. The second stage still holds its reset value at that
-edge, so the domain leaves reset cleanly either way.
+asynchronously and released through a two-flop synchronizer in its own
+domain, so in function mode a reset may be released at any phase of its
+clock. Logic leaves reset on the second rising edge of its clock after the
+port rises and acts from the third. An APB transfer whose setup phase is
+sampled earlier waits until then. A release that reaches the first stage
+inside its recovery or removal window can be taken at that edge or at the
+next one, and logic then leaves reset one edge earlier or later. The second
+stage still holds its reset value at that edge, so the domain leaves reset
+cleanly either way.
 
 With ``test_mode`` high both synchronizers are bypassed and the ports drive
 the resets directly, so a release reaches the flops at times spread over the
@@ -64,7 +71,8 @@ with both clocks stopped (Section 11.1).
 2.1 Core reset alone
 --------------------
 
-While the core domain is in reset:
+``core_rst_n`` is held low for at least 3 cycles of ``apb_clk``. While the
+core domain is in reset:
 
 * ``s_axis_tready`` and ``m_axis_tvalid`` are low from the time given below
   on, and no input beat is taken.
@@ -78,6 +86,8 @@ While the core domain is in reset:
 * The contents of all 14 memories are undefined afterwards. A core reset can
   arrive during an access, inside the memory's input hold window. Coefficients
   must be written again before a channel is enabled.
+* A BIST run ends. If ``mbist_en`` is still high when the core leaves reset,
+  a new run starts.
 
 Because the reset is asserted asynchronously, the stream handshakes fall at a
 time set by the reset's path from the port, not at a clock edge. Their bound
@@ -117,7 +127,7 @@ undisturbed. Core registers keep their values. An APB access in progress when
 the reset arrives is abandoned. If the core had already taken it, the core
 still completes it exactly once. The first access after the APB reset ends
 waits until the core has finished any abandoned access, then proceeds
-normally.
+normally. An abandoned read leaves COEF_RLO and COEF_RHI at 0.
 
 3 Top-level ports
 =================
@@ -328,19 +338,21 @@ Earlier samples of the channel still waiting in the segment buffer, beats of
 other channels and a low ``m_axis_tready`` can each make the latency longer.
 
 Each partition takes one sample into its filters every core cycle while its
-segment buffer holds samples and it holds a credit for the next payload beat:
-640 MS/s for the block at 160 MHz with four channels interleaved. Warm-up samples need no
-credit. Credits count output beats, 128 a channel. With ``m_axis_tready`` low
-the output buffer (512 beats) fills, the partitions stop issuing, their segment
-buffers fill and ``s_axis_tready`` falls. Nothing is lost.
+segment buffer holds samples and it holds a credit for the next payload
+beat: 640 MS/s for the block at 160 MHz with four channels interleaved.
+Warm-up samples need no credit. A segment of one beat holds its partition
+for 16 cycles. Credits count output beats, 128 a channel. With
+``m_axis_tready`` low the output buffer (512 beats) fills, the partitions
+stop issuing, their segment buffers fill and ``s_axis_tready`` falls.
+Nothing is lost.
 
 7 Registers
 ===========
 
 The registers are 32 bits wide at word addresses. Unused bits read 0, and
 writes honour PSTRB. An access to an unlisted address completes with PSLVERR,
-reads 0 and changes nothing. A write to a read-only register is ignored
-without error.
+reads 0 and changes nothing. A write to a read-only or read-clear register
+is ignored without error.
 
 APB registers answer with no wait state. A core register is reached through a
 request and acknowledge handshake across the clock boundary, so its transfer
@@ -353,7 +365,7 @@ access completes with PSLVERR.
    ====== ========== ====== ====== ========================================================
    Offset Name       Access Domain Fields
    ====== ========== ====== ====== ========================================================
-   0x000  ID         RO     APB    0x4551_0300; 15:8 base-layer revision, 7:0 metal revision
+   0x000  ID         RO     APB    0x4551_0302; 15:8 base-layer revision, 7:0 metal revision
    0x004  CTRL       RW     core   3:0 channel enable
    0x008  STATUS     RO     core   3:0 channel busy; 8 BIST done; 9 BIST fail
    0x00C  ERROR      W1C    core   3:0 discard raised; 7:4 empty segment
@@ -363,7 +375,8 @@ access completes with PSLVERR.
    0x040  COEF_ADDR  RW     APB    7:0 word address; 8 memory (0 correction, 1 FIR); 13:12 channel
    0x044  COEF_WLO   RW     APB    write data 31:0
    0x048  COEF_WHI   RW     APB    write data 63:32
-   0x04C  COEF_CMD   WO     core   0 write (1) or read (0); a write to COEF_CMD performs the access
+   0x04C  COEF_CMD   WO     core   0 write (1) or read (0). A write performs the access
+                                   whatever PSTRB holds. Bit 0 not strobed counts as 0
    0x050  COEF_RLO   RO     APB    read data 31:0 of the last read
    0x054  COEF_RHI   RO     APB    read data 63:32 of the last read
    ====== ========== ====== ====== ========================================================
@@ -375,8 +388,8 @@ clears when read (RC). COEF_CMD reads 0, and after a read of the FIR memory
 bits 63:48 of COEF_RHI read 0. All core registers reset to 0.
 
 ID bits 31:16 read 0x4551, the characters EQ. Bits 15:8 count base-layer
-revisions and bits 7:0 metal revisions of that base, so release 3.0 reads
-0x4551_0300 and a later metal-only change of it 0x4551_0301. ID is the only
+revisions and bits 7:0 metal revisions of that base, so release 3.2, the
+second metal revision of release 3.0, reads 0x4551_0302. ID is the only
 register whose value differs from release 2.0. Section 13 gives the value of
 each release.
 
@@ -385,9 +398,10 @@ each release.
 
 An access to a core register is handed to the core through a two-flop
 synchronizer, at most 3 core cycles after the APB side raises its request.
-The core acknowledges every access it has been handed within 13 core cycles.
-The longest case is a coefficient read that must first start a stopped
-partition's clock. A BIST entry or a core reset during an access can only
+The core acknowledges every access it has been handed within 13 core cycles,
+or within 15 when it waits as the block leaves BIST (Section 9). The longest
+case is a coefficient read that must first start a stopped partition's
+clock. A BIST entry or a core reset during an access can only
 shorten it, because either one ends the partition's part of the access at
 once (Sections 2.1 and 9).
 
@@ -405,6 +419,8 @@ abandoned (Section 2.2). The bounds are listed below.
    ============================================= ============= ===================
    APB register or unlisted address              0             0 ns
    core register                                 19 TC + 4 TA  199 ns
+   core register, waiting as the block leaves    21 TC + 4 TA  212 ns
+   BIST
    first core register access after an APB reset 33 TC + 8 TA  367 ns
    ============================================= ============= ===================
 
@@ -460,8 +476,22 @@ reset.
    12, 13    output buffer, even and odd beats
    ========= ======================================
 
-Register accesses to the core during BIST complete with PSLVERR, except reads
-of STATUS and BIST_FAIL.
+If ``mbist_en`` falls before ``mbist_done``, the run is abandoned. The block
+leaves BIST as after a full run, and STATUS bits 8 and 9 and BIST_FAIL read
+0.
+
+Register accesses to the core during BIST complete with PSLVERR and change
+nothing, except reads of STATUS and BIST_FAIL. In the core cycle after the
+hold begins the core takes no access, and an access that waits for a
+partition's answer stays waiting, so an access that a 3.0 part answers in
+that cycle is answered one core cycle later. The block leaves BIST when its
+functional logic is released, about 8 core cycles after ``mbist_en`` falls,
+and CTRL, ERROR, RANGEn and DROPSn stay in reset for two more core cycles.
+An access that reaches the core in those cycles waits until they are
+released and is then carried out, so every write that ends OKAY stands. With
+the clocks at 6.25 and 20 ns, writes issued up to 2 core cycles after the
+fall of ``mbist_en`` ended with PSLVERR, and later ones OKAY with their
+value kept (run ``bench-33``).
 
 10 Contention
 =============
@@ -477,8 +507,12 @@ memory or port.
    coefficient access and streaming           PSLVERR while the channel is enabled, busy, or has an open
                                               packet or held beat; a segment whose first beat arrives during
                                               an allowed access finds the channel disabled and is dropped
-   CTRL write during a segment                the segment keeps the enable seen at its first beat
-   RANGEn write with segments queued          queued segments keep the range seen at their first beat
+   CTRL write during a segment                the segment keeps the enable seen at its first beat. A first
+                                              beat accepted while the write's transfer is in progress may
+                                              take either value
+   RANGEn write with segments queued          queued segments keep the range seen at their first beat. A
+                                              first beat accepted while the write's transfer is in progress
+                                              may take either value
    APB access and core reset                  PSLVERR; the access is never carried out after the reset
    APB reset during a core access             the core completes it once; the next access waits for it
    wake and sleep of a partition              a beat or an access is handed over only after the partition's
@@ -558,6 +592,9 @@ clocks at the tester period of 50 ns or longer, because no mode times
 test-mode logic at the functional periods. A clock is stopped, started or
 given another period only while it is low, and none of its high or low
 phases is shorter than half of the period in use.
+
+With ``test_mode`` high and ``scan_en`` low, the block streams and answers
+registers as in function mode, with ``mbist_en`` low.
 
 A capture on one clock keeps the other clock's flops at their loaded values,
 and no path between the two asynchronous clocks is captured. The capture
@@ -693,14 +730,19 @@ clock stops at least 25 ns before ``apb_pready`` rises.
 13 Revisions
 ============
 
-Release 3.1 is a metal-only change of release 3.0 at the top. In the core
+Release 3.2 is a metal-only change of release 3.0 at the top. In the core
 cycle that follows BIST entry (Section 9) the register unit takes no access
 and an access that has its answer from the partition waits, because the
 functional clear is still reaching their inputs. An access that release 3.0
-answers in that cycle is therefore answered one core cycle later, and every
-other cycle of every port is that of release 3.0. ID reads 0x4551_0301.
+answers in that cycle is therefore answered one core cycle later. As the
+block leaves BIST, an access that reaches the core while the functional
+reset still holds the core registers waits until they are free. Release 3.0
+carried out such a write, ended it OKAY and lost it. Every other cycle of
+every port is that of release 3.0. ID reads 0x4551_0302. Release 3.1, the
+first metal revision, held the register unit at BIST entry alone. It was
+signed off and not released.
 
-Release 3.1 states the rules of reset release that simulation with the
+Release 3.2 states the rules of reset release that simulation with the
 layout's delays relies on. A reset in function mode may be released at any
 phase of its clock (Section 2). The stream handshakes are bounded at a core
 reset by 10 ns from the fall of ``core_rst_n`` and stay low from then until
@@ -741,8 +783,13 @@ releases left out of the chains. The releases are listed below.
                                                        registers retimed within their stages, ports
                                                        cycle-exact with 2.0, scan chains restated
    3.1     0x4551_0301 -32767 to +32767 Metal1 to      register unit held in the cycle after BIST
-                                        Metal4, Via1   entry, made with spare cells of 3.0; reset
-                                        to Via3        release rules stated: release at any phase in
+                                        Metal4, Via1   entry, made with spare cells of 3.0; signed off
+                                        to Via3        and not released
+   3.2     0x4551_0302 -32767 to +32767 Metal1 to      register unit held in the cycle after BIST
+                                        Metal4, Via1   entry, and core accesses held while the
+                                        to Via3        functional reset holds the registers after
+                                                       BIST, made with spare cells of 3.0; reset
+                                                       release rules stated: release at any phase in
                                                        function mode, stream handshakes low from 10 ns
                                                        after a core reset's fall, test-mode releases
                                                        with both clocks stopped, test mode at the
@@ -754,11 +801,12 @@ it, so all three read the same ID. In them a rounded value of -32768 or
 below gave -32768 (0x8000), out[n] = sat16(rhe(y[n] / 1024)).
 
 A bench or an equivalence check must take the RTL of the netlist's own
-release. The repository's reference model is that of release 3.0, and its
-testbench that of release 3.1, which releases resets by the rules above. Its
-RTL is the retimed RTL of 3.0, whose layouts were signed off at
-6.25 ns in run ``signoff-30``. Releases 1.0 to 2.0 were built from commits
-32bacda, a764467, 5bcf9cf, 6538bfb and 1822ed1, and the sources of release
-1.3 are those of release 1.2 with the patches that its commit holds in
-``eco/``. Release 3.0 was built from commit e82bbad, and the sources of
-release 3.1 are those of release 3.0 with the patches in ``eco/``.
+release. The repository's RTL and reference model are those of release 3.0,
+whose layouts were signed off at 6.25 ns in run ``signoff-30``, and its
+testbench is that of release 3.0 with the reset rules above. The patches of
+release 3.2 add the testbench run ``bist_exit``. Releases 1.0 to 2.0 were
+built from commits 32bacda, a764467, 5bcf9cf, 6538bfb and 1822ed1, and the
+sources of release 1.3 are those of release 1.2 with the patches that its
+commit holds in ``eco/``. Release 3.0 was built from commit e82bbad, and the
+sources of release 3.2 are those of release 3.0 with the patches in
+``eco/``.

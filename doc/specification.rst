@@ -20,13 +20,14 @@ FIR and rounds to 16 bits. A merge packs the corrected samples four to a beat
 and returns them on a 64-bit AXI4-Stream. The partitions run at one sample a
 core cycle, 640 MS/s for the block at 160 MHz.
 
-This document plans releases 3.0 and 3.1. Release 3.0 is the 160 MHz
-grade of release 2.0, which runs at 140 MHz (560 MS/s), and release 3.1 a
+This document plans releases 3.0 to 3.2. Release 3.0 is the 160 MHz
+grade of release 2.0, which runs at 140 MHz (560 MS/s), release 3.1 a
 metal revision of the 3.0 top that adds simulation with the layout's
-delays to the sign-off. Section 15 gives the grade, the timing study of
-the 2.0 layouts at 6.25 ns, the retiming plan, the area estimate, the
-retimed RTL and the results of the 3.0 layouts, and Section 16 gives
-release 3.1. Figures of the 2.0 layouts elsewhere in this document are
+delays to the sign-off, and release 3.2 the metal revision that replaces
+it and also holds register accesses as the block leaves BIST. Section 15
+gives the grade, the timing study of the 2.0 layouts at 6.25 ns, the
+retiming plan, the area estimate, the retimed RTL and the results of the
+3.0 layouts, Section 16 gives release 3.1 and Section 17 release 3.2. Figures of the 2.0 layouts elsewhere in this document are
 marked as such.
 
 Ports, registers and the bit-exact behaviour are given in the Urial-EQ
@@ -1628,3 +1629,34 @@ testbench's reset check, and adds those below.
 * The contained lists are not part of the hand-off, so a chip bench that
   runs BIST or a core reset with the SDF files must judge those messages
   by the verification datasheet.
+
+17 Release 3.2
+==============
+
+As the block leaves BIST, ``bist_active`` falls with ``func_hold`` while the
+functional reset synchronizer still holds CTRL, ERROR, RANGEn and DROPSn for
+two core cycles. Releases 3.0 and 3.1 take a register write in those cycles,
+end it OKAY and lose it, which breaks the rule that no port accepts a
+transfer while the logic behind it is in reset. Release 3.2 is release 3.1
+with ``entry_settle`` also high in those two cycles, so the register unit
+takes no access then and carries it out once the registers are free. ID
+reads 0x4551_0302. Release 3.1 was signed off and not released. No target
+changes, and the partition keeps its 3.0 layout.
+
+``entry_settle`` loads ``func_entry`` | ~(``func_reset_next`` |
+``hold_next``), the first stage of the functional reset synchronizer and
+the data input of ``func_hold``. The term reaches the register unit through
+the flop that release 3.1 added, so no path into ``take`` becomes longer. A
+refusal with PSLVERR in those cycles needed ~``bist_active``, whose nets
+reach Metal5, and forms that gated ``take`` with ``func_hold`` or the
+functional reset tree failed flat setup into ``u_regs.resp_data`` (run
+``eco-32``).
+
+An access that waits there is answered up to two core cycles later, so its
+bound is 21 TC + 4 TA (interface datasheet, Section 7.1). The testbench run
+``bist_exit`` writes CTRL and a RANGEn at each core cycle across the exit
+(run ``bench-33``). The sign-off command's bench takes 12 runs at most, so
+the project's own check runs it on the patched RTL, on a control with the
+3.1 ``entry_settle`` and on the ECO netlist, and continuous integration
+runs it on the RTL with the sign-off's lock, design and bench checks of the
+3.2 configuration.

@@ -25,11 +25,11 @@ that cannot run (a missing netlist, report, parasitics file or tool) fails.
 ``make check-scripts`` runs sixteen checks, since the lead and antenna
 scripts run at each level, continues past a failure and fails if any of
 them failed. ``make check-scripts-eco`` runs the same checks on the ECO
-top of release 3.1 with the 3.0 partition, and adds the accesses across
-BIST entry and the changed masks (Section 10.3). A further check, the timing comparison of the plain hand-off
+top of release 3.2 with the 3.0 partition, and adds the accesses across
+BIST entry and exit and the changed masks (Section 10.3). A further check, the timing comparison of the plain hand-off
 constraints, runs inside ``make handoff`` (Section 3.11). The scripts of
-the 160 MHz grade are described in Section 9, and those of release 3.1 in
-Section 10.
+the 160 MHz grade are described in Section 9, and those of releases 3.1
+and 3.2 in Section 10.
 
 2 Inputs
 ========
@@ -1153,8 +1153,8 @@ review R33). The delayed set of Section 10.2 runs both runs, and every
 other, at both corners under the comparison rule of R33. ``make
 check-bist-entry`` stays in the list.
 
-10 Release 3.1 checks
-=====================
+10 Release 3.1 and 3.2 checks
+=============================
 
 Release 3.1 adds two scripts to ``make check-scripts``: the timing of the
 functional clear at BIST entry (Section 10.1) and the delayed set, every
@@ -1207,7 +1207,7 @@ figures and faults, with the summary of each run beside it. The view
 variables of Section 2 name the netlists and the corner SPEF files, and
 ``GLS_DESIGN`` and ``GLS_BENCH`` the RTL and testbench of the release
 simulated. ``make check-scripts-eco`` gives it the patched
-copies of release 3.1.
+copies of release 3.2.
 
 10.2.1 Delays
 ^^^^^^^^^^^^^
@@ -1440,10 +1440,11 @@ that they left, without writing delays or simulating.
 10.2.9 Results
 ^^^^^^^^^^^^^^
 
-The set was run on release 3.0 as it stood (run ``gls-1``) and on the ECO
-netlists of release 3.1 with the patched RTL and testbench (run ``gls-3``).
-The counts of each class are listed below by run and corner. Every run and
-corner not listed had no violation.
+The set was run on release 3.0 as it stood (run ``gls-1``), on the ECO
+netlists of release 3.1 with the patched RTL and testbench (run ``gls-3``)
+and on those of release 3.2 (run ``eco-32``). Releases 3.1 and 3.2 gave the
+same counts in every run and corner, listed below by run and corner as
+3.1. Every run and corner not listed had no violation.
 
 .. table:: Classes of the delayed set on release 3.0 and on the 3.1 ECO
 
@@ -1468,7 +1469,8 @@ corner not listed had no violation.
 
 On release 3.0, 24 of the 28 runs passed, and the bench failed its reset
 check in the resets and bist runs at both corners. On the 3.1 ECO all 28
-passed, in 942 s with eight runs at a time. No run of either set gave a
+passed, in 942 s with eight runs at a time, and on the 3.2 ECO all 28
+passed, in 676 s with four. No run of either set gave a
 recovery or removal row at a synchronizer. The first read of u_chan0's FIR
 memory in the bist run took 5,304 ps from ``A_CLK`` to ``A_DOUT`` at the
 slow corner and 1,935 ps at the fast one, against 5.302 and 1.934 ns of
@@ -1548,7 +1550,7 @@ copy of an SDF, which the set takes as it stands with
 10.3 ECO checks
 ---------------
 
-Three checks serve the metal-only ECO of release 3.1 and run in ``make
+Five checks serve the metal-only ECO of release 3.2 and run in ``make
 check-scripts-eco``. ``make check-eco-entry`` sweeps BIST entry across a
 coefficient access and 24 register reads in ``tests/eco_entry_tb.sv`` on
 the 3.0 RTL, the patched RTL and the ECO netlist, asserts the values that
@@ -1556,6 +1558,28 @@ the 3.0 RTL, the patched RTL and the ECO netlist, asserts the values that
 ECO netlist to answer exactly as the patched RTL, one core cycle later than
 release 3.0 where 3.0 answers in that cycle. ``make compare-ports-eco``
 compares every port of the 12 testbench runs on the patched RTL with those
-on the 3.0 RTL given the ID 0x4551_0301. ``make check-masks`` compares the
-ECO top's GDS with that of release 3.0 (Section 8.1). The results and the
-bad inputs of each are in run ``eco-31``.
+on the 3.0 RTL given the ID 0x4551_0302. ``make check-masks`` compares the
+ECO top's GDS with that of release 3.0 (Section 8.1).
+
+The testbench run ``bist_exit`` of release 3.2 writes CTRL and a RANGEn at
+each core cycle from 0 to 17 after the fall of ``mbist_en``, each after a
+whole March run, and reads the register back 24 core cycles after the fall.
+A write that ended with PSLVERR must read 0, and one that ended OKAY its
+own value. The run also fails when no write of a register ended with
+PSLVERR or none ended OKAY, so that the sweep spans the exit. ``make
+check-bist-exit`` runs it on the patched RTL and on a copy without the
+exit term of ``entry_settle``, and passes only if the first passes and the
+second loses a write that ended OKAY. ``make check-bist-exit-netlist`` runs it on
+the ECO top with the 3.0 partition, without delays. The sign-off command's
+bench takes at most 12 runs, so ``bist_exit`` is not in the ECO
+configuration's run list, and neither the delayed set nor the port
+comparison runs it. Continuous integration runs ``make check-bist-exit``.
+
+An access that reaches the core while the functional reset still holds the
+registers after BIST waits up to 2 core cycles, so its bound is
+21 TC + 4 TA (interface datasheet, Section 7.1). No run builds that case with a
+coefficient read that wakes a partition. The bench holds every transfer to
+19 TC + 4 TA, and the writes of ``bist_exit`` end within 80 ns.
+
+The results and the bad inputs of the entry checks are in run ``eco-31``,
+and those of the exit checks in runs ``bench-33`` and ``eco-32``.
