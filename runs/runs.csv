@@ -81,3 +81,4 @@ release-3.1,2026-12-21,both,release,,,,,,,,three attempts from new clones (1b051
 signoff-31,2026-12-21,both,signoff,0.04,0.00,0.03,,,,,records renewed with --record on the build of the third release attempt: SIGNOFF PASS eq_channel 29 urial_eq 30 urial_eq_eco 31; power 41.605 196.709 196.712 mW with the corrected testbench's workload run; layout figures unchanged
 bench-33,2026-12-22,urial_eq,function,,,,,,,,run bist_exit of the 3.2 testbench (CTRL and RANGEn written 0 to 17 core cycles after the fall of mbist_en; 36 whole March runs): 3.2 RTL and ECO netlist 3 PSLVERR and 15 OKAY writes of each register with every value kept; control with the 3.1 entry_settle loses 6 writes that ended OKAY; make check-bist-exit 38 s; a 13th run in the ECO configuration fails the sign-off design check (at most 12 runs) so the project's own check runs it
 eco-32,2026-12-22,urial_eq,eco,0.08,0.00,0.09,0,0,422443,,metal-only ECO of the 3.0 top (rebuilt at 82e2caa; DEF and netlist equal to release-3.0) for BIST entry and exit: entry_settle loads func_entry | ~(func_reset_next | hold_next) through a nand2 and an o21ai of g12; 10 spare cells and 30 rerouted nets; ID 0x4551_0302; SIGNOFF PASS urial_eq_eco (31) in a whole --record run with the extra DRC rules (setup +0.078 hold +0.088 power 196.711 mW); flat setup +0.039 ns; every project script passes; delayed set 28 of 28 with the classes of gls-3; four earlier forms failed setup into resp_data by up to 1.592 ns or touched nets on Metal5
+release-3.2,2026-12-22,both,release,0.08,0.00,0.03,0,0,,,new clone at 82e2caa with an empty build: make signoff --release in 4840 s; compare-ports and compare-ports-eco 12 of 12; SIGNOFF PASS eq_channel (30) urial_eq (31) urial_eq_eco (32) with the record check; every project script on the ECO databases passes with the delayed set (28 runs in 552 s) and check-bist-exit; make handoff 248 s, 125 files; DEFs, netlists and GDS equal to eco-32 and release-3.0
